@@ -1,0 +1,53 @@
+# Haar-TWE top level: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 26000                      # ceiling: twice the planned 13,000 cells of the top's own logic
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111                  # core clock, 900 MHz
+uncertainty_ns = [0.008, 0.035]    # hold, setup
+
+[[timing.clock]]
+name = "tb_clk"
+modes = ["func"]
+period_ns = 6.4                    # timebase, 156.25 MHz, asynchronous to clk
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift, 100 MHz, on every clock port
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.port]]
+name = "cmd_*"                     # command port: the lookup result crosses the die first
+modes = ["func"]
+input_ns = [0.0, 0.72]
+output_ns = [0.0, 0.72]
+
+[[timing.port]]
+name = "del_*"                     # delete port to the flow-table update engine
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[limits]
+ir_drop_pct = 2.0                  # the top's share of the 3% rail budget; each shard holds 1%
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[goal]]
+figure = "bench_commands_per_cycle"        # sustained workload, hashed handles, one offered per cycle
+min = 0.99
+
+[[goal]]
+figure = "bench_shard_commands_per_cycle"  # every command to one shard, expiry running
+min = 0.25
+
+[[goal]]
+figure = "bench_deletes_per_cycle"         # every shard expiring, del_ready held high
+min = 0.99
