@@ -1,0 +1,168 @@
+Haar-TWE design review
+======================
+
+The plan was reviewed before design work by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, clock and power plans, and the design's own hazards. Rows R1 to
+R11 come from the review of the plan and rows C1 to C4 from the review of the
+revised specification. Each fix is part of ``plan.rst`` and ``interface.rst``.
+
+Bench runs are named as in the verification plan of ``plan.rst``. Model tests
+are in ``model/test_twe_model.py``, and each of them also runs the faulty rule
+that it replaced, to show that the check catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - At T = 0x0123 a timeout of 16,383 gives D = 0x0122, which has the
+       epoch bits of T. The flow went to fine slot 0x22, already drained,
+       and expired 16,128 ticks early. Any t of at least 16,384 - T[7:0] did
+       the same.
+     - serious
+     - A flow goes to a fine slot only when T[7:0] + p + t < 256, and
+       otherwise to coarse slot D[13:8]. The current epoch's coarse slot is
+       next cascaded 64 epochs later.
+     - wheel run (timeouts 16,128 to 16,383 at several T[7:0], 1 and 255
+       among them), model tests ``test_r1_*``
+   * - R2
+     - A flow alone on fine slot 60, refreshed onto slot 60, read itself as
+       the head and wrote X.next = X, so the popper looped on it. With the
+       flow second on its list, the head was its prev, which got two writes
+       built from one read.
+     - serious
+     - A refresh onto the list that the flow is already on keeps the links
+       and rewrites only the flow's own word.
+     - Murphi operation model, hazards run (repeated refreshes within one
+       tick and one epoch), model tests ``test_r2_*``
+   * - R3
+     - The popper read head[40] = X while a refresh of X was admitted in the
+       same cycle. Admitted later with its stale X, the pop expired the
+       refreshed flow, joined slot 140's flows to slot 40 and lost the rest
+       of slot 40.
+     - serious
+     - A pop is admitted against the head entry of slot T and reads that
+       head only after admission.
+     - hazards run (refreshes against pops on slot heads), both Murphi
+       models
+   * - R4
+     - With a mid-die register and a spine register ahead of each shard, a
+       lone refresh with all four nodes in one bank made its last write at
+       cycle 12, 13 cycles after acceptance.
+     - serious
+     - The mid-die stage is removed and the credit counters sit in the
+       ingress. 650 um of repeated wire takes about 360 ps at SS, within one
+       cycle.
+     - commit assertion in the shard on every run, one-bank refresh in the
+       hazards run
+   * - R5
+     - While the popper drains slot T (read and write head[T]), a refresh
+       that moves a flow from the head of slot s1 to slot s2 needs head[s1]
+       written and head[s2] read and written. That is five accesses of the
+       single-port fine-head macro in four cycles.
+     - serious
+     - The heads of the draining fine slot and of the cascading coarse slot
+       are kept in registers.
+     - shard run (refreshes move slot heads while the slot drains)
+   * - R6
+     - With ``del_ready`` held low, 1,000 ticks piled up. A refresh with
+       t = 300 took its deadline from the lagging wheel time and was deleted
+       microseconds after the release.
+     - serious
+     - D = T + p + t, with p saturating at 255, so a longer backlog slows
+       the wheel.
+     - backpressure run, model tests ``test_r6_*``
+   * - R7
+     - The kit's models of all four shapes write ``wd_in | mem``, so
+       initialization never clears X, slot 10 moved to slot 20 reads back as
+       30, and no live bit clears. A read with ``ce_in`` low returns X.
+     - serious
+     - Our own simulation model of each shape overwrites, and read data is
+       captured in the cycle after the read.
+     - four-state reset check, gate-level runs
+   * - R8
+     - When ``rst_n`` fell, the registered distribution left ``cmd_ready``
+       high for two more edges, so two commands were accepted and lost.
+       After a one-cycle reset the top left reset first, read the old
+       ``init_done`` of every shard and spent credits on shards still
+       entering reset.
+     - serious
+     - Both ports close before the distributed reset is asserted, the reset
+       is stretched past its distribution and the ``init_done`` return, and
+       ``init_done`` counts only once it has been seen low. C3 changes how
+       the ports close.
+     - resets run (each reset at its minimum length in mid-traffic, an
+       access in the first cycle after each reset)
+   * - R9
+     - A refresh's four nodes use four different banks only 9.4% of the
+       time, and the next operation's reads collide with the previous one's
+       writes. Taking each four-cycle window as long as its busiest bank
+       gives 5.64 cycles a command, about 0.18 commands per cycle against
+       0.25.
+     - serious
+     - The tracker is a write-back buffer with forwarding and merging,
+       writes retire in free bank cycles, and commands take two admission
+       slots in three.
+     - shard run (``FIGURE shard_commands_per_cycle``), Murphi pipeline
+       model
+   * - R10
+     - With the timebase counter at Gray 0011, a reset to 0000 sampled in
+       mid-change as 0010 looks like one step and counts a tick.
+     - minor
+     - A step counts only when the next sample confirms it, and any other
+       change is taken as the new reference.
+     - resets run (timebase resets in each phase of the crossing)
+   * - R11
+     - The size check allows 1.5 times the cell ceilings of 44,000 and
+       26,000, so a shard netlist of three times the 22,000 estimate would
+       pass.
+     - none
+     - No change. The ceilings stay, since synthesis settings alone move the
+       count by half. Size is held by counting cells at the first synthesis
+       against 22,000 and 13,000 and setting ``TRACKER_ENTRIES``, by the 54%
+       starting utilization and by the die-area goal that joins the limits
+       at RTL freeze.
+     - cell count of the first synthesis, utilization script in the flow
+   * - C1
+     - At T[7:0] = 0 with coarse slot T[13:8] still cascading, p = 1 and
+       t = 16,383 give D[13:8] = T[13:8] with residual 0. The flow joins the
+       list under cascade, is moved to fine slot 0 and expires at once.
+     - serious
+     - Until the cascade of coarse slot T[13:8] has ended, D is clamped to
+       T + 16,383, the end of the 63rd epoch ahead. The timeout is then
+       shortened by at most p ticks.
+     - wheel run, model tests ``test_c1_*``
+   * - C2
+     - An insert on a handle whose pop or delete is still in flight can
+       write the new bucket record before the earlier operation has read the
+       old one, so its delete record carries the new bucket.
+     - serious
+     - A pop or a delete is admitted only with an expiry credit reserved,
+       and owns the handle until its bucket record has been read. The
+       pipeline model includes the bucket store.
+     - hazards run (insert after pop and after delete), Murphi pipeline
+       model
+   * - C3
+     - Gating ``cmd_ready`` and ``del_valid`` with the asynchronously
+       asserted reset changes them between clock edges, at the neighbours'
+       sampling edge.
+     - serious
+     - ``rst_n`` is synchronized on both edges. Both ports close from
+       ``clk``-domain registers within 3 edges, and the distributed reset is
+       asserted after both have closed.
+     - resets run
+   * - C4
+     - With the clock entering on the south edge, ``cmd_ready`` had 356 ps
+       from the ``clk`` pin, and about 250 ps of it went to the clock wire
+       to the west edge.
+     - serious
+     - ``clk`` enters on the west edge beside the command port, the ingress
+       port registers are on an early branch, and a port-budget check of our
+       own counts from the ``clk`` pin with latency included.
+     - timing script in the flow (not built yet at the trial netlist)

@@ -1,0 +1,474 @@
+Haar-TWE interface
+==================
+
+Haar-TWE keeps the idle timeouts of 8,192 flows. Commands arrive as 64-bit
+words on a valid/ready port at the west edge. The top hashes each 13-bit
+handle to one of eight shards, and each shard keeps its 1,024 flows on a
+two-level timer wheel. When a flow times out or is deleted, its shard sends an
+expiry record back to the spine, and the top merges the eight record streams
+into one 48-bit valid/ready delete port at the north edge.
+
+The top is ``haar_twe`` and the shard ``twe_shard``. Sizes, opcodes and
+layouts are those of ``rtl/common/twe_pkg.sv``, and the reference model in
+``model/twe_model.py`` follows this specification and computes the expected
+records and expiry windows.
+
+Clocks
+------
+
+==========  ==========  ===============================================
+clock       frequency   use
+==========  ==========  ===============================================
+``clk``     900 MHz     everything except the timebase counter
+``tb_clk``  156.25 MHz  timebase counter, one step per cycle (6.4 ns)
+both        100 MHz     scan shift (``scan_en`` and ``test_mode`` high)
+==========  ==========  ===============================================
+
+``tb_clk`` is asynchronous to ``clk``. The only crossing is the timebase
+counter (see `Timebase and ticks`_).
+
+Top-level ports
+---------------
+
+Every output is driven straight from a register.
+
+=============  ===  =====  =====  =================================================
+port           dir  width  edge   meaning
+=============  ===  =====  =====  =================================================
+``clk``        in   1      west   core clock
+``rst_n``      in   1      south  core reset, active low, asynchronous
+``tb_clk``     in   1      south  timebase clock
+``tb_rst_n``   in   1      south  timebase reset, active low, asynchronous
+``cmd_valid``  in   1      west   command valid
+``cmd_ready``  out  1      west   command ready
+``cmd_data``   in   64     west   command word
+``del_valid``  out  1      north  delete record valid
+``del_ready``  in   1      north  delete record ready, feeds only the output buffer
+``del_data``   out  48     north  delete record
+``scan_en``    in   1      south  scan shift enable
+``test_mode``  in   1      south  1 in every test mode
+``scan_in``    in   10     south  scan inputs
+``scan_out``   out  10     south  scan outputs
+=============  ===  =====  =====  =================================================
+
+In functional operation ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is
+ignored. Scan chain ``k`` (0 to 7) runs through the four chains of shard ``k``
+in series, chain 8 holds the top's ``clk`` flops and chain 9 its ``tb_clk``
+flops. ``scan_out[9:8]`` are tied low in the RTL and connected when the chains
+are stitched.
+
+Command port
+------------
+
+A command is transferred at a rising edge of ``clk`` where ``cmd_valid`` and
+``cmd_ready`` are both 1. ``cmd_ready`` does not depend on ``cmd_valid`` or
+``cmd_data`` in the same cycle, and it may fall without a transfer (when the
+ingress buffer waits for a shard credit). The block places no rule on
+``cmd_valid`` and reads ``cmd_data`` only at a transfer. Commands take effect
+in the order in which they are accepted.
+
+=======  =======  ==========================================================
+field    bits     use
+=======  =======  ==========================================================
+opcode   [63:61]  1 insert, 2 refresh, 3 delete, 4 configure
+handle   [60:48]  flow handle
+timeout  [47:34]  idle timeout in ticks, 1 to 16,383 (0 is taken as 1)
+record   [33:0]   bucket index [33:16] and key signature [15:0], insert only
+=======  =======  ==========================================================
+
+Opcodes 0, 5, 6 and 7 are accepted and dropped. A refresh ignores the record
+field, and a delete ignores the timeout and record fields.
+
+A configure command carries the register number in ``cmd_data[52:48]`` and the
+value in ``cmd_data[31:0]``. It is executed at the ingress, so it needs no shard
+credit. Unused bits of the value and other register numbers are ignored. There
+is no read path.
+
+===  =============  ====  =======  =============================================================
+reg  name           bits  reset    effect
+===  =============  ====  =======  =============================================================
+0    tick divider   23:0  156,249  one tick every (divider + 1) timebase steps, so 1 ms at reset
+1    expiry enable  0     1        0 stops the ticks, and delete commands still give records
+===  =============  ====  =======  =============================================================
+
+A write to register 0 also clears the step count toward the next tick, so the
+first tick after it comes (divider + 1) steps later. While expiry is disabled,
+timebase steps are not counted and the step count is held. Ticks already
+pending in a shard are still processed.
+
+Delete port
+-----------
+
+A record is transferred at a rising edge where ``del_valid`` and ``del_ready``
+are both 1. Once ``del_valid`` is high it stays high with ``del_data``
+unchanged until the transfer. The one exception is a core reset, which
+abandons an offered record (see `Resets and initialization`_). ``del_ready``
+may change in any cycle and reaches only the output buffer's enable, so no
+output depends on it in the same cycle.
+
+=========  =======  ==============================================
+field      bits     meaning
+=========  =======  ==============================================
+reason     [47]     0 idle timeout, 1 delete command
+handle     [46:34]  flow handle
+bucket     [33:16]  bucket index stored by the flow's last insert
+signature  [15:0]   key signature stored by the flow's last insert
+=========  =======  ==============================================
+
+Handle hash
+-----------
+
+The top sends a command with handle ``h`` to shard ``H[12:10]`` at local index
+``H[9:0]``, where ``H = twe_hash(h)``. The hash is a bijection on 13 bits, so
+every shard holds exactly 1,024 handles and the shards store no handle. The
+merge recovers the handle as ``twe_unhash({shard, index})``. With ``^`` for
+XOR, shifts kept to 13 bits, and ``rotl5`` and ``rotr5`` the rotations of a
+13-bit value by five places:
+
+* ``twe_hash(h)``: ``m = h ^ (h >> 7)``, ``r = rotl5(m)``, ``H = r ^ (r << 4)``
+* ``twe_unhash(H)``: ``r = H ^ (H << 4) ^ (H << 8) ^ (H << 12)``,
+  ``m = rotr5(r)``, ``h = m ^ (m >> 7)``
+
+Worked values:
+
+==========  ==========  =====  =====
+handle      hash        shard  index
+==========  ==========  =====  =====
+``0x0000``  ``0x0000``  0      0
+``0x0001``  ``0x0220``  0      544
+``0x0002``  ``0x0440``  1      64
+``0x007F``  ``0x11E0``  4      480
+``0x0080``  ``0x1220``  4      544
+``0x0123``  ``0x0631``  1      561
+``0x0ABC``  ``0x078A``  1      906
+``0x1000``  ``0x0510``  1      272
+``0x1FFF``  ``0x19EF``  6      495
+==========  ==========  =====  =====
+
+Handles 0 to 63 fall eight to a shard, and so do the handles of any stride of
+eight, so neither sequential nor strided handles crowd one shard.
+
+Flow commands
+-------------
+
+Each handle is either free or live. After a core reset every handle is free.
+
+=======  ======  ===============================================================
+command  handle  effect
+=======  ======  ===============================================================
+insert   free    becomes live with the command's record and a new deadline
+insert   live    record replaced, relinked with a new deadline, no delete record
+refresh  live    relinked with a new deadline
+refresh  free    dropped
+delete   live    unlinked and freed, record with reason 1 and the stored record
+delete   free    dropped, no record
+=======  ======  ===============================================================
+
+A live flow whose deadline comes due is popped and freed, and gives a record
+with reason 0 and its stored record.
+
+Wheel and deadlines
+-------------------
+
+Each shard keeps the state below. The names are used in the rest of this
+document and in the reference model.
+
+===========  ========  ==============================================================
+state        range     meaning
+===========  ========  ==============================================================
+``T``        14 bits   wheel time, the ticks processed, modulo 16,384
+``p``        0 to 255  pending ticks, received and not yet processed
+cascading    flag      coarse slot ``T[13:8]`` is still being moved to the fine slots
+fine slot    0 to 255  list of flows due at ``T[7:0]`` in the current epoch
+coarse slot  0 to 63   list of flows due in a later epoch, each with a residual
+===========  ========  ==============================================================
+
+An epoch is 256 ticks, and ``T[13:8]`` numbers it. ``T + p`` is the shard's
+real time. After reset ``T``, ``p`` and cascading are 0 and every list is empty.
+
+Ticks and the popper
+~~~~~~~~~~~~~~~~~~~~
+
+A tick increments ``p``. At ``p = 255`` a tick is lost, so a long backlog
+slows the wheel and never makes a flow expire early. The popper works in this
+order:
+
+1. While cascading, it moves each flow of coarse slot ``T[13:8]`` to the fine
+   slot given by its residual. Cascading ends when that coarse slot is empty.
+2. Otherwise it pops every flow of fine slot ``T[7:0]``.
+3. When that slot is empty and ``p > 0``, it sets ``T = T + 1`` and
+   ``p = p - 1``. If the new ``T[7:0]`` is 0, cascading starts.
+
+A pop or a delete needs an expiry credit (see `Shard ports`_), so the popper
+stops while the merge is full, and ticks then pile up in ``p``. Advancing ``T``
+leaves ``T + p`` unchanged.
+
+Deadline placement
+~~~~~~~~~~~~~~~~~~
+
+An insert or refresh with timeout ``t`` gets its deadline from the ``T``,
+``p`` and cascading flag of the cycle in which it is admitted in its shard::
+
+    reach = 16,383                     while cascading (T[7:0] is then 0)
+    reach = 16,639 - T[7:0]            otherwise
+    D     = T + min(p + t, reach)      modulo 16,384
+
+``T + reach`` is the last tick of the 64th epoch ahead of ``T``, or of the
+63rd while coarse slot ``T[13:8]`` is being cascaded, so a flow never joins
+the list under cascade. The flow goes to fine slot ``D[7:0]`` when
+``T[7:0] + min(p + t, reach) < 256``, and otherwise to coarse slot ``D[13:8]``
+with residual ``D[7:0]``. The coarse slot of the current epoch is empty once
+its cascade has ended and is next cascaded 64 epochs later, so it takes the
+deadlines that wrap onto it. Because ``D > T``, a new flow never lands in the
+fine slot being drained.
+
+The clamp to the reach shortens a timeout only when ``p + t`` exceeds it,
+which needs pending ticks and a timeout above 16,128. It then shortens by at
+most ``p - 1`` ticks outside a cascade and ``p`` during one. With ``p = 0``
+no timeout is ever shortened.
+
+Worked examples, with ``T`` and ``D`` in hexadecimal and coarse placements
+written as slot/residual:
+
+======  ===  ======  =========  ======  ============  =========  ===================================
+T       p    t       cascading  D       placed        shortened  note
+======  ===  ======  =========  ======  ============  =========  ===================================
+0x0100  3    10      no         0x010D  fine 0x0D     0          due at T = 0x010D
+0x0180  0    127     no         0x01FF  fine 0xFF     0          last fine case of this epoch
+0x0180  0    128     no         0x0200  coarse 2/00   0          to fine slot 0 at T = 0x0200
+0x00FF  0    1       no         0x0100  coarse 1/00   0          end of epoch, due at the next tick
+0x0123  0    16,383  no         0x0122  coarse 1/22   0          current epoch's slot, cascaded 64
+                                                                 epochs later (R1)
+0x0200  255  300     no         0x042B  coarse 4/2B   0          the backlog counts (R6)
+0x00FF  255  16,383  no         0x00FF  coarse 0/FF   254        reach 16,384
+0x1200  1    16,383  yes        0x11FF  coarse 17/FF  1          clamp during the cascade (C1)
+0x1200  1    16,383  no         0x1200  coarse 18/00  0          the same once the cascade has ended
+0x0000  0    16,383  no         0x3FFF  coarse 63/FF  0          first epoch after reset
+======  ===  ======  =========  ======  ============  =========  ===================================
+
+Without the clamp, the row with reach 16,384 would give ``D = 0x01FD`` on
+coarse slot 1, which is cascaded at the next epoch, and the flow would expire
+16,384 ticks early. In the C1 row the unclamped ``T + 16,384`` would put the
+flow on coarse slot 18 with residual 0, the list being cascaded, and it would
+expire at once.
+
+Expiry window
+~~~~~~~~~~~~~
+
+Counting the ticks that reach its shard after admission, a flow inserted or
+refreshed with timeout ``t`` is due at tick ``min(p + t, reach) - p``, and its
+record never leaves earlier. For ``t`` up to 16,128 that is exactly ``t``
+ticks. Lost ticks only delay expiry, and so do a popper backlog and a low
+``del_ready``.
+
+A command is admitted in its shard at most 256 ``clk`` cycles after it was
+accepted. With ``del_ready`` held high and no commands waiting, a shard whose
+due slot holds ``k`` flows has sent their records within ``40 + 6k`` cycles of
+the tick that made them due, and a cascade of ``m`` flows ahead of that drain
+adds up to ``6m`` cycles.
+
+Throughput and commit
+---------------------
+
+============  ================================================
+path          rate
+============  ================================================
+command port  one command per cycle with hashed handles
+one shard     one command per four cycles alongside expiry
+delete port   one record per cycle while ``del_ready`` is high
+============  ================================================
+
+A refresh accepted at cycle 0 that meets no contention in its shard has
+written every node it changes to the node store by cycle 11, even with all
+four nodes in one bank. An assertion in the shard checks this on every run.
+
+Where requests meet
+-------------------
+
+A shard admits one operation at a time through its hazard tracker. Commands,
+pops and cascade moves that touch the same node or list head take effect in
+the order of admission. Commands on one handle always go to one shard and are
+admitted in acceptance order. The table gives the outcome wherever the order
+of admission can be seen, or says that it cannot.
+
+========================================  ==========================================================
+case                                      outcome
+========================================  ==========================================================
+two commands on one handle                as if executed in acceptance order
+refresh against the pop of its flow       either the pop wins (record with reason 0, refresh
+                                          dropped, handle free) or the refresh wins (no record, new
+                                          deadline)
+delete against the pop of its flow        exactly one record with the stored record, reason 0 if the
+                                          pop wins and 1 if the delete wins
+insert against the pop of its flow        either one record (reason 0, old record) and a new flow,
+                                          or no record and the flow relinked, both ending with a
+                                          live flow that has the new record and deadline
+insert after a pop or delete of its flow  the earlier record carries the old bucket record, because
+                                          the pop or delete owns the handle until it has read it
+                                          (C2)
+operations on neighbours in one list      order free, each flow ends on its own list
+two commands joining one list             order free, both flows end on that list
+command against the cascade of its flow   order free, the flow gets the command's deadline
+command during a cascade                  deadline clamped as above, so the flow never joins the
+                                          list under cascade (C1)
+refresh onto the list the flow is on      links kept and only the flow's own word rewritten (R2)
+command against a tick                    a tick in the admission cycle counts after the command
+========================================  ==========================================================
+
+For a command on a flow that is due or nearly due, the testbench must accept
+either outcome when the command is accepted later than 256 cycles before the
+due tick reaches the shards, and until the flow's record has been transferred.
+A command accepted earlier always wins. A command accepted after the record
+has been transferred meets a free handle.
+
+Record order
+~~~~~~~~~~~~
+
+Records of one shard leave in the order in which the shard produced them. The
+popper drains slot ``T`` before it advances, so one shard's timeout records
+come in order of deadline, and the order within one deadline is free. The
+order between shards is free. The merge is round-robin, so while ``del_ready``
+is high, at most nine records leave ahead of a record that has reached the
+head of its shard's buffer (one from each other shard and the two in the
+output buffer).
+
+Shard ports
+-----------
+
+Every shard port is registered inside the shard, and the top registers its
+end of every shard port next to the shard. The eight shards see the same
+``tick`` and ``rst_n`` in the same cycle.
+
+==============  ===  =====  ==============================================================
+port            dir  width  meaning
+==============  ===  =====  ==============================================================
+``clk``         in   1      core clock
+``rst_n``       in   1      synchronous reset, active low, from the top's distribution
+``tick``        in   1      one-cycle pulse per wheel tick
+``req_valid``   in   1      request valid, sent only with a request credit
+``req_data``    in   60     request
+``req_credit``  out  1      one-cycle pulse for each command-queue entry freed
+``exp_valid``   out  1      expiry record valid, sent only with an expiry credit
+``exp_data``    out  45     expiry record
+``exp_credit``  in   1      one-cycle pulse for each merge buffer entry freed
+``init_done``   out  1      low in reset and during initialization, then high
+``scan_en``     in   1      scan shift enable and the clock gates' test enable
+``test_mode``   in   1      1 in test modes, and with ``scan_en`` it holds the macros idle
+``scan_in``     in   4      four chains
+``scan_out``    out  4      tied low in the RTL, connected by the stitching
+==============  ===  =====  ==============================================================
+
+=======  =======  ===============================================================
+request  bits     use
+=======  =======  ===============================================================
+op       [59:58]  0 insert, 1 refresh, 2 delete (3 is never sent, and is dropped)
+index    [57:48]  local index ``H[9:0]``
+timeout  [47:34]  1 to 16,383, since the top has already turned 0 into 1
+record   [33:0]   bucket record, used by an insert only
+=======  =======  ===============================================================
+
+=============  =======  ================================
+expiry record  bits     use
+=============  =======  ================================
+reason         [44]     0 idle timeout, 1 delete command
+index          [43:34]  local index
+record         [33:0]   stored bucket record
+=============  =======  ================================
+
+Request credits
+~~~~~~~~~~~~~~~
+
+The ingress holds one counter per shard, set to 8 (the queue depth) while
+the distributed reset is asserted. Sending a request takes a credit, each
+``req_credit`` pulse returns one, and no request is sent at zero. A shard
+accepts every request that arrives, so a request beyond its eight queue
+entries is a protocol error, which an assertion checks in the shard. A shard
+ignores ``req_valid`` while its ``rst_n`` is low, and the top sends no request
+before ``cmd_ready`` has first risen after reset.
+
+Expiry credits
+~~~~~~~~~~~~~~
+
+Each shard holds a counter set to 4 in reset, the depth of its record buffer
+in the merge. A pop or a delete is admitted only when it can reserve a
+credit, and sending the record takes it. Each ``exp_credit`` pulse, given when
+the merge forwards an entry from that buffer, returns one. A shard ignores
+``exp_credit`` while its ``rst_n`` is low.
+
+Timebase and ticks
+------------------
+
+The timebase counter is a Gray-coded counter of at least 4 bits in the
+``tb_clk`` domain, and it steps once every ``tb_clk`` cycle. The ``clk`` domain
+samples it through two synchronizer stages. A sampled value one step ahead of
+the last counted value is counted only when the next sample confirms it, and
+any other change is taken as the new reference without counting, so a
+timebase reset cannot fake a step. After a core reset the first stable sample
+is taken as the reference.
+
+Confirmed steps are counted toward the next tick, and every (divider + 1)
+steps one ``tick`` pulse goes to all eight shards. The pulse reaches the shards
+at most 10 ``clk`` cycles after the ``tb_clk`` edge of the step that completed
+the count. Ticks are at least 5 ``clk`` cycles apart, since a step lasts 5.76
+cycles.
+
+Resets and initialization
+-------------------------
+
+Both resets may be asserted and released at any time, in any phase of either
+clock and in any order.
+
+A core reset (``rst_n``) clears the top and every shard. Every handle becomes
+free without a record, the configuration registers return to their reset
+values, the step count toward the next tick is cleared, and records waiting in
+the merge are abandoned. The timebase counter keeps counting.
+
+A timebase reset (``tb_rst_n``) clears the timebase counter. No tick is
+produced while it is held, and the jump to zero is not counted. Wheels,
+flows, configuration, the step count and both ports carry on, and ticks resume
+with the steps that follow the release.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 4 ``clk`` cycles, and ``tb_rst_n`` for at
+least 4 ``tb_clk`` cycles. Both resets are synchronized on both edges by two
+flops, and a first sample taken as the pin falls can be either value, so one
+clean low sample needs 2 cycles. Once the synchronized core reset has been
+low for one cycle, the stretch in the top holds the reset on its own, so the
+pipelines, credit loops and the ``init_done`` return are cleared by the
+distributed reset and not by the length of ``rst_n``. We ask for 4 cycles so
+that the pin stays low through the port closing below (3 edges) plus the
+uncertain first sample, and a testbench sees both ports closed before a reset
+of minimum length ends. For ``tb_rst_n`` the 2 cycles of synchronization are
+followed by at least 2 ``tb_clk`` cycles in which the counter stands at zero,
+which the ``clk`` side samples at least 10 times and takes as its new
+reference.
+
+Port closing and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counting from the first ``clk`` rising edge at which ``rst_n`` is sampled low,
+``cmd_ready`` and ``del_valid`` are low after the third edge. Both fall from
+``clk``-domain registers, so they never change between edges. The reset
+distributed to the top units and the shards is asserted only after both ports
+have closed, so no transfer is accepted while the logic behind a port is in
+reset. Commands accepted before the port closed are cleared with the rest of
+the state, and a record offered and not taken is abandoned.
+
+The distributed reset is stretched past its own distribution and the
+``init_done`` return. After its release each shard clears its head tables and
+node live bits in 256 cycles (four node banks in parallel) and raises
+``init_done``. ``cmd_ready`` rises only when all eight shards have raised
+``init_done`` after having been seen low since the reset, and it rises no
+earlier than 256 and no later than 320 ``clk`` cycles after ``rst_n`` rises.
+``del_valid`` stays low until the first record.
+
+Test modes
+----------
+
+In scan shift ``scan_en`` and ``test_mode`` are 1, both clocks run at
+100 MHz, and every flop except the reset and timebase synchronizers is on a
+chain. With ``test_mode`` high the reset synchronizers are bypassed, so
+``rst_n`` and ``tb_rst_n`` act directly, and the memory macros are held idle
+while ``scan_en`` is also high. Port values in test modes carry no function.

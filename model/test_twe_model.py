@@ -1,0 +1,378 @@
+"""Tests of the reference model against doc/interface.rst and the review cases."""
+
+import pathlib
+import shutil
+import subprocess
+
+import pytest
+
+import twe_model as m
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+# Hash
+
+def test_hash_is_a_bijection():
+    images = [m.twe_hash(handle) for handle in range(8192)]
+    assert sorted(images) == list(range(8192))
+    assert all(m.twe_unhash(m.twe_hash(handle)) == handle for handle in range(8192))
+
+
+@pytest.mark.parametrize('handle, hashed, shard, index', [
+    (0x0000, 0x0000, 0, 0),
+    (0x0001, 0x0220, 0, 544),
+    (0x0002, 0x0440, 1, 64),
+    (0x007F, 0x11E0, 4, 480),
+    (0x0080, 0x1220, 4, 544),
+    (0x0123, 0x0631, 1, 561),
+    (0x0ABC, 0x078A, 1, 906),
+    (0x1000, 0x0510, 1, 272),
+    (0x1FFF, 0x19EF, 6, 495),
+])
+def test_hash_worked_values(handle, hashed, shard, index):
+    assert m.twe_hash(handle) == hashed
+    assert (hashed >> 10, hashed & 0x3FF) == (shard, index)
+
+
+def test_hash_spreads_small_and_strided_handles():
+    for handles in (range(64), range(0, 8192, 8)):
+        counts = [0] * 8
+        for handle in handles:
+            counts[m.twe_hash(handle) >> 10] += 1
+        assert len(set(counts)) == 1
+
+
+HASH_BENCH = """
+module hash_dump;
+  import twe_pkg::*;
+  initial begin
+    for (int value = 0; value < 8192; value++) begin
+      $display("%0d %0d %0d", value, twe_hash(13'(value)), twe_unhash(13'(value)));
+    end
+    $finish;
+  end
+endmodule
+"""
+
+
+def test_hash_matches_the_package(tmp_path):
+    """The package's twe_hash and twe_unhash, run in Verilator, equal the model's."""
+    verilator = shutil.which('verilator')
+    assert verilator, 'verilator is not on PATH'
+    bench = tmp_path / 'hash_dump.sv'
+    bench.write_text(HASH_BENCH)
+    build = subprocess.run(
+        [verilator, '--binary', '-Wno-fatal', '--top-module', 'hash_dump', '-j', '4',
+         '--Mdir', str(tmp_path / 'obj'), str(ROOT / 'rtl/common/twe_pkg.sv'), str(bench)],
+        capture_output=True, text=True, timeout=300)
+    assert build.returncode == 0, build.stderr[-2000:]
+    run = subprocess.run([str(tmp_path / 'obj' / 'Vhash_dump')],
+                         capture_output=True, text=True, timeout=60)
+    assert run.returncode == 0, run.stderr[-2000:]
+    rows = [line.split() for line in run.stdout.splitlines() if line[:1].isdigit()]
+    assert len(rows) == 8192
+    for value, hashed, unhashed in rows:
+        assert int(hashed) == m.twe_hash(int(value))
+        assert int(unhashed) == m.twe_unhash(int(value))
+
+
+# Placement
+
+@pytest.mark.parametrize('wheel_time, pending, timeout, cascading, deadline, level, slot, residual, shortened', [
+    (0x0100, 3, 10, False, 0x010D, m.FINE, 0x0D, 0, 0),
+    (0x0180, 0, 127, False, 0x01FF, m.FINE, 0xFF, 0, 0),
+    (0x0180, 0, 128, False, 0x0200, m.COARSE, 2, 0x00, 0),
+    (0x00FF, 0, 1, False, 0x0100, m.COARSE, 1, 0x00, 0),
+    (0x0123, 0, 16383, False, 0x0122, m.COARSE, 1, 0x22, 0),
+    (0x0200, 255, 300, False, 0x042B, m.COARSE, 4, 0x2B, 0),
+    (0x00FF, 255, 16383, False, 0x00FF, m.COARSE, 0, 0xFF, 254),
+    (0x1200, 1, 16383, True, 0x11FF, m.COARSE, 17, 0xFF, 1),
+    (0x1200, 1, 16383, False, 0x1200, m.COARSE, 18, 0x00, 0),
+    (0x0000, 0, 16383, False, 0x3FFF, m.COARSE, 63, 0xFF, 0),
+])
+def test_placement_worked_examples(wheel_time, pending, timeout, cascading,
+                                   deadline, level, slot, residual, shortened):
+    spot = m.place(wheel_time, pending, timeout, cascading)
+    assert spot == m.Placement(deadline, level, slot, residual, shortened)
+
+
+def test_timeout_zero_is_taken_as_one():
+    assert m.place(0x0010, 0, 0, False) == m.place(0x0010, 0, 1, False)
+
+
+def ticks_until_pop(wheel_time, cascading, spot):
+    """Walk the wheel as the popper does and count ticks until the flow is popped."""
+    if spot.level == m.COARSE:
+        # The slot under cascade is taken now, any other at the start of its next epoch.
+        epoch = wheel_time >> 8
+        if cascading and spot.slot == epoch:
+            epochs = 0
+        else:
+            epochs = (spot.slot - epoch) % 64 or 64
+        return epochs * 256 - (wheel_time & 0xFF) + spot.residual
+    assert spot.slot > wheel_time & 0xFF, 'fine slot already drained'
+    return spot.slot - (wheel_time & 0xFF)
+
+
+@pytest.mark.parametrize('timeout', [1, 2, 127, 255, 256, 257, 4096, 16127, 16128, 16129,
+                                     16130, 16200, 16382, 16383])
+def test_every_position_and_backlog(timeout):
+    """Over every T[7:0] and p, a flow is popped at T + min(p + t, reach), never before T + p + t - p."""
+    for cascading in (False, True):
+        for low in ((0,) if cascading else range(256)):
+            wheel_time = 0x2A00 | low
+            for pending in range(256):
+                spot = m.place(wheel_time, pending, timeout, cascading)
+                span = ticks_until_pop(wheel_time, cascading, spot)
+                assert span == pending + timeout - spot.shortened
+                assert (wheel_time + span) % m.WHEEL == spot.deadline
+                assert spot.shortened <= (pending if cascading else max(pending - 1, 0))
+                if timeout <= 16128 or pending == 0:
+                    assert spot.shortened == 0
+                if cascading:
+                    assert not (spot.level == m.COARSE and spot.slot == wheel_time >> 8)
+
+
+def test_due_window():
+    assert m.due_window(300) == (300, 300)
+    assert m.due_window(16128) == (16128, 16128)
+    assert m.due_window(16129) == (16128, 16129)
+    assert m.due_window(16383) == (16128, 16383)
+    assert m.due_window(16383, pending_max=0) == (16383, 16383)
+
+
+# Shard simulations
+
+def advance_to(shard, wheel_time):
+    while shard.wheel_time != wheel_time:
+        shard.tick()
+        shard.settle()
+
+
+def run_ticks(shard, count):
+    pops = []
+    for _ in range(count):
+        shard.tick()
+        shard.settle()
+        pops += shard.sent
+        shard.credits += len(shard.sent)
+        shard.sent = []
+    return pops
+
+
+def naive_place(wheel_time, pending, timeout, cascading):
+    """Placement before R1 and R6: deadline from T alone, fine when D is in T's epoch."""
+    deadline = (wheel_time + timeout) % m.WHEEL
+    if deadline >> 8 == wheel_time >> 8:
+        return m.Placement(deadline, m.FINE, deadline & 0xFF, 0, 0)
+    return m.Placement(deadline, m.COARSE, deadline >> 8, deadline & 0xFF, 0)
+
+
+def early_expiries(shard, low):
+    """Insert flows with timeouts 16,128 to 16,383 at T[7:0] = low and list those popped early."""
+    advance_to(shard, 0x0100 | low)
+    for index, timeout in enumerate(range(16128, 16384)):
+        shard.request(m.REQ_INSERT, index, timeout, timeout)
+        shard.settle()
+    pops = run_ticks(shard, 16384)
+    start = shard.ticks_received - 16384
+    assert len(pops) == 256
+    return [(pop.record, pop.tick - start) for pop in pops if pop.tick - start != pop.record]
+
+
+@pytest.mark.parametrize('low', [1, 0x23, 0x80, 0xFF])
+def test_r1_long_timeouts_expire_on_time(low):
+    assert early_expiries(m.Shard(), low) == []
+
+
+def test_r1_check_catches_the_old_rule():
+    wrong = early_expiries(m.Shard(placement=naive_place), 0x23)
+    assert wrong, 'the check passed the old placement rule'
+    assert min(elapsed - timeout for timeout, elapsed in wrong) == -16128
+
+
+def same_list_refresh(shard, second):
+    shard.request(m.REQ_INSERT, 7, 60, 0x77)
+    if second:
+        shard.request(m.REQ_INSERT, 9, 60, 0x99)
+    shard.settle()
+    for _ in range(3):
+        shard.request(m.REQ_REFRESH, 7, 60)
+        shard.settle()
+        shard.check_lists()
+    return run_ticks(shard, 61)
+
+
+@pytest.mark.parametrize('second', [False, True])
+def test_r2_refresh_onto_its_own_list(second):
+    pops = same_list_refresh(m.Shard(), second)
+    assert sorted(pop.index for pop in pops) == ([7, 9] if second else [7])
+
+
+@pytest.mark.parametrize('second', [False, True])
+def test_r2_check_catches_the_full_relink(second):
+    with pytest.raises(AssertionError):
+        same_list_refresh(m.Shard(same_list_rule=False), second)
+
+
+def backlog_refresh(block, placement_shard):
+    """Hold del_ready low over 1,000 ticks, refresh one flow with t = 300, and release."""
+    handles = [h for h in range(8192) if m.twe_hash(h) >> 10 == placement_shard][:11]
+    due_soon, refreshed = handles[:10], handles[10]
+    shard = block.shards[placement_shard]
+    block.accept(m.command_word(m.CMD_INSERT, refreshed, 16000, 0x1234))
+    for handle in due_soon:
+        block.accept(m.command_word(m.CMD_INSERT, handle, 5, handle))
+    block.settle()
+    block.del_ready = False
+    for _ in range(1000):
+        block.tick()
+        block.settle()
+    assert shard.pending == 255 and shard.ticks_lost > 0
+    block.accept(m.command_word(m.CMD_REFRESH, refreshed, 300))
+    block.settle()
+    refreshed_at = shard.ticks_received
+    block.del_ready = True
+    block.settle()
+    for _ in range(700):
+        block.tick()
+        block.settle()
+        for word in block.take_records():
+            reason, handle, record = m.split_delete_word(word)
+            if handle == refreshed:
+                return shard.ticks_received - refreshed_at
+    return None
+
+
+def test_r6_backlog_never_expires_a_flow_early():
+    assert backlog_refresh(m.Block(), 3) == 300
+
+
+def test_r6_check_catches_deadlines_from_the_lagging_wheel():
+    assert backlog_refresh(m.Block(placement=naive_place), 3) < 300
+
+
+def cascade_clamp(placement):
+    """C1: a timeout of 16,383 admitted with p = 1 while coarse slot 18 is cascading."""
+    shard = m.Shard(placement=placement)
+    advance_to(shard, 0x1100)
+    for index in range(6):
+        shard.request(m.REQ_INSERT, index, 256 + 10 * index, index)
+        shard.settle()
+    while shard.wheel_time != 0x11FF:
+        shard.tick()
+        shard.settle()
+    shard.tick()
+    while shard.wheel_time != 0x1200:
+        assert shard.popper_step()
+    assert shard.cascading
+    assert shard.popper_step()
+    shard.tick()
+    assert shard.cascading and shard.pending == 1
+    shard.request(m.REQ_INSERT, 500, 16383, 0x500)
+    assert shard.admit_command()
+    admitted = shard.ticks_received
+    spot = shard.admitted_at[500][1]
+    shard.settle()
+    pops = run_ticks(shard, 16384)
+    elapsed = [pop.tick - admitted for pop in pops if pop.index == 500]
+    return spot, elapsed
+
+
+def test_c1_cascade_clamp():
+    spot, elapsed = cascade_clamp(m.place)
+    assert (spot.level, spot.slot, spot.residual, spot.shortened) == (m.COARSE, 17, 0xFF, 1)
+    assert elapsed == [16382]
+
+
+def test_c1_check_catches_the_missing_clamp():
+    def no_cascade_clamp(wheel_time, pending, timeout, cascading):
+        return m.place(wheel_time, pending, timeout, False)
+    spot, elapsed = cascade_clamp(no_cascade_clamp)
+    assert (spot.level, spot.slot, spot.residual) == (m.COARSE, 18, 0)
+    assert elapsed == [0]
+
+
+# Block behaviour
+
+def test_commands_and_records():
+    block = m.Block()
+    block.accept(m.config_word(0, 0))
+    block.accept(m.command_word(m.CMD_INSERT, 0x0123, 3, 0x2_ABCD))
+    block.accept(m.command_word(m.CMD_INSERT, 0x1FFF, 0, 0x1_0001))
+    block.accept(m.command_word(m.CMD_REFRESH, 0x0AAA, 5))
+    block.accept(m.command_word(m.CMD_DELETE, 0x0BBB))
+    block.accept(m.command_word(0, 0x0123, 1))
+    block.accept(m.command_word(7, 0x0123, 1))
+    block.accept(m.command_word(m.CMD_DELETE, 0x1FFF, 99, 0x3FFFF))
+    block.settle()
+    assert block.take_records() == [m.delete_word(1, 0x1FFF, 0x1_0001)]
+    block.timebase_step(2)
+    block.settle()
+    assert block.take_records() == []
+    block.timebase_step(1)
+    block.settle()
+    assert block.take_records() == [m.delete_word(0, 0x0123, 0x2_ABCD)]
+
+
+def test_c2_insert_after_pop_reports_the_old_record():
+    block = m.Block()
+    block.accept(m.command_word(m.CMD_INSERT, 0x0042, 2, 0xAAAA))
+    block.settle()
+    block.tick()
+    block.tick()
+    block.settle()
+    block.accept(m.command_word(m.CMD_INSERT, 0x0042, 9, 0xBBBB))
+    block.accept(m.command_word(m.CMD_DELETE, 0x0042))
+    block.settle()
+    assert block.take_records() == [m.delete_word(0, 0x0042, 0xAAAA),
+                                    m.delete_word(1, 0x0042, 0xBBBB)]
+
+
+def test_insert_on_a_live_handle_replaces_the_record():
+    block = m.Block()
+    block.accept(m.command_word(m.CMD_INSERT, 0x0100, 10, 0x1111))
+    block.accept(m.command_word(m.CMD_INSERT, 0x0100, 4, 0x2222))
+    block.settle()
+    for _ in range(4):
+        block.tick()
+    block.settle()
+    assert block.take_records() == [m.delete_word(0, 0x0100, 0x2222)]
+
+
+def test_configuration_and_enable():
+    block = m.Block()
+    block.accept(m.config_word(0, 3))
+    block.accept(m.command_word(m.CMD_INSERT, 5, 2, 5))
+    block.settle()
+    block.timebase_step(4)
+    block.accept(m.config_word(1, 0))
+    block.timebase_step(100)
+    block.accept(m.config_word(1, 1))
+    block.timebase_step(3)
+    block.settle()
+    assert block.take_records() == []
+    block.timebase_step(1)
+    block.settle()
+    assert block.take_records() == [m.delete_word(0, 5, 5)]
+    block.accept(m.config_word(0, 1))
+    assert block.steps == 0
+    block.accept(m.config_word(9, 0))
+    assert (block.divider, block.enable) == (1, 1)
+
+
+def test_merge_is_round_robin():
+    block = m.Block()
+    per_shard = {}
+    for handle in range(8192):
+        per_shard.setdefault(m.twe_hash(handle) >> 10, []).append(handle)
+    for shard in range(8):
+        for handle in per_shard[shard][:3]:
+            block.accept(m.command_word(m.CMD_INSERT, handle, 1, handle))
+    block.settle()
+    block.tick()
+    block.settle()
+    shards = [m.twe_hash(m.split_delete_word(word)[1]) >> 10 for word in block.take_records()]
+    assert len(shards) == 24
+    assert all(len(set(shards[start:start + 8])) == 8 for start in range(0, 24, 8))
