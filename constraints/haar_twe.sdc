@@ -1,0 +1,141 @@
+# Top level haar_twe, in ps and fF
+#
+# SIGNOFF_MODE selects func or shift. The flow runs without it: functional
+# clocks with scan_en left free, so that the shift paths get their hold
+# repair and scan_en its buffer tree.
+
+source /opt/signoff/sdc.tcl
+
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "haar_twe.sdc: unknown mode $mode"
+}
+
+# Clocks: both ports run at 100 MHz while scan shifts
+set core_period 1111
+set timebase_period 6400
+if {$mode eq "shift"} {
+  set core_period 10000
+  set timebase_period 10000
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name tb_clk -period $timebase_period [get_ports tb_clk]
+set_clock_uncertainty -setup 35 [get_clocks {clk tb_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk tb_clk}]
+
+# Timebase crossing
+#
+# The Gray-coded timebase counter reaches clk only through two-flop
+# synchronizers, and a step counts only when the next sample confirms it. The
+# bound keeps every bit's path under one core period, so the bits of one step
+# land in the same or the next sample and no sample sees two steps at once.
+set_max_delay -ignore_clock_latency -from [get_clocks tb_clk] -to [get_clocks clk] 1000
+# The clocks are asynchronous, so a hold check between them means nothing; the bound above stays.
+set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
+
+# Test controls
+if {$mode eq "func"} {
+  # Functional mode holds the scan muxes on their data inputs and the macros out of their scan hold.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode runs with the reset bypasses of the synchronizers off.
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "flow"} {
+  # The flow holds test_mode low. It only switches the reset bypasses, which shift mode times, and
+  # left free it would time the timebase reset's bypass against clk.
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "shift"} {
+  # Shift mode holds every scan mux on its scan input and the macros idle.
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode drives the resets straight from their pins, past the synchronizers.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers and loads
+set command_in [get_ports {cmd_valid cmd_data[*]}]
+set delete_out [get_ports {del_valid del_data[*]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set resets [get_ports {rst_n tb_rst_n}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk tb_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 4.0 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAM macros that stand in the top itself have a typical view only, so they take 10% on each side.
+# The shards bring views of every corner.
+set typical_only [get_lib_cells -quiet */fakeram*]
+if {[llength $typical_only] > 0} {
+  set_timing_derate -early 0.90 -cell_delay $typical_only
+  set_timing_derate -late 1.10 -cell_delay $typical_only
+}
+
+set core_outside [at_mean_arrival clk]
+set timebase_outside [at_mean_arrival tb_clk]
+
+# Command port: the lookup result crosses the die after its hash compare.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $command_in
+  set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports cmd_ready]
+} else {
+  set_input_delay {*}$core_outside -max 720 $command_in
+  set_output_delay {*}$core_outside -max 720 [get_ports cmd_ready]
+}
+set_input_delay {*}$core_outside -min 0 $command_in
+set_output_delay {*}$core_outside -min 0 [get_ports cmd_ready]
+
+# Delete port to the flow-table update engine
+if {$mode eq "shift"} {
+  set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $delete_out
+  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports del_ready]
+} else {
+  set_output_delay {*}$core_outside -max 500 $delete_out
+  set_input_delay {*}$core_outside -max 500 [get_ports del_ready]
+}
+set_output_delay {*}$core_outside -min 0 $delete_out
+set_input_delay {*}$core_outside -min 0 [get_ports del_ready]
+
+# Resets
+if {$mode eq "shift"} {
+  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+  set_input_delay {*}$timebase_outside -max [expr {0.5 * $timebase_period}] [get_ports tb_rst_n]
+  set_input_delay {*}$timebase_outside -min 0 [get_ports tb_rst_n]
+} else {
+  set_input_delay {*}$core_outside 0 [get_ports rst_n]
+  set_input_delay {*}$timebase_outside 0 [get_ports tb_rst_n]
+  # Both resets are asynchronous to every clock and meet a synchronizer first. The bound keeps the
+  # wire from the pin to the synchronizer short, so that the reset reaches every stage in one cycle.
+  set_max_delay -ignore_clock_latency -from $resets 500
+  # An asynchronous input has no hold relation to the clock; its bound above stays.
+  set_false_path -hold -from $resets
+}
+
+# Scan ports: chains 0 to 8 on clk, chain 9 on tb_clk
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$timebase_outside -max [expr {0.5 * $timebase_period}] [get_ports {scan_in[9]}]
+set_input_delay {*}$timebase_outside -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$timebase_outside -max [expr {0.5 * $timebase_period}] [get_ports {scan_out[9]}]
+set_output_delay {*}$timebase_outside -min 0 [get_ports {scan_out[9]}]
+
+# Test controls
+if {$mode eq "flow"} {
+  # The flow times scan_en at the functional clock only to build its buffer tree and repair hold on
+  # the shift paths. Its real budget is that of shift mode.
+  set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
+} else {
+  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_en test_mode}]
+}
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]

@@ -1,0 +1,85 @@
+# Shard partition twe_shard, in ps and fF
+#
+# SIGNOFF_MODE selects func or shift. The flow runs without it: functional
+# clocks with scan_en and test_mode left free, so that the shift paths get
+# their hold repair and scan_en its buffer tree.
+
+source /opt/signoff/sdc.tcl
+
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {flow func shift}} {
+  error "twe_shard.sdc: unknown mode $mode"
+}
+
+# Core clock
+set period 1111
+if {$mode eq "shift"} {
+  set period 10000
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test controls
+if {$mode eq "func"} {
+  # Functional mode holds the scan muxes on their data inputs and the macros out of their scan hold.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode runs with the test bypasses off.
+  set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "shift"} {
+  # Shift mode holds every scan mux on its scan input and the macros idle.
+  set_case_analysis 1 [get_ports scan_en]
+  # Shift mode runs with the test bypasses on.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers and loads
+set inputs [get_ports {rst_n tick req_valid req_data[*] exp_credit scan_en test_mode scan_in[*]}]
+set outputs [get_ports {req_credit exp_valid exp_data[*] init_done scan_out[*]}]
+# The block's timing views are written without drivers, since a timing model
+# would count the driver of the clock port into every arc.
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
+}
+set_load 4.0 $outputs
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take 10% on each side.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Boundary budgets
+#
+# Each shard port has a register inside the shard at the pin and another in
+# the spine next to the shard. An input leaves the shard 35% of the cycle,
+# more than a pin-to-flop path needs, and gives the top 65% for its dispatch
+# register, the wire through the channel and the skew between the two trees.
+# An output keeps 65% inside for the register, the output buffer and the
+# route from the output register to the pin, and leaves 35% to the top's
+# capture register beside the shard.
+set outside [at_mean_arrival clk]
+
+# Request, expiry, control and scan inputs
+set_input_delay {*}$outside -max [expr {0.65 * $period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# The flow times scan_en and test_mode at the functional clock only to build
+# their buffer trees and repair hold on the shift paths. Their real budget is
+# that of shift mode, so the flow gives them no outside delay.
+if {$mode eq "flow"} {
+  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+}
+
+# Request credit, expiry records, init_done and scan outputs
+set_output_delay {*}$outside -max [expr {0.35 * $period}] $outputs
+set_output_delay {*}$outside -min 0 $outputs

@@ -1,0 +1,7 @@
+# Picture of a placed DEF (IMAGE_DEF) as IMAGE_FILE, with the LEFs in LEFS
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+gui::set_display_controls "Nets/*" visible false
+save_image -resolution 0.05 $::env(IMAGE_FILE)
