@@ -1,0 +1,73 @@
+# Top level: synthesis through placement, from the project's root
+#   make -f flow/haar_twe/Makefile synth | floorplan | place | defs | report | layout_image | check_chains
+
+DESIGN := haar_twe
+BUILD := build/flow_top
+SDC_FILE ?= constraints/haar_twe.sdc
+FLOW_CONFIG := flow/haar_twe/config.mk
+FLOORPLAN_SIZE := flow/haar_twe/floorplan.py
+FLOORPLAN_ARGS = --tcl $(BUILD)/haar_twe_plan.tcl
+
+# The shard is a black box here, read from its abstract (LEF and slow-corner Liberty)
+SHARD_VIEWS ?= build/flow_shard/abstract
+MACROS := twe_shard
+MACRO_LEFS := $(abspath $(SHARD_VIEWS)/twe_shard.lef)
+MACRO_LIBS := $(abspath $(SHARD_VIEWS)/twe_shard.lib)
+BLACKBOXES := twe_shard
+
+PACKAGES := rtl/common/twe_pkg.sv
+RTL_FILES := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/common/*.sv)) $(wildcard rtl/top/*.sv)
+
+FLOW_INPUTS := $(FLOW_CONFIG) $(FLOORPLAN_SIZE) $(MACRO_LEFS) $(MACRO_LIBS) \
+  flow/haar_twe/pins.tcl flow/haar_twe/macro_place.tcl flow/haar_twe/tapcell.tcl flow/haar_twe/pdn.tcl \
+  flow/common/scan_swap.tcl flow/haar_twe/anchors.tcl flow/haar_twe/post_global_place.tcl \
+  flow/haar_twe/scan_stitch.tcl
+
+include tools/flow.mk
+
+ORFS += SHARD_LEF=$(firstword $(MACRO_LEFS)) SHARD_LIB=$(firstword $(MACRO_LIBS))
+
+# A DEF beside every stage's database
+STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+  3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place
+
+.PHONY: defs
+defs: $(RESULTS)/3_place.odb
+	for stage in $(STAGES); do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) STAGE=$$stage def || exit 1; done
+
+# Placed timing through the spine and at the shard pins, congestion and utilization, in the flow's
+# constraints and in the sign-off's functional mode (scan_en and test_mode held low)
+$(BUILD)/placed_report.txt: $(RESULTS)/3_place.odb flow/haar_twe/report_place.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/haar_twe/report_place.tcl) RUN_LOG_NAME_STEM=placed_report \
+	  > $@ 2>&1 || (tail -20 $@; exit 1)
+	grep -E "^(summary|wns|tns|hold|utilization|slvt)" $@
+
+$(BUILD)/placed_report_func.txt: $(RESULTS)/3_place.odb flow/haar_twe/report_place.tcl
+	SIGNOFF_MODE=func $(ORFS) run RUN_SCRIPT=$(abspath flow/haar_twe/report_place.tcl) \
+	  RUN_LOG_NAME_STEM=placed_report_func > $@ 2>&1 || (tail -20 $@; exit 1)
+	grep -E "^(summary|wns|tns|hold)" $@
+
+.PHONY: report
+report: $(BUILD)/placed_report.txt $(BUILD)/placed_report_func.txt
+
+# Pictures of the placed design, drawn by OpenROAD from the DEF: the whole die and the
+# spine's centre with both middle channels
+$(BUILD)/placed_top.png: $(RESULTS)/3_place.odb flow/haar_twe/layout_image.tcl
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) STAGE=3_place def
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEFS) $(MACRO_LEFS)" DEF=$(RESULTS)/3_place.def IMAGE=$@ \
+	WIDTH=2400 $(OPENROAD) -exit -no_splash flow/haar_twe/layout_image.tcl > $(BUILD)/layout_image.log 2>&1 \
+	  || (tail -20 $(BUILD)/layout_image.log; exit 1)
+	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEFS) $(MACRO_LEFS)" DEF=$(RESULTS)/3_place.def \
+	IMAGE=$(BUILD)/placed_centre.png WIDTH=2000 TOP_PLAN=$(abspath $(BUILD)/haar_twe_plan.tcl) \
+	$(OPENROAD) -exit -no_splash flow/haar_twe/layout_image.tcl >> $(BUILD)/layout_image.log 2>&1 \
+	  || (tail -20 $(BUILD)/layout_image.log; exit 1)
+
+.PHONY: layout_image
+layout_image: $(BUILD)/placed_top.png
+
+# Scan chains of the placed top, traced pin to pin
+.PHONY: check_chains
+check_chains: $(RESULTS)/3_place.odb flow/haar_twe/check_chains.tcl
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/haar_twe/check_chains.tcl) RUN_LOG_NAME_STEM=check_chains \
+	  > $(BUILD)/check_chains.log 2>&1 || (tail -20 $(BUILD)/check_chains.log; exit 1)
+	grep "check_chains:" $(BUILD)/check_chains.log

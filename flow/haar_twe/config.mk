@@ -1,0 +1,56 @@
+# Haar-TWE top level on ASAP7, run by flow/haar_twe/Makefile
+TOP_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_ROOT ?= $(abspath $(TOP_FLOW)/../..)
+COMMON_FLOW := $(PROJECT_ROOT)/flow/common
+
+export DESIGN_NAME = haar_twe
+export DESIGN_NICKNAME = haar_twe
+export PLATFORM = asap7
+
+# Netlist and constraints (the netlist comes from SYNTH_NETLIST_FILES)
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/top/haar_twe.sv
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/haar_twe.sdc
+export SDC_PATH ?= $(SDC_FILE)
+
+# Libraries: all three Vt flavours and the shard's views, timed at the slow corner
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(SHARD_LEF)
+export ADDITIONAL_LIBS = $(SHARD_LIB)
+
+# Floorplan: die, shard origins, spine and channels from flow/haar_twe/floorplan.py
+include $(FLOORPLAN_MK)
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+
+# Halos: no rows within 1.08 um (20 sites) beside a shard or 0.54 um (2 rows) above and below
+# one, and the macro step's soft blockages no wider, since the spine is only 11.88 um tall
+export MACRO_PLACE_HALO = 1.08 0.54
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+
+# Taps and power grid
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export TAP_DISTANCE = 25
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Scan: flops swapped after the floorplan, chains 8 (clk) and 9 (tb_clk) stitched after
+# global placement (post_global_place.tcl); the synchronizers' two stages keep their plain flops
+export SCAN_FLOP_MAP = DFFHQN SDFH DFFLQN SDFL
+export SCAN_EXCLUDE = {\.stage_[12]}
+export SCAN_ENABLE = scan_en
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+
+# Routing layers: M7 is the only signal layer over the shards, M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement: the units' registers anchored where the plan puts them, then freed and the top's
+# chains stitched after global placement. The density bins are much finer than the 11.88 um
+# spine, or the bins that reach into the shards count as full.
+export PLACE_DENSITY = 0.55
+export GLOBAL_PLACEMENT_ARGS = -bin_grid_count 256
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/anchors.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export TNS_END_PERCENT = 100

@@ -1,0 +1,36 @@
+# Top power grid: a mesh on M8 and M9, M7 straps down to the shards' M6 straps,
+# and M5 straps down to the rails of the spine and channel rows
+source $::env(TOP_PLAN)
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rows and mesh
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0 \
+  -extend_to_boundary
+
+# One pair of M8 straps along the spine takes the M5 straps up to the mesh. Only one
+# pair, because their vias to M5 block M6 tracks the whole length of the spine.
+lassign $::plan(spine) spine_x0 spine_y0 spine_x1 spine_y1
+set spine_centre [expr { ($spine_y0 + $spine_y1) / 2 }]
+add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 1.2 -pitch [expr { 2 * $spine_y1 }] \
+  -offset [expr { $spine_centre - 1.4 }] -number_of_straps 1 -extend_to_boundary
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Shards: M7 straps over their M6 straps, M8 straps up to the mesh
+define_pdn_grid -name shard -macro -cells {twe_shard} -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid shard -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid shard -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid shard -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid shard -layers {M7 M8} -cut_pitch 0.08
+add_pdn_connect -grid shard -layers {M8 M9} -cut_pitch 0.114
