@@ -66,9 +66,9 @@
       "+test=resets",
       "+test=hazards",
       "+test=wheel",
-      "+test=turn",
       "+test=config"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/twe_model.py",

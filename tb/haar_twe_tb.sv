@@ -1,0 +1,1277 @@
+`timescale 1ns/1ps
+
+module haar_twe_tb;
+  import twe_tb_pkg::*;
+
+  // Bounds used by the checks, in clk cycles with del_ready high. A command
+  // is admitted within 256 cycles of its acceptance. A pop or delete holds
+  // an expiry credit from admission, and at most nine records leave ahead of
+  // it once it heads its merge buffer, so 256 more cycles cover its record.
+  localparam int ADMISSION_CYCLES = 256;
+  localparam int RECORD_CYCLES = 256;
+
+  // A due slot of k flows drains within 40 + 6k cycles of its tick, and a
+  // cascade of m flows ahead of it adds 6m. We allow 8 cycles a flow for
+  // every live flow of the shard, since the merge gives each of eight busy
+  // shards one record in eight cycles, and count from acceptance.
+  localparam int LATE_BASE = ADMISSION_CYCLES + RECORD_CYCLES + 512;
+  localparam int LATE_PER_FLOW = 8;
+
+  // cmd_ready rises 256 to 320 cycles after rst_n rises
+  localparam int INIT_CYCLES_MIN = 256;
+  localparam int INIT_CYCLES_MAX = 320;
+  localparam int STALL_CYCLES_MAX = 20000;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int MAX_ERRORS = 20;
+  localparam real TB_PERIOD_NS = 6.4;
+
+  // Ports
+  logic        clk = 1'b0;
+  logic        tb_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        tb_rst_n = 1'b0;
+  logic        cmd_valid = 1'b0;
+  logic [63:0] cmd_data = '0;
+  logic        cmd_ready;
+  logic        del_valid;
+  logic        del_ready = 1'b0;
+  logic [47:0] del_data;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [9:0]  scan_in = '0;
+  logic [9:0]  scan_out;
+
+  haar_twe dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .tb_clk    (tb_clk),
+    .tb_rst_n  (tb_rst_n),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .cmd_data  (cmd_data),
+    .del_valid (del_valid),
+    .del_ready (del_ready),
+    .del_data  (del_data),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // Run settings
+  real    period_ns = 1.111;
+  string  test_name = "workload";
+  int     seed = 1;
+  longint watchdog_cycles = 400000;
+
+  flow_model   model = new();
+  bench_random random = new(1);
+
+  // Clocks: tb_clk starts at an odd offset, so that its edges walk across clk
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #(TB_PERIOD_NS / 2.0) tb_clk = ~tb_clk;
+  end
+
+  // Errors and verdict
+  int errors = 0;
+
+  task automatic report_error(input string text);
+    errors++;
+    if (errors <= MAX_ERRORS) $display("ERROR %0.1f ns: %s", $realtime, text);
+    if (errors == MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  task automatic give_up(input string text);
+    $display("ERROR %0.1f ns: %s", $realtime, text);
+    $display("BENCH FAIL: %s", text);
+    $finish;
+  endtask
+
+  // Wheel tick bounds. Every timebase step that the timebase may count adds
+  // 1/(divider+1) to the upper sum, and every step that it surely counts
+  // adds to the lower sum. A change of divider or enable, and either reset,
+  // adds one tick of slack, since the divider's phase is then unknown.
+  real    upper_ticks = 0.0;
+  real    ticks_at_start = 0.0;
+  real    lower_ticks = 0.0;
+  int     slack = 0;
+  int     divider_fast = DIVIDER_AT_RESET;
+  int     divider_slow = DIVIDER_AT_RESET;
+  bit     enable_fast = 1'b1;
+  bit     enable_slow = 1'b1;
+  int     divider_set = DIVIDER_AT_RESET;
+  bit     enable_set = 1'b1;
+  longint settle_cycle = -1;
+  int     tb_low_edges = 0;
+  int     tb_high_edges = 0;
+  bit     lower_counting = 1'b0;
+  longint recovery_until = 0;
+
+  always @(posedge tb_clk) begin
+    bit may_step;
+    bit must_step;
+    if (!tb_rst_n) begin
+      tb_low_edges = tb_low_edges + 1;
+      tb_high_edges = 0;
+    end else begin
+      tb_high_edges = tb_high_edges + 1;
+      tb_low_edges = 0;
+    end
+
+    // The two-stage synchronizer stops the counter within three edges of
+    // tb_rst_n falling and starts it no sooner than the first edge after release.
+    may_step = tb_rst_n || (tb_low_edges <= 3);
+    must_step = tb_rst_n && (tb_high_edges >= 4);
+    if (may_step && enable_fast) upper_ticks = upper_ticks + 1.0 / real'(divider_fast + 1);
+    if (must_step && enable_slow && lower_counting) lower_ticks = lower_ticks + 1.0 / real'(divider_slow + 1);
+  end
+
+  // Clock-domain state of the checks
+  longint cycle = 0;
+  longint ready_cycles = 0;
+  int     low_edges = 0;
+  int     high_edges = 0;
+  bit     core_window = 1'b1;
+  bit     first_reset_done = 1'b0;
+  bit     ports_closed = 1'b1;
+  int     last_init_cycles = 0;
+  int     resets_seen = 0;
+
+  function automatic stamp_t now_stamp();
+    stamp_t stamp;
+    stamp.upper = upper_ticks;
+    stamp.lower = lower_ticks;
+    stamp.slack = slack;
+    stamp.ready = ready_cycles;
+    stamp.cycle = cycle;
+    return stamp;
+  endfunction
+
+  // Ticks that can still arrive before a command just accepted is admitted
+  function automatic longint ticks_ahead();
+    real cycles_per_tick;
+    if (!enable_fast) return 1;
+    cycles_per_tick = TB_PERIOD_NS * real'(divider_fast + 1) / period_ns;
+    return longint'($ceil(real'(ADMISSION_CYCLES) / cycles_per_tick)) + 1;
+  endfunction
+
+  function automatic real cycles_per_tick_now();
+    return TB_PERIOD_NS * real'(divider_set + 1) / period_ns;
+  endfunction
+
+  // Command source: directed commands first, then scheduled ones, then the generator
+  typedef struct {
+    longint   at;
+    command_t command;
+  } timed_command_t;
+
+  command_t       directed[$];
+  timed_command_t schedule[$];
+  command_t       current = '0;
+  bit             current_valid = 1'b0;
+  bit             current_directed = 1'b0;
+  int             directed_open = 0;
+
+  int  traffic_percent = 0;
+  int  insert_percent = 45;
+  int  refresh_percent = 35;
+  int  delete_percent = 20;
+  int  timeout_min = 1;
+  int  timeout_max = 400;
+  logic [12:0] pool[$];
+  bit  reserved[HANDLES];
+  bit  no_deletes = 1'b0;
+
+  // del_ready: 0 always high, 1 mostly high with short low pulses, 2 held low
+  int  ready_mode = 0;
+  int  ready_low_left = 0;
+  int  ready_low_run = 0;
+
+  // Strict checks: handles inserted while ticks are stopped must not time out
+  bit  frozen[HANDLES];
+  bit  freeze_active = 1'b0;
+
+  // Counters
+  longint accepted = 0;
+  longint records = 0;
+  longint stall_run = 0;
+  longint burst_first = -1;
+  longint burst_last = -1;
+  longint burst_count = 0;
+  bit     burst_measure = 1'b0;
+  longint tb_reset_accepts = 0;
+  longint sweep_count = 0;
+
+  // Records held on the port
+  bit          held_valid = 1'b0;
+  logic [47:0] held_data = '0;
+
+  function automatic command_t make_command(input logic [2:0] op, input logic [12:0] handle,
+                                            input int timeout, input logic [33:0] record);
+    command_t command;
+    command.op = op;
+    command.handle = handle;
+    command.timeout = timeout[13:0];
+    command.record = record;
+    return command;
+  endfunction
+
+  function automatic command_t make_config(input logic [4:0] register, input logic [31:0] value);
+    command_t command;
+    command = '0;
+    command.op = OP_CONFIG;
+    command.handle = {8'd0, register};
+    command.record = {2'b00, value};
+    return command;
+  endfunction
+
+  function automatic logic [33:0] random_record();
+    logic [63:0] value;
+    value = random.next();
+    return value[33:0];
+  endfunction
+
+  function automatic command_t generate_command();
+    logic [12:0] handle;
+    int pick;
+    int timeout;
+    logic [2:0] op;
+    handle = pool[random.below(pool.size())];
+    pick = random.below(100);
+    if (pick < insert_percent) op = OP_INSERT;
+    else if (pick < insert_percent + refresh_percent) op = OP_REFRESH;
+    else if (!no_deletes) op = OP_DELETE;
+    else op = OP_REFRESH;
+    timeout = random.range(timeout_min, timeout_max);
+    return make_command(op, handle, timeout, random_record());
+  endfunction
+
+  function automatic void schedule_command(input longint at, input command_t command);
+    timed_command_t entry;
+    int place;
+    entry.at = at;
+    entry.command = command;
+    place = schedule.size();
+    while (place > 0 && schedule[place - 1].at > at) place--;
+    schedule.insert(place, entry);
+    directed_open++;
+  endfunction
+
+  // Configuration as the bounds see it: the faster and slower of the old
+  // and new settings apply until the change has surely reached the timebase.
+  function automatic void note_config(input command_t command);
+    logic [4:0] register;
+    logic [31:0] value;
+    register = command.handle[4:0];
+    value = command.record[31:0];
+    if (register == REG_DIVIDER) begin
+      divider_set = int'(value[23:0]);
+      if (divider_set < divider_fast) divider_fast = divider_set;
+      if (divider_set > divider_slow) divider_slow = divider_set;
+      slack++;
+      settle_cycle = cycle + 16;
+    end else if (register == REG_ENABLE) begin
+      enable_set = value[0];
+      if (enable_set) enable_fast = 1'b1;
+      else enable_slow = 1'b0;
+      if (enable_set) freeze_active = 1'b0;
+      slack++;
+      settle_cycle = cycle + 16;
+    end
+  endfunction
+
+  function automatic void reset_config();
+    divider_set = DIVIDER_AT_RESET;
+    divider_fast = DIVIDER_AT_RESET;
+    divider_slow = DIVIDER_AT_RESET;
+    enable_set = 1'b1;
+    enable_fast = 1'b1;
+    enable_slow = 1'b1;
+    settle_cycle = -1;
+    slack++;
+  endfunction
+
+  // Port monitor and driver. Records are taken before commands, since a
+  // command accepted at an edge cannot have caused a record at the same edge.
+  always @(posedge clk) begin
+    logic ready_seen;
+    logic valid_seen;
+    logic [47:0] data_seen;
+    string problem;
+    stamp_t stamp;
+
+    cycle = cycle + 1;
+    ready_seen = cmd_ready;
+    valid_seen = del_valid;
+    data_seen = del_data;
+
+    if (cycle > watchdog_cycles) give_up($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
+
+    if (settle_cycle >= 0 && cycle >= settle_cycle) begin
+      divider_fast = divider_set;
+      divider_slow = divider_set;
+      enable_fast = enable_set;
+      enable_slow = enable_set;
+      settle_cycle = -1;
+    end
+
+    // Core reset: both ports close within three edges, and cmd_ready opens
+    // only after the shards have cleared their tables.
+    if (!rst_n) begin
+      low_edges = low_edges + 1;
+      high_edges = 0;
+      if (low_edges == 1) core_window = 1'b1;
+      if (low_edges >= 4) begin
+        if (ready_seen !== 1'b0) report_error($sformatf("cmd_ready is %b %0d edges after rst_n fell", ready_seen, low_edges - 1));
+        if (valid_seen !== 1'b0) report_error($sformatf("del_valid is %b %0d edges after rst_n fell", valid_seen, low_edges - 1));
+      end
+      if (low_edges == 4) begin
+        ports_closed = 1'b1;
+        model.clear();
+        reset_config();
+        directed.delete();
+        schedule.delete();
+        directed_open = current_directed ? 1 : 0;
+        foreach (frozen[h]) frozen[h] = 1'b0;
+        freeze_active = 1'b0;
+        resets_seen++;
+      end
+    end else begin
+      low_edges = 0;
+      if (core_window) begin
+        high_edges = high_edges + 1;
+        if (valid_seen !== 1'b0) report_error($sformatf("del_valid is %b %0d cycles after rst_n rose", valid_seen, high_edges));
+        if (ready_seen === 1'b1) begin
+          if (high_edges - 1 < INIT_CYCLES_MIN) report_error($sformatf("cmd_ready rose %0d cycles after rst_n, before the tables can be clear", high_edges - 1));
+          last_init_cycles = high_edges - 1;
+          core_window = 1'b0;
+          ports_closed = 1'b0;
+          first_reset_done = 1'b1;
+        end else if (ready_seen !== 1'b0) begin
+          report_error($sformatf("cmd_ready is %b during initialization", ready_seen));
+        end
+        if (high_edges - 1 > INIT_CYCLES_MAX) give_up($sformatf("cmd_ready did not rise within %0d cycles of rst_n", INIT_CYCLES_MAX));
+      end
+    end
+
+    if (first_reset_done && !ports_closed) begin
+      if (ready_seen !== 1'b0 && ready_seen !== 1'b1) report_error($sformatf("cmd_ready is %b", ready_seen));
+      if (valid_seen !== 1'b0 && valid_seen !== 1'b1) report_error($sformatf("del_valid is %b", valid_seen));
+      if (valid_seen === 1'b1 && $isunknown(data_seen)) report_error($sformatf("del_data is %h while valid", data_seen));
+    end
+
+    if (del_ready && !ports_closed) ready_cycles = ready_cycles + 1;
+
+    // A record offered and not taken must stay, unchanged, until taken
+    if (held_valid && rst_n && !core_window) begin
+      if (valid_seen !== 1'b1) report_error($sformatf("del_valid fell before del_ready took record %h", held_data));
+      else if (data_seen !== held_data) report_error($sformatf("del_data changed from %h to %h while stalled", held_data, data_seen));
+    end
+    held_valid = first_reset_done && !ports_closed && (valid_seen === 1'b1) && !del_ready;
+    held_data = data_seen;
+
+    // Records
+    if (valid_seen === 1'b1 && del_ready && !ports_closed) begin
+      bit reason;
+      logic [12:0] handle;
+      logic [33:0] record;
+      reason = data_seen[47];
+      handle = data_seen[46:34];
+      record = data_seen[33:0];
+      records++;
+      if (freeze_active && frozen[handle] && !reason)
+        report_error($sformatf("handle %h timed out while ticks were stopped", handle));
+      problem = model.deliver(reason, handle, record, now_stamp());
+      if (problem != "") report_error(problem);
+      if (burst_measure) begin
+        if (burst_first < 0) burst_first = cycle;
+        burst_last = cycle;
+        burst_count++;
+      end
+    end
+
+    // Commands
+    if (cmd_valid && ready_seen === 1'b1 && !ports_closed) begin
+      accepted++;
+      stall_run = 0;
+      if (!tb_rst_n) tb_reset_accepts++;
+      stamp = now_stamp();
+      if (current.op == OP_INSERT || current.op == OP_REFRESH || current.op == OP_DELETE) begin
+        problem = model.command(current, stamp, ticks_ahead());
+        if (problem != "") report_error(problem);
+      end else if (current.op == OP_CONFIG) begin
+        note_config(current);
+      end
+      current_valid = 1'b0;
+      if (current_directed) directed_open--;
+      current_directed = 1'b0;
+    end else if (cmd_valid && !ports_closed) begin
+      stall_run++;
+      if (stall_run > longint'(STALL_CYCLES_MAX)) give_up($sformatf("cmd_ready low for %0d cycles", STALL_CYCLES_MAX));
+    end
+
+    // Lost records
+    if (!ports_closed && (cycle % longint'(SWEEP_CYCLES)) == 0) begin
+      problem = model.sweep(now_stamp());
+      sweep_count++;
+      if (problem != "") report_error(problem);
+    end
+
+    // Next command
+    while (schedule.size() > 0 && schedule[0].at <= cycle) begin
+      directed.push_back(schedule[0].command);
+      void'(schedule.pop_front());
+    end
+    if (!current_valid) begin
+      if (directed.size() > 0) begin
+        current = directed.pop_front();
+        current_valid = 1'b1;
+        current_directed = 1'b1;
+      end else if (traffic_percent > 0 && pool.size() > 0 && random.below(100) < traffic_percent) begin
+        current = generate_command();
+        current_valid = 1'b1;
+      end
+    end
+    cmd_valid <= current_valid;
+    cmd_data <= current;
+
+    // del_ready
+    if (ready_mode == 0) begin
+      del_ready <= 1'b1;
+    end else if (ready_mode == 2) begin
+      del_ready <= 1'b0;
+    end else if (ready_low_left > 0) begin
+      ready_low_left--;
+      del_ready <= 1'b0;
+    end else if (random.below(32) == 0) begin
+      ready_low_left = random.range(0, 2);
+      del_ready <= 1'b0;
+    end else begin
+      del_ready <= 1'b1;
+    end
+
+    // The lower tick bound pauses while del_ready is low, and for a while
+    // after a long stall, because a saturated wheel drops ticks.
+    if (!del_ready) ready_low_run++;
+    else begin
+      if (ready_low_run > 64) recovery_until = cycle + longint'(LATE_BASE + LATE_PER_FLOW * 1024);
+      ready_low_run = 0;
+    end
+    lower_counting = del_ready && (cycle >= recovery_until) && !ports_closed;
+  end
+
+  // Helpers for the runs
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_open();
+    int waited;
+    waited = 0;
+    while (ports_closed || rst_n !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > INIT_CYCLES_MAX + 64) give_up("ports did not open after reset");
+    end
+  endtask
+
+  task automatic send(input command_t command);
+    directed.push_back(command);
+    directed_open++;
+  endtask
+
+  task automatic flush();
+    int waited;
+    waited = 0;
+    while (directed_open > 0 || schedule.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STALL_CYCLES_MAX * 4) give_up("directed commands were not accepted");
+    end
+  endtask
+
+  task automatic configure(input logic [4:0] register, input logic [31:0] value);
+    send(make_config(register, value));
+    flush();
+  endtask
+
+  task automatic wait_ticks(input real count);
+    real start;
+    int waited;
+    start = lower_ticks;
+    waited = 0;
+    while (lower_ticks - start < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000000) give_up("ticks stopped");
+    end
+  endtask
+
+  // Stop the traffic, open del_ready and wait until every flow has gone.
+  // Once commands stop, a shard that has fallen behind may still owe every
+  // tick of the run (all lost at p = 255) before its last flow is due, so
+  // the bound is the run's ticks and the longest timeout, plus the drain of
+  // a full shard.
+  task automatic drain(input string phase);
+    longint start;
+    longint limit;
+    int open;
+    traffic_percent = 0;
+    flush();
+    while (current_valid) @(posedge clk);
+    ready_mode = 0;
+    start = cycle;
+    limit = longint'((upper_ticks - ticks_at_start + real'(timeout_max) + 8.0) * cycles_per_tick_now())
+          + longint'(LATE_BASE + LATE_PER_FLOW * 1024);
+    open = model.unsettled();
+    while (open > 0) begin
+      wait_cycles(SWEEP_CYCLES);
+      open = model.unsettled();
+      if (cycle - start > limit) begin
+        report_error($sformatf("%s: %0d handles still open %0d cycles into the drain", phase, open, cycle - start));
+        report_open(8);
+        model.clear();
+        open = 0;
+      end
+    end
+    $display("NOTE %s drained in %0d cycles, worst lateness %0d cycles after a flow was surely due",
+             phase, cycle - start, model.worst_lateness);
+  endtask
+
+  task automatic report_open(input int count);
+    int shown;
+    shown = 0;
+    for (int handle = 0; handle < HANDLES && shown < count; handle++) begin
+      if (!model.surely_free(handle[12:0])) begin
+        $display("ERROR   handle %h: %s", handle[12:0], model.states[handle][0].describe());
+        shown++;
+      end
+    end
+  endtask
+
+  function automatic void set_pool_all();
+    pool.delete();
+    for (int handle = 0; handle < HANDLES; handle++) begin
+      if (!reserved[handle]) pool.push_back(handle[12:0]);
+    end
+  endfunction
+
+  function automatic void set_pool_shard(input int shard);
+    pool.delete();
+    for (int handle = 0; handle < HANDLES; handle++) begin
+      if (!reserved[handle] && shard_of(handle[12:0]) == shard) pool.push_back(handle[12:0]);
+    end
+  endfunction
+
+  function automatic logic [12:0] free_handle_in(input int shard, input int bank);
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      logic [12:0] handle;
+      handle = 13'(random.below(HANDLES));
+      if (reserved[handle]) continue;
+      if (shard >= 0 && shard_of(handle) != shard) continue;
+      if (bank >= 0 && (local_index(handle) % 4) != bank) continue;
+      if (model.surely_free(handle)) return handle;
+    end
+    return '1;
+  endfunction
+
+  function automatic logic [12:0] live_handle();
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      logic [12:0] handle;
+      handle = 13'(random.below(HANDLES));
+      if (!reserved[handle] && model.surely_live(handle)) return handle;
+    end
+    return free_handle_in(-1, -1);
+  endfunction
+
+  function automatic void reserve_handles(input int count);
+    int taken;
+    taken = 0;
+    while (taken < count) begin
+      int handle;
+      handle = 13'(random.below(HANDLES));
+      if (!reserved[handle]) begin
+        reserved[handle] = 1'b1;
+        taken++;
+      end
+    end
+  endfunction
+
+  task automatic start_up(input int divider);
+    // Both resets are low from time zero, so the start state does not matter
+    rst_n = 1'b0;
+    tb_rst_n = 1'b0;
+    repeat (6) @(posedge tb_clk);
+    #0.9 tb_rst_n = 1'b1;
+    repeat (16) @(posedge clk);
+    #0.3 rst_n = 1'b1;
+    wait_open();
+    $display("NOTE ports opened %0d cycles after rst_n rose", last_init_cycles);
+    configure(REG_DIVIDER, divider);
+    configure(REG_ENABLE, 1);
+    ticks_at_start = upper_ticks;
+  endtask
+
+  // The hash against its worked values and the shared package
+  task automatic check_hash();
+    int counts[SHARDS];
+    logic [12:0] handles[9];
+    logic [12:0] hashes[9];
+    handles = '{13'h0000, 13'h0001, 13'h0002, 13'h007f, 13'h0080, 13'h0123, 13'h0abc, 13'h1000, 13'h1fff};
+    hashes = '{13'h0000, 13'h0220, 13'h0440, 13'h11e0, 13'h1220, 13'h0631, 13'h078a, 13'h0510, 13'h19ef};
+    foreach (handles[i]) begin
+      if (spec_hash(handles[i]) !== hashes[i]) report_error($sformatf("hash of %h is %h, not %h", handles[i], spec_hash(handles[i]), hashes[i]));
+    end
+    foreach (counts[s]) counts[s] = 0;
+    for (int handle = 0; handle < HANDLES; handle++) begin
+      logic [12:0] hashed;
+      hashed = spec_hash(handle[12:0]);
+      if (hashed !== twe_pkg::twe_hash(handle[12:0])) report_error($sformatf("hash of %h differs from the package", handle));
+      if (twe_pkg::twe_unhash(hashed) !== handle[12:0]) report_error($sformatf("unhash of %h is not the inverse", hashed));
+      counts[hashed[12:10]]++;
+    end
+    foreach (counts[s]) begin
+      if (counts[s] != 1024) report_error($sformatf("shard %0d gets %0d handles", s, counts[s]));
+    end
+  endtask
+
+  // Sustained workload: one command offered every cycle on hashed handles
+  task automatic run_workload();
+    longint window_start;
+    longint accepted_start;
+    real    rate;
+    watchdog_cycles = 30000;
+    start_up(1);
+    set_pool_all();
+    insert_percent = 45;
+    refresh_percent = 35;
+    delete_percent = 20;
+    timeout_min = 1;
+    timeout_max = 200;
+    ready_mode = 1;
+    traffic_percent = 100;
+    wait_cycles(1500);
+    window_start = cycle;
+    accepted_start = accepted;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_cycles(6000);
+    rate = real'(accepted - accepted_start) / real'(cycle - window_start);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    $display("FIGURE commands_per_cycle %0.4f", rate);
+    drain("workload");
+  endtask
+
+  // Every command to shard 0 while its flows expire. The specification
+  // bounds expiry lateness only with no commands waiting, so lateness is
+  // judged in the drain alone.
+  task automatic run_shard();
+    longint window_start;
+    longint accepted_start;
+    real    rate;
+    watchdog_cycles = 30000;
+    start_up(1);
+    set_pool_shard(0);
+    insert_percent = 40;
+    refresh_percent = 40;
+    delete_percent = 20;
+    timeout_min = 1;
+    timeout_max = 150;
+    ready_mode = 0;
+    model.late_check = 1'b0;
+    traffic_percent = 100;
+    wait_cycles(1000);
+    window_start = cycle;
+    accepted_start = accepted;
+    wait_cycles(4000);
+    rate = real'(accepted - accepted_start) / real'(cycle - window_start);
+    $display("FIGURE shard_commands_per_cycle %0.4f", rate);
+    drain("shard");
+  endtask
+
+  // 256 flows in each shard expire in one slot, with del_ready held high
+  task automatic run_burst();
+    logic [12:0] order[$];
+    int taken[SHARDS];
+    real rate;
+    watchdog_cycles = 20000;
+    start_up(3);
+    configure(REG_ENABLE, 0);
+    wait_cycles(64);
+    foreach (taken[s]) taken[s] = 0;
+    while (order.size() < 256 * SHARDS) begin
+      logic [12:0] handle;
+      handle = 13'(random.below(HANDLES));
+      if (taken[shard_of(handle)] < 256 && model.surely_free(handle) && !reserved[handle]) begin
+        reserved[handle] = 1'b1;
+        taken[shard_of(handle)]++;
+        order.push_back(handle);
+      end
+    end
+    foreach (order[i]) send(make_command(OP_INSERT, order[i], 4, random_record()));
+    flush();
+    wait_cycles(300);
+    burst_measure = 1'b1;
+    configure(REG_ENABLE, 1);
+    drain("burst");
+    burst_measure = 1'b0;
+    if (burst_count != longint'(order.size())) report_error($sformatf("burst gave %0d records for %0d flows", burst_count, order.size()));
+    rate = real'(burst_count) / real'(burst_last - burst_first + 1);
+    $display("NOTE burst of %0d records from cycle %0d to %0d", burst_count, burst_first, burst_last);
+    $display("FIGURE deletes_per_cycle %0.4f", rate);
+  endtask
+
+  // del_ready low across many ticks: pending ticks saturate, and flows
+  // refreshed meanwhile must still count their timeouts from real time.
+  task automatic run_backpressure();
+    logic [12:0] long_flows[$];
+    watchdog_cycles = 30000;
+    start_up(0);
+    set_pool_all();
+    insert_percent = 100;
+    refresh_percent = 0;
+    delete_percent = 0;
+    timeout_min = 100;
+    timeout_max = 600;
+    traffic_percent = 50;
+    wait_cycles(1500);
+
+    no_deletes = 1'b1;
+    insert_percent = 30;
+    refresh_percent = 70;
+    timeout_min = 200;
+    timeout_max = 400;
+    traffic_percent = 20;
+    ready_mode = 2;
+    wait_cycles(600);
+    repeat (24) begin
+      logic [12:0] handle;
+      handle = free_handle_in(-1, -1);
+      reserved[handle] = 1'b1;
+      long_flows.push_back(handle);
+      send(make_command(OP_INSERT, handle, random.range(MAX_TIMEOUT - 255, MAX_TIMEOUT), random_record()));
+    end
+    wait_cycles(2400);
+    $display("NOTE del_ready released after %0d ticks", int'(cycle_ticks(3000)));
+
+    ready_mode = 0;
+    no_deletes = 1'b0;
+    insert_percent = 45;
+    refresh_percent = 35;
+    delete_percent = 20;
+    timeout_min = 50;
+    timeout_max = 300;
+    wait_cycles(1000);
+
+    // The long timeouts would take 16,000 ticks: delete them instead
+    foreach (long_flows[i]) send(make_command(OP_DELETE, long_flows[i], 0, '0));
+    drain("backpressure");
+  endtask
+
+  function automatic real cycle_ticks(input int cycles);
+    return real'(cycles) / cycles_per_tick_now();
+  endfunction
+
+  // Resets start in each clk cycle of one timebase step
+  task automatic align_to_timebase(input int phase);
+    @(posedge tb_clk);
+    repeat (phase) @(posedge clk);
+    #0.3;
+  endtask
+
+  task automatic core_reset(input int phase, input int divider);
+    align_to_timebase(phase);
+    rst_n = 1'b0;
+    #(4.0 * period_ns);
+    rst_n = 1'b1;
+    wait_open();
+    configure(REG_DIVIDER, divider);
+  endtask
+
+  // A timebase reset alone leaves the command port running: with a command
+  // offered every cycle, at least a quarter of the cycles in reset transfer.
+  task automatic timebase_reset(input int phase);
+    longint during;
+    longint after;
+    longint start;
+    int waited;
+    align_to_timebase(phase);
+    during = tb_reset_accepts;
+    start = cycle;
+    tb_rst_n = 1'b0;
+    slack++;
+    #(4.0 * TB_PERIOD_NS);
+    tb_rst_n = 1'b1;
+    slack++;
+    if ((tb_reset_accepts - during) * 4 < cycle - start)
+      report_error($sformatf("%0d commands accepted in %0d cycles of timebase reset", tb_reset_accepts - during, cycle - start));
+
+    // A command is offered in the first clk cycle after the release
+    after = accepted;
+    waited = 0;
+    while (accepted == after) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 256) begin
+        report_error("command port stopped after a timebase reset");
+        break;
+      end
+    end
+  endtask
+
+  task automatic both_resets(input int phase, input int divider);
+    align_to_timebase(phase);
+    rst_n = 1'b0;
+    tb_rst_n = 1'b0;
+    slack++;
+    #(4.0 * period_ns);
+    rst_n = 1'b1;
+    #(4.0 * TB_PERIOD_NS - 4.0 * period_ns);
+    tb_rst_n = 1'b1;
+    slack++;
+    wait_open();
+    configure(REG_DIVIDER, divider);
+  endtask
+
+  // A long timebase reset: flows inserted once the counter has surely
+  // stopped must not time out before the release.
+  task automatic held_timebase_reset(input int length);
+    int handles;
+    align_to_timebase(2);
+    tb_rst_n = 1'b0;
+    slack++;
+    repeat (4) @(posedge tb_clk);
+    repeat (16) @(posedge clk);
+    freeze_active = 1'b1;
+    handles = 0;
+    for (int handle = 0; handle < HANDLES && handles < 32; handle++) begin
+      if (reserved[handle] && model.surely_free(handle[12:0])) begin
+        frozen[handle] = 1'b1;
+        send(make_command(OP_INSERT, handle[12:0], 1, random_record()));
+        handles++;
+      end
+    end
+    repeat (length) @(posedge tb_clk);
+    if (directed_open > 0) report_error($sformatf("%0d commands still waiting after %0d timebase cycles in reset", directed_open, length));
+    freeze_active = 1'b0;
+    #0.3;
+    tb_rst_n = 1'b1;
+    slack++;
+    foreach (frozen[h]) frozen[h] = 1'b0;
+  endtask
+
+  task automatic run_resets();
+    watchdog_cycles = 30000;
+    start_up(0);
+    reserve_handles(64);
+    set_pool_all();
+    insert_percent = 45;
+    refresh_percent = 35;
+    delete_percent = 20;
+    timeout_min = 1;
+    timeout_max = 100;
+    ready_mode = 1;
+    traffic_percent = 100;
+    wait_cycles(1000);
+
+    for (int phase = 0; phase < 6; phase++) begin
+      core_reset(phase, 0);
+      wait_cycles(300);
+    end
+    $display("NOTE core resets done at cycle %0d", cycle);
+    for (int phase = 0; phase < 6; phase++) begin
+      timebase_reset(phase);
+      wait_cycles(200);
+    end
+    $display("NOTE timebase resets done at cycle %0d", cycle);
+    for (int phase = 0; phase < 6; phase++) begin
+      both_resets(phase, 0);
+      wait_cycles(300);
+    end
+    $display("NOTE joint resets done at cycle %0d", cycle);
+    held_timebase_reset(100);
+    wait_cycles(300);
+    $display("NOTE held timebase reset done at cycle %0d", cycle);
+
+    // A core reset held long, with the timebase running through it
+    align_to_timebase(3);
+    rst_n = 1'b0;
+    wait_cycles(300);
+    #0.3 rst_n = 1'b1;
+    wait_open();
+    configure(REG_DIVIDER, 0);
+    wait_cycles(500);
+    drain("resets");
+  endtask
+
+  // Hazards at the tracker and in the lists
+  task automatic run_hazards();
+    real per_tick;
+    watchdog_cycles = 30000;
+    start_up(0);
+    set_pool_all();
+    insert_percent = 45;
+    refresh_percent = 35;
+    delete_percent = 20;
+    timeout_min = 50;
+    timeout_max = 200;
+    ready_mode = 1;
+    traffic_percent = 10;
+    per_tick = cycles_per_tick_now();
+
+    // Same-handle bursts, back to back
+    repeat (60) begin
+      logic [12:0] handle;
+      handle = pool[random.below(pool.size())];
+      repeat (random.range(4, 10)) begin
+        int pick;
+        logic [2:0] op;
+        pick = random.below(100);
+        op = (pick < 40) ? OP_INSERT : (pick < 75) ? OP_REFRESH : OP_DELETE;
+        send(make_command(op, handle, random.range(40, 200), random_record()));
+      end
+      wait_cycles(random.range(0, 10));
+    end
+    flush();
+    $display("NOTE same-handle bursts done at cycle %0d", cycle);
+
+    // Neighbours: flows of one list, unlinked and relinked back to back
+    repeat (20) begin
+      logic [12:0] group[6];
+      int shard;
+      int timeout;
+      shard = random.below(SHARDS);
+      timeout = random.range(100, 150);
+      pick_group(shard, -1, group);
+      foreach (group[i]) send(make_command(OP_INSERT, group[i], timeout, random_record()));
+      for (int i = 5; i > 0; i--) begin
+        int j;
+        logic [12:0] swap;
+        j = random.below(i + 1);
+        swap = group[i];
+        group[i] = group[j];
+        group[j] = swap;
+      end
+      foreach (group[i]) begin
+        if (random.chance(70)) send(make_command(OP_REFRESH, group[i], timeout + random.range(0, 1) * 30, '0));
+        else send(make_command(OP_DELETE, group[i], 0, '0));
+      end
+      wait_cycles(random.range(0, 20));
+    end
+    flush();
+    $display("NOTE neighbour hazards done at cycle %0d", cycle);
+
+    // Refreshes onto the list the flow is already on, alone, second and head
+    repeat (20) begin
+      logic [12:0] group[6];
+      pick_group(random.below(SHARDS), -1, group);
+      send(make_command(OP_INSERT, group[0], 150, random_record()));
+      repeat (4) send(make_command(OP_REFRESH, group[0], 150, '0));
+      send(make_command(OP_INSERT, group[1], 160, random_record()));
+      send(make_command(OP_INSERT, group[2], 160, random_record()));
+      repeat (3) send(make_command(OP_REFRESH, group[1], 160, '0));
+      repeat (2) send(make_command(OP_REFRESH, group[2], 160, '0));
+      wait_cycles(random.range(0, 20));
+    end
+    flush();
+    $display("NOTE same-list refreshes done at cycle %0d", cycle);
+
+    // Refreshes, deletes and inserts racing the pops of slot heads
+    for (int round = 0; round < 3; round++) begin
+      logic [12:0] group[64];
+      longint base;
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        logic [12:0] part[6];
+        pick_group(shard, -1, part);
+        for (int i = 0; i < 6; i++) group[shard * 8 + i] = part[i];
+        group[shard * 8 + 6] = free_handle_in(shard, -1);
+        group[shard * 8 + 7] = free_handle_in(shard, -1);
+      end
+      base = cycle + 4;
+      foreach (group[i]) begin
+        longint at;
+        longint race;
+        int pick;
+        command_t command;
+        at = base + longint'(i);
+        schedule_command(at, make_command(OP_INSERT, group[i], 2, random_record()));
+        race = at + longint'(per_tick * (2.0 + real'(random.range(-10, 10)) / 10.0));
+        pick = random.below(100);
+        if (pick < 50) command = make_command(OP_REFRESH, group[i], random.range(1, 3), '0);
+        else if (pick < 75) command = make_command(OP_DELETE, group[i], 0, '0);
+        else command = make_command(OP_INSERT, group[i], 2, random_record());
+        schedule_command(race, command);
+        race = race + longint'(per_tick * (2.0 + real'(random.range(-10, 10)) / 10.0));
+        schedule_command(race, make_command(OP_REFRESH, group[i], 2, '0));
+      end
+      flush();
+      wait_cycles(ADMISSION_CYCLES + RECORD_CYCLES + 64);
+    end
+    $display("NOTE pop races done at cycle %0d", cycle);
+
+    // Insert right after a delete, and right at a pop, on the same handle
+    repeat (30) begin
+      logic [12:0] handle;
+      handle = free_handle_in(-1, -1);
+      send(make_command(OP_INSERT, handle, random.range(50, 200), random_record()));
+      flush();
+      wait_cycles(random.range(5, 20));
+      send(make_command(OP_DELETE, handle, 0, '0));
+      send(make_command(OP_INSERT, handle, random.range(50, 200), random_record()));
+    end
+    repeat (20) begin
+      logic [12:0] handle;
+      handle = free_handle_in(-1, -1);
+      send(make_command(OP_INSERT, handle, 2, random_record()));
+      schedule_command(cycle + longint'(per_tick * (2.0 + real'(random.range(-10, 10)) / 10.0)),
+                       make_command(OP_INSERT, handle, 100, random_record()));
+      wait_cycles(random.range(2, 10));
+    end
+    flush();
+    $display("NOTE insert after delete and pop done at cycle %0d", cycle);
+
+    // Every node of the operation in one bank: local indices share bits [1:0]
+    repeat (12) begin
+      logic [12:0] first[6];
+      logic [12:0] second[6];
+      int shard;
+      int bank;
+      shard = random.below(SHARDS);
+      bank = random.below(4);
+      pick_group(shard, bank, first);
+      pick_group(shard, bank, second);
+      for (int i = 0; i < 4; i++) send(make_command(OP_INSERT, first[i], 100, random_record()));
+      for (int i = 0; i < 4; i++) send(make_command(OP_INSERT, second[i], 130, random_record()));
+      send(make_command(OP_REFRESH, first[1], 130, '0));
+      send(make_command(OP_REFRESH, second[2], 100, '0));
+      send(make_command(OP_REFRESH, first[2], 130, '0));
+      send(make_command(OP_REFRESH, second[1], 100, '0));
+      send(make_command(OP_DELETE, first[3], 0, '0));
+      send(make_command(OP_REFRESH, second[0], 100, '0));
+      wait_cycles(random.range(0, 20));
+    end
+    flush();
+    $display("NOTE one-bank refreshes done at cycle %0d", cycle);
+
+    // Dropped opcodes on live handles, unknown registers, and commands on free handles
+    repeat (30) begin
+      logic [2:0] codes[4];
+      logic [12:0] handle;
+      codes = '{3'd0, 3'd5, 3'd6, 3'd7};
+      handle = live_handle();
+      send(make_command(OP_INSERT, handle, 200, random_record()));
+      send(make_command(codes[random.below(4)], handle, random.range(1, 300), random_record()));
+    end
+    repeat (10) begin
+      logic [33:0] value;
+      value = random_record();
+      send(make_config(5'(random.range(2, 31)), value[31:0]));
+    end
+    repeat (30) begin
+      logic [12:0] handle;
+      handle = free_handle_in(-1, -1);
+      send(make_command(OP_REFRESH, handle, random.range(1, 300), '0));
+      send(make_command(OP_DELETE, handle, 0, '0));
+    end
+    flush();
+    drain("hazards");
+  endtask
+
+  // Distinct handles of one shard (and bank, if given) that are free now
+  function automatic void pick_group(input int shard, input int bank, output logic [12:0] group[6]);
+    for (int i = 0; i < 6; i++) begin
+      bit fresh;
+      do begin
+        group[i] = free_handle_in(shard, bank);
+        fresh = 1'b1;
+        for (int k = 0; k < i; k++) begin
+          if (group[k] == group[i]) fresh = 1'b0;
+        end
+      end while (!fresh);
+    end
+  endfunction
+
+  // Long timeouts from every fine position of the first epochs
+  task automatic set_long_timeouts(input real until_tick, inout logic [12:0] long_flows[$]);
+    int count;
+    count = 0;
+    while (lower_ticks - ticks_at_start < until_tick) begin
+      logic [12:0] handle;
+      int timeout;
+      handle = free_handle_in(-1, -1);
+      if (count % 16 == 0) timeout = MAX_TIMEOUT;
+      else if (count % 16 == 1) timeout = MAX_TIMEOUT - 255;
+      else timeout = random.range(MAX_TIMEOUT - 255, MAX_TIMEOUT);
+      reserved[handle] = 1'b1;
+      long_flows.push_back(handle);
+      send(make_command(OP_INSERT, handle, timeout, random_record()));
+      count++;
+      wait_cycles(3);
+    end
+    flush();
+    $display("NOTE %0d long timeouts set by tick %0d", count, int'(lower_ticks - ticks_at_start));
+  endtask
+
+  // The wheel: long timeouts at every wheel position, a cascade at an epoch
+  // boundary with long timeouts set during it. A long timeout that lands in
+  // a drained fine slot (R1) or on the list under cascade (C1) expires
+  // within one epoch, so every long flow is watched for more than 256 ticks
+  // and then deleted, which also checks its stored record.
+  task automatic run_wheel();
+    logic [12:0] long_flows[$];
+    watchdog_cycles = 20000;
+    start_up(0);
+    set_pool_all();
+    ready_mode = 0;
+    set_long_timeouts(300.0, long_flows);
+
+    // Fill coarse slot 2, so that the cascade at tick 512 takes a while
+    repeat (400) begin
+      logic [12:0] handle;
+      handle = free_handle_in(-1, -1);
+      send(make_command(OP_INSERT, handle, 530 - int'(lower_ticks - ticks_at_start), random_record()));
+      @(posedge clk);
+    end
+    flush();
+    wait_ticks(500.0 - (lower_ticks - ticks_at_start));
+
+    // Long and short timeouts set while that slot cascades
+    while (lower_ticks - ticks_at_start < 570.0) begin
+      logic [12:0] handle;
+      handle = free_handle_in(-1, -1);
+      reserved[handle] = 1'b1;
+      long_flows.push_back(handle);
+      send(make_command(OP_INSERT, handle, random.chance(50) ? MAX_TIMEOUT : random.range(16000, MAX_TIMEOUT), random_record()));
+      handle = free_handle_in(-1, -1);
+      send(make_command(OP_INSERT, handle, random.range(1, 5), random_record()));
+      wait_cycles(2);
+    end
+    flush();
+    $display("NOTE cascade window done by tick %0d", int'(lower_ticks - ticks_at_start));
+
+    // Light traffic for one more epoch, then the long flows are deleted
+    set_pool_all();
+    insert_percent = 45;
+    refresh_percent = 35;
+    delete_percent = 20;
+    timeout_min = 1;
+    timeout_max = 200;
+    traffic_percent = 4;
+    wait_ticks(840.0 - (lower_ticks - ticks_at_start));
+    traffic_percent = 0;
+    foreach (long_flows[i]) send(make_command(OP_DELETE, long_flows[i], 0, '0));
+    drain("wheel");
+  endtask
+
+  // A full turn of the coarse wheel: long timeouts expire on time
+  task automatic run_turn();
+    logic [12:0] long_flows[$];
+    watchdog_cycles = 110000;
+    start_up(0);
+    set_pool_all();
+    ready_mode = 0;
+    set_long_timeouts(300.0, long_flows);
+    set_pool_all();
+    insert_percent = 45;
+    refresh_percent = 35;
+    delete_percent = 20;
+    timeout_min = 1;
+    timeout_max = 400;
+    traffic_percent = 2;
+    wait_ticks(real'(MAX_TIMEOUT) - (lower_ticks - ticks_at_start));
+    traffic_percent = 0;
+    wait_ticks(300.0 + real'(MAX_TIMEOUT) + 64.0 - (lower_ticks - ticks_at_start));
+    drain("turn");
+  endtask
+
+  // Configuration in mid-traffic: divider changes, expiry off and on
+  task automatic run_config();
+    int handles;
+    watchdog_cycles = 20000;
+    start_up(2);
+    reserve_handles(64);
+    set_pool_all();
+    insert_percent = 45;
+    refresh_percent = 35;
+    delete_percent = 20;
+    timeout_min = 1;
+    timeout_max = 150;
+    ready_mode = 1;
+    traffic_percent = 50;
+    wait_cycles(1000);
+    configure(REG_DIVIDER, 0);
+    wait_cycles(1000);
+    configure(REG_DIVIDER, 3);
+    wait_cycles(1000);
+
+    // Expiry off: flows inserted after it took effect must not time out
+    configure(REG_ENABLE, 0);
+    wait_cycles(64);
+    freeze_active = 1'b1;
+    handles = 0;
+    for (int handle = 0; handle < HANDLES && handles < 32; handle++) begin
+      if (reserved[handle]) begin
+        frozen[handle] = 1'b1;
+        send(make_command(OP_INSERT, handle[12:0], 1, random_record()));
+        handles++;
+      end
+    end
+    wait_cycles(1000);
+    configure(REG_ENABLE, 1);
+    foreach (frozen[h]) frozen[h] = 1'b0;
+    wait_cycles(800);
+
+    configure(REG_DIVIDER, 1);
+    wait_cycles(500);
+    configure(REG_ENABLE, 0);
+    wait_cycles(300);
+    configure(REG_ENABLE, 1);
+    wait_cycles(800);
+    drain("config");
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(longint'(seed) * 7919 + longint'(test_name.len()));
+    foreach (reserved[h]) reserved[h] = 1'b0;
+    foreach (frozen[h]) frozen[h] = 1'b0;
+    model.admission_cycles = ADMISSION_CYCLES;
+    model.record_cycles = RECORD_CYCLES;
+    model.late_base = LATE_BASE;
+    model.late_per_flow = LATE_PER_FLOW;
+    $display("NOTE run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    check_hash();
+
+    case (test_name)
+      "workload":     run_workload();
+      "shard":        run_shard();
+      "burst":        run_burst();
+      "backpressure": run_backpressure();
+      "resets":       run_resets();
+      "hazards":      run_hazards();
+      "wheel":        run_wheel();
+      "config":       run_config();
+      "turn":         run_turn();
+      default:        give_up($sformatf("unknown run %s", test_name));
+    endcase
+
+    $display("NOTE %0d cycles, %0d commands accepted, %0d records checked, %0d core resets, worst lateness %0d cycles",
+             cycle, accepted, records, resets_seen, model.worst_lateness);
+    if (errors == 0 && model.unsettled() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, %0d handles unsettled", errors, model.unsettled());
+    end
+    $finish;
+  end
+
+endmodule
