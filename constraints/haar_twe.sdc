@@ -17,9 +17,10 @@ if {$mode ni {flow func shift}} {
 # Clocks: both ports run at 100 MHz while scan shifts
 set core_period 1111
 set timebase_period 6400
+set shift_period 10000
 if {$mode eq "shift"} {
-  set core_period 10000
-  set timebase_period 10000
+  set core_period $shift_period
+  set timebase_period $shift_period
 }
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name tb_clk -period $timebase_period [get_ports tb_clk]
@@ -38,7 +39,8 @@ set_false_path -hold -from [get_clocks tb_clk] -to [get_clocks clk]
 
 # Test controls
 if {$mode eq "func"} {
-  # Functional mode holds the scan muxes on their data inputs and the macros out of their scan hold.
+  # scan_en is a static test input, low in functional mode. Held so, it keeps the scan muxes on
+  # their data inputs and the macros out of their scan hold.
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode runs with the reset bypasses of the synchronizers off.
   set_case_analysis 0 [get_ports test_mode]
@@ -49,9 +51,8 @@ if {$mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "shift"} {
-  # Shift mode holds every scan mux on its scan input and the macros idle.
-  set_case_analysis 1 [get_ports scan_en]
-  # Shift mode drives the resets straight from their pins, past the synchronizers.
+  # Shift mode drives the resets straight from their pins, past the synchronizers. scan_en stays
+  # free here and is timed below at the shift cycle.
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -121,21 +122,34 @@ if {$mode eq "shift"} {
 }
 
 # Scan ports: chains 0 to 8 on clk, chain 9 on tb_clk
-set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_in
+#
+# The tester drives and samples the chains only in shift mode, with half the shift cycle outside.
+# The other modes give the outside a fifth of their cycle, since the chain ends of the eastern
+# shards lie up to 450 um from the south pins, more wire than half a core cycle leaves room for.
+set scan_outside_share 0.2
+if {$mode eq "shift"} {
+  set scan_outside_share 0.5
+}
+set_input_delay {*}$core_outside -max [expr {$scan_outside_share * $core_period}] $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $core_scan_out
+set_output_delay {*}$core_outside -max [expr {$scan_outside_share * $core_period}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$timebase_outside -max [expr {0.5 * $timebase_period}] [get_ports {scan_in[9]}]
+set_input_delay {*}$timebase_outside -max [expr {$scan_outside_share * $timebase_period}] [get_ports {scan_in[9]}]
 set_input_delay {*}$timebase_outside -min 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$timebase_outside -max [expr {0.5 * $timebase_period}] [get_ports {scan_out[9]}]
+set_output_delay {*}$timebase_outside -max [expr {$scan_outside_share * $timebase_period}] [get_ports {scan_out[9]}]
 set_output_delay {*}$timebase_outside -min 0 [get_ports {scan_out[9]}]
 
 # Test controls
-if {$mode eq "flow"} {
-  # The flow times scan_en at the functional clock only to build its buffer tree and repair hold on
-  # the shift paths. Its real budget is that of shift mode.
-  set_input_delay {*}$core_outside -max 0 [get_ports {scan_en test_mode}]
-} else {
-  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_en test_mode}]
-}
+#
+# scan_en reaches flops and clock gates on both clocks, so it has a delay against each, and every
+# sink is timed against its own clock. In shift mode both clocks run at the shift period.
+set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$timebase_outside -max [expr {0.5 * $timebase_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$timebase_outside -min 0 -add_delay [get_ports scan_en]
+if {$mode eq "flow"} {
+  # The flow runs the functional clocks with scan_en free, so that it buffers scan_en and repairs
+  # hold on the shift paths. scan_en changes only while both clocks run at the shift period, so
+  # its setup budget here is that period, on every clock and from either launch.
+  set_max_delay -from [get_ports scan_en] $shift_period
+}

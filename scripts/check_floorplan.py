@@ -1,20 +1,27 @@
 #!/usr/bin/env python3
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets.
 
-Checks utilization, pin sides, macro order and orientation, keep-outs, tap
-distance, scan chains, routing layers and the SLVT share. Every check prints
-PASS or FAIL; any FAIL, a missing section or an unread file ends with exit 1.
+A level's targets file names what is held: the shard's a macro row, the top's
+([shards]) its shard rows, spine and channels. Both get utilization, pin sides,
+keep-outs, tap distance, scan chains, routing layers and the SLVT share. Every
+check prints PASS or FAIL; any FAIL, a missing section or an unread file ends
+with exit 1.
 """
 
 import argparse
 import bisect
 import collections
+import fnmatch
 import re
 import sys
 import tomllib
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 FLIPPED = {"FN", "FS", "MY", "MX"}
+# OpenDB's orientation names against DEF's
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MX": "FS", "MY": "FN", "MXR90": "FE", "MYR90": "FW"}
+REPEATERS = ("BUF", "HB")
+EDGE_SLACK_UM = 0.5
 
 
 class Fail(Exception):
@@ -103,6 +110,7 @@ def read_lefs(paths):
     macros = {}
     current = None
     pin = None
+    obstruction = None
     for path in paths:
         with open(path, encoding="utf-8", errors="replace") as handle:
             for line in handle:
@@ -110,8 +118,9 @@ def read_lefs(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    current = {"size": None, "class": None, "pin_x": []}
+                    current = {"size": None, "class": None, "pin_x": [], "directions": {}, "obstructions": {}}
                     macros[words[1]] = current
+                    obstruction = None
                 elif current is None:
                     continue
                 elif words[0] == "CLASS" and current["class"] is None:
@@ -120,12 +129,23 @@ def read_lefs(paths):
                     current["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
                     pin = words[1]
+                elif words[0] == "DIRECTION" and pin:
+                    current["directions"][pin] = words[1].rstrip(";")
                 elif words[0] == "USE" and pin and words[1].rstrip(";") in ("POWER", "GROUND"):
                     pin = None
+                elif words[0] == "OBS":
+                    obstruction = "open"
+                elif words[0] == "LAYER" and obstruction is not None and pin is None:
+                    obstruction = words[1]
+                    current["obstructions"].setdefault(obstruction, [])
                 elif words[0] == "RECT" and pin:
                     current["pin_x"].append((float(words[1]) + float(words[3])) / 2)
+                elif words[0] == "RECT" and obstruction not in (None, "open"):
+                    current["obstructions"][obstruction].append([float(value) for value in words[1:5]])
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
+                elif words[0] == "END" and len(words) == 1 and obstruction is not None:
+                    obstruction = None
     return macros
 
 
@@ -146,6 +166,11 @@ def layer_index(name):
 
 def overlap(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + 1e-3 and outer[1] <= inner[1] + 1e-3
+            and outer[2] >= inner[2] - 1e-3 and outer[3] >= inner[3] - 1e-3)
 
 
 class Checker:
@@ -183,12 +208,231 @@ def main():
         lef = read_lefs(options.lefs)
         settings = read_settings(options.config)
         floorplan = read_settings(options.floorplan)
-        run(checker, design, lef, settings, floorplan, targets)
-    except (Fail, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        if "shards" in targets:
+            run_top(checker, design, lef, settings, floorplan, targets)
+        else:
+            run(checker, design, lef, settings, floorplan, targets)
+    except (Fail, OSError, KeyError, ValueError, IndexError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL check could not run: {error!r}")
         sys.exit(1)
     print(f"{'FAIL' if checker.failed else 'PASS'} floorplan and scan targets: {checker.failed} checks failed")
     sys.exit(1 if checker.failed else 0)
+
+
+# Checks that both levels share
+
+
+def split_components(design, lef):
+    components = design["components"]
+    for name, (master, x, _, _) in components.items():
+        if master not in lef:
+            raise Fail(f"no LEF for {master} ({name})")
+        if x is None:
+            raise Fail(f"{name} is not placed")
+    macros = {name: entry for name, entry in components.items() if lef[entry[0]]["class"] == "BLOCK"}
+    cells = {name: entry for name, entry in components.items() if name not in macros}
+    return macros, cells
+
+
+class Netlist:
+    """Connectivity of the DEF's regular nets, by component pin and port."""
+
+    def __init__(self, design, cells):
+        self.cells = cells
+        self.pins_of = collections.defaultdict(dict)
+        self.loads = collections.defaultdict(list)
+        for net, terms in design["nets"].items():
+            if net.endswith("#wires"):
+                continue
+            for component, pin in terms:
+                if component == "PIN":
+                    continue
+                self.pins_of[component][pin] = net
+                self.loads[net].append((component, pin))
+        self.port_net = {pin: entry["net"] for pin, entry in design["pins"].items()}
+        self.net_ports = collections.defaultdict(set)
+        for pin, net in self.port_net.items():
+            self.net_ports[net].add(pin)
+
+    def is_repeater(self, component, inverting):
+        master = self.cells.get(component, ("",))[0]
+        return master.startswith(REPEATERS) or (inverting and master.startswith("INV"))
+
+    def reach(self, net, inverting=False):
+        """Nets reached from net through buffers (and inverters, where asked)."""
+        seen = [net]
+        index = 0
+        while index < len(seen):
+            for component, pin in self.loads[seen[index]]:
+                if pin == "A" and self.is_repeater(component, inverting):
+                    out = self.pins_of[component].get("Y")
+                    if out and out not in seen:
+                        seen.append(out)
+            index += 1
+        return seen
+
+    def reach_true(self, net):
+        """Nets that carry net's own value, through buffers and pairs of inverters."""
+        seen = {(net, 0)}
+        front = [(net, 0)]
+        while front:
+            current, inverted = front.pop()
+            for component, pin in self.loads[current]:
+                if pin == "A" and self.is_repeater(component, True):
+                    out = self.pins_of[component].get("Y")
+                    flip = inverted ^ self.cells[component][0].startswith("INV")
+                    if out and (out, flip) not in seen:
+                        seen.add((out, flip))
+                        front.append((out, flip))
+        return {name for name, inverted in seen if not inverted}
+
+    def source_port(self, net, lef):
+        """Input port behind a net, back through buffers, inverters and clock gates."""
+        for _ in range(64):
+            ports = self.net_ports.get(net)
+            if ports:
+                return sorted(ports)[0]
+            driver = None
+            for component, pin in self.loads[net]:
+                master = self.cells.get(component, ("",))[0]
+                if lef.get(master, {}).get("directions", {}).get(pin) == "OUTPUT":
+                    driver = (component, master)
+            if driver is None:
+                return None
+            component, master = driver
+            if master.startswith("ICG"):
+                net = self.pins_of[component].get("CLK")
+            elif master.startswith(REPEATERS + ("INV",)):
+                net = self.pins_of[component].get("A")
+            else:
+                return None
+            if net is None:
+                return None
+        return None
+
+
+def walk_chain(netlist, scan_flops, blocks, scan_in, scan_out):
+    """Follows a chain from its scan input: flops by SI and QN, hardened blocks by scan_in[c] and scan_out[c]."""
+    net = netlist.port_net.get(scan_in)
+    flops = []
+    stops = []
+    limit = len(scan_flops) + len(blocks) * 16 + 1
+    while net and len(flops) + len(stops) <= limit:
+        tree = netlist.reach(net, inverting=True)
+        if any(scan_out in netlist.net_ports[n] for n in tree):
+            return flops, stops, None
+        nexts = [(component, pin) for n in tree for component, pin in netlist.loads[n]
+                 if (pin == "SI" and component in scan_flops) or (component in blocks and pin.startswith("scan_in["))]
+        if len(nexts) != 1:
+            return flops, stops, f"{len(nexts)} scan inputs after {len(flops)} flops"
+        component, pin = nexts[0]
+        if component in scan_flops:
+            flops.append(component)
+            net = netlist.pins_of[component].get("QN")
+        else:
+            stops.append(f"{component}/{pin}")
+            net = netlist.pins_of[component].get(pin.replace("scan_in", "scan_out"))
+    if net is None:
+        return flops, stops, f"open scan output after {len(flops)} flops"
+    return flops, stops, "does not reach its output"
+
+
+def check_taps(checker, cells, lef, targets):
+    taps_by_row = collections.defaultdict(list)
+    row_height = lef[next(entry[0] for entry in cells.values())]["size"][1]
+    for entry in cells.values():
+        if entry[0].startswith("TAPCELL"):
+            width = lef[entry[0]]["size"][0]
+            taps_by_row[round(entry[2] / row_height)].append(entry[1] + width / 2)
+    for key in taps_by_row:
+        taps_by_row[key].sort()
+
+    def nearest(row_index, x):
+        positions = taps_by_row.get(row_index, [])
+        at = bisect.bisect_left(positions, x)
+        return min((abs(candidate - x) for candidate in positions[max(0, at - 1):at + 1]), default=float("inf"))
+
+    worst = 0.0
+    worst_cell = None
+    same_row = 0.0
+    for name, entry in cells.items():
+        if entry[0].startswith("TAPCELL"):
+            continue
+        width, height = lef[entry[0]]["size"]
+        x = entry[1] + width / 2
+        row_index = round(entry[2] / row_height)
+        below = min(nearest(row_index, x), nearest(row_index - 1, x))
+        above = min(nearest(row_index, x), nearest(row_index + 1, x))
+        distance = max(below, above)
+        same_row = max(same_row, nearest(row_index, x))
+        if distance > worst:
+            worst, worst_cell = distance, name
+    tap_limit = targets["taps"]["distance_um"]
+    checker.report("tap distance", worst <= tap_limit,
+                   f"farthest {worst:.1f} um along a well ({worst_cell}), {same_row:.1f} um in its own row, limit {tap_limit}")
+
+
+def check_routing(checker, design, settings, routing):
+    top = settings.get("MAX_ROUTING_LAYER")
+    bottom = settings.get("MIN_ROUTING_LAYER")
+    checker.report("routing layers", top == routing["max_layer"] and bottom == routing["min_layer"],
+                   f"MIN_ROUTING_LAYER {bottom}, MAX_ROUTING_LAYER {top}")
+    limit_index = layer_index(routing["max_layer"])
+    supply_layers = routing.get("supply_layers")
+    signal_pins = {name: pin for name, pin in design["pins"].items() if not (supply_layers and pin["special"])}
+    high_pins = [name for name, pin in signal_pins.items() if any(layer_index(layer) > limit_index for layer in pin["layers"])]
+    wires = {layer for key, layers in design["nets"].items() if key.endswith("#wires") for layer in layers}
+    if not supply_layers:
+        wires |= design["special_layers"]
+    high_wires = sorted(layer for layer in wires if layer_index(layer) > limit_index)
+    checker.report("nothing above the top layer", not high_pins and not high_wires,
+                   f"pins {high_pins[:3]}, wires on {high_wires}" if high_pins or high_wires else f"all on {routing['max_layer']} and below")
+    if supply_layers:
+        special = design["special_layers"]
+        missing = [layer for layer in supply_layers if layer not in special]
+        supply_top = max(layer_index(layer) for layer in supply_layers)
+        above = sorted(layer for layer in special if layer_index(layer) > supply_top)
+        checker.report("supply grid layers", not missing and not above,
+                       f"straps on {sorted(special, key=layer_index)}, top layers {supply_layers}"
+                       + (f", missing {missing}" if missing else "") + (f", above them {above}" if above else ""))
+
+
+def check_slvt(checker, cells, targets):
+    flavours = collections.Counter()
+    for entry in cells.values():
+        if entry[0].startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        match = re.search(r"_ASAP7_75t_(SL|L|R)$", entry[0])
+        if match:
+            flavours[match.group(1)] += 1
+    total = sum(flavours.values())
+    share = 100.0 * flavours["SL"] / total if total else 100.0
+    checker.report("SLVT share", share <= targets["cells"]["slvt_max_pct"],
+                   f"{share:.1f}% of {total} cells (LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']})")
+
+
+def check_enable(checker, netlist, cells, scan_flops, enable):
+    enable_tree = netlist.reach_true(netlist.port_net.get(enable))
+    off_enable = [flop for flop in scan_flops if netlist.pins_of[flop].get("SE") not in enable_tree]
+    checker.report("scan enable reaches every SE pin", not off_enable, f"{len(scan_flops) - len(off_enable)} of {len(scan_flops)}")
+    gates = [name for name, entry in cells.items() if entry[0].startswith("ICG")]
+    off_gates = [gate for gate in gates if netlist.pins_of[gate].get("SE") not in enable_tree]
+    checker.report("scan enable reaches every clock gate", not off_gates,
+                   f"{len(gates) - len(off_gates)} of {len(gates)}" + (f", not: {off_gates[:3]}" if off_gates else ""))
+    return enable_tree
+
+
+def scan_flops_of(cells, settings):
+    twins = settings["SCAN_FLOP_MAP"].split()[1::2]
+    excluded = settings.get("SCAN_EXCLUDE", "").strip("{}").split()
+    scan_flops = {name for name, entry in cells.items() if any(entry[0].startswith(t) for t in twins)}
+    plain = [name for name, entry in cells.items() if entry[0].startswith("DFF") and not any(entry[0].startswith(t) for t in twins)]
+    kept = [name for name in plain if any(re.search(pattern, name) for pattern in excluded)]
+    left_plain = [name for name in plain if name not in kept]
+    return scan_flops, left_plain, kept
+
+
+# The shard: a macro row along the south edge, pins on the north edge
 
 
 def run(checker, design, lef, settings, floorplan, targets):
@@ -202,8 +446,7 @@ def run(checker, design, lef, settings, floorplan, targets):
     die = design["die"]
     core = [float(value) for value in floorplan["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    macros = {name: entry for name, entry in components.items() if lef[entry[0]]["class"] == "BLOCK"}
-    cells = {name: entry for name, entry in components.items() if name not in macros}
+    macros, cells = split_components(design, lef)
 
     # Utilization
     start = float(floorplan["CORE_UTILIZATION_TARGET"])
@@ -217,7 +460,7 @@ def run(checker, design, lef, settings, floorplan, targets):
     # Pins
     pin_targets = targets["pins"]
     signal = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
-    wrong_edge = [name for name, pin in signal.items() if pin["at"] is None or abs(pin["at"][1] - die[3]) > 0.5]
+    wrong_edge = [name for name, pin in signal.items() if pin["at"] is None or abs(pin["at"][1] - die[3]) > EDGE_SLACK_UM]
     checker.report("pins on the north edge", not wrong_edge and pin_targets["edge"] == "north",
                    f"{len(signal) - len(wrong_edge)} of {len(signal)}" + (f", off: {wrong_edge[:5]}" if wrong_edge else ""))
     wrong_layer = [name for name, pin in signal.items() if set(pin["layers"]) != {pin_targets["layer"]}]
@@ -266,8 +509,7 @@ def run(checker, design, lef, settings, floorplan, targets):
     for index in range(0, len(row) - 1, 2):
         west_box, east_box = box_of(row[index][1], lef), box_of(row[index + 1][1], lef)
         channel = [west_box[2], core[1], east_box[0], row_top]
-        covered = any(box[0] <= channel[0] + 1e-3 and box[2] >= channel[2] - 1e-3 and box[1] <= channel[1] + 1e-3
-                      and box[3] >= channel[3] - 1e-3 for box in hard)
+        covered = any(covers(box, channel) for box in hard)
         checker.report(f"channel {index // 2} hard blockage", covered, f"x {channel[0]:.2f} to {channel[2]:.2f}")
         if targets["keepouts"]["mouth_soft"]:
             mouth = any(box[0] <= channel[0] and box[2] >= channel[2] and abs(box[1] - row_top) <= 2.0 for box in soft)
@@ -281,140 +523,235 @@ def run(checker, design, lef, settings, floorplan, targets):
     narrow = [r for r in design["rows"] if r[2] - r[0] < targets["keepouts"]["row_min_width_um"] - 1e-6]
     checker.report("row pieces wide enough for taps", not narrow, f"{len(narrow)} pieces under {targets['keepouts']['row_min_width_um']} um")
 
-    # Taps along both wells
-    taps_by_row = collections.defaultdict(list)
-    row_height = lef[next(entry[0] for entry in cells.values())]["size"][1]
-    for entry in cells.values():
-        if entry[0].startswith("TAPCELL"):
-            width = lef[entry[0]]["size"][0]
-            taps_by_row[round(entry[2] / row_height)].append(entry[1] + width / 2)
-    for key in taps_by_row:
-        taps_by_row[key].sort()
-
-    def nearest(row_index, x):
-        positions = taps_by_row.get(row_index, [])
-        at = bisect.bisect_left(positions, x)
-        return min((abs(candidate - x) for candidate in positions[max(0, at - 1):at + 1]), default=float("inf"))
-
-    worst = 0.0
-    worst_cell = None
-    same_row = 0.0
-    for name, entry in cells.items():
-        if entry[0].startswith("TAPCELL"):
-            continue
-        width, height = lef[entry[0]]["size"]
-        x = entry[1] + width / 2
-        row_index = round(entry[2] / row_height)
-        below = min(nearest(row_index, x), nearest(row_index - 1, x))
-        above = min(nearest(row_index, x), nearest(row_index + 1, x))
-        distance = max(below, above)
-        same_row = max(same_row, nearest(row_index, x))
-        if distance > worst:
-            worst, worst_cell = distance, name
-    tap_limit = targets["taps"]["distance_um"]
-    checker.report("tap distance", worst <= tap_limit,
-                   f"farthest {worst:.1f} um along a well ({worst_cell}), {same_row:.1f} um in its own row, limit {tap_limit}")
+    check_taps(checker, cells, lef, targets)
 
     # Scan chains
     scan = targets["scan"]
-    flop_map = settings["SCAN_FLOP_MAP"].split()
-    twins = flop_map[1::2]
-    scan_flops = {name for name, entry in cells.items() if any(entry[0].startswith(t) for t in twins)}
-    left_plain = [name for name, entry in cells.items() if entry[0].startswith(("DFF",)) and not any(entry[0].startswith(t) for t in twins)]
+    netlist = Netlist(design, cells)
+    scan_flops, left_plain, _ = scan_flops_of(cells, settings)
     checker.report("every flop is a scan flop", not left_plain,
                    f"{len(scan_flops)} scan flops" + (f", plain: {left_plain[:3]}" if left_plain else ""))
-
-    pins_of = collections.defaultdict(dict)
-    loads = collections.defaultdict(list)
-    for net, terms in design["nets"].items():
-        if net.endswith("#wires"):
-            continue
-        for component, pin in terms:
-            if component == "PIN":
-                continue
-            pins_of[component][pin] = net
-            loads[net].append((component, pin))
-    port_net = {pin: entry["net"] for pin, entry in design["pins"].items()}
-    net_ports = collections.defaultdict(set)
-    for pin, net in port_net.items():
-        net_ports[net].add(pin)
-
-    def is_buffer(component):
-        master = cells.get(component, ("",))[0]
-        return master.startswith("BUF")
-
-    def reach(net):
-        """Nets reached from net through buffers."""
-        seen = [net]
-        index = 0
-        while index < len(seen):
-            for component, pin in loads[seen[index]]:
-                if pin == "A" and is_buffer(component):
-                    out = pins_of[component].get("Y")
-                    if out and out not in seen:
-                        seen.append(out)
-            index += 1
-        return seen
-
     chains = settings["SCAN_CHAINS"].split()
     checker.report("chain count", len(chains) == scan["chains"], f"{len(chains)} in SCAN_CHAINS, target {scan['chains']}")
     on_chain = collections.Counter()
     lengths = []
     for chain in chains:
         _, scan_in, scan_out = chain.split(":")
-        net = port_net.get(scan_in)
-        length = 0
-        ended = False
-        problem = None
-        while net and length <= len(scan_flops):
-            tree = reach(net)
-            if any(scan_out in net_ports[n] for n in tree):
-                ended = True
-                break
-            nexts = [(component, pin) for n in tree for component, pin in loads[n] if pin == "SI" and component in scan_flops]
-            if len(nexts) != 1:
-                problem = f"{len(nexts)} scan inputs after {length} flops"
-                break
-            flop = nexts[0][0]
-            on_chain[flop] += 1
-            length += 1
-            net = pins_of[flop].get("QN")
-        lengths.append(length)
-        checker.report(f"chain {scan_in} -> {scan_out}", ended and problem is None,
-                       f"{length} flops" + (f", {problem}" if problem else "" if ended else ", does not reach its output"))
+        flops, _, problem = walk_chain(netlist, scan_flops, {}, scan_in, scan_out)
+        on_chain.update(flops)
+        lengths.append(len(flops))
+        checker.report(f"chain {scan_in} -> {scan_out}", problem is None,
+                       f"{len(flops)} flops" + (f", {problem}" if problem else ""))
     missing = scan_flops - set(on_chain)
     twice = [flop for flop, count in on_chain.items() if count > 1]
     checker.report("every scan flop on one chain", not missing and not twice,
                    f"{len(on_chain)} of {len(scan_flops)}" + (f", twice: {twice[:3]}" if twice else ""))
     if lengths:
         checker.report("chains balanced", max(lengths) - min(lengths) <= scan["balance"], f"lengths {lengths}")
-    enable_tree = set(reach(port_net.get(scan["enable"])))
-    off_enable = [flop for flop in scan_flops if pins_of[flop].get("SE") not in enable_tree]
-    checker.report("scan enable reaches every SE pin", not off_enable, f"{len(scan_flops) - len(off_enable)} of {len(scan_flops)}")
+    check_enable(checker, netlist, cells, scan_flops, scan["enable"])
 
-    # Routing layers
+    check_routing(checker, design, settings, targets["routing"])
+    check_slvt(checker, cells, targets)
+
+
+# The top: two rows of shards about the spine, the top's cells in the spine and channels
+
+
+def run_top(checker, design, lef, settings, floorplan, targets):
+    die = design["die"]
+    macros, cells = split_components(design, lef)
+    shard_targets = targets["shards"]
+
+    # Die
+    width, height = die[2] - die[0], die[3] - die[1]
+    plan_width, plan_height = targets["die"]["size_um"]
+    tolerance = targets["die"]["tolerance_pct"] / 100
+    checker.report("die size", abs(width - plan_width) <= tolerance * plan_width and abs(height - plan_height) <= tolerance * plan_height,
+                   f"{width:.1f} x {height:.1f} um (plan {plan_width} x {plan_height}, within {targets['die']['tolerance_pct']}%)")
+    core = [float(value) for value in floorplan["CORE_AREA"].split()]
+    checker.report("core is the die", all(abs(a - b) < 1e-3 for a, b in zip(core, die)),
+                   f"core {core}, die {die}; the shards stand flush with the die's edges")
+
+    # Shards: rows, orientation, spine and channels
+    rows = {"north": shard_targets["north"], "south": shard_targets["south"]}
+    named = rows["north"] + rows["south"]
+    others = sorted(name for name, entry in macros.items() if entry[0] != shard_targets["master"])
+    found = sorted(name for name, entry in macros.items() if entry[0] == shard_targets["master"])
+    checker.report("shard instances", found == sorted(named) and not others,
+                   f"{len(found)} of {shard_targets['master']}" + (f", other blocks {others[:3]}" if others else "")
+                   + ("" if found == sorted(named) else f", expected {named}"))
+    if found != sorted(named):
+        return
+    boxes = {name: box_of(macros[name], lef) for name in named}
+    for side in ("north", "south"):
+        wanted = DEF_ORIENT[shard_targets[f"{side}_orientation"]]
+        wrong = [f"{name} {macros[name][3]}" for name in rows[side] if macros[name][3] != wanted]
+        checker.report(f"{side} row orientation", not wrong,
+                       f"{shard_targets[f'{side}_orientation']} (DEF {wanted}) for {', '.join(rows[side])}" + (f", wrong: {wrong}" if wrong else ""))
+        xs = [boxes[name][0] for name in rows[side]]
+        edge = die[3] if side == "north" else die[1]
+        flush = [name for name in rows[side] if abs((boxes[name][3] if side == "north" else boxes[name][1]) - edge) > 1e-3]
+        checker.report(f"{side} row west to east, flush with the {side} edge", xs == sorted(xs) and not flush,
+                       f"x {' '.join(f'{x:.3f}' for x in xs)}" + (f", off the edge: {flush}" if flush else ""))
+        ends = abs(boxes[rows[side][0]][0] - die[0]) <= 1e-3 and abs(boxes[rows[side][-1]][2] - die[2]) <= 1e-3
+        checker.report(f"{side} row spans the die", ends,
+                       f"from {boxes[rows[side][0]][0]:.3f} to {boxes[rows[side][-1]][2]:.3f} um of {die[2]:.3f}")
+        channels = [boxes[east][0] - boxes[west][2] for west, east in zip(rows[side], rows[side][1:])]
+        low = min(channels)
+        high = max(channels)
+        checker.report(f"{side} row channels", 0 <= low and high <= shard_targets["channel_max_um"],
+                       f"{' '.join(f'{c:.3f}' for c in channels)} um (0 to {shard_targets['channel_max_um']})")
+    spine_low = max(boxes[name][3] for name in rows["south"])
+    spine_high = min(boxes[name][1] for name in rows["north"])
+    spines = [boxes[north][1] - boxes[south][3] for north, south in zip(rows["north"], rows["south"])]
+    checker.report("spine height", 0 < min(spines) and max(spines) <= shard_targets["spine_max_um"],
+                   f"{' '.join(f'{s:.3f}' for s in spines)} um between the rows (at most {shard_targets['spine_max_um']})")
+    spine = [die[0], spine_low, die[2], spine_high]
+
+    # Middle channels, where the delete port, the clock and the test ports come in
+    middle = len(rows["north"]) // 2
+    north_middle = [boxes[rows["north"][middle - 1]][2], spine_high, boxes[rows["north"][middle]][0], die[3]]
+    south_middle = [boxes[rows["south"][middle - 1]][2], die[1], boxes[rows["south"][middle]][0], spine_low]
+
+    # Utilization of the rows beside the shards
+    row_height = lef[next(entry[0] for entry in cells.values())]["size"][1]
+    row_area = sum((row[2] - row[0]) * row_height for row in design["rows"])
+    cell_area = sum(lef[entry[0]]["size"][0] * lef[entry[0]]["size"][1] for entry in cells.values())
+    placed = 100.0 * cell_area / row_area
+    limit = targets["utilization"]["placed_max_pct"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    shard_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values())
+    checker.report("utilization placed", placed <= limit,
+                   f"{placed:.1f}% of {row_area:.0f} um2 of rows (at most {limit}); cells and shards cover"
+                   f" {100 * (cell_area + shard_area) / core_area:.1f}% of the core")
+
+    # Pins
+    signal = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    sides = targets["pins"]["sides"]
+    side_of = {}
+    for name in signal:
+        matches = [side for side, entry in sides.items() if any(fnmatch.fnmatchcase(name, pattern) for pattern in entry["ports"])]
+        side_of[name] = matches
+    unnamed = [name for name, matches in side_of.items() if len(matches) != 1]
+    checker.report("every pin has one side", not unnamed, f"{len(signal) - len(unnamed)} of {len(signal)}"
+                   + (f", none or several: {unnamed[:5]}" if unnamed else ""))
+    spans = {"spine": spine, "middle channel north": north_middle, "middle channel south": south_middle}
+    for side, entry in sides.items():
+        ports = sorted(name for name, matches in side_of.items() if matches == [side])
+        wrong_edge = []
+        outside = []
+        for name in ports:
+            at = signal[name]["at"]
+            if at is None:
+                wrong_edge.append(name)
+                continue
+            distance = {"west": at[0] - die[0], "east": die[2] - at[0], "north": die[3] - at[1], "south": at[1] - die[1]}[side]
+            if abs(distance) > EDGE_SLACK_UM:
+                wrong_edge.append(name)
+            span = spans[entry["within"] if entry["within"] == "spine" else f"{entry['within']} {side}"]
+            along = at[1] if side in ("west", "east") else at[0]
+            low, high = (span[1], span[3]) if side in ("west", "east") else (span[0], span[2])
+            if not low <= along <= high:
+                outside.append(name)
+        checker.report(f"pins on the {side} edge", bool(ports) and not wrong_edge,
+                       f"{len(ports) - len(wrong_edge)} of {len(ports)} ({', '.join(entry['ports'])})"
+                       + (f", off: {wrong_edge[:5]}" if wrong_edge else ""))
+        checker.report(f"{side} pins at the {entry['within']}", not outside,
+                       f"{len(ports) - len(outside)} of {len(ports)}" + (f", outside: {outside[:5]}" if outside else ""))
+        wrong_layer = [name for name in ports if set(signal[name]["layers"]) != {entry["layer"]}]
+        checker.report(f"{side} pin layer", not wrong_layer, entry["layer"] + (f", other: {wrong_layer[:5]}" if wrong_layer else ""))
+    supplies = {name: pin for name, pin in design["pins"].items() if pin["special"]}
+    supply_layer = targets["pins"]["supply_layer"]
+    supply_ok = len(supplies) >= 2 and all(supply_layer in pin["layers"] for pin in supplies.values())
+    checker.report("supply pins", supply_ok,
+                   ", ".join(f"{name} on {sorted(set(pin['layers']), key=layer_index)}" for name, pin in supplies.items())
+                   + f"; {supply_layer} is where the parent feeds them")
+
+    # Keep-outs
+    halo_x, halo_y = targets["keepouts"]["halo_um"]
+    halos = {name: [box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y] for name, box in boxes.items()}
+    rows_in = [row for row in design["rows"] for halo in halos.values()
+               if overlap([row[0], row[1], row[2], row[1] + row_height], halo)]
+    checker.report("no row within a shard's halo", not rows_in,
+                   f"{len(rows_in)} row pieces, halo {halo_x} um beside and {halo_y} um above and below")
+    inside = sorted(name for name, entry in cells.items() if any(overlap(box_of(entry, lef), halo) for halo in halos.values()))
+    checker.report("no cell on a shard or its halo", not inside, f"{len(inside)} cells" + (f", such as {inside[:3]}" if inside else ""))
+    soft = [box for is_soft, box in design["blockages"] if is_soft]
+    strip = targets["keepouts"]["strip_um"]
+    ingress = targets["keepouts"]["ingress_um"]
+    strips = []
+    for side in ("north", "south"):
+        missing = []
+        for name in rows[side]:
+            box = boxes[name]
+            if side == "north":
+                wanted = [max(box[0], ingress), box[1] - halo_y - strip, box[2], box[1] - halo_y]
+            else:
+                wanted = [max(box[0], ingress), box[3] + halo_y, box[2], box[3] + halo_y + strip]
+            strips.append(wanted)
+            if not any(covers(blockage, wanted) for blockage in soft):
+                missing.append(name)
+        checker.report(f"pin-edge keep-outs of the {side} row", not missing,
+                       f"{strip} um soft strips along the spine edges east of {ingress} um"
+                       + (f", missing at {missing}" if missing else ""))
+    in_strips = sorted(name for name, entry in cells.items() if not entry[0].startswith("TAPCELL")
+                       and any(overlap(box_of(entry, lef), wanted) for wanted in strips))
+    checker.report("pin-edge keep-outs clear", not in_strips,
+                   f"{len(in_strips)} cells but taps in them" + (f", such as {in_strips[:3]}" if in_strips else ""))
+
+    check_taps(checker, cells, lef, targets)
+
+    # Scan chains
+    scan = targets["scan"]
+    netlist = Netlist(design, cells)
+    scan_flops, left_plain, kept = scan_flops_of(cells, settings)
+    checker.report("every flop is a scan flop", not left_plain,
+                   f"{len(scan_flops)} scan flops, {len(kept)} synchronizer stages kept off the chains"
+                   + (f", plain: {left_plain[:3]}" if left_plain else ""))
+    chain_count = sum(1 for name in signal if re.fullmatch(r"scan_in\[\d+\]", name))
+    checker.report("chain count", chain_count == scan["chains"], f"{chain_count} scan inputs, target {scan['chains']}")
+    shard_chains = scan["shard_chains"]
+    clocks = {int(chain): clock for chain, clock in scan["clocks"].items()}
+    on_chain = collections.Counter()
+    for chain in range(scan["chains"]):
+        scan_in, scan_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
+        flops, stops, problem = walk_chain(netlist, scan_flops, macros, scan_in, scan_out)
+        on_chain.update(flops)
+        if chain < len(named):
+            shard = f"u_shard_{chain}"
+            expected = [f"{shard}/scan_in[{c}]" for c in range(shard_chains)]
+            ok = problem is None and stops == expected and not flops
+            detail = f"through {' '.join(stops) if stops else 'no shard'}, {len(flops)} top flops"
+        else:
+            clock = clocks.get(chain)
+            wrong = [flop for flop in flops if netlist.source_port(netlist.pins_of[flop].get("CLK"), lef) != clock]
+            ok = problem is None and not stops and flops and not wrong
+            detail = f"{len(flops)} top flops on {clock}" + (f", other clocks: {wrong[:3]}" if wrong else "") \
+                + (f", shards {stops}" if stops else "")
+        checker.report(f"chain {scan_in} -> {scan_out}", ok, detail + (f", {problem}" if problem else ""))
+    missing = scan_flops - set(on_chain)
+    twice = [flop for flop, count in on_chain.items() if count > 1]
+    checker.report("every scan flop on one chain", not missing and not twice,
+                   f"{len(on_chain)} of {len(scan_flops)}" + (f", twice: {twice[:3]}" if twice else "")
+                   + (f", on none: {sorted(missing)[:3]}" if missing else ""))
+    enable_tree = check_enable(checker, netlist, cells, scan_flops, scan["enable"])
+    shard_enable = [name for name in named if netlist.pins_of[name].get(scan["enable"]) not in enable_tree]
+    checker.report("scan enable reaches every shard", not shard_enable,
+                   f"{len(named) - len(shard_enable)} of {len(named)}" + (f", not: {shard_enable}" if shard_enable else ""))
+
+    # Routing layers, and the shard's own layers closed to the top's wires
     routing = targets["routing"]
-    top = settings.get("MAX_ROUTING_LAYER")
-    bottom = settings.get("MIN_ROUTING_LAYER")
-    checker.report("routing layers", top == routing["max_layer"] and bottom == routing["min_layer"],
-                   f"MIN_ROUTING_LAYER {bottom}, MAX_ROUTING_LAYER {top}")
-    limit_index = layer_index(routing["max_layer"])
-    high_pins = [name for name, pin in design["pins"].items() if any(layer_index(layer) > limit_index for layer in pin["layers"])]
-    high_wires = sorted({layer for key, layers in design["nets"].items() if key.endswith("#wires") for layer in layers
-                         if layer_index(layer) > limit_index} | {layer for layer in design["special_layers"] if layer_index(layer) > limit_index})
-    checker.report("nothing above the top layer", not high_pins and not high_wires,
-                   f"pins {high_pins[:3]}, wires on {high_wires}" if high_pins or high_wires else f"all on {routing['max_layer']} and below")
+    check_routing(checker, design, settings, routing)
+    master = lef[shard_targets["master"]]
+    size = [0.0, 0.0, *master["size"]]
+    over = layer_index(routing["over_shards"])
+    open_layers = [layer for layer in LAYER_ORDER[:over]
+                   if not any(covers(rect, size) for rect in master["obstructions"].get(layer, []))]
+    checker.report("only the top layer crosses a shard", not open_layers,
+                   f"the abstract blocks {LAYER_ORDER[0]} to {LAYER_ORDER[over - 1]} over the whole shard, leaving {routing['over_shards']}"
+                   + (f", open: {open_layers}" if open_layers else ""))
 
-    # Threshold voltages
-    flavours = collections.Counter()
-    for entry in cells.values():
-        match = re.search(r"_ASAP7_75t_(SL|L|R)$", entry[0])
-        if match:
-            flavours[match.group(1)] += 1
-    total = sum(flavours.values())
-    share = 100.0 * flavours["SL"] / total if total else 100.0
-    checker.report("SLVT share", share <= targets["cells"]["slvt_max_pct"],
-                   f"{share:.1f}% of {total} cells (LVT {flavours['L']}, RVT {flavours['R']}, SLVT {flavours['SL']})")
+    check_slvt(checker, cells, targets)
 
 
 if __name__ == "__main__":

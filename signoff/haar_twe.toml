@@ -22,7 +22,7 @@ lef = ["build/flow_shard/platform/asap7/lef/asap7_tech_1x_201209.lef", "build/fl
 [[macro]]
 name = "twe_shard"
 lef = "build/flow_shard/abstract/twe_shard.lef"
-lib = { slow = "build/flow_shard/abstract/twe_shard.lib", fast = "build/flow_shard/abstract/twe_shard_fast.lib" }
+lib = { slow = "build/flow_shard/abstract/twe_shard.lib", typical = "build/flow_shard/abstract/twe_shard_typ.lib", fast = "build/flow_shard/abstract/twe_shard_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -56,11 +56,26 @@ reason = "the flow swaps the scan flops after the floorplan and stitches the top
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["tb_clk"]
-reason = "the Gray-coded timebase count into clk through two-flop synchronizers; a step counts only when the next sample confirms it"
+from = ["u_tick_gen.timebase", "u_tick_gen.running"]
+reason = "the Gray-coded timebase count and its run bit into clk through two-flop synchronizers; a step counts only when the next sample confirms it"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "tb_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, synchronized on both edges in their own domains"
+
+# The tester's budget on the scan ports, in shift mode only
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads of every port, and no budget beyond one cycle where the specification gives none
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

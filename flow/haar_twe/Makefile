@@ -1,5 +1,6 @@
 # Top level: synthesis through placement, from the project's root
 #   make -f flow/haar_twe/Makefile synth | floorplan | place | defs | report | layout_image | check_chains
+#   make -f flow/haar_twe/Makefile check | check-faults
 
 DESIGN := haar_twe
 BUILD := build/flow_top
@@ -50,12 +51,15 @@ $(BUILD)/placed_report_func.txt: $(RESULTS)/3_place.odb flow/haar_twe/report_pla
 .PHONY: report
 report: $(BUILD)/placed_report.txt $(BUILD)/placed_report_func.txt
 
-# Pictures of the placed design, drawn by OpenROAD from the DEF: the whole die and the
-# spine's centre with both middle channels
-$(BUILD)/placed_top.png: $(RESULTS)/3_place.odb flow/haar_twe/layout_image.tcl
+# Pictures of the placed design: the whole die drawn from the DEF, to scale and labelled, so
+# that it reads at 800 pixels wide, and the spine's centre with both middle channels, drawn by
+# OpenROAD
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(BUILD)/placed_top.png: $(RESULTS)/3_place.odb flow/haar_twe/layout_image.py flow/haar_twe/layout_image.tcl
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) STAGE=3_place def
-	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEFS) $(MACRO_LEFS)" DEF=$(RESULTS)/3_place.def IMAGE=$@ \
-	WIDTH=2400 $(OPENROAD) -exit -no_splash flow/haar_twe/layout_image.tcl > $(BUILD)/layout_image.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_PYTHON) flow/haar_twe/layout_image.py --def $(RESULTS)/3_place.def \
+	  --lefs $(CELL_LEFS) $(MACRO_LEFS) --image $@ --width 1600 > $(BUILD)/layout_image.log 2>&1 \
 	  || (tail -20 $(BUILD)/layout_image.log; exit 1)
 	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEFS) $(MACRO_LEFS)" DEF=$(RESULTS)/3_place.def \
 	IMAGE=$(BUILD)/placed_centre.png WIDTH=2000 TOP_PLAN=$(abspath $(BUILD)/haar_twe_plan.tcl) \
@@ -71,3 +75,16 @@ check_chains: $(RESULTS)/3_place.odb flow/haar_twe/check_chains.tcl
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/haar_twe/check_chains.tcl) RUN_LOG_NAME_STEM=check_chains \
 	  > $(BUILD)/check_chains.log 2>&1 || (tail -20 $(BUILD)/check_chains.log; exit 1)
 	grep "check_chains:" $(BUILD)/check_chains.log
+
+# Floorplan and scan targets of the placed top
+TARGETS := flow/haar_twe/targets.toml
+CHECK_ARGS = --lefs $(CELL_LEFS) $(MACRO_LEFS) --config $(FLOW_CONFIG) --floorplan $(FLOORPLAN_MK) --targets $(TARGETS)
+
+.PHONY: check
+check: $(BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def $(CHECK_ARGS)
+
+# The check must fail on faulty copies of the placed DEF and of the settings
+.PHONY: check-faults
+check-faults: $(BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan_faults.py --def $(BUILD)/placed.def --work $(BUILD)/check_faults -- $(CHECK_ARGS)

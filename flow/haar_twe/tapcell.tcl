@@ -9,9 +9,10 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
 # Keep-outs along the shards' pin edges. Every shard pin is reached by a vertical wire across
-# these strips, and the long east-west wires need their M2 to M6 tracks there, so only repair
-# buffers may stand in them. They are made after the taps, since tapcell cuts the rows under
-# any blockage, and soft, since a hard one may not cover the fixed end caps. The ingress keeps
+# these strips, and the long east-west wires need their M2 to M6 tracks there, so no cell but
+# the taps may stand in them. They are made after the taps, since tapcell cuts the rows under
+# any blockage, and soft, since a hard one may not cover the fixed end caps. Global placement
+# only thins them, so post_global_place.tcl adds hard pieces between the taps. The ingress keeps
 # the whole height of the spine, since its command wires all run east-west.
 set strip 2.16
 set ingress_end [lindex $::plan(ingress) 2]
