@@ -85,11 +85,22 @@ module twe_cmd_queue
     assign entry[i] = word;
   end
 
+  // Checks start once the reset has acted
+  // The start value is for simulation alone, so that no check judges the unknown or random state
+  // before the first reset. Only assertions read this flag, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Credit discipline
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    !(in_valid && !take && count == (POINTER_BITS+1)'(QUEUE_DEPTH)));
+    reset_seen |-> !(in_valid && !take && count == (POINTER_BITS+1)'(QUEUE_DEPTH)));
 
   a_count_matches_empty: assert property (@(posedge clk) disable iff (!rst_n)
-    empty == (count == '0));
+    reset_seen |-> empty == (count == '0));
 
 endmodule

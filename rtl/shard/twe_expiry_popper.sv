@@ -134,9 +134,20 @@ module twe_expiry_popper
     end
   end
 
+  // Checks start once the reset has acted
+  // The start value is for simulation alone, so that no check judges the unknown or random state
+  // before the first reset. Only assertions read this flag, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(credit_taken && credits == 3'd0))
         else $error("expiry operation admitted without a credit");
       assert (credits <= 3'(EXP_CREDITS))

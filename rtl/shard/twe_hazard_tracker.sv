@@ -337,9 +337,20 @@ module twe_hazard_tracker
   assign clean = ~(|entry_dirty);
   assign watch_pending = |(entry_watch & entry_dirty);
 
+  // Checks start once the reset has acted
+  // The start value is for simulation alone, so that no check judges the unknown or random state
+  // before the first reset. Only assertions read this flag, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!overflow)
         else $error("tracker overflow: a written word found no free entry");
       for (int w = 0; w < 4; w++) begin

@@ -786,6 +786,15 @@ module twe_link_pipe
   end
 
   // Checks
+  // The start value is for simulation alone, so that no check judges the unknown or random state
+  // before the first reset. Only assertions read this flag, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // Commit bound: a refresh that reaches the shard input register with the queue empty and nothing in
   // the pipe has every node word in its bank 9 cycles after that cycle.
@@ -807,7 +816,7 @@ module twe_link_pipe
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && !init_active) begin
+    if (rst_n && reset_seen && !init_active) begin
       if (watching && watch_age == 4'd10) begin
         assert (!(read_valid && read_watch) && !(back_valid && back_watch))
           else $error("commit bound: lone refresh still in the pipe 10 cycles after arrival");
@@ -875,7 +884,7 @@ module twe_link_pipe
 
   // One access a macro a cycle
   always_ff @(posedge clk) begin
-    if (rst_n && !init_active) begin
+    if (rst_n && reset_seen && !init_active) begin
       for (int b = 0; b < 4; b++) begin
         int users;
         users = 0;

@@ -412,9 +412,20 @@ module twe_wheel_heads
     end
   end
 
+  // Checks start once the reset has acted
+  // The start value is for simulation alone, so that no check judges the unknown or random state
+  // before the first reset. Only assertions read this flag, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n && !hold) begin
+    if (rst_n && reset_seen && !hold) begin
       assert (!fine_overflow && !coarse_overflow)
         else $error("head buffer overflow");
       assert (!(head_write[0] && head_write[1] && head_write_target[0] == head_write_target[1]

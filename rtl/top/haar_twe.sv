@@ -289,11 +289,22 @@ module haar_twe
     .scan_out   (shard_scan_out[7])
   );
 
+  // Checks start once the reset has acted
+  // The start value is for simulation alone, so that no check judges the unknown or random state
+  // before the first reset. Only assertions read this flag, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!dist_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Port closing around the distributed reset
   a_ports_closed_in_reset: assert property (@(posedge clk)
-    !dist_rst_n |-> !cmd_ready && !del_valid);
+    reset_seen && !dist_rst_n |-> !cmd_ready && !del_valid);
 
   a_ready_only_with_shards_running: assert property (@(posedge clk)
-    cmd_ready |-> &shard_rst_n);
+    reset_seen && cmd_ready |-> &shard_rst_n);
 
 endmodule

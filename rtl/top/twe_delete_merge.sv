@@ -27,6 +27,17 @@ module twe_delete_merge
   logic [SHARDS-1:0][DEL_BITS-1:0] head;
   logic                            stage_ready;
 
+  // Checks start once the reset has acted
+  // The start value is for simulation alone, so that no check judges the unknown or random state
+  // before the first reset. Only assertions read this flag, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Record buffers
   for (genvar k = 0; k < SHARDS; k++) begin : g_buffer
     logic [DEL_BITS-1:0]     entry [EXP_CREDITS];
@@ -96,10 +107,10 @@ module twe_delete_merge
     assign record_credit[k] = grant[k];
 
     a_buffer_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-      !(record_valid[k] && count == (POINTER_BITS+1)'(EXP_CREDITS)));
+      reset_seen |-> !(record_valid[k] && count == (POINTER_BITS+1)'(EXP_CREDITS)));
 
     a_grant_only_when_filled: assert property (@(posedge clk) disable iff (!rst_n)
-      grant[k] |-> count != '0);
+      reset_seen && grant[k] |-> count != '0);
   end
 
   // Round-robin arbiter
@@ -170,12 +181,12 @@ module twe_delete_merge
   end
 
   a_skid_only_behind_output: assert property (@(posedge clk) disable iff (!rst_n || !del_open)
-    skid_valid |-> del_valid);
+    reset_seen && skid_valid |-> del_valid);
 
   a_no_send_into_full_skid: assert property (@(posedge clk) disable iff (!rst_n)
-    !(merged_valid && skid_valid));
+    reset_seen |-> !(merged_valid && skid_valid));
 
   a_one_grant: assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0(grant));
+    reset_seen |-> $onehot0(grant));
 
 endmodule

@@ -28,6 +28,17 @@ module twe_ingress
   logic        drain;
   logic        skid_valid_next;
 
+  // Checks start once the reset has acted
+  // The start value is for simulation alone, so that no check judges the unknown or random state
+  // before the first reset. Only assertions read this flag, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Skid buffer
   // The skid entry samples the port in every cycle that it is empty, and the head takes the port
   // or the skid entry whenever it is free, so the port reaches the entries through one mux with a
@@ -115,16 +126,16 @@ module twe_ingress
     end
 
     a_credit_flag: assert property (@(posedge clk) disable iff (!rst_n)
-      has_credit[k] == (credits[k] != 4'd0));
+      reset_seen |-> has_credit[k] == (credits[k] != 4'd0));
 
     a_credit_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-      !(credit_return[k] && !issue_valid[k] && credits[k] == 4'(QUEUE_DEPTH)));
+      reset_seen |-> !(credit_return[k] && !issue_valid[k] && credits[k] == 4'(QUEUE_DEPTH)));
 
     a_credit_no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
-      !(issue_valid[k] && !credit_return[k] && credits[k] == 4'd0));
+      reset_seen |-> !(issue_valid[k] && !credit_return[k] && credits[k] == 4'd0));
 
     a_credit_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-      credits[k] <= 4'(QUEUE_DEPTH));
+      reset_seen |-> credits[k] <= 4'(QUEUE_DEPTH));
   end
 
   // A head for a shard without credit stalls the buffer, and the other opcodes leave at once.
@@ -137,12 +148,12 @@ module twe_ingress
 
   // Skid buffer checks
   a_ready_only_with_room: assert property (@(posedge clk) disable iff (!rst_n)
-    cmd_ready |-> !skid_valid);
+    reset_seen && cmd_ready |-> !skid_valid);
 
   a_skid_behind_head: assert property (@(posedge clk) disable iff (!rst_n)
-    skid_valid |-> head_valid);
+    reset_seen && skid_valid |-> head_valid);
 
   a_one_issue: assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0(issue_valid));
+    reset_seen |-> $onehot0(issue_valid));
 
 endmodule

@@ -113,8 +113,24 @@ module twe_tick_gen
     end
   end
 
-  // The count restarts in the cycle after a divider write.
-  a_count_within_period: assert property (@(posedge clk) disable iff (!rst_n || divider_written)
-    step_count <= tick_divider);
+  // Checks start once the reset has acted
+  // The start value is for simulation alone, so that no check judges the unknown or random state
+  // before the first reset. Only assertions read this flag, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Period checks
+  // A write sets the new divider and divider_written in one edge, and the count restarts one edge
+  // later. So the count is held to the divider in every cycle but the one that shows the write.
+  a_count_within_period: assert property (@(posedge clk) disable iff (!rst_n)
+    reset_seen && !divider_written |-> step_count <= tick_divider);
+
+  a_count_restarts: assert property (@(posedge clk) disable iff (!rst_n)
+    reset_seen && divider_written |=> step_count == '0);
 
 endmodule
