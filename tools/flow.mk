@@ -12,9 +12,14 @@
 # and may set:
 #   MACRO_LEFS, MACRO_LIBS   views of macros that are not in the kit
 #   BLACKBOXES               modules that synthesis keeps as instances
-#   FLOW_INPUTS              hook scripts the floorplan and placement read
+#   FLOW_INPUTS              hook scripts and settings that the layout stages read
+#   SIZE_INPUTS, FLOORPLAN_INPUTS, PLACE_INPUTS, CTS_INPUTS
+#                            the part of them that the size script and each stage
+#                            read (default FLOW_INPUTS), so that an edit redoes no
+#                            earlier stage
 #   FLOORPLAN_ARGS           arguments of the level's floorplan size script
 #   PLATFORM_COPY            where the platform copy lives (default under BUILD)
+#   GATE_MODES               SDC modes that the placement gate reads (default func)
 #
 # Run from the project's root: make -f flow/twe_shard/Makefile place
 
@@ -29,20 +34,39 @@ SYNTH_EFFORT ?= medium
 ROOT := $(abspath .)
 BUILD_ABS := $(abspath $(BUILD))
 
-# Platform copy without the withdrawn SRAM
+# A script session of the place-and-route tool, for the levels' own checks
+PNR_RUN = $(LAYPNR) -exit -no_splash
+
+# Content stamps
+#
+# A stage's target depends on its stamp alone. The stamp holds the sha256 of
+# every prerequisite and the stage's settings, is checked on every call, and
+# is rewritten only when that content changes. A fresh clone or a touch then
+# redoes nothing, and an edit redoes the stages from the one that reads it.
+STAMPS := $(BUILD)/stamps
+STAMP = $(PYTHON) flow/common/stamp.py $@ $(filter-out FORCE,$^)
+
+.PHONY: FORCE
+FORCE:
+
+# Platform copy without the withdrawn SRAM. Its record carries a digest of
+# the whole copy, so later stages hash the record in place of the copy.
 PLATFORM_COPY ?= $(BUILD)/platform/asap7
 PLATFORM_ABS := $(abspath $(PLATFORM_COPY))
-PLATFORM_STAMP := $(PLATFORM_COPY).removed.txt
+PLATFORM_RECORD := $(PLATFORM_COPY).removed.txt
 
-$(PLATFORM_STAMP): scripts/platform_copy.py
+$(STAMPS)/platform.sha: scripts/platform_copy.py FORCE
+	@$(STAMP) --setting='$(FLOW_HOME)'
+
+$(PLATFORM_RECORD): $(STAMPS)/platform.sha
 	$(PYTHON) scripts/platform_copy.py $(PLATFORM_COPY)
 
 .PHONY: platform
-platform: $(PLATFORM_STAMP)
+platform: $(PLATFORM_RECORD)
 
 # No netlist, library list or flow result names the withdrawn SRAM
 .PHONY: withdrawn
-withdrawn: $(PLATFORM_STAMP)
+withdrawn: $(PLATFORM_RECORD)
 	$(PYTHON) scripts/platform_copy.py --check $(PLATFORM_COPY) $(wildcard $(BUILD)/synth $(BUILD)/orfs $(BUILD)/abstract)
 
 # Slow-corner views for synthesis
@@ -65,18 +89,29 @@ MACRO_LEFS ?= $(foreach macro,$(MACROS),$(PLATFORM_ABS)/lef/$(macro).lef)
 CELL_LEFS := $(PLATFORM_ABS)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VTS),$(PLATFORM_ABS)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
-# The platform's own list, plus the flops without a scan twin (DFFHQx4, DFFLQx4).
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+# Views of hardened blocks, which the platform record does not cover
+BLOCK_VIEWS = $(filter-out $(PLATFORM_ABS)/%,$(MACRO_LEFS) $(MACRO_LIBS))
+
+# Cells kept out: the platform's own list, plus the flops without a scan twin
+# (DFFHQx4, DFFLQx4) and the clock gates, which stay as the RTL instantiates
+# them. Synthesis also keeps the scan flops out, since the flow swaps them in
+# after the floorplan. The layout stages may then size them.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-$(NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl $(PLATFORM_STAMP)
+$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl scripts/cell_counts.py $(PLATFORM_RECORD) \
+  $(BLOCK_VIEWS) FORCE
+	@$(STAMP) --setting='$(SYNTH_DONT_USE) | $(VTS) | $(SYNTH_EFFORT) | $(BLACKBOXES) | $(MACRO_LIBS)'
+
+$(NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	DESIGN=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) SYNTH_OUT=$(SYNTH_DIR) \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
-	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_THREADS=$(THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
@@ -94,56 +129,88 @@ RESULTS := $(BUILD_ABS)/orfs/results/asap7/$(DESIGN)/base
 LOGS := $(BUILD_ABS)/orfs/logs/asap7/$(DESIGN)/base
 REPORTS := $(BUILD_ABS)/orfs/reports/asap7/$(DESIGN)/base
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+ORFS_SETTINGS = FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(BUILD_ABS)/orfs \
   PLATFORM_DIR=$(PLATFORM_ABS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) ASAP7_USE_VT="$(VTS)" \
-  DONT_USE_CELLS="$(DONT_USE)" PROJECT_ROOT=$(ROOT) SDC_PATH=$(abspath $(SDC_FILE)) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PROJECT_ROOT=$(ROOT) SDC_PATH=$(abspath $(SDC_FILE)) \
   FLOORPLAN_MK=$(abspath $(FLOORPLAN_MK))
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
 
-$(FLOORPLAN_MK): $(NETLIST) $(FLOW_INPUTS)
+# Every layout stage also reads the constraints, the platform, the flow
+# config and the floorplan size, which an unchanged database of the stage
+# before would not show.
+STAGE_INPUTS = $(SDC_FILE) $(PLATFORM_RECORD) $(FLOW_CONFIG) $(FLOORPLAN_MK)
+SIZE_INPUTS ?= $(FLOW_INPUTS)
+FLOORPLAN_INPUTS ?= $(FLOW_INPUTS)
+PLACE_INPUTS ?= $(FLOW_INPUTS)
+CTS_INPUTS ?= $(FLOW_INPUTS)
+
+$(STAMPS)/floorplan_size.sha: $(NETLIST) $(FLOORPLAN_SIZE) $(SIZE_INPUTS) $(PLATFORM_RECORD) FORCE
+	@$(STAMP) --setting='$(FLOORPLAN_ARGS)'
+
+$(FLOORPLAN_MK): $(STAMPS)/floorplan_size.sha
 	$(PYTHON) $(FLOORPLAN_SIZE) $(NETLIST) --lefs $(CELL_LEFS) $(MACRO_LEFS) $(FLOORPLAN_ARGS) > $@
 	cat $@
 
-$(RESULTS)/1_synth.odb: $(NETLIST) $(SDC_FILE) $(FLOW_CONFIG) $(PLATFORM_STAMP) $(FLOORPLAN_MK)
+$(STAMPS)/1_synth.sha: $(NETLIST) $(STAGE_INPUTS) FORCE
+	@$(STAMP) --setting='$(ORFS_SETTINGS)'
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sha
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_INPUTS)
+$(STAMPS)/2_floorplan.sha: $(RESULTS)/1_synth.odb $(STAGE_INPUTS) $(FLOORPLAN_INPUTS) FORCE
+	@$(STAMP) --setting='$(ORFS_SETTINGS)'
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha
 	$(ORFS) do-floorplan
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) STAGE=2_floorplan def
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(FLOW_INPUTS)
+$(STAMPS)/3_place.sha: $(RESULTS)/2_floorplan.odb $(STAGE_INPUTS) $(PLACE_INPUTS) FORCE
+	@$(STAMP) --setting='$(ORFS_SETTINGS)'
+
+$(RESULTS)/3_place.odb: $(STAMPS)/3_place.sha
 	$(ORFS) do-place
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) STAGE=3_3_place_gp def
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) STAGE=3_place def
-	cp $(RESULTS)/3_place.def $(BUILD)/placed.def
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/common/post_cts.tcl
+$(STAMPS)/4_cts.sha: $(RESULTS)/3_place.odb $(STAGE_INPUTS) $(CTS_INPUTS) flow/common/post_cts.tcl FORCE
+	@$(STAMP) --setting='$(ORFS_SETTINGS)'
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.sha
 	$(ORFS) do-cts
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) STAGE=4_cts def
+
+# A DEF beside a stage's database, for sign-off and the open tools. Both are
+# build results, so the DEF follows the database's date.
+$(STAMPS)/write_def.sha: flow/common/write_def.tcl FORCE
+	@$(STAMP)
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb $(STAMPS)/write_def.sha
+	DEF_DATABASE=$< DEF_FILE=$@ $(PNR_RUN) flow/common/write_def.tcl \
+	  > $(LOGS)/$*_def.log 2>&1 || (tail -20 $(LOGS)/$*_def.log; exit 1)
+
+$(BUILD)/placed.def: $(RESULTS)/3_place.def
+	cp $< $@
 
 .PHONY: floorplan place cts
-floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
-cts: $(RESULTS)/4_cts.odb
+floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def
+place: $(RESULTS)/3_place.odb $(BUILD)/placed.def
+cts: $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def
 
-# A DEF of one stage's database, for sign-off and the open tools
+# A DEF of the stage that STAGE names
 .PHONY: def
-def:
-	DEF_DATABASE=$(RESULTS)/$(STAGE).odb DEF_FILE=$(RESULTS)/$(STAGE).def \
-	$(LAYPNR) -exit -no_splash flow/common/write_def.tcl \
-	  > $(LOGS)/$(STAGE)_def.log 2>&1 || (tail -20 $(LOGS)/$(STAGE)_def.log; exit 1)
+def: $(RESULTS)/$(STAGE).def
 
 # Abstract of the block after the clock tree, for the level above: LEF, slow
 # and fast Liberty, each corner in a session of its own
 ABSTRACT := $(BUILD)/abstract
 ABSTRACT_RUN = ABSTRACT_DB=$(RESULTS)/4_cts.odb ABSTRACT_SDC=$(abspath $(SDC_FILE)) PLATFORM_DIR=$(PLATFORM_ABS) \
-  $(LAYPNR) -exit -no_splash flow/common/write_abstract.tcl
+  $(PNR_RUN) flow/common/write_abstract.tcl
 
-$(ABSTRACT)/$(DESIGN).lib: $(RESULTS)/4_cts.odb flow/common/write_abstract.tcl $(SDC_FILE)
+$(STAMPS)/abstract.sha: $(RESULTS)/4_cts.odb flow/common/write_abstract.tcl $(SDC_FILE) FORCE
+	@$(STAMP)
+
+$(ABSTRACT)/$(DESIGN).lib: $(STAMPS)/abstract.sha
 	mkdir -p $(ABSTRACT)
 	ABSTRACT_CORNER=slow ABSTRACT_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" ABSTRACT_LIB=$@ \
 	ABSTRACT_LEF=$(ABSTRACT)/$(DESIGN).lef $(ABSTRACT_RUN) > $(ABSTRACT)/slow.log 2>&1 || (tail -20 $(ABSTRACT)/slow.log; exit 1)
@@ -154,20 +221,54 @@ $(ABSTRACT)/$(DESIGN).lib: $(RESULTS)/4_cts.odb flow/common/write_abstract.tcl $
 abstract: $(ABSTRACT)/$(DESIGN).lib
 
 # Placed timing at the slow corner, with the tool that placed it
-$(BUILD)/placed_timing.txt: $(RESULTS)/3_place.odb flow/common/report_timing.tcl
+$(STAMPS)/timing.sha: $(RESULTS)/3_place.odb flow/common/report_timing.tcl $(SDC_FILE) FORCE
+	@$(STAMP)
+
+$(BUILD)/placed_timing.txt: $(STAMPS)/timing.sha
 	RESULTS=$(RESULTS) PLATFORM_DIR=$(PLATFORM_ABS) SDC_PATH=$(abspath $(SDC_FILE)) \
 	SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SIGNOFF_MODE=func \
-	$(LAYPNR) -exit -no_splash flow/common/report_timing.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
+	$(PNR_RUN) flow/common/report_timing.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	mv $@.log $@
 	grep -E "^(mode|clock|wns|tns|hold_wns|setup_endpoints|path)" $@ | head -16
 
 .PHONY: timing
 timing: $(BUILD)/placed_timing.txt
 
 # Picture of the placed design, drawn by OpenROAD from the DEF
-$(BUILD)/placed.png: $(RESULTS)/3_place.odb flow/common/save_image.tcl
+$(STAMPS)/picture.sha: $(BUILD)/placed.def flow/common/save_image.tcl FORCE
+	@$(STAMP)
+
+$(BUILD)/placed.png: $(STAMPS)/picture.sha
 	QT_QPA_PLATFORM=offscreen LEFS="$(CELL_LEFS) $(MACRO_LEFS)" IMAGE_DEF=$(BUILD)/placed.def IMAGE_FILE=$@ \
 	$(OPENROAD) -exit -no_splash flow/common/save_image.tcl \
 	  > $(BUILD)/placed_image.log 2>&1 || (tail -20 $(BUILD)/placed_image.log; exit 1)
 
 .PHONY: picture
 picture: $(BUILD)/placed.png
+
+# Placement gate of CI: the SDC read strictly and check_setup in each mode,
+# legal macros and cells, and every supply pin and grid shape connected.
+# Each mode runs in a session of its own, and the gate fails unless every
+# session reports that all its checks passed.
+GATE_DB ?= $(RESULTS)/3_place.odb
+GATE_SDC ?= $(SDC_FILE)
+GATE_MODES ?= func
+GATE_DIR ?= $(BUILD)/gate
+
+.PHONY: gate
+gate: $(GATE_DB)
+	mkdir -p $(GATE_DIR)
+	@echo "gate: $(GATE_DB) with $(GATE_SDC) in modes $(GATE_MODES)"
+	@status=0; \
+	for mode in $(GATE_MODES); do \
+	  log=$(GATE_DIR)/$$mode.log; \
+	  GATE_DB=$(GATE_DB) GATE_SDC=$(abspath $(GATE_SDC)) GATE_MODE=$$mode PROJECT_ROOT=$(ROOT) \
+	  GATE_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" $(PNR_RUN) flow/common/gate.tcl > $$log 2>&1 || status=1; \
+	  grep "^gate:" $$log || { tail -20 $$log; status=1; }; \
+	  grep -q "^gate: all checks passed in mode $$mode" $$log || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "gate: FAILED, logs in $(GATE_DIR)"; fi; \
+	exit $$status
+
+# Equivalence of the placed netlist ($(BUILD)/placed.v) with the RTL
+include tools/eqcheck.mk
