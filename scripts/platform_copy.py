@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import hashlib
 import os
 import shutil
 import sys
@@ -29,6 +30,17 @@ def findings(root):
             elif WITHDRAWN in read_text(path):
                 found.append(f"{path}: mentions {WITHDRAWN}")
     return found
+
+
+def content_digest(root):
+    hasher = hashlib.sha256()
+    for folder, subfolders, names in os.walk(root):
+        subfolders.sort()
+        for name in sorted(names):
+            path = os.path.join(folder, name)
+            with open(path, "rb") as handle:
+                hasher.update(os.path.relpath(path, root).encode() + b"\0" + hashlib.sha256(handle.read()).digest())
+    return hasher.hexdigest()
 
 
 def make_copy(source, target):
@@ -66,6 +78,8 @@ def make_copy(source, target):
             handle.write(f"  removed {os.path.relpath(path, target)}\n")
         for path in edited:
             handle.write(f"  edited {os.path.relpath(path, target)}\n")
+        # The flow's content stamps read this line in place of the whole copy.
+        handle.write(f"Content sha256 {content_digest(target)}\n")
     return removed, edited
 
 

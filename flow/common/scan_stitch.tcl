@@ -227,3 +227,6 @@ dict for {clock chains} $chains_by_clock {
     utl::info FLW 918 "scan_stitch: chain $scan_in -> $scan_out on $clock, [llength $stripe] flops"
   }
 }
+
+# The port buffers made above join the supplies by the grid's connection rules.
+global_connect

@@ -1,6 +1,8 @@
 # Shard partition: synthesis through placement, from the project's root
 #   make -f flow/twe_shard/Makefile synth | floorplan | place | timing | picture | check | early
-#   make -f flow/twe_shard/Makefile cts | abstract | withdrawn | check-faults
+#   make -f flow/twe_shard/Makefile gate | eqcheck | ci
+#   make -f flow/twe_shard/Makefile cts | abstract | withdrawn | check-faults | gate-faults | eqcheck-fault
+# BUILD=build/NAME puts a run in a folder of its own.
 
 DESIGN := twe_shard
 BUILD := build/flow_shard
@@ -13,19 +15,30 @@ MACROS := fakeram_256x64 fakeram7_256x34 fakeram7_256x32 fakeram7_64x21
 PACKAGES := rtl/common/twe_pkg.sv $(wildcard rtl/shard/*_pkg.sv)
 RTL_FILES := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/common/*.sv rtl/shard/*.sv))
 
-FLOW_INPUTS := $(FLOW_CONFIG) $(FLOORPLAN_SIZE) \
-  flow/twe_shard/floorplan.tcl flow/twe_shard/macro_place.tcl flow/twe_shard/tapcell.tcl \
-  flow/twe_shard/pdn.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+# Hook scripts that the size script and each layout stage read, beside the
+# config, constraints and platform that every stage reads
+SIZE_INPUTS := scripts/cell_counts.py
+FLOORPLAN_INPUTS := flow/twe_shard/floorplan.tcl flow/twe_shard/macro_place.tcl \
+  flow/twe_shard/tapcell.tcl flow/twe_shard/pdn.tcl flow/common/scan_swap.tcl
+PLACE_INPUTS := flow/common/scan_stitch.tcl
+CTS_INPUTS :=
+FLOW_INPUTS := $(FLOW_CONFIG) $(FLOORPLAN_SIZE) $(SIZE_INPUTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS)
+
+# The gate reads the flow's own view and both sign-off modes.
+GATE_MODES := flow func shift
 
 include tools/flow.mk
+
+# CI: the shard through placement, then its gate, floorplan check,
+# equivalence and early sign-off, in this order
+.PHONY: ci
+ci: platform synth floorplan place gate check eqcheck early
 
 # Floorplan and scan targets of the placed shard
 .PHONY: check
 check: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed.def --lefs $(CELL_LEFS) $(MACRO_LEFS) \
 	  --config $(FLOW_CONFIG) --floorplan $(FLOORPLAN_MK) --targets flow/twe_shard/targets.toml
-
-$(BUILD)/placed.def: $(RESULTS)/3_place.odb
 
 # The check must fail on faulty copies of the placed DEF
 .PHONY: check-faults
@@ -34,7 +47,37 @@ check-faults: $(BUILD)/placed.def
 	  --lefs $(CELL_LEFS) $(MACRO_LEFS) --config $(FLOW_CONFIG) --floorplan $(FLOORPLAN_MK) \
 	  --targets flow/twe_shard/targets.toml
 
-# Constraints and taps of the placed shard, by the sign-off command
+# The gate must fail on each planted fault, at the check named after the colon.
+# Each fault stands in a copy of the placed database or of the SDC.
+GATE_FAULTS := sdc_unmatched:sdc unconstrained_output:constrained \
+  macro_overlap:macros macro_off_grid:macros macro_outside_core:macros \
+  cell_unsupplied:supply grid_floating:power_grid_VDD
+FAULT_DIR := $(BUILD)/gate_faults
+
+.PHONY: gate-faults
+gate-faults: $(RESULTS)/3_place.odb
+	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	missed=0; \
+	for entry in $(GATE_FAULTS); do \
+	  fault=$${entry%%:*}; check=$${entry#*:}; \
+	  db=$(RESULTS)/3_place.odb; sdc=$(SDC_FILE); \
+	  case $$fault in sdc_*|unconstrained_*) sdc=$(FAULT_DIR)/$$fault.sdc ;; *) db=$(FAULT_DIR)/$$fault.odb ;; esac; \
+	  FAULT=$$fault GATE_DB=$(RESULTS)/3_place.odb GATE_SDC=$(SDC_FILE) FAULT_DB=$$db FAULT_SDC=$$sdc \
+	    $(PNR_RUN) flow/twe_shard/gate_faults.tcl > $(FAULT_DIR)/$$fault.plant.log 2>&1 \
+	    || { echo "gate-faults: $$fault could not be planted"; tail -5 $(FAULT_DIR)/$$fault.plant.log; missed=1; continue; }; \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gate GATE_MODES=func \
+	       GATE_DB=$$db GATE_SDC=$$sdc GATE_DIR=$(FAULT_DIR)/$$fault > $(FAULT_DIR)/$$fault.log 2>&1; then \
+	    echo "gate-faults: MISSED $$fault, the gate passed"; missed=1; \
+	  elif grep -q "^gate: FAIL $$check " $(FAULT_DIR)/$$fault.log; then \
+	    echo "gate-faults: caught $$fault"; grep -A2 "^gate: FAIL" $(FAULT_DIR)/$$fault.log | sed 's/^/    /'; \
+	  else \
+	    echo "gate-faults: MISSED $$fault, the gate failed but not at $$check"; tail -12 $(FAULT_DIR)/$$fault.log; missed=1; \
+	  fi; \
+	done; \
+	exit $$missed
+
+# Constraints and taps of the placed shard, by the sign-off command, with its
+# reports beside the run
 .PHONY: early
 early: $(BUILD)/placed.def
-	signoff run signoff/twe_shard.toml --early $(BUILD)/placed.def
+	signoff run signoff/twe_shard.toml -j $(THREADS) --early $(BUILD)/placed.def --out $(BUILD)/early
