@@ -39,8 +39,8 @@ log_file: 'eqcheck.log'
 endef
 export EQ_JOB
 
-.PHONY: eqcheck
-eqcheck: $(RESULTS)/3_place.odb $(NETLIST)
+.PHONY: equiv
+equiv: $(RESULTS)/3_place.odb $(NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVE_PORTS)) \
@@ -63,8 +63,8 @@ EQ_FAULT_FROM ?= AND2x2_ASAP7_75t_R
 EQ_FAULT_TO ?= OR2x2_ASAP7_75t_R
 EQ_FAULT_DIR := $(EQ_DIR)/fault
 
-.PHONY: eqcheck-fault
-eqcheck-fault: eqcheck
+.PHONY: equiv-fault
+equiv-fault: equiv
 	rm -rf $(EQ_FAULT_DIR) && mkdir -p $(EQ_FAULT_DIR)/in
 	cp -r $(EQ_DIR)/in/stages $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/ref.v.boxes $(EQ_FAULT_DIR)/in/
 	sed '0,/^ $(EQ_FAULT_FROM) /s// $(EQ_FAULT_TO) /' $(EQ_DIR)/in/netlist.v > $(EQ_FAULT_DIR)/in/netlist.v

@@ -84,6 +84,12 @@ FAST_CELL_LIBS := $(foreach vt,$(VTS),\
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+TYPICAL_CELL_LIBS := $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz)
 MACRO_LIBS ?= $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 MACRO_LEFS ?= $(foreach macro,$(MACROS),$(PLATFORM_ABS)/lef/$(macro).lef)
 CELL_LEFS := $(PLATFORM_ABS)/lef/asap7_tech_1x_201209.lef \
@@ -216,6 +222,8 @@ $(ABSTRACT)/$(DESIGN).lib: $(STAMPS)/abstract.sha
 	ABSTRACT_LEF=$(ABSTRACT)/$(DESIGN).lef $(ABSTRACT_RUN) > $(ABSTRACT)/slow.log 2>&1 || (tail -20 $(ABSTRACT)/slow.log; exit 1)
 	ABSTRACT_CORNER=fast ABSTRACT_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" ABSTRACT_LIB=$(ABSTRACT)/$(DESIGN)_fast.lib \
 	$(ABSTRACT_RUN) > $(ABSTRACT)/fast.log 2>&1 || (tail -20 $(ABSTRACT)/fast.log; exit 1)
+	ABSTRACT_CORNER=typical ABSTRACT_LIBS="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS)" ABSTRACT_LIB=$(ABSTRACT)/$(DESIGN)_typ.lib \
+	$(ABSTRACT_RUN) > $(ABSTRACT)/typical.log 2>&1 || (tail -20 $(ABSTRACT)/typical.log; exit 1)
 
 .PHONY: abstract
 abstract: $(ABSTRACT)/$(DESIGN).lib
