@@ -88,3 +88,12 @@ check: $(BUILD)/placed.def
 .PHONY: check-faults
 check-faults: $(BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan_faults.py --def $(BUILD)/placed.def --work $(BUILD)/check_faults -- $(CHECK_ARGS)
+
+# Constraints and taps of the placed top, by the sign-off command
+.PHONY: early
+early: $(BUILD)/placed.def
+	signoff run signoff/haar_twe.toml --early $(BUILD)/placed.def --out $(BUILD)/early -j 4
+
+# CI: synthesis on the shard's abstract, placement, floorplan check and early sign-off
+.PHONY: ci
+ci: synth floorplan place check_chains check early

@@ -1,7 +1,7 @@
 # Shard partition: synthesis through placement, from the project's root
 #   make -f flow/twe_shard/Makefile synth | floorplan | place | timing | picture | check | early
-#   make -f flow/twe_shard/Makefile gate | eqcheck | ci
-#   make -f flow/twe_shard/Makefile cts | abstract | withdrawn | check-faults | gate-faults | eqcheck-fault
+#   make -f flow/twe_shard/Makefile gate | equiv | ci
+#   make -f flow/twe_shard/Makefile cts | abstract | withdrawn | check-faults | gate-faults | equiv-fault
 # BUILD=build/NAME puts a run in a folder of its own.
 
 DESIGN := twe_shard
@@ -32,7 +32,7 @@ include tools/flow.mk
 # CI: the shard through placement, then its gate, floorplan check,
 # equivalence and early sign-off, in this order
 .PHONY: ci
-ci: platform synth floorplan place gate check eqcheck early
+ci: platform synth floorplan place gate check equiv early
 
 # Floorplan and scan targets of the placed shard
 .PHONY: check
