@@ -7,9 +7,12 @@ Placed figures use ideal clocks and estimated wires.
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)  record
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
-1    twe_shard  a1724c4       placement   +104.2    0         +20.4      n/a       n/a    12,808      r01_shard_tracker_size.rst
-2    twe_shard  59833ef       placement   +61.6     0         +17.3      n/a       n/a    14,060      r01_shard_tracker_size.rst
+1    twe_shard  a1724c4       placement   +104.2    0         +20.4      n/a       n/a    13,896      r01_shard_tracker_size.rst
+2    twe_shard  59833ef       placement   +61.6     0         +17.3      n/a       n/a    15,183      r01_shard_tracker_size.rst
+3    twe_shard  9d9667c       placement   +86.6     0         +11.3      n/a       n/a    15,183      r02_scan_sizing.rst
+4    haar_twe   9d9667c       placement   +124.1    0         +16.3      9 tracks  n/a    132,925     r02_scan_sizing.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
-The area is the core area. Overflow and DRC counts come from global and
-detailed routing, which these runs did not reach.
+The area is the die area. Overflow is that of a trial global route after
+placement. DRC counts come from detailed routing, which these runs did not
+reach.
