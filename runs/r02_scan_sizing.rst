@@ -30,7 +30,7 @@ figure             shard then  shard now  top then    top now
 =================  ==========  =========  ==========  =========
 WNS at SS (ps)     +61.6       +86.6      +36.0       +124.1
 hold at SS (ps)    +17.3       +11.3      +15.1       +16.3
-placed cells       21,831      20,724     9,026       9,026
+placed cells       21,831      20,724     not read    9,026
 SLVT share         9.3%        12.7%      0.8%        1.5%
 =================  ==========  =========  ==========  =========
 
