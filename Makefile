@@ -23,8 +23,8 @@ model-test: $(VENV)/stamp
 
 # Bench on the RTL of both levels, with mutants; the shard is tested where it stands in the top
 function:
-	$(SIGNOFF) run signoff/haar_twe.toml --only lock,design,bench,mutants --out build/signoff/haar_twe.function
-	$(SIGNOFF) run signoff/twe_shard.toml --only lock,design,bench,mutants --out build/signoff/twe_shard.function
+	$(SIGNOFF) run signoff/haar_twe.toml --only lock,design,bench,mutants -j 8 --out build/signoff/haar_twe.function
+	$(SIGNOFF) run signoff/twe_shard.toml --only lock,design,bench,mutants -j 8 --out build/signoff/twe_shard.function
 
 # Shard through placement, with its gates, floorplan check, equivalence and early sign-off
 shard-ci:
