@@ -7,9 +7,13 @@ and corners, clock and power plans, and the design's own hazards. Rows R1 to
 R11 come from the review of the plan and rows C1 to C4 from the review of the
 revised specification. Each fix is part of ``plan.rst`` and ``interface.rst``.
 
-Bench runs are named as in the verification plan of ``plan.rst``. Model tests
-are in ``model/test_twe_model.py``, and each of them also runs the faulty rule
-that it replaced, to show that the check catches it.
+The last column names what covers each row today. Bench runs are those of
+the verification plan in ``plan.rst``. Model tests are in
+``model/test_twe_model.py``, and each of them also runs the faulty rule that
+it replaced, to show that the check catches it. The Murphi models are
+``model/murphi/twe_ops.m`` (operations) and ``model/murphi/twe_pipe.m``
+(pipeline), run by ``make model``. RTL assertions are named by the module
+that holds them. A cover that does not exist yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +33,9 @@ that it replaced, to show that the check catches it.
      - A flow goes to a fine slot only when T[7:0] + p + t < 256, and
        otherwise to coarse slot D[13:8]. The current epoch's coarse slot is
        next cascaded 64 epochs later.
-     - wheel run (timeouts 16,128 to 16,383 at several T[7:0], 1 and 255
-       among them), model tests ``test_r1_*``
+     - wheel run (timeouts of 16,128 to 16,383 set at every fine position
+       of the first 300 ticks), model tests ``test_r1_*``, placement
+       assertion in ``twe_link_pipe``
    * - R2
      - A flow alone on fine slot 60, refreshed onto slot 60, read itself as
        the head and wrote X.next = X, so the popper looped on it. With the
@@ -39,8 +44,9 @@ that it replaced, to show that the check catches it.
      - serious
      - A refresh onto the list that the flow is already on keeps the links
        and rewrites only the flow's own word.
-     - Murphi operation model, hazards run (repeated refreshes within one
-       tick and one epoch), model tests ``test_r2_*``
+     - hazards run (same-list refreshes alone, second and at the head),
+       model tests ``test_r2_*``, Murphi operation model with its seeded
+       fault 1, self-link assertions in ``twe_link_pipe``
    * - R3
      - The popper read head[40] = X while a refresh of X was admitted in the
        same cycle. Admitted later with its stale X, the pop expired the
@@ -49,8 +55,9 @@ that it replaced, to show that the check catches it.
      - serious
      - A pop is admitted against the head entry of slot T and reads that
        head only after admission.
-     - hazards run (refreshes against pops on slot heads), both Murphi
-       models
+     - hazards run (refreshes, deletes and inserts racing pops on slot
+       heads), both Murphi models, live-head assertion on every pop in
+       ``twe_link_pipe``
    * - R4
      - With a mid-die register and a spine register ahead of each shard, a
        lone refresh with all four nodes in one bank made its last write at
@@ -59,8 +66,9 @@ that it replaced, to show that the check catches it.
      - The mid-die stage is removed and the credit counters sit in the
        ingress. 650 um of repeated wire takes about 360 ps at SS, within one
        cycle.
-     - commit assertion in the shard on every run, one-bank refresh in the
-       hazards run
+     - commit assertion in ``twe_link_pipe`` on every bench run (last
+       write at cycle 11 with one bank), one-bank refreshes in the hazards
+       run, commit bound in the Murphi pipeline model
    * - R5
      - While the popper drains slot T (read and write head[T]), a refresh
        that moves a flow from the head of slot s1 to slot s2 needs head[s1]
@@ -69,7 +77,8 @@ that it replaced, to show that the check catches it.
      - serious
      - The heads of the draining fine slot and of the cascading coarse slot
        are kept in registers.
-     - shard run (refreshes move slot heads while the slot drains)
+     - shard run (refreshes and deletes among flows that expire in the same
+       slots), head-write assertions in ``twe_wheel_heads``
    * - R6
      - With ``del_ready`` held low, 1,000 ticks piled up. A refresh with
        t = 300 took its deadline from the lagging wheel time and was deleted
@@ -85,7 +94,8 @@ that it replaced, to show that the check catches it.
      - serious
      - Our own simulation model of each shape overwrites, and read data is
        captured in the cycle after the read.
-     - four-state reset check, gate-level runs
+     - our models in every bench run, four-state reset check; gate-level
+       bench runs not run yet (full sign-off)
    * - R8
      - When ``rst_n`` fell, the registered distribution left ``cmd_ready``
        high for two more edges, so two commands were accepted and lost.
@@ -98,7 +108,8 @@ that it replaced, to show that the check catches it.
        ``init_done`` counts only once it has been seen low. C3 changes how
        the ports close.
      - resets run (each reset at its minimum length in mid-traffic, an
-       access in the first cycle after each reset)
+       access in the first cycle after each reset), port-closing assertions
+       in ``haar_twe`` and ``twe_reset_ctrl``, four-state reset check
    * - R9
      - A refresh's four nodes use four different banks only 9.4% of the
        time, and the next operation's reads collide with the previous one's
@@ -109,15 +120,16 @@ that it replaced, to show that the check catches it.
      - The tracker is a write-back buffer with forwarding and merging,
        writes retire in free bank cycles, and commands take two admission
        slots in three.
-     - shard run (``FIGURE shard_commands_per_cycle``), Murphi pipeline
-       model
+     - shard run (``FIGURE shard_commands_per_cycle`` 0.319), Murphi
+       pipeline model (forwarding from a pending word)
    * - R10
      - With the timebase counter at Gray 0011, a reset to 0000 sampled in
        mid-change as 0010 looks like one step and counts a tick.
      - minor
      - A step counts only when the next sample confirms it, and any other
        change is taken as the new reference.
-     - resets run (timebase resets in each phase of the crossing)
+     - resets run (timebase resets starting in each ``clk`` cycle of one
+       timebase step, with the tick count held to its bounds)
    * - R11
      - The size check allows 1.5 times the cell ceilings of 44,000 and
        26,000, so a shard netlist of three times the 22,000 estimate would
@@ -128,7 +140,9 @@ that it replaced, to show that the check catches it.
        against 22,000 and 13,000 and setting ``TRACKER_ENTRIES``, by the 54%
        starting utilization and by the die-area goal that joins the limits
        at RTL freeze.
-     - cell count of the first synthesis, utilization script in the flow
+     - cell count of the first synthesis (run records, 18,211 at 24
+       entries), starting utilization in the floorplan check; die-area goal
+       not set yet
    * - C1
      - At T[7:0] = 0 with coarse slot T[13:8] still cascading, p = 1 and
        t = 16,383 give D[13:8] = T[13:8] with residual 0. The flow joins the
@@ -137,7 +151,8 @@ that it replaced, to show that the check catches it.
      - Until the cascade of coarse slot T[13:8] has ended, D is clamped to
        T + 16,383, the end of the 63rd epoch ahead. The timeout is then
        shortened by at most p ticks.
-     - wheel run, model tests ``test_c1_*``
+     - wheel run (long timeouts set during a cascade), model tests
+       ``test_c1_*``, placement assertion in ``twe_link_pipe``
    * - C2
      - An insert on a handle whose pop or delete is still in flight can
        write the new bucket record before the earlier operation has read the
@@ -146,8 +161,9 @@ that it replaced, to show that the check catches it.
      - A pop or a delete is admitted only with an expiry credit reserved,
        and owns the handle until its bucket record has been read. The
        pipeline model includes the bucket store.
-     - hazards run (insert after pop and after delete), Murphi pipeline
-       model
+     - hazards run (insert right after a delete and at a pop), model test
+       ``test_c2_*``, Murphi operation model with its seeded fault 3, Murphi
+       pipeline model
    * - C3
      - Gating ``cmd_ready`` and ``del_valid`` with the asynchronously
        asserted reset changes them between clock edges, at the neighbours'
@@ -156,7 +172,8 @@ that it replaced, to show that the check catches it.
      - ``rst_n`` is synchronized on both edges. Both ports close from
        ``clk``-domain registers within 3 edges, and the distributed reset is
        asserted after both have closed.
-     - resets run
+     - resets run, four-state reset check (ports known from the third
+       edge)
    * - C4
      - With the clock entering on the south edge, ``cmd_ready`` had 356 ps
        from the ``clk`` pin, and about 250 ps of it went to the clock wire
@@ -165,4 +182,6 @@ that it replaced, to show that the check catches it.
      - ``clk`` enters on the west edge beside the command port, the ingress
        port registers are on an early branch, and a port-budget check of our
        own counts from the ``clk`` pin with latency included.
-     - timing script in the flow (not built yet at the trial netlist)
+     - west-edge ``clk`` pin held by the floorplan check; the port-budget
+       check from the ``clk`` pin is not built yet, since it needs the clock
+       tree

@@ -91,10 +91,13 @@ reg  name           bits  reset    effect
 1    expiry enable  0     1        0 stops the ticks, and delete commands still give records
 ===  =============  ====  =======  =============================================================
 
-A write to register 0 also clears the step count toward the next tick, so the
-first tick after it comes (divider + 1) steps later. While expiry is disabled,
-timebase steps are not counted and the step count is held. Ticks already
-pending in a shard are still processed.
+A write takes effect in the cycle after the command leaves the ingress
+buffer. A write to register 0 also restarts the step count toward the next
+tick. A timebase step that arrives in the cycle in which the write takes
+effect is dropped, and the first tick at the new rate comes (divider + 1)
+steps after that cycle. While expiry is disabled, timebase steps are not
+counted and the step count is held. Ticks already pending in a shard are
+still processed.
 
 Delete port
 -----------
@@ -361,7 +364,7 @@ port            dir  width  meaning
 =======  =======  ===============================================================
 request  bits     use
 =======  =======  ===============================================================
-op       [59:58]  0 insert, 1 refresh, 2 delete (3 is never sent, and is dropped)
+op       [59:58]  0 insert, 1 refresh, 2 delete, 3 never sent (see below)
 index    [57:48]  local index ``H[9:0]``
 timeout  [47:34]  1 to 16,383, since the top has already turned 0 into 1
 record   [33:0]   bucket record, used by an insert only
@@ -382,9 +385,16 @@ The ingress holds one counter per shard, set to 8 (the queue depth) while
 the distributed reset is asserted. Sending a request takes a credit, each
 ``req_credit`` pulse returns one, and no request is sent at zero. A shard
 accepts every request that arrives, so a request beyond its eight queue
-entries is a protocol error, which an assertion checks in the shard. A shard
-ignores ``req_valid`` while its ``rst_n`` is low, and the top sends no request
-before ``cmd_ready`` has first risen after reset.
+entries is a protocol error, which an assertion checks in the shard. The
+credit goes out through the queue's own register and then the pin register,
+so ``req_credit`` pulses in the second cycle after the request leaves the
+queue. A request with op 3 is taken from the queue and dropped at the shard's
+command register without effect, and its credit returns like any other.
+
+A shard registers ``rst_n`` at its pin. It ignores ``req_valid`` and
+``exp_credit`` at every edge that samples its ``rst_n`` low and at the first
+edge after that samples it high. The top sends no request before
+``cmd_ready`` has first risen after reset.
 
 Expiry credits
 ~~~~~~~~~~~~~~
@@ -392,19 +402,21 @@ Expiry credits
 Each shard holds a counter set to 4 in reset, the depth of its record buffer
 in the merge. A pop or a delete is admitted only when it can reserve a
 credit, and sending the record takes it. Each ``exp_credit`` pulse, given when
-the merge forwards an entry from that buffer, returns one. A shard ignores
-``exp_credit`` while its ``rst_n`` is low.
+the merge forwards an entry from that buffer, returns one.
 
 Timebase and ticks
 ------------------
 
-The timebase counter is a Gray-coded counter of at least 4 bits in the
-``tb_clk`` domain, and it steps once every ``tb_clk`` cycle. The ``clk`` domain
-samples it through two synchronizer stages. A sampled value one step ahead of
-the last counted value is counted only when the next sample confirms it, and
-any other change is taken as the new reference without counting, so a
-timebase reset cannot fake a step. After a core reset the first stable sample
-is taken as the reference.
+The timebase counter is a 4-bit Gray-coded counter in the ``tb_clk``
+domain, and it steps once every ``tb_clk`` cycle. A run bit goes with it,
+low while the counter is in reset and high from one ``tb_clk`` cycle before
+its first step, so 5 bits cross into ``clk`` through two synchronizer stages.
+A sample counts as a step only when the next sample confirms it, it lies
+exactly one step ahead of the last confirmed sample, and both were taken with
+the run bit high. Any other change is taken as the new reference without
+counting, so a timebase reset cannot fake a step, not even one from the last
+Gray code to zero. After a core reset the first confirmed sample is taken as
+the reference.
 
 Confirmed steps are counted toward the next tick, and every (divider + 1)
 steps one ``tick`` pulse goes to all eight shards. The pulse reaches the shards
@@ -435,12 +447,13 @@ Minimum lengths
 least 4 ``tb_clk`` cycles. Both resets are synchronized on both edges by two
 flops, and a first sample taken as the pin falls can be either value, so one
 clean low sample needs 2 cycles. Once the synchronized core reset has been
-low for one cycle, the stretch in the top holds the reset on its own, so the
-pipelines, credit loops and the ``init_done`` return are cleared by the
-distributed reset and not by the length of ``rst_n``. We ask for 4 cycles so
-that the pin stays low through the port closing below (3 edges) plus the
-uncertain first sample, and a testbench sees both ports closed before a reset
-of minimum length ends. For ``tb_rst_n`` the 2 cycles of synchronization are
+low for one cycle, the top holds the distributed reset on its own (see
+`Port closing and initialization`_), so the pipelines, credit loops and the
+``init_done`` return are cleared by the distributed reset and not by the
+length of ``rst_n``. The minimum keeps the pin low through the port closing
+and the assertion of the distributed reset, even after an uncertain first
+sample, so a testbench sees both ports closed before a reset of minimum
+length ends. For ``tb_rst_n`` the 2 cycles of synchronization are
 followed by at least 2 ``tb_clk`` cycles in which the counter stands at zero,
 which the ``clk`` side samples at least 10 times and takes as its new
 reference.
@@ -448,20 +461,29 @@ reference.
 Port closing and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Counting from the first ``clk`` rising edge at which ``rst_n`` is sampled low,
-``cmd_ready`` and ``del_valid`` are low after the third edge. Both fall from
-``clk``-domain registers, so they never change between edges. The reset
-distributed to the top units and the shards is asserted only after both ports
-have closed, so no transfer is accepted while the logic behind a port is in
-reset. Commands accepted before the port closed are cleared with the rest of
-the state, and a record offered and not taken is abandoned.
+Edges here are rising edges of ``clk``, counted from the first one that
+samples ``rst_n`` low. ``cmd_ready`` and ``del_valid`` fall at the third edge,
+and the reset distributed to the top units and the shards is asserted at the
+fourth, after both ports have closed. Both ports fall from ``clk``-domain
+registers, so they never change between edges, and no transfer is accepted
+while the logic behind a port is in reset. Commands accepted before the port
+closed are cleared with the rest of the state, and a record offered and not
+taken is abandoned.
+
+Each shard takes the distributed reset through a spine register next to it
+and its own pin register, so the shard control outputs (``req_credit``,
+``exp_valid``, ``init_done``) are known from the seventh edge, even when every
+register started unknown.
 
 The distributed reset is stretched past its own distribution and the
-``init_done`` return. After its release each shard clears its head tables and
-node live bits in 256 cycles (four node banks in parallel) and raises
-``init_done``. ``cmd_ready`` rises only when all eight shards have raised
-``init_done`` after having been seen low since the reset, and it rises no
-earlier than 256 and no later than 320 ``clk`` cycles after ``rst_n`` rises.
+``init_done`` return. It stays asserted for 8 cycles after the synchronized
+reset ends, behind two registers, so it is released at the twelfth edge that
+samples ``rst_n`` high, and the shards leave reset two edges later. Each shard
+then clears its head tables and node live bits in 256 cycles (four node banks
+in parallel) and raises ``init_done``. ``cmd_ready`` rises only when all eight
+shards have raised ``init_done`` after having been seen low since the reset,
+and it rises no earlier than 256 and no later than 320 ``clk`` cycles after
+``rst_n`` rises.
 ``del_valid`` stays low until the first record.
 
 Test modes

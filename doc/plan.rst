@@ -13,9 +13,12 @@ The block has two levels. The shard (``twe_shard``) is a hardened partition
 placed eight times, and the top (``haar_twe``) holds the spine logic and the
 eight shard instances ``u_shard_0`` to ``u_shard_7``. Everything seen at the
 ports, the formats and the outcome of every race are in ``interface.rst``.
-Figures marked (estimate) rest on the kit's typical-only SRAM views, the mean
-cell area of the library or a wire-delay figure, and are replaced by measured
-ones as the flow reaches each stage.
+
+Figures that a run has measured name the run (``runs/runs.rst``) or the
+commit. Figures marked (estimate) rest on the kit's typical-only SRAM views,
+a wire-delay figure or a planned clock tree, and are replaced as the flow
+reaches each stage. Both levels have been taken through placement only, with
+ideal clocks and estimated wires.
 
 Data flow
 ---------
@@ -34,7 +37,7 @@ top unit              function
 ====================  ============================================================================
 ``twe_ingress``       two-entry skid buffer at the west edge, decode, hash, per-shard credit
                       counters
-``twe_dispatch``      spine bus with one register next to each shard, shard select
+``twe_dispatch``      one register next to each shard for every shard port, shard select
 ``twe_tick_gen``      Gray timebase counter in the ``tb_clk`` domain, synchronizer into ``clk``,
                       tick divider, tick broadcast
 ``twe_delete_merge``  per-shard record buffers (credit-managed), round-robin 8:1 arbiter, inverse
@@ -81,41 +84,74 @@ The current memory release withdraws ``fakeram_256x128``, which held the
 node store at two nodes per word. The node store moves to four 256x64 banks
 at unchanged latency and throughput. The banks keep the macro read latency,
 and each has one port for one node per cycle where a wide macro served two
-nodes through one port, so the engine's access rate does not fall. A build step copies the ASAP7
-platform under ``build/`` and removes that shape, and no netlist, library list
-or flow platform names it. The kit's behavioural models OR the write data into
-the array, so each shape has a simulation model of our own in ``sim/`` that
-overwrites and returns X on a read with ``ce_in`` low. Read data is captured in
-the cycle after the read and never held on the macro's outputs.
+nodes through one port, so the engine's access rate does not fall. A build
+step (``scripts/platform_copy.py``) copies the ASAP7 platform under
+``build/`` and removes that shape, and no netlist, library list or flow
+platform names it. The kit's behavioural models OR the write data into the
+array, so each shape has a simulation model of our own in ``sim/`` that
+overwrites and returns X on a read with ``ce_in`` low. Read data is captured
+in the cycle after the read and never held on the macro's outputs.
 
 Size
 ----
 
 The requirements plan 22,000 cells per shard and 13,000 in the top's own
-logic, 35,000 unique and about 189,000 placed. The tracker moves the shard
-size most, at about 64 flops of pending word and a 10-bit comparator per
-entry. At the first synthesis we count cells at each level and set
-``TRACKER_ENTRIES`` within 8 to 24, and at least 12, to come nearest the
-planned shard size. Below 12 entries a shard falls to one command per six
-cycles (see `Throughput`_). We do not pad or cut function to reach the figure.
+logic. The first synthesis of the full shard (runs 1 and 2, record
+``r01_shard_tracker_size.rst``) counted scan twins, kept register names and
+kept every clock gate:
 
-We take the mean cell area from the kit's LEF files. The 212 cells of one
-threshold flavour (``asap7sc7p5t_28_R_1x_220121a.lef``) average 0.183 um² on
-the 0.054 x 0.270 um site, and the L and SL files have the same footprints.
-A mapped netlist has more small gates than the library list, so this is a
-safe figure for the outline (estimate).
+=======  ===========  =============
+entries  shard cells  tracker cells
+=======  ===========  =============
+16       13,804       2,834
+24       18,211       4,455
+=======  ===========  =============
 
-Flops per shard come to about 2,800 (estimate): 1,230 in a 16-entry tracker,
-480 in the queue, 450 capturing macro read data, about 400 in the pipeline and
-about 250 in port registers, wheel state and counters. The top has about
-2,700 (estimate), most of them in the 32 record buffer entries (1,440), the
-dispatch registers (500) and the registers next to each shard's expiry port
-(370).
+The rule was to set ``TRACKER_ENTRIES`` within 8 to 24, and at least 12, to
+come nearest the planned shard size. At 24 the shard is still 3,800 cells
+short of 22,000, so 24 is the nearest setting, and it is the default since
+59833ef. No logic was added to reach a size.
+
+The requirements expect a shard with fewer than 12 entries to fall to one
+command per six cycles. This design does not show that. Unit runs of the
+shard at 8, 12, 16 and 24 entries all gave the same throughput, and no run
+held more than about four words waiting to retire. The 12-entry minimum
+stays as a rule, but no measured figure depends on it.
+
+At 24 entries the shard's cells split as follows (synthesis of 59833ef):
+
+====================================================  ======
+part                                                  cells
+====================================================  ======
+``u_tracker``                                         4,455
+``u_link_pipe``                                       3,355
+``u_node_store`` (read capture registers, wrapper)    3,210
+``u_wheel_heads``                                     1,230
+``u_cmd_queue``                                       607
+``u_popper``                                          290
+other memory wrappers                                 101
+shard level (port registers, initialization, other)   4,963
+total                                                 18,211
+====================================================  ======
+
+The shard level holds its port registers, the initialization counter and the
+logic that synthesis kept under no unit name.
+
+The shard has 2,976 flops, in four chains of 744. The plan's estimate was
+2,800.
+
+The top's own logic comes to 6,149 to 6,157 cells in its syntheses since the
+24-entry shard, 2,870 of them registers, against the planned 13,000. Nothing
+was added to reach a size. A synthesis of an earlier version with the unit
+boundaries kept (6,506 cells in all) splits it as about 3,576 cells in the delete merge, 1,797 in dispatch, 688 in the
+ingress, 227 in the tick generator, 92 in configuration and 80 in reset
+control. The merge is large because its 32 record buffer entries of 48 bits
+sit behind an 8:1 select.
 
 The fakeram inputs have 50 ps of hold at every corner, which the register
 that drives them does not meet alone at FF. We expect one to three hold
-buffers on each of the 540 macro inputs of a shard, about 1,000 cells beyond
-the 22,000 (estimate).
+buffers on each of the 540 macro inputs of a shard, about 1,000 cells
+(estimate, since no run has timed the fast corner yet).
 
 Shard floorplan
 ---------------
@@ -124,33 +160,39 @@ Outline
 ~~~~~~~
 
 The shard is a rectangle at 54% starting utilization, counting cells and
-macros over the core.
+macros over the core. ``flow/twe_shard/floorplan.py`` derives it from the
+synthesized netlist on every run and writes
+``build/flow_shard/floorplan.mk``. Flops count at the size of their scan
+twins, since they are swapped in right after the floorplan.
 
-============  ==========  =========================
+============  ==========  ====================================
 item          area (um²)  basis
-============  ==========  =========================
-node store    2,809       4 x 16.72 x 42.0
-bucket store  1,500       4 x 8.93 x 42.0
-fine heads    351         8.36 x 42.0
-coarse heads  62          5.51 x 11.2
-macros        4,722
-cells         4,019       22,000 x 0.183 (estimate)
-core at 54%   16,187      (4,722 + 4,019) / 0.54
-============  ==========  =========================
+============  ==========  ====================================
+macros        4,722.0     four node, four bucket, fine, coarse
+cells         2,865.6     24-entry netlist, flops as scan twins
+core at 54%   14,051      (4,722.0 + 2,865.6) / 0.54
+============  ==========  ====================================
 
-The width is set by the macro row. The ten macros stand in one row along the
-south edge, flush with the core edge, in facing pairs so that each pair shares
-one pin channel: bucket banks 0 and 1, node banks 0 and 1, fine and coarse
-heads, node banks 2 and 3, bucket banks 2 and 3. Every fakeram has all its
-pins on its west edge on M4, so the west macro of each pair is mirrored (MY)
-to face its pins east into the channel. The row is 116.47 um of macros, five
-channels of 8 um and four gaps of 2 um between backs, 164.47 um in all.
+In the planned 175:80 shape this gives a core of 175.338 x 80.190 um (3,247
+sites by 297 rows), and a margin of 2.16 um on each side gives a die of
+179.658 x 84.510 um. The netlist has fewer cells than planned, and they
+average 0.157 um² against the 0.183 um² library mean that the plan first
+used, so the core is well below the plan's first derivation of 176.04 x
+92.07 um and close to the 175 by 80 um first guessed. Utilization is 54.0% at the start and 55.6% after
+placement (run 3).
 
-We take a core of 176.04 x 92.07 um (3,260 sites by 341 rows), 16,208 um²,
-which puts utilization at 53.9% and leaves about 5.8 um at each end of the
-macro row. The die adds 1.08 um on each side for pin access, 178.20 x 94.23 um.
-With the library-mean figure this is larger than the 175 x 80 um first
-guessed, and the first synthesis sets the final outline.
+Macro row
+~~~~~~~~~
+
+The ten macros stand in one row along the south edge, flush with the core
+edge, in facing pairs so that each pair shares one 8 um pin channel: bucket
+banks 0 and 1, node banks 0 and 1, fine and coarse heads, node banks 2 and 3,
+bucket banks 2 and 3. Every fakeram has all its pins on its west edge on M4,
+so the west macro of each pair is mirrored to face its pins east into the
+channel. The pairs stand back to back. The row takes 156.47 um from the
+core's west edge (116.47 um of macros and five channels), which leaves an
+18.9 um strip at the east end, wide enough for taps. The logic band above the
+42.0 um macros is 38.2 um tall.
 
 Pin channels
 ~~~~~~~~~~~~
@@ -159,111 +201,143 @@ A node pair brings 278 signal pins into its channel. In 8 um the channel has
 222 tracks on M3 and 166 on M5, so the pins would take 72% if every wire left
 through the channel. The macros obstruct only M1 to M4, so wires from the pins
 also climb to M5 and M6 over the macro bodies, which brings the channel well
-below that. The channels, the gaps, the strips at the row ends and the space
-above the coarse-heads macro are placement blockages. Their rows would be
-shorter than 14 um beside a macro, where the tap inserter places no taps, and
-standard cells are not needed there.
+below that (estimate until the shard is routed). The channels, the strips at
+the row ends and the space above the coarse-heads macro are placement
+blockages. Their rows would be shorter than 14 um beside a macro, where the
+tap inserter places no taps, and standard cells are not needed there.
 
 Placement
 ~~~~~~~~~
 
-All logic stands in the 176.04 x 50.07 um band above the macro row, at 45.6%
-local density (estimate). The link engine and tracker sit above the middle
-three pairs, with the node banks on either side of the heads, because the
-critical loop runs from a node bank's read data through the engine to the
-next access of a bank (see `Timing budgets`_). The queue and the record path
-sit between the engine and the pins. Read data is captured at the top of each
-channel, and the hold buffers of the macro inputs stand there too.
+The link engine and tracker sit above the middle three pairs, with the node
+banks on either side of the heads, because the critical loop runs from a node
+bank's read data through the engine to the next access of a bank (see
+`Timing budgets`_). The queue and the record path sit between the engine and
+the pins. Read data is captured at the top of each channel.
+
+Placed at SS in functional mode (run 3), the shard has 20,724 cells, WNS
++86.6 ps, hold +11.3 ps and 12.7% SLVT. The worst path runs from a node
+bank's read data to the pending tick count in 21 levels, which is the loop
+that the plan expects to bind.
 
 Pins
 ~~~~
 
-Every shard pin is on the north edge, the long edge facing the spine, on M5.
-The north-row copies are mirrored (MX), so their pins face south.
+Every shard pin is on the north edge, the long edge facing the spine, on M5
+tracks. The north-row copies are mirrored, so their pins face south.
 
-=====  =====================================  =====================================================
-count  placement                              ports
-=====  =====================================  =====================================================
-1      middle of the edge                     ``clk``
-63     west of the clock pin                  ``rst_n``, ``tick``, ``req_valid``, ``req_data``
-49     east of the clock pin                  ``exp_valid``, ``exp_data``, ``req_credit``,
-                                              ``exp_credit``, ``init_done``
-10     at the two ends                        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-123    the middle 130 um at about 1 um pitch  all
-=====  =====================================  =====================================================
+=====  ==============================================  ===================================================
+count  placement                                       ports
+=====  ==============================================  ===================================================
+64     west half, spread evenly                        ``rst_n``, ``tick``, ``req_valid``, ``req_data``,
+                                                       ``req_credit``
+1      middle of the edge, 2 um clear on either side   ``clk``
+58     east half, spread evenly                        ``exp_credit``, ``exp_valid``, ``exp_data``,
+                                                       ``init_done``, ``scan_en``, ``test_mode``,
+                                                       ``scan_in``, ``scan_out``
+123    2 um clear of each corner                       all
+=====  ==============================================  ===================================================
 
-The shard routes on M1 to M6. Its power grid is M1 and M2 rails with M5 and M6
-straps, and its supply pins are the M6 straps.
+Signals route on M2 to M6, with the rails on M1 and M2. The power grid is M1
+and M2 rails with M5 and M6 straps at a 5.4 um pitch, and its supply pins are
+the M6 straps.
 
 Top floorplan
 -------------
 
 The top is a rectangle with two rows of four shards about a central spine.
-Shards 0 to 3 form the north row from west to east and shards 4 to 7 the south
-row, so shard k and shard k + 4 face each other across the spine.
+Shards 0 to 3 form the north row from west to east, mirrored so that their
+pins face south, and shards 4 to 7 the south row, so shard k and shard k + 4
+face each other across the spine. The shards stand flush with the die edges.
+``flow/haar_twe/floorplan.py`` derives the die from the shard abstract on
+every run. Shard origins step on a 0.432 um grid, which is on both the site
+grid and the M5 tracks, so the shards' pins land on the top's tracks in
+either orientation.
 
-=======================  ==========  =============================================================
-strip                    width (um)  contents
-=======================  ==========  =============================================================
-west strip               16          ingress, configuration, clock root, command pins
-shard columns            4 x 178.20  one north-row and one south-row shard each
-outer channels           2 x 4       between columns 0 and 1 and 2 and 3, halo only
-middle channel           12          between columns 1 and 2, delete output stage (north) and tick
-                                     generator, reset control and test buffers (south)
-east margin              4
-die width                752.80
-south and north margins  2 x 4       pin jogs
-rows                     2 x 94.23
-spine                    12          dispatch registers, record buffers, merge, registers next to
-                                     every shard port
-die height               208.46
-=======================  ==========  =============================================================
+========================  ==================  ==============================================================
+item                      size (um)           basis
+========================  ==================  ==============================================================
+shard                     179.658 x 84.510    shard abstract
+spine                     11.88               busiest cut, below
+outer channels (2)        2.214               2 um of halo rounded up to the grid, no signal crosses them
+middle channel            11.718              delete pins and halos, below
+die                       734.778 x 180.900   4 x 179.658 + 2 x 2.214 + 11.718, and 2 x 84.510 + 11.88
+========================  ==================  ==============================================================
 
-The die is 752.80 x 208.46 um, 0.157 mm². The top's own 13,000 cells take
-about 2,400 um² (estimate), mostly in the spine, which has 9,000 um². The
-record buffers of shard k are placed in the spine next to shard k, and only
-the head entry of each buffer runs to the arbiter at the centre, because the
-1,440 buffer flops would need about 600 um² at the centre, most of a 50 um
-length of the spine. The middle channels are 12 um wide, below the 14 um at
-which the tap inserter fills rows beside a macro, so the floorplan script
-places their taps itself.
-The west strip is wide enough for the inserter. The outer channels only
-separate the shard macros and carry no cells.
+The ingress is anchored over the first 36 um of the spine, the merge's
+output stage in the lowest 12 um of the north row's middle channel under the
+delete pins, and the tick generator and reset control in the top 16 um of the
+south row's middle channel. Placed at SS in functional mode (run 4), the top
+has 9,026 cells, which with the taps fill 17.6% of the rows beside the
+shards, WNS +124.1 ps, hold +16.3 ps and 1.5% SLVT.
 
 Spine width
 ~~~~~~~~~~~
 
-The busiest cut of the spine is just west or east of its centre. It carries
-the expiry heads of four shards (4 x 46 wires), their buffer pops (4), the
-command bus to the far four shards (60 data bits and four shard valids), the
-request credits coming back from them (4), the reset distribution,
-``init_done`` returns and scan wires of the near four shards (18), and the
-tick and the configure strobe (2), about 276 wires. East-west wires in the
-spine use M4 and M6, since M7 over the shards is vertical and M2 carries the
-rails and cell wiring. A 12 um spine has 250 tracks on M4 and 187 on M6, so
-the cut takes 63% of them. A spine at 50% would need 15 um, above the 12 um
-limit, so we keep 12 um and watch the first global route. Should it overflow,
-pairs of shards can share one buffer head before the centre, which halves the
-record wires at the cut.
+The busiest cut of the spine lies just west of the merge. East-west wires
+there use M4 and M6, since M7 over the shards runs north-south and M2 serves
+the spine's own cells.
+
+==============================================================  =====
+wires at the cut                                                count
+==============================================================  =====
+request word (60) and a valid for each shard to the east        64
+expiry records of the four western shards (4 x 46)              184
+credits and ``init_done`` from the east, credits to the west    12
+tick, reset, scan enable and test mode, both ways               8
+scan chain ends of the western shards                           8
+total                                                           276
+==============================================================  =====
+
+M4 and M6 give 36.5 tracks per um together. We count 65% of them as usable,
+since the global router keeps a quarter of each layer and the spine's local
+nets take about a tenth more. 276 wires then need 11.65 um, which rounds up
+to 44 rows, 11.88 um, within the 12 um limit.
+
+The request word is one bus shared by the eight shards, with a valid for
+each. Each dispatch register loads it through a clock gate only when its own
+valid is set. A separate word for each shard would need about 430 tracks at
+the west end of the spine, nearly all of the 432 that it has.
+
+A trial global route after placement (run 4) leaves 9 gcell edges over the
+adjusted capacity, all with free tracks. It also reports VSS wires outside
+the die (GRT-0041), which are not yet explained.
+
+Channels
+~~~~~~~~
+
+The delete port's 50 pins stand over the north row's middle channel at every
+fourth M5 track, which takes 9.6 um, and the rows there keep a 1.08 um halo
+from each shard, 11.76 um in all. The next step of the origin grid would make
+the channel 12.15 um, above the 12 um limit, so the channel is held to
+11.718 um. The pin row spans 9.41 um between its end pins and still fits
+between the halos. The outer channels carry no signal, since every shard pin
+faces the spine, and only keep the shards' edge shapes and straps apart.
 
 Top pins
 ~~~~~~~~
 
-=====  =====  ======  =========================================================================
-edge   count  layers  placement and ports
-=====  =====  ======  =========================================================================
-west   67     M4, M6  middle 100 um of the edge, ``clk`` level with the spine: ``clk``,
-                      ``cmd_valid``, ``cmd_ready``, ``cmd_data[63:0]``
-north  50     M5, M7  50 um centred on the middle channel: ``del_valid``, ``del_ready``,
-                      ``del_data[47:0]``
-south  25     M5, M7  50 um centred on the middle channel: ``rst_n``, ``tb_clk``, ``tb_rst_n``,
-                      ``scan_en``, ``test_mode``, ``scan_in[9:0]``, ``scan_out[9:0]``
+=====  =====  ======  ===========================================================================
+edge   count  layer   placement and ports
+=====  =====  ======  ===========================================================================
+west   67     M4      within the spine's height at a 0.144 um step, ``clk`` between
+                      ``cmd_valid`` and ``cmd_ready``, ``cmd_data[31:0]`` below them and
+                      ``cmd_data[63:32]`` above
+north  50     M5      centred on the middle channel at a 0.192 um step: ``del_data[23:0]``,
+                      ``del_valid``, ``del_ready``, ``del_data[47:24]``
+south  25     M5      centred on the middle channel at a 0.192 um step: ``scan_in[9:0]``,
+                      ``scan_en``, ``test_mode``, ``tb_clk``, ``rst_n``, ``tb_rst_n``,
+                      ``scan_out[9:0]``
 east   0
 total  142
-=====  =====  ======  =========================================================================
+=====  =====  ======  ===========================================================================
 
-Top signals use M1 to M7, with M7 the only layer over the shards. Power uses
-M8 and M9 and reaches the shards' M6 strap pins through M7.
+Top signals use M2 to M7, with M7 the only layer over the shards. The power
+mesh is M9 straps at a 10.8 um pitch with M8 straps over the shards, which
+reach the shards' M6 strap pins through M7 straps at a 5.4 um pitch. One pair
+of M8 straps along the spine joins the M5 straps of the spine's rows to the
+mesh, and only one, because their vias to M5 block M6 tracks along the whole
+spine.
 
 Clocking
 --------
@@ -273,12 +347,15 @@ the Gray counter and its reset synchronizer. The only crossing is that counter
 into ``clk`` through two-flop synchronizers, and the resets enter through
 their synchronizers.
 
-``clk`` enters on the west edge beside the command port, level with the spine.
-A root buffer in the west strip feeds three branches:
+``clk`` enters on the west edge beside the command port, level with the
+spine. The plan first brought it in on the south edge, and C4 of the design
+review moved it. No clock tree has been built at the top yet, so the tree
+below and its latencies are the plan (estimate). A root buffer at the west
+end of the spine feeds three branches:
 
 * the ingress port registers (the command capture registers and the
   ``cmd_ready`` register), on an early branch that leaves the root first and
-  stays in the west strip,
+  stays at the west end,
 * the delete port registers in the north middle channel, on a branch along the
   spine and up the channel,
 * a trunk along the spine, tapped at the middle of each shard column for the
@@ -303,60 +380,63 @@ registers inside a shard  pin + 150                   pin + 150
 ========================  ==========================  ============================
 
 The latencies use 0.4 ps/um for a buffered clock wire at SS (a BUFx12f stage
-of 33 ps driving about 120 um of double-width M5), which is an estimate until
-the tree is built. Each shard's own tree stays within 30 ps of skew at its
-port registers.
+of 33 ps driving about 120 um of double-width M5). Each shard's own tree
+stays within 30 ps of skew at its port registers. The shard's abstract, which
+the top's placement reads, is written after a trial clock tree of the shard,
+but no run has judged that tree, and no figure here comes from it.
 
 ``rst_n``, ``tb_rst_n`` and ``tb_clk`` enter on the south edge at the middle
 channel, where ``twe_reset_ctrl`` and ``twe_tick_gen`` sit. The synchronized
 core reset closes both ports from registers at the ingress and in the delete
-stage, and then goes out through one register in the spine next to each shard
-column, so every shard enters and leaves reset in the same cycle. The tick is
+stage, and then goes out through one register in the spine next to each
+shard, so every shard enters and leaves reset in the same cycle. The tick is
 broadcast through registers of the same depth.
 
 ``clk`` and ``tb_clk`` both run at 100 MHz in scan shift. ICG cells behind the
 ``twe_clock_gate`` wrapper gate the wide registers (queue entries, tracker
-words, record buffers), with their test enable on ``scan_en``.
+words, dispatch request words, record buffer entries), with their test enable
+on ``scan_en``.
 
 Timing budgets
 --------------
 
 The budgets below are at SS with 35 ps of setup uncertainty. The sign-off
 check counts port delays from the mean clock arrival at the port registers.
-Our own check also counts them from the ``clk`` pin, with the latency of the
-port registers included, since that is what the parent sees (C4).
+C4 adds a check of our own that counts them from the ``clk`` pin, with the
+latency of the port registers included, since that is what the parent sees.
+That check needs the clock tree and is not built yet.
 
-===========================================  ======================  ==========================  =====================  =============================
-port path                                    budget (ps)             left from the mean arrival  left from the clk pin  used (estimate, ps)
-===========================================  ======================  ==========================  =====================  =============================
-``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  280                         520                    60 wire and input buffer, 16
-                                                                                                                        setup
-``cmd_ready`` register to pin                356                     276                         36                     55 clock to output, 25 output
-                                                                                                                        buffer
-``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  476                         236                    55 + 25 + 20 wire
-``del_ready`` to the skid enable             576                     470                         710                    30 wire, 60 enable tree, 16
-                                                                                                                        setup
-===========================================  ======================  ==========================  =====================  =============================
+===========================================  ======================  =====================  =====================
+port path                                    budget (ps)             placed slack (run 4)   left from the clk pin
+                                                                                            (estimate, ps)
+===========================================  ======================  =====================  =====================
+``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  +137.8                 520
+``cmd_ready`` register to pin                356                     +186.8                 36
+``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  +310.9                 236
+``del_ready`` to the skid enable             576                     +260.4                 710
+===========================================  ======================  =====================  =====================
 
-From the ``clk`` pin, 240 ps of latency at the port registers is lost on the
-outputs and gained on the inputs. The ``cmd_ready`` margin from the pin is the
-thinnest top budget. If
-the built tree leaves less than 20 ps there, the fallback is to move the
-delete pins and the output stage to the north-west corner, which cuts both
-port branches to about 110 ps.
+Placed slacks use ideal clocks, so they count from the mean arrival. From the
+``clk`` pin, the planned 240 ps of latency at the port registers is lost on
+the outputs and gained on the inputs. The ``cmd_ready`` margin from the pin
+is the thinnest top budget. If the built tree leaves less than 20 ps there,
+the fallback is to move the delete pins and the output stage to the
+north-west corner, which cuts both port branches to about 110 ps.
 
-=============================================================  =====================================  ===================
-internal path                                                  arrival (estimate, ps)                 required (ps)
-=============================================================  =====================================  ===================
-ingress to the dispatch register of shard 3 (660 um repeated)  240 + 54 + 360 = 654                   450 + 1,060 = 1,510
-credit from shard 3 back to the ingress                        450 + 54 + 360 = 864                   240 + 1,060 = 1,300
-record buffer head of shard 3 to the output stage              450 + 54 + 150 + 200 = 854             240 + 1,060 = 1,300
-buffer head, arbiter and pop back to the buffer                450 + 54 + 150 + 100 + 150 + 50 = 954  450 + 1,060 = 1,510
-node read to the next bank access in a shard                   about 550                              1,076
-=============================================================  =====================================  ===================
+=============================================================  =====================================  ===================  =================
+internal path                                                  arrival (estimate, ps)                 required (ps)        placed slack
+                                                                                                                           (ps)
+=============================================================  =====================================  ===================  =================
+ingress to the dispatch register of shard 3 (660 um repeated)  240 + 54 + 360 = 654                   450 + 1,060 = 1,510  +124.1 (run 4)
+credit from a far shard back to the ingress                    450 + 54 + 360 = 864                   240 + 1,060 = 1,300  +248.0 (run 4)
+record buffer head to the output stage                         450 + 54 + 150 + 200 = 854             240 + 1,060 = 1,300  +156.1 (run 4)
+buffer head, arbiter and pop back to the dispatch credits      450 + 54 + 150 + 100 + 150 + 50 = 954  450 + 1,060 = 1,510  +207.7 (run 4)
+node read to the next bank access in a shard                   about 550                              1,076                +86.6 (run 3)
+=============================================================  =====================================  ===================  =================
 
 Required times add the capture clock's latency to 1,060 ps (the period less
-35 ps of uncertainty and 16 ps of setup).
+35 ps of uncertainty and 16 ps of setup). The placed slacks have no latency
+on either side.
 
 The node loop is the shard's critical path: 218 ps of macro read (240 ps with
 the 10% derate of a typical-only view), the four-way bank select, the
@@ -371,40 +451,46 @@ of the cells at each level, and LVT is free.
 
 The Gray counter bits into the first synchronizer stage get a maximum delay
 of 1.0 ns without clock latency and no hold check, so that one sample never
-sees two steps. The reset pins into their synchronizers are bounded the same
-way. Both have their reason written above them in the constraints.
+sees two steps. The reset pins into their synchronizers are bounded to
+500 ps the same way. Both have their reason written above them in the
+constraints.
 
 Throughput
 ----------
 
-===========  ================================================  =====================================
-budget       figure                                            basis
-===========  ================================================  =====================================
-block input  one command per cycle                             eight shards at one in four each
+===========  ================================================  =====================================  ===============
+budget       figure                                            basis                                  bench (de6743f)
+===========  ================================================  =====================================  ===============
+block input  one command per cycle                             eight shards at one in four each       1.000
                                                                carry twice the average load of one
                                                                in eight
-one shard    one command per four cycles alongside expiry      admission every two cycles, two slots
+one shard    one command per four cycles alongside expiry      admission every two cycles, two slots  0.319
                                                                in three for commands
 pops         one per six cycles per shard while commands wait  eight shards offer 1.33 records per
                                                                cycle to the merge
-delete port  one record per cycle                              the merge forwards one per cycle
+delete port  one record per cycle                              the merge forwards one per cycle       1.000
                                                                while ``del_ready`` is high
-===========  ================================================  =====================================
+===========  ================================================  =====================================  ===============
+
+The bench column gives ``FIGURE commands_per_cycle``,
+``FIGURE shard_commands_per_cycle`` and ``FIGURE deletes_per_cycle`` of the
+workload, shard and burst runs on the RTL, run by the sign-off command.
 
 A refresh costs up to four node reads and four writes, and a pop two of each.
 At one command in four cycles and one pop in six, each bank is busy in about
 two thirds of its cycles, so bank conflicts delay single operations without
-lowering the rate. Three or four operations overlap, each owning up to four
-tracker entries for four to eight cycles, so 12 entries sustain one command
-per four cycles and 16 leave room for pops and cascade moves. With fewer than
-12, admission waits for entries and the rate falls to about one in six.
+lowering the rate. The plan sized the tracker on three or four overlapping
+operations, each owning up to four entries for four to eight cycles, so that
+12 entries would sustain one command per four cycles. In the measured design
+far fewer words wait (see `Size`_), and the rate does not depend on the entry
+count.
 
 The block input holds one per cycle only if no shard queue runs out of
 credits for long. ``model/queue_estimate.py`` models random shards at one
 command per cycle, eight credits per shard, two cycles to the queue and three
 for a credit to return. It gives 1.000 commands per cycle with each shard at
-one in four, 0.9995 at one in five and 0.9915 at one in six, so the input rate
-holds even when a shard is slower than planned (estimate, no pops modelled).
+one in four, 0.9995 at one in five and 0.9915 at one in six (estimate, no pops
+modelled). The workload run confirms the first figure on the RTL.
 
 Commit bound
 ~~~~~~~~~~~~
@@ -427,7 +513,11 @@ cycle  place                     action
                                  writes at 8 to 11)
 =====  ========================  ===============================================================
 
-These are the only registers between the port and admission.
+These are the only registers between the port and admission. In the RTL a
+lone refresh with all four nodes in one bank makes its last write 9 cycles
+after the shard input register, at cycle 11, and with four banks 4 cycles
+after it, at cycle 6. An assertion in ``twe_link_pipe`` checks the bound on
+every bench run.
 
 Power and IR drop
 -----------------
@@ -439,13 +529,12 @@ shard and 5 mW in the top's own logic, about 190 mW for the block, 300 mA at
 
 The static drop budget is 3% per rail, split as 1% (6.3 mV) in the shard and
 2% (12.6 mV) at the top, since the two levels' drops add. In the shard every
-M1 and M2 rail segment is 5.4 um long between M5 straps. At the estimated
+M1 and M2 rail segment lies within 2.7 um of a strap pair. At the estimated
 current a rail segment drops about 0.1 mV, and the macros feed from M4 pins
 straight into M5 straps over their bodies, so we expect the shard well inside
-its 1% (estimate). At the top, M8 and M9 straps over the whole die reach the
-shards' M6 strap pins through M7 at every crossing. Sign-off feeds the top at
-the parent's grid points as power sources, never over every strap, and the
-top's M8 and M9 pitch is set by the first static drop run against the 2%.
+its 1% (estimate). Sign-off feeds the top at the parent's grid points as
+power sources, never over every strap. No static drop run has been made at
+either level, so the top's mesh pitch is not yet checked against its 2%.
 
 Scan
 ----
@@ -454,82 +543,108 @@ Scan is full, and every flop except the reset and timebase synchronizers is on
 a chain. The flow replaces the flops with scan flops after the floorplan and
 stitches the chains by location after the first global placement.
 
-====================  =============================================  =================
-chain                 contents                                       length (estimate)
-====================  =============================================  =================
-shard chains 0 to 3   about a quarter of the shard's flops each      700
-top chain k (0 to 7)  shard k's four chains in series                2,800
-top chain 8           the top's ``clk`` flops                        2,700
-top chain 9           the top's ``tb_clk`` flops (the Gray counter)  4 to 8
-====================  =============================================  =================
+====================  =============================================  ======
+chain                 contents                                       flops
+====================  =============================================  ======
+shard chains 0 to 3   a quarter of the shard's flops each            744
+top chain k (0 to 7)  shard k's four chains in series                2,976
+top chain 8           the top's ``clk`` flops                        2,851
+top chain 9           the top's ``tb_clk`` flops (the Gray counter   5
+                      and its run bit)
+====================  =============================================  ======
 
+The top's chains were traced pin to pin after placement (run 4).
 ``scan_en`` gets a buffer tree of its own. With ``test_mode`` and ``scan_en``
 high the macros are held idle, so that chain contents make no access. A chain
-never ends on a synchronizer stage. A shift of the longest chain takes 28 us
+never ends on a synchronizer stage. A shift of the longest chain takes 30 us
 at 100 MHz.
 
 Verification
 ------------
 
-The specification and the Python reference model come before the RTL. The
+The specification and the Python reference model came before the RTL. The
 model (``model/twe_model.py``) keeps each shard as its node store and applies
 every operation from one snapshot of the words that it reads, as the link
 pipeline does. Its tests (``model/test_twe_model.py``, run with pytest) check
 the hash against the package by simulation, the placement examples of the
-interface, every wheel position and backlog, and the review cases R1, R2, R6
-and C1, each also against the faulty rule it replaced.
+interface, every wheel position and backlog, and the review cases R1, R2, R6,
+C1 and C2, each also against the faulty rule it replaced.
 
-The top-level testbench is written from the specification by another engineer
-than the RTL's author. It is self-checking against the rules of
-``interface.rst`` and runs in the simulator that sign-off uses.
+The top-level testbench (``tb/``) is written from the specification by
+another engineer than the RTL's author. It is self-checking against the rules
+of ``interface.rst`` and runs in Verilator, as sign-off does. The first eight
+runs below are the sign-off runs. ``turn`` runs only from ``tb/run.sh``, since
+it takes 14 to 23 s alone.
 
 ============  ===================================  =================================================
 run           prints                               what it does
 ============  ===================================  =================================================
 workload      ``FIGURE commands_per_cycle``        random hashed commands offered every cycle, ticks
-                                                   running, del_ready mostly high
-shard         ``FIGURE shard_commands_per_cycle``  every command to one shard while it expires,
-                                                   moving slot heads while the slot drains
-burst         ``FIGURE deletes_per_cycle``         every shard expiring at once with del_ready held
-                                                   high
-backpressure                                       del_ready held low across many ticks, then
+                                                   running, ``del_ready`` mostly high
+shard         ``FIGURE shard_commands_per_cycle``  every command to one shard while it expires
+burst         ``FIGURE deletes_per_cycle``         256 flows in each shard expiring in one slot with
+                                                   ``del_ready`` held high
+backpressure                                       ``del_ready`` held low across many ticks, then
                                                    released, no flow early
 resets                                             each reset alone at its minimum length in
                                                    mid-traffic, both together, timebase resets in
-                                                   each phase of the crossing, an access in the
+                                                   each clk cycle of one step, an access in the
                                                    first cycle after each reset
-hazards                                            refreshes, deletes and inserts racing pops on
-                                                   slot heads, insert after pop and after delete,
-                                                   repeated same-list refreshes, a one-bank refresh
-wheel                                              timeouts from 16,128 to 16,383 at several T[7:0],
-                                                   placements at every wheel position and under
-                                                   pending ticks, a long timeout during a cascade
+hazards                                            same-handle bursts, neighbours in one list,
+                                                   same-list refreshes, commands racing pops on slot
+                                                   heads, insert after pop and after delete,
+                                                   one-bank refreshes, dropped opcodes
+wheel                                              long timeouts at every wheel position, a cascade
+                                                   at an epoch boundary with long timeouts set
+                                                   during it
+config                                             divider changes and expiry off and on in
+                                                   mid-traffic
+turn                                               a full turn of the coarse wheel, long timeouts
+                                                   expire on time
 ============  ===================================  =================================================
 
 Assertions in the RTL check the commit bound on every run, that no request
 reaches a full queue, that no record is sent without a credit, that a command
-is admitted within 256 cycles of acceptance, and that an operation owns each
-tracker entry that it writes. Two Murphi models under ``model/murphi`` check
-the tracker protocol before ``twe_link_pipe`` is written. One covers the
-operations on a wheel of three or four nodes and two slots, and one the link
-pipeline cycle by cycle with its banks, tracker, forwarding and the bucket
-store.
+is admitted within 256 cycles of acceptance, that an operation owns each
+tracker entry that it writes, that no list links a node to itself, that no
+flow is placed in the draining fine slot or the coarse slot under cascade,
+that no node bank has two accesses in a cycle, and that both ports are closed
+while the distributed reset is asserted. Sign-off also runs mutants of both
+levels against the bench.
 
-Our own scripts cover what the sign-off command does not: a scan shift
-simulation through every chain, a short four-state simulation in which no
-control output is unknown after reset, flat timing across both levels, the
-port budgets counted from the ``clk`` pin, utilization, SLVT share, port
-register skew, insertion delay, pin sides, macro orientation and the absence
-of the withdrawn macro.
+Two Murphi models under ``model/murphi`` check the tracker protocol, run by
+``make model`` outside CI, at the smallest size at which requests collide.
+``twe_ops.m`` covers the operations on the wheel, and ``twe_pipe.m`` the link
+pipeline cycle by cycle with its banks, the tracker, forwarding and the bucket
+store. Each has seeded faults that ``make model-faults`` must see caught.
+
+Our own scripts cover part of what the sign-off command does not. These exist:
+
+* the four-state reset check (``tools/reset_check.sh``), in which no port or
+  shard control output may be unknown once the reset has acted,
+* the floorplan and scan check (``scripts/check_floorplan.py``) of each
+  placed level: utilization, keep-outs, pin sides, macro orientation, chains,
+  routing layers and SLVT share,
+* the placement gate of the shard, which fails on an unmatched constraint, an
+  unconstrained endpoint, an illegal macro or an unconnected supply,
+* the trace of the top's chains (``flow/haar_twe/check_chains.tcl``),
+* the check that nothing names the withdrawn macro.
+
+The reset check, the floorplan check and the gate have each been seen to fail
+on planted faults. Not built yet are the scan shift simulation through every
+chain and flat timing across both levels. The port budgets counted from the
+``clk`` pin, port register skew and insertion delay wait for the clock tree.
 
 Open points
 -----------
 
 These figures and choices are not settled by a run yet:
 
-* the outline of both levels, which rests on the library-mean cell area,
-* the clock latencies and the ``cmd_ready`` margin from the ``clk`` pin,
-* the spine's 63% track use at its busiest cut,
+* the clock trees of both levels, their latencies and the ``cmd_ready``
+  margin from the ``clk`` pin,
+* routing of both levels, including the spine's busiest cut and the 9 gcell
+  edges over capacity in the trial route,
+* the VSS wires that the trial route reports outside the top's die,
 * the power and IR figures, which rest on estimated logic power,
-* the flop counts and chain lengths,
-* the hold buffers at the macro inputs.
+* the hold buffers at the macro inputs and every fast-corner figure,
+* the 12-entry tracker minimum, which no run has shown.
