@@ -1,0 +1,952 @@
+-- Haar-TWE shard: wheel operations against the hazard tracker
+
+const
+  NODES : 3;
+  FINE_SLOTS : 2;
+  LISTS : 3;
+  OPS : 2;
+  CREDITS : 2;
+
+  -- Seeded protocol fault, 0 for the design (see README.rst)
+  FAULT : 0;
+
+type
+  node_t : scalarset(NODES);
+  list_t : 0..LISTS-1;
+  fine_t : 0..FINE_SLOTS-1;
+  op_t : 0..OPS-1;
+  owner_t : 0..OPS;
+  count_t : 0..OPS;
+  credit_t : 0..CREDITS;
+
+  kind_t : enum { INSERT, REFRESH, DELETE, POP, CASCADE };
+  stage_t : enum { ACQUIRE, WRITE, BUCKET };
+  phase_t : enum { DRAIN, CASCADING };
+  wait_t : enum { READY, WAITS_OLDER, WAITS_YOUNGER };
+
+  -- A node index or NIL (some = false)
+  link_t : record
+    some : boolean;
+    id : node_t;
+  end;
+
+  word_t : record
+    live : boolean;
+    next : link_t;
+    prev : link_t;
+    list : list_t;
+    residual : fine_t;
+  end;
+
+  -- One admitted operation. Its index in op[] is its age, 0 the oldest.
+  op_rec : record
+    kind : kind_t;
+    stage : stage_t;
+    x : node_t;
+    p : link_t;
+    n : link_t;
+    h : link_t;
+    old_list : list_t;
+    new_list : list_t;
+    residual : fine_t;
+    unlink : boolean;
+    relink : boolean;
+    same_list : boolean;
+    credit : boolean;
+    write_x : boolean;
+    write_prev : boolean;
+    write_next : boolean;
+    write_list : boolean;
+    write_head : boolean;
+  end;
+
+  pop_msg : record
+    full : boolean;
+    kind : kind_t;
+    x : link_t;
+  end;
+
+  reply_msg : record
+    full : boolean;
+    kind : kind_t;
+    empty : boolean;
+  end;
+
+const
+  NONE : OPS;
+  COARSE : FINE_SLOTS;
+
+var
+  -- node store and bucket store, seen through the tracker
+  word : array [node_t] of word_t;
+  head : array [list_t] of link_t;
+  stored : array [node_t] of boolean;
+
+  -- tracker entry owners
+  node_owner : array [node_t] of owner_t;
+  head_owner : array [list_t] of owner_t;
+
+  -- link engine
+  op : array [op_t] of op_rec;
+  active : count_t;
+
+  -- popper and wheel time
+  wheel_time : fine_t;
+  phase : phase_t;
+  popper_wait : boolean;
+  pop_request : pop_msg;
+  pop_reply : reply_msg;
+
+  -- expiry credits and the merge buffer
+  credits : credit_t;
+  sink : credit_t;
+
+  -- reference lists in admission order
+  ref_word : array [node_t] of word_t;
+  ref_head : array [list_t] of link_t;
+
+-- Links
+
+procedure set_nil(var l : link_t);
+begin
+  undefine l;
+  l.some := false;
+end;
+
+function link(n : node_t) : link_t;
+var l : link_t;
+begin
+  l.some := true;
+  l.id := n;
+  return l;
+end;
+
+procedure free_word(var w : word_t);
+begin
+  undefine w;
+  w.live := false;
+end;
+
+-- Helpers
+
+function acquiring() : boolean;
+begin
+  for o : op_t do
+    if o < active then
+      if op[o].stage = ACQUIRE then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function reserved() : credit_t;
+var count : credit_t;
+begin
+  count := 0;
+  for o : op_t do
+    if o < active then
+      if op[o].credit then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- Worst wait of op o so far, given one more entry owner
+function wait_on(owner : owner_t; o : op_t; sofar : wait_t) : wait_t;
+begin
+  if owner = NONE | owner = o | sofar = WAITS_YOUNGER then
+    return sofar;
+  elsif owner > o then
+    return WAITS_YOUNGER;
+  else
+    return WAITS_OLDER;
+  end;
+end;
+
+function wait_link(l : link_t; o : op_t; sofar : wait_t) : wait_t;
+begin
+  if !l.some then
+    return sofar;
+  end;
+  return wait_on(node_owner[l.id], o, sofar);
+end;
+
+-- Whether op o, in ACQUIRE, can take every entry it still needs
+function acquire_wait(o : op_t) : wait_t;
+var result : wait_t;
+    x : node_t;
+    l : list_t;
+begin
+  result := READY;
+  x := op[o].x;
+  if op[o].kind = POP | op[o].kind = CASCADE then
+    -- X is read only once owned, so its neighbour is known only then
+    result := wait_on(node_owner[x], o, result);
+    if result != READY then
+      return result;
+    end;
+    result := wait_link(word[x].next, o, result);
+    if op[o].kind = CASCADE then
+      l := word[x].residual;
+      result := wait_on(head_owner[l], o, result);
+      if head_owner[l] = NONE then
+        result := wait_link(head[l], o, result);
+      end;
+    end;
+    return result;
+  end;
+  if op[o].unlink then
+    if op[o].p.some then
+      result := wait_link(op[o].p, o, result);
+    else
+      result := wait_on(head_owner[op[o].old_list], o, result);
+    end;
+    result := wait_link(op[o].n, o, result);
+  end;
+  if op[o].relink then
+    l := op[o].new_list;
+    result := wait_on(head_owner[l], o, result);
+    if head_owner[l] = NONE | head_owner[l] = o then
+      result := wait_link(head[l], o, result);
+    end;
+  end;
+  return result;
+end;
+
+-- Reference lists
+
+procedure ref_unlink(x : node_t);
+var p : link_t;
+    n : link_t;
+begin
+  p := ref_word[x].prev;
+  n := ref_word[x].next;
+  if p.some then
+    ref_word[p.id].next := n;
+  else
+    ref_head[ref_word[x].list] := n;
+  end;
+  if n.some then
+    ref_word[n.id].prev := p;
+  end;
+end;
+
+procedure ref_push(x : node_t; l : list_t; r : fine_t);
+var h : link_t;
+begin
+  h := ref_head[l];
+  ref_word[x].live := true;
+  ref_word[x].next := h;
+  set_nil(ref_word[x].prev);
+  ref_word[x].list := l;
+  if l = COARSE then
+    ref_word[x].residual := r;
+  else
+    undefine ref_word[x].residual;
+  end;
+  if h.some then
+    ref_word[h.id].prev := link(x);
+  end;
+  ref_head[l] := link(x);
+end;
+
+-- Move x to list l, or only rewrite its word if it is already there
+procedure ref_move(x : node_t; l : list_t; r : fine_t);
+begin
+  if ref_word[x].list != l then
+    ref_unlink(x);
+    ref_push(x, l, r);
+  elsif l = COARSE then
+    ref_word[x].residual := r;
+  end;
+end;
+
+-- Whether an older pop or delete of x has yet to read its record
+function record_wanted(o : op_t; x : node_t) : boolean;
+begin
+  for q : op_t do
+    if q < o then
+      if (op[q].kind = POP | op[q].kind = DELETE) & op[q].x = x
+         & (op[q].write_x | FAULT = 3) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Whether an older insert of x has yet to write its record
+function record_due(o : op_t; x : node_t) : boolean;
+begin
+  for q : op_t do
+    if q < o then
+      if op[q].kind = INSERT & op[q].x = x & op[q].write_x then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Entry ownership
+
+procedure release_node(o : op_t; n : node_t);
+begin
+  if node_owner[n] != o then
+    error "write to a node entry that the operation does not own";
+  end;
+  node_owner[n] := NONE;
+end;
+
+procedure release_head(o : op_t; l : list_t);
+begin
+  if head_owner[l] != o then
+    error "write to a head entry that the operation does not own";
+  end;
+  head_owner[l] := NONE;
+end;
+
+-- Retire op o and shift the younger operations down one place
+procedure finish(o : op_t);
+begin
+  for n : node_t do
+    if node_owner[n] = o then
+      error "operation finished while owning a node entry";
+    end;
+    if node_owner[n] != NONE & node_owner[n] > o then
+      node_owner[n] := node_owner[n] - 1;
+    end;
+  end;
+  for l : list_t do
+    if head_owner[l] = o then
+      error "operation finished while owning a head entry";
+    end;
+    if head_owner[l] != NONE & head_owner[l] > o then
+      head_owner[l] := head_owner[l] - 1;
+    end;
+  end;
+  for j : op_t do
+    if j >= o & j + 1 < active then
+      op[j] := op[j + 1];
+    end;
+  end;
+  undefine op[active - 1];
+  active := active - 1;
+end;
+
+procedure clear_writes(o : op_t);
+begin
+  op[o].write_x := false;
+  op[o].write_prev := false;
+  op[o].write_next := false;
+  op[o].write_list := false;
+  op[o].write_head := false;
+end;
+
+function writes_left(o : op_t) : boolean;
+begin
+  return op[o].write_x | op[o].write_prev | op[o].write_next
+    | op[o].write_list | op[o].write_head;
+end;
+
+-- Bucket read and expiry record, on the reserved credit
+procedure read_record(o : op_t; x : node_t);
+begin
+  if !stored[x] | record_due(o, x) then
+    error "expiry record read before the record of an earlier insert was written";
+  end;
+  stored[x] := false;
+  if sink = CREDITS then
+    error "expiry record sent without a credit";
+  end;
+  sink := sink + 1;
+  op[o].credit := false;
+end;
+
+procedure after_write(o : op_t);
+begin
+  if !writes_left(o) then
+    if FAULT = 3 & (op[o].kind = DELETE | op[o].kind = POP) then
+      op[o].stage := BUCKET;
+    else
+      finish(o);
+    end;
+  end;
+end;
+
+-- Admission of a command
+--
+-- The command queue is not modelled. A command appears in the step that
+-- admits it. Its target list comes from the deadline, which is computed in
+-- the admission cycle from the wheel time of that cycle, so it is never the
+-- fine slot being drained, nor the coarse slot while it is being cascaded.
+
+procedure admit_command(k : kind_t; x : node_t; l : list_t; r : fine_t);
+var o : op_t;
+    w : word_t;
+begin
+  o := active;
+  active := active + 1;
+  undefine op[o];
+  op[o].kind := k;
+  op[o].x := x;
+  op[o].new_list := l;
+  if l = COARSE then
+    op[o].residual := r;
+  end;
+  op[o].credit := false;
+  if k = DELETE & FAULT != 4 then
+    credits := credits - 1;
+    op[o].credit := true;
+  end;
+  node_owner[x] := o;
+
+  -- reference copy
+  if k = INSERT then
+    if ref_word[x].live then
+      ref_move(x, l, r);
+    else
+      ref_push(x, l, r);
+    end;
+  elsif k = REFRESH & ref_word[x].live then
+    ref_move(x, l, r);
+  elsif k = DELETE & ref_word[x].live then
+    ref_unlink(x);
+    free_word(ref_word[x]);
+  end;
+
+  -- X is owned from here on, and read
+  w := word[x];
+  clear_writes(o);
+  op[o].write_x := true;
+  op[o].unlink := false;
+  op[o].relink := false;
+  op[o].same_list := false;
+  op[o].stage := ACQUIRE;
+  if !w.live & k != INSERT then
+    -- a refresh or delete of a free handle is dropped
+    node_owner[x] := NONE;
+    if op[o].credit then
+      credits := credits + 1;
+    end;
+    clear_writes(o);
+    finish(o);
+  elsif !w.live then
+    op[o].relink := true;
+  elsif k != DELETE & w.list = l & FAULT != 1 then
+    op[o].same_list := true;
+    op[o].stage := WRITE;
+  else
+    op[o].p := w.prev;
+    op[o].n := w.next;
+    op[o].old_list := w.list;
+    op[o].unlink := true;
+    op[o].relink := k != DELETE;
+  end;
+end;
+
+function may_admit(x : node_t) : boolean;
+begin
+  return active < OPS & (FAULT = 5 | !acquiring()) & node_owner[x] = NONE;
+end;
+
+function target_ok(l : list_t; r : fine_t) : boolean;
+begin
+  if l = COARSE then
+    return phase = DRAIN;
+  else
+    return l != wheel_time & r = 0;
+  end;
+end;
+
+ruleset x : node_t; l : list_t; r : fine_t do
+  rule "admit insert"
+    may_admit(x) & target_ok(l, r)
+  ==>
+  begin
+    admit_command(INSERT, x, l, r);
+  end;
+end;
+
+ruleset x : node_t; l : list_t; r : fine_t do
+  rule "admit refresh"
+    may_admit(x) & target_ok(l, r)
+  ==>
+  begin
+    admit_command(REFRESH, x, l, r);
+  end;
+end;
+
+ruleset x : node_t do
+  rule "admit delete"
+    may_admit(x) & (credits > 0 | FAULT = 4)
+  ==>
+  begin
+    admit_command(DELETE, x, 0, 0);
+  end;
+end;
+
+-- Popper
+--
+-- The popper keeps one request outstanding and sends the next one when the
+-- reply comes. A tick is not a state of its own. The popper learns whether
+-- one is pending when an empty pop returns, which is the only moment it
+-- matters.
+
+procedure send_request();
+begin
+  pop_request.full := true;
+  if phase = CASCADING then
+    pop_request.kind := CASCADE;
+  else
+    pop_request.kind := POP;
+  end;
+
+  -- The design reads the head only after admission. Fault 2 reads it here.
+  if FAULT = 2 then
+    if phase = CASCADING then
+      pop_request.x := head[COARSE];
+    else
+      pop_request.x := head[wheel_time];
+    end;
+  end;
+  popper_wait := true;
+end;
+
+-- Startstate
+
+startstate "reset"
+begin
+  for n : node_t do
+    free_word(word[n]);
+    free_word(ref_word[n]);
+    stored[n] := false;
+    node_owner[n] := NONE;
+  end;
+  for l : list_t do
+    set_nil(head[l]);
+    set_nil(ref_head[l]);
+    head_owner[l] := NONE;
+  end;
+  undefine op;
+  active := 0;
+  wheel_time := 0;
+  phase := DRAIN;
+  popper_wait := false;
+  undefine pop_request;
+  pop_request.full := false;
+  undefine pop_reply;
+  pop_reply.full := false;
+  credits := CREDITS;
+  sink := 0;
+  send_request();
+end;
+
+ruleset tick : boolean do
+  rule "popper reply"
+    pop_reply.full & (tick -> (pop_reply.empty & phase = DRAIN))
+  ==>
+  begin
+    if !popper_wait then
+      error "pop reply without a request";
+    end;
+    if (pop_reply.kind = CASCADE) != (phase = CASCADING) then
+      error "pop reply for the wrong phase";
+    end;
+    if pop_reply.empty & phase = CASCADING then
+      phase := DRAIN;
+    elsif pop_reply.empty & tick then
+      if head[wheel_time].some | ref_head[wheel_time].some then
+        error "wheel time advanced past a slot that is not empty";
+      end;
+      wheel_time := (wheel_time + 1) % FINE_SLOTS;
+      if wheel_time = 0 then
+        phase := CASCADING;
+      end;
+    end;
+    undefine pop_reply;
+    pop_reply.full := false;
+    send_request();
+  end;
+end;
+
+-- Admission of a pop or cascade move, against the head entry of its slot
+
+rule "admit pop"
+  pop_request.full & active < OPS
+  & (FAULT = 5 | !acquiring())
+  & (pop_request.kind = CASCADE | credits > 0 | FAULT = 4)
+  & ((pop_request.kind = POP & head_owner[wheel_time] = NONE)
+     | (pop_request.kind = CASCADE & head_owner[COARSE] = NONE))
+==>
+var o : op_t;
+    slot : list_t;
+    x : link_t;
+    want : link_t;
+begin
+  if pop_request.kind = POP then
+    slot := wheel_time;
+  else
+    slot := COARSE;
+  end;
+  o := active;
+  active := active + 1;
+  undefine op[o];
+  op[o].kind := pop_request.kind;
+  op[o].old_list := slot;
+  set_nil(op[o].p);
+  op[o].credit := false;
+  if pop_request.kind = POP & FAULT != 4 then
+    credits := credits - 1;
+    op[o].credit := true;
+  end;
+  head_owner[slot] := o;
+
+  -- reference copy
+  want := ref_head[slot];
+  if want.some then
+    if pop_request.kind = POP then
+      ref_unlink(want.id);
+      free_word(ref_word[want.id]);
+    else
+      ref_unlink(want.id);
+      ref_push(want.id, ref_word[want.id].residual, 0);
+    end;
+  end;
+
+  -- the head entry is owned from here on, and read
+  if FAULT = 2 then
+    x := pop_request.x;
+  else
+    x := head[slot];
+  end;
+  if x != want then
+    error "pop or cascade move took a node other than the head of its slot at admission";
+  end;
+  pop_reply.full := true;
+  pop_reply.kind := pop_request.kind;
+  pop_reply.empty := !x.some;
+  undefine pop_request;
+  pop_request.full := false;
+
+  clear_writes(o);
+  if !x.some then
+    head_owner[slot] := NONE;
+    if op[o].credit then
+      credits := credits + 1;
+    end;
+    finish(o);
+  else
+    op[o].x := x.id;
+    op[o].unlink := true;
+    op[o].relink := op[o].kind = CASCADE;
+    op[o].same_list := false;
+    op[o].write_x := true;
+    op[o].write_prev := true;
+    op[o].stage := ACQUIRE;
+  end;
+end;
+
+-- Link engine: acquisition
+--
+-- Only the newest operation can be in ACQUIRE, since the next one is
+-- admitted only after it owns all its entries. Taking the entries one by
+-- one or all at once then reaches the same states, so it is one step here.
+
+ruleset o : op_t do
+  rule "acquire"
+    o < active & op[o].stage = ACQUIRE & acquire_wait(o) = READY
+  ==>
+  var x : node_t;
+      w : word_t;
+  begin
+    x := op[o].x;
+    if op[o].kind = POP | op[o].kind = CASCADE then
+      node_owner[x] := o;
+      w := word[x];
+      if !w.live | w.prev.some | w.list != op[o].old_list then
+        error "head of a slot is not a live first node of that slot";
+      end;
+      op[o].n := w.next;
+      if op[o].kind = CASCADE then
+        op[o].new_list := w.residual;
+      end;
+    elsif op[o].unlink then
+      if op[o].p.some then
+        node_owner[op[o].p.id] := o;
+      else
+        head_owner[op[o].old_list] := o;
+      end;
+      op[o].write_prev := true;
+    end;
+    if op[o].unlink & op[o].n.some then
+      node_owner[op[o].n.id] := o;
+      op[o].write_next := true;
+    end;
+    if op[o].relink then
+      head_owner[op[o].new_list] := o;
+      op[o].h := head[op[o].new_list];
+      op[o].write_list := true;
+      if op[o].h.some then
+        node_owner[op[o].h.id] := o;
+        op[o].write_head := true;
+      end;
+    end;
+    op[o].stage := WRITE;
+  end;
+end;
+
+-- Link engine: writes, in any order, each releasing its entry
+
+ruleset o : op_t do
+  rule "write x"
+    o < active & op[o].stage = WRITE & op[o].write_x
+  ==>
+  var x : node_t;
+  begin
+    x := op[o].x;
+    op[o].write_x := false;
+    if op[o].kind = DELETE | op[o].kind = POP then
+      if node_owner[x] != o then
+        error "write to a node entry that the operation does not own";
+      end;
+      free_word(word[x]);
+
+      -- The handle stays owned until its bucket record is read. Fault 3
+      -- lets it go here and reads the record after the last link write.
+      if FAULT = 3 then
+        node_owner[x] := NONE;
+      else
+        read_record(o, x);
+        release_node(o, x);
+      end;
+    else
+      if op[o].same_list then
+        if op[o].new_list = COARSE then
+          word[x].residual := op[o].residual;
+        end;
+      else
+        word[x].live := true;
+        word[x].next := op[o].h;
+        set_nil(word[x].prev);
+        word[x].list := op[o].new_list;
+        if op[o].new_list = COARSE then
+          word[x].residual := op[o].residual;
+        else
+          undefine word[x].residual;
+        end;
+      end;
+      if op[o].kind = INSERT then
+        if record_wanted(o, x) then
+          error "bucket record replaced before an earlier pop or delete read it";
+        end;
+        stored[x] := true;
+      end;
+      release_node(o, x);
+    end;
+    after_write(o);
+  end;
+
+  rule "write prev"
+    o < active & op[o].stage = WRITE & op[o].write_prev
+  ==>
+  begin
+    op[o].write_prev := false;
+    if op[o].p.some then
+      word[op[o].p.id].next := op[o].n;
+      release_node(o, op[o].p.id);
+    else
+      head[op[o].old_list] := op[o].n;
+      release_head(o, op[o].old_list);
+    end;
+    after_write(o);
+  end;
+
+  rule "write next"
+    o < active & op[o].stage = WRITE & op[o].write_next
+  ==>
+  begin
+    op[o].write_next := false;
+    word[op[o].n.id].prev := op[o].p;
+    release_node(o, op[o].n.id);
+    after_write(o);
+  end;
+
+  rule "write list head"
+    o < active & op[o].stage = WRITE & op[o].write_list
+  ==>
+  begin
+    op[o].write_list := false;
+    head[op[o].new_list] := link(op[o].x);
+    release_head(o, op[o].new_list);
+    after_write(o);
+  end;
+
+  rule "write old head node"
+    o < active & op[o].stage = WRITE & op[o].write_head
+  ==>
+  begin
+    op[o].write_head := false;
+    word[op[o].h.id].prev := link(op[o].x);
+    release_node(o, op[o].h.id);
+    after_write(o);
+  end;
+
+  rule "late bucket read"
+    o < active & op[o].stage = BUCKET
+  ==>
+  begin
+    read_record(o, op[o].x);
+    finish(o);
+  end;
+end;
+
+-- Merge buffer
+--
+-- It drains only when the shard has run out of credits. That keeps the
+-- state count down and still lets every credit be in use at once.
+
+rule "merge drain"
+  sink > 0 & (credits = 0 | FAULT = 4)
+==>
+begin
+  sink := sink - 1;
+  if FAULT != 4 then
+    credits := credits + 1;
+  end;
+end;
+
+-- Properties
+
+-- An unowned live node agrees with each unowned neighbour and head entry
+function node_agrees(a : node_t) : boolean;
+var w : word_t;
+begin
+  w := word[a];
+  if !w.live | node_owner[a] != NONE then
+    return true;
+  end;
+  if w.next.some then
+    if node_owner[w.next.id] = NONE then
+      if !word[w.next.id].live | word[w.next.id].prev != link(a)
+         | word[w.next.id].list != w.list then
+        return false;
+      end;
+    end;
+  end;
+  if w.prev.some then
+    if node_owner[w.prev.id] = NONE then
+      if !word[w.prev.id].live | word[w.prev.id].next != link(a)
+         | word[w.prev.id].list != w.list then
+        return false;
+      end;
+    end;
+  elsif head_owner[w.list] = NONE then
+    if head[w.list] != link(a) then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function head_agrees(l : list_t) : boolean;
+var h : link_t;
+begin
+  h := head[l];
+  if !h.some | head_owner[l] != NONE then
+    return true;
+  end;
+  if node_owner[h.id] != NONE then
+    return true;
+  end;
+  return word[h.id].live & !word[h.id].prev.some & word[h.id].list = l;
+end;
+
+invariant "unowned links agree"
+  (forall a : node_t do node_agrees(a) end)
+  & (forall l : list_t do head_agrees(l) end);
+
+invariant "waits only for older operations"
+  forall o : op_t do
+    (o < active & op[o].stage = ACQUIRE) -> acquire_wait(o) != WAITS_YOUNGER
+  end;
+
+invariant "credits are conserved"
+  FAULT = 4 | credits + sink + reserved() = CREDITS;
+
+invariant "lists equal the admission-order copy when idle"
+  active = 0 ->
+    ((forall n : node_t do
+       word[n] = ref_word[n] & word[n].live = stored[n]
+     end)
+     & (forall l : list_t do head[l] = ref_head[l] end));
+
+-- Walk every list from its head: each live node once, in its own list, no cycle
+function lists_intact() : boolean;
+var seen : array [node_t] of boolean;
+    cur : link_t;
+    last : link_t;
+    steps : 0..NODES;
+begin
+  for n : node_t do
+    seen[n] := false;
+  end;
+  for l : list_t do
+    cur := head[l];
+    set_nil(last);
+    steps := 0;
+    while cur.some do
+      if steps = NODES then
+        return false;
+      end;
+      if seen[cur.id] | !word[cur.id].live then
+        return false;
+      end;
+      if word[cur.id].prev != last | word[cur.id].list != l then
+        return false;
+      end;
+      seen[cur.id] := true;
+      last := cur;
+      cur := word[cur.id].next;
+      steps := steps + 1;
+    end;
+  end;
+  for n : node_t do
+    if word[n].live != seen[n] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+invariant "lists intact when idle"
+  active = 0 -> lists_intact();
+
+-- Collisions that the run must reach
+cover "command waits for an older operation"
+  exists o : op_t do
+    o < active & op[o].stage = ACQUIRE & op[o].kind != POP & op[o].kind != CASCADE
+    & acquire_wait(o) = WAITS_OLDER
+  end;
+
+cover "pop waits for a command that owns the head node"
+  exists o : op_t do
+    o < active & op[o].stage = ACQUIRE & op[o].kind = POP
+    & node_owner[op[o].x] != NONE & node_owner[op[o].x] != o
+  end;
+
+cover "cascade move waits for an older operation"
+  exists o : op_t do
+    o < active & op[o].stage = ACQUIRE & op[o].kind = CASCADE & acquire_wait(o) = WAITS_OLDER
+  end;
+
+cover "pop and refresh in flight together"
+  exists o : op_t do
+    exists q : op_t do
+      o < active & q < active & op[o].kind = REFRESH & op[q].kind = POP
+    end
+  end;
