@@ -21,7 +21,12 @@ RUMUR_FLAGS := --threads $(MURPHI_THREADS) --deadlock-detection stuck --pack-sta
 $(MURPHI_BUILD):
 	mkdir -p $@
 
-$(MURPHI_BUILD)/%.c: $(MURPHI_DIR)/%.m | $(MURPHI_BUILD)
+# rumur comes from Debian's packages
+.PHONY: rumur-installed
+rumur-installed:
+	command -v $(RUMUR) > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+
+$(MURPHI_BUILD)/%.c: $(MURPHI_DIR)/%.m | $(MURPHI_BUILD) rumur-installed
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 $(MURPHI_BUILD)/%.verifier: $(MURPHI_BUILD)/%.c
