@@ -618,6 +618,48 @@ Two Murphi models under ``model/murphi`` check the tracker protocol, run by
 pipeline cycle by cycle with its banks, the tracker, forwarding and the bucket
 store. Each has seeded faults that ``make model-faults`` must see caught.
 
+``twe_ops.m`` runs three nodes, two fine slots and one coarse slot with two
+operations in flight and two expiry credits, about 10 million states in two
+minutes. ``twe_pipe.m`` runs the same wheel on two node banks and two bucket
+banks, about 1.8 million states in one minute. Neither found a fault in the
+protocol at these sizes, and each of the ten seeded faults stops its model
+with its own error. The models leave out cascade moves in the pipeline, the
+fine-head macro's port, tracker capacity, record values, queue depth and the
+two-in-three arbitration, and with two banks they can't form the commit
+table's one-bank worst case, which rests on the directed bench refresh and
+the RTL's commit assertion. Larger sizes (four nodes, or three operations in
+the operations model) had passed 25 million states when they were stopped at
+five minutes.
+
+Writing the models forced these rules, which are part of the specification.
+The RTL has not been compared with them rule by rule:
+
+* The deadline is computed in the admission cycle, so a command never
+  targets the draining fine slot or the coarse slot under cascade.
+* The same-list rule also holds for an insert on a live handle.
+* A delete reserves its expiry credit before it knows whether the handle is
+  live, and gives it back if the handle is free.
+* A pop that finds slot T empty is void and gives its credit back. T advances
+  only on such a pop with a tick pending, and a cascade ends on a void move.
+* A pop waits while an older operation still owns the head node, and then
+  reports that operation's record.
+* An insert holds X until its bucket record is written. A pop or delete holds
+  X until its record is read, and reads it only once X is known live.
+* Each entry is released in the cycle its word is written, and the writes of
+  one operation may come in any order.
+* A read takes the tracker's word whenever an entry holds one, and an owned
+  word never retires.
+* Node bank ports serve waited words first (oldest first), then new reads
+  (oldest operation first, in the order X, P, N, H), then words written in
+  the same cycle. Bucket ports serve the oldest operation first.
+
+The spacing of one admission every two cycles is not needed for correctness
+in the models, which rest on admitting an operation only after the one ahead
+owns all its entries. The spacing serves the one-cycle admission compare.
+Each counterexample met while writing the models is written as a command
+sequence in ``tests/cases/murphi_*.txt``. The bench does not replay these
+files yet; its hazards run covers the same races with its own stimulus.
+
 Our own scripts cover part of what the sign-off command does not. These exist:
 
 * the four-state reset check (``tools/reset_check.sh``), in which no port or
