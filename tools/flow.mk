@@ -1,4 +1,4 @@
-# Synthesis and the layout stages of one level, through the clock tree and its abstract.
+# Synthesis and the layout stages of one level, from the netlist to the GDS, and the block's abstract.
 #
 # The including makefile sets, before the include:
 #   DESIGN       top module, also the flow's design name (twe_shard, haar_twe)
@@ -13,13 +13,16 @@
 #   MACRO_LEFS, MACRO_LIBS   views of macros that are not in the kit
 #   BLACKBOXES               modules that synthesis keeps as instances
 #   FLOW_INPUTS              hook scripts and settings that the layout stages read
-#   SIZE_INPUTS, FLOORPLAN_INPUTS, PLACE_INPUTS, CTS_INPUTS
+#   SIZE_INPUTS, FLOORPLAN_INPUTS, PLACE_INPUTS, CTS_INPUTS,
+#   GRT_INPUTS, ROUTE_INPUTS, FINAL_INPUTS
 #                            the part of them that the size script and each stage
 #                            read (default FLOW_INPUTS), so that an edit redoes no
 #                            earlier stage
 #   FLOORPLAN_ARGS           arguments of the level's floorplan size script
 #   PLATFORM_COPY            where the platform copy lives (default under BUILD)
 #   GATE_MODES               SDC modes that the placement gate reads (default func)
+#   SIGNOFF_CONFIG           sign-off configuration that signoff-files copies
+#                            (default signoff/$(DESIGN).toml)
 #
 # Run from the project's root: make -f flow/twe_shard/Makefile place
 
@@ -202,6 +205,66 @@ $(BUILD)/placed.def: $(RESULTS)/3_place.def
 floorplan: $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.odb $(BUILD)/placed.def
 cts: $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def
+
+# Stages after the clock tree: global route, detailed route with filler
+# cells, the final report on extracted parasitics, and the GDS streamed by
+# KLayout. Each leaves its database and a DEF beside it.
+GRT_INPUTS ?= $(FLOW_INPUTS)
+ROUTE_INPUTS ?= $(FLOW_INPUTS)
+FINAL_INPUTS ?= $(FLOW_INPUTS)
+
+$(STAMPS)/5_1_grt.sha: $(RESULTS)/4_cts.odb $(STAGE_INPUTS) $(GRT_INPUTS) FORCE
+	@$(STAMP) --setting='$(ORFS_SETTINGS)'
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha
+	$(ORFS) do-5_1_grt
+
+$(STAMPS)/5_route.sha: $(RESULTS)/5_1_grt.odb $(STAGE_INPUTS) $(ROUTE_INPUTS) FORCE
+	@$(STAMP) --setting='$(ORFS_SETTINGS)'
+
+$(RESULTS)/5_route.odb: $(STAMPS)/5_route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(STAMPS)/6_final.sha: $(RESULTS)/5_route.odb $(STAGE_INPUTS) $(FINAL_INPUTS) FORCE
+	@$(STAMP) --setting='$(ORFS_SETTINGS)'
+
+$(RESULTS)/6_final.odb: $(STAMPS)/6_final.sha
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# The final report writes its own DEF, after the database.
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.odb
+	test -f $@
+
+$(STAMPS)/6_final_gds.sha: $(RESULTS)/6_final.odb $(PLATFORM_RECORD) FORCE
+	@$(STAMP) --setting='$(ORFS_SETTINGS)'
+
+$(RESULTS)/6_final.gds: $(STAMPS)/6_final_gds.sha
+	$(ORFS) do-gds
+
+.PHONY: grt route final gds
+grt: $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.def
+route: $(RESULTS)/5_route.odb $(RESULTS)/5_route.def
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def
+gds: $(RESULTS)/6_final.gds
+
+# The routed layout where the sign-off configuration reads it, and a copy of
+# that configuration whose [files] name it, for trial runs before the
+# committed one points there
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+
+$(BUILD)/final.def: $(RESULTS)/6_final.def
+	cp $< $@
+
+$(BUILD)/final.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+$(BUILD)/$(DESIGN)_route.toml: $(SIGNOFF_CONFIG)
+	sed -e '/^\[files\]/,/^\[/{/^gds *=/d;s|^def *=.*|def = "$(BUILD)/final.def"\ngds = "$(BUILD)/final.gds"|}' $< > $@.new
+	grep -q '^gds = "$(BUILD)/final.gds"' $@.new
+	mv $@.new $@
+
+.PHONY: signoff-files
+signoff-files: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/$(DESIGN)_route.toml
 
 # A DEF of the stage that STAGE names
 .PHONY: def
