@@ -3,7 +3,8 @@ design = "designs/twe_shard.json"
 
 [files]
 synth = "build/flow_shard/synth/twe_shard.v"
-def = "build/flow_shard/placed.def"
+def = "build/flow_shard/final.def"
+gds = "build/flow_shard/final.gds"
 
 [[mode]]
 name = "func"

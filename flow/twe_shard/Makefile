@@ -1,7 +1,8 @@
-# Shard partition: synthesis through placement, from the project's root
+# Shard partition: synthesis to GDS, from the project's root
 #   make -f flow/twe_shard/Makefile synth | floorplan | place | timing | picture | check | early
 #   make -f flow/twe_shard/Makefile gate | equiv | ci
 #   make -f flow/twe_shard/Makefile cts | abstract | withdrawn | check-faults | gate-faults | equiv-fault
+#   make -f flow/twe_shard/Makefile grt | route | final | gds | signoff-files
 # BUILD=build/NAME puts a run in a folder of its own.
 
 DESIGN := twe_shard
@@ -21,7 +22,10 @@ SIZE_INPUTS := scripts/cell_counts.py
 FLOORPLAN_INPUTS := flow/twe_shard/floorplan.tcl flow/twe_shard/macro_place.tcl \
   flow/twe_shard/tapcell.tcl flow/twe_shard/pdn.tcl flow/common/scan_swap.tcl
 PLACE_INPUTS := flow/common/scan_stitch.tcl
-CTS_INPUTS :=
+CTS_INPUTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/corner_slack.tcl
+GRT_INPUTS := flow/common/post_global_route.tcl flow/common/corner_slack.tcl
+ROUTE_INPUTS :=
+FINAL_INPUTS := flow/common/final_corners.tcl flow/common/corner_slack.tcl
 FLOW_INPUTS := $(FLOW_CONFIG) $(FLOORPLAN_SIZE) $(SIZE_INPUTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS)
 
 # The gate reads the flow's own view and both sign-off modes.

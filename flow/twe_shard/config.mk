@@ -62,7 +62,19 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.50
 export TNS_END_PERCENT = 100
 
-# Clock tree: the SDC is read again once the tree exists, for the port budgets
+# Clock tree: the SDC is read again once the tree exists, for the port budgets.
+# The SRAM clock pins stay off the tree builder and join the register tree after it.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
+# Hold is repaired to 20 ps, since routing took 5 ps of a 10 ps margin back at
+# FF and flat timing with the top reads a few ps less again.
+export HOLD_SLACK_MARGIN = 20
+
+# Global route, then antenna repair, which finds nothing here because the
+# kit's LEF has no antenna rules
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/post_global_route.tcl
+
+# Final report: each corner reads the extracted SPEF on its own
+export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/final_corners.tcl
