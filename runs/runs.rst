@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is one run of a level's flow. Timing is at SS in functional mode.
-Placed figures use ideal clocks and estimated wires.
+Each row is one run of a level's flow. Timing is at SS in functional mode; hold is the worst of the corners run.
+Placed figures use ideal clocks and estimated wires, routed figures come from
+the sign-off command's slack check on extracted parasitics.
 
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC    area (um2)  record
@@ -11,8 +12,10 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 2    twe_shard  59833ef       placement   +61.6     0         +17.3      n/a       n/a    15,183      r01_shard_tracker_size.rst
 3    twe_shard  9d9667c       placement   +86.6     0         +11.3      n/a       n/a    15,183      r02_scan_sizing.rst
 4    haar_twe   9d9667c       placement   +124.1    0         +16.3      9 tracks  n/a    132,925     r02_scan_sizing.rst
+5    twe_shard  47c67cb       routed      +47.7     0         +15.4      5 edges   0      15,183      r03_shard_route.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
-The area is the die area. Overflow is that of a trial global route after
-placement. DRC counts come from detailed routing, which these runs did not
-reach.
+The area is the die area. Overflow is that of global route (a trial one
+after placement where the run stopped there), in gcell edges or tracks over
+the adjusted capacity. DRC is the router's violation count after detailed
+routing.
