@@ -181,3 +181,27 @@ What failed or went unchecked
   every path that touches them is an estimate.
 - The abstract that the top reads is now written from the new tree. The top
   was not rerun on it.
+
+Trial sign-off of layout, decks and timing
+------------------------------------------
+
+The committed configuration, now naming the routed DEF and GDS, was then run
+with ``--only layout,decks,timing`` (25 minutes on 4 cores). Fifteen checks
+passed, antenna is not applicable on ASAP7, and the static drop missed its
+share by a hair::
+
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 1.006 % (at most 1), 7.04 mV at u_coarse_heads.u_ram (88.575, 7.584)
+    figures: power_mw=47.163 setup_slack_ns=0.047697 hold_slack_ns=0.015375
+
+The worst point is the coarse-heads macro, the one macro that stands clear
+of the row's strap pairs at the south edge. The drop rests on the macros'
+estimated power, so it is an estimate. The sign-off DRC ran on 36 of the
+die's 162 windows, and LVS and DRC take the SRAMs as black boxes, since the
+kit has no layout for them. Bench, coverage, mutants, gate-level runs,
+equivalence and crossings were not part of this run.
