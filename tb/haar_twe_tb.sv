@@ -17,6 +17,18 @@ module haar_twe_tb;
   localparam int LATE_BASE = ADMISSION_CYCLES + RECORD_CYCLES + 512;
   localparam int LATE_PER_FLOW = 8;
 
+  // Rates of the specification. The port and delete figures allow 1% for
+  // the edges of the measuring window.
+  localparam real PORT_RATE_MIN = 0.99;
+  localparam real SHARD_RATE_MIN = 0.25;
+  localparam real DELETE_RATE_MIN = 0.99;
+
+  // While commands and pops both wait in a shard, commands take two
+  // admission slots in three, so two commands pass for every pop. The
+  // window edges move the measured ratio by a few percent.
+  localparam real SHARE_MIN = 1.8;
+  localparam real SHARE_MAX = 2.2;
+
   // cmd_ready rises 256 to 320 cycles after rst_n rises
   localparam int INIT_CYCLES_MIN = 256;
   localparam int INIT_CYCLES_MAX = 320;
@@ -116,9 +128,12 @@ module haar_twe_tb;
   bit     lower_counting = 1'b0;
   longint recovery_until = 0;
 
+  longint tb_edges = 0;
+
   always @(posedge tb_clk) begin
     bit may_step;
     bit must_step;
+    tb_edges = tb_edges + 1;
     if (!tb_rst_n) begin
       tb_low_edges = tb_low_edges + 1;
       tb_high_edges = 0;
@@ -210,6 +225,18 @@ module haar_twe_tb;
   bit     burst_measure = 1'b0;
   longint tb_reset_accepts = 0;
   longint sweep_count = 0;
+  longint shard_pops[SHARDS];
+  longint shard_commands[SHARDS];
+  int     marker_handle = -1;
+  longint marker_cycle = -1;
+
+  // While no delete can be waiting for an expiry credit, every command is
+  // admitted within ADMISSION_CYCLES of its acceptance. The command at the
+  // head of the ingress was accepted before cmd_ready fell and leaves for
+  // its shard before it is admitted, so cmd_ready is never low for longer.
+  bit     no_delete_waiting = 1'b0;
+  longint cmd_low_run = 0;
+  longint worst_cmd_low = 0;
 
   // Records held on the port
   bit          held_valid = 1'b0;
@@ -388,6 +415,8 @@ module haar_twe_tb;
       handle = data_seen[46:34];
       record = data_seen[33:0];
       records++;
+      if (!reason) shard_pops[shard_of(handle)]++;
+      if (int'(handle) == marker_handle) marker_cycle = cycle;
       if (freeze_active && frozen[handle] && !reason)
         report_error($sformatf("handle %h timed out while ticks were stopped", handle));
       problem = model.deliver(reason, handle, record, now_stamp());
@@ -400,8 +429,20 @@ module haar_twe_tb;
     end
 
     // Commands
+    if (!ports_closed && rst_n && ready_seen !== 1'b1) begin
+      cmd_low_run++;
+      if (no_delete_waiting) begin
+        if (cmd_low_run > worst_cmd_low) worst_cmd_low = cmd_low_run;
+        if (cmd_low_run == longint'(ADMISSION_CYCLES) + 1)
+          report_error($sformatf("cmd_ready low for more than %0d cycles with no delete waiting", ADMISSION_CYCLES));
+      end
+    end else begin
+      cmd_low_run = 0;
+    end
     if (cmd_valid && ready_seen === 1'b1 && !ports_closed) begin
       accepted++;
+      if (current.op == OP_INSERT || current.op == OP_REFRESH || current.op == OP_DELETE)
+        shard_commands[shard_of(current.handle)]++;
       stall_run = 0;
       if (!tb_rst_n) tb_reset_accepts++;
       stamp = now_stamp();
@@ -667,6 +708,7 @@ module haar_twe_tb;
     rate = real'(accepted - accepted_start) / real'(cycle - window_start);
     $display("FIGURE window_end_ns %0.1f", $realtime);
     $display("FIGURE commands_per_cycle %0.4f", rate);
+    if (rate < PORT_RATE_MIN) report_error($sformatf("%0.4f commands per cycle at the port, below one per cycle", rate));
     drain("workload");
   endtask
 
@@ -694,7 +736,9 @@ module haar_twe_tb;
     wait_cycles(4000);
     rate = real'(accepted - accepted_start) / real'(cycle - window_start);
     $display("FIGURE shard_commands_per_cycle %0.4f", rate);
+    if (rate < SHARD_RATE_MIN) report_error($sformatf("%0.4f commands per cycle in one shard, below one per four", rate));
     drain("shard");
+    shard_windows();
   endtask
 
   // 256 flows in each shard expire in one slot, with del_ready held high
@@ -727,6 +771,7 @@ module haar_twe_tb;
     rate = real'(burst_count) / real'(burst_last - burst_first + 1);
     $display("NOTE burst of %0d records from cycle %0d to %0d", burst_count, burst_first, burst_last);
     $display("FIGURE deletes_per_cycle %0.4f", rate);
+    if (rate < DELETE_RATE_MIN) report_error($sformatf("%0.4f records per cycle with del_ready high, below one per cycle", rate));
   endtask
 
   // del_ready low across many ticks: pending ticks saturate, and flows
@@ -742,6 +787,7 @@ module haar_twe_tb;
     timeout_min = 100;
     timeout_max = 600;
     traffic_percent = 50;
+    no_delete_waiting = 1'b1;
     wait_cycles(1500);
 
     no_deletes = 1'b1;
@@ -760,7 +806,9 @@ module haar_twe_tb;
       send(make_command(OP_INSERT, handle, random.range(MAX_TIMEOUT - 255, MAX_TIMEOUT), random_record()));
     end
     wait_cycles(2400);
-    $display("NOTE del_ready released after %0d ticks", int'(cycle_ticks(3000)));
+    no_delete_waiting = 1'b0;
+    $display("NOTE del_ready released after %0d ticks, cmd_ready low for at most %0d cycles at a time",
+             int'(cycle_ticks(3000)), worst_cmd_low);
 
     ready_mode = 0;
     no_deletes = 1'b0;
@@ -1083,6 +1131,7 @@ module haar_twe_tb;
     end
     flush();
     drain("hazards");
+    cascade_races();
   endtask
 
   // Distinct handles of one shard (and bank, if given) that are free now
@@ -1192,6 +1241,206 @@ module haar_twe_tb;
     drain("turn");
   endtask
 
+  // Commands and pops both waiting in one shard at a time, from a new reset.
+  // A slot of every shard falls due while every command goes to that shard,
+  // and the window from its first to its last records gives the shard's
+  // command rate and the share of admission slots between commands and pops.
+  task automatic shard_windows();
+    logic [12:0] due[SHARDS][$];
+    longint pops_before[SHARDS];
+    int count;
+    int spacing;
+    watchdog_cycles = cycle + 30000;
+    count = 100;
+    spacing = 30;
+    start_up(3);
+    configure(REG_ENABLE, 0);
+    wait_cycles(64);
+    no_delete_waiting = 1'b1;
+
+    // One due slot per shard, spacing ticks apart, inserted while the ticks stand
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      while (due[shard].size() < count) begin
+        logic [12:0] handle;
+        handle = free_handle_in(shard, -1);
+        if (!reserved[handle]) begin
+          reserved[handle] = 1'b1;
+          due[shard].push_back(handle);
+        end
+      end
+    end
+    for (int i = 0; i < count; i++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        send(make_command(OP_INSERT, due[shard][i], 5 + spacing * shard, random_record()));
+      end
+    end
+    flush();
+    pops_before = shard_pops;
+
+    // Inserts and refreshes that fall due after the window
+    insert_percent = 40;
+    refresh_percent = 60;
+    delete_percent = 0;
+    no_deletes = 1'b1;
+    timeout_min = 60;
+    timeout_max = 150;
+    ready_mode = 0;
+    model.late_check = 1'b0;
+    set_pool_shard(0);
+    traffic_percent = 100;
+    wait_cycles(50);
+    configure(REG_ENABLE, 1);
+
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      longint first;
+      longint pops_start;
+      longint commands_start;
+      real    command_rate;
+      real    pop_rate;
+      real    share;
+      if (shard_pops[shard] != pops_before[shard])
+        report_error($sformatf("shard windows: the slot of shard %0d fell due before its window", shard));
+      set_pool_shard(shard);
+      pops_start = shard_pops[shard];
+      while (shard_pops[shard] == pops_start) @(posedge clk);
+      first = cycle;
+      pops_start = shard_pops[shard];
+      commands_start = shard_commands[shard];
+      while (shard_pops[shard] - pops_start < longint'(count - 20)) @(posedge clk);
+      command_rate = real'(shard_commands[shard] - commands_start) / real'(cycle - first);
+      pop_rate = real'(shard_pops[shard] - pops_start) / real'(cycle - first);
+      share = command_rate / pop_rate;
+      $display("NOTE shard %0d with pops waiting: %0.4f commands and %0.4f pops per cycle, %0.3f commands a pop",
+               shard, command_rate, pop_rate, share);
+      if (command_rate < SHARD_RATE_MIN)
+        report_error($sformatf("shard %0d: %0.4f commands per cycle alongside expiry, below one per four", shard, command_rate));
+      if (share < SHARE_MIN || share > SHARE_MAX)
+        report_error($sformatf("shard %0d: %0.3f commands a pop while both wait, not two", shard, share));
+      while (shard_pops[shard] - pops_start < longint'(count - 5)) @(posedge clk);
+    end
+    traffic_percent = 0;
+    drain("shard windows");
+    no_delete_waiting = 1'b0;
+  endtask
+
+  // A command on the head of the fine slot that a cascade move joins, in the
+  // cycle after the move is admitted, must wait until the move has written
+  // that head. From a new reset, every shard gets one epoch boundary, where
+  // 16 flows of one residual cascade into fine slot 100 while every command
+  // goes to that shard in pairs. The first of a pair moves a flow Z onto
+  // slot 100, as its head, and the second moves Z away. The ticks are slowed
+  // around the boundary so that no tick is pending during the cascade and Z
+  // lands exactly on slot 100, and a marker flow due one tick earlier gives
+  // the time of the boundary. A filler every four pairs shifts the pairs
+  // against the admission slots. If the second command read Z before the
+  // move wrote it, Z's unlink drops the moved flow from the list, and that
+  // flow never expires.
+  localparam int CASCADE_SLOT = 100;
+  localparam int CASCADE_FLOWS = 16;
+  localparam int CASCADE_DIVIDER = 24;
+  localparam int MARKER_LATENCY = 25;
+
+  task automatic cascade_races();
+    logic [12:0] moved[SHARDS][$];
+    logic [12:0] heads[SHARDS][$];
+    logic [12:0] fillers[SHARDS];
+    logic [12:0] markers[SHARDS];
+    longint base_ticks;
+    longint base_edges;
+    longint slow_cycles;
+    watchdog_cycles = cycle + 40000;
+    slow_cycles = longint'(real'(CASCADE_DIVIDER + 1) * TB_PERIOD_NS / period_ns);
+
+    // The reset divider gives no tick for a millisecond, so T and p are 0 while the flows go in
+    start_up(DIVIDER_AT_RESET);
+    ready_mode = 0;
+    no_delete_waiting = 1'b1;
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      int boundary;
+      boundary = 256 * (shard + 1);
+      while (moved[shard].size() < CASCADE_FLOWS) begin
+        logic [12:0] handle;
+        handle = free_handle_in(shard, -1);
+        if (!reserved[handle]) begin
+          reserved[handle] = 1'b1;
+          moved[shard].push_back(handle);
+        end
+      end
+      while (heads[shard].size() < 6) begin
+        logic [12:0] handle;
+        handle = free_handle_in(shard, -1);
+        if (!reserved[handle]) begin
+          reserved[handle] = 1'b1;
+          heads[shard].push_back(handle);
+        end
+      end
+      do fillers[shard] = free_handle_in(shard, -1); while (reserved[fillers[shard]]);
+      reserved[fillers[shard]] = 1'b1;
+      do markers[shard] = free_handle_in(shard, -1); while (reserved[markers[shard]]);
+      reserved[markers[shard]] = 1'b1;
+      foreach (moved[shard][i]) send(make_command(OP_INSERT, moved[shard][i], boundary + CASCADE_SLOT, random_record()));
+      foreach (heads[shard][i]) send(make_command(OP_INSERT, heads[shard][i], 9000, random_record()));
+      send(make_command(OP_INSERT, markers[shard], boundary - 1, random_record()));
+    end
+    flush();
+    wait_cycles(ADMISSION_CYCLES);
+
+    // With divider 0 every timebase step is a tick
+    configure(REG_DIVIDER, 0);
+    base_ticks = 0;
+    base_edges = tb_edges;
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      int boundary;
+      longint switch_cycle;
+      longint tick_cycle;
+      longint boundary_cycle;
+      int pair;
+      int head;
+      boundary = 256 * (shard + 1);
+      while (base_ticks + tb_edges - base_edges < longint'(boundary - 6)) @(posedge clk);
+      configure(REG_DIVIDER, CASCADE_DIVIDER);
+      switch_cycle = cycle;
+      marker_handle = int'(markers[shard]);
+      marker_cycle = -1;
+      while (marker_cycle < 0) begin
+        @(posedge clk);
+        if (cycle - switch_cycle > 20 * slow_cycles) give_up($sformatf("cascade: no marker record from shard %0d", shard));
+      end
+      if (marker_cycle - switch_cycle < slow_cycles - longint'(MARKER_LATENCY))
+        report_error($sformatf("cascade: the marker of shard %0d came before the ticks slowed", shard));
+      tick_cycle = marker_cycle - longint'(MARKER_LATENCY);
+      boundary_cycle = tick_cycle + slow_cycles;
+
+      while (cycle < boundary_cycle - 60) @(posedge clk);
+      pair = 0;
+      head = 0;
+      while (cycle < boundary_cycle + 240) begin
+        send(make_command(OP_REFRESH, heads[shard][head], CASCADE_SLOT, '0));
+        send(make_command(OP_REFRESH, heads[shard][head], 5000, '0));
+        head = (head + 1) % heads[shard].size();
+        pair++;
+        if (pair % 4 == 0) send(make_command(OP_REFRESH, fillers[shard], 50, '0));
+        while (directed.size() > 6) @(posedge clk);
+      end
+      flush();
+
+      // Back to fast ticks half way between two slow ticks, where the count is known
+      while ((cycle - tick_cycle) % slow_cycles != slow_cycles / 2) @(posedge clk);
+      base_ticks = longint'(boundary - 1) + (cycle - tick_cycle) / slow_cycles;
+      configure(REG_DIVIDER, 0);
+      base_edges = tb_edges;
+      $display("NOTE cascade of shard %0d: ticks slowed at cycle %0d, marker at %0d, fast again at tick %0d",
+               shard, switch_cycle, marker_cycle, base_ticks);
+    end
+    foreach (heads[shard]) begin
+      foreach (heads[shard][i]) send(make_command(OP_DELETE, heads[shard][i], 0, '0));
+    end
+    flush();
+    no_delete_waiting = 1'b0;
+    timeout_max = CASCADE_SLOT;
+    drain("cascade races");
+  endtask
+
   // Configuration in mid-traffic: divider changes, expiry off and on
   task automatic run_config();
     int handles;
@@ -1237,6 +1486,11 @@ module haar_twe_tb;
     wait_cycles(800);
     drain("config");
   endtask
+
+  initial begin
+    foreach (shard_pops[s]) shard_pops[s] = 0;
+    foreach (shard_commands[s]) shard_commands[s] = 0;
+  end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));

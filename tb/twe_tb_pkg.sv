@@ -172,6 +172,10 @@ package twe_tb_pkg;
       foreach (owed[i]) begin
         if (owed[i].reason != other.owed[i].reason) return 0;
         if (owed[i].record != other.owed[i].record) return 0;
+        if (owed[i].timed != other.owed[i].timed) return 0;
+        if (owed[i].timed && (owed[i].timeout != other.owed[i].timeout
+                              || owed[i].since.upper != other.owed[i].since.upper
+                              || owed[i].since.slack != other.owed[i].since.slack)) return 0;
       end
       if (!live) return 1;
       return (record == other.record) && (timeout == other.timeout)
@@ -290,9 +294,16 @@ package twe_tb_pkg;
       return "";
     endfunction
 
+    // States that differ only in when their owed records fall due are one
+    // state, which keeps the later bound of the two.
     function void add_state(ref flow_state list[$], input flow_state state);
       foreach (list[i]) begin
-        if (list[i].same(state)) return;
+        if (list[i].same(state)) begin
+          foreach (state.owed[k]) begin
+            if (state.owed[k].due > list[i].owed[k].due) list[i].owed[k].due = state.owed[k].due;
+          end
+          return;
+        end
       end
       list.push_back(state);
     endfunction
