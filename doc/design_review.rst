@@ -4,8 +4,9 @@ Haar-TWE design review
 The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. Rows R1 to
-R11 come from the review of the plan and rows C1 to C4 from the review of the
-revised specification. Each fix is part of ``plan.rst`` and ``interface.rst``.
+R11 come from the review of the plan, rows C1 to C4 from the review of the
+revised specification, and row T1 from the mutant runs on the RTL. Each fix
+is part of ``plan.rst`` and ``interface.rst``, and T1 is still open.
 
 The last column names what covers each row today. Bench runs are those of
 the verification plan in ``plan.rst``. Model tests are in
@@ -185,3 +186,16 @@ that holds them. A cover that does not exist yet says so.
      - west-edge ``clk`` pin held by the floorplan check; the port-budget
        check from the ``clk`` pin is not built yet, since it needs the clock
        tree
+   * - T1
+     - Mutant runs found that no input keeps more than four tracker entries
+       dirty: retirement wins every bank cycle and no read is granted on a
+       bank that holds a dirty word, and entries are taken only at the write
+       stage. Entries 5 to 23 of the 24 are logic that nothing reaches, and
+       mutants in them survive.
+     - serious
+     - Open. The plan sizes the tracker for ownership from the cycle an
+       operation learns its nodes. Either the tracker takes entries that
+       early, as planned, or the entry count is set again from what the
+       link pipe can use, within the specification's 8 to 24.
+     - mutant runs of both levels (survivors 3, 13, 26, 28 at the top), the
+       shard run's one-bank stress

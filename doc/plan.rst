@@ -581,7 +581,10 @@ run           prints                               what it does
 ============  ===================================  =================================================
 workload      ``FIGURE commands_per_cycle``        random hashed commands offered every cycle, ticks
                                                    running, ``del_ready`` mostly high
-shard         ``FIGURE shard_commands_per_cycle``  every command to one shard while it expires
+shard         ``FIGURE shard_commands_per_cycle``  every command to one shard while it expires,
+                                                   then each shard in turn draining 100 due flows
+                                                   under commands, with the two-in-three share of
+                                                   admission slots checked
 burst         ``FIGURE deletes_per_cycle``         256 flows in each shard expiring in one slot with
                                                    ``del_ready`` held high
 backpressure                                       ``del_ready`` held low across many ticks, then
@@ -593,7 +596,9 @@ resets                                             each reset alone at its minim
 hazards                                            same-handle bursts, neighbours in one list,
                                                    same-list refreshes, commands racing pops on slot
                                                    heads, insert after pop and after delete,
-                                                   one-bank refreshes, dropped opcodes
+                                                   one-bank refreshes, dropped opcodes, and a
+                                                   cascade phase that moves flows on and off the
+                                                   head of the slot being filled
 wheel                                              long timeouts at every wheel position, a cascade
                                                    at an epoch boundary with long timeouts set
                                                    during it
