@@ -23,14 +23,14 @@ uncertainty_ns = [0.008, 0.035]
 
 [[timing.port]]
 name = "cmd_*"                     # command port: the lookup result crosses the die first
-modes = ["func"]
+modes = ["func", "shift"]          # one clock tree in both modes, so one reference
 input_ns = [0.0, 0.72]
 output_ns = [0.0, 0.72]
 against = "pin"                    # budgets count from the clk pin, clock latency included
 
 [[timing.port]]
 name = "del_*"                     # delete port to the flow-table update engine
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 against = "pin"
@@ -53,3 +53,7 @@ min = 0.25
 [[goal]]
 figure = "bench_deletes_per_cycle"         # every shard expiring, del_ready held high
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"                    # outline frozen at RTL freeze, 723.276 x 155.520 um
+max = 112484.0

@@ -56,7 +56,3 @@ output_pct = [0, 35]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# The outline frozen at RTL freeze, 176.796 x 71.820 um (Haar-TWE plan, section Shard floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 12697.5
