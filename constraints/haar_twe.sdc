@@ -85,32 +85,28 @@ set timebase_outside [at_mean_arrival tb_clk]
 
 # Command and delete ports
 #
-# In functional mode the budgets count from the clk pin, with the clock's latency inside the
-# block included, since that is the edge the chip sees. The delays therefore name clk without a
-# reference pin, and the port registers sit on early branches of the tree next to their pins.
-# Shift mode gives the tester half the shift cycle against the mean arrival.
+# The budgets count from the clk pin, with the clock's latency inside the block included, since
+# that is the edge the chip sees, and one clock tree serves both modes. The delays therefore name
+# clk without a reference pin, and the port registers sit on early branches of the tree next to
+# their pins. Shift mode gives the outside half the shift cycle.
+set command_budget 720
+set delete_budget 500
 if {$mode eq "shift"} {
-  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] $command_in
-  set_input_delay {*}$core_outside -min 0 $command_in
-  set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports cmd_ready]
-  set_output_delay {*}$core_outside -min 0 [get_ports cmd_ready]
-  set_output_delay {*}$core_outside -max [expr {0.5 * $core_period}] $delete_out
-  set_output_delay {*}$core_outside -min 0 $delete_out
-  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports del_ready]
-  set_input_delay {*}$core_outside -min 0 [get_ports del_ready]
-} else {
-  # Command port: the lookup result crosses the die after its hash compare.
-  set_input_delay -clock clk -max 720 $command_in
-  set_input_delay -clock clk -min 0 $command_in
-  set_output_delay -clock clk -max 720 [get_ports cmd_ready]
-  set_output_delay -clock clk -min 0 [get_ports cmd_ready]
-
-  # Delete port to the flow-table update engine
-  set_output_delay -clock clk -max 500 $delete_out
-  set_output_delay -clock clk -min 0 $delete_out
-  set_input_delay -clock clk -max 500 [get_ports del_ready]
-  set_input_delay -clock clk -min 0 [get_ports del_ready]
+  set command_budget [expr {0.5 * $core_period}]
+  set delete_budget [expr {0.5 * $core_period}]
 }
+
+# Command port: the lookup result crosses the die after its hash compare.
+set_input_delay -clock clk -max $command_budget $command_in
+set_input_delay -clock clk -min 0 $command_in
+set_output_delay -clock clk -max $command_budget [get_ports cmd_ready]
+set_output_delay -clock clk -min 0 [get_ports cmd_ready]
+
+# Delete port to the flow-table update engine
+set_output_delay -clock clk -max $delete_budget $delete_out
+set_output_delay -clock clk -min 0 $delete_out
+set_input_delay -clock clk -max $delete_budget [get_ports del_ready]
+set_input_delay -clock clk -min 0 [get_ports del_ready]
 
 # Resets
 if {$mode eq "shift"} {
