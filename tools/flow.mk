@@ -5,6 +5,7 @@
 #   BUILD        build folder of the level (build/flow_shard)
 #   RTL_FILES    RTL sources, packages first
 #   SDC_FILE     constraints of the level
+#   SDC_SOURCES  files that the constraints source
 #   FLOW_CONFIG  config.mk of the level, which includes $(FLOORPLAN_MK)
 #   FLOORPLAN_SIZE  the level's size script: NETLIST --lefs LEFS [FLOORPLAN_ARGS],
 #                   printing make settings (DIE_AREA, CORE_AREA) for FLOORPLAN_MK
@@ -113,7 +114,7 @@ LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
-$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl scripts/cell_counts.py $(PLATFORM_RECORD) \
+$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FILE) $(SDC_SOURCES) tools/synth.tcl scripts/cell_counts.py $(PLATFORM_RECORD) \
   $(BLOCK_VIEWS) FORCE
 	@$(STAMP) --setting='$(SYNTH_DONT_USE) | $(VTS) | $(SYNTH_EFFORT) | $(BLACKBOXES) | $(MACRO_LIBS)'
 
@@ -150,7 +151,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
 # Every layout stage also reads the constraints, the platform, the flow
 # config and the floorplan size, which an unchanged database of the stage
 # before would not show.
-STAGE_INPUTS = $(SDC_FILE) $(PLATFORM_RECORD) $(FLOW_CONFIG) $(FLOORPLAN_MK)
+STAGE_INPUTS = $(SDC_FILE) $(SDC_SOURCES) $(PLATFORM_RECORD) $(FLOW_CONFIG) $(FLOORPLAN_MK)
 SIZE_INPUTS ?= $(FLOW_INPUTS)
 FLOORPLAN_INPUTS ?= $(FLOW_INPUTS)
 PLACE_INPUTS ?= $(FLOW_INPUTS)
@@ -170,6 +171,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sha
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	$(if $(SDC_SOURCES),cp $(SDC_SOURCES) $(RESULTS)/)
 	$(ORFS) do-1_synth
 
 $(STAMPS)/2_floorplan.sha: $(RESULTS)/1_synth.odb $(STAGE_INPUTS) $(FLOORPLAN_INPUTS) FORCE
