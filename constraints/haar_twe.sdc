@@ -80,8 +80,20 @@ if {[llength $typical_only] > 0} {
   set_timing_derate -late 1.10 -cell_delay $typical_only
 }
 
-set core_outside [at_mean_arrival clk]
-set timebase_outside [at_mean_arrival tb_clk]
+# Reference registers of the port budgets. The flow takes a register of its own for setup and
+# for hold, each nearest the mean at the corner that binds, as sign-off does one corner a session.
+source [file join [file dirname [info script]] corner_reference.tcl]
+if {$mode eq "flow"} {
+  set core_late [at_corner_mean_arrival clk slow]
+  set core_early [at_corner_mean_arrival clk fast]
+  set timebase_late [at_corner_mean_arrival tb_clk slow]
+  set timebase_early [at_corner_mean_arrival tb_clk fast]
+} else {
+  set core_late [at_mean_arrival clk]
+  set core_early $core_late
+  set timebase_late [at_mean_arrival tb_clk]
+  set timebase_early $timebase_late
+}
 
 # Command and delete ports
 #
@@ -110,13 +122,15 @@ set_input_delay -clock clk -min 0 [get_ports del_ready]
 
 # Resets
 if {$mode eq "shift"} {
-  set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports rst_n]
-  set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-  set_input_delay {*}$timebase_outside -max [expr {0.5 * $timebase_period}] [get_ports tb_rst_n]
-  set_input_delay {*}$timebase_outside -min 0 [get_ports tb_rst_n]
+  set_input_delay {*}$core_late -max [expr {0.5 * $core_period}] [get_ports rst_n]
+  set_input_delay {*}$core_early -min 0 [get_ports rst_n]
+  set_input_delay {*}$timebase_late -max [expr {0.5 * $timebase_period}] [get_ports tb_rst_n]
+  set_input_delay {*}$timebase_early -min 0 [get_ports tb_rst_n]
 } else {
-  set_input_delay {*}$core_outside 0 [get_ports rst_n]
-  set_input_delay {*}$timebase_outside 0 [get_ports tb_rst_n]
+  set_input_delay {*}$core_late -max 0 [get_ports rst_n]
+  set_input_delay {*}$core_early -min 0 [get_ports rst_n]
+  set_input_delay {*}$timebase_late -max 0 [get_ports tb_rst_n]
+  set_input_delay {*}$timebase_early -min 0 [get_ports tb_rst_n]
   # Both resets are asynchronous to every clock and meet a synchronizer first. The bound keeps the
   # wire from the pin to the synchronizer short, so that the reset reaches every stage in one cycle.
   set_max_delay -ignore_clock_latency -from $resets 500
@@ -137,14 +151,14 @@ set scan_outside_share 0.2
 if {$mode eq "shift"} {
   set scan_outside_share 0.5
 }
-set_input_delay {*}$core_outside -max [expr {$scan_outside_share * $core_period}] $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max [expr {$scan_outside_share * $core_period}] $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$timebase_outside -max [expr {$scan_outside_share * $timebase_period}] [get_ports {scan_in[9]}]
-set_input_delay {*}$timebase_outside -min 0 [get_ports {scan_in[9]}]
-set_output_delay {*}$timebase_outside -max [expr {$scan_outside_share * $timebase_period}] [get_ports {scan_out[9]}]
-set_output_delay {*}$timebase_outside -min 0 [get_ports {scan_out[9]}]
+set_input_delay {*}$core_late -max [expr {$scan_outside_share * $core_period}] $core_scan_in
+set_input_delay {*}$core_early -min 0 $core_scan_in
+set_output_delay {*}$core_late -max [expr {$scan_outside_share * $core_period}] $core_scan_out
+set_output_delay {*}$core_early -min 0 $core_scan_out
+set_input_delay {*}$timebase_late -max [expr {$scan_outside_share * $timebase_period}] [get_ports {scan_in[9]}]
+set_input_delay {*}$timebase_early -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$timebase_late -max [expr {$scan_outside_share * $timebase_period}] [get_ports {scan_out[9]}]
+set_output_delay {*}$timebase_early -min 0 [get_ports {scan_out[9]}]
 
 # Test controls
 #
@@ -152,8 +166,8 @@ set_output_delay {*}$timebase_outside -min 0 [get_ports {scan_out[9]}]
 # tb_clk sinks too, since in shift mode both clocks run at the shift period. A second delay
 # against tb_clk would start paths into the clk flops as well, which the timebase crossing's
 # bound above would then judge.
-set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_late -max [expr {0.5 * $core_period}] [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_early -min 0 [get_ports {scan_en test_mode}]
 if {$mode eq "flow"} {
   # The flow runs the functional clocks with scan_en free, so that it buffers scan_en and repairs
   # hold on the shift paths. scan_en changes only while both clocks run at the shift period, so

@@ -67,19 +67,26 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # An output keeps 65% inside for the register, the output buffer and the
 # route from the output register to the pin, and leaves 35% to the top's
 # capture register beside the shard.
-set outside [at_mean_arrival clk]
+source [file join [file dirname [info script]] corner_reference.tcl]
+if {$mode eq "flow"} {
+  set late [at_corner_mean_arrival clk slow]
+  set early [at_corner_mean_arrival clk fast]
+} else {
+  set late [at_mean_arrival clk]
+  set early $late
+}
 
 # Request, expiry, control and scan inputs
-set_input_delay {*}$outside -max [expr {0.65 * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$late -max [expr {0.65 * $period}] $inputs
+set_input_delay {*}$early -min 0 $inputs
 
 # The flow times scan_en and test_mode at the functional clock only to build
 # their buffer trees and repair hold on the shift paths. Their real budget is
 # that of shift mode, so the flow gives them no outside delay.
 if {$mode eq "flow"} {
-  set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$late -max 0 [get_ports {scan_en test_mode}]
 }
 
 # Request credit, expiry records, init_done and scan outputs
-set_output_delay {*}$outside -max [expr {0.35 * $period}] $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$late -max [expr {0.35 * $period}] $outputs
+set_output_delay {*}$early -min 0 $outputs

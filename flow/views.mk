@@ -28,7 +28,7 @@ views_session = echo "views: session of $(DESIGN), log $(1)"; env $(2) VIEWS_THR
 # The routed database and what the flow wrote beside it
 VIEWS_DB := $(RESULTS)/6_final.odb
 VIEWS_SPEF := $(RESULTS)/6_final.spef
-VIEWS_INPUTS = $(VIEWS_DB) $(VIEWS_SPEF) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SDC_FILE) \
+VIEWS_INPUTS = $(VIEWS_DB) $(VIEWS_SPEF) $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(SDC_FILE) $(SDC_SOURCES) \
   $(PLATFORM_RECORD) flow/common/write_views.tcl scripts/pin_order.py scripts/gds_cells.py $(VIEWS_BLOCK_LIBS)
 
 # The stamp names its inputs itself rather than as prerequisites, so that a
@@ -58,6 +58,7 @@ $(VIEWS_SDC_COPY): $(VIEWS_DIR)/stamps/views.sha
 	echo "# $(SDC_FILE) without its driving cells, written by flow/views.mk" > $@.new
 	sed -e '/^[[:space:]]*set_driving_cell/d' $(SDC_FILE) >> $@.new
 	! grep -n set_driving_cell $@.new
+	$(if $(SDC_SOURCES),cp $(SDC_SOURCES) $(VIEWS_DIR)/)
 	mv $@.new $@
 
 # Timing models, one corner a session, in functional mode. The slow session

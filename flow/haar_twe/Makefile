@@ -6,6 +6,7 @@
 DESIGN := haar_twe
 BUILD := build/flow_top
 SDC_FILE ?= constraints/haar_twe.sdc
+SDC_SOURCES := constraints/corner_reference.tcl
 FLOW_CONFIG := flow/haar_twe/config.mk
 FLOORPLAN_SIZE := flow/haar_twe/floorplan.py
 FLOORPLAN_ARGS = --tcl $(BUILD)/haar_twe_plan.tcl
@@ -31,7 +32,7 @@ CTS_INPUTS := $(FLOW_INPUTS) flow/haar_twe/pre_cts.tcl flow/haar_twe/post_cts.tc
   flow/common/corner_slack.tcl
 GRT_INPUTS := $(FLOW_INPUTS) flow/common/post_global_route.tcl flow/common/corner_slack.tcl
 ROUTE_INPUTS := $(FLOW_INPUTS) flow/haar_twe/fill_keepouts.tcl
-FINAL_INPUTS := $(FLOW_INPUTS) flow/haar_twe/final_layers.tcl flow/common/final_corners.tcl \
+FINAL_INPUTS := $(FLOW_INPUTS) flow/common/cut_resistance.tcl flow/haar_twe/final_layers.tcl flow/common/final_corners.tcl \
   flow/common/corner_slack.tcl
 GDS_INPUTS := $(SHARD_GDS)
 

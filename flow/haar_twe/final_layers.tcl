@@ -1,3 +1,5 @@
+source $::env(PROJECT_ROOT)/flow/common/cut_resistance.tcl
+
 # Before the final report: wire resistance on M8 and M9, which the platform's values leave out, so
 # that the power grid analysis does not stop on the mesh there. The values are the extraction
 # rules' own, from the first entry of each layer's resistance table.

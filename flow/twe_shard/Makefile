@@ -8,6 +8,7 @@
 DESIGN := twe_shard
 BUILD := build/flow_shard
 SDC_FILE := constraints/twe_shard.sdc
+SDC_SOURCES := constraints/corner_reference.tcl
 FLOW_CONFIG := flow/twe_shard/config.mk
 FLOORPLAN_SIZE := flow/twe_shard/floorplan.py
 MACROS := fakeram_256x64 fakeram7_256x34 fakeram7_256x32 fakeram7_64x21
@@ -25,7 +26,7 @@ PLACE_INPUTS := flow/common/scan_stitch.tcl
 CTS_INPUTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/corner_slack.tcl
 GRT_INPUTS := flow/common/post_global_route.tcl flow/common/corner_slack.tcl
 ROUTE_INPUTS :=
-FINAL_INPUTS := flow/common/final_corners.tcl flow/common/corner_slack.tcl
+FINAL_INPUTS := flow/common/cut_resistance.tcl flow/common/final_corners.tcl flow/common/corner_slack.tcl
 FLOW_INPUTS := $(FLOW_CONFIG) $(FLOORPLAN_SIZE) $(SIZE_INPUTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS)
 
 # The gate reads the flow's own view and both sign-off modes.
@@ -61,6 +62,7 @@ FAULT_DIR := $(BUILD)/gate_faults
 .PHONY: gate-faults
 gate-faults: $(RESULTS)/3_place.odb
 	rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	$(if $(SDC_SOURCES),cp $(SDC_SOURCES) $(FAULT_DIR)/)
 	missed=0; \
 	for entry in $(GATE_FAULTS); do \
 	  fault=$${entry%%:*}; check=$${entry#*:}; \

@@ -76,5 +76,6 @@ export HOLD_SLACK_MARGIN = 20
 # kit's LEF has no antenna rules
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/post_global_route.tcl
 
-# Final report: each corner reads the extracted SPEF on its own
+# Final report: vias extracted with their resistance, and each corner reads the SPEF on its own
+export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/cut_resistance.tcl
 export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/final_corners.tcl
