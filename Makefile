@@ -112,4 +112,5 @@ views-faults:
 	$(MAKE) -f flow/twe_shard/Makefile views-faults
 
 include signoff_scripts.mk
+include flow/pictures.mk
 -include model/murphi/model.mk
