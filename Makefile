@@ -113,4 +113,5 @@ views-faults:
 
 include signoff_scripts.mk
 include flow/pictures.mk
+include flow/twe_shard/budgets.mk
 -include model/murphi/model.mk

@@ -61,12 +61,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # Boundary budgets
 #
 # Each shard port has a register inside the shard at the pin and another in
-# the spine next to the shard. An input leaves the shard 35% of the cycle,
-# more than a pin-to-flop path needs, and gives the top 65% for its dispatch
-# register, the wire through the channel and the skew between the two trees.
-# An output keeps 65% inside for the register, the output buffer and the
-# route from the output register to the pin, and leaves 35% to the top's
-# capture register beside the shard.
+# the spine next to the shard. The delay outside each port is the top's
+# measured share of that path in flat timing, with margin, generated into
+# twe_shard_ports.sdc by make shard-budgets.
 source [file join [file dirname [info script]] corner_reference.tcl]
 if {$mode eq "flow"} {
   set late [at_corner_mean_arrival clk slow]
@@ -75,10 +72,7 @@ if {$mode eq "flow"} {
   set late [at_mean_arrival clk]
   set early $late
 }
-
-# Request, expiry, control and scan inputs
-set_input_delay {*}$late -max [expr {0.65 * $period}] $inputs
-set_input_delay {*}$early -min 0 $inputs
+source [file join [file dirname [info script]] twe_shard_ports.sdc]
 
 # The flow times scan_en and test_mode at the functional clock only to build
 # their buffer trees and repair hold on the shift paths. Their real budget is
@@ -86,7 +80,3 @@ set_input_delay {*}$early -min 0 $inputs
 if {$mode eq "flow"} {
   set_input_delay {*}$late -max 0 [get_ports {scan_en test_mode}]
 }
-
-# Request credit, expiry records, init_done and scan outputs
-set_output_delay {*}$late -max [expr {0.35 * $period}] $outputs
-set_output_delay {*}$early -min 0 $outputs

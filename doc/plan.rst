@@ -455,6 +455,123 @@ sees two steps. The reset pins into their synchronizers are bounded to
 500 ps the same way. Both have their reason written above them in the
 constraints.
 
+Shard port budgets
+~~~~~~~~~~~~~~~~~~
+
+The shard is built and signed off alone, so its SDC must say how much of
+each port's cycle the top takes. A first split of 65% of the cycle outside an
+input and 35% outside an output, with minimum delays of 0, did not hold in the
+chip. Flat timing of run 8 met every path, but beyond the shard's pins the
+top took up to 355 ps more than the split (``req_credit``, and 335 ps at the
+chain end ``scan_out[3]``) and 12.9 ps more hold than it left on
+``exp_data`` (review row F1). The shard's port delays are therefore set port
+by port from the top's measured share.
+
+Flat timing splits the worst setup and hold path through every port of every
+shard at the pin. Beyond the pin it reports a margin against the budget that
+the shard's SDC used, so the top's own share of the path is that budget less
+the margin for setup, and the budget plus the margin for hold. Both count
+from the shard's mean clock arrival, as the shard's SDC does. For example,
+``req_credit`` of shard 6 at SS has 100.0 ps beyond the pin against an
+825 ps budget, so the top takes 725.0 ps of the cycle there.
+
+``scripts/shard_port_budgets.py`` reads the four flat sessions (both modes at
+SS and FF) and takes, for each port, the worst share over the eight shards,
+both corners and every bit of a bus. Each bit of ``scan_in`` and ``scan_out``
+is a group of its own, since the chain ends and the links between chains see
+very different wires. It then adds a margin:
+
+* setup: 75 ps, rounded up to a multiple of 5 ps. Between flat timing of the
+  routed tops of runs 8 and 9 the top's share grew by up to 46.6 ps
+  (``init_done``), with 36.5 ps at ``req_valid`` and 23.1 ps at
+  ``scan_out[3]``. 75 ps covers that move with some room for a rebuilt tree,
+* hold: 10 ps, rounded down to a multiple of 5 ps, and never above 0. Hold
+  shares fell by at most 5.8 ps (``exp_valid``) between the same runs, and
+  hold inside a block can read 4 to 6 ps worse flat than alone, although the
+  shard's paths read the same in both (record ``r05_flat_timing.rst``). A
+  share above the margin is not taken as credit, so the shard keeps meeting
+  hold with no help from the top's wires.
+
+The rounding makes every budget at least the measured share plus its margin.
+A new budget is also never looser than the one that the flat sessions used,
+so that the shard and the top, each rebuilt against the other, settle rather
+than trade the same picoseconds back and forth.
+The script fails, and writes nothing, on a missing session, a report that
+stops early, a line it can't read, a shard port without its setup or hold
+crossing in some session, or a setup budget that would leave a shard less
+than nothing inside. A hold budget that today's shard misses is only
+reported, since the shard's flow adds hold delay at the port to meet it. It
+writes ``constraints/twe_shard_ports.sdc``, which the shard's SDC sources,
+and ``signoff/twe_shard.ports.toml``, which holds the shard's sign-off to the
+same figures. A port that case analysis holds in a mode gets 0 there
+(``scan_en`` in functional mode, ``test_mode`` in both). The flow times at the
+functional clock and takes the functional values, with ``scan_en`` and
+``test_mode`` at 0 as before.
+
+The committed budgets come from flat timing of run 12's routed levels, and
+run 13 built both levels on them. In ps from the shard's mean clock arrival
+(outputs name the required time before the end of the cycle):
+
+=================  =========  ===========  ==========  ===========  ===========
+port               direction  top's share  functional  shift        minimum,
+                              at SS (ps)   maximum     maximum      both modes
+=================  =========  ===========  ==========  ===========  ===========
+``req_data[*]``    input      188.4        265         265          -5
+``req_valid``      input      166.5        245         245          0
+``rst_n``          input      218.1        295         295          0
+``tick``           input      157.3        270         270          0
+``exp_credit``     input      157.9        235         235          -5
+``scan_en``        input      6,749.4      0           7,060        0
+``scan_in[0]``     input      763.1        840         5,620        0
+``scan_in[1]``     input      324.3        400         400          0
+``scan_in[2]``     input      272.1        365         365          0
+``scan_in[3]``     input      230.6        320         320          0
+``req_credit``     output     788.1        865         865          0
+``exp_valid``      output     433.1        520         520          -5
+``exp_data[*]``    output     475.0        645         645          -60
+``init_done``      output     686.5        765         765          0
+``scan_out[0]``    output     148.7        225         225          0
+``scan_out[1]``    output     179.2        255         255          0
+``scan_out[2]``    output     139.2        235         235          0
+``scan_out[3]``    output     763.3        840         5,620        -5
+=================  =========  ===========  ==========  ===========  ===========
+
+The share column is that of functional mode, but for ``scan_en``, which is
+timed in shift mode only. ``test_mode`` gets 0 in both modes.
+
+The scan chain ends need the widest budgets. ``scan_in[0]`` and
+``scan_out[3]`` of each shard run straight to the top's scan pins on the
+south edge, up to 450 um from the eastern shards, and the top gives those
+pins a fifth of the cycle outside the chip in functional mode and half in
+shift mode. A register at the top next to each chain end would shorten the
+shard's part, but the RTL is frozen, so the chain ends get budgets of their
+own, derived like every other port. The links from one chain to the next
+(``scan_out[0]`` to ``scan_in[1]`` and so on) leave the shard for a short
+top wire only and need little.
+
+``make shard-budgets`` writes both files from the flat reports of the current
+layouts, and ``make shard-budgets-check`` fails when the committed files
+differ from those written from the reports at hand.
+
+The split is not yet closed (record ``r12_port_budgets.rst``). The shares
+move whenever either level is rebuilt, since the top's flow spends the slack
+that a tighter shard leaves it, and three attempts each missed on the layouts
+they produced:
+
+=====================================  ======================================
+attempt                                worst miss beyond a shard pin
+=====================================  ======================================
+uniform 65/35 split (run 9)            355 ps setup at ``req_credit``
+budgets of run 9, 75 ps margin         26.5 ps setup at ``init_done`` (run 12)
+budgets of run 12, never loosened      54.9 ps setup at ``scan_in[2]``, 0.1 ps
+                                       hold at ``init_done`` (run 13)
+=====================================  ======================================
+
+Every flat path meets in all of these runs (run 13: setup +20.7 ps at SS,
+hold +2.0 ps at FF), so what stays open is the split, not the timing. The
+next step is to hold the top's own flow to its share, by constraining the
+paths to and from the shard pins in the top's SDC.
+
 Throughput
 ----------
 

@@ -1,4 +1,4 @@
-include = ["signoff/twe_shard.limits.toml", "signoff/twe_shard.sources.toml"]
+include = ["signoff/twe_shard.limits.toml", "signoff/twe_shard.sources.toml", "signoff/twe_shard.ports.toml"]
 design = "designs/twe_shard.json"
 
 [files]
@@ -48,11 +48,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the scan flops after the floorplan and stitches the chains after global placement"
 
-# Boundary budgets of the shard: every port is registered on both sides, and the spine wire takes the rest
+# Boundary budgets of the shard: every port is registered on both sides. Each port's share of the
+# cycle outside comes from flat timing of the top (signoff/twe_shard.ports.toml), so this entry
+# holds only that no port gives the shard hold margin from outside.
 [[timing.port]]
 name = "*"
-input_pct = [0, 65]
-output_pct = [0, 35]
+input_pct = [0, 0]
+output_pct = [0, 0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 

@@ -404,10 +404,13 @@ foreach block $blocks {
 # The shard's SDC is run in an interpreter of its own, in which the SDC
 # commands only record what they are given, so that the budgets come from
 # the committed file for this mode. The sign-off command's SDC procedures,
-# which it sources, are left out, and at_mean_arrival stands for the mean
-# arrival measured above.
+# which it sources, are left out, and at_mean_arrival and
+# at_corner_mean_arrival stand for the mean arrival measured above. Files
+# that the SDC sources from constraints/ run in the sandbox too, and any
+# other source stops it.
 proc shard_budgets {sdc mode} {
   set sandbox [interp create]
+  $sandbox eval [list set ::constraints [file normalize constraints]]
   $sandbox eval {
     namespace eval ::recorded {
       array set delays {}
@@ -417,11 +420,28 @@ proc shard_budgets {sdc mode} {
     proc unknown {args} {
       return ""
     }
+    proc reference_stubs {} {
+      proc ::at_mean_arrival {clock} {
+        list -clock $clock
+      }
+      proc ::at_corner_mean_arrival {clock corner} {
+        list -clock $clock
+      }
+    }
+    reference_stubs
     rename source run_file
     proc source {file} {
-      if {[file tail $file] ne "sdc.tcl"} {
+      if {[file tail $file] eq "sdc.tcl"} {
+        return
+      }
+      set path [file normalize $file]
+      if {[file dirname $path] ne $::constraints || ![file isfile $path]} {
         error "shard constraints source $file"
       }
+      uplevel #0 [list run_file $path]
+
+      # A sourced file may define the reference procedures for the flow.
+      reference_stubs
     }
     proc get_ports {args} {
       lmap pattern [lindex $args end] {list port $pattern}
@@ -431,9 +451,6 @@ proc shard_budgets {sdc mode} {
     }
     proc get_lib_cells {args} {
       return {}
-    }
-    proc at_mean_arrival {clock} {
-      list -clock $clock
     }
     proc flags {words} {
       set found {}
@@ -520,6 +537,14 @@ if {!$alone} {
     set uncertainty($side) [dict get $budgets uncertainty $side]
   }
   note budget period $period setup_uncertainty $uncertainty(setup) hold_uncertainty $uncertainty(hold)
+
+  # Every delay as recorded, in order, for the port budgets script
+  foreach key [lsort [dict keys [dict get $budgets delays]]] {
+    lassign [split $key ,] direction side
+    foreach entry [dict get $budgets delays $key] {
+      note budget delay $direction $side {*}$entry
+    }
+  }
 }
 
 # Paths across the shards' edges

@@ -8,7 +8,7 @@
 DESIGN := twe_shard
 BUILD := build/flow_shard
 SDC_FILE := constraints/twe_shard.sdc
-SDC_SOURCES := constraints/corner_reference.tcl
+SDC_SOURCES := constraints/corner_reference.tcl constraints/twe_shard_ports.sdc
 FLOW_CONFIG := flow/twe_shard/config.mk
 FLOORPLAN_SIZE := flow/twe_shard/floorplan.py
 MACROS := fakeram_256x64 fakeram7_256x34 fakeram7_256x32 fakeram7_64x21

@@ -24,8 +24,9 @@ if {$fault eq "sdc_unmatched"} {
   sdc_copy "set_load 4.0 \$outputs" "set_load 4.0 \$outputs\nset_load 4.0 \[get_ports exp_ready\]"
   exit
 }
+# The port delays stand in a file of their own, so leaving it out unconstrains every output.
 if {$fault eq "unconstrained_output"} {
-  sdc_copy " init_done scan_out" " scan_out"
+  sdc_copy "source \[file join \[file dirname \[info script\]\] twe_shard_ports.sdc\]" "# port delays left out"
   exit
 }
 
