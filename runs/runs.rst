@@ -17,12 +17,25 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 7    haar_twe   e2319c3       routed      +46.3     0         +1.0       16 edges  0      112,484     r06_top_route.rst
 8    haar_twe   dc9b6a6       routed      +21.8     0         +3.7       4 edges   0      112,484     r08_top_grid.rst
 9    haar_twe   e825a44       routed      +59.1     0         -5.1       7 edges   0      112,484     r08_top_grid.rst
+11   twe_shard  8aab6b6       routed      +92.0     0         +16.2      6 edges   0      12,697      r11_hold_correlation.rst
+11   haar_twe   8aab6b6       routed      +39.5     0         +4.8       8 edges   0      112,484     r11_hold_correlation.rst
+12   twe_shard  0cef6f5 [1]_  routed      +51.9     0         +13.2      2 edges   0      12,697      r12_port_budgets.rst
+12   haar_twe   0cef6f5 [1]_  routed      +57.9     0         +8.4       6 edges   0      112,484     r12_port_budgets.rst
+13   twe_shard  0cef6f5       routed      +20.7     0         +13.8      7 edges   0      12,697      r12_port_budgets.rst
+13   haar_twe   0cef6f5       routed      +47.7     0         +7.1       15 edges  0      112,484     r12_port_budgets.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 The area is the die area. Overflow is that of global route (a trial one
 after placement where the run stopped there), in gcell edges or tracks over
 the adjusted capacity. DRC is the router's violation count after detailed
 routing.
+
+Runs 11 to 13 give the sign-off slack check where it was run (run 11) and the
+flow's final report otherwise. Run 10 is the clean-checkout sign-off of run 9
+(record ``r10_clean_signoff.rst``).
+
+.. [1] Run 12 was built from the working tree of 0cef6f5 with the port budgets
+   written from run 11, which that commit replaced by those of run 12.
 
 Run 8's figures are those of flat timing across the top and its shards in
 functional mode (record ``r05_flat_timing.rst``); the sign-off command's run
