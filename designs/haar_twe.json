@@ -68,7 +68,8 @@
       "+test=wheel",
       "+test=config",
       "+test=bank",
-      "+test=tracker"
+      "+test=tracker",
+      "+test=twins"
     ],
     "timescale": "1ns/1ps"
   },

@@ -404,6 +404,26 @@ in the merge. A pop or a delete is admitted only when it can reserve a
 credit, and sending the record takes it. Each ``exp_credit`` pulse, given when
 the merge forwards an entry from that buffer, returns one.
 
+Identical shards
+~~~~~~~~~~~~~~~~
+
+The eight shards are one design, and a shard's behaviour depends only on its
+state and on what arrives at its ports. Two shards in the same state that
+receive the same requests (on the same local indices), ticks and expiry
+credits at the same offsets from some cycle send the same expiry records at
+the same offsets, to the cycle. After a core reset every shard is in the same
+state, and shards that have received only ticks since then stay so. While
+only one shard sends records, the merge passes them to the delete port at a
+fixed latency, so two such shards given the same commands and the same
+``del_ready`` pattern show the same records at the same cycle offsets on the
+delete port.
+
+We rely on this to check timing that no bound captures. A pop that its
+returning credit releases while a command is still in the link pipe, for
+example, is admitted in the first cycle that the pipe can take it, and a
+shard that admits it one cycle later sends every following record of that
+slot one cycle late, which is well inside every bound above.
+
 Timebase and ticks
 ------------------
 

@@ -732,6 +732,11 @@ wheel                                              long timeouts at every wheel 
                                                    during it
 config                                             divider changes and expiry off and on in
                                                    mid-traffic
+twins                                              each shard in turn runs the same episode (a due
+                                                   slot stopped on its credits, ``del_ready``
+                                                   openings, a refresh at every offset from a
+                                                   returning credit), and its records must match
+                                                   shard 0's to the cycle
 turn                                               a full turn of the coarse wheel, long timeouts
                                                    expire on time
 ============  ===================================  =================================================

@@ -209,7 +209,8 @@ module haar_twe_tb;
   bit  reserved[HANDLES];
   bit  no_deletes = 1'b0;
 
-  // del_ready: 0 always high, 1 mostly high with short low pulses, 2 held low
+  // del_ready: 0 always high, 1 mostly high with short low pulses, 2 held low,
+  // 3 from the twin pattern
   int  ready_mode = 0;
   int  ready_low_left = 0;
   int  ready_low_run = 0;
@@ -240,6 +241,13 @@ module haar_twe_tb;
   bit     no_delete_waiting = 1'b0;
   longint cmd_low_run = 0;
   longint worst_cmd_low = 0;
+
+  // Twin runs: records of one shard's episode, as cycle from its start, reason, shard and local index
+  localparam int TWIN_WINDOW = 2100;
+  bit             twin_capture = 1'b0;
+  longint         twin_start = 0;
+  bit             twin_ready[TWIN_WINDOW];
+  logic [45:0]    twin_seen[$];
 
   // Records held on the port
   bit          held_valid = 1'b0;
@@ -420,6 +428,7 @@ module haar_twe_tb;
       records++;
       if (!reason) shard_pops[shard_of(handle)]++;
       if (int'(handle) == marker_handle) marker_cycle = cycle;
+      if (twin_capture) twin_seen.push_back({32'(cycle - twin_start), reason, 3'(shard_of(handle)), 10'(local_index(handle))});
       if (freeze_active && frozen[handle] && !reason)
         report_error($sformatf("handle %h timed out while ticks were stopped", handle));
       problem = model.deliver(reason, handle, record, now_stamp());
@@ -493,6 +502,9 @@ module haar_twe_tb;
       del_ready <= 1'b1;
     end else if (ready_mode == 2) begin
       del_ready <= 1'b0;
+    end else if (ready_mode == 3) begin
+      del_ready <= (cycle - twin_start >= 0 && cycle - twin_start < longint'(TWIN_WINDOW))
+                 ? twin_ready[cycle - twin_start] : 1'b1;
     end else if (ready_low_left > 0) begin
       ready_low_left--;
       del_ready <= 1'b0;
@@ -1695,6 +1707,121 @@ module haar_twe_tb;
     drain("cascade races");
   endtask
 
+  // Twin episodes: identical shards given the same commands and credits at
+  // the same offsets must send the same records at the same offsets. Each
+  // shard in turn, on the same local indices, lets a due slot of 300 flows
+  // stop on its credits with the ticks stopped. Each trial then opens
+  // del_ready for 40 cycles and sends a refresh from 14 cycles before that
+  // opening to 4 after, one offset a trial, so that the first returning
+  // credit meets every cycle of the refresh's passage through the shard.
+  localparam int TWIN_DUE = 300;
+  localparam int TWIN_TARGETS = 24;
+  localparam int TWIN_DIVIDER = 60;
+  localparam int TWIN_TRIALS = 19;
+  localparam int TWIN_FIRST_OFFSET = -14;
+  localparam int TWIN_SPACING = 100;
+  localparam int TWIN_OPEN = 40;
+
+  task automatic run_twins();
+    logic [12:0] handle_of[SHARDS][1024];
+    int          indices[$];
+    bit          used[1024];
+    logic [45:0] reference[$];
+    bench_random chooser;
+    watchdog_cycles = 80000;
+    for (int handle = 0; handle < HANDLES; handle++)
+      handle_of[shard_of(handle[12:0])][local_index(handle[12:0])] = handle[12:0];
+    chooser = new(99);
+    foreach (used[i]) used[i] = 1'b0;
+    while (indices.size() < TWIN_DUE + TWIN_TARGETS) begin
+      int index;
+      index = chooser.below(1024);
+      if (!used[index]) begin
+        used[index] = 1'b1;
+        indices.push_back(index);
+      end
+    end
+
+    // Ticks stop between episodes, so every idle shard keeps the same wheel time
+    start_up(TWIN_DIVIDER);
+    configure(REG_ENABLE, 0);
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      twin_episode(shard, handle_of[shard], indices);
+      if (twin_seen.size() < TWIN_TRIALS * 10)
+        report_error($sformatf("twins: shard %0d sent only %0d records", shard, twin_seen.size()));
+      foreach (twin_seen[i]) begin
+        if (int'(twin_seen[i][12:10]) != shard)
+          report_error($sformatf("twins: a record of shard %0d during the episode of shard %0d", twin_seen[i][12:10], shard));
+      end
+      if (shard == 0) begin
+        reference = twin_seen;
+      end else begin
+        int count;
+        count = (twin_seen.size() < reference.size()) ? twin_seen.size() : reference.size();
+        for (int i = 0; i < count; i++) begin
+          if ({twin_seen[i][45:13], twin_seen[i][9:0]} != {reference[i][45:13], reference[i][9:0]}) begin
+            report_error($sformatf("twins: record %0d of shard %0d is reason %0d index %0d at cycle %0d, shard 0 sent reason %0d index %0d at cycle %0d",
+                                   i, shard, twin_seen[i][13], twin_seen[i][9:0], twin_seen[i][45:14],
+                                   reference[i][13], reference[i][9:0], reference[i][45:14]));
+            break;
+          end
+        end
+        if (twin_seen.size() != reference.size())
+          report_error($sformatf("twins: shard %0d sent %0d records, shard 0 sent %0d", shard, twin_seen.size(), reference.size()));
+      end
+      $display("NOTE twins: shard %0d sent %0d records, episode done at cycle %0d", shard, twin_seen.size(), cycle);
+    end
+    drain("twins");
+  endtask
+
+  task automatic twin_episode(input int shard, input logic [12:0] handles[1024], input int indices[$]);
+    int waited;
+
+    // Due on the second tick, and targets well after the episode
+    for (int i = 0; i < TWIN_DUE; i++) send(make_command(OP_INSERT, handles[indices[i]], 2, random_record()));
+    for (int i = TWIN_DUE; i < indices.size(); i++) send(make_command(OP_INSERT, handles[indices[i]], 150, random_record()));
+    flush();
+    wait_cycles(100);
+
+    // The slot falls due with del_ready low, so the shard stops once its
+    // credits and the merge's buffer for it are used, and the ticks are
+    // stopped long before the next one can come.
+    ready_mode = 2;
+    configure(REG_DIVIDER, TWIN_DIVIDER);
+    configure(REG_ENABLE, 1);
+    waited = 0;
+    while (del_valid !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000) give_up($sformatf("twins: the due slot of shard %0d gave no record", shard));
+    end
+    configure(REG_ENABLE, 0);
+    wait_cycles(300);
+
+    // Trials
+    twin_start = cycle + 20;
+    foreach (twin_ready[i]) twin_ready[i] = 1'b0;
+    for (int trial = 0; trial < TWIN_TRIALS; trial++) begin
+      int opening;
+      opening = TWIN_SPACING * (trial + 1);
+      for (int k = 0; k < TWIN_OPEN; k++) twin_ready[opening + k] = 1'b1;
+      schedule_command(twin_start + longint'(opening + TWIN_FIRST_OFFSET + trial),
+                       make_command(OP_REFRESH, handles[indices[TWIN_DUE + trial % TWIN_TARGETS]], 100 + trial, '0));
+    end
+    twin_seen.delete();
+    while (cycle < twin_start) @(posedge clk);
+    twin_capture = 1'b1;
+    ready_mode = 3;
+    while (cycle < twin_start + longint'(TWIN_WINDOW)) @(posedge clk);
+
+    // Every flow of the episode is deleted, and the records counted until the shard is idle
+    ready_mode = 0;
+    foreach (indices[i]) send(make_command(OP_DELETE, handles[indices[i]], 0, '0));
+    flush();
+    wait_cycles(800);
+    twin_capture = 1'b0;
+  endtask
+
   // Configuration in mid-traffic: divider changes, expiry off and on
   task automatic run_config();
     int handles;
@@ -1802,6 +1929,7 @@ module haar_twe_tb;
       "turn":         run_turn();
       "bank":         run_bank();
       "tracker":      run_tracker();
+      "twins":        run_twins();
       default:        give_up($sformatf("unknown run %s", test_name));
     endcase
 

@@ -12,7 +12,7 @@ out=$build/verilator
 period=${PERIOD_NS:-1.111}
 seed=${SEED:-1}
 # turn waits a full coarse-wheel turn (16,700 ticks), too long for the sign-off set
-runs=${*:-"workload shard burst backpressure resets hazards wheel config bank tracker turn"}
+runs=${*:-"workload shard burst backpressure resets hazards wheel config bank tracker twins turn"}
 mkdir -p "$out"
 
 # Kit cells in the RTL get a functional model at run time, as sign-off supplies its own
