@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. Rows R1 to
 R11 come from the review of the plan, rows C1 to C4 from the review of the
-revised specification, and row T1 from the mutant runs on the RTL. Each fix
+revised specification, row T1 from the mutant runs on the RTL, and rows L1 and F1 from the review of the routed levels. Each fix
 is part of ``plan.rst`` and ``interface.rst``.
 
 The last column names what covers each row today. Bench runs are those of
@@ -205,3 +205,26 @@ that holds them. A cover that does not exist yet says so.
      - bench figures ``tracker_peak_valid``, ``tracker_peak_dirty`` and
        ``tracker_highest_entry`` of ``tb/run.sh``, the ``bank`` run, and
        the ``tracker`` run, which makes entry 4 dirty on purpose
+   * - L1
+     - The port budgets of ``cmd_*`` and ``del_*`` counted from the ``clk``
+       pin in functional mode only. In shift mode the ports fell to the
+       budget from the mean register arrival (about 370 ps), and
+       ``cmd_ready``, launched at 134 ps on its early tap, missed output
+       hold by 102 to 115 ps whatever the placement.
+     - serious
+     - Both budgets count from the pin in both modes, since one clock tree
+       serves both. The top's constraints set the shift-mode delays against
+       ``clk`` without a reference pin.
+     - sign-off slack of the routed top in shift mode (run 11 on, met)
+   * - F1
+     - Flat timing met every path, but the shard's uniform 65/35 split was
+       overrun beyond its pins by up to 359 ps (chain ends, ``req_credit``)
+       and its zero hold margin on ``exp_data`` by 13 ps, so the shard was
+       signed off against budgets its parent does not keep.
+     - serious
+     - The shard's port delays are written port by port from the top's
+       measured shares with margin (``scripts/shard_port_budgets.py``, plan,
+       section Shard port budgets). Still open: after three attempts the
+       rebuilt top overran the new budgets by up to 54.9 ps, because its
+       flow spends the slack the shard leaves it.
+     - flat timing with the split check in both modes (run 13, failing, listed)
