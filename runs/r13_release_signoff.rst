@@ -45,5 +45,7 @@ port budgets only:
 
 ``make signoff`` therefore ended with ``make signoff: FAILED``. The release
 runs: ``signoff run signoff/twe_shard.toml --release`` gave SIGNOFF FAIL on
-mutants and record, as the release bars allow nothing open. The top's
-release run is in the closing state given in the README.
+mutants and record, and ``signoff run signoff/haar_twe.toml --release`` gave
+SIGNOFF FAIL on levels and record, with its other 28 checks passing, DRC
+included. The release bars allow nothing open, so both fail on what is
+pending.
