@@ -160,6 +160,35 @@ set_input_delay {*}$timebase_early -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$timebase_late -max [expr {$scan_outside_share * $timebase_period}] [get_ports {scan_out[9]}]
 set_output_delay {*}$timebase_early -min 0 [get_ports {scan_out[9]}]
 
+# Chain links
+#
+# Each shard's scan_out[0] to [2] run back over a short top wire into its own scan_in[1] to [3], so
+# that a top chain passes all four of the shard's chains.
+set link_outputs [get_pins {u_shard_*/scan_out[0] u_shard_*/scan_out[1] u_shard_*/scan_out[2]}]
+set link_inputs [get_pins {u_shard_*/scan_in[1] u_shard_*/scan_in[2] u_shard_*/scan_in[3]}]
+if {$mode eq "func"} {
+  # scan_en is held at 0 here, so no scan flop takes its scan input and the links carry nothing. Shift
+  # mode times them at the shift period, with the same hold check as this mode would make. The top
+  # bench asserts scan_en low in every cycle of every functional run (functional_scan_off).
+  set_false_path -through $link_outputs -through $link_inputs
+}
+if {$mode eq "flow"} {
+  # The links carry data only at the shift period, and the shard's budget views put a link's two
+  # ends more than a functional cycle apart, since the shard budgets each end on its own. Setup is
+  # bounded by the shift period, and hold stays, so that the flow repairs it.
+  set_max_delay -through $link_outputs -through $link_inputs $shift_period
+}
+
+# Shard pins in the flow
+#
+# The flow reads the shards through views whose pin arcs stand where the shard's port budgets put
+# them, from its mean register clock (scripts/shard_budget_views.py). Those times are the shard's
+# promise with its own variation inside, so the flow takes them without derate.
+if {$mode eq "flow"} {
+  set_timing_derate -early 1.0 -cell_delay [get_cells {u_shard_*}]
+  set_timing_derate -late 1.0 -cell_delay [get_cells {u_shard_*}]
+}
+
 # Test controls
 #
 # scan_en reaches flops and clock gates on both clocks. Its one delay, against clk, times the

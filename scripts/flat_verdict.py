@@ -7,7 +7,8 @@ import sys
 
 CLASSES = ("top_to_shard", "shard_to_top", "shard_to_shard")
 KEYS = ("session", "input", "top_clock", "top_parasitics", "clock_mean", "period_scale", "annotation", "unannotated",
-        "slack", "latency", "budget", "budget_used", "crossing", "untimed", "inside", "fail", "end")
+        "slack", "latency", "budget", "budget_used", "crossing", "untimed", "excepted", "excepted_timed", "inside",
+        "fail", "end")
 
 
 def fields(words, names):
@@ -26,7 +27,7 @@ def read_session(folder, mode, corner, problems):
     name = f"{mode}_{corner}"
     where = f"{mode}/{corner}"
     session = {"where": where, "slack": {}, "crossings": [], "inside": [], "latency": {}, "untimed": 0,
-               "parasitics": None, "clock": None, "scale": None, "ended": False}
+               "excepted": [], "parasitics": None, "clock": None, "scale": None, "ended": False}
 
     status_file = folder / f"{name}.status"
     if not status_file.exists():
@@ -111,8 +112,18 @@ def read_line(session, key, rest, problems):
         session["crossings"].append(crossing)
     elif key == "untimed":
         session["untimed"] += 1
-        if rest[-1] not in ("0", "1"):
-            problems.append(f"{where}: no {rest[3]} path through {rest[0]}/{rest[1]}, which is not constant")
+        values = fields(rest[4:], ("constant",))
+        exception = fields(rest[4:], ("exception",))["exception"] if "exception" in rest[4:] else "none"
+        if exception == "false_path":
+            session["excepted"].append(f"{rest[0]}/{rest[1]} {rest[3]}")
+        elif values["constant"] not in ("0", "1"):
+            problems.append(f"{where}: no {rest[3]} path through {rest[0]}/{rest[1]}, which is neither held constant "
+                            "nor listed as taken out by a false path")
+    elif key == "excepted":
+        session["excepted_ports"] = rest[2:]
+    elif key == "excepted_timed":
+        problems.append(f"{where}: {rest[0]}/{rest[1]} is listed as taken out by a false path, but a {rest[3]} "
+                        "path runs through it")
     elif key == "inside":
         values = fields(rest, ("slack", "start", "end"))
         session["inside"].append({"block": rest[0], "check": rest[1], "slack": float(values["slack"]),
@@ -157,6 +168,12 @@ def print_summary(sessions, alone):
             if session.get("budgets"):
                 print(f"shard budgets, {session['where']} (ps from the shard's mean clock arrival): "
                       f"{', '.join(session['budgets'])}")
+        for session in sessions:
+            if session["excepted"]:
+                ports = sorted({item.split()[0].split("/", 1)[1] for item in session["excepted"]})
+                shards = sorted({item.split("/")[0] for item in session["excepted"]})
+                print(f"excepted by a false path, {session['where']}: {len(session['excepted'])} checks at "
+                      f"{', '.join(ports)} of {len(shards)} shards")
         print()
         print("paths through the shard ports, by class: the worst slack and its port, and the worst")
         print("margins beyond the port and inside the shard against the shard's budgets (ps)")

@@ -6,6 +6,12 @@ budget that the shard used in the flat session less the margin that flat
 timing measured beyond the pin (setup), or the budget plus that margin
 (hold). The worst share over the eight shards, both corners and the bits of
 a bus, with a margin added, is the port's new budget in that mode.
+
+A chain link leaves a shard and comes back into one over a top wire, so the
+share measured beyond either end holds the other shard's own part of the
+path. Its two setup budgets are set as a pair instead, each half the cycle
+with the top's wire and the margin, so that a shard that meets one end
+leaves the other its assumption.
 """
 import argparse
 import math
@@ -62,8 +68,8 @@ def tcl_match(pattern, name):
 def read_session(folder, mode, corner, problems):
     where = f"{mode}/{corner}"
     path = folder / f"{mode}_{corner}.txt"
-    session = {"where": where, "mode": mode, "inputs": {}, "shards": [], "delays": {}, "used": {},
-               "crossings": [], "untimed": [], "ended": False}
+    session = {"where": where, "mode": mode, "inputs": {}, "shards": [], "mean": {}, "delays": {}, "used": {},
+               "crossings": [], "untimed": [], "period": None, "uncertainty": None, "ended": False}
     if not path.is_file():
         problems.append(f"{where}: no report {path}")
         return None
@@ -86,6 +92,11 @@ def read_session(folder, mode, corner, problems):
                 session["inputs"].setdefault(rest[0], []).append(rest[1])
             elif key == "latency":
                 session["shards"].append(rest[0])
+                session["mean"][rest[0]] = number(pairs(rest[1:], ("mean",))["mean"])
+            elif key == "budget" and rest[:1] == ["period"]:
+                values = pairs(rest, ("period", "setup_uncertainty"))
+                session["period"] = number(values["period"])
+                session["uncertainty"] = number(values["setup_uncertainty"])
             elif key == "budget" and rest[:1] == ["delay"]:
                 direction, side, pattern, value = rest[1:]
                 session["delays"].setdefault((direction, side), []).append((pattern, number(value)))
@@ -98,15 +109,18 @@ def read_session(folder, mode, corner, problems):
                 if direction not in ("input", "output") or check not in ("setup", "hold") or kind not in CLASSES:
                     raise ValueError(f"{direction} {check} {kind}")
                 session["crossings"].append({
-                    "shard": shard, "port": port, "direction": direction, "check": check,
+                    "shard": shard, "port": port, "direction": direction, "check": check, "class": kind,
                     "slack": number(values["slack"]), "outside": number(values["outside"]),
-                    "inside": number(values["inside"])})
+                    "inside": number(values["inside"]), "start": values["start"], "end": values["end"]})
             elif key == "untimed":
                 shard, port, direction, check = rest[:4]
                 values = pairs(rest[4:], ("constant",))
-                if values["constant"] not in ("0", "1"):
-                    problems.append(f"{where}: {shard}/{port} has no {check} path and is not constant")
-                session["untimed"].append({"shard": shard, "port": port, "direction": direction, "check": check})
+                excepted = values.get("exception", "none") == "false_path"
+                if values["constant"] not in ("0", "1") and not excepted:
+                    problems.append(f"{where}: {shard}/{port} has no {check} path and is neither held constant "
+                                    "nor listed as taken out by a false path")
+                session["untimed"].append({"shard": shard, "port": port, "direction": direction, "check": check,
+                                           "excepted": excepted})
             elif key == "fail":
                 problems.append(f"{where}: the session stopped: {' '.join(rest)}")
             elif key == "end":
@@ -151,6 +165,47 @@ def floor_step(value):
     return STEP * math.floor(round(value / STEP, 6))
 
 
+def link_budgets(sessions, problems):
+    """Setup budgets of the chain links, one value for both ends of a link, keyed by (mode, group, check).
+
+    A link's two ends are found as the output and input crossings of one path. The top's wire is the
+    time from the driver inside the first shard to the load inside the second, as flat timing reads
+    them. The two shards split what the cycle leaves beyond that wire and the margin, so each end's
+    budget is half of the cycle less the uncertainty, plus half of the wire and the margin.
+    """
+    worst = {}
+    for session in sessions:
+        ends = {}
+        for crossing in session["crossings"]:
+            if crossing["class"] == "shard_to_shard" and crossing["check"] == "setup" and "budget" in crossing:
+                ends.setdefault((crossing["start"], crossing["end"]), {})[crossing["direction"]] = crossing
+        for (start, end), found in sorted(ends.items()):
+            if set(found) != {"input", "output"}:
+                problems.append(f"{session['where']}: the link from {start} to {end} has only its "
+                                f"{' and '.join(found)} crossing")
+                continue
+            if session["period"] is None:
+                problems.append(f"{session['where']}: no budget period line for the link from {start} to {end}")
+                continue
+            out, into = found["output"], found["input"]
+            load = session["mean"][into["shard"]] + into["budget"] - into["outside"]
+            driver = session["period"] + session["mean"][out["shard"]] - session["uncertainty"] - out["budget"] \
+                - out["inside"]
+            key = (session["mode"], group_of(out["port"]), group_of(into["port"]))
+            if key not in worst or load - driver > worst[key]["wire"]:
+                worst[key] = {"wire": load - driver, "where": session["where"], "shard": out["shard"],
+                              "cycle": session["period"] - session["uncertainty"]}
+
+    budgets = {}
+    for (mode, out_group, in_group), link in worst.items():
+        value = ceil_step((link["cycle"] + link["wire"] + SETUP_MARGIN) / 2)
+        for group, other in ((out_group, in_group), (in_group, out_group)):
+            key = (mode, group, "setup")
+            if key not in budgets or value > budgets[key]["budget"]:
+                budgets[key] = dict(link, budget=value, other=other)
+    return budgets
+
+
 def derive(sessions, problems):
     """Measured shares and new budgets, keyed by (mode, group, check)."""
     ports = {}
@@ -181,9 +236,23 @@ def derive(sessions, problems):
     shares = {}
     used = {}
     constant = {}
+    kept = {}
     for session in sessions:
         for item in session["untimed"]:
-            constant.setdefault((session["mode"], item["port"]), set()).add(session["where"])
+            kind = "excepted" if item["excepted"] else "constant"
+            constant.setdefault((session["mode"], item["port"]), {}).setdefault(kind, set()).add(session["where"])
+            if not item["excepted"]:
+                continue
+            # A port that a false path of the top removes in this mode keeps the budget that the
+            # reports were judged by, so that the shard's own constraints there do not move.
+            side = "max" if item["check"] == "setup" else "min"
+            budget = used_budget(session, item["direction"], side, item["port"])
+            key = (session["mode"], group_of(item["port"]), item["check"])
+            if budget is None:
+                problems.append(f"{session['where']}: the budget of {item['port']} ({item['direction']} {side}) "
+                                "is not in the report")
+            elif kept.setdefault(key, budget) != budget:
+                problems.append(f"{session['where']}: {item['port']} was judged by {budget:g} and {kept[key]:g}")
         for crossing in session["crossings"]:
             check = crossing["check"]
             side = "max" if check == "setup" else "min"
@@ -214,12 +283,16 @@ def derive(sessions, problems):
                 problems.append(f"{session['where']}: {direction} {side} budgets used {sorted(values)} differ from "
                              f"those found for its ports {sorted(named)}")
 
-    # A port constant in one session of a mode is constant in all of them.
-    for (mode, port), where in constant.items():
+    # A port constant or excepted in one session of a mode is so in all of them.
+    for (mode, port), kinds in constant.items():
         timed = {s["where"] for s in sessions if s["mode"] == mode
                  and any(c["port"] == port for c in s["crossings"])}
-        if timed:
-            problems.append(f"{port} is constant in {sorted(where)} but timed in {sorted(timed)}")
+        for kind, where in kinds.items():
+            if timed:
+                problems.append(f"{port} is {kind} in {sorted(where)} but timed in {sorted(timed)}")
+        if len(kinds) > 1:
+            problems.append(f"{port} is constant in {sorted(kinds['constant'])} and excepted in "
+                            f"{sorted(kinds['excepted'])}")
 
     # A budget never loosens past the one the reports were judged by, so that the shard and the top,
     # each rebuilt against the other, settle instead of trading the same picoseconds back and forth.
@@ -230,6 +303,11 @@ def derive(sessions, problems):
         else:
             value = min(0.0, floor_step(worst["share"] - HOLD_MARGIN), used[(mode, group, check)])
         budgets[(mode, group, check)] = dict(worst, budget=value)
+    for key, value in kept.items():
+        budgets[key] = {"share": None, "where": None, "shard": None, "port": None, "budget": value}
+    for key, entry in link_budgets(sessions, problems).items():
+        if key in budgets and entry["budget"] > budgets[key]["budget"]:
+            budgets[key] = dict(budgets[key], budget=entry["budget"], link=entry)
 
     groups = {}
     for port, direction in ports.items():
@@ -292,6 +370,8 @@ def write_sdc(path, folder, groups, budgets, names):
              f"{' '.join(sorted(names.get('shard_spef', [])))}",
              f"# Setup budgets are the top's worst share plus {SETUP_MARGIN:g} ps, rounded up to {STEP:g} ps. Hold "
              f"budgets are its least share less {HOLD_MARGIN:g} ps, rounded down, and never above 0.",
+             "# Both ends of a chain link get one setup budget, half the cycle with the top's wire and "
+             f"{SETUP_MARGIN:g} ps.",
              "# Ports held by case analysis in a mode get 0 in that mode.",
              ""]
     for mode, test in (("shift", 'if {$mode eq "shift"} {'), ("func", "} else {")):
@@ -313,9 +393,21 @@ def write_sdc(path, folder, groups, budgets, names):
                     lines.append(f"  {command} {{*}}$late -max 0 {objects}")
                     lines.append(f"  {command} {{*}}$early -min 0 {objects}")
                     continue
-                lines.append(f"  # {group}: setup {setup['share']:.1f} ps at {setup['shard']}/{setup['port']} "
-                             f"({setup['where']}), hold {hold['share']:.1f} ps at {hold['shard']}/{hold['port']} "
-                             f"({hold['where']})")
+                if setup["share"] is None or hold["share"] is None:
+                    lines.append(f"  # {group}: no path at the top in this mode, where a false path removes it; "
+                                 "the budgets it was judged by are kept")
+                    lines.append(f"  {command} {{*}}$late -max {setup['budget']:g} {objects}")
+                    lines.append(f"  {command} {{*}}$early -min {hold['budget']:g} {objects}")
+                    continue
+                if "link" in setup:
+                    link = setup["link"]
+                    lines.append(f"  # {group}: setup as one end of the link with {link['other']}, whose top wire is "
+                                 f"{link['wire']:.1f} ps at {link['shard']} ({link['where']}), hold {hold['share']:.1f} "
+                                 f"ps at {hold['shard']}/{hold['port']} ({hold['where']})")
+                else:
+                    lines.append(f"  # {group}: setup {setup['share']:.1f} ps at {setup['shard']}/{setup['port']} "
+                                 f"({setup['where']}), hold {hold['share']:.1f} ps at {hold['shard']}/{hold['port']} "
+                                 f"({hold['where']})")
                 lines.append(f"  {command} {{*}}$late -max {setup['budget']:g} {objects}")
                 lines.append(f"  {command} {{*}}$early -min {hold['budget']:g} {objects}")
         lines.append("")
@@ -367,6 +459,9 @@ def print_table(sessions, groups, budgets):
             hold = budgets.get((mode, group, "hold"))
             if setup is None or hold is None:
                 print(f"{group:13} {mode:6} constant by case analysis, 0 and 0")
+                continue
+            if setup["share"] is None or hold["share"] is None:
+                print(f"{group:13} {mode:6} excepted at the top, {setup['budget']:g} and {hold['budget']:g} kept")
                 continue
             print(f"{group:13} {mode:6} {setup['share']:11.1f}  {setup['where']:10}  {setup['budget']:6g}  "
                   f"{least[(mode, group, 'setup')]:6.1f}   {hold['share']:10.1f}  {hold['where']:10}  "

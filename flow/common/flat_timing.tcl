@@ -403,14 +403,15 @@ foreach block $blocks {
 #
 # The shard's SDC is run in an interpreter of its own, in which the SDC
 # commands only record what they are given, so that the budgets come from
-# the committed file for this mode. The sign-off command's SDC procedures,
+# the given file for this mode. The sign-off command's SDC procedures,
 # which it sources, are left out, and at_mean_arrival and
 # at_corner_mean_arrival stand for the mean arrival measured above. Files
-# that the SDC sources from constraints/ run in the sandbox too, and any
-# other source stops it.
+# that the SDC sources from its own folder run in the sandbox too, and any
+# other source stops it, so that a trial copy of the shard's constraints
+# reads its own budgets.
 proc shard_budgets {sdc mode} {
   set sandbox [interp create]
-  $sandbox eval [list set ::constraints [file normalize constraints]]
+  $sandbox eval [list set ::constraints [file dirname [file normalize $sdc]]]
   $sandbox eval {
     namespace eval ::recorded {
       array set delays {}
@@ -563,8 +564,12 @@ proc crossing {shard pin direction check} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
   set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
   if {[llength $paths] == 0} {
-    note untimed $shard $port $direction $check constant [constant_value $pin]
+    set excepted [expr {$port in $::excepted_ports ? "false_path" : "none"}]
+    note untimed $shard $port $direction $check constant [constant_value $pin] exception $excepted
     return
+  }
+  if {$port in $::excepted_ports} {
+    note excepted_timed $shard $port $direction $check
   }
   set path [lindex $paths 0]
   set slack [get_property $path slack]
@@ -621,6 +626,12 @@ proc constant_value {pin} {
   set value [lindex [split [string trim $text] "\n"] 0 end]
   return [expr {$value in {0 1} ? $value : "none"}]
 }
+
+# Shard ports that the top's constraints take out of this mode by a false path (FLAT_EXCEPTED),
+# such as the chain links in functional mode. Such a port must have no path, and a port without
+# a path must be either listed here or held constant.
+set excepted_ports [expr {[info exists ::env(FLAT_EXCEPTED)] ? $::env(FLAT_EXCEPTED) : ""}]
+note excepted $mode [llength $excepted_ports] {*}$excepted_ports
 
 set worst_crossing {}
 set used {}

@@ -12,12 +12,17 @@ FLOORPLAN_SIZE := flow/haar_twe/floorplan.py
 FLOORPLAN_ARGS = --tcl $(BUILD)/haar_twe_plan.tcl
 
 # The shard is a black box here, read from the views of its routed layout
-# (LEF, Liberty at SS and FF, GDS), which make views writes
+# (LEF, Liberty at SS and FF, GDS), which make views writes. The flow times it
+# through views of its own, in which every pin arc stands where the shard's port
+# budgets put it (budget-views below), so that the top spends only its share at
+# the shard pins. Sign-off reads the real views.
 SHARD_VIEWS ?= build/views/twe_shard
+SHARD_RESULTS ?= build/flow_shard/orfs/results/asap7/twe_shard/base
+SHARD_BUDGET_VIEWS := $(abspath $(BUILD)/shard_budget)
 MACROS := twe_shard
 MACRO_LEFS := $(abspath $(SHARD_VIEWS)/twe_shard.lef)
-MACRO_LIBS := $(abspath $(SHARD_VIEWS)/twe_shard_SS.lib)
-SHARD_FAST_LIB := $(abspath $(SHARD_VIEWS)/twe_shard_FF.lib)
+MACRO_LIBS := $(SHARD_BUDGET_VIEWS)/twe_shard_SS.lib
+SHARD_FAST_LIB := $(SHARD_BUDGET_VIEWS)/twe_shard_FF.lib
 SHARD_GDS ?= $(SHARD_VIEWS)/twe_shard.gds
 BLACKBOXES := twe_shard
 
@@ -40,6 +45,75 @@ include tools/flow.mk
 
 ORFS += SHARD_LEF=$(firstword $(MACRO_LEFS)) SHARD_LIB=$(firstword $(MACRO_LIBS)) SHARD_FAST_LIB=$(SHARD_FAST_LIB) \
   SHARD_GDS=$(abspath $(SHARD_GDS))
+
+# Budget views of the shard, one corner a session: the routed shard timed as its
+# real views were written, then each real view with its pin arcs moved to the budgets
+SHARD_BUDGET_INPUTS := $(SHARD_RESULTS)/6_final.odb $(SHARD_RESULTS)/6_final.spef constraints/twe_shard.sdc \
+  constraints/twe_shard_ports.sdc constraints/corner_reference.tcl flow/haar_twe/shard_budget_timing.tcl \
+  scripts/shard_budget_views.py $(PLATFORM_RECORD)
+SHARD_KIT_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeram7_256x32 fakeram7_64x21,$(LIB_DIR)/$(macro).lib)
+SHARD_CORNER_LIBS_SS = $(SLOW_CELL_LIBS) $(SHARD_KIT_LIBS)
+SHARD_CORNER_LIBS_FF = $(FAST_CELL_LIBS) $(SHARD_KIT_LIBS)
+
+$(SHARD_BUDGET_VIEWS)/twe_shard_%.lib: $(SHARD_VIEWS)/twe_shard_%.lib $(SHARD_BUDGET_INPUTS)
+	mkdir -p $(SHARD_BUDGET_VIEWS)
+	BUDGET_LIBS="$(SHARD_CORNER_LIBS_$*)" BUDGET_DB=$(SHARD_RESULTS)/6_final.odb BUDGET_SPEF=$(SHARD_RESULTS)/6_final.spef \
+	BUDGET_SDC=constraints/twe_shard.sdc BUDGET_CORNER=$* BUDGET_REPORT=$(SHARD_BUDGET_VIEWS)/timing_$*.txt \
+	BUDGET_MODE_SDC=$(SHARD_BUDGET_VIEWS)/twe_shard_func_$*.sdc \
+	$(PNR_RUN) flow/haar_twe/shard_budget_timing.tcl > $(SHARD_BUDGET_VIEWS)/timing_$*.log 2>&1 \
+	  || (tail -20 $(SHARD_BUDGET_VIEWS)/timing_$*.log; exit 1)
+	$(PYTHON) scripts/shard_budget_views.py --lib $< --report $(SHARD_BUDGET_VIEWS)/timing_$*.txt \
+	  --sdc $(SHARD_BUDGET_VIEWS)/twe_shard_func_$*.sdc --output $@ > $(SHARD_BUDGET_VIEWS)/views_$*.txt \
+	  || (cat $(SHARD_BUDGET_VIEWS)/views_$*.txt; exit 1)
+	head -1 $(SHARD_BUDGET_VIEWS)/views_$*.txt
+
+.PHONY: budget-views budget-views-faults
+budget-views: $(MACRO_LIBS) $(SHARD_FAST_LIB)
+
+# The view script must fail on faulty copies of its inputs at SS, each with its own message:
+#   truncated        the session report without its last line
+#   missing_budget   the constraints without the delays of init_done
+#   unknown_table    a table template of the view whose second variable is not a slew or a load
+#   unbudgeted_arc   the session report without the port tick, which has arcs in the view
+BUDGET_FAULTS := $(SHARD_BUDGET_VIEWS)/faults
+BUDGET_FAULT_REASONS := truncated:"ends before its last line" missing_budget:"no budget for init_done" \
+  unknown_table:"not a data slew or load" unbudgeted_arc:"tick has arcs in the view and no budget"
+
+budget-views-faults: $(MACRO_LIBS)
+	@rm -rf $(BUDGET_FAULTS)
+	@missed=0; \
+	for entry in clean truncated missing_budget unknown_table unbudgeted_arc; do \
+	  folder=$(BUDGET_FAULTS)/$$entry; \
+	  mkdir -p $$folder; \
+	  cp $(SHARD_BUDGET_VIEWS)/timing_SS.txt $$folder/timing.txt; \
+	  cp $(SHARD_BUDGET_VIEWS)/twe_shard_func_SS.sdc $$folder/func.sdc; \
+	  cp $(SHARD_VIEWS)/twe_shard_SS.lib $$folder/real.lib; \
+	  case $$entry in \
+	    truncated) sed -i '$$d' $$folder/timing.txt ;; \
+	    missing_budget) sed -i '/^set_output_delay .*\[get_ports {init_done}\]$$/d' $$folder/func.sdc ;; \
+	    unknown_table) sed -i '0,/variable_2 : total_output_net_capacitance;/s//variable_2 : output_net_length;/' \
+	      $$folder/real.lib ;; \
+	    unbudgeted_arc) sed -i '/^budget port tick /d' $$folder/timing.txt ;; \
+	  esac; \
+	  $(PYTHON) scripts/shard_budget_views.py --lib $$folder/real.lib --report $$folder/timing.txt \
+	    --sdc $$folder/func.sdc --output $$folder/budget.lib > $$folder/log 2>&1; \
+	  status=$$?; \
+	  if [ $$entry = clean ]; then \
+	    if [ $$status -ne 0 ]; then echo "budget views faults: the clean copies fail"; cat $$folder/log; missed=1; fi; \
+	    continue; \
+	  fi; \
+	  reason=$$(for pair in $(BUDGET_FAULT_REASONS); do case $$pair in $$entry:*) echo "$${pair#*:}" ;; esac; done); \
+	  if [ $$status -eq 0 ]; then \
+	    echo "budget views faults: MISSED $$entry, the script passed"; missed=1; \
+	  elif grep -q "FAIL .*$$reason" $$folder/log; then \
+	    echo "budget views faults: caught $$entry"; sed 's/^/    /' $$folder/log; \
+	  else \
+	    echo "budget views faults: MISSED $$entry, no failure naming \"$$reason\""; cat $$folder/log; missed=1; \
+	  fi; \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "PASS budget views faults: every planted fault caught"; \
+	else echo "FAIL budget views faults: a planted fault was missed"; fi; \
+	exit $$missed
 
 # A DEF beside every stage's database
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \

@@ -24,6 +24,12 @@ FLAT_SHARDS ?= u_shard_0 u_shard_1 u_shard_2 u_shard_3 u_shard_4 u_shard_5 u_sha
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast
 FLAT_PERIOD_SCALE ?= 1
+
+# Shard ports that the top's constraints take out of a mode by a false path: the chain links in
+# functional mode. Flat timing fails where such a port keeps a path, or another port has none
+# and is not held constant.
+FLAT_EXCEPTED_func := scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2]
+FLAT_EXCEPTED_shift :=
 FLAT_SHARD_SDC := constraints/twe_shard.sdc
 FLAT_SHARD_MACROS := fakeram_256x64 fakeram7_256x34 fakeram7_256x32 fakeram7_64x21
 FLAT_MACRO_LIBS := $(foreach macro,$(FLAT_SHARD_MACROS),$(LIB_DIR)/$(macro).lib)
@@ -45,10 +51,12 @@ for mode in $(FLAT_MODES); do \
     case $$corner in slow) libs="$(FLAT_LIBS_slow)"; slew=$(FLAT_IDEAL_CLOCK_SLEW_slow) ;; \
                      fast) libs="$(FLAT_LIBS_fast)"; slew=$(FLAT_IDEAL_CLOCK_SLEW_fast) ;; \
                      *) echo "FAIL flat timing: unknown corner $$corner"; exit 1 ;; esac; \
+    case $$mode in func) excepted="$(FLAT_EXCEPTED_func)" ;; shift) excepted="$(FLAT_EXCEPTED_shift)" ;; \
+                   *) echo "FAIL flat timing: unknown mode $$mode"; exit 1 ;; esac; \
     name=$(1)/$${mode}_$$corner; \
     rm -f $$name.txt $$name.rpt $$name.log $$name.status; \
     echo "flat timing: $$mode at $$corner"; \
-    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_IDEAL_CLOCK_SLEW=$$slew \
+    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_IDEAL_CLOCK_SLEW=$$slew FLAT_EXCEPTED="$$excepted" \
     FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(3) FLAT_TOP_PARASITICS=$(4) FLAT_TOP_TREE=$(5) \
     FLAT_SHARD_NETLIST=$(FLAT_SHARD_NETLIST) FLAT_SHARD_SPEF=$(6) FLAT_SHARDS="$(FLAT_SHARDS)" \
     FLAT_TOP_SDC=$(SDC_FILE) FLAT_SHARD_SDC=$(FLAT_SHARD_SDC) FLAT_ALONE=$(FLAT_ALONE) \
@@ -94,9 +102,13 @@ flat-timing-alone:
 #   unannotated    a copy of the shard SPEF without one net that has loads
 #   tight_clock    every clock period scaled by 0.8, which takes 222 ps from the shards' own
 #                  paths at 900 MHz, more than their margin
+#   unlisted_link  no port listed as taken out of functional mode, so the chain links have no
+#                  path and no reason
+#   listed_timed   scan_in[0] listed with the links, though it keeps its paths
 FLAT_FAULTS := $(FLAT_BUILD)/faults
 FLAT_FAULT_REASONS := missing_spef:"input shard_spef missing" unannotated:"loaded nets without parasitics" \
-  tight_clock:"setup inside"
+  tight_clock:"setup inside" unlisted_link:"neither held constant nor listed" \
+  listed_timed:"listed as taken out by a false path"
 
 flat-timing-faults: SHELL := /bin/bash
 flat-timing-faults: $(FLAT_ESTIMATED).spef
@@ -104,16 +116,19 @@ flat-timing-faults: $(FLAT_ESTIMATED).spef
 	@awk '/^\*D_NET / && !done { cut = 1; done = 1 } cut && /^\*END/ { cut = 0; next } !cut' \
 	  $(FLAT_SHARD_SPEF) > $(FLAT_FAULTS)/unannotated.spef
 	@missed=0; \
-	for entry in clean missing_spef unannotated tight_clock; do \
+	for entry in clean missing_spef unannotated tight_clock unlisted_link listed_timed; do \
+	  spef=$(FLAT_SHARD_SPEF); scale=1; excepted="$(FLAT_EXCEPTED_func)"; \
 	  case $$entry in \
-	    clean) spef=$(FLAT_SHARD_SPEF); scale=1 ;; \
-	    missing_spef) spef=$(FLAT_FAULTS)/missing.spef; scale=1 ;; \
-	    unannotated) spef=$(FLAT_FAULTS)/unannotated.spef; scale=1 ;; \
-	    tight_clock) spef=$(FLAT_SHARD_SPEF); scale=0.8 ;; \
+	    missing_spef) spef=$(FLAT_FAULTS)/missing.spef ;; \
+	    unannotated) spef=$(FLAT_FAULTS)/unannotated.spef ;; \
+	    tight_clock) scale=0.8 ;; \
+	    unlisted_link) excepted="" ;; \
+	    listed_timed) excepted="$(FLAT_EXCEPTED_func) scan_in[0]" ;; \
 	  esac; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(FLAT_TIMING_MK) \
 	    flat-timing-estimate FLAT_MODES=func FLAT_CORNERS=slow FLAT_BUILD=$(FLAT_BUILD) FLAT_ESTIMATE_DIR=$(FLAT_FAULTS)/$$entry \
 	    FLAT_SHARD_SPEF=$$spef FLAT_PERIOD_SCALE=$$scale FLAT_TOP_DB=$(FLAT_TOP_DB) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
+	    FLAT_EXCEPTED_func="$$excepted" \
 	    FLAT_TOP_TREE=$(FLAT_TOP_TREE) > $(FLAT_FAULTS)/$$entry.log 2>&1; \
 	  status=$$?; \
 	  if [ $$entry = clean ]; then continue; fi; \
