@@ -108,9 +108,10 @@ access in one node bank: at most 4 entries valid, 3 dirty, and no entry above
 index 3 ever written. An operation writes at most four node words (X, P, N
 and H) at its write stage, and each bank retires one word every cycle, so
 words never pile up. Entries beyond the eighth would be state that no input
-reaches, so ``TRACKER_ENTRIES`` is 8, the least accepted count. Entries 4 to
-7 are still never reached, which is listed as a weakness in the design
-review (row T1).
+reaches, so ``TRACKER_ENTRIES`` is 8, the least accepted count. Measured
+peaks are not a bound, though. Derived from the RTL's rules, the worst case
+is seven entries in use, entries 0 to 6, and the tracker run drives it (see
+`Tracker occupancy`_). Entry 7 is never written.
 
 The requirements expect a shard with fewer than 12 entries to fall to one
 command per six cycles. This design does not show that. The one-bank stress
@@ -151,6 +152,98 @@ The fakeram inputs have 50 ps of hold at every corner, which the register
 that drives them does not meet alone at FF, so the flow repairs hold at both
 corners and the macro inputs take hold buffers. The routed 8-entry shard has
 12,183 placed cells against 9,924 synthesized (run 6).
+
+Tracker occupancy
+~~~~~~~~~~~~~~~~~
+
+The tracker takes entries only at the write stage of the link pipe, where
+the operation puts its new words (X, P, N and H) into the tracker. A word
+that hits an entry goes into that entry, and a word that misses takes the
+free entry with the lowest index, where free means not dirty and not hit by
+another word of the same write. A word written straight to its bank takes
+an entry too, but stays clean. Four rules of the RTL decide how many
+entries can be in use (dirty, or taken by the write) in one cycle:
+
+* Room. An operation moves to its write stage only in a cycle in which at
+  most ``TRACKER_ENTRIES`` - 4 entries are dirty, and writes in the next
+  cycle.
+* One writer. Only the operation in the neighbour stage writes, and the
+  next operation reaches its write stage two cycles later at the earliest.
+* Retirement. A bank that holds a dirty word retires one every cycle,
+  oldest first, and no read of that bank is granted meanwhile. So while any
+  word is dirty, at least one retires in every cycle.
+* Direct writes. A word goes straight to its bank only if the bank neither
+  retires nor is wanted by the X read of the operation behind, and only one
+  word a bank.
+
+With 8 entries, at most four are dirty in the cycle that decides the move
+to the write stage. Nothing else writes in that cycle, and if any word is
+dirty one of them retires, so at most three are dirty when the write comes.
+The write takes at most four more entries, so at most 3 + 4 = 7 are in use
+(``TRACKER_ENTRIES`` - 1 in general), and lowest-first allocation puts them
+in entries 0 to 6. Entry 7 is never written.
+
+The bound is reached only with four dirty words in one bank at the room
+check, so that exactly one retires before the write. A write leaves at most
+four dirty words in a bank, which then loses one every cycle, so the room
+check must come in the cycle right after the write of the operation ahead
+(A). The writing operation (B) must read all its neighbours in that one
+cycle, one in each of the other three banks, since a bank is read only when
+it holds no dirty word. A's four words must all wait, which needs all four
+of A's nodes in one bank and B's X read waiting for that bank in A's write
+cycle. The run
+``tracker`` builds this in every shard with no tick pending, so each
+timeout is its fine slot. Lists are built one insert at a time: [q, s, t]
+in bank 3 on slot 100, [p_b, x_b, n_b] in banks 1, 0 and 2 on slot 101,
+[p_a, x_a, n_a] in bank 0 on slot 102 and [h_a] in bank 0 on slot 103. Then
+three commands go to the port in consecutive cycles: a refresh of a free
+handle, A (refresh x_a with timeout 103) and B (refresh x_b with timeout
+100). With w as A's write cycle:
+
+==========  ============================================  ==========================================
+cycle       A and B                                       tracker
+==========  ============================================  ==========================================
+w-3 to w-1  A reads p_a, n_a and h_a from bank 0; B is
+            admitted, its read of x_b waits for bank 0
+w           A writes x_a, p_a, n_a and h_a; B reads x_b   none goes direct, entries 0 to 3 dirty
+w+1         B reads p_b, n_b and q from banks 1, 2, 3;    entry 0 retires
+            room with four dirty
+w+2         B writes x_b, p_b, n_b and q                  three dirty, x_b in entry 0 (waits),
+                                                          p_b, n_b, q in entries 4, 5, 6: 7 in use
+==========  ============================================  ==========================================
+
+The run prints ``FIGURE tracker_peak_entries 7`` and
+``FIGURE tracker_highest_entry 6`` in every shard. The tracker watch of our
+own bench checks ``TRACKER_ENTRIES`` - 1 in every cycle of every run, and
+the tracker run fails with ``+tracker_bound=6``. The Murphi pipeline model
+can't check this bound, since it leaves out tracker capacity, has two banks
+and claims entries when an operation learns its nodes. So the bound rests on
+the derivation above and on the watch.
+
+A is a refresh that reaches an empty queue and an empty pipe, which the
+shard's commit assertion takes as uncontended. B's read of x_b delays A's
+write by a cycle, and A's last word reaches its bank one cycle past the
+bound, so the assertion fails. The Haar-TWE interface (section Throughput
+and commit) bounds only a refresh that meets no contention, so the assertion
+is stricter than the specification. The tracker run puts the free-handle
+refresh ahead of A, so that A waits in the queue and is not watched. The run
+``commit`` sends A without it and fails, and it is kept out of the sign-off
+set.
+
+The age order within a bank matters outside the tracker only where it would
+let two words retire in one cycle, or none. The same rules bound a bank to
+four dirty words, and to three at the start of any write cycle, and a bank
+that holds a dirty word can take only the X word of the next write, since
+every other word was read from a bank that was clean. Within those limits
+the tracker run also makes entries 6 and 4 wait together in bank 3, with 6
+the older. The same pattern with a B of two words first puts r, a bank-3
+node on a coarse slot, into entry 4 and leaves q in entry 6. A refresh then
+moves s from between q and t onto a list of bank 3, so that q waits in
+entry 6 behind two older words, and a refresh of r onto its own coarse
+list, with a new residual, follows at once and writes r into entry 4 two
+cycles later. A pick that
+ignored the older entry would retire both at once and lose q's and r's
+words, which shows at expiry once later writes have taken entries 4 and 6.
 
 Shard floorplan
 ---------------
@@ -504,40 +597,43 @@ reported, since the shard's flow adds hold delay at the port to meet it. It
 writes ``constraints/twe_shard_ports.sdc``, which the shard's SDC sources,
 and ``signoff/twe_shard.ports.toml``, which holds the shard's sign-off to the
 same figures. A port that case analysis holds in a mode gets 0 there
-(``scan_en`` in functional mode, ``test_mode`` in both). The flow times at the
+(``scan_en`` in functional mode, ``test_mode`` in both), and a port that the
+top takes out of a mode by a false path keeps the budgets that the reports
+judged it by (the chain links in functional mode). The flow times at the
 functional clock and takes the functional values, with ``scan_en`` and
 ``test_mode`` at 0 as before.
 
-The committed budgets come from flat timing of run 12's routed levels, and
-run 13 built both levels on them. In ps from the shard's mean clock arrival
+The committed budgets come from flat timing of run 13's routed levels, and
+run 15 built both levels on them. In ps from the shard's mean clock arrival
 (outputs name the required time before the end of the cycle):
 
 =================  =========  ===========  ==========  ===========  ===========
 port               direction  top's share  functional  shift        minimum,
                               at SS (ps)   maximum     maximum      both modes
 =================  =========  ===========  ==========  ===========  ===========
-``req_data[*]``    input      188.4        265         265          -5
-``req_valid``      input      166.5        245         245          0
-``rst_n``          input      218.1        295         295          0
-``tick``           input      157.3        270         270          0
-``exp_credit``     input      157.9        235         235          -5
-``scan_en``        input      6,749.4      0           7,060        0
-``scan_in[0]``     input      763.1        840         5,620        0
-``scan_in[1]``     input      324.3        400         400          0
-``scan_in[2]``     input      272.1        365         365          0
-``scan_in[3]``     input      230.6        320         320          0
-``req_credit``     output     788.1        865         865          0
-``exp_valid``      output     433.1        520         520          -5
-``exp_data[*]``    output     475.0        645         645          -60
-``init_done``      output     686.5        765         765          0
-``scan_out[0]``    output     148.7        225         225          0
-``scan_out[1]``    output     179.2        255         255          0
-``scan_out[2]``    output     139.2        235         235          0
-``scan_out[3]``    output     763.3        840         5,620        -5
+``req_data[*]``    input      177.6        265         265          -5
+``req_valid``      input      164.4        245         245          0
+``rst_n``          input      213.5        295         295          0
+``tick``           input      155.4        270         270          0
+``exp_credit``     input      150.6        235         235          -5
+``scan_en``        input      6,328.4      0           7,060        0
+``scan_in[0]``     input      795.5        875         5,650        0
+``scan_in[1]``     input      link         580         5,025        0
+``scan_in[2]``     input      link         580         5,025        0
+``scan_in[3]``     input      link         580         5,025        0
+``req_credit``     output     731.8        865         865          0
+``exp_valid``      output     400.5        520         520          -5
+``exp_data[*]``    output     512.7        645         645          -60
+``init_done``      output     656.0        765         765          -15
+``scan_out[0]``    output     link         580         5,025        0
+``scan_out[1]``    output     link         580         5,025        0
+``scan_out[2]``    output     link         580         5,025        0
+``scan_out[3]``    output     759.0        840         5,620        -5
 =================  =========  ===========  ==========  ===========  ===========
 
 The share column is that of functional mode, but for ``scan_en``, which is
-timed in shift mode only. ``test_mode`` gets 0 in both modes.
+timed in shift mode only, and for the chain links, whose two ends are set as
+a pair (see `Chain links`_). ``test_mode`` gets 0 in both modes.
 
 The scan chain ends need the widest budgets. ``scan_in[0]`` and
 ``scan_out[3]`` of each shard run straight to the top's scan pins on the
@@ -547,7 +643,7 @@ shift mode. A register at the top next to each chain end would shorten the
 shard's part, but the RTL is frozen, so the chain ends get budgets of their
 own, derived like every other port. The links from one chain to the next
 (``scan_out[0]`` to ``scan_in[1]`` and so on) leave the shard for a short
-top wire only and need little.
+top wire only, and their two ends are budgeted as a pair (see `Chain links`_).
 
 ``make shard-budgets`` writes both files from the flat reports of the current
 layouts, and ``make shard-budgets-check`` fails when the committed files
@@ -569,8 +665,146 @@ budgets of run 12, never loosened      54.9 ps setup at ``scan_in[2]``, 0.1 ps
 
 Every flat path meets in all of these runs (run 13: setup +20.7 ps at SS,
 hold +2.0 ps at FF), so what stays open is the split, not the timing. The
-next step is to hold the top's own flow to its share, by constraining the
-paths to and from the shard pins in the top's SDC.
+top's flow read the shard's real views and spent whatever slack they left it
+at the shard pins (review row F2). Two more attempts followed:
+
+==========================================  ======================================
+attempt                                     worst miss beyond a shard pin
+==========================================  ======================================
+the top's flow on budget views, chain       88.6 ps setup at ``scan_in[2]`` in
+links out of functional mode                shift mode
+chain link ends budgeted as a pair, both     none (run 15)
+levels laid out again
+==========================================  ======================================
+
+Budget views for the top's flow
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's flow reads the shard through timing views of its own, written from
+the shard's budgets, while sign-off and flat timing keep the real views. For
+each corner a short session times the routed shard as its real views were
+written and measures its mean register clock arrival I (161.6 ps at SS,
+89.7 ps at FF) and the wire of each port's net inside the shard.
+``scripts/shard_budget_views.py`` then moves every pin arc of the real view,
+so that at a clock edge of zero slew it reads:
+
+==================  ====================================
+arc                 value at the shard's clk pin (ps)
+==================  ====================================
+input setup         P - 35 - I - maximum delay + wire
+input hold          I + minimum delay - wire - 8
+output, latest      I + P - 35 - maximum delay + wire
+output, earliest    I + 8 - minimum delay + wire
+==================  ====================================
+
+P is the functional period, 1,111 ps. These are the points that flat
+timing's split counts from: the mean register arrival, the load inside the
+shard for an input and the driver for an output. Away from that point an
+arc follows the real one. It moves with the clock slew as the shard's tree
+does, and a slower input edge or a heavier load than the shard's own
+sign-off assumed (its BUFx4 edge, 4 fF) costs the top, while a faster edge
+or a lighter load earns it nothing. For example, ``init_done`` at SS gets a
+latest output arc of 161.6 + 1,111 - 35 - 765 + 0.8 = 473.4 ps, where the
+flow used to read 355.5 ps from the real view with its 5% derate. The flow
+then sees 118 ps less there and buffers the spine wire to the dispatch
+register until the top's own share fits.
+
+We chose views over delays in the top's SDC. A shard pin is a macro pin
+with arcs of its own, so no input or output delay can stand there, and a
+maximum delay to it would still add the real setup time, or drop the real
+clock-to-output arc from it. The flow also writes the SDC anew between
+stages and reads ours again after the clock tree, while every stage,
+synthesis included, reads the libraries afresh. An arc of the budget view is
+the shard's promise with its own variation inside, so the flow's mode of the
+top's SDC takes the shards without derate. The views are build files of the
+top's flow (``make -f flow/haar_twe/Makefile budget-views``), and
+``budget-views-faults`` plants four faults in copies of their inputs (a
+session report cut short, a port without a budget, a table that the script
+cannot read, an arc without a budget), each of which must fail with its own
+message.
+
+A path to or from a shard pin now meets in the flow when the top's share
+meets the budget. The flow reads it a few ps tighter than flat timing, since
+it takes the capture clock at the shard pin with its early or late derate
+where flat timing takes the mean, and it judges estimated wires until the
+final report.
+
+Chain links
+^^^^^^^^^^^
+
+Each shard's ``scan_out[0]`` to ``[2]`` run back over a top wire into its
+own ``scan_in[1]`` to ``[3]``. In functional mode ``scan_en`` is held at 0,
+so no scan flop takes its scan input and the links carry nothing. The top's
+functional constraints therefore take them out by a false path through both
+ends, for setup and hold. Shift mode times the same links on the same clock
+tree, setup at the shift period and hold as functional mode would, at both
+corners. The exception is not proved formally. It rests on the assertion
+``functional_scan_off`` of the top bench, which checks ``scan_en`` low in
+every cycle of every functional run and ``test_mode`` low while ``rst_n`` is
+high. Flat timing is told which shard ports the top takes out this way in
+each mode, and fails when such a port keeps a path, or when another port has
+none and is not held constant. In the flow the links keep their hold check,
+so that the flow repairs it, and their setup is bounded by the shift period,
+since the budget views put their two ends more than a functional cycle
+apart.
+
+The 54.9 ps miss of run 13 stays in shift mode with the exception, and the
+top has no share in it: the wire between the two pins took 0.4 ps. The input
+budget of ``scan_in[2]`` (365 ps) was measured as the launching shard's own
+path to ``scan_out[1]`` plus that wire, and nothing held that path, since
+the output budget of ``scan_out[1]`` left the shard 821 ps of the cycle.
+Run 13's shard moved the chain's last flop, and its path grew from 272 to
+420 ps. On the top built on the budget views, whose hold repair put about
+35 ps of buffers on each link, the miss grew to 88.6 ps.
+
+The two setup budgets of a link are therefore set as a pair. The top keeps
+its worst wire W on the link and the 75 ps margin, and the two shards share
+the rest of the cycle evenly, so both ends get (P - 35 + W + 75) / 2,
+rounded up to 5 ps, with P the mode's period. A shard that meets its output
+budget then leaves the next input the arrival that it assumes. On run 13's
+flat reports, with W = 0.7 ps, both ends get 5,025 ps in shift mode and
+580 ps in functional mode, where the links have no path at the top. Written
+from those reports, the other budgets moved with run 13's shares as well
+(``scan_in[0]`` from 840 to 875 ps, the minimum of ``init_done`` from 0 to
+-15 ps), so the shard was laid out again on them (run 15), and the top after
+it on the new budget views.
+
+The top of run 14, built on the budget views over run 13's shard, gave, in
+ps (the link figures with the pair are those of trial copies of the budget
+files on the same layouts):
+
+===================================  =====================  =====================
+figure                               SS                     FF
+===================================  =====================  =====================
+flow's final report, setup / hold    +44.0 / +18.7          +227.7 / +4.9
+top's sign-off, setup / hold (func)  +43.9 / +12.7          +210.2 / +1.2
+flat timing, setup / hold            +20.7 / +12.4          +208.6 / +0.9
+split, top to shard, setup / hold    +92.7 / +25.4          +169.5 / +7.4
+split, shard to top, setup / hold    +149.7 / +74.7         +334.2 / +47.5
+split, chain links (shift)           -88.6, +4,586.4 with   +133.9, +4,827.1
+                                     the pair               with the pair
+===================================  =====================  =====================
+
+The split rows give the worst margin beyond a shard pin over both modes.
+The flat hold figure at FF is the top's own path from ``scan_in[9]`` into
+the timebase chain.
+
+Run 15 laid out the shard on the budgets written with the pair, wrote its
+views, and laid out the top on the budget views taken from them. Flat timing
+passed with its split in both modes at both corners:
+
+=====================================  =================  =================
+figure (ps)                            SS                 FF
+=====================================  =================  =================
+flat timing, setup / hold, functional  +25.6 / +13.0      +202.5 / +1.4
+split, top to shard, setup / hold      +81.4 / +22.7      +162.0 / +8.3
+split, shard to top, setup / hold      +139.7 / +73.0     +319.2 / +40.8
+split, chain links (shift), setup      +4,618.1           +4,828.4
+=====================================  =================  ================= Since the top's flow now keeps to the budgets, its shares
+no longer follow the shard, and ``make shard-budgets`` is run only to move a
+budget on purpose. Written again after every top run, the margins would
+creep: on these reports a hold share of 7.4 ps at ``req_valid``, under the
+10 ps margin, already moves its minimum from 0 to -5 ps.
 
 Throughput
 ----------

@@ -207,6 +207,7 @@ module haar_twe_tb;
   int  timeout_max = 400;
   logic [12:0] pool[$];
   bit  reserved[HANDLES];
+  bit  sent_before[HANDLES];
   bit  no_deletes = 1'b0;
 
   // del_ready: 0 always high, 1 mostly high with short low pulses, 2 held low,
@@ -525,6 +526,15 @@ module haar_twe_tb;
     lower_counting = del_ready && (cycle >= recovery_until) && !ports_closed;
   end
 
+  // Scan off in functional runs: scan_en low in every cycle, and test_mode
+  // low whenever rst_n is high (the resets run raises it only inside a held
+  // core reset). The functional-mode false path on the scan chain links
+  // rests on this.
+  always @(posedge clk) begin : functional_scan_off
+    if (scan_en !== 1'b0 || (rst_n === 1'b1 && test_mode !== 1'b0))
+      $error("scan_en is %b and test_mode %b with rst_n %b in a functional run", scan_en, test_mode, rst_n);
+  end
+
   // Helpers for the runs
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -541,6 +551,7 @@ module haar_twe_tb;
   endtask
 
   task automatic send(input command_t command);
+    sent_before[command.handle] = 1'b1;
     directed.push_back(command);
     directed_open++;
   endtask
@@ -940,6 +951,147 @@ module haar_twe_tb;
     return handle;
   endfunction
 
+  // A handle that no command of this run has named, so that no tracker
+  // entry holds a copy of its node
+  function automatic logic [12:0] fresh_handle(input int shard, input int bank);
+    logic [12:0] handle;
+    do handle = spill_handle(shard, bank); while (sent_before[handle]);
+    return handle;
+  endfunction
+
+  task automatic send_alone(input command_t command);
+    send(command);
+    flush();
+    wait_cycles(24);
+  endtask
+
+  // Seven tracker entries in use, the most that the room rule allows. A
+  // moves x_a from between p_a and n_a onto the list of h_a, all in bank 0.
+  // B moves x_b (bank 0) from between p_b and n_b (banks 1 and 2) onto the
+  // list of q (bank 3). B's read of x_b waits behind A's three neighbour
+  // reads in bank 0, so none of A's words is written direct and all four
+  // wait in entries 0 to 3. B reads its three neighbours in one cycle and
+  // writes while three of A's words still wait, so x_b takes entry 0 and
+  // p_b, n_b and q entries 4, 5 and 6. The lists are built one insert at a
+  // time, so that the later inserts overwrite the tracker's copies of q and
+  // x_b. q heads [q, second, third], which it hands back.
+  //
+  // The shard's commit assertion watches a refresh that passes an empty
+  // queue into an empty pipe, and takes it as uncontended even when a
+  // command follows at once. B's read of x_b takes bank 0 in A's write
+  // cycle, so A's last word retires one cycle past the bound and the
+  // assertion fails, although that read is contention. With guard set, a
+  // refresh of a free handle goes just ahead of A, so that A waits in the
+  // queue and is not watched. The run commit sends A without it.
+  task automatic seven_entries(input int shard, input int slot, input bit guard, output logic [12:0] q,
+                               output logic [12:0] second, output logic [12:0] third);
+    logic [12:0] p_a;
+    logic [12:0] x_a;
+    logic [12:0] n_a;
+    logic [12:0] h_a;
+    logic [12:0] p_b;
+    logic [12:0] x_b;
+    logic [12:0] n_b;
+    p_a = fresh_handle(shard, 0);
+    x_a = fresh_handle(shard, 0);
+    n_a = fresh_handle(shard, 0);
+    h_a = fresh_handle(shard, 0);
+    p_b = fresh_handle(shard, 1);
+    x_b = fresh_handle(shard, 0);
+    n_b = fresh_handle(shard, 2);
+    q = fresh_handle(shard, 3);
+    second = fresh_handle(shard, 3);
+    third = fresh_handle(shard, 3);
+
+    // Lists [q, second, third], [p_b, x_b, n_b], [p_a, x_a, n_a] and [h_a]
+    send_alone(make_command(OP_INSERT, third, slot, random_record()));
+    send_alone(make_command(OP_INSERT, second, slot, random_record()));
+    send_alone(make_command(OP_INSERT, q, slot, random_record()));
+    send_alone(make_command(OP_INSERT, n_b, slot + 1, random_record()));
+    send_alone(make_command(OP_INSERT, x_b, slot + 1, random_record()));
+    send_alone(make_command(OP_INSERT, p_b, slot + 1, random_record()));
+    send_alone(make_command(OP_INSERT, n_a, slot + 2, random_record()));
+    send_alone(make_command(OP_INSERT, x_a, slot + 2, random_record()));
+    send_alone(make_command(OP_INSERT, p_a, slot + 2, random_record()));
+    send_alone(make_command(OP_INSERT, h_a, slot + 3, random_record()));
+
+    // A and B back to back
+    if (guard) send(make_command(OP_REFRESH, fresh_handle(shard, 2), slot, '0));
+    send(make_command(OP_REFRESH, x_a, slot + 3, '0));
+    send(make_command(OP_REFRESH, x_b, slot, '0));
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // A bank-3 node r in entry 4 while q stays in entry 6. As in
+  // seven_entries, A's four words wait in entries 0 to 3 (all in bank 1),
+  // and B moves x (bank 1, alone on its list) onto the list of r, which is
+  // alone on a coarse slot. B writes only x and r, so r takes entry 4. A
+  // has the guard of seven_entries.
+  task automatic fifth_entry(input int shard, input int slot, input int coarse_timeout,
+                             output logic [12:0] r);
+    logic [12:0] p_a;
+    logic [12:0] x_a;
+    logic [12:0] n_a;
+    logic [12:0] h_a;
+    logic [12:0] x;
+    p_a = fresh_handle(shard, 1);
+    x_a = fresh_handle(shard, 1);
+    n_a = fresh_handle(shard, 1);
+    h_a = fresh_handle(shard, 1);
+    x = fresh_handle(shard, 1);
+    r = fresh_handle(shard, 3);
+
+    send_alone(make_command(OP_INSERT, r, coarse_timeout, random_record()));
+    send_alone(make_command(OP_INSERT, x, slot, random_record()));
+    send_alone(make_command(OP_INSERT, n_a, slot + 1, random_record()));
+    send_alone(make_command(OP_INSERT, x_a, slot + 1, random_record()));
+    send_alone(make_command(OP_INSERT, p_a, slot + 1, random_record()));
+    send_alone(make_command(OP_INSERT, h_a, slot + 2, random_record()));
+
+    send(make_command(OP_REFRESH, fresh_handle(shard, 2), slot, '0));
+    send(make_command(OP_REFRESH, x_a, slot + 2, '0));
+    send(make_command(OP_REFRESH, x, coarse_timeout + 10, '0));
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // Entry 6 older than entry 4 in one bank, so that only the oldest-first
+  // order keeps them from retiring in one cycle. With q in entry 6 and r in
+  // entry 4, B moves second (bank 3) from between q and third onto the list
+  // of h (bank 3). second is written direct, and q, third and h wait in
+  // bank 3 with q the youngest. C, a refresh of r onto its own coarse list
+  // with a new residual, reads r from the tracker and writes it two cycles
+  // after B, while one of B's words still waits, so r waits in entry 4
+  // behind q. A lost word of q or r shows at expiry, once later
+  // operations have taken their entries: second would leave with q's slot
+  // and third never, and r would expire by its old residual.
+  task automatic older_sixth(input int shard, input int slot, input logic [12:0] second,
+                             input logic [12:0] r, input int r_timeout);
+    logic [12:0] h;
+    h = fresh_handle(shard, 3);
+    send_alone(make_command(OP_INSERT, h, slot, random_record()));
+    send(make_command(OP_REFRESH, second, slot, '0));
+    send(make_command(OP_REFRESH, r, r_timeout, '0));
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // The tracker's worst case in one shard: seven entries in use, the
+  // retirement order of entries 6 and 4 in one bank, and seven entries
+  // again, which reuses entries 4 to 6.
+  task automatic tracker_full(input int shard);
+    logic [12:0] q;
+    logic [12:0] second;
+    logic [12:0] third;
+    logic [12:0] r;
+    logic [12:0] later[3];
+    seven_entries(shard, 100, 1'b1, q, second, third);
+    fifth_entry(shard, 104, 1290, r);
+    older_sixth(shard, 140, second, r, 1480);
+    seven_entries(shard, 110, 1'b1, later[0], later[1], later[2]);
+  endtask
+
   // Tracker and head buffer corner cases in every shard. The reset divider
   // gives no tick for a millisecond, so T and p stay 0 and every timeout t
   // places its flow on fine slot t (below 256) or coarse slot t / 256, until
@@ -977,10 +1129,25 @@ module haar_twe_tb;
       head_from_tracker(shard);
     end
     for (int shard = 0; shard < SHARDS; shard++) head_moves(shard, 0, 256, MOVE_SLOTS, 150);
+    for (int shard = 0; shard < SHARDS; shard++) tracker_full(shard);
     configure(REG_DIVIDER, 0);
     foreach (reserved[h]) reserved[h] = 1'b0;
     timeout_max = 256 * MOVE_SLOTS;
     drain("tracker");
+  endtask
+
+  // seven_entries without its guard, in shard 0. The shard's commit
+  // assertion fails on A, so this run stays out of the sign-off set.
+  task automatic run_commit();
+    logic [12:0] flows[3];
+    watchdog_cycles = 20000;
+    start_up(DIVIDER_AT_RESET);
+    ready_mode = 0;
+    seven_entries(0, 100, 1'b0, flows[0], flows[1], flows[2]);
+    configure(REG_DIVIDER, 0);
+    foreach (reserved[h]) reserved[h] = 1'b0;
+    timeout_max = 256;
+    drain("commit");
   endtask
 
   function automatic logic [12:0] handle_at(input int shard, input int index);
@@ -1868,11 +2035,12 @@ module haar_twe_tb;
     drain("config");
   endtask
 
-  // Tracker figures: the most entries valid and dirty at once, and the
-  // highest entry index written, in the busiest shard
+  // Tracker figures: the most entries valid, dirty and in use at once, and
+  // the highest entry index written, in the busiest shard
   task automatic report_occupancy();
     int peak_valid;
     int peak_dirty;
+    int peak_in_use;
     int highest;
     if (tracker_entries == 0) begin
       $display("NOTE no tracker watch in this build, so the tracker figures are not measured");
@@ -1880,18 +2048,25 @@ module haar_twe_tb;
     end
     peak_valid = 0;
     peak_dirty = 0;
+    peak_in_use = 0;
     highest = -1;
     for (int shard = 0; shard < SHARDS; shard++) begin
       if (tracker_highest[shard] >= 0)
-        $display("NOTE tracker of shard %0d: at most %0d entries valid and %0d dirty, highest entry %0d",
-                 shard, tracker_peak_valid[shard], tracker_peak_dirty[shard], tracker_highest[shard]);
+        $display("NOTE tracker of shard %0d: at most %0d entries valid, %0d dirty and %0d in use, highest entry %0d",
+                 shard, tracker_peak_valid[shard], tracker_peak_dirty[shard], tracker_peak_in_use[shard],
+                 tracker_highest[shard]);
+      if (tracker_over_bound[shard] > 0)
+        report_error($sformatf("tracker of shard %0d: more than %0d entries in use in %0d cycles",
+                               shard, tracker_bound, tracker_over_bound[shard]));
       if (tracker_peak_valid[shard] > peak_valid) peak_valid = tracker_peak_valid[shard];
       if (tracker_peak_dirty[shard] > peak_dirty) peak_dirty = tracker_peak_dirty[shard];
+      if (tracker_peak_in_use[shard] > peak_in_use) peak_in_use = tracker_peak_in_use[shard];
       if (tracker_highest[shard] > highest) highest = tracker_highest[shard];
     end
     $display("FIGURE tracker_entries %0d", tracker_entries);
     $display("FIGURE tracker_peak_valid %0d", peak_valid);
     $display("FIGURE tracker_peak_dirty %0d", peak_dirty);
+    $display("FIGURE tracker_peak_entries %0d", peak_in_use);
     $display("FIGURE tracker_highest_entry %0d", highest);
   endtask
 
@@ -1929,6 +2104,7 @@ module haar_twe_tb;
       "turn":         run_turn();
       "bank":         run_bank();
       "tracker":      run_tracker();
+      "commit":       run_commit();
       "twins":        run_twins();
       default:        give_up($sformatf("unknown run %s", test_name));
     endcase

@@ -53,6 +53,13 @@ package twe_tb_pkg;
   int tracker_peak_dirty[SHARDS];
   int tracker_highest[SHARDS];
 
+  // Entries in use in one cycle, dirty or taken by the write stage, against
+  // the derived bound of ENTRIES - 1 (or +tracker_bound=N). The watch counts
+  // the cycles above the bound.
+  int tracker_peak_in_use[SHARDS];
+  int tracker_over_bound[SHARDS];
+  int tracker_bound = 0;
+
   function automatic void clear_occupancy();
     foreach (tracker_peak_valid[s]) begin
       tracker_peak_valid[s] = 0;
