@@ -23,6 +23,9 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 12   haar_twe   0cef6f5 [1]_  routed      +57.9     0         +8.4       6 edges   0      112,484     r12_port_budgets.rst
 13   twe_shard  0cef6f5       routed      +20.7     0         +13.8      7 edges   0      12,697      r12_port_budgets.rst
 13   haar_twe   0cef6f5       routed      +47.7     0         +7.1       15 edges  0      112,484     r12_port_budgets.rst
+14   haar_twe   0ea986e [2]_  routed      +44.0     0         +4.9       10 edges  0      112,093     r14_budget_views.rst
+15   twe_shard  0ea986e       routed      +39.9     0         +15.0      6 edges   0      12,650      r14_budget_views.rst
+15   haar_twe   0ea986e       routed      +48.0     0         +10.1      16 edges  0      112,093     r14_budget_views.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 The area is the die area. Overflow is that of global route (a trial one
@@ -30,12 +33,15 @@ after placement where the run stopped there), in gcell edges or tracks over
 the adjusted capacity. DRC is the router's violation count after detailed
 routing.
 
-Runs 11 to 13 give the sign-off slack check where it was run (run 11) and the
+Runs 11 to 15 give the sign-off slack check where it was run (run 11) and the
 flow's final report otherwise. Run 10 is the clean-checkout sign-off of run 9
 (record ``r10_clean_signoff.rst``).
 
 .. [1] Run 12 was built from the working tree of 0cef6f5 with the port budgets
    written from run 11, which that commit replaced by those of run 12.
+
+.. [2] Run 14 was built from the working tree before 0ea986e, over run 13's
+   shard and its budgets, before the link pair was written into them.
 
 Run 8's figures are those of flat timing across the top and its shards in
 functional mode (record ``r05_flat_timing.rst``); the sign-off command's run
