@@ -27,8 +27,8 @@ $(VENV)/stamp: requirements.txt
 model-test: $(VENV)/stamp
 	$(VENV)/bin/python -m pytest -q model
 
-# Bench on the RTL of both levels, with coverage and mutants; the shard is
-# tested where it stands in the top
+# Bench on the RTL of both levels, with coverage and mutants; the shard has a
+# bench of its own at its pins
 function: function-top function-shard
 
 function-top:
@@ -58,6 +58,7 @@ top-ci:
 
 bench:
 	sh tb/run.sh
+	sh tb/run_shard.sh
 
 shard:
 	$(MAKE) -f flow/twe_shard/Makefile place timing check picture

@@ -31,22 +31,14 @@
     "sync": true
   },
   "bench": {
-    "top": "haar_twe_tb",
+    "top": "twe_shard_tb",
     "files": [
-      "rtl/top/haar_twe.sv",
-      "rtl/top/twe_config.sv",
-      "rtl/top/twe_delete_merge.sv",
-      "rtl/top/twe_dispatch.sv",
-      "rtl/top/twe_ingress.sv",
-      "rtl/top/twe_reset_ctrl.sv",
-      "rtl/top/twe_tick_gen.sv",
-      "tb/twe_tb_pkg.sv",
-      "tb/haar_twe_tb.sv"
+      "tb/twe_shard_tb_pkg.sv",
+      "tb/twe_shard_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_shard_0",
     "plusargs": [
       "+test=workload",
       "+test=shard",

@@ -378,6 +378,12 @@ index          [43:34]  local index
 record         [33:0]   stored bucket record
 =============  =======  ================================
 
+A shard registers ``rst_n`` at its pin, so its logic is reset at the edge
+after each edge that samples ``rst_n`` low. From that edge on, ``req_credit``,
+``exp_valid`` and ``init_done`` are low. Initialization follows the last edge
+that samples ``rst_n`` low, and ``init_done`` rises at the 258th edge after
+that edge and stays high until the next reset.
+
 Request credits
 ~~~~~~~~~~~~~~~
 
@@ -391,6 +397,14 @@ so ``req_credit`` pulses in the second cycle after the request leaves the
 queue. A request with op 3 is taken from the queue and dropped at the shard's
 command register without effect, and its credit returns like any other.
 
+A request leaves the queue once it is at the head and the command register
+is free, and no sooner than the cycle after the edge that samples it. The
+command register holds every request for at least one cycle, and a request
+with op 3 for exactly one, so two ``req_credit`` pulses are at least two
+cycles apart. When the queue is empty and the command register free, as after
+initialization, the credit of a request is sampled at the third edge after
+the edge that samples the request.
+
 A shard registers ``rst_n`` at its pin. It ignores ``req_valid`` and
 ``exp_credit`` at every edge that samples its ``rst_n`` low and at the first
 edge after that samples it high. The top sends no request before
@@ -403,6 +417,11 @@ Each shard holds a counter set to 4 in reset, the depth of its record buffer
 in the merge. A pop or a delete is admitted only when it can reserve a
 credit, and sending the record takes it. Each ``exp_credit`` pulse, given when
 the merge forwards an entry from that buffer, returns one.
+
+``exp_data`` changes only at an edge that raises or keeps ``exp_valid`` high,
+so it holds the last record while ``exp_valid`` is low. The one exception is
+the edge at which a reset takes effect, where ``exp_data`` may take a record
+that is then never offered.
 
 Identical shards
 ~~~~~~~~~~~~~~~~

@@ -1,6 +1,13 @@
 include = ["signoff/twe_shard.limits.toml", "signoff/twe_shard.sources.toml", "signoff/twe_shard.ports.toml"]
 design = "designs/twe_shard.json"
 
+# Activity for power from the sustained workload's measuring window, with the shard at its full
+# command rate, so that the start-up and the drain do not dilute it
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [files]
 synth = "build/flow_shard/synth/twe_shard.v"
 def = "build/flow_shard/final.def"

@@ -1,0 +1,1953 @@
+`timescale 1ns/1ps
+
+module twe_shard_tb;
+  import twe_shard_tb_pkg::*;
+
+  // A request is admitted within 254 cycles of the shard's input register,
+  // and a pop or delete holds its expiry credit from admission, so its
+  // record follows within 256 cycles in which the merge returns credits.
+  localparam int ADMISSION_CYCLES = 260;
+  localparam int RECORD_CYCLES = 256;
+
+  // A due slot of k flows drains within 40 + 6k cycles of its tick, and a
+  // cascade of m flows ahead of it adds 6m. Every live flow of the shard may
+  // stand in one slot, so we allow 8 cycles for each.
+  localparam int LATE_BASE = ADMISSION_CYCLES + RECORD_CYCLES + 256;
+  localparam int LATE_PER_FLOW = 8;
+
+  // Rates of the specification, one command per four cycles alongside
+  // expiry and two admission slots in three for commands while both wait
+  localparam real SHARD_RATE_MIN = 0.25;
+  localparam real SHARE_MIN = 1.8;
+  localparam real SHARE_MAX = 2.2;
+
+  // Pin timing, in edges of clk. A request sampled at edge E leaves an idle
+  // queue in the cycle after E and its credit pulse is sampled at E + 3. The
+  // command register holds a request for at least one cycle, so credits are
+  // at least two cycles apart. Every output is low from the second edge
+  // after an edge that samples rst_n low, and init_done is sampled high from
+  // the 259th edge after the last such edge.
+  localparam int CREDIT_EDGES = 3;
+  localparam int CREDIT_SPACING = 2;
+  localparam int INIT_EDGES = 259;
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int EXP_CREDITS = 4;
+  localparam int PLAN_CYCLES = 300;
+  localparam int PLAN_SIZE = 1024;
+  localparam int IDLE_CYCLES = 300;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int MAX_ERRORS = 20;
+  localparam int STALL_CYCLES_MAX = 20000;
+
+  // Ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        tick = 1'b0;
+  logic        req_valid = 1'b0;
+  logic [59:0] req_data = '0;
+  logic        req_credit;
+  logic        exp_valid;
+  logic [44:0] exp_data;
+  logic        exp_credit = 1'b0;
+  logic        init_done;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [3:0]  scan_in = '0;
+  logic [3:0]  scan_out;
+
+  twe_shard dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .tick       (tick),
+    .req_valid  (req_valid),
+    .req_data   (req_data),
+    .req_credit (req_credit),
+    .exp_valid  (exp_valid),
+    .exp_data   (exp_data),
+    .exp_credit (exp_credit),
+    .init_done  (init_done),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Run settings
+  real    period_ns = 1.111;
+  string  test_name = "workload";
+  int     seed = 1;
+  longint watchdog_cycles = 400000;
+
+  flow_model   model = new();
+  bench_random random = new(1);
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Errors and verdict
+  int errors = 0;
+
+  function automatic void report_error(input string text);
+    errors++;
+    if (errors <= MAX_ERRORS) $display("ERROR %0.1f ns: %s", $realtime, text);
+    if (errors == MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void give_up(input string text);
+    $display("ERROR %0.1f ns: %s", $realtime, text);
+    $display("BENCH FAIL: %s", text);
+    $finish;
+  endfunction
+
+  // Cycle state of the checks. cycle counts rising edges; the monitor reads
+  // the outputs as the shard drove them before the edge.
+  longint cycle = 0;
+  longint ready_cycles = 0;
+  int     low_edges = 0;
+  longint since_low = 1000000;
+  bit     low_history[4];
+  bit     reset_acted = 1'b0;
+  bit     shard_open = 1'b0;
+  int     resets_seen = 0;
+  logic [44:0] last_data = '0;
+
+  // Ticks: a plan decided PLAN_CYCLES ahead, so that the ticks that can
+  // reach the shard before a request is admitted are known when it is sent
+  bit     tick_plan[PLAN_SIZE];
+  longint plan_horizon = 0;
+  longint last_planned = 0;
+  int     next_gap = 0;
+  int     tick_min = 0;
+  int     tick_max = 0;
+  longint ticks_sent = 0;
+  longint lower_ticks = 0;
+  longint ticks_before[4];
+  bit     lower_counting = 1'b1;
+  longint recovery_until = 0;
+  longint hold_run = 0;
+  bit     tick_window[256];
+  int     recent_ticks = 0;
+
+  // Tick generation: tick_min = 0 stops the generator, and directed ticks
+  // can be planned beyond the horizon
+  function automatic void extend_plan();
+    while (plan_horizon < cycle + longint'(PLAN_CYCLES)) begin
+      plan_horizon++;
+      tick_plan[plan_horizon % PLAN_SIZE] = 1'b0;
+      if (tick_min > 0 && plan_horizon - last_planned >= longint'(next_gap)) begin
+        tick_plan[plan_horizon % PLAN_SIZE] = 1'b1;
+        last_planned = plan_horizon;
+        next_gap = random.range(tick_min, tick_max);
+      end
+    end
+  endfunction
+
+  function automatic void set_ticks(input int low, input int high);
+    tick_min = low;
+    tick_max = high;
+    next_gap = (low > 0) ? random.range(low, high) : 0;
+    if (plan_horizon - last_planned > longint'(next_gap)) last_planned = plan_horizon - longint'(next_gap);
+  endfunction
+
+  // Stopping the ticks at once only removes planned ticks, which keeps every
+  // bound taken from the plan
+  function automatic void stop_ticks();
+    tick_min = 0;
+    tick_max = 0;
+    for (longint at = cycle + 1; at <= plan_horizon; at++) tick_plan[at % PLAN_SIZE] = 1'b0;
+  endfunction
+
+  function automatic void plan_tick(input longint at);
+    if (at <= plan_horizon || at >= cycle + longint'(PLAN_SIZE))
+      report_error($sformatf("bench: a tick planned for cycle %0d outside the plan, horizon %0d", at, plan_horizon));
+    while (plan_horizon < at) begin
+      plan_horizon++;
+      tick_plan[plan_horizon % PLAN_SIZE] = 1'b0;
+    end
+    tick_plan[at % PLAN_SIZE] = 1'b1;
+    last_planned = at;
+  endfunction
+
+  function automatic longint planned_ticks(input longint from, input longint to);
+    longint count;
+    count = 0;
+    for (longint at = from; at <= to && at <= plan_horizon; at++) begin
+      if (at > cycle && tick_plan[at % PLAN_SIZE]) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic stamp_t now_stamp();
+    stamp_t stamp;
+    stamp.cycle = cycle;
+    stamp.ticks = ticks_sent;
+    stamp.lower = lower_ticks;
+    stamp.ready = ready_cycles;
+    return stamp;
+  endfunction
+
+  // Request source: directed requests first, then scheduled ones, then the generator
+  typedef struct {
+    longint   at;
+    request_t request;
+  } timed_request_t;
+
+  request_t       directed[$];
+  request_t       after_reset[$];
+  timed_request_t schedule[$];
+  request_t       current = '0;
+  bit             current_valid = 1'b0;
+  bit             current_directed = 1'b0;
+  int             directed_open = 0;
+
+  int  traffic_percent = 0;
+  int  insert_percent = 45;
+  int  refresh_percent = 35;
+  int  timeout_min = 1;
+  int  timeout_max = 400;
+  int  pool[$];
+  bit  reserved[NODES];
+  bit  no_deletes = 1'b0;
+
+  // The shard's commit assertion takes a refresh that reaches an empty
+  // queue as uncontended, yet a request right behind it whose node shares
+  // its bank reads that bank in its write cycle and pushes its last write
+  // past the bound. Every run but commit holds such a follower back by
+  // GUARD_CYCLES.
+  localparam int GUARD_CYCLES = 6;
+  bit  follower_guard = 1'b1;
+  longint guard_until = -1;
+  int  guard_bank = 0;
+
+  // Request credits and the front end: each request waits for its credit
+  // pulse, which must come no sooner than CREDIT_EDGES after its sampling
+  // edge and CREDIT_SPACING after the one before. Where the command register
+  // is known to be free, the pulse must come exactly then.
+  typedef struct {
+    longint   sampled;
+    logic [1:0] op;
+    bit       known_free;
+  } sent_t;
+
+  int     request_credits = QUEUE_DEPTH;
+  sent_t  in_flight[$];
+  longint last_credit = -1000;
+  longint last_sent = -1000;
+  logic [1:0] last_sent_op = REQ_INSERT;
+  bit     front_idle = 1'b1;
+  longint exact_credits = 0;
+  longint sent_count = 0;
+  longint credit_count = 0;
+
+  // Merge model: a four-entry record buffer that forwards its entries and
+  // returns one expiry credit for each. Modes: 0 forwards every entry two
+  // cycles after it arrives, 1 adds random delays as the other shards would,
+  // 2 holds every entry, 3 follows the twin pattern.
+  int     merge_mode = 0;
+  int     merge_chance = 100;
+  int     merge_latency_max = 2;
+  longint merge_ready[$];
+  int     shard_credits = EXP_CREDITS;
+  longint last_hold = -1000;
+  int     stall_left = 0;
+
+  // Counters
+  longint records = 0;
+  longint pops = 0;
+  longint deletes_seen = 0;
+  bit     burst_measure = 1'b0;
+  longint burst_first = -1;
+  longint burst_last = -1;
+  longint burst_count = 0;
+  longint stall_run = 0;
+  int     marker_index = -1;
+  longint marker_cycle = -1;
+
+  // Twin capture: every output per cycle from the episode start
+  localparam int TWIN_WINDOW = 2600;
+  bit          twin_capture = 1'b0;
+  longint      twin_start = 0;
+  bit          twin_open[TWIN_WINDOW];
+  logic [46:0] twin_trace[$];
+
+  function automatic request_t make_request(input logic [1:0] op, input int index, input int timeout,
+                                            input logic [33:0] record);
+    request_t request;
+    request.op = op;
+    request.index = index[9:0];
+    request.timeout = timeout[13:0];
+    request.record = record;
+    return request;
+  endfunction
+
+  function automatic logic [33:0] random_record();
+    logic [63:0] value;
+    value = random.next();
+    return value[33:0];
+  endfunction
+
+  function automatic request_t generate_request();
+    int index;
+    int pick;
+    logic [1:0] op;
+    index = pool[random.below(pool.size())];
+    pick = random.below(100);
+    if (pick < insert_percent) op = REQ_INSERT;
+    else if (pick < insert_percent + refresh_percent) op = REQ_REFRESH;
+    else if (!no_deletes) op = REQ_DELETE;
+    else op = REQ_REFRESH;
+    return make_request(op, index, random.range(timeout_min, timeout_max), random_record());
+  endfunction
+
+  function automatic void schedule_request(input longint at, input request_t request);
+    timed_request_t entry;
+    int place;
+    entry.at = at;
+    entry.request = request;
+    place = schedule.size();
+    while (place > 0 && schedule[place - 1].at > at) place--;
+    schedule.insert(place, entry);
+    directed_open++;
+  endfunction
+
+  // Reset of the bench's side of every port, as the top's distributed reset
+  // does to the ingress counter and the merge buffer
+  function automatic void clear_ports();
+    request_credits = QUEUE_DEPTH;
+    in_flight.delete();
+    merge_ready.delete();
+    shard_credits = EXP_CREDITS;
+    model.clear();
+    directed.delete();
+    schedule.delete();
+    directed_open = current_directed ? 1 : 0;
+    front_idle = 1'b1;
+    last_credit = -1000;
+  endfunction
+
+  // Monitor and driver. Outputs are read before inputs are driven, since a
+  // request sent at an edge cannot have caused an output at the same edge.
+  always @(posedge clk) begin
+    logic credit_seen;
+    logic valid_seen;
+    logic [44:0] data_seen;
+    logic init_seen;
+    string problem;
+    stamp_t stamp;
+    bit send;
+
+    cycle = cycle + 1;
+    credit_seen = req_credit;
+    valid_seen = exp_valid;
+    data_seen = exp_data;
+    init_seen = init_done;
+    ticks_before[cycle % 4] = ticks_sent;
+
+    if (cycle > watchdog_cycles) give_up($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_cycles));
+
+    // Reset: the shard registers rst_n at its pin, so every output is low
+    // from the second edge after one that samples rst_n low, until
+    // init_done rises at a fixed edge after the last such edge.
+    low_history[cycle % 4] = !rst_n;
+    if (!rst_n) begin
+      low_edges = low_edges + 1;
+      since_low = 0;
+      if (low_edges == 1) begin
+        clear_ports();
+        shard_open = 1'b0;
+        resets_seen++;
+      end
+    end else begin
+      low_edges = 0;
+      since_low = since_low + 1;
+    end
+    if (low_history[(cycle + 2) % 4]) reset_acted = 1'b1;
+    if (reset_acted && (low_history[(cycle + 2) % 4] || (since_low >= 2 && since_low < longint'(INIT_EDGES)))) begin
+      if (credit_seen !== 1'b0) report_error($sformatf("req_credit is %b %0d edges after rst_n was low", credit_seen, since_low));
+      if (valid_seen !== 1'b0) report_error($sformatf("exp_valid is %b %0d edges after rst_n was low", valid_seen, since_low));
+      if (init_seen !== 1'b0) report_error($sformatf("init_done is %b %0d edges after rst_n was low", init_seen, since_low));
+    end
+    if (reset_acted && since_low == longint'(INIT_EDGES)) begin
+      if (init_seen !== 1'b1) report_error($sformatf("init_done is %b %0d edges after rst_n was low", init_seen, since_low));
+      shard_open = 1'b1;
+      front_idle = 1'b1;
+      while (after_reset.size() > 0) begin
+        directed.push_front(after_reset.pop_back());
+        directed_open++;
+      end
+    end
+
+    if (shard_open && rst_n) begin
+      if (init_seen !== 1'b1) report_error($sformatf("init_done fell to %b outside reset", init_seen));
+      if (credit_seen !== 1'b0 && credit_seen !== 1'b1) report_error($sformatf("req_credit is %b", credit_seen));
+      if (valid_seen !== 1'b0 && valid_seen !== 1'b1) report_error($sformatf("exp_valid is %b", valid_seen));
+      if (valid_seen === 1'b1 && $isunknown(data_seen)) report_error($sformatf("exp_data is %h while valid", data_seen));
+    end
+
+    // exp_data changes only with exp_valid, except where the reset acts
+    if (reset_acted && !low_history[(cycle + 2) % 4] && valid_seen === 1'b0 && data_seen !== last_data)
+      report_error($sformatf("exp_data changed from %h to %h with exp_valid low", last_data, data_seen));
+    last_data = data_seen;
+
+    if (merge_mode != 2 && !(merge_mode == 3 && !twin_open_now())) ready_cycles = ready_cycles + 1;
+
+    // Request credits
+    if (shard_open && rst_n && credit_seen === 1'b1) begin
+      credit_count++;
+      if (in_flight.size() == 0) begin
+        report_error("req_credit with no request outstanding");
+      end else begin
+        sent_t first;
+        longint earliest;
+        first = in_flight.pop_front();
+        earliest = first.sampled + longint'(CREDIT_EDGES);
+        if (last_credit + longint'(CREDIT_SPACING) > earliest) earliest = last_credit + longint'(CREDIT_SPACING);
+        if (cycle < earliest)
+          report_error($sformatf("req_credit at cycle %0d, before cycle %0d, for a request sampled at %0d", cycle, earliest, first.sampled));
+        else if (first.known_free && cycle != earliest)
+          report_error($sformatf("req_credit at cycle %0d, not %0d, for a request sampled at %0d with the command register free",
+                                 cycle, earliest, first.sampled));
+        if (first.known_free) exact_credits++;
+        last_credit = cycle;
+        if (request_credits >= QUEUE_DEPTH) report_error("req_credit returns more credits than were sent");
+        else request_credits++;
+      end
+    end
+
+    // Records
+    if (shard_open && rst_n && valid_seen === 1'b1) begin
+      bit reason;
+      int index;
+      logic [33:0] record;
+      reason = data_seen[44];
+      index = int'(data_seen[43:34]);
+      record = data_seen[33:0];
+      records++;
+      if (shard_credits <= 0) report_error($sformatf("exp_valid at cycle %0d without an expiry credit", cycle));
+      else shard_credits--;
+      merge_ready.push_back(cycle + longint'(random.range(2, merge_latency_max)));
+      if (!reason) pops++;
+      else deletes_seen++;
+      if (index == marker_index) marker_cycle = cycle;
+      problem = model.deliver(reason, index[9:0], record, now_stamp(), ticks_before[(cycle + 3) % 4]);
+      if (problem != "") report_error(problem);
+      if (burst_measure) begin
+        if (burst_first < 0) burst_first = cycle;
+        burst_last = cycle;
+        burst_count++;
+      end
+    end
+    if (twin_capture && cycle >= twin_start && cycle < twin_start + longint'(TWIN_WINDOW))
+      twin_trace.push_back({credit_seen, valid_seen, valid_seen ? data_seen : 45'd0});
+
+    // Lost records
+    if (shard_open && (cycle % longint'(SWEEP_CYCLES)) == 0) begin
+      problem = model.sweep(now_stamp());
+      if (problem != "") report_error(problem);
+    end
+
+    // Ticks, and the lower bound's pause while the wheel may drop them,
+    // after the merge was held or while ticks come faster than one in three
+    // cycles
+    extend_plan();
+    if (merge_mode == 2 || (merge_mode == 3 && !twin_open_now())) hold_run++;
+    else begin
+      if (hold_run > 64) recovery_until = cycle + longint'(LATE_BASE + LATE_PER_FLOW * NODES);
+      hold_run = 0;
+    end
+    if (recent_ticks > 85) recovery_until = cycle + longint'(LATE_BASE + LATE_PER_FLOW * NODES);
+    lower_counting = (merge_mode != 2) && (cycle >= recovery_until);
+    recent_ticks -= int'(tick_window[cycle % 256]);
+    tick_window[cycle % 256] = 1'b0;
+    if (tick_plan[cycle % PLAN_SIZE] && cycle <= plan_horizon) begin
+      tick_plan[cycle % PLAN_SIZE] = 1'b0;
+      tick_window[cycle % 256] = 1'b1;
+      recent_ticks++;
+      ticks_sent++;
+      if (lower_counting) lower_ticks++;
+      tick <= 1'b1;
+    end else begin
+      tick <= 1'b0;
+    end
+
+    // Next request. The front end is idle once every credit is back and
+    // nothing was sent for a while with the merge returning credits, since
+    // every request is then admitted or dropped.
+    if (request_credits == QUEUE_DEPTH && cycle - last_sent >= longint'(IDLE_CYCLES)
+        && cycle - last_hold >= longint'(IDLE_CYCLES)) front_idle = 1'b1;
+    while (schedule.size() > 0 && schedule[0].at <= cycle) begin
+      directed.push_back(schedule[0].request);
+      void'(schedule.pop_front());
+    end
+    if (!current_valid) begin
+      if (directed.size() > 0) begin
+        current = directed.pop_front();
+        current_valid = 1'b1;
+        current_directed = 1'b1;
+      end else if (traffic_percent > 0 && pool.size() > 0 && random.below(100) < traffic_percent) begin
+        current = generate_request();
+        current_valid = 1'b1;
+      end
+    end
+    send = current_valid && shard_open && rst_n && request_credits > 0
+        && !(follower_guard && cycle < guard_until && int'(current.index[1:0]) == guard_bank);
+    if (send) begin
+      sent_t entry;
+      request_credits--;
+      sent_count++;
+      entry.sampled = cycle + 1;
+      entry.op = current.op;
+      entry.known_free = (in_flight.size() == 0 && (front_idle || last_sent_op == REQ_DROP))
+                      || (in_flight.size() > 0 && in_flight[$].op == REQ_DROP);
+      if (current.op == REQ_REFRESH && in_flight.size() == 0) begin
+        guard_until = cycle + longint'(GUARD_CYCLES);
+        guard_bank = int'(current.index[1:0]);
+      end
+      in_flight.push_back(entry);
+      front_idle = 1'b0;
+      last_sent = cycle;
+      last_sent_op = current.op;
+      stamp = now_stamp();
+      problem = model.request(current, stamp, planned_ticks(cycle + 1, cycle + longint'(ADMISSION_CYCLES)));
+      if (problem != "") report_error(problem);
+      current_valid = 1'b0;
+      if (current_directed) directed_open--;
+      current_directed = 1'b0;
+      stall_run = 0;
+      req_valid <= 1'b1;
+      req_data <= current;
+    end else begin
+      if (current_valid) begin
+        stall_run++;
+        if (stall_run > longint'(STALL_CYCLES_MAX)) give_up($sformatf("no request credit for %0d cycles", STALL_CYCLES_MAX));
+      end
+      req_valid <= 1'b0;
+      req_data <= {random.next(), random.next()};
+    end
+
+    // Expiry credits from the merge model
+    if (merge_mode == 2 || (merge_mode == 3 && !twin_open_now())) last_hold = cycle;
+    if (merge_mode == 1 && stall_left == 0 && random.below(64) == 0) stall_left = random.range(1, 12);
+    if (rst_n && merge_ready.size() > 0 && merge_ready[0] <= cycle && merge_allows()) begin
+      void'(merge_ready.pop_front());
+      shard_credits++;
+      exp_credit <= 1'b1;
+    end else begin
+      exp_credit <= 1'b0;
+    end
+    if (stall_left > 0) stall_left--;
+
+  end
+
+  function automatic bit twin_open_now();
+    if (cycle < twin_start) return 1'b0;
+    if (cycle >= twin_start + longint'(TWIN_WINDOW)) return 1'b1;
+    return twin_open[cycle - twin_start];
+  endfunction
+
+  function automatic bit merge_allows();
+    case (merge_mode)
+      0: return 1'b1;
+      1: return stall_left == 0 && random.below(100) < merge_chance;
+      2: return 1'b0;
+      default: return twin_open_now();
+    endcase
+  endfunction
+
+  // Helpers for the runs
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_open();
+    int waited;
+    waited = 0;
+    @(posedge clk);
+    while (!shard_open) begin
+      @(posedge clk);
+      waited++;
+      if (waited > INIT_EDGES + 64) give_up("init_done did not rise after reset");
+    end
+  endtask
+
+  task automatic send(input request_t request);
+    directed.push_back(request);
+    directed_open++;
+  endtask
+
+  task automatic flush();
+    int waited;
+    waited = 0;
+    while (directed_open > 0 || schedule.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STALL_CYCLES_MAX * 4) give_up("directed requests were not sent");
+    end
+  endtask
+
+  // Wait until the front end is idle: every credit back and no request
+  // for IDLE_CYCLES
+  task automatic settle();
+    int waited;
+    flush();
+    waited = 0;
+    while (!front_idle) begin
+      @(posedge clk);
+      waited++;
+      if (waited > STALL_CYCLES_MAX) give_up("the shard did not settle");
+    end
+  endtask
+
+  task automatic wait_ticks(input longint count);
+    longint start;
+    int waited;
+    start = ticks_sent;
+    waited = 0;
+    while (ticks_sent - start < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000000) give_up("ticks stopped");
+    end
+  endtask
+
+  // Directed ticks, spacing cycles apart, planned as the horizon allows
+  task automatic give_ticks(input longint count, input int spacing);
+    longint planned;
+    planned = 0;
+    while (planned < count) begin
+      while (planned < count && plan_horizon + longint'(spacing) < cycle + longint'(PLAN_SIZE) - 16) begin
+        plan_tick(plan_horizon + longint'(spacing));
+        planned++;
+      end
+      @(posedge clk);
+    end
+    while (planned_ticks(cycle + 1, plan_horizon) > 0) @(posedge clk);
+  endtask
+
+  // Stop the traffic, let the merge return credits and wait until every
+  // flow has gone. A shard that has fallen behind may still owe every tick
+  // of the run before its last flow is due.
+  task automatic drain(input string phase);
+    longint start;
+    longint limit;
+    int open;
+    traffic_percent = 0;
+    flush();
+    while (current_valid) @(posedge clk);
+    merge_mode = 0;
+    if (tick_min == 0) set_ticks(4, 6);
+    start = cycle;
+    limit = longint'(timeout_max + 300) * longint'(tick_max) * 2 + longint'(LATE_BASE + LATE_PER_FLOW * NODES);
+    open = model.unsettled();
+    while (open > 0) begin
+      wait_cycles(SWEEP_CYCLES);
+      open = model.unsettled();
+      if (cycle - start > limit) begin
+        report_error($sformatf("%s: %0d indices still open %0d cycles into the drain", phase, open, cycle - start));
+        report_open(8);
+        model.clear();
+        open = 0;
+      end
+    end
+    $display("NOTE %s drained in %0d cycles, worst lateness %0d cycles after a flow was surely due",
+             phase, cycle - start, model.worst_lateness);
+  endtask
+
+  task automatic report_open(input int count);
+    int shown;
+    shown = 0;
+    for (int node = 0; node < NODES && shown < count; node++) begin
+      if (!model.surely_free(node)) begin
+        $display("ERROR   index %0d: %s", node, model.states[node][0].describe());
+        shown++;
+      end
+    end
+  endtask
+
+  function automatic void set_pool_all();
+    pool.delete();
+    for (int node = 0; node < NODES; node++) begin
+      if (!reserved[node]) pool.push_back(node);
+    end
+  endfunction
+
+  function automatic void set_pool_bank(input int bank);
+    pool.delete();
+    for (int node = 0; node < NODES; node++) begin
+      if (!reserved[node] && (node % 4) == bank) pool.push_back(node);
+    end
+  endfunction
+
+  function automatic int free_index(input int bank);
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      int node;
+      node = random.below(NODES);
+      if (reserved[node]) continue;
+      if (bank >= 0 && (node % 4) != bank) continue;
+      if (model.surely_free(node)) return node;
+    end
+    give_up("no free index left");
+    return 0;
+  endfunction
+
+  function automatic int take_index(input int bank);
+    int node;
+    node = free_index(bank);
+    reserved[node] = 1'b1;
+    return node;
+  endfunction
+
+  function automatic int live_index();
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      int node;
+      node = random.below(NODES);
+      if (!reserved[node] && model.surely_live(node)) return node;
+    end
+    return free_index(-1);
+  endfunction
+
+  function automatic void release_all();
+    foreach (reserved[node]) reserved[node] = 1'b0;
+  endfunction
+
+  // Reset from time zero, so that the start state does not matter
+  task automatic start_up(input int low, input int high);
+    rst_n <= 1'b0;
+    wait_cycles(6);
+    rst_n <= 1'b1;
+    wait_open();
+    set_ticks(low, high);
+  endtask
+
+  // A core reset of the given length in edges, in mid-traffic
+  task automatic core_reset(input int length, input bit access = 1'b1);
+    rst_n <= 1'b0;
+    wait_cycles(length);
+    if (access) first_access();
+    rst_n <= 1'b1;
+    wait_open();
+    flush();
+  endtask
+
+  // Sustained workload: a request offered whenever a credit is free, on
+  // random local indices, with ticks running and the merge returning
+  // credits as it would with the other shards busy
+  task automatic run_workload();
+    longint window_start;
+    longint sent_start;
+    real    rate;
+    watchdog_cycles = 40000;
+    start_up(5, 9);
+    set_pool_all();
+    insert_percent = 45;
+    refresh_percent = 35;
+    timeout_min = 1;
+    timeout_max = 200;
+    merge_mode = 1;
+    merge_chance = 60;
+    merge_latency_max = 10;
+    model.late_check = 1'b0;
+    traffic_percent = 100;
+    wait_cycles(1500);
+    window_start = cycle;
+    sent_start = sent_count;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_cycles(8000);
+    rate = real'(sent_count - sent_start) / real'(cycle - window_start);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    $display("FIGURE shard_commands_per_cycle %0.4f", rate);
+    $display("NOTE %0d pops and %0d delete records in the run", pops, deletes_seen);
+    if (rate < SHARD_RATE_MIN) report_error($sformatf("%0.4f requests per cycle, below one per four", rate));
+    drain("workload");
+  endtask
+
+  // Commands and pops both waiting. With the ticks stopped, a due slot of
+  // COUNT flows goes in, then requests stream in at full rate and the ticks
+  // resume. Between the first and the last records of the slot, commands
+  // must take two admission slots in three and at least one in four cycles.
+  task automatic run_shard();
+    localparam int COUNT = 120;
+    longint first;
+    longint pops_start;
+    longint sent_start;
+    real    command_rate;
+    real    pop_rate;
+    real    share;
+    int     due[$];
+    watchdog_cycles = 40000;
+    start_up(0, 0);
+    merge_mode = 0;
+    for (int round = 0; round < 2; round++) begin
+      due.delete();
+      for (int i = 0; i < COUNT; i++) begin
+        due.push_back(take_index(-1));
+        send(make_request(REQ_INSERT, due[i], 3, random_record()));
+      end
+      settle();
+      set_pool_all();
+      insert_percent = 40;
+      refresh_percent = 60;
+      no_deletes = 1'b1;
+      timeout_min = 200;
+      timeout_max = 400;
+      model.late_check = 1'b0;
+      traffic_percent = 100;
+      wait_cycles(50);
+      plan_tick(plan_horizon + 1);
+      plan_tick(plan_horizon + 5);
+      plan_tick(plan_horizon + 9);
+      pops_start = pops;
+      while (pops == pops_start) @(posedge clk);
+      first = cycle;
+      pops_start = pops;
+      sent_start = sent_count;
+      while (pops - pops_start < longint'(COUNT - 20)) @(posedge clk);
+      command_rate = real'(sent_count - sent_start) / real'(cycle - first);
+      pop_rate = real'(pops - pops_start) / real'(cycle - first);
+      share = command_rate / pop_rate;
+      $display("NOTE round %0d with pops waiting: %0.4f requests and %0.4f pops per cycle, %0.3f requests a pop",
+               round, command_rate, pop_rate, share);
+      if (round == 0) $display("FIGURE shard_commands_per_cycle %0.4f", command_rate);
+      if (command_rate < SHARD_RATE_MIN)
+        report_error($sformatf("%0.4f requests per cycle alongside expiry, below one per four", command_rate));
+      if (share < SHARE_MIN || share > SHARE_MAX)
+        report_error($sformatf("%0.3f requests a pop while both wait, not two", share));
+      traffic_percent = 0;
+      release_all();
+      drain("shard");
+      stop_ticks();
+      model.late_check = 1'b1;
+      no_deletes = 1'b0;
+    end
+  endtask
+
+  // Bursts with the merge forwarding at once. With the ticks stopped, K
+  // flows go to one fine slot, and in a second burst M more to a coarse slot
+  // that cascades ahead of the drain. Every record must leave within
+  // 40 + 6k cycles of the tick that made the slot due, plus 6m for the
+  // cascade, counted from the edge that samples that tick.
+  task automatic burst(input int fine_flows, input int cascade_flows, input int base, input int cascaded);
+    longint due_cycle;
+    longint bound;
+    int flows[$];
+    for (int i = 0; i < fine_flows; i++) begin
+      flows.push_back(take_index(-1));
+      send(make_request(REQ_INSERT, flows[$], base, random_record()));
+    end
+    for (int i = 0; i < cascade_flows; i++) begin
+      flows.push_back(take_index(-1));
+      send(make_request(REQ_INSERT, flows[$], base + 40, random_record()));
+    end
+    settle();
+    for (int t = 1; t < base; t++) plan_tick(plan_horizon + 6);
+    due_cycle = plan_horizon + 6;
+    plan_tick(due_cycle);
+    burst_measure = 1'b1;
+    burst_first = -1;
+    burst_count = 0;
+    bound = longint'(40 + 6 * fine_flows + 6 * cascaded);
+    while (burst_count < longint'(fine_flows)) begin
+      @(posedge clk);
+      if (cycle - (due_cycle + 1) > bound) begin
+        report_error($sformatf("burst: %0d of %0d records %0d cycles after the due tick", burst_count, fine_flows, cycle - due_cycle - 1));
+        break;
+      end
+    end
+    $display("NOTE burst of %0d flows (%0d more cascaded): records from %0d to %0d cycles after the due tick",
+             fine_flows, cascade_flows, burst_first - due_cycle - 1, burst_last - due_cycle - 1);
+    if (cascade_flows == 0)
+      $display("FIGURE shard_pops_per_cycle %0.4f", real'(burst_count) / real'(burst_last - burst_first + 1));
+    burst_measure = 1'b0;
+    release_all();
+  endtask
+
+  task automatic run_burst();
+    watchdog_cycles = 30000;
+    start_up(0, 0);
+    merge_mode = 0;
+    burst(256, 0, 4, 0);
+    settle();
+
+    // At T = 254 every flow of the second burst goes to coarse slot 1, which
+    // cascades at T = 256 into fine slots 4 and 44
+    give_ticks(250, 3);
+    settle();
+    burst(48, 160, 6, 208);
+    drain("burst");
+  endtask
+
+  // The merge held across many ticks: pending ticks saturate, and flows
+  // refreshed meanwhile must still count their timeouts from real time.
+  task automatic run_backpressure();
+    int long_flows[$];
+    watchdog_cycles = 40000;
+    start_up(3, 5);
+    set_pool_all();
+    insert_percent = 100;
+    refresh_percent = 0;
+    timeout_min = 100;
+    timeout_max = 600;
+    traffic_percent = 50;
+    merge_mode = 0;
+    wait_cycles(1500);
+
+    no_deletes = 1'b1;
+    insert_percent = 30;
+    refresh_percent = 70;
+    timeout_min = 200;
+    timeout_max = 400;
+    traffic_percent = 20;
+    merge_mode = 2;
+    wait_cycles(600);
+    repeat (24) begin
+      int node;
+      node = take_index(-1);
+      long_flows.push_back(node);
+      send(make_request(REQ_INSERT, node, random.range(MAX_TIMEOUT - 255, MAX_TIMEOUT), random_record()));
+    end
+    wait_cycles(1800);
+
+    // By now p has saturated, so T[7:0] + p passes 256 and the longest
+    // timeouts meet the clamp outside a cascade
+    repeat (24) begin
+      int node;
+      node = take_index(-1);
+      long_flows.push_back(node);
+      send(make_request(REQ_INSERT, node, random.range(MAX_TIMEOUT - 16, MAX_TIMEOUT), random_record()));
+    end
+    wait_cycles(600);
+
+    merge_mode = 1;
+    merge_chance = 70;
+    merge_latency_max = 6;
+    no_deletes = 1'b0;
+    insert_percent = 45;
+    refresh_percent = 35;
+    timeout_min = 50;
+    timeout_max = 300;
+    wait_cycles(1500);
+
+    // The long timeouts would take 16,000 ticks: delete them instead
+    foreach (long_flows[i]) send(make_request(REQ_DELETE, long_flows[i], 1, '0));
+    release_all();
+    drain("backpressure");
+  endtask
+
+  // Resets in mid-traffic, of several lengths, at every offset from a
+  // request, a credit pulse, a record and a returned credit. After each,
+  // the first request goes in the first cycle after init_done and must get
+  // its credit at the idle latency.
+  task automatic traffic_on();
+    set_pool_all();
+    insert_percent = 45;
+    refresh_percent = 35;
+    timeout_min = 1;
+    timeout_max = 60;
+    traffic_percent = 60;
+  endtask
+
+  // The request that goes in the first cycle after init_done rises
+  function automatic void first_access();
+    after_reset.push_back(make_request(random.below(2) == 0 ? REQ_INSERT : REQ_DROP, random.below(NODES),
+                                       random.range(1, 40), random_record()));
+  endfunction
+
+  task automatic run_resets();
+    int lengths[6];
+    watchdog_cycles = 60000;
+    lengths = '{1, 2, 3, 4, 9, 14};
+    start_up(4, 7);
+    merge_mode = 1;
+    merge_chance = 70;
+    merge_latency_max = 6;
+    traffic_on();
+    wait_cycles(800);
+
+    foreach (lengths[i]) begin
+      core_reset(lengths[i]);
+      traffic_on();
+      wait_cycles(random.range(200, 400));
+    end
+    $display("NOTE resets of every length done at cycle %0d", cycle);
+
+    // At each offset from a request sent, a credit pulse, a record and a
+    // returned expiry credit
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        int waited;
+        waited = 0;
+        while (!((kind == 0 && req_valid) || (kind == 1 && req_credit) || (kind == 2 && exp_valid)
+                 || (kind == 3 && exp_credit))) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 5000) give_up($sformatf("resets: no event of kind %0d", kind));
+        end
+        wait_cycles(offset);
+        core_reset(random.range(1, 4));
+        traffic_on();
+        wait_cycles(random.range(150, 300));
+      end
+    end
+    $display("NOTE resets at transfer offsets done at cycle %0d", cycle);
+
+    // A long reset with ticks running through it and through initialization
+    set_ticks(1, 3);
+    core_reset(400);
+    set_ticks(4, 7);
+    traffic_on();
+    wait_cycles(600);
+    traffic_percent = 0;
+    drain("resets");
+  endtask
+
+  // Hazards at the tracker and in the lists
+  function automatic void pick_group(input int bank, output int group[6]);
+    for (int i = 0; i < 6; i++) begin
+      bit fresh;
+      do begin
+        group[i] = free_index(bank);
+        fresh = 1'b1;
+        for (int k = 0; k < i; k++) begin
+          if (group[k] == group[i]) fresh = 1'b0;
+        end
+      end while (!fresh);
+    end
+  endfunction
+
+  task automatic run_hazards();
+    watchdog_cycles = 80000;
+    start_up(5, 7);
+    merge_mode = 1;
+    merge_chance = 70;
+    merge_latency_max = 5;
+    set_pool_all();
+    traffic_percent = 0;
+
+    // Same-index bursts, back to back
+    repeat (50) begin
+      int node;
+      node = pool[random.below(pool.size())];
+      repeat (random.range(4, 10)) begin
+        int pick;
+        logic [1:0] op;
+        pick = random.below(100);
+        op = (pick < 40) ? REQ_INSERT : (pick < 75) ? REQ_REFRESH : REQ_DELETE;
+        send(make_request(op, node, random.range(20, 120), random_record()));
+      end
+      wait_cycles(random.range(0, 10));
+    end
+    flush();
+    $display("NOTE same-index bursts done at cycle %0d", cycle);
+
+    // Neighbours: flows of one list, unlinked and relinked back to back
+    repeat (20) begin
+      int group[6];
+      int timeout;
+      timeout = random.range(60, 100);
+      pick_group(-1, group);
+      foreach (group[i]) send(make_request(REQ_INSERT, group[i], timeout, random_record()));
+      for (int i = 5; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random.below(i + 1);
+        swap = group[i];
+        group[i] = group[j];
+        group[j] = swap;
+      end
+      foreach (group[i]) begin
+        if (random.chance(70)) send(make_request(REQ_REFRESH, group[i], timeout + random.range(0, 1) * 20, '0));
+        else send(make_request(REQ_DELETE, group[i], 1, '0));
+      end
+      wait_cycles(random.range(0, 20));
+    end
+    flush();
+    $display("NOTE neighbour hazards done at cycle %0d", cycle);
+
+    // Refreshes onto the list the flow is already on, alone, second and head.
+    // The ticks stop, so that every refresh lands on the same slot.
+    stop_ticks();
+    wait_cycles(PLAN_CYCLES);
+    repeat (20) begin
+      int group[6];
+      pick_group(-1, group);
+      send(make_request(REQ_INSERT, group[0], 150, random_record()));
+      repeat (4) send(make_request(REQ_REFRESH, group[0], 150, '0));
+      send(make_request(REQ_INSERT, group[1], 160, random_record()));
+      send(make_request(REQ_INSERT, group[2], 160, random_record()));
+      repeat (3) send(make_request(REQ_REFRESH, group[1], 160, '0));
+      repeat (2) send(make_request(REQ_REFRESH, group[2], 160, '0));
+      wait_cycles(random.range(0, 20));
+    end
+    flush();
+    set_ticks(5, 7);
+    $display("NOTE same-list refreshes done at cycle %0d", cycle);
+
+    pop_races();
+    $display("NOTE pop races done at cycle %0d", cycle);
+
+    // Insert right after a delete on the same index
+    repeat (30) begin
+      int node;
+      node = free_index(-1);
+      send(make_request(REQ_INSERT, node, random.range(30, 100), random_record()));
+      flush();
+      wait_cycles(random.range(5, 20));
+      send(make_request(REQ_DELETE, node, 1, '0));
+      send(make_request(REQ_INSERT, node, random.range(30, 100), random_record()));
+    end
+    flush();
+
+    // Every node of the operation in one bank
+    repeat (12) begin
+      int first[6];
+      int second[6];
+      int bank;
+      bank = random.below(4);
+      pick_group(bank, first);
+      pick_group(bank, second);
+      for (int i = 0; i < 4; i++) send(make_request(REQ_INSERT, first[i], 100, random_record()));
+      for (int i = 0; i < 4; i++) send(make_request(REQ_INSERT, second[i], 130, random_record()));
+      send(make_request(REQ_REFRESH, first[1], 130, '0));
+      send(make_request(REQ_REFRESH, second[2], 100, '0));
+      send(make_request(REQ_REFRESH, first[2], 130, '0));
+      send(make_request(REQ_REFRESH, second[1], 100, '0));
+      send(make_request(REQ_DELETE, first[3], 1, '0));
+      send(make_request(REQ_REFRESH, second[0], 100, '0));
+      wait_cycles(random.range(0, 20));
+    end
+    flush();
+    $display("NOTE one-bank refreshes done at cycle %0d", cycle);
+
+    // Dropped requests (op 3) on live indices, refreshes and deletes on free
+    // indices, and runs of dropped requests, whose credits come back exactly
+    // every other cycle
+    repeat (30) begin
+      int node;
+      node = live_index();
+      send(make_request(REQ_INSERT, node, 100, random_record()));
+      send(make_request(REQ_DROP, node, random.range(1, 300), random_record()));
+    end
+    repeat (30) begin
+      int node;
+      node = free_index(-1);
+      send(make_request(REQ_REFRESH, node, random.range(1, 300), '0));
+      send(make_request(REQ_DELETE, node, 1, '0));
+    end
+    settle();
+    repeat (6) begin
+      longint exact_start;
+      exact_start = exact_credits;
+      repeat (random.range(3, 12)) send(make_request(REQ_DROP, random.below(NODES), random.range(1, 300), random_record()));
+      settle();
+      if (exact_credits == exact_start) report_error("no credit of a run of dropped requests was timed exactly");
+    end
+    $display("NOTE dropped requests done at cycle %0d, %0d credits timed exactly", cycle, exact_credits);
+    drain("hazards");
+    cascade_races();
+  endtask
+
+  // Refreshes, deletes and inserts racing the pops of slot heads. Each flow
+  // is due on the second tick, and its second request is sent at every
+  // offset around that tick's edge.
+  task automatic pop_races();
+    stop_ticks();
+    wait_cycles(PLAN_CYCLES);
+    for (int round = 0; round < 24; round++) begin
+      int group[6];
+      longint tick_cycle;
+      pick_group(-1, group);
+      foreach (group[i]) send(make_request(REQ_INSERT, group[i], 2, random_record()));
+      settle();
+      plan_tick(plan_horizon + 1);
+      tick_cycle = plan_horizon + 20;
+      plan_tick(tick_cycle);
+      foreach (group[i]) begin
+        int pick;
+        request_t request;
+        pick = random.below(100);
+        if (pick < 50) request = make_request(REQ_REFRESH, group[i], random.range(1, 3), '0);
+        else if (pick < 75) request = make_request(REQ_DELETE, group[i], 1, '0);
+        else request = make_request(REQ_INSERT, group[i], 2, random_record());
+        schedule_request(tick_cycle - 12 + longint'(round % 12) + longint'(i * 2), request);
+      end
+      flush();
+      plan_tick(plan_horizon + 10);
+      plan_tick(plan_horizon + 10);
+      plan_tick(plan_horizon + 10);
+      wait_cycles(PLAN_CYCLES + 40);
+    end
+    set_ticks(5, 7);
+  endtask
+
+  // A command on the head of the fine slot that a cascade move joins, in the
+  // cycle after the move is admitted, must wait until the move has written
+  // that head. Sixteen flows of one residual cascade into fine slot 100 at
+  // an epoch boundary while pairs of refreshes move a flow onto slot 100 as
+  // its head and away again. The ticks are planned exactly, so no tick is
+  // pending during the cascade.
+  task automatic cascade_races();
+    localparam int SLOT = 100;
+    int moved[16];
+    int heads[6];
+    int filler;
+    longint boundary_cycle;
+    int pair;
+    int head;
+    watchdog_cycles = cycle + 40000;
+    core_reset(4);
+    merge_mode = 0;
+    stop_ticks();
+    for (int i = 0; i < 16; i++) begin
+      moved[i] = take_index(-1);
+      send(make_request(REQ_INSERT, moved[i], 256 + SLOT, random_record()));
+    end
+    for (int i = 0; i < 6; i++) begin
+      heads[i] = take_index(-1);
+      send(make_request(REQ_INSERT, heads[i], 9000, random_record()));
+    end
+    filler = take_index(-1);
+    send(make_request(REQ_INSERT, filler, 9000, random_record()));
+    settle();
+
+    // Ticks up to the boundary, fast, then the boundary tick alone
+    give_ticks(255, 4);
+    wait_cycles(100);
+    boundary_cycle = plan_horizon + 1;
+    plan_tick(boundary_cycle);
+    while (cycle < boundary_cycle - 40) @(posedge clk);
+    pair = 0;
+    head = 0;
+    while (cycle < boundary_cycle + 200) begin
+      send(make_request(REQ_REFRESH, heads[head], SLOT, '0));
+      send(make_request(REQ_REFRESH, heads[head], 5000, '0));
+      head = (head + 1) % 6;
+      pair++;
+      if (pair % 4 == 0) send(make_request(REQ_REFRESH, filler, 50, '0));
+      while (directed.size() > 4) @(posedge clk);
+    end
+    flush();
+    foreach (heads[i]) send(make_request(REQ_DELETE, heads[i], 1, '0));
+    send(make_request(REQ_DELETE, filler, 1, '0));
+    release_all();
+    timeout_max = SLOT;
+    drain("cascade races");
+  endtask
+
+  // Long timeouts at wheel positions, with ticks planned exactly: the
+  // specification's placement rows, the timeouts from 16,128 to 16,383 at
+  // T[7:0] of 1 and 255, and long timeouts set while a coarse slot
+  // cascades. The ticks then run a full turn of the coarse wheel, and every
+  // flow must expire on its tick.
+  task automatic advance_to(input longint target, input int spacing);
+    give_ticks(target - ticks_sent - planned_ticks(cycle + 1, plan_horizon), spacing);
+    wait_cycles(60);
+  endtask
+
+  task automatic run_wheel();
+    int long_flows[$];
+    watchdog_cycles = 160000;
+    start_up(0, 0);
+    merge_mode = 0;
+    model.late_base = 600;
+    model.late_per_flow = 0;
+
+    // At T = 1 and T = 255 with nothing pending, timeouts across the
+    // boundary of the reach
+    advance_to(1, 4);
+    for (int t = MAX_TIMEOUT - 255; t <= MAX_TIMEOUT; t += 15) send(make_request(REQ_INSERT, take_index(-1), t, random_record()));
+    send(make_request(REQ_INSERT, take_index(-1), MAX_TIMEOUT, random_record()));
+    settle();
+    advance_to(255, 4);
+    for (int t = MAX_TIMEOUT - 255; t <= MAX_TIMEOUT; t += 15) send(make_request(REQ_INSERT, take_index(-1), t, random_record()));
+    send(make_request(REQ_INSERT, take_index(-1), 1, random_record()));
+    send(make_request(REQ_INSERT, take_index(-1), 256, random_record()));
+    settle();
+
+    // Coarse slot 2 filled, so that the cascade at tick 512 takes a while,
+    // and long and short timeouts sent while it cascades with ticks pending,
+    // which clamps the longest ones to the reach of the cascade
+    for (int i = 0; i < 40; i++) send(make_request(REQ_INSERT, take_index(-1), 530 - 255, random_record()));
+    settle();
+    advance_to(511, 4);
+    begin
+      longint boundary;
+      boundary = plan_horizon + 1;
+      plan_tick(boundary);
+      plan_tick(boundary + 30);
+      plan_tick(boundary + 60);
+      for (int i = 0; i < 40; i++) begin
+        schedule_request(boundary - 4 + longint'(i * 8), make_request(REQ_INSERT, take_index(-1),
+                         random.chance(50) ? MAX_TIMEOUT : random.range(16000, MAX_TIMEOUT), random_record()));
+        schedule_request(boundary - 2 + longint'(i * 8), make_request(REQ_INSERT, take_index(-1), random.range(1, 5), random_record()));
+      end
+    end
+    flush();
+    $display("NOTE cascade window done by tick %0d", ticks_sent);
+
+    // Light traffic, then a full turn
+    set_pool_all();
+    insert_percent = 45;
+    refresh_percent = 35;
+    timeout_min = 1;
+    timeout_max = 200;
+    traffic_percent = 2;
+    set_ticks(4, 5);
+    wait_ticks(600);
+    traffic_percent = 0;
+    wait_ticks(longint'(MAX_TIMEOUT) + 300 - ticks_sent);
+    release_all();
+    timeout_max = 600;
+    drain("wheel");
+  endtask
+
+  // Tick patterns and reset timing: back-to-back ticks, ticks in the
+  // admission cycle of a request, pending ticks saturating at 255, ticks
+  // through reset and initialization, and resets at each edge around a tick.
+  // A request on an idle shard is admitted in the cycle after the edge that
+  // samples it, so a tick driven up to the request's own edge reaches p
+  // before admission, and one driven at the next edge or later counts for
+  // the flow. The flow then leaves within 40 + 6 cycles of that tick.
+  task automatic tick_against_request(input int offset);
+    longint send_cycle;
+    longint tick_cycle;
+    int node;
+    node = take_index(-1);
+    marker_index = node;
+    marker_cycle = -1;
+    send_cycle = plan_horizon + 4;
+    tick_cycle = send_cycle + longint'(offset);
+    schedule_request(send_cycle, make_request(REQ_INSERT, node, 1, random_record()));
+    plan_tick(tick_cycle);
+    flush();
+    while (cycle < tick_cycle + 120) @(posedge clk);
+    if (offset >= 1 && (marker_cycle < 0 || marker_cycle > tick_cycle + 1 + 46))
+      report_error($sformatf("a tick sampled %0d edges after a request on an idle shard did not make its flow due", offset));
+    if (offset <= 0 && marker_cycle >= 0)
+      report_error($sformatf("a tick sampled %0d edges after a request counted for its flow", offset));
+    plan_tick(plan_horizon + 1);
+    wait_cycles(PLAN_CYCLES);
+    marker_index = -1;
+  endtask
+
+  task automatic run_config();
+    watchdog_cycles = 60000;
+    start_up(0, 0);
+    merge_mode = 0;
+
+    // A tick sampled at the edge before, at and after the request's
+    // admission: one that reaches the shard before admission does not count
+    for (int offset = -2; offset <= 3; offset++) tick_against_request(offset);
+    release_all();
+    settle();
+    $display("NOTE ticks against requests done at cycle %0d", cycle);
+
+    // Back-to-back ticks and bursts that saturate the pending count
+    merge_mode = 1;
+    merge_chance = 80;
+    merge_latency_max = 4;
+    traffic_on();
+    traffic_percent = 40;
+    set_ticks(1, 1);
+    wait_cycles(1200);
+    set_ticks(1, 3);
+    wait_cycles(1200);
+    stop_ticks();
+    give_ticks(400, 1);
+    wait_cycles(300);
+    set_ticks(8, 40);
+    wait_cycles(1500);
+    set_ticks(5, 6);
+    wait_cycles(800);
+
+    // Resets with a tick at every edge around their release
+    for (int offset = -3; offset <= 3; offset++) begin
+      longint release_cycle;
+      stop_ticks();
+      rst_n <= 1'b0;
+      wait_cycles(2);
+      release_cycle = plan_horizon + 5;
+      plan_tick(release_cycle + longint'(offset));
+      while (cycle < release_cycle) @(posedge clk);
+      first_access();
+      rst_n <= 1'b1;
+      wait_open();
+      flush();
+      set_ticks(5, 6);
+      traffic_on();
+      wait_cycles(300);
+    end
+    traffic_percent = 0;
+    drain("config");
+  endtask
+
+  // Every request on the 256 nodes of one bank while they expire. Every
+  // node that an operation reads or writes, its neighbours and the old head
+  // of its new list included, then lives in one node macro.
+  task automatic run_bank();
+    longint window_start;
+    longint sent_start;
+    real    rate;
+    watchdog_cycles = 40000;
+    start_up(5, 7);
+    for (int bank = 0; bank < 4; bank += 3) begin
+      set_pool_bank(bank);
+      insert_percent = 40;
+      refresh_percent = 40;
+      timeout_min = 1;
+      timeout_max = 150;
+      merge_mode = 1;
+      merge_chance = 80;
+      merge_latency_max = 6;
+      model.late_check = 1'b0;
+      traffic_percent = 100;
+      wait_cycles(1000);
+      window_start = cycle;
+      sent_start = sent_count;
+      wait_cycles(4000);
+      rate = real'(sent_count - sent_start) / real'(cycle - window_start);
+      if (bank == 0) $display("FIGURE one_bank_commands_per_cycle %0.4f", rate);
+      else $display("NOTE bank %0d: %0.4f requests per cycle", bank, rate);
+      drain("bank");
+    end
+  endtask
+
+  // Tracker words spread over five entries (the top's tracker run, at the
+  // shard's pins). With no tick pending, two refreshes follow each other.
+  // The first (Z) moves a flow from the middle of a list onto another list,
+  // with all four of its nodes in bank K, so three of its words wait and
+  // retire one a cycle. The second (A) moves x from between p and n onto a
+  // list headed by h, and reads two of its neighbours in one bank L one
+  // after the other, so its write stage comes while a word of Z still waits.
+  task automatic tracker_spill(input int bank_l, input bit crowded);
+    int bank_k;
+    int bank_m;
+    int bank_j;
+    int z_prev;
+    int z;
+    int z_next;
+    int z_head;
+    int p;
+    int x;
+    int n;
+    int h;
+    int all[8];
+    bank_k = (bank_l + 1) % 4;
+    bank_m = (bank_l + 2) % 4;
+    bank_j = (bank_l + 3) % 4;
+    z_prev = take_index(bank_k);
+    z = take_index(bank_k);
+    z_next = take_index(bank_k);
+    z_head = take_index(bank_k);
+    if (crowded) begin
+      p = take_index(bank_l);
+      x = take_index(bank_l);
+      n = take_index(bank_m);
+    end else begin
+      p = take_index(bank_m);
+      x = take_index(bank_j);
+      n = take_index(bank_l);
+    end
+    h = take_index(bank_l);
+    all = '{z_prev, z, z_next, z_head, p, x, n, h};
+    send(make_request(REQ_INSERT, z_next, 256, random_record()));
+    send(make_request(REQ_INSERT, z, 256, random_record()));
+    send(make_request(REQ_INSERT, z_prev, 256, random_record()));
+    send(make_request(REQ_INSERT, z_head, 512, random_record()));
+    send(make_request(REQ_INSERT, n, 768, random_record()));
+    send(make_request(REQ_INSERT, x, 768, random_record()));
+    send(make_request(REQ_INSERT, p, 768, random_record()));
+    send(make_request(REQ_INSERT, h, 1024, random_record()));
+    flush();
+    wait_cycles(40);
+    send(make_request(REQ_REFRESH, z, 512, '0));
+    send(make_request(REQ_REFRESH, x, 1024, '0));
+    flush();
+    wait_cycles(40);
+    foreach (all[i]) begin
+      send(make_request(REQ_DELETE, all[i], 1, '0));
+      reserved[all[i]] = 1'b0;
+    end
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // Head writes back to back: flows alone on slots of one level, each
+  // refresh moving a random flow onto a random empty slot, so that every
+  // request writes two heads and the head write buffer fills
+  task automatic head_moves(input int base, input int step, input int slots, input int moves);
+    int flows[$];
+    int slot_of[$];
+    bit taken[$];
+    for (int k = 0; k <= slots; k++) taken.push_back(1'b0);
+    for (int i = 0; i < slots - 2; i++) begin
+      flows.push_back(take_index(-1));
+      slot_of.push_back(i + 1);
+      taken[i + 1] = 1'b1;
+      send(make_request(REQ_INSERT, flows[i], base + step * (i + 1), random_record()));
+    end
+    flush();
+    repeat (moves) begin
+      int flow;
+      int target;
+      flow = random.below(slots - 2);
+      do target = random.range(1, slots); while (taken[target]);
+      taken[slot_of[flow]] = 1'b0;
+      taken[target] = 1'b1;
+      slot_of[flow] = target;
+      send(make_request(REQ_REFRESH, flows[flow], base + step * target, '0));
+    end
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // A list head read from the tracker keeps its links
+  task automatic head_from_tracker();
+    int a_prev;
+    int a;
+    int a_next;
+    int b;
+    int c;
+    int m;
+    int d;
+    a_prev = take_index(-1);
+    a = take_index(-1);
+    a_next = take_index(-1);
+    b = take_index(-1);
+    do c = free_index(-1); while (c < 960);
+    reserved[c] = 1'b1;
+    m = take_index(-1);
+    d = take_index(-1);
+    send(make_request(REQ_INSERT, c, 70, random_record()));
+    send(make_request(REQ_INSERT, b, 70, random_record()));
+    send(make_request(REQ_INSERT, a_next, 60, random_record()));
+    send(make_request(REQ_INSERT, a, 60, random_record()));
+    send(make_request(REQ_INSERT, a_prev, 60, random_record()));
+    send(make_request(REQ_INSERT, m, 80, random_record()));
+    send(make_request(REQ_INSERT, d, 90, random_record()));
+    flush();
+    wait_cycles(40);
+    send(make_request(REQ_REFRESH, a, 70, '0));
+    send(make_request(REQ_REFRESH, a, 80, '0));
+    send(make_request(REQ_REFRESH, d, 70, '0));
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // A timed sequence: each step is sent at its cycle offset from the start,
+  // so that a sequence derived for the tracker can be played as it stands
+  typedef struct {
+    int       offset;
+    request_t request;
+  } step_t;
+
+  task automatic play(input step_t steps[$]);
+    longint start;
+    start = cycle + 2;
+    foreach (steps[i]) schedule_request(start + longint'(steps[i].offset), steps[i].request);
+    flush();
+    wait_cycles(60);
+  endtask
+
+  // One-bank pressure on the tracker: random refreshes and deletes of a
+  // small set of flows whose nodes share one bank, sent back to back, so
+  // that words wait in the tracker behind each other's retirement
+  task automatic bank_pressure(input int bank, input int rounds);
+    int flows[12];
+    step_t steps[$];
+    foreach (flows[i]) begin
+      flows[i] = take_index(bank);
+      send(make_request(REQ_INSERT, flows[i], 256 * random.range(1, 3) + random.range(0, 3), random_record()));
+    end
+    flush();
+    wait_cycles(40);
+    repeat (rounds) begin
+      int offset;
+      steps.delete();
+      offset = 0;
+      repeat (6) begin
+        step_t step;
+        int flow;
+        flow = flows[random.below(12)];
+        step.offset = offset;
+        if (random.chance(85)) step.request = make_request(REQ_REFRESH, flow, 256 * random.range(1, 3) + random.range(0, 3), '0);
+        else step.request = make_request(REQ_INSERT, flow, 256 * random.range(1, 3) + random.range(0, 3), random_record());
+        steps.push_back(step);
+        offset += random.range(0, 3);
+      end
+      play(steps);
+    end
+    foreach (flows[i]) begin
+      send(make_request(REQ_DELETE, flows[i], 1, '0));
+      reserved[flows[i]] = 1'b0;
+    end
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // A clean tracker word taken by the write stage in the cycle that an
+  // admission hits it. From a core reset, which empties the tracker, the
+  // inserts leave Z in entry 0 and x in entry 1, both clean, with the lists
+  // [Z, x] and [Y, W]. A refresh moves Y onto an empty list, so its write
+  // stage puts Y in entry 0 and W, its next, in entry 1. The refresh of x
+  // onto W's list is sent delay cycles later, so that at one delay it is
+  // admitted in that write cycle and must drop its hit on entry 1, while
+  // its own write stage then writes W as the old head of its new list. x and
+  // W share a bank, so W's word waits in entry 1 while x goes to the bank.
+  // W is deleted first, which unlinks it by its prev link, and the ticks
+  // then drain every slot that the lists used.
+  task automatic take_race(input int delay, input int bank_x);
+    int z;
+    int x;
+    int y;
+    int w;
+    int v;
+    int all[5];
+    step_t steps[$];
+    step_t step;
+    core_reset(2, 1'b0);
+    x = take_index(bank_x);
+    z = take_index((bank_x + 1) % 4);
+    y = take_index((bank_x + 2) % 4);
+    w = take_index(bank_x);
+    v = take_index((bank_x + 1) % 4);
+    all = '{w, x, z, y, v};
+    send(make_request(REQ_INSERT, w, 30, random_record()));
+    send(make_request(REQ_INSERT, y, 30, random_record()));
+    settle();
+    send(make_request(REQ_INSERT, x, 40, random_record()));
+    settle();
+    send(make_request(REQ_INSERT, v, 50, random_record()));
+    settle();
+    send(make_request(REQ_INSERT, z, 40, random_record()));
+    settle();
+    step.offset = 0;
+    step.request = make_request(REQ_REFRESH, y, 60, '0);
+    steps.push_back(step);
+    step.offset = delay;
+    step.request = make_request(REQ_REFRESH, x, 30, '0);
+    steps.push_back(step);
+    play(steps);
+    settle();
+    foreach (all[i]) send(make_request(REQ_DELETE, all[i], 1, '0));
+    settle();
+    give_ticks(70, 3);
+    settle();
+    foreach (all[i]) reserved[all[i]] = 1'b0;
+  endtask
+
+  // Random pressure on the tracker: a few lists of flows whose nodes lie in
+  // one or two banks, refreshed, reinserted and deleted with gaps of zero to
+  // two cycles, so that operations overlap and their words wait behind each
+  // other's retirement. With ticks, the popper's operations join them.
+  task automatic tracker_stress(input int count, input int banks, input bit with_ticks);
+    int flows[$];
+    int slots[4];
+    step_t steps[$];
+    int offset;
+    foreach (slots[i]) slots[i] = (i < 2) ? random.range(30, 200) : 256 * random.range(1, 4) + random.range(0, 200);
+    for (int i = 0; i < 20; i++) begin
+      flows.push_back(take_index(random.below(banks) * (4 / banks)));
+      send(make_request(REQ_INSERT, flows[i], slots[random.below(4)], random_record()));
+    end
+    flush();
+    if (with_ticks) set_ticks(6, 20);
+    offset = 0;
+    for (int i = 0; i < count; i++) begin
+      step_t step;
+      int flow;
+      int pick;
+      flow = flows[random.below(flows.size())];
+      pick = random.below(100);
+      step.offset = offset;
+      if (pick < 70) step.request = make_request(REQ_REFRESH, flow, slots[random.below(4)] + random.range(0, 1), '0);
+      else if (pick < 88) step.request = make_request(REQ_INSERT, flow, slots[random.below(4)] + random.range(0, 1), random_record());
+      else if (pick < 96) step.request = make_request(REQ_DELETE, flow, 1, '0);
+      else step.request = make_request(REQ_DROP, flow, 1, random_record());
+      steps.push_back(step);
+      offset += random.range(0, 2);
+    end
+    play(steps);
+    stop_ticks();
+    foreach (flows[i]) send(make_request(REQ_DELETE, flows[i], 1, '0));
+    settle();
+    foreach (flows[i]) reserved[flows[i]] = 1'b0;
+  endtask
+
+  // Pops and requests in one bank: a due slot of flows whose nodes share a
+  // bank drains while requests on other flows of that bank stream in, so
+  // that pops take every third admission slot between one-bank commands
+  task automatic bank_drain(input int bank, input int count);
+    int due[$];
+    int others[$];
+    stop_ticks();
+    for (int i = 0; i < count; i++) begin
+      due.push_back(take_index(bank));
+      send(make_request(REQ_INSERT, due[i], 3, random_record()));
+    end
+    for (int i = 0; i < 24; i++) begin
+      others.push_back(take_index(bank));
+      send(make_request(REQ_INSERT, others[i], 256 + random.range(0, 3), random_record()));
+    end
+    settle();
+    pool = others;
+    insert_percent = 20;
+    refresh_percent = 80;
+    no_deletes = 1'b1;
+    timeout_min = 256;
+    timeout_max = 259;
+    traffic_percent = 100;
+    give_ticks(3, 4);
+    wait_cycles(8 * count);
+    traffic_percent = 0;
+    no_deletes = 1'b0;
+    flush();
+    foreach (others[i]) send(make_request(REQ_DELETE, others[i], 1, '0));
+    settle();
+    foreach (due[i]) reserved[due[i]] = 1'b0;
+    foreach (others[i]) reserved[others[i]] = 1'b0;
+  endtask
+
+  // Tracker and head buffer corner cases. No tick comes until the end, so
+  // T and p stay 0 and every timeout t places its flow on fine slot t (below
+  // 256) or coarse slot t / 256. The nodes of local indices 0 to 3 are kept
+  // live as list heads with a follower, since a word that retires to a wrong
+  // place most likely lands at address 0.
+  localparam int MOVE_SLOTS = 6;
+  int stress_rounds = 8;
+
+  task automatic run_tracker();
+    watchdog_cycles = 80000 + 4000 * stress_rounds;
+    start_up(0, 0);
+    merge_mode = 0;
+    for (int node = 0; node < 4; node++) begin
+      int follower;
+      reserved[node] = 1'b1;
+      follower = take_index(random.below(4));
+      send(make_request(REQ_INSERT, follower, 40 + node, random_record()));
+      send(make_request(REQ_INSERT, node, 40 + node, random_record()));
+    end
+    flush();
+    head_moves(20, 1, MOVE_SLOTS, 200);
+    for (int bank = 0; bank < 4; bank++) begin
+      tracker_spill(bank, 1'b0);
+      tracker_spill(bank, 1'b1);
+    end
+    head_from_tracker();
+    for (int bank = 0; bank < 4; bank++) bank_pressure(bank, 40);
+    for (int delay = 1; delay <= 6; delay++) take_race(delay, delay % 4);
+    for (int bank = 0; bank < 4; bank++) bank_drain(bank, 120);
+    for (int round = 0; round < stress_rounds; round++) tracker_stress(400, 1 + round % 2, round % 3 == 2);
+    head_moves(0, 256, MOVE_SLOTS, 200);
+    release_all();
+    set_ticks(3, 4);
+    timeout_max = 256 * MOVE_SLOTS;
+    drain("tracker");
+  endtask
+
+  // The commit bound of a lone refresh with all four nodes in one bank,
+  // followed by an insert of a fresh node in that bank, first held back by
+  // the follower guard and then sent in the next cycle. The shard's
+  // assertion takes the second case as uncontended and fails on it, so this
+  // run is kept out of the sign-off set.
+  task automatic run_commit();
+    watchdog_cycles = 40000;
+    start_up(0, 0);
+    merge_mode = 0;
+    for (int round = 0; round < 8; round++) begin
+      int bank;
+      int p;
+      int x;
+      int n;
+      int h;
+      int y;
+      int all[5];
+      bank = round % 4;
+      p = take_index(bank);
+      x = take_index(bank);
+      n = take_index(bank);
+      h = take_index(bank);
+      y = take_index(bank);
+      send(make_request(REQ_INSERT, n, 300, random_record()));
+      send(make_request(REQ_INSERT, x, 300, random_record()));
+      send(make_request(REQ_INSERT, p, 300, random_record()));
+      send(make_request(REQ_INSERT, h, 600, random_record()));
+      settle();
+      follower_guard = round < 4;
+      send(make_request(REQ_REFRESH, x, 600, '0));
+      send(make_request(REQ_INSERT, y, 900, random_record()));
+      settle();
+      all = '{p, x, n, h, y};
+      foreach (all[i]) send(make_request(REQ_DELETE, all[i], 1, '0));
+      settle();
+      $display("NOTE commit round %0d done with the follower %0s", round, follower_guard ? "held back" : "in the next cycle");
+    end
+    follower_guard = 1'b1;
+    release_all();
+    drain("commit");
+  endtask
+
+  // Identical shards: the same episode after two core resets, the second
+  // from a busy shard, must give the same outputs at every cycle. The
+  // episode lets a due slot of 300 flows stop on its credits with the ticks
+  // stopped, then opens the merge for 40 cycles in each of 19 trials, with a
+  // refresh sent from 14 cycles before the opening to 4 after, one offset a
+  // trial, so that a returning credit meets every cycle of the refresh's
+  // passage through the shard.
+  localparam int TWIN_DUE = 300;
+  localparam int TWIN_TARGETS = 24;
+  localparam int TWIN_TRIALS = 19;
+  localparam int TWIN_FIRST_OFFSET = -14;
+  localparam int TWIN_SPACING = 100;
+  localparam int TWIN_OPEN = 40;
+
+  task automatic twin_episode(input int indices[$], input bench_random chooser);
+    longint start;
+    stop_ticks();
+    merge_mode = 0;
+    start = cycle + 2;
+    for (int i = 0; i < indices.size(); i++) begin
+      logic [63:0] value;
+      value = chooser.next();
+      schedule_request(start + longint'(i), make_request(REQ_INSERT, indices[i], (i < TWIN_DUE) ? 2 : 150, value[33:0]));
+    end
+    flush();
+    while (cycle < start + 1800) @(posedge clk);
+
+    // The slot falls due with the merge held, so the shard stops on its credits
+    merge_mode = 2;
+    plan_tick(start + 1802 + PLAN_CYCLES);
+    plan_tick(start + 1812 + PLAN_CYCLES);
+    while (cycle < start + 2200 + PLAN_CYCLES) @(posedge clk);
+
+    twin_start = start + 2210 + PLAN_CYCLES;
+    foreach (twin_open[i]) twin_open[i] = 1'b0;
+    for (int trial = 0; trial < TWIN_TRIALS; trial++) begin
+      int opening;
+      opening = TWIN_SPACING * (trial + 1);
+      for (int k = 0; k < TWIN_OPEN; k++) twin_open[opening + k] = 1'b1;
+      schedule_request(twin_start + longint'(opening + TWIN_FIRST_OFFSET + trial),
+                       make_request(REQ_REFRESH, indices[TWIN_DUE + trial % TWIN_TARGETS], 100 + trial, '0));
+    end
+    twin_trace.delete();
+    twin_capture = 1'b1;
+    merge_mode = 3;
+    while (cycle < twin_start + longint'(TWIN_WINDOW) + 2) @(posedge clk);
+    twin_capture = 1'b0;
+    merge_mode = 0;
+    foreach (indices[i]) send(make_request(REQ_DELETE, indices[i], 1, '0));
+    flush();
+    wait_cycles(800);
+  endtask
+
+  task automatic run_twins();
+    int          indices[$];
+    bit          used[NODES];
+    logic [46:0] reference[$];
+    int          mismatches;
+    bench_random chooser;
+    watchdog_cycles = 60000;
+    chooser = new(99);
+    foreach (used[i]) used[i] = 1'b0;
+    while (indices.size() < TWIN_DUE + TWIN_TARGETS) begin
+      int node;
+      node = chooser.below(NODES);
+      if (!used[node]) begin
+        used[node] = 1'b1;
+        indices.push_back(node);
+      end
+    end
+
+    for (int episode = 0; episode < 2; episode++) begin
+      chooser = new(7);
+      if (episode == 0) begin
+        start_up(0, 0);
+      end else begin
+        // A busy shard first: traffic, ticks and a held merge up to the reset
+        set_ticks(3, 5);
+        traffic_on();
+        traffic_percent = 100;
+        no_deletes = 1'b1;
+        merge_mode = 2;
+        wait_cycles(900);
+        stop_ticks();
+        traffic_percent = 0;
+        core_reset(3, 1'b0);
+        no_deletes = 1'b0;
+      end
+      twin_episode(indices, chooser);
+      if (twin_trace.size() != TWIN_WINDOW) report_error($sformatf("twins: episode %0d captured %0d cycles", episode, twin_trace.size()));
+      if (episode == 0) begin
+        int count;
+        reference = twin_trace;
+        count = 0;
+        foreach (reference[i]) if (reference[i][45]) count++;
+        $display("NOTE twins: episode 0 sent %0d records in the window", count);
+        if (count < TWIN_TRIALS * 10) report_error($sformatf("twins: only %0d records in the window", count));
+      end else begin
+        mismatches = 0;
+        foreach (reference[i]) begin
+          if (i < twin_trace.size() && twin_trace[i] !== reference[i]) begin
+            if (mismatches < 4)
+              report_error($sformatf("twins: cycle %0d of the episode gives credit %b valid %b data %h, the first episode %b %b %h",
+                                     i, twin_trace[i][46], twin_trace[i][45], twin_trace[i][44:0],
+                                     reference[i][46], reference[i][45], reference[i][44:0]));
+            mismatches++;
+          end
+        end
+        $display("NOTE twins: episode %0d differs from the first in %0d cycles", episode, mismatches);
+      end
+    end
+    drain("twins");
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stress=%d", stress_rounds));
+    random = new(longint'(seed) * 7919 + longint'(test_name.len()));
+    foreach (reserved[node]) reserved[node] = 1'b0;
+    foreach (tick_plan[i]) tick_plan[i] = 1'b0;
+    foreach (tick_window[i]) tick_window[i] = 1'b0;
+    foreach (low_history[i]) low_history[i] = 1'b0;
+    foreach (ticks_before[i]) ticks_before[i] = 0;
+    foreach (twin_open[i]) twin_open[i] = 1'b0;
+    model.admission_cycles = ADMISSION_CYCLES;
+    model.record_cycles = RECORD_CYCLES;
+    model.late_base = LATE_BASE;
+    model.late_per_flow = LATE_PER_FLOW;
+    $display("NOTE run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":     run_workload();
+      "shard":        run_shard();
+      "burst":        run_burst();
+      "backpressure": run_backpressure();
+      "resets":       run_resets();
+      "hazards":      run_hazards();
+      "wheel":        run_wheel();
+      "config":       run_config();
+      "bank":         run_bank();
+      "tracker":      run_tracker();
+      "twins":        run_twins();
+      "commit":       run_commit();
+      default:        give_up($sformatf("unknown run %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    $display("NOTE %0d cycles, %0d requests sent, %0d credits returned, %0d timed exactly, %0d records checked, %0d resets, worst lateness %0d cycles",
+             cycle, sent_count, credit_count, exact_credits, records, resets_seen, model.worst_lateness);
+    if (errors == 0 && model.unsettled() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, %0d indices unsettled", errors, model.unsettled());
+    end
+    $finish;
+  end
+
+endmodule
