@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. Rows R1 to
 R11 come from the review of the plan, rows C1 to C4 from the review of the
-revised specification, row T1 from the mutant runs on the RTL, and rows L1 and F1 from the review of the routed levels. Each fix
+revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, and rows T2, B1 and F2 from the review of release 1.0. Each fix
 is part of ``plan.rst`` and ``interface.rst``.
 
 The last column names what covers each row today. Bench runs are those of
@@ -224,7 +224,45 @@ that holds them. A cover that does not exist yet says so.
      - serious
      - The shard's port delays are written port by port from the top's
        measured shares with margin (``scripts/shard_port_budgets.py``, plan,
-       section Shard port budgets). Still open: after three attempts the
-       rebuilt top overran the new budgets by up to 54.9 ps, because its
-       flow spends the slack the shard leaves it.
-     - flat timing with the split check in both modes (run 13, failing, listed)
+       section Shard port budgets). After three attempts the rebuilt top
+       still overran the new budgets by up to 54.9 ps, because its flow
+       spent the slack the shard left it. Closed by row F2.
+     - flat timing with the split check in both modes (run 15, passing)
+   * - T2
+     - Entries 5 to 7 were called unreachable from measured peaks, yet the
+       room rule admits an operation with four entries free, four words of
+       one write stage can all miss, and a bank retires one word a cycle.
+       Two shard survivors sit in entry 6.
+     - serious
+     - The worst case is derived in the plan (section Tracker occupancy):
+       at most ``TRACKER_ENTRIES`` - 1 entries in use, entries 0 to 6, and
+       the command sequence that reaches it. Entry 7 is never written.
+     - the top bench's ``tracker`` run (``FIGURE tracker_peak_entries 7``,
+       ``tracker_highest_entry 6``), which catches shard mutant 26, and the
+       tracker watch's bound check in every cycle of our own runs (fails
+       with ``+tracker_bound=6``)
+   * - B1
+     - The shard was tested only through the top's ports, where the
+       dispatch and merge buffers can hide a one-cycle shift of
+       ``req_credit`` or ``exp_valid``.
+     - serious
+     - The shard has a bench of its own at its pins
+       (``tb/twe_shard_tb.sv``) that asserts the pin rules of the
+       specification in every cycle, valid or not, with eleven runs that
+       match those of the earlier shard bench.
+     - the shard's sign-off bench, coverage (100% of lines and branches)
+       and mutants (27 of 30, survivors 15 and 28 now caught), and
+       ``tb/faults_shard.sh`` (11 planted faults, each caught)
+   * - F2
+     - Budgets written from one top layout were overrun by the next
+       (26.5 ps at ``init_done`` in run 12, 54.9 ps at ``scan_in[2]`` in
+       run 13), since the top's flow spent the slack that the shard's real
+       views left it.
+     - serious
+     - The top's flow reads budget views of the shard whose pin arcs stand
+       at the budgets, while sign-off and flat timing read the real views.
+       Functional mode takes the chain links out by a false path, guarded
+       by the bench assertion ``functional_scan_off``, and both ends of a
+       link share one setup budget (plan, section Shard port budgets).
+     - flat timing with the split check in both modes (run 15, passing),
+       ``make -f flow/haar_twe/Makefile budget-views-faults``
