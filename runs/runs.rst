@@ -26,6 +26,8 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 14   haar_twe   0ea986e [2]_  routed      +44.0     0         +4.9       10 edges  0      112,093     r14_budget_views.rst
 15   twe_shard  0ea986e       routed      +39.9     0         +15.0      6 edges   0      12,650      r14_budget_views.rst
 15   haar_twe   0ea986e       routed      +48.0     0         +10.1      16 edges  0      112,093     r14_budget_views.rst
+16   twe_shard  2945907       routed      +29.9     0         +13.7      6 edges   0      12,650      r16_release_1_1.rst
+16   haar_twe   2945907       routed      +38.8     0         +1.6       16 edges  0      112,093     r16_release_1_1.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 The area is the die area. Overflow is that of global route (a trial one
@@ -33,8 +35,9 @@ after placement where the run stopped there), in gcell edges or tracks over
 the adjusted capacity. DRC is the router's violation count after detailed
 routing.
 
-Runs 11 to 15 give the sign-off slack check where it was run (run 11) and the
-flow's final report otherwise. Run 10 is the clean-checkout sign-off of run 9
+Runs 11 to 16 give the sign-off slack check where it was run (runs 11 and
+16) and the flow's final report otherwise. Run 16 is ``make signoff`` on a
+clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the clean-checkout sign-off of run 9
 (record ``r10_clean_signoff.rst``).
 
 .. [1] Run 12 was built from the working tree of 0cef6f5 with the port budgets
