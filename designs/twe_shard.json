@@ -50,7 +50,8 @@
       "+test=config",
       "+test=bank",
       "+test=tracker",
-      "+test=twins"
+      "+test=twins",
+      "+test=occupancy"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1792,6 +1792,146 @@ module twe_shard_tb;
     drain("commit");
   endtask
 
+  // The tracker's worst case at the shard's pins, as the top's tracker run
+  // drives it in each shard (plan, section Tracker occupancy): seven entries
+  // in use, the retirement order of entries 6 and 4 in one bank, and seven
+  // entries again, which reuses entries 4 to 6. It is a run of its own, so
+  // that the random streams of the other runs stay as they are.
+  task automatic send_alone(input request_t request);
+    send(request);
+    flush();
+    wait_cycles(24);
+  endtask
+
+  // A moves x_a from between p_a and n_a onto the list of h_a, all in bank
+  // 0. B moves x_b (bank 0) from between p_b and n_b (banks 1 and 2) onto
+  // the list of q (bank 3). B's read of x_b waits behind A's three neighbour
+  // reads in bank 0, so none of A's words is written direct and all four
+  // wait in entries 0 to 3. B reads its three neighbours in one cycle and
+  // writes while three of A's words still wait, so x_b takes entry 0 and
+  // p_b, n_b and q entries 4, 5 and 6. The lists are built one insert at a
+  // time. q heads [q, second, third], which it hands back. A refresh of a
+  // free index in bank 2 goes just ahead of A, so that A waits in the queue
+  // and the follower guard, which watches only a refresh that meets an
+  // empty front end, holds neither A nor B.
+  task automatic seven_entries(input int slot, output int q, output int second, output int third);
+    int p_a;
+    int x_a;
+    int n_a;
+    int h_a;
+    int p_b;
+    int x_b;
+    int n_b;
+    int ahead;
+    p_a = take_index(0);
+    x_a = take_index(0);
+    n_a = take_index(0);
+    h_a = take_index(0);
+    p_b = take_index(1);
+    x_b = take_index(0);
+    n_b = take_index(2);
+    q = take_index(3);
+    second = take_index(3);
+    third = take_index(3);
+    ahead = take_index(2);
+
+    // Lists [q, second, third], [p_b, x_b, n_b], [p_a, x_a, n_a] and [h_a]
+    send_alone(make_request(REQ_INSERT, third, slot, random_record()));
+    send_alone(make_request(REQ_INSERT, second, slot, random_record()));
+    send_alone(make_request(REQ_INSERT, q, slot, random_record()));
+    send_alone(make_request(REQ_INSERT, n_b, slot + 1, random_record()));
+    send_alone(make_request(REQ_INSERT, x_b, slot + 1, random_record()));
+    send_alone(make_request(REQ_INSERT, p_b, slot + 1, random_record()));
+    send_alone(make_request(REQ_INSERT, n_a, slot + 2, random_record()));
+    send_alone(make_request(REQ_INSERT, x_a, slot + 2, random_record()));
+    send_alone(make_request(REQ_INSERT, p_a, slot + 2, random_record()));
+    send_alone(make_request(REQ_INSERT, h_a, slot + 3, random_record()));
+    settle();
+
+    // A and B back to back
+    send(make_request(REQ_REFRESH, ahead, slot, '0));
+    send(make_request(REQ_REFRESH, x_a, slot + 3, '0));
+    send(make_request(REQ_REFRESH, x_b, slot, '0));
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // A bank-3 node r in entry 4 while q stays in entry 6. As in
+  // seven_entries, A's four words wait in entries 0 to 3 (all in bank 1),
+  // and B moves x (bank 1, alone on its list) onto the list of r, which is
+  // alone on a coarse slot. B writes only x and r, so r takes entry 4.
+  task automatic fifth_entry(input int slot, input int coarse_timeout, output int r);
+    int p_a;
+    int x_a;
+    int n_a;
+    int h_a;
+    int x;
+    int ahead;
+    p_a = take_index(1);
+    x_a = take_index(1);
+    n_a = take_index(1);
+    h_a = take_index(1);
+    x = take_index(1);
+    r = take_index(3);
+    ahead = take_index(2);
+
+    send_alone(make_request(REQ_INSERT, r, coarse_timeout, random_record()));
+    send_alone(make_request(REQ_INSERT, x, slot, random_record()));
+    send_alone(make_request(REQ_INSERT, n_a, slot + 1, random_record()));
+    send_alone(make_request(REQ_INSERT, x_a, slot + 1, random_record()));
+    send_alone(make_request(REQ_INSERT, p_a, slot + 1, random_record()));
+    send_alone(make_request(REQ_INSERT, h_a, slot + 2, random_record()));
+    settle();
+
+    send(make_request(REQ_REFRESH, ahead, slot, '0));
+    send(make_request(REQ_REFRESH, x_a, slot + 2, '0));
+    send(make_request(REQ_REFRESH, x, coarse_timeout + 10, '0));
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // Entry 6 older than entry 4 in one bank, so that only the oldest-first
+  // order keeps them from retiring in one cycle. With q in entry 6 and r in
+  // entry 4, B moves second (bank 3) from between q and third onto the list
+  // of h (bank 3). second is written direct, and q, third and h wait in
+  // bank 3 with q the youngest. C, a refresh of r onto its own coarse list
+  // with a new residual, reads r from the tracker and writes it two cycles
+  // after B, while one of B's words still waits, so r waits in entry 4
+  // behind q. A lost word of q or r shows at expiry: second would leave
+  // with q's slot and third never, and r would expire by its old residual.
+  task automatic older_sixth(input int slot, input int second, input int r, input int r_timeout);
+    int h;
+    int ahead;
+    h = take_index(3);
+    ahead = take_index(2);
+    send_alone(make_request(REQ_INSERT, h, slot, random_record()));
+    settle();
+    send(make_request(REQ_REFRESH, ahead, slot, '0));
+    send(make_request(REQ_REFRESH, second, slot, '0));
+    send(make_request(REQ_REFRESH, r, r_timeout, '0));
+    flush();
+    wait_cycles(40);
+  endtask
+
+  task automatic run_occupancy();
+    int q;
+    int second;
+    int third;
+    int r;
+    int later[3];
+    watchdog_cycles = 40000;
+    start_up(0, 0);
+    merge_mode = 0;
+    seven_entries(100, q, second, third);
+    fifth_entry(104, 1290, r);
+    older_sixth(140, second, r, 1480);
+    seven_entries(110, later[0], later[1], later[2]);
+    release_all();
+    set_ticks(3, 4);
+    timeout_max = 256 * MOVE_SLOTS;
+    drain("occupancy");
+  endtask
+
   // Identical shards: the same episode after two core resets, the second
   // from a busy shard, must give the same outputs at every cycle. The
   // episode lets a due slot of 300 flows stop on its credits with the ticks
@@ -1935,6 +2075,7 @@ module twe_shard_tb;
       "bank":         run_bank();
       "tracker":      run_tracker();
       "twins":        run_twins();
+      "occupancy":    run_occupancy();
       "commit":       run_commit();
       default:        give_up($sformatf("unknown run %s", test_name));
     endcase
