@@ -51,7 +51,8 @@
       "+test=bank",
       "+test=tracker",
       "+test=twins",
-      "+test=occupancy"
+      "+test=occupancy",
+      "+test=races"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1794,9 +1794,10 @@ module twe_shard_tb;
 
   // The tracker's worst case at the shard's pins, as the top's tracker run
   // drives it in each shard (plan, section Tracker occupancy): seven entries
-  // in use, the retirement order of entries 6 and 4 in one bank, and seven
-  // entries again, which reuses entries 4 to 6. It is a run of its own, so
-  // that the random streams of the other runs stay as they are.
+  // in use, the retirement order of entries 6 and 4 in one bank, seven
+  // entries again, which reuses entries 4 to 6, and the order of entries 6
+  // and 5 under a lone refresh. It is a run of its own, so that the random
+  // streams of the other runs stay as they are.
   task automatic send_alone(input request_t request);
     send(request);
     flush();
@@ -1913,12 +1914,74 @@ module twe_shard_tb;
     wait_cycles(40);
   endtask
 
+  // A bank-3 node n in entry 5 while q stays in entry 6. As in fifth_entry,
+  // A's four words wait in entries 0 to 3 (all in bank 1), and B moves x
+  // (bank 1) from between p and n (banks 2 and 3) onto an empty slot. B
+  // writes x, p and n, so p and n go straight to their banks from entries 4
+  // and 5.
+  task automatic fifth_beside_sixth(input int slot, output int n);
+    int p_a;
+    int x_a;
+    int n_a;
+    int h_a;
+    int p;
+    int x;
+    int ahead;
+    p_a = take_index(1);
+    x_a = take_index(1);
+    n_a = take_index(1);
+    h_a = take_index(1);
+    p = take_index(2);
+    x = take_index(1);
+    n = take_index(3);
+    ahead = take_index(2);
+
+    // Lists [p, x, n], [p_a, x_a, n_a] and [h_a]
+    send_alone(make_request(REQ_INSERT, n, slot, random_record()));
+    send_alone(make_request(REQ_INSERT, x, slot, random_record()));
+    send_alone(make_request(REQ_INSERT, p, slot, random_record()));
+    send_alone(make_request(REQ_INSERT, n_a, slot + 1, random_record()));
+    send_alone(make_request(REQ_INSERT, x_a, slot + 1, random_record()));
+    send_alone(make_request(REQ_INSERT, p_a, slot + 1, random_record()));
+    send_alone(make_request(REQ_INSERT, h_a, slot + 2, random_record()));
+    settle();
+
+    send(make_request(REQ_REFRESH, ahead, slot, '0));
+    send(make_request(REQ_REFRESH, x_a, slot + 2, '0));
+    send(make_request(REQ_REFRESH, x, slot + 3, '0));
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // A lone refresh whose last word must retire ahead of a younger word in
+  // its bank. A moves second from between q and third onto the list of h,
+  // all four in bank 3, so its neighbour reads take three cycles and its
+  // last word reaches the bank in the last cycle of the commit bound. That
+  // word is q, in entry 6. B, right behind, refreshes n onto its own list
+  // and writes n into entry 5 two cycles after A's write. A pick that took
+  // n first would hold q a cycle past the bound, which the shard's commit
+  // assertion reports. B finds n in the tracker and reads no bank, so it
+  // cannot delay A, and the follower guard is off for it.
+  task automatic commit_order(input int slot, input int second, input int n, input int n_slot);
+    int h;
+    h = take_index(3);
+    send_alone(make_request(REQ_INSERT, h, slot, random_record()));
+    settle();
+    follower_guard = 1'b0;
+    send(make_request(REQ_REFRESH, second, slot, '0));
+    send(make_request(REQ_REFRESH, n, n_slot, '0));
+    flush();
+    follower_guard = 1'b1;
+    wait_cycles(40);
+  endtask
+
   task automatic run_occupancy();
     int q;
     int second;
     int third;
     int r;
     int later[3];
+    int n;
     watchdog_cycles = 40000;
     start_up(0, 0);
     merge_mode = 0;
@@ -1926,10 +1989,95 @@ module twe_shard_tb;
     fifth_entry(104, 1290, r);
     older_sixth(140, second, r, 1480);
     seven_entries(110, later[0], later[1], later[2]);
+    fifth_beside_sixth(120, n);
+    commit_order(124, later[1], n, 120);
     release_all();
     set_ticks(3, 4);
     timeout_max = 256 * MOVE_SLOTS;
     drain("occupancy");
+  endtask
+
+  // The race of take_race on entry 3. From a core reset, the inserts build
+  // [h], [p, y, n], [k] and [q, x, m], and a refresh of x onto the list of k
+  // writes x, q, m and k to entries 1, 0, 2 and 3, all direct and clean,
+  // since the four lie in different banks. The refresh of y onto the list
+  // of h then misses on all four of its nodes, which share the bank of k, so
+  // its write stage takes entries 0 to 3 and k loses entry 3 to h. y goes
+  // direct and p, n and h wait in that bank. The refresh of k is sent delay
+  // cycles after y. At one delay it is admitted in that write cycle with its
+  // hit on entry 3, and at shorter ones it waits in the read stage with that
+  // hit, so in both cases it must drop the hit and keep the word it
+  // captured. A refresh of a free index in another bank goes just ahead of
+  // y, so that the follower guard holds neither y nor k.
+  task automatic take_race_fourth(input int delay, input int bank_k);
+    int k;
+    int x;
+    int q;
+    int m;
+    int y;
+    int p;
+    int n;
+    int h;
+    int ahead;
+    int all[8];
+    step_t steps[$];
+    step_t step;
+    core_reset(2, 1'b0);
+    k = take_index(bank_k);
+    x = take_index((bank_k + 1) % 4);
+    q = take_index((bank_k + 2) % 4);
+    m = take_index((bank_k + 3) % 4);
+    y = take_index(bank_k);
+    p = take_index(bank_k);
+    n = take_index(bank_k);
+    h = take_index(bank_k);
+    ahead = take_index((bank_k + 1) % 4);
+    all = '{k, x, q, m, y, p, n, h};
+
+    // Lists [h], [p, y, n], [k] and [q, x, m]
+    send_alone(make_request(REQ_INSERT, h, 30, random_record()));
+    send_alone(make_request(REQ_INSERT, n, 40, random_record()));
+    send_alone(make_request(REQ_INSERT, y, 40, random_record()));
+    send_alone(make_request(REQ_INSERT, p, 40, random_record()));
+    send_alone(make_request(REQ_INSERT, k, 50, random_record()));
+    send_alone(make_request(REQ_INSERT, m, 60, random_record()));
+    send_alone(make_request(REQ_INSERT, x, 60, random_record()));
+    send_alone(make_request(REQ_INSERT, q, 60, random_record()));
+    settle();
+
+    // k clean in entry 3
+    send_alone(make_request(REQ_REFRESH, x, 50, '0));
+    settle();
+
+    // The write stage of y takes entry 3 as k is admitted
+    step.offset = 0;
+    step.request = make_request(REQ_REFRESH, ahead, 30, '0);
+    steps.push_back(step);
+    step.offset = 1;
+    step.request = make_request(REQ_REFRESH, y, 30, '0);
+    steps.push_back(step);
+    step.offset = 1 + delay;
+    step.request = make_request(REQ_REFRESH, k, 70, '0);
+    steps.push_back(step);
+    play(steps);
+    settle();
+
+    foreach (all[i]) send(make_request(REQ_DELETE, all[i], 1, '0));
+    settle();
+    give_ticks(80, 3);
+    settle();
+    foreach (all[i]) reserved[all[i]] = 1'b0;
+    reserved[ahead] = 1'b0;
+  endtask
+
+  task automatic run_races();
+    watchdog_cycles = 60000;
+    start_up(0, 0);
+    merge_mode = 0;
+    for (int delay = 1; delay <= 8; delay++) take_race_fourth(delay, delay % 4);
+    release_all();
+    set_ticks(3, 4);
+    drain("races");
   endtask
 
   // Identical shards: the same episode after two core resets, the second
@@ -2076,6 +2224,7 @@ module twe_shard_tb;
       "tracker":      run_tracker();
       "twins":        run_twins();
       "occupancy":    run_occupancy();
+      "races":        run_races();
       "commit":       run_commit();
       default:        give_up($sformatf("unknown run %s", test_name));
     endcase
