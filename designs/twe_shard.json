@@ -51,8 +51,7 @@
       "+test=bank",
       "+test=tracker",
       "+test=twins",
-      "+test=occupancy",
-      "+test=races"
+      "+test=occupancy"
     ],
     "timescale": "1ns/1ps"
   },

@@ -12,7 +12,7 @@ rtl=${RTL:-rtl}
 out=$build/verilator
 period=${PERIOD_NS:-1.111}
 seed=${SEED:-1}
-runs=${*:-"workload shard burst backpressure resets hazards wheel config bank tracker twins occupancy races"}
+runs=${*:-"workload shard burst backpressure resets hazards wheel config bank tracker twins occupancy"}
 mkdir -p "$out"
 
 # Kit cells in the RTL get a functional model at run time, as sign-off supplies its own

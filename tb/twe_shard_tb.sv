@@ -1796,8 +1796,9 @@ module twe_shard_tb;
   // drives it in each shard (plan, section Tracker occupancy): seven entries
   // in use, the retirement order of entries 6 and 4 in one bank, seven
   // entries again, which reuses entries 4 to 6, and the order of entries 6
-  // and 5 under a lone refresh. It is a run of its own, so that the random
-  // streams of the other runs stay as they are.
+  // and 5 under a lone refresh. The run ends with the race of take_race on
+  // entry 3. It is a run of its own, so that the random streams of the other
+  // runs stay as they are.
   task automatic send_alone(input request_t request);
     send(request);
     flush();
@@ -1982,7 +1983,7 @@ module twe_shard_tb;
     int r;
     int later[3];
     int n;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     start_up(0, 0);
     merge_mode = 0;
     seven_entries(100, q, second, third);
@@ -1995,6 +1996,13 @@ module twe_shard_tb;
     set_ticks(3, 4);
     timeout_max = 256 * MOVE_SLOTS;
     drain("occupancy");
+
+    // The races start from a core reset, so the flows above must have expired
+    stop_ticks();
+    for (int delay = 1; delay <= 8; delay++) take_race_fourth(delay, delay % 4);
+    release_all();
+    set_ticks(3, 4);
+    drain("races");
   endtask
 
   // The race of take_race on entry 3. From a core reset, the inserts build
@@ -2068,16 +2076,6 @@ module twe_shard_tb;
     settle();
     foreach (all[i]) reserved[all[i]] = 1'b0;
     reserved[ahead] = 1'b0;
-  endtask
-
-  task automatic run_races();
-    watchdog_cycles = 60000;
-    start_up(0, 0);
-    merge_mode = 0;
-    for (int delay = 1; delay <= 8; delay++) take_race_fourth(delay, delay % 4);
-    release_all();
-    set_ticks(3, 4);
-    drain("races");
   endtask
 
   // Identical shards: the same episode after two core resets, the second
@@ -2224,7 +2222,6 @@ module twe_shard_tb;
       "tracker":      run_tracker();
       "twins":        run_twins();
       "occupancy":    run_occupancy();
-      "races":        run_races();
       "commit":       run_commit();
       default:        give_up($sformatf("unknown run %s", test_name));
     endcase
