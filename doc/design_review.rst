@@ -238,9 +238,10 @@ that holds them. A cover that does not exist yet says so.
        at most ``TRACKER_ENTRIES`` - 1 entries in use, entries 0 to 6, and
        the command sequence that reaches it. Entry 7 is never written.
      - the top bench's ``tracker`` run (``FIGURE tracker_peak_entries 7``,
-       ``tracker_highest_entry 6``), which catches shard mutant 26, and the
-       tracker watch's bound check in every cycle of our own runs (fails
-       with ``+tracker_bound=6``)
+       ``tracker_highest_entry 6``) and the shard bench's ``occupancy`` run
+       (entry 6 at the shard's pins), each of which catches shard mutant 26,
+       and the tracker watch's bound check in every cycle of our own runs
+       (fails with ``+tracker_bound=6``)
    * - B1
      - The shard was tested only through the top's ports, where the
        dispatch and merge buffers can hide a one-cycle shift of
@@ -249,9 +250,11 @@ that holds them. A cover that does not exist yet says so.
      - The shard has a bench of its own at its pins
        (``tb/twe_shard_tb.sv``) that asserts the pin rules of the
        specification in every cycle, valid or not, with eleven runs that
-       match those of the earlier shard bench.
+       match those of the earlier shard bench and a twelfth, ``occupancy``,
+       aimed at the tracker.
      - the shard's sign-off bench, coverage (100% of lines and branches)
-       and mutants (27 of 30, survivors 15 and 28 now caught), and
+       and mutants (28 of 30 in run 18, survivors 15, 26 and 28 now
+       caught, 6 and 33 not, plan, section Verification), and
        ``tb/faults_shard.sh`` (11 planted faults, each caught)
    * - F2
      - Budgets written from one top layout were overrun by the next

@@ -800,7 +800,9 @@ flat timing, setup / hold, functional  +25.6 / +13.0      +202.5 / +1.4
 split, top to shard, setup / hold      +81.4 / +22.7      +162.0 / +8.3
 split, shard to top, setup / hold      +139.7 / +73.0     +319.2 / +40.8
 split, chain links (shift), setup      +4,618.1           +4,828.4
-=====================================  =================  ================= Since the top's flow now keeps to the budgets, its shares
+=====================================  =================  =================
+
+Since the top's flow now keeps to the budgets, its shares
 no longer follow the shard, and ``make shard-budgets`` is run only to move a
 budget on purpose. Written again after every top run, the margins would
 creep: on these reports a hold share of 7.4 ps at ``req_valid``, under the
@@ -982,10 +984,32 @@ merge would, checks records against the same reference model in local
 indices, and asserts the pin rules of the specification in every cycle,
 valid or not: credits and expiry credits, ``init_done`` at its edge, the
 idle credit latency and ``exp_data`` held while ``exp_valid`` is low. Its
-eleven runs match those above at one shard (``twins`` repeats an episode
-after core resets and compares the pins to the cycle, and ``tracker``
-stresses one- and two-bank lists). ``tb/faults_shard.sh`` plants eleven
-faults in copies of the RTL, one for each pin check, and each is caught.
+first eleven runs match those above at one shard (``twins`` repeats an
+episode after core resets and compares the pins to the cycle, and
+``tracker`` stresses one- and two-bank lists). A twelfth, ``occupancy``,
+plays the worst case of section `Tracker occupancy`_ at the shard's pins,
+reaching entry 6 with entries 4 and 6 dirty in one bank, and adds a lone
+refresh whose last word must retire ahead of a younger word in entry 5
+within the commit bound. Once its flows have expired, it lets a write stage
+take a clean entry 3 while a later request holds a hit on it, at delays of
+1 to 8 cycles. ``tb/faults_shard.sh`` plants eleven faults in copies of the RTL,
+one for each pin check, and each is caught.
+
+Two shard mutants survive these runs, and we found no pin-level test for
+either. An inverted clock on tracker entry 3 moves that entry's node and
+word half a cycle early, so a request that held a hit on it reads its
+bank instead and leaves the read stage up to three cycles later. Every
+record and credit is the same, only shifted, and the specification bounds
+admission without fixing that cycle. A wrong row in the age matrix of
+entries 4 to 6 only swaps the order in which two dirty words of one bank
+retire. A cycle in that order, which would stall the bank, needs three
+dirty words in entries 4 to 6 with entry 5 the youngest. A read waits for
+a bank with dirty words and writes come at least two cycles apart, so
+three words of one bank are dirty at once only after a write stage whose
+four words all wait in that bank. The next write adds only its X word,
+which takes the lowest free entry and never entry 5. The swapped order shows only as a retirement one cycle past
+the commit bound, which the RTL's commit assertion reports in ``occupancy``
+but which no pin sees.
 The run ``commit`` sends a lone one-bank refresh with a follower in its bank
 four cycles behind, which the specification allows, and the shard's commit
 assertion fails on it. It stays out of the sign-off set as a listed miss,

@@ -6,16 +6,16 @@ to ``u_dispatch.record_valid[2]/SI``, while the flow's final report at the
 fast corner read +9.2 ps for the whole top. We timed that path in the flow's
 own session and compared both reports line by line.
 
-=====================================  ==========  ==========
-item                                   flow (ps)   sign-off
-=====================================  ==========  ==========
+=====================================  ===============  =============
+item                                   flow (ps)        sign-off (ps)
+=====================================  ===============  =============
 reference register of the input delay  record_valid[2]  init_done[5]
-launch reference arrival (early)       214.0       214.2
-capture clock arrival (late)           247.3       259.4
-data path                              53.0        50.9
-library hold time                      2.5         2.8
-slack                                  +9.2        -5.1
-=====================================  ==========  ==========
+launch reference arrival (early)       214.0            214.2
+capture clock arrival (late)           247.3            259.4
+data path                              53.0             50.9
+library hold time                      2.5              2.8
+slack                                  +9.2             -5.1
+=====================================  ===============  =============
 
 Mode SDC, derates and uncertainty were the same. Two causes remained:
 

@@ -18,16 +18,16 @@ haar_twe   SIGNOFF OPEN, 28 passed                                     levels (t
 
 Figures of the sign-off runs:
 
-===================  ======================  ======================
-figure               twe_shard               haar_twe
-===================  ======================  ======================
-setup slack, SS      +31.1 ps                +34.3 ps
-hold slack, FF       +13.9 ps                +2.5 ps
-power                46.3 mW                 374.9 mW
-IR drop              0.47%                   1.71% VDD, 1.88% VSS
-mutants              25 of 30, control 16/20 26 of 30, control 20/20
-die area             12,650 um2              112,090 um2
-===================  ======================  ======================
+===============  =======================  =======================
+figure           twe_shard                haar_twe
+===============  =======================  =======================
+setup slack, SS  +31.1 ps                 +34.3 ps
+hold slack, FF   +13.9 ps                 +2.5 ps
+power            46.3 mW                  374.9 mW
+IR drop          0.47%                    1.71% VDD, 1.88% VSS
+mutants          25 of 30, control 16/20  26 of 30, control 20/20
+die area         12,650 um2               112,090 um2
+===============  =======================  =======================
 
 Own scripts, all passing: scan shift of every chain of both levels (4 of 454
 in the shard; 8 of 1,816, 2,851 and 5 at the top), SLVT share (1.99% and

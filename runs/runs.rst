@@ -28,6 +28,9 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 15   haar_twe   0ea986e       routed      +48.0     0         +10.1      16 edges  0      112,093     r14_budget_views.rst
 16   twe_shard  2945907       routed      +29.9     0         +13.7      6 edges   0      12,650      r16_release_1_1.rst
 16   haar_twe   2945907       routed      +38.8     0         +1.6       16 edges  0      112,093     r16_release_1_1.rst
+17   twe_shard  3a307df       routed      +29.9     0         +13.7      6 edges   0      12,650      r17_fresh_machine.rst
+17   haar_twe   3a307df       routed      +38.8     0         +1.6       16 edges  0      112,093     r17_fresh_machine.rst
+18   twe_shard  2fbc6a4 [3]_  routed      +29.9     0         +13.7      6 edges   0      12,650      r17_fresh_machine.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 The area is the die area. Overflow is that of global route (a trial one
@@ -35,8 +38,9 @@ after placement where the run stopped there), in gcell edges or tracks over
 the adjusted capacity. DRC is the router's violation count after detailed
 routing.
 
-Runs 11 to 16 give the sign-off slack check where it was run (runs 11 and
-16) and the flow's final report otherwise. Run 16 is ``make signoff`` on a
+Runs 11 to 18 give the sign-off slack check where it was run (runs 11, 16,
+17 and 18) and the flow's final report otherwise. Run 17 is ``make signoff``
+on a clean checkout on a fresh machine. Run 16 is ``make signoff`` on a
 clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the clean-checkout sign-off of run 9
 (record ``r10_clean_signoff.rst``).
 
@@ -45,6 +49,9 @@ clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the
 
 .. [2] Run 14 was built from the working tree before 0ea986e, over run 13's
    shard and its budgets, before the link pair was written into them.
+
+.. [3] Run 18 is the shard's sign-off on run 17's layout with the bench of
+   2fbc6a4; the layout was not rebuilt, since no flow input changed.
 
 Run 8's figures are those of flat timing across the top and its shards in
 functional mode (record ``r05_flat_timing.rst``); the sign-off command's run
