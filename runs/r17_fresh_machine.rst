@@ -73,3 +73,30 @@ one bank. The new commit-order step catches it through the RTL's commit
 assertion, which the sign-off mutant build leaves out, and the stalled bank
 that a cycle in the order would cause can't be reached (plan, section
 Verification).
+
+Release runs
+------------
+
+Release 1.1 is commit 82bf60d, which records runs 17 and 18. Both release
+runs ran on it on the build of runs 17 and 18, side by side, each with its
+own ``--out`` folder:
+
+=========  =================================  =======  =============
+level      verdict                            threads  time
+=========  =================================  =======  =============
+twe_shard  SIGNOFF PASS twe_shard: 29 passed  4        12 min 19 s
+haar_twe   SIGNOFF PASS haar_twe: 30 passed   8        24 min 51 s
+=========  =================================  =======  =============
+
+The top's drc check took 1,485 s of its run, its levels check passed on the
+shard's run 18, and its record check passed 21 of 21 items. The shard's
+mutant check gave:
+
+::
+
+   PASS  mutants      2 of 2 items passed, 734 s
+           note: survivor 6 (all): rtl/common/twe_clock_gate.sv:8: u_cmd_queue.g_entry[0].u_gate.clk inverted at pin CLK of u_tracker.g_entry[3].u_gate.u_icg
+           note: survivor 33 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of u_tracker.older_below (Yosys's $memwr_v2, pin ADDR, bit 0 of 3)
+
+The CI suite on a clean clone of 82bf60d, with an empty HOME and beside the
+top's release run, exited 0 in 7 minutes.
