@@ -1,8 +1,9 @@
-// Hazard tracker: admission of one operation into the link pipe, and the node store's write-back buffer.
-// We admit the chosen candidate only when it does not touch a node of the operation ahead of it, whose
-// nodes (X, P, N, H) come in from the link pipe, partly straight from the node macro in the cycle that
-// operation learns them. Each entry holds a node index and that node's newest word. Reads take the
-// pending word on a hit, later writes merge into it, and dirty words retire to their bank oldest first.
+// Hazard tracker: admission of one operation into the link pipe, and the node store's write-back buffer
+// and cache. We admit the chosen candidate only when it does not touch a node of the operation ahead of it,
+// whose nodes (X, P, N, H) come in from the link pipe, partly straight from the node macro in the cycle
+// that operation learns them. Each entry holds a node index and that node's newest word, dirty until it
+// retires to its bank oldest first and then kept as a clean copy. Reads take the entry's word on a hit,
+// later writes merge into it, and a missing word takes the next free entry in rotation.
 module twe_hazard_tracker
   import twe_shard_pkg::*;
 #(
@@ -59,6 +60,10 @@ module twe_hazard_tracker
   input  logic [3:0][ENTRIES-1:0]       write_hit,
   input  logic [3:0]                    write_direct,
   input  logic                          write_watch,
+
+  // X lookup of the operation in the read stage, whose entry the write stage skips
+  input  logic                          lookup_valid,
+  input  logic [ENTRIES-1:0]            lookup_hold,
 
   output logic                          room,
 
@@ -178,14 +183,23 @@ module twe_hazard_tracker
   assign read_next_word = select_word(read_next_hit, entry_word);
   assign read_head_word = select_word(read_head_hit, entry_word);
 
-  // Allocation of the write stage's missing words
+  // Allocation of the write stage's missing words, in rotation from the pointer. An entry is free when it is
+  // clean, not hit by another word of this write and not held by the X lookup in the read stage.
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+
+  logic [POINTER_BITS-1:0] pointer;
+  logic [POINTER_BITS-1:0] pointer_next;
   logic [3:0][ENTRIES-1:0] port_entry;
   logic [ENTRIES-1:0]      taken;
+  logic [ENTRIES-1:0]      held;
   logic [ENTRIES-1:0]      free;
+  logic [ENTRIES-1:0]      from_pointer;
+  logic [ENTRIES-1:0][2:0] rank;
+  logic [3:0]              missing;
+  logic [3:0][2:0]         order;
+  logic [2:0]              missing_count;
   logic                    overflow;
 
-  // A clean entry that a lookup in flight has hit may be taken here. The lookup's word was captured with
-  // the hit and the bank holds the same word, so the link pipe only drops the hit.
   always_comb begin
     taken = '0;
     for (int w = 0; w < 4; w++) begin
@@ -193,34 +207,99 @@ module twe_hazard_tracker
         taken = taken | write_hit[w];
       end
     end
-    free = ~entry_dirty & ~taken;
-    overflow = 1'b0;
-    for (int w = 0; w < 4; w++) begin
-      port_entry[w] = '0;
-      if (write_enable[w]) begin
-        if (|write_hit[w]) begin
-          port_entry[w] = write_hit[w];
-        end else begin
-          for (int i = ENTRIES - 1; i >= 0; i--) begin
-            if (free[i]) begin
-              port_entry[w] = '0;
-              port_entry[w][i] = 1'b1;
-            end
-          end
-          free = free & ~port_entry[w];
-          overflow = overflow | ~(|port_entry[w]);
+    held = lookup_valid ? lookup_hold : '0;
+    free = ~entry_dirty & ~taken & ~held;
+
+    for (int i = 0; i < ENTRIES; i++) begin
+      from_pointer[i] = i >= pointer;
+    end
+  end
+
+  // Rank of each free entry in rotation order, counted to 4
+  always_comb begin
+    logic [2:0] upper_total;
+    logic [2:0] count;
+
+    upper_total = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (free[i] && from_pointer[i] && upper_total != 3'd4) begin
+        upper_total = upper_total + 3'd1;
+      end
+    end
+
+    count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (from_pointer[i]) begin
+        rank[i] = count;
+        if (free[i] && count != 3'd4) begin
+          count = count + 3'd1;
+        end
+      end else begin
+        rank[i] = 3'd4;
+      end
+    end
+
+    count = upper_total;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!from_pointer[i]) begin
+        rank[i] = count;
+        if (free[i] && count != 3'd4) begin
+          count = count + 3'd1;
         end
       end
     end
   end
 
-  // Room for the four words of one write stage
+  // The k-th missing word takes the free entry of rank k
+  always_comb begin
+    missing_count = '0;
+    for (int w = 0; w < 4; w++) begin
+      missing[w] = write_enable[w] & ~(|write_hit[w]);
+      order[w] = missing_count;
+      missing_count = missing_count + {2'b00, missing[w]};
+    end
+
+    overflow = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      if (missing[w]) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          port_entry[w][i] = free[i] & (rank[i] == order[w]);
+        end
+        overflow = overflow | ~(|port_entry[w]);
+      end else if (write_enable[w]) begin
+        port_entry[w] = write_hit[w];
+      end else begin
+        port_entry[w] = '0;
+      end
+    end
+
+    pointer_next = pointer;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (missing_count != 3'd0 && free[i] && rank[i] == missing_count - 3'd1) begin
+        pointer_next = (i == ENTRIES - 1) ? '0 : POINTER_BITS'(i + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else begin
+      pointer <= pointer_next;
+    end
+  end
+
+  // Room for the four words of one write stage. An entry that a lookup holds, or that the candidate's
+  // admission lookup hits, counts as used, since the read stage may hold it when the write comes.
+  logic [ENTRIES-1:0]           room_held;
   logic [$clog2(ENTRIES+1)-1:0] free_count;
+
+  assign room_held = lookup_valid ? lookup_hold : admit_hit;
 
   always_comb begin
     free_count = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      free_count = free_count + {{($clog2(ENTRIES+1)-1){1'b0}}, ~entry_dirty[i]};
+      free_count = free_count + {{($clog2(ENTRIES+1)-1){1'b0}}, ~entry_dirty[i] & ~room_held[i]};
     end
   end
 
@@ -353,6 +432,8 @@ module twe_hazard_tracker
     if (rst_n && reset_seen) begin
       assert (!overflow)
         else $error("tracker overflow: a written word found no free entry");
+      assert (pointer < ENTRIES)
+        else $error("tracker: rotation pointer %0d out of range", pointer);
       for (int w = 0; w < 4; w++) begin
         for (int v = w + 1; v < 4; v++) begin
           assert ((port_entry[w] & port_entry[v]) == '0)

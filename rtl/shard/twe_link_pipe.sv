@@ -1,8 +1,8 @@
 // Link pipe: unlink, relink and cascade moves over the node store and the list heads.
 // An admitted operation reads X and the head of its new list (read stage), learns X's neighbours P and N
-// and the head H of its new list and reads them (neighbour stage, one or more cycles as the banks allow),
-// and then writes every changed word into the tracker and, where the bank is free, straight into the node
-// store (write stage). The next operation may read X early, but it enters the neighbour stage only after
+// and the head H of its new list and reads those that miss the tracker (neighbour stage, one or more cycles
+// as the banks allow), and then writes every changed word into the tracker and, where the bank is free,
+// straight into the node store (write stage). The next operation may read X early, but it enters the neighbour stage only after
 // the write cycle of the one ahead, so its neighbour reads always see the words written before it.
 module twe_link_pipe
   import twe_pkg::*;
@@ -98,6 +98,8 @@ module twe_link_pipe
   output logic [3:0][TRACKER_ENTRIES-1:0]   write_hit,
   output logic [3:0]                        write_direct,
   output logic                              write_watch,
+  output logic                              lookup_valid,
+  output logic [TRACKER_ENTRIES-1:0]        lookup_hold,
   input  logic                              tracker_room,
   input  logic [3:0]                        retire_valid,
   input  logic [3:0][7:0]                   retire_address,
@@ -269,8 +271,13 @@ module twe_link_pipe
   // neighbours; the read stage holds the word until that operation writes.
   logic [3:0] neighbour_use;
 
+  logic [3:0] first_claim;
+
   assign x_request = read_valid & ~read_have & ~x_arriving & (read_op != OP_ADVANCE);
-  assign x_grant = x_request & ~retire_valid[read_node[1:0]] & ~neighbour_use[read_node[1:0]];
+  assign x_grant = x_request & ~retire_valid[read_node[1:0]] & ~neighbour_use[read_node[1:0]]
+                 & ~first_claim[read_node[1:0]];
+  assign lookup_valid = read_valid;
+  assign lookup_hold = read_hit;
   assign x_current = x_arriving ? node_t'(node_rdata[read_node[1:0]][NODE_BITS-1:0]) : read_word;
   assign read_try = read_valid & ~(back_valid & ~back_write);
   assign read_go = read_try & (read_have | x_arriving | x_grant | (read_op == OP_ADVANCE));
@@ -446,7 +453,7 @@ module twe_link_pipe
   assign lookup_next = next_now;
   assign lookup_head = head_cur;
 
-  // Neighbour reads, at most one a bank, retirement first
+  // Neighbour reads that miss the tracker, at most one a bank, retirement first
   logic [1:0] bank_prev;
   logic [1:0] bank_next;
   logic [1:0] bank_head;
@@ -456,12 +463,12 @@ module twe_link_pipe
   assign bank_head = head_cur.index[1:0];
 
   always_comb begin
-    need_prev = learn_links ? (unlink_now & x_now.prev.valid) : pending_prev;
-    need_next = learn_links ? (unlink_now & x_now.next.valid) : pending_next;
+    need_prev = learn_links ? (unlink_now & x_now.prev.valid & ~(|prev_hit)) : pending_prev;
+    need_next = learn_links ? (unlink_now & x_now.next.valid & ~(|next_hit)) : pending_next;
     if (back_op == OP_CASCADE) begin
-      need_head = back_head_cycle ? head_now.valid : pending_head;
+      need_head = back_head_cycle ? (head_now.valid & ~(|head_hit)) : pending_head;
     end else begin
-      need_head = learn_links ? (relink_now & head_now.valid) : pending_head;
+      need_head = learn_links ? (relink_now & head_now.valid & ~(|head_hit)) : pending_head;
     end
     if (!back_valid || back_write) begin
       need_prev = 1'b0;
@@ -698,10 +705,23 @@ module twe_link_pipe
   assign write_watch = back_watch;
 
   // Words go straight to a bank that neither retires nor reads the next X, X first; the others wait in
-  // the tracker
+  // the tracker. When all four words share one bank, X goes ahead of the next X read, since the other
+  // three then retire one a cycle and the last still commits within the bound.
+  logic one_bank;
+
+  assign one_bank = (&write_enable) & (write_node[1][1:0] == write_node[0][1:0])
+                  & (write_node[2][1:0] == write_node[0][1:0]) & (write_node[3][1:0] == write_node[0][1:0]);
+
   always_comb begin
-    write_claim = '0;
-    write_direct = '0;
+    first_claim = '0;
+    if (one_bank && !retire_valid[write_node[0][1:0]]) begin
+      first_claim[write_node[0][1:0]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    write_claim = first_claim;
+    write_direct = {3'b000, |first_claim};
     for (int w = 0; w < 4; w++) begin
       logic [1:0] bank;
       bank = write_node[w][1:0];

@@ -6,7 +6,7 @@ module twe_shard
   import twe_pkg::*;
   import twe_shard_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 8
+  parameter int TRACKER_ENTRIES = 24
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -188,6 +188,8 @@ module twe_shard
   logic [3:0][TRACKER_ENTRIES-1:0]    write_hit;
   logic [3:0]                         write_direct;
   logic                               write_watch;
+  logic                               lookup_valid;
+  logic [TRACKER_ENTRIES-1:0]         lookup_hold;
   logic                               tracker_room;
   logic [3:0]                         retire_valid;
   logic [3:0][7:0]                    retire_address;
@@ -259,6 +261,8 @@ module twe_shard
     .write_hit             (write_hit),
     .write_direct          (write_direct),
     .write_watch           (write_watch),
+    .lookup_valid          (lookup_valid),
+    .lookup_hold           (lookup_hold),
     .room                  (tracker_room),
     .retire_valid          (retire_valid),
     .retire_address        (retire_address),
@@ -349,6 +353,8 @@ module twe_shard
     .write_hit             (write_hit),
     .write_direct          (write_direct),
     .write_watch           (write_watch),
+    .lookup_valid          (lookup_valid),
+    .lookup_hold           (lookup_hold),
     .tracker_room          (tracker_room),
     .retire_valid          (retire_valid),
     .retire_address        (retire_address),
