@@ -2042,6 +2042,7 @@ module haar_twe_tb;
     int peak_dirty;
     int peak_in_use;
     int highest;
+    int distinct;
     if (tracker_entries == 0) begin
       $display("NOTE no tracker watch in this build, so the tracker figures are not measured");
       return;
@@ -2056,8 +2057,8 @@ module haar_twe_tb;
                  shard, tracker_peak_valid[shard], tracker_peak_dirty[shard], tracker_peak_in_use[shard],
                  tracker_highest[shard]);
       if (tracker_over_bound[shard] > 0)
-        report_error($sformatf("tracker of shard %0d: more than %0d entries in use in %0d cycles",
-                               shard, tracker_bound, tracker_over_bound[shard]));
+        report_error($sformatf("tracker of shard %0d: more than %0d entries in use or %0d dirty in %0d cycles",
+                               shard, tracker_bound, tracker_dirty_bound, tracker_over_bound[shard]));
       if (tracker_peak_valid[shard] > peak_valid) peak_valid = tracker_peak_valid[shard];
       if (tracker_peak_dirty[shard] > peak_dirty) peak_dirty = tracker_peak_dirty[shard];
       if (tracker_peak_in_use[shard] > peak_in_use) peak_in_use = tracker_peak_in_use[shard];
@@ -2068,6 +2069,12 @@ module haar_twe_tb;
     $display("FIGURE tracker_peak_dirty %0d", peak_dirty);
     $display("FIGURE tracker_peak_entries %0d", peak_in_use);
     $display("FIGURE tracker_highest_entry %0d", highest);
+    distinct = 0;
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      if (tracker_distinct[shard] > distinct) distinct = tracker_distinct[shard];
+    end
+    $display("FIGURE tracker_distinct_entries %0d", distinct);
+    $display("FIGURE tracker_read_share %0.4f", tracker_read_share());
   endtask
 
   initial begin

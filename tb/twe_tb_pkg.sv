@@ -53,19 +53,44 @@ package twe_tb_pkg;
   int tracker_peak_dirty[SHARDS];
   int tracker_highest[SHARDS];
 
-  // Entries in use in one cycle, dirty or taken by the write stage, against
-  // the derived bound of ENTRIES - 1 (or +tracker_bound=N). The watch counts
-  // the cycles above the bound.
+  // Entries in use in one cycle (dirty, written by the write stage or held by
+  // the read stage's lookup) and dirty entries, against the bounds that the
+  // plan derives from the room rule: ENTRIES - 1 and ENTRIES - 2 (or
+  // +tracker_bound=N and +tracker_dirty_bound=N). The watch counts the cycles
+  // above either bound.
   int tracker_peak_in_use[SHARDS];
   int tracker_over_bound[SHARDS];
   int tracker_bound = 0;
+  int tracker_dirty_bound = 0;
+
+  // Entries written at least once, and node reads (X, P, N, H) served by the
+  // tracker or by a bank
+  int tracker_distinct[SHARDS];
+  longint tracker_reads_served[SHARDS];
+  longint tracker_reads_bank[SHARDS];
 
   function automatic void clear_occupancy();
     foreach (tracker_peak_valid[s]) begin
       tracker_peak_valid[s] = 0;
       tracker_peak_dirty[s] = 0;
       tracker_highest[s] = -1;
+      tracker_distinct[s] = 0;
+      tracker_reads_served[s] = 0;
+      tracker_reads_bank[s] = 0;
     end
+  endfunction
+
+  // Share of node reads served by the tracker, over every shard
+  function automatic real tracker_read_share();
+    longint served;
+    longint total;
+    served = 0;
+    total = 0;
+    foreach (tracker_reads_served[s]) begin
+      served += tracker_reads_served[s];
+      total += tracker_reads_served[s] + tracker_reads_bank[s];
+    end
+    return (total == 0) ? 0.0 : real'(served) / real'(total);
   endfunction
 
   // Permuting hash: xor-shift right 7, rotate left 5, xor-shift left 4
