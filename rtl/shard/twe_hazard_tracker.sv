@@ -184,19 +184,100 @@ module twe_hazard_tracker
   assign read_head_word = select_word(read_head_hit, entry_word);
 
   // Allocation of the write stage's missing words, in rotation from the pointer. An entry is free when it is
-  // clean, not hit by another word of this write and not held by the X lookup in the read stage.
+  // clean, not hit by another word of this write and not held by a lookup.
+  //
+  // The four free entries next in rotation are found one cycle ahead and registered, since a search over
+  // every entry does not fit behind the write stage's own decode. Writes are at least two cycles apart, so
+  // the cycle ahead sees no write. It counts the words that retire in it as clean, and the entries that the
+  // room rule counts as held as taken. The write stage then skips the candidates that its own words hit.
   localparam int POINTER_BITS = $clog2(ENTRIES);
 
-  logic [POINTER_BITS-1:0] pointer;
-  logic [POINTER_BITS-1:0] pointer_next;
+  logic [POINTER_BITS-1:0]       pointer;
+  logic [POINTER_BITS-1:0]       pointer_next;
+  logic [ENTRIES-1:0]            from_pointer;
+  logic [ENTRIES-1:0]            retired;
+  logic [ENTRIES-1:0]            room_held;
+  logic [ENTRIES-1:0]            ahead_free;
+  logic [3:0][ENTRIES-1:0]       ahead_pick;
+  logic [3:0][ENTRIES-1:0]       candidate;
+  logic [3:0][POINTER_BITS-1:0]  candidate_index;
+  logic [3:0][POINTER_BITS-1:0]  ahead_index;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      from_pointer[i] = i >= pointer;
+    end
+    ahead_free = ~(entry_dirty & ~retired) & ~room_held;
+  end
+
+  // Free entries before each place in rotation order, counted to four as a thermometer: entries from the
+  // pointer up take places 0 to ENTRIES-1, those below it places ENTRIES to 2*ENTRIES-1
+  localparam int PLACES = 2 * ENTRIES;
+  localparam int LEVELS = $clog2(PLACES);
+
+  function automatic logic [3:0] add_counts(input logic [3:0] a, input logic [3:0] b);
+    logic [3:0] sum;
+    sum[0] = a[0] | b[0];
+    sum[1] = a[1] | b[1] | (a[0] & b[0]);
+    sum[2] = a[2] | b[2] | (a[1] & b[0]) | (a[0] & b[1]);
+    sum[3] = a[3] | b[3] | (a[2] & b[0]) | (a[1] & b[1]) | (a[0] & b[2]);
+    return sum;
+  endfunction
+
+  logic [PLACES-1:0]             place_free;
+  logic [3:0]                    prefix [LEVELS+1][PLACES];
+  logic [PLACES-1:0][3:0] free_before;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      place_free[i] = ahead_free[i] & from_pointer[i];
+      place_free[ENTRIES + i] = ahead_free[i] & ~from_pointer[i];
+    end
+
+    for (int place = 0; place < PLACES; place++) begin
+      prefix[0][place] = {3'b000, place_free[place]};
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int place = 0; place < PLACES; place++) begin
+        if (place >= (1 << level)) begin
+          prefix[level + 1][place] = add_counts(prefix[level][place], prefix[level][place - (1 << level)]);
+        end else begin
+          prefix[level + 1][place] = prefix[level][place];
+        end
+      end
+    end
+
+    free_before[0] = '0;
+    for (int place = 1; place < PLACES; place++) begin
+      free_before[place] = prefix[LEVELS][place - 1];
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      ahead_index[k] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        logic upper;
+        logic lower;
+        upper = place_free[i] & (k == 0 ? 1'b1 : free_before[i][k - 1]) & ~free_before[i][k];
+        lower = place_free[ENTRIES + i] & (k == 0 ? 1'b1 : free_before[ENTRIES + i][k - 1])
+              & ~free_before[ENTRIES + i][k];
+        ahead_pick[k][i] = upper | lower;
+        ahead_index[k] = ahead_index[k] | (ahead_pick[k][i] ? POINTER_BITS'(i) : '0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate <= ahead_pick;
+    candidate_index <= ahead_index;
+  end
+
+  // The k-th missing word takes the k-th candidate that no word of this write hits
   logic [3:0][ENTRIES-1:0] port_entry;
   logic [ENTRIES-1:0]      taken;
-  logic [ENTRIES-1:0]      held;
-  logic [ENTRIES-1:0]      free;
-  logic [ENTRIES-1:0]      from_pointer;
-  logic [ENTRIES-1:0][2:0] rank;
   logic [3:0]              missing;
-  logic [3:0][2:0]         order;
+  logic [3:0]              usable;
+  logic [3:0][2:0]         usable_rank;
+  logic [3:0][2:0]         missing_rank;
   logic [2:0]              missing_count;
   logic                    overflow;
 
@@ -207,76 +288,40 @@ module twe_hazard_tracker
         taken = taken | write_hit[w];
       end
     end
-    held = lookup_valid ? lookup_hold : '0;
-    free = ~entry_dirty & ~taken & ~held;
 
-    for (int i = 0; i < ENTRIES; i++) begin
-      from_pointer[i] = i >= pointer;
+    for (int k = 0; k < 4; k++) begin
+      usable[k] = (|candidate[k]) & ~(|(candidate[k] & taken));
     end
-  end
-
-  // Rank of each free entry in rotation order, counted to 4
-  always_comb begin
-    logic [2:0] upper_total;
-    logic [2:0] count;
-
-    upper_total = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (free[i] && from_pointer[i] && upper_total != 3'd4) begin
-        upper_total = upper_total + 3'd1;
-      end
+    usable_rank[0] = 3'd0;
+    for (int k = 1; k < 4; k++) begin
+      usable_rank[k] = usable_rank[k - 1] + {2'b00, usable[k - 1]};
     end
 
-    count = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (from_pointer[i]) begin
-        rank[i] = count;
-        if (free[i] && count != 3'd4) begin
-          count = count + 3'd1;
-        end
-      end else begin
-        rank[i] = 3'd4;
-      end
-    end
-
-    count = upper_total;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (!from_pointer[i]) begin
-        rank[i] = count;
-        if (free[i] && count != 3'd4) begin
-          count = count + 3'd1;
-        end
-      end
-    end
-  end
-
-  // The k-th missing word takes the free entry of rank k
-  always_comb begin
     missing_count = '0;
     for (int w = 0; w < 4; w++) begin
       missing[w] = write_enable[w] & ~(|write_hit[w]);
-      order[w] = missing_count;
+      missing_rank[w] = missing_count;
       missing_count = missing_count + {2'b00, missing[w]};
     end
 
     overflow = 1'b0;
+    pointer_next = pointer;
     for (int w = 0; w < 4; w++) begin
+      port_entry[w] = write_enable[w] ? write_hit[w] : '0;
       if (missing[w]) begin
-        for (int i = 0; i < ENTRIES; i++) begin
-          port_entry[w][i] = free[i] & (rank[i] == order[w]);
+        for (int k = 0; k < 4; k++) begin
+          if (usable[k] && usable_rank[k] == missing_rank[w]) begin
+            port_entry[w] = candidate[k];
+          end
         end
         overflow = overflow | ~(|port_entry[w]);
-      end else if (write_enable[w]) begin
-        port_entry[w] = write_hit[w];
-      end else begin
-        port_entry[w] = '0;
       end
     end
 
-    pointer_next = pointer;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (missing_count != 3'd0 && free[i] && rank[i] == missing_count - 3'd1) begin
-        pointer_next = (i == ENTRIES - 1) ? '0 : POINTER_BITS'(i + 1);
+    // The pointer moves past the last candidate taken
+    for (int k = 0; k < 4; k++) begin
+      if (usable[k] && missing_count != 3'd0 && usable_rank[k] == missing_count - 3'd1) begin
+        pointer_next = (candidate_index[k] == POINTER_BITS'(ENTRIES - 1)) ? '0 : candidate_index[k] + 1'b1;
       end
     end
   end
@@ -291,7 +336,6 @@ module twe_hazard_tracker
 
   // Room for the four words of one write stage. An entry that a lookup holds, or that the candidate's
   // admission lookup hits, counts as used, since the read stage may hold it when the write comes.
-  logic [ENTRIES-1:0]           room_held;
   logic [$clog2(ENTRIES+1)-1:0] free_count;
 
   assign room_held = lookup_valid ? lookup_hold : admit_hit;
@@ -336,7 +380,6 @@ module twe_hazard_tracker
 
   // Entry state
   logic [ENTRIES-1:0] written_dirty;
-  logic [ENTRIES-1:0] retired;
   logic [ENTRIES-1:0] becomes_dirty;
 
   always_comb begin
@@ -427,6 +470,12 @@ module twe_hazard_tracker
     end
   end
 
+  logic write_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    write_seen <= |write_enable;
+  end
+
   // Checks
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
@@ -434,6 +483,14 @@ module twe_hazard_tracker
         else $error("tracker overflow: a written word found no free entry");
       assert (pointer < ENTRIES)
         else $error("tracker: rotation pointer %0d out of range", pointer);
+      assert (!(|write_enable && write_seen))
+        else $error("tracker: write stages in two cycles in a row");
+      for (int w = 0; w < 4; w++) begin
+        if (missing[w]) begin
+          assert ((port_entry[w] & (entry_dirty | (lookup_valid ? lookup_hold : '0))) == '0)
+            else $error("tracker: a missing word took a dirty or held entry");
+        end
+      end
       for (int w = 0; w < 4; w++) begin
         for (int v = w + 1; v < 4; v++) begin
           assert ((port_entry[w] & port_entry[v]) == '0)
