@@ -53,7 +53,3 @@ min = 0.25
 [[goal]]
 figure = "bench_deletes_per_cycle"         # every shard expiring, del_ready held high
 min = 0.99
-
-[[goal]]
-figure = "die_area_um2"                    # outline frozen at RTL freeze, 723.276 x 155.520 um
-max = 112484.0

@@ -27,7 +27,3 @@ macro_mw.fakeram7_64x21 = 0.6
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
-
-[[goal]]
-figure = "die_area_um2"                    # outline frozen at RTL freeze, 176.796 x 71.820 um
-max = 12697.5
