@@ -284,8 +284,16 @@ $(BUILD)/placed_timing.txt: $(STAMPS)/timing.sha
 	mv $@.log $@
 	grep -E "^(mode|clock|wns|tns|hold_wns|setup_endpoints|path)" $@ | head -16
 
+# The same in shift mode, with the scan clocks at 100 MHz
+$(BUILD)/placed_timing_shift.txt: $(STAMPS)/timing.sha
+	RESULTS=$(RESULTS) PLATFORM_DIR=$(PLATFORM_ABS) SDC_PATH=$(abspath $(SDC_FILE)) \
+	SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SIGNOFF_MODE=shift \
+	$(PNR_RUN) flow/common/report_timing.tcl > $@.log 2>&1 || (tail -20 $@.log; exit 1)
+	mv $@.log $@
+	grep -E "^(mode|clock|wns|tns|hold_wns|setup_endpoints)" $@ | head -8
+
 .PHONY: timing
-timing: $(BUILD)/placed_timing.txt
+timing: $(BUILD)/placed_timing.txt $(BUILD)/placed_timing_shift.txt
 
 # Picture of the placed design, drawn by OpenROAD from the DEF
 $(STAMPS)/picture.sha: $(BUILD)/placed.def flow/common/save_image.tcl FORCE
