@@ -7,120 +7,120 @@
 
 if {$mode eq "shift"} {
   # Inputs
-  # exp_credit: setup 150.6 ps at u_shard_6/exp_credit (shift/slow), hold 11.1 ps at u_shard_3/exp_credit (shift/fast)
-  set_input_delay {*}$late -max 235 [get_ports {exp_credit}]
+  # exp_credit: setup 165.7 ps at u_shard_3/exp_credit (shift/slow), hold 28.5 ps at u_shard_7/exp_credit (shift/fast)
+  set_input_delay {*}$late -max 245 [get_ports {exp_credit}]
   set_input_delay {*}$early -min -5 [get_ports {exp_credit}]
-  # req_data[*]: setup 177.6 ps at u_shard_3/req_data[58] (shift/slow), hold 6.2 ps at u_shard_7/req_data[59] (shift/fast)
-  set_input_delay {*}$late -max 265 [get_ports {req_data[*]}]
+  # req_data[*]: setup 197.5 ps at u_shard_3/req_data[23] (shift/slow), hold 11.5 ps at u_shard_7/req_data[16] (shift/fast)
+  set_input_delay {*}$late -max 275 [get_ports {req_data[*]}]
   set_input_delay {*}$early -min -5 [get_ports {req_data[*]}]
-  # req_valid: setup 164.4 ps at u_shard_2/req_valid (shift/slow), hold 18.2 ps at u_shard_7/req_valid (shift/fast)
+  # req_valid: setup 169.0 ps at u_shard_2/req_valid (shift/slow), hold 9.5 ps at u_shard_3/req_valid (shift/fast)
   set_input_delay {*}$late -max 245 [get_ports {req_valid}]
-  set_input_delay {*}$early -min 0 [get_ports {req_valid}]
-  # rst_n: setup 213.5 ps at u_shard_7/rst_n (shift/slow), hold 33.9 ps at u_shard_5/rst_n (shift/fast)
+  set_input_delay {*}$early -min -5 [get_ports {req_valid}]
+  # rst_n: setup 199.6 ps at u_shard_3/rst_n (shift/slow), hold 28.8 ps at u_shard_7/rst_n (shift/fast)
   set_input_delay {*}$late -max 295 [get_ports {rst_n}]
   set_input_delay {*}$early -min 0 [get_ports {rst_n}]
-  # scan_en: setup 6328.4 ps at u_shard_0/scan_en (shift/slow), hold 303.5 ps at u_shard_5/scan_en (shift/fast)
-  set_input_delay {*}$late -max 7060 [get_ports {scan_en}]
+  # scan_en: setup 7060.0 ps at u_shard_4/scan_en (shift/slow), hold 565.3 ps at u_shard_1/scan_en (shift/fast)
+  set_input_delay {*}$late -max 7135 [get_ports {scan_en}]
   set_input_delay {*}$early -min 0 [get_ports {scan_en}]
-  # scan_in[0]: setup 5573.3 ps at u_shard_4/scan_in[0] (shift/slow), hold 76.8 ps at u_shard_5/scan_in[0] (shift/fast)
+  # scan_in[0]: setup 5450.5 ps at u_shard_3/scan_in[0] (shift/slow), hold 58.9 ps at u_shard_5/scan_in[0] (shift/fast)
   set_input_delay {*}$late -max 5650 [get_ports {scan_in[0]}]
   set_input_delay {*}$early -min 0 [get_ports {scan_in[0]}]
-  # scan_in[1]: setup as one end of the link with scan_out[0], whose top wire is 0.7 ps at u_shard_1 (shift/fast), hold 94.8 ps at u_shard_3/scan_in[1] (shift/fast)
-  set_input_delay {*}$late -max 5025 [get_ports {scan_in[1]}]
+  # scan_in[1]: setup as one end of the link with scan_out[0], whose top wire is 33.4 ps at u_shard_5 (shift/slow), hold 104.9 ps at u_shard_7/scan_in[1] (shift/fast)
+  set_input_delay {*}$late -max 5040 [get_ports {scan_in[1]}]
   set_input_delay {*}$early -min 0 [get_ports {scan_in[1]}]
-  # scan_in[2]: setup as one end of the link with scan_out[1], whose top wire is 0.7 ps at u_shard_1 (shift/fast), hold 124.9 ps at u_shard_7/scan_in[2] (shift/fast)
-  set_input_delay {*}$late -max 5025 [get_ports {scan_in[2]}]
+  # scan_in[2]: setup as one end of the link with scan_out[1], whose top wire is 35.0 ps at u_shard_1 (shift/slow), hold 84.2 ps at u_shard_7/scan_in[2] (shift/fast)
+  set_input_delay {*}$late -max 5040 [get_ports {scan_in[2]}]
   set_input_delay {*}$early -min 0 [get_ports {scan_in[2]}]
-  # scan_in[3]: setup as one end of the link with scan_out[2], whose top wire is 0.6 ps at u_shard_1 (shift/fast), hold 72.0 ps at u_shard_7/scan_in[3] (shift/fast)
-  set_input_delay {*}$late -max 5025 [get_ports {scan_in[3]}]
+  # scan_in[3]: setup as one end of the link with scan_out[2], whose top wire is 34.7 ps at u_shard_5 (shift/slow), hold 59.6 ps at u_shard_7/scan_in[3] (shift/fast)
+  set_input_delay {*}$late -max 5040 [get_ports {scan_in[3]}]
   set_input_delay {*}$early -min 0 [get_ports {scan_in[3]}]
   set_input_delay {*}$late -max 0 [get_ports {test_mode}]
   set_input_delay {*}$early -min 0 [get_ports {test_mode}]
-  # tick: setup 155.4 ps at u_shard_2/tick (shift/slow), hold 17.3 ps at u_shard_3/tick (shift/fast)
+  # tick: setup 165.8 ps at u_shard_2/tick (shift/slow), hold 19.4 ps at u_shard_3/tick (shift/fast)
   set_input_delay {*}$late -max 270 [get_ports {tick}]
   set_input_delay {*}$early -min 0 [get_ports {tick}]
   # Outputs
-  # exp_data[*]: setup 512.7 ps at u_shard_7/exp_data[43] (shift/slow), hold -19.5 ps at u_shard_5/exp_data[33] (shift/slow)
+  # exp_data[*]: setup 469.5 ps at u_shard_7/exp_data[39] (shift/slow), hold 17.9 ps at u_shard_5/exp_data[20] (shift/fast)
   set_output_delay {*}$late -max 645 [get_ports {exp_data[*]}]
   set_output_delay {*}$early -min -60 [get_ports {exp_data[*]}]
-  # exp_valid: setup 400.5 ps at u_shard_7/exp_valid (shift/slow), hold 15.6 ps at u_shard_1/exp_valid (shift/fast)
+  # exp_valid: setup 409.2 ps at u_shard_3/exp_valid (shift/slow), hold 58.7 ps at u_shard_1/exp_valid (shift/fast)
   set_output_delay {*}$late -max 520 [get_ports {exp_valid}]
   set_output_delay {*}$early -min -5 [get_ports {exp_valid}]
-  # init_done: setup 656.0 ps at u_shard_3/init_done (shift/slow), hold -0.1 ps at u_shard_1/init_done (shift/fast)
+  # init_done: setup 589.1 ps at u_shard_7/init_done (shift/slow), hold 60.0 ps at u_shard_1/init_done (shift/fast)
   set_output_delay {*}$late -max 765 [get_ports {init_done}]
   set_output_delay {*}$early -min -15 [get_ports {init_done}]
-  # req_credit: setup 731.8 ps at u_shard_2/req_credit (shift/slow), hold 104.6 ps at u_shard_4/req_credit (shift/fast)
+  # req_credit: setup 680.7 ps at u_shard_6/req_credit (shift/slow), hold 105.3 ps at u_shard_0/req_credit (shift/fast)
   set_output_delay {*}$late -max 865 [get_ports {req_credit}]
   set_output_delay {*}$early -min 0 [get_ports {req_credit}]
-  # scan_out[0]: setup as one end of the link with scan_in[1], whose top wire is 0.7 ps at u_shard_1 (shift/fast), hold 43.8 ps at u_shard_4/scan_out[0] (shift/fast)
-  set_output_delay {*}$late -max 5025 [get_ports {scan_out[0]}]
+  # scan_out[0]: setup as one end of the link with scan_in[1], whose top wire is 33.4 ps at u_shard_5 (shift/slow), hold 71.2 ps at u_shard_4/scan_out[0] (shift/fast)
+  set_output_delay {*}$late -max 5040 [get_ports {scan_out[0]}]
   set_output_delay {*}$early -min 0 [get_ports {scan_out[0]}]
-  # scan_out[1]: setup as one end of the link with scan_in[2], whose top wire is 0.7 ps at u_shard_1 (shift/fast), hold 49.1 ps at u_shard_4/scan_out[1] (shift/fast)
-  set_output_delay {*}$late -max 5025 [get_ports {scan_out[1]}]
+  # scan_out[1]: setup as one end of the link with scan_in[2], whose top wire is 35.0 ps at u_shard_1 (shift/slow), hold 66.2 ps at u_shard_4/scan_out[1] (shift/fast)
+  set_output_delay {*}$late -max 5040 [get_ports {scan_out[1]}]
   set_output_delay {*}$early -min 0 [get_ports {scan_out[1]}]
-  # scan_out[2]: setup as one end of the link with scan_in[3], whose top wire is 0.6 ps at u_shard_1 (shift/fast), hold 56.1 ps at u_shard_4/scan_out[2] (shift/fast)
-  set_output_delay {*}$late -max 5025 [get_ports {scan_out[2]}]
+  # scan_out[2]: setup as one end of the link with scan_in[3], whose top wire is 34.7 ps at u_shard_5 (shift/slow), hold 71.5 ps at u_shard_0/scan_out[2] (shift/fast)
+  set_output_delay {*}$late -max 5040 [get_ports {scan_out[2]}]
   set_output_delay {*}$early -min 0 [get_ports {scan_out[2]}]
-  # scan_out[3]: setup 5536.8 ps at u_shard_6/scan_out[3] (shift/slow), hold 17.8 ps at u_shard_5/scan_out[3] (shift/fast)
+  # scan_out[3]: setup 5505.9 ps at u_shard_4/scan_out[3] (shift/slow), hold 81.0 ps at u_shard_1/scan_out[3] (shift/fast)
   set_output_delay {*}$late -max 5620 [get_ports {scan_out[3]}]
   set_output_delay {*}$early -min -5 [get_ports {scan_out[3]}]
 } else {
   # The flow times at the functional clock, so it takes these too.
   # Inputs
-  # exp_credit: setup 150.6 ps at u_shard_6/exp_credit (func/slow), hold 11.1 ps at u_shard_3/exp_credit (func/fast)
-  set_input_delay {*}$late -max 235 [get_ports {exp_credit}]
+  # exp_credit: setup 165.7 ps at u_shard_3/exp_credit (func/slow), hold 28.5 ps at u_shard_7/exp_credit (func/fast)
+  set_input_delay {*}$late -max 245 [get_ports {exp_credit}]
   set_input_delay {*}$early -min -5 [get_ports {exp_credit}]
-  # req_data[*]: setup 177.6 ps at u_shard_3/req_data[58] (func/slow), hold 6.2 ps at u_shard_7/req_data[59] (func/fast)
-  set_input_delay {*}$late -max 265 [get_ports {req_data[*]}]
+  # req_data[*]: setup 197.5 ps at u_shard_3/req_data[23] (func/slow), hold 11.5 ps at u_shard_7/req_data[16] (func/fast)
+  set_input_delay {*}$late -max 275 [get_ports {req_data[*]}]
   set_input_delay {*}$early -min -5 [get_ports {req_data[*]}]
-  # req_valid: setup 164.4 ps at u_shard_2/req_valid (func/slow), hold 18.2 ps at u_shard_7/req_valid (func/fast)
+  # req_valid: setup 169.0 ps at u_shard_2/req_valid (func/slow), hold 9.5 ps at u_shard_3/req_valid (func/fast)
   set_input_delay {*}$late -max 245 [get_ports {req_valid}]
-  set_input_delay {*}$early -min 0 [get_ports {req_valid}]
-  # rst_n: setup 213.5 ps at u_shard_7/rst_n (func/slow), hold 33.9 ps at u_shard_5/rst_n (func/fast)
+  set_input_delay {*}$early -min -5 [get_ports {req_valid}]
+  # rst_n: setup 199.6 ps at u_shard_3/rst_n (func/slow), hold 28.8 ps at u_shard_7/rst_n (func/fast)
   set_input_delay {*}$late -max 295 [get_ports {rst_n}]
   set_input_delay {*}$early -min 0 [get_ports {rst_n}]
   set_input_delay {*}$late -max 0 [get_ports {scan_en}]
   set_input_delay {*}$early -min 0 [get_ports {scan_en}]
-  # scan_in[0]: setup 795.5 ps at u_shard_4/scan_in[0] (func/slow), hold 76.8 ps at u_shard_5/scan_in[0] (func/fast)
+  # scan_in[0]: setup 672.7 ps at u_shard_3/scan_in[0] (func/slow), hold 58.9 ps at u_shard_5/scan_in[0] (func/fast)
   set_input_delay {*}$late -max 875 [get_ports {scan_in[0]}]
   set_input_delay {*}$early -min 0 [get_ports {scan_in[0]}]
-  # scan_in[1]: setup as one end of the link with scan_out[0], whose top wire is 0.7 ps at u_shard_1 (func/fast), hold 94.8 ps at u_shard_3/scan_in[1] (func/fast)
+  # scan_in[1]: no path at the top in this mode, where a false path removes it; the budgets it was judged by are kept
   set_input_delay {*}$late -max 580 [get_ports {scan_in[1]}]
   set_input_delay {*}$early -min 0 [get_ports {scan_in[1]}]
-  # scan_in[2]: setup as one end of the link with scan_out[1], whose top wire is 0.7 ps at u_shard_1 (func/fast), hold 124.9 ps at u_shard_7/scan_in[2] (func/fast)
+  # scan_in[2]: no path at the top in this mode, where a false path removes it; the budgets it was judged by are kept
   set_input_delay {*}$late -max 580 [get_ports {scan_in[2]}]
   set_input_delay {*}$early -min 0 [get_ports {scan_in[2]}]
-  # scan_in[3]: setup as one end of the link with scan_out[2], whose top wire is 0.6 ps at u_shard_5 (func/fast), hold 72.0 ps at u_shard_7/scan_in[3] (func/fast)
+  # scan_in[3]: no path at the top in this mode, where a false path removes it; the budgets it was judged by are kept
   set_input_delay {*}$late -max 580 [get_ports {scan_in[3]}]
   set_input_delay {*}$early -min 0 [get_ports {scan_in[3]}]
   set_input_delay {*}$late -max 0 [get_ports {test_mode}]
   set_input_delay {*}$early -min 0 [get_ports {test_mode}]
-  # tick: setup 155.4 ps at u_shard_2/tick (func/slow), hold 17.3 ps at u_shard_3/tick (func/fast)
+  # tick: setup 165.8 ps at u_shard_2/tick (func/slow), hold 19.4 ps at u_shard_3/tick (func/fast)
   set_input_delay {*}$late -max 270 [get_ports {tick}]
   set_input_delay {*}$early -min 0 [get_ports {tick}]
   # Outputs
-  # exp_data[*]: setup 512.7 ps at u_shard_7/exp_data[43] (func/slow), hold -19.5 ps at u_shard_5/exp_data[33] (func/slow)
+  # exp_data[*]: setup 469.5 ps at u_shard_7/exp_data[39] (func/slow), hold 17.9 ps at u_shard_5/exp_data[20] (func/fast)
   set_output_delay {*}$late -max 645 [get_ports {exp_data[*]}]
   set_output_delay {*}$early -min -60 [get_ports {exp_data[*]}]
-  # exp_valid: setup 400.5 ps at u_shard_7/exp_valid (func/slow), hold 15.6 ps at u_shard_1/exp_valid (func/fast)
+  # exp_valid: setup 409.2 ps at u_shard_3/exp_valid (func/slow), hold 58.7 ps at u_shard_1/exp_valid (func/fast)
   set_output_delay {*}$late -max 520 [get_ports {exp_valid}]
   set_output_delay {*}$early -min -5 [get_ports {exp_valid}]
-  # init_done: setup 656.0 ps at u_shard_3/init_done (func/slow), hold -0.1 ps at u_shard_1/init_done (func/fast)
+  # init_done: setup 589.1 ps at u_shard_7/init_done (func/slow), hold 60.0 ps at u_shard_1/init_done (func/fast)
   set_output_delay {*}$late -max 765 [get_ports {init_done}]
   set_output_delay {*}$early -min -15 [get_ports {init_done}]
-  # req_credit: setup 731.8 ps at u_shard_2/req_credit (func/slow), hold 104.6 ps at u_shard_4/req_credit (func/fast)
+  # req_credit: setup 680.7 ps at u_shard_6/req_credit (func/slow), hold 105.3 ps at u_shard_0/req_credit (func/fast)
   set_output_delay {*}$late -max 865 [get_ports {req_credit}]
   set_output_delay {*}$early -min 0 [get_ports {req_credit}]
-  # scan_out[0]: setup as one end of the link with scan_in[1], whose top wire is 0.7 ps at u_shard_1 (func/fast), hold 43.8 ps at u_shard_4/scan_out[0] (func/fast)
+  # scan_out[0]: no path at the top in this mode, where a false path removes it; the budgets it was judged by are kept
   set_output_delay {*}$late -max 580 [get_ports {scan_out[0]}]
   set_output_delay {*}$early -min 0 [get_ports {scan_out[0]}]
-  # scan_out[1]: setup as one end of the link with scan_in[2], whose top wire is 0.7 ps at u_shard_1 (func/fast), hold 49.1 ps at u_shard_4/scan_out[1] (func/fast)
+  # scan_out[1]: no path at the top in this mode, where a false path removes it; the budgets it was judged by are kept
   set_output_delay {*}$late -max 580 [get_ports {scan_out[1]}]
   set_output_delay {*}$early -min 0 [get_ports {scan_out[1]}]
-  # scan_out[2]: setup as one end of the link with scan_in[3], whose top wire is 0.6 ps at u_shard_5 (func/fast), hold 56.1 ps at u_shard_4/scan_out[2] (func/fast)
+  # scan_out[2]: no path at the top in this mode, where a false path removes it; the budgets it was judged by are kept
   set_output_delay {*}$late -max 580 [get_ports {scan_out[2]}]
   set_output_delay {*}$early -min 0 [get_ports {scan_out[2]}]
-  # scan_out[3]: setup 759.0 ps at u_shard_6/scan_out[3] (func/slow), hold 17.8 ps at u_shard_5/scan_out[3] (func/fast)
+  # scan_out[3]: setup 728.1 ps at u_shard_4/scan_out[3] (func/slow), hold 81.0 ps at u_shard_1/scan_out[3] (func/fast)
   set_output_delay {*}$late -max 840 [get_ports {scan_out[3]}]
   set_output_delay {*}$early -min -5 [get_ports {scan_out[3]}]
 }
