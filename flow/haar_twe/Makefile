@@ -37,7 +37,7 @@ CTS_INPUTS := $(FLOW_INPUTS) flow/haar_twe/pre_cts.tcl flow/haar_twe/post_cts.tc
   flow/common/corner_slack.tcl
 GRT_INPUTS := $(FLOW_INPUTS) flow/common/post_global_route.tcl flow/common/corner_slack.tcl
 ROUTE_INPUTS := $(FLOW_INPUTS) flow/haar_twe/fill_keepouts.tcl
-FINAL_INPUTS := $(FLOW_INPUTS) flow/common/cut_resistance.tcl flow/haar_twe/final_layers.tcl flow/common/final_corners.tcl \
+FINAL_INPUTS := $(FLOW_INPUTS) flow/common/cut_resistance.tcl flow/haar_twe/final_layers.tcl flow/haar_twe/final_eco.tcl flow/common/final_corners.tcl \
   flow/common/corner_slack.tcl
 GDS_INPUTS := $(SHARD_GDS)
 

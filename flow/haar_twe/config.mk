@@ -86,8 +86,9 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/post_global_route.tcl
 # Filler cells close every row, keep-outs included
 export PRE_FILLCELL_TCL = $(TOP_FLOW)/fill_keepouts.tcl
 
-# Final report: M8 and M9 resistance for the grid analysis, then each corner on the extracted SPEF
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layers.tcl
+# Final report: M8 and M9 resistance for the grid analysis and the ECO on the routed top, then each
+# corner on the extracted SPEF
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_eco.tcl
 export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/final_corners.tcl
 
 # GDS: the shards' own GDS is merged in place of their abstracts
