@@ -712,6 +712,7 @@ module haar_twe_tb;
       hashed = spec_hash(handle[12:0]);
       if (hashed !== twe_pkg::twe_hash(handle[12:0])) report_error($sformatf("hash of %h differs from the package", handle));
       if (twe_pkg::twe_unhash(hashed) !== handle[12:0]) report_error($sformatf("unhash of %h is not the inverse", hashed));
+      if (spec_unhash(hashed) !== handle[12:0]) report_error($sformatf("bench unhash of %h is not the inverse", hashed));
       counts[hashed[12:10]]++;
     end
     foreach (counts[s]) begin
@@ -959,31 +960,41 @@ module haar_twe_tb;
     return handle;
   endfunction
 
+  // Handles of a tracker episode. The first shard picks fresh ones, and the
+  // others take the same local indices, as the twin rule asks.
+  int episode_first = 0;
+  int episode_indices[$];
+  int episode_next = 0;
+
+  function automatic logic [12:0] episode_handle(input int shard, input int bank);
+    logic [12:0] handle;
+    if (shard == episode_first) begin
+      handle = fresh_handle(shard, bank);
+      episode_indices.push_back(local_index(handle));
+    end else begin
+      handle = spec_unhash({3'(shard), 10'(episode_indices[episode_next])});
+      episode_next++;
+      reserved[handle] = 1'b1;
+    end
+    return handle;
+  endfunction
+
   task automatic send_alone(input command_t command);
     send(command);
     flush();
     wait_cycles(24);
   endtask
 
-  // Seven tracker entries in use, the most that the room rule allows. A
-  // moves x_a from between p_a and n_a onto the list of h_a, all in bank 0.
-  // B moves x_b (bank 0) from between p_b and n_b (banks 1 and 2) onto the
-  // list of q (bank 3). B's read of x_b waits behind A's three neighbour
-  // reads in bank 0, so none of A's words is written direct and all four
-  // wait in entries 0 to 3. B reads its three neighbours in one cycle and
-  // writes while three of A's words still wait, so x_b takes entry 0 and
-  // p_b, n_b and q entries 4, 5 and 6. The lists are built one insert at a
-  // time, so that the later inserts overwrite the tracker's copies of q and
-  // x_b. q heads [q, second, third], which it hands back.
-  //
-  // The shard's commit assertion watches a refresh that passes an empty
-  // queue into an empty pipe, and takes it as uncontended even when a
-  // command follows at once. B's read of x_b takes bank 0 in A's write
-  // cycle, so A's last word retires one cycle past the bound and the
-  // assertion fails, although that read is contention. With guard set, a
-  // refresh of a free handle goes just ahead of A, so that A waits in the
-  // queue and is not watched. The run commit sends A without it.
-  task automatic seven_entries(input int shard, input int slot, input bit guard, output logic [12:0] q,
+  // A one-bank refresh with a follower in its bank. A moves x_a from between
+  // p_a and n_a onto the list of h_a, all in bank 0. B moves x_b (bank 0)
+  // from between p_b and n_b (banks 1 and 2) onto the list of q (bank 3).
+  // B's read of x_b wants bank 0 in A's write cycle, so x_a goes to the
+  // bank ahead of it, and A's other three words retire one a cycle after
+  // it. A reaches an empty queue and an empty pipe, so the shard's commit
+  // assertion watches it. The lists are built one insert at a time, so
+  // that the later inserts overwrite the tracker's copies of q and x_b. q
+  // heads [q, second, third], which it hands back.
+  task automatic seven_entries(input int shard, input int slot, output logic [12:0] q,
                                output logic [12:0] second, output logic [12:0] third);
     logic [12:0] p_a;
     logic [12:0] x_a;
@@ -1016,18 +1027,16 @@ module haar_twe_tb;
     send_alone(make_command(OP_INSERT, h_a, slot + 3, random_record()));
 
     // A and B back to back
-    if (guard) send(make_command(OP_REFRESH, fresh_handle(shard, 2), slot, '0));
     send(make_command(OP_REFRESH, x_a, slot + 3, '0));
     send(make_command(OP_REFRESH, x_b, slot, '0));
     flush();
     wait_cycles(40);
   endtask
 
-  // A bank-3 node r in entry 4 while q stays in entry 6. As in
-  // seven_entries, A's four words wait in entries 0 to 3 (all in bank 1),
-  // and B moves x (bank 1, alone on its list) onto the list of r, which is
-  // alone on a coarse slot. B writes only x and r, so r takes entry 4. A
-  // has the guard of seven_entries.
+  // A one-bank refresh A in bank 1, then B, which moves x (bank 1, alone on
+  // its list) onto the list of r (bank 3), alone on a coarse slot. B writes
+  // only x and r, while A's words retire. A refresh of a free handle goes
+  // ahead of A, so that A meets a command in the pipe.
   task automatic fifth_entry(input int shard, input int slot, input int coarse_timeout,
                              output logic [12:0] r);
     logic [12:0] p_a;
@@ -1056,16 +1065,13 @@ module haar_twe_tb;
     wait_cycles(40);
   endtask
 
-  // Entry 6 older than entry 4 in one bank, so that only the oldest-first
-  // order keeps them from retiring in one cycle. With q in entry 6 and r in
-  // entry 4, B moves second (bank 3) from between q and third onto the list
-  // of h (bank 3). second is written direct, and q, third and h wait in
-  // bank 3 with q the youngest. C, a refresh of r onto its own coarse list
-  // with a new residual, reads r from the tracker and writes it two cycles
-  // after B, while one of B's words still waits, so r waits in entry 4
-  // behind q. A lost word of q or r shows at expiry, once later
-  // operations have taken their entries: second would leave with q's slot
-  // and third never, and r would expire by its old residual.
+  // Two writes that leave words of bank 3 waiting together. B moves second
+  // (bank 3) from between q and third onto the list of h (bank 3), so that
+  // q, third and h wait behind the one word that goes direct. C, a refresh
+  // of r onto its own coarse list with a new residual, writes r two cycles
+  // after B, while B's words still wait. A lost word of q or r shows at
+  // expiry: second would leave with q's slot and third never, and r would
+  // expire by its old residual.
   task automatic older_sixth(input int shard, input int slot, input logic [12:0] second,
                              input logic [12:0] r, input int r_timeout);
     logic [12:0] h;
@@ -1077,19 +1083,197 @@ module haar_twe_tb;
     wait_cycles(40);
   endtask
 
-  // The tracker's worst case in one shard: seven entries in use, the
-  // retirement order of entries 6 and 4 in one bank, and seven entries
-  // again, which reuses entries 4 to 6.
+  // One-bank refreshes with followers, and words of one bank that wait
+  // together from two writes
   task automatic tracker_full(input int shard);
     logic [12:0] q;
     logic [12:0] second;
     logic [12:0] third;
     logic [12:0] r;
     logic [12:0] later[3];
-    seven_entries(shard, 100, 1'b1, q, second, third);
+    seven_entries(shard, 100, q, second, third);
     fifth_entry(shard, 104, 1290, r);
     older_sixth(shard, 140, second, r, 1480);
-    seven_entries(shard, 110, 1'b1, later[0], later[1], later[2]);
+    seven_entries(shard, 110, later[0], later[1], later[2]);
+  endtask
+
+  // The tracker's derived worst case in one shard: 23 entries in use and 22
+  // dirty. The 24 nodes lie in bank 0, and lists of them are built one
+  // insert at a time from a reset, so that node i takes entry i and stays
+  // there as a clean copy. Eleven moves then follow back to back. Every
+  // node that a move reads hits the tracker, so no move waits for bank 0,
+  // which retires one word a cycle while each move dirties four. Each
+  // move's nodes have retired by its write, so the moves gain two dirty
+  // words in every two cycles until the room rule holds the last one for a
+  // cycle at 21 dirty. A refresh of a free handle in bank 1 waits behind
+  // it, so that no lookup holds a clean entry when the room check passes
+  // at 20 dirty. Lists and moves come from a search over the oldest-first
+  // retirement, in which the words of one write retire by entry index.
+  localparam int PEAK_LISTS = 7;
+  localparam int PEAK_MOVES = 11;
+  localparam int PEAK_NODES = 24;
+
+  task automatic peak_lists(input int shard, input int slot, output logic [12:0] node[PEAK_NODES]);
+    int length[PEAK_LISTS];
+    int first;
+    length = '{4, 3, 3, 7, 1, 4, 2};
+    foreach (node[i]) node[i] = episode_handle(shard, 0);
+
+    // Lists on fine slots slot to slot + 6, each inserted from its tail
+    first = 0;
+    foreach (length[list]) begin
+      for (int i = first; i < first + length[list]; i++)
+        send_alone(make_command(OP_INSERT, node[i], slot + list, random_record()));
+      first += length[list];
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic peak_moves(input int shard, input int slot, input int ticks, input logic [12:0] node[PEAK_NODES]);
+    int move_node[PEAK_MOVES];
+    int move_list[PEAK_MOVES];
+    move_node = '{12, 15, 19, 1, 11, 23, 20, 5, 8, 2, 13};
+    move_list = '{5, 6, 0, 2, 5, 4, 3, 2, 0, 5, 6};
+    foreach (move_node[k]) send(make_command(OP_REFRESH, node[move_node[k]], slot + move_list[k] - ticks, '0));
+    send(make_command(OP_REFRESH, episode_handle(shard, 1), slot, '0));
+  endtask
+
+  // Two dirty words of one bank on either side of the rotation's wrap, the
+  // older in entry 23. With the rotation at entry 0, twenty fillers, each
+  // alone on its list, and the four nodes of A take entries 0 to 23 in
+  // turn, h_a last. A moves x_a (bank 0) from between p_a and n_a (bank 2)
+  // onto the list of h_a (bank 2), each node a clean copy. B, an insert of
+  // a fresh node y of bank 2, reads y in A's write cycle, so A's three
+  // words of bank 2 wait, and y waits behind them in entry 0, after the
+  // wrap. h_a is the last of A's words to retire, in the cycle that y has
+  // become dirty, so the pick must take entry 23 first. A pick of both at
+  // once would write a mix of two words to the bank and drop both.
+  localparam int WRAP_FILLERS = 20;
+  localparam int FILLER_SLOT = 230;
+
+  task automatic tracker_wrap(input int shard, input int slot, output logic [12:0] filler[WRAP_FILLERS],
+                              output logic [12:0] wrapped[5]);
+    foreach (filler[i]) begin
+      filler[i] = episode_handle(shard, (i % 2 == 0) ? 1 : 3);
+      send_alone(make_command(OP_INSERT, filler[i], FILLER_SLOT + i, random_record()));
+    end
+
+    // p_a, x_a, n_a, h_a and y
+    wrapped[0] = episode_handle(shard, 2);
+    wrapped[1] = episode_handle(shard, 0);
+    wrapped[2] = episode_handle(shard, 2);
+    wrapped[3] = episode_handle(shard, 2);
+    wrapped[4] = episode_handle(shard, 2);
+    send_alone(make_command(OP_INSERT, wrapped[2], slot, random_record()));
+    send_alone(make_command(OP_INSERT, wrapped[1], slot, random_record()));
+    send_alone(make_command(OP_INSERT, wrapped[0], slot, random_record()));
+    send_alone(make_command(OP_INSERT, wrapped[3], slot + 1, random_record()));
+
+    send(make_command(OP_REFRESH, wrapped[1], slot + 1, '0));
+    send(make_command(OP_INSERT, wrapped[4], slot + 2, random_record()));
+    flush();
+    wait_cycles(40);
+  endtask
+
+  // Clean copies taken by a write while a lookup holds or hits them. After
+  // tracker_wrap the rotation stands at entry 1, and filler k sits in entry
+  // k. In each trial C inserts a fresh node onto an empty list, and D, a
+  // refresh of the filler at the rotation onto its own list, is due at the
+  // port 0, 3 or 4 cycles after C. D's lookup then holds that entry in C's
+  // write cycle, so that C's word skips it, or hits it in that cycle, so
+  // that C's word takes it and D keeps the word of its lookup, or misses.
+  // Each trial moves the rotation on by two entries, whichever case it
+  // meets, so it ends at entry 7.
+  task automatic tracker_take(input int shard, input int slot, input logic [12:0] filler[WRAP_FILLERS]);
+    int delay[3];
+    delay = '{0, 3, 4};
+    foreach (delay[trial]) begin
+      longint at;
+      at = cycle + 2;
+      schedule_command(at, make_command(OP_INSERT, episode_handle(shard, 2 * (trial % 2) + 1), slot + trial, random_record()));
+      schedule_command(at + longint'(delay[trial]),
+                       make_command(OP_REFRESH, filler[1 + 2 * trial], FILLER_SLOT + 1 + 2 * trial, '0));
+      flush();
+      wait_cycles(40);
+    end
+  endtask
+
+  // A missing word and a hit on the entry at the rotation in one write. An
+  // insert of a fresh node onto the list of filler k writes the new node,
+  // which misses, and filler k, which hits entry k, so the new node must
+  // take the next entry. With one plain insert between, the hits fall on
+  // entries 7, 10 and 12.
+  task automatic tracker_taken(input int shard, input int slot, input logic [12:0] filler[WRAP_FILLERS],
+                               output logic [12:0] joined[4]);
+    joined[0] = episode_handle(shard, 1);
+    send_alone(make_command(OP_INSERT, joined[0], FILLER_SLOT + 7, random_record()));
+    joined[1] = episode_handle(shard, 3);
+    send_alone(make_command(OP_INSERT, joined[1], slot, random_record()));
+    joined[2] = episode_handle(shard, 3);
+    send_alone(make_command(OP_INSERT, joined[2], FILLER_SLOT + 10, random_record()));
+    joined[3] = episode_handle(shard, 1);
+    send_alone(make_command(OP_INSERT, joined[3], FILLER_SLOT + 12, random_record()));
+  endtask
+
+  // The tracker states above, played in one shard from a reset. Deletes
+  // follow the peak's moves and the later steps, so that their records
+  // leave as the room rule and the banks let them write. The shard's
+  // records are kept for the twin comparison.
+  task automatic tracker_episode(input int shard);
+    logic [12:0] node[PEAK_NODES];
+    logic [12:0] filler[WRAP_FILLERS];
+    logic [12:0] wrapped[5];
+    logic [12:0] joined[4];
+    int          doomed[6];
+    twin_seen.delete();
+    twin_start = cycle;
+    twin_capture = 1'b1;
+
+    peak_lists(shard, 200, node);
+    peak_moves(shard, 200, 0, node);
+    doomed = '{13, 2, 8, 5, 20, 23};
+    foreach (doomed[i]) send(make_command(OP_DELETE, node[doomed[i]], 0, '0));
+    flush();
+    wait_cycles(80);
+
+    tracker_wrap(shard, 210, filler, wrapped);
+    tracker_take(shard, 214, filler);
+    tracker_taken(shard, 219, filler, joined);
+    foreach (wrapped[i]) send(make_command(OP_DELETE, wrapped[i], 0, '0));
+    foreach (joined[i]) send(make_command(OP_DELETE, joined[i], 0, '0));
+    for (int i = 0; i < 14; i++) send(make_command(OP_DELETE, filler[i], 0, '0));
+    flush();
+    wait_cycles(200);
+    twin_capture = 1'b0;
+  endtask
+
+  // Every shard in turn plays the episode from the state of the reset, and
+  // its records must match shard 0's to the cycle
+  task automatic tracker_twins();
+    logic [45:0] reference[$];
+    episode_first = 0;
+    episode_indices.delete();
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      episode_next = 0;
+      tracker_episode(shard);
+      if (shard == 0) begin
+        reference = twin_seen;
+        if (reference.size() < 20) report_error($sformatf("tracker twins: shard 0 sent only %0d records", reference.size()));
+      end else begin
+        int count;
+        count = (twin_seen.size() < reference.size()) ? twin_seen.size() : reference.size();
+        for (int i = 0; i < count; i++) begin
+          if ({twin_seen[i][45:13], twin_seen[i][9:0]} != {reference[i][45:13], reference[i][9:0]}) begin
+            report_error($sformatf("tracker twins: record %0d of shard %0d is reason %0d index %0d at cycle %0d, shard 0 sent reason %0d index %0d at cycle %0d",
+                                   i, shard, twin_seen[i][13], twin_seen[i][9:0], twin_seen[i][45:14],
+                                   reference[i][13], reference[i][9:0], reference[i][45:14]));
+            break;
+          end
+        end
+        if (twin_seen.size() != reference.size())
+          report_error($sformatf("tracker twins: shard %0d sent %0d records, shard 0 sent %0d", shard, twin_seen.size(), reference.size()));
+      end
+    end
   endtask
 
   // Tracker and head buffer corner cases in every shard. The reset divider
@@ -1105,6 +1289,10 @@ module haar_twe_tb;
     watchdog_cycles = 60000;
     start_up(DIVIDER_AT_RESET);
     ready_mode = 0;
+
+    // Every rotation starts at entry 0 after the reset
+    tracker_twins();
+
     for (int shard = 0; shard < SHARDS; shard++) begin
       for (int index = 0; index < 4; index++) begin
         logic [12:0] head;
@@ -1136,14 +1324,13 @@ module haar_twe_tb;
     drain("tracker");
   endtask
 
-  // seven_entries without its guard, in shard 0. The shard's commit
-  // assertion fails on A, so this run stays out of the sign-off set.
+  // The commit sequence alone, in shard 0
   task automatic run_commit();
     logic [12:0] flows[3];
     watchdog_cycles = 20000;
     start_up(DIVIDER_AT_RESET);
     ready_mode = 0;
-    seven_entries(0, 100, 1'b0, flows[0], flows[1], flows[2]);
+    seven_entries(0, 100, flows[0], flows[1], flows[2]);
     configure(REG_DIVIDER, 0);
     foreach (reserved[h]) reserved[h] = 1'b0;
     timeout_max = 256;
@@ -1157,10 +1344,22 @@ module haar_twe_tb;
     return '0;
   endfunction
 
-  // 256 flows in each shard expire in one slot, with del_ready held high
+  // 256 flows in each shard expire in one slot, with del_ready held high.
+  // Shard 3 also plays the tracker's worst case, timed so that its moves
+  // end just before the tick that makes the slot due, and its pops then
+  // meet a full tracker. Ticks 1 to 3 have come by then, so the moves'
+  // timeouts are three ticks short. Its rotation reaches entry 0 again after
+  // the 256 inserts and 8 more, one entry each. The nodes of the worst case
+  // and those 8 are deleted after the burst.
+  localparam int BURST_SHARD = 3;
+  localparam int BURST_DIVIDER = 15;
+
   task automatic run_burst();
     logic [12:0] order[$];
+    logic [12:0] extra[8];
+    logic [12:0] node[PEAK_NODES];
     int taken[SHARDS];
+    longint edges;
     real rate;
     watchdog_cycles = 20000;
     start_up(3);
@@ -1178,12 +1377,30 @@ module haar_twe_tb;
     end
     foreach (order[i]) send(make_command(OP_INSERT, order[i], 4, random_record()));
     flush();
+    foreach (extra[i]) begin
+      extra[i] = fresh_handle(BURST_SHARD, -1);
+      send_alone(make_command(OP_INSERT, extra[i], 150, random_record()));
+    end
+    episode_first = BURST_SHARD;
+    peak_lists(BURST_SHARD, 200, node);
+    configure(REG_DIVIDER, BURST_DIVIDER);
     wait_cycles(300);
+
+    // The slot falls due 4 * 16 counted steps after the enable takes effect
     burst_measure = 1'b1;
     configure(REG_ENABLE, 1);
-    drain("burst");
+    edges = tb_edges;
+    while (tb_edges - edges < 4 * (BURST_DIVIDER + 1) - 6) @(posedge clk);
+    peak_moves(BURST_SHARD, 200, 3, node);
+    flush();
+    while (burst_count < longint'(order.size())) @(posedge clk);
+    wait_cycles(100);
     burst_measure = 1'b0;
-    if (burst_count != longint'(order.size())) report_error($sformatf("burst gave %0d records for %0d flows", burst_count, order.size()));
+    foreach (node[i]) send(make_command(OP_DELETE, node[i], 0, '0));
+    foreach (extra[i]) send(make_command(OP_DELETE, extra[i], 0, '0));
+    drain("burst");
+    if (burst_count != longint'(order.size()))
+      report_error($sformatf("burst gave %0d records for %0d flows", burst_count, order.size()));
     rate = real'(burst_count) / real'(burst_last - burst_first + 1);
     $display("NOTE burst of %0d records from cycle %0d to %0d", burst_count, burst_first, burst_last);
     $display("FIGURE deletes_per_cycle %0.4f", rate);

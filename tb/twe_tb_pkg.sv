@@ -102,6 +102,15 @@ package twe_tb_pkg;
     return turned ^ (turned << 4);
   endfunction
 
+  // Inverse: xor-shift left 4 undone, rotate right 5, xor-shift right 7 undone
+  function automatic logic [12:0] spec_unhash(input logic [12:0] hashed);
+    logic [12:0] turned;
+    logic [12:0] mixed;
+    turned = hashed ^ (hashed << 4) ^ (hashed << 8) ^ (hashed << 12);
+    mixed = {turned[4:0], turned[12:5]};
+    return mixed ^ (mixed >> 7);
+  endfunction
+
   function automatic int shard_of(input logic [12:0] handle);
     logic [12:0] hashed;
     hashed = spec_hash(handle);
