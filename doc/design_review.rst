@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. Rows R1 to
 R11 come from the review of the plan, rows C1 to C4 from the review of the
-revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, and rows T2, B1 and F2 from the review of release 1.0. Each fix
+revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, rows T2, B1 and F2 from the review of release 1.0, and rows S1, K1, K2, O1 and B3 from the review of release 1.1 and of the change that followed it. Each fix
 is part of ``plan.rst`` and ``interface.rst``.
 
 The last column names what covers each row today. Bench runs are those of
@@ -269,3 +269,66 @@ that holds them. A cover that does not exist yet says so.
        link share one setup budget (plan, section Shard port budgets).
      - flat timing with the split check in both modes (run 15, passing),
        ``make -f flow/haar_twe/Makefile budget-views-faults``
+   * - S1
+     - Release 1.1 sat at 8 tracker entries, the floor of the accepted
+       range, with 113,979 placed cells against about 190,000. Raising the
+       count alone would not help: the pipe read P, N and H from their
+       banks even on a hit and gave a missing word the lowest free entry,
+       so at 24 entries no word could reach entries 7 to 23.
+     - serious
+     - The tracker is a cache as well as the write-back buffer: every read
+       that hits skips its bank, retired words stay as clean copies, a
+       missing word takes the next free entry in rotation, and the room
+       rule bounds dirty words (plan, sections Size and Tracker).
+       ``TRACKER_ENTRIES`` is 24, set by the size rule from measurements at
+       8, 12, 16 and 24 entries.
+     - ``runs/r19_tracker_cache.rst`` (cells, rates and read share at each
+       count, every entry written), ``FIGURE tracker_distinct_entries`` and
+       ``tracker_read_share`` in our own runs of both benches
+   * - K1
+     - A lone refresh A with all four nodes in bank 0 and a follower B whose
+       X read wants bank 0 in A's write cycle: no word of A went direct and
+       the last reached its bank at cycle 12, so the commit assertion failed
+       on a legal sequence (run ``commit``, kept out of the sign-off set).
+     - serious
+     - A write of four words that share one bank sends X to it ahead of the
+       next operation's X read (plan, section Tracker). The bench guard that
+       held such followers back is gone.
+     - the ``commit`` sequence inside a sign-off run of both benches, which
+       fails on release 1.1's RTL and passes on this one, and the RTL's
+       commit assertion on every run
+   * - K2
+     - If every direct write went ahead of the follower's X read, a follower
+       whose X shares a bank with any of the four words would read a cycle
+       later, about 0.3 cycles an operation.
+     - serious
+     - The priority applies only to the one-bank write of K1.
+     - the shard and one-bank rates before and after
+       (``runs/r19_tracker_cache.rst``: one-bank run 0.2617 at release 1.1,
+       0.2720 at 24 entries)
+   * - O1
+     - The 24-entry shard needs about 15,200 um2 at 54% and the top about
+       133,000 um2, above the outlines frozen for release 1.1 (12,697.5
+       and 112,484 um2).
+     - serious
+     - No target is relaxed. The outline follows the netlist at 54%
+       starting utilization, so the frozen die-area goals left the limit
+       files with the lock copied again and return as goals of the
+       project's own configurations at the new RTL freeze. Pin orders,
+       shard views and port budgets were rebuilt from the new layouts.
+     - the floorplan check of utilization at both levels, and the die-area
+       goals in ``signoff/twe_shard.toml`` and ``signoff/haar_twe.toml``
+   * - B3
+     - The ``tracker`` and ``occupancy`` runs built their states by letting
+       a follower's read block direct writes and by lowest-index
+       allocation, and the watch's bound defaulted to
+       ``TRACKER_ENTRIES`` - 1. Under rotation and the K1 rule those
+       states no longer arise.
+     - serious
+     - The directed runs aim at the new states (a wrap of the rotation with
+       dirty words of one bank on both sides, an entry skipped because a
+       lookup holds it, a clean copy overwritten while it is hit, a full
+       tracker held by the room rule), and the watch checks the bounds
+       derived in the plan (section Tracker occupancy).
+     - the shard's mutants and coverage at 24 entries
+

@@ -281,9 +281,16 @@ one shard     one command per four cycles alongside expiry
 delete port   one record per cycle while ``del_ready`` is high
 ============  ================================================
 
-A refresh accepted at cycle 0 that meets no contention in its shard has
-written every node it changes to the node store by cycle 11, even with all
-four nodes in one bank. An assertion in the shard checks this on every run.
+A refresh accepted at cycle 0 that finds nothing waiting in its shard (the
+command queue and link pipe empty, and no node word waiting to be written)
+has written every node it changes to the node store by cycle 11,
+even with all four nodes in one bank and the next request right behind it.
+An assertion in the shard checks this on every run.
+
+The tracker keeps recent node words, and a shard serves a node read from it
+where it can, so the cycle in which a request leaves the queue, and hence
+its ``req_credit`` pulse, depends on the requests before it. The rules in
+`Request credits`_ and the bounds above hold whatever the tracker holds.
 
 Where requests meet
 -------------------

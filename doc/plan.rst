@@ -52,8 +52,8 @@ shard unit              function
 ======================  ============================================================================
 ``twe_cmd_queue``       eight-entry command FIFO with bypass, one ``req_credit`` pulse per entry
                         freed
-``twe_hazard_tracker``  ``TRACKER_ENTRIES`` entries, each a node index, its newest node word and its
-                        owner
+``twe_hazard_tracker``  ``TRACKER_ENTRIES`` entries, each a node index and its newest node word, dirty
+                        or a clean copy
 ``twe_link_pipe``       unlink, relink and coarse-to-fine cascade over the node store and head
                         tables
 ``twe_wheel_heads``     fine and coarse head tables, registers for the heads of the draining fine
@@ -96,154 +96,147 @@ Size
 ----
 
 The requirements plan 22,000 cells per shard and 13,000 in the top's own
-logic, with 8 to 24 tracker entries a shard. The first syntheses of the full
-shard (record ``r01_shard_tracker_size.rst``) counted scan twins, kept
-register names and kept every clock gate, and gave 13,804 cells at 16 entries
-and 18,211 at 24.
+logic, with 8 to 24 tracker entries a shard. The count is set within that
+range nearest the planned size, among the counts at which every entry is
+written in ordinary traffic and a run reaches the derived worst-case
+occupancy. Nothing is added to reach a size.
 
-The tracker count was then settled by measurement (record
-``r04_tracker_occupancy.rst``). At 8, 12, 16 and 24 entries every bench run
-gave the same command rate and the same peak occupancy, also with every
-access in one node bank: at most 4 entries valid, 3 dirty, and no entry above
-index 3 ever written. An operation writes at most four node words (X, P, N
-and H) at its write stage, and each bank retires one word every cycle, so
-words never pile up. Entries beyond the eighth would be state that no input
-reaches, so ``TRACKER_ENTRIES`` is 8, the least accepted count. Measured
-peaks are not a bound, though. Derived from the RTL's rules, the worst case
-is seven entries in use, entries 0 to 6, and the tracker run drives it (see
-`Tracker occupancy`_). Entry 7 is never written.
+Release 1.1 had 8 entries. Its pipe read P, N and H from their banks even on
+a tracker hit and gave a missing word the lowest free entry, so no word
+could reach an entry above the seventh, and a larger count would have added
+cells that no input reaches. The tracker is now a cache as well as the
+write-back buffer (see `Tracker`_), and every entry is written in turn.
+Measured on the RTL of this release at each accepted count (record
+``r19_tracker_cache.rst``), with cells from a synthesis of each count:
 
-The requirements expect a shard with fewer than 12 entries to fall to one
-command per six cycles. This design does not show that. The one-bank stress
-run keeps 0.26 to 0.27 commands a cycle at 8 entries, above the one per four
-cycles that a shard must sustain.
+=======  =========  =========  ==========  ==========  ===========  ===========  ============
+entries  cells      workload   shard run   one-bank    read share,  read share,  entries
+                    (top)      (top)       run (top)   workload     one-bank     written
+=======  =========  =========  ==========  ==========  ===========  ===========  ============
+8        10,369     1.0000     0.3210      0.2617      20.1%        14.8%        8 of 8
+12       12,778     1.0000     0.3210      0.2662      21.7%        16.7%        12 of 12
+16       14,844     1.0000     0.3205      0.2687      23.4%        19.7%        16 of 16
+24       19,777     1.0000     0.3210      0.2720      26.3%        22.8%        24 of 24
+=======  =========  =========  ==========  ==========  ===========  ===========  ============
 
-At 8 entries the shard's cells split as follows:
+The rates are commands per cycle at the block input, at one shard, and at
+one shard with every node in one bank. The read share is the part of the
+node reads (X, P, N and H) that the tracker serves. Every count writes all
+its entries in each of these runs, and the tracker runs of both benches
+reach the worst case derived below at 24 entries. So ``TRACKER_ENTRIES`` is
+24, nearest the planned 22,000 cells. The rates hardly move with the count,
+since the shard's rate is set by admission (one operation every two cycles,
+two slots in three for commands), and the one-bank rate by the bank's one
+access a cycle. More entries raise the share of reads that skip their bank.
+The requirements expect fewer than 12 entries to drop a shard to one command
+per six cycles, and this design does not show that: at 8 entries the
+one-bank run still keeps 0.26 commands a cycle.
+
+At 24 entries the shard's cells split as follows (first synthesis of this
+release, ``build/flow_shard/synth/cell_counts.txt``):
 
 ====================================================  ======
 part                                                  cells
 ====================================================  ======
-``u_link_pipe``                                       2,071
-``u_node_store`` (read capture registers, wrapper)    1,608
-``u_tracker``                                         1,378
-``u_wheel_heads``                                     1,201
-``u_cmd_queue``                                       606
-``u_popper``                                          291
-other memory wrappers                                 107
-shard level (port registers, initialization, other)   2,662
-total                                                 9,924
+``u_tracker``                                         6,267
+``u_node_store`` (read capture registers, wrapper)    2,818
+``u_link_pipe``                                       2,237
+``u_wheel_heads``                                     1,212
+``u_cmd_queue``                                       608
+``u_popper``                                          294
+other memory wrappers                                 113
+shard level (port registers, initialization, other)   6,228
+total                                                 19,777
 ====================================================  ======
 
 The shard level holds its port registers, the initialization counter and the
-logic that synthesis kept under no unit name. The shard comes to 45% of the
-planned 22,000 cells. No logic was added to reach a size.
+logic that synthesis kept under no unit name, which here includes much of
+the tracker's word select. The shard has 3,097 flops, in four chains.
 
-The shard has 1,816 flops, in four chains of 454.
-
-The top's own logic comes to 6,149 to 6,157 cells in its syntheses, 2,870 of
-them registers, against the planned 13,000. Nothing
-was added to reach a size. A synthesis of an earlier version with the unit
-boundaries kept (6,506 cells in all) splits it as about 3,576 cells in the delete merge, 1,797 in dispatch, 688 in the
+The top's own logic is about 6,150 cells in its syntheses, 2,870 of them
+registers, so the planned 13,000 is corrected to that figure. A synthesis of
+an earlier version with the unit boundaries kept (6,506 cells in all) splits
+it as about 3,576 cells in the delete merge, 1,797 in dispatch, 688 in the
 ingress, 227 in the tick generator, 92 in configuration and 80 in reset
 control. The merge is large because its 32 record buffer entries of 48 bits
-sit behind an 8:1 select.
+sit behind an 8:1 select. Nothing was added to reach a size.
 
 The fakeram inputs have 50 ps of hold at every corner, which the register
 that drives them does not meet alone at FF, so the flow repairs hold at both
-corners and the macro inputs take hold buffers. The routed 8-entry shard has
-12,183 placed cells against 9,924 synthesized (run 6).
+corners and the macro inputs take hold buffers. Placed cell counts of both
+levels are in the README's targets table.
+
+Tracker
+~~~~~~~
+
+Each tracker entry holds a node index and that node's newest word. A word
+written by the link pipe is dirty until it retires to its bank, and then
+stays in its entry as a clean copy. Every read of a node word (X at the read
+stage, P, N and H at the neighbour stage) looks in the tracker first. On a
+hit, clean or dirty, it takes the entry's word and skips its bank, so it
+neither waits for a bank that is retiring nor takes a bank cycle. Refreshes
+onto one list find its head this way, since that head is the node that the
+last refresh onto the list wrote.
+
+At the write stage a word that hits an entry merges into it. A missing word
+takes the free entry next in rotation from a pointer that the core reset
+clears. Free means not dirty, not hit by another word of the same write, and
+not held by a lookup (the X hit of the operation in the read stage, or the
+admission lookup of the cycle before the write). The words of one write take
+free entries in the order X, P, N, H, and the pointer moves past the last
+one taken. A clean copy thus lives until the rotation comes back to it. The
+four free entries next in rotation are found in the cycle before the write,
+which has no write of its own, and registered, since a search over 24
+entries does not fit behind the write stage's decode.
+
+A word goes straight to its bank when the bank neither retires nor is
+wanted by the next operation's X read, one word a bank. When all four words
+of a write share one bank, X goes to it ahead of that X read, so that a lone
+refresh commits within the bound with a follower right behind it. Every
+other direct write still yields to the read, since making every follower
+wait would cost about a third of a cycle an operation.
+
+With reads skipped on hits, dirty words could gather in one bank faster
+than it retires them. The room rule bounds them: an operation moves to its
+write stage only while at least four entries are neither dirty nor held by
+a lookup.
 
 Tracker occupancy
 ~~~~~~~~~~~~~~~~~
 
-The tracker takes entries only at the write stage of the link pipe, where
-the operation puts its new words (X, P, N and H) into the tracker. A word
-that hits an entry goes into that entry, and a word that misses takes the
-free entry with the lowest index, where free means not dirty and not hit by
-another word of the same write. A word written straight to its bank takes
-an entry too, but stays clean. Four rules of the RTL decide how many
-entries can be in use (dirty, or taken by the write) in one cycle:
+Four rules decide how many entries can be in use (dirty, written in this
+cycle, or held by the read stage's lookup) in one cycle:
 
 * Room. An operation moves to its write stage only in a cycle in which at
-  most ``TRACKER_ENTRIES`` - 4 entries are dirty, and writes in the next
+  least four entries are neither dirty nor held, and writes in the next
   cycle.
 * One writer. Only the operation in the neighbour stage writes, and the
   next operation reaches its write stage two cycles later at the earliest.
 * Retirement. A bank that holds a dirty word retires one every cycle,
-  oldest first, and no read of that bank is granted meanwhile. So while any
-  word is dirty, at least one retires in every cycle.
-* Direct writes. A word goes straight to its bank only if the bank neither
-  retires nor is wanted by the X read of the operation behind, and only one
-  word a bank.
+  oldest first, always granted. So while any word is dirty, at least one
+  retires in every cycle.
+* A write stage writes at most four words.
 
-With 8 entries, at most four are dirty in the cycle that decides the move
-to the write stage. Nothing else writes in that cycle, and if any word is
-dirty one of them retires, so at most three are dirty when the write comes.
-The write takes at most four more entries, so at most 3 + 4 = 7 are in use
-(``TRACKER_ENTRIES`` - 1 in general), and lowest-first allocation puts them
-in entries 0 to 6. Entry 7 is never written.
+Take the room check in cycle w-1 and the write in cycle w. At w-1 at most
+``TRACKER_ENTRIES`` - 4 entries are dirty or held, and no write comes in
+that cycle. If any is dirty, one retires at w-1, so at most
+``TRACKER_ENTRIES`` - 5 are dirty or held at w, and the write adds at most
+four entries. At most ``TRACKER_ENTRIES`` - 1 entries are in use, 23 at 24
+entries. One more word retires at w, so after the write at most
+``TRACKER_ENTRIES`` - 2 entries are dirty, 22 at 24 entries, and the next
+room check can only see fewer.
 
-The bound is reached only with four dirty words in one bank at the room
-check, so that exactly one retires before the write. A write leaves at most
-four dirty words in a bank, which then loses one every cycle, so the room
-check must come in the cycle right after the write of the operation ahead
-(A). The writing operation (B) must read all its neighbours in that one
-cycle, one in each of the other three banks, since a bank is read only when
-it holds no dirty word. A's four words must all wait, which needs all four
-of A's nodes in one bank and B's X read waiting for that bank in A's write
-cycle. The run
-``tracker`` builds this in every shard with no tick pending, so each
-timeout is its fine slot. Lists are built one insert at a time: [q, s, t]
-in bank 3 on slot 100, [p_b, x_b, n_b] in banks 1, 0 and 2 on slot 101,
-[p_a, x_a, n_a] in bank 0 on slot 102 and [h_a] in bank 0 on slot 103. Then
-three commands go to the port in consecutive cycles: a refresh of a free
-handle, A (refresh x_a with timeout 103) and B (refresh x_b with timeout
-100). With w as A's write cycle:
-
-==========  ============================================  ==========================================
-cycle       A and B                                       tracker
-==========  ============================================  ==========================================
-w-3 to w-1  A reads p_a, n_a and h_a from bank 0; B is
-            admitted, its read of x_b waits for bank 0
-w           A writes x_a, p_a, n_a and h_a; B reads x_b   none goes direct, entries 0 to 3 dirty
-w+1         B reads p_b, n_b and q from banks 1, 2, 3;    entry 0 retires
-            room with four dirty
-w+2         B writes x_b, p_b, n_b and q                  three dirty, x_b in entry 0 (waits),
-                                                          p_b, n_b, q in entries 4, 5, 6: 7 in use
-==========  ============================================  ==========================================
-
-The run prints ``FIGURE tracker_peak_entries 7`` and
-``FIGURE tracker_highest_entry 6`` in every shard. The tracker watch of our
-own bench checks ``TRACKER_ENTRIES`` - 1 in every cycle of every run, and
-the tracker run fails with ``+tracker_bound=6``. The Murphi pipeline model
-can't check this bound, since it leaves out tracker capacity, has two banks
-and claims entries when an operation learns its nodes. So the bound rests on
-the derivation above and on the watch.
-
-A is a refresh that reaches an empty queue and an empty pipe, which the
-shard's commit assertion takes as uncontended. B's read of x_b delays A's
-write by a cycle, and A's last word reaches its bank one cycle past the
-bound, so the assertion fails. The Haar-TWE interface (section Throughput
-and commit) bounds only a refresh that meets no contention, so the assertion
-is stricter than the specification. The tracker run puts the free-handle
-refresh ahead of A, so that A waits in the queue and is not watched. The run
-``commit`` sends A without it and fails, and it is kept out of the sign-off
-set.
-
-The age order within a bank matters outside the tracker only where it would
-let two words retire in one cycle, or none. The same rules bound a bank to
-four dirty words, and to three at the start of any write cycle, and a bank
-that holds a dirty word can take only the X word of the next write, since
-every other word was read from a bank that was clean. Within those limits
-the tracker run also makes entries 6 and 4 wait together in bank 3, with 6
-the older. The same pattern with a B of two words first puts r, a bank-3
-node on a coarse slot, into entry 4 and leaves q in entry 6. A refresh then
-moves s from between q and t onto a list of bank 3, so that q waits in
-entry 6 behind two older words, and a refresh of r onto its own coarse
-list, with a new residual, follows at once and writes r into entry 4 two
-cycles later. A pick that
-ignored the older entry would retire both at once and lose q's and r's
-words, which shows at expiry once later writes have taken entries 4 and 6.
+Reaching the bound needs twenty dirty words at the room check, exactly one
+retirement before the write, and four newly written entries. Twenty words
+pile up only in one bank, since each bank retires one a cycle. Each
+operation must then find all its words in the tracker, so that it waits for
+no bank, while its writes go to that bank. A chain of refreshes over lists
+whose nodes all sit in one bank and were read once before does this, at one
+operation every two cycles and about two dirty words more each time, until
+the room rule holds the pipe. The tracker runs of both benches build this
+chain and print ``FIGURE tracker_peak_entries`` and
+``FIGURE tracker_peak_dirty``. The tracker watch of our own bench checks
+both bounds in every cycle of every run and fails a run that passes them.
 
 Shard floorplan
 ---------------
@@ -869,8 +862,11 @@ cycle  place                     action
 These are the only registers between the port and admission. In the RTL a
 lone refresh with all four nodes in one bank makes its last write 9 cycles
 after the shard input register, at cycle 11, and with four banks 4 cycles
-after it, at cycle 6. An assertion in ``twe_link_pipe`` checks the bound on
-every bench run.
+after it, at cycle 6. A follower whose X read wants that one bank in the
+refresh's write cycle would push all four words into the tracker and the
+last one to cycle 12, so a write of four words to one bank sends X to the
+bank ahead of that read (section `Tracker`_). An assertion in
+``twe_link_pipe`` checks the bound on every bench run.
 
 Power and IR drop
 -----------------
