@@ -31,6 +31,13 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 17   twe_shard  3a307df       routed      +29.9     0         +13.7      6 edges   0      12,650      r17_fresh_machine.rst
 17   haar_twe   3a307df       routed      +38.8     0         +1.6       16 edges  0      112,093     r17_fresh_machine.rst
 18   twe_shard  2fbc6a4 [3]_  routed      +29.9     0         +13.7      6 edges   0      12,650      r17_fresh_machine.rst
+19   twe_shard  36e7189       placement   -806.9    -847,841  +15.1      n/a       n/a    15,566      r19_tracker_cache.rst
+20   twe_shard  c31e8aa       placement   -3.0      -3.0      +15.2      n/a       n/a    15,566      r19_tracker_cache.rst
+21   twe_shard  c31e8aa       routed      +13.4     0         +16.1      68 edges  0      15,566      r20_layout_2_0.rst
+21   haar_twe   c31e8aa       routed      -42.3     -229.6    +7.6       n/a       0      136,100     r20_layout_2_0.rst
+22   twe_shard  10278f0       routed      +23.0     0         +10.0      6 edges   0      15,566      r20_layout_2_0.rst
+22   haar_twe   10278f0       routed      -35.4     -503.3    +9.0       18 edges  0      136,100     r20_layout_2_0.rst
+23   haar_twe   796b31c       routed      +24.1     0         +9.0       18 edges  0      136,100     r20_layout_2_0.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 The area is the die area. Overflow is that of global route (a trial one
@@ -39,7 +46,10 @@ the adjusted capacity. DRC is the router's violation count after detailed
 routing.
 
 Runs 11 to 18 give the sign-off slack check where it was run (runs 11, 16,
-17 and 18) and the flow's final report otherwise. Run 17 is ``make signoff``
+17 and 18) and the flow's final report otherwise. Runs 21 to 23 give the
+flow's final report for the shard of run 21, the shard's sign-off slack for
+run 22, and flat timing for the top; the area of runs 19 and 20 is that of
+the outline their netlist gives. Run 17 is ``make signoff``
 on a clean checkout on a fresh machine. Run 16 is ``make signoff`` on a
 clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the clean-checkout sign-off of run 9
 (record ``r10_clean_signoff.rst``).
