@@ -412,13 +412,21 @@ module twe_wheel_heads
     end
   end
 
-  // Checks start once the reset has acted
-  // The start value is for simulation alone, so that no check judges the unknown or random state
-  // before the first reset. Only assertions read this flag, and synthesis removes it.
-  logic reset_seen = 1'b0;
+  // Checks start once the reset has been low for four cycles
+  // The start values are for simulation alone, so that no check judges the unknown or random state
+  // before the first reset. In a gate-level run of the top, the reset registers in front of this
+  // one start random and can show a low of up to three cycles before the reset arrives. Only
+  // assertions read this flag, and synthesis removes it.
+  logic       reset_seen = 1'b0;
+  logic [1:0] reset_length = 2'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_length <= 2'd0;
+    end else if (reset_length != 2'd3) begin
+      reset_length <= reset_length + 2'd1;
+    end
+    if (!rst_n && reset_length == 2'd3) begin
       reset_seen <= 1'b1;
     end
   end
