@@ -1,9 +1,9 @@
 #!/bin/sh
 # Build the shard's own testbench in Verilator as sign-off does, run every run and print its verdict
-#   tb/run_shard.sh [RUN ...]     default: the sign-off runs. The run commit, a listed miss, fails
-#                                 on the shard's commit assertion and runs only when named
-# PERIOD_NS and SEED may be set, BUILD names the build folder, RTL a copy of rtl/ to build from and
-# VERILATOR_FLAGS adds options to the build
+#   tb/run_shard.sh [RUN ...]     default: the sign-off runs; commit (part of occupancy) runs alone
+#                                 only when named
+# PERIOD_NS and SEED may be set, BUILD names the build folder, RTL a copy of rtl/ to build from,
+# WATCH=0 leaves the tracker watch out (for an older tracker) and VERILATOR_FLAGS adds options
 set -u
 cd "$(dirname "$0")/.."
 
@@ -25,8 +25,8 @@ module ICGx2_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, in
 endmodule
 EOF_CELLS
 
-# File list: common and shard RTL with each folder's packages first, the macro models, the bench
-# and the tracker watch with its package, which sign-off's build leaves out
+# File list: common and shard RTL with each folder's packages first, the macro models, the tracker
+# watch with its package, which sign-off's build leaves out, and the bench
 list=$build/twe_shard_tb.f
 {
   for folder in $rtl/common $rtl/shard; do
@@ -35,10 +35,13 @@ list=$build/twe_shard_tb.f
   done
   ls sim/*.sv
   echo "$cells"
+  if [ "${WATCH:-1}" = 1 ]; then
+    echo tb/twe_tb_pkg.sv
+    echo tb/twe_tracker_watch.sv
+    echo +define+TRACKER_WATCH
+  fi
   echo tb/twe_shard_tb_pkg.sv
   echo tb/twe_shard_tb.sv
-  echo tb/twe_tb_pkg.sv
-  echo tb/twe_tracker_watch.sv
 } > "$list"
 
 if ! verilator --binary --timing -Wno-fatal -j 4 ${VERILATOR_FLAGS:-} --top-module twe_shard_tb \
@@ -63,8 +66,6 @@ for run in $runs; do
     failed=1
   fi
   figures=$(grep '^FIGURE' "$out/$run.log" | grep -v '_ns ' | cut -d' ' -f2- | tr '\n' ' ')
-  highest=$(grep -o 'writes entry [0-9]*' "$out/$run.log" | tail -n 1 | cut -d' ' -f3)
-  [ -n "$highest" ] && figures="$figures tracker_entry $highest"
   printf '%-13s %s %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$figures"
   if [ $verdict = FAIL ]; then
     grep -m 5 '^ERROR' "$out/$run.log" | sed 's/^/    /'

@@ -215,16 +215,6 @@ module twe_shard_tb;
   bit  reserved[NODES];
   bit  no_deletes = 1'b0;
 
-  // The shard's commit assertion takes a refresh that reaches an empty
-  // queue as uncontended, yet a request right behind it whose node shares
-  // its bank reads that bank in its write cycle and pushes its last write
-  // past the bound. Every run but commit holds such a follower back by
-  // GUARD_CYCLES.
-  localparam int GUARD_CYCLES = 6;
-  bit  follower_guard = 1'b1;
-  longint guard_until = -1;
-  int  guard_bank = 0;
-
   // Request credits and the front end: each request waits for its credit
   // pulse, which must come no sooner than CREDIT_EDGES after its sampling
   // edge and CREDIT_SPACING after the one before. Where the command register
@@ -495,8 +485,7 @@ module twe_shard_tb;
         current_valid = 1'b1;
       end
     end
-    send = current_valid && shard_open && rst_n && request_credits > 0
-        && !(follower_guard && cycle < guard_until && int'(current.index[1:0]) == guard_bank);
+    send = current_valid && shard_open && rst_n && request_credits > 0;
     if (send) begin
       sent_t entry;
       request_credits--;
@@ -505,10 +494,6 @@ module twe_shard_tb;
       entry.op = current.op;
       entry.known_free = (in_flight.size() == 0 && (front_idle || last_sent_op == REQ_DROP))
                       || (in_flight.size() > 0 && in_flight[$].op == REQ_DROP);
-      if (current.op == REQ_REFRESH && in_flight.size() == 0) begin
-        guard_until = cycle + longint'(GUARD_CYCLES);
-        guard_bank = int'(current.index[1:0]);
-      end
       in_flight.push_back(entry);
       front_idle = 1'b0;
       last_sent = cycle;
@@ -832,16 +817,17 @@ module twe_shard_tb;
   // that cascades ahead of the drain. Every record must leave within
   // 40 + 6k cycles of the tick that made the slot due, plus 6m for the
   // cascade, counted from the edge that samples that tick.
-  task automatic burst(input int fine_flows, input int cascade_flows, input int base, input int cascaded);
+  task automatic burst(input int fine_flows, input int cascade_flows, input int base, input int cascaded,
+                       input int bank = -1);
     longint due_cycle;
     longint bound;
     int flows[$];
     for (int i = 0; i < fine_flows; i++) begin
-      flows.push_back(take_index(-1));
+      flows.push_back(take_index(bank));
       send(make_request(REQ_INSERT, flows[$], base, random_record()));
     end
     for (int i = 0; i < cascade_flows; i++) begin
-      flows.push_back(take_index(-1));
+      flows.push_back(take_index(bank));
       send(make_request(REQ_INSERT, flows[$], base + 40, random_record()));
     end
     settle();
@@ -879,6 +865,13 @@ module twe_shard_tb;
     give_ticks(250, 3);
     settle();
     burst(48, 160, 6, 208);
+    settle();
+
+    // The same at T = 510 with every flow in bank 2, so that every cascade
+    // move and pop reads and writes one node bank
+    give_ticks(250, 3);
+    settle();
+    burst(48, 160, 6, 208, 2);
     drain("burst");
   endtask
 
@@ -1388,7 +1381,9 @@ module twe_shard_tb;
 
   // Every request on the 256 nodes of one bank while they expire. Every
   // node that an operation reads or writes, its neighbours and the old head
-  // of its new list included, then lives in one node macro.
+  // of its new list included, then lives in one node macro. The shard's
+  // rate of one request in four cycles holds for any local indices, so it
+  // holds here too.
   task automatic run_bank();
     longint window_start;
     longint sent_start;
@@ -1413,6 +1408,7 @@ module twe_shard_tb;
       rate = real'(sent_count - sent_start) / real'(cycle - window_start);
       if (bank == 0) $display("FIGURE one_bank_commands_per_cycle %0.4f", rate);
       else $display("NOTE bank %0d: %0.4f requests per cycle", bank, rate);
+      if (rate < SHARD_RATE_MIN) report_error($sformatf("%0.4f requests per cycle in bank %0d, below one per four", rate, bank));
       drain("bank");
     end
   endtask
@@ -1590,55 +1586,41 @@ module twe_shard_tb;
     wait_cycles(40);
   endtask
 
-  // A clean tracker word taken by the write stage in the cycle that an
-  // admission hits it. From a core reset, which empties the tracker, the
-  // inserts leave Z in entry 0 and x in entry 1, both clean, with the lists
-  // [Z, x] and [Y, W]. A refresh moves Y onto an empty list, so its write
-  // stage puts Y in entry 0 and W, its next, in entry 1. The refresh of x
-  // onto W's list is sent delay cycles later, so that at one delay it is
-  // admitted in that write cycle and must drop its hit on entry 1, while
-  // its own write stage then writes W as the old head of its new list. x and
-  // W share a bank, so W's word waits in entry 1 while x goes to the bank.
-  // W is deleted first, which unlinks it by its prev link, and the ticks
-  // then drain every slot that the lists used.
-  task automatic take_race(input int delay, input int bank_x);
+  // A clean entry next in rotation while A writes a missing word, and a
+  // refresh B of that entry's flow z sent delay cycles after A. From a core
+  // reset, a takes entry 0, 23 fillers the rest, z (the next filler) entry 0
+  // and 23 more fillers entries 1 to 23, so the rotation is back at entry 0
+  // and a is out of the tracker. A refreshes a onto an empty slot and writes
+  // only a. At one delay B waits in the read stage with its hit on entry 0,
+  // so a must skip to entry 1. At two, B is admitted in A's write cycle and
+  // a takes entry 0 while B hits it, so B must keep the word it captured and
+  // write z to a new entry.
+  task automatic rotation_hold(input int delay, input int bank);
+    int a;
     int z;
-    int x;
-    int y;
-    int w;
-    int v;
-    int all[5];
     step_t steps[$];
     step_t step;
     core_reset(2, 1'b0);
-    x = take_index(bank_x);
-    z = take_index((bank_x + 1) % 4);
-    y = take_index((bank_x + 2) % 4);
-    w = take_index(bank_x);
-    v = take_index((bank_x + 1) % 4);
-    all = '{w, x, z, y, v};
-    send(make_request(REQ_INSERT, w, 30, random_record()));
-    send(make_request(REQ_INSERT, y, 30, random_record()));
-    settle();
-    send(make_request(REQ_INSERT, x, 40, random_record()));
-    settle();
-    send(make_request(REQ_INSERT, v, 50, random_record()));
-    settle();
-    send(make_request(REQ_INSERT, z, 40, random_record()));
-    settle();
+    a = take_index(bank);
+    send_alone(make_request(REQ_INSERT, a, 40, random_record()));
+    fill(24);
+    z = fillers[23];
+    fill(23);
+
     step.offset = 0;
-    step.request = make_request(REQ_REFRESH, y, 60, '0);
+    step.request = make_request(REQ_REFRESH, a, 30, '0);
     steps.push_back(step);
     step.offset = delay;
-    step.request = make_request(REQ_REFRESH, x, 30, '0);
+    step.request = make_request(REQ_REFRESH, z, 50, '0);
     steps.push_back(step);
     play(steps);
     settle();
-    foreach (all[i]) send(make_request(REQ_DELETE, all[i], 1, '0));
+
+    delete_fillers();
+    give_ticks(60, 3);
     settle();
-    give_ticks(70, 3);
-    settle();
-    foreach (all[i]) reserved[all[i]] = 1'b0;
+    expect_expired('{a, z}, "rotation hold");
+    reserved[a] = 1'b0;
   endtask
 
   // Random pressure on the tracker: a few lists of flows whose nodes lie in
@@ -1740,7 +1722,7 @@ module twe_shard_tb;
     end
     head_from_tracker();
     for (int bank = 0; bank < 4; bank++) bank_pressure(bank, 40);
-    for (int delay = 1; delay <= 6; delay++) take_race(delay, delay % 4);
+    for (int delay = 1; delay <= 4; delay++) rotation_hold(delay, delay % 4);
     for (int bank = 0; bank < 4; bank++) bank_drain(bank, 120);
     for (int round = 0; round < stress_rounds; round++) tracker_stress(400, 1 + round % 2, round % 3 == 2);
     head_moves(0, 256, MOVE_SLOTS, 200);
@@ -1750,332 +1732,291 @@ module twe_shard_tb;
     drain("tracker");
   endtask
 
-  // The commit bound of a lone refresh with all four nodes in one bank,
-  // followed by an insert of a fresh node in that bank, first held back by
-  // the follower guard and then sent in the next cycle. The shard's
-  // assertion takes the second case as uncontended and fails on it, so this
-  // run is kept out of the sign-off set.
-  task automatic run_commit();
-    watchdog_cycles = 40000;
-    start_up(0, 0);
-    merge_mode = 0;
-    for (int round = 0; round < 8; round++) begin
-      int bank;
-      int p;
-      int x;
-      int n;
-      int h;
-      int y;
-      int all[5];
-      bank = round % 4;
-      p = take_index(bank);
-      x = take_index(bank);
-      n = take_index(bank);
-      h = take_index(bank);
-      y = take_index(bank);
-      send(make_request(REQ_INSERT, n, 300, random_record()));
-      send(make_request(REQ_INSERT, x, 300, random_record()));
-      send(make_request(REQ_INSERT, p, 300, random_record()));
-      send(make_request(REQ_INSERT, h, 600, random_record()));
-      settle();
-      follower_guard = round < 4;
-      send(make_request(REQ_REFRESH, x, 600, '0));
-      send(make_request(REQ_INSERT, y, 900, random_record()));
-      settle();
-      all = '{p, x, n, h, y};
-      foreach (all[i]) send(make_request(REQ_DELETE, all[i], 1, '0));
-      settle();
-      $display("NOTE commit round %0d done with the follower %0s", round, follower_guard ? "held back" : "in the next cycle");
+  // Fillers: fresh flows inserted one after another onto an empty coarse
+  // slot of their own. Each one's word misses and the head it joins is the
+  // filler just written, so each takes exactly one new tracker entry in
+  // rotation, and the rotation pointer is known after a core reset.
+  int filler_slot = 0;
+  int fillers[$];
+
+  task automatic fill(input int count);
+    int timeout;
+    timeout = 256 * (8 + filler_slot % 40) + 17;
+    filler_slot++;
+    repeat (count) begin
+      fillers.push_back(take_index(-1));
+      send(make_request(REQ_INSERT, fillers[$], timeout, random_record()));
     end
-    follower_guard = 1'b1;
-    release_all();
-    drain("commit");
+    settle();
   endtask
 
-  // The tracker's worst case at the shard's pins, as the top's tracker run
-  // drives it in each shard (plan, section Tracker occupancy): seven entries
-  // in use, the retirement order of entries 6 and 4 in one bank, seven
-  // entries again, which reuses entries 4 to 6, and the order of entries 6
-  // and 5 under a lone refresh. The run ends with the race of take_race on
-  // entry 3. It is a run of its own, so that the random streams of the other
-  // runs stay as they are.
+  task automatic delete_fillers();
+    foreach (fillers[i]) begin
+      send(make_request(REQ_DELETE, fillers[i], 1, '0));
+      reserved[fillers[i]] = 1'b0;
+    end
+    fillers.delete();
+    settle();
+  endtask
+
+  // The next round starts with a core reset, which clears the model, so a
+  // flow still open well after its deadline is reported here. Its record
+  // leaves within 40 + 6k cycles of its tick, and k is small in these rounds.
+  task automatic expect_expired(input int indices[$], input string phase);
+    wait_cycles(SWEEP_CYCLES);
+    foreach (indices[i]) begin
+      if (!model.surely_free(indices[i]))
+        report_error($sformatf("%s: index %0d still open at cycle %0d, well past its deadline: %s",
+                               phase, indices[i], cycle, model.states[indices[i]][0].describe()));
+    end
+  endtask
+
   task automatic send_alone(input request_t request);
     send(request);
     flush();
     wait_cycles(24);
   endtask
 
-  // A moves x_a from between p_a and n_a onto the list of h_a, all in bank
-  // 0. B moves x_b (bank 0) from between p_b and n_b (banks 1 and 2) onto
-  // the list of q (bank 3). B's read of x_b waits behind A's three neighbour
-  // reads in bank 0, so none of A's words is written direct and all four
-  // wait in entries 0 to 3. B reads its three neighbours in one cycle and
-  // writes while three of A's words still wait, so x_b takes entry 0 and
-  // p_b, n_b and q entries 4, 5 and 6. The lists are built one insert at a
-  // time. q heads [q, second, third], which it hands back. A refresh of a
-  // free index in bank 2 goes just ahead of A, so that A waits in the queue
-  // and the follower guard, which watches only a refresh that meets an
-  // empty front end, holds neither A nor B.
-  task automatic seven_entries(input int slot, output int q, output int second, output int third);
-    int p_a;
-    int x_a;
-    int n_a;
-    int h_a;
-    int p_b;
-    int x_b;
-    int n_b;
-    int ahead;
-    p_a = take_index(0);
-    x_a = take_index(0);
-    n_a = take_index(0);
-    h_a = take_index(0);
-    p_b = take_index(1);
-    x_b = take_index(0);
-    n_b = take_index(2);
-    q = take_index(3);
-    second = take_index(3);
-    third = take_index(3);
-    ahead = take_index(2);
-
-    // Lists [q, second, third], [p_b, x_b, n_b], [p_a, x_a, n_a] and [h_a]
-    send_alone(make_request(REQ_INSERT, third, slot, random_record()));
-    send_alone(make_request(REQ_INSERT, second, slot, random_record()));
-    send_alone(make_request(REQ_INSERT, q, slot, random_record()));
-    send_alone(make_request(REQ_INSERT, n_b, slot + 1, random_record()));
-    send_alone(make_request(REQ_INSERT, x_b, slot + 1, random_record()));
-    send_alone(make_request(REQ_INSERT, p_b, slot + 1, random_record()));
-    send_alone(make_request(REQ_INSERT, n_a, slot + 2, random_record()));
-    send_alone(make_request(REQ_INSERT, x_a, slot + 2, random_record()));
-    send_alone(make_request(REQ_INSERT, p_a, slot + 2, random_record()));
-    send_alone(make_request(REQ_INSERT, h_a, slot + 3, random_record()));
-    settle();
-
-    // A and B back to back
-    send(make_request(REQ_REFRESH, ahead, slot, '0));
-    send(make_request(REQ_REFRESH, x_a, slot + 3, '0));
-    send(make_request(REQ_REFRESH, x_b, slot, '0));
-    flush();
-    wait_cycles(40);
-  endtask
-
-  // A bank-3 node r in entry 4 while q stays in entry 6. As in
-  // seven_entries, A's four words wait in entries 0 to 3 (all in bank 1),
-  // and B moves x (bank 1, alone on its list) onto the list of r, which is
-  // alone on a coarse slot. B writes only x and r, so r takes entry 4.
-  task automatic fifth_entry(input int slot, input int coarse_timeout, output int r);
-    int p_a;
-    int x_a;
-    int n_a;
-    int h_a;
-    int x;
-    int ahead;
-    p_a = take_index(1);
-    x_a = take_index(1);
-    n_a = take_index(1);
-    h_a = take_index(1);
-    x = take_index(1);
-    r = take_index(3);
-    ahead = take_index(2);
-
-    send_alone(make_request(REQ_INSERT, r, coarse_timeout, random_record()));
-    send_alone(make_request(REQ_INSERT, x, slot, random_record()));
-    send_alone(make_request(REQ_INSERT, n_a, slot + 1, random_record()));
-    send_alone(make_request(REQ_INSERT, x_a, slot + 1, random_record()));
-    send_alone(make_request(REQ_INSERT, p_a, slot + 1, random_record()));
-    send_alone(make_request(REQ_INSERT, h_a, slot + 2, random_record()));
-    settle();
-
-    send(make_request(REQ_REFRESH, ahead, slot, '0));
-    send(make_request(REQ_REFRESH, x_a, slot + 2, '0));
-    send(make_request(REQ_REFRESH, x, coarse_timeout + 10, '0));
-    flush();
-    wait_cycles(40);
-  endtask
-
-  // Entry 6 older than entry 4 in one bank, so that only the oldest-first
-  // order keeps them from retiring in one cycle. With q in entry 6 and r in
-  // entry 4, B moves second (bank 3) from between q and third onto the list
-  // of h (bank 3). second is written direct, and q, third and h wait in
-  // bank 3 with q the youngest. C, a refresh of r onto its own coarse list
-  // with a new residual, reads r from the tracker and writes it two cycles
-  // after B, while one of B's words still waits, so r waits in entry 4
-  // behind q. A lost word of q or r shows at expiry: second would leave
-  // with q's slot and third never, and r would expire by its old residual.
-  task automatic older_sixth(input int slot, input int second, input int r, input int r_timeout);
-    int h;
-    int ahead;
-    h = take_index(3);
-    ahead = take_index(2);
-    send_alone(make_request(REQ_INSERT, h, slot, random_record()));
-    settle();
-    send(make_request(REQ_REFRESH, ahead, slot, '0));
-    send(make_request(REQ_REFRESH, second, slot, '0));
-    send(make_request(REQ_REFRESH, r, r_timeout, '0));
-    flush();
-    wait_cycles(40);
-  endtask
-
-  // A bank-3 node n in entry 5 while q stays in entry 6. As in fifth_entry,
-  // A's four words wait in entries 0 to 3 (all in bank 1), and B moves x
-  // (bank 1) from between p and n (banks 2 and 3) onto an empty slot. B
-  // writes x, p and n, so p and n go straight to their banks from entries 4
-  // and 5.
-  task automatic fifth_beside_sixth(input int slot, output int n);
-    int p_a;
-    int x_a;
-    int n_a;
-    int h_a;
+  // The commit bound behind a follower. A moves x from between p and n onto
+  // the list of h, all four in one bank and all pushed out of the tracker by
+  // fillers, so it reads them from the bank one a cycle. B, an insert of a
+  // free y in the same bank, is sent delay cycles after A and waits in the
+  // read stage for that bank until A's write cycle. x must go to the bank
+  // ahead of B's read, so that p, n and h have retired by cycle 11, which the
+  // shard's commit assertion checks.
+  task automatic commit_follower(input int bank, input int delay);
     int p;
     int x;
-    int ahead;
-    p_a = take_index(1);
-    x_a = take_index(1);
-    n_a = take_index(1);
-    h_a = take_index(1);
-    p = take_index(2);
-    x = take_index(1);
-    n = take_index(3);
-    ahead = take_index(2);
-
-    // Lists [p, x, n], [p_a, x_a, n_a] and [h_a]
-    send_alone(make_request(REQ_INSERT, n, slot, random_record()));
-    send_alone(make_request(REQ_INSERT, x, slot, random_record()));
-    send_alone(make_request(REQ_INSERT, p, slot, random_record()));
-    send_alone(make_request(REQ_INSERT, n_a, slot + 1, random_record()));
-    send_alone(make_request(REQ_INSERT, x_a, slot + 1, random_record()));
-    send_alone(make_request(REQ_INSERT, p_a, slot + 1, random_record()));
-    send_alone(make_request(REQ_INSERT, h_a, slot + 2, random_record()));
-    settle();
-
-    send(make_request(REQ_REFRESH, ahead, slot, '0));
-    send(make_request(REQ_REFRESH, x_a, slot + 2, '0));
-    send(make_request(REQ_REFRESH, x, slot + 3, '0));
-    flush();
-    wait_cycles(40);
-  endtask
-
-  // A lone refresh whose last word must retire ahead of a younger word in
-  // its bank. A moves second from between q and third onto the list of h,
-  // all four in bank 3, so its neighbour reads take three cycles and its
-  // last word reaches the bank in the last cycle of the commit bound. That
-  // word is q, in entry 6. B, right behind, refreshes n onto its own list
-  // and writes n into entry 5 two cycles after A's write. A pick that took
-  // n first would hold q a cycle past the bound, which the shard's commit
-  // assertion reports. B finds n in the tracker and reads no bank, so it
-  // cannot delay A, and the follower guard is off for it.
-  task automatic commit_order(input int slot, input int second, input int n, input int n_slot);
-    int h;
-    h = take_index(3);
-    send_alone(make_request(REQ_INSERT, h, slot, random_record()));
-    settle();
-    follower_guard = 1'b0;
-    send(make_request(REQ_REFRESH, second, slot, '0));
-    send(make_request(REQ_REFRESH, n, n_slot, '0));
-    flush();
-    follower_guard = 1'b1;
-    wait_cycles(40);
-  endtask
-
-  task automatic run_occupancy();
-    int q;
-    int second;
-    int third;
-    int r;
-    int later[3];
     int n;
-    watchdog_cycles = 60000;
-    start_up(0, 0);
-    merge_mode = 0;
-    seven_entries(100, q, second, third);
-    fifth_entry(104, 1290, r);
-    older_sixth(140, second, r, 1480);
-    seven_entries(110, later[0], later[1], later[2]);
-    fifth_beside_sixth(120, n);
-    commit_order(124, later[1], n, 120);
-    release_all();
-    set_ticks(3, 4);
-    timeout_max = 256 * MOVE_SLOTS;
-    drain("occupancy");
-
-    // The races start from a core reset, so the flows above must have expired
-    stop_ticks();
-    for (int delay = 1; delay <= 8; delay++) take_race_fourth(delay, delay % 4);
-    release_all();
-    set_ticks(3, 4);
-    drain("races");
-  endtask
-
-  // The race of take_race on entry 3. From a core reset, the inserts build
-  // [h], [p, y, n], [k] and [q, x, m], and a refresh of x onto the list of k
-  // writes x, q, m and k to entries 1, 0, 2 and 3, all direct and clean,
-  // since the four lie in different banks. The refresh of y onto the list
-  // of h then misses on all four of its nodes, which share the bank of k, so
-  // its write stage takes entries 0 to 3 and k loses entry 3 to h. y goes
-  // direct and p, n and h wait in that bank. The refresh of k is sent delay
-  // cycles after y. At one delay it is admitted in that write cycle with its
-  // hit on entry 3, and at shorter ones it waits in the read stage with that
-  // hit, so in both cases it must drop the hit and keep the word it
-  // captured. A refresh of a free index in another bank goes just ahead of
-  // y, so that the follower guard holds neither y nor k.
-  task automatic take_race_fourth(input int delay, input int bank_k);
-    int k;
-    int x;
-    int q;
-    int m;
+    int h;
     int y;
-    int p;
-    int n;
-    int h;
-    int ahead;
-    int all[8];
+    int all[5];
     step_t steps[$];
     step_t step;
-    core_reset(2, 1'b0);
-    k = take_index(bank_k);
-    x = take_index((bank_k + 1) % 4);
-    q = take_index((bank_k + 2) % 4);
-    m = take_index((bank_k + 3) % 4);
-    y = take_index(bank_k);
-    p = take_index(bank_k);
-    n = take_index(bank_k);
-    h = take_index(bank_k);
-    ahead = take_index((bank_k + 1) % 4);
-    all = '{k, x, q, m, y, p, n, h};
-
-    // Lists [h], [p, y, n], [k] and [q, x, m]
-    send_alone(make_request(REQ_INSERT, h, 30, random_record()));
-    send_alone(make_request(REQ_INSERT, n, 40, random_record()));
-    send_alone(make_request(REQ_INSERT, y, 40, random_record()));
-    send_alone(make_request(REQ_INSERT, p, 40, random_record()));
-    send_alone(make_request(REQ_INSERT, k, 50, random_record()));
-    send_alone(make_request(REQ_INSERT, m, 60, random_record()));
-    send_alone(make_request(REQ_INSERT, x, 60, random_record()));
-    send_alone(make_request(REQ_INSERT, q, 60, random_record()));
+    p = take_index(bank);
+    x = take_index(bank);
+    n = take_index(bank);
+    h = take_index(bank);
+    y = take_index(bank);
+    all = '{p, x, n, h, y};
+    send(make_request(REQ_INSERT, n, 300, random_record()));
+    send(make_request(REQ_INSERT, x, 300, random_record()));
+    send(make_request(REQ_INSERT, p, 300, random_record()));
+    send(make_request(REQ_INSERT, h, 600, random_record()));
     settle();
+    fill(24);
 
-    // k clean in entry 3
-    send_alone(make_request(REQ_REFRESH, x, 50, '0));
-    settle();
-
-    // The write stage of y takes entry 3 as k is admitted
     step.offset = 0;
-    step.request = make_request(REQ_REFRESH, ahead, 30, '0);
+    step.request = make_request(REQ_REFRESH, x, 600, '0);
     steps.push_back(step);
-    step.offset = 1;
-    step.request = make_request(REQ_REFRESH, y, 30, '0);
-    steps.push_back(step);
-    step.offset = 1 + delay;
-    step.request = make_request(REQ_REFRESH, k, 70, '0);
+    step.offset = delay;
+    step.request = make_request(REQ_INSERT, y, 900, random_record());
     steps.push_back(step);
     play(steps);
     settle();
 
-    foreach (all[i]) send(make_request(REQ_DELETE, all[i], 1, '0));
+    foreach (all[i]) begin
+      send(make_request(REQ_DELETE, all[i], 1, '0));
+      reserved[all[i]] = 1'b0;
+    end
+    delete_fillers();
+  endtask
+
+  task automatic commit_rounds();
+    for (int round = 0; round < 8; round++) begin
+      commit_follower(round % 4, 1 + 2 * (round / 4));
+    end
+    $display("NOTE commit rounds done at cycle %0d", cycle);
+  endtask
+
+  task automatic run_commit();
+    watchdog_cycles = 40000;
+    start_up(0, 0);
+    merge_mode = 0;
+    commit_rounds();
+    release_all();
+    drain("commit");
+  endtask
+
+  // The tracker's derived worst case: 20 dirty words in one bank when the
+  // room rule lets an operation write four more, which gives 23 entries in
+  // use and then 22 dirty. In the second pattern the X lookup of the next
+  // refresh holds the oldest dirty entry, which retires before the write and
+  // is counted again as held, so all 24 entries are in use for a cycle.
+  // From a core reset, 24 due flows take every entry
+  // once, and then 24 flows of one bank are inserted one at a time onto four
+  // lists, so that flow k holds entry k. FULL_LIST gives each flow's list,
+  // with the later flows of a list nearer its head. Then FULL_MOVES
+  // refreshes follow back to back, each moving FULL_X from the middle of its
+  // list to the head of list FULL_TO. Every read hits a clean copy and every
+  // word waits behind the bank's retirement, so dirty words gain about two
+  // for each refresh until the room rule holds the next one. The order was
+  // chosen so that each refresh touches flows written long enough ago to
+  // have retired. The due flows, in the other banks, fall due as the
+  // tracker fills, so pops run while it is full.
+  localparam int FULL_FLOWS = 24;
+  localparam int FULL_MOVES = 64;
+  localparam int FULL_SLOT = 60;
+  localparam int FULL_LEAD = 28;
+  localparam int FULL_PATTERNS = 2;
+  localparam int FULL_LIST[FULL_PATTERNS][FULL_FLOWS] = '{
+    '{0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 4, 4},
+    '{0, 0, 1, 1, 1, 1, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 4, 4, 4, 4, 4, 4, 4}};
+  localparam int FULL_X[FULL_PATTERNS][FULL_MOVES] = '{
+    '{5, 2, 16, 11, 19, 8, 1, 15, 23, 12, 20, 13, 6, 9, 3, 2, 17, 5, 23, 19,
+      21, 13, 8, 1, 4, 17, 2, 16, 18, 23, 20, 17, 13, 9, 3, 12, 6, 15, 2, 1,
+      21, 5, 17, 13, 11, 2, 4, 19, 6, 8, 23, 16, 12, 3, 9, 13, 4, 18, 19, 20,
+      8, 5, 1, 21},
+    '{21, 14, 11, 3, 18, 8, 13, 22, 10, 1, 4, 19, 7, 16, 13, 23, 10, 12, 21, 16,
+      18, 20, 14, 8, 23, 11, 5, 3, 21, 10, 19, 1, 22, 15, 4, 23, 11, 13, 12, 3,
+      5, 14, 16, 7, 20, 22, 8, 13, 21, 18, 10, 1, 16, 15, 23, 4, 8, 19, 3, 21,
+      10, 1, 13, 22}};
+  localparam int FULL_TO[FULL_PATTERNS][FULL_MOVES] = '{
+    '{4, 1, 4, 3, 2, 0, 1, 4, 3, 0, 2, 3, 2, 3, 1, 4, 2, 2, 0, 0,
+      0, 4, 4, 3, 1, 0, 1, 0, 1, 3, 0, 1, 0, 0, 2, 1, 1, 1, 2, 0,
+      2, 4, 2, 3, 0, 1, 2, 4, 2, 1, 0, 4, 4, 3, 4, 4, 1, 3, 2, 3,
+      0, 3, 2, 0},
+    '{0, 2, 4, 0, 1, 3, 4, 2, 0, 4, 0, 1, 3, 4, 1, 2, 3, 4, 4, 0,
+      3, 2, 4, 0, 1, 2, 2, 3, 1, 1, 3, 2, 4, 0, 2, 4, 4, 3, 3, 1,
+      1, 2, 2, 0, 0, 2, 4, 0, 2, 2, 4, 1, 3, 1, 3, 0, 3, 1, 4, 1,
+      1, 0, 1, 1}};
+
+  task automatic full_tracker(input int bank, input int pattern, input bit first_due);
+    int flows[FULL_FLOWS];
+    int due[$];
+    longint due_tick;
+    longint sent_start;
+    longint first;
+    real    rate;
+    int base;
+    base = first_due ? 1 : FULL_SLOT;
+    core_reset(2, 1'b0);
+    stop_ticks();
+    for (int i = 0; i < FULL_FLOWS; i++) begin
+      due.push_back(take_index((bank + 1 + i % 3) % 4));
+      send(make_request(REQ_INSERT, due[i], 1, random_record()));
+    end
+    settle();
+    for (int k = 0; k < FULL_FLOWS; k++) begin
+      flows[k] = take_index(bank);
+      send_alone(make_request(REQ_INSERT, flows[k], base + FULL_LIST[pattern][k], random_record()));
+    end
+    settle();
+
+    // The due flows' tick comes as the tracker fills. With first_due, the
+    // first list shares slot 1 with them, so that pops of its flows, which
+    // hit clean copies in bank B, run while the tracker is full. The tick
+    // moves every list one slot nearer, which the timeouts of the later
+    // refreshes make up for.
+    due_tick = plan_horizon + 1;
+    plan_tick(due_tick);
+    for (int m = 0; m < FULL_MOVES; m++) begin
+      schedule_request(due_tick - FULL_LEAD + longint'(m),
+                       make_request(REQ_REFRESH, flows[FULL_X[pattern][m]],
+                                    base + FULL_TO[pattern][m] - ((m >= FULL_LEAD + 2) ? 1 : 0), '0));
+    end
+    sent_start = sent_count;
+    while (sent_count == sent_start) @(posedge clk);
+    first = cycle;
+    flush();
+    rate = real'(FULL_MOVES - 1) / real'(cycle - first);
+    settle();
+    $display("NOTE full tracker pattern %0d in bank %0d done at cycle %0d, %0.4f requests per cycle",
+             pattern, bank, cycle, rate);
+`ifdef TRACKER_WATCH
+    $display("NOTE tracker peaks so far: %0d entries in use, %0d dirty", twe_tb_pkg::tracker_peak_in_use[0],
+             twe_tb_pkg::tracker_peak_dirty[0]);
+`endif
+
+    // Fillers push the flows' clean copies out, so that their expiry reads
+    // what reached the bank
+    fill(30);
+    delete_fillers();
+  endtask
+
+  // Dirty words of one bank whose age order runs against their entry order,
+  // across the rotation's wrap. From a core reset, the flows are inserted
+  // and pushed out of the tracker by fillers, g (bank B, alone on its list)
+  // is inserted last into entry start - 1, and the rotation stands at start.
+  // A moves x (another bank) from between p and n onto the list of h, all
+  // three in bank B, so its words take entries start to start + 3 and x goes
+  // to its bank. C refreshes c (bank B, alone on its list) onto the list of
+  // g right behind A. Its read of c waits for A's neighbour reads and wants
+  // bank B in A's write cycle, so p, n and h all wait there. C then writes c
+  // into the next entry and g into entry start - 1, and both wait behind the
+  // last word of A, which sits at a higher entry than g (and than c across
+  // the wrap). A pick that ignored that older word would retire two words at
+  // once and lose both.
+  task automatic wrap_pair(input int bank, input int start);
+    int p;
+    int x;
+    int n;
+    int h;
+    int c;
+    int g;
+    int all[6];
+    step_t steps[$];
+    step_t step;
+    core_reset(2, 1'b0);
+    p = take_index(bank);
+    x = take_index((bank + 1) % 4);
+    n = take_index(bank);
+    h = take_index(bank);
+    c = take_index(bank);
+    g = take_index(bank);
+    all = '{p, x, n, h, c, g};
+
+    // Lists [p, x, n], [h] and [c] take entries 0 to 4, and [g] entry start - 1
+    send_alone(make_request(REQ_INSERT, n, 40, random_record()));
+    send_alone(make_request(REQ_INSERT, x, 40, random_record()));
+    send_alone(make_request(REQ_INSERT, p, 40, random_record()));
+    send_alone(make_request(REQ_INSERT, h, 50, random_record()));
+    send_alone(make_request(REQ_INSERT, c, 60, random_record()));
+    fill(18 + start);
+    send_alone(make_request(REQ_INSERT, g, 70, random_record()));
+    settle();
+
+    step.offset = 0;
+    step.request = make_request(REQ_REFRESH, x, 50, '0);
+    steps.push_back(step);
+    step.offset = 1;
+    step.request = make_request(REQ_REFRESH, c, 70, '0);
+    steps.push_back(step);
+    play(steps);
+    settle();
+
+    // With every copy pushed out by the fillers' deletes, the deletes of h
+    // and g unlink them by the prev links that the lost words would have
+    // carried, and a lost word leaves x or c on no list
+    delete_fillers();
+    send(make_request(REQ_DELETE, h, 1, '0));
+    send(make_request(REQ_DELETE, g, 1, '0));
     settle();
     give_ticks(80, 3);
     settle();
+    expect_expired('{p, x, n, h, c, g}, "wrap pair");
     foreach (all[i]) reserved[all[i]] = 1'b0;
-    reserved[ahead] = 1'b0;
+  endtask
+
+  task automatic run_occupancy();
+    watchdog_cycles = 100000;
+    start_up(0, 0);
+    merge_mode = 0;
+    for (int round = 0; round < 3; round++) begin
+      full_tracker(round, round % FULL_PATTERNS, round == 2);
+      release_all();
+      set_ticks(3, 4);
+      timeout_max = FULL_SLOT + 100;
+      drain("full tracker");
+    end
+
+    stop_ticks();
+    for (int round = 0; round < 8; round++) wrap_pair(3 * (round % 2), 19 + round / 2);
+    $display("NOTE wrap pairs done at cycle %0d", cycle);
+    commit_rounds();
+    release_all();
+    set_ticks(3, 4);
+    drain("occupancy");
   endtask
 
   // Identical shards: the same episode after two core resets, the second
@@ -2192,6 +2133,29 @@ module twe_shard_tb;
     drain("twins");
   endtask
 
+  // Tracker figures. Our own builds bind a watch into the tracker and define
+  // TRACKER_WATCH; sign-off builds the bench without it.
+  task automatic report_tracker();
+`ifdef TRACKER_WATCH
+    if (twe_tb_pkg::tracker_entries == 0) begin
+      $display("NOTE no tracker watch in this build, so the tracker figures are not measured");
+      return;
+    end
+    $display("FIGURE tracker_entries %0d", twe_tb_pkg::tracker_entries);
+    $display("FIGURE tracker_peak_entries %0d", twe_tb_pkg::tracker_peak_in_use[0]);
+    $display("FIGURE tracker_peak_dirty %0d", twe_tb_pkg::tracker_peak_dirty[0]);
+    $display("FIGURE tracker_highest_entry %0d", twe_tb_pkg::tracker_highest[0]);
+    $display("FIGURE tracker_distinct_entries %0d", twe_tb_pkg::tracker_distinct[0]);
+    $display("FIGURE tracker_read_share %0.4f", twe_tb_pkg::tracker_read_share());
+    if (twe_tb_pkg::tracker_over_bound[0] > 0)
+      report_error($sformatf("tracker: more than %0d entries in use or %0d dirty in %0d cycles",
+                             twe_tb_pkg::tracker_bound, twe_tb_pkg::tracker_dirty_bound,
+                             twe_tb_pkg::tracker_over_bound[0]));
+`else
+    $display("NOTE no tracker watch in this build, so the tracker figures are not measured");
+`endif
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2207,6 +2171,9 @@ module twe_shard_tb;
     model.record_cycles = RECORD_CYCLES;
     model.late_base = LATE_BASE;
     model.late_per_flow = LATE_PER_FLOW;
+`ifdef TRACKER_WATCH
+    twe_tb_pkg::clear_occupancy();
+`endif
     $display("NOTE run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
@@ -2226,6 +2193,7 @@ module twe_shard_tb;
       default:        give_up($sformatf("unknown run %s", test_name));
     endcase
 
+    report_tracker();
     $display("FIGURE cycles %0d", cycle);
     $display("NOTE %0d cycles, %0d requests sent, %0d credits returned, %0d timed exactly, %0d records checked, %0d resets, worst lateness %0d cycles",
              cycle, sent_count, credit_count, exact_credits, records, resets_seen, model.worst_lateness);

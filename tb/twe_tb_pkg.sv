@@ -55,7 +55,7 @@ package twe_tb_pkg;
 
   // Entries in use in one cycle (dirty, written by the write stage or held by
   // the read stage's lookup) and dirty entries, against the bounds that the
-  // plan derives from the room rule: ENTRIES - 1 and ENTRIES - 2 (or
+  // plan derives from the room rule: ENTRIES and ENTRIES - 2 (or
   // +tracker_bound=N and +tracker_dirty_bound=N). The watch counts the cycles
   // above either bound.
   int tracker_peak_in_use[SHARDS];

@@ -36,7 +36,7 @@ module twe_tracker_watch #(
   initial begin
     shard = watch_shard($sformatf("%m"));
     tracker_entries = ENTRIES;
-    tracker_bound = ENTRIES - 1;
+    tracker_bound = ENTRIES;
     tracker_dirty_bound = ENTRIES - 2;
     void'($value$plusargs("tracker_bound=%d", tracker_bound));
     void'($value$plusargs("tracker_dirty_bound=%d", tracker_dirty_bound));
