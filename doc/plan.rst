@@ -219,24 +219,34 @@ cycle, or held by the read stage's lookup) in one cycle:
 
 Take the room check in cycle w-1 and the write in cycle w. At w-1 at most
 ``TRACKER_ENTRIES`` - 4 entries are dirty or held, and no write comes in
-that cycle. If any is dirty, one retires at w-1, so at most
-``TRACKER_ENTRIES`` - 5 are dirty or held at w, and the write adds at most
-four entries. At most ``TRACKER_ENTRIES`` - 1 entries are in use, 23 at 24
-entries. One more word retires at w, so after the write at most
-``TRACKER_ENTRIES`` - 2 entries are dirty, 22 at 24 entries, and the next
-room check can only see fewer.
+that cycle. A word that retires at w-1 leaves the dirty set, but if the read
+stage's lookup holds its entry, the entry stays in use. So at most
+``TRACKER_ENTRIES`` - 4 entries are dirty or held at w, and the write adds at
+most four: every entry can be in use, 24 at 24 entries, and the room rule
+guarantees that no missing word finds the tracker full. Dirty words are
+bounded more tightly. If any word is dirty at w-1, one retires, so at most
+``TRACKER_ENTRIES`` - 5 are dirty at w. One more retires at w, and the write
+makes at most four entries dirty, so at most ``TRACKER_ENTRIES`` - 2 are
+dirty after it, 22 at 24 entries. The next room check can only see fewer.
 
-Reaching the bound needs twenty dirty words at the room check, exactly one
-retirement before the write, and four newly written entries. Twenty words
-pile up only in one bank, since each bank retires one a cycle. Each
-operation must then find all its words in the tracker, so that it waits for
-no bank, while its writes go to that bank. A chain of refreshes over lists
-whose nodes all sit in one bank and were read once before does this, at one
-operation every two cycles and about two dirty words more each time, until
-the room rule holds the pipe. The tracker runs of both benches build this
-chain and print ``FIGURE tracker_peak_entries`` and
-``FIGURE tracker_peak_dirty``. The tracker watch of our own bench checks
-both bounds in every cycle of every run and fails a run that passes them.
+Reaching these bounds needs twenty dirty words or held entries at the room
+check and four newly written entries. Twenty dirty words pile up only in one
+bank, since each bank retires one a cycle. Each operation must then find all
+its words in the tracker, so that it waits for no bank, while its writes go
+to that bank. A chain of refreshes over lists whose nodes all sit in one bank
+and were read once before does this, at one operation every two cycles and
+about two dirty words more each time, until the room rule holds the pipe.
+Every entry is in use when the next request's lookup holds the oldest dirty
+entry in the cycle that it retires.
+
+The shard bench's ``occupancy`` run builds this at the shard's pins and
+reaches 24 entries in use and 22 dirty. The top bench's ``tracker`` run
+builds it in every shard through the hash and reaches 23 in use and 22
+dirty, since its follower never holds the retiring entry. Both print
+``FIGURE tracker_peak_entries`` and ``FIGURE tracker_peak_dirty``. The
+tracker watch of our own runs checks both bounds in every cycle of every
+run and fails a run that passes them. Words that become dirty in one cycle
+retire lowest entry first.
 
 Shard floorplan
 ---------------
@@ -932,46 +942,57 @@ C1 and C2, each also against the faulty rule it replaced.
 
 The top-level testbench (``tb/``) is written from the specification by
 another engineer than the RTL's author. It is self-checking against the rules
-of ``interface.rst`` and runs in Verilator, as sign-off does. The first eight
-runs below are the sign-off runs. ``turn`` runs only from ``tb/run.sh``, since
-it takes 14 to 23 s alone.
+of ``interface.rst`` and runs in Verilator, as sign-off does. Every run below
+but ``turn`` is a sign-off run. ``turn`` runs only from ``tb/run.sh``, since
+it takes 14 to 23 s alone. In our own builds every run also prints the
+tracker figures of the watch (peak entries in use and dirty, entries written,
+share of node reads served by the tracker).
 
-============  ===================================  =================================================
-run           prints                               what it does
-============  ===================================  =================================================
-workload      ``FIGURE commands_per_cycle``        random hashed commands offered every cycle, ticks
-                                                   running, ``del_ready`` mostly high
-shard         ``FIGURE shard_commands_per_cycle``  every command to one shard while it expires,
-                                                   then each shard in turn draining 100 due flows
-                                                   under commands, with the two-in-three share of
-                                                   admission slots checked
-burst         ``FIGURE deletes_per_cycle``         256 flows in each shard expiring in one slot with
-                                                   ``del_ready`` held high
-backpressure                                       ``del_ready`` held low across many ticks, then
-                                                   released, no flow early
-resets                                             each reset alone at its minimum length in
-                                                   mid-traffic, both together, timebase resets in
-                                                   each clk cycle of one step, an access in the
-                                                   first cycle after each reset
-hazards                                            same-handle bursts, neighbours in one list,
-                                                   same-list refreshes, commands racing pops on slot
-                                                   heads, insert after pop and after delete,
-                                                   one-bank refreshes, dropped opcodes, and a
-                                                   cascade phase that moves flows on and off the
-                                                   head of the slot being filled
-wheel                                              long timeouts at every wheel position, a cascade
-                                                   at an epoch boundary with long timeouts set
-                                                   during it
-config                                             divider changes and expiry off and on in
-                                                   mid-traffic
-twins                                              each shard in turn runs the same episode (a due
-                                                   slot stopped on its credits, ``del_ready``
-                                                   openings, a refresh at every offset from a
-                                                   returning credit), and its records must match
-                                                   shard 0's to the cycle
-turn                                               a full turn of the coarse wheel, long timeouts
-                                                   expire on time
-============  ===================================  =================================================
+============  ========================================  =================================================
+run           prints                                    what it does
+============  ========================================  =================================================
+workload      ``FIGURE commands_per_cycle``             random hashed commands offered every cycle, ticks
+                                                        running, ``del_ready`` mostly high
+shard         ``FIGURE shard_commands_per_cycle``       every command to one shard while it expires,
+                                                        then each shard in turn draining 100 due flows
+                                                        under commands, with the two-in-three share of
+                                                        admission slots checked
+burst         ``FIGURE deletes_per_cycle``              256 flows in each shard expiring in one slot with
+                                                        ``del_ready`` held high, shard 3 popping while
+                                                        its tracker is full
+backpressure                                            ``del_ready`` held low across many ticks, then
+                                                        released, no flow early
+resets                                                  each reset alone at its minimum length in
+                                                        mid-traffic, both together, timebase resets in
+                                                        each clk cycle of one step, an access in the
+                                                        first cycle after each reset
+hazards                                                 same-handle bursts, neighbours in one list,
+                                                        same-list refreshes, commands racing pops on slot
+                                                        heads, insert after pop and after delete,
+                                                        one-bank refreshes, dropped opcodes, and a
+                                                        cascade phase that moves flows on and off the
+                                                        head of the slot being filled
+wheel                                                   long timeouts at every wheel position, a cascade
+                                                        at an epoch boundary with long timeouts set
+                                                        during it
+config                                                  divider changes and expiry off and on in
+                                                        mid-traffic
+bank          ``FIGURE one_bank_commands_per_cycle``    every command of one shard on nodes of one bank
+tracker                                                 in every shard: the worst case of section
+                                                        `Tracker occupancy`_ (23 in use, 22 dirty), a
+                                                        wrap of the rotation with dirty words of one
+                                                        bank on both sides, an entry skipped because a
+                                                        lookup holds it, a clean copy overwritten while
+                                                        hit, and the lone one-bank refresh with a
+                                                        follower in its bank (the ``commit`` sequence)
+twins                                                   each shard in turn runs the same episode (a due
+                                                        slot stopped on its credits, ``del_ready``
+                                                        openings, a refresh at every offset from a
+                                                        returning credit), and its records must match
+                                                        shard 0's to the cycle
+turn                                                    a full turn of the coarse wheel, long timeouts
+                                                        expire on time
+============  ========================================  =================================================
 
 The shard has a bench of its own at its pins (``tb/twe_shard_tb.sv``, run
 by ``tb/run_shard.sh``), which the shard's sign-off runs. It drives requests

@@ -71,7 +71,14 @@ flow's final report at SS, and its hold the sign-off slack check at FF.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 0e21c30, which set ``TRACKER_ENTRIES`` to 8.
-The runs above from run 6 on stand on that RTL, and the outlines of both
-levels are held by goals on their die areas in ``signoff/``. A later RTL
-change needs a reason from a report, a review or a failing test.
+Release 1.1's RTL was frozen at commit 0e21c30, which set
+``TRACKER_ENTRIES`` to 8. The freeze was lifted for release 2.0 by review
+rows S1 and K1 only: the tracker as a cache, the one-bank write priority and
+24 entries (commits 36e7189 and c31e8aa), and then the start of the shard's
+checks after four cycles of reset, which the top's gate-level run from a
+random start needed (commit fbc846b). The RTL of release 2.0 is frozen at
+fbc846b. Runs 21 on stand on that logic (the last change touches assertions
+only), and the new outlines are held by die-area goals in
+``signoff/twe_shard.toml`` (15,566.5 um2) and ``signoff/haar_twe.toml``
+(136,100.0 um2). A later RTL change needs a reason from a report, a review
+or a failing test.
