@@ -1,7 +1,7 @@
 Haar-TWE integration notes
 ==========================
 
-Haar-TWE is one hard block of 723.276 x 155.520 um on ASAP7, built for
+Haar-TWE is one hard block of 743.472 x 183.060 um on ASAP7, built for
 900 MHz at SS (0.63 V, 100 C). It holds eight copies of the hardened shard
 ``twe_shard`` and the spine logic of the top ``haar_twe``. The DPU places
 four blocks, one per packet-processing cluster. These notes give what the
@@ -208,7 +208,7 @@ Shards in the top
 -----------------
 
 The shards stand flush with the die edges in two rows of four about the
-11.88 um spine, with channels of 2.052, 11.988 and 2.052 um between the
+11.88 um spine, with channels of 2.160, 11.664 and 2.160 um between the
 columns. The north row is mirrored about the x axis (DEF orientation FS), so
 that its pins face south to the spine like those of the south row (N). Each
 shard's ``clk`` pin lies at the middle of its spine edge, and the last column
@@ -230,7 +230,7 @@ u_shard_7    south  546.480    0       N            342.8
 ===========  =====  =========  ======  ===========  ====================
 
 The positions are the placement origins of the top's floorplan (DEF
-``FIXED``), and each shard is 176.796 x 71.820 um.
+``FIXED``), and each shard is 181.872 x 85.590 um.
 
 Timing models
 -------------

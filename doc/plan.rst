@@ -264,13 +264,15 @@ twins, since they are swapped in right after the floorplan.
 item          area (um²)  basis
 ============  ==========  ====================================
 macros        4,722.0     four node, four bucket, fine, coarse
-cells         1,543.0     8-entry netlist, flops as scan twins
-core at 54%   11,602      (4,722.0 + 1,543.0) / 0.54
+cells         3,056.3     24-entry netlist, flops as scan twins
+core at 54%   14,404      (4,722.0 + 3,056.3) / 0.54
 ============  ==========  ====================================
 
-The core's width follows the macro row, and its height is rounded up to
-whole rows (0.27 um), which gives a core of 172.476 x 67.500 um (250 rows) at
-53.8%. A margin of 2.16 um on each side gives a die of 176.796 x 71.820 um.
+The core takes the planned 175:80 shape, never narrower than the macro row
+(156.47 um with its pin channels), and its height is rounded up to whole rows
+(0.27 um). That gives a core of 177.552 x 81.270 um (301 rows) at 53.9%. A
+margin of 2.16 um on each side gives a die of 181.872 x 85.590 um. Release
+1.1's 8-entry shard was 176.796 x 71.550 um.
 
 Macro row
 ~~~~~~~~~
@@ -349,20 +351,20 @@ either orientation.
 ========================  ==================  ==============================================================
 item                      size (um)           basis
 ========================  ==================  ==============================================================
-shard                     176.796 x 71.820    shard abstract
+shard                     181.872 x 85.590    shard abstract
 spine                     11.88               busiest cut, below
-outer channels (2)        2.052               2 um of halo rounded up to the grid, no signal crosses them
-middle channel            11.988              delete pins and halos, below
-die                       723.276 x 155.520   4 x 176.796 + 2 x 2.052 + 11.988, and 2 x 71.820 + 11.88
+outer channels (2)        2.160               2 um of halo rounded up to the grid, no signal crosses them
+middle channel            11.664              delete pins and halos, below
+die                       743.472 x 183.060   4 x 181.872 + 2 x 2.160 + 11.664, and 2 x 85.590 + 11.88
 ========================  ==================  ==============================================================
 
 The ingress is anchored over the first 36 um of the spine, the merge's
 output stage in the lowest 12 um of the north row's middle channel under the
 delete pins, and the tick generator and reset control in the top 16 um of the
-south row's middle channel. The outline is frozen at 723.276 x 155.520 um
-(112,484 um²), held by a goal on the die area in the top's sign-off
-configuration, and the shard's at 176.796 x 71.820 um (12,697.5 um²) in the
-shard's.
+south row's middle channel. At the RTL freeze of release 2.0 the outline is
+held at 743.472 x 183.060 um (136,100.0 um²) by a goal on the die area in
+the top's sign-off configuration, and the shard's at 181.872 x 85.590 um
+(15,566.5 um²) in the shard's.
 
 Spine width
 ~~~~~~~~~~~
@@ -404,7 +406,8 @@ Channels
 The delete port's 50 pins stand over the north row's middle channel at every
 fourth M5 track, which takes 9.6 um, and the rows there keep a 1.08 um halo
 from each shard, 11.76 um in all. The shard origins step on the 0.432 um
-grid, so the channel comes to 11.988 um, within the 12 um limit. The pin row spans 9.41 um between its end pins and still fits
+grid, so the channel comes to 11.664 um with the 24-entry shard (11.988 um
+at release 1.1), within the 12 um limit. The pin row spans 9.41 um between its end pins and still fits
 between the halos. The outer channels carry no signal, since every shard pin
 faces the spine, and only keep the shards' edge shapes and straps apart.
 
