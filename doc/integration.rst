@@ -71,7 +71,10 @@ port registers therefore hang on early taps of the top's clock trunk, the
 command port's at the root beside the ``clk`` pin and the delete port's at
 the trunk node under the north middle channel. The latencies come from our
 own clock figures and the slacks from the sign-off command's slack check,
-both on the routed top of run 8 with extracted parasitics.
+both on the routed top of run 8 with extracted parasitics, on release 1.1's
+outline. They were not measured again for release 2.0, whose routed top
+(run 23) meets every port budget in the sign-off slack check with at least
+27.7 ps of setup at SS and 8.8 ps of hold at FF over all its paths.
 
 =============================  ========  ========  =================  ============  ==========
 port                           outside   inside    latency at the     setup slack   hold slack
@@ -187,22 +190,22 @@ the top, since the drops of the two levels add.
 =====  ===================================  ======================================  ==================  ==================
 level  supply pins                          fed from                                drop, VDD           drop, VSS
 =====  ===================================  ======================================  ==================  ==================
-shard  13 M6 straps of VDD and 13 of VSS,   the top's M7 straps, every 2.7 um for   0.37% (2.60 mV)     0.47% (3.31 mV)
+shard  16 M6 straps of VDD and 16 of VSS,   the top's M7 straps, every 2.7 um for   0.51% (3.57 mV)     0.51% (3.60 mV)
        0.288 um wide at a 5.4 um pitch      each supply, 832 points a supply
        for each supply, across the core
-top    134 M9 straps of VDD and 134 of      the parent's bumps: 16 um pads 43.2 um  1.71% (11.9 mV)     1.90% (13.3 mV)
+top    134 M9 straps of VDD and 134 of      the parent's bumps: 16 um pads 43.2 um  1.81% (12.7 mV)     1.78% (12.4 mV)
        VSS, 1.6 um wide at a 5.4 um pitch   apart for each supply in four rows, 68
        for each supply, across the die      of VDD and 64 of VSS
 =====  ===================================  ======================================  ==================  ==================
 
-Both figures come from the sign-off command's static drop check: the routed
-shard of run 6 fed at the points where run 8's M7 straps land on its M6
-pins, and the routed top of run 8 with every shard's power (46.4 mW each,
-375 mW in all). The macro power is the specification's estimate (2.5 mW a
-256x64, 1.6 a 256x34, 1.5 a 256x32, 0.6 a 64x21), so both drops are
-estimates. The percentages are the check's own, taken of 0.7 V. Added, the
-two levels drop 14.5 mV on VDD and 16.6 mV on VSS, 2.3% and 2.6% of 0.63 V.
-Note that the top's VSS drop alone is 2.1% of 0.63 V, above its 2% share.
+Both figures come from the sign-off command's static drop check on the
+routed layouts of release 2.0 (run 24): the shard fed at the points where the
+top's M7 straps land on its M6 pins, and the top with every shard's power
+(49.0 mW each, 396.1 mW in all). The macro power is the specification's
+estimate (2.5 mW a 256x64, 1.6 a 256x34, 1.5 a 256x32, 0.6 a 64x21), so both
+drops are estimates. The percentages are the check's own, taken of 0.7 V.
+Added, the two levels drop 16.3 mV on VDD and 16.0 mV on VSS, 2.6% and 2.5%
+of 0.63 V. The top's VDD drop alone is 2.0% of 0.63 V, at its 2% share.
 
 Shards in the top
 -----------------
@@ -213,20 +216,20 @@ columns. The north row is mirrored about the x axis (DEF orientation FS), so
 that its pins face south to the spine like those of the south row (N). Each
 shard's ``clk`` pin lies at the middle of its spine edge, and the last column
 gives the late arrival of the edge there, counted from the block's ``clk``
-pin, at SS in run 8.
+pin, at SS after the clock tree of run 23 (estimated wires).
 
 ===========  =====  =========  ======  ===========  ====================
 instance     row    x (um)     y (um)  orientation  ``clk`` pin at SS
                                                     (ps)
 ===========  =====  =========  ======  ===========  ====================
-u_shard_0    north  0          83.700  FS           71.9
-u_shard_1    north  178.848    83.700  FS           160.2
-u_shard_2    north  367.632    83.700  FS           266.7
-u_shard_3    north  546.480    83.700  FS           342.8
-u_shard_4    south  0          0       N            71.9
-u_shard_5    south  178.848    0       N            159.1
-u_shard_6    south  367.632    0       N            266.6
-u_shard_7    south  546.480    0       N            342.8
+u_shard_0    north  0          97.470  FS           80.5
+u_shard_1    north  184.032    97.470  FS           178.2
+u_shard_2    north  377.568    97.470  FS           281.2
+u_shard_3    north  561.600    97.470  FS           370.6
+u_shard_4    south  0          0       N            80.3
+u_shard_5    south  184.032    0       N            177.9
+u_shard_6    south  377.568    0       N            281.1
+u_shard_7    south  561.600    0       N            370.6
 ===========  =====  =========  ======  ===========  ====================
 
 The positions are the placement origins of the top's floorplan (DEF

@@ -887,8 +887,8 @@ Power and IR drop
 Macro power is taken as 2.5 mW per 256x64, 1.6 per 256x34, 1.5 per 256x32 and
 0.6 per 64x21, 18.5 mW a shard, on top of what the SRAMs' Liberty views give.
 The sign-off power check, on the workload's activity at the typical corner,
-gives 46.4 mW a shard, almost all of it in the macros, and 4.1 mW in the
-top's own logic, about 375 mW for the block.
+gives 49.0 mW a shard at 24 tracker entries, almost all of it in the macros,
+and 396.1 mW for the block.
 
 The static drop budget is 3% per rail, split as 1% in the shard and 2% at the
 top, since the two levels' drops add. The shard is fed at the points where
@@ -899,11 +899,11 @@ reads the drops as a share of the typical corner's 0.7 V:
 =====  =======  =======  ===================================================
 level  VDD      VSS      where
 =====  =======  =======  ===================================================
-shard  0.37%    0.47%    at the fine-heads macro (run 6)
-top    1.71%    1.90%    at the shards' pins, with each shard's 46.4 mW (run 8)
+shard  0.51%    0.51%    beside the port registers at the north edge (run 24)
+top    1.81%    1.78%    at the shards' pins, with each shard's 49.0 mW (run 24)
 =====  =======  =======  ===================================================
 
-Counted against the 0.63 V of the SS corner, the top's VSS drop is 2.1%, and
+Counted against the 0.63 V of the SS corner, the top's VDD drop is 2.0%, and
 the two levels together stay within 3% on each rail. Records
 ``r07_shard_eight_entries.rst`` and ``r08_top_grid.rst`` give the grid
 changes that these figures took.
