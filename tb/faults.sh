@@ -13,7 +13,8 @@ faults='init_bound@rtl/top/twe_reset_ctrl.sv@localparam int STRETCH_CYCLES = 8;@
 coarse_room@rtl/shard/twe_wheel_heads.sv@room = (fine_free >= 2) & (coarse_free >= 2);@room = (fine_free >= 2);@tracker
 retire_age@rtl/shard/twe_hazard_tracker.sv@retire_pick\[b\]\[i\] = candidate\[i\] & ~younger;@retire_pick[b][i] = candidate[i] \& (~younger | (i == 4));@tracker
 wrap_age@rtl/shard/twe_hazard_tracker.sv@older\[i\]\[j\] = ~older_below\[j\]\[i\];@older[i][j] = 0;@tracker
-shard_entries@rtl/top/haar_twe.sv@  twe_shard u_shard_5 (@  twe_shard #(.TRACKER_ENTRIES(20)) u_shard_5 (@tracker'
+shard_entries@rtl/top/haar_twe.sv@  twe_shard u_shard_5 (@  twe_shard #(.TRACKER_ENTRIES(20)) u_shard_5 (@tracker
+prev_hit_taken@rtl/shard/twe_hazard_tracker.sv@taken = taken | write_hit\[w\];@taken = taken | ({ENTRIES{w != 1}} \& write_hit[w]);@tracker'
 
 failed=0
 echo "$faults" | while IFS='@' read -r name file text replacement run; do

@@ -1286,7 +1286,7 @@ module haar_twe_tb;
   localparam int MOVE_SLOTS = 6;
 
   task automatic run_tracker();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 66000;
     start_up(DIVIDER_AT_RESET);
     ready_mode = 0;
 
@@ -1322,6 +1322,98 @@ module haar_twe_tb;
     foreach (reserved[h]) reserved[h] = 1'b0;
     timeout_max = 256 * MOVE_SLOTS;
     drain("tracker");
+
+    // Rotation from a new reset, in every shard at once
+    start_up(DIVIDER_AT_RESET);
+    rotation_moves();
+    configure(REG_DIVIDER, 0);
+    timeout_max = ROTATION_SLOT_MAX;
+    drain("rotation");
+  endtask
+
+  // Rotation states from a reset. Every insert below writes one missing
+  // word, so insert k takes entry k mod 24, and the second pass of the
+  // rotation evicts the nodes of entries 0 to 9. Move 1 then refreshes x1
+  // from between p1, a clean copy in entry 10 at the pointer, and n1 onto
+  // the list of h1. Its three missing words must pass over entry 10, which
+  // p1's word merges into, and take entries 11 to 13. Move 2 refreshes x2
+  // from between p2 and n2 onto the list of h2, four missing words at
+  // entries 14 to 17. Its words of banks 0 and 2 wait behind x2 and p2, and
+  // h2's bank read returns a cycle ahead of n2's, which queues behind p2's.
+  // Deleting h2 later, with x2 ahead of it on its list, unlinks by h2's
+  // word, so a lost word of either move shows in the records.
+  //
+  // The pointer also decides which clean copies live on, which shows only
+  // in timing. f (bank 3) sits in entry 18, just past move 2. Refresh A
+  // moves xa onto the list of ha, four hits in bank 3, and the delete of f
+  // follows it at once, so f's read meets A's three retiring words unless
+  // the tracker serves it. Each shard plays this pair alone, and its record
+  // must come at the same offset as shard 0's.
+  localparam int ROTATION_NODES = 34;
+  localparam int ROTATION_SLOT_MAX = 40;
+  localparam int ROTATION_H1 = 0;
+  localparam int ROTATION_X1 = 2;
+  localparam int ROTATION_H2 = 3;
+  localparam int ROTATION_X2 = 5;
+  localparam int ROTATION_F = 18;
+  localparam int ROTATION_XA = 31;
+
+  function automatic logic [12:0] rotation_node(input int shard, input int node, input int bank);
+    return spec_unhash({3'(shard), 10'(4 * (200 + node) + bank)});
+  endfunction
+
+  task automatic rotation_moves();
+    int     bank[ROTATION_NODES];
+    int     slot[ROTATION_NODES];
+    longint latency[SHARDS];
+
+    // Lists [p1, x1, n1], [h1], [p2, x2, n2], [h2], [pa, xa, na], [ha] and [f], and the fillers on slot 30
+    bank = '{3, 2, 1, 0, 2, 0, 2, 3, 0, 1, 1, 3, 0, 1, 2, 3, 0, 1, 3, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1,
+             3, 3, 3, 3};
+    slot = '{20, 10, 10, 22, 12, 12, 12, 30, 30, 30, 10, 30, 30, 30, 30, 30, 30, 30, ROTATION_SLOT_MAX,
+             30, 30, 30, 30, 30, 30, 30, 30, 30, 30, 30, 14, 14, 14, 24};
+    foreach (bank[node]) begin
+      for (int shard = 0; shard < SHARDS; shard++)
+        send(make_command(OP_INSERT, rotation_node(shard, node, bank[node]), slot[node], random_record()));
+      flush();
+      wait_cycles(12);
+    end
+
+    // Moves 1 and 2
+    for (int shard = 0; shard < SHARDS; shard++)
+      send(make_command(OP_REFRESH, rotation_node(shard, ROTATION_X1, bank[ROTATION_X1]), slot[ROTATION_H1], '0));
+    flush();
+    wait_cycles(20);
+    for (int shard = 0; shard < SHARDS; shard++)
+      send(make_command(OP_REFRESH, rotation_node(shard, ROTATION_X2, bank[ROTATION_X2]), slot[ROTATION_H2], '0));
+    flush();
+    wait_cycles(20);
+
+    // A and the delete of f, one shard at a time
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      longint at;
+      marker_handle = int'(rotation_node(shard, ROTATION_F, bank[ROTATION_F]));
+      marker_cycle = -1;
+      at = cycle + 2;
+      schedule_command(at, make_command(OP_REFRESH, rotation_node(shard, ROTATION_XA, bank[ROTATION_XA]),
+                                        slot[ROTATION_NODES - 1], '0));
+      schedule_command(at + 1, make_command(OP_DELETE, rotation_node(shard, ROTATION_F, bank[ROTATION_F]), 0, '0));
+      flush();
+      while (marker_cycle < 0 && cycle < at + 200) @(posedge clk);
+      latency[shard] = marker_cycle - at;
+      if (marker_cycle < 0)
+        report_error($sformatf("rotation: no record of the delete in shard %0d", shard));
+      else if (shard > 0 && latency[shard] != latency[0])
+        report_error($sformatf("rotation: the delete's record of shard %0d came %0d cycles after its refresh, shard 0's after %0d",
+                               shard, latency[shard], latency[0]));
+      wait_cycles(20);
+    end
+    marker_handle = -1;
+    $display("NOTE rotation: delete records %0d cycles after the one-bank refresh", latency[0]);
+
+    for (int shard = 0; shard < SHARDS; shard++)
+      send(make_command(OP_DELETE, rotation_node(shard, ROTATION_H2, bank[ROTATION_H2]), 0, '0));
+    flush();
   endtask
 
   // The commit sequence alone, in shard 0
@@ -2202,7 +2294,7 @@ module haar_twe_tb;
     ready_mode = 0;
     foreach (indices[i]) send(make_command(OP_DELETE, handles[indices[i]], 0, '0));
     flush();
-    wait_cycles(800);
+    wait_cycles(300);
     twin_capture = 1'b0;
   endtask
 
