@@ -1,15 +1,18 @@
 -- Haar-TWE shard: link pipeline, tracker and node banks, cycle by cycle
 
 const
-  NODES : 3;
-  BANKS : 2;
+  NODES : 2;
+  BANKS : 4;
   FINE_SLOTS : 2;
-  LISTS : 3;
-  OPS : 2;
-  CREDITS : 2;
+  CREDITS : 1;
+  ENTRIES : 5;
 
-  -- Cycles a word without owner may wait for its bank
-  COMMIT_WAIT : 1;
+  -- Words of one write stage, and so the free entries the room rule asks for
+  WRITE_PORTS : 4;
+
+  -- Bank of the modelled nodes
+  NODE_BANK : 0;
+
   -- Cycles from admission to the last node write of a lone operation (cycles 3 to 11)
   LONE_BOUND : 8;
   -- Cycles the oldest operation in flight may take to finish
@@ -19,32 +22,38 @@ const
   FAULT : 0;
 
 type
-  node_t : 0..NODES-1;
-  link_t : 0..NODES;
-  list_t : 0..LISTS-1;
-  fine_t : 0..FINE_SLOTS-1;
+  node_t : scalarset(NODES);
+  list_t : 0..FINE_SLOTS-1;
   bank_t : 0..BANKS-1;
-  op_t : 0..OPS-1;
-  owner_t : 0..OPS;
-  count_t : 0..OPS;
+  index_t : 0..ENTRIES-1;
+  hit_t : 0..ENTRIES;
+  rank_t : 0..ENTRIES;
+  port_t : 0..WRITE_PORTS-1;
+  count_t : 0..ENTRIES;
   credit_t : 0..CREDITS;
-  wait_t : 0..COMMIT_WAIT;
   age_t : 0..OP_BOUND;
   lone_t : 0..LONE_BOUND;
-  offer_t : 0..3 * NODES;
 
-  kind_t : enum { INSERT, REFRESH, DELETE, POP };
+  -- OTHER is a refresh of a flow outside the modelled nodes. Its four nodes
+  -- always miss, so it loads the tracker and the banks and nothing else. They
+  -- share the modelled nodes' bank, or are spread over banks 1 to 3 so that
+  -- its neighbours are read in one cycle.
+  kind_t : enum { INSERT, REFRESH, DELETE, POP, OTHER };
 
-  -- Progress of one node that an operation reads and writes
-  --   HEAD     pop: head of slot T still to be read
-  --   CLAIM    entry still to be owned
-  --   READ     owned, read not yet issued
-  --   BANK     read issued to the bank, data in this cycle
-  --   FORWARD  read served from the tracker entry, data in this cycle
-  --   WRITE    X only: data known, new word waits for the old head H
-  --   HELD     X only: new word written, entry still owned for the bucket
-  role_t : enum { NO, HEAD, CLAIM, READ, BANK, FORWARD, WRITE, HELD, DONE };
-  bucket_t : enum { NONE, TODO, BUSY, FINISHED };
+  -- How a neighbour in the back stage gets its word
+  --   HIT   from its tracker entry, no bank cycle
+  --   READ  bank read not yet granted
+  --   DATA  bank read granted, word held
+  role_t : enum { NO, HIT, READ, DATA };
+
+  holds_t : enum { NOTHING, NODE_WORD, OTHER_WORD };
+  candidate_t : enum { NOBODY, COMMAND, POPPER };
+
+  -- A node, or NIL with some = false
+  link_t : record
+    some : boolean;
+    id : node_t;
+  end;
 
   word_t : record
     live : boolean;
@@ -53,60 +62,74 @@ type
     list : list_t;
   end;
 
+  -- age ranks the dirty words, 0 the oldest
   entry_t : record
-    owner : owner_t;
-    valid : boolean;
+    holds : holds_t;
+    id : node_t;
+    bank : bank_t;
+    dirty : boolean;
     word : word_t;
-    wait : wait_t;
+    age : rank_t;
+    watch : boolean;
   end;
 
-  -- One admitted operation. Its index in op[] is its age, 0 the oldest.
-  op_rec : record
+  -- One operation in the read stage or the back stage (neighbours, then write)
+  stage_t : record
+    valid : boolean;
     kind : kind_t;
-    x : link_t;
+    spread : boolean;
+    x : node_t;
+    list : list_t;
+    credit : boolean;
+    watch : boolean;
+    x_hit : hit_t;
+    x_have : boolean;
+    x_word : word_t;
+    first : boolean;
+    write : boolean;
+    unlink : boolean;
+    relink : boolean;
+    same : boolean;
+    free : boolean;
+    old_list : list_t;
     p : link_t;
     n : link_t;
     h : link_t;
-    old_list : list_t;
-    list : list_t;
-    role_x : role_t;
     role_p : role_t;
     role_n : role_t;
     role_h : role_t;
-    old_head : boolean;
-    new_head : boolean;
-    bucket : bucket_t;
-    credit : boolean;
-    want : link_t;
+    hit_p : hit_t;
+    hit_n : hit_t;
+    hit_h : hit_t;
+    word_p : word_t;
+    word_n : word_t;
+    word_h : word_t;
   end;
 
 const
-  NIL : NODES;
-  NONE_OWNER : OPS;
-  COARSE : FINE_SLOTS;
+  NO_HIT : ENTRIES;
 
 var
-  -- node store banks (node i in bank i mod BANKS) and tracker entries
+  -- node store and tracker entries
   store : array [node_t] of word_t;
-  entry : array [node_t] of entry_t;
+  entry : array [index_t] of entry_t;
+  pointer : index_t;
 
   -- head registers and bucket store
   head : array [list_t] of link_t;
   stored : array [node_t] of boolean;
 
-  -- link engine
-  op : array [op_t] of op_rec;
-  active : count_t;
-  admit_gap : boolean;
+  -- link pipe
+  rd : stage_t;
+  bk : stage_t;
 
   -- command queue head
   queue_valid : boolean;
   queue_kind : kind_t;
+  queue_spread : boolean;
   queue_x : node_t;
 
-  -- popper
-  wheel_time : fine_t;
-  popper_busy : boolean;
+  wheel_time : list_t;
 
   -- expiry credits and the merge buffer
   credits : credit_t;
@@ -123,14 +146,44 @@ var
   ref_word : array [node_t] of word_t;
   ref_head : array [list_t] of link_t;
 
-  -- entry owners before this cycle's claims, kept only within a cycle (fault 4)
-  early_owner : array [node_t] of owner_t;
+  -- Values that live only within one cycle, undefined between cycles
+  was_dirty : array [index_t] of boolean;
+  written : array [index_t] of boolean;
+  busy : array [bank_t] of boolean;
+  bank_dirty : array [bank_t] of boolean;
+  retiring : array [bank_t] of hit_t;
+  candidate : candidate_t;
+  candidate_hit : hit_t;
+  incoming : stage_t;
+  enable : array [port_t] of boolean;
+  port_holds : array [port_t] of holds_t;
+  port_node : array [port_t] of node_t;
+  port_bank : array [port_t] of bank_t;
+  port_hit : array [port_t] of hit_t;
+  port_word : array [port_t] of word_t;
+  direct : array [port_t] of boolean;
 
--- Helpers
+-- Links and words
 
-function bank_of(n : node_t) : bank_t;
+function nil_link() : link_t;
+var l : link_t;
 begin
-  return n % BANKS;
+  undefine l;
+  l.some := false;
+  return l;
+end;
+
+function link_to(n : node_t) : link_t;
+var l : link_t;
+begin
+  l.some := true;
+  l.id := n;
+  return l;
+end;
+
+function points_to(l : link_t; n : node_t) : boolean;
+begin
+  return l.some & l.id = n;
 end;
 
 procedure free_word(var w : word_t);
@@ -139,40 +192,67 @@ begin
   w.live := false;
 end;
 
--- Newest word of a node: the pending word in its entry, else the bank's
-function newest(n : node_t) : word_t;
+procedure clear_entry(var t : entry_t);
 begin
-  if entry[n].valid then
-    return entry[n].word;
+  undefine t;
+  t.holds := NOTHING;
+  t.dirty := false;
+  t.watch := false;
+end;
+
+procedure clear_stage(var s : stage_t);
+begin
+  undefine s;
+  s.valid := false;
+end;
+
+-- Tracker lookups
+
+function entry_bank(e : index_t) : bank_t;
+begin
+  if entry[e].holds = OTHER_WORD then
+    return entry[e].bank;
+  end;
+  return NODE_BANK;
+end;
+
+-- Bank of write port w of another flow's refresh
+function other_bank(spread : boolean; w : port_t) : bank_t;
+begin
+  if spread then
+    return w % 3 + 1;
+  end;
+  return NODE_BANK;
+end;
+
+function lookup(n : node_t) : hit_t;
+begin
+  for e : index_t do
+    if entry[e].holds = NODE_WORD & entry[e].id = n then
+      return e;
+    end;
+  end;
+  return NO_HIT;
+end;
+
+-- Newest word of a node: a dirty entry's word, else the bank's
+function newest(n : node_t) : word_t;
+var e : hit_t;
+begin
+  e := lookup(n);
+  if e != NO_HIT then
+    if entry[e].dirty then
+      return entry[e].word;
+    end;
   end;
   return store[n];
 end;
 
-function pending_writes() : boolean;
+function any_dirty() : boolean;
 begin
-  for n : node_t do
-    if entry[n].valid then
+  for e : index_t do
+    if entry[e].dirty then
       return true;
-    end;
-  end;
-  return false;
-end;
-
-function acquiring(o : op_t) : boolean;
-begin
-  return op[o].role_x = HEAD | op[o].role_x = CLAIM | op[o].role_x = READ
-    | op[o].role_x = BANK | op[o].role_x = FORWARD
-    | op[o].role_p = CLAIM | op[o].role_n = CLAIM | op[o].role_h = CLAIM
-    | op[o].old_head | op[o].new_head;
-end;
-
-function any_acquiring() : boolean;
-begin
-  for o : op_t do
-    if o < active then
-      if acquiring(o) then
-        return true;
-      end;
     end;
   end;
   return false;
@@ -182,41 +262,47 @@ function reserved() : credit_t;
 var count : credit_t;
 begin
   count := 0;
-  for o : op_t do
-    if o < active then
-      if op[o].credit then
-        count := count + 1;
-      end;
+  if rd.valid then
+    if rd.credit then
+      count := count + 1;
+    end;
+  end;
+  if bk.valid then
+    if bk.credit then
+      count := count + 1;
     end;
   end;
   return count;
 end;
 
--- Whether an older pop or delete of x has yet to read its record
-function record_wanted(o : op_t; x : node_t) : boolean;
+function real_op(s : stage_t) : boolean;
 begin
-  for q : op_t do
-    if q < o then
-      if (op[q].kind = POP | op[q].kind = DELETE) & op[q].x = x
-         & op[q].bucket != FINISHED then
-        return true;
-      end;
-    end;
-  end;
-  return false;
+  return s.valid & s.kind != OTHER;
 end;
 
--- Whether an older insert of x has yet to write its record
-function record_due(o : op_t; x : node_t) : boolean;
+-- Nodes the back stage owns, or only those it knew before this cycle
+function back_owns(n : node_t; early : boolean) : boolean;
 begin
-  for q : op_t do
-    if q < o then
-      if op[q].kind = INSERT & op[q].x = x & op[q].bucket != FINISHED then
-        return true;
-      end;
-    end;
+  if !real_op(bk) then
+    return false;
   end;
-  return false;
+  if bk.x = n then
+    return true;
+  end;
+  if bk.first & early then
+    return false;
+  end;
+  return (bk.unlink & (points_to(bk.p, n) | points_to(bk.n, n)))
+    | (bk.relink & points_to(bk.h, n));
+end;
+
+-- Whether the back stage will write the head register of list l
+function back_writes_head(l : list_t) : boolean;
+begin
+  if !real_op(bk) then
+    return false;
+  end;
+  return (bk.unlink & !bk.p.some & bk.old_list = l) | (bk.relink & bk.list = l);
 end;
 
 -- Reference lists
@@ -227,13 +313,13 @@ var p : link_t;
 begin
   p := ref_word[x].prev;
   n := ref_word[x].next;
-  if p = NIL then
+  if !p.some then
     ref_head[ref_word[x].list] := n;
   else
-    ref_word[p].next := n;
+    ref_word[p.id].next := n;
   end;
-  if n != NIL then
-    ref_word[n].prev := p;
+  if n.some then
+    ref_word[n.id].prev := p;
   end;
 end;
 
@@ -243,446 +329,836 @@ begin
   h := ref_head[l];
   ref_word[x].live := true;
   ref_word[x].next := h;
-  ref_word[x].prev := NIL;
+  ref_word[x].prev := nil_link();
   ref_word[x].list := l;
-  if h != NIL then
-    ref_word[h].prev := x;
+  if h.some then
+    ref_word[h.id].prev := link_to(x);
   end;
-  ref_head[l] := x;
+  ref_head[l] := link_to(x);
 end;
 
--- Tracker entries
+-- Reads
 
--- Claim the entry of node n for op o, or wait
-function claim(o : op_t; n : node_t) : boolean;
+-- Word of an entry that a lookup hit, checked against the node it was hit for
+function entry_word(e : hit_t; n : node_t) : word_t;
 begin
-  if entry[n].owner = o then
-    error "operation claims a node that it already owns";
+  if entry[e].holds != NODE_WORD | entry[e].id != n then
+    error "read took the word of an entry that another node has taken";
   end;
-  if entry[n].owner = NONE_OWNER then
-    entry[n].owner := o;
-    return true;
-  end;
-  if entry[n].owner > o then
-    error "operation waits for a younger operation";
-  end;
-  return false;
+  return entry[e].word;
 end;
 
--- Put a new word into the entry of n; release it unless hold
-procedure put_word(o : op_t; n : node_t; w : word_t; hold : boolean);
+function bank_word(n : node_t) : word_t;
+var e : hit_t;
 begin
-  if entry[n].owner != o then
-    error "write to a node entry that the operation does not own";
-  end;
-  entry[n].valid := true;
-  entry[n].word := w;
-  entry[n].wait := 0;
-  if !hold then
-    entry[n].owner := NONE_OWNER;
-  end;
-end;
-
-procedure release(o : op_t; n : node_t);
-begin
-  if entry[n].owner != o then
-    error "release of a node entry that the operation does not own";
-  end;
-  entry[n].owner := NONE_OWNER;
-  entry[n].wait := 0;
-end;
-
--- Read data of node n, served by the bank or by the entry
-function read_data(n : node_t; role : role_t) : word_t;
-begin
-  if role = BANK & entry[n].valid then
-    error "bank read returned a word older than the pending one";
-  end;
-  if role = FORWARD & !entry[n].valid then
-    error "forwarded read found no pending word";
-  end;
-  return newest(n);
-end;
-
--- Retire op o and shift the younger operations down one place
-procedure finish(o : op_t);
-begin
-  for n : node_t do
-    if entry[n].owner = o then
-      error "operation finished while owning a node entry";
-    end;
-    if entry[n].owner != NONE_OWNER & entry[n].owner > o then
-      entry[n].owner := entry[n].owner - 1;
+  e := lookup(n);
+  if e != NO_HIT then
+    if entry[e].dirty then
+      error "bank read returned a word older than the pending one";
     end;
   end;
-  for j : op_t do
-    if j >= o & j + 1 < active then
-      op[j] := op[j + 1];
+  return store[n];
+end;
+
+-- Claim of a neighbour learned by the back stage
+procedure claim(l : link_t; first : link_t; second : link_t);
+var n : node_t;
+begin
+  if l.some then
+    n := l.id;
+    if n = bk.x | points_to(first, n) | points_to(second, n) then
+      error "operation claims a node that it already owns";
+    end;
+    if real_op(rd) then
+      if rd.x = n then
+        error "operation waits for a younger operation";
+      end;
     end;
   end;
-  undefine op[active - 1];
-  active := active - 1;
 end;
 
-function op_done(o : op_t) : boolean;
+-- A neighbour that hits skips its bank.
+procedure neighbour_lookup(l : link_t; var role : role_t; var hit : hit_t);
 begin
-  return (op[o].role_x = NO | op[o].role_x = DONE)
-    & (op[o].role_p = NO | op[o].role_p = DONE)
-    & (op[o].role_n = NO | op[o].role_n = DONE)
-    & (op[o].role_h = NO | op[o].role_h = DONE)
-    & !op[o].old_head & !op[o].new_head
-    & (op[o].bucket = NONE | op[o].bucket = FINISHED);
-end;
-
-procedure stop_lone();
-begin
-  lone_valid := false;
-  undefine lone_age;
-end;
-
--- Cycle step 1: read data returns and the words that depend only on it are written
-
-procedure data_x(o : op_t);
-var w : word_t;
-    x : node_t;
-begin
-  x := op[o].x;
-  w := read_data(x, op[o].role_x);
-  if op[o].kind = POP then
-    if !w.live | w.prev != NIL | w.list != op[o].old_list then
-      error "head of slot T is not a live first node of that slot";
-    end;
-    op[o].n := w.next;
-    op[o].old_head := true;
-    if w.next != NIL then
-      op[o].role_n := CLAIM;
-    end;
-    op[o].role_x := WRITE;
-  elsif !w.live & op[o].kind != INSERT then
-    -- a refresh or delete of a free handle is dropped
-    release(o, x);
-    op[o].role_x := DONE;
-    op[o].bucket := NONE;
-    if op[o].credit then
-      op[o].credit := false;
-      credits := credits + 1;
-    end;
-  elsif !w.live then
-    op[o].new_head := true;
-    op[o].role_x := WRITE;
-  elsif op[o].kind != DELETE & w.list = op[o].list & FAULT != 1 then
-    -- Same list: only X's own word is rewritten. Fault 1 relinks it instead.
-    put_word(o, x, w, op[o].kind = INSERT);
-    if op[o].kind = INSERT then
-      op[o].role_x := HELD;
-    else
-      op[o].role_x := DONE;
-    end;
+  if !l.some then
+    role := NO;
+    undefine hit;
+    return;
+  end;
+  hit := lookup(l.id);
+  if hit != NO_HIT then
+    role := HIT;
+    cover "read forwarded from a pending word" entry[hit].dirty;
+    cover "neighbour read skipped on a clean copy" !entry[hit].dirty;
   else
-    op[o].p := w.prev;
-    op[o].n := w.next;
-    op[o].old_list := w.list;
-    if w.prev = NIL then
-      op[o].old_head := true;
-    else
-      op[o].role_p := CLAIM;
-    end;
-    if w.next != NIL then
-      op[o].role_n := CLAIM;
-    end;
-    op[o].new_head := op[o].kind != DELETE;
-    op[o].role_x := WRITE;
+    role := READ;
   end;
 end;
 
-procedure data_returns(o : op_t);
-var w : word_t;
+-- Cycle step 1: retirement, the oldest dirty word of each bank
+
+procedure choose_retirement();
+var pick : hit_t;
 begin
-  if op[o].role_x = BANK | op[o].role_x = FORWARD then
-    data_x(o);
-  end;
-  if op[o].role_p = BANK | op[o].role_p = FORWARD then
-    w := read_data(op[o].p, op[o].role_p);
-    w.next := op[o].n;
-    put_word(o, op[o].p, w, false);
-    op[o].role_p := DONE;
-  end;
-  if op[o].role_n = BANK | op[o].role_n = FORWARD then
-    w := read_data(op[o].n, op[o].role_n);
-    w.prev := op[o].p;
-    put_word(o, op[o].n, w, false);
-    op[o].role_n := DONE;
-  end;
-  if op[o].role_h = BANK | op[o].role_h = FORWARD then
-    w := read_data(op[o].h, op[o].role_h);
-    w.prev := op[o].x;
-    put_word(o, op[o].h, w, false);
-    op[o].role_h := DONE;
-  end;
-  if op[o].bucket = BUSY then
-    op[o].bucket := FINISHED;
-  end;
-end;
-
--- Cycle step 2: claims, head reads and head writes
-
-procedure claims(o : op_t; tick : boolean);
-var x : link_t;
-begin
-  if op[o].role_x = HEAD then
-    x := head[op[o].old_list];
-    if x != op[o].want then
-      error "pop took a node other than the head of slot T at its admission";
-    end;
-    popper_busy := false;
-    if x = NIL then
-      -- empty slot: the pop is void, and T advances if a tick is pending
-      op[o].role_x := NO;
-      op[o].bucket := NONE;
-      op[o].credit := false;
-      credits := credits + 1;
-      if tick then
-        wheel_time := (wheel_time + 1) % FINE_SLOTS;
-      end;
-    else
-      op[o].x := x;
-      op[o].role_x := CLAIM;
-      op[o].bucket := TODO;
-      stop_lone();
-    end;
-  end;
-  if op[o].role_x = CLAIM then
-    if claim(o, op[o].x) then
-      op[o].role_x := READ;
-    end;
-  end;
-  if op[o].old_head then
-    head[op[o].old_list] := op[o].n;
-    op[o].old_head := false;
-  end;
-  if op[o].new_head then
-    op[o].h := head[op[o].list];
-    head[op[o].list] := op[o].x;
-    op[o].new_head := false;
-    if op[o].h != NIL then
-      op[o].role_h := CLAIM;
-    end;
-  end;
-  if op[o].role_p = CLAIM then
-    if claim(o, op[o].p) then
-      op[o].role_p := READ;
-    end;
-  end;
-  if op[o].role_n = CLAIM then
-    if claim(o, op[o].n) then
-      op[o].role_n := READ;
-    end;
-  end;
-  if op[o].role_h = CLAIM then
-    if claim(o, op[o].h) then
-      op[o].role_h := READ;
-    end;
-  end;
-end;
-
--- Cycle step 3: X's new word, once the old head is known
-
-procedure write_x(o : op_t);
-var w : word_t;
-    hold : boolean;
-begin
-  if op[o].role_x = WRITE & !op[o].new_head then
-    if op[o].kind = POP | op[o].kind = DELETE then
-      free_word(w);
-    else
-      w.live := true;
-      w.next := op[o].h;
-      w.prev := NIL;
-      w.list := op[o].list;
-    end;
-    hold := op[o].kind != REFRESH;
-    put_word(o, op[o].x, w, hold);
-    if hold then
-      op[o].role_x := HELD;
-    else
-      op[o].role_x := DONE;
-    end;
-  end;
-end;
-
--- Cycle step 4: reads go to the entry when it holds a word, else they
--- compete for the bank port with the words waiting to retire
-
--- Fault 2 sends every read to the bank.
-procedure forward(var role : role_t; n : link_t);
-begin
-  if role = READ & FAULT != 2 then
-    if entry[n].valid then
-      role := FORWARD;
-    end;
-  end;
-end;
-
-function bank_read(var role : role_t; n : link_t; b : bank_t) : boolean;
-begin
-  if role = READ then
-    if bank_of(n) = b then
-      role := BANK;
-      return true;
-    end;
-  end;
-  return false;
-end;
-
--- Oldest word without owner in bank b, fresh ones only if allowed
-function retire_pick(b : bank_t; fresh : boolean) : link_t;
-var pick : link_t;
-begin
-  pick := NIL;
-  for n : node_t do
-    if bank_of(n) = b & entry[n].valid & entry[n].owner = NONE_OWNER
-       & (fresh | entry[n].wait > 0) then
-      if pick = NIL then
-        pick := n;
-      elsif entry[n].wait > entry[pick].wait then
-        pick := n;
-      end;
-    end;
-  end;
-  return pick;
-end;
-
-procedure retire(n : node_t);
-begin
-  store[n] := entry[n].word;
-  entry[n].valid := false;
-  undefine entry[n].word;
-  entry[n].wait := 0;
-end;
-
-procedure bank_ports();
-var used : boolean;
-    pick : link_t;
-begin
-  for o : op_t do
-    if o < active then
-      forward(op[o].role_x, op[o].x);
-      forward(op[o].role_p, op[o].p);
-      forward(op[o].role_n, op[o].n);
-      forward(op[o].role_h, op[o].h);
-    end;
-  end;
   for b : bank_t do
-    used := false;
-
-    -- Words that have waited a cycle go before new reads. Fault 3 drops that.
-    if FAULT != 3 then
-      pick := retire_pick(b, false);
-      if pick != NIL then
-        retire(pick);
-        used := true;
-      end;
-    end;
-
-    -- new reads, oldest operation first
-    for o : op_t do
-      if o < active & !used then
-        if bank_read(op[o].role_x, op[o].x, b) then
-          used := true;
-        elsif bank_read(op[o].role_p, op[o].p, b) then
-          used := true;
-        elsif bank_read(op[o].role_n, op[o].n, b) then
-          used := true;
-        elsif bank_read(op[o].role_h, op[o].h, b) then
-          used := true;
+    pick := NO_HIT;
+    for e : index_t do
+      if was_dirty[e] & entry_bank(e) = b then
+        if pick = NO_HIT then
+          pick := e;
+        elsif entry[e].age < entry[pick].age then
+          pick := e;
         end;
       end;
     end;
+    if pick != NO_HIT & !busy[b] then
+      retiring[b] := pick;
+      busy[b] := true;
+    end;
+  end;
+end;
 
-    -- otherwise any word without owner
-    if !used then
-      pick := retire_pick(b, true);
-      if pick != NIL then
-        retire(pick);
+procedure retire();
+var e : index_t;
+begin
+  for b : bank_t do
+    if retiring[b] != NO_HIT then
+      e := retiring[b];
+      if entry[e].holds = OTHER_WORD then
+        clear_entry(entry[e]);
+      else
+        store[entry[e].id] := entry[e].word;
+        entry[e].dirty := false;
+        undefine entry[e].age;
+        entry[e].watch := false;
       end;
     end;
   end;
 end;
 
--- Bucket store, one port per bank, oldest operation first
-procedure bucket_ports();
-var used : array [bank_t] of boolean;
+-- Cycle step 2: the back stage learns X's neighbours from X's word
+
+procedure learn();
+var w : word_t;
     x : node_t;
 begin
-  for b : bank_t do
-    used[b] := false;
+  bk.unlink := false;
+  bk.relink := false;
+  bk.same := false;
+  bk.free := false;
+  bk.p := nil_link();
+  bk.n := nil_link();
+  bk.h := nil_link();
+  bk.role_p := NO;
+  bk.role_n := NO;
+  bk.role_h := NO;
+  undefine bk.x_have;
+
+  if bk.kind = OTHER then
+    bk.role_p := READ;
+    bk.role_n := READ;
+    bk.role_h := READ;
+    return;
   end;
-  for o : op_t do
-    if o < active then
-      -- an insert writes while it owns X, a pop or delete reads once X is known live
-      if op[o].bucket = TODO
-         & ((op[o].kind = INSERT & op[o].role_x != CLAIM)
-            | op[o].role_x = WRITE | op[o].role_x = HELD) then
-        x := op[o].x;
-        if !used[bank_of(x)] then
-          used[bank_of(x)] := true;
-          if op[o].kind = INSERT then
-            if record_wanted(o, x) then
-              error "bucket record replaced before an earlier pop or delete read it";
-            end;
-            stored[x] := true;
-            op[o].bucket := FINISHED;
+
+  x := bk.x;
+  if bk.x_hit != NO_HIT then
+    w := entry_word(bk.x_hit, x);
+  else
+    w := bk.x_word;
+  end;
+
+  if bk.kind = POP then
+    if !w.live | w.prev.some | w.list != bk.old_list then
+      error "head of slot T is not a live first node of that slot";
+    end;
+    bk.unlink := true;
+    bk.free := true;
+    bk.n := w.next;
+  elsif !w.live & bk.kind != INSERT then
+    -- a refresh or delete of a free handle is dropped
+    if bk.credit then
+      bk.credit := false;
+      credits := credits + 1;
+    end;
+  elsif !w.live then
+    bk.relink := true;
+  elsif bk.kind != DELETE & w.list = bk.list & FAULT != 1 then
+    -- Same list: only X's own word is rewritten. Fault 1 relinks it instead.
+    bk.same := true;
+  else
+    bk.unlink := true;
+    bk.old_list := w.list;
+    bk.p := w.prev;
+    bk.n := w.next;
+    bk.free := bk.kind = DELETE;
+    bk.relink := bk.kind != DELETE;
+  end;
+  if bk.relink | bk.same then
+    bk.x_word := w;
+  else
+    undefine bk.x_word;
+  end;
+  if !bk.unlink then
+    undefine bk.old_list;
+  end;
+  if bk.relink then
+    bk.h := head[bk.list];
+  end;
+
+  -- bucket record: an insert writes it, a pop or delete of a live flow reads it
+  if bk.kind = INSERT then
+    if !w.live & stored[x] then
+      error "bucket record replaced before an earlier pop or delete read it";
+    end;
+    stored[x] := true;
+  elsif (bk.kind = POP | bk.kind = DELETE) & w.live then
+    if !stored[x] then
+      error "expiry record read before the record of an earlier insert was written";
+    end;
+    stored[x] := false;
+  end;
+
+  claim(bk.p, nil_link(), nil_link());
+  claim(bk.n, bk.p, nil_link());
+  claim(bk.h, bk.p, bk.n);
+  neighbour_lookup(bk.p, bk.role_p, bk.hit_p);
+  neighbour_lookup(bk.n, bk.role_n, bk.hit_n);
+  neighbour_lookup(bk.h, bk.role_h, bk.hit_h);
+end;
+
+-- Cycle step 3: neighbour reads, at most one a bank, in the order P, N, H
+
+procedure neighbour_read(l : link_t; var role : role_t; var w : word_t);
+begin
+  if role = READ then
+    if !busy[NODE_BANK] then
+      busy[NODE_BANK] := true;
+      w := bank_word(l.id);
+      role := DATA;
+    end;
+  end;
+end;
+
+procedure other_read(b : bank_t; var role : role_t);
+begin
+  if role = READ then
+    if !busy[b] then
+      busy[b] := true;
+      role := DATA;
+    end;
+  end;
+end;
+
+procedure neighbour_reads();
+begin
+  if bk.kind = OTHER then
+    other_read(other_bank(bk.spread, 1), bk.role_p);
+    other_read(other_bank(bk.spread, 2), bk.role_n);
+    other_read(other_bank(bk.spread, 3), bk.role_h);
+    return;
+  end;
+  neighbour_read(bk.p, bk.role_p, bk.word_p);
+  neighbour_read(bk.n, bk.role_n, bk.word_n);
+  neighbour_read(bk.h, bk.role_h, bk.word_h);
+end;
+
+function neighbours_done() : boolean;
+begin
+  return bk.role_p != READ & bk.role_n != READ & bk.role_h != READ;
+end;
+
+-- Cycle step 4: room for the write stage
+
+-- Entry held by a lookup: the read stage's X hit, or with the read stage
+-- empty the admission lookup of this cycle's candidate
+function held() : hit_t;
+begin
+  if rd.valid then
+    if rd.kind != OTHER then
+      return rd.x_hit;
+    end;
+    return NO_HIT;
+  end;
+  return candidate_hit;
+end;
+
+-- Entries neither dirty nor held
+function free_entries() : count_t;
+var count : count_t;
+    hold : hit_t;
+begin
+  count := 0;
+  hold := held();
+  for e : index_t do
+    if !was_dirty[e] & e != hold then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- Words the back stage will write that miss the tracker
+function missing_words() : count_t;
+var count : count_t;
+begin
+  if bk.kind = OTHER then
+    return WRITE_PORTS;
+  end;
+  count := 0;
+  if (bk.relink | bk.same | bk.free) & bk.x_hit = NO_HIT then
+    count := count + 1;
+  end;
+  if bk.unlink & bk.p.some then
+    if bk.hit_p = NO_HIT then
+      count := count + 1;
+    end;
+  end;
+  if bk.unlink & bk.n.some then
+    if bk.hit_n = NO_HIT then
+      count := count + 1;
+    end;
+  end;
+  if bk.relink & bk.h.some then
+    if bk.hit_h = NO_HIT then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- Cycle step 5: the write stage, ports X, P, N and H
+
+procedure set_port(w : port_t; n : node_t; hit : hit_t; role : role_t; data : word_t);
+begin
+  enable[w] := true;
+  port_holds[w] := NODE_WORD;
+  port_node[w] := n;
+  port_bank[w] := NODE_BANK;
+  port_hit[w] := hit;
+  if role = HIT then
+    port_word[w] := entry_word(hit, n);
+  else
+    port_word[w] := data;
+  end;
+  if real_op(rd) then
+    if rd.x = n then
+      error "write to a node entry that the operation does not own";
+    end;
+  end;
+end;
+
+procedure prepare_write();
+begin
+  for w : port_t do
+    enable[w] := false;
+    direct[w] := false;
+    port_hit[w] := NO_HIT;
+  end;
+
+  if bk.kind = OTHER then
+    for w : port_t do
+      enable[w] := true;
+      port_holds[w] := OTHER_WORD;
+      port_bank[w] := other_bank(bk.spread, w);
+    end;
+    return;
+  end;
+
+  if bk.relink | bk.same | bk.free then
+    enable[0] := true;
+    port_holds[0] := NODE_WORD;
+    port_node[0] := bk.x;
+    port_bank[0] := NODE_BANK;
+    port_hit[0] := bk.x_hit;
+    if bk.free then
+      free_word(port_word[0]);
+    elsif bk.relink then
+      port_word[0] := bk.x_word;
+      port_word[0].live := true;
+      port_word[0].next := bk.h;
+      port_word[0].prev := nil_link();
+      port_word[0].list := bk.list;
+    else
+      port_word[0] := bk.x_word;
+    end;
+  end;
+  if bk.unlink & bk.p.some then
+    set_port(1, bk.p.id, bk.hit_p, bk.role_p, bk.word_p);
+    port_word[1].next := bk.n;
+  end;
+  if bk.unlink & bk.n.some then
+    set_port(2, bk.n.id, bk.hit_n, bk.role_n, bk.word_n);
+    port_word[2].prev := bk.p;
+  end;
+  if bk.relink & bk.h.some then
+    set_port(3, bk.h.id, bk.hit_h, bk.role_h, bk.word_h);
+    port_word[3].prev := link_to(bk.x);
+  end;
+end;
+
+function one_bank_write() : boolean;
+begin
+  for w : port_t do
+    if !enable[w] then
+      return false;
+    end;
+    if port_bank[w] != port_bank[0] then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure write_stage(x_request : boolean; x_bank : bank_t);
+var taken : array [index_t] of boolean;
+    slot : array [port_t] of index_t;
+    age : array [index_t] of rank_t;
+    pick : hit_t;
+    e : index_t;
+    last : hit_t;
+    wrapped : boolean;
+begin
+  -- Other words go straight to a bank that neither retires nor is wanted by the next X read
+  for w : port_t do
+    if enable[w] & !direct[w] then
+      if !busy[port_bank[w]] & !(x_request & x_bank = port_bank[w]) then
+        busy[port_bank[w]] := true;
+        direct[w] := true;
+      end;
+    end;
+  end;
+
+  -- Allocation: hits merge, misses take free entries in rotation in port order
+  for f : index_t do
+    taken[f] := false;
+  end;
+  for w : port_t do
+    if enable[w] & port_hit[w] != NO_HIT then
+      taken[port_hit[w]] := true;
+    end;
+  end;
+  last := NO_HIT;
+  wrapped := false;
+  for w : port_t do
+    undefine slot[w];
+    if enable[w] & port_hit[w] = NO_HIT then
+      pick := NO_HIT;
+      for k : index_t do
+        e := (pointer + k) % ENTRIES;
+        if pick = NO_HIT & !was_dirty[e] & !taken[e] then
+          -- Fault 6 ignores the entry held by the read stage's lookup.
+          if real_op(rd) & rd.x_hit = e & FAULT != 6 then
+            cover "entry skipped because a lookup holds it" true;
           else
-            if !stored[x] | record_due(o, x) then
-              error "expiry record read before the record of an earlier insert was written";
-            end;
-            stored[x] := false;
-            op[o].bucket := BUSY;
+            pick := e;
+          end;
+        end;
+      end;
+      if pick = NO_HIT then
+        error "a written word found no free entry";
+      end;
+      if last != NO_HIT then
+        if pick < last then
+          wrapped := true;
+        end;
+      elsif pick < pointer then
+        wrapped := true;
+      end;
+      taken[pick] := true;
+      slot[w] := pick;
+      last := pick;
+    elsif enable[w] then
+      slot[w] := port_hit[w];
+    end;
+  end;
+  if last != NO_HIT then
+    pointer := (last + 1) % ENTRIES;
+  end;
+
+  -- Words go in after this cycle's retirement. A merge into a word that was
+  -- already dirty keeps its age, as the tracker's age order does.
+  for f : index_t do
+    undefine age[f];
+    if was_dirty[f] then
+      age[f] := entry[f].age;
+    end;
+  end;
+  retire();
+  for w : port_t do
+    if enable[w] then
+      e := slot[w];
+      written[e] := true;
+      if direct[w] & port_holds[w] = OTHER_WORD then
+        clear_entry(entry[e]);
+      elsif direct[w] then
+        -- Fault 2 leaves the clean copy that a direct write hits as it was.
+        store[port_node[w]] := port_word[w];
+        entry[e].holds := NODE_WORD;
+        entry[e].id := port_node[w];
+        undefine entry[e].bank;
+        if FAULT != 2 | port_hit[w] = NO_HIT then
+          entry[e].word := port_word[w];
+        end;
+        entry[e].dirty := false;
+        undefine entry[e].age;
+        entry[e].watch := false;
+      else
+        entry[e].holds := port_holds[w];
+        if port_holds[w] = NODE_WORD then
+          entry[e].id := port_node[w];
+          entry[e].word := port_word[w];
+          undefine entry[e].bank;
+        else
+          undefine entry[e].id;
+          undefine entry[e].word;
+          entry[e].bank := port_bank[w];
+        end;
+        if was_dirty[e] then
+          entry[e].age := age[e];
+        else
+          entry[e].age := ENTRIES;
+        end;
+        entry[e].dirty := true;
+        entry[e].watch := bk.watch;
+      end;
+    end;
+  end;
+
+  cover "rotation wraps past dirty words of one bank"
+    wrapped & entry[ENTRIES-1].dirty & entry[0].dirty
+    & entry_bank(ENTRIES-1) = entry_bank(0);
+
+  -- head registers
+  if bk.kind != OTHER then
+    if bk.unlink & !bk.p.some then
+      head[bk.old_list] := bk.n;
+    end;
+    if bk.relink then
+      head[bk.list] := link_to(bk.x);
+    end;
+  end;
+
+  -- records of pops and deletes of live flows
+  if bk.credit then
+    if sink = CREDITS then
+      error "expiry record sent without a credit";
+    end;
+    sink := sink + 1;
+  end;
+end;
+
+-- Age ranks from 0 again, words of this cycle youngest and lower entries first
+procedure rank_ages();
+var rank : array [index_t] of rank_t;
+begin
+  for e : index_t do
+    undefine rank[e];
+    if entry[e].dirty then
+      rank[e] := 0;
+      for f : index_t do
+        if f != e & entry[f].dirty then
+          if entry[f].age < entry[e].age | (entry[f].age = entry[e].age & f < e) then
+            rank[e] := rank[e] + 1;
           end;
         end;
       end;
     end;
   end;
+  for e : index_t do
+    if entry[e].dirty then
+      entry[e].age := rank[e];
+    end;
+  end;
 end;
 
--- Cycle step 5: waits, completion and ages
+-- Cycle step 6: admission, against the back stage as it stands in this cycle
 
-procedure wrap_up();
-var o : count_t;
+procedure choose_candidate(command_first : boolean);
+var command_ok : boolean;
+    pop_ok : boolean;
 begin
-  for n : node_t do
-    if entry[n].valid & entry[n].owner = NONE_OWNER then
-      if entry[n].wait = COMMIT_WAIT then
-        error "a word without owner waited past the commit bound";
-      end;
-      entry[n].wait := entry[n].wait + 1;
+  command_ok := queue_valid & (queue_kind != DELETE | credits > 0);
+  pop_ok := credits > 0;
+  if command_ok & (command_first | !pop_ok) then
+    candidate := COMMAND;
+    if queue_kind != OTHER then
+      candidate_hit := lookup(queue_x);
+    end;
+  elsif pop_ok then
+    candidate := POPPER;
+    if head[wheel_time].some then
+      candidate_hit := lookup(head[wheel_time].id);
     end;
   end;
+end;
 
-  o := 0;
-  while o < active do
-    if op[o].role_x = HELD & op[o].bucket = FINISHED then
-      release(o, op[o].x);
-      op[o].role_x := DONE;
+procedure admit(kind : kind_t; x : node_t; l : list_t; idle : boolean);
+begin
+  incoming.valid := true;
+  incoming.kind := kind;
+  incoming.watch := idle & kind != POP;
+  incoming.x_have := false;
+  incoming.x := x;
+  incoming.x_hit := NO_HIT;
+  if candidate_hit != NO_HIT then
+    -- a clean entry taken by this cycle's write stage loses its hit
+    if !written[candidate_hit] then
+      incoming.x_hit := candidate_hit;
+      incoming.x_have := true;
+      cover "X read forwarded from a pending word" entry[candidate_hit].dirty;
     end;
-    if op_done(o) then
-      if op[o].credit then
-        if sink = CREDITS then
-          error "expiry record sent without a credit";
-        end;
-        sink := sink + 1;
+  end;
+  if real_op(rd) then
+    if rd.x = x then
+      error "node entry given to a second owner";
+    end;
+  end;
+  if back_owns(x, false) then
+    error "node entry given to a second owner";
+  end;
+  incoming.credit := kind = POP | kind = DELETE;
+  if incoming.credit then
+    credits := credits - 1;
+  end;
+  if kind = POP then
+    incoming.old_list := l;
+  else
+    incoming.list := l;
+  end;
+end;
+
+procedure admission(tick : boolean; open : boolean; idle : boolean);
+var x : node_t;
+    l : list_t;
+    blocked : boolean;
+    pop_head : link_t;
+begin
+  if !open | candidate = NOBODY then
+    return;
+  end;
+
+  if candidate = COMMAND & queue_kind = OTHER then
+    incoming.valid := true;
+    incoming.kind := OTHER;
+    incoming.spread := queue_spread;
+    incoming.watch := idle;
+    incoming.x_have := false;
+    incoming.credit := false;
+    incoming.x_hit := NO_HIT;
+    queue_valid := false;
+    undefine queue_kind;
+    undefine queue_spread;
+    return;
+  end;
+
+  if candidate = COMMAND then
+    -- X against every node the back stage owns, learned in this cycle included.
+    -- Fault 4 compares X only with the nodes known before this cycle.
+    x := queue_x;
+    blocked := back_owns(x, FAULT = 4);
+    if real_op(rd) then
+      blocked := blocked | rd.x = x;
+    end;
+    if blocked then
+      return;
+    end;
+    l := (wheel_time + 1) % FINE_SLOTS;
+    admit(queue_kind, x, l, idle);
+
+    -- reference copy
+    if queue_kind = INSERT | (queue_kind = REFRESH & ref_word[x].live) then
+      if !ref_word[x].live then
+        ref_push(x, l);
+      elsif ref_word[x].list != l then
+        ref_unlink(x);
+        ref_push(x, l);
       end;
-      if o = 0 then
-        oldest_age := 0;
-      end;
-      finish(o);
+    elsif queue_kind = DELETE & ref_word[x].live then
+      ref_unlink(x);
+      free_word(ref_word[x]);
+    end;
+    queue_valid := false;
+    undefine queue_kind;
+    undefine queue_x;
+    return;
+  end;
+
+  -- A pop is admitted against the head register of slot T, which must be final.
+  pop_head := head[wheel_time];
+  if back_writes_head(wheel_time) then
+    return;
+  end;
+  if pop_head.some then
+    if back_owns(pop_head.id, false) then
+      cover "pop waits for a command that owns the head node" bk.kind != POP;
+      return;
+    end;
+  end;
+  if pop_head != ref_head[wheel_time] then
+    error "pop took a node other than the head of slot T at its admission";
+  end;
+  if !pop_head.some then
+    -- empty slot: the pop is void, and T advances if a tick is pending
+    if tick then
+      wheel_time := (wheel_time + 1) % FINE_SLOTS;
+    end;
+    return;
+  end;
+  admit(POP, pop_head.id, wheel_time, idle);
+  ref_unlink(pop_head.id);
+  free_word(ref_word[pop_head.id]);
+end;
+
+-- One clock cycle
+
+procedure cycle(command_first : boolean; tick : boolean);
+var rd_start : boolean;
+    bk_start : boolean;
+    idle : boolean;
+    finished : boolean;
+    x_request : boolean;
+    x_bank : bank_t;
+    x_grant : boolean;
+    read_go : boolean;
+    move : boolean;
+    room : boolean;
+    open : boolean;
+begin
+  rd_start := rd.valid;
+  bk_start := bk.valid;
+  idle := !rd.valid & !bk.valid & !any_dirty();
+  for e : index_t do
+    was_dirty[e] := entry[e].dirty;
+    written[e] := false;
+  end;
+  for b : bank_t do
+    busy[b] := false;
+    bank_dirty[b] := false;
+    retiring[b] := NO_HIT;
+  end;
+  for e : index_t do
+    if was_dirty[e] then
+      bank_dirty[entry_bank(e)] := true;
+    end;
+  end;
+  candidate := NOBODY;
+  candidate_hit := NO_HIT;
+  choose_candidate(command_first);
+
+  -- Retirement wins its bank. Fault 3 lets reads go first.
+  if FAULT != 3 then
+    choose_retirement();
+  end;
+  if bk.valid & bk.first then
+    learn();
+  end;
+  if bk.valid & !bk.write then
+    neighbour_reads();
+  end;
+
+  -- X read of the read stage, unless its word is known
+  x_request := false;
+  undefine x_bank;
+  if rd.valid then
+    x_request := !rd.x_have;
+    if rd.kind = OTHER then
+      x_bank := other_bank(rd.spread, 0);
     else
-      o := o + 1;
+      x_bank := NODE_BANK;
     end;
   end;
 
-  -- The oldest operation waits for no claim, so it bounds them all.
-  if active = 0 then
+  -- The first word of a four-word write to one bank goes ahead of the next
+  -- X read of that bank. Fault 7 lets that read go first.
+  if bk.valid & bk.write then
+    prepare_write();
+    if one_bank_write() & !busy[port_bank[0]] & FAULT != 7 then
+      busy[port_bank[0]] := true;
+      direct[0] := true;
+      cover "first word of a one-bank write goes ahead of the next X read"
+        x_request & x_bank = port_bank[0];
+    end;
+  end;
+
+  x_grant := false;
+  if x_request then
+    if !busy[x_bank] then
+      busy[x_bank] := true;
+      x_grant := true;
+      if rd.kind != OTHER then
+        rd.x_word := bank_word(rd.x);
+      end;
+    end;
+  end;
+  if FAULT = 3 then
+    choose_retirement();
+  end;
+
+  read_go := rd.valid & (!bk.valid | bk.write) & (rd.x_have | x_grant);
+
+  -- move to the write stage
+  move := false;
+  if bk.valid & !bk.write & neighbours_done() then
+    room := free_entries() >= WRITE_PORTS;
+    cover "room rule holds an operation whose words would not fit"
+      !room & missing_words() > free_entries();
+
+    -- Fault 8 drops the room rule.
+    move := room | FAULT = 8;
+  end;
+
+  finished := false;
+  if bk.valid & bk.write then
+    write_stage(x_request, x_bank);
+    finished := true;
+  else
+    retire();
+  end;
+
+  -- Admission opens once the read stage is empty. Fault 5 opens it to a
+  -- command in the cycle that the read stage moves on, before its operation
+  -- learns its nodes.
+  clear_stage(incoming);
+  open := !rd_start | (FAULT = 5 & read_go & candidate = COMMAND);
+  admission(tick, open, idle);
+
+  -- stage registers
+  if read_go then
+    bk := rd;
+    bk.first := true;
+    bk.write := false;
+    if x_grant then
+      bk.x_have := true;
+    end;
+    clear_stage(rd);
+  elsif finished then
+    clear_stage(bk);
+  elsif bk.valid then
+    bk.first := false;
+    bk.write := move;
+  end;
+  if x_grant & rd.valid then
+    rd.x_have := true;
+  end;
+  if incoming.valid then
+    rd := incoming;
+  end;
+
+  -- A bank that held a dirty word retires one in every cycle.
+  for b : bank_t do
+    if bank_dirty[b] & retiring[b] = NO_HIT then
+      error "a dirty word missed a retirement cycle of its bank";
+    end;
+  end;
+  cover "a word waits a cycle for its bank"
+    exists e : index_t do was_dirty[e] & entry[e].dirty end;
+  rank_ages();
+
+  -- The oldest operation waits for nothing but banks and room, so it bounds them all.
+  if !rd.valid & !bk.valid then
+    oldest_age := 0;
+  elsif finished | !(rd_start | bk_start) then
     oldest_age := 0;
   elsif oldest_age = OP_BOUND then
     error "oldest operation did not finish within its bound";
@@ -690,149 +1166,47 @@ begin
     oldest_age := oldest_age + 1;
   end;
 
-  if lone_valid then
+  -- A command admitted into an idle pipe with no dirty word starts the commit bound count.
+  if incoming.valid & incoming.watch then
+    lone_valid := true;
+    lone_age := 0;
+  elsif lone_valid then
     lone_age := lone_age + 1;
     if lone_age = LONE_BOUND then
-      if active != 0 | pending_writes() then
+      if (rd.valid & rd.watch) | (bk.valid & bk.watch)
+         | exists e : index_t do entry[e].dirty & entry[e].watch end then
         error "lone operation missed the commit bound";
       end;
-      stop_lone();
+      lone_valid := false;
+      undefine lone_age;
     end;
   end;
+
+  undefine was_dirty;
+  undefine written;
+  undefine busy;
+  undefine bank_dirty;
+  undefine retiring;
+  undefine candidate;
+  undefine candidate_hit;
+  undefine incoming;
+  undefine enable;
+  undefine port_holds;
+  undefine port_node;
+  undefine port_bank;
+  undefine port_hit;
+  undefine port_word;
+  undefine direct;
 end;
 
--- Cycle step 6: admission, one operation every two cycles
-
-procedure admit_command(coarse : boolean);
-var o : op_t;
-    x : node_t;
-    l : list_t;
+-- The merge buffer returns a credit only once the shard has none left,
+-- which keeps the state count down and still uses every credit.
+procedure return_credit();
 begin
-  x := queue_x;
-  if coarse then
-    l := COARSE;
-  else
-    l := (wheel_time + 1) % FINE_SLOTS;
+  if credits = 0 & sink > 0 then
+    sink := sink - 1;
+    credits := credits + 1;
   end;
-  o := active;
-  active := active + 1;
-  undefine op[o];
-  op[o].kind := queue_kind;
-  op[o].x := x;
-  op[o].list := l;
-  op[o].role_x := READ;
-  op[o].role_p := NO;
-  op[o].role_n := NO;
-  op[o].role_h := NO;
-  op[o].old_head := false;
-  op[o].new_head := false;
-  op[o].credit := queue_kind = DELETE;
-  if queue_kind = DELETE then
-    credits := credits - 1;
-  end;
-  if queue_kind = REFRESH then
-    op[o].bucket := NONE;
-  else
-    op[o].bucket := TODO;
-  end;
-  if entry[x].owner != NONE_OWNER then
-    error "node entry given to a second owner";
-  end;
-  entry[x].owner := o;
-
-  -- reference copy
-  if queue_kind = INSERT | (queue_kind = REFRESH & ref_word[x].live) then
-    if !ref_word[x].live then
-      ref_push(x, l);
-    elsif ref_word[x].list != l then
-      ref_unlink(x);
-      ref_push(x, l);
-    end;
-  elsif queue_kind = DELETE & ref_word[x].live then
-    ref_unlink(x);
-    free_word(ref_word[x]);
-  end;
-
-  queue_valid := false;
-  undefine queue_kind;
-  undefine queue_x;
-end;
-
-procedure admit_pop();
-var o : op_t;
-    want : link_t;
-begin
-  o := active;
-  active := active + 1;
-  undefine op[o];
-  op[o].kind := POP;
-  op[o].old_list := wheel_time;
-  op[o].p := NIL;
-  op[o].role_x := HEAD;
-  op[o].role_p := NO;
-  op[o].role_n := NO;
-  op[o].role_h := NO;
-  op[o].old_head := false;
-  op[o].new_head := false;
-  op[o].bucket := NONE;
-  op[o].credit := true;
-  credits := credits - 1;
-  popper_busy := true;
-
-  -- reference copy
-  want := ref_head[wheel_time];
-  op[o].want := want;
-  if want != NIL then
-    ref_unlink(want);
-    free_word(ref_word[want]);
-  end;
-end;
-
-procedure admission(coarse : boolean; command_first : boolean);
-var command_ok : boolean;
-    pop_ok : boolean;
-    was_idle : boolean;
-    owner : owner_t;
-begin
-  if admit_gap then
-    admit_gap := false;
-    return;
-  end;
-  admit_gap := false;
-
-  -- The previous operation must own all its entries. Fault 5 drops that.
-  if active = OPS | (any_acquiring() & FAULT != 5) then
-    return;
-  end;
-  was_idle := active = 0 & !pending_writes();
-  command_ok := false;
-  if queue_valid then
-    -- X is compared after this cycle's claims. Fault 4 compares before them.
-    if FAULT = 4 then
-      owner := early_owner[queue_x];
-    else
-      owner := entry[queue_x].owner;
-    end;
-    command_ok := owner = NONE_OWNER & (queue_kind != DELETE | credits > 0);
-  end;
-  pop_ok := !popper_busy & credits > 0;
-  if command_ok & (command_first | !pop_ok) then
-    admit_command(coarse);
-
-    -- A command admitted into an idle tracker starts the commit bound
-    -- count. Any other command, or a pop that finds a node, stops it.
-    if was_idle then
-      lone_valid := true;
-      lone_age := 0;
-    else
-      stop_lone();
-    end;
-  elsif pop_ok then
-    admit_pop();
-  else
-    return;
-  end;
-  admit_gap := true;
 end;
 
 -- Startstate
@@ -842,115 +1216,87 @@ begin
   for n : node_t do
     free_word(store[n]);
     free_word(ref_word[n]);
-    entry[n].owner := NONE_OWNER;
-    entry[n].valid := false;
-    undefine entry[n].word;
-    entry[n].wait := 0;
     stored[n] := false;
-    early_owner[n] := NONE_OWNER;
   end;
+  for e : index_t do
+    clear_entry(entry[e]);
+  end;
+  pointer := 0;
   for l : list_t do
-    head[l] := NIL;
-    ref_head[l] := NIL;
+    head[l] := nil_link();
+    ref_head[l] := nil_link();
   end;
-  undefine op;
-  active := 0;
-  admit_gap := false;
+  clear_stage(rd);
+  clear_stage(bk);
   queue_valid := false;
   undefine queue_kind;
+  undefine queue_spread;
   undefine queue_x;
   wheel_time := 0;
-  popper_busy := false;
   credits := CREDITS;
   sink := 0;
   lone_valid := false;
   undefine lone_age;
   oldest_age := 0;
+  undefine was_dirty;
+  undefine written;
+  undefine busy;
+  undefine bank_dirty;
+  undefine retiring;
+  undefine candidate;
+  undefine candidate_hit;
+  undefine incoming;
+  undefine enable;
+  undefine port_holds;
+  undefine port_node;
+  undefine port_bank;
+  undefine port_hit;
+  undefine port_word;
+  undefine direct;
 end;
 
--- One clock cycle
---
--- offer is 0 for no new command, else the kind and node of the command that
--- enters the empty queue head. coarse sends the admitted command to the
--- coarse slot, else it goes to the fine slot after T. The parameters are
--- enumerated only where they can change the outcome. Within the cycle, read
--- data returns first, then claims, node writes and the bank ports, and
--- admission comes last so that it sees the neighbours claimed in the same
--- cycle.
+-- One rule is one clock cycle. A command of a modelled flow or of another
+-- flow may enter the empty queue head first, and every command goes to the
+-- fine slot after T. command_first picks the command when it and the popper
+-- both wait, and tick says whether a tick is pending when a pop finds slot T
+-- empty. The parameters are enumerated only where they can change the outcome.
 
-function offer_kind(offer : offer_t) : kind_t;
-begin
-  if offer <= NODES then
-    return INSERT;
-  elsif offer <= 2 * NODES then
-    return REFRESH;
-  end;
-  return DELETE;
-end;
-
-function pop_at_head() : boolean;
-begin
-  for o : op_t do
-    if o < active then
-      if op[o].role_x = HEAD then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
-
-ruleset offer : offer_t; coarse : boolean; command_first : boolean;
-        tick : boolean do
-  rule "cycle"
-    (offer != 0 -> !queue_valid)
-    & (coarse -> (!admit_gap & ((queue_valid & queue_kind != DELETE)
-                                | (offer != 0 & offer_kind(offer) != DELETE))))
-    & (command_first -> (!admit_gap & !popper_busy & (queue_valid | offer != 0)))
-    & (tick -> pop_at_head())
+ruleset kind : 0..2; n : node_t; command_first : boolean; tick : boolean do
+  rule "cycle with a new command"
+    !queue_valid
+    & (command_first -> !rd.valid)
+    & (tick -> (!rd.valid & !head[wheel_time].some))
   ==>
   begin
-    -- The merge buffer returns a credit only once the shard has none left,
-    -- which keeps the state count down and still uses every credit.
-    if credits = 0 & sink > 0 then
-      sink := sink - 1;
-      credits := credits + 1;
+    return_credit();
+    queue_valid := true;
+    if kind = 0 then
+      queue_kind := INSERT;
+    elsif kind = 1 then
+      queue_kind := REFRESH;
+    else
+      queue_kind := DELETE;
     end;
+    queue_x := n;
+    cycle(command_first, tick);
+  end;
+end;
 
-    -- a new command enters the queue head
-    if offer != 0 then
+ruleset other : 0..2; command_first : boolean; tick : boolean do
+  rule "cycle"
+    (other != 0 -> !queue_valid)
+    & (command_first -> (!rd.valid & (queue_valid | other != 0)))
+    & (tick -> (!rd.valid & !head[wheel_time].some))
+  ==>
+  begin
+    return_credit();
+    if other != 0 then
       queue_valid := true;
-      queue_kind := offer_kind(offer);
-      queue_x := (offer - 1) % NODES;
+      queue_kind := OTHER;
+      queue_spread := other = 2;
+      undefine queue_x;
     end;
-
-    for n : node_t do
-      early_owner[n] := entry[n].owner;
-    end;
-
-    for o : op_t do
-      if o < active then
-        data_returns(o);
-      end;
-    end;
-    for o : op_t do
-      if o < active then
-        claims(o, tick);
-      end;
-    end;
-    for o : op_t do
-      if o < active then
-        write_x(o);
-      end;
-    end;
-    bank_ports();
-    bucket_ports();
-    wrap_up();
-    admission(coarse, command_first);
-
-    for n : node_t do
-      early_owner[n] := NONE_OWNER;
-    end;
+    cycle(command_first, tick);
   end;
 end;
 
@@ -958,6 +1304,19 @@ end;
 
 invariant "credits are conserved"
   credits + sink + reserved() = CREDITS;
+
+invariant "no node is held by two entries"
+  forall e : index_t do
+    forall f : index_t do
+      (e < f & entry[e].holds = NODE_WORD & entry[f].holds = NODE_WORD)
+        -> entry[e].id != entry[f].id
+    end
+  end;
+
+invariant "a clean copy equals its bank"
+  forall e : index_t do
+    (entry[e].holds = NODE_WORD & !entry[e].dirty) -> entry[e].word = store[entry[e].id]
+  end;
 
 -- When no operation is in flight, the newest words and the heads equal the
 -- reference lists, and every list is intact.
@@ -973,17 +1332,17 @@ begin
   end;
   for l : list_t do
     cur := head[l];
-    last := NIL;
+    last := nil_link();
     steps := 0;
-    while cur != NIL do
-      if steps = NODES | seen[cur] then
+    while cur.some do
+      if steps = NODES | seen[cur.id] then
         return false;
       end;
-      w := newest(cur);
+      w := newest(cur.id);
       if !w.live | w.prev != last | w.list != l then
         return false;
       end;
-      seen[cur] := true;
+      seen[cur.id] := true;
       last := cur;
       cur := w.next;
       steps := steps + 1;
@@ -1016,30 +1375,14 @@ begin
 end;
 
 invariant "newest words equal the admission-order copy when idle"
-  active = 0 -> idle_matches();
+  (!rd.valid & !bk.valid) -> idle_matches();
 
 invariant "lists intact when idle"
-  active = 0 -> lists_intact();
+  (!rd.valid & !bk.valid) -> lists_intact();
 
-invariant "no write is lost when the tracker is empty"
-  (active = 0 & !pending_writes()) ->
+invariant "no write is lost when the tracker is clean"
+  (!rd.valid & !bk.valid & !any_dirty()) ->
     forall n : node_t do store[n] = ref_word[n] end;
 
--- Collisions that the run must reach
-cover "read forwarded from a pending word"
-  exists o : op_t do
-    o < active & (op[o].role_p = FORWARD | op[o].role_n = FORWARD
-                  | op[o].role_h = FORWARD | op[o].role_x = FORWARD)
-  end;
-
-cover "pop waits for a command that owns the head node"
-  exists o : op_t do
-    o < active & op[o].kind = POP & op[o].role_x = CLAIM
-    & entry[op[o].x].owner != NONE_OWNER & entry[op[o].x].owner != o
-  end;
-
 cover "two operations in flight"
-  active = OPS;
-
-cover "a word waits a cycle for its bank"
-  exists n : node_t do entry[n].valid & entry[n].owner = NONE_OWNER & entry[n].wait > 0 end;
+  rd.valid & bk.valid;
