@@ -70,7 +70,9 @@ priority  access                                                  when
 2         write of the oldest word that waits in the tracker       a tracker entry of that bank is dirty
 3         read of P, then N, then H                               the operation in the neighbour stage
 4         read of X                                               the operation in the read stage
-5         write straight from the write stage, X, P, N, H         the bank is idle otherwise
+5         write straight from the write stage, X, P, N, H         the bank is idle otherwise; X of a
+                                                                  write of four words to one bank
+                                                                  goes ahead of priority 4
 ========  ======================================================  =====================================
 
 X is the node that an operation acts on, P and N its neighbours on its old
@@ -150,20 +152,20 @@ hold a node index and that node's newest word.
   bank (priority 2), so a word never waits behind new reads.
 * Every read looks in the tracker first. X is compared with every entry in
   the admission cycle, and P, N and H in the cycle that the operation learns
-  them from X's word. On a hit the entry's word is used, whatever the bank
-  returns.
+  them from X's word. On a hit, clean or dirty, the entry's word is used and
+  the bank is not read.
 
 An operation is admitted only when it touches no node that the operation
 ahead of it is still changing, and the operation ahead owns all its entries
-by then. The Murphi pipeline model checks these rules with two banks
-(Haar-TWE plan, section Verification).
+by then. The Murphi pipeline model checks these rules with four banks and
+five tracker entries (Haar-TWE plan, section Verification).
 
 Since retirement wins every cycle of its bank, a dirty word waits one cycle in
-most cases. No bench run has kept more than four words dirty or written an
-entry above index 4, even with every command in one bank, so the tracker has
-8 entries, the least that the requirements accept, and entries 5 to 7 stay
-unused (row T1 of the Haar-TWE design review, and the run record Tracker
-occupancy against the entry count).
+most cases. The tracker also keeps retired words as clean copies, and a read
+that hits one skips its bank, so a refresh onto a list whose head was just
+written reads that head without a bank cycle. The tracker has 24 entries,
+taken in rotation, and in ordinary traffic every entry is written (Haar-TWE
+plan, sections Size and Tracker).
 
 Latency and throughput
 ----------------------
@@ -190,17 +192,21 @@ busy waits in an entry without holding up the pipeline.
 =============================  ==================  ===================================  =======
 figure                         required            measured                             commit
 =============================  ==================  ===================================  =======
-lone refresh committed         within 12 cycles    last write at cycle 11 with every    a1724c4
-                                                   node in one bank, cycle 6 with four
-                                                   banks (RTL assertion, every run)
-commands in one shard          0.25 per cycle      0.319 (shard bench run)              d27786e
-commands in one node bank      0.25 per cycle      0.258 (bank bench run)               d27786e
-commands at the block input    1 per cycle         1.000 (workload bench run)           d27786e
-delete records                 1 per cycle         1.000 (burst bench run)              d27786e
-node loop at SS                slack of 0 or more  +125.2 ps, estimate (run 6)          41165e0
+lone refresh committed         within 12 cycles    last write at cycle 11 with every    dc7ec34
+                                                   node in one bank, also with a
+                                                   follower in that bank, cycle 6 with
+                                                   four banks (RTL assertion, every
+                                                   run)
+commands in one shard          0.25 per cycle      0.321 (top shard run)                dc7ec34
+commands in one node bank      0.25 per cycle      0.272 (top bank run)                 dc7ec34
+commands at the block input    1 per cycle         1.000 (workload bench run)           dc7ec34
+delete records                 1 per cycle         1.000 (burst bench run)              dc7ec34
+node loop at SS                slack of 0 or more  +23.0 ps, estimate (run 22)          10278f0
 =============================  ==================  ===================================  =======
 
 The bench figures are those of the README's table of targets, run by the
-sign-off command on the RTL at 8 tracker entries with our own SRAM models.
+sign-off command on the RTL at 24 tracker entries with our own SRAM models.
+The timing figure is the shard's worst setup slack at SS in sign-off over
+all its paths, so the node loop has at least that.
 The one-bank run sends every command to the 256 nodes of one bank of one
 shard. The timing figure rests on the typical-only SRAM view.

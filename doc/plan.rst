@@ -997,6 +997,18 @@ turn                                                    a full turn of the coars
                                                         expire on time
 ============  ========================================  =================================================
 
+The top bench's ``tracker`` run ends with a rotation section in every
+shard after a core reset: inserts that each take one entry bring the
+rotation pointer to a known entry, a refresh whose neighbour's clean copy
+sits at the pointer makes the write skip it, a refresh whose four words all
+miss fills four entries with its head word waiting behind a read of its
+bank, and a one-bank refresh followed at once by a delete of a flow with a
+clean copy must give the same record offset in every shard, since the
+specification's identical-shard rule fixes it to the cycle. It catches 29
+of the top's 30 mutants. Survivor 11 releases the distributed reset for one
+cycle some 8 cycles early and then holds it again, and both ports stay
+closed through it, so nothing at the ports changes.
+
 The shard has a bench of its own at its pins (``tb/twe_shard_tb.sv``, run
 by ``tb/run_shard.sh``), which the shard's sign-off runs. It drives requests
 with request credits, ticks and expiry credits as the top's front end and
@@ -1005,35 +1017,35 @@ indices, and asserts the pin rules of the specification in every cycle,
 valid or not: credits and expiry credits, ``init_done`` at its edge, the
 idle credit latency and ``exp_data`` held while ``exp_valid`` is low. Its
 first eleven runs match those above at one shard (``twins`` repeats an
-episode after core resets and compares the pins to the cycle, and
-``tracker`` stresses one- and two-bank lists). A twelfth, ``occupancy``,
-plays the worst case of section `Tracker occupancy`_ at the shard's pins,
-reaching entry 6 with entries 4 and 6 dirty in one bank, and adds a lone
-refresh whose last word must retire ahead of a younger word in entry 5
-within the commit bound. Once its flows have expired, it lets a write stage
-take a clean entry 3 while a later request holds a hit on it, at delays of
-1 to 8 cycles. ``tb/faults_shard.sh`` plants eleven faults in copies of the RTL,
+episode after core resets and compares the pins to the cycle). Its
+``tracker`` run makes a write skip an entry that the read stage holds and
+take one that a request admitted in the same cycle hits. The twelfth,
+``occupancy``, fills the tracker with refreshes of one-bank lists whose
+reads all hit clean copies, reaching 24 entries in use and 22 dirty, wraps
+the rotation in eight rounds with dirty words at entries 22 and 23 older
+than later words of their bank, pops while the tracker is full, and plays
+the ``commit`` sequence in every bank with the follower one or three cycles
+behind. ``tb/faults_shard.sh`` plants eleven faults in copies of the RTL,
 one for each pin check, and each is caught.
 
-Two shard mutants survive these runs, and we found no pin-level test for
-either. An inverted clock on tracker entry 3 moves that entry's node and
-word half a cycle early, so a request that held a hit on it reads its
-bank instead and leaves the read stage up to three cycles later. Every
-record and credit is the same, only shifted, and the specification bounds
-admission without fixing that cycle. A wrong row in the age matrix of
-entries 4 to 6 only swaps the order in which two dirty words of one bank
-retire. A cycle in that order, which would stall the bank, needs three
-dirty words in entries 4 to 6 with entry 5 the youngest. A read waits for
-a bank with dirty words and writes come at least two cycles apart, so
-three words of one bank are dirty at once only after a write stage whose
-four words all wait in that bank. The next write adds only its X word,
-which takes the lowest free entry and never entry 5. The swapped order shows only as a retirement one cycle past
-the commit bound, which the RTL's commit assertion reports in ``occupancy``
-but which no pin sees.
-The run ``commit`` sends a lone one-bank refresh with a follower in its bank
-four cycles behind, which the specification allows, and the shard's commit
-assertion fails on it. It stays out of the sign-off set as a listed miss,
-and the sign-off runs hold such a follower back by six cycles.
+The shard's own bench catches 24 of its 30 mutants, below the bar of 26,
+and 17 of 20 in control logic. Four survivors change only the cycle in
+which a request leaves the read stage or a word retires, which the
+specification leaves free: an inverted clock on tracker entry 3 (8), a
+cascade that reads its head from the bank although the tracker holds it
+(14), a wrong pointer after a write (26), and a miscounted fourth
+candidate that writes one word into two entries (29). Survivor 23 acts
+only on the fourth entry of the fine-head write buffer, which no legal
+sequence fills, since at most two entries are valid at the room check and
+the only operation that reads the fine macro there writes one head.
+Survivor 22 never counts entry 22 free below the pointer, which loses a
+word only at a full tracker with entry 22 among the last four free entries
+and the pointer at 23. At the top, where the identical-shard rule compares
+eight copies to the cycle, the same kinds of fault are caught, which is
+what the top's rotation section does. Three attempts on the shard's bench
+(the directed runs of review row B3, a search over the survivors, and a
+sequence aimed at 22) did not reach the bar, and the miss is listed in
+``signoff/pending``.
 
 Assertions in the RTL check the commit bound on every run, that no request
 reaches a full queue, that no record is sent without a credit, that a command
@@ -1051,17 +1063,25 @@ pipeline cycle by cycle with its banks, the tracker, forwarding and the bucket
 store. Each has seeded faults that ``make model-faults`` must see caught.
 
 ``twe_ops.m`` runs three nodes, two fine slots and one coarse slot with two
-operations in flight and two expiry credits, about 10 million states in two
-minutes. ``twe_pipe.m`` runs the same wheel on two node banks and two bucket
-banks, about 1.8 million states in one minute. Neither found a fault in the
-protocol at these sizes, and each of the ten seeded faults stops its model
-with its own error. The models leave out cascade moves in the pipeline, the
-fine-head macro's port, tracker capacity, record values, queue depth and the
-two-in-three arbitration, and with two banks they can't form the commit
-table's one-bank worst case, which rests on the directed bench refresh and
-the RTL's commit assertion. Larger sizes (four nodes, or three operations in
-the operations model) had passed 25 million states when they were stopped at
-five minutes.
+operations in flight and two expiry credits, about 10 million states in
+under two minutes. ``twe_pipe.m`` follows the cache rules of section
+`Tracker`_: two modelled nodes on fine slots T and T + 1, four node banks,
+five tracker entries with rotation, held entries and the room rule, and the
+rest of the shard's traffic as refreshes whose four words miss, either all
+in bank 0 (which exercises the one-bank priority) or spread over banks 1 to
+3. It reaches 3.9 million states in about 90 s, and every cover is reached,
+among them a skipped neighbour read, a wrap of the pointer, an entry skipped
+because a lookup holds it and the room rule holding a write. Neither model
+found a fault at these sizes, and each of the thirteen seeded faults stops
+its model with its own error. The lone one-bank refresh with a follower
+makes its last write exactly at the bound, and fails it without the
+priority. Five entries is the least at which the room rule can pass a write
+with a held entry; three modelled nodes with the other traffic passed 15
+million states in 400 s and were cut. The models leave out cascade moves in
+the pipeline, the fine-head macro's port, record values, queue depth and the
+two-in-three arbitration, and the pipeline model never holds four dirty
+words in one bank, so the wrap with older words above younger ones comes
+from the shard bench's directed run (``model/murphi/README.rst``).
 
 Writing the models forced these rules, which are part of the specification.
 The RTL has not been compared with them rule by rule:
