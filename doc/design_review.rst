@@ -294,9 +294,11 @@ that holds them. A cover that does not exist yet says so.
      - A write of four words that share one bank sends X to it ahead of the
        next operation's X read (plan, section Tracker). The bench guard that
        held such followers back is gone.
-     - the ``commit`` sequence inside a sign-off run of both benches, which
-       fails on release 1.1's RTL and passes on this one, and the RTL's
-       commit assertion on every run
+     - the ``commit`` sequence inside a sign-off run of both benches (the
+       top's ``tracker`` run and the shard's ``occupancy`` run), each of
+       which fails on release 1.1's RTL and passes on this one, the RTL's
+       commit assertion on every run, and the Murphi pipeline model, whose
+       seeded fault without the priority misses the bound
    * - K2
      - If every direct write went ahead of the follower's X read, a follower
        whose X shares a bank with any of the four words would read a cycle
@@ -330,5 +332,12 @@ that holds them. A cover that does not exist yet says so.
        lookup holds it, a clean copy overwritten while it is hit, a full
        tracker held by the room rule), and the watch checks the bounds
        derived in the plan (section Tracker occupancy).
-     - the shard's mutants and coverage at 24 entries
+     - the top's ``tracker`` run (23 in use and 22 dirty in every shard,
+       and a rotation section; top mutants 29 of 30, control 20 of 20) and
+       the shard's ``occupancy`` run (24 in use, 22 dirty), coverage 100%
+       at both levels, and the watch's bounds in our own runs. The shard's
+       mutants stay at 24 of 30, below the bar, since its survivors change
+       only timing that the specification leaves free or need a state that
+       no legal sequence reaches (plan, section Verification; open in
+       ``signoff/pending``)
 
