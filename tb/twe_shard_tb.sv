@@ -1998,6 +1998,80 @@ module twe_shard_tb;
     foreach (all[i]) reserved[all[i]] = 1'b0;
   endtask
 
+
+  // Entry 22 as the last free entry in rotation, taken by a word that cannot
+  // go to its bank. From a core reset, x (bank B + 1, between p and n) and
+  // h (bank B + 1, alone on its list) are inserted and pushed out by the
+  // fillers, and the flows of pattern 1 are inserted from entry 23 on, so
+  // the rotation stands at 23. The first LAST_MOVES moves of the pattern
+  // pile dirty words up in bank B. W then refreshes x onto the list of h,
+  // four missing words in the other banks, and waits for room. The refresh
+  // behind it holds flow LAST_HOLD, whose word is the oldest dirty one when
+  // 20 are left, so W's room check sees exactly four free entries, with
+  // entry 22 last. x goes to its bank, and h's word waits in entry 22.
+  // Deleting h later unlinks it by that word, which leaves x on no list if
+  // the word was lost.
+  localparam int LAST_PATTERN = 1;
+  localparam int LAST_MOVES = 25;
+  localparam int LAST_HOLD = 10;
+
+  task automatic last_entry(input int bank);
+    int flows[FULL_FLOWS];
+    int p;
+    int x;
+    int n;
+    int h;
+    int all[$];
+    step_t steps[$];
+    step_t step;
+    core_reset(2, 1'b0);
+    stop_ticks();
+    p = take_index((bank + 2) % 4);
+    x = take_index((bank + 1) % 4);
+    n = take_index((bank + 3) % 4);
+    h = take_index((bank + 1) % 4);
+
+    // Lists [p, x, n] and [h] in entries 0 to 3, fillers in 4 to 22
+    send_alone(make_request(REQ_INSERT, n, 40, random_record()));
+    send_alone(make_request(REQ_INSERT, x, 40, random_record()));
+    send_alone(make_request(REQ_INSERT, p, 40, random_record()));
+    send_alone(make_request(REQ_INSERT, h, 45, random_record()));
+    fill(19);
+    for (int k = 0; k < FULL_FLOWS; k++) begin
+      flows[k] = take_index(bank);
+      send_alone(make_request(REQ_INSERT, flows[k], FULL_SLOT + FULL_LIST[LAST_PATTERN][k], random_record()));
+    end
+    settle();
+
+    // Moves, W and the holding refresh, back to back
+    for (int m = 0; m < LAST_MOVES; m++) begin
+      step.offset = m;
+      step.request = make_request(REQ_REFRESH, flows[FULL_X[LAST_PATTERN][m]],
+                                  FULL_SLOT + FULL_TO[LAST_PATTERN][m], '0);
+      steps.push_back(step);
+    end
+    step.offset = LAST_MOVES;
+    step.request = make_request(REQ_REFRESH, x, 45, '0);
+    steps.push_back(step);
+    step.offset = LAST_MOVES + 1;
+    step.request = make_request(REQ_REFRESH, flows[LAST_HOLD], FULL_SLOT + 4, '0);
+    steps.push_back(step);
+    play(steps);
+    settle();
+
+    // The fillers' deletes push every copy out, so h's delete reads its bank
+    delete_fillers();
+    send(make_request(REQ_DELETE, h, 1, '0));
+    settle();
+    give_ticks(80, 3);
+    settle();
+    all = '{p, x, n};
+    foreach (flows[k]) all.push_back(flows[k]);
+    expect_expired(all, "last entry");
+    release_all();
+    $display("NOTE last entry done at cycle %0d", cycle);
+  endtask
+
   task automatic run_occupancy();
     watchdog_cycles = 100000;
     start_up(0, 0);
@@ -2011,6 +2085,7 @@ module twe_shard_tb;
     end
 
     stop_ticks();
+    last_entry(0);
     for (int round = 0; round < 8; round++) wrap_pair(3 * (round % 2), 19 + round / 2);
     $display("NOTE wrap pairs done at cycle %0d", cycle);
     commit_rounds();
