@@ -1038,9 +1038,13 @@ candidate that writes one word into two entries (29). Survivor 23 acts
 only on the fourth entry of the fine-head write buffer, which no legal
 sequence fills, since at most two entries are valid at the room check and
 the only operation that reads the fine macro there writes one head.
-Survivor 22 never counts entry 22 free below the pointer, which loses a
-word only at a full tracker with entry 22 among the last four free entries
-and the pointer at 23. At the top, where the identical-shard rule compares
+Survivor 22 sits in the prefix count where entry 22 below the pointer
+enters, and its only effect reaches the count of entry 23 below the
+pointer, which needs a pointer above 23 and never arises. The
+``occupancy`` run still plays the state that such a fault would need, a
+write with exactly four free entries whose word cannot go to its bank and
+takes entry 22 at pointer 23, and a fault that never offers entry 22 there
+fails it on records. At the top, where the identical-shard rule compares
 eight copies to the cycle, the same kinds of fault are caught, which is
 what the top's rotation section does. Three attempts on the shard's bench
 (the directed runs of review row B3, a search over the survivors, and a
