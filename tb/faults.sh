@@ -14,7 +14,9 @@ coarse_room@rtl/shard/twe_wheel_heads.sv@room = (fine_free >= 2) & (coarse_free 
 retire_age@rtl/shard/twe_hazard_tracker.sv@retire_pick\[b\]\[i\] = candidate\[i\] & ~younger;@retire_pick[b][i] = candidate[i] \& (~younger | (i == 4));@tracker
 wrap_age@rtl/shard/twe_hazard_tracker.sv@older\[i\]\[j\] = ~older_below\[j\]\[i\];@older[i][j] = 0;@tracker
 shard_entries@rtl/top/haar_twe.sv@  twe_shard u_shard_5 (@  twe_shard #(.TRACKER_ENTRIES(20)) u_shard_5 (@tracker
-prev_hit_taken@rtl/shard/twe_hazard_tracker.sv@taken = taken | write_hit\[w\];@taken = taken | ({ENTRIES{w != 1}} \& write_hit[w]);@tracker'
+prev_hit_taken@rtl/shard/twe_hazard_tracker.sv@taken = taken | write_hit\[w\];@taken = taken | ({ENTRIES{w != 1}} \& write_hit[w]);@tracker
+fourth_candidate@rtl/shard/twe_hazard_tracker.sv@usable\[k\] = (|candidate\[k\]) & ~(|(candidate\[k\] & taken));@usable[k] = (|candidate[k]) \& ~(|(candidate[k] \& taken)) \& (k != 3);@tracker
+head_capture@rtl/shard/twe_link_pipe.sv@end else if (arrive_head) begin@end else if (1'"'"'b1) begin@tracker'
 
 failed=0
 echo "$faults" | while IFS='@' read -r name file text replacement run; do

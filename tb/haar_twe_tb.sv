@@ -985,15 +985,15 @@ module haar_twe_tb;
     wait_cycles(24);
   endtask
 
-  // A one-bank refresh with a follower in its bank. A moves x_a from between
-  // p_a and n_a onto the list of h_a, all in bank 0. B moves x_b (bank 0)
-  // from between p_b and n_b (banks 1 and 2) onto the list of q (bank 3).
-  // B's read of x_b wants bank 0 in A's write cycle, so x_a goes to the
-  // bank ahead of it, and A's other three words retire one a cycle after
-  // it. A reaches an empty queue and an empty pipe, so the shard's commit
-  // assertion watches it. The lists are built one insert at a time, so
-  // that the later inserts overwrite the tracker's copies of q and x_b. q
-  // heads [q, second, third], which it hands back.
+  // A one-bank refresh with a follower right behind. A moves x_a from
+  // between p_a and n_a onto the list of h_a, all in bank 0. B moves x_b
+  // (bank 0) from between p_b and n_b (banks 1 and 2) onto the list of q
+  // (bank 3). The inserts that built the lists leave copies of all ten
+  // nodes in the tracker, so A and B read nothing from the banks: x_a goes
+  // to bank 0, and A's other three words retire one a cycle while B writes.
+  // one_bank_commits, which rotates the copies out first, plays the commit
+  // bound with B's read in A's bank. q heads [q, second, third], which it
+  // hands back.
   task automatic seven_entries(input int shard, input int slot, output logic [12:0] q,
                                output logic [12:0] second, output logic [12:0] third);
     logic [12:0] p_a;
@@ -1276,6 +1276,69 @@ module haar_twe_tb;
     end
   endtask
 
+  // Banks 1 to 3 in turn, so that an insert onto the list of the one before
+  // writes its two words to two banks
+  function automatic int filler_bank(input int number);
+    return 1 + number % 3;
+  endfunction
+
+  // 24 missing words in every shard. Each round sends one insert to every
+  // shard, so a shard gets one about every eight cycles and finds its banks
+  // free. Each insert's fresh node misses and takes the next entry in
+  // rotation, while its list head, the node of the insert before, is found
+  // in the tracker, so every earlier copy leaves the tracker.
+  task automatic evict_trackers(input int slot);
+    for (int round = 0; round < 24; round++) begin
+      for (int shard = 0; shard < SHARDS; shard++)
+        send(make_command(OP_INSERT, fresh_handle(shard, filler_bank(round)), slot, random_record()));
+    end
+    flush();
+    wait_cycles(24);
+  endtask
+
+  // The commit bound with a follower right behind, in every shard. A moves
+  // x_a from between p_a and n_a onto the list of h_a, all in bank 0, and B
+  // moves x_b (bank 0) from between p_b and n_b (banks 1 and 2) onto the list
+  // of q (bank 3). Once the lists stand, the trackers are rotated clear, so
+  // that A reads its four nodes from bank 0 (X at 4 cycles after acceptance,
+  // P, N and H at 5 to 7) and B's read of x_b wants bank 0 in A's write
+  // cycle (8). A is a lone refresh: it finds its shard's queue, pipe and
+  // tracker empty, so the shard's commit assertion watches it, and the
+  // specification bounds it with B sent in the next cycle. Since A's four
+  // words share one bank, x_a must go to the bank ahead of B's read and the
+  // other three retire in cycles 9 to 11. If all four wait, the last retires
+  // in cycle 12.
+  task automatic one_bank_commits(input int slot);
+    logic [12:0] nodes[SHARDS][8];
+    int          banks[8];
+    int          slots[8];
+    longint      start;
+    banks = '{3, 2, 0, 1, 0, 0, 0, 0};
+    slots = '{0, 1, 1, 1, 2, 2, 2, 3};
+
+    // [q], [p_b, x_b, n_b], [p_a, x_a, n_a] and [h_a], one insert a round:
+    // q, n_b, x_b, p_b, n_a, x_a, p_a, h_a
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      foreach (banks[k]) nodes[shard][k] = fresh_handle(shard, banks[k]);
+    end
+    foreach (banks[k]) begin
+      for (int shard = 0; shard < SHARDS; shard++)
+        send(make_command(OP_INSERT, nodes[shard][k], slot + slots[k], random_record()));
+    end
+    flush();
+    wait_cycles(24);
+    evict_trackers(slot + 4);
+
+    // A and B back to back, 48 cycles apart from shard to shard
+    start = cycle + 4;
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      schedule_command(start + 48 * shard, make_command(OP_REFRESH, nodes[shard][5], slot + 3, '0));
+      schedule_command(start + 48 * shard + 1, make_command(OP_REFRESH, nodes[shard][2], slot, '0));
+    end
+    flush();
+    wait_cycles(48);
+  endtask
+
   // Tracker and head buffer corner cases in every shard. The reset divider
   // gives no tick for a millisecond, so T and p stay 0 and every timeout t
   // places its flow on fine slot t (below 256) or coarse slot t / 256, until
@@ -1305,6 +1368,8 @@ module haar_twe_tb;
       end
     end
     flush();
+
+    one_bank_commits(120);
 
     // Fine slots 21 to 26 first, coarse slots 1 to 6 last, once the spills
     // have deleted their flows from coarse slots 1 to 4
@@ -1416,13 +1481,12 @@ module haar_twe_tb;
     flush();
   endtask
 
-  // The commit sequence alone, in shard 0
+  // The commit pairs alone
   task automatic run_commit();
-    logic [12:0] flows[3];
     watchdog_cycles = 20000;
     start_up(DIVIDER_AT_RESET);
     ready_mode = 0;
-    seven_entries(0, 100, flows[0], flows[1], flows[2]);
+    one_bank_commits(120);
     configure(REG_DIVIDER, 0);
     foreach (reserved[h]) reserved[h] = 1'b0;
     timeout_max = 256;

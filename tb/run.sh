@@ -1,6 +1,6 @@
 #!/bin/sh
 # Build the testbench in Verilator as sign-off does, run every run and print its verdict
-#   tb/run.sh [RUN ...]     default: the sign-off runs, then the long turn run
+#   tb/run.sh [RUN ...]     default: the sign-off runs, then commit and the long turn run
 # PERIOD_NS and SEED may be set, BUILD names the build folder, RTL a copy of rtl/ to build from and
 # VERILATOR_FLAGS adds options to the build
 set -u
@@ -11,8 +11,9 @@ rtl=${RTL:-rtl}
 out=$build/verilator
 period=${PERIOD_NS:-1.111}
 seed=${SEED:-1}
-# turn waits a full coarse-wheel turn (16,700 ticks), too long for the sign-off set
-runs=${*:-"workload shard burst backpressure resets hazards wheel config bank tracker twins turn"}
+# commit repeats the tracker run's commit pairs alone, and turn waits a full coarse-wheel turn (16,700
+# ticks), too long for the sign-off set
+runs=${*:-"workload shard burst backpressure resets hazards wheel config bank tracker twins commit turn"}
 mkdir -p "$out"
 
 # Kit cells in the RTL get a functional model at run time, as sign-off supplies its own
@@ -64,7 +65,7 @@ for run in $runs; do
   figures=$(grep '^FIGURE' "$out/$run.log" | grep -v '_ns ' | cut -d' ' -f2- | tr '\n' ' ')
   printf '%-13s %s %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$figures"
   if [ $verdict = FAIL ]; then
-    grep -m 5 '^ERROR' "$out/$run.log" | sed 's/^/    /'
+    grep -m 5 -E '^ERROR|%Error' "$out/$run.log" | sed 's/^/    /'
   fi
 done
 printf 'total %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
