@@ -38,6 +38,10 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 22   twe_shard  10278f0       routed      +23.0     0         +10.0      6 edges   0      15,566      r20_layout_2_0.rst
 22   haar_twe   10278f0       routed      -35.4     -503.3    +9.0       18 edges  0      136,100     r20_layout_2_0.rst
 23   haar_twe   796b31c       routed      +24.1     0         +9.0       18 edges  0      136,100     r20_layout_2_0.rst
+24   twe_shard  796b31c       routed      +23.0     0         +10.0      6 edges   0      15,566      r21_release_2_0.rst
+24   haar_twe   e59eb7e       routed      +27.7     0         +8.8       18 edges  0      136,100     r21_release_2_0.rst
+25   twe_shard  c8ec089       routed      +23.0     0         +10.0      6 edges   0      15,566      r21_release_2_0.rst
+25   haar_twe   c8ec089       routed      +27.7     0         +8.8       18 edges  0      136,100     r21_release_2_0.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 The area is the die area. Overflow is that of global route (a trial one
@@ -49,7 +53,9 @@ Runs 11 to 18 give the sign-off slack check where it was run (runs 11, 16,
 17 and 18) and the flow's final report otherwise. Runs 21 to 23 give the
 flow's final report for the shard of run 21, the shard's sign-off slack for
 run 22, and flat timing for the top; the area of runs 19 and 20 is that of
-the outline their netlist gives. Run 17 is ``make signoff``
+the outline their netlist gives. Runs 24 and 25 give the sign-off slack check: run 24
+is the sign-off command on the layouts of runs 22 and 23 in the working
+tree, and run 25 is ``make signoff`` on a clean checkout, which rebuilt them. Run 17 is ``make signoff``
 on a clean checkout on a fresh machine. Run 16 is ``make signoff`` on a
 clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the clean-checkout sign-off of run 9
 (record ``r10_clean_signoff.rst``).
