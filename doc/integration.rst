@@ -190,8 +190,8 @@ the top, since the drops of the two levels add.
 =====  ===================================  ======================================  ==================  ==================
 level  supply pins                          fed from                                drop, VDD           drop, VSS
 =====  ===================================  ======================================  ==================  ==================
-shard  16 M6 straps of VDD and 16 of VSS,   the top's M7 straps, every 2.7 um for   0.51% (3.57 mV)     0.51% (3.60 mV)
-       0.288 um wide at a 5.4 um pitch      each supply, 832 points a supply
+shard  16 M6 straps of VDD and 16 of VSS,   the top's M7 straps, every 2.7 um for   0.37% (2.61 mV)     0.47% (3.31 mV)
+       0.288 um wide at a 5.4 um pitch      each supply, 990 points a supply
        for each supply, across the core
 top    134 M9 straps of VDD and 134 of      the parent's bumps: 16 um pads 43.2 um  1.81% (12.7 mV)     1.78% (12.4 mV)
        VSS, 1.6 um wide at a 5.4 um pitch   apart for each supply in four rows, 68
@@ -199,12 +199,13 @@ top    134 M9 straps of VDD and 134 of      the parent's bumps: 16 um pads 43.2 
 =====  ===================================  ======================================  ==================  ==================
 
 Both figures come from the sign-off command's static drop check on the
-routed layouts of release 2.0 (run 24): the shard fed at the points where the
-top's M7 straps land on its M6 pins, and the top with every shard's power
+routed layouts of release 2.0: the shard fed at the points where the top's
+M7 straps land on its M6 pins (990 a supply, written by ``make
+shard-sources`` from the top of run 23), and the top with every shard's power
 (49.0 mW each, 396.1 mW in all). The macro power is the specification's
 estimate (2.5 mW a 256x64, 1.6 a 256x34, 1.5 a 256x32, 0.6 a 64x21), so both
 drops are estimates. The percentages are the check's own, taken of 0.7 V.
-Added, the two levels drop 16.3 mV on VDD and 16.0 mV on VSS, 2.6% and 2.5%
+Added, the two levels drop 15.3 mV on VDD and 15.7 mV on VSS, 2.4% and 2.5%
 of 0.63 V. The top's VDD drop alone is 2.0% of 0.63 V, at its 2% share.
 
 Shards in the top

@@ -899,7 +899,7 @@ reads the drops as a share of the typical corner's 0.7 V:
 =====  =======  =======  ===================================================
 level  VDD      VSS      where
 =====  =======  =======  ===================================================
-shard  0.51%    0.51%    beside the port registers at the north edge (run 24)
+shard  0.37%    0.47%    at the coarse- and fine-head macros (release run on 25d0d79)
 top    1.81%    1.78%    at the shards' pins, with each shard's 49.0 mW (run 24)
 =====  =======  =======  ===================================================
 
