@@ -163,8 +163,10 @@ sit behind an 8:1 select. Nothing was added to reach a size.
 
 The fakeram inputs have 50 ps of hold at every corner, which the register
 that drives them does not meet alone at FF, so the flow repairs hold at both
-corners and the macro inputs take hold buffers. Placed cell counts of both
-levels are in the README's targets table.
+corners and the macro inputs take hold buffers. Placed, the shard has 23,570
+cells and the top's own logic 16,078 (taps, filler and decap cells left out,
+runs 22 and 23), so the block comes to 8 x 23,570 + 16,078 = 204,638 placed
+cells, against the requirements' headline of about 190,000.
 
 Tracker
 ~~~~~~~
