@@ -305,9 +305,10 @@ that holds them. A cover that does not exist yet says so.
        later, about 0.3 cycles an operation.
      - serious
      - The priority applies only to the one-bank write of K1.
-     - the shard and one-bank rates before and after
-       (``runs/r19_tracker_cache.rst``: one-bank run 0.2617 at release 1.1,
-       0.2720 at 24 entries)
+     - the shard and one-bank rates before and after: the top's one-bank
+       run gave 0.2575 at release 1.1 (``runs/signoff.csv``) and 0.2720 at
+       24 entries, its shard run 0.319 and 0.321, and the shard bench's
+       one-bank run 0.250 and 0.275 (``runs/r19_tracker_cache.rst``)
    * - O1
      - The 24-entry shard needs about 15,200 um2 at 54% and the top about
        133,000 um2, above the outlines frozen for release 1.1 (12,697.5
