@@ -75,6 +75,84 @@ mutants            24 of 30, 17/20   29 of 30, 20/20
 coverage           100% / 100%       100% / 100%
 =================  ================  ================
 
+Report excerpts
+---------------
+
+Check lines of the release runs (run 26), notes left out:
+
+.. code-block:: text
+
+   twe_shard  N/A   frozen       the configuration freezes nothing
+   twe_shard  N/A   rebuilt      no [[rebuilt]] view is listed
+   twe_shard  PASS  lock         2 of 2 items passed, 0 s
+   twe_shard  N/A   antenna      the kit has no antenna rules
+   twe_shard  PASS  placement    4 of 4 items passed, 13 s
+   twe_shard  PASS  grid         7 of 7 items passed, 18 s
+   twe_shard  PASS  size         2 of 2 items passed, 26 s
+   twe_shard  PASS  structure    6 of 6 items passed, 28 s
+   twe_shard  PASS  design       14 of 14 items passed, 52 s
+   twe_shard  PASS  lvs          7 of 7 items passed, 85 s
+   twe_shard  PASS  equiv        6 of 6 items passed, 114 s
+   twe_shard  PASS  crossings    2 of 2 items passed, 174 s
+   twe_shard  PASS  routing      6 of 6 items passed, 207 s
+   twe_shard  PASS  parasitics   3 of 3 items passed, 294 s
+   twe_shard  PASS  electrical   13 of 13 items passed, 295 s
+   twe_shard  PASS  slack        36 of 36 items passed, 295 s
+   twe_shard  PASS  corners      11 of 11 items passed, 295 s
+   twe_shard  PASS  rtl          6 of 6 items passed, 301 s
+   twe_shard  PASS  coverage     3 of 3 items passed, 348 s
+   twe_shard  PASS  bench        15 of 15 items passed, 419 s
+   twe_shard  PASS  macros       19 of 19 items passed, 494 s
+   twe_shard  PASS  exceptions   3 of 3 items passed, 508 s
+   twe_shard  PASS  constrained  19 of 19 items passed, 508 s
+   twe_shard  PASS  clocks       10 of 10 items passed, 508 s
+   twe_shard  PASS  sdc          20 of 20 items passed, 508 s
+   twe_shard  PASS  gatesim      24 of 24 items passed, 582 s
+   twe_shard  PASS  drc          3 of 3 items passed, 622 s
+   twe_shard  PASS  power        3 of 3 items passed, 622 s
+   twe_shard  PASS  ir           2 of 2 items passed, 724 s
+   twe_shard  FAIL  mutants      1 of 2 items passed, 794 s
+   twe_shard  N/A   levels       no macro is a hardened block with a gds and no netlist
+   twe_shard  PASS  goals        1 of 1 items passed, 0 s
+   twe_shard  N/A   faults       no [[fault]] is listed for this run
+   twe_shard  FAIL  record       11 of 20 items passed, 0 s
+   twe_shard          fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent, 1 set aside); see build/signoff/twe_s
+
+   haar_twe   PASS  lock         2 of 2 items passed, 0 s
+   haar_twe   N/A   rebuilt      no [[rebuilt]] view is listed
+   haar_twe   N/A   frozen       the configuration freezes nothing
+   haar_twe   N/A   antenna      the kit has no antenna rules
+   haar_twe   PASS  placement    4 of 4 items passed, 12 s
+   haar_twe   PASS  size         2 of 2 items passed, 26 s
+   haar_twe   PASS  structure    6 of 6 items passed, 27 s
+   haar_twe   PASS  design       14 of 14 items passed, 37 s
+   haar_twe   PASS  equiv        6 of 6 items passed, 43 s
+   haar_twe   PASS  crossings    6 of 6 items passed, 81 s
+   haar_twe   PASS  parasitics   3 of 3 items passed, 84 s
+   haar_twe   PASS  electrical   13 of 13 items passed, 84 s
+   haar_twe   PASS  slack        36 of 36 items passed, 84 s
+   haar_twe   PASS  corners      11 of 11 items passed, 84 s
+   haar_twe   PASS  grid         7 of 7 items passed, 123 s
+   haar_twe   PASS  rtl          6 of 6 items passed, 133 s
+   haar_twe   PASS  constrained  19 of 19 items passed, 223 s
+   haar_twe   PASS  clocks       16 of 16 items passed, 223 s
+   haar_twe   PASS  exceptions   3 of 3 items passed, 223 s
+   haar_twe   PASS  sdc          21 of 21 items passed, 224 s
+   haar_twe   PASS  macros       7 of 7 items passed, 236 s
+   haar_twe   PASS  power        4 of 4 items passed, 250 s
+   haar_twe   PASS  routing      6 of 6 items passed, 276 s
+   haar_twe   PASS  coverage     3 of 3 items passed, 286 s
+   haar_twe   PASS  bench        15 of 15 items passed, 288 s
+   haar_twe   PASS  lvs          7 of 7 items passed, 421 s
+   haar_twe   PASS  ir           2 of 2 items passed, 443 s
+   haar_twe   PASS  gatesim      22 of 22 items passed, 555 s
+   haar_twe   PASS  mutants      2 of 2 items passed, 1557 s
+   haar_twe   PASS  drc          3 of 3 items passed, 2194 s
+   haar_twe   FAIL  levels       0 of 1 items passed, 0 s
+   haar_twe   PASS  goals        4 of 4 items passed, 0 s
+   haar_twe   N/A   faults       no [[fault]] is listed for this run
+   haar_twe   FAIL  record       15 of 21 items passed, 0 s
+
 Not done: recording the figures in ``runs/signoff.csv``, which waits for a
 level to pass, and a cause for the shard survivors that a pin-level test
 could act on.
