@@ -53,3 +53,7 @@ min = 0.25
 [[goal]]
 figure = "bench_deletes_per_cycle"         # every shard expiring, del_ready held high
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"                    # outline held at the RTL freeze of release 2.0, 743.472 x 183.060 um
+max = 136100.0

@@ -98,8 +98,3 @@ reason = "delete port registers on an early branch from the trunk node under the
 name = ["u_reset_ctrl.u_core_sync.stage_1*", "u_reset_ctrl.closed_n*"]
 reason = "the registers that rst_n reaches, past the synchronizer in shift mode, sit on an early tap of their own, so that rst_n's hold in shift mode, counted from the mean arrival, holds without delay on the reset pin's bounded path"
 
-
-# Outline held at the RTL freeze of release 2.0, 743.472 x 183.060 um
-[[goal]]
-figure = "die_area_um2"
-max = 136100.0

@@ -27,3 +27,11 @@ macro_mw.fakeram7_64x21 = 0.6
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "bench_shard_commands_per_cycle"  # shard's own workload run at its pins, expiry running
+min = 0.25
+
+[[goal]]
+figure = "die_area_um2"                    # outline held at the RTL freeze of release 2.0, 181.872 x 85.590 um
+max = 15566.5

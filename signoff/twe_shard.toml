@@ -65,8 +65,3 @@ output_pct = [0, 0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-
-# Outline held at the RTL freeze of release 2.0, 181.872 x 85.590 um
-[[goal]]
-figure = "die_area_um2"
-max = 15566.5
