@@ -92,6 +92,47 @@ shard-sources-check:
 	diff -q $(SHARD_SOURCES) build/signoff/twe_shard.sources.toml || \
 	  { echo "shard-sources-check: FAIL $(SHARD_SOURCES) is not the top's; run make shard-sources"; exit 1; }
 
+# Committed generated documents against those that today's build writes: the
+# pin orders of both routed levels, the shard's feed points and the top's bump
+# table. DOCUMENTS names the folder of the committed pin orders, so that the
+# fault below can hand the check a stale copy.
+DOCUMENTS ?= doc
+PIN_ORDERS := twe_shard haar_twe
+
+.PHONY: documents-check documents-check-fault
+documents-check:
+	@status=0; \
+	for level in $(PIN_ORDERS); do \
+	  committed=$(DOCUMENTS)/pin_order_$$level.rst; built=build/views/$$level/pin_order_$$level.rst; \
+	  if [ ! -s $$built ]; then \
+	    echo "documents-check: FAIL $$built was not built"; status=1; \
+	  elif [ ! -f $$committed ]; then \
+	    echo "documents-check: FAIL no $$committed"; status=1; \
+	  elif ! cmp -s $$committed $$built; then \
+	    echo "documents-check: FAIL $$committed is not the one built from today's layout; run make -f flow/$$level/Makefile pin-order-doc"; \
+	    diff $$committed $$built | head -6 | sed 's/^/    /'; status=1; \
+	  else \
+	    echo "documents-check: PASS $$committed"; \
+	  fi; \
+	done; \
+	$(MAKE) --no-print-directory shard-sources-check && echo "documents-check: PASS $(SHARD_SOURCES)" || status=1; \
+	$(MAKE) --no-print-directory -f flow/haar_twe/Makefile power-sources-check && echo "documents-check: PASS signoff/haar_twe.sources.toml" || status=1; \
+	exit $$status
+
+# A pin order whose first pin sits 0.048 um off today's place must fail the check
+documents-check-fault:
+	rm -rf build/documents_fault && mkdir -p build/documents_fault
+	cp doc/pin_order_*.rst build/documents_fault/
+	sed -i -e '0,/^rst_n  *north  *M5  *2\.700 /s/2\.700 /2.652 /' build/documents_fault/pin_order_twe_shard.rst
+	! cmp -s doc/pin_order_twe_shard.rst build/documents_fault/pin_order_twe_shard.rst
+	@if $(MAKE) --no-print-directory documents-check DOCUMENTS=build/documents_fault > build/documents_fault/check.log 2>&1; then \
+	  echo "documents-check-fault: MISSED, a stale pin order passed"; exit 1; \
+	elif grep -q "FAIL build/documents_fault/pin_order_twe_shard.rst is not the one built" build/documents_fault/check.log; then \
+	  echo "documents-check-fault: caught the stale pin order"; grep "^documents-check: FAIL" build/documents_fault/check.log | sed 's/^/    /'; \
+	else \
+	  echo "documents-check-fault: the check failed for another reason"; cat build/documents_fault/check.log; exit 1; \
+	fi
+
 # Sign-off of both levels from what make builds: the layouts and views, the
 # sign-off command on the shard and then on the top, and our own checks.
 # Every step runs whatever the others gave, and the target fails if any did.
@@ -100,7 +141,7 @@ SIGNOFF_THREADS ?= 8
 signoff:
 	@status=0; \
 	$(MAKE) views || status=1; \
-	$(MAKE) shard-sources-check || status=1; \
+	$(MAKE) documents-check || status=1; \
 	$(SIGNOFF) run signoff/twe_shard.toml -j $(SIGNOFF_THREADS) --out build/signoff/twe_shard || status=1; \
 	$(SIGNOFF) run signoff/haar_twe.toml -j $(SIGNOFF_THREADS) --out build/signoff/haar_twe || status=1; \
 	$(MAKE) signoff-scripts || status=1; \
