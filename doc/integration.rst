@@ -10,7 +10,13 @@ specified in the Haar-TWE interface, and every pin's edge, layer, position,
 budget and clock latency is listed in the generated pin orders (``haar_twe``
 pin order and ``twe_shard`` pin order). Both levels are routed and streamed
 to GDS, but the block is not signed off (Haar-TWE README, section Status).
-Figures below name their run in the table of runs.
+
+Everything here comes from the layouts of release 2.0: the shard routed in
+run 22 (commit 10278f0) and the top routed in run 23 (commit 796b31c). Runs
+24, 25 and 26 timed or rebuilt these layouts without a change, and most
+figures below are those of run 25, ``make signoff`` on a clean checkout of
+c8ec089, which ran the sign-off command on both levels, our own checks, flat
+timing and ``make views``. Runs are numbered as in the table of runs.
 
 Ports
 -----
@@ -39,11 +45,12 @@ port           dir  width  edge   layer  use
 =============  ===  =====  =====  =====  ===================================================
 
 The west pins stand within the spine's height at the west end (y from
-73.020 to 82.524 um), at a 0.144 um step with ``clk`` between ``cmd_valid``
+86.796 to 96.300 um), at a 0.144 um step with ``clk`` between ``cmd_valid``
 and ``cmd_ready``. The north and south pins stand centred on the middle
-channel between shard columns 1 and 2 (x near 361.6 um), at a 0.192 um step.
-The east edge has no pins. Signals inside the block use M2 to M7, and M7 is
-the only signal layer over the shards.
+channel between shard columns 1 and 2 (x near 371.7 um), at a 0.192 um
+step, the north row from 367.020 to 376.428 um and the south row from
+369.420 to 374.028 um. The east edge has no pins. Signals inside the block
+use M2 to M7, and M7 is the only signal layer over the shards.
 
 Clocks
 ------
@@ -62,72 +69,127 @@ and hold uncertainty 8 ps, with 5% OCV on cells and nets.
 Port budgets and clock latency
 ------------------------------
 
-In functional mode the command and delete budgets count from the ``clk``
-pin, with the clock's latency inside the block included, since that is the
-edge the chip sees. The inside share is the 1,111 ps period less the outside
-delay and 35 ps of setup uncertainty. For an output the latency to its
-register comes out of that share, and for an input it is added to it. The
-port registers therefore hang on early taps of the top's clock trunk, the
-command port's at the root beside the ``clk`` pin and the delete port's at
-the trunk node under the north middle channel. The latencies come from our
-own clock figures and the slacks from the sign-off command's slack check,
-both on the routed top of run 8 with extracted parasitics, on release 1.1's
-outline. They were not measured again for release 2.0, whose routed top
-(run 23) meets every port budget in the sign-off slack check with at least
-27.7 ps of setup at SS and 8.8 ps of hold at FF over all its paths.
+The command and delete budgets count from the ``clk`` pin in both modes,
+with the clock's latency inside the block included, since that is the edge
+the chip sees. In functional mode the inside share is the 1,111 ps period
+less the outside delay and 35 ps of setup uncertainty. For an output the
+latency to its register comes out of that share, and for an input it is
+added to it. The port registers therefore hang on early taps of the top's
+clock trunk, the command port's at the root beside the ``clk`` pin and the
+delete port's at the trunk node under the north middle channel. In scan
+shift the same ports get half the 100 MHz cycle outside, still counted from
+the pin. The minimum outside delay is 0 on every port.
 
-=============================  ========  ========  =================  ============  ==========
-port                           outside   inside    latency at the     setup slack   hold slack
-                               (ps)      from the  port registers,    from the pin  at FF (ps)
-                                         pin (ps)  SS / FF (ps)       at SS (ps)
-=============================  ========  ========  =================  ============  ==========
-``cmd_valid``, ``cmd_data``    720 in    356       132.3 to 136.6     +58.9         +34.3
-                                                   / 72.4 to 76.1
-``cmd_ready``                  720 out   356       136.6              +85.6         +114.3
-                                                   / 72.4 to 76.1
-``del_valid``, ``del_data``    500 out   576       277.1 to 279.5     +54.6         +231.9
-                                                   / 177.4 to 180.0
-``del_ready``                  500 in    576       277.1 to 279.5     +48.3         +72.3
-                                                   / 177.4 to 180.0
-=============================  ========  ========  =================  ============  ==========
+=============================  ===  ===========  ==========  ==============  ==============  =========  =========
+port                           dir  outside,     inside      latency at SS   latency at FF   setup at   hold at
+                                    func /       from the    (ps)            (ps)            SS (ps)    FF (ps)
+                                    shift (ps)   pin (ps)
+=============================  ===  ===========  ==========  ==============  ==============  =========  =========
+``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         134.9 to 137.6  73.1 to 77.3    +48.0      +24.9
+``cmd_ready``                  out  720 / 5,000  356         136.7           73.1 to 77.3    +42.5      +125.0
+``del_valid``, ``del_data``    out  500 / 5,000  576         277.5 to 278.4  178.2 to 179.4  +68.9      +235.3
+``del_ready``                  in   500 / 5,000  576         278.3           178.2 to 179.4  +174.9     +45.9
+=============================  ===  ===========  ==========  ==============  ==============  =========  =========
 
-At FF the latency is that of the port's whole register group. The minimum
-outside delay is 0 on every port. For comparison, the top's 2,870 registers
-see the edge 385.1 ps after the pin on average at SS (233.3 at FF), and
-``del_ready`` has the thinnest setup margin of the four.
+The latency is the late arrival of the rising edge at each port's register,
+counted from the ``clk`` pin. At SS it is that of the top's pin order, which
+run 25 wrote from the routed top. At FF it comes from our own clock check
+of run 25, which gives it for each port's whole register group (``cmd_*``
+and ``del_*``). For comparison, the top's 2,870 registers see the edge
+397.4 ps after the pin on average at SS and 238.9 ps at FF in the same
+check.
 
-In scan shift the tester gets half the 100 MHz cycle outside on every data
-port, counted from the mean clock arrival at the registers, as the locked
-limits ask for that mode. ``cmd_ready``'s register launches early for its
-functional budget, so its output can change before that mean arrival, and
-its output hold in shift mode misses by 115.5 ps at SS (98.8 ps at FF). This
-is listed as open in the sign-off configuration.
+The slacks are those of functional mode, each the worst over the port's
+bits. The sign-off command's slack check (run 25) lists the worst path into
+every register and out of every output. For an output that is the port's
+own path, and for an input it is the port's path wherever the input starts
+its register's worst path. These lists give every slack of the table except
+the setup of ``del_ready`` at SS, whose registers have their worst paths
+inside the merge. That figure is our own measurement: OpenROAD's timer on
+run 25's sign-off database and extraction, with the same libraries and
+constraints, reporting the worst path from or to each port, which agrees
+with every other slack of the table. On the sign-off command's own
+extraction the edge reaches the registers a little earlier than the pin
+order shows (``cmd_ready``'s register at 124.8 ps at SS), and the slacks
+are timed with that clock.
 
-Inside each shard every port is registered. The shard's own budgets count
-from the mean clock arrival at its registers, with 65% of the cycle outside
-an input and 35% outside an output. The table gives the late arrival of the
-rising edge at each group's registers, counted from the shard's ``clk`` pin,
-and the sign-off slacks, all on the routed shard of run 6 in functional mode.
+In scan shift these ports keep at least 4,457.9 ps of setup at SS, and
+their hold is the same as in functional mode. Because both modes count
+from the pin (review row L1), ``cmd_ready``'s output hold in shift mode has
++251.8 ps at SS and +125.0 ps at FF, and nothing about it is open.
 
-===========================  ================  ==============  ============  ==========
-shard ports                  register          latency at SS   setup slack   hold slack
-                                               (ps)            at SS (ps)    at FF (ps)
-===========================  ================  ==============  ============  ==========
-``req_valid``, ``req_data``  input register    192.4 to 196.9  +151.9        +16.6
-``tick``, ``rst_n``,         input register    190.2 to 196.3  +172.7        +17.4
-``exp_credit``
-``scan_in``                  first chain flop  191.6 to 201.1  +163.6        +9.1
-``exp_valid``, ``exp_data``  output register   190.2 to 205.4  +361.0        +56.3
-``req_credit``,              output register   191.4 to 193.1  +474.4        +59.0
-``init_done``
-``scan_out``                 last chain flop   190.9 to 199.7  +409.1        +44.2
-===========================  ================  ==============  ============  ==========
+The scan ports and both resets count from the mean clock arrival at the
+registers, through a reference register, as the pin order states. In
+functional mode the resets are bounded to 500 ps from the pin to their
+synchronizers and have no hold check, and the scan ports get a fifth of
+the cycle outside. The slacks below come from the same slack check of run
+25, setup at SS in each mode and hold at FF.
+
+=================  ======  ==============  ============  ==============  ===================  =========
+port               clock   func, max /     shift, max /  latency at SS   setup at SS, func /  hold at
+                           min (ps)        min (ps)      (ps)            shift (ps)           FF (ps)
+=================  ======  ==============  ============  ==============  ===================  =========
+``scan_in[8:0]``   clk     in 222.2 / 0    in 5,000 / 0  78.3 to 396.3   +213.0 / +4,324.2    +10.2
+``scan_out[8:0]``  clk     out 222.2 / 0   out 5,000 /   78.3 to 390.0   +162.9 / +4,274.1    +145.1
+                                           0
+``scan_in[9]``     tb_clk  in 1,280 / 0    in 5,000 / 0  60.7            +4,968.2 / +4,848.2  +17.9
+``scan_out[9]``    tb_clk  out 1,280 / 0   out 5,000 /   60.8            +4,823.4 / +4,703.4  +98.2
+                                           0
+``rst_n``          clk     in 0 / 0        in 5,000 / 0  245.2           +38.8 / +4,112.5     +48.4,
+                                                                                              shift
+``tb_rst_n``       tb_clk  in 0 / 0        in 5,000 / 0  60.7            +342.1 / +4,578.4    +11.8,
+                                                                                              shift
+``scan_en``        clk     held at 0       in 5,000 / 0  none            shift only,          +43.6,
+                                                                         +3,093.9             shift
+``test_mode``      clk     held at 0       held at 1     none
+=================  ======  ==============  ============  ==============  ===================  =========
+
+The latency given for ``scan_in[k]`` and ``scan_out[k]`` (k from 0 to 7)
+is that of shard k's ``clk`` pin, since the chain ends lie inside the
+shards. Our clock checks give no FF latency for these ports.
+
+Inside each shard every port is registered. The shard's budgets count from
+the mean clock arrival at its registers, 210.6 ps after the shard's ``clk``
+pin at SS and 113.8 ps at FF in our own clock check of run 25, and they are
+set port by port from the top's measured share (Haar-TWE plan, section
+Shard port budgets). The budgets and the late arrival at SS come from the
+shard's pin order, the FF latency from the same clock check, by register
+group (``req_*``, ``exp_*``), and the slacks from the shard's own slack
+check of run 25 in functional mode. Each shard input meets one register,
+so that check gives every port's slack.
+
+=================  ===  =================  ==============  ==============  ==============  =========  =========
+shard port         dir  func, max / min    shift, max /    latency at SS   latency at FF   setup at   hold at
+                        (ps)               min (ps)        (ps)            (ps)            SS (ps)    FF (ps)
+=================  ===  =================  ==============  ==============  ==============  =========  =========
+``rst_n``          in   295 / 0            as func         202.0           108.7           +604.0     +21.0
+``tick``           in   270 / 0            as func         209.3           114.5           +618.4     +21.6
+``req_valid``      in   245 / -5           as func         202.0           107.9 to 113.7  +641.1     +21.3
+``req_data``       in   275 / -5           as func         200.2 to 202.9  107.9 to 113.7  +588.3     +15.9
+``exp_credit``     in   245 / -5           as func         201.4           109.0 to 117.0  +647.0     +18.3
+``req_credit``     out  865 / 0            as func         213.7           107.9 to 113.7  +50.2      +53.9
+``exp_valid``      out  520 / -5           as func         212.0           109.0 to 117.0  +390.8     +54.0
+``exp_data``       out  645 / -60          as func         205.0 to 207.5  109.0 to 117.0  +111.5     +39.4
+``init_done``      out  765 / -15          as func         201.0           108.6           +139.3     +50.8
+``scan_in[0]``     in   875 / 0            5,650 / 0       200.2                           +23.0      +26.3
+``scan_in[3:1]``   in   580 / 0            5,040 / 0       207.5 to 212.0                  +280.1     +10.4
+``scan_out[2:0]``  out  580 / 0            5,040 / 0       201.9 to 211.6                  +181.2     +75.4
+``scan_out[3]``    out  840 / -5           5,620 / -5      207.0                           +92.2      +49.2
+``scan_en``        in   held at 0          held at 1
+``test_mode``      in   held at 0          held at 1
+=================  ===  =================  ==============  ==============  ==============  =========  =========
+
+Outputs name the required time before the end of the cycle. The shard's
+worst setup path of all is the chain end ``scan_in[0]`` into the shift
+input of its first flop. In scan shift the chain ports keep at least
+4,137.0 ps of setup (``scan_in[0]``), and every other shard port keeps the
+functional budget within the 10,000 ps cycle. Our clock checks give no FF
+latency for the shard's scan ports.
 
 The top clocks the registers that drive a shard column at that shard's
 ``clk`` pin plus the shard's insertion delay, read from the shard's timing
 model, so that both ends of a crossing see the edge together (Haar-TWE plan,
-section Clocking). In scan shift the shard's ports keep their 65% and 35%
-shares of the 100 MHz cycle.
+section Clocking).
 
 Resets
 ------
@@ -150,8 +212,8 @@ the release, once all eight shards have initialized (Haar-TWE interface,
 section Port closing and initialization). A record that was offered and not
 taken when the reset came is abandoned. Our four-state reset check of the
 RTL found every port known from the third edge and the shard outputs from
-the seventh. With ``test_mode`` high the reset synchronizers are bypassed,
-so both resets act directly.
+the seventh (run 25). With ``test_mode`` high the reset synchronizers are
+bypassed, so both resets act directly.
 
 Scan and test
 -------------
@@ -161,21 +223,23 @@ both are 1 and both clocks run at 100 MHz. With ``scan_en`` and ``test_mode``
 high the SRAM macros are held idle. ``scan_en`` drives flops and clock gates
 on both clocks and is timed against each.
 
-=====  ============================================  ==========  ======  ============
-chain  contents                                      clock       flops   pattern out
-=====  ============================================  ==========  ======  ============
-0-7    chain k runs through shard k's four chains    ``clk``     1,816   not inverted
-       of 454
-8      the top's ``clk`` flops                       ``clk``     2,851   inverted
-9      the top's ``tb_clk`` flops                    ``tb_clk``  5       inverted
-=====  ============================================  ==========  ======  ============
+=====  ==============================================  ==========  ======  ============
+chain  contents                                        clock       flops   pattern out
+=====  ==============================================  ==========  ======  ============
+0-7    chain k runs through shard k's four chains      ``clk``     3,097   inverted
+       (774, 774, 774 and 775 flops)
+8      the top's ``clk`` flops                         ``clk``     2,851   inverted
+9      the top's ``tb_clk`` flops                      ``tb_clk``  5       inverted
+=====  ==============================================  ==========  ======  ============
 
-``scan_in[k]`` enters and ``scan_out[k]`` leaves chain k. The lengths were
-traced pin to pin on the routed top of run 8, and our scan shift simulation
-shifted a pattern through every chain. The reset and timebase synchronizers
-(14 flops in the top) are on no chain. A load of the longest chain takes
-about 29 us at 100 MHz. The tester's budget in shift mode is 5,000 ps in and
-out on every scan port.
+``scan_in[k]`` enters and ``scan_out[k]`` leaves chain k. Inside a shard,
+chains 0 to 2 pass the pattern through unchanged and chain 3 inverts it, so
+each top chain through a shard inverts once. Our scan shift check of run 25
+traced every chain pin to pin in the final netlists of both levels and
+shifted a pattern through each one, with the lengths and inversions above.
+Every flop of the block is on a chain except the reset and timebase
+synchronizers (14 flops in the top). A load of the longest chain takes
+3,097 shift cycles, 30.97 us at 100 MHz.
 
 Power
 -----
@@ -190,23 +254,26 @@ the top, since the drops of the two levels add.
 =====  ===================================  ======================================  ==================  ==================
 level  supply pins                          fed from                                drop, VDD           drop, VSS
 =====  ===================================  ======================================  ==================  ==================
-shard  16 M6 straps of VDD and 16 of VSS,   the top's M7 straps, every 2.7 um for   0.37% (2.61 mV)     0.47% (3.31 mV)
+shard  15 M6 straps of VDD and 15 of VSS,   the top's M7 straps, every 2.7 um for   0.37% (2.61 mV)     0.47% (3.31 mV)
        0.288 um wide at a 5.4 um pitch      each supply, 990 points a supply
        for each supply, across the core
-top    134 M9 straps of VDD and 134 of      the parent's bumps: 16 um pads 43.2 um  1.81% (12.7 mV)     1.78% (12.4 mV)
+top    137 M9 straps of VDD and 138 of      the parent's bumps: 16 um pads 43.2 um  1.81% (12.7 mV)     1.78% (12.4 mV)
        VSS, 1.6 um wide at a 5.4 um pitch   apart for each supply in four rows, 68
        for each supply, across the die      of VDD and 64 of VSS
 =====  ===================================  ======================================  ==================  ==================
 
-Both figures come from the sign-off command's static drop check on the
-routed layouts of release 2.0: the shard fed at the points where the top's
-M7 straps land on its M6 pins (990 a supply, written by ``make
-shard-sources`` from the top of run 23), and the top with every shard's power
-(49.0 mW each, 396.1 mW in all). The macro power is the specification's
-estimate (2.5 mW a 256x64, 1.6 a 256x34, 1.5 a 256x32, 0.6 a 64x21), so both
-drops are estimates. The percentages are the check's own, taken of 0.7 V.
-Added, the two levels drop 15.3 mV on VDD and 15.7 mV on VSS, 2.4% and 2.5%
-of 0.63 V. The top's VDD drop alone is 2.0% of 0.63 V, at its 2% share.
+Both drops come from the sign-off command's static drop check on the routed
+layouts of release 2.0. The shard's is that of its release run (run 26), fed
+at the points where the top's M7 straps land on its M6 pins (990 a supply,
+written by ``make shard-sources`` from the top of run 23). The top's is that
+of run 25, with every shard's power. The power check gives 49.0 mW a shard
+on its own workload run and 396.1 mW for the block, at TT (run 25). The
+macro power is the specification's estimate (2.5 mW a 256x64, 1.6 a 256x34,
+1.5 a 256x32, 0.6 a 64x21), so power and both drops are estimates. The
+percentages are the check's own, taken of 0.7 V. Added, the two levels drop
+15.3 mV on VDD and 15.7 mV on VSS, 2.4% and 2.5% of 0.63 V. Against the
+0.63 V of the SS corner the top's VDD drop alone is 2.02%, a little over
+its 2% share, while the sum stays within 3%.
 
 Shards in the top
 -----------------
@@ -215,26 +282,30 @@ The shards stand flush with the die edges in two rows of four about the
 11.88 um spine, with channels of 2.160, 11.664 and 2.160 um between the
 columns. The north row is mirrored about the x axis (DEF orientation FS), so
 that its pins face south to the spine like those of the south row (N). Each
-shard's ``clk`` pin lies at the middle of its spine edge, and the last column
-gives the late arrival of the edge there, counted from the block's ``clk``
-pin, at SS after the clock tree of run 23 (estimated wires).
+shard's ``clk`` pin lies at the middle of its spine edge, 90.924 um from the
+shard's west side.
 
-===========  =====  =========  ======  ===========  ====================
-instance     row    x (um)     y (um)  orientation  ``clk`` pin at SS
-                                                    (ps)
-===========  =====  =========  ======  ===========  ====================
-u_shard_0    north  0          97.470  FS           80.5
-u_shard_1    north  184.032    97.470  FS           178.2
-u_shard_2    north  377.568    97.470  FS           281.2
-u_shard_3    north  561.600    97.470  FS           370.6
-u_shard_4    south  0          0       N            80.3
-u_shard_5    south  184.032    0       N            177.9
-u_shard_6    south  377.568    0       N            281.1
-u_shard_7    south  561.600    0       N            370.6
-===========  =====  =========  ======  ===========  ====================
+===========  =====  =========  ======  ===========  ================  ==================
+instance     row    x (um)     y (um)  orientation  ``clk`` pin at    shard registers at
+                                                    SS (ps)           SS, mean (ps)
+===========  =====  =========  ======  ===========  ================  ==================
+u_shard_0    north  0          97.470  FS           78.3              262.5
+u_shard_1    north  184.032    97.470  FS           167.9             347.6
+u_shard_2    north  377.568    97.470  FS           271.1             442.9
+u_shard_3    north  561.600    97.470  FS           354.3             515.0
+u_shard_4    south  0          0       N            78.4              262.5
+u_shard_5    south  184.032    0       N            167.3             346.9
+u_shard_6    south  377.568    0       N            271.9             443.8
+u_shard_7    south  561.600    0       N            354.3             515.0
+===========  =====  =========  ======  ===========  ================  ==================
 
-The positions are the placement origins of the top's floorplan (DEF
-``FIXED``), and each shard is 181.872 x 85.590 um.
+The positions are the placement origins in the routed top of run 23 (DEF
+``FIXED``), and each shard is 181.872 x 85.590 um. The clock columns count
+the late arrival of the rising edge from the block's ``clk`` pin on the
+routed top: at each shard's ``clk`` pin from run 25's port report of the
+top views, and on average over the shard's registers and macros from flat
+timing of run 25. At FF our own clock check of run 25 puts the eight ``clk`` pins between
+49.9 and 236.5 ps.
 
 Timing models
 -------------
@@ -248,20 +319,46 @@ of the level's SDC without its ``set_driving_cell`` lines, because a model
 would count the clock port's driver into every arc. The models hold the
 level's own clock tree (source latency 0), in functional mode. Path
 exceptions given with ``-to`` or ``-through`` are left out of a model. In
-the top's constraints these are only the timebase crossing's bound and its
-hold exception, which lie between the block's own registers.
+the top's constraints these are the timebase crossing's bound and its hold
+exception and the functional false path through the chain links, all of
+which lie between the block's own registers.
 
-The top was placed, routed and timed on the shard's models from its
-routed database (run 6), and the chip reads the top's model the same way.
-For flat timing, read each level's netlist and SPEF, the shard's with
-``read_spef -path u_shard_k``. Flat timing of run 8 in functional mode meets
-setup by +21.8 ps at SS and hold by +3.7 ps at FF. It still fails as a check,
-because some paths through the shard ports use more of the cycle on the top's
-side than the shard's 65% and 35% split leaves (``req_credit`` of shard 3 at
--355.4 ps beyond the port, on a path with +125.5 ps of slack), and on
-``cmd_ready``'s hold in shift mode. Every path that runs through an SRAM
-rests on the kit's typical-only view with a 10% derate, so it is an estimate
-at SS and FF alike.
+The top's flow reads the shard through budget views written from the
+shard's port budgets (Haar-TWE plan, section Budget views for the top's
+flow). The top's sign-off reads the shard's real timing models, those that
+run 25 wrote from the routed shard, and the chip can read the top's model
+the same way. For flat timing, read each level's netlist and SPEF, the
+shard's with ``read_spef -path u_shard_k``. Every path that runs through an
+SRAM rests on the kit's typical-only view with a 10% derate, so it is an
+estimate at SS and FF alike.
+
+Flat timing
+-----------
+
+Our flat timing of run 25 reads both levels' routed netlists and SPEF with
+the top's clock tree propagated into every shard, and splits every path
+through a shard pin at the pin. Against the shard's budgets it reports the
+margin beyond the pin (the top's side) and inside it (the shard's side).
+Every path meets, and every shard port keeps its budget in both modes at
+both corners:
+
+=====  ============  ===========  ============================  ============================
+mode   setup at SS   hold at FF   setup margins at SS, beyond   hold margins at FF, beyond
+       (ps)          (ps)         / inside a shard pin (ps)     / inside a shard pin (ps)
+=====  ============  ===========  ============================  ============================
+func   +24.1         +9.0         73.6 / 9.0                    7.3 / 8.5
+shift  +771.1        +9.0         73.6 / 2,024.7                7.3 / 8.5
+=====  ============  ===========  ============================  ============================
+
+Hold at SS (+26.1 ps) and setup at FF (+196.8 ps in functional mode) also
+meet. The thinnest margins are setup beyond ``exp_credit`` of shard 2 and
+inside ``req_credit`` of shard 7, and hold beyond ``tick`` of shard 3 and
+inside ``exp_data[1]`` of shards 3 and 7. The worst flat paths lie in the
+top's own logic: at SS from the distributed reset register into the
+configuration, and at FF the scan connection between two record buffer
+entries of the merge. In functional mode the 96 chain-link checks of the
+eight shards are taken out by their false path. Flat timing of run 23 gave
+the same setup, hold and smallest margins on the same layouts.
 
 Hand-off views
 --------------
@@ -283,15 +380,22 @@ file                                 contents
 ``LEVEL_SS.spef``, ``_TT``, ``_FF``  parasitics of the flow's extraction, the same in all three, since
                                      ASAP7's extraction rules hold one process corner
 ``LEVEL_func.sdc``, ``_shift.sdc``   constraints of each mode as the timer read them at SS
+``LEVEL_no_drivers.sdc``             the constraints that the timing models were written from, with
+                                     the files that they source
 ``LEVEL.def``                        routed DEF
 ``pin_order_LEVEL.rst``              pin order, also kept as the level's pin order document
 ``LEVEL_ports_SS.txt``               port registers and their clock latency at SS
 ``manifest.txt``                     digest of every file, the database and the commit
 ===================================  ===========================================================
 
-The views of both levels have been built, the shard's from the routed
-database of run 6 and the top's from that of run 8. The kit has no layout
-for the SRAM macros, so they are empty cells in both GDS files.
+The views handed over are those of run 25, built on a clean checkout of
+commit c8ec089 (the commit that their manifests name) from the routed
+databases that it rebuilt. The final DEFs have the digests of runs 22 and
+23, ``27b41263`` for the shard and ``78275bd3`` for the top, so the views
+describe exactly the layouts of those runs. Run 26 built the views again on
+commit 25d0d79, and every file came out with the same digest except the two
+GDS files. The kit has no layout for the SRAM macros, so they are empty
+cells in both GDS files.
 
 Node store
 ----------
