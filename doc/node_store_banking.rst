@@ -52,11 +52,11 @@ would have taken. While scan shifts (``scan_en`` and ``test_mode`` high) the
 wrapper holds every chip enable low, so the chain contents make no access.
 
 The two shapes have the same Liberty timing, 218 ps from the clock to the
-read data and 50 ps of setup on every input. Four 256x64 banks take
-4 x 688.0 = 2,751.9 um², the same as two 256x128. Each bank is 16.72 by
-42.0 um, which fits the shard's single macro row under the logic band.
-Standing upright like the other macros, the 84.0 um tall 256x128 would not
-fit the 67.5 um core of the 8-entry shard.
+read data and 50 ps of setup on every input. Four 256x64 banks have
+4 x 688.0 = 2,751.9 um² of Liberty area, the same as two 256x128. Each bank
+is 16.72 by 42.0 um, which fits the shard's single macro row under the logic
+band. Standing upright like the other macros, the 84.0 um tall 256x128
+would not fit the 81.27 um core of the routed 24-entry shard (run 22).
 
 Bank ports
 ----------
@@ -84,7 +84,7 @@ one cycle.
 The bank select is the other half of this. A read's data comes back in the
 next cycle, so the link pipe keeps the bank of each word that it asked for
 (X, P, N and H) for one cycle and takes that word from the four read buses
-through a 4:1 select, an AO222 and an AO221 on the worst path below.
+through a 4:1 select, two AO332 cells on the worst path below.
 
 Read timing
 -----------
@@ -99,44 +99,50 @@ holding its outputs.
 
 That makes a loop of one cycle from a bank's read data to a bank's inputs,
 the node loop that the plan names as the shard's critical path. On the
-routed 8-entry shard of run 6 (commit 41165e0) it is the shard's worst setup
-path, in the sign-off command's slack check at SS in functional mode, with
-its own extraction and the SDC of the shard. The read data of bank 0 sets
-the address of the next access to bank 2:
+routed shard of run 22, in the sign-off command's slack check of run 25 at
+SS in functional mode, the worst path of the loop runs from the read data
+of bank 1 to the write data of bank 2. The steps below are those of our own
+timing run on run 25's sign-off database and extraction (OpenROAD's timer
+with the sign-off's libraries and the shard's SDC), which gives the same
+slack:
 
-===========================================================  ==========
-step of the worst path (bank 0 ``rd_out[11]`` to bank 2      time (ps)
-``addr_in[7]``)
-===========================================================  ==========
-clock at bank 0                                              206.0
-read (218 ps with the 10% derate of a typical-only view)     239.8
-bank select (AO332, AO221)                                   116.1
-10 cells of link-pipe logic and the bank's address select    521.7
-wire to the pin                                              4.3
-arrival                                                      1,088.0
-required (1,111 + 182.1 clock at bank 2 - 35 uncertainty     1,213.3
-+ 5.2 pessimism removal - 50 setup)
-slack                                                        +125.2
-===========================================================  ==========
+==========================================================================  =========
+step of the worst path, bank 1 ``rd_out[16]`` to bank 2 ``wd_in[14]``       time (ps)
+==========================================================================  =========
+clock at bank 1                                                             220.8
+read (218 ps with the 10% derate of a typical-only view)                    239.8
+bank select (two AO332)                                                     100.4
+14 cells of link-pipe logic and the bank's write-data select (two buffers)  602.3
+wire to the pin                                                             6.2
+arrival                                                                     1,169.5
+required, 1,111 + 194.1 (clock at bank 2) - 35 + 7.7 - 50                   1,227.9
+slack                                                                       +58.4
+==========================================================================  =========
 
-The same check gives the worst setup path into each bank's inputs:
+The required time takes off 35 ps of setup uncertainty and 50 ps of setup,
+and gives back 7.7 ps of clock pessimism on the common part of the tree.
 
-=====  =================================  ====================================
+The slack check of run 25 gives the worst setup path into each bank's
+inputs:
+
+=====  =================================  =========================================
 bank   worst slack at its inputs (ps)     start of that path
-=====  =================================  ====================================
-0      +154.8                             read data of bank 3
-1      +159.9                             a tracker entry's node index
-2      +125.2                             read data of bank 0
-3      +133.3                             read data of the coarse-heads macro
-=====  =================================  ====================================
+=====  =================================  =========================================
+0      +76.0                              read data of bank 3
+1      +72.7                              a tracker entry's dirty bit
+2      +58.4                              read data of bank 1
+3      +62.9                              a tracker entry's node index
+=====  =================================  =========================================
 
-The plan estimated about 550 ps for the loop. The routed loop takes 932 ps
-from the clock at the reading bank to the setup at the writing bank, and the
-writing bank sees its clock 24 ps before the reading bank, so the loop is
-left with 125 ps. On the 24-entry shard of run 5 the same loop had +52.3 ps,
-and its worst path also passed a 58.8 ps hold buffer at the bank input.
-Every figure that runs through an SRAM is an estimate, because the kit gives
-the macros a typical view only, which the constraints derate by 10%.
+The plan estimated about 550 ps for the loop. The routed loop takes 998.7 ps
+from the clock at the reading bank to the setup at the writing bank, and
+the writing bank sees its clock 26.6 ps before the reading bank, so the
+loop is left with 58.4 ps. The 8-entry shard of release 1.1 left it
++125.2 ps (run 6), and the first 24-entry shard +52.3 ps (run 5). The
+shard's worst setup path of all (+23.0 ps) is a scan chain input, not the
+loop. Every figure that runs through an SRAM is an estimate, because the
+kit gives the macros a typical view only, which the constraints derate by
+10%.
 
 Write forwarding
 ----------------
@@ -201,12 +207,13 @@ commands in one shard          0.25 per cycle      0.321 (top shard run)        
 commands in one node bank      0.25 per cycle      0.272 (top bank run)                 dc7ec34
 commands at the block input    1 per cycle         1.000 (workload bench run)           dc7ec34
 delete records                 1 per cycle         1.000 (burst bench run)              dc7ec34
-node loop at SS                slack of 0 or more  +23.0 ps, estimate (run 22)          10278f0
+node loop at SS                slack of 0 or more  +58.4 ps, estimate (run 25)          c8ec089
 =============================  ==================  ===================================  =======
 
 The bench figures are those of the README's table of targets, run by the
 sign-off command on the RTL at 24 tracker entries with our own SRAM models.
-The timing figure is the shard's worst setup slack at SS in sign-off over
-all its paths, so the node loop has at least that.
+The timing figure is the worst setup slack of the sign-off slack check at
+any node bank input on a path from a bank's read data, on the layout of
+run 22.
 The one-bank run sends every command to the 256 nodes of one bank of one
 shard. The timing figure rests on the typical-only SRAM view.
