@@ -285,9 +285,9 @@ banks 0 and 1, node banks 0 and 1, fine and coarse heads, node banks 2 and 3,
 bucket banks 2 and 3. Every fakeram has all its pins on its west edge on M4,
 so the west macro of each pair is mirrored to face its pins east into the
 channel. The pairs stand back to back. The row takes 156.47 um from the
-core's west edge (116.47 um of macros and five channels), which leaves an
-16.0 um strip at the east end, wide enough for taps. The logic band above the
-42.0 um macros is 25.5 um tall.
+core's west edge (116.47 um of macros and five channels), which leaves a
+21.08 um strip at the east end, wide enough for taps. The logic band above
+the 42.0 um macros is 39.27 um tall (run 22).
 
 Pin channels
 ~~~~~~~~~~~~
@@ -310,11 +310,13 @@ bank's read data through the engine to the next access of a bank (see
 `Timing budgets`_). The queue and the record path sit between the engine and
 the pins. Read data is captured at the top of each channel.
 
-Placed at SS in functional mode (run 6, 8 entries), the shard has WNS
-+89.4 ps and hold +19.9 ps with ideal clocks. The worst paths run from the
-link pipe's operation register into the fine-slot registers of the wheel
-heads (21 levels) and from the link pipe's held next link into the tracker's
-age order (19 levels).
+Placed with ideal clocks (run 22's placement, as run 25 rebuilt it), the
+24-entry shard has a setup WNS of -4.61 ps at SS (TNS -11.28 ps) and a hold
+WNS of -6.77 ps at FF before hold repair, on the output ``exp_data[38]``.
+The worst setup path runs from a tracker entry's node index through 22
+levels into the tracker's candidate index, the search for free entries in
+rotation. The clock tree and routing stages close both, and the routed
+shard meets setup by +23.0 ps and hold by +10.0 ps in sign-off (run 25).
 
 Pins
 ~~~~
@@ -396,11 +398,11 @@ each. Each dispatch register loads it through a clock gate only when its own
 valid is set. A separate word for each shard would need about 430 tracks at
 the west end of the spine, nearly all of the 432 that it has.
 
-The routed top (run 8) leaves 4 gcell edges one track over the adjusted
-capacity after global route, and the detailed router ends with no
-violation. The VSS wires outside the die that an earlier trial route
-reported (GRT-0041) came from the middle channels' first and last rows,
-which the tap script now drops (record ``r06_top_route.rst``).
+The routed top (run 23, rebuilt unchanged by run 25) leaves 18 gcell edges
+one track over the adjusted capacity after global route, and the detailed
+router ends with no violation. The VSS wires outside the die that an
+earlier trial route reported (GRT-0041) came from the middle channels' first
+and last rows, which the tap script now drops (record ``r06_top_route.rst``).
 
 Channels
 ~~~~~~~~
@@ -434,13 +436,14 @@ total  142
 Top signals use M2 to M7, with M7 the only layer over the shards. The power
 mesh is M9 straps at a 5.4 um pitch for each supply, with M8 straps at the
 same pitch over the shards, which reach the shards' M6 strap pins through M7
-straps every 2.7 um. The shards draw about 46 mW each, almost all of the
-block's power, so these layers stand at the densest pitch that the spacing
-of wide straps allows (M7 is at its widest width, 0.544 um). One pair of M8
-straps along the spine joins the M5 straps of the spine's rows to the mesh,
-and only one, because their vias to M5 block M6 tracks along the whole
-spine. M8 pairs every 21.6 um cross the middle channels, and one more M5
-pair stands at the west edge under the ingress.
+straps every 2.7 um. The shards draw 49.0 mW each in the sign-off power
+check (run 25, TT), almost all of the block's power, so these layers stand
+at the densest pitch that the spacing of wide straps allows (M7 is at its
+widest width, 0.544 um). One pair of M8 straps along the spine joins the
+M5 straps of the spine's rows to the mesh, and only one, because their vias
+to M5 block M6 tracks along the whole spine. M8 pairs every 21.6 um cross
+the middle channels, and one more M5 pair stands at the west edge under the
+ingress.
 
 Clocking
 --------
