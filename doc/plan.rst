@@ -469,24 +469,36 @@ grows a small tree:
   channel, next to their pins,
 * the registers that drive a shard column, delayed until they see the edge
   when the shard's own registers do: the shard's pin latency plus its
-  insertion delay, read from the shard's timing view (185 to 192 ps at SS),
+  insertion delay, read from the shard's timing view (191.4 to 198.5 ps at
+  SS in the clock tree stage of run 25),
 * every other register by unit, at the node nearest the unit, shifted by a
   measured amount to balance its worst paths (``flow/haar_twe/post_cts.tcl``).
 
 The macros inside each shard are clocked from the shard's register tree, not
-from a separate macro tree, so their clock arrives with the engine's
-registers. Measured on the routed top (run 8) with the top's own checks:
+from a separate macro tree. Each macro has a buffer of its own beside its
+clock pin, fed from the nearest leaf of that tree, so its clock arrives with
+the engine's registers. Our own clock checks of run 25 give the late arrival
+of the rising edge on the routed layouts, counted from each level's ``clk``
+pin:
 
-==============================  ======================  ======================
-sinks                           SS (ps)                 FF (ps)
-==============================  ======================  ======================
-command port registers (131)    132.3 to 136.6          72.4 to 76.1
-delete port registers (50)      277.1 to 279.5          177.4 to 180.0
-all top registers (2,870)       53.3 to 515.8, mean     27.9 to 323.4, mean
-                                385.1                   233.3
-shard clock pins (8)            71.9 to 342.8           46.0 to 230.6
-registers inside a shard        shard pin + 184 to 208  shard pin + 101 to 114
-==============================  ======================  ======================
+================================  ==========================  ==========================
+sinks                             SS (ps)                     FF (ps)
+================================  ==========================  ==========================
+command port registers (131)      134.9 to 137.6              73.1 to 77.3
+delete port registers (50)        277.5 to 278.4              178.2 to 179.4
+all top registers (2,870)         60.7 to 545.0, mean 397.4   32.9 to 340.8, mean 238.9
+shard clock pins (8)              78.3 to 354.3               49.9 to 236.5
+registers inside a shard (3,097)  shard pin + 200.2 to        shard pin + 107.2 to
+                                  220.5, mean 210.6           119.8, mean 113.8
+macros inside a shard (10)        shard pin + 217.5 to 232.6  shard pin + 115.5 to 124.3
+================================  ==========================  ==========================
+
+The shard rows come from the check of the shard alone, which drives its
+``clk`` pin through the BUFx4 that the shard's constraints name. In the top
+the shard pins take their edge from the top's own tree instead. Flat timing
+of run 25, which takes each register's arrival midway between its early and
+late edge, puts the mean over a shard's registers 262.5 ps after the block's
+``clk`` pin in shards 0 and 4 and 515.0 ps in shards 3 and 7.
 
 The command and delete port registers are listed as clocked apart from the
 mean in the top's sign-off configuration, with the reason.
@@ -514,18 +526,28 @@ latency they take from each output's budget stays small.
 
 ===========================================  ======================  =====================  ====================
 port path                                    budget from the pin     latency at the         routed slack at SS
-                                             (ps)                    registers (SS, ps)     (run 8, ps)
+                                             (ps)                    registers (SS, ps)     (run 25, ps)
 ===========================================  ======================  =====================  ====================
-``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  132 to 137             +58.9
-``cmd_ready`` register to pin                356                     134                    +85.6
-``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  277 to 280             +54.6
-``del_ready`` to the skid enable             576                     277 to 280             +48.3
+``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  134.9 to 137.6         +48.0
+``cmd_ready`` register to pin                356                     136.7                  +42.5
+``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  277.5 to 278.4         +68.9
+``del_ready`` to the skid enable             576                     278.3                  +174.9
 ===========================================  ======================  =====================  ====================
 
-In shift mode the same ports count from the mean clock arrival, about 370 ps,
-which is later than the 356 ps that ``cmd_ready`` has from the pin in
-functional mode, so its output hold in shift mode misses by 115 ps (open, in
-``signoff/pending``).
+The latencies are those of the top's pin order, written from the routed top
+by run 25. The slacks are the worst over each port's bits in functional
+mode, from the sign-off slack check of run 25. That check lists the worst
+path into each register, and the registers behind ``del_ready`` have theirs
+inside the merge, so the ``del_ready`` figure is our own timing of run 25's
+sign-off database with the same libraries and constraints (Haar-TWE
+integration notes, section Port budgets and clock latency).
+
+In shift mode the same ports get 5,000 ps outside, and they count from the
+``clk`` pin there as well, since one clock tree serves both modes (review
+row L1). Counted from the mean register arrival instead, ``cmd_ready``'s
+output hold in shift mode had no room. Hold does not depend on the period,
+so that hold has +251.8 ps at SS and +125.0 ps at FF in both modes in run
+25's sign-off slack check, and nothing about it is open.
 
 =============================================================  =====================================  ===================  =================
 internal path                                                  arrival (estimate, ps)                 required (ps)        placed slack
@@ -546,7 +568,10 @@ The node loop is the shard's critical path: 218 ps of macro read (240 ps with
 the 10% derate of a typical-only view), the four-way bank select, the
 forwarding mux, the field update, and the route back to the macro inputs with
 their 50 ps setup. That is why the node banks and the head macros sit side by
-side under the engine.
+side under the engine. On the routed shard of run 22 the loop keeps +58.4 ps
+at SS in run 25's sign-off slack check, from the read data of bank 1 to the
+write data of bank 2 (estimate, typical-only macro view, Haar-TWE node-store
+banking, section Read timing).
 
 Every shard port is registered inside the shard, and the top registers its end
 of every shard port next to the shard. Hold is 8 ps of uncertainty, with 5%
