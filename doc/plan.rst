@@ -590,19 +590,19 @@ Shard port budgets
 The shard is built and signed off alone, so its SDC must say how much of
 each port's cycle the top takes. A first split of 65% of the cycle outside an
 input and 35% outside an output, with minimum delays of 0, did not hold in the
-chip. Flat timing of run 8 met every path, but beyond the shard's pins the
-top took up to 355 ps more than the split (``req_credit``, and 335 ps at the
-chain end ``scan_out[3]``) and 12.9 ps more hold than it left on
-``exp_data`` (review row F1). The shard's port delays are therefore set port
-by port from the top's measured share.
+chip. Flat timing met every path, but beyond some shard pins the top took
+more of the cycle than the split left it and less hold than the shard
+assumed (review row F1). The shard's port delays are therefore set port by
+port from the top's measured share.
 
 Flat timing splits the worst setup and hold path through every port of every
 shard at the pin. Beyond the pin it reports a margin against the budget that
 the shard's SDC used, so the top's own share of the path is that budget less
 the margin for setup, and the budget plus the margin for hold. Both count
 from the shard's mean clock arrival, as the shard's SDC does. For example,
-``req_credit`` of shard 6 at SS has 100.0 ps beyond the pin against an
-825 ps budget, so the top takes 725.0 ps of the cycle there.
+``req_credit`` of shard 7 at SS has 137.9 ps beyond the pin against its
+865 ps budget in flat timing of run 25, so the top takes 727.1 ps of the
+cycle there.
 
 ``scripts/shard_port_budgets.py`` reads the four flat sessions (both modes at
 SS and FF) and takes, for each port, the worst share over the eight shards,
@@ -610,25 +610,30 @@ both corners and every bit of a bus. Each bit of ``scan_in`` and ``scan_out``
 is a group of its own, since the chain ends and the links between chains see
 very different wires. It then adds a margin:
 
-* setup: 75 ps, rounded up to a multiple of 5 ps. Between flat timing of the
-  routed tops of runs 8 and 9 the top's share grew by up to 46.6 ps
-  (``init_done``), with 36.5 ps at ``req_valid`` and 23.1 ps at
-  ``scan_out[3]``. 75 ps covers that move with some room for a rebuilt tree,
+* setup: 75 ps, rounded up to a multiple of 5 ps. The margin was set on the
+  8-entry layouts, where the top's share grew by up to 46.6 ps
+  (``init_done``) between the routed tops of runs 8 and 9, and we keep that
+  figure for comparison. At 24 entries the
+  shares grew by up to 48.0 ps (``scan_in[0]``) and 46.4 ps (``req_credit``)
+  between flat timing of run 21, which the budgets were written from, and
+  that of run 25, so 75 ps still covers the move of a rebuilt top,
 * hold: 10 ps, rounded down to a multiple of 5 ps, and never above 0. Hold
-  shares fell by at most 5.8 ps (``exp_valid``) between the same runs, and
-  hold inside a block can read 4 to 6 ps worse flat than alone, although the
+  inside a block can read 4 to 6 ps worse flat than alone, although the
   shard's paths read the same in both (record ``r05_flat_timing.rst``). A
   share above the margin is not taken as credit, so the shard keeps meeting
-  hold with no help from the top's wires.
+  hold with no help from the top's wires. Between runs 21 and 25 some hold
+  shares fell by more than the margin (``exp_credit`` by 14.3 ps, ``tick``
+  by 12.1 ps), and every port still keeps its hold budget. The least hold
+  margin beyond a shard pin in run 25 is 7.3 ps (``tick`` of shard 3 at FF).
 
 The rounding makes every budget at least the measured share plus its margin.
-A new budget is also never looser than the one that the flat sessions used,
-so that the shard and the top, each rebuilt against the other, settle rather
-than trade the same picoseconds back and forth.
-The script fails, and writes nothing, on a missing session, a report that
-stops early, a line it can't read, a shard port without its setup or hold
-crossing in some session, or a setup budget that would leave a shard less
-than nothing inside. A hold budget that today's shard misses is only
+A setup budget is also never set below the one that the flat sessions used,
+and a hold budget never above it, so that the shard and the top, each rebuilt
+against the other, settle rather than trade the same picoseconds back and
+forth. The script fails, and writes nothing, on a missing session, a report
+that stops early, a line it can't read, a shard port without its setup or
+hold crossing in some session, or a setup budget that would leave a shard
+less than nothing inside. A hold budget that today's shard misses is only
 reported, since the shard's flow adds hold delay at the port to meet it. It
 writes ``constraints/twe_shard_ports.sdc``, which the shard's SDC sources,
 and ``signoff/twe_shard.ports.toml``, which holds the shard's sign-off to the
@@ -639,79 +644,93 @@ judged it by (the chain links in functional mode). The flow times at the
 functional clock and takes the functional values, with ``scan_en`` and
 ``test_mode`` at 0 as before.
 
-The committed budgets come from flat timing of run 13's routed levels, and
-run 15 built both levels on them. In ps from the shard's mean clock arrival
-(outputs name the required time before the end of the cycle):
+The committed budgets were written once (``make shard-budgets``, commit
+10278f0) from flat timing of the first routed pair at 24 entries, run 21,
+whose shard and top had been laid out on the budgets of release 1.1. Run 22
+laid out the shard on them and the top on the budget views taken from them,
+and the sign-off command and flat timing judge the layouts of release 2.0
+(runs 22 and 23, rebuilt unchanged by run 25) against them. They are the
+design's inputs. In ps
+from the shard's mean clock arrival (outputs name the required time before
+the end of the cycle):
 
-=================  =========  ===========  ==========  ===========  ===========
-port               direction  top's share  functional  shift        minimum,
-                              at SS (ps)   maximum     maximum      both modes
-=================  =========  ===========  ==========  ===========  ===========
-``req_data[*]``    input      177.6        265         265          -5
-``req_valid``      input      164.4        245         245          0
-``rst_n``          input      213.5        295         295          0
-``tick``           input      155.4        270         270          0
-``exp_credit``     input      150.6        235         235          -5
-``scan_en``        input      6,328.4      0           7,060        0
-``scan_in[0]``     input      795.5        875         5,650        0
-``scan_in[1]``     input      link         580         5,025        0
-``scan_in[2]``     input      link         580         5,025        0
-``scan_in[3]``     input      link         580         5,025        0
-``req_credit``     output     731.8        865         865          0
-``exp_valid``      output     400.5        520         520          -5
-``exp_data[*]``    output     512.7        645         645          -60
-``init_done``      output     656.0        765         765          -15
-``scan_out[0]``    output     link         580         5,025        0
-``scan_out[1]``    output     link         580         5,025        0
-``scan_out[2]``    output     link         580         5,025        0
-``scan_out[3]``    output     759.0        840         5,620        -5
-=================  =========  ===========  ==========  ===========  ===========
+=================  =========  ===========  ===========  ==========  ===========  ===========
+port               direction  top's share  top's share  functional  shift        minimum,
+                              at SS,       at SS,       maximum     maximum      both modes
+                              run 21       run 25
+=================  =========  ===========  ===========  ==========  ===========  ===========
+``req_data[*]``    input      197.5        200.4        275         275          -5
+``req_valid``      input      169.0        135.3        245         245          -5
+``rst_n``          input      199.6        174.2        295         295          0
+``tick``           input      165.8        135.8        270         270          0
+``exp_credit``     input      165.7        171.4        245         245          -5
+``scan_en``        input      7,060.0      6,122.6      0           7,135        0
+``scan_in[0]``     input      672.7        720.7        875         5,650        0
+``scan_in[1]``     input      link         link         580         5,040        0
+``scan_in[2]``     input      link         link         580         5,040        0
+``scan_in[3]``     input      link         link         580         5,040        0
+``req_credit``     output     680.7        727.1        865         865          0
+``exp_valid``      output     409.2        430.0        520         520          -5
+``exp_data[*]``    output     469.5        487.7        645         645          -60
+``init_done``      output     589.1        593.3        765         765          -15
+``scan_out[0]``    output     link         link         580         5,040        0
+``scan_out[1]``    output     link         link         580         5,040        0
+``scan_out[2]``    output     link         link         580         5,040        0
+``scan_out[3]``    output     728.1        724.8        840         5,620        -5
+=================  =========  ===========  ===========  ==========  ===========  ===========
 
-The share column is that of functional mode, but for ``scan_en``, which is
-timed in shift mode only, and for the chain links, whose two ends are set as
-a pair (see `Chain links`_). ``test_mode`` gets 0 in both modes.
+The shares are those of functional mode, but for ``scan_en``, which is timed
+in shift mode only, and for the chain links, whose two ends are set as a
+pair (see `Chain links`_). Run 21's shares are those that the committed
+files record beside each budget, and run 25's come from our own run of the
+budget script on copies of run 25's flat reports. ``test_mode`` gets 0 in
+both modes. The shard's own constraints hold ``scan_en`` at 1 in shift mode
+by case analysis, so its pin order shows it held there, and only the split
+of flat timing judges the top's share against the 7,135 ps. ``rst_n``,
+``tick``, ``scan_in[0]`` and every output but the chain links stand above
+their share plus 75 ps, because the script kept the budgets of release 1.1
+that run 21's flat sessions used wherever those were higher.
 
-The scan chain ends need the widest budgets. ``scan_in[0]`` and
-``scan_out[3]`` of each shard run straight to the top's scan pins on the
-south edge, up to 450 um from the eastern shards, and the top gives those
-pins a fifth of the cycle outside the chip in functional mode and half in
-shift mode. A register at the top next to each chain end would shorten the
-shard's part, but the RTL is frozen, so the chain ends get budgets of their
-own, derived like every other port. The links from one chain to the next
-(``scan_out[0]`` to ``scan_in[1]`` and so on) leave the shard for a short
-top wire only, and their two ends are budgeted as a pair (see `Chain links`_).
+Flat timing of run 25 meets every path (setup +24.1 ps at SS, hold +9.0 ps
+at FF) and passes its split on the committed budgets in both modes at both
+corners. The smallest margins are 73.6 ps of setup beyond a shard pin
+(``exp_credit`` of shard 2) and 9.0 ps inside one (``req_credit`` of shard
+7), and 7.3 ps of hold beyond a pin and 8.5 ps inside one (Haar-TWE
+integration notes, section Flat timing). Written again from run 25's flat
+reports, the budgets would come out slightly different: ``req_data`` 280 ps
+instead of 275 ps and ``exp_credit`` 250 ps instead of 245 ps, since their
+shares grew by 2.9 and 5.7 ps, and the minimum of ``tick`` -5 ps instead of
+0, since its hold share fell to 7.3 ps. Every other budget stays. The design
+does not use these figures. The split passes on the committed budgets, and a
+budget written again after every top run would only creep, so ``make
+shard-budgets`` is run only to move a budget on purpose. ``make
+shard-budgets-check`` compares the committed files with those written from
+the reports at hand, so it does not pass on today's reports, and it is not
+part of ``make signoff``.
 
-``make shard-budgets`` writes both files from the flat reports of the current
-layouts, and ``make shard-budgets-check`` fails when the committed files
-differ from those written from the reports at hand.
+Closing the split took five attempts on the 8-entry layouts, kept here for
+comparison because they are the reason for the budget views and the link
+pairs below (records ``r12_port_budgets.rst`` and ``r14_budget_views.rst``).
+The shares moved whenever either level was rebuilt, since the top's flow
+spent the slack that a tighter shard left it:
 
-The split is not yet closed (record ``r12_port_budgets.rst``). The shares
-move whenever either level is rebuilt, since the top's flow spends the slack
-that a tighter shard leaves it, and three attempts each missed on the layouts
-they produced:
-
-=====================================  ======================================
-attempt                                worst miss beyond a shard pin
-=====================================  ======================================
-uniform 65/35 split (run 9)            355 ps setup at ``req_credit``
-budgets of run 9, 75 ps margin         26.5 ps setup at ``init_done`` (run 12)
-budgets of run 12, never loosened      54.9 ps setup at ``scan_in[2]``, 0.1 ps
-                                       hold at ``init_done`` (run 13)
-=====================================  ======================================
-
-Every flat path meets in all of these runs (run 13: setup +20.7 ps at SS,
-hold +2.0 ps at FF), so what stays open is the split, not the timing. The
-top's flow read the shard's real views and spent whatever slack they left it
-at the shard pins (review row F2). Two more attempts followed:
-
-==========================================  ======================================
-attempt                                     worst miss beyond a shard pin
-==========================================  ======================================
-the top's flow on budget views, chain       88.6 ps setup at ``scan_in[2]`` in
-links out of functional mode                shift mode
-chain link ends budgeted as a pair, both     none (run 15)
+==============================================  ==============================================
+attempt on the 8-entry layouts                  worst miss beyond a shard pin
+==============================================  ==============================================
+uniform 65/35 split (run 9)                     355 ps setup at ``req_credit``
+budgets of run 9, 75 ps margin                  26.5 ps setup at ``init_done`` (run 12)
+budgets of run 12, never loosened               54.9 ps setup at ``scan_in[2]``, 0.1 ps hold at
+                                                ``init_done`` (run 13)
+the top's flow on budget views, chain links     88.6 ps setup at ``scan_in[2]`` in shift mode
+out of functional mode                          (run 14)
+chain link ends budgeted as a pair, both        none (run 15)
 levels laid out again
-==========================================  ======================================
+==============================================  ==============================================
+
+Every flat path met in each of these runs, so what stayed open was the split,
+not the timing. At 24 entries the first routed pair (run 21) already met
+its split on release 1.1's budgets, and so do the layouts of runs 22 and 23
+on the budgets written from it.
 
 Budget views for the top's flow
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -719,10 +738,12 @@ Budget views for the top's flow
 The top's flow reads the shard through timing views of its own, written from
 the shard's budgets, while sign-off and flat timing keep the real views. For
 each corner a short session times the routed shard as its real views were
-written and measures its mean register clock arrival I (161.6 ps at SS,
-89.7 ps at FF) and the wire of each port's net inside the shard.
-``scripts/shard_budget_views.py`` then moves every pin arc of the real view,
-so that at a clock edge of zero slew it reads:
+written, without the clock driver of the shard's own constraints, and
+measures its mean register clock arrival I, midway between the early and
+late edge (179.0 ps at SS and 98.4 ps at FF in run 25), and the wire of each
+port's net inside the shard. ``scripts/shard_budget_views.py`` then moves
+every pin arc of the real view, so that at a clock edge of zero slew it
+reads:
 
 ==================  ====================================
 arc                 value at the shard's clk pin (ps)
@@ -740,10 +761,11 @@ arc follows the real one. It moves with the clock slew as the shard's tree
 does, and a slower input edge or a heavier load than the shard's own
 sign-off assumed (its BUFx4 edge, 4 fF) costs the top, while a faster edge
 or a lighter load earns it nothing. For example, ``init_done`` at SS gets a
-latest output arc of 161.6 + 1,111 - 35 - 765 + 0.8 = 473.4 ps, where the
-flow used to read 355.5 ps from the real view with its 5% derate. The flow
-then sees 118 ps less there and buffers the spine wire to the dispatch
-register until the top's own share fits.
+latest output arc of 179.0 + 1,111 - 35 - 765 + 15.2 = 505.2 ps in run 25's
+views. The real view's clock-to-output of ``init_done`` stays below 400 ps
+at its lightest load over the input slews of its table, and a flow that read
+it would spend the difference on the spine wire to the dispatch register. On
+the budget view the flow buffers that wire until the top's own share fits.
 
 We chose views over delays in the top's SDC. A shard pin is a macro pin
 with arcs of its own, so no input or output delay can stand there, and a
@@ -779,70 +801,33 @@ corners. The exception is not proved formally. It rests on the assertion
 every cycle of every functional run and ``test_mode`` low while ``rst_n`` is
 high. Flat timing is told which shard ports the top takes out this way in
 each mode, and fails when such a port keeps a path, or when another port has
-none and is not held constant. In the flow the links keep their hold check,
-so that the flow repairs it, and their setup is bounded by the shift period,
-since the budget views put their two ends more than a functional cycle
-apart.
+none and is not held constant. In flat timing of run 25 these are 96 checks
+at the links of the eight shards in functional mode. In the flow the links
+keep their hold check, so that the flow repairs it, and their setup is
+bounded by the shift period, since the budget views put their two ends more
+than a functional cycle apart.
 
-The 54.9 ps miss of run 13 stays in shift mode with the exception, and the
-top has no share in it: the wire between the two pins took 0.4 ps. The input
-budget of ``scan_in[2]`` (365 ps) was measured as the launching shard's own
-path to ``scan_out[1]`` plus that wire, and nothing held that path, since
-the output budget of ``scan_out[1]`` left the shard 821 ps of the cycle.
-Run 13's shard moved the chain's last flop, and its path grew from 272 to
-420 ps. On the top built on the budget views, whose hold repair put about
-35 ps of buffers on each link, the miss grew to 88.6 ps.
+Budgeted like the other ports, a link missed for a reason that the top could
+not fix. On the 8-entry layouts, kept here for comparison, the input budget
+of ``scan_in[2]`` (365 ps) had been measured as the launching shard's own
+path to ``scan_out[1]`` plus a top wire of 0.4 ps, and nothing held that
+path, since the output budget of ``scan_out[1]`` left the shard 821 ps of
+the cycle. Run 13's shard moved the chain's last flop, its path grew from
+272 to 420 ps, and the link missed by 54.9 ps in shift mode. On the top
+built on the budget views, whose hold repair put about 35 ps of buffers on
+each link, the miss grew to 88.6 ps (run 14).
 
 The two setup budgets of a link are therefore set as a pair. The top keeps
 its worst wire W on the link and the 75 ps margin, and the two shards share
 the rest of the cycle evenly, so both ends get (P - 35 + W + 75) / 2,
 rounded up to 5 ps, with P the mode's period. A shard that meets its output
-budget then leaves the next input the arrival that it assumes. On run 13's
-flat reports, with W = 0.7 ps, both ends get 5,025 ps in shift mode and
-580 ps in functional mode, where the links have no path at the top. Written
-from those reports, the other budgets moved with run 13's shares as well
-(``scan_in[0]`` from 840 to 875 ps, the minimum of ``init_done`` from 0 to
--15 ps), so the shard was laid out again on them (run 15), and the top after
-it on the new budget views.
-
-The top of run 14, built on the budget views over run 13's shard, gave, in
-ps (the link figures with the pair are those of trial copies of the budget
-files on the same layouts):
-
-===================================  =====================  =====================
-figure                               SS                     FF
-===================================  =====================  =====================
-flow's final report, setup / hold    +44.0 / +18.7          +227.7 / +4.9
-top's sign-off, setup / hold (func)  +43.9 / +12.7          +210.2 / +1.2
-flat timing, setup / hold            +20.7 / +12.4          +208.6 / +0.9
-split, top to shard, setup / hold    +92.7 / +25.4          +169.5 / +7.4
-split, shard to top, setup / hold    +149.7 / +74.7         +334.2 / +47.5
-split, chain links (shift)           -88.6, +4,586.4 with   +133.9, +4,827.1
-                                     the pair               with the pair
-===================================  =====================  =====================
-
-The split rows give the worst margin beyond a shard pin over both modes.
-The flat hold figure at FF is the top's own path from ``scan_in[9]`` into
-the timebase chain.
-
-Run 15 laid out the shard on the budgets written with the pair, wrote its
-views, and laid out the top on the budget views taken from them. Flat timing
-passed with its split in both modes at both corners:
-
-=====================================  =================  =================
-figure (ps)                            SS                 FF
-=====================================  =================  =================
-flat timing, setup / hold, functional  +25.6 / +13.0      +202.5 / +1.4
-split, top to shard, setup / hold      +81.4 / +22.7      +162.0 / +8.3
-split, shard to top, setup / hold      +139.7 / +73.0     +319.2 / +40.8
-split, chain links (shift), setup      +4,618.1           +4,828.4
-=====================================  =================  =================
-
-Since the top's flow now keeps to the budgets, its shares
-no longer follow the shard, and ``make shard-budgets`` is run only to move a
-budget on purpose. Written again after every top run, the margins would
-creep: on these reports a hold share of 7.4 ps at ``req_valid``, under the
-10 ps margin, already moves its minimum from 0 to -5 ps.
+budget then leaves the next input the arrival that it assumes. On run 21's
+flat reports the worst link wire is W = 35.0 ps (``scan_out[1]`` to
+``scan_in[2]`` of shard 1), so both ends get (10,000 - 35 + 35.0 + 75) / 2,
+rounded up to 5,040 ps, in shift mode. In functional mode the links have no
+path at the top and keep the 580 ps that they were judged by. In flat timing
+of run 25 the links keep at least 4,664.4 ps of setup at SS beyond the pins
+in shift mode, and 47.8 ps of hold at FF.
 
 Throughput
 ----------
