@@ -930,22 +930,26 @@ Scan is full, and every flop except the reset and timebase synchronizers is on
 a chain. The flow replaces the flops with scan flops after the floorplan and
 stitches the chains by location after the first global placement.
 
-====================  =============================================  ======
+====================  =============================================  ==================
 chain                 contents                                       flops
-====================  =============================================  ======
-shard chains 0 to 3   a quarter of the shard's flops each            454
-top chain k (0 to 7)  shard k's four chains in series                1,816
+====================  =============================================  ==================
+shard chains 0 to 3   a quarter of the shard's 3,097 flops each      774, 774, 774, 775
+top chain k (0 to 7)  shard k's four chains in series                3,097
 top chain 8           the top's ``clk`` flops                        2,851
 top chain 9           the top's ``tb_clk`` flops (the Gray counter   5
                       and its run bit)
-====================  =============================================  ======
+====================  =============================================  ==================
 
-The own scan shift simulation traces every chain of both levels in the
-final netlists (run 8) and shifts a pattern through each.
-``scan_en`` gets a buffer tree of its own. With ``test_mode`` and ``scan_en``
-high the macros are held idle, so that chain contents make no access. A chain
-never ends on a synchronizer stage. A shift of the longest chain takes 28.5 us
-at 100 MHz.
+Our scan shift simulation of run 25 traced every chain of both levels pin to
+pin in the final netlists and shifted a pattern through each, with the
+lengths above. Shard chain 3 inverts the pattern and chains 0 to 2 pass it
+unchanged, so each top chain through a shard inverts once, and top chains 8
+and 9 invert as well. The 14 reset and timebase synchronizer flops of the
+top are the only flops off the chains. ``scan_en`` gets a buffer tree of its
+own. With ``test_mode`` and ``scan_en`` high the macros are held idle, so
+that chain contents make no access. A chain never ends on a synchronizer
+stage. A load of the longest chain takes 3,097 shift cycles, 30.97 us at
+100 MHz.
 
 Verification
 ------------
