@@ -12,13 +12,17 @@ It is closed on ASAP7 at 900 MHz at the SS corner (0.63 V, 100 C).
 The block has two levels. The shard (``twe_shard``) is a hardened partition
 placed eight times, and the top (``haar_twe``) holds the spine logic and the
 eight shard instances ``u_shard_0`` to ``u_shard_7``. Everything seen at the
-ports, the formats and the outcome of every race are in ``interface.rst``.
+ports, the formats and the outcome of every race are in the Haar-TWE
+interface.
 
 Figures that a run has measured name the run (``runs/runs.rst``) or the
 commit. Figures marked (estimate) rest on the kit's typical-only SRAM views,
-a wire-delay figure or a planned clock tree, and are replaced as the flow
-reaches each stage. Both levels have been taken through placement only, with
-ideal clocks and estimated wires.
+a wire-delay figure or a planned clock tree. Both levels are routed. Layout
+figures are those of release 2.0: the shard routed in run 22, the top in run
+23, and run 25, ``make signoff`` on a clean checkout of c8ec089, which
+rebuilt both layouts unchanged and ran the sign-off command, our own checks
+and flat timing on them. Where a section keeps a figure of an earlier layout
+for comparison, it says so.
 
 Data flow
 ---------
@@ -1158,9 +1162,8 @@ Open points
 
 These points are not settled by the runs so far:
 
-* ``cmd_ready``'s output hold in shift mode, which the command port's
-  functional budget from the ``clk`` pin and the shift-mode budget from the
-  mean arrival leave no room for (Timing budgets),
-* the split of the shard's port budgets on the spine's long wires, which flat
-  timing shows overrun while the paths themselves have slack,
-* the 12-entry tracker minimum of the requirements, which no run has shown.
+* the 12-entry tracker minimum of the requirements, which no run has shown
+  (section Size),
+* why the hold repair before routing put some 90 ps more delay on the top's
+  ``del_ready`` paths than the routed clock needs, which the top's ECO on the
+  routed database works around (record ``r20_layout_2_0.rst``).
