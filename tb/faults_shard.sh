@@ -20,7 +20,9 @@ deadline_early@rtl/shard/twe_link_pipe.sv@sum_low = {1'"'"'b0, offset} + {2'"'"'
 one_credit@rtl/shard/twe_expiry_popper.sv@assign credit_available = credits != 3'"'"'d0;@assign credit_available = credits == 3'"'"'(EXP_CREDITS);@burst
 share_off@rtl/shard/twe_hazard_tracker.sv@(command_streak == 2'"'"'d2)@((command_streak == 2'"'"'d2) | (command_streak[0] & popper_node.index[1]))@shard
 pending_reset@rtl/shard/twe_wheel_heads.sv@      pending <= '"'"'0;\n      offset <= '"'"'0;@      offset <= '"'"'0;@twins
-admission_late@rtl/shard/twe_link_pipe.sv@(~back_valid | back_write | back_learned | learn_head)@(~back_valid | back_write)@workload'
+admission_late@rtl/shard/twe_link_pipe.sv@(~back_valid | back_write | back_learned | learn_head)@(~back_valid | back_write)@workload
+entry_five@rtl/shard/twe_link_pipe.sv@read_have <= |admit_hit;@read_have <= (|admit_hit) & ~(admit_hit[5] & tracker_clean);@twins
+hit_waits@rtl/shard/twe_link_pipe.sv@& ~(need_head & ~grant_head)@& ~(need_head & ~grant_head) & ~(learn_head & (|head_hit) & retire_valid[bank_head])@twins'
 
 failed=0
 printf '%s\n' "$faults" | while IFS='@' read -r name file text replacement run; do

@@ -266,6 +266,12 @@ module twe_shard_tb;
   bit          twin_open[TWIN_WINDOW];
   logic [46:0] twin_trace[$];
 
+  // Episode capture for the tracker comparisons: every output per cycle
+  // from the episode's start
+  bit          episode_capture = 1'b0;
+  longint      episode_start = 0;
+  logic [46:0] episode_trace[$];
+
   function automatic request_t make_request(input logic [1:0] op, input int index, input int timeout,
                                             input logic [33:0] record);
     request_t request;
@@ -435,6 +441,8 @@ module twe_shard_tb;
     end
     if (twin_capture && cycle >= twin_start && cycle < twin_start + longint'(TWIN_WINDOW))
       twin_trace.push_back({credit_seen, valid_seen, valid_seen ? data_seen : 45'd0});
+    if (episode_capture && cycle >= episode_start)
+      episode_trace.push_back({credit_seen, valid_seen, valid_seen ? data_seen : 45'd0});
 
     // Lost records
     if (shard_open && (cycle % longint'(SWEEP_CYCLES)) == 0) begin
@@ -2153,7 +2161,7 @@ module twe_shard_tb;
     logic [46:0] reference[$];
     int          mismatches;
     bench_random chooser;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 200000;
     chooser = new(99);
     foreach (used[i]) used[i] = 1'b0;
     while (indices.size() < TWIN_DUE + TWIN_TARGETS) begin
@@ -2206,6 +2214,256 @@ module twe_shard_tb;
       end
     end
     drain("twins");
+
+    // Tracker entries are interchangeable, and a hit leaves its bank to others
+    chooser = new(5);
+    rotation_overwrite(1, chooser);
+    rotation_pointer(2, chooser);
+    rotation_fourth(0, chooser);
+    for (int offset = 21; offset <= 23; offset++) hit_exchange(2, 0, offset, chooser);
+    core_reset(2, 1'b0);
+    release_all();
+    drain("tracker rules");
+  endtask
+
+  // Tracker rules at the pins: an episode is a list of timed requests and
+  // ticks, played from a cycle far enough ahead for its ticks to be planned,
+  // and its outputs are captured from that cycle on
+  task automatic play_episode(input step_t steps[$], input int ticks[$], input int length);
+    longint start;
+    int next_tick;
+    start = plan_horizon + 8;
+    foreach (steps[i]) schedule_request(start + longint'(steps[i].offset), steps[i].request);
+    episode_trace.delete();
+    episode_start = start;
+    episode_capture = 1'b1;
+    next_tick = 0;
+    while (cycle < start + longint'(length)) begin
+      while (next_tick < ticks.size() && start + longint'(ticks[next_tick]) < cycle + longint'(PLAN_SIZE) - 16) begin
+        plan_tick(start + longint'(ticks[next_tick]));
+        next_tick++;
+      end
+      @(posedge clk);
+    end
+    episode_capture = 1'b0;
+    if (directed_open > 0) report_error($sformatf("episode: %0d requests still unsent after %0d cycles", directed_open, length));
+  endtask
+
+  // The episode's outputs against the reference, to the cycle. A record of
+  // index from is read as one of index to.
+  function automatic void compare_pins(input string label, input logic [46:0] reference[$],
+                                       input int from = -1, input int to = -1);
+    int mismatches;
+    int records;
+    mismatches = 0;
+    records = 0;
+    foreach (reference[i]) if (reference[i][45]) records++;
+    if (records == 0) report_error($sformatf("%s: no record in the reference, so nothing was compared", label));
+    if (episode_trace.size() != reference.size())
+      report_error($sformatf("%s: %0d cycles captured, the reference has %0d", label, episode_trace.size(), reference.size()));
+    foreach (reference[i]) begin
+      logic [46:0] seen;
+      if (i >= episode_trace.size()) break;
+      seen = episode_trace[i];
+      if (seen[45] && int'(seen[43:34]) == from) seen[43:34] = 10'(to);
+      if (seen !== reference[i]) begin
+        if (mismatches < 2)
+          report_error($sformatf("%s: cycle %0d gives credit %b valid %b data %h, the reference %b %b %h",
+                                 label, i, seen[46], seen[45], seen[44:0],
+                                 reference[i][46], reference[i][45], reference[i][44:0]));
+        mismatches++;
+      end
+    end
+    $display("NOTE %s: %0d cycles differ", label, mismatches);
+  endfunction
+
+  function automatic int episode_node(input bench_random chooser, input int bank);
+    int node;
+    do node = 4 * chooser.below(NODES / 4) + bank; while (reserved[node]);
+    reserved[node] = 1'b1;
+    return node;
+  endfunction
+
+  function automatic void add_step(ref step_t steps[$], input int offset, input request_t request);
+    step_t step;
+    step.offset = offset;
+    step.request = request;
+    steps.push_back(step);
+  endfunction
+
+  // One episode from several rotation starts. After a core reset each setup
+  // request writes one missing word, and fillers then push every copy of the
+  // episode's nodes out and bring the rotation pointer to the start. No
+  // write of the episodes below leaves waiting words of one bank on both
+  // sides of entry 0 from any of their starts, since such words retire
+  // lowest entry first and may then differ in the room rule's count.
+  task automatic rotation_twins(input string label, input request_t setup[$], input step_t steps[$],
+                                input int ticks[$], input int length, input int starts[$]);
+    logic [46:0] reference[$];
+    foreach (starts[s]) begin
+      core_reset(2, 1'b0);
+      stop_ticks();
+      merge_mode = 0;
+      foreach (setup[i]) send_alone(setup[i]);
+      fill(24 + (starts[s] + 24 - setup.size() % 24) % 24);
+      play_episode(steps, ticks, length);
+      if (s == 0) reference = episode_trace;
+      else compare_pins($sformatf("%s from entry %0d", label, starts[s]), reference);
+      foreach (fillers[i]) reserved[fillers[i]] = 1'b0;
+      fillers.delete();
+    end
+  endtask
+
+  // A clean copy taken over while a request hits it. The episode inserts z
+  // and 23 more flows, so the rotation is back at z's entry. A refreshes x
+  // from between p and n onto the list of h, four missing words in bank B,
+  // so x takes z's entry and goes to its bank while the other three wait.
+  // B, a delete of z, is admitted in A's write cycle. Its hit is lost with
+  // the entry, and the word it captured must serve it, since a read of its
+  // bank would wait behind A's three words.
+  task automatic rotation_overwrite(input int bank, input bench_random chooser);
+    int p, x, n, h, z;
+    int layer[23];
+    int starts[$];
+    request_t setup[$];
+    step_t steps[$];
+    int ticks[$];
+    p = episode_node(chooser, bank);
+    x = episode_node(chooser, bank);
+    n = episode_node(chooser, bank);
+    h = episode_node(chooser, bank);
+    z = episode_node(chooser, bank);
+    foreach (layer[i]) layer[i] = episode_node(chooser, (bank + 1 + i % 3) % 4);
+    setup.push_back(make_request(REQ_INSERT, n, 40, chooser.next()));
+    setup.push_back(make_request(REQ_INSERT, x, 40, chooser.next()));
+    setup.push_back(make_request(REQ_INSERT, p, 40, chooser.next()));
+    setup.push_back(make_request(REQ_INSERT, h, 50, chooser.next()));
+    add_step(steps, 0, make_request(REQ_INSERT, z, 60, chooser.next()));
+    foreach (layer[i]) add_step(steps, 1 + i, make_request(REQ_INSERT, layer[i], 70, chooser.next()));
+    add_step(steps, 200, make_request(REQ_REFRESH, x, 50, '0));
+    add_step(steps, 205, make_request(REQ_DELETE, z, 1, '0));
+    starts = '{0, 3, 5};
+    rotation_twins("rotation, copy taken while hit", setup, steps, ticks, 300, starts);
+  endtask
+
+  // The pointer after a write of two missing words. From the start entry k,
+  // n, x, p and h (bank B) take entries k to k + 3. A inserts y (bank B)
+  // onto the list of g, which the fillers pushed out, so y and g take
+  // entries k + 4 and k + 5, and C's single missing word must take entry
+  // k + 6. Z then refreshes x onto the list of h, four hits in bank B, so x
+  // goes to its bank and the other three wait, and D, a delete of y, follows.
+  // y's copy must still serve D, whose read of bank B would wait.
+  task automatic rotation_pointer(input int bank, input bench_random chooser);
+    int p, x, n, h, g, y, c;
+    int starts[$];
+    request_t setup[$];
+    step_t steps[$];
+    int ticks[$];
+    p = episode_node(chooser, bank);
+    x = episode_node(chooser, bank);
+    n = episode_node(chooser, bank);
+    h = episode_node(chooser, bank);
+    g = episode_node(chooser, (bank + 1) % 4);
+    y = episode_node(chooser, bank);
+    c = episode_node(chooser, (bank + 2) % 4);
+    setup.push_back(make_request(REQ_INSERT, g, 80, chooser.next()));
+    add_step(steps, 0, make_request(REQ_INSERT, n, 30, chooser.next()));
+    add_step(steps, 30, make_request(REQ_INSERT, x, 30, chooser.next()));
+    add_step(steps, 60, make_request(REQ_INSERT, p, 30, chooser.next()));
+    add_step(steps, 90, make_request(REQ_INSERT, h, 35, chooser.next()));
+    add_step(steps, 120, make_request(REQ_INSERT, y, 80, chooser.next()));
+    add_step(steps, 150, make_request(REQ_INSERT, c, 90, chooser.next()));
+    add_step(steps, 180, make_request(REQ_REFRESH, x, 35, '0));
+    add_step(steps, 182, make_request(REQ_DELETE, y, 1, '0));
+    starts = '{0, 1, 6};
+    rotation_twins("rotation, pointer after two missing words", setup, steps, ticks, 260, starts);
+  endtask
+
+  // The fourth entry of a write among waiting words. The episode inserts
+  // flows f0 to f23 one at a time, so that flow k sits k entries past the
+  // start and the rotation returns there. M0 refreshes f11 from between f12
+  // and f10 onto the list of f13, all in bank B, so that the bank still
+  // retires when M1 refreshes f1 from between f2 and f0 onto the list of f4,
+  // and all four words of M1 wait. W then refreshes w from between wp and wn
+  // onto the list of wh, four words that miss in the other banks, while F, a
+  // delete of f8, holds f8's entry. W's words must take the entries of f3,
+  // f5, f6 and f7, and no more, so that f9's copy serves G, a delete of f9
+  // that follows while bank B retires.
+  task automatic rotation_fourth(input int bank, input bench_random chooser);
+    int flows[24];
+    int slot[24];
+    int wp, w, wn, wh;
+    int starts[$];
+    request_t setup[$];
+    step_t steps[$];
+    int ticks[$];
+    wp = episode_node(chooser, (bank + 1) % 4);
+    w = episode_node(chooser, (bank + 2) % 4);
+    wn = episode_node(chooser, (bank + 3) % 4);
+    wh = episode_node(chooser, (bank + 2) % 4);
+    foreach (flows[k]) flows[k] = episode_node(chooser, (k <= 13) ? bank : (bank + 1 + k % 3) % 4);
+    slot = '{30, 30, 30, 36, 31, 36, 36, 36, 37, 34, 32, 32, 32, 33, 38, 38, 38, 38, 38, 38, 38, 38, 38, 38};
+    setup.push_back(make_request(REQ_INSERT, wn, 45, chooser.next()));
+    setup.push_back(make_request(REQ_INSERT, w, 45, chooser.next()));
+    setup.push_back(make_request(REQ_INSERT, wp, 45, chooser.next()));
+    setup.push_back(make_request(REQ_INSERT, wh, 47, chooser.next()));
+    foreach (flows[k]) add_step(steps, 30 * k, make_request(REQ_INSERT, flows[k], slot[k], chooser.next()));
+    add_step(steps, 760, make_request(REQ_REFRESH, flows[11], 33, '0));
+    add_step(steps, 761, make_request(REQ_REFRESH, flows[1], 31, '0));
+    add_step(steps, 762, make_request(REQ_REFRESH, w, 47, '0));
+    add_step(steps, 763, make_request(REQ_DELETE, flows[8], 1, '0));
+    add_step(steps, 764, make_request(REQ_DELETE, flows[9], 1, '0));
+    starts = '{0, 14, 3};
+    rotation_twins("rotation, fourth entry", setup, steps, ticks, 900, starts);
+  endtask
+
+  // Rule of the hit: one episode twice, with node h in bank B and then in
+  // bank D, which nothing else uses. Coarse slot 1 holds [h, x], both due at
+  // residual 40, so at the epoch boundary the cascade moves h to fine slot
+  // 40 and then x onto it, and that second move finds h's word in the
+  // tracker. P, admitted between the two moves, refreshes q from between qp
+  // and qn onto the list of g, four hits in bank B, so q goes to its bank
+  // first and the other three wait while the second move reads its head. E,
+  // a delete behind them, shows when the move has written. Every read of h
+  // finds it in the tracker, and its writes find bank B free.
+  task automatic hit_exchange(input int bank, input int other, input int offset, input bench_random chooser);
+    int x, h, moved, q, qp, qn, g, e;
+    step_t steps[$];
+    int ticks[$];
+    logic [46:0] reference[$];
+    x = episode_node(chooser, (bank + 1) % 4);
+    h = episode_node(chooser, bank);
+    moved = episode_node(chooser, other);
+    q = episode_node(chooser, bank);
+    qp = episode_node(chooser, bank);
+    qn = episode_node(chooser, bank);
+    g = episode_node(chooser, bank);
+    e = episode_node(chooser, (bank + 1) % 4);
+    for (int i = 0; i < 256; i++) ticks.push_back(100 + 4 * i);
+    add_step(steps, 0, make_request(REQ_INSERT, x, 256 + 40, chooser.next()));
+    add_step(steps, 30, make_request(REQ_INSERT, h, 256 + 40, chooser.next()));
+    add_step(steps, 960, make_request(REQ_INSERT, qn, 700, chooser.next()));
+    add_step(steps, 990, make_request(REQ_INSERT, q, 700, chooser.next()));
+    add_step(steps, 1020, make_request(REQ_INSERT, qp, 700, chooser.next()));
+    add_step(steps, 1050, make_request(REQ_INSERT, g, 900, chooser.next()));
+    add_step(steps, 1080, make_request(REQ_INSERT, e, 700, chooser.next()));
+    add_step(steps, 1116 + offset, make_request(REQ_REFRESH, q, 900, '0));
+    add_step(steps, 1119 + offset, make_request(REQ_DELETE, e, 1, '0));
+    for (int variant = 0; variant < 2; variant++) begin
+      core_reset(2, 1'b0);
+      stop_ticks();
+      merge_mode = 0;
+      fill(24);
+
+      // h's insert
+      if (variant == 1) steps[1].request.index = moved[9:0];
+      play_episode(steps, ticks, 1300);
+      if (variant == 0) reference = episode_trace;
+      else compare_pins($sformatf("hit, node %0d in bank %0d for %0d in bank %0d, refresh at %0d", moved, other, h, bank, offset),
+                        reference, moved, h);
+      foreach (fillers[i]) reserved[fillers[i]] = 1'b0;
+      fillers.delete();
+    end
   endtask
 
   // Tracker figures. Our own builds bind a watch into the tracker and define
