@@ -290,7 +290,9 @@ An assertion in the shard checks this on every run.
 The tracker keeps recent node words, and a shard serves a node read from it
 where it can, so the cycle in which a request leaves the queue, and hence
 its ``req_credit`` pulse, depends on the requests before it. The rules in
-`Request credits`_ and the bounds above hold whatever the tracker holds.
+`Request credits`_ and the bounds above hold whatever the tracker holds, and
+`Tracker at the pins`_ gives the two rules that tie this timing from one
+episode to another.
 
 Where requests meet
 -------------------
@@ -449,6 +451,61 @@ returning credit releases while a command is still in the link pipe, for
 example, is admitted in the first cycle that the pipe can take it, and a
 shard that admits it one cycle later sends every following record of that
 slot one cycle late, which is well inside every bound above.
+
+Tracker at the pins
+~~~~~~~~~~~~~~~~~~~
+
+The hazard tracker decides much of a shard's timing, and the pins do not
+show what it holds. Two rules of the design bound that freedom, and a shard
+keeps both at its pins to the cycle.
+
+Tracker entries are interchangeable. The ``TRACKER_ENTRIES`` entries differ
+only in their place in the rotation, so which entry holds a word changes no
+pin, with one exception. The words that one write leaves waiting for one
+bank became dirty in the same cycle, and they retire lowest entry first
+rather than in rotation order. The room rule counts every entry that is
+dirty or held by a lookup, so holding a word that still waits costs it
+nothing, while holding one that has retired costs one entry. Where the next
+request holds one of those words, their order can keep a write stage waiting
+for room one cycle longer.
+
+The first full-tracker pattern of the occupancy run shows this when it is
+played after a filler prefix without its due flows, with flow k inserted k
+entries past the rotation start and the 64 refreshes then sent back to back
+(every read a hit in bank 0). Refresh 10, counting from 0, leaves the words
+of flows 18 to 21 waiting. From rotation start 2, flow 21 sits in entry 23
+and its word retires last of the four. From start 3 it sits in entry 0 and
+retires first. Refresh 20, of flow 21, holds that entry while refresh 19
+waits for room, so from start 3 refresh 19 writes one cycle later and one
+request credit comes a cycle late.
+
+So one episode started with the rotation pointer at different entries gives
+the same pins to the cycle when
+
+* the tracker holds only clean copies of nodes that the episode never
+  touches, and the wheel and the ticks are in the same state,
+* in no start does a write of the episode leave waiting words of one bank
+  in entries on both sides of entry 0.
+
+A prefix of inserts on other nodes, drained before the episode and with no
+tick since a core reset, sets the pointer and fills the tracker with such
+copies. A crowded one-bank episode such as the pattern above can be compared
+only between starts from which none of its writes leaves waiting words
+across entry 0.
+
+A read that hits the tracker leaves its bank to others. A read that finds
+its word in the tracker, clean or dirty, takes no bank cycle and does not
+wait for its bank, so the other reads and the retirements of that bank keep
+the cycles that they would have without it. A cascade move whose target
+head is held by the tracker, for example, moves in the same cycles whether
+or not a word of the head's bank waits to retire. A node's bank therefore
+reaches the pins only through the reads of it that miss and through its
+writes. One episode gives the same pins to the cycle when a node is
+exchanged for one of a bank that the episode leaves idle, with its index
+exchanged in the records, if every read of that node in the episode hits
+the tracker and each of its writes goes straight to its bank in both. A
+read that misses does not qualify, because a cascade move that reads its X
+from the bank waits while that bank retires.
 
 Timebase and ticks
 ------------------
