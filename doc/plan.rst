@@ -1040,7 +1040,8 @@ indices, and asserts the pin rules of the specification in every cycle,
 valid or not: credits and expiry credits, ``init_done`` at its edge, the
 idle credit latency and ``exp_data`` held while ``exp_valid`` is low. Its
 first eleven runs match those above at one shard (``twins`` repeats an
-episode after core resets and compares the pins to the cycle). Its
+episode after core resets and compares the pins to the cycle, and then
+compares episodes by the tracker's rules, below). Its
 ``tracker`` run makes a write skip an entry that the read stage holds and
 take one that a request admitted in the same cycle hits. The twelfth,
 ``occupancy``, fills the tracker with refreshes of one-bank lists whose
@@ -1048,31 +1049,78 @@ reads all hit clean copies, reaching 24 entries in use and 22 dirty, wraps
 the rotation in eight rounds with dirty words at entries 22 and 23 older
 than later words of their bank, pops while the tracker is full, and plays
 the ``commit`` sequence in every bank with the follower one or three cycles
-behind. ``tb/faults_shard.sh`` plants eleven faults in copies of the RTL,
-one for each pin check, and each is caught.
+behind. ``tb/faults_shard.sh`` plants thirteen faults in copies of the RTL,
+one for each pin check and one for each tracker rule, and each is caught.
 
-The shard's own bench catches 24 of its 30 mutants, below the bar of 26,
-and 17 of 20 in control logic. Four survivors change only the cycle in
-which a request leaves the read stage or a word retires, which the
-specification leaves free: an inverted clock on tracker entry 3 (8), a
-cascade that reads its head from the bank although the tracker holds it
-(14), a wrong pointer after a write (26), and a miscounted fourth
-candidate that writes one word into two entries (29). Survivor 23 acts
-only on the fourth entry of the fine-head write buffer, which no legal
-sequence fills, since at most two entries are valid at the room check and
-the only operation that reads the fine macro there writes one head.
-Survivor 22 sits in the prefix count where entry 22 below the pointer
-enters, and its only effect reaches the count of entry 23 below the
-pointer, which needs a pointer above 23 and never arises. The
-``occupancy`` run still plays the state that such a fault would need, a
-write with exactly four free entries whose word cannot go to its bank and
-takes entry 22 at pointer 23, and a fault that never offers entry 22 there
-fails it on records. At the top, where the identical-shard rule compares
-eight copies to the cycle, the same kinds of fault are caught, which is
-what the top's rotation section does. Three attempts on the shard's bench
-(the directed runs of review row B3, a search over the survivors, and a
-sequence aimed at 22) did not reach the bar, and the miss is listed in
-``signoff/pending``.
+The tracker leaves the cycle of much of the shard's work free, within two
+rules that the shard keeps at its pins (Haar-TWE interface, section Tracker
+at the pins). Tracker entries are interchangeable, and a read that hits the
+tracker leaves its bank to others. ``twins`` compares episodes by both. For
+the first, each episode is played from three rotation starts, after a core
+reset and a prefix of fillers that leaves only clean copies of other nodes
+in the tracker, and must give the same pins to the cycle from each.
+
+==========================  ===========  ================================================================
+episode                     starts       what the comparison holds
+==========================  ===========  ================================================================
+copy taken while hit        0, 3, 5      a delete admitted in the write cycle that takes its entry keeps
+                                         the word it captured and does not wait for its bank, where
+                                         three words of the write wait
+pointer after two misses    0, 1, 6      the rotation goes on past a write of two missing words, so the
+                                         first of them keeps its clean copy for a later delete
+fourth entry                0, 14, 3     a write of four missing words among waiting words takes four
+                                         entries and no fifth, also from a start that puts the next
+                                         free entry after them at entry 23
+==========================  ===========  ================================================================
+
+For the second, a cascade at an epoch boundary is played twice, with the
+head that its second move finds in the tracker first in bank 2 and then in
+bank 0, while a refresh admitted between the moves leaves three words of
+bank 2 waiting, at three offsets of that refresh. The pins must match with
+the head's index exchanged. No write of these episodes leaves waiting words
+of one bank across entry 0 from any of its starts, and every read of the
+exchanged head hits, as the rules need. Each comparison was first seen to
+fail on its planted fault (``entry_five`` and ``hit_waits``), and the
+unchanged RTL gives the same pins in every one. The first full-tracker
+pattern of ``occupancy``, played after fillers from starts 2 and 3, does not
+give the same pins, which is the limit of the first rule that the interface
+gives. The run grows from 14,714 to 41,651 cycles, and the twelve runs take
+5.3 s of simulation together in the sign-off bench check, against 4.6 s
+before.
+
+With these comparisons the shard's bench catches 28 of its 30 mutants
+(93%, bar 85%) and 17 of 20 in control logic (85%, bar 70%) in the
+sign-off mutant check. The survivors of release 2.0 stand as follows.
+
+======  ===============================================  =============  ==========================================
+mutant  change                                           verdict        decided by
+======  ===============================================  =============  ==========================================
+8       clock of tracker entry 3 inverted, so the entry  caught         ``twins``, copy taken while hit, from
+        takes a written word half a cycle early                         entry 3 (the delete loses its hit and
+                                                                        waits three cycles for bank 1)
+14      a cascade reads its head from the bank although  caught         ``twins``, hit comparison (the second move
+        the tracker holds it                                            waits a cycle for bank 2 to retire)
+22      the free count of places 45 and 46 leaves out    not reachable  none, since only the pick of place 47 (entry
+        place 46                                                        23 below the pointer) reads that count, and
+                                                                        the pointer never passes entry 23
+23      the fine-head write buffer's retire pick         not reachable  none, since it acts only on the buffer's
+        inverted against the macro's read                               fourth entry, which no legal sequence fills
+26      bit 1 of the second registered candidate index   caught         ``twins``, pointer after two misses, from
+        inverted                                                        entries 1 and 6 (a later single word takes
+                                                                        the first one's entry, and the delete waits
+                                                                        for bank 2)
+29      the free count of places 15 to 22 takes one      caught         ``twins``, fourth entry, from entry 14 (the
+        plus three as three                                             fourth word also takes entry 23, and the
+                                                                        delete of that entry's flow waits for bank 0)
+======  ===============================================  =============  ==========================================
+
+Survivor 23 needs a fourth valid entry in the fine-head write buffer, while
+at most two are valid at the room check and the only operation that reads
+the fine macro there writes one head. Survivor 22 needs a pointer above
+23. The ``occupancy`` run still plays the state next to it, a write with
+exactly four free entries whose word cannot go to its bank and takes entry
+22 at pointer 23. The row of ``signoff/pending`` that lists the shard's
+mutants is now stale, and the mutant check fails on it until it goes.
 
 Assertions in the RTL check the commit bound on every run, that no request
 reaches a full queue, that no record is sent without a credit, that a command
