@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. Rows R1 to
 R11 come from the review of the plan, rows C1 to C4 from the review of the
-revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, rows T2, B1 and F2 from the review of release 1.0, and rows S1, K1, K2, O1 and B3 from the review of release 1.1 and of the change that followed it. Each fix
+revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, rows T2, B1 and F2 from the review of release 1.0, rows S1, K1, K2, O1 and B3 from the review of release 1.1 and of the change that followed it, and rows B4 and H1 from the review of release 2.0. Each fix
 is part of ``plan.rst`` and ``interface.rst``.
 
 The last column names what covers each row today. Bench runs are those of
@@ -337,8 +337,47 @@ that holds them. A cover that does not exist yet says so.
        and a rotation section; top mutants 29 of 30, control 20 of 20) and
        the shard's ``occupancy`` run (24 in use, 22 dirty), coverage 100%
        at both levels, and the watch's bounds in our own runs. The shard's
-       mutants stay at 24 of 30, below the bar, since its survivors change
-       only timing that the specification leaves free or need a state that
-       no legal sequence reaches (plan, section Verification; open in
-       ``signoff/pending``)
-
+       own mutants reach the bar only with the comparisons of row B4
+   * - B4
+     - Shard survivors 8 (the clock of tracker entry 3 inverted), 14 (a
+       cascade reads its head word from the bank although the tracker holds
+       it), 26 (a wrong pointer after a write) and 29 (a miscounted fourth
+       candidate) change only the cycle in which a request leaves the read
+       stage or a word retires. The shard's bench judged records by value
+       and credits by rule, and its one comparison to the cycle repeated an
+       episode from reset, so each fault passed every run and the shard
+       stayed at 24 of 30 against 26.
+     - serious
+     - The interface states two rules at the shard's pins (section Tracker
+       at the pins): tracker entries are interchangeable, and a read that
+       hits the tracker leaves its bank to others. The first holds only
+       while no write leaves waiting words of one bank on both sides of
+       entry 0, and the interface says so. ``twins`` compares episodes
+       played from different rotation starts, and a cascade whose head
+       is held by the tracker in one bank and then in another, to the
+       cycle. No RTL changed.
+     - ``twins`` (plan, section Verification, with the verdict of each
+       survivor); the planted faults ``entry_five`` and ``hit_waits`` of
+       ``tb/faults_shard.sh``, each failing its comparison; shard mutants
+       28 of 30 and control 17 of 20 in the sign-off run of the working
+       tree (run 28), survivors 22 and 23 need states that no legal
+       sequence reaches
+   * - H1
+     - The committed pin orders came from the first full pass (the shard's
+       ``rst_n`` at 2.652 um with a 722.15 ps budget, against 2.700 um and
+       295 ps in the 2.0 layout, and the top's ``del_data`` pins moved),
+       and the integration notes gave the port latencies, chain lengths
+       (454 flops a shard chain), failing flat timing and view sources of
+       release 1.1. The chip would place pins and budget ports from figures
+       that the released layout does not have.
+     - serious
+     - Both pin orders are generated again from the routed databases, the
+       integration notes, the banking note and the plan's layout sections
+       are written again from the layouts of runs 22 and 23, and ``make
+       signoff`` compares every committed generated document with the one
+       that the build writes.
+     - ``make documents-check`` in ``make signoff`` (both pin orders, the
+       shard's feed points and the top's bump table), which failed on the
+       stale pin orders before they were written again, and
+       ``documents-check-fault``, a pin order with the shard's ``rst_n`` at
+       its old place
