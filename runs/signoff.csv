@@ -1,23 +1,23 @@
 name,figure,value
 haar_twe,bench_commands_per_cycle,1
 haar_twe,bench_deletes_per_cycle,1
-haar_twe,bench_one_bank_commands_per_cycle,0.2575
-haar_twe,bench_shard_commands_per_cycle,0.319
+haar_twe,bench_one_bank_commands_per_cycle,0.272
+haar_twe,bench_shard_commands_per_cycle,0.321
 haar_twe,bench_window_end_ns,8705.3
 haar_twe,bench_window_start_ns,2033.3
-haar_twe,cell_area_um2,2173.48
-haar_twe,core_area_um2,111703
-haar_twe,die_area_um2,112093
+haar_twe,cell_area_um2,2230.3
+haar_twe,core_area_um2,135699
+haar_twe,die_area_um2,136100
 haar_twe,excepted_endpoints,52
 haar_twe,exceptions,8
-haar_twe,hold_slack_ns,0.001624
+haar_twe,hold_slack_ns,0.008771
 haar_twe,max_delays_ns,1.5
 haar_twe,period_ns,1.111
-haar_twe,power_mw,384.98
-haar_twe,setup_slack_ns,0.038798
-haar_twe,synth_cells,6128
+haar_twe,power_mw,396.061
+haar_twe,setup_slack_ns,0.027688
+haar_twe,synth_cells,6123
 haar_twe,timed_endpoints,15614
-haar_twe,wire_length_um,190482
+haar_twe,wire_length_um,194912
 twe_shard,bench_cycles,15399
 twe_shard,bench_one_bank_commands_per_cycle,0.275
 twe_shard,bench_shard_commands_per_cycle,0.3121
