@@ -98,3 +98,58 @@ with eight threads. The figures that both runs wrote into
 setup at SS, +10.0 ps of hold at FF and 49.0 mW, the top +27.7 ps, +8.8 ps
 and 396.1 mW. The top's mutants stayed at 29 of 30 and control 20 of 20,
 with survivor 11 as before. ``signoff/pending`` is empty.
+
+Clean checkout
+--------------
+
+Run 30 was ``make signoff`` on a clean checkout of the release commit
+f3e952f, alone on the machine with eight threads. It rebuilt both layouts
+from the committed files with the same final DEF digests as above, wrote
+the views, passed ``documents-check`` on every committed generated document,
+and ran the sign-off command on both levels, the own checks and flat timing.
+It took 48.5 minutes and exited 0:
+
+.. code-block:: text
+
+   documents-check: PASS doc/pin_order_twe_shard.rst
+   documents-check: PASS doc/pin_order_haar_twe.rst
+   documents-check: PASS signoff/twe_shard.sources.toml
+   documents-check: PASS signoff/haar_twe.sources.toml
+   SIGNOFF PASS twe_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS haar_twe: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS scan shift of haar_twe: 10 of 10 chains shift their pattern through, lengths 3097 3097 3097 3097 3097 3097 3097 3097 2851 5
+   PASS reset check: no control output unknown once the reset has acted
+   PASS flat timing: every mode and corner, every shard port within its budget
+   make signoff exit 0 after 2910 s
+
+The record check, left out of runs 28 and 29 since they wrote the figures,
+passed at both levels here, so every main figure lies within 2% of those
+recorded.
+
+``.ci/run`` on a clean clone of f3e952f, with an empty home folder, ran
+``make test`` in 12 minutes 15 seconds and passed, with the shard's mutant
+check now passing inside it.
+
+Release runs
+------------
+
+Run 31 was ``signoff run --release`` at both levels in the same clean
+checkout of f3e952f, after run 30, one level at a time with eight threads
+and nothing else running. The release bars allow nothing open, and both
+levels passed:
+
+.. code-block:: text
+
+   run 31  SIGNOFF PASS twe_shard: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults   (10 min 39 s)
+   run 31  SIGNOFF PASS haar_twe: 30 passed; not applicable: frozen, antenna, rebuilt, faults           (30 min 22 s)
+   twe_shard  PASS  mutants  2 of 2 items passed     PASS  record  20 of 20 items passed
+   haar_twe   PASS  levels   1 of 1 items passed     PASS  record  21 of 21 items passed
+
+Our own scripts in the release are those of ``make signoff`` in run 30:
+``documents-check``, the own checks (scan shift, SLVT share, utilization,
+withdrawn shape, clock figures, four-state reset) and flat timing, all of
+which passed.
+
+Not run for this release: the Murphi models (``make model``, unchanged RTL
+and models), ``make shard-budgets-check`` (see the plan, section Timing
+budgets) and ``make views-faults``.

@@ -47,6 +47,10 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 27   haar_twe   9ff09c6       routed      +27.7     0         +8.8       18 edges  0      136,100     r22_release_2_1.rst
 28   twe_shard  6b3435d       routed      +23.0     0         +10.0      6 edges   0      15,566      r22_release_2_1.rst
 29   haar_twe   826c392       routed      +27.7     0         +8.8       18 edges  0      136,100     r22_release_2_1.rst
+30   twe_shard  f3e952f       routed      +23.0     0         +10.0      6 edges   0      15,566      r22_release_2_1.rst
+30   haar_twe   f3e952f       routed      +27.7     0         +8.8       18 edges  0      136,100     r22_release_2_1.rst
+31   twe_shard  f3e952f       routed      +23.0     0         +10.0      6 edges   0      15,566      r22_release_2_1.rst
+31   haar_twe   f3e952f       routed      +27.7     0         +8.8       18 edges  0      136,100     r22_release_2_1.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 The area is the die area. Overflow is that of global route (a trial one
@@ -61,7 +65,7 @@ run 22, and flat timing for the top; the area of runs 19 and 20 is that of
 the outline their netlist gives. Runs 24 and 25 give the sign-off slack check: run 24
 is the sign-off command on the layouts of runs 22 and 23 in the working
 tree, run 25 is ``make signoff`` on a clean checkout, which rebuilt them,
-and run 26 is the release runs on a clean checkout of 25d0d79. Runs 27 to 29 are the sign-off command on the same layouts in the working tree of release 2.1: the top on the new locked limits (run 27), the shard with its tracker comparisons (run 28, recorded) and the top once the shard passed (run 29, recorded). Run 17 is ``make signoff``
+and run 26 is the release runs on a clean checkout of 25d0d79. Runs 27 to 29 are the sign-off command on the same layouts in the working tree of release 2.1: the top on the new locked limits (run 27), the shard with its tracker comparisons (run 28, recorded) and the top once the shard passed (run 29, recorded). Run 30 is ``make signoff`` on a clean checkout of the release commit f3e952f, which rebuilt both layouts with the same final DEFs. Run 31 is the release runs in that checkout. Run 17 is ``make signoff``
 on a clean checkout on a fresh machine. Run 16 is ``make signoff`` on a
 clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the clean-checkout sign-off of run 9
 (record ``r10_clean_signoff.rst``).
