@@ -155,5 +155,6 @@ views-faults:
 
 include signoff_scripts.mk
 include flow/pictures.mk
+include flow/triage.mk
 include flow/twe_shard/budgets.mk
 -include model/murphi/model.mk

@@ -1,0 +1,72 @@
+# Buffer triage of both levels' routed layouts
+#
+# The build folders default to this checkout's, and can point at a release's copy:
+#   make buffer-triage TRIAGE_SHARD_FLOW=... TRIAGE_TOP_FLOW=... TRIAGE_SIGNOFF=... TRIAGE_VIEWS=...
+TRIAGE_SHARD_FLOW ?= build/flow_shard
+TRIAGE_TOP_FLOW ?= build/flow_top
+TRIAGE_SIGNOFF ?= build/signoff
+TRIAGE_VIEWS ?= build/views
+TRIAGE_OUT ?= build/buffer_triage
+TRIAGE_FAULTS ?= build/buffer_triage_faults
+
+TRIAGE_MODES = func shift
+TRIAGE_CORNERS = FF SS
+TRIAGE_VTS = RVT LVT SLVT
+TRIAGE_SHARD_MACROS = fakeram_256x64 fakeram7_256x34 fakeram7_256x32 fakeram7_64x21
+
+# Kit views from each level's platform copy
+triage_lef_dir = $(1)/platform/asap7/lef
+triage_lib_dir = $(1)/platform/asap7/lib/NLDM
+triage_cell_lefs = $(call triage_lef_dir,$(1))/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(call triage_lef_dir,$(1))/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+triage_cell_libs = $(foreach vt,$(TRIAGE_VTS),\
+  $(call triage_lib_dir,$(1))/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(call triage_lib_dir,$(1))/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(call triage_lib_dir,$(1))/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(call triage_lib_dir,$(1))/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib \
+  $(call triage_lib_dir,$(1))/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz)
+
+TRIAGE_SHARD_LEFS = $(call triage_cell_lefs,$(TRIAGE_SHARD_FLOW)) \
+  $(foreach macro,$(TRIAGE_SHARD_MACROS),$(call triage_lef_dir,$(TRIAGE_SHARD_FLOW))/$(macro).lef)
+TRIAGE_TOP_LEFS = $(call triage_cell_lefs,$(TRIAGE_TOP_FLOW)) $(TRIAGE_VIEWS)/twe_shard/twe_shard.lef
+
+# The SRAM views are typical-only, so each corner reads the same ones.
+triage_shard_libs = $(call triage_cell_libs,$(TRIAGE_SHARD_FLOW),$(1)) \
+  $(foreach macro,$(TRIAGE_SHARD_MACROS),$(call triage_lib_dir,$(TRIAGE_SHARD_FLOW))/$(macro).lib)
+triage_top_libs = $(call triage_cell_libs,$(TRIAGE_TOP_FLOW),$(1)) $(TRIAGE_VIEWS)/twe_shard/twe_shard_$(1).lib
+
+# One timing session a mode and corner: level, design, flow folder, libraries
+define triage_sessions
+	mkdir -p $(TRIAGE_OUT)/$(2)
+	@set -e; for mode in $(TRIAGE_MODES); do for corner in $(TRIAGE_CORNERS); do \
+	  report=$(TRIAGE_OUT)/$(2)/timing_$${mode}_$${corner}.txt; rm -f $$report; \
+	  libs="$(call $(1)_libs,FF)"; test $$corner = SS && libs="$(call $(1)_libs,SS)"; \
+	  TRIAGE_LEFS="$(TRIAGE_$(3)_LEFS)" TRIAGE_LIBS="$$libs" TRIAGE_DEF=$(4)/final.def \
+	  TRIAGE_SDC=$(TRIAGE_SIGNOFF)/$(2)/timing/$$mode/$$corner/effective.sdc \
+	  TRIAGE_SPEF=$(TRIAGE_SIGNOFF)/$(2)/parasitics/$$corner.spef \
+	  TRIAGE_REPORT=$$report TRIAGE_MODE=$$mode TRIAGE_CORNER=$$corner \
+	  timeout 600 $(PNR_RUN) flow/common/buffer_report.tcl > $$report.log 2>&1 \
+	    || { tail -5 $$report.log; echo "FAIL buffer-triage: $(2) $$mode $$corner session"; exit 1; }; \
+	  grep "^buffer_report:" $$report.log; \
+	done; done
+endef
+
+.PHONY: buffer-triage buffer-triage-shard buffer-triage-top buffer-triage-faults
+
+buffer-triage: buffer-triage-shard buffer-triage-top
+
+buffer-triage-shard:
+	$(call triage_sessions,triage_shard,twe_shard,SHARD,$(TRIAGE_SHARD_FLOW))
+	$(PYTHON) scripts/buffer_triage.py --level shard --design twe_shard --def $(TRIAGE_SHARD_FLOW)/final.def \
+	  --synth $(TRIAGE_SHARD_FLOW)/synth/twe_shard.v --lefs $(TRIAGE_SHARD_LEFS) \
+	  --power $(TRIAGE_SIGNOFF)/twe_shard/power/instances.tsv \
+	  --signoff-report $(TRIAGE_SIGNOFF)/twe_shard/report.json \
+	  --reports $(TRIAGE_OUT)/twe_shard/timing_*_*.txt --out $(TRIAGE_OUT)/twe_shard.rst
+
+buffer-triage-top:
+	$(call triage_sessions,triage_top,haar_twe,TOP,$(TRIAGE_TOP_FLOW))
+	$(PYTHON) scripts/buffer_triage.py --level top --design haar_twe --def $(TRIAGE_TOP_FLOW)/final.def \
+	  --synth $(TRIAGE_TOP_FLOW)/synth/haar_twe.v --lefs $(TRIAGE_TOP_LEFS) \
+	  --power $(TRIAGE_SIGNOFF)/haar_twe/power/instances.tsv \
+	  --signoff-report $(TRIAGE_SIGNOFF)/haar_twe/report.json \
+	  --reports $(TRIAGE_OUT)/haar_twe/timing_*_*.txt --out $(TRIAGE_OUT)/haar_twe.rst

@@ -1,0 +1,755 @@
+#!/usr/bin/env python3
+"""Tables of the cells that the layout flow added to one level, from its routed layout and reports."""
+
+import argparse
+import json
+import math
+import re
+import sys
+from collections import defaultdict
+
+KINDS = [
+    ("hold", re.compile(r"^hold\d")),
+    ("slew", re.compile(r"^(load_slew|wire|max_length)\d")),
+    ("setup", re.compile(r"^(rebuffer|split)\d")),
+    ("clock", re.compile(r"^(clkbuf_|clk_tap_|clk_trunk_|macro_clkbuf)|_delay_\d+$")),
+    ("port", re.compile(r"^(input|output)\d|_port_buffer$")),
+    ("remap", re.compile(r"^remap\d")),
+]
+KIND_TITLES = {
+    "hold": "hold repair",
+    "slew": "slew, capacitance and length repair",
+    "setup": "setup rebuffer",
+    "clock": "clock tree",
+    "port": "port buffer (and scan port buffer)",
+    "remap": "setup repair, logic remapped (not a buffer)",
+    "tie": "tie cells of the floorplan's repair",
+}
+SLEW_NAMES = re.compile(r"^(load_slew|wire|max_length)")
+PHYSICAL = re.compile(r"^(FILLER|TAP|PHY_EDGE|PHY)")
+REPORT_FIELDS = ["instance", "cell", "delay_min_ps", "delay_max_ps", "slack_min_ps", "slack_max_ps"]
+LONG_NET_UM = 100.0
+HOLD_BAR_PS = 0.0
+
+
+class Fail(Exception):
+    pass
+
+
+def fail(message):
+    raise Fail(message)
+
+
+def bare(name):
+    return name.replace("\\", "")
+
+
+def kind_of(name):
+    for kind, pattern in KINDS:
+        if pattern.search(name):
+            return kind
+    return None
+
+
+# LEF: sizes, classes and pin directions
+def read_lefs(paths):
+    macros = {}
+    for path in paths:
+        try:
+            text = open(path).read()
+        except OSError as error:
+            fail(f"cannot read LEF {path}: {error}")
+        for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+            name, body = match.group(1), match.group(2)
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+(\w+)", body, re.M)
+            if not size or not kind:
+                fail(f"LEF {path}: macro {name} has no SIZE or CLASS")
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+                use = re.search(r"USE\s+(\w+)", pin.group(2))
+                pins[pin.group(1)] = (direction.group(1) if direction else "INPUT",
+                                      use.group(1) if use else "SIGNAL")
+            macros[name] = {"area": float(size.group(1)) * float(size.group(2)),
+                            "class": kind.group(1), "pins": pins}
+    if not macros:
+        fail("no macros in the LEFs")
+    return macros
+
+
+# DEF: components, ports, nets with their routed wire by layer
+def def_sections(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read DEF {path}: {error}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        fail(f"DEF {path}: no UNITS")
+    sections = {}
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}", text, re.M | re.S)
+        if not match:
+            fail(f"DEF {path}: no {name} section")
+        entries = [entry for entry in re.split(r"^\s*- ", match.group(2), flags=re.M) if entry.strip()]
+        if len(entries) != int(match.group(1)):
+            fail(f"DEF {path}: {name} holds {len(entries)} entries against {match.group(1)} declared")
+        sections[name] = entries
+    return int(units.group(1)), sections
+
+
+def wire_lengths(route, scale):
+    lengths = defaultdict(float)
+    for segment in re.split(r"\bNEW\b", route):
+        tokens = segment.replace("(", " ( ").replace(")", " ) ").split()
+        if not tokens:
+            continue
+        layer = tokens[0]
+        points = []
+        index = 1
+        while index < len(tokens):
+            if tokens[index] == "(":
+                close = tokens.index(")", index)
+                coordinates = tokens[index + 1:close]
+                if len(coordinates) < 2:
+                    fail(f"DEF route point {' '.join(tokens[index:close + 1])} cannot be parsed")
+                previous = points[-1] if points else (None, None)
+                x = previous[0] if coordinates[0] == "*" else int(coordinates[0])
+                y = previous[1] if coordinates[1] == "*" else int(coordinates[1])
+                points.append((x, y))
+                index = close + 1
+            else:
+                index += 1
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            lengths[layer] += (abs(x1 - x0) + abs(y1 - y0)) / scale
+    return lengths
+
+
+def read_def(path):
+    scale, sections = def_sections(path)
+    components = {}
+    for entry in sections["COMPONENTS"]:
+        fields = entry.split()
+        if len(fields) < 2:
+            fail(f"DEF {path}: component entry '{entry.strip()[:60]}' cannot be parsed")
+        components[bare(fields[0])] = fields[1]
+    ports = {}
+    for entry in sections["PINS"]:
+        name = bare(entry.split()[0])
+        direction = re.search(r"\+ DIRECTION (\w+)", entry)
+        net = re.search(r"\+ NET (\S+)", entry)
+        if not direction or not net:
+            fail(f"DEF {path}: pin {name} has no DIRECTION or NET")
+        ports[name] = direction.group(1)
+    nets = {}
+    for entry in sections["NETS"]:
+        head, _, route = entry.partition("+ ROUTED")
+        name = bare(head.split()[0])
+        head = head.split("+")[0]
+        pins = [(bare(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        lengths = wire_lengths(route.split(" + ")[0].split(";")[0], scale) if route else {}
+        nets[name] = {"pins": pins, "layers": dict(lengths), "length": sum(lengths.values())}
+    return components, ports, nets
+
+
+# Reports of the timing sessions
+def read_report(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"missing report {path}: {error}")
+    if not lines or not lines[0].startswith("buffer_report "):
+        fail(f"report {path}: no buffer_report header")
+    header = lines[0].split()
+    if len(header) != 5 or header[1] != "mode" or header[3] != "corner":
+        fail(f"report {path}: header '{lines[0]}' cannot be parsed")
+    mode, corner = header[2], header[4]
+    worst = None
+    rows = {}
+    state = "head"
+    for number, line in enumerate(lines[1:], 2):
+        if state == "head":
+            if line.startswith("worst "):
+                parts = line.split()
+                if len(parts) != 5 or parts[1] != "setup" or parts[3] != "hold":
+                    fail(f"report {path} line {number}: '{line}' cannot be parsed")
+                worst = (number_or_none(parts[2], path, number), number_or_none(parts[4], path, number))
+            elif line == "section buffers":
+                state = "fields"
+            else:
+                fail(f"report {path} line {number}: '{line}' cannot be parsed")
+        elif state == "fields":
+            if line.split() != ["fields"] + REPORT_FIELDS:
+                fail(f"report {path} line {number}: columns are not {' '.join(REPORT_FIELDS)}")
+            state = "rows"
+        elif state == "rows":
+            if line.startswith("end buffers "):
+                declared = line.split()[2]
+                if not declared.isdigit() or int(declared) != len(rows):
+                    fail(f"report {path}: {len(rows)} rows against {declared} at its end")
+                state = "done"
+                continue
+            fields = line.split("\t")
+            if len(fields) != len(REPORT_FIELDS):
+                fail(f"report {path} line {number}: '{line}' cannot be parsed")
+            values = [number_or_none(value, path, number) for value in fields[2:]]
+            rows[fields[0]] = dict(zip(REPORT_FIELDS[1:], [fields[1]] + values))
+        else:
+            fail(f"report {path} line {number}: '{line}' after the end of the buffers section")
+    if worst is None:
+        fail(f"report {path}: no worst line")
+    if state != "done":
+        fail(f"report {path}: section buffers has no end (truncated)")
+    return mode, corner, worst, rows
+
+
+def number_or_none(text, path, number):
+    if text == "none":
+        return None
+    try:
+        value = float(text)
+    except ValueError:
+        fail(f"report {path} line {number}: '{text}' is not a number")
+    if math.isnan(value):
+        fail(f"report {path} line {number}: '{text}' is not a number")
+    return value
+
+
+def read_power(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"missing power table {path}: {error}")
+    columns = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+    if not lines or lines[0].split("\t") != columns:
+        fail(f"power table {path}: columns are not {' '.join(columns)}")
+    power = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            fail(f"power table {path} line {number}: '{line}' cannot be parsed")
+        try:
+            values = [float(value) for value in fields[2:]]
+        except ValueError:
+            fail(f"power table {path} line {number}: '{line}' cannot be parsed")
+        power[bare(fields[0])] = {"cell": fields[1], "internal": values[0], "switching": values[1],
+                                  "leakage": values[2], "total": values[3]}
+    return power
+
+
+def synthesized_instances(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read the synthesized netlist {path}: {error}")
+    names = set()
+    for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[^\s(]+)\s*\(", text, re.M):
+        if match.group(1) not in ("module", "input", "output", "wire", "assign"):
+            names.add(bare(match.group(2)))
+    if not names:
+        fail(f"no instances in the synthesized netlist {path}")
+    return names
+
+
+# Connectivity: the driver and loads of every net, and the nets of every instance
+class Netlist:
+    def __init__(self, components, ports, nets, macros):
+        self.components = components
+        self.ports = ports
+        self.nets = nets
+        self.macros = macros
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.net_of = {}
+        for name, net in nets.items():
+            for inst, pin in net["pins"]:
+                if inst == "PIN":
+                    end = ("PIN", pin)
+                    output = ports.get(pin) == "INPUT"
+                else:
+                    cell = components.get(inst)
+                    if cell is None:
+                        fail(f"net {name} reaches instance {inst}, which the DEF does not place")
+                    if cell not in macros:
+                        fail(f"cell {cell} of {inst} is in no LEF")
+                    direction, use = macros[cell]["pins"].get(pin, ("INPUT", "SIGNAL"))
+                    if use in ("POWER", "GROUND"):
+                        continue
+                    end = (inst, pin)
+                    output = direction == "OUTPUT"
+                    self.net_of[end] = name
+                if output:
+                    self.driver[name] = end
+                else:
+                    self.loads[name].append(end)
+
+    def input_net(self, inst):
+        return self.net_of.get((inst, "A"))
+
+    def output_net(self, inst):
+        return self.net_of.get((inst, "Y"))
+
+
+def cell_class(netlist, inst):
+    cell = netlist.components.get(inst)
+    return netlist.macros[cell]["class"] if cell else None
+
+
+# A buffer's tree: its start (the driver ahead of every flow buffer), and its ends (the loads
+# past every flow buffer), with the routed wire of all the tree's nets
+def tree_of(netlist, chain_members, inst):
+    start_net = netlist.input_net(inst)
+    seen = {inst}
+    while True:
+        if start_net is None:
+            fail(f"buffer {inst} has no input net")
+        driver = netlist.driver.get(start_net)
+        if driver is None or driver[0] not in chain_members or driver[0] in seen:
+            break
+        seen.add(driver[0])
+        start_net = netlist.input_net(driver[0])
+    ends = []
+    waiting = [netlist.output_net(inst)]
+    visited = set()
+    while waiting:
+        net = waiting.pop()
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        for load in netlist.loads.get(net, []):
+            if load[0] in chain_members:
+                waiting.append(netlist.output_net(load[0]))
+            else:
+                ends.append(load)
+    return start_net, driver, ends
+
+
+def classify(level, netlist, start, ends, tree_length):
+    def instance_name(end):
+        return end[0] if end and end[0] != "PIN" else ""
+
+    def port_name(end):
+        return end[1] if end and end[0] == "PIN" else ""
+
+    points = ([start] if start else []) + ends
+    cells = {end: netlist.components.get(end[0], "") for end in points if end[0] != "PIN"}
+    for end in ends:
+        if end[0] == "PIN" and end[1].startswith("scan_out"):
+            return "scan shift links"
+        if end[1] == "SI" and cells.get(end, "").startswith("SDF"):
+            return "scan shift links"
+        if level == "top" and end[1].startswith("scan_in") and cell_class(netlist, end[0]) == "BLOCK":
+            return "scan shift links"
+    if port_name(start) in ("scan_en", "test_mode"):
+        return "scan enable and test mode"
+    for end in points:
+        name = instance_name(end)
+        if re.search(r"stage_[12]", name) or re.search(r"(^|\.)u_\w*sync\.", name):
+            return "synchronizers"
+    if level == "top":
+        if any(re.match(r"(cmd|del)_", port_name(end)) for end in points):
+            return "command and delete ports"
+        if any(end[0] != "PIN" and cell_class(netlist, end[0]) == "BLOCK" for end in points):
+            return "shard ports"
+    else:
+        if any(end[0] == "PIN" for end in points):
+            return "shard ports"
+        if any(end[0] != "PIN" and cell_class(netlist, end[0]) == "BLOCK" for end in ends):
+            return "macro inputs"
+    if tree_length > LONG_NET_UM:
+        return f"long nets (over {LONG_NET_UM:.0f} um)"
+    return "other register paths"
+
+
+GROUP_ORDER = ["clock network", "command and delete ports", "shard ports", "macro inputs",
+               "long nets (over 100 um)", "scan shift links", "scan enable and test mode",
+               "synchronizers", "other register paths", "constants"]
+
+
+def table(headers, rows):
+    cells = [headers] + [[str(value) for value in row] for row in rows]
+    widths = [max(len(row[index]) for row in cells) for index in range(len(headers))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(headers, widths)).rstrip(), rule]
+    for row in cells[1:]:
+        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=["shard", "top"], required=True)
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--synth", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--power", required=True)
+    parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--reports", nargs="+", required=True)
+    parser.add_argument("--slew-nets", help="slew net report of the top")
+    parser.add_argument("--spef", help="routed SPEF for the slew nets")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    try:
+        text = triage(arguments)
+    except Fail as error:
+        print(f"FAIL buffer_triage {arguments.design}: {error}")
+        return 1
+    with open(arguments.out, "w") as handle:
+        handle.write(text)
+    print(f"buffer_triage {arguments.design}: tables in {arguments.out}")
+    return 0
+
+
+def triage(arguments):
+    macros = read_lefs(arguments.lefs)
+    components, ports, nets = read_def(arguments.def_file)
+    netlist = Netlist(components, ports, nets, macros)
+    synthesized = synthesized_instances(arguments.synth)
+    power = read_power(arguments.power)
+    try:
+        figures = json.load(open(arguments.signoff_report))["figures"]
+    except (OSError, ValueError, KeyError) as error:
+        fail(f"sign-off report {arguments.signoff_report}: {error}")
+
+    # Every placed instance has a power line and every power line a placed instance
+    missing = sorted(set(components) - set(power))
+    extra = sorted(set(power) - set(components))
+    if missing or extra:
+        fail(f"{len(missing)} placed instances without power (first {missing[:3]}), "
+             f"{len(extra)} power lines without an instance (first {extra[:3]})")
+
+    # Sessions: mode and corner each once
+    sessions = {}
+    for path in arguments.reports:
+        mode, corner, worst, rows = read_report(path)
+        if (mode, corner) in sessions:
+            fail(f"report {path}: mode {mode} corner {corner} given twice")
+        sessions[(mode, corner)] = (worst, rows, path)
+    needed = [(mode, corner) for mode in ("func", "shift") for corner in ("FF", "SS")]
+    for key in needed:
+        if key not in sessions:
+            fail(f"no report for mode {key[0]} at {key[1]}")
+
+    # Flow-added instances: named by the flow, and neither synthesized nor physical-only
+    added = {}
+    unknown = []
+    for inst, cell in components.items():
+        kind = kind_of(inst)
+        if kind:
+            added[inst] = kind
+        elif inst not in synthesized and not PHYSICAL.match(inst) and macros[cell]["class"] == "CORE":
+            if cell.startswith("TIE"):
+                added[inst] = "tie"
+            else:
+                unknown.append(inst)
+    for key, (worst, rows, path) in sessions.items():
+        timed = {inst for inst, kind in added.items() if kind != "tie"}
+        only_report = sorted(set(rows) - timed)
+        only_def = sorted(timed - set(rows))
+        if only_report or only_def:
+            fail(f"report {path}: {len(only_report)} buffers not in the DEF (first {only_report[:3]}), "
+                 f"{len(only_def)} flow cells of the DEF not in it (first {only_def[:3]})")
+        for inst, row in rows.items():
+            if row["cell"] != components[inst]:
+                fail(f"report {path}: {inst} is {row['cell']} against {components[inst]} in the DEF")
+    removed = sorted(name for name in synthesized if name not in components)
+
+    # Trees and groups
+    buffers = {inst for inst, kind in added.items() if kind not in ("clock", "remap", "tie")}
+    group = {}
+    tree = {}
+    for inst, kind in added.items():
+        if kind == "clock":
+            group[inst] = "clock network"
+            continue
+        if kind == "remap":
+            group[inst] = "other register paths"
+            continue
+        if kind == "tie":
+            group[inst] = "constants"
+            continue
+        start_net, start, ends = tree_of(netlist, buffers, inst)
+        length = nets[start_net]["length"] if start_net in nets else 0.0
+        tree[inst] = (start_net, start, ends)
+        group[inst] = classify(arguments.level, netlist, start, ends, tree_length(netlist, buffers, start_net))
+
+    kinds = [kind for kind, _ in KINDS] + ["tie"]
+    groups = [name for name in GROUP_ORDER if any(value == name for value in group.values())]
+    for inst in added:
+        if group[inst] not in GROUP_ORDER:
+            fail(f"{inst} falls in no group")
+
+    level_power = sum(entry["total"] for entry in power.values())
+    if level_power <= 0:
+        fail("the level's power sums to zero")
+    area = {inst: macros[components[inst]]["area"] for inst in components}
+
+    # Counts must agree: by kind, by group and over both
+    by_kind = defaultdict(list)
+    by_group = defaultdict(list)
+    by_both = defaultdict(list)
+    for inst, kind in added.items():
+        by_kind[kind].append(inst)
+        by_group[group[inst]].append(inst)
+        by_both[(kind, group[inst])].append(inst)
+    if sum(map(len, by_kind.values())) != sum(map(len, by_group.values())) \
+            or sum(map(len, by_both.values())) != len(added):
+        fail("the buffers by group do not sum to the buffers by kind")
+    for kind in kinds:
+        if sum(len(by_both[(kind, name)]) for name in groups) != len(by_kind[kind]):
+            fail(f"kind {kind}: its groups do not sum to its count")
+
+    def sums(names):
+        return (len(names), sum(area[name] for name in names),
+                sum(power[name]["total"] for name in names))
+
+    out = []
+    title = f"Flow-added cells of {arguments.design}"
+    out += [title, "=" * len(title), ""]
+    out.append(f"Generated by scripts/buffer_triage.py from {arguments.def_file}, "
+               f"{arguments.power} and the timing reports {', '.join(sorted(arguments.reports))}. "
+               "Do not edit.\n")
+    synthesized_placed = len(synthesized & set(components))
+    synthesized_macros = sum(1 for name in synthesized & set(components)
+                             if macros[components[name]]["class"] == "BLOCK")
+    out.append(f"The routed layout places {len(components)} instances: {synthesized_placed} from synthesis "
+               f"({len(synthesized) - synthesized_macros} cells and {synthesized_macros} macros in the netlist, "
+               f"{len(removed)} of them gone), "
+               f"{len(added)} named by the flow's repair and clock tree steps, "
+               f"{sum(1 for name in components if PHYSICAL.match(name))} filler, tap and end cells, "
+               f"and {len(unknown)} others{(' (' + ', '.join(unknown[:8]) + ')') if unknown else ''}. "
+               f"Power is the total of the power table, {level_power * 1e3:.3f} mW.\n")
+
+    # Timer against the sign-off figures
+    rows = []
+    for mode, corner in needed:
+        worst = sessions[(mode, corner)][0]
+        rows.append([mode, corner, fmt_ps(worst[0]), fmt_ns_ps(figures.get(f"setup_slack_{mode}_{corner}_ns")),
+                     fmt_ps(worst[1]), fmt_ns_ps(figures.get(f"hold_slack_{mode}_{corner}_ns"))])
+    out += ["Timing sessions", "-" * 15, ""]
+    out.append("Each session reads the routed DEF, the sign-off SPEF and effective SDC of its mode and "
+               "corner. Its worst slacks are set beside the sign-off figures as a check of the set-up.\n")
+    out.append(table(["mode", "corner", "setup (ps)", "sign-off setup", "hold (ps)", "sign-off hold"], rows))
+
+    # Step 1: kinds and groups
+    out += ["Cells by kind", "-" * 13, ""]
+    rows = []
+    for kind in kinds:
+        count, cell_area, cell_power = sums(by_kind[kind])
+        rows.append([KIND_TITLES[kind], count, f"{cell_area:.1f}", f"{cell_power * 1e3:.4f}",
+                     f"{100 * cell_power / level_power:.2f}"])
+    total = sums(list(added))
+    rows.append(["all", total[0], f"{total[1]:.1f}", f"{total[2] * 1e3:.4f}", f"{100 * total[2] / level_power:.2f}"])
+    out.append(table(["kind", "cells", "area (um2)", "power (mW)", "share (%)"], rows))
+    slew_names = defaultdict(int)
+    for inst in by_kind["slew"]:
+        slew_names[SLEW_NAMES.match(inst).group(1)] += 1
+    out.append("Slew repair by name: " + ", ".join(f"{name} {count}" for name, count in sorted(slew_names.items()))
+               + ".\n")
+
+    out += ["Cells by kind and group", "-" * 23, ""]
+    out.append("A buffer is traced back through the flow's buffers to the driver and forward to every "
+               "load past them, and takes the first group that these ends meet, in this order: scan "
+               "shift links (an end at a scan flop's SI pin, a scan_out port or a shard's scan_in "
+               "pin), scan_en and test_mode, synchronizers (an end in a synchronizer), the command "
+               "and delete ports, the shard ports (a shard pin at the top, a port of the level in the "
+               "shard), macro inputs, long nets (over 100 um of routed wire from the driver to the "
+               "loads) and the other register paths.\n")
+    rows = []
+    for kind in kinds:
+        for name in groups:
+            names = by_both[(kind, name)]
+            if not names:
+                continue
+            count, cell_area, cell_power = sums(names)
+            rows.append([kind, name, count, f"{cell_area:.1f}", f"{100 * cell_power / level_power:.3f}"])
+    out.append(table(["kind", "group", "cells", "area (um2)", "power share (%)"], rows))
+
+    # Step 2: hold chains
+    out += hold_tables(netlist, added, group, sessions, area, groups)
+
+    # Step 4: power
+    out += power_tables(components, macros, added, power, level_power, figures)
+    return "\n".join(out)
+
+
+def tree_length(netlist, buffers, start_net):
+    total = 0.0
+    waiting = [start_net]
+    visited = set()
+    while waiting:
+        net = waiting.pop()
+        if net is None or net in visited:
+            continue
+        visited.add(net)
+        total += netlist.nets[net]["length"] if net in netlist.nets else 0.0
+        for load in netlist.loads.get(net, []):
+            if load[0] in buffers:
+                waiting.append(netlist.output_net(load[0]))
+    return total
+
+
+def fmt_ps(value):
+    return "none" if value is None else f"{value:.1f}"
+
+
+def fmt_ns_ps(value):
+    return "none" if value is None else f"{value * 1e3:.1f}"
+
+
+def lowest(values):
+    values = [value for value in values if value is not None]
+    return min(values) if values else None
+
+
+def hold_tables(netlist, added, group, sessions, area, groups):
+    holds = sorted(inst for inst, kind in added.items() if kind == "hold")
+    parent = {inst: inst for inst in holds}
+
+    def root(inst):
+        while parent[inst] != inst:
+            parent[inst] = parent[parent[inst]]
+            inst = parent[inst]
+        return inst
+
+    for inst in holds:
+        driver = netlist.driver.get(netlist.input_net(inst))
+        if driver and driver[0] in parent:
+            parent[root(inst)] = root(driver[0])
+    chains = defaultdict(list)
+    for inst in holds:
+        chains[root(inst)].append(inst)
+
+    def value(inst, mode, corner, field):
+        return sessions[(mode, corner)][1][inst][field]
+
+    rows = defaultdict(lambda: {"buffers": 0, "chains": 0, "area": 0.0, "hold": None, "setup": None,
+                                "delay": 0.0, "spare": 0.0, "spare_area": 0.0, "untimed": 0})
+    for head, members in chains.items():
+        # The chain's head carries every path through the chain.
+        first = [inst for inst in members
+                 if netlist.driver.get(netlist.input_net(inst), ("", ""))[0] not in parent]
+        if len(first) != 1:
+            fail(f"hold chain at {head} has {len(first)} first buffers")
+        name = group[first[0]]
+        delays = [value(inst, "func", "FF", "delay_min_ps") for inst in members]
+        if any(delay is None for delay in delays):
+            fail(f"hold chain at {head}: a buffer has no delay at FF")
+        delay = sum(delays)
+        hold = lowest(value(inst, mode, "FF", "slack_min_ps") for inst in members for mode in ("func", "shift"))
+        setup = lowest(value(inst, mode, "SS", "slack_max_ps") for inst in members for mode in ("func", "shift"))
+        chain_area = sum(area[inst] for inst in members)
+        if hold is None:
+            spare = delay
+        else:
+            spare = min(max(hold - HOLD_BAR_PS, 0.0), delay)
+        row = rows[name]
+        row["buffers"] += len(members)
+        row["chains"] += 1
+        row["area"] += chain_area
+        row["hold"] = lowest([row["hold"], hold])
+        row["setup"] = lowest([row["setup"], setup])
+        row["delay"] += delay
+        row["spare"] += spare
+        row["spare_area"] += chain_area * spare / delay if delay > 0 else chain_area
+        row["untimed"] += hold is None
+    if sum(row["buffers"] for row in rows.values()) != len(holds):
+        fail("the hold buffers by group do not sum to the hold buffers")
+
+    out = ["Hold buffers against the routed timing", "-" * 38, ""]
+    out.append("A chain is a run of hold buffers that drive one another. Its delay is the sum of the "
+               "buffers' mean arc delays at FF (early, derated), without the wires between them. Its hold "
+               "slack is the worst at FF through any of its buffers in the functional and shift modes, "
+               "and its setup slack the worst at SS. The hold slack above the bar of 0 ps, up to the "
+               "chain's delay, is delay that the routed timing does not need, and that share of the "
+               "chain's area is counted as not needed (pro rata by delay). A chain with no timed path "
+               "counts as not needed in full.\n")
+    body = []
+    totals = defaultdict(float)
+    for name in groups:
+        if name not in rows:
+            continue
+        row = rows[name]
+        body.append([name, row["buffers"], row["chains"], f"{row['area']:.1f}", fmt_ps(row["hold"]),
+                     fmt_ps(row["setup"]), f"{row['delay']:.0f}", f"{row['spare']:.0f}",
+                     f"{100 * row['spare'] / row['delay']:.1f}" if row["delay"] else "0.0",
+                     f"{row['spare_area']:.1f}", row["untimed"]])
+        for key in ("buffers", "chains", "area", "delay", "spare", "spare_area", "untimed"):
+            totals[key] += row[key]
+    body.append(["all", int(totals["buffers"]), int(totals["chains"]), f"{totals['area']:.1f}",
+                 fmt_ps(lowest(row["hold"] for row in rows.values())),
+                 fmt_ps(lowest(row["setup"] for row in rows.values())), f"{totals['delay']:.0f}",
+                 f"{totals['spare']:.0f}",
+                 f"{100 * totals['spare'] / totals['delay']:.1f}" if totals["delay"] else "0.0",
+                 f"{totals['spare_area']:.1f}", int(totals["untimed"])])
+    out.append(table(["group", "buffers", "chains", "area (um2)", "hold FF (ps)", "setup SS (ps)",
+                      "delay FF (ps)", "not needed (ps)", "share (%)", "area not needed (um2)",
+                      "untimed chains"], body))
+    out.append(f"The release's target is a cut of at least half the area not needed: "
+               f"{totals['spare_area'] / 2:.1f} um2 of the {totals['area']:.1f} um2 of hold buffers.\n")
+    return out
+
+
+def power_tables(components, macros, added, power, level_power, figures):
+    groups = defaultdict(lambda: [0, 0.0, 0.0, 0.0])
+    leakage = defaultdict(float)
+    for inst, entry in power.items():
+        cell = components[inst]
+        kind = added.get(inst)
+        if macros[cell]["class"] == "BLOCK":
+            name = "macros (their views' estimate)"
+        elif PHYSICAL.match(inst) or re.match(r"(DECAP|FILLER|TAPCELL)", cell):
+            name = "filler, tap and end cells"
+        elif kind == "clock" or cell.startswith("ICG"):
+            name = "clock network (tree buffers, clock gates)"
+        elif kind:
+            name = f"flow cells: {KIND_TITLES[kind]}"
+        elif re.match(r"(DFF|SDF|DHL|DLL|ASYNC)", cell):
+            name = "registers"
+        else:
+            name = "combinational logic"
+        row = groups[name]
+        row[0] += 1
+        row[1] += entry["internal"] + entry["switching"]
+        row[2] += entry["leakage"]
+        row[3] += entry["total"]
+        vt = re.search(r"_ASAP7_75t_(SL|L|R)$", cell)
+        if macros[cell]["class"] == "BLOCK":
+            leakage["macros"] += entry["leakage"]
+        elif vt:
+            leakage[{"SL": "SLVT", "L": "LVT", "R": "RVT"}[vt.group(1)]] += entry["leakage"]
+        elif entry["leakage"]:
+            leakage["other"] += entry["leakage"]
+    out = ["Power by group", "-" * 14, ""]
+    out.append("From the sign-off power table at TT on the workload window. The macros' power is their "
+               "views' estimate. ")
+    table_macros = groups["macros (their views' estimate)"][3] * 1e3 if "macros (their views' estimate)" in groups else 0.0
+    out.append(f"The sign-off report gives {figures.get('power_mw', 0):.3f} mW in all, with "
+               f"{figures.get('macro_power_mw', 0):.3f} mW in macros, "
+               f"{figures.get('macro_power_mw', 0) - table_macros:.3f} mW more than the table's macros, "
+               "and every share below is of the table's total.\n")
+    body = []
+    for name in sorted(groups, key=lambda key: -groups[key][3]):
+        count, dynamic, leak, total = groups[name]
+        body.append([name, count, f"{dynamic * 1e3:.4f}", f"{leak * 1e3:.4f}", f"{total * 1e3:.4f}",
+                     f"{100 * total / level_power:.2f}"])
+    body.append(["all", sum(row[0] for row in groups.values()),
+                 f"{sum(row[1] for row in groups.values()) * 1e3:.4f}",
+                 f"{sum(row[2] for row in groups.values()) * 1e3:.4f}", f"{level_power * 1e3:.4f}", "100.00"])
+    if sum(row[0] for row in groups.values()) != len(power):
+        fail("the power groups do not sum to the power table")
+    out.append(table(["group", "instances", "dynamic (mW)", "leakage (mW)", "total (mW)", "share (%)"], body))
+    total_leakage = sum(leakage.values())
+    body = [[name, f"{leakage[name] * 1e3:.4f}",
+             f"{100 * leakage[name] / total_leakage:.1f}" if total_leakage else "0.0"]
+            for name in ("LVT", "RVT", "SLVT", "macros", "other") if name in leakage]
+    out.append("Leakage by threshold voltage:\n")
+    out.append(table(["flavour", "leakage (mW)", "share (%)"], body))
+    return out
+
+
+if __name__ == "__main__":
+    sys.exit(main())
