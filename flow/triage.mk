@@ -63,10 +63,25 @@ buffer-triage-shard:
 	  --signoff-report $(TRIAGE_SIGNOFF)/twe_shard/report.json \
 	  --reports $(TRIAGE_OUT)/twe_shard/timing_*_*.txt --out $(TRIAGE_OUT)/twe_shard.rst
 
+# The top's routing layers and reserves, as its flow config sets them for fastroute.tcl
+TRIAGE_TOP_ROUTING = $(shell sed -n 's/^export \(M[A-Z_]*ROUTING_LAYER\|HORIZONTAL_ROUTING_ADJUSTMENT\) *= *\(.*\)/\1=\2/p' \
+  flow/haar_twe/config.mk)
+TRIAGE_TOP_GRT = $(TRIAGE_TOP_FLOW)/orfs/results/asap7/haar_twe/base/5_1_grt.odb
+
 buffer-triage-top:
 	$(call triage_sessions,triage_top,haar_twe,TOP,$(TRIAGE_TOP_FLOW))
+	rm -f $(TRIAGE_OUT)/haar_twe/slew_nets.txt
+	$(TRIAGE_TOP_ROUTING) TRIAGE_DB=$(TRIAGE_TOP_GRT) TRIAGE_RC=$(TRIAGE_TOP_FLOW)/platform/asap7/setRC.tcl \
+	TRIAGE_FASTROUTE=flow/haar_twe/fastroute.tcl TRIAGE_REPORT=$(TRIAGE_OUT)/haar_twe/slew_nets.txt \
+	TRIAGE_SPEF=$(TRIAGE_OUT)/haar_twe/slew_nets_estimate.spef TRIAGE_LENGTHS=$(TRIAGE_OUT)/haar_twe/slew_nets_lengths.txt \
+	timeout 600 $(PNR_RUN) flow/common/slew_net_report.tcl > $(TRIAGE_OUT)/haar_twe/slew_nets.log 2>&1 \
+	  || { tail -5 $(TRIAGE_OUT)/haar_twe/slew_nets.log; echo "FAIL buffer-triage: haar_twe slew net session"; exit 1; }
+	grep "^slew_net_report:" $(TRIAGE_OUT)/haar_twe/slew_nets.log
 	$(PYTHON) scripts/buffer_triage.py --level top --design haar_twe --def $(TRIAGE_TOP_FLOW)/final.def \
 	  --synth $(TRIAGE_TOP_FLOW)/synth/haar_twe.v --lefs $(TRIAGE_TOP_LEFS) \
 	  --power $(TRIAGE_SIGNOFF)/haar_twe/power/instances.tsv \
 	  --signoff-report $(TRIAGE_SIGNOFF)/haar_twe/report.json \
-	  --reports $(TRIAGE_OUT)/haar_twe/timing_*_*.txt --out $(TRIAGE_OUT)/haar_twe.rst
+	  --reports $(TRIAGE_OUT)/haar_twe/timing_*_*.txt --slew-nets $(TRIAGE_OUT)/haar_twe/slew_nets.txt \
+	  --slew-lengths $(TRIAGE_OUT)/haar_twe/slew_nets_lengths.txt \
+	  --slew-estimate $(TRIAGE_OUT)/haar_twe/slew_nets_estimate.spef --rc $(TRIAGE_TOP_FLOW)/platform/asap7/setRC.tcl \
+	  --spef $(TRIAGE_SIGNOFF)/haar_twe/parasitics/SS.spef --out $(TRIAGE_OUT)/haar_twe.rst

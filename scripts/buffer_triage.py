@@ -109,7 +109,15 @@ def wire_lengths(route, scale):
         points = []
         index = 1
         while index < len(tokens):
-            if tokens[index] == "(":
+            token = tokens[index]
+            if token in ("RECT", "VIRTUAL"):
+                # A patch adds no length, and a virtual jump starts a new wire.
+                close = tokens.index(")", index)
+                if token == "VIRTUAL":
+                    add_length(lengths, layer, points, scale)
+                    points = []
+                index = close + 1
+            elif token == "(":
                 close = tokens.index(")", index)
                 coordinates = tokens[index + 1:close]
                 if len(coordinates) < 2:
@@ -117,13 +125,19 @@ def wire_lengths(route, scale):
                 previous = points[-1] if points else (None, None)
                 x = previous[0] if coordinates[0] == "*" else int(coordinates[0])
                 y = previous[1] if coordinates[1] == "*" else int(coordinates[1])
+                if x is None or y is None:
+                    fail(f"DEF route point {' '.join(tokens[index:close + 1])} has no point before it")
                 points.append((x, y))
                 index = close + 1
             else:
                 index += 1
-        for (x0, y0), (x1, y1) in zip(points, points[1:]):
-            lengths[layer] += (abs(x1 - x0) + abs(y1 - y0)) / scale
+        add_length(lengths, layer, points, scale)
     return lengths
+
+
+def add_length(lengths, layer, points, scale):
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        lengths[layer] += (abs(x1 - x0) + abs(y1 - y0)) / scale
 
 
 def read_def(path):
@@ -388,7 +402,10 @@ def main():
     parser.add_argument("--power", required=True)
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--reports", nargs="+", required=True)
-    parser.add_argument("--slew-nets", help="slew net report of the top")
+    parser.add_argument("--slew-nets", help="slew net report of the global routing stage")
+    parser.add_argument("--slew-lengths", help="global route lengths of those nets by layer")
+    parser.add_argument("--slew-estimate", help="SPEF estimated from that global route")
+    parser.add_argument("--rc", help="the platform's layer R and C script")
     parser.add_argument("--spef", help="routed SPEF for the slew nets")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -571,6 +588,12 @@ def triage(arguments):
     # Step 2: hold chains
     out += hold_tables(netlist, added, group, sessions, area, groups)
 
+    slew_inputs = [arguments.slew_nets, arguments.slew_lengths, arguments.slew_estimate, arguments.rc, arguments.spef]
+    if any(slew_inputs):
+        if not all(slew_inputs):
+            fail("the slew net comparison needs --slew-nets, --slew-lengths, --slew-estimate, --rc and --spef")
+        out += slew_tables(arguments, nets)
+
     # Step 4: power
     out += power_tables(components, macros, added, power, level_power, figures)
     return "\n".join(out)
@@ -691,6 +714,229 @@ def hold_tables(netlist, added, group, sessions, area, groups):
     out.append(f"The release's target is a cut of at least half the area not needed: "
                f"{totals['spare_area'] / 2:.1f} um2 of the {totals['area']:.1f} um2 of hold buffers.\n")
     return out
+
+
+def read_slew_nets(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"missing report {path}: {error}")
+    if not lines or not lines[0].startswith("slew_net_report database "):
+        fail(f"report {path}: no slew_net_report header")
+    if lines[1:3] != ["section nets", "fields net buffer pin"]:
+        fail(f"report {path}: no section nets with the columns net buffer pin")
+    names = {}
+    for number, line in enumerate(lines[3:], 4):
+        if line.startswith("end nets "):
+            if line.split()[2] != str(len(names)) or number != len(lines):
+                fail(f"report {path}: {len(names)} nets against '{line}' at its end")
+            return names
+        fields = line.split("\t")
+        if len(fields) != 3 or fields[2] not in ("A", "Y"):
+            fail(f"report {path} line {number}: '{line}' cannot be parsed")
+        names.setdefault(fields[0], []).append(fields[1])
+    fail(f"report {path}: section nets has no end (truncated)")
+
+
+def read_lengths(path, wanted):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"missing length report {path}: {error}")
+    if not lines:
+        fail(f"length report {path} is empty")
+    header = lines[0].split()
+    layers = [column[:-3] for column in header if column.endswith("_wl") and column != "total_wl"]
+    if header[:5] != ["tool", "net", "total_wl", "#pins", "#vias"] or not layers:
+        fail(f"length report {path}: columns '{lines[0]}' are not known")
+    lengths = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if len(fields) != len(header) or fields[0] != "grt:":
+            fail(f"length report {path} line {number}: '{line}' cannot be parsed")
+        try:
+            values = [float(value) for value in fields[2:]]
+        except ValueError:
+            fail(f"length report {path} line {number}: '{line}' cannot be parsed")
+        lengths[bare(fields[1])] = {"length": values[0], "pins": int(values[1]), "vias": int(values[2]),
+                                    "layers": {layer: value for layer, value in zip(layers, values[3:]) if value}}
+    missing = sorted(set(wanted) - set(lengths))
+    if missing:
+        fail(f"length report {path}: {len(missing)} slew nets without a length (first {missing[:3]})")
+    return lengths
+
+
+def read_spef(path, wanted):
+    try:
+        handle = open(path)
+    except OSError as error:
+        fail(f"cannot read SPEF {path}: {error}")
+    units = {}
+    names = {}
+    values = {}
+    resistors = defaultdict(int)
+    section = None
+    current = None
+    with handle:
+        for line in handle:
+            if line.startswith("*C_UNIT") or line.startswith("*R_UNIT"):
+                parts = line.split()
+                scale = {"PF": 1e-12, "FF": 1e-15, "OHM": 1.0, "KOHM": 1e3}.get(parts[2].upper())
+                if scale is None:
+                    fail(f"SPEF {path}: unit '{line.strip()}' is not known")
+                units[parts[0]] = float(parts[1]) * scale
+            elif line.startswith("*NAME_MAP"):
+                section = "map"
+            elif line.startswith("*D_NET"):
+                parts = line.split()
+                name = bare(names.get(parts[1], parts[1]))
+                current = name if name in wanted else None
+                if current:
+                    values[current] = [float(parts[2]), 0.0]
+                section = "net"
+            elif section == "map" and line.startswith("*"):
+                parts = line.split()
+                if len(parts) == 2:
+                    names[parts[0]] = parts[1]
+            elif current and line.startswith("*RES"):
+                section = "res"
+            elif current and line.startswith("*END"):
+                current = None
+            elif current and section == "res":
+                parts = line.split()
+                if len(parts) >= 4:
+                    values[current][1] += float(parts[3])
+                    resistors[parts[3]] += 1
+    if set(units) != {"*C_UNIT", "*R_UNIT"}:
+        fail(f"SPEF {path}: no C_UNIT or R_UNIT")
+    return ({name: (cap * units["*C_UNIT"] * 1e15, res * units["*R_UNIT"]) for name, (cap, res) in values.items()},
+            {float(value) * units["*R_UNIT"]: count for value, count in resistors.items()})
+
+
+def read_layer_rc(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    layers = {}
+    for layer, resistance, capacitance in re.findall(
+            r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", text):
+        layers[layer] = (float(resistance) * 1e3, float(capacitance))
+    vias = {via: float(resistance) * 1e3
+            for via, resistance in re.findall(r"set_layer_rc -via (\S+) -resistance (\S+)", text)}
+    if not layers or not vias:
+        fail(f"{path}: no set_layer_rc lines for layers and vias")
+    return layers, vias
+
+
+BANDS = [(0, 10), (10, 25), (25, 50), (50, 100), (100, 200), (200, None)]
+
+
+def slew_tables(arguments, def_nets):
+    buffers_of = read_slew_nets(arguments.slew_nets)
+    lengths = read_lengths(arguments.slew_lengths, buffers_of)
+    estimate, estimate_resistors = read_spef(arguments.slew_estimate, set(buffers_of))
+    routed, _ = read_spef(arguments.spef, set(buffers_of))
+    layer_rc, via_rc = read_layer_rc(arguments.rc)
+
+    # The estimate's SPEF does not hold the units that its header gives. C is scaled by the power of
+    # ten that brings it closest to length times the platform's layer values, and R by the power of
+    # ten that turns its most common resistor into one of the platform's via resistances.
+    by_length_c = sum(sum(value * layer_rc.get(layer, (0, 0))[1] for layer, value in lengths[net]["layers"].items())
+                      for net in estimate)
+    raw_c = sum(value[0] for value in estimate.values())
+    if not estimate or raw_c <= 0 or by_length_c <= 0 or not estimate_resistors:
+        fail("the estimated SPEF holds no R or C for the slew nets")
+    scale_c = 10.0 ** round(math.log10(by_length_c / raw_c))
+    if not 0.5 < raw_c * scale_c / by_length_c < 2.0:
+        fail(f"the estimated C is {raw_c * scale_c / by_length_c:.2f} times length by the layer values after scaling")
+    common = max(estimate_resistors, key=estimate_resistors.get)
+    scale_r = None
+    for resistance in via_rc.values():
+        scale = 10.0 ** round(math.log10(resistance / common))
+        if abs(common * scale / resistance - 1.0) < 0.01:
+            scale_r = scale
+    if scale_r is None:
+        fail(f"the estimate's most common resistor, {common:g}, matches no via resistance of the platform")
+    estimate = {net: (value[0] * scale_c, value[1] * scale_r) for net, value in estimate.items()}
+
+    compared = []
+    absent = []
+    changed = []
+    for net in sorted(buffers_of):
+        if net not in def_nets or net not in routed or net not in estimate:
+            absent.append(net)
+            continue
+        routed_pins = sum(1 for inst, pin in def_nets[net]["pins"])
+        if routed_pins != lengths[net]["pins"]:
+            changed.append(net)
+            continue
+        compared.append(net)
+    if not compared:
+        fail("no slew net is in both the global route and the routed layout")
+
+    out = ["Slew buffer nets, global route against routing", "-" * 46, ""]
+    out.append(f"The nets are those of the slew repair's buffers ({len(buffers_of)} nets) as they stand in "
+               f"the global routing stage's database, routed again as the flow's global routing set-up "
+               f"has it. {len(compared)} are compared, {len(absent)} are not in the routed DEF or SPEF, "
+               f"and {len(changed)} have another pin count there. Estimated R and C come from the SPEF "
+               f"that the estimate wrote, whose header units do not hold: its C is scaled by {scale_c:g} "
+               f"to fF, the power of ten nearest length times the platform's layer values, and its R by "
+               f"{scale_r:g} to ohm, the one that makes its most common resistor a via of the platform. "
+               f"Its wire resistors then fall far below length times the layer values, so the GR columns "
+               f"of R are mostly vias. Routed R and C come from the sign-off SPEF at SS, lengths from the "
+               f"DEF's wires, and the global route adds a gcell to each wire. R is the sum of a net's "
+               f"resistors and C its total capacitance.\n")
+    body = []
+    totals = [0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0]
+    for low, high in BANDS:
+        members = [net for net in compared
+                   if lengths[net]["length"] >= low and (high is None or lengths[net]["length"] < high)]
+        if not members:
+            continue
+        row = [len(members), sum(lengths[net]["length"] for net in members),
+               sum(def_nets[net]["length"] for net in members),
+               sum(estimate[net][0] for net in members), sum(routed[net][0] for net in members),
+               sum(estimate[net][1] for net in members), sum(routed[net][1] for net in members)]
+        totals = [total + value for total, value in zip(totals, row)]
+        label = f"{low} to {high}" if high else f"over {low}"
+        body.append([label] + format_band(row))
+    body.append(["all"] + format_band(totals))
+    out.append(table(["global route length (um)", "nets", "length GR (um)", "length routed (um)",
+                      "routed / GR", "C GR (fF)", "C routed (fF)", "R GR (ohm)", "R routed (ohm)"], body))
+
+    out.append("By layer: lengths summed over the compared nets, and R and C per um over the nets whose "
+               "longest part lies on the layer.\n")
+    body = []
+    layers = sorted({layer for net in compared for layer in lengths[net]["layers"]}
+                    | {layer for net in compared for layer in def_nets[net]["layers"]},
+                    key=lambda name: (len(name), name))
+    for layer in layers:
+        estimated_length = sum(lengths[net]["layers"].get(layer, 0.0) for net in compared)
+        routed_length = sum(def_nets[net]["layers"].get(layer, 0.0) for net in compared)
+        estimated_nets = [net for net in compared if lengths[net]["layers"]
+                          and max(lengths[net]["layers"], key=lengths[net]["layers"].get) == layer]
+        routed_nets = [net for net in compared if def_nets[net]["layers"]
+                       and max(def_nets[net]["layers"], key=def_nets[net]["layers"].get) == layer]
+        body.append([layer, f"{estimated_length:.1f}", f"{routed_length:.1f}",
+                     per_um(estimate, lengths, estimated_nets, 1), per_um(routed, def_nets, routed_nets, 1),
+                     per_um(estimate, lengths, estimated_nets, 0, 1e3), per_um(routed, def_nets, routed_nets, 0, 1e3),
+                     len(estimated_nets), len(routed_nets)])
+    out.append(table(["layer", "length GR (um)", "length routed (um)", "R/um GR (ohm)", "R/um routed (ohm)",
+                      "C/um GR (aF)", "C/um routed (aF)", "nets GR", "nets routed"], body))
+    return out
+
+
+def format_band(row):
+    return [row[0], f"{row[1]:.0f}", f"{row[2]:.0f}", f"{row[2] / row[1]:.2f}" if row[1] else "none",
+            f"{row[3]:.1f}", f"{row[4]:.1f}", f"{row[5]:.0f}", f"{row[6]:.0f}"]
+
+
+def per_um(values, lengths, nets, index, scale=1.0):
+    length = sum(lengths[net]["length"] for net in nets)
+    if not length:
+        return "none"
+    return f"{scale * sum(values[net][index] for net in nets) / length:.2f}"
 
 
 def power_tables(components, macros, added, power, level_power, figures):
