@@ -55,12 +55,13 @@ endef
 
 buffer-triage: buffer-triage-shard buffer-triage-top
 
+TRIAGE_SHARD_TABLES = $(PYTHON) scripts/buffer_triage.py --level shard --design twe_shard \
+  --def $(TRIAGE_SHARD_FLOW)/final.def --synth $(TRIAGE_SHARD_FLOW)/synth/twe_shard.v --lefs $(TRIAGE_SHARD_LEFS) \
+  --signoff-report $(TRIAGE_SIGNOFF)/twe_shard/report.json
+
 buffer-triage-shard:
 	$(call triage_sessions,triage_shard,twe_shard,SHARD,$(TRIAGE_SHARD_FLOW))
-	$(PYTHON) scripts/buffer_triage.py --level shard --design twe_shard --def $(TRIAGE_SHARD_FLOW)/final.def \
-	  --synth $(TRIAGE_SHARD_FLOW)/synth/twe_shard.v --lefs $(TRIAGE_SHARD_LEFS) \
-	  --power $(TRIAGE_SIGNOFF)/twe_shard/power/instances.tsv \
-	  --signoff-report $(TRIAGE_SIGNOFF)/twe_shard/report.json \
+	$(TRIAGE_SHARD_TABLES) --power $(TRIAGE_SIGNOFF)/twe_shard/power/instances.tsv \
 	  --reports $(TRIAGE_OUT)/twe_shard/timing_*_*.txt --out $(TRIAGE_OUT)/twe_shard.rst
 
 # The top's routing layers and reserves, as its flow config sets them for fastroute.tcl
@@ -85,3 +86,41 @@ buffer-triage-top:
 	  --slew-lengths $(TRIAGE_OUT)/haar_twe/slew_nets_lengths.txt \
 	  --slew-estimate $(TRIAGE_OUT)/haar_twe/slew_nets_estimate.spef --rc $(TRIAGE_TOP_FLOW)/platform/asap7/setRC.tcl \
 	  --spef $(TRIAGE_SIGNOFF)/haar_twe/parasitics/SS.spef --out $(TRIAGE_OUT)/haar_twe.rst
+
+# Faults planted in copies of the shard's reports and power table from buffer-triage-shard. The
+# tables must fail on each with its own message and pass on the clean copy.
+TRIAGE_FAULT_NAMES = clean truncated unparsed missing_power missing_section missing_column miscounted \
+  missing_buffer unpowered
+
+buffer-triage-faults:
+	@test -f $(TRIAGE_OUT)/twe_shard/timing_func_FF.txt || { echo "FAIL buffer-triage-faults: run buffer-triage-shard first"; exit 1; }
+	@rm -rf $(TRIAGE_FAULTS); status=0; \
+	for fault in $(TRIAGE_FAULT_NAMES); do \
+	  dir=$(TRIAGE_FAULTS)/$$fault; mkdir -p $$dir; \
+	  cp $(TRIAGE_OUT)/twe_shard/timing_*_*.txt $(TRIAGE_SIGNOFF)/twe_shard/power/instances.tsv $$dir/; \
+	  report=$$dir/timing_func_FF.txt; \
+	  case $$fault in \
+	    clean) expect="";; \
+	    truncated) head -n 200 $$report > $$report.new; mv $$report.new $$report; expect="has no end (truncated)";; \
+	    unparsed) sed -i '4a hold_extra BUFx2_ASAP7_75t_R 12.0' $$report; expect="cannot be parsed";; \
+	    missing_power) rm $$dir/instances.tsv; expect="missing power table";; \
+	    missing_section) sed -i '/^section buffers/d' $$report; expect="no section buffers";; \
+	    miscounted) sed -i 's/^end buffers \([0-9]*\)/end buffers 1\1/' $$report; expect="at its end";; \
+	    missing_column) sed -i 's/^fields .*/fields instance cell delay_min_ps delay_max_ps slack_min_ps/' $$report; \
+	      expect="columns are not";; \
+	    missing_buffer) awk '!/^hold/ || dropped++' $$report | awk '/^end buffers/ {$$3 = $$3 - 1} {print}' > $$report.new; \
+	      mv $$report.new $$report; expect="flow cells of the DEF not in it";; \
+	    unpowered) grep -v '^hold' $$dir/instances.tsv > $$dir/instances.new; mv $$dir/instances.new $$dir/instances.tsv; \
+	      expect="placed instances without power";; \
+	  esac; \
+	  $(TRIAGE_SHARD_TABLES) --power $$dir/instances.tsv --reports $$dir/timing_*_*.txt --out $$dir/twe_shard.rst \
+	    > $$dir/result.txt 2>&1; code=$$?; \
+	  if [ -z "$$expect" ]; then \
+	    if [ $$code -eq 0 ]; then echo "buffer-triage-faults: $$fault passes"; \
+	    else echo "FAIL buffer-triage-faults: the clean copy fails: $$(cat $$dir/result.txt)"; status=1; fi; \
+	  elif [ $$code -eq 1 ] && grep -q "^FAIL" $$dir/result.txt && grep -qF "$$expect" $$dir/result.txt; then \
+	    echo "buffer-triage-faults: $$fault fails as it must: $$(grep '^FAIL' $$dir/result.txt)"; \
+	  else \
+	    echo "FAIL buffer-triage-faults: $$fault gave exit $$code without '$$expect': $$(tail -1 $$dir/result.txt)"; status=1; \
+	  fi; \
+	done; exit $$status

@@ -191,6 +191,8 @@ def read_report(path):
                 worst = (number_or_none(parts[2], path, number), number_or_none(parts[4], path, number))
             elif line == "section buffers":
                 state = "fields"
+            elif line.startswith("fields ") or line.startswith("end "):
+                fail(f"report {path} line {number}: no section buffers ahead of '{line}'")
             else:
                 fail(f"report {path} line {number}: '{line}' cannot be parsed")
         elif state == "fields":
