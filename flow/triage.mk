@@ -62,7 +62,8 @@ TRIAGE_SHARD_TABLES = $(PYTHON) scripts/buffer_triage.py --level shard --design 
 buffer-triage-shard:
 	$(call triage_sessions,triage_shard,twe_shard,SHARD,$(TRIAGE_SHARD_FLOW))
 	$(TRIAGE_SHARD_TABLES) --power $(TRIAGE_SIGNOFF)/twe_shard/power/instances.tsv \
-	  --reports $(TRIAGE_OUT)/twe_shard/timing_*_*.txt --out $(TRIAGE_OUT)/twe_shard.rst
+	  --reports $(TRIAGE_OUT)/twe_shard/timing_*_*.txt --out $(TRIAGE_OUT)/twe_shard.rst \
+	  --chains $(TRIAGE_OUT)/twe_shard_hold_chains.tsv
 
 # The top's routing layers and reserves, as its flow config sets them for fastroute.tcl
 TRIAGE_TOP_ROUTING = $(shell sed -n 's/^export \(M[A-Z_]*ROUTING_LAYER\|HORIZONTAL_ROUTING_ADJUSTMENT\) *= *\(.*\)/\1=\2/p' \
@@ -85,7 +86,8 @@ buffer-triage-top:
 	  --reports $(TRIAGE_OUT)/haar_twe/timing_*_*.txt --slew-nets $(TRIAGE_OUT)/haar_twe/slew_nets.txt \
 	  --slew-lengths $(TRIAGE_OUT)/haar_twe/slew_nets_lengths.txt \
 	  --slew-estimate $(TRIAGE_OUT)/haar_twe/slew_nets_estimate.spef --rc $(TRIAGE_TOP_FLOW)/platform/asap7/setRC.tcl \
-	  --spef $(TRIAGE_SIGNOFF)/haar_twe/parasitics/SS.spef --out $(TRIAGE_OUT)/haar_twe.rst
+	  --spef $(TRIAGE_SIGNOFF)/haar_twe/parasitics/SS.spef --out $(TRIAGE_OUT)/haar_twe.rst \
+	  --chains $(TRIAGE_OUT)/haar_twe_hold_chains.tsv
 
 # Faults planted in copies of the shard's reports and power table from buffer-triage-shard. The
 # tables must fail on each with its own message and pass on the clean copy.

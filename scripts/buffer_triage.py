@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import math
 import re
 import sys
@@ -27,7 +28,7 @@ KIND_TITLES = {
 }
 SLEW_NAMES = re.compile(r"^(load_slew|wire|max_length)")
 PHYSICAL = re.compile(r"^(FILLER|TAP|PHY_EDGE|PHY)")
-REPORT_FIELDS = ["instance", "cell", "delay_min_ps", "delay_max_ps", "slack_min_ps", "slack_max_ps"]
+REPORT_FIELDS = ["instance", "cell", "delay_min_ps", "delay_max_ps", "slack_min_ps", "slack_max_ps", "start", "end"]
 LONG_NET_UM = 100.0
 HOLD_BAR_PS = 0.0
 
@@ -143,19 +144,24 @@ def add_length(lengths, layer, points, scale):
 def read_def(path):
     scale, sections = def_sections(path)
     components = {}
+    places = {}
     for entry in sections["COMPONENTS"]:
         fields = entry.split()
-        if len(fields) < 2:
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        if len(fields) < 2 or not place:
             fail(f"DEF {path}: component entry '{entry.strip()[:60]}' cannot be parsed")
         components[bare(fields[0])] = fields[1]
+        places[bare(fields[0])] = (int(place.group(1)) / scale, int(place.group(2)) / scale)
     ports = {}
     for entry in sections["PINS"]:
         name = bare(entry.split()[0])
         direction = re.search(r"\+ DIRECTION (\w+)", entry)
         net = re.search(r"\+ NET (\S+)", entry)
-        if not direction or not net:
-            fail(f"DEF {path}: pin {name} has no DIRECTION or NET")
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
+        if not direction or not net or not place:
+            fail(f"DEF {path}: pin {name} has no DIRECTION, NET or place")
         ports[name] = direction.group(1)
+        places[("PIN", name)] = (int(place.group(1)) / scale, int(place.group(2)) / scale)
     nets = {}
     for entry in sections["NETS"]:
         head, _, route = entry.partition("+ ROUTED")
@@ -164,7 +170,7 @@ def read_def(path):
         pins = [(bare(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
         lengths = wire_lengths(route.split(" + ")[0].split(";")[0], scale) if route else {}
         nets[name] = {"pins": pins, "layers": dict(lengths), "length": sum(lengths.values())}
-    return components, ports, nets
+    return components, ports, nets, places
 
 
 # Reports of the timing sessions
@@ -209,8 +215,8 @@ def read_report(path):
             fields = line.split("\t")
             if len(fields) != len(REPORT_FIELDS):
                 fail(f"report {path} line {number}: '{line}' cannot be parsed")
-            values = [number_or_none(value, path, number) for value in fields[2:]]
-            rows[fields[0]] = dict(zip(REPORT_FIELDS[1:], [fields[1]] + values))
+            values = [number_or_none(value, path, number) for value in fields[2:6]]
+            rows[fields[0]] = dict(zip(REPORT_FIELDS[1:], [fields[1]] + values + fields[6:]))
         else:
             fail(f"report {path} line {number}: '{line}' after the end of the buffers section")
     if worst is None:
@@ -341,14 +347,38 @@ def tree_of(netlist, chain_members, inst):
     return start_net, driver, ends
 
 
-def classify(level, netlist, start, ends, tree_length):
+def place_of(netlist, end):
+    return netlist.places[("PIN", end[1])] if end[0] == "PIN" else netlist.places[end[0]]
+
+
+def span(netlist, start, ends):
+    if start is None or not ends:
+        return 0.0
+    x0, y0 = place_of(netlist, start)
+    return max(abs(x - x0) + abs(y - y0) for x, y in (place_of(netlist, end) for end in ends))
+
+
+def pin_end(netlist, name, where):
+    if name == "none":
+        return None
+    if "/" not in name:
+        if name not in netlist.ports:
+            fail(f"{where}: port {name} is not in the DEF")
+        return ("PIN", name)
+    inst, pin = name.rsplit("/", 1)
+    if inst not in netlist.components:
+        fail(f"{where}: instance {inst} is not in the DEF")
+    return (inst, pin)
+
+
+def classify(level, netlist, starts, ends, reach):
     def instance_name(end):
         return end[0] if end and end[0] != "PIN" else ""
 
     def port_name(end):
         return end[1] if end and end[0] == "PIN" else ""
 
-    points = ([start] if start else []) + ends
+    points = starts + ends
     cells = {end: netlist.components.get(end[0], "") for end in points if end[0] != "PIN"}
     for end in ends:
         if end[0] == "PIN" and end[1].startswith("scan_out"):
@@ -357,7 +387,7 @@ def classify(level, netlist, start, ends, tree_length):
             return "scan shift links"
         if level == "top" and end[1].startswith("scan_in") and cell_class(netlist, end[0]) == "BLOCK":
             return "scan shift links"
-    if port_name(start) in ("scan_en", "test_mode"):
+    if any(port_name(start) in ("scan_en", "test_mode") for start in starts):
         return "scan enable and test mode"
     for end in points:
         name = instance_name(end)
@@ -373,7 +403,7 @@ def classify(level, netlist, start, ends, tree_length):
             return "shard ports"
         if any(end[0] != "PIN" and cell_class(netlist, end[0]) == "BLOCK" for end in ends):
             return "macro inputs"
-    if tree_length > LONG_NET_UM:
+    if reach > LONG_NET_UM:
         return f"long nets (over {LONG_NET_UM:.0f} um)"
     return "other register paths"
 
@@ -410,6 +440,7 @@ def main():
     parser.add_argument("--rc", help="the platform's layer R and C script")
     parser.add_argument("--spef", help="routed SPEF for the slew nets")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--chains", help="also write one line a hold chain to this file")
     arguments = parser.parse_args()
     try:
         text = triage(arguments)
@@ -424,8 +455,9 @@ def main():
 
 def triage(arguments):
     macros = read_lefs(arguments.lefs)
-    components, ports, nets = read_def(arguments.def_file)
+    components, ports, nets, places = read_def(arguments.def_file)
     netlist = Netlist(components, ports, nets, macros)
+    netlist.places = places
     synthesized = synthesized_instances(arguments.synth)
     power = read_power(arguments.power)
     try:
@@ -490,10 +522,20 @@ def triage(arguments):
         if kind == "tie":
             group[inst] = "constants"
             continue
+        # The flow's buffers are traced to the driver and loads past them, and the worst paths
+        # through each buffer add their start and end points, which may lie past logic.
         start_net, start, ends = tree_of(netlist, buffers, inst)
-        length = nets[start_net]["length"] if start_net in nets else 0.0
-        tree[inst] = (start_net, start, ends)
-        group[inst] = classify(arguments.level, netlist, start, ends, tree_length(netlist, buffers, start_net))
+        tree[inst] = (start, ends)
+        starts = [start] if start else []
+        path_ends = list(ends)
+        for key, (worst, rows, path) in sessions.items():
+            found = pin_end(netlist, rows[inst]["start"], path)
+            if found:
+                starts.append(found)
+            found = pin_end(netlist, rows[inst]["end"], path)
+            if found:
+                path_ends.append(found)
+        group[inst] = classify(arguments.level, netlist, starts, path_ends, span(netlist, start, ends))
 
     kinds = [kind for kind, _ in KINDS] + ["tie"]
     groups = [name for name in GROUP_ORDER if any(value == name for value in group.values())]
@@ -528,9 +570,9 @@ def triage(arguments):
     out = []
     title = f"Flow-added cells of {arguments.design}"
     out += [title, "=" * len(title), ""]
-    out.append(f"Generated by scripts/buffer_triage.py from {arguments.def_file}, "
-               f"{arguments.power} and the timing reports {', '.join(sorted(arguments.reports))}. "
-               "Do not edit.\n")
+    out.append("Generated by scripts/buffer_triage.py (make buffer-triage) from the level's routed DEF, "
+               "synthesized netlist, LEF views, sign-off power table and report, and the timing reports "
+               f"{', '.join(sorted(os.path.basename(path) for path in arguments.reports))}. Do not edit.\n")
     synthesized_placed = len(synthesized & set(components))
     synthesized_macros = sum(1 for name in synthesized & set(components)
                              if macros[components[name]]["class"] == "BLOCK")
@@ -571,12 +613,13 @@ def triage(arguments):
 
     out += ["Cells by kind and group", "-" * 23, ""]
     out.append("A buffer is traced back through the flow's buffers to the driver and forward to every "
-               "load past them, and takes the first group that these ends meet, in this order: scan "
+               "load past them. The start and end points of the worst path through it in each session "
+               "join these ends, and the buffer takes the first group that they meet, in this order: scan "
                "shift links (an end at a scan flop's SI pin, a scan_out port or a shard's scan_in "
                "pin), scan_en and test_mode, synchronizers (an end in a synchronizer), the command "
                "and delete ports, the shard ports (a shard pin at the top, a port of the level in the "
-               "shard), macro inputs, long nets (over 100 um of routed wire from the driver to the "
-               "loads) and the other register paths.\n")
+               "shard), macro inputs, long nets (a load over 100 um from the driver, in x plus y between "
+               "the cells' origins) and the other register paths.\n")
     rows = []
     for kind in kinds:
         for name in groups:
@@ -588,7 +631,14 @@ def triage(arguments):
     out.append(table(["kind", "group", "cells", "area (um2)", "power share (%)"], rows))
 
     # Step 2: hold chains
-    out += hold_tables(netlist, added, group, sessions, area, groups)
+    hold_out, chain_lines = hold_tables(netlist, added, group, sessions, area, groups)
+    out += hold_out
+    if arguments.chains:
+        with open(arguments.chains, "w") as handle:
+            handle.write("head\tgroup\tbuffers\tarea_um2\tdelay_ff_ps\thold_ff_ps\tsetup_ss_ps\tnot_needed_ps"
+                         "\tarea_not_needed_um2\tbuffers_not_needed\tarea_of_those_um2\n")
+            for line in chain_lines:
+                handle.write("\t".join(str(field) for field in line) + "\n")
 
     slew_inputs = [arguments.slew_nets, arguments.slew_lengths, arguments.slew_estimate, arguments.rc, arguments.spef]
     if any(slew_inputs):
@@ -599,22 +649,6 @@ def triage(arguments):
     # Step 4: power
     out += power_tables(components, macros, added, power, level_power, figures)
     return "\n".join(out)
-
-
-def tree_length(netlist, buffers, start_net):
-    total = 0.0
-    waiting = [start_net]
-    visited = set()
-    while waiting:
-        net = waiting.pop()
-        if net is None or net in visited:
-            continue
-        visited.add(net)
-        total += netlist.nets[net]["length"] if net in netlist.nets else 0.0
-        for load in netlist.loads.get(net, []):
-            if load[0] in buffers:
-                waiting.append(netlist.output_net(load[0]))
-    return total
 
 
 def fmt_ps(value):
@@ -651,8 +685,36 @@ def hold_tables(netlist, added, group, sessions, area, groups):
     def value(inst, mode, corner, field):
         return sessions[(mode, corner)][1][inst][field]
 
+    children = defaultdict(list)
+    for inst in holds:
+        driver = netlist.driver.get(netlist.input_net(inst))
+        if driver and driver[0] in parent:
+            children[driver[0]].append(inst)
+
+    # A buffer on a net that one mode holds constant has no delay there, so the larger mode counts.
+    def buffer_delay(inst):
+        delays = [value(inst, mode, "FF", "delay_min_ps") for mode in ("func", "shift")]
+        if all(delay is None for delay in delays):
+            fail(f"hold buffer {inst} has no delay at FF")
+        return max(delay for delay in delays if delay is not None)
+
+    # Buffer by buffer from the load end: a buffer goes when the hold slack through it, less the
+    # delay already taken out below it on its worst branch, still covers its own delay.
+    def removable(inst, taken):
+        below = 0.0
+        for child in children[inst]:
+            below = max(below, removable(child, taken))
+        delay = buffer_delay(inst)
+        slack = lowest(value(inst, mode, "FF", "slack_min_ps") for mode in ("func", "shift"))
+        if slack is None or slack - HOLD_BAR_PS - below >= delay:
+            taken.add(inst)
+            return below + delay
+        return below
+
+    chain_lines = []
     rows = defaultdict(lambda: {"buffers": 0, "chains": 0, "area": 0.0, "hold": None, "setup": None,
-                                "delay": 0.0, "spare": 0.0, "spare_area": 0.0, "untimed": 0})
+                                "delay": 0.0, "spare": 0.0, "spare_area": 0.0, "untimed": 0,
+                                "taken": 0, "taken_area": 0.0})
     for head, members in chains.items():
         # The chain's head carries every path through the chain.
         first = [inst for inst in members
@@ -660,9 +722,7 @@ def hold_tables(netlist, added, group, sessions, area, groups):
         if len(first) != 1:
             fail(f"hold chain at {head} has {len(first)} first buffers")
         name = group[first[0]]
-        delays = [value(inst, "func", "FF", "delay_min_ps") for inst in members]
-        if any(delay is None for delay in delays):
-            fail(f"hold chain at {head}: a buffer has no delay at FF")
+        delays = [buffer_delay(inst) for inst in members]
         delay = sum(delays)
         hold = lowest(value(inst, mode, "FF", "slack_min_ps") for inst in members for mode in ("func", "shift"))
         setup = lowest(value(inst, mode, "SS", "slack_max_ps") for inst in members for mode in ("func", "shift"))
@@ -681,6 +741,13 @@ def hold_tables(netlist, added, group, sessions, area, groups):
         row["spare"] += spare
         row["spare_area"] += chain_area * spare / delay if delay > 0 else chain_area
         row["untimed"] += hold is None
+        taken = set()
+        removable(first[0], taken)
+        row["taken"] += len(taken)
+        row["taken_area"] += sum(area[inst] for inst in taken)
+        chain_lines.append([first[0], name, len(members), f"{chain_area:.3f}", f"{delay:.2f}", fmt_ps(hold),
+                            fmt_ps(setup), f"{spare:.2f}", f"{chain_area * spare / delay if delay > 0 else chain_area:.3f}",
+                            len(taken), f"{sum(area[inst] for inst in taken):.3f}"])
     if sum(row["buffers"] for row in rows.values()) != len(holds):
         fail("the hold buffers by group do not sum to the hold buffers")
 
@@ -691,7 +758,10 @@ def hold_tables(netlist, added, group, sessions, area, groups):
                "and its setup slack the worst at SS. The hold slack above the bar of 0 ps, up to the "
                "chain's delay, is delay that the routed timing does not need, and that share of the "
                "chain's area is counted as not needed (pro rata by delay). A chain with no timed path "
-               "counts as not needed in full.\n")
+               "counts as not needed in full. The buffers not needed are counted one by one from the load "
+               "end instead: a buffer goes when the hold slack through it, less the delay already taken "
+               "out below it on its worst branch, still covers its own delay. A chain takes the group "
+               "of its first buffer, so the counts can differ by a few from the table by kind and group.\n")
     body = []
     totals = defaultdict(float)
     for name in groups:
@@ -701,21 +771,22 @@ def hold_tables(netlist, added, group, sessions, area, groups):
         body.append([name, row["buffers"], row["chains"], f"{row['area']:.1f}", fmt_ps(row["hold"]),
                      fmt_ps(row["setup"]), f"{row['delay']:.0f}", f"{row['spare']:.0f}",
                      f"{100 * row['spare'] / row['delay']:.1f}" if row["delay"] else "0.0",
-                     f"{row['spare_area']:.1f}", row["untimed"]])
-        for key in ("buffers", "chains", "area", "delay", "spare", "spare_area", "untimed"):
+                     f"{row['spare_area']:.1f}", row["taken"], f"{row['taken_area']:.1f}", row["untimed"]])
+        for key in ("buffers", "chains", "area", "delay", "spare", "spare_area", "untimed", "taken", "taken_area"):
             totals[key] += row[key]
     body.append(["all", int(totals["buffers"]), int(totals["chains"]), f"{totals['area']:.1f}",
                  fmt_ps(lowest(row["hold"] for row in rows.values())),
                  fmt_ps(lowest(row["setup"] for row in rows.values())), f"{totals['delay']:.0f}",
                  f"{totals['spare']:.0f}",
                  f"{100 * totals['spare'] / totals['delay']:.1f}" if totals["delay"] else "0.0",
-                 f"{totals['spare_area']:.1f}", int(totals["untimed"])])
+                 f"{totals['spare_area']:.1f}", int(totals["taken"]), f"{totals['taken_area']:.1f}",
+                 int(totals["untimed"])])
     out.append(table(["group", "buffers", "chains", "area (um2)", "hold FF (ps)", "setup SS (ps)",
                       "delay FF (ps)", "not needed (ps)", "share (%)", "area not needed (um2)",
-                      "untimed chains"], body))
+                      "buffers not needed", "their area (um2)", "untimed chains"], body))
     out.append(f"The release's target is a cut of at least half the area not needed: "
-               f"{totals['spare_area'] / 2:.1f} um2 of the {totals['area']:.1f} um2 of hold buffers.\n")
-    return out
+               f"{totals['spare_area'] / 2:.1f} um2 (pro rata) of the {totals['area']:.1f} um2 of hold buffers.\n")
+    return out, chain_lines
 
 
 def read_slew_nets(path):

@@ -54,7 +54,18 @@ proc worst_slack {delay} {
 puts $out "worst setup [worst_slack max] hold [worst_slack min]"
 
 puts $out "section buffers"
-puts $out "fields instance cell delay_min_ps delay_max_ps slack_min_ps slack_max_ps"
+puts $out "fields instance cell delay_min_ps delay_max_ps slack_min_ps slack_max_ps start end"
+
+# Ends of the worst path through a pin: hold at the fast corner, setup at the slow one
+set path_delay [expr {$::env(TRIAGE_CORNER) eq "FF" ? "min" : "max"}]
+proc path_ends {pin} {
+  set paths [find_timing_paths -through $pin -path_delay $::path_delay -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return {none none}
+  }
+  set path [lindex $paths 0]
+  return [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 
 set count 0
 foreach instance [get_cells *] {
@@ -65,12 +76,13 @@ foreach instance [get_cells *] {
   set cell [get_property [get_lib_cells -of_objects $instance] name]
   set output [get_pins -quiet $name/Y]
   if {[llength [get_pins -quiet $name/A]] == 0 || [llength $output] == 0} {
-    puts $out [join [list $name $cell none none none none] \t]
+    puts $out [join [list $name $cell none none none none none none] \t]
     incr count
     continue
   }
+  set ends [expr {[regexp {^(clk|macro_clkbuf)|_delay_[0-9]+$} $name] ? {none none} : [path_ends $output]}]
   puts $out [join [list $name $cell [arc_delay $name min] [arc_delay $name max] \
-    [picoseconds [get_property $output slack_min]] [picoseconds [get_property $output slack_max]]] \t]
+    [picoseconds [get_property $output slack_min]] [picoseconds [get_property $output slack_max]] {*}$ends] \t]
   incr count
 }
 puts $out "end buffers $count"
