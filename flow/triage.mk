@@ -35,6 +35,19 @@ triage_shard_libs = $(call triage_cell_libs,$(TRIAGE_SHARD_FLOW),$(1)) \
   $(foreach macro,$(TRIAGE_SHARD_MACROS),$(call triage_lib_dir,$(TRIAGE_SHARD_FLOW))/$(macro).lib)
 triage_top_libs = $(call triage_cell_libs,$(TRIAGE_TOP_FLOW),$(1)) $(TRIAGE_VIEWS)/twe_shard/twe_shard_$(1).lib
 
+TRIAGE_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
+
+# The flow's cells at each stage: level, design, flow folder
+define triage_stages
+	@set -e; for stage in $(TRIAGE_STAGES); do \
+	  report=$(TRIAGE_OUT)/$(2)/stage_$$stage.txt; rm -f $$report; \
+	  TRIAGE_DB=$(3)/orfs/results/asap7/$(2)/base/$$stage.odb TRIAGE_REPORT=$$report \
+	  timeout 300 $(PNR_RUN) flow/common/stage_cells_report.tcl > $$report.log 2>&1 \
+	    || { tail -5 $$report.log; echo "FAIL buffer-triage: $(2) $$stage cells session"; exit 1; }; \
+	  grep "^stage_cells_report:" $$report.log; \
+	done
+endef
+
 # One timing session a mode and corner: level, design, flow folder, libraries
 define triage_sessions
 	mkdir -p $(TRIAGE_OUT)/$(2)
@@ -57,10 +70,12 @@ buffer-triage: buffer-triage-shard buffer-triage-top
 
 TRIAGE_SHARD_TABLES = $(PYTHON) scripts/buffer_triage.py --level shard --design twe_shard \
   --def $(TRIAGE_SHARD_FLOW)/final.def --synth $(TRIAGE_SHARD_FLOW)/synth/twe_shard.v --lefs $(TRIAGE_SHARD_LEFS) \
-  --signoff-report $(TRIAGE_SIGNOFF)/twe_shard/report.json
+  --signoff-report $(TRIAGE_SIGNOFF)/twe_shard/report.json \
+  --stages $(foreach stage,$(TRIAGE_STAGES),$(TRIAGE_OUT)/twe_shard/stage_$(stage).txt)
 
 buffer-triage-shard:
 	$(call triage_sessions,triage_shard,twe_shard,SHARD,$(TRIAGE_SHARD_FLOW))
+	$(call triage_stages,shard,twe_shard,$(TRIAGE_SHARD_FLOW))
 	$(TRIAGE_SHARD_TABLES) --power $(TRIAGE_SIGNOFF)/twe_shard/power/instances.tsv \
 	  --reports $(TRIAGE_OUT)/twe_shard/timing_*_*.txt --out $(TRIAGE_OUT)/twe_shard.rst \
 	  --chains $(TRIAGE_OUT)/twe_shard_hold_chains.tsv
@@ -72,6 +87,7 @@ TRIAGE_TOP_GRT = $(TRIAGE_TOP_FLOW)/orfs/results/asap7/haar_twe/base/5_1_grt.odb
 
 buffer-triage-top:
 	$(call triage_sessions,triage_top,haar_twe,TOP,$(TRIAGE_TOP_FLOW))
+	$(call triage_stages,top,haar_twe,$(TRIAGE_TOP_FLOW))
 	rm -f $(TRIAGE_OUT)/haar_twe/slew_nets.txt
 	$(TRIAGE_TOP_ROUTING) TRIAGE_DB=$(TRIAGE_TOP_GRT) TRIAGE_RC=$(TRIAGE_TOP_FLOW)/platform/asap7/setRC.tcl \
 	TRIAGE_FASTROUTE=flow/haar_twe/fastroute.tcl TRIAGE_REPORT=$(TRIAGE_OUT)/haar_twe/slew_nets.txt \
@@ -83,7 +99,8 @@ buffer-triage-top:
 	  --synth $(TRIAGE_TOP_FLOW)/synth/haar_twe.v --lefs $(TRIAGE_TOP_LEFS) \
 	  --power $(TRIAGE_SIGNOFF)/haar_twe/power/instances.tsv \
 	  --signoff-report $(TRIAGE_SIGNOFF)/haar_twe/report.json \
-	  --reports $(TRIAGE_OUT)/haar_twe/timing_*_*.txt --slew-nets $(TRIAGE_OUT)/haar_twe/slew_nets.txt \
+	  --reports $(TRIAGE_OUT)/haar_twe/timing_*_*.txt \
+	  --stages $(foreach stage,$(TRIAGE_STAGES),$(TRIAGE_OUT)/haar_twe/stage_$(stage).txt) --slew-nets $(TRIAGE_OUT)/haar_twe/slew_nets.txt \
 	  --slew-lengths $(TRIAGE_OUT)/haar_twe/slew_nets_lengths.txt \
 	  --slew-estimate $(TRIAGE_OUT)/haar_twe/slew_nets_estimate.spef --rc $(TRIAGE_TOP_FLOW)/platform/asap7/setRC.tcl \
 	  --spef $(TRIAGE_SIGNOFF)/haar_twe/parasitics/SS.spef --out $(TRIAGE_OUT)/haar_twe.rst \

@@ -441,6 +441,7 @@ def main():
     parser.add_argument("--spef", help="routed SPEF for the slew nets")
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", help="also write one line a hold chain to this file")
+    parser.add_argument("--stages", nargs="+", required=True, help="the flow's cells at each stage, in order")
     arguments = parser.parse_args()
     try:
         text = triage(arguments)
@@ -631,8 +632,9 @@ def triage(arguments):
     out.append(table(["kind", "group", "cells", "area (um2)", "power share (%)"], rows))
 
     # Step 2: hold chains
-    hold_out, chain_lines = hold_tables(netlist, added, group, sessions, area, groups)
+    hold_out, chain_lines, per_buffer = hold_tables(netlist, added, group, sessions, area, groups)
     out += hold_out
+    out += stage_tables(arguments.stages, added, kinds, per_buffer, area)
     if arguments.chains:
         with open(arguments.chains, "w") as handle:
             handle.write("head\tgroup\tbuffers\tarea_um2\tdelay_ff_ps\thold_ff_ps\tsetup_ss_ps\tnot_needed_ps"
@@ -712,6 +714,7 @@ def hold_tables(netlist, added, group, sessions, area, groups):
         return below
 
     chain_lines = []
+    per_buffer = {}
     rows = defaultdict(lambda: {"buffers": 0, "chains": 0, "area": 0.0, "hold": None, "setup": None,
                                 "delay": 0.0, "spare": 0.0, "spare_area": 0.0, "untimed": 0,
                                 "taken": 0, "taken_area": 0.0})
@@ -743,6 +746,8 @@ def hold_tables(netlist, added, group, sessions, area, groups):
         row["untimed"] += hold is None
         taken = set()
         removable(first[0], taken)
+        for inst in members:
+            per_buffer[inst] = (spare / delay if delay > 0 else 1.0, inst in taken)
         row["taken"] += len(taken)
         row["taken_area"] += sum(area[inst] for inst in taken)
         chain_lines.append([first[0], name, len(members), f"{chain_area:.3f}", f"{delay:.2f}", fmt_ps(hold),
@@ -786,7 +791,71 @@ def hold_tables(netlist, added, group, sessions, area, groups):
                       "buffers not needed", "their area (um2)", "untimed chains"], body))
     out.append(f"The release's target is a cut of at least half the area not needed: "
                f"{totals['spare_area'] / 2:.1f} um2 (pro rata) of the {totals['area']:.1f} um2 of hold buffers.\n")
-    return out, chain_lines
+    return out, chain_lines, per_buffer
+
+
+def read_stage(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"missing report {path}: {error}")
+    if not lines or not lines[0].startswith("stage_cells_report database "):
+        fail(f"report {path}: no stage_cells_report header")
+    if lines[1:3] != ["section cells", "fields instance master"]:
+        fail(f"report {path}: no section cells with the columns instance master")
+    cells = {}
+    for number, line in enumerate(lines[3:], 4):
+        if line.startswith("end cells "):
+            if line.split()[2] != str(len(cells)) or number != len(lines):
+                fail(f"report {path}: {len(cells)} cells against '{line}' at its end")
+            return lines[0].split()[2].replace(".odb", ""), cells
+        fields = line.split("\t")
+        if len(fields) != 2:
+            fail(f"report {path} line {number}: '{line}' cannot be parsed")
+        cells[bare(fields[0])] = fields[1]
+    fail(f"report {path}: section cells has no end (truncated)")
+
+
+def stage_tables(paths, added, kinds, per_buffer, area):
+    stages = [read_stage(path) for path in paths]
+    final = {inst for inst, kind in added.items() if kind != "tie"}
+    last_name, last = stages[-1]
+    if set(last) != final:
+        fail(f"stage {last_name}: {len(set(last) - final)} cells not in the DEF, {len(final - set(last))} "
+             "flow cells of the DEF not in it")
+    added_at = {}
+    for name, cells in stages:
+        for inst in cells:
+            added_at.setdefault(inst, name)
+    out = ["Cells by stage", "-" * 14, ""]
+    out.append("Each stage's database is counted by the same names. A cell counts at every stage that holds "
+               "it, and the last column gives the stage that first holds each cell of the final layout.\n")
+    body = []
+    for kind in kinds:
+        if kind == "tie":
+            continue
+        counts = [sum(1 for inst in cells if kind_of(inst) == kind) for _, cells in stages]
+        firsts = defaultdict(int)
+        for inst in final:
+            if added[inst] == kind:
+                firsts[added_at[inst]] += 1
+        body.append([kind] + counts + [", ".join(f"{name} {firsts[name]}" for name, _ in stages if firsts[name])])
+    out.append(table(["kind"] + [name for name, _ in stages] + ["first held (final cells)"], body))
+
+    out.append("Hold buffers of the final layout by the stage that first holds them, with the area that "
+               "the routed timing does not need (pro rata and one by one, as above):\n")
+    body = []
+    for name, _ in stages:
+        members = [inst for inst in per_buffer if added_at[inst] == name]
+        if not members:
+            continue
+        body.append([name, len(members), f"{sum(area[inst] for inst in members):.1f}",
+                     f"{sum(area[inst] * per_buffer[inst][0] for inst in members):.1f}",
+                     sum(1 for inst in members if per_buffer[inst][1])])
+    if sum(row[1] for row in body) != len(per_buffer):
+        fail("the hold buffers by stage do not sum to the hold buffers")
+    out.append(table(["stage", "hold buffers", "area (um2)", "area not needed (um2)", "buffers not needed"], body))
+    return out
 
 
 def read_slew_nets(path):
