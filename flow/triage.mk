@@ -109,7 +109,7 @@ buffer-triage-top:
 # Faults planted in copies of the shard's reports and power table from buffer-triage-shard. The
 # tables must fail on each with its own message and pass on the clean copy.
 TRIAGE_FAULT_NAMES = clean truncated unparsed missing_power missing_section missing_column miscounted \
-  missing_buffer unpowered
+  missing_buffer unpowered other_timing
 
 buffer-triage-faults:
 	@test -f $(TRIAGE_OUT)/twe_shard/timing_func_FF.txt || { echo "FAIL buffer-triage-faults: run buffer-triage-shard first"; exit 1; }
@@ -131,6 +131,7 @@ buffer-triage-faults:
 	      mv $$report.new $$report; expect="flow cells of the DEF not in it";; \
 	    unpowered) grep -v '^hold' $$dir/instances.tsv > $$dir/instances.new; mv $$dir/instances.new $$dir/instances.tsv; \
 	      expect="placed instances without power";; \
+	    other_timing) sed -i 's/^worst setup [^ ]*/worst setup 1.0/' $$report; expect="in the sign-off report";; \
 	  esac; \
 	  $(TRIAGE_SHARD_TABLES) --power $$dir/instances.tsv --reports $$dir/timing_*_*.txt --out $$dir/twe_shard.rst \
 	    > $$dir/result.txt 2>&1; code=$$?; \

@@ -31,6 +31,7 @@ PHYSICAL = re.compile(r"^(FILLER|TAP|PHY_EDGE|PHY)")
 REPORT_FIELDS = ["instance", "cell", "delay_min_ps", "delay_max_ps", "slack_min_ps", "slack_max_ps", "start", "end"]
 LONG_NET_UM = 100.0
 HOLD_BAR_PS = 0.0
+SESSION_TOLERANCE_PS = 1.0
 
 
 class Fail(Exception):
@@ -585,15 +586,21 @@ def triage(arguments):
                f"and {len(unknown)} others{(' (' + ', '.join(unknown[:8]) + ')') if unknown else ''}. "
                f"Power is the total of the power table, {level_power * 1e3:.3f} mW.\n")
 
-    # Timer against the sign-off figures
+    # Timer against the sign-off figures. A session more than a ps away from them has read another
+    # design, SDC or SPEF, and nothing that it measured can be used.
     rows = []
     for mode, corner in needed:
         worst = sessions[(mode, corner)][0]
+        for side, value in zip(("setup", "hold"), worst):
+            reference = figures.get(f"{side}_slack_{mode}_{corner}_ns")
+            if reference is None or value is None or abs(value - reference * 1e3) > SESSION_TOLERANCE_PS:
+                fail(f"report {sessions[(mode, corner)][2]}: worst {side} {fmt_ps(value)} ps against "
+                     f"{fmt_ns_ps(reference)} ps in the sign-off report")
         rows.append([mode, corner, fmt_ps(worst[0]), fmt_ns_ps(figures.get(f"setup_slack_{mode}_{corner}_ns")),
                      fmt_ps(worst[1]), fmt_ns_ps(figures.get(f"hold_slack_{mode}_{corner}_ns"))])
     out += ["Timing sessions", "-" * 15, ""]
     out.append("Each session reads the routed DEF, the sign-off SPEF and effective SDC of its mode and "
-               "corner. Its worst slacks are set beside the sign-off figures as a check of the set-up.\n")
+               "corner. Its worst slacks must lie within 1 ps of the sign-off figures, or the tables fail.\n")
     out.append(table(["mode", "corner", "setup (ps)", "sign-off setup", "hold (ps)", "sign-off hold"], rows))
 
     # Step 1: kinds and groups

@@ -45,11 +45,14 @@ puts $out "buffer_report mode $::env(TRIAGE_MODE) corner $::env(TRIAGE_CORNER)"
 
 # Worst slacks of the session, beside the sign-off figures in the tables
 proc worst_slack {delay} {
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    return none
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  return [picoseconds [get_property [lindex $paths 0] slack]]
+  return [picoseconds $worst]
 }
 puts $out "worst setup [worst_slack max] hold [worst_slack min]"
 
