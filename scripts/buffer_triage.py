@@ -581,7 +581,7 @@ def triage(arguments):
     out.append(f"The routed layout places {len(components)} instances: {synthesized_placed} from synthesis "
                f"({len(synthesized) - synthesized_macros} cells and {synthesized_macros} macros in the netlist, "
                f"{len(removed)} of them gone), "
-               f"{len(added)} named by the flow's repair and clock tree steps, "
+               f"{len(added)} added by the flow's repair, clock tree, tie and scan steps, "
                f"{sum(1 for name in components if PHYSICAL.match(name))} filler, tap and end cells, "
                f"and {len(unknown)} others{(' (' + ', '.join(unknown[:8]) + ')') if unknown else ''}. "
                f"Power is the total of the power table, {level_power * 1e3:.3f} mW.\n")
