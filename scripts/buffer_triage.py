@@ -320,7 +320,7 @@ def cell_class(netlist, inst):
 
 
 # A buffer's tree: its start (the driver ahead of every flow buffer), and its ends (the loads
-# past every flow buffer), with the routed wire of all the tree's nets
+# past every flow buffer)
 def tree_of(netlist, chain_members, inst):
     start_net = netlist.input_net(inst)
     seen = {inst}
@@ -513,7 +513,6 @@ def triage(arguments):
     # Trees and groups
     buffers = {inst for inst, kind in added.items() if kind not in ("clock", "remap", "tie")}
     group = {}
-    tree = {}
     for inst, kind in added.items():
         if kind == "clock":
             group[inst] = "clock network"
@@ -526,8 +525,7 @@ def triage(arguments):
             continue
         # The flow's buffers are traced to the driver and loads past them, and the worst paths
         # through each buffer add their start and end points, which may lie past logic.
-        start_net, start, ends = tree_of(netlist, buffers, inst)
-        tree[inst] = (start, ends)
+        _, start, ends = tree_of(netlist, buffers, inst)
         starts = [start] if start else []
         path_ends = list(ends)
         for key, (worst, rows, path) in sessions.items():

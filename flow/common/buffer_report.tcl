@@ -32,11 +32,9 @@ proc arc_delay {instance side} {
   if {[llength $edges] == 0} {
     return none
   }
-  set total 0.0
-  foreach edge [lrange $edges 0 0] {
-    set rise [get_property $edge delay_${side}_rise]
-    set fall [get_property $edge delay_${side}_fall]
-  }
+  set edge [lindex $edges 0]
+  set rise [get_property $edge delay_${side}_rise]
+  set fall [get_property $edge delay_${side}_fall]
   return [picoseconds [expr {([lindex $rise 0] + [lindex $fall 0]) / 2.0}]]
 }
 
