@@ -64,7 +64,8 @@ define triage_sessions
 	done; done
 endef
 
-.PHONY: buffer-triage buffer-triage-shard buffer-triage-top buffer-triage-faults
+.PHONY: buffer-triage buffer-triage-shard buffer-triage-top buffer-triage-faults buffer-triage-faults-shard \
+  buffer-triage-faults-top
 
 buffer-triage: buffer-triage-shard buffer-triage-top
 
@@ -85,6 +86,14 @@ TRIAGE_TOP_ROUTING = $(shell sed -n 's/^export \(M[A-Z_]*ROUTING_LAYER\|HORIZONT
   flow/haar_twe/config.mk)
 TRIAGE_TOP_GRT = $(TRIAGE_TOP_FLOW)/orfs/results/asap7/haar_twe/base/5_1_grt.odb
 
+TRIAGE_TOP_TABLES = $(PYTHON) scripts/buffer_triage.py --level top --design haar_twe \
+  --def $(TRIAGE_TOP_FLOW)/final.def --synth $(TRIAGE_TOP_FLOW)/synth/haar_twe.v --lefs $(TRIAGE_TOP_LEFS) \
+  --power $(TRIAGE_SIGNOFF)/haar_twe/power/instances.tsv --signoff-report $(TRIAGE_SIGNOFF)/haar_twe/report.json \
+  --reports $(TRIAGE_OUT)/haar_twe/timing_*_*.txt \
+  --stages $(foreach stage,$(TRIAGE_STAGES),$(TRIAGE_OUT)/haar_twe/stage_$(stage).txt) \
+  --slew-estimate $(TRIAGE_OUT)/haar_twe/slew_nets_estimate.spef --rc $(TRIAGE_TOP_FLOW)/platform/asap7/setRC.tcl \
+  --spef $(TRIAGE_SIGNOFF)/haar_twe/parasitics/SS.spef
+
 buffer-triage-top:
 	$(call triage_sessions,triage_top,haar_twe,TOP,$(TRIAGE_TOP_FLOW))
 	$(call triage_stages,top,haar_twe,$(TRIAGE_TOP_FLOW))
@@ -95,28 +104,37 @@ buffer-triage-top:
 	timeout 600 $(PNR_RUN) flow/common/slew_net_report.tcl > $(TRIAGE_OUT)/haar_twe/slew_nets.log 2>&1 \
 	  || { tail -5 $(TRIAGE_OUT)/haar_twe/slew_nets.log; echo "FAIL buffer-triage: haar_twe slew net session"; exit 1; }
 	grep "^slew_net_report:" $(TRIAGE_OUT)/haar_twe/slew_nets.log
-	$(PYTHON) scripts/buffer_triage.py --level top --design haar_twe --def $(TRIAGE_TOP_FLOW)/final.def \
-	  --synth $(TRIAGE_TOP_FLOW)/synth/haar_twe.v --lefs $(TRIAGE_TOP_LEFS) \
-	  --power $(TRIAGE_SIGNOFF)/haar_twe/power/instances.tsv \
-	  --signoff-report $(TRIAGE_SIGNOFF)/haar_twe/report.json \
-	  --reports $(TRIAGE_OUT)/haar_twe/timing_*_*.txt \
-	  --stages $(foreach stage,$(TRIAGE_STAGES),$(TRIAGE_OUT)/haar_twe/stage_$(stage).txt) --slew-nets $(TRIAGE_OUT)/haar_twe/slew_nets.txt \
-	  --slew-lengths $(TRIAGE_OUT)/haar_twe/slew_nets_lengths.txt \
-	  --slew-estimate $(TRIAGE_OUT)/haar_twe/slew_nets_estimate.spef --rc $(TRIAGE_TOP_FLOW)/platform/asap7/setRC.tcl \
-	  --spef $(TRIAGE_SIGNOFF)/haar_twe/parasitics/SS.spef --out $(TRIAGE_OUT)/haar_twe.rst \
+	$(TRIAGE_TOP_TABLES) --slew-nets $(TRIAGE_OUT)/haar_twe/slew_nets.txt \
+	  --slew-lengths $(TRIAGE_OUT)/haar_twe/slew_nets_lengths.txt --out $(TRIAGE_OUT)/haar_twe.rst \
 	  --chains $(TRIAGE_OUT)/haar_twe_hold_chains.tsv
 
-# Faults planted in copies of the shard's reports and power table from buffer-triage-shard. The
-# tables must fail on each with its own message and pass on the clean copy.
+# Faults planted in copies of the reports and power table that buffer-triage wrote, the shard's for
+# the inputs of both levels and the top's for its slew nets. The tables must fail on each with its
+# own message and pass on the clean copies.
 TRIAGE_FAULT_NAMES = clean truncated unparsed missing_power missing_section missing_column miscounted \
-  missing_buffer unpowered other_timing
+  missing_buffer unpowered other_timing stage_truncated
+TRIAGE_TOP_FAULT_NAMES = clean slew_truncated length_missing
 
-buffer-triage-faults:
-	@test -f $(TRIAGE_OUT)/twe_shard/timing_func_FF.txt || { echo "FAIL buffer-triage-faults: run buffer-triage-shard first"; exit 1; }
-	@rm -rf $(TRIAGE_FAULTS); status=0; \
+# The verdict on one planted fault, given the level
+triage_verdict = if [ -z "$$expect" ]; then \
+	    if [ $$code -eq 0 ]; then echo "buffer-triage-faults: $(1) $$fault passes"; \
+	    else echo "FAIL buffer-triage-faults: the clean copy of $(1) fails: $$(cat $$dir/result.txt)"; status=1; fi; \
+	  elif [ $$code -eq 1 ] && grep -q "^FAIL" $$dir/result.txt && grep -qF "$$expect" $$dir/result.txt; then \
+	    echo "buffer-triage-faults: $(1) $$fault fails as it must: $$(grep '^FAIL' $$dir/result.txt)"; \
+	  else \
+	    echo "FAIL buffer-triage-faults: $(1) $$fault gave exit $$code without '$$expect': $$(tail -1 $$dir/result.txt)"; \
+	    status=1; \
+	  fi
+
+buffer-triage-faults: buffer-triage-faults-shard buffer-triage-faults-top
+
+buffer-triage-faults-shard:
+	@test -f $(TRIAGE_OUT)/twe_shard/stage_6_final.txt || { echo "FAIL buffer-triage-faults: run buffer-triage first"; exit 1; }
+	@rm -rf $(TRIAGE_FAULTS)/twe_shard; status=0; \
 	for fault in $(TRIAGE_FAULT_NAMES); do \
-	  dir=$(TRIAGE_FAULTS)/$$fault; mkdir -p $$dir; \
-	  cp $(TRIAGE_OUT)/twe_shard/timing_*_*.txt $(TRIAGE_SIGNOFF)/twe_shard/power/instances.tsv $$dir/; \
+	  dir=$(TRIAGE_FAULTS)/twe_shard/$$fault; mkdir -p $$dir; \
+	  cp $(TRIAGE_OUT)/twe_shard/timing_*_*.txt $(TRIAGE_OUT)/twe_shard/stage_*.txt \
+	    $(TRIAGE_SIGNOFF)/twe_shard/power/instances.tsv $$dir/; \
 	  report=$$dir/timing_func_FF.txt; \
 	  case $$fault in \
 	    clean) expect="";; \
@@ -132,15 +150,28 @@ buffer-triage-faults:
 	    unpowered) grep -v '^hold' $$dir/instances.tsv > $$dir/instances.new; mv $$dir/instances.new $$dir/instances.tsv; \
 	      expect="placed instances without power";; \
 	    other_timing) sed -i 's/^worst setup [^ ]*/worst setup 1.0/' $$report; expect="in the sign-off report";; \
+	    stage_truncated) head -n 100 $$dir/stage_4_cts.txt > $$dir/stage.new; mv $$dir/stage.new $$dir/stage_4_cts.txt; \
+	      expect="section cells has no end (truncated)";; \
 	  esac; \
-	  $(TRIAGE_SHARD_TABLES) --power $$dir/instances.tsv --reports $$dir/timing_*_*.txt --out $$dir/twe_shard.rst \
+	  $(TRIAGE_SHARD_TABLES) --power $$dir/instances.tsv --reports $$dir/timing_*_*.txt \
+	    --stages $(foreach stage,$(TRIAGE_STAGES),$$dir/stage_$(stage).txt) --out $$dir/twe_shard.rst \
 	    > $$dir/result.txt 2>&1; code=$$?; \
-	  if [ -z "$$expect" ]; then \
-	    if [ $$code -eq 0 ]; then echo "buffer-triage-faults: $$fault passes"; \
-	    else echo "FAIL buffer-triage-faults: the clean copy fails: $$(cat $$dir/result.txt)"; status=1; fi; \
-	  elif [ $$code -eq 1 ] && grep -q "^FAIL" $$dir/result.txt && grep -qF "$$expect" $$dir/result.txt; then \
-	    echo "buffer-triage-faults: $$fault fails as it must: $$(grep '^FAIL' $$dir/result.txt)"; \
-	  else \
-	    echo "FAIL buffer-triage-faults: $$fault gave exit $$code without '$$expect': $$(tail -1 $$dir/result.txt)"; status=1; \
-	  fi; \
+	  $(call triage_verdict,twe_shard); \
+	done; exit $$status
+
+buffer-triage-faults-top:
+	@test -f $(TRIAGE_OUT)/haar_twe/slew_nets_lengths.txt || { echo "FAIL buffer-triage-faults: run buffer-triage first"; exit 1; }
+	@rm -rf $(TRIAGE_FAULTS)/haar_twe; status=0; \
+	for fault in $(TRIAGE_TOP_FAULT_NAMES); do \
+	  dir=$(TRIAGE_FAULTS)/haar_twe/$$fault; mkdir -p $$dir; \
+	  cp $(TRIAGE_OUT)/haar_twe/slew_nets.txt $(TRIAGE_OUT)/haar_twe/slew_nets_lengths.txt $$dir/; \
+	  case $$fault in \
+	    clean) expect="";; \
+	    slew_truncated) head -n 100 $$dir/slew_nets.txt > $$dir/nets.new; mv $$dir/nets.new $$dir/slew_nets.txt; \
+	      expect="section nets has no end (truncated)";; \
+	    length_missing) sed -i '2d' $$dir/slew_nets_lengths.txt; expect="slew nets without a length";; \
+	  esac; \
+	  $(TRIAGE_TOP_TABLES) --slew-nets $$dir/slew_nets.txt --slew-lengths $$dir/slew_nets_lengths.txt \
+	    --out $$dir/haar_twe.rst > $$dir/result.txt 2>&1; code=$$?; \
+	  $(call triage_verdict,haar_twe); \
 	done; exit $$status
