@@ -14,8 +14,14 @@ proc corner_slack {stage} {
       foreach path $paths {
         set total [expr {$total + [get_property $path slack]}]
       }
-      set worst [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-      set slack [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : "none"}]
+      # One path a group comes back, the first group's first, so the worst is taken over all
+      set slack none
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set value [get_property $path slack]
+        if {$slack eq "none" || $value < $slack} {
+          set slack $value
+        }
+      }
       lappend lines [format "corner_slack: %s %s %s wns %s tns %.1f failing %d" $stage $corner $check \
         [expr {$slack eq "none" ? $slack : [format %.1f $slack]}] $total [llength $paths]]
     }

@@ -197,11 +197,12 @@ dict for {group taps} $groups {
 # records, for example, launch far ahead of the merge that reads them, and go later by about half
 # of that.
 proc worst_slack_of {delay args} {
-  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
-  if {[llength $paths] == 0} {
-    return 1.0e4
+  # One path a group comes back, the first group's first
+  set worst 1.0e4
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+    set worst [expr {min($worst, [get_property $path slack])}]
   }
-  return [get_property [lindex $paths 0] slack]
+  return $worst
 }
 
 estimate_parasitics -placement
