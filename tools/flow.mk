@@ -108,7 +108,7 @@ BLOCK_VIEWS = $(filter-out $(PLATFORM_ABS)/%,$(MACRO_LEFS) $(MACRO_LIBS))
 # them. Synthesis also keeps the scan flops out, since the flow swaps them in
 # after the floorplan. The layout stages may then size them.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* $(LAYOUT_EXTRA_DONT_USE)
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -145,13 +145,21 @@ ORFS_SETTINGS = FLOW_HOME=$(FLOW_HOME) \
   PLATFORM_DIR=$(PLATFORM_ABS) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) ASAP7_USE_VT="$(VTS)" \
   DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PROJECT_ROOT=$(ROOT) SDC_PATH=$(abspath $(SDC_FILE)) \
-  FLOORPLAN_MK=$(abspath $(FLOORPLAN_MK))
+  FLOORPLAN_MK=$(abspath $(FLOORPLAN_MK)) $(REPAIR_SETTINGS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
+
+# Repairs (tools/README.rst, section Repairs): estimates from the extraction rules at every stage,
+# hold repaired only where it misses its margin, setup at global routing only on failing paths,
+# and hold repaired once more on the routed wires
+REPAIR_TOOLS := tools/estimate_rules.tcl tools/routed_repair.tcl
+REPAIR_SETTINGS = LAYER_PARASITICS_FILE=$(ROOT)/tools/estimate_rules.tcl \
+  POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/routed_repair.tcl \
+  HOLD_REPAIR_ARGS=-hold_missed_only GRT_SETUP_ARGS=-few_cells
 
 # Every layout stage also reads the constraints, the platform, the flow
 # config and the floorplan size, which an unchanged database of the stage
 # before would not show.
-STAGE_INPUTS = $(SDC_FILE) $(SDC_SOURCES) $(PLATFORM_RECORD) $(FLOW_CONFIG) $(FLOORPLAN_MK)
+STAGE_INPUTS = $(SDC_FILE) $(SDC_SOURCES) $(PLATFORM_RECORD) $(FLOW_CONFIG) $(FLOORPLAN_MK) $(REPAIR_TOOLS)
 SIZE_INPUTS ?= $(FLOW_INPUTS)
 FLOORPLAN_INPUTS ?= $(FLOW_INPUTS)
 PLACE_INPUTS ?= $(FLOW_INPUTS)
