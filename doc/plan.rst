@@ -1119,8 +1119,7 @@ at most two are valid at the room check and the only operation that reads
 the fine macro there writes one head. Survivor 22 needs a pointer above
 23. The ``occupancy`` run still plays the state next to it, a write with
 exactly four free entries whose word cannot go to its bank and takes entry
-22 at pointer 23. The row of ``signoff/pending`` that lists the shard's
-mutants is now stale, and the mutant check fails on it until it goes.
+22 at pointer 23.
 
 Assertions in the RTL check the commit bound on every run, that no request
 reaches a full queue, that no record is sent without a credit, that a command
