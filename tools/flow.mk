@@ -151,7 +151,6 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
 # Repairs (tools/README.rst, section Repairs): estimates from the extraction rules at every stage,
 # hold repaired only where it misses its margin, setup at global routing only on failing paths,
 # and hold repaired once more on the routed wires
-REPAIR_TOOLS := tools/estimate_rules.tcl tools/routed_repair.tcl
 REPAIR_SETTINGS = LAYER_PARASITICS_FILE=$(ROOT)/tools/estimate_rules.tcl \
   POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/routed_repair.tcl \
   HOLD_REPAIR_ARGS=-hold_missed_only GRT_SETUP_ARGS=-few_cells
@@ -159,7 +158,7 @@ REPAIR_SETTINGS = LAYER_PARASITICS_FILE=$(ROOT)/tools/estimate_rules.tcl \
 # Every layout stage also reads the constraints, the platform, the flow
 # config and the floorplan size, which an unchanged database of the stage
 # before would not show.
-STAGE_INPUTS = $(SDC_FILE) $(SDC_SOURCES) $(PLATFORM_RECORD) $(FLOW_CONFIG) $(FLOORPLAN_MK) $(REPAIR_TOOLS)
+STAGE_INPUTS = $(SDC_FILE) $(SDC_SOURCES) $(PLATFORM_RECORD) $(FLOW_CONFIG) $(FLOORPLAN_MK) tools/estimate_rules.tcl
 SIZE_INPUTS ?= $(FLOW_INPUTS)
 FLOORPLAN_INPUTS ?= $(FLOW_INPUTS)
 PLACE_INPUTS ?= $(FLOW_INPUTS)
@@ -230,7 +229,7 @@ $(STAMPS)/5_1_grt.sha: $(RESULTS)/4_cts.odb $(STAGE_INPUTS) $(GRT_INPUTS) FORCE
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha
 	$(ORFS) do-5_1_grt
 
-$(STAMPS)/5_route.sha: $(RESULTS)/5_1_grt.odb $(STAGE_INPUTS) $(ROUTE_INPUTS) FORCE
+$(STAMPS)/5_route.sha: $(RESULTS)/5_1_grt.odb $(STAGE_INPUTS) $(ROUTE_INPUTS) tools/routed_repair.tcl FORCE
 	@$(STAMP) --setting='$(ORFS_SETTINGS)'
 
 $(RESULTS)/5_route.odb: $(STAMPS)/5_route.sha
