@@ -44,6 +44,10 @@ export SCAN_EXCLUDE = {\.stage_[12]}
 export SCAN_ENABLE = scan_en
 export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
 
+# test_mode's repeaters along the spine (post_global_place.tcl)
+export REPEATER_STEP = 150
+export REPEATER_BUFFER = BUFx4_ASAP7_75t_R
+
 # Routing layers: M7 is the only signal layer over the shards, M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -75,20 +79,24 @@ export TAP_TOLERANCE = 8
 export TAP_SKEW_SHARE = 0.25
 export HOLD_BUFFER_PERCENT = 60
 export SCAN_SLICE = 10
-# Hold is repaired to 10 ps after the tree, and global routing repairs only what then misses.
-# A margin there too put in a thousand more buffers for a few ps each around the merge.
-export CTS_HOLD_MARGIN = 10
+export CTS_HOLD_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0
 
-# Global route, with the timing of each corner on the routes
+# Global route, then repair of our own (post_global_route.tcl). Hold is repaired only at the ends
+# that miss 8 ps, and the routed repair takes them to 4 ps. Between the two, a twentieth of the
+# ends lost 13 to 22 ps at FF in trials, most of them behind the trunk's east taps.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/post_global_route.tcl
+export GRT_HOLD_MARGIN = 8
+export GRT_RECOVER_PERCENT = 100
+export GRT_RECOVER_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 4
 
 # Filler cells close every row, keep-outs included
 export PRE_FILLCELL_TCL = $(TOP_FLOW)/fill_keepouts.tcl
 
-# Final report: M8 and M9 resistance for the grid analysis and the ECO on the routed top, then each
-# corner on the extracted SPEF
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_eco.tcl
+# Final report: M8 and M9 resistance for the grid analysis, then each corner on the extracted SPEF
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(COMMON_FLOW)/final_corners.tcl
 
 # GDS: the shards' own GDS is merged in place of their abstracts

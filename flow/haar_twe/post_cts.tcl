@@ -248,16 +248,17 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
-# Port budgets against the built tree, then repair. Hold is repaired here with a margin of its own
-# (CTS_HOLD_MARGIN) against the changes of routing, and global routing repairs only what still
-# misses. The hold buffers may reach more than the default share of the cells, since every
-# register next to a shard sees the edge an insertion delay after the early ports.
+# Port budgets against the built tree, then repair. Hold is repaired here only at the ends that
+# miss CTS_HOLD_MARGIN, and global routing and the routed repair take the ends that routing moves.
+# The hold buffers may reach more than the default share of the cells, since every register next
+# to a shard sees the edge an insertion delay after the early ports.
 set ::clock_tree_built 1
 source $::env(SDC_PATH)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing_helper -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+  {*}$::env(HOLD_REPAIR_ARGS)
 
 detailed_placement
 check_placement -verbose

@@ -25,12 +25,17 @@ FLOORPLAN_INPUTS := flow/twe_shard/floorplan.tcl flow/twe_shard/macro_place.tcl 
 PLACE_INPUTS := flow/common/scan_stitch.tcl
 CTS_INPUTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/corner_slack.tcl
 GRT_INPUTS := flow/common/post_global_route.tcl flow/common/corner_slack.tcl
-ROUTE_INPUTS :=
+ROUTE_INPUTS := flow/common/cut_resistance.tcl
 FINAL_INPUTS := flow/common/cut_resistance.tcl flow/common/final_corners.tcl flow/common/corner_slack.tcl
 FLOW_INPUTS := $(FLOW_CONFIG) $(FLOORPLAN_SIZE) $(SIZE_INPUTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS)
 
 # The gate reads the flow's own view and both sign-off modes.
 GATE_MODES := flow func shift
+
+# The layout's repairs size to LVT and RVT alone, and keep the SLVT cells of synthesis
+# only where they stay. With SLVT free they took the share from 3.0 to 4.6 to 6.4% of cells
+# in trials, for no more setup slack at routing.
+LAYOUT_EXTRA_DONT_USE := *_ASAP7_75t_SL
 
 include tools/flow.mk
 

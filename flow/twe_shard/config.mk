@@ -68,13 +68,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
-# Hold is repaired to 20 ps, since routing took 5 ps of a 10 ps margin back at
-# FF and flat timing with the top reads a few ps less again.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired after the tree only at the ends that miss, then to 12 ps after
+# global routing and to 10 ps on the routed wires, since flat timing with the top
+# reads hold inside the shard a few ps lower than the shard alone.
+export HOLD_SLACK_MARGIN = 0
 
-# Global route, then antenna repair, which finds nothing here because the
-# kit's LEF has no antenna rules
+# Global route, then repair of our own (post_global_route.tcl) and antenna repair,
+# which finds nothing here because the kit's LEF has no antenna rules
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/post_global_route.tcl
+export GRT_HOLD_MARGIN = 12
+export GRT_RECOVER_PERCENT = 100
+export GRT_RECOVER_MARGIN = 10
+export ROUTED_HOLD_MARGIN = 10
 
 # Final report: vias extracted with their resistance, and each corner reads the SPEF on its own
 export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/cut_resistance.tcl
