@@ -82,15 +82,17 @@ export SCAN_SLICE = 10
 export CTS_HOLD_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0
 
-# Global route, then repair of our own (post_global_route.tcl). Hold is repaired only at the ends
-# that miss 8 ps, and the routed repair takes them to 4 ps. Between the two, a twentieth of the
-# ends lost 13 to 22 ps at FF in trials, most of them behind the trunk's east taps.
+# Global route, then repair of our own (post_global_route.tcl). Hold waits for the routed wires
+# and is repaired there to 22 ps at FF: sign-off reads the paths from the early port taps to the
+# late taps, with 150 to 225 ps of skew on purpose, up to 26 ps below the flow's extraction, since
+# it puts 2 to 7% more load on the trunk and some 8% less on the data nets. With 4 ps, 49 ends
+# missed at sign-off by up to 8.9 ps.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/post_global_route.tcl
-export GRT_HOLD_MARGIN = 8
+export GRT_HOLD_MARGIN = 0
 export GRT_RECOVER_PERCENT = 100
 export GRT_RECOVER_MARGIN = 10
-export ROUTED_HOLD_MARGIN = 4
+export ROUTED_HOLD_MARGIN = 22
 
 # Filler cells close every row, keep-outs included
 export PRE_FILLCELL_TCL = $(TOP_FLOW)/fill_keepouts.tcl

@@ -205,8 +205,11 @@ proc worst_slack_of {delay args} {
   return $worst
 }
 
+# This repair takes out no buffers. With them taken out it once moved a load of the delete merge
+# (u_delete_merge._4276_/B2) from g_buffer[5].g_entry[3].word[35] onto u_dispatch.record_data[87],
+# which sign-off's equivalence check and gate-level runs caught.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 estimate_parasitics -placement
 
 # scan_en is held low while the slacks are read, so that the shift paths of chain 8, stitched
