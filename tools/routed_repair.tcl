@@ -1,19 +1,110 @@
-# Hold on the routed wires, after detailed routing and before the filler cells (POST_DETAIL_ROUTE_TCL)
+# Setup and hold on the routed wires, after detailed routing and before the filler cells
+# (POST_DETAIL_ROUTE_TCL)
 #
-# Global routing repairs hold to GRT_HOLD_MARGIN on its estimates, and routing still moves a few
-# ends past it, most of them on clock paths whose taps route later than estimated. This repairs the
-# ends under ROUTED_HOLD_MARGIN on extracted wires, with the vias' resistance as the final report
-# extracts them, and routes the changes. The design repair is left out: it buffers nets into and
-# over the shards for their edges, which no limit asks for and which took setup from the top's
-# late paths.
+# The place-and-route tool's own extraction reads the signal nets some 8% heavier than sign-off's
+# OpenRCX and the clock trunk 2 to 7% lighter, so at the top it put paths from the early port taps
+# to the late taps up to 26 ps above sign-off's hold slack. The routed design is therefore
+# extracted by OpenRCX as sign-off does it (flow/common/signoff_extraction.tcl), setup is repaired
+# to ROUTED_SETUP_MARGIN and hold to ROUTED_HOLD_MARGIN on those parasitics, only the new and
+# resized cells are legalized, and the nets that changed are routed again. The design repair is
+# left out: it buffers nets into and over the shards for their edges, which no limit asks for.
 source $::env(PROJECT_ROOT)/flow/common/cut_resistance.tcl
 source $::env(PROJECT_ROOT)/flow/common/corner_slack.tcl
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set ::extract_cuts {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    lappend ::extract_cuts [$layer getName] [$layer getResistance]
+  }
+}
+
+proc signoff_parasitics {tag} {
+  set def $::env(RESULTS_DIR)/5_2_route_$tag.def
+  set spef $::env(RESULTS_DIR)/5_2_route_$tag.spef
+  write_def $def
+  set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) \
+    [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]]
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_CUTS) $::extract_cuts
+  set ::env(EXTRACT_RULES) $::env(RCX_RULES)
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit \
+    $::env(PROJECT_ROOT)/flow/common/signoff_extraction.tcl > $::env(RESULTS_DIR)/5_2_route_$tag.extraction.log 2>@1
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
 
 # Worst slack over every path group and the failing ends at each corner, before and after
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+signoff_parasitics before
 corner_slack 5_2_route_before_repair
-repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) -skip_design \
-  -extract_args "-ext_model_file $::env(RCX_RULES)" -hold_args $::env(HOLD_REPAIR_ARGS)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+
+set pins_before [net_pins $block]
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+
+repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -skip_cell_moves
+
+# Only new and resized cells move in legalization
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && ![$inst isFixed] && [lindex [dict get $places $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name]} {
+    continue
+  }
+  lassign [dict get $places $name] location status master
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus $status
+  }
+  if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
+    dict set moved $name 1
+  }
+}
+
+# The nets whose pins changed or moved are routed again
+set pins_after [net_pins $block]
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set redo [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set redo 1
+    }
+  }
+  if {$redo && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "routed_repair: [dict size $moved] cells moved or resized, $rerouted nets routed again"
+global_route -start_incremental
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+
+signoff_parasitics after
 corner_slack 5_2_route_after_repair
