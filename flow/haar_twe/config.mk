@@ -82,17 +82,17 @@ export SCAN_SLICE = 10
 export CTS_HOLD_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0
 
-# Global route, then repair of our own (post_global_route.tcl). Hold waits for the routed wires
-# and is repaired there to 22 ps at FF: sign-off reads the paths from the early port taps to the
-# late taps, with 150 to 225 ps of skew on purpose, up to 26 ps below the flow's extraction, since
-# it puts 2 to 7% more load on the trunk and some 8% less on the data nets. With 4 ps, 49 ends
-# missed at sign-off by up to 8.9 ps.
+# Global route, then repair of our own (post_global_route.tcl). Hold waits for the routed wires,
+# which are extracted as sign-off extracts them, and is repaired there to 4 ps, setup to 16 ps.
+# On the router's own extraction, sign-off read the paths from the early port taps to the late
+# taps, with 150 to 225 ps of skew on purpose, up to 26 ps lower at FF.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/post_global_route.tcl
 export GRT_HOLD_MARGIN = 0
 export GRT_RECOVER_PERCENT = 100
 export GRT_RECOVER_MARGIN = 10
-export ROUTED_HOLD_MARGIN = 22
+export ROUTED_SETUP_MARGIN = 16
+export ROUTED_HOLD_MARGIN = 4
 
 # Filler cells close every row, keep-outs included
 export PRE_FILLCELL_TCL = $(TOP_FLOW)/fill_keepouts.tcl
