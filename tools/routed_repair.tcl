@@ -13,29 +13,7 @@ source $::env(PROJECT_ROOT)/flow/common/corner_slack.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set ::extract_cuts {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
-    lappend ::extract_cuts [$layer getName] [$layer getResistance]
-  }
-}
-
-proc signoff_parasitics {tag} {
-  set def $::env(RESULTS_DIR)/5_2_route_$tag.def
-  set spef $::env(RESULTS_DIR)/5_2_route_$tag.spef
-  write_def $def
-  set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) \
-    [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]]
-  set ::env(EXTRACT_DEF) $def
-  set ::env(EXTRACT_CUTS) $::extract_cuts
-  set ::env(EXTRACT_RULES) $::env(RCX_RULES)
-  set ::env(EXTRACT_SPEF) $spef
-  exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit \
-    $::env(PROJECT_ROOT)/flow/common/signoff_extraction.tcl > $::env(RESULTS_DIR)/5_2_route_$tag.extraction.log 2>@1
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source $::env(PROJECT_ROOT)/flow/common/signoff_parasitics.tcl
 
 proc net_pins {block} {
   set pins {}
@@ -50,7 +28,9 @@ proc net_pins {block} {
 }
 
 # Worst slack over every path group and the failing ends at each corner, before and after
-signoff_parasitics before
+write_def $::env(RESULTS_DIR)/5_2_route_before.def
+signoff_parasitics $::env(RESULTS_DIR)/5_2_route_before.def $::env(RESULTS_DIR)/5_2_route_before.spef \
+  $::env(RESULTS_DIR)/5_2_route_before.extraction.log
 corner_slack 5_2_route_before_repair
 
 set pins_before [net_pins $block]
@@ -106,5 +86,7 @@ global_route -start_incremental
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
 
-signoff_parasitics after
+write_def $::env(RESULTS_DIR)/5_2_route_after.def
+signoff_parasitics $::env(RESULTS_DIR)/5_2_route_after.def $::env(RESULTS_DIR)/5_2_route_after.spef \
+  $::env(RESULTS_DIR)/5_2_route_after.extraction.log
 corner_slack 5_2_route_after_repair
