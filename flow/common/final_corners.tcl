@@ -1,10 +1,11 @@
 # Final timing at each corner from the extracted parasitics
 #
-# The flow's report reads the SPEF once, which left fast-corner hold a few ps
-# away from sign-off's. It is read here again for each corner on its own.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
+# The report's own extraction is replaced by sign-off's (OpenRCX), so that the
+# final figures, the views written from 6_final.spef and flat timing read the
+# parasitics that sign-off reads, and each corner reads them on its own.
+source $::env(PROJECT_ROOT)/flow/common/signoff_parasitics.tcl
+signoff_parasitics $::env(RESULTS_DIR)/6_final.def $::env(RESULTS_DIR)/6_final.spef \
+  $::env(RESULTS_DIR)/6_final.extraction.log
 
 source $::env(PROJECT_ROOT)/flow/common/corner_slack.tcl
 corner_slack 6_final

@@ -36,9 +36,10 @@ FLOW_INPUTS := $(FLOW_CONFIG) $(FLOORPLAN_SIZE) $(MACRO_LEFS) $(MACRO_LIBS) $(SH
 CTS_INPUTS := $(FLOW_INPUTS) flow/haar_twe/pre_cts.tcl flow/haar_twe/post_cts.tcl flow/haar_twe/scan_reorder.tcl \
   flow/common/corner_slack.tcl
 GRT_INPUTS := $(FLOW_INPUTS) flow/common/post_global_route.tcl flow/common/corner_slack.tcl
-ROUTE_INPUTS := $(FLOW_INPUTS) flow/haar_twe/fill_keepouts.tcl flow/common/cut_resistance.tcl flow/common/signoff_extraction.tcl
+ROUTE_INPUTS := $(FLOW_INPUTS) flow/haar_twe/fill_keepouts.tcl flow/common/cut_resistance.tcl flow/common/signoff_extraction.tcl \
+  flow/common/signoff_parasitics.tcl
 FINAL_INPUTS := $(FLOW_INPUTS) flow/common/cut_resistance.tcl flow/haar_twe/final_layers.tcl flow/common/final_corners.tcl \
-  flow/common/corner_slack.tcl
+  flow/common/corner_slack.tcl flow/common/signoff_extraction.tcl flow/common/signoff_parasitics.tcl
 GDS_INPUTS := $(SHARD_GDS)
 
 include tools/flow.mk

@@ -25,8 +25,9 @@ FLOORPLAN_INPUTS := flow/twe_shard/floorplan.tcl flow/twe_shard/macro_place.tcl 
 PLACE_INPUTS := flow/common/scan_stitch.tcl
 CTS_INPUTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/corner_slack.tcl
 GRT_INPUTS := flow/common/post_global_route.tcl flow/common/corner_slack.tcl
-ROUTE_INPUTS := flow/common/cut_resistance.tcl flow/common/signoff_extraction.tcl
-FINAL_INPUTS := flow/common/cut_resistance.tcl flow/common/final_corners.tcl flow/common/corner_slack.tcl
+ROUTE_INPUTS := flow/common/cut_resistance.tcl flow/common/signoff_extraction.tcl flow/common/signoff_parasitics.tcl
+FINAL_INPUTS := flow/common/cut_resistance.tcl flow/common/final_corners.tcl flow/common/corner_slack.tcl \
+  flow/common/signoff_extraction.tcl flow/common/signoff_parasitics.tcl
 FLOW_INPUTS := $(FLOW_CONFIG) $(FLOORPLAN_SIZE) $(SIZE_INPUTS) $(FLOORPLAN_INPUTS) $(PLACE_INPUTS)
 
 # The gate reads the flow's own view and both sign-off modes.
