@@ -9,14 +9,19 @@ chip needs at the block's boundary. The behaviour behind every port is
 specified in the Haar-TWE interface, and every pin's edge, layer, position,
 budget and clock latency is listed in the generated pin orders (``haar_twe``
 pin order and ``twe_shard`` pin order). Both levels are routed and streamed
-to GDS, but the block is not signed off (Haar-TWE README, section Status).
+to GDS. The shard passed sign-off in run 33 (SIGNOFF PASS, 28 checks) and
+the top in run 36 (SIGNOFF PASS, 29 checks).
 
-Everything here comes from the layouts of release 2.0: the shard routed in
-run 22 (commit 10278f0) and the top routed in run 23 (commit 796b31c). Runs
-24, 25 and 26 timed or rebuilt these layouts without a change, and most
-figures below are those of run 25, ``make signoff`` on a clean checkout of
-c8ec089, which ran the sign-off command on both levels, our own checks, flat
-timing and ``make views``. Runs are numbered as in the table of runs.
+Everything here comes from the layouts of release 2.2. The shard was laid
+out in run 32 (commit 4f63cb4) and signed off in run 33, and the top was
+laid out in run 35 (commit c12bc98) and signed off in run 36. Run 35 also
+wrote the views of the top and ran our own checks of both levels and flat
+timing. Runs are numbered as in the table of runs.
+
+Release 2.2 laid out both levels again with fewer of the buffers that the
+layout flow adds, since the flow now repairs hold only at the ends that miss
+and setup only on failing paths (Haar-TWE plan, section Size). The outlines,
+pins, power grids, clock trunk and scan chains are those of release 2.1.
 
 Ports
 -----
@@ -85,62 +90,60 @@ port                           dir  outside,     inside      latency at SS   lat
                                     func /       from the    (ps)            (ps)            SS (ps)    FF (ps)
                                     shift (ps)   pin (ps)
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
-``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         134.9 to 137.6  73.1 to 77.3    +48.0      +24.9
-``cmd_ready``                  out  720 / 5,000  356         136.7           73.1 to 77.3    +42.5      +125.0
-``del_valid``, ``del_data``    out  500 / 5,000  576         277.5 to 278.4  178.2 to 179.4  +68.9      +235.3
-``del_ready``                  in   500 / 5,000  576         278.3           178.2 to 179.4  +174.9     +45.9
+``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         134.3 to 137.7  73.3 to 77.0    +52.1      +23.8
+``cmd_ready``                  out  720 / 5,000  356         137.6           73.3 to 77.0    +62.4      +119.8
+``del_valid``, ``del_data``    out  500 / 5,000  576         279.1 to 280.7  178.4 to 179.9  +54.7      +231.2
+``del_ready``                  in   500 / 5,000  576         280.3           178.4 to 179.9  +50.2      +26.9
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
 
 The latency is the late arrival of the rising edge at each port's register,
 counted from the ``clk`` pin. At SS it is that of the top's pin order, which
-run 25 wrote from the routed top. At FF it comes from our own clock check
-of run 25, which gives it for each port's whole register group (``cmd_*``
+run 35 wrote from the routed top. At FF it comes from our own clock check
+of run 35, which gives it for each port's whole register group (``cmd_*``
 and ``del_*``). For comparison, the top's 2,870 registers see the edge
-397.4 ps after the pin on average at SS and 238.9 ps at FF in the same
+405.0 ps after the pin on average at SS and 243.9 ps at FF in the same
 check.
 
 The slacks are those of functional mode, each the worst over the port's
-bits. The sign-off command's slack check (run 25) lists the worst path into
+bits. The sign-off command's slack check (run 36) lists the worst path into
 every register and out of every output. For an output that is the port's
 own path, and for an input it is the port's path wherever the input starts
-its register's worst path. These lists give every slack of the table except
-the setup of ``del_ready`` at SS, whose registers have their worst paths
-inside the merge. That figure is our own measurement: OpenROAD's timer on
-run 25's sign-off database and extraction, with the same libraries and
-constraints, reporting the worst path from or to each port, which agrees
-with every other slack of the table. On the sign-off command's own
-extraction the edge reaches the registers a little earlier than the pin
-order shows (``cmd_ready``'s register at 124.8 ps at SS), and the slacks
+its register's worst path. These lists give every slack of the table, and
+our own timing agrees with each of them: OpenROAD's timer on run 36's
+sign-off database and extraction, with the same libraries and constraints,
+reporting the worst path from or to each port. On the sign-off command's
+own extraction the edge reaches the registers a little earlier than the pin
+order shows (``cmd_ready``'s register at 136.4 ps at SS), and the slacks
 are timed with that clock.
 
-In scan shift these ports keep at least 4,457.9 ps of setup at SS, and
+In scan shift these ports keep at least 4,439.2 ps of setup at SS, and
 their hold is the same as in functional mode. Because both modes count
 from the pin (review row L1), ``cmd_ready``'s output hold in shift mode has
-+251.8 ps at SS and +125.0 ps at FF, and nothing about it is open.
++234.3 ps at SS and +119.8 ps at FF, and nothing about it is open.
 
 The scan ports and both resets count from the mean clock arrival at the
 registers, through a reference register, as the pin order states. In
 functional mode the resets are bounded to 500 ps from the pin to their
 synchronizers and have no hold check, and the scan ports get a fifth of
 the cycle outside. The slacks below come from the same slack check of run
-25, setup at SS in each mode and hold at FF.
+36, setup at SS in each mode and hold at FF.
 
 =================  ======  ==============  ============  ==============  ===================  =========
 port               clock   func, max /     shift, max /  latency at SS   setup at SS, func /  hold at
                            min (ps)        min (ps)      (ps)            shift (ps)           FF (ps)
 =================  ======  ==============  ============  ==============  ===================  =========
-``scan_in[8:0]``   clk     in 222.2 / 0    in 5,000 / 0  78.3 to 396.3   +213.0 / +4,324.2    +10.2
-``scan_out[8:0]``  clk     out 222.2 / 0   out 5,000 /   78.3 to 390.0   +162.9 / +4,274.1    +145.1
+``scan_in[8:0]``   clk     in 222.2 / 0    in 5,000 / 0  75.7 to 396.0   +260.9 / +4,372.1    +35.1
+``scan_out[8:0]``  clk     out 222.2 / 0   out 5,000 /   75.7 to 393.7   +243.6 / +4,354.8    +66.7
                                            0
-``scan_in[9]``     tb_clk  in 1,280 / 0    in 5,000 / 0  60.7            +4,968.2 / +4,848.2  +17.9
-``scan_out[9]``    tb_clk  out 1,280 / 0   out 5,000 /   60.8            +4,823.4 / +4,703.4  +98.2
+``scan_in[9]``     tb_clk  in 1,280 / 0    in 5,000 / 0  57.0            +4,960.5 / +4,840.5  +25.3
+``scan_out[9]``    tb_clk  out 1,280 / 0   out 5,000 /   57.3            +4,909.0 / +4,789.0  +65.6
                                            0
-``rst_n``          clk     in 0 / 0        in 5,000 / 0  245.2           +38.8 / +4,112.5     +48.4,
+``rst_n``          clk     in 0 / 0        in 5,000 / 0  238.9           +26.2 / +4,167.3     +54.6,
                                                                                               shift
-``tb_rst_n``       tb_clk  in 0 / 0        in 5,000 / 0  60.7            +342.1 / +4,578.4    +11.8,
+``tb_rst_n``       tb_clk  in 0 / 0        in 5,000 / 0  56.6            +316.1 / +4,625.0    +32.0,
                                                                                               shift
-``scan_en``        clk     held at 0       in 5,000 / 0  none            shift only,          +43.6,
-                                                                         +3,093.9             shift
+``scan_en``        clk     held at 0       in 5,000 / 0  none            shift only,          +23.2,
+                                                                         +3,656.6             shift
 ``test_mode``      clk     held at 0       held at 1     none
 =================  ======  ==============  ============  ==============  ===================  =========
 
@@ -149,32 +152,35 @@ is that of shard k's ``clk`` pin, since the chain ends lie inside the
 shards. Our clock checks give no FF latency for these ports.
 
 Inside each shard every port is registered. The shard's budgets count from
-the mean clock arrival at its registers, 210.6 ps after the shard's ``clk``
-pin at SS and 113.8 ps at FF in our own clock check of run 25, and they are
+the mean clock arrival at its registers, 202.0 ps after the shard's ``clk``
+pin at SS and 109.9 ps at FF in our own clock check of run 35, and they are
 set port by port from the top's measured share (Haar-TWE plan, section
 Shard port budgets). The budgets and the late arrival at SS come from the
 shard's pin order, the FF latency from the same clock check, by register
 group (``req_*``, ``exp_*``), and the slacks from the shard's own slack
-check of run 25 in functional mode. Each shard input meets one register,
-so that check gives every port's slack.
+check of run 33 in functional mode. Each shard input meets one register,
+but the registers of ``tick``, ``req_valid`` and ``exp_credit`` have their
+worst setup path from the shard's reset register, so their setup slack at
+SS comes from our own timing of run 33's sign-off database, made the same
+way as that of the top's ports above.
 
 =================  ===  =================  ==============  ==============  ==============  =========  =========
 shard port         dir  func, max / min    shift, max /    latency at SS   latency at FF   setup at   hold at
                         (ps)               min (ps)        (ps)            (ps)            SS (ps)    FF (ps)
 =================  ===  =================  ==============  ==============  ==============  =========  =========
-``rst_n``          in   295 / 0            as func         202.0           108.7           +604.0     +21.0
-``tick``           in   270 / 0            as func         209.3           114.5           +618.4     +21.6
-``req_valid``      in   245 / -5           as func         202.0           107.9 to 113.7  +641.1     +21.3
-``req_data``       in   275 / -5           as func         200.2 to 202.9  107.9 to 113.7  +588.3     +15.9
-``exp_credit``     in   245 / -5           as func         201.4           109.0 to 117.0  +647.0     +18.3
-``req_credit``     out  865 / 0            as func         213.7           107.9 to 113.7  +50.2      +53.9
-``exp_valid``      out  520 / -5           as func         212.0           109.0 to 117.0  +390.8     +54.0
-``exp_data``       out  645 / -60          as func         205.0 to 207.5  109.0 to 117.0  +111.5     +39.4
-``init_done``      out  765 / -15          as func         201.0           108.6           +139.3     +50.8
-``scan_in[0]``     in   875 / 0            5,650 / 0       200.2                           +23.0      +26.3
-``scan_in[3:1]``   in   580 / 0            5,040 / 0       207.5 to 212.0                  +280.1     +10.4
-``scan_out[2:0]``  out  580 / 0            5,040 / 0       201.9 to 211.6                  +181.2     +75.4
-``scan_out[3]``    out  840 / -5           5,620 / -5      207.0                           +92.2      +49.2
+``rst_n``          in   295 / 0            as func         196.3           107.6           +627.9     +10.6
+``tick``           in   270 / 0            as func         203.6           110.1           +640.3     +12.4
+``req_valid``      in   245 / -5           as func         203.7           107.1 to 110.1  +659.8     +10.8
+``req_data``       in   275 / -5           as func         195.1 to 198.9  107.1 to 110.1  +614.5     +6.9
+``exp_credit``     in   245 / -5           as func         194.9           107.0 to 114.2  +677.0     +7.6
+``req_credit``     out  865 / 0            as func         196.1           107.1 to 110.1  +66.3      +55.4
+``exp_valid``      out  520 / -5           as func         208.2           107.0 to 114.2  +395.6     +50.1
+``exp_data``       out  645 / -60          as func         195.2 to 202.7  107.0 to 114.2  +106.6     +30.4
+``init_done``      out  765 / -15          as func         196.4           108.5           +104.8     +65.5
+``scan_in[0]``     in   875 / 0            5,650 / 0       195.9                           +12.7      +26.0
+``scan_in[3:1]``   in   580 / 0            5,040 / 0       200.4 to 202.6                  +298.8     +13.2
+``scan_out[2:0]``  out  580 / 0            5,040 / 0       196.4 to 201.1                  +147.9     +69.7
+``scan_out[3]``    out  840 / -5           5,620 / -5      195.2                           +97.8      +46.0
 ``scan_en``        in   held at 0          held at 1
 ``test_mode``      in   held at 0          held at 1
 =================  ===  =================  ==============  ==============  ==============  =========  =========
@@ -182,7 +188,7 @@ shard port         dir  func, max / min    shift, max /    latency at SS   laten
 Outputs name the required time before the end of the cycle. The shard's
 worst setup path of all is the chain end ``scan_in[0]`` into the shift
 input of its first flop. In scan shift the chain ports keep at least
-4,137.0 ps of setup (``scan_in[0]``), and every other shard port keeps the
+4,126.7 ps of setup (``scan_in[0]``), and every other shard port keeps the
 functional budget within the 10,000 ps cycle. Our clock checks give no FF
 latency for the shard's scan ports.
 
@@ -212,7 +218,7 @@ the release, once all eight shards have initialized (Haar-TWE interface,
 section Port closing and initialization). A record that was offered and not
 taken when the reset came is abandoned. Our four-state reset check of the
 RTL found every port known from the third edge and the shard outputs from
-the seventh (run 25). With ``test_mode`` high the reset synchronizers are
+the seventh (run 35). With ``test_mode`` high the reset synchronizers are
 bypassed, so both resets act directly.
 
 Scan and test
@@ -234,7 +240,7 @@ chain  contents                                        clock       flops   patte
 
 ``scan_in[k]`` enters and ``scan_out[k]`` leaves chain k. Inside a shard,
 chains 0 to 2 pass the pattern through unchanged and chain 3 inverts it, so
-each top chain through a shard inverts once. Our scan shift check of run 25
+each top chain through a shard inverts once. Our scan shift check of run 35
 traced every chain pin to pin in the final netlists of both levels and
 shifted a pattern through each one, with the lengths and inversions above.
 Every flop of the block is on a chain except the reset and timebase
@@ -254,26 +260,26 @@ the top, since the drops of the two levels add.
 =====  ===================================  ======================================  ==================  ==================
 level  supply pins                          fed from                                drop, VDD           drop, VSS
 =====  ===================================  ======================================  ==================  ==================
-shard  15 M6 straps of VDD and 15 of VSS,   the top's M7 straps, every 2.7 um for   0.37% (2.61 mV)     0.47% (3.31 mV)
+shard  15 M6 straps of VDD and 15 of VSS,   the top's M7 straps, every 2.7 um for   0.37% (2.61 mV)     0.47% (3.32 mV)
        0.288 um wide at a 5.4 um pitch      each supply, 990 points a supply
        for each supply, across the core
-top    137 M9 straps of VDD and 138 of      the parent's bumps: 16 um pads 43.2 um  1.81% (12.7 mV)     1.78% (12.4 mV)
+top    137 M9 straps of VDD and 138 of      the parent's bumps: 16 um pads 43.2 um  1.71% (11.9 mV)     1.59% (11.2 mV)
        VSS, 1.6 um wide at a 5.4 um pitch   apart for each supply in four rows, 68
        for each supply, across the die      of VDD and 64 of VSS
 =====  ===================================  ======================================  ==================  ==================
 
 Both drops come from the sign-off command's static drop check on the routed
-layouts of release 2.0. The shard's is that of its release run (run 26), fed
-at the points where the top's M7 straps land on its M6 pins (990 a supply,
-written by ``make shard-sources`` from the top of run 23). The top's is that
-of run 25, with every shard's power. The power check gives 49.0 mW a shard
-on its own workload run and 396.1 mW for the block, at TT (run 25). The
-macro power is the specification's estimate (2.5 mW a 256x64, 1.6 a 256x34,
-1.5 a 256x32, 0.6 a 64x21), so power and both drops are estimates. The
-percentages are the check's own, taken of 0.7 V. Added, the two levels drop
-15.3 mV on VDD and 15.7 mV on VSS, 2.4% and 2.5% of 0.63 V. Against the
-0.63 V of the SS corner the top's VDD drop alone is 2.02%, a little over
-its 2% share, while the sum stays within 3%.
+layouts of release 2.2. The shard's is that of run 33, fed at the points
+where the top's M7 straps land on its M6 pins (990 a supply, written by
+``make shard-sources``, which gives the same points from the top of run 35
+as from that of release 2.1). The top's is that of run 36, with every
+shard's power. The power check gives 48.9 mW a shard on its own workload
+run (run 33) and 394.9 mW for the block (run 36), at TT. The macro power is
+the specification's estimate (2.5 mW a 256x64, 1.6 a 256x34, 1.5 a 256x32,
+0.6 a 64x21), so power and both drops are estimates. The percentages are
+the check's own, taken of 0.7 V. Added, the two levels drop 14.6 mV on VDD
+and 14.5 mV on VSS, 2.3% of 0.63 V on each rail. Against the 0.63 V of the
+SS corner the top's VDD drop alone is 1.90%, within its 2% share.
 
 Shards in the top
 -----------------
@@ -289,23 +295,23 @@ shard's west side.
 instance     row    x (um)     y (um)  orientation  ``clk`` pin at    shard registers at
                                                     SS (ps)           SS, mean (ps)
 ===========  =====  =========  ======  ===========  ================  ==================
-u_shard_0    north  0          97.470  FS           78.3              262.5
-u_shard_1    north  184.032    97.470  FS           167.9             347.6
-u_shard_2    north  377.568    97.470  FS           271.1             442.9
-u_shard_3    north  561.600    97.470  FS           354.3             515.0
-u_shard_4    south  0          0       N            78.4              262.5
-u_shard_5    south  184.032    0       N            167.3             346.9
-u_shard_6    south  377.568    0       N            271.9             443.8
-u_shard_7    south  561.600    0       N            354.3             515.0
+u_shard_0    north  0          97.470  FS           75.7              255.0
+u_shard_1    north  184.032    97.470  FS           163.3             337.9
+u_shard_2    north  377.568    97.470  FS           271.8             438.8
+u_shard_3    north  561.600    97.470  FS           351.3             507.1
+u_shard_4    south  0          0       N            75.8              255.0
+u_shard_5    south  184.032    0       N            163.3             337.9
+u_shard_6    south  377.568    0       N            271.8             438.8
+u_shard_7    south  561.600    0       N            351.3             507.1
 ===========  =====  =========  ======  ===========  ================  ==================
 
-The positions are the placement origins in the routed top of run 23 (DEF
+The positions are the placement origins in the routed top of run 35 (DEF
 ``FIXED``), and each shard is 181.872 x 85.590 um. The clock columns count
 the late arrival of the rising edge from the block's ``clk`` pin on the
-routed top: at each shard's ``clk`` pin from run 25's port report of the
+routed top: at each shard's ``clk`` pin from run 35's port report of the
 top views, and on average over the shard's registers and macros from flat
-timing of run 25. At FF our own clock check of run 25 puts the eight ``clk`` pins between
-49.9 and 236.5 ps.
+timing of run 35. At FF our own clock check of run 35 puts the eight
+``clk`` pins between 48.1 and 235.9 ps.
 
 Timing models
 -------------
@@ -326,7 +332,7 @@ which lie between the block's own registers.
 The top's flow reads the shard through budget views written from the
 shard's port budgets (Haar-TWE plan, section Budget views for the top's
 flow). The top's sign-off reads the shard's real timing models, those that
-run 25 wrote from the routed shard, and the chip can read the top's model
+run 32 wrote from the routed shard, and the chip can read the top's model
 the same way. For flat timing, read each level's netlist and SPEF, the
 shard's with ``read_spef -path u_shard_k``. Every path that runs through an
 SRAM rests on the kit's typical-only view with a 10% derate, so it is an
@@ -335,7 +341,7 @@ estimate at SS and FF alike.
 Flat timing
 -----------
 
-Our flat timing of run 25 reads both levels' routed netlists and SPEF with
+Our flat timing of run 35 reads both levels' routed netlists and SPEF with
 the top's clock tree propagated into every shard, and splits every path
 through a shard pin at the pin. Against the shard's budgets it reports the
 margin beyond the pin (the top's side) and inside it (the shard's side).
@@ -346,19 +352,18 @@ both corners:
 mode   setup at SS   hold at FF   setup margins at SS, beyond   hold margins at FF, beyond
        (ps)          (ps)         / inside a shard pin (ps)     / inside a shard pin (ps)
 =====  ============  ===========  ============================  ============================
-func   +24.1         +9.0         73.6 / 9.0                    7.3 / 8.5
-shift  +771.1        +9.0         73.6 / 2,024.7                7.3 / 8.5
+func   +23.2         +10.4        37.9 / 15.9                   11.1 / 2.5
+shift  +811.2        +10.4        37.9 / 1,953.9                11.1 / 2.5
 =====  ============  ===========  ============================  ============================
 
-Hold at SS (+26.1 ps) and setup at FF (+196.8 ps in functional mode) also
-meet. The thinnest margins are setup beyond ``exp_credit`` of shard 2 and
-inside ``req_credit`` of shard 7, and hold beyond ``tick`` of shard 3 and
-inside ``exp_data[1]`` of shards 3 and 7. The worst flat paths lie in the
-top's own logic: at SS from the distributed reset register into the
-configuration, and at FF the scan connection between two record buffer
-entries of the merge. In functional mode the 96 chain-link checks of the
-eight shards are taken out by their false path. Flat timing of run 23 gave
-the same setup, hold and smallest margins on the same layouts.
+Hold at SS (+26.9 ps) and setup at FF (+202.7 ps in functional mode) also
+meet. The thinnest margins are setup beyond ``req_valid`` of shard 6 and
+inside ``scan_in[0]`` of shard 7, and hold beyond ``tick`` of shard 7 and
+inside ``exp_data[27]`` of shard 3. The worst flat setup path at SS lies in
+the merge, from its arbiter's mask into the output stage, and the worst hold
+path at FF is a scan connection inside a shard, from the link pipe's held
+node into a tracker word. In functional mode the 96 chain-link checks of the
+eight shards are taken out by their false path.
 
 Hand-off views
 --------------
@@ -388,14 +393,15 @@ file                                 contents
 ``manifest.txt``                     digest of every file, the database and the commit
 ===================================  ===========================================================
 
-The views handed over are those of run 25, built on a clean checkout of
-commit c8ec089 (the commit that their manifests name) from the routed
-databases that it rebuilt. The final DEFs have the digests of runs 22 and
-23, ``27b41263`` for the shard and ``78275bd3`` for the top, so the views
-describe exactly the layouts of those runs. Run 26 built the views again on
-commit 25d0d79, and every file came out with the same digest except the two
-GDS files. The kit has no layout for the SRAM macros, so they are empty
-cells in both GDS files.
+The views handed over are those that run 32 wrote for the shard and run 35
+for the top, each from the routed database of its own run. Both runs built
+in the working tree, so the manifests name commit 0cd4118 for the shard and
+c12bc98 for the top, each with local changes. The final DEFs have the
+digests ``430066f3`` for the shard and ``ecb0a551`` for the top, the same as
+the DEFs of the views and those that the sign-off runs read (runs 33 and
+36), so the views describe exactly the layouts of runs 32 and 35. The kit
+has no layout for the SRAM macros, so they are empty cells in both GDS
+files.
 
 Node store
 ----------
