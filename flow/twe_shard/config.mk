@@ -68,17 +68,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
-# Hold is repaired after the tree only at the ends that miss, and then on the
-# routed wires as sign-off extracts them, to 8 ps, since flat timing with the top
-# reads hold inside the shard a few ps lower than the shard alone. Setup is
-# repaired there to 16 ps.
+# Hold is repaired after the tree only at the ends that miss, to 12 ps after
+# global routing, and then on the routed wires as sign-off extracts them, to
+# 8 ps, with setup there to 16 ps. Flat timing with the top reads hold at the
+# shard's record outputs up to 12.5 ps lower than the shard alone.
 export HOLD_SLACK_MARGIN = 0
 
 # Global route, then repair of our own (post_global_route.tcl) and antenna repair,
 # which finds nothing here because the kit's LEF has no antenna rules
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/post_global_route.tcl
-export GRT_HOLD_MARGIN = 0
+export GRT_HOLD_MARGIN = 12
 export GRT_RECOVER_PERCENT = 100
 export GRT_RECOVER_MARGIN = 10
 export ROUTED_SETUP_MARGIN = 16
