@@ -997,14 +997,19 @@ def slew_tables(arguments, def_nets):
     scale_c = 10.0 ** round(math.log10(by_length_c / raw_c))
     if not 0.5 < raw_c * scale_c / by_length_c < 2.0:
         fail(f"the estimated C is {raw_c * scale_c / by_length_c:.2f} times length by the layer values after scaling")
+    # With the extraction rules read by the estimates (release 2.2 on), the vias take the rules'
+    # values, which lie within a few percent of the platform's, so the nearest one decides.
     common = max(estimate_resistors, key=estimate_resistors.get)
     scale_r = None
+    best = None
     for resistance in via_rc.values():
         scale = 10.0 ** round(math.log10(resistance / common))
-        if abs(common * scale / resistance - 1.0) < 0.01:
+        error = abs(common * scale / resistance - 1.0)
+        if error < 0.1 and (best is None or error < best):
             scale_r = scale
+            best = error
     if scale_r is None:
-        fail(f"the estimate's most common resistor, {common:g}, matches no via resistance of the platform")
+        fail(f"the estimate's most common resistor, {common:g}, lies within 10% of no via resistance of the platform")
     estimate = {net: (value[0] * scale_c, value[1] * scale_r) for net, value in estimate.items()}
 
     compared = []
