@@ -18,9 +18,9 @@ interface.
 Figures that a run has measured name the run (``runs/runs.rst``) or the
 commit. Figures marked (estimate) rest on the kit's typical-only SRAM views,
 a wire-delay figure or a planned clock tree. Both levels are routed. Layout
-figures are those of release 2.2: the shard laid out in run 32 and signed
-off in run 33, and the top laid out in run 35 and signed off in run 36. Run
-35 also ran our own checks and flat timing on both layouts. Where a section
+figures are those of the final layouts of release 2.2: both levels laid
+out in run 44, the shard signed off in run 45 and the top in run 46. Run 44
+also ran our own checks and flat timing on both layouts. Where a section
 keeps a figure of an earlier layout for comparison, it says so.
 
 Data flow
@@ -168,15 +168,18 @@ The layout flow adds buffers for hold, slew and setup. The fakeram inputs
 have 50 ps of hold at every corner, which the register that drives them
 does not meet alone at FF, so the flow repairs hold at both corners. Since
 release 2.2 it does so only at the ends that miss: after the tree at 0 ps,
-after global routing at 12 ps in the shard and 0 ps at the top, and on the
-routed wires at 10 ps in the shard and 22 ps at the top. Setup is repaired
-after global routing only on failing paths, with power recovered where more
-than 10 ps is left, every stage estimates wires with the extraction rules,
-and the shard's repairs use LVT and RVT cells only. Placed, the shard has
-23,005 cells and the top's own logic 11,603 (taps, filler and decap cells
-left out, runs 32 and 35), so the block comes to 8 x 23,005 + 11,603 =
-195,643 placed cells, against the requirements' headline of about 190,000.
-Release 2.1 had 23,570 and 16,078, 204,638 in all.
+and after global routing at 12 ps in the shard and 0 ps at the top. Setup
+is repaired after global routing only on failing paths, with power
+recovered where more than 10 ps is left, every stage estimates wires with
+the extraction rules, and the shard's repairs use LVT and RVT cells only.
+After routing the flow extracts the routed wires as sign-off does and
+repairs on those parasitics, setup to 16 ps at both levels and hold to
+8 ps in the shard and 4 ps at the top, and its final report reads the same
+parasitics. Placed, the shard has 23,005 cells and the top's own logic 9,874
+(taps, filler and decap cells left out, run 44), so the block comes to
+8 x 23,005 + 9,874 = 193,914 placed cells, against the requirements'
+headline of about 190,000. Release 2.1 had 23,570 and 16,078, 204,638 in
+all.
 
 Tracker
 ~~~~~~~
@@ -297,7 +300,7 @@ so the west macro of each pair is mirrored to face its pins east into the
 channel. The pairs stand back to back. The row takes 156.47 um from the
 core's west edge (116.47 um of macros and five channels), which leaves a
 21.08 um strip at the east end, wide enough for taps. The logic band above
-the 42.0 um macros is 39.27 um tall (run 32).
+the 42.0 um macros is 39.27 um tall (run 32, the same floorplan).
 
 Pin channels
 ~~~~~~~~~~~~
@@ -320,12 +323,12 @@ bank's read data through the engine to the next access of a bank (see
 `Timing budgets`_). The queue and the record path sit between the engine and
 the pins. Read data is captured at the top of each channel.
 
-Placed with ideal clocks (run 32), the 24-entry shard meets setup at SS
+Placed with ideal clocks (run 44), the 24-entry shard meets setup at SS
 with +17.8 ps to spare, on the node loop from the read data of node bank 1
 back to its own address. Hold has a WNS of -7.35 ps at FF before hold
 repair, on the output ``exp_data[39]``. The clock tree and routing stages
 close hold, and the routed shard meets setup by +12.7 ps and hold by
-+6.9 ps in sign-off (run 33). Its worst setup path is then the chain end
++6.9 ps in sign-off (run 45). Its worst setup path is then the chain end
 ``scan_in[0]`` into the shift input of its first flop.
 
 Pins
@@ -408,7 +411,7 @@ each. Each dispatch register loads it through a clock gate only when its own
 valid is set. A separate word for each shard would need about 430 tracks at
 the west end of the spine, nearly all of the 432 that it has.
 
-The routed top (run 35) leaves 25 gcell edges one track over the adjusted
+The routed top (run 44) leaves 16 gcell edges one track over the adjusted
 capacity after global route, and the detailed router ends with no
 violation. The VSS wires outside the die that an earlier trial route
 reported (GRT-0041) came from the middle channels' first and last rows,
@@ -447,7 +450,7 @@ Top signals use M2 to M7, with M7 the only layer over the shards. The power
 mesh is M9 straps at a 5.4 um pitch for each supply, with M8 straps at the
 same pitch over the shards, which reach the shards' M6 strap pins through M7
 straps every 2.7 um. The shards draw 48.9 mW each in the sign-off power
-check (run 33, TT), almost all of the block's power, so these layers stand
+check (run 45, TT), almost all of the block's power, so these layers stand
 at the densest pitch that the spacing of wide straps allows (M7 is at its
 widest width, 0.544 um). One pair of M8 straps along the spine joins the
 M5 straps of the spine's rows to the mesh, and only one, because their vias
@@ -479,36 +482,36 @@ grows a small tree:
   channel, next to their pins,
 * the registers that drive a shard column, delayed until they see the edge
   when the shard's own registers do: the shard's pin latency plus its
-  insertion delay, read from the shard's timing view (189.1 to 196.5 ps at
-  SS in the clock tree stage of run 35),
+  insertion delay, read from the shard's timing view (191.1 to 198.7 ps at
+  SS in the clock tree stage of run 44),
 * every other register by unit, at the node nearest the unit, shifted by a
   measured amount to balance its worst paths (``flow/haar_twe/post_cts.tcl``).
 
 The macros inside each shard are clocked from the shard's register tree, not
 from a separate macro tree. Each macro has a buffer of its own beside its
 clock pin, fed from the nearest leaf of that tree, so its clock arrives with
-the engine's registers. Our own clock checks of run 35 give the late arrival
+the engine's registers. Our own clock checks of run 44 give the late arrival
 of the rising edge on the routed layouts, counted from each level's ``clk``
 pin:
 
 ================================  ==========================  ==========================
 sinks                             SS (ps)                     FF (ps)
 ================================  ==========================  ==========================
-command port registers (131)      134.3 to 137.7              73.3 to 77.0
-delete port registers (50)        279.1 to 280.7              178.4 to 179.9
-all top registers (2,870)         56.6 to 543.7, mean 405.0   29.5 to 339.7, mean 243.9
-shard clock pins (8)              75.7 to 351.3               48.1 to 235.9
-registers inside a shard (3,097)  shard pin + 193.9 to        shard pin + 104.1 to
-                                  212.3, mean 202.0           116.9, mean 109.9
-macros inside a shard (10)        shard pin + 210.1 to 229.7  shard pin + 113.9 to 122.6
+command port registers (131)      132.4 to 135.2              71.6 to 75.9
+delete port registers (50)        297.4 to 300.2              195.2 to 198.3
+all top registers (2,870)         62.3 to 566.8, mean 412.6   33.4 to 362.2, mean 254.9
+shard clock pins (8)              79.2 to 373.3               51.5 to 256.3
+registers inside a shard (3,097)  shard pin + 195.3 to        shard pin + 105.0 to
+                                  213.3, mean 203.5           117.9, mean 110.9
+macros inside a shard (10)        shard pin + 211.6 to 231.5  shard pin + 115.1 to 123.9
 ================================  ==========================  ==========================
 
 The shard rows come from the check of the shard alone, which drives its
 ``clk`` pin through the BUFx4 that the shard's constraints name. In the top
 the shard pins take their edge from the top's own tree instead. Flat timing
-of run 35, which takes each register's arrival midway between its early and
-late edge, puts the mean over a shard's registers 255.0 ps after the block's
-``clk`` pin in shards 0 and 4 and 507.1 ps in shards 3 and 7.
+of run 44, which takes each register's arrival midway between its early and
+late edge, puts the mean over a shard's registers 260.0 and 260.1 ps after
+the block's ``clk`` pin in shards 0 and 4 and 529.8 ps in shards 3 and 7.
 
 The command and delete port registers are listed as clocked apart from the
 mean in the top's sign-off configuration, with the reason.
@@ -536,17 +539,17 @@ latency they take from each output's budget stays small.
 
 ===========================================  ======================  =====================  ====================
 port path                                    budget from the pin     latency at the         routed slack at SS
-                                             (ps)                    registers (SS, ps)     (run 36, ps)
+                                             (ps)                    registers (SS, ps)     (run 46, ps)
 ===========================================  ======================  =====================  ====================
-``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  134.3 to 137.7         +52.1
-``cmd_ready`` register to pin                356                     137.6                  +62.4
-``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  279.1 to 280.7         +54.7
-``del_ready`` to the skid enable             576                     280.3                  +50.2
+``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  132.4 to 135.2         +101.7
+``cmd_ready`` register to pin                356                     134.2                  +96.8
+``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  297.4 to 300.2         +73.4
+``del_ready`` to the skid enable             576                     299.8                  +124.4
 ===========================================  ======================  =====================  ====================
 
 The latencies are those of the top's pin order, written from the routed top
-by run 35. The slacks are the worst over each port's bits in functional
-mode, from the sign-off slack check of run 36, and our own timing of its
+by run 44. The slacks are the worst over each port's bits in functional
+mode, from the sign-off slack check of run 46, and our own timing of its
 sign-off database with the same libraries and constraints gives the same
 figures (Haar-TWE integration notes, section Port budgets and clock
 latency).
@@ -555,8 +558,8 @@ In shift mode the same ports get 5,000 ps outside, and they count from the
 ``clk`` pin there as well, since one clock tree serves both modes (review
 row L1). Counted from the mean register arrival instead, ``cmd_ready``'s
 output hold in shift mode had no room. Hold does not depend on the period,
-so that hold has +234.3 ps at SS and +119.8 ps at FF in both modes in run
-36's sign-off slack check, and nothing about it is open.
+so that hold has +208.0 ps at SS and +108.9 ps at FF in both modes in run
+46's sign-off slack check, and nothing about it is open.
 
 =============================================================  =====================================  ===================  =================
 internal path                                                  arrival (estimate, ps)                 required (ps)        placed slack
@@ -577,8 +580,8 @@ The node loop is the shard's critical path: 218 ps of macro read (240 ps with
 the 10% derate of a typical-only view), the four-way bank select, the
 forwarding mux, the field update, and the route back to the macro inputs with
 their 50 ps setup. That is why the node banks and the head macros sit side by
-side under the engine. On the routed shard of run 32 the loop keeps
-+44.6 ps at SS in run 33's sign-off slack check, from the read data of bank
+side under the engine. On the routed shard of run 44 the loop keeps
++44.6 ps at SS in run 45's sign-off slack check, from the read data of bank
 1 to the address of bank 2, and a coarse head read into the address of
 bank 1 keeps +42.8 ps (estimates, typical-only macro views, Haar-TWE
 node-store banking, section Read timing).
@@ -610,8 +613,8 @@ shard at the pin. Beyond the pin it reports a margin against the budget that
 the shard's SDC used, so the top's own share of the path is that budget less
 the margin for setup, and the budget plus the margin for hold. Both count
 from the shard's mean clock arrival, as the shard's SDC does. For example,
-``req_credit`` of shard 2 at SS has 359.6 ps beyond the pin against its
-865 ps budget in flat timing of run 35, so the top takes 505.4 ps of the
+``req_credit`` of shard 7 at SS has 209.9 ps beyond the pin against its
+865 ps budget in flat timing of run 44, so the top takes 655.1 ps of the
 cycle there.
 
 ``scripts/shard_port_budgets.py`` reads the four flat sessions (both modes at
@@ -623,19 +626,19 @@ very different wires. It then adds a margin:
 * setup: 75 ps, rounded up to a multiple of 5 ps. The margin was set on the
   8-entry layouts, where the top's share grew by up to 46.6 ps
   (``init_done``) between the routed tops of runs 8 and 9, and we keep that
-  figure for comparison. At 24 entries the shares grew by up to 38.1 ps
-  (``req_valid``) between flat timing of run 21, which the budgets were
-  written from, and that of run 35, so 75 ps still covers the move of a
+  figure for comparison. At 24 entries the shares grew by up to 5.2 ps
+  (``req_data``) between flat timing of run 21, which the budgets were
+  written from, and that of run 44, so 75 ps still covers the move of a
   rebuilt top,
 * hold: 10 ps, rounded down to a multiple of 5 ps, and never above 0. Hold
   inside a block can read 4 to 6 ps worse flat than alone, although the
   shard's paths read the same in both (record ``r05_flat_timing.rst``). A
   share above the margin is not taken as credit, so the shard keeps meeting
-  hold with no help from the top's wires. Between runs 21 and 35 some hold
-  shares fell by more than the margin (``scan_out[3]`` by 61.2 ps,
-  ``exp_data`` by 46.7 ps, ``init_done`` by 36.9 ps), and every port still
-  keeps its hold budget. The least hold margin beyond a shard pin in run 35
-  is 11.1 ps (``tick`` of shard 7 at FF).
+  hold with no help from the top's wires. Between runs 21 and 44 some hold
+  shares fell by more than the margin (``scan_out[3]`` by 65.8 ps,
+  ``exp_valid`` by 49.7 ps, ``init_done`` by 39.3 ps), and the top's side
+  of every port still keeps its hold budget. The least hold margin beyond a
+  shard pin in run 44 is 4.3 ps (``tick`` of shard 3 at FF).
 
 The rounding makes every budget at least the measured share plus its margin.
 A setup budget is also never set below the one that the flat sessions used,
@@ -659,7 +662,7 @@ The committed budgets were written once (``make shard-budgets``, commit
 10278f0) from flat timing of the first routed pair at 24 entries, run 21,
 whose shard and top had been laid out on the budgets of release 1.1. Run 22
 laid out the shard on them and the top on the budget views taken from them,
-runs 32 and 35 did the same for release 2.2, and the sign-off command and
+run 44 did the same for release 2.2, and the sign-off command and
 flat timing judge the layouts of release 2.2 against them. They are the
 design's inputs. In ps from the shard's mean clock arrival (outputs name the
 required time before the end of the cycle):
@@ -667,61 +670,60 @@ required time before the end of the cycle):
 =================  =========  ===========  ===========  ==========  ===========  ===========
 port               direction  top's share  top's share  functional  shift        minimum,
                               at SS,       at SS,       maximum     maximum      both modes
-                              run 21       run 35
+                              run 21       run 44
 =================  =========  ===========  ===========  ==========  ===========  ===========
-``req_data[*]``    input      197.5        208.5        275         275          -5
-``req_valid``      input      169.0        207.1        245         245          -5
-``rst_n``          input      199.6        198.9        295         295          0
-``tick``           input      165.8        146.2        270         270          0
-``exp_credit``     input      165.7        174.5        245         245          -5
-``scan_en``        input      7,060.0      6,106.6      0           7,135        0
-``scan_in[0]``     input      672.7        640.8        875         5,650        0
+``req_data[*]``    input      197.5        202.7        275         275          -5
+``req_valid``      input      169.0        135.7        245         245          -5
+``rst_n``          input      199.6        168.9        295         295          0
+``tick``           input      165.8        147.6        270         270          0
+``exp_credit``     input      165.7        162.1        245         245          -5
+``scan_en``        input      7,060.0      6,360.2      0           7,135        0
+``scan_in[0]``     input      672.7        640.7        875         5,650        0
 ``scan_in[1]``     input      link         link         580         5,040        0
 ``scan_in[2]``     input      link         link         580         5,040        0
 ``scan_in[3]``     input      link         link         580         5,040        0
-``req_credit``     output     680.7        505.4        865         865          0
-``exp_valid``      output     409.2        283.1        520         520          -5
-``exp_data[*]``    output     469.5        317.6        645         645          -60
-``init_done``      output     589.1        551.1        765         765          -15
+``req_credit``     output     680.7        655.1        865         865          0
+``exp_valid``      output     409.2        288.3        520         520          -5
+``exp_data[*]``    output     469.5        348.8        645         645          -60
+``init_done``      output     589.1        538.1        765         765          -15
 ``scan_out[0]``    output     link         link         580         5,040        0
 ``scan_out[1]``    output     link         link         580         5,040        0
 ``scan_out[2]``    output     link         link         580         5,040        0
-``scan_out[3]``    output     728.1        656.7        840         5,620        -5
+``scan_out[3]``    output     728.1        652.5        840         5,620        -5
 =================  =========  ===========  ===========  ==========  ===========  ===========
 
 The shares are those of functional mode, but for ``scan_en``, which is timed
 in shift mode only, and for the chain links, whose two ends are set as a
 pair (see `Chain links`_). Run 21's shares are those that the committed
-files record beside each budget, and run 35's come from our own run of the
-budget script on copies of run 35's flat reports. ``test_mode`` gets 0 in
+files record beside each budget. Run 44's are each budget less the least
+margin beyond the pin over the eight shards and every bit in that run's
+flat timing at SS, since the budget script writes nothing on those reports
+(below). ``test_mode`` gets 0 in
 both modes. The shard's own constraints hold ``scan_en`` at 1 in shift mode
 by case analysis, so its pin order shows it held there, and only the split
 of flat timing judges the top's share against the 7,135 ps. ``rst_n``,
 ``tick``, ``scan_in[0]`` and every output but the chain links stand above
 their share plus 75 ps, because the script kept the budgets of release 1.1
-that run 21's flat sessions used wherever those were higher. ``req_data``,
-``req_valid`` and ``exp_credit`` now stand less than 75 ps above the
-top's share of run 35, which still fits within each budget.
+that run 21's flat sessions used wherever those were higher. ``req_data``
+now stands 72.3 ps above the top's share of run 44, which still fits within
+its budget.
 
-Flat timing of run 35 meets every path (setup +23.2 ps at SS, hold +10.4 ps
-at FF) and passes its split on the committed budgets in both modes at both
-corners. The smallest margins are 37.9 ps of setup beyond a shard pin
-(``req_valid`` of shard 6) and 15.9 ps inside one (``scan_in[0]`` of shard
-7), and 11.1 ps of hold beyond a pin (``tick`` of shard 7) and 2.5 ps inside
-one (``exp_data[27]`` of shard 3, Haar-TWE integration notes, section Flat
-timing). Written again from run 35's flat reports, the budgets would come
-out different: ``req_data`` 285 ps instead of 275 ps, ``req_valid`` 285 ps
-instead of 245 ps and ``exp_credit`` 250 ps instead of 245 ps, since their
-shares grew by 11.0, 38.1 and 8.8 ps, and the link budgets in shift mode
-5,050 ps (``scan_in[1]``, ``scan_in[2]``, ``scan_out[0]``, ``scan_out[1]``)
-and 5,055 ps (``scan_in[3]``, ``scan_out[2]``) instead of 5,040 ps. Every
-other budget stays, the hold minimums included. The design does not use
-these figures. The split passes on the committed budgets, and a budget
-written again after every top run would only creep, so ``make
-shard-budgets`` is run only to move a budget on purpose. ``make
-shard-budgets-check`` compares the committed files with those written from
-the reports at hand, so it does not pass on today's reports, and it is not
-part of ``make signoff``.
+Flat timing of run 44 meets every path (setup +19.9 ps at SS, hold +3.8 ps
+at FF), but it fails its split on the committed budgets. Two shard ports
+miss inside the shard by 0.3 ps, both in shard 3: ``scan_in[0]`` leaves
+-0.3 ps of setup inside its 875 ps budget at SS in functional mode, and
+``exp_data[27]`` leaves -0.3 ps of hold inside its -60 ps budget at FF in
+both modes. The top's side of every port keeps its budget. The smallest
+margins beyond a shard pin are 72.3 ps of setup (``req_data[41]`` of shard
+2) and 4.3 ps of hold (``tick`` of shard 3, Haar-TWE integration notes,
+section Flat timing). On these reports the budget script writes nothing,
+since the setup budget of ``scan_in[0]`` would leave the shard less than
+nothing inside, and it reports that the hold of ``exp_data[27]`` needs
+0.3 ps more in the shard. A budget written again after every
+top run would only creep, so ``make shard-budgets`` is run only to move a
+budget on purpose. ``make shard-budgets-check`` compares the committed
+files with those written from the reports at hand, so it does not pass on
+today's reports, and it is not part of ``make signoff``.
 
 Closing the split took five attempts on the 8-entry layouts, kept here for
 comparison because they are the reason for the budget views and the link
@@ -745,8 +747,8 @@ levels laid out again
 Every flat path met in each of these runs, so what stayed open was the split,
 not the timing. At 24 entries the first routed pair (run 21) already met
 its split on release 1.1's budgets, and so do the layouts of release 2.0
-(runs 22 and 23) and of release 2.2 (runs 32 and 35) on the budgets written
-from it.
+(runs 22 and 23) on the budgets written from it. The final layouts of
+release 2.2 (run 44) miss it inside shard 3 by 0.3 ps, as given above.
 
 Budget views for the top's flow
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -756,7 +758,7 @@ the shard's budgets, while sign-off and flat timing keep the real views. For
 each corner a short session times the routed shard as its real views were
 written, without the clock driver of the shard's own constraints, and
 measures its mean register clock arrival I, midway between the early and
-late edge (174.4 ps at SS and 96.1 ps at FF in run 35), and the wire of each
+late edge (175.9 ps at SS and 97.1 ps at FF in run 44), and the wire of each
 port's net inside the shard. ``scripts/shard_budget_views.py`` then moves
 every pin arc of the real view, so that at a clock edge of zero slew it
 reads:
@@ -777,8 +779,8 @@ arc follows the real one. It moves with the clock slew as the shard's tree
 does, and a slower input edge or a heavier load than the shard's own
 sign-off assumed (its BUFx4 edge, 4 fF) costs the top, while a faster edge
 or a lighter load earns it nothing. For example, ``init_done`` at SS gets a
-latest output arc of 174.37 + 1,111 - 35 - 765 + 16.66 = 502.0 ps in run
-35's views. The real view's clock-to-output of ``init_done`` at its lightest
+latest output arc of 175.91 + 1,111 - 35 - 765 + 19.17 = 506.1 ps in run
+44's views. The real view's clock-to-output of ``init_done`` at its lightest
 load runs from 336.6 to 410.9 ps over the input slews of its table, and a
 flow that read it would spend the difference on the spine wire to the
 dispatch register. On the budget view the flow buffers that wire until the
@@ -818,7 +820,7 @@ corners. The exception is not proved formally. It rests on the assertion
 every cycle of every functional run and ``test_mode`` low while ``rst_n`` is
 high. Flat timing is told which shard ports the top takes out this way in
 each mode, and fails when such a port keeps a path, or when another port has
-none and is not held constant. In flat timing of run 35 these are 96 checks
+none and is not held constant. In flat timing of run 44 these are 96 checks
 at the links of the eight shards in functional mode. In the flow the links
 keep their hold check, so that the flow repairs it, and their setup is
 bounded by the shift period, since the budget views put their two ends more
@@ -843,8 +845,8 @@ flat reports the worst link wire is W = 35.0 ps (``scan_out[1]`` to
 ``scan_in[2]`` of shard 1), so both ends get (10,000 - 35 + 35.0 + 75) / 2,
 rounded up to 5,040 ps, in shift mode. In functional mode the links have no
 path at the top and keep the 580 ps that they were judged by. In flat timing
-of run 35 the links keep at least 4,611.6 ps of setup at SS beyond the pins
-in shift mode, and 65.9 ps of hold at FF.
+of run 44 the links keep at least 4,660.1 ps of setup at SS beyond the pins
+in shift mode, and 40.5 ps of hold at FF.
 
 Throughput
 ----------
@@ -919,8 +921,8 @@ Power and IR drop
 Macro power is taken as 2.5 mW per 256x64, 1.6 per 256x34, 1.5 per 256x32 and
 0.6 per 64x21, 18.5 mW a shard, on top of what the SRAMs' Liberty views give.
 The sign-off power check, on the workload's activity at the typical corner,
-gives 48.9 mW a shard at 24 tracker entries (run 33), 44.1 mW of it in the
-macros, and 394.9 mW for the block (run 36).
+gives 48.9 mW a shard at 24 tracker entries (run 45), 44.1 mW of it in the
+macros, and 394.8 mW for the block (run 46).
 
 The static drop budget is 3% per rail, split as 1% in the shard and 2% at the
 top, since the two levels' drops add. The shard is fed at the points where
@@ -931,13 +933,14 @@ reads the drops as a share of the typical corner's 0.7 V:
 =====  =======  =======  ===================================================
 level  VDD      VSS      where
 =====  =======  =======  ===================================================
-shard  0.37%    0.47%    at the coarse- and fine-head macros (run 33)
-top    1.71%    1.59%    in the spine between shards 1 and 5 (VDD) and at the pins
-                         of shard 5 (VSS), with each shard's 48.9 mW (run 36)
+shard  0.37%    0.47%    at the coarse- and fine-head macros (run 45)
+top    1.59%    1.59%    over shard 2 (VDD) and shard 5 (VSS), with each shard's
+                         48.9 mW (run 46)
 =====  =======  =======  ===================================================
 
-Counted against the 0.63 V of the SS corner, the top's VDD drop is 1.9%,
-within its 2% share, and the two levels together drop 2.3% on each rail.
+Counted against the 0.63 V of the SS corner, the top's drop is 1.8% on
+each rail, within its 2% share, and the two levels together drop 2.2% on
+VDD and 2.3% on VSS.
 Records ``r07_shard_eight_entries.rst`` and ``r08_top_grid.rst`` give the
 grid changes that these figures took.
 
@@ -958,10 +961,10 @@ top chain 9           the top's ``tb_clk`` flops (the Gray counter   5
                       and its run bit)
 ====================  =============================================  ==================
 
-Our scan shift simulation of run 35 traced every chain of both levels pin to
-pin in the final netlists of runs 32 and 35 and shifted a pattern through
-each, with the lengths above. Shard chain 3 inverts the pattern and chains 0
-to 2 pass it unchanged, so each top chain through a shard inverts once, and
+Our scan shift simulation of run 44 traced every chain of both levels pin
+to pin in the final netlists and shifted a pattern through each, with the
+lengths above. Shard chain 3 inverts the pattern and chains 0 to 2 pass it
+unchanged, so each top chain through a shard inverts once, and
 top chains 8 and 9 invert as well. The 14 reset and timebase synchronizer
 flops of the top are the only flops off the chains. ``scan_en`` gets a
 buffer tree of its own. With ``test_mode`` and ``scan_en`` high the macros
