@@ -9,19 +9,22 @@ chip needs at the block's boundary. The behaviour behind every port is
 specified in the Haar-TWE interface, and every pin's edge, layer, position,
 budget and clock latency is listed in the generated pin orders (``haar_twe``
 pin order and ``twe_shard`` pin order). Both levels are routed and streamed
-to GDS. The shard passed sign-off in run 33 (SIGNOFF PASS, 28 checks) and
-the top in run 36 (SIGNOFF PASS, 29 checks).
+to GDS. The shard passed sign-off in run 45 (SIGNOFF PASS, 28 checks) and
+the top in run 46 (SIGNOFF PASS, 29 checks).
 
-Everything here comes from the layouts of release 2.2. The shard was laid
-out in run 32 (commit 4f63cb4) and signed off in run 33, and the top was
-laid out in run 35 (commit c12bc98) and signed off in run 36. Run 35 also
-wrote the views of the top and ran our own checks of both levels and flat
-timing. Runs are numbered as in the table of runs.
+Everything here comes from the final layouts of release 2.2. Both levels
+were laid out in run 44 (commit d4bc1b0) and signed off in runs 45 (the
+shard) and 46 (the top). Run 44 also wrote the views of both levels and ran
+our own checks of both levels and flat timing. Runs are numbered as in the
+table of runs.
 
 Release 2.2 laid out both levels again with fewer of the buffers that the
 layout flow adds, since the flow now repairs hold only at the ends that miss
-and setup only on failing paths (Haar-TWE plan, section Size). The outlines,
-pins, power grids, clock trunk and scan chains are those of release 2.1.
+and setup only on failing paths (Haar-TWE plan, section Size). After routing
+it repairs hold and setup once more on the parasitics that sign-off
+extracts, and its final report reads those parasitics too, so the views and
+flat timing see what sign-off sees. The outlines, pins, power grids, clock
+trunk and scan chains are those of release 2.1.
 
 Ports
 -----
@@ -90,60 +93,57 @@ port                           dir  outside,     inside      latency at SS   lat
                                     func /       from the    (ps)            (ps)            SS (ps)    FF (ps)
                                     shift (ps)   pin (ps)
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
-``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         134.3 to 137.7  73.3 to 77.0    +52.1      +23.8
-``cmd_ready``                  out  720 / 5,000  356         137.6           73.3 to 77.0    +62.4      +119.8
-``del_valid``, ``del_data``    out  500 / 5,000  576         279.1 to 280.7  178.4 to 179.9  +54.7      +231.2
-``del_ready``                  in   500 / 5,000  576         280.3           178.4 to 179.9  +50.2      +26.9
+``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         132.4 to 135.2  71.6 to 75.9    +101.7     +8.2
+``cmd_ready``                  out  720 / 5,000  356         134.2           71.6 to 75.9    +96.8      +108.9
+``del_valid``, ``del_data``    out  500 / 5,000  576         297.4 to 300.2  195.2 to 198.3  +73.4      +234.6
+``del_ready``                  in   500 / 5,000  576         299.8           195.2 to 198.3  +124.4     +15.8
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
 
 The latency is the late arrival of the rising edge at each port's register,
 counted from the ``clk`` pin. At SS it is that of the top's pin order, which
-run 35 wrote from the routed top. At FF it comes from our own clock check
-of run 35, which gives it for each port's whole register group (``cmd_*``
+run 44 wrote from the routed top. At FF it comes from our own clock check
+of run 44, which gives it for each port's whole register group (``cmd_*``
 and ``del_*``). For comparison, the top's 2,870 registers see the edge
-405.0 ps after the pin on average at SS and 243.9 ps at FF in the same
+412.6 ps after the pin on average at SS and 254.9 ps at FF in the same
 check.
 
 The slacks are those of functional mode, each the worst over the port's
-bits. The sign-off command's slack check (run 36) lists the worst path into
+bits. The sign-off command's slack check (run 46) lists the worst path into
 every register and out of every output. For an output that is the port's
 own path, and for an input it is the port's path wherever the input starts
 its register's worst path. These lists give every slack of the table, and
-our own timing agrees with each of them: OpenROAD's timer on run 36's
+our own timing agrees with each of them: OpenROAD's timer on run 46's
 sign-off database and extraction, with the same libraries and constraints,
-reporting the worst path from or to each port. On the sign-off command's
-own extraction the edge reaches the registers a little earlier than the pin
-order shows (``cmd_ready``'s register at 136.4 ps at SS), and the slacks
-are timed with that clock.
+reporting the worst path from or to each port.
 
-In scan shift these ports keep at least 4,439.2 ps of setup at SS, and
+In scan shift these ports keep at least 4,462.4 ps of setup at SS, and
 their hold is the same as in functional mode. Because both modes count
 from the pin (review row L1), ``cmd_ready``'s output hold in shift mode has
-+234.3 ps at SS and +119.8 ps at FF, and nothing about it is open.
++208.0 ps at SS and +108.9 ps at FF, and nothing about it is open.
 
 The scan ports and both resets count from the mean clock arrival at the
 registers, through a reference register, as the pin order states. In
 functional mode the resets are bounded to 500 ps from the pin to their
 synchronizers and have no hold check, and the scan ports get a fifth of
 the cycle outside. The slacks below come from the same slack check of run
-36, setup at SS in each mode and hold at FF.
+46, setup at SS in each mode and hold at FF.
 
 =================  ======  ==============  ============  ==============  ===================  =========
 port               clock   func, max /     shift, max /  latency at SS   setup at SS, func /  hold at
                            min (ps)        min (ps)      (ps)            shift (ps)           FF (ps)
 =================  ======  ==============  ============  ==============  ===================  =========
-``scan_in[8:0]``   clk     in 222.2 / 0    in 5,000 / 0  75.7 to 396.0   +260.9 / +4,372.1    +35.1
-``scan_out[8:0]``  clk     out 222.2 / 0   out 5,000 /   75.7 to 393.7   +243.6 / +4,354.8    +66.7
+``scan_in[8:0]``   clk     in 222.2 / 0    in 5,000 / 0  79.2 to 412.3   +266.4 / +4,377.6    +4.9
+``scan_out[8:0]``  clk     out 222.2 / 0   out 5,000 /   79.2 to 408.9   +253.2 / +4,364.4    +79.2
                                            0
-``scan_in[9]``     tb_clk  in 1,280 / 0    in 5,000 / 0  57.0            +4,960.5 / +4,840.5  +25.3
-``scan_out[9]``    tb_clk  out 1,280 / 0   out 5,000 /   57.3            +4,909.0 / +4,789.0  +65.6
+``scan_in[9]``     tb_clk  in 1,280 / 0    in 5,000 / 0  62.5            +4,991.8 / +4,871.8  +9.9
+``scan_out[9]``    tb_clk  out 1,280 / 0   out 5,000 /   62.7            +4,914.6 / +4,794.6  +63.1
                                            0
-``rst_n``          clk     in 0 / 0        in 5,000 / 0  238.9           +26.2 / +4,167.3     +54.6,
+``rst_n``          clk     in 0 / 0        in 5,000 / 0  260.6           +37.5 / +4,112.2     +45.9,
                                                                                               shift
-``tb_rst_n``       tb_clk  in 0 / 0        in 5,000 / 0  56.6            +316.1 / +4,625.0    +32.0,
+``tb_rst_n``       tb_clk  in 0 / 0        in 5,000 / 0  62.4            +360.6 / +4,629.3    +8.6,
                                                                                               shift
-``scan_en``        clk     held at 0       in 5,000 / 0  none            shift only,          +23.2,
-                                                                         +3,656.6             shift
+``scan_en``        clk     held at 0       in 5,000 / 0  none            shift only,          +6.4,
+                                                                         +3,383.8             shift
 ``test_mode``      clk     held at 0       held at 1     none
 =================  ======  ==============  ============  ==============  ===================  =========
 
@@ -152,35 +152,35 @@ is that of shard k's ``clk`` pin, since the chain ends lie inside the
 shards. Our clock checks give no FF latency for these ports.
 
 Inside each shard every port is registered. The shard's budgets count from
-the mean clock arrival at its registers, 202.0 ps after the shard's ``clk``
-pin at SS and 109.9 ps at FF in our own clock check of run 35, and they are
+the mean clock arrival at its registers, 203.5 ps after the shard's ``clk``
+pin at SS and 110.9 ps at FF in our own clock check of run 44, and they are
 set port by port from the top's measured share (Haar-TWE plan, section
 Shard port budgets). The budgets and the late arrival at SS come from the
 shard's pin order, the FF latency from the same clock check, by register
 group (``req_*``, ``exp_*``), and the slacks from the shard's own slack
-check of run 33 in functional mode. Each shard input meets one register,
+check of run 45 in functional mode. Each shard input meets one register,
 but the registers of ``tick``, ``req_valid`` and ``exp_credit`` have their
 worst setup path from the shard's reset register, so their setup slack at
-SS comes from our own timing of run 33's sign-off database, made the same
+SS comes from our own timing of run 45's sign-off database, made the same
 way as that of the top's ports above.
 
 =================  ===  =================  ==============  ==============  ==============  =========  =========
 shard port         dir  func, max / min    shift, max /    latency at SS   latency at FF   setup at   hold at
                         (ps)               min (ps)        (ps)            (ps)            SS (ps)    FF (ps)
 =================  ===  =================  ==============  ==============  ==============  =========  =========
-``rst_n``          in   295 / 0            as func         196.3           107.6           +627.9     +10.6
-``tick``           in   270 / 0            as func         203.6           110.1           +640.3     +12.4
-``req_valid``      in   245 / -5           as func         203.7           107.1 to 110.1  +659.8     +10.8
-``req_data``       in   275 / -5           as func         195.1 to 198.9  107.1 to 110.1  +614.5     +6.9
-``exp_credit``     in   245 / -5           as func         194.9           107.0 to 114.2  +677.0     +7.6
-``req_credit``     out  865 / 0            as func         196.1           107.1 to 110.1  +66.3      +55.4
-``exp_valid``      out  520 / -5           as func         208.2           107.0 to 114.2  +395.6     +50.1
-``exp_data``       out  645 / -60          as func         195.2 to 202.7  107.0 to 114.2  +106.6     +30.4
-``init_done``      out  765 / -15          as func         196.4           108.5           +104.8     +65.5
-``scan_in[0]``     in   875 / 0            5,650 / 0       195.9                           +12.7      +26.0
-``scan_in[3:1]``   in   580 / 0            5,040 / 0       200.4 to 202.6                  +298.8     +13.2
-``scan_out[2:0]``  out  580 / 0            5,040 / 0       196.4 to 201.1                  +147.9     +69.7
-``scan_out[3]``    out  840 / -5           5,620 / -5      195.2                           +97.8      +46.0
+``rst_n``          in   295 / 0            as func         198.0           108.8           +627.9     +10.6
+``tick``           in   270 / 0            as func         205.1           111.5           +640.3     +12.4
+``req_valid``      in   245 / -5           as func         205.2           108.6 to 111.6  +659.8     +10.8
+``req_data``       in   275 / -5           as func         197.5 to 200.3  108.6 to 111.6  +614.5     +6.9
+``exp_credit``     in   245 / -5           as func         197.1           108.5 to 115.3  +677.0     +7.6
+``req_credit``     out  865 / 0            as func         198.4           108.6 to 111.6  +66.3      +55.4
+``exp_valid``      out  520 / -5           as func         208.4           108.5 to 115.3  +395.6     +50.1
+``exp_data``       out  645 / -60          as func         196.2 to 203.1  108.5 to 115.3  +106.6     +30.4
+``init_done``      out  765 / -15          as func         198.8           110.0           +104.8     +65.5
+``scan_in[0]``     in   875 / 0            5,650 / 0       198.3                           +12.7      +26.0
+``scan_in[3:1]``   in   580 / 0            5,040 / 0       202.9 to 204.8                  +298.8     +13.2
+``scan_out[2:0]``  out  580 / 0            5,040 / 0       198.7 to 204.1                  +147.9     +69.7
+``scan_out[3]``    out  840 / -5           5,620 / -5      196.2                           +97.8      +46.0
 ``scan_en``        in   held at 0          held at 1
 ``test_mode``      in   held at 0          held at 1
 =================  ===  =================  ==============  ==============  ==============  =========  =========
@@ -218,7 +218,7 @@ the release, once all eight shards have initialized (Haar-TWE interface,
 section Port closing and initialization). A record that was offered and not
 taken when the reset came is abandoned. Our four-state reset check of the
 RTL found every port known from the third edge and the shard outputs from
-the seventh (run 35). With ``test_mode`` high the reset synchronizers are
+the seventh (run 44). With ``test_mode`` high the reset synchronizers are
 bypassed, so both resets act directly.
 
 Scan and test
@@ -240,7 +240,7 @@ chain  contents                                        clock       flops   patte
 
 ``scan_in[k]`` enters and ``scan_out[k]`` leaves chain k. Inside a shard,
 chains 0 to 2 pass the pattern through unchanged and chain 3 inverts it, so
-each top chain through a shard inverts once. Our scan shift check of run 35
+each top chain through a shard inverts once. Our scan shift check of run 44
 traced every chain pin to pin in the final netlists of both levels and
 shifted a pattern through each one, with the lengths and inversions above.
 Every flop of the block is on a chain except the reset and timebase
@@ -263,23 +263,23 @@ level  supply pins                          fed from                            
 shard  15 M6 straps of VDD and 15 of VSS,   the top's M7 straps, every 2.7 um for   0.37% (2.61 mV)     0.47% (3.32 mV)
        0.288 um wide at a 5.4 um pitch      each supply, 990 points a supply
        for each supply, across the core
-top    137 M9 straps of VDD and 138 of      the parent's bumps: 16 um pads 43.2 um  1.71% (11.9 mV)     1.59% (11.2 mV)
+top    137 M9 straps of VDD and 138 of      the parent's bumps: 16 um pads 43.2 um  1.59% (11.1 mV)     1.59% (11.2 mV)
        VSS, 1.6 um wide at a 5.4 um pitch   apart for each supply in four rows, 68
        for each supply, across the die      of VDD and 64 of VSS
 =====  ===================================  ======================================  ==================  ==================
 
 Both drops come from the sign-off command's static drop check on the routed
-layouts of release 2.2. The shard's is that of run 33, fed at the points
+layouts of release 2.2. The shard's is that of run 45, fed at the points
 where the top's M7 straps land on its M6 pins (990 a supply, written by
-``make shard-sources``, which gives the same points from the top of run 35
-as from that of release 2.1). The top's is that of run 36, with every
+``make shard-sources``, which gives the same points from the top of run 44
+as from that of release 2.1). The top's is that of run 46, with every
 shard's power. The power check gives 48.9 mW a shard on its own workload
-run (run 33) and 394.9 mW for the block (run 36), at TT. The macro power is
+run (run 45) and 394.8 mW for the block (run 46), at TT. The macro power is
 the specification's estimate (2.5 mW a 256x64, 1.6 a 256x34, 1.5 a 256x32,
 0.6 a 64x21), so power and both drops are estimates. The percentages are
-the check's own, taken of 0.7 V. Added, the two levels drop 14.6 mV on VDD
-and 14.5 mV on VSS, 2.3% of 0.63 V on each rail. Against the 0.63 V of the
-SS corner the top's VDD drop alone is 1.90%, within its 2% share.
+the check's own, taken of 0.7 V. Added, the two levels drop 13.7 mV on VDD
+and 14.5 mV on VSS, 2.2% and 2.3% of 0.63 V. Against the 0.63 V of the SS
+corner the top's drop alone is 1.77% on each rail, within its 2% share.
 
 Shards in the top
 -----------------
@@ -295,23 +295,23 @@ shard's west side.
 instance     row    x (um)     y (um)  orientation  ``clk`` pin at    shard registers at
                                                     SS (ps)           SS, mean (ps)
 ===========  =====  =========  ======  ===========  ================  ==================
-u_shard_0    north  0          97.470  FS           75.7              255.0
-u_shard_1    north  184.032    97.470  FS           163.3             337.9
-u_shard_2    north  377.568    97.470  FS           271.8             438.8
-u_shard_3    north  561.600    97.470  FS           351.3             507.1
-u_shard_4    south  0          0       N            75.8              255.0
-u_shard_5    south  184.032    0       N            163.3             337.9
-u_shard_6    south  377.568    0       N            271.8             438.8
-u_shard_7    south  561.600    0       N            351.3             507.1
+u_shard_0    north  0          97.470  FS           79.2              260.0
+u_shard_1    north  184.032    97.470  FS           175.9             351.9
+u_shard_2    north  377.568    97.470  FS           290.0             457.4
+u_shard_3    north  561.600    97.470  FS           373.3             529.8
+u_shard_4    south  0          0       N            79.2              260.1
+u_shard_5    south  184.032    0       N            175.9             351.8
+u_shard_6    south  377.568    0       N            290.0             457.5
+u_shard_7    south  561.600    0       N            373.3             529.8
 ===========  =====  =========  ======  ===========  ================  ==================
 
-The positions are the placement origins in the routed top of run 35 (DEF
+The positions are the placement origins in the routed top of run 44 (DEF
 ``FIXED``), and each shard is 181.872 x 85.590 um. The clock columns count
 the late arrival of the rising edge from the block's ``clk`` pin on the
-routed top: at each shard's ``clk`` pin from run 35's port report of the
+routed top: at each shard's ``clk`` pin from run 44's port report of the
 top views, and on average over the shard's registers and macros from flat
-timing of run 35. At FF our own clock check of run 35 puts the eight
-``clk`` pins between 48.1 and 235.9 ps.
+timing of run 44. At FF our own clock check of run 44 puts the eight
+``clk`` pins between 51.5 and 256.3 ps.
 
 Timing models
 -------------
@@ -332,7 +332,7 @@ which lie between the block's own registers.
 The top's flow reads the shard through budget views written from the
 shard's port budgets (Haar-TWE plan, section Budget views for the top's
 flow). The top's sign-off reads the shard's real timing models, those that
-run 32 wrote from the routed shard, and the chip can read the top's model
+run 44 wrote from the routed shard, and the chip can read the top's model
 the same way. For flat timing, read each level's netlist and SPEF, the
 shard's with ``read_spef -path u_shard_k``. Every path that runs through an
 SRAM rests on the kit's typical-only view with a 10% derate, so it is an
@@ -341,29 +341,31 @@ estimate at SS and FF alike.
 Flat timing
 -----------
 
-Our flat timing of run 35 reads both levels' routed netlists and SPEF with
+Our flat timing of run 44 reads both levels' routed netlists and SPEF with
 the top's clock tree propagated into every shard, and splits every path
 through a shard pin at the pin. Against the shard's budgets it reports the
 margin beyond the pin (the top's side) and inside it (the shard's side).
-Every path meets, and every shard port keeps its budget in both modes at
-both corners:
+Every flat path meets, but the split fails. Two shard ports miss their
+budget inside the shard by 0.3 ps, both in shard 3: ``scan_in[0]`` for setup
+at SS in functional mode, and ``exp_data[27]`` for hold at FF in both modes.
+Every margin beyond a shard pin is positive, so the top keeps its side of
+every budget.
 
 =====  ============  ===========  ============================  ============================
 mode   setup at SS   hold at FF   setup margins at SS, beyond   hold margins at FF, beyond
        (ps)          (ps)         / inside a shard pin (ps)     / inside a shard pin (ps)
 =====  ============  ===========  ============================  ============================
-func   +23.2         +10.4        37.9 / 15.9                   11.1 / 2.5
-shift  +811.2        +10.4        37.9 / 1,953.9                11.1 / 2.5
+func   +19.9         +3.8         72.3 / -0.3                   4.3 / -0.3
+shift  +812.2        +3.8         72.3 / 1,974.1                4.3 / -0.3
 =====  ============  ===========  ============================  ============================
 
-Hold at SS (+26.9 ps) and setup at FF (+202.7 ps in functional mode) also
-meet. The thinnest margins are setup beyond ``req_valid`` of shard 6 and
-inside ``scan_in[0]`` of shard 7, and hold beyond ``tick`` of shard 7 and
-inside ``exp_data[27]`` of shard 3. The worst flat setup path at SS lies in
-the merge, from its arbiter's mask into the output stage, and the worst hold
-path at FF is a scan connection inside a shard, from the link pipe's held
-node into a tracker word. In functional mode the 96 chain-link checks of the
-eight shards are taken out by their false path.
+Hold at SS (+14.6 ps) and setup at FF (+206.0 ps in functional mode) also
+meet. The thinnest margins beyond a pin are setup at ``req_data[41]`` of
+shard 2 and hold at ``tick`` of shard 3. The worst flat setup path at SS is
+the reset input ``rst_n`` into its synchronizer against its 500 ps bound,
+and the worst hold path at FF runs from the ingress head register into a
+request word of dispatch port 4. In functional mode the 96 chain-link checks
+of the eight shards are taken out by their false path.
 
 Hand-off views
 --------------
@@ -382,8 +384,9 @@ file                                 contents
 ``LEVEL_SS.lib``, ``_TT``, ``_FF``   timing model at each corner, functional mode
 ``LEVEL.v``                          netlist without taps, fill and decap cells
 ``LEVEL_physical.v``                 netlist with every cell and the supply connections
-``LEVEL_SS.spef``, ``_TT``, ``_FF``  parasitics of the flow's extraction, the same in all three, since
-                                     ASAP7's extraction rules hold one process corner
+``LEVEL_SS.spef``, ``_TT``, ``_FF``  parasitics of sign-off's extraction of the final DEF, the same
+                                     in all three, since ASAP7's extraction rules hold one process
+                                     corner
 ``LEVEL_func.sdc``, ``_shift.sdc``   constraints of each mode as the timer read them at SS
 ``LEVEL_no_drivers.sdc``             the constraints that the timing models were written from, with
                                      the files that they source
@@ -393,13 +396,13 @@ file                                 contents
 ``manifest.txt``                     digest of every file, the database and the commit
 ===================================  ===========================================================
 
-The views handed over are those that run 32 wrote for the shard and run 35
-for the top, each from the routed database of its own run. Both runs built
-in the working tree, so the manifests name commit 0cd4118 for the shard and
-c12bc98 for the top, each with local changes. The final DEFs have the
-digests ``430066f3`` for the shard and ``ecb0a551`` for the top, the same as
-the DEFs of the views and those that the sign-off runs read (runs 33 and
-36), so the views describe exactly the layouts of runs 32 and 35. The kit
+The views handed over are those that run 44 wrote for both levels from
+their routed databases. The run built in the working tree before the
+shard's last flow settings were committed as d4bc1b0, so both manifests
+name commit b781cd2 with local changes. The final DEFs have the digests
+``dc661503`` for the shard and ``5eda02fa`` for the top, the same as the
+DEFs of the views, and the shard's sign-off (run 45) read the same DEF, so
+the views describe exactly the layouts of run 44. The kit
 has no layout for the SRAM macros, so they are empty cells in both GDS
 files.
 
