@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. Rows R1 to
 R11 come from the review of the plan, rows C1 to C4 from the review of the
-revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, rows T2, B1 and F2 from the review of release 1.0, rows S1, K1, K2, O1 and B3 from the review of release 1.1 and of the change that followed it, and rows B4 and H1 from the review of release 2.0. Each fix
+revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, rows T2, B1 and F2 from the review of release 1.0, rows S1, K1, K2, O1 and B3 from the review of release 1.1 and of the change that followed it, and rows B4 and H1 from the review of release 2.0, and rows P1 and E1 from the review of release 2.1. Each fix
 is part of ``plan.rst`` and ``interface.rst``.
 
 The last column names what covers each row today. Bench runs are those of
@@ -381,3 +381,32 @@ that holds them. A cover that does not exist yet says so.
        stale pin orders before they were written again, and
        ``documents-check-fault``, a pin order with the shard's ``rst_n`` at
        its old place
+   * - P1
+     - The flow added more buffers than the layouts need. In release 2.1 the
+       top carried 3,140 hold buffers, 4,549 slew buffers and 1,762 setup
+       rebuffers against 6,123 synthesized cells, and 224.8 of its 258.5 um2
+       of hold buffers held delay that sign-off's routed timing does not
+       need. The ``del_ready`` chains kept some 90 ps of hold at FF and
+       needed an SLVT swap on the routed database to meet setup.
+     - serious
+     - Estimates come from the extraction rules at every stage, hold repair
+       pads no end that already meets its margin, the stage's own design
+       repair after global routing is off, setup after global routing
+       changes only failing paths, and hold and setup are repaired once more
+       on the routed design extracted as sign-off extracts it. The swap on
+       the routed database is retired.
+     - record ``r24_recovery_2_2.rst`` (the causes, traced on the released
+       layouts, and the trials), ``make buffer-triage`` before and after,
+       and the sign-off runs of both levels in the table of runs
+   * - E1
+     - The log of the routed ECO gave the first path group's worst slack
+       before and after (+42.2 ps in both lines) while the top's worst path
+       had +24.1 ps and 14 buffers were swapped on failing paths.
+     - minor
+     - The stage reports take the worst slack over every path group. The
+       swap is retired, and the routed repair that replaces it logs the
+       worst setup and hold slack over every group and the count of failing
+       ends at each corner, before and after, on sign-off's parasitics.
+     - ``corner_slack`` lines ``5_2_route_before_repair`` and
+       ``5_2_route_after_repair`` in each level's route log, quoted in
+       record ``r24_recovery_2_2.rst``

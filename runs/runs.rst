@@ -51,7 +51,32 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 30   haar_twe   f3e952f       routed      +27.7     0         +8.8       18 edges  0      136,100     r22_release_2_1.rst
 31   twe_shard  f3e952f       routed      +23.0     0         +10.0      6 edges   0      15,566      r22_release_2_1.rst
 31   haar_twe   f3e952f       routed      +27.7     0         +8.8       18 edges  0      136,100     r22_release_2_1.rst
+32   twe_shard  4f63cb4       routed      +27.1     0         +10.4      n/a       0      15,566      r24_recovery_2_2.rst
+32   haar_twe   4f63cb4       routed      +29.4     0         +4.1       n/a       0      136,100     r24_recovery_2_2.rst
+33   twe_shard  4f63cb4       routed      +12.7     0         +6.9       n/a       0      15,566      r24_recovery_2_2.rst
+34   haar_twe   4f63cb4       routed      n/a       n/a       -8.9       n/a       0      136,100     r24_recovery_2_2.rst
+35   haar_twe   c12bc98       routed      +23.2     0         +22.1      n/a       0      136,100     r24_recovery_2_2.rst
+36   haar_twe   c12bc98       routed      +26.2     0         +4.5       n/a       0      136,100     r24_recovery_2_2.rst
+37   twe_shard  fe8ccaa       routed      +39.1     0         +8.1       n/a       0      15,566      r24_recovery_2_2.rst
+37   haar_twe   fe8ccaa       routed      +40.4     0         +3.5       n/a       0      136,100     r24_recovery_2_2.rst
+39   twe_shard  65e0ed8       routed      +39.1     0         +8.1       n/a       0      15,566      r24_recovery_2_2.rst
+39   haar_twe   65e0ed8       routed      +28.4     0         +3.4       n/a       0      136,100     r24_recovery_2_2.rst
+44   twe_shard  d4bc1b0       routed      +16.3     0         +8.1       27 edges  0      15,566      r24_recovery_2_2.rst
+44   haar_twe   d4bc1b0       routed      +27.4     0         +3.8       16 edges  0      136,100     r24_recovery_2_2.rst
+45   twe_shard  d4bc1b0       routed      +12.7     0         +6.9       27 edges  0      15,566      r24_recovery_2_2.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
+
+Runs 32 to 45 belong to release 2.2 (record ``r24_recovery_2_2.rst``).
+Layout runs (32, 35, 37, 39 and 44) give the flow's final report; from run
+39 on it reads sign-off's parasitics, before that the router's own. Runs 33,
+34, 36 and 45 are the sign-off command on the layout of the run before. Run
+34 stopped after sign-off's equivalence, RTL and gate-level checks failed on
+a load that the first setup repair after the tree had moved, and its hold
+is the slack check's. Run 38 was the shard's sign-off of run 37, stopped when
+run 39 replaced that layout. Runs 40 to 43 were layouts in the working tree
+of 65e0ed8 with the shard's repair settings changed; each failed the split
+check of flat timing (inside the shard by 0.3, 21.9, 1.5 and 11.4 ps), and
+run 44 is run 40 committed, with the same final DEFs.
 
 The area is the die area. Overflow is that of global route (a trial one
 after placement where the run stopped there), in gcell edges or tracks over
