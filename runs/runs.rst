@@ -64,12 +64,13 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 44   twe_shard  d4bc1b0       routed      +16.3     0         +8.1       27 edges  0      15,566      r24_recovery_2_2.rst
 44   haar_twe   d4bc1b0       routed      +27.4     0         +3.8       16 edges  0      136,100     r24_recovery_2_2.rst
 45   twe_shard  d4bc1b0       routed      +12.7     0         +6.9       27 edges  0      15,566      r24_recovery_2_2.rst
+46   haar_twe   d4bc1b0       routed      +37.5     0         +3.7       16 edges  0      136,100     r24_recovery_2_2.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
-Runs 32 to 45 belong to release 2.2 (record ``r24_recovery_2_2.rst``).
+Runs 32 to 46 belong to release 2.2 (record ``r24_recovery_2_2.rst``).
 Layout runs (32, 35, 37, 39 and 44) give the flow's final report; from run
 39 on it reads sign-off's parasitics, before that the router's own. Runs 33,
-34, 36 and 45 are the sign-off command on the layout of the run before. Run
+34, 36, 45 and 46 are the sign-off command on the last layout run before them. Run
 34 stopped after sign-off's equivalence, RTL and gate-level checks failed on
 a load that the first setup repair after the tree had moved, and its hold
 is the slack check's. Run 38 was the shard's sign-off of run 37, stopped when
