@@ -183,6 +183,23 @@ top setup SS, hold FF               +27.7, +8.8 ps       +37.5, +3.7 ps
 IR drop, shard and top              0.47%, 1.81%         0.47%, 1.59%
 ==================================  ===================  ===================
 
+Release
+-------
+
+``make signoff`` on a clean checkout of the release commit 94ee79c (run 47)
+rebuilt the final DEFs of run 44 (shard ``dc661503...``, top
+``5eda02fa...``) in 38.5 minutes. Documents-check passed, the shard gave
+SIGNOFF PASS with 29 checks and the top with 30 (records compared), and
+every own check passed. Flat timing failed on its split alone::
+
+    FAIL flat timing: func/slow: 1 top_to_shard setup paths miss on inside the shard, against its budget, worst -0.3 ps
+    FAIL flat timing: func/fast: 1 shard_to_top hold paths miss on inside the shard, against its budget, worst -0.3 ps
+
+The release runs in that checkout (run 48) gave SIGNOFF PASS at both
+levels: the shard with 29 checks in 8 minutes, the top with 30 in 24
+minutes. ``.ci/run`` on a clean clone of 94ee79c with an empty HOME passed
+in 10 minutes.
+
 Not met: the shard's setup target of +15 ps (best +12.7 ps in sign-off; the
 trial without a repair at global routing reached +37.9 ps but failed the
 flat split), and the split of flat timing (best -0.3 ps). Not checked: the

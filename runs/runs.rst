@@ -65,9 +65,13 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 44   haar_twe   d4bc1b0       routed      +27.4     0         +3.8       16 edges  0      136,100     r24_recovery_2_2.rst
 45   twe_shard  d4bc1b0       routed      +12.7     0         +6.9       27 edges  0      15,566      r24_recovery_2_2.rst
 46   haar_twe   d4bc1b0       routed      +37.5     0         +3.7       16 edges  0      136,100     r24_recovery_2_2.rst
+47   twe_shard  94ee79c       routed      +12.7     0         +6.9       27 edges  0      15,566      r24_recovery_2_2.rst
+47   haar_twe   94ee79c       routed      +37.5     0         +3.7       16 edges  0      136,100     r24_recovery_2_2.rst
+48   twe_shard  94ee79c       routed      +12.7     0         +6.9       27 edges  0      15,566      r24_recovery_2_2.rst
+48   haar_twe   94ee79c       routed      +37.5     0         +3.7       16 edges  0      136,100     r24_recovery_2_2.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
-Runs 32 to 46 belong to release 2.2 (record ``r24_recovery_2_2.rst``).
+Runs 32 to 48 belong to release 2.2 (record ``r24_recovery_2_2.rst``).
 Layout runs (32, 35, 37, 39 and 44) give the flow's final report; from run
 39 on it reads sign-off's parasitics, before that the router's own. Runs 33,
 34, 36, 45 and 46 are the sign-off command on the last layout run before them. Run
@@ -77,7 +81,9 @@ is the slack check's. Run 38 was the shard's sign-off of run 37, stopped when
 run 39 replaced that layout. Runs 40 to 43 were layouts in the working tree
 of 65e0ed8 with the shard's repair settings changed; each failed the split
 check of flat timing (inside the shard by 0.3, 21.9, 1.5 and 11.4 ps), and
-run 44 is run 40 committed, with the same final DEFs.
+run 44 is run 40 committed, with the same final DEFs. Run 47 is ``make
+signoff`` on a clean checkout of 94ee79c, which rebuilt run 44's final
+DEFs, and run 48 the release runs in that checkout.
 
 The area is the die area. Overflow is that of global route (a trial one
 after placement where the run stopped there), in gcell edges or tracks over
