@@ -2,11 +2,13 @@
 #
 # SCAN_CHAINS lists each chain as CLOCK:SCAN_IN:SCAN_OUT, where CLOCK is the
 # clock port that reaches the chain's flops through buffers and clock gates.
-# The scan flops of one clock are parted among its chains in vertical stripes
-# of equal count. Each chain runs down the west half of its stripe and back up
-# the east half, so that it starts and ends near the pins on the north edge.
-# SCAN_ENABLE names the port that drives every SE pin. The scan outputs come
-# from synthesis tied low, and their tie cells go.
+# Each chain starts at the free flop nearest its scan input and ends at the
+# one nearest its scan output. The other flops of a clock are parted among its
+# chains in sectors of equal count by their angle about the centre of the
+# chain pins. A chain runs outward through one half of its sector and back
+# through the other, in rings SCAN_BAND um wide about that centre, and is then
+# shortened by 2-opt. SCAN_ENABLE names the port that drives every SE pin. The
+# scan outputs come from synthesis tied low, and their tie cells go.
 
 set ::stitch_block [ord::get_db_block]
 set ::stitch_map $::env(SCAN_FLOP_MAP)
@@ -174,7 +176,8 @@ proc stitch_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Scan flops by clock
+# Scan flops by clock. Synchronizer stages keep their plain flops (SCAN_EXCLUDE
+# in scan_swap.tcl), so no chain can pass through or end on one.
 set flops_by_clock [dict create]
 foreach inst [$::stitch_block getInsts] {
   if {![stitch_is_scan_flop $inst]} {
@@ -199,32 +202,175 @@ foreach clock [dict keys $flops_by_clock] {
 
 set enable_net [stitch_input_net $::env(SCAN_ENABLE)]
 
+proc stitch_pin_centre {port} {
+  set box [[lindex [[$::stitch_block findBTerm $port] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc stitch_distance {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Half a sector, ring by ring outward or inward, each ring by angle and the
+# next one back. The outward half ends and the inward half starts at the high
+# angle edge, where the two halves meet.
+proc stitch_rings {entries inward} {
+  set rings [dict create]
+  foreach entry $entries {
+    dict lappend rings [lindex $entry 4] $entry
+  }
+  set keys [lsort -integer [dict keys $rings]]
+  if {$inward} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set count [llength $keys]
+  for {set index 0} {$index < $count} {incr index} {
+    set ring [lsort -real -index 3 [dict get $rings [lindex $keys $index]]]
+    set rising [expr {$inward ? $index % 2 == 0 : ($count - 1 - $index) % 2 == 0}]
+    lappend order {*}[expr {$rising ? $ring : [lreverse $ring]}]
+  }
+  return $order
+}
+
+# Rings cross over where a sector wraps round a macro, so any run of flops
+# whose reversal shortens the chain is reversed, until none is left. Both
+# chain ends stay where they are.
+proc stitch_untangle {entries} {
+  set count [llength $entries]
+  set xs [lmap entry $entries {lindex $entry 0}]
+  set ys [lmap entry $entries {lindex $entry 1}]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 0} {$i < $count - 3} {incr i} {
+      set ax [lindex $xs $i]
+      set ay [lindex $ys $i]
+      set bx [lindex $xs $i+1]
+      set by [lindex $ys $i+1]
+      set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+      set cx [lindex $xs $i+2]
+      set cy [lindex $ys $i+2]
+      for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+        set dx [lindex $xs $j+1]
+        set dy [lindex $ys $j+1]
+        if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy)
+            < $ab + abs($cx - $dx) + abs($cy - $dy)} {
+          set from [expr {$i + 1}]
+          set xs [lreplace $xs $from $j {*}[lreverse [lrange $xs $from $j]]]
+          set ys [lreplace $ys $from $j {*}[lreverse [lrange $ys $from $j]]]
+          set entries [lreplace $entries $from $j {*}[lreverse [lrange $entries $from $j]]]
+          set bx [lindex $xs $from]
+          set by [lindex $ys $from]
+          set ab [expr {abs($ax - $bx) + abs($ay - $by)}]
+          set improved 1
+        }
+        set cx $dx
+        set cy $dy
+      }
+    }
+  }
+  return $entries
+}
+
+set micron [expr {double([$::stitch_block getDbUnitsPerMicron])}]
+set band [expr {$::env(SCAN_BAND) * $micron}]
+set core [$::stitch_block getCoreArea]
+set core_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set core_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+
 dict for {clock chains} $chains_by_clock {
   if {![dict exists $flops_by_clock $clock]} {
     utl::error FLW 917 "scan_stitch: chains for clock $clock, but no scan flop on it"
   }
-  set flops [lsort -integer -index 0 [dict get $flops_by_clock $clock]]
-  set total [llength $flops]
   set count [llength $chains]
+  set flops [lsort -index 2 -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [dict get $flops_by_clock $clock]]
+  if {[llength $flops] < 3 * $count} {
+    utl::error FLW 920 "scan_stitch: [llength $flops] flops on $clock for $count chains"
+  }
+
+  # Centre of the chain pins
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach ports $chains {
+    foreach port $ports {
+      set xy [stitch_pin_centre $port]
+      lappend pins $port $xy
+      set sum_x [expr {$sum_x + [lindex $xy 0]}]
+      set sum_y [expr {$sum_y + [lindex $xy 1]}]
+    }
+  }
+  set centre_x [expr {$sum_x / ([llength $pins] / 2)}]
+  set centre_y [expr {$sum_y / ([llength $pins] / 2)}]
+
+  # Chain ends: the nearest pair of pin and free flop goes first
+  set pairs {}
+  foreach {port xy} $pins {
+    foreach entry $flops {
+      lappend pairs [list [stitch_distance $xy $entry] $port $entry]
+    }
+  }
+  set ends [dict create]
+  set taken [dict create]
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance port flop
+    if {![dict exists $ends $port] && ![dict exists $taken [lindex $flop 2]]} {
+      dict set ends $port [list $flop $distance]
+      dict set taken [lindex $flop 2] 1
+      if {[dict size $ends] == [llength $pins] / 2} {
+        break
+      }
+    }
+  }
+
+  # The angle counts from the core centre as seen from the pins, so that the
+  # sectors part at the pin edge, where no flop stands.
+  set inward [expr {atan2($core_y - $centre_y, $core_x - $centre_x)}]
+  set rest {}
+  foreach entry $flops {
+    lassign $entry x y flop
+    if {[dict exists $taken $flop]} {
+      continue
+    }
+    set dx [expr {$x - $centre_x}]
+    set dy [expr {$y - $centre_y}]
+    set angle [expr {atan2($dy, $dx) - $inward}]
+    set angle [expr {atan2(sin($angle), cos($angle))}]
+    set ring [expr {int(hypot($dx, $dy) / $band)}]
+    lappend rest [list $x $y $flop $angle $ring]
+  }
+  set rest [lsort -real -index 3 $rest]
+  set total [llength $rest]
 
   for {set chain 0} {$chain < $count} {incr chain} {
     lassign [lindex $chains $chain] scan_in scan_out
-    set first [expr {$chain * $total / $count}]
-    set last [expr {($chain + 1) * $total / $count - 1}]
-    set stripe [lrange $flops $first $last]
-    set half [expr {[llength $stripe] / 2}]
-    set down [lsort -integer -decreasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-    set up [lsort -integer -index 1 [lrange $stripe $half end]]
+    set sector [lrange $rest [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $sector] / 2}]
+    lassign [dict get $ends $scan_in] first first_distance
+    lassign [dict get $ends $scan_out] last last_distance
+    set order [stitch_untangle [list $first \
+      {*}[stitch_rings [lrange $sector 0 [expr {$half - 1}]] 0] \
+      {*}[stitch_rings [lrange $sector $half end] 1] $last]]
 
     set net [stitch_input_net $scan_in]
-    foreach entry [concat $down $up] {
+    set links 0
+    set previous ""
+    foreach entry $order {
       set flop [lindex $entry 2]
       [$flop findITerm SE] connect $enable_net
       [$flop findITerm SI] connect $net
       set net [stitch_output_net $flop]
+      if {$previous ne ""} {
+        set links [expr {$links + [stitch_distance $previous $entry]}]
+      }
+      set previous $entry
     }
     stitch_output_port $scan_out $net
-    utl::info FLW 918 "scan_stitch: chain $scan_in -> $scan_out on $clock, [llength $stripe] flops"
+    utl::info FLW 918 [format "scan_stitch: chain %s -> %s on %s, %d flops, first %s %.1f um from %s, last %s %.1f um from %s, %.0f um between flops" \
+      $scan_in $scan_out $clock [llength $order] [[lindex $first 2] getName] [expr {$first_distance / $micron}] $scan_in \
+      [[lindex $last 2] getName] [expr {$last_distance / $micron}] $scan_out [expr {$links / $micron}]]
   }
 }
 

@@ -46,11 +46,13 @@ export TAP_DISTANCE = 25
 export PDN_TCL = $(SHARD_FLOW)/pdn.tcl
 
 # Scan: flops swapped after the floorplan, four chains stitched after global placement
+# in rings of SCAN_BAND um about their pins
 export SCAN_FLOP_MAP = DFFHQN SDFH DFFLQN SDFL
 export SCAN_ENABLE = scan_en
 export SCAN_PORT_BUFFER = BUFx3_ASAP7_75t_L
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1] \
                      clk:scan_in[2]:scan_out[2] clk:scan_in[3]:scan_out[3]
+export SCAN_BAND = 2.0
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 
 # Routing layers
