@@ -311,6 +311,20 @@ class Netlist:
         return None
 
 
+def pin_centre(pin):
+    _, shape = pin["shapes"][0]
+    return (pin["at"][0] + (shape[0] + shape[2]) / 2, pin["at"][1] + (shape[1] + shape[3]) / 2)
+
+
+def cell_centre(component, lef):
+    box = box_of(component, lef)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
 def walk_chain(netlist, scan_flops, blocks, scan_in, scan_out):
     """Follows a chain from its scan input: flops by SI and QN, hardened blocks by scan_in[c] and scan_out[c]."""
     net = netlist.port_net.get(scan_in)
@@ -542,6 +556,11 @@ def run(checker, design, lef, settings, floorplan, targets):
         lengths.append(len(flops))
         checker.report(f"chain {scan_in} -> {scan_out}", problem is None,
                        f"{len(flops)} flops" + (f", {problem}" if problem else ""))
+        if flops:
+            first = distance(pin_centre(design["pins"][scan_in]), cell_centre(cells[flops[0]], lef))
+            last = distance(cell_centre(cells[flops[-1]], lef), pin_centre(design["pins"][scan_out]))
+            checker.report(f"chain {scan_in} -> {scan_out} ends at its pins", max(first, last) <= scan["end_um"],
+                           f"first flop {first:.1f} um from {scan_in}, last {last:.1f} um from {scan_out} (at most {scan['end_um']})")
     missing = scan_flops - set(on_chain)
     twice = [flop for flop, count in on_chain.items() if count > 1]
     checker.report("every scan flop on one chain", not missing and not twice,

@@ -32,6 +32,20 @@ def cut_chain(text):
     return re.sub(r"\( \S+ SI \)", "", text, count=1)
 
 
+def far_chain_start(text):
+    # Chain 0's first flop, found through the buffers after scan_in[0], moves to x = 20 um.
+    nets = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    net = "scan_in[0]"
+    for _ in range(16):
+        entry = re.search(rf"^\s*- {re.escape(net)} ([^;]*);", nets, re.M).group(1)
+        flop = re.search(r"\( (\S+) SI \)", entry)
+        if flop:
+            return re.sub(rf"(- {re.escape(flop.group(1))} \S+ \+ PLACED \( )\d+", r"\g<1>20000", text, count=1)
+        buffer = re.search(r"\( (\S+) A \)", entry).group(1)
+        net = re.search(rf"^\s*- (\S+) [^;]*\( {re.escape(buffer)} Y \)", nets, re.M).group(1)
+    return text
+
+
 def cell_in_channel(text):
     # One placed cell moves into the first pin channel.
     channel = re.search(r"- PLACEMENT RECT \( (\d+) 2160 \) \( (\d+) \d+ \)", text)
@@ -43,6 +57,7 @@ SHARD_FAULTS = [
     ("macro facing", flip_first_macro, "FAIL macro pair"),
     ("pin side", pin_to_south, "FAIL pins on the north edge"),
     ("broken chain", cut_chain, "FAIL chain"),
+    ("chain start far from its pin", far_chain_start, "FAIL chain scan_in[0] -> scan_out[0] ends at its pins"),
     ("keep-out", cell_in_channel, "FAIL no cell in a hard blockage"),
 ]
 
