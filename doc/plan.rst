@@ -951,6 +951,23 @@ Scan is full, and every flop except the reset and timebase synchronizers is on
 a chain. The flow replaces the flops with scan flops after the floorplan and
 stitches the chains by location after the first global placement.
 
+The shard's eight scan pins sit together at the east end of its north edge,
+so each shard chain starts at the flop nearest its ``scan_in`` pin and ends at
+the flop nearest its ``scan_out`` pin. The remaining flops are parted into
+four sectors of equal count by their angle about the centre of those pins.
+Each chain runs outward through one half of its sector and back through the
+other, ring by ring in rings 2 um wide (``SCAN_BAND``), and a 2-opt pass then
+removes the links that cross. The floorplan and scan check holds the first
+and last flop of every chain within 20 um of their pins.
+
+Functional mode times the path from ``scan_in[0]`` into its first flop even
+though ``scan_en`` is held at 0. The kit's Liberty view of SDFHx1 gives SI one
+setup and one hold check with no ``when`` condition, beside those that apply
+only while SE is high. Case analysis on ``scan_en`` cannot remove an
+unconditioned check, so the timer keeps it. With the 875 ps input budget of
+``scan_in[0]``, a chain that started far from its pin was the shard's worst
+setup path. We add no exception for it.
+
 ====================  =============================================  ==================
 chain                 contents                                       flops
 ====================  =============================================  ==================
