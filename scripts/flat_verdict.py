@@ -8,7 +8,7 @@ import sys
 CLASSES = ("top_to_shard", "shard_to_top", "shard_to_shard")
 KEYS = ("session", "input", "top_clock", "top_parasitics", "clock_mean", "period_scale", "annotation", "unannotated",
         "slack", "latency", "budget", "budget_used", "crossing", "untimed", "excepted", "excepted_timed", "inside",
-        "fail", "end")
+        "fail", "end", "terms", "port", "reference")
 
 
 def fields(words, names):
@@ -124,6 +124,9 @@ def read_line(session, key, rest, problems):
     elif key == "excepted_timed":
         problems.append(f"{where}: {rest[0]}/{rest[1]} is listed as taken out by a false path, but a {rest[3]} "
                         "path runs through it")
+    elif key in ("terms", "port", "reference"):
+        # Terms of each port's slack, which scripts/port_gap.py reads and checks
+        pass
     elif key == "inside":
         values = fields(rest, ("slack", "start", "end"))
         session["inside"].append({"block": rest[0], "check": rest[1], "slack": float(values["slack"]),

@@ -474,6 +474,9 @@ proc shard_budgets {sdc mode} {
     }
     proc set_clock_uncertainty {args} {
       lassign [flags $args] found values
+      if {[lindex $values end] ne "clk"} {
+        return
+      }
       foreach side {setup hold} {
         if {[dict exists $found -$side]} {
           set ::recorded::uncertainty($side) [lindex $values 0]
@@ -525,27 +528,173 @@ proc port_budget {budgets direction side port} {
   return $value
 }
 
-if {!$alone} {
-  set budgets [shard_budgets $::env(FLAT_SHARD_SDC) $mode]
-  if {![dict exists $budgets period clk]} {
-    stop "shard constraints define no clk"
+set budgets [shard_budgets $::env(FLAT_SHARD_SDC) $mode]
+if {![dict exists $budgets period clk]} {
+  stop "shard constraints define no clk"
+}
+set period [dict get $budgets period clk]
+foreach side {setup hold} {
+  if {![dict exists $budgets uncertainty $side]} {
+    stop "shard constraints set no $side uncertainty"
   }
-  set period [dict get $budgets period clk]
-  foreach side {setup hold} {
-    if {![dict exists $budgets uncertainty $side]} {
-      stop "shard constraints set no $side uncertainty"
-    }
-    set uncertainty($side) [dict get $budgets uncertainty $side]
-  }
-  note budget period $period setup_uncertainty $uncertainty(setup) hold_uncertainty $uncertainty(hold)
+  set uncertainty($side) [dict get $budgets uncertainty $side]
+}
+note budget period $period setup_uncertainty $uncertainty(setup) hold_uncertainty $uncertainty(hold)
 
-  # Every delay as recorded, in order, for the port budgets script
-  foreach key [lsort [dict keys [dict get $budgets delays]]] {
-    lassign [split $key ,] direction side
-    foreach entry [dict get $budgets delays $key] {
-      note budget delay $direction $side {*}$entry
+# Every delay as recorded, in order, for the port budgets script
+foreach key [lsort [dict keys [dict get $budgets delays]]] {
+  lassign [split $key ,] direction side
+  foreach entry [dict get $budgets delays $key] {
+    note budget delay $direction $side {*}$entry
+  }
+}
+
+# Terms of a port's slack
+#
+# Each port path's slack is written as a sum of terms, the same way in the
+# shard alone and in flat timing, so that scripts/port_gap.py can say where
+# the two part. clock is the register's clock arrival against the budget's
+# reference (the reference register's arrival alone, the instance's mean
+# arrival in flat timing), crpr the common path credit, margin the library's
+# setup or hold time, pin the driver and wire at the port (alone only,
+# since flat timing counts them outside) and data the shard's own delay from
+# its pin to the register or from the register to its pin. The sum must
+# give the slack alone and the inside margin in flat timing.
+proc clock_pin_arrivals {block} {
+  set name [expr {$::alone ? "clk" : "$block/clk"}]
+  set object [expr {$::alone ? [get_ports clk] : [get_pins $name]}]
+  set early ""
+  set late ""
+  foreach load [lindex [net_pins [get_nets -of_objects $object]] 1] {
+    if {!$::alone && [owner $load] ne $block} {
+      continue
+    }
+    set pin [get_pins $load]
+    set pin_early [get_property $pin arrival_min_rise]
+    set pin_late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $pin_early < $early} {
+      set early $pin_early
+    }
+    if {$late eq "" || $pin_late > $late} {
+      set late $pin_late
     }
   }
+  if {$early eq ""} {
+    stop "no clock load inside $block"
+  }
+  list $early $late
+}
+
+proc register_clock_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[get_property $candidate is_register_clock]} {
+      return $candidate
+    }
+  }
+  stop "no clock pin on [get_full_name $cell]"
+}
+
+proc port_terms {path block port direction check budget reference {pin_arrival ""}} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set sign [expr {$check eq "setup" ? 1 : -1}]
+  set crpr [expr {[$path check_crpr] * 1e12}]
+  set margin [expr {[$path margin] * 1e12}]
+  set target [expr {[$path target_clk_delay] * 1e12}]
+  set arrival [expr {[$path data_arrival_time] * 1e12}]
+  lassign [clock_pin_arrivals $block] pin_early pin_late
+  set edge_pin [expr {$direction eq "input" ? "early" : "late"}]
+  if {$check eq "hold"} {
+    set edge_pin [expr {$edge_pin eq "early" ? "late" : "early"}]
+  }
+  set clock_pin [expr {$edge_pin eq "early" ? $pin_early : $pin_late}]
+
+  # Alone, the arrival at the port's own pin comes from the path's points.
+  # In flat timing the split gives the arrival at the pin inside the shard;
+  # the points of a flat path are not read, since after some thousands of
+  # searches the tool hands out points without their pins.
+  set port_pin ""
+  if {$::alone} {
+    set ends [lindex [net_pins [get_nets -of_objects [get_ports $port]]] [expr {$direction eq "input" ? 1 : 0}]]
+    foreach point [get_property $path points] {
+      if {[get_full_name [get_property $point pin]] in $ends} {
+        set port_pin [get_property $point arrival]
+        if {$direction eq "input"} {
+          break
+        }
+      }
+    }
+    if {$port_pin eq ""} {
+      stop "the $check path through $port passes none of the pins on its net"
+    }
+  } else {
+    set port_pin $pin_arrival
+  }
+
+  if {$direction eq "input"} {
+    set pin [expr {$::alone ? $sign * -($port_pin - $reference - $budget) : 0.0}]
+    set register $target
+    set clock [expr {$sign * ($register - $reference)}]
+    set data [expr {$sign * -($arrival - $port_pin)}]
+    set crpr [expr {$sign * $crpr}]
+    set margin [expr {-$margin}]
+  } else {
+    set register [get_property [register_clock_pin [get_property $path startpoint]] arrival_${delay}_rise]
+    set data [expr {$sign * -($port_pin - $register)}]
+    if {$::alone} {
+      set reference $target
+      set pin [expr {$sign * -($arrival - $port_pin)}]
+      set crpr [expr {$sign * $crpr}]
+    } else {
+      set pin 0.0
+      set crpr 0.0
+    }
+    set clock [expr {$sign * ($reference - $register)}]
+    set margin 0.0
+  }
+  set constant [expr {$check eq "setup" ? $::period - $::uncertainty(setup) - $budget : $budget - $::uncertainty(hold)}]
+  set sum [expr {$constant + $clock + $crpr + $margin + $pin + $data}]
+  list sum $sum register $register reference $reference clock_pin $clock_pin clock_pin_early $pin_early \
+    clock_pin_late $pin_late clock $clock crpr $crpr margin $margin pin $pin data $data constant $constant
+}
+
+# The shard's constraints add a clock uncertainty at the port registers for
+# what flat timing sees beyond the shard alone (twe_shard_boundary.sdc), and
+# list the registers' clock pins in ::boundary_applied. An input's check is
+# at its own register, an output's at the reference register. It is the
+# term boundary.
+proc boundary_extra {path direction check} {
+  if {!$::alone || ![info exists ::boundary_applied]} {
+    return 0.0
+  }
+  if {$direction eq "input"} {
+    set pin [get_full_name [register_clock_pin [get_property $path endpoint]]]
+  } else {
+    set pin [get_full_name $::reference_pin]
+  }
+  if {![dict exists $::boundary_applied $pin]} {
+    return 0.0
+  }
+  return [dict get $::boundary_applied $pin $check]
+}
+
+proc note_terms {kind block port direction check slack terms path} {
+  set pin_name [expr {$::alone ? $port : "$block/$port"}]
+  set boundary [expr {-[boundary_extra $path $direction $check]}]
+  dict set terms boundary $boundary
+  dict set terms sum [expr {[dict get $terms sum] + $boundary}]
+  set net [get_nets -of_objects [expr {$::alone ? [get_ports $port] : [get_pins $pin_name]}]]
+  set line [list $kind $block $port $direction $check slack [format %.2f $slack]]
+  foreach key {sum constant clock crpr margin pin data boundary register reference clock_pin clock_pin_early clock_pin_late} {
+    lappend line $key [format %.2f [dict get $terms $key]]
+  }
+  lappend line net_cap [format %.2f [get_property $net capacitance]] \
+    wire_cap [format %.2f [get_property $net wire_capacitance]] \
+    start [get_full_name [get_property $path startpoint]] end [get_full_name [get_property $path endpoint]]
+  if {abs([dict get $terms sum] - $slack) > 0.05} {
+    stop "terms of $check at $pin_name add up to [format %.2f [dict get $terms sum]], not [format %.2f $slack]"
+  }
+  note {*}$line
 }
 
 # Paths across the shards' edges
@@ -586,6 +735,7 @@ proc crossing {shard pin direction check} {
     set time [get_property [get_pins $name] arrival_$delay]
     if {$arrival eq "" || ($delay eq "max" && $time > $arrival) || ($delay eq "min" && $time < $arrival)} {
       set arrival $time
+      set arrival_pin $name
     }
   }
   if {$arrival eq ""} {
@@ -617,13 +767,15 @@ proc crossing {shard pin direction check} {
   }
   note crossing $shard $port $direction $check $class slack [format %.1f $slack] outside [format %.1f $outside] \
     inside [format %.1f $inside] start $start end $end
+  note_terms terms $shard $port $direction $check $inside [port_terms $path $shard $port $direction $check \
+    $budget $mean($shard) $arrival] $path
   return $slack
 }
 
 # A port with no path must be held constant by case analysis.
 proc constant_value {pin} {
   with_output_to_variable text {report_constant $pin}
-  set value [lindex [split [string trim $text] "\n"] 0 end]
+  set value [lindex [split [string trim $text] "\n"] 0 1]
   return [expr {$value in {0 1} ? $value : "none"}]
 }
 
@@ -650,6 +802,42 @@ foreach shard $shards {
       if {![dict exists $worst_crossing $key] || $slack < [lindex [dict get $worst_crossing $key] 0]} {
         dict set worst_crossing $key [list $slack $pin]
       }
+    }
+  }
+}
+
+# The shard alone: each port's worst path and its terms, against the
+# reference register that the constraints chose
+if {$alone} {
+  set chosen [at_mean_arrival clk]
+  set reference_pin [expr {[llength $chosen] == 4 ? [lindex $chosen 3] : ""}]
+  if {$reference_pin eq ""} {
+    stop "the shard's constraints name no reference register"
+  }
+  note reference [get_full_name $reference_pin] early [format %.2f [get_property $reference_pin arrival_min_rise]] \
+    late [format %.2f [get_property $reference_pin arrival_max_rise]]
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {$name eq "clk"} {
+      continue
+    }
+    foreach check {setup hold} {
+      set delay [expr {$check eq "setup" ? "max" : "min"}]
+      set side [expr {$direction eq "input" ? "-from" : "-to"}]
+      set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        note untimed twe_shard $name $direction $check constant [constant_value $port] exception none
+        continue
+      }
+      set path [lindex $paths 0]
+      set budget [port_budget $budgets $direction $delay $name]
+      if {$budget eq ""} {
+        stop "shard constraints give $name no $direction $delay delay"
+      }
+      set reference [get_property $reference_pin arrival_${delay}_rise]
+      note_terms port twe_shard $name $direction $check [get_property $path slack] \
+        [port_terms $path twe_shard $name $direction $check $budget $reference] $path
     }
   }
 }

@@ -145,3 +145,66 @@ flat-timing-faults: $(FLAT_ESTIMATED).spef
 	if [ $$missed -eq 0 ]; then echo "PASS flat timing faults: every planted fault caught"; \
 	else echo "FAIL flat timing faults: a planted fault was missed"; fi; \
 	exit $$missed
+
+# Shard port slack alone against the worst instance in flat timing, part by part, from the
+# flat-timing reports and a fresh run of the shard alone. Fails where a port reads more than
+# PORT_GAP_LIMIT ps worse in flat timing.
+PORT_GAP_LIMIT ?= 1
+PORT_GAP = $(PYTHON) scripts/port_gap.py --alone $(FLAT_BUILD)/alone --flat $(FLAT_BUILD)/routed
+
+.PHONY: port-gap port-gap-model port-gap-faults
+port-gap: SHELL := /bin/bash
+port-gap: FLAT_ALONE = 1
+port-gap:
+	@$(call flat_sessions,$(FLAT_BUILD)/alone,,,,,$(FLAT_SHARD_SPEF),--alone) > $(FLAT_BUILD)/alone.log 2>&1 || true
+	@$(PORT_GAP) --limit $(PORT_GAP_LIMIT) --table $(FLAT_BUILD)/port_gap.tsv | tee $(FLAT_BUILD)/port_gap.txt; \
+	exit $${PIPESTATUS[0]}
+
+# The boundary uncertainty of the shard's constraints, from the reports that port-gap read
+port-gap-model:
+	$(PORT_GAP) --limit $(PORT_GAP_LIMIT) --sdc constraints/twe_shard_boundary.sdc > $(FLAT_BUILD)/port_gap_model.txt || \
+	  grep -q "^boundary uncertainty written" $(FLAT_BUILD)/port_gap_model.txt
+	@grep "^boundary uncertainty written\|^FAIL" $(FLAT_BUILD)/port_gap_model.txt
+
+# Planted faults in copies of the reports that port-gap read, each of which must fail for its
+# own reason, against a limit of 1000 ps that the clean copy meets:
+#   sum_off        a flat terms line whose parts no longer add up to its margin
+#   no_session     the shard alone's report of shift/fast missing
+#   port_missing   the alone line of exp_valid's hold left out, so flat timing has a port that
+#                  the shard alone neither times nor holds constant
+#   gap_over       every instance of exp_valid read 2000 ps worse inside in flat timing at FF
+#                  hold, its data term moved with it
+PORT_GAP_FAULTS := $(FLAT_BUILD)/port_gap_faults
+PORT_GAP_FAULT_REASONS := sum_off:"terms add up to" no_session:"shift_fast.txt: missing" \
+  port_missing:"has flat terms but no port line alone" gap_over:"read more than"
+
+port-gap-faults: SHELL := /bin/bash
+port-gap-faults:
+	@missed=0; \
+	for entry in clean sum_off no_session port_missing gap_over; do \
+	  dir=$(PORT_GAP_FAULTS)/$$entry; rm -rf $$dir; mkdir -p $$dir/alone $$dir/routed; \
+	  cp $(FLAT_BUILD)/alone/*.txt $(FLAT_BUILD)/alone/*.status $$dir/alone/; \
+	  cp $(FLAT_BUILD)/routed/*.txt $(FLAT_BUILD)/routed/*.status $$dir/routed/; \
+	  case $$entry in \
+	    sum_off) sed -i '0,/^flat terms .* sum /s/ sum \(-\?[0-9]*\)\./ sum 1\1./' $$dir/routed/func_slow.txt ;; \
+	    no_session) rm $$dir/alone/shift_fast.txt ;; \
+	    port_missing) sed -i '/^flat port twe_shard exp_valid output hold /d' $$dir/alone/func_fast.txt ;; \
+	    gap_over) awk '/^flat terms u_shard_[0-9] exp_valid output hold / { \
+	        for (i = 1; i <= NF; i++) if ($$i == "slack" || $$i == "sum" || $$i == "data") $$(i + 1) = sprintf("%.2f", $$(i + 1) - 2000) } \
+	        { print }' $(FLAT_BUILD)/routed/func_fast.txt > $$dir/routed/func_fast.txt ;; \
+	  esac; \
+	  $(PYTHON) scripts/port_gap.py --alone $$dir/alone --flat $$dir/routed --limit 1000 > $$dir/log 2>&1; status=$$?; \
+	  if [ $$entry = clean ]; then \
+	    if [ $$status -ne 0 ]; then echo "port gap faults: the clean copy failed"; tail -5 $$dir/log; missed=1; fi; \
+	    continue; \
+	  fi; \
+	  reason=$$(for pair in $(PORT_GAP_FAULT_REASONS); do case $$pair in $$entry:*) echo "$${pair#*:}" ;; esac; done); \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL port gap: .*$$reason" $$dir/log; then \
+	    echo "port gap faults: caught $$entry"; grep "^FAIL port gap: .*$$reason" $$dir/log | head -1 | sed 's/^/    /'; \
+	  else \
+	    echo "port gap faults: MISSED $$entry"; missed=1; \
+	  fi; \
+	done; \
+	if [ $$missed -eq 0 ]; then echo "PASS port gap faults: every planted fault caught"; \
+	else echo "FAIL port gap faults: a planted fault was missed"; fi; \
+	exit $$missed
