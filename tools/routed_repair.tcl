@@ -11,6 +11,10 @@
 source $::env(PROJECT_ROOT)/flow/common/cut_resistance.tcl
 source $::env(PROJECT_ROOT)/flow/common/corner_slack.tcl
 set_propagated_clock [all_clocks]
+
+# The routing stage sets no cells aside, so the repairs here would take any
+# flavour and drive strength (SLVT and the xp cells among them).
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 source $::env(PROJECT_ROOT)/flow/common/signoff_parasitics.tcl
@@ -31,62 +35,118 @@ proc net_pins {block} {
 write_def $::env(RESULTS_DIR)/5_2_route_before.def
 signoff_parasitics $::env(RESULTS_DIR)/5_2_route_before.def $::env(RESULTS_DIR)/5_2_route_before.spef \
   $::env(RESULTS_DIR)/5_2_route_before.extraction.log
-corner_slack 5_2_route_before_repair
 
-set pins_before [net_pins $block]
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
-}
-
-repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -skip_cell_moves
-
-# Only new and resized cells move in legalization
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && ![$inst isFixed] && [lindex [dict get $places $name] 2] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+# The shard's boundary clock model (BOUNDARY_MODEL) goes on the
+# BOUNDARY_REFERENCES registers nearest each corner's mean arrival, one of
+# which sign-off takes as its reference.
+# The stage's constraints came from a written SDC, which holds the clock's own
+# uncertainty.
+set ::modelled {}
+proc model_references {} {
+  if {![info exists ::env(BOUNDARY_MODEL)]} {
+    return 0
   }
-}
-detailed_placement
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $places $name]} {
-    continue
+  set references {}
+  foreach corner $::env(CORNERS) {
+    lappend references {*}[boundary_nearest clk $corner $::env(BOUNDARY_REFERENCES)]
   }
-  lassign [dict get $places $name] location status master
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus $status
-  }
-  if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
-    dict set moved $name 1
-  }
-}
-
-# The nets whose pins changed or moved are routed again
-set pins_after [net_pins $block]
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set redo [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $moved [[$iterm getInst] getName]]} {
-      set redo 1
+  set names [lmap pin $references {get_full_name $pin}]
+  set fresh {}
+  foreach name $names {
+    if {$name ni $::modelled} {
+      lappend fresh $name
     }
   }
-  if {$redo && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {[llength $fresh] == 0} {
+    return 0
   }
+  boundary_clock_model flow $references $::base(setup) $::base(hold)
+  lappend ::modelled {*}$fresh
+  puts "routed_repair: boundary clock model on [llength $fresh] more registers, [llength $::modelled] in all"
+  return 1
 }
-puts "routed_repair: [dict size $moved] cells moved or resized, $rerouted nets routed again"
-global_route -start_incremental
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+if {[info exists ::env(BOUNDARY_MODEL)]} {
+  set ::clock_tree_built 1
+  source $::env(BOUNDARY_MODEL)
+  set written $::env(RESULTS_DIR)/5_2_route_before.sdc
+  write_sdc $written
+  set constraints [read [set channel [open $written]]]
+  close $channel
+  foreach check {setup hold} {
+    if {![regexp "set_clock_uncertainty -$check (\\S+) clk\n" $constraints -> ::base($check)]} {
+      utl::error FLW 933 "routed_repair: no $check uncertainty of clk in $written"
+    }
+  }
+  model_references
+}
+corner_slack 5_2_route_before_repair
 
-write_def $::env(RESULTS_DIR)/5_2_route_after.def
-signoff_parasitics $::env(RESULTS_DIR)/5_2_route_after.def $::env(RESULTS_DIR)/5_2_route_after.spef \
-  $::env(RESULTS_DIR)/5_2_route_after.extraction.log
+# One round of repair: setup, then hold, then legalization of the new and
+# resized cells and routing of the nets that changed
+proc repair_round {block} {
+  set pins_before [net_pins $block]
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus] [[$inst getMaster] getName]]
+  }
+
+  repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_buffer_removal
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -skip_cell_moves
+
+  # Only new and resized cells move in legalization
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && ![$inst isFixed] && [lindex [dict get $places $name] 2] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+      continue
+    }
+    lassign [dict get $places $name] location status master
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus $status
+    }
+    if {[$inst getLocation] ne $location || [[$inst getMaster] getName] ne $master} {
+      dict set moved $name 1
+    }
+  }
+
+  # The nets whose pins changed or moved are routed again
+  set pins_after [net_pins $block]
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set redo [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set redo 1
+      }
+    }
+    if {$redo && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "routed_repair: [dict size $moved] cells moved or resized, $rerouted nets routed again"
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+
+  write_def $::env(RESULTS_DIR)/5_2_route_after.def
+  signoff_parasitics $::env(RESULTS_DIR)/5_2_route_after.def $::env(RESULTS_DIR)/5_2_route_after.spef \
+    $::env(RESULTS_DIR)/5_2_route_after.extraction.log
+}
+
+# The repair moves the clock arrivals a little, and with them the registers
+# nearest the mean, so the model goes on each new reference and the repair
+# runs again, up to three rounds.
+repair_round $block
+for {set round 2} {$round <= 3 && [model_references]} {incr round} {
+  repair_round $block
+}
 corner_slack 5_2_route_after_repair
