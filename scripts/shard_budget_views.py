@@ -91,7 +91,7 @@ def read_report(path):
 
 DELAY = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\](?: -(min|max))? -add_delay"
                    r"(?: -reference_pin \[get_pins \{[^}]*\}\])? \[get_ports \{([^}]*)\}\]$")
-LOAD = re.compile(r"^set_load -pin_load (\S+) \[get_ports \{([^}]*)\}\]$")
+LOAD = re.compile(r"^set_load -pin_load(?: -(min|max))? (\S+) \[get_ports \{([^}]*)\}\]$")
 CLOCK = re.compile(r"^create_clock -name clk -period (\S+) \[get_ports \{clk\}\]$")
 UNCERTAINTY = re.compile(r"^set_clock_uncertainty -(setup|hold) (\S+) clk$")
 
@@ -115,8 +115,11 @@ def read_constraints(path):
                         raise Failure(f"{path}:{count}: a second {key[1]} delay for {port}")
                     found["delays"][key] = (direction, number(value))
         elif match := LOAD.match(line):
-            for port in match.group(2).split():
-                found["loads"][port] = number(match.group(1))
+            # The tables are read at the setup load, the most that the constraints set
+            side, value, ports = match.groups()
+            for port in ports.split():
+                if side != "min":
+                    found["loads"][port] = number(value)
         elif line.startswith(("set_input_delay", "set_output_delay", "set_load", "create_clock",
                               "set_clock_uncertainty")):
             raise Failure(f"{path}:{count}: line not understood: {line}")
