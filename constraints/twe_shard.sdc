@@ -20,8 +20,10 @@ if {$mode eq "shift"} {
   set period 10000
 }
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 35 [get_clocks clk]
-set_clock_uncertainty -hold 8 [get_clocks clk]
+set setup_uncertainty 35
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
 
 # Test controls
 if {$mode eq "func"} {
@@ -46,7 +48,19 @@ if {![info exists ::env(SDC_FOR_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
 }
+
+# Each output carries the top's own wire and pins, measured in flat timing
+# (twe_shard_boundary.sdc), the most of them for setup and the least for
+# hold, and never less than the 4 fF of its sign-off entry.
+source [file join [file dirname [info script]] twe_shard_boundary.tcl]
 set_load 4.0 $outputs
+dict for {pattern loads} $::boundary_load {
+  foreach side {max min} {
+    if {[dict get $loads $side] > 4.0} {
+      set_load -$side [dict get $loads $side] [get_ports $pattern]
+    }
+  }
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -79,4 +93,11 @@ source [file join [file dirname [info script]] twe_shard_ports.sdc]
 # that of shift mode, so the flow gives them no outside delay.
 if {$mode eq "flow"} {
   set_input_delay {*}$late -max 0 [get_ports {scan_en test_mode}]
+}
+
+# Boundary clock model (twe_shard_boundary.tcl). The timing views leave it
+# out, since the top times its own part of each port path.
+set ::boundary_applied {}
+if {[llength $late] == 4 && ![info exists ::env(SDC_FOR_VIEWS)]} {
+  boundary_clock_model $mode [list [lindex $late 3] [lindex $early 3]] $setup_uncertainty $hold_uncertainty
 }

@@ -8,7 +8,8 @@
 DESIGN := twe_shard
 BUILD := build/flow_shard
 SDC_FILE := constraints/twe_shard.sdc
-SDC_SOURCES := constraints/corner_reference.tcl constraints/twe_shard_ports.sdc
+SDC_SOURCES := constraints/corner_reference.tcl constraints/twe_shard_ports.sdc constraints/twe_shard_boundary.sdc \
+  constraints/twe_shard_boundary.tcl
 FLOW_CONFIG := flow/twe_shard/config.mk
 FLOORPLAN_SIZE := flow/twe_shard/floorplan.py
 MACROS := fakeram_256x64 fakeram7_256x34 fakeram7_256x32 fakeram7_64x21
@@ -22,7 +23,7 @@ RTL_FILES := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/common/*.sv rtl
 SIZE_INPUTS := scripts/cell_counts.py
 FLOORPLAN_INPUTS := flow/twe_shard/floorplan.tcl flow/twe_shard/macro_place.tcl \
   flow/twe_shard/tapcell.tcl flow/twe_shard/pdn.tcl flow/common/scan_swap.tcl
-PLACE_INPUTS := flow/common/scan_stitch.tcl
+PLACE_INPUTS := flow/common/scan_stitch.tcl flow/common/port_buffers.tcl
 CTS_INPUTS := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/common/corner_slack.tcl
 GRT_INPUTS := flow/common/post_global_route.tcl flow/common/corner_slack.tcl
 ROUTE_INPUTS := flow/common/cut_resistance.tcl flow/common/signoff_extraction.tcl flow/common/signoff_parasitics.tcl

@@ -54,6 +54,8 @@ export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1] \
                      clk:scan_in[2]:scan_out[2] clk:scan_in[3]:scan_out[3]
 export SCAN_BAND = 2.0
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(COMMON_FLOW)/port_buffers.tcl
+export PORT_BUFFER_SKIP = clk
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -70,21 +72,28 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
-# Hold is repaired after the tree only at the ends that miss, to 12 ps after
+# Hold is repaired after the tree only at the ends that miss, to 6 ps after
 # global routing, and then on the routed wires as sign-off extracts them, to
-# 8 ps, with setup there to 16 ps. Flat timing with the top reads hold at the
-# shard's record outputs up to 12.5 ps lower than the shard alone.
+# 8 ps, with setup there to 16 ps. The margin after global routing was 12 ps
+# while the shard alone read its outputs' hold up to 22 ps kinder than flat
+# timing; the boundary clock model now carries that, and 12 ps left
+# scan_in[0] 15 ps above its hold margin at the cost of setup.
 export HOLD_SLACK_MARGIN = 0
 
 # Global route, then repair of our own (post_global_route.tcl) and antenna repair,
 # which finds nothing here because the kit's LEF has no antenna rules
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/post_global_route.tcl
-export GRT_HOLD_MARGIN = 12
+export GRT_HOLD_MARGIN = 6
 export GRT_RECOVER_PERCENT = 100
 export GRT_RECOVER_MARGIN = 10
 export ROUTED_SETUP_MARGIN = 16
 export ROUTED_HOLD_MARGIN = 8
+
+# The routed repair puts the boundary clock model again on the eight
+# registers nearest each corner's mean, sign-off's reference among them
+export BOUNDARY_MODEL = $(PROJECT_ROOT)/constraints/twe_shard_boundary.tcl
+export BOUNDARY_REFERENCES = 8
 
 # Final report: vias extracted with their resistance, and each corner reads the SPEF on its own
 export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/cut_resistance.tcl
