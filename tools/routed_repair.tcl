@@ -81,8 +81,10 @@ if {[info exists ::env(BOUNDARY_MODEL)]} {
 }
 corner_slack 5_2_route_before_repair
 
-# One round of repair: setup, then hold, then legalization of the new and
-# resized cells and routing of the nets that changed
+# One round of repair: setup, power recovery where the level asks for it
+# (ROUTED_RECOVER_PERCENT) down to the setup margin, then hold, then
+# legalization of the new and resized cells and routing of the nets that
+# changed
 proc repair_round {block} {
   set pins_before [net_pins $block]
   set places {}
@@ -91,6 +93,9 @@ proc repair_round {block} {
   }
 
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_buffer_removal
+  if {[info exists ::env(ROUTED_RECOVER_PERCENT)]} {
+    repair_timing -recover_power $::env(ROUTED_RECOVER_PERCENT) -setup_margin $::env(ROUTED_SETUP_MARGIN)
+  }
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -skip_cell_moves
 
   # Only new and resized cells move in legalization
