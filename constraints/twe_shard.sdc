@@ -49,15 +49,19 @@ if {![info exists ::env(SDC_FOR_VIEWS)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $inputs
 }
 
-# Each output carries the top's own wire and pins, measured in flat timing
-# (twe_shard_boundary.sdc), the most of them for setup and the least for
-# hold, and never less than the 4 fF of its sign-off entry.
+# Once the tree stands, each output carries the top's own wire and pins,
+# measured in flat timing (twe_shard_boundary.sdc), the most of them for
+# setup and the least for hold, and never less than the 4 fF of its sign-off
+# entry. Synthesis keeps 4 fF, so that the netlist, and with it the
+# floorplan's size, stays that of the RTL freeze.
 source [file join [file dirname [info script]] twe_shard_boundary.tcl]
 set_load 4.0 $outputs
-dict for {pattern loads} $::boundary_load {
-  foreach side {max min} {
-    if {[dict get $loads $side] > 4.0} {
-      set_load -$side [dict get $loads $side] [get_ports $pattern]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  dict for {pattern loads} $::boundary_load {
+    foreach side {max min} {
+      if {[dict get $loads $side] > 4.0} {
+        set_load -$side [dict get $loads $side] [get_ports $pattern]
+      }
     }
   }
 }

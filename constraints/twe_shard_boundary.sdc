@@ -4,38 +4,37 @@
 # Clock uncertainty added at the port registers, in ps: the worst sum of the parts that flat timing
 # sees beyond the shard alone, plus 2 ps, rounded up and never below 0. The data part
 # of an output whose load below is 4 fF or more is left out, since that load carries it
-# (the most for setup, the least for hold). An output's common path credit against the reference
-# register is left out as well, since the reference changes with every layout.
-#   slow output setup: parts 3.6 ps, shift scan_out[3] at u_shard_3
-#   slow output hold: parts 14.4 ps, func exp_data[0] at u_shard_7
-#   slow scan_in setup: parts 10.3 ps, shift scan_in[0] at u_shard_3
-#   slow scan_in hold: parts -1.5 ps, func scan_in[0] at u_shard_7
-#   fast output setup: parts 5.5 ps, func scan_out[3] at u_shard_3
-#   fast output hold: parts 11.5 ps, func exp_data[0] at u_shard_7
-#   fast scan_in setup: parts 13.1 ps, shift scan_in[0] at u_shard_3
-#   fast scan_in hold: parts -2.2 ps, func scan_in[0] at u_shard_6
+# (the most for setup, the least for hold).
+#   slow output setup: parts 12.1 ps, func exp_valid at u_shard_7
+#   slow output hold: parts 25.0 ps, func exp_data[38] at u_shard_7
+#   slow scan_in setup: parts 12.5 ps, func scan_in[0] at u_shard_3
+#   slow scan_in hold: parts 1.7 ps, func scan_in[0] at u_shard_7
+#   fast output setup: parts 14.0 ps, shift exp_data[36] at u_shard_3
+#   fast output hold: parts 20.6 ps, func exp_data[38] at u_shard_7
+#   fast scan_in setup: parts 12.2 ps, func scan_in[0] at u_shard_3
+#   fast scan_in hold: parts -3.1 ps, func scan_in[0] at u_shard_2
 set ::boundary_uncertainty {
-  slow {output {setup 6 hold 17} scan_in {setup 13 hold 1}}
-  fast {output {setup 8 hold 14} scan_in {setup 16 hold 0}}
+  slow {output {setup 15 hold 27} scan_in {setup 15 hold 4}}
+  fast {output {setup 16 hold 23} scan_in {setup 15 hold 0}}
 }
 
 # Load on each output beyond the pin, in fF: the top's wire and pins on the port's net, the most
 # of the eight instances and of a bus's bits rounded up to 0.5 fF, and the least rounded down
-#   exp_data[*]: 11.40 fF at u_shard_4/exp_data[24], 0.76 fF at u_shard_2/exp_data[20]
-#   exp_valid: 7.75 fF at u_shard_7/exp_valid, 0.77 fF at u_shard_4/exp_valid
-#   init_done: 9.91 fF at u_shard_0/init_done, 0.91 fF at u_shard_4/init_done
-#   req_credit: 8.04 fF at u_shard_5/req_credit, 2.12 fF at u_shard_7/req_credit
-#   scan_out[0]: 1.80 fF at u_shard_5/scan_out[0], 1.02 fF at u_shard_3/scan_out[0]
-#   scan_out[1]: 1.99 fF at u_shard_5/scan_out[1], 1.11 fF at u_shard_0/scan_out[1]
-#   scan_out[2]: 1.60 fF at u_shard_5/scan_out[2], 1.17 fF at u_shard_6/scan_out[2]
-#   scan_out[3]: 9.73 fF at u_shard_2/scan_out[3], 5.96 fF at u_shard_4/scan_out[3]
+#   exp_data[*]: 9.80 fF at u_shard_7/exp_data[0], 0.76 fF at u_shard_2/exp_data[31]
+#   exp_valid: 6.16 fF at u_shard_2/exp_valid, 0.75 fF at u_shard_4/exp_valid
+#   init_done: 8.89 fF at u_shard_6/init_done, 0.87 fF at u_shard_5/init_done
+#   req_credit: 9.99 fF at u_shard_3/req_credit, 2.31 fF at u_shard_5/req_credit
+#   scan_out[0]: 1.82 fF at u_shard_1/scan_out[0], 1.00 fF at u_shard_2/scan_out[0]
+#   scan_out[1]: 2.03 fF at u_shard_5/scan_out[1], 1.21 fF at u_shard_7/scan_out[1]
+#   scan_out[2]: 1.95 fF at u_shard_1/scan_out[2], 1.22 fF at u_shard_4/scan_out[2]
+#   scan_out[3]: 8.84 fF at u_shard_7/scan_out[3], 5.36 fF at u_shard_0/scan_out[3]
 set ::boundary_load {
-  {exp_data[*]} {max 11.5 min 0.5}
-  {exp_valid} {max 8 min 0.5}
-  {init_done} {max 10 min 0.5}
-  {req_credit} {max 8.5 min 2}
+  {exp_data[*]} {max 10 min 0.5}
+  {exp_valid} {max 6.5 min 0.5}
+  {init_done} {max 9 min 0.5}
+  {req_credit} {max 10 min 2}
   {scan_out[0]} {max 2 min 1}
-  {scan_out[1]} {max 2 min 1}
+  {scan_out[1]} {max 2.5 min 1}
   {scan_out[2]} {max 2 min 1}
-  {scan_out[3]} {max 10 min 5.5}
+  {scan_out[3]} {max 9 min 5}
 }

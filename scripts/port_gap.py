@@ -136,11 +136,6 @@ def write_sdc(args, table, loads):
         carried = kind == "output" and load_group(row["port"]) in loads and \
             loads[load_group(row["port"])][side][0] >= args.load_floor
         parts = row["parts"] - (row["data"] if carried else 0.0)
-        # The shard alone credits an output with the clock path that its register shares with the
-        # reference register, which the constraints pick afresh on every layout, so that part is left
-        # out and stands as a listed gap.
-        if kind == "output":
-            parts -= row["crpr"]
         key = (row["corner"], kind, row["check"])
         if key not in worst or parts > worst[key][0]:
             worst[key] = (parts, f"{row['mode']} {row['port']} at {row['instance']}")
@@ -150,8 +145,7 @@ def write_sdc(args, table, loads):
              "# Clock uncertainty added at the port registers, in ps: the worst sum of the parts that flat timing",
              f"# sees beyond the shard alone, plus {args.margin:g} ps, rounded up and never below 0. The data part",
              f"# of an output whose load below is {args.load_floor:g} fF or more is left out, since that load carries it",
-             "# (the most for setup, the least for hold). An output's common path credit against the reference",
-             "# register is left out as well, since the reference changes with every layout."]
+             "# (the most for setup, the least for hold)."]
     values = {}
     for corner in args.corners.split():
         for kind in ("output", "scan_in"):

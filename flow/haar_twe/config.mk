@@ -92,6 +92,9 @@ export GRT_HOLD_MARGIN = 0
 export GRT_RECOVER_PERCENT = 100
 export GRT_RECOVER_MARGIN = 10
 export ROUTED_SETUP_MARGIN = 16
+# Power recovery on the routed wires, down to that margin, takes back the SLVT
+# cells that setup repair after the tree leaves where routing gave slack
+export ROUTED_RECOVER_PERCENT = 100
 export ROUTED_HOLD_MARGIN = 4
 
 # Filler cells close every row, keep-outs included

@@ -88,6 +88,9 @@ export GRT_HOLD_MARGIN = 6
 export GRT_RECOVER_PERCENT = 100
 export GRT_RECOVER_MARGIN = 10
 export ROUTED_SETUP_MARGIN = 16
+# Power recovery on the routed wires, down to that margin, takes back the SLVT
+# cells that the boundary model's tighter ports leave after global routing
+export ROUTED_RECOVER_PERCENT = 100
 export ROUTED_HOLD_MARGIN = 8
 
 # The routed repair puts the boundary clock model again on the eight
