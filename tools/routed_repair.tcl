@@ -36,55 +36,11 @@ write_def $::env(RESULTS_DIR)/5_2_route_before.def
 signoff_parasitics $::env(RESULTS_DIR)/5_2_route_before.def $::env(RESULTS_DIR)/5_2_route_before.spef \
   $::env(RESULTS_DIR)/5_2_route_before.extraction.log
 
-# The shard's boundary clock model (BOUNDARY_MODEL) goes on the
-# BOUNDARY_REFERENCES registers nearest each corner's mean arrival, one of
-# which sign-off takes as its reference.
-# The stage's constraints came from a written SDC, which holds the clock's own
-# uncertainty.
-set ::modelled {}
-proc model_references {} {
-  if {![info exists ::env(BOUNDARY_MODEL)]} {
-    return 0
-  }
-  set references {}
-  foreach corner $::env(CORNERS) {
-    lappend references {*}[boundary_nearest clk $corner $::env(BOUNDARY_REFERENCES)]
-  }
-  set names [lmap pin $references {get_full_name $pin}]
-  set fresh {}
-  foreach name $names {
-    if {$name ni $::modelled} {
-      lappend fresh $name
-    }
-  }
-  if {[llength $fresh] == 0} {
-    return 0
-  }
-  boundary_clock_model flow $references $::base(setup) $::base(hold)
-  lappend ::modelled {*}$fresh
-  puts "routed_repair: boundary clock model on [llength $fresh] more registers, [llength $::modelled] in all"
-  return 1
-}
-if {[info exists ::env(BOUNDARY_MODEL)]} {
-  set ::clock_tree_built 1
-  source $::env(BOUNDARY_MODEL)
-  set written $::env(RESULTS_DIR)/5_2_route_before.sdc
-  write_sdc $written
-  set constraints [read [set channel [open $written]]]
-  close $channel
-  foreach check {setup hold} {
-    if {![regexp "set_clock_uncertainty -$check (\\S+) clk\n" $constraints -> ::base($check)]} {
-      utl::error FLW 933 "routed_repair: no $check uncertainty of clk in $written"
-    }
-  }
-  model_references
-}
 corner_slack 5_2_route_before_repair
 
-# One round of repair: setup, power recovery where the level asks for it
-# (ROUTED_RECOVER_PERCENT) down to the setup margin, then hold, then
-# legalization of the new and resized cells and routing of the nets that
-# changed
+# Setup, power recovery where the level asks for it (ROUTED_RECOVER_PERCENT)
+# down to the setup margin, then hold, then legalization of the new and
+# resized cells and routing of the nets that changed
 proc repair_round {block} {
   set pins_before [net_pins $block]
   set places {}
@@ -147,11 +103,5 @@ proc repair_round {block} {
     $::env(RESULTS_DIR)/5_2_route_after.extraction.log
 }
 
-# The repair moves the clock arrivals a little, and with them the registers
-# nearest the mean, so the model goes on each new reference and the repair
-# runs again, up to three rounds.
 repair_round $block
-for {set round 2} {$round <= 3 && [model_references]} {incr round} {
-  repair_round $block
-}
 corner_slack 5_2_route_after_repair
