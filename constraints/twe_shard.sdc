@@ -20,10 +20,8 @@ if {$mode eq "shift"} {
   set period 10000
 }
 create_clock -name clk -period $period [get_ports clk]
-set setup_uncertainty 35
-set hold_uncertainty 8
-set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
-set_clock_uncertainty -hold $hold_uncertainty [get_clocks clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test controls
 if {$mode eq "func"} {
@@ -99,9 +97,10 @@ if {$mode eq "flow"} {
   set_input_delay {*}$late -max 0 [get_ports {scan_en test_mode}]
 }
 
-# Boundary clock model (twe_shard_boundary.tcl). The timing views leave it
-# out, since the top times its own part of each port path.
+# Boundary clock model (twe_shard_boundary.tcl), once the tree stands. The
+# timing views leave it out, since the top times its own part of each port
+# path.
 set ::boundary_applied {}
 if {[llength $late] == 4 && ![info exists ::env(SDC_FOR_VIEWS)]} {
-  boundary_clock_model $mode [list [lindex $late 3] [lindex $early 3]] $setup_uncertainty $hold_uncertainty
+  boundary_clock_model $mode $late $early
 }

@@ -632,7 +632,8 @@ proc port_terms {path block port direction check budget reference {pin_arrival "
   }
 
   if {$direction eq "input"} {
-    set pin [expr {$::alone ? $sign * -($port_pin - $reference - $budget) : 0.0}]
+    set delay_set [expr {$budget + $sign * [boundary_extra $port $check]}]
+    set pin [expr {$::alone ? $sign * -($port_pin - $reference - $delay_set) : 0.0}]
     set register $target
     set clock [expr {$sign * ($register - $reference)}]
     set data [expr {$sign * -($arrival - $port_pin)}]
@@ -658,29 +659,19 @@ proc port_terms {path block port direction check budget reference {pin_arrival "
     clock_pin_late $pin_late clock $clock crpr $crpr margin $margin pin $pin data $data constant $constant
 }
 
-# The shard's constraints add a clock uncertainty at the port registers for
-# what flat timing sees beyond the shard alone (twe_shard_boundary.sdc), and
-# list the registers' clock pins in ::boundary_applied. An input's check is
-# at its own register, an output's at the reference register. It is the
-# term boundary.
-proc boundary_extra {path direction check} {
-  if {!$::alone || ![info exists ::boundary_applied]} {
+# The shard's constraints add to each output's and scan input's delays what
+# flat timing sees beyond the shard alone (twe_shard_boundary.tcl), and list
+# each port's extra by check in ::boundary_applied. It is the term boundary.
+proc boundary_extra {port check} {
+  if {!$::alone || ![info exists ::boundary_applied] || ![dict exists $::boundary_applied $port $check]} {
     return 0.0
   }
-  if {$direction eq "input"} {
-    set pin [get_full_name [register_clock_pin [get_property $path endpoint]]]
-  } else {
-    set pin [get_full_name $::reference_pin]
-  }
-  if {![dict exists $::boundary_applied $pin]} {
-    return 0.0
-  }
-  return [dict get $::boundary_applied $pin $check]
+  return [dict get $::boundary_applied $port $check]
 }
 
 proc note_terms {kind block port direction check slack terms path} {
   set pin_name [expr {$::alone ? $port : "$block/$port"}]
-  set boundary [expr {-[boundary_extra $path $direction $check]}]
+  set boundary [expr {-[boundary_extra $port $check]}]
   dict set terms boundary $boundary
   dict set terms sum [expr {[dict get $terms sum] + $boundary}]
   set net [get_nets -of_objects [expr {$::alone ? [get_ports $port] : [get_pins $pin_name]}]]

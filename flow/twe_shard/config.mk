@@ -93,10 +93,6 @@ export ROUTED_SETUP_MARGIN = 16
 export ROUTED_RECOVER_PERCENT = 100
 export ROUTED_HOLD_MARGIN = 8
 
-# The routed repair puts the boundary clock model again on the eight
-# registers nearest each corner's mean, sign-off's reference among them
-export BOUNDARY_MODEL = $(PROJECT_ROOT)/constraints/twe_shard_boundary.tcl
-export BOUNDARY_REFERENCES = 8
 
 # Final report: vias extracted with their resistance, and each corner reads the SPEF on its own
 export PRE_FINAL_REPORT_TCL = $(COMMON_FLOW)/cut_resistance.tcl
