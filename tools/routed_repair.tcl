@@ -38,10 +38,51 @@ signoff_parasitics $::env(RESULTS_DIR)/5_2_route_before.def $::env(RESULTS_DIR)/
 
 corner_slack 5_2_route_before_repair
 
-# Setup, power recovery where the level asks for it (ROUTED_RECOVER_PERCENT)
-# down to the setup margin, then hold, then legalization of the new and
-# resized cells and routing of the nets that changed
+# Each cell of one threshold flavour takes the same cell of another, where
+# every pin of it keeps ROUTED_VT_SWAP_MARGIN of setup slack (ROUTED_VT_SWAP:
+# from and to, as the cell names end). Power recovery sizes cells down and seldom
+# changes their flavour, so the SLVT cells of synthesis stay on paths that
+# have slack to spare. The cells keep their footprint, so no wire moves.
+proc swap_threshold {from to margin} {
+  set swapped 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match *$from $name] || [string match {*FILL*} $name] || [string match {*DECAP*} $name] \
+        || [string match {*TAP*} $name]} {
+      continue
+    }
+    set other [string range $name 0 end-[string length $from]]$to
+    if {[get_lib_cells -quiet */$other] eq ""} {
+      continue
+    }
+    set cell [get_cells [$inst getName]]
+    replace_cell $cell $other
+    set worst ""
+    foreach pin [get_pins -of_objects $cell] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "" && $worst < $margin} {
+      replace_cell $cell $name
+      incr kept
+    } else {
+      incr swapped
+    }
+  }
+  puts "routed_repair: $swapped cells from $from to $to, $kept kept for setup"
+}
+
+# The flavour swap, then setup, power recovery where the level asks for it
+# (ROUTED_RECOVER_PERCENT) down to the setup margin, then hold, then
+# legalization of the new and resized cells and routing of the nets that
+# changed
 proc repair_round {block} {
+  if {[info exists ::env(ROUTED_VT_SWAP)]} {
+    swap_threshold {*}$::env(ROUTED_VT_SWAP) $::env(ROUTED_VT_SWAP_MARGIN)
+  }
   set pins_before [net_pins $block]
   set places {}
   foreach inst [$block getInsts] {
@@ -52,6 +93,7 @@ proc repair_round {block} {
   if {[info exists ::env(ROUTED_RECOVER_PERCENT)]} {
     repair_timing -recover_power $::env(ROUTED_RECOVER_PERCENT) -setup_margin $::env(ROUTED_SETUP_MARGIN)
   }
+
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -skip_cell_moves
 
   # Only new and resized cells move in legalization
