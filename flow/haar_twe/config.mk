@@ -95,6 +95,10 @@ export ROUTED_SETUP_MARGIN = 16
 # Power recovery on the routed wires, down to that margin, takes back the SLVT
 # cells that setup repair after the tree leaves where routing gave slack
 export ROUTED_RECOVER_PERCENT = 100
+# and each SLVT cell whose pins all keep 22 ps in LVT takes the LVT cell. Sign-off
+# read setup up to 5 ps either side of the flow's final report in runs 55 and 57.
+export ROUTED_VT_SWAP = _ASAP7_75t_SL _ASAP7_75t_L
+export ROUTED_VT_SWAP_MARGIN = 22
 export ROUTED_HOLD_MARGIN = 4
 
 # Filler cells close every row, keep-outs included
