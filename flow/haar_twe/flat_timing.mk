@@ -147,9 +147,11 @@ flat-timing-faults: $(FLAT_ESTIMATED).spef
 	exit $$missed
 
 # Shard port slack alone against the worst instance in flat timing, part by part, from the
-# flat-timing reports and a fresh run of the shard alone. Fails where a port reads more than
-# PORT_GAP_LIMIT ps worse in flat timing.
+# flat-timing reports and a fresh run of the shard alone, and each output's also against the
+# shard's own sign-off (PORT_GAP_SIGNOFF). Fails where a port reads more than PORT_GAP_LIMIT ps
+# worse in flat timing. The model is written from the router's reading alone.
 PORT_GAP_LIMIT ?= 1
+PORT_GAP_SIGNOFF ?= build/signoff/twe_shard/timing
 PORT_GAP = $(PYTHON) scripts/port_gap.py --alone $(FLAT_BUILD)/alone --flat $(FLAT_BUILD)/routed
 
 .PHONY: port-gap port-gap-model port-gap-faults
@@ -157,7 +159,8 @@ port-gap: SHELL := /bin/bash
 port-gap: FLAT_ALONE = 1
 port-gap:
 	@$(call flat_sessions,$(FLAT_BUILD)/alone,,,,,$(FLAT_SHARD_SPEF),--alone) > $(FLAT_BUILD)/alone.log 2>&1 || true
-	@$(PORT_GAP) --limit $(PORT_GAP_LIMIT) --table $(FLAT_BUILD)/port_gap.tsv | tee $(FLAT_BUILD)/port_gap.txt; \
+	@$(PORT_GAP) --limit $(PORT_GAP_LIMIT) --signoff $(PORT_GAP_SIGNOFF) --table $(FLAT_BUILD)/port_gap.tsv \
+	  | tee $(FLAT_BUILD)/port_gap.txt; \
 	exit $${PIPESTATUS[0]}
 
 # The boundary uncertainty of the shard's constraints, from the reports that port-gap read
