@@ -149,7 +149,7 @@ buffer-triage-faults-shard:
 	      mv $$report.new $$report; expect="flow cells of the DEF not in it";; \
 	    unpowered) grep -v '^hold' $$dir/instances.tsv > $$dir/instances.new; mv $$dir/instances.new $$dir/instances.tsv; \
 	      expect="placed instances without power";; \
-	    other_timing) sed -i 's/^worst setup [^ ]*/worst setup 1.0/' $$report; expect="in the sign-off report";; \
+	    other_timing) sed -i 's/^worst registers setup [^ ]*/worst registers setup 1.0/' $$report; expect="in the sign-off report";; \
 	    stage_truncated) head -n 100 $$dir/stage_4_cts.txt > $$dir/stage.new; mv $$dir/stage.new $$dir/stage_4_cts.txt; \
 	      expect="section cells has no end (truncated)";; \
 	  esac; \

@@ -54,6 +54,25 @@ proc worst_slack {delay} {
 }
 puts $out "worst setup [worst_slack max] hold [worst_slack min]"
 
+# The same over the data ends at registers and macros. The timers of the router and of
+# sign-off read an output's delay against the reference register, and a clock gate's enable,
+# differently, so these are the ones that must agree with sign-off.
+proc worst_register_slack {delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 400 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    if {[get_property $end is_port] || [get_property [get_cells -of_objects $end] is_clock_gate]} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [picoseconds $worst]
+}
+puts $out "worst registers setup [worst_register_slack max] hold [worst_register_slack min]"
+
 puts $out "section buffers"
 puts $out "fields instance cell delay_min_ps delay_max_ps slack_min_ps slack_max_ps start end"
 
