@@ -97,9 +97,9 @@ if {$mode eq "flow"} {
   set_input_delay {*}$late -max 0 [get_ports {scan_en test_mode}]
 }
 
-# Boundary clock model (twe_shard_boundary.tcl), once the tree stands. The
-# timing views leave it out, since the top times its own part of each port
-# path.
+# Boundary model (twe_shard_boundary.tcl), once the tree stands. The timing
+# models of the views read neither port delays nor loads, and come out the
+# same with it or without it; the budget views leave it out.
 set ::boundary_applied {}
 if {[llength $late] == 4 && ![info exists ::env(SDC_FOR_VIEWS)]} {
   boundary_clock_model $mode $late $early
