@@ -69,6 +69,30 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 47   haar_twe   94ee79c       routed      +37.5     0         +3.7       16 edges  0      136,100     r24_recovery_2_2.rst
 48   twe_shard  94ee79c       routed      +12.7     0         +6.9       27 edges  0      15,566      r24_recovery_2_2.rst
 48   haar_twe   94ee79c       routed      +37.5     0         +3.7       16 edges  0      136,100     r24_recovery_2_2.rst
+49   twe_shard  2d69b48 [4]   routed      +8.8      0         +3.5       n/a       n/a    n/a         r25_boundary_2_3.rst
+49   haar_twe   2d69b48 [4]   routed      +20.4     0         +4.2       n/a       n/a    n/a         r25_boundary_2_3.rst
+50   twe_shard  71dea0f [4]   routed      +7.5      0         +8.8       n/a       n/a    n/a         r25_boundary_2_3.rst
+51   twe_shard  71dea0f [4]   routed      +7.5      0         +8.8       n/a       n/a    n/a         r25_boundary_2_3.rst
+51   haar_twe   71dea0f [4]   routed      +30.2     0         +1.7       n/a       n/a    n/a         r25_boundary_2_3.rst
+52   twe_shard  71dea0f [4]   routed      +12.0     0         +4.1       n/a       n/a    15,553      r25_boundary_2_3.rst
+52   haar_twe   71dea0f [4]   routed      +22.4     0         +4.1       n/a       n/a    n/a         r25_boundary_2_3.rst
+53   twe_shard  71dea0f [4]   routed      +11.0     0         -1.6       n/a       n/a    15,553      r25_boundary_2_3.rst
+54   twe_shard  71dea0f [4]   routed      +23.2     0         +8.2       n/a       n/a    15,553      r25_boundary_2_3.rst
+54   haar_twe   71dea0f [4]   routed      +32.6     0         +4.1       n/a       n/a    n/a         r25_boundary_2_3.rst
+55   twe_shard  a3ae57a       routed      +17.0     0         +8.2       n/a       n/a    15,553      r25_boundary_2_3.rst
+55   haar_twe   a3ae57a       routed      +46.1     0         +4.0       n/a       n/a    n/a         r25_boundary_2_3.rst
+56   twe_shard  a3ae57a       routed      +21.9     0         +8.2       n/a       0      15,553      r25_boundary_2_3.rst
+57   twe_shard  96dfc4e [4]   routed      +29.7     0         +8.1       n/a       n/a    15,566      r25_boundary_2_3.rst
+57   haar_twe   96dfc4e [4]   routed      +37.0     0         +3.0       n/a       n/a    136,100     r25_boundary_2_3.rst
+58   twe_shard  96dfc4e [4]   routed      +27.5     0         +0.5       n/a       0      15,566      r25_boundary_2_3.rst
+59   twe_shard  defab6e       routed      +23.0     0         +8.1       n/a       n/a    15,566      r25_boundary_2_3.rst
+59   haar_twe   defab6e       routed      +33.1     0         +3.1       n/a       n/a    136,100     r25_boundary_2_3.rst
+60   twe_shard  defab6e [4]   routed      +16.2     0         +8.2       n/a       n/a    15,566      r25_boundary_2_3.rst
+60   haar_twe   defab6e [4]   routed      +16.9     0         +7.3       n/a       n/a    136,100     r25_boundary_2_3.rst
+61   twe_shard  04f2d88       routed      +22.0     0         +8.2       n/a       n/a    15,566      r25_boundary_2_3.rst
+61   haar_twe   04f2d88       routed      +21.8     0         +4.3       n/a       n/a    136,100     r25_boundary_2_3.rst
+62   twe_shard  04f2d88       routed      +23.3     0         +8.2       n/a       0      15,566      r25_boundary_2_3.rst
+63   haar_twe   04f2d88       routed      +22.0     0         +2.2       n/a       0      136,100     r25_boundary_2_3.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 Runs 32 to 48 belong to release 2.2 (record ``r24_recovery_2_2.rst``).
@@ -110,6 +134,14 @@ clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the
 
 .. [3] Run 18 is the shard's sign-off on run 17's layout with the bench of
    2fbc6a4; the layout was not rebuilt, since no flow input changed.
+
+.. [4] Runs 49 to 54, 57 and 60 were built from working trees on the commit
+   named, each with the change that the next commits made; record
+   ``r25_boundary_2_3.rst`` gives each change. Runs 49 to 55, 57, 59, 60 and
+   61 give the flow's final report (setup at SS, hold the worst of SS and
+   FF); runs 56 and 58 give the shard's sign-off slack. Runs 52 to 56 read
+   the top's loads in synthesis, whose netlist set a shard outline 0.16 um
+   narrower and a top outline to match.
 
 Run 8's figures are those of flat timing across the top and its shards in
 functional mode (record ``r05_flat_timing.rst``); the sign-off command's run
