@@ -9,22 +9,28 @@ chip needs at the block's boundary. The behaviour behind every port is
 specified in the Haar-TWE interface, and every pin's edge, layer, position,
 budget and clock latency is listed in the generated pin orders (``haar_twe``
 pin order and ``twe_shard`` pin order). Both levels are routed and streamed
-to GDS. The shard passed sign-off in run 45 (SIGNOFF PASS, 28 checks) and
-the top in run 46 (SIGNOFF PASS, 29 checks).
+to GDS. The shard passed sign-off in run 62 (SIGNOFF PASS, 28 checks).
+The top passed its sign-off of the same layouts in run 63 (SIGNOFF
+PASS, 29 checks).
 
-Everything here comes from the final layouts of release 2.2. Both levels
-were laid out in run 44 (commit d4bc1b0) and signed off in runs 45 (the
-shard) and 46 (the top). Run 44 also wrote the views of both levels and ran
-our own checks of both levels and flat timing. Runs are numbered as in the
-table of runs.
+Everything here comes from the layouts of release 2.3 unless a section
+says otherwise. Both levels were laid out in run 61 (flow at commit
+04f2d88), which also wrote the views of both levels, and flat timing and
+the port table were run on those layouts. The shard was signed off in run 62
+and the top in run 63. Runs are numbered as in the table of runs, where
+runs 49 to 60 are the trials that led to run 61.
 
-Release 2.2 laid out both levels again with fewer of the buffers that the
-layout flow adds, since the flow now repairs hold only at the ends that miss
-and setup only on failing paths (Haar-TWE plan, section Size). After routing
-it repairs hold and setup once more on the parasitics that sign-off
-extracts, and its final report reads those parasitics too, so the views and
-flat timing see what sign-off sees. The outlines, pins, power grids, clock
-trunk and scan chains are those of release 2.1.
+Release 2.3 holds the shard's own sign-off to what the shard sees in the
+chip. On the layouts of release 2.2 flat timing read ``scan_in[0]`` (setup
+at SS) and ``exp_data[27]`` (hold at FF) of shard 3 0.3 ps inside their
+budgets, while the shard alone met both (review row C5). The shard's
+constraints now carry a model of the chip at the shard's boundary, a second
+delay on each output and scan input beside the port's budget and the top's
+own loads on the outputs (section `Shard timing model`_). The buffers at the
+shard's ports are placed on their pins, and each scan chain starts and ends
+at the flops nearest its pins (review row S2). The shard's synthesized
+netlist is that of release 2.2, and so are the outlines (the shard
+181.872 x 85.590 um), the pin rules, the power grids and the clock trunk.
 
 Ports
 -----
@@ -90,107 +96,115 @@ the pin. The minimum outside delay is 0 on every port.
 
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
 port                           dir  outside,     inside      latency at SS   latency at FF   setup at   hold at
-                                    func /       from the    (ps)            (ps)            SS (ps)    FF (ps)
+                                    func /       from the    (ps)            (ps, run 44)    SS (ps)    FF (ps)
                                     shift (ps)   pin (ps)
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
-``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         132.4 to 135.2  71.6 to 75.9    +101.7     +8.2
-``cmd_ready``                  out  720 / 5,000  356         134.2           71.6 to 75.9    +96.8      +108.9
-``del_valid``, ``del_data``    out  500 / 5,000  576         297.4 to 300.2  195.2 to 198.3  +73.4      +234.6
-``del_ready``                  in   500 / 5,000  576         299.8           195.2 to 198.3  +124.4     +15.8
+``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         133.1 to 135.3  71.6 to 75.9    +84.4      +9.6
+``cmd_ready``                  out  720 / 5,000  356         133.4           71.6 to 75.9    +88.0      +110.1
+``del_valid``, ``del_data``    out  500 / 5,000  576         282.6 to 283.3  195.2 to 198.3  +93.8      +223.8
+``del_ready``                  in   500 / 5,000  576         283.3           195.2 to 198.3  +109.2     +12.9
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
 
 The latency is the late arrival of the rising edge at each port's register,
 counted from the ``clk`` pin. At SS it is that of the top's pin order, which
-run 44 wrote from the routed top. At FF it comes from our own clock check
-of run 44, which gives it for each port's whole register group (``cmd_*``
-and ``del_*``). For comparison, the top's 2,870 registers see the edge
-412.6 ps after the pin on average at SS and 254.9 ps at FF in the same
-check.
+is written from the routed top of run 61. The FF column is still that of
+release 2.2, from our own clock check of run 44, by register group (``cmd_*``
+and ``del_*``), because our clock checks have not been run on the layouts
+of run 61. For comparison, flat timing of run 61 puts the mean arrival over
+the top's 2,863 registers 369.8 ps after the pin at SS and 227.3 ps at FF,
+each register taken midway between its early and late edge.
 
 The slacks are those of functional mode, each the worst over the port's
-bits. The sign-off command's slack check (run 46) lists the worst path into
-every register and out of every output. For an output that is the port's
-own path, and for an input it is the port's path wherever the input starts
-its register's worst path. These lists give every slack of the table, and
-our own timing agrees with each of them: OpenROAD's timer on run 46's
-sign-off database and extraction, with the same libraries and constraints,
-reporting the worst path from or to each port.
+bits. They come from the sign-off command's slack check of the top (run
+63), which lists the worst path into every register and out of every
+output. For an output that is the port's own path, and for an input it is
+the port's path wherever the input starts its register's worst path.
 
-In scan shift these ports keep at least 4,462.4 ps of setup at SS, and
-their hold is the same as in functional mode. Because both modes count
-from the pin (review row L1), ``cmd_ready``'s output hold in shift mode has
-+208.0 ps at SS and +108.9 ps at FF, and nothing about it is open.
+In scan shift these ports keep at least 4,482.8 ps of setup at SS
+(``del_data``), and their hold is the same as in functional mode. Because
+both modes count from the pin (review row L1), ``cmd_ready``'s output hold
+in shift mode has +216.0 ps at SS and +110.1 ps at FF.
 
 The scan ports and both resets count from the mean clock arrival at the
 registers, through a reference register, as the pin order states. In
 functional mode the resets are bounded to 500 ps from the pin to their
 synchronizers and have no hold check, and the scan ports get a fifth of
 the cycle outside. The slacks below come from the same slack check of run
-46, setup at SS in each mode and hold at FF.
+63, setup at SS in each mode and hold at FF.
 
 =================  ======  ==============  ============  ==============  ===================  =========
 port               clock   func, max /     shift, max /  latency at SS   setup at SS, func /  hold at
                            min (ps)        min (ps)      (ps)            shift (ps)           FF (ps)
 =================  ======  ==============  ============  ==============  ===================  =========
-``scan_in[8:0]``   clk     in 222.2 / 0    in 5,000 / 0  79.2 to 412.3   +266.4 / +4,377.6    +4.9
-``scan_out[8:0]``  clk     out 222.2 / 0   out 5,000 /   79.2 to 408.9   +253.2 / +4,364.4    +79.2
+``scan_in[8:0]``   clk     in 222.2 / 0    in 5,000 / 0  78.1 to 404.7   +292.2 / +4,403.4    +2.2
+``scan_out[8:0]``  clk     out 222.2 / 0   out 5,000 /   78.1 to 401.3   +186.0 / +4,297.2    +86.8
                                            0
-``scan_in[9]``     tb_clk  in 1,280 / 0    in 5,000 / 0  62.5            +4,991.8 / +4,871.8  +9.9
-``scan_out[9]``    tb_clk  out 1,280 / 0   out 5,000 /   62.7            +4,914.6 / +4,794.6  +63.1
+``scan_in[9]``     tb_clk  in 1,280 / 0    in 5,000 / 0  56.8            +4,991.4 / +4,871.4  +12.2
+``scan_out[9]``    tb_clk  out 1,280 / 0   out 5,000 /   57.1            +4,893.3 / +4,773.3  +71.1
                                            0
-``rst_n``          clk     in 0 / 0        in 5,000 / 0  260.6           +37.5 / +4,112.2     +45.9,
+``rst_n``          clk     in 0 / 0        in 5,000 / 0  251.4           +44.2 / +4,129.2     +44.2,
                                                                                               shift
-``tb_rst_n``       tb_clk  in 0 / 0        in 5,000 / 0  62.4            +360.6 / +4,629.3    +8.6,
+``tb_rst_n``       tb_clk  in 0 / 0        in 5,000 / 0  56.8            +350.3 / +4,618.5    +14.5,
                                                                                               shift
-``scan_en``        clk     held at 0       in 5,000 / 0  none            shift only,          +6.4,
-                                                                         +3,383.8             shift
+``scan_en``        clk     held at 0       in 5,000 / 0  none            shift only,          +31.7,
+                                                                         +3,420.8             shift
 ``test_mode``      clk     held at 0       held at 1     none
 =================  ======  ==============  ============  ==============  ===================  =========
 
 The latency given for ``scan_in[k]`` and ``scan_out[k]`` (k from 0 to 7)
 is that of shard k's ``clk`` pin, since the chain ends lie inside the
-shards. Our clock checks give no FF latency for these ports.
+shards. Our clock checks give no FF latency for these ports. The hold of
+``scan_in[8]`` into the first flop of top chain 8 (+2.2 ps at FF, in both
+modes) is the top's worst hold path in run 63.
 
 Inside each shard every port is registered. The shard's budgets count from
-the mean clock arrival at its registers, 203.5 ps after the shard's ``clk``
-pin at SS and 110.9 ps at FF in our own clock check of run 44, and they are
-set port by port from the top's measured share (Haar-TWE plan, section
-Shard port budgets). The budgets and the late arrival at SS come from the
-shard's pin order, the FF latency from the same clock check, by register
-group (``req_*``, ``exp_*``), and the slacks from the shard's own slack
-check of run 45 in functional mode. Each shard input meets one register,
-but the registers of ``tick``, ``req_valid`` and ``exp_credit`` have their
-worst setup path from the shard's reset register, so their setup slack at
-SS comes from our own timing of run 45's sign-off database, made the same
-way as that of the top's ports above.
+the mean clock arrival at its registers, which the shard's sign-off (run
+62) puts 194.6 ps after the shard's ``clk`` pin at SS and 105.7 ps at FF.
+They are set port by port from the top's measured share (Haar-TWE plan,
+section Shard port budgets), and the shard's sign-off adds a model of the
+chip at the ports (section `Shard timing model`_). The budgets and the late
+arrival at SS come from the shard's pin order, written from run 61's routed
+shard. The slacks are those of the shard's sign-off (run 62) in functional
+mode, each the worst path that starts or ends at a bit of the port, and
+they include the model's second delay on the outputs and scan inputs. The
+registers of ``tick``, ``req_valid`` and ``exp_credit`` have their worst
+setup path from the shard's reset register, so the sign-off lists no setup
+path from these three pins. Their setup figures (in parentheses) are those
+of the port table of run 61, which times the shard alone in the router's
+timer. The FF latency is still that of release 2.2, from our own clock
+check of run 44 by register group (``req_*``, ``exp_*``), since that check
+has not been run on run 61.
 
 =================  ===  =================  ==============  ==============  ==============  =========  =========
 shard port         dir  func, max / min    shift, max /    latency at SS   latency at FF   setup at   hold at
-                        (ps)               min (ps)        (ps)            (ps)            SS (ps)    FF (ps)
+                        (ps)               min (ps)        (ps)            (ps, run 44)    SS (ps)    FF (ps)
 =================  ===  =================  ==============  ==============  ==============  =========  =========
-``rst_n``          in   295 / 0            as func         198.0           108.8           +627.9     +10.6
-``tick``           in   270 / 0            as func         205.1           111.5           +640.3     +12.4
-``req_valid``      in   245 / -5           as func         205.2           108.6 to 111.6  +659.8     +10.8
-``req_data``       in   275 / -5           as func         197.5 to 200.3  108.6 to 111.6  +614.5     +6.9
-``exp_credit``     in   245 / -5           as func         197.1           108.5 to 115.3  +677.0     +7.6
-``req_credit``     out  865 / 0            as func         198.4           108.6 to 111.6  +66.3      +55.4
-``exp_valid``      out  520 / -5           as func         208.4           108.5 to 115.3  +395.6     +50.1
-``exp_data``       out  645 / -60          as func         196.2 to 203.1  108.5 to 115.3  +106.6     +30.4
-``init_done``      out  765 / -15          as func         198.8           110.0           +104.8     +65.5
-``scan_in[0]``     in   875 / 0            5,650 / 0       198.3                           +12.7      +26.0
-``scan_in[3:1]``   in   580 / 0            5,040 / 0       202.9 to 204.8                  +298.8     +13.2
-``scan_out[2:0]``  out  580 / 0            5,040 / 0       198.7 to 204.1                  +147.9     +69.7
-``scan_out[3]``    out  840 / -5           5,620 / -5      196.2                           +97.8      +46.0
+``rst_n``          in   295 / 0            as func         211.6           108.8           +603.9     +18.9
+``tick``           in   270 / 0            as func         211.8           111.5           (+644.5)   +10.6
+``req_valid``      in   245 / -5           as func         205.0           108.6 to 111.6  (+663.2)   +10.2
+``req_data``       in   275 / -5           as func         204.9 to 206.8  108.6 to 111.6  +607.6     +8.3
+``exp_credit``     in   245 / -5           as func         208.4           108.5 to 115.3  (+637.0)   +23.1
+``req_credit``     out  865 / 0            as func         206.2           108.6 to 111.6  +40.6      +30.6
+``exp_valid``      out  520 / -5           as func         218.3           108.5 to 115.3  +349.1     +29.2
+``exp_data``       out  645 / -60          as func         206.9 to 213.2  108.5 to 115.3  +66.1      +23.3
+``init_done``      out  765 / -15          as func         206.7           110.0           +76.9      +48.8
+``scan_in[0]``     in   875 / 0            5,650 / 0       207.9                           +30.2      +9.8
+``scan_in[3:1]``   in   580 / 0            5,040 / 0       206.4 to 207.7                  +315.3     +10.3
+``scan_out[2:0]``  out  580 / 0            5,040 / 0       206.2 to 206.4                  +313.5     +37.3
+``scan_out[3]``    out  840 / -5           5,620 / -5      207.7                           +65.2      +28.0
 ``scan_en``        in   held at 0          held at 1
 ``test_mode``      in   held at 0          held at 1
 =================  ===  =================  ==============  ==============  ==============  =========  =========
 
-Outputs name the required time before the end of the cycle. The shard's
-worst setup path of all is the chain end ``scan_in[0]`` into the shift
-input of its first flop. In scan shift the chain ports keep at least
-4,126.7 ps of setup (``scan_in[0]``), and every other shard port keeps the
-functional budget within the 10,000 ps cycle. Our clock checks give no FF
-latency for the shard's scan ports.
+Outputs name the required time before the end of the cycle. In run 62 the
+shard's worst setup at SS is +23.3 ps in functional mode, on the node loop
+from the read data of bank 3 to the address of bank 1, and its worst hold
+at FF is +8.2 ps. In scan shift its worst setup at SS is +4,144.2 ps, at
+``scan_in[0]``. The chain end ``scan_in[0]`` keeps +30.2 ps of functional
+setup at SS with the model's 15 ps on its 875 ps budget. Its path runs
+through three hold buffers and the port buffer to the first flop's scan
+input, and at FF it is the shard's worst setup path (+110.5 ps). Our clock
+checks give no FF latency for the shard's scan ports.
 
 The top clocks the registers that drive a shard column at that shard's
 ``clk`` pin plus the shard's insertion delay, read from the shard's timing
@@ -240,12 +254,18 @@ chain  contents                                        clock       flops   patte
 
 ``scan_in[k]`` enters and ``scan_out[k]`` leaves chain k. Inside a shard,
 chains 0 to 2 pass the pattern through unchanged and chain 3 inverts it, so
-each top chain through a shard inverts once. Our scan shift check of run 44
-traced every chain pin to pin in the final netlists of both levels and
-shifted a pattern through each one, with the lengths and inversions above.
-Every flop of the block is on a chain except the reset and timebase
-synchronizers (14 flops in the top). A load of the longest chain takes
-3,097 shift cycles, 30.97 us at 100 MHz.
+each top chain through a shard inverts once. Every flop of the block is on a
+chain except the reset and timebase synchronizers (14 flops in the top). A
+load of the longest chain takes 3,097 shift cycles, 30.97 us at 100 MHz.
+
+Since release 2.3 each shard chain starts at the flop nearest its
+``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin. In run
+61 the first flops lie 6.8 to 8.7 um from their pins and the last flops 9.7
+to 15.6 um, and the chain lengths are unchanged (Haar-TWE plan, section
+Scan). Our scan shift check traced every chain pin to pin in the final
+netlists of run 44 and shifted a pattern through each one, with the lengths
+and inversions above. It has not yet been run on the reordered chains of
+run 61, and ``make signoff`` runs it on the release's netlists.
 
 Power
 -----
@@ -257,29 +277,33 @@ end at the die edge, and the chip should connect to the M9 straps only. The
 3% static drop budget of each rail is split as 1% in the shard and 2% at
 the top, since the drops of the two levels add.
 
-=====  ===================================  ======================================  ==================  ==================
-level  supply pins                          fed from                                drop, VDD           drop, VSS
-=====  ===================================  ======================================  ==================  ==================
-shard  15 M6 straps of VDD and 15 of VSS,   the top's M7 straps, every 2.7 um for   0.37% (2.61 mV)     0.47% (3.32 mV)
-       0.288 um wide at a 5.4 um pitch      each supply, 990 points a supply
+=====  ===================================  ======================================  =====================================
+level  supply pins                          fed from                                static drop (run)
+=====  ===================================  ======================================  =====================================
+shard  15 M6 straps of VDD and 15 of VSS,   the top's M7 straps, every 2.7 um for   0.37% (2.6 mV) on VDD and 0.47%
+       0.288 um wide at a 5.4 um pitch      each supply, 990 points a supply        (3.3 mV) on VSS (run 62)
        for each supply, across the core
-top    137 M9 straps of VDD and 138 of      the parent's bumps: 16 um pads 43.2 um  1.59% (11.1 mV)     1.59% (11.2 mV)
-       VSS, 1.6 um wide at a 5.4 um pitch   apart for each supply in four rows, 68
+top    137 M9 straps of VDD and 138 of      the parent's bumps: 16 um pads 43.2 um  1.91% (13.3 mV) on VDD and 1.59%
+       VSS, 1.6 um wide at a 5.4 um pitch   apart for each supply in four rows, 68  (11.1 mV) on VSS (run 63)
        for each supply, across the die      of VDD and 64 of VSS
-=====  ===================================  ======================================  ==================  ==================
+=====  ===================================  ======================================  =====================================
 
 Both drops come from the sign-off command's static drop check on the routed
-layouts of release 2.2. The shard's is that of run 45, fed at the points
-where the top's M7 straps land on its M6 pins (990 a supply, written by
-``make shard-sources``, which gives the same points from the top of run 44
-as from that of release 2.1). The top's is that of run 46, with every
-shard's power. The power check gives 48.9 mW a shard on its own workload
-run (run 45) and 394.8 mW for the block (run 46), at TT. The macro power is
-the specification's estimate (2.5 mW a 256x64, 1.6 a 256x34, 1.5 a 256x32,
-0.6 a 64x21), so power and both drops are estimates. The percentages are
-the check's own, taken of 0.7 V. Added, the two levels drop 13.7 mV on VDD
-and 14.5 mV on VSS, 2.2% and 2.3% of 0.63 V. Against the 0.63 V of the SS
-corner the top's drop alone is 1.77% on each rail, within its 2% share.
+layouts of run 61. The shard (run 62) is fed at the 990 points a supply
+where the top's M7 straps land on its M6 pins, and the top (run 63) carries
+every shard's power. The shard's worst points lie at the coarse-head macro
+(VDD) and the fine-head macro (VSS), the top's at a buffer of the clock
+trunk on the spine (VDD) and over shard 5 (VSS). The power check gives
+48.9 mW a shard on its own workload run (run 62), 44.1 mW of it in the
+macros, and 394.5 mW for the block (run 63), at TT. The macro power is the
+specification's estimate (2.5 mW a 256x64, 1.6 a 256x34, 1.5 a 256x32, 0.6 a
+64x21), so power and both drops are estimates.
+
+The percentages are the check's own, taken of the typical corner's 0.7 V,
+and both levels pass their shares there. Against the 0.63 V of the SS corner
+the top's VDD drop is 2.1%, above its 2% share, and its VSS drop 1.8%. The
+two levels together drop 16.0 mV on VDD and 14.5 mV on VSS, 2.5% and 2.3% of
+0.63 V, within the 3% of each rail.
 
 Shards in the top
 -----------------
@@ -291,27 +315,30 @@ that its pins face south to the spine like those of the south row (N). Each
 shard's ``clk`` pin lies at the middle of its spine edge, 90.924 um from the
 shard's west side.
 
-===========  =====  =========  ======  ===========  ================  ==================
-instance     row    x (um)     y (um)  orientation  ``clk`` pin at    shard registers at
-                                                    SS (ps)           SS, mean (ps)
-===========  =====  =========  ======  ===========  ================  ==================
-u_shard_0    north  0          97.470  FS           79.2              260.0
-u_shard_1    north  184.032    97.470  FS           175.9             351.9
-u_shard_2    north  377.568    97.470  FS           290.0             457.4
-u_shard_3    north  561.600    97.470  FS           373.3             529.8
-u_shard_4    south  0          0       N            79.2              260.1
-u_shard_5    south  184.032    0       N            175.9             351.8
-u_shard_6    south  377.568    0       N            290.0             457.5
-u_shard_7    south  561.600    0       N            373.3             529.8
-===========  =====  =========  ======  ===========  ================  ==================
+===========  =====  =========  ======  ===========  ==============  ================  ================
+instance     row    x (um)     y (um)  orientation  ``clk`` pin at  shard registers   shard registers
+                                                    SS (ps)         at SS, mean (ps)  at FF, mean (ps)
+===========  =====  =========  ======  ===========  ==============  ================  ================
+u_shard_0    north  0          97.470  FS           78.1            265.1             151.6
+u_shard_1    north  184.032    97.470  FS           174.2           356.2             214.7
+u_shard_2    north  377.568    97.470  FS           280.3           455.0             283.1
+u_shard_3    north  561.600    97.470  FS           368.7           532.0             338.2
+u_shard_4    south  0          0       N            78.1            265.1             151.6
+u_shard_5    south  184.032    0       N            173.5           355.4             214.0
+u_shard_6    south  377.568    0       N            280.2           454.9             282.9
+u_shard_7    south  561.600    0       N            368.7           532.0             338.2
+===========  =====  =========  ======  ===========  ==============  ================  ================
 
-The positions are the placement origins in the routed top of run 44 (DEF
+The positions are the placement origins in the routed top of run 61 (DEF
 ``FIXED``), and each shard is 181.872 x 85.590 um. The clock columns count
-the late arrival of the rising edge from the block's ``clk`` pin on the
-routed top: at each shard's ``clk`` pin from run 44's port report of the
-top views, and on average over the shard's registers and macros from flat
-timing of run 44. At FF our own clock check of run 44 puts the eight
-``clk`` pins between 51.5 and 256.3 ps.
+from the block's ``clk`` pin on the routed top. The ``clk`` pin column is
+the late arrival of the rising edge, from the top's pin order of run 61.
+The mean columns are flat timing's ``flat latency`` lines of run 61, the
+mean over the shard's 3,107 registers and macros, each taken midway between
+its early and late edge. Within every shard these spread over about 30 ps at
+SS (258.9 to 288.9 ps in shard 0) and 14 ps at FF (145.7 to 159.5 ps). At
+FF our own clock check last put the eight ``clk`` pins between 51.5 and
+256.3 ps, on the layouts of run 44.
 
 Timing models
 -------------
@@ -332,40 +359,165 @@ which lie between the block's own registers.
 The top's flow reads the shard through budget views written from the
 shard's port budgets (Haar-TWE plan, section Budget views for the top's
 flow). The top's sign-off reads the shard's real timing models, those that
-run 44 wrote from the routed shard, and the chip can read the top's model
+run 61 wrote from the routed shard, and the chip can read the top's model
 the same way. For flat timing, read each level's netlist and SPEF, the
 shard's with ``read_spef -path u_shard_k``. Every path that runs through an
 SRAM rests on the kit's typical-only view with a 10% derate, so it is an
 estimate at SS and FF alike.
 
+Shard timing model
+------------------
+
+The shard is signed off alone and placed eight times, so its own sign-off
+must describe it as the chip sees it. Three timings of the shard's ports are
+involved.
+
+* The timing views (a Liberty model at each corner and the LEF abstract)
+  hold the shard's own timing. A timing model reads neither port delays nor
+  loads, so the Liberty files come out the same with the boundary model
+  below and without it (checked at FF on run 61, where the two files are
+  identical). The chip's timer adds its own clock, drivers, loads and
+  derates at the shard pins, as flat timing does.
+* The shard's own sign-off adds the boundary model to its constraints, so
+  that the shard alone is never kinder than the chip. The mode SDCs written
+  with the views (``twe_shard_func.sdc`` and ``twe_shard_shift.sdc``) carry
+  it as well.
+* Flat timing reads both levels' netlists with the top's parasitics and
+  clock tree. It is the reference for both of the others.
+
+Flat timing reads an output's path with the top's part of the clock derated,
+with no credit for the clock path that the launching register shares with
+the shard's reference register, and with the driver and wire at the pin
+counted beyond the port. The boundary model adds those parts to the delays
+of every output and of the scan inputs, as a second delay (``-add_delay``)
+beside the port's budget and against the same reference register. The
+budgets stay those of ``make shard-budgets``, and no register's own paths
+carry the model. The scan inputs take it because the top launches them from
+its own ports or from another shard, with no clock path in common with the
+shard's register. The other inputs are launched by top registers that share
+the shard's clock path. Flat timing credits that path, so these inputs
+already read worse alone and need nothing. Each value is the worst sum of
+the parts over the eight shards at its corner and check, plus 2 ps and
+rounded up (``make port-gap-model``, written from the port table of run 57,
+a trial of release 2.3). The values stand in
+``constraints/twe_shard_boundary.sdc``:
+
+======  ==========================  ==============================
+corner  outputs, setup / hold (ps)  scan inputs, setup / hold (ps)
+======  ==========================  ==============================
+SS      15 / 27                     15 / 4
+FF      16 / 23                     15 / 0
+======  ==========================  ==============================
+
+The worst parts behind them were 25.0 ps for output hold at SS
+(``exp_data[38]`` of shard 7) and 12.5 ps for scan input setup at SS
+(``scan_in[0]`` of shard 3). The shard's sign-off takes each corner's own
+values. The flow, like the session that writes the views' mode SDCs, takes
+setup from SS and hold from FF, so ``twe_shard_func.sdc`` gives
+``req_credit`` a minimum delay of -23 ps where the sign-off at SS sets
+-27 ps.
+
+Once the clock tree stands, each output also carries the top's own load
+beyond the pin: the most over the eight shards and a bus's bits for setup,
+the least for hold, and never less than the 4 fF that the constraints set
+on every output. Synthesis keeps 4 fF, so the netlist stays that of the RTL
+freeze.
+
+=================  =======================  =======================  ==============
+output             top's load, most /       least                    set, max / min
+                   where (fF)                                        (fF)
+=================  =======================  =======================  ==============
+``exp_data[*]``    9.80, shard 7 bit 0      0.76, shard 2 bit 31     10 / 4
+``exp_valid``      6.16, shard 2            0.75, shard 4            6.5 / 4
+``init_done``      8.89, shard 6            0.87, shard 5            9 / 4
+``req_credit``     9.99, shard 3            2.31, shard 5            10 / 4
+``scan_out[2:0]``  2.03, shard 5 bit 1      1.00, shard 2 bit 0      4 / 4
+``scan_out[3]``    8.84, shard 7            5.36, shard 0            9 / 5
+=================  =======================  =======================  ==============
+
+With the model in place flat timing of run 61 meets its split in every
+mode and corner (section `Flat timing`_), and run 61's port table
+(``make port-gap``, ``runs/port_gap_2_3``) finds 12 of 936 port bits more
+than 1 ps worse inside the shard in flat timing than alone, against 406 on
+release 2.2's layouts. They are six bits, each in both modes, all at SS.
+The table's parts are alone minus flat, in ps, and the gap is their sum
+less the model's delay that the session of the shard alone applied:
+
+=================  =====  =========  =====  ======  =====  ====  ======  ====  ====  =====
+port               check  instance   gap    derate  tree   crpr  margin  pin   data  model
+=================  =====  =========  =====  ======  =====  ====  ======  ====  ====  =====
+``init_done``      hold   shard 7    6.4    23.6    -16.8  16.3  0.0     0.8   5.6   23
+``req_credit``     hold   shard 7    3.9    23.6    -16.8  16.3  0.0     0.7   3.1   23
+``scan_in[0]``     setup  shard 3    2.7    23.6    -16.8  0.0   10.4    -1.2  1.6   15
+``exp_data[7]``    hold   shard 3    2.4    23.6    -16.8  7.2   0.0     0.6   10.9  23
+``exp_data[15]``   hold   shard 3    2.4    23.6    -16.8  7.2   0.0     0.5   10.8  23
+``exp_data[16]``   hold   shard 3    1.6    23.6    -16.8  7.2   0.0     0.6   10.1  23
+=================  =====  =========  =====  ======  =====  ====  ======  ====  ====  =====
+
+Note that the port table's sessions of the shard alone take the model's
+values as the flow does, so at SS they apply the FF hold value of 23 ps to
+the outputs, where the shard's sign-off at SS applies 27 ps. Against 27 ps
+only ``init_done`` (2.4 ps) and ``scan_in[0]`` (2.7 ps) would stay more than
+1 ps apart. The outputs differ in their common path credit, 16.3 ps at
+``init_done`` and ``req_credit`` against 7.2 ps at ``exp_data``, whose
+registers share less of the shard's tree with the reference register, and
+in the data part at hold, where the 4 fF floor keeps the shard's load above
+the top's least load. At ``scan_in[0]`` the flop's setup time is 10.4 ps
+longer in flat timing, where the pin's net carries the top's wire (11.1 fF
+against 0.7 fF alone). The other inputs read worse alone than in flat
+timing, since flat timing credits the clock path that the top's launching
+register and the shard's register share.
+
+The port table takes the shard alone from the router's timer, which counts
+an output's setup from the reference register's early arrival and its hold
+from the late one, and credits the clock path that the output's register
+shares with the reference. The sign-off's timer counts an output's setup
+from the reference's late arrival and its hold from the early one, with no
+credit. ``make port-gap`` therefore also sets each output's own sign-off
+slack of run 62 against flat timing. Against those slacks the shard alone
+reads kinder than flat timing on 346 of 404 output bits, by up to 8.0 ps at
+FF hold (``exp_data``) and 23.7 ps at SS (``exp_data`` hold, which has
+155 ps to spare). A model taken against the sign-off's own slacks would add
+about 40 ps of setup at SS and 34 ps of hold at FF to the outputs, instead
+of 15 and 23 ps. Release 2.3 keeps the model of the router's reading, and
+this gap stays open.
+
 Flat timing
 -----------
 
-Our flat timing of run 44 reads both levels' routed netlists and SPEF with
+Our flat timing of run 61 reads both levels' routed netlists and SPEF with
 the top's clock tree propagated into every shard, and splits every path
 through a shard pin at the pin. Against the shard's budgets it reports the
 margin beyond the pin (the top's side) and inside it (the shard's side).
-Every flat path meets, but the split fails. Two shard ports miss their
-budget inside the shard by 0.3 ps, both in shard 3: ``scan_in[0]`` for setup
-at SS in functional mode, and ``exp_data[27]`` for hold at FF in both modes.
-Every margin beyond a shard pin is positive, so the top keeps its side of
-every budget.
+Every flat path meets, and so does the split, in both modes at both
+corners, so every shard port keeps its budget on both sides. Release 2.2
+missed the split by 0.3 ps inside shard 3 (``scan_in[0]`` and
+``exp_data[27]``).
 
 =====  ============  ===========  ============================  ============================
 mode   setup at SS   hold at FF   setup margins at SS, beyond   hold margins at FF, beyond
        (ps)          (ps)         / inside a shard pin (ps)     / inside a shard pin (ps)
 =====  ============  ===========  ============================  ============================
-func   +19.9         +3.8         72.3 / -0.3                   4.3 / -0.3
-shift  +812.2        +3.8         72.3 / 1,974.1                4.3 / -0.3
+func   +14.3         +4.3         76.5 / 26.6                   12.7 / 12.8
+shift  +799.9        +4.3         76.5 / 1,971.6                12.7 / 12.8
 =====  ============  ===========  ============================  ============================
 
-Hold at SS (+14.6 ps) and setup at FF (+206.0 ps in functional mode) also
-meet. The thinnest margins beyond a pin are setup at ``req_data[41]`` of
-shard 2 and hold at ``tick`` of shard 3. The worst flat setup path at SS is
-the reset input ``rst_n`` into its synchronizer against its 500 ps bound,
-and the worst hold path at FF runs from the ingress head register into a
-request word of dispatch port 4. In functional mode the 96 chain-link checks
-of the eight shards are taken out by their false path.
+Hold at SS (+22.6 ps) and setup at FF (+206.5 ps in functional mode) also
+meet. The margins are the least over all paths through the shard pins. For
+setup at SS they are 76.5 ps beyond the pin on paths from the top into a
+shard (``req_valid`` of shard 6) and 131.2 ps on paths out of a shard, and
+inside the shard 26.6 ps on the way in (``scan_in[0]`` of shard 3) and
+34.3 ps on the way out (``req_credit`` of shard 6). For hold at FF they are
+12.7 ps beyond the pin (``req_data[57]`` of shard 3) and 15.6 ps, and
+inside the shard 12.8 ps (``scan_in[0]`` of shard 7) and 17.3 ps
+(``exp_data[2]`` of shard 7). The worst flat setup path at SS is the top's
+``rst_n`` into the first stage of its synchronizer, which is bounded by a
+maximum delay rather than the cycle, and the worst hold path at FF is a
+scan link between two record buffer entries of the delete merge. Inside
+every shard the worst paths keep +22.0 ps of setup at SS, from the link
+pipe to the enable of a tracker entry's clock gate, and +8.2 ps of hold at
+FF. In functional mode the 96 chain-link checks of the eight shards are
+taken out by their false path.
 
 Hand-off views
 --------------
@@ -389,22 +541,22 @@ file                                 contents
                                      corner
 ``LEVEL_func.sdc``, ``_shift.sdc``   constraints of each mode as the timer read them at SS
 ``LEVEL_no_drivers.sdc``             the constraints that the timing models were written from, with
-                                     the files that they source
+                                     the files that they source (for the shard, its port budgets
+                                     and boundary model)
 ``LEVEL.def``                        routed DEF
 ``pin_order_LEVEL.rst``              pin order, also kept as the level's pin order document
 ``LEVEL_ports_SS.txt``               port registers and their clock latency at SS
 ``manifest.txt``                     digest of every file, the database and the commit
 ===================================  ===========================================================
 
-The views handed over are those that run 44 wrote for both levels from
-their routed databases. The run built in the working tree before the
-shard's last flow settings were committed as d4bc1b0, so both manifests
-name commit b781cd2 with local changes. The final DEFs have the digests
-``dc661503`` for the shard and ``5eda02fa`` for the top, the same as the
-DEFs of the views, and the shard's sign-off (run 45) read the same DEF, so
-the views describe exactly the layouts of run 44. The kit
-has no layout for the SRAM macros, so they are empty cells in both GDS
-files.
+The views handed over are those that run 61 wrote for both levels from their
+routed databases. Both manifests name commit defab6e with local changes. The
+commits that follow it up to 04f2d88 add the routed repair's swap of SLVT
+cells to LVT, which run 61 used. The final DEFs have the digests
+``7457a343`` for the shard and ``3b16b38c`` for the top, the same as the
+DEFs of the views. The sign-offs of runs 62 and 63 read the same DEFs, and
+the top's read the shard's timing views and GDS of run 61. The kit has no
+layout for the SRAM macros, so they are empty cells in both GDS files.
 
 Node store
 ----------
