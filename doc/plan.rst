@@ -18,10 +18,13 @@ interface.
 Figures that a run has measured name the run (``runs/runs.rst``) or the
 commit. Figures marked (estimate) rest on the kit's typical-only SRAM views,
 a wire-delay figure or a planned clock tree. Both levels are routed. Layout
-figures are those of the final layouts of release 2.2: both levels laid
-out in run 44, the shard signed off in run 45 and the top in run 46. Run 44
-also ran our own checks and flat timing on both layouts. Where a section
-keeps a figure of an earlier layout for comparison, it says so.
+figures are those of the layouts of release 2.3: both levels laid out in
+run 61, the shard signed off in run 62 and the top in run 63. Flat timing
+and the port table were run on the layouts of run 61. Our clock and scan
+shift checks have not been run on these layouts, so the figures that they
+give are still those of release 2.2 (run 44), and the floorplan sections
+keep release 2.2's layout figures, each with its run. Where a section keeps
+a figure of an earlier layout for comparison, it says so.
 
 Data flow
 ---------
@@ -168,18 +171,52 @@ The layout flow adds buffers for hold, slew and setup. The fakeram inputs
 have 50 ps of hold at every corner, which the register that drives them
 does not meet alone at FF, so the flow repairs hold at both corners. Since
 release 2.2 it does so only at the ends that miss: after the tree at 0 ps,
-and after global routing at 12 ps in the shard and 0 ps at the top. Setup
+and after global routing at 6 ps in the shard (12 ps before release 2.3,
+when the shard's constraints took on the boundary model of section
+`Boundary model`_) and 0 ps at the top. Setup
 is repaired after global routing only on failing paths, with power
 recovered where more than 10 ps is left, every stage estimates wires with
 the extraction rules, and the shard's repairs use LVT and RVT cells only.
 After routing the flow extracts the routed wires as sign-off does and
 repairs on those parasitics, setup to 16 ps at both levels and hold to
 8 ps in the shard and 4 ps at the top, and its final report reads the same
-parasitics. Placed, the shard has 23,005 cells and the top's own logic 9,874
-(taps, filler and decap cells left out, run 44), so the block comes to
-8 x 23,005 + 9,874 = 193,914 placed cells, against the requirements'
-headline of about 190,000. Release 2.1 had 23,570 and 16,078, 204,638 in
-all.
+parasitics. Since release 2.3 that repair sets aside the cells that every
+other stage sets aside (``DONT_USE_CELLS``), which the routing stage does
+not. It first swaps each SLVT cell for its LVT twin wherever every pin of
+the cell keeps 22 ps of setup, with the footprint and the wires unchanged,
+then repairs setup, recovers power down to its 16 ps setup margin and
+repairs hold, in one round. Power recovery alone sizes cells down and
+leaves the SLVT cells of synthesis on paths with slack to spare. The 22 ps
+leave room for the up to 5 ps by which sign-off read setup either side of
+the flow's final report in the trials of release 2.3.
+
+Placed, the shard has 22,995 cells and the top's own logic 9,691 (taps,
+filler and decap cells left out, run 61), so the block comes to
+8 x 22,995 + 9,691 = 193,651 placed cells, against the requirements'
+headline of about 190,000. Release 2.2 had 23,005 and 9,874, 193,914 in
+all, and release 2.1 23,570 and 16,078, 204,638 in all.
+
+==================================  ======  ======
+cells placed in run 61              shard   top
+==================================  ======  ======
+logic of synthesis                  19,650  6,099
+setup rebuffers                     2,522   1,464
+hold buffers                        273     1,116
+clock buffers                       255     323
+slew buffers                        95      503
+input and output buffers            114     130
+remapped logic and length repair    86      56
+all                                 22,995  9,691
+==================================  ======  ======
+
+The buffer triage tables (``make buffer-triage``) count 3,480 cells that the
+flow added to the shard (286.9 um²) and 3,592 at the top (344.0 um²) on
+these layouts, against 4,217 and 3,792 in release 2.2
+(``runs/buffer_triage_2_2``). Hold buffers stay near release 2.2's counts
+(273 and 1,116 against 260 and 1,243), and the shard's remapped logic falls
+from 1,139 cells to 86. The shard's synthesis gives 19,777 cells, as at the
+RTL freeze, so its outline and the top's are those of section `Shard
+floorplan`_ (181.872 x 85.590 um and 743.472 x 183.060 um).
 
 Tracker
 ~~~~~~~
@@ -329,7 +366,10 @@ back to its own address. Hold has a WNS of -7.35 ps at FF before hold
 repair, on the output ``exp_data[39]``. The clock tree and routing stages
 close hold, and the routed shard meets setup by +12.7 ps and hold by
 +6.9 ps in sign-off (run 45). Its worst setup path is then the chain end
-``scan_in[0]`` into the shift input of its first flop.
+``scan_in[0]`` into the shift input of its first flop. With the chains
+ordered from their pins (section `Scan`_), the routed shard of release 2.3
+meets setup by +23.3 ps and hold by +8.2 ps (run 62), and its worst setup
+path is the node loop.
 
 Pins
 ~~~~
@@ -450,7 +490,7 @@ Top signals use M2 to M7, with M7 the only layer over the shards. The power
 mesh is M9 straps at a 5.4 um pitch for each supply, with M8 straps at the
 same pitch over the shards, which reach the shards' M6 strap pins through M7
 straps every 2.7 um. The shards draw 48.9 mW each in the sign-off power
-check (run 45, TT), almost all of the block's power, so these layers stand
+check (run 62, TT), almost all of the block's power, so these layers stand
 at the densest pitch that the spacing of wide straps allows (M7 is at its
 widest width, 0.544 um). One pair of M8 straps along the spine joins the
 M5 straps of the spine's rows to the mesh, and only one, because their vias
@@ -482,17 +522,17 @@ grows a small tree:
   channel, next to their pins,
 * the registers that drive a shard column, delayed until they see the edge
   when the shard's own registers do: the shard's pin latency plus its
-  insertion delay, read from the shard's timing view (191.1 to 198.7 ps at
-  SS in the clock tree stage of run 44),
+  insertion delay, read from the shard's timing view (198.4 to 205.0 ps at
+  SS in the clock tree stage of run 61),
 * every other register by unit, at the node nearest the unit, shifted by a
   measured amount to balance its worst paths (``flow/haar_twe/post_cts.tcl``).
 
 The macros inside each shard are clocked from the shard's register tree, not
 from a separate macro tree. Each macro has a buffer of its own beside its
 clock pin, fed from the nearest leaf of that tree, so its clock arrives with
-the engine's registers. Our own clock checks of run 44 give the late arrival
-of the rising edge on the routed layouts, counted from each level's ``clk``
-pin:
+the engine's registers. Our own clock checks have not been run on the
+layouts of run 61. On release 2.2's layouts (run 44) they gave the late
+arrival of the rising edge, counted from each level's ``clk`` pin:
 
 ================================  ==========================  ==========================
 sinks                             SS (ps)                     FF (ps)
@@ -508,10 +548,21 @@ macros inside a shard (10)        shard pin + 211.6 to 231.5  shard pin + 115.1 
 
 The shard rows come from the check of the shard alone, which drives its
 ``clk`` pin through the BUFx4 that the shard's constraints name. In the top
-the shard pins take their edge from the top's own tree instead. Flat timing
-of run 44, which takes each register's arrival midway between its early and
-late edge, puts the mean over a shard's registers 260.0 and 260.1 ps after
-the block's ``clk`` pin in shards 0 and 4 and 529.8 ps in shards 3 and 7.
+the shard pins take their edge from the top's own tree instead.
+
+On the layouts of run 61 the top's pin order puts the late edge at the shard
+clock pins 78.1 ps after the block's ``clk`` pin in shards 0 and 4 and
+368.7 ps in shards 3 and 7 at SS. Flat timing of run 61, which takes each
+register's arrival midway between its early and late edge, puts the mean
+over a shard's registers and macros 265.1 ps after the block's ``clk`` pin
+in shards 0 and 4 and 532.0 ps in shards 3 and 7 at SS, and 151.6 and
+338.2 ps at FF, with a spread of about 30 ps at SS and 14 ps at FF inside
+every shard. The shard's own sign-off (run 62) puts its mean arrival, from
+which its port budgets count, 194.6 ps after its ``clk`` pin at SS and
+105.7 ps at FF. The top's part of the path to each shard pin is derated in
+the chip as it is in flat timing, which the shard alone does not see, so
+the shard's constraints carry it as a second delay on the outputs and scan
+inputs (section `Boundary model`_).
 
 The command and delete port registers are listed as clocked apart from the
 mean in the top's sign-off configuration, with the reason.
@@ -539,27 +590,25 @@ latency they take from each output's budget stays small.
 
 ===========================================  ======================  =====================  ====================
 port path                                    budget from the pin     latency at the         routed slack at SS
-                                             (ps)                    registers (SS, ps)     (run 46, ps)
+                                             (ps)                    registers (SS, ps)     (run 63, ps)
 ===========================================  ======================  =====================  ====================
-``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  132.4 to 135.2         +101.7
-``cmd_ready`` register to pin                356                     134.2                  +96.8
-``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  297.4 to 300.2         +73.4
-``del_ready`` to the skid enable             576                     299.8                  +124.4
+``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  133.1 to 135.3         +84.4
+``cmd_ready`` register to pin                356                     133.4                  +88.0
+``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  282.6 to 283.3         +93.8
+``del_ready`` to the skid enable             576                     283.3                  +109.2
 ===========================================  ======================  =====================  ====================
 
 The latencies are those of the top's pin order, written from the routed top
-by run 44. The slacks are the worst over each port's bits in functional
-mode, from the sign-off slack check of run 46, and our own timing of its
-sign-off database with the same libraries and constraints gives the same
-figures (Haar-TWE integration notes, section Port budgets and clock
-latency).
+of run 61. The slacks are the worst over each port's bits in functional
+mode, from the sign-off slack check of run 63 (Haar-TWE integration notes,
+section Port budgets and clock latency).
 
 In shift mode the same ports get 5,000 ps outside, and they count from the
 ``clk`` pin there as well, since one clock tree serves both modes (review
 row L1). Counted from the mean register arrival instead, ``cmd_ready``'s
 output hold in shift mode had no room. Hold does not depend on the period,
-so that hold has +208.0 ps at SS and +108.9 ps at FF in both modes in run
-46's sign-off slack check, and nothing about it is open.
+so that hold has +216.0 ps at SS and +110.1 ps at FF in both modes in run
+63's sign-off slack check, and nothing about it is open.
 
 =============================================================  =====================================  ===================  =================
 internal path                                                  arrival (estimate, ps)                 required (ps)        placed slack
@@ -580,11 +629,12 @@ The node loop is the shard's critical path: 218 ps of macro read (240 ps with
 the 10% derate of a typical-only view), the four-way bank select, the
 forwarding mux, the field update, and the route back to the macro inputs with
 their 50 ps setup. That is why the node banks and the head macros sit side by
-side under the engine. On the routed shard of run 44 the loop keeps
-+44.6 ps at SS in run 45's sign-off slack check, from the read data of bank
-1 to the address of bank 2, and a coarse head read into the address of
-bank 1 keeps +42.8 ps (estimates, typical-only macro views, Haar-TWE
-node-store banking, section Read timing).
+side under the engine. On the routed shard of run 61 the loop keeps
++23.3 ps at SS in run 62's sign-off slack check, from the read data of bank
+3 to the address of bank 1, and it is the shard's worst setup path. A
+coarse head read into the address of bank 1 keeps +30.4 ps (estimates,
+typical-only macro views, Haar-TWE node-store banking, section Read
+timing). On release 2.2's shard (run 45) the loop kept +44.6 ps.
 
 Every shard port is registered inside the shard, and the top registers its end
 of every shard port next to the shard. Hold is 8 ps of uncertainty, with 5%
@@ -638,7 +688,8 @@ very different wires. It then adds a margin:
   shares fell by more than the margin (``scan_out[3]`` by 65.8 ps,
   ``exp_valid`` by 49.7 ps, ``init_done`` by 39.3 ps), and the top's side
   of every port still keeps its hold budget. The least hold margin beyond a
-  shard pin in run 44 is 4.3 ps (``tick`` of shard 3 at FF).
+  shard pin is 4.3 ps in run 44 (``tick`` of shard 3 at FF) and 12.7 ps in
+  run 61 (``req_data[57]`` of shard 3 at FF).
 
 The rounding makes every budget at least the measured share plus its margin.
 A setup budget is also never set below the one that the flat sessions used,
@@ -662,10 +713,10 @@ The committed budgets were written once (``make shard-budgets``, commit
 10278f0) from flat timing of the first routed pair at 24 entries, run 21,
 whose shard and top had been laid out on the budgets of release 1.1. Run 22
 laid out the shard on them and the top on the budget views taken from them,
-run 44 did the same for release 2.2, and the sign-off command and
-flat timing judge the layouts of release 2.2 against them. They are the
-design's inputs. In ps from the shard's mean clock arrival (outputs name the
-required time before the end of the cycle):
+run 44 did the same for release 2.2 and run 61 for release 2.3, and the
+sign-off command and flat timing judge the layouts of release 2.3 against
+them. They are the design's inputs. In ps from the shard's mean clock
+arrival (outputs name the required time before the end of the cycle):
 
 =================  =========  ===========  ===========  ==========  ===========  ===========
 port               direction  top's share  top's share  functional  shift        minimum,
@@ -708,22 +759,25 @@ that run 21's flat sessions used wherever those were higher. ``req_data``
 now stands 72.3 ps above the top's share of run 44, which still fits within
 its budget.
 
-Flat timing of run 44 meets every path (setup +19.9 ps at SS, hold +3.8 ps
-at FF), but it fails its split on the committed budgets. Two shard ports
-miss inside the shard by 0.3 ps, both in shard 3: ``scan_in[0]`` leaves
--0.3 ps of setup inside its 875 ps budget at SS in functional mode, and
-``exp_data[27]`` leaves -0.3 ps of hold inside its -60 ps budget at FF in
-both modes. The top's side of every port keeps its budget. The smallest
-margins beyond a shard pin are 72.3 ps of setup (``req_data[41]`` of shard
-2) and 4.3 ps of hold (``tick`` of shard 3, Haar-TWE integration notes,
-section Flat timing). On these reports the budget script writes nothing,
-since the setup budget of ``scan_in[0]`` would leave the shard less than
-nothing inside, and it reports that the hold of ``exp_data[27]`` needs
-0.3 ps more in the shard. A budget written again after every
-top run would only creep, so ``make shard-budgets`` is run only to move a
-budget on purpose. ``make shard-budgets-check`` compares the committed
-files with those written from the reports at hand, so it does not pass on
-today's reports, and it is not part of ``make signoff``.
+Flat timing of run 44 met every path (setup +19.9 ps at SS, hold +3.8 ps at
+FF), but it failed its split on the committed budgets, although the shard
+alone met them. ``scan_in[0]`` left -0.3 ps of setup inside its 875 ps
+budget at SS in functional mode in shard 3, and ``exp_data[27]`` -0.3 ps of
+hold inside its -60 ps budget at FF in both modes (review row C5). On those
+reports the budget script wrote nothing, since the setup budget of
+``scan_in[0]`` would have left the shard less than nothing inside. Release
+2.3 keeps the budgets and holds the shard's own sign-off to the chip
+instead (section `Boundary model`_). Flat timing of run 61 meets every path
+(setup +14.3 ps at SS, hold +4.3 ps at FF) and its split in both modes at
+both corners. In functional mode the smallest margins are 76.5 ps of setup
+beyond a shard pin and 26.6 ps inside one at SS, and 12.7 ps of hold beyond
+a pin and 12.8 ps inside one at FF (Haar-TWE integration notes, section
+Flat timing). A budget written again after every top run would only creep,
+so ``make shard-budgets`` is run only to move a budget on purpose. ``make
+shard-budgets-check`` compares the committed files with those written from
+the reports at hand. It did not pass on release 2.2's reports, no result of
+it on run 61's reports is recorded, and it is not part of ``make
+signoff``.
 
 Closing the split took five attempts on the 8-entry layouts, kept here for
 comparison because they are the reason for the budget views and the link
@@ -748,7 +802,74 @@ Every flat path met in each of these runs, so what stayed open was the split,
 not the timing. At 24 entries the first routed pair (run 21) already met
 its split on release 1.1's budgets, and so do the layouts of release 2.0
 (runs 22 and 23) on the budgets written from it. The final layouts of
-release 2.2 (run 44) miss it inside shard 3 by 0.3 ps, as given above.
+release 2.2 (run 44) missed it inside shard 3 by 0.3 ps, and those of
+release 2.3 (run 61) meet it, as given above.
+
+Boundary model
+^^^^^^^^^^^^^^
+
+The budgets say how much of each cycle the top takes, but until release 2.3
+the shard alone timed its own side of a port path more kindly than the chip
+does. On release 2.2's layouts 406 of 936 shard port bits read more than
+1 ps worse inside the shard in flat timing than alone (review row C5,
+``runs/port_gap_2_2``). The sign-off modes take one mean clock arrival for
+the early and the late clock, so the shard alone saw neither the derate on
+the top's part of the clock path nor the spread between the eight
+instances. The split counts the driver and wire at a pin beyond the port,
+the top's loads differ from the 4 fF of the constraints, and the shard
+alone credits an output with the clock path that its register shares with
+the reference register, which flat timing does not.
+
+``scripts/port_gap.py`` (``make port-gap``) writes every port path's slack,
+alone and in flat timing, as a sum of terms: the derate at the shard's
+clock pin, the shard's tree against the budget's reference, the common path
+credit, the library margin, the driver and wire at the pin and the shard's
+own data delay. It compares each port bit alone with the worst of its eight
+instances and fails where a bit reads more than 1 ps worse in flat timing.
+From the same reports ``make port-gap-model`` writes
+``constraints/twe_shard_boundary.sdc``, which the shard's SDC applies
+through ``constraints/twe_shard_boundary.tcl``:
+
+* a second delay (``-add_delay``) on every output and on the scan inputs,
+  beside the port's budget and against the same reference register. Each
+  value is the worst sum of the parts over the eight instances at each
+  corner and check, plus 2 ps, rounded up and never below 0. The scan
+  inputs take it because the top launches them with no clock path in common
+  with the shard's,
+* each output's load beyond the pin, once the clock tree stands, the most
+  over the instances for setup and the least for hold, never below 4 fF.
+
+For example, ``req_credit`` keeps its output delay of 865 ps from the
+budget, and the model adds a second one of 880 ps at SS against the same
+reference, so the shard's sign-off checks the port against the later of the
+two. The budgets stay those of ``make shard-budgets``, and no register's own
+paths carry the model. In the trials of release 2.3 the model went into the
+clock uncertainty of the reference register instead. That carried it into
+the register's own paths, and the sign-off picks the reference afresh on
+every layout from some 20 registers within 0.05 ps of the mean, so the
+register that the flow had modelled was not always the one that sign-off
+took. The other inputs share their clock path with the top register that
+launches them, and flat timing credits that path, so they need no model. An
+output's data part is left out where its load carries it. The shard's SDC
+leaves the model out where ``SDC_FOR_VIEWS`` is set, as in the session of
+the budget views, since the top's flow times the top's part of each port
+path itself. The timing models of the hand-off
+views read neither port delays nor loads and come out the same either way.
+With the model in place the shard's hold margin after global routing fell
+from 12 to 6 ps (section `Size`_).
+
+The committed values were written from the port table of run 57, a trial
+of release 2.3: 15 ps of setup at SS and 16 ps at FF on the outputs, with
+27 and 23 ps of hold, and 15 ps of setup on the scan inputs at both
+corners, with 4 and 0 ps of hold. On run 61's port table 12 of 936 port
+bits still read more than 1 ps worse in flat timing than alone, all at SS
+and by at most 6.4 ps (``init_done`` hold), so ``make port-gap`` still
+fails. The port table times the shard alone in the router's timer, which
+reads an output against the reference register otherwise than the
+sign-off's timer does. Against the sign-off's own output slacks the shard
+alone is still up to 8.0 ps (FF hold) and 23.7 ps (SS) kinder than flat
+timing, and that gap stays open. The values, the gaps and their causes are
+given in the Haar-TWE integration notes, section Shard timing model.
 
 Budget views for the top's flow
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -758,7 +879,7 @@ the shard's budgets, while sign-off and flat timing keep the real views. For
 each corner a short session times the routed shard as its real views were
 written, without the clock driver of the shard's own constraints, and
 measures its mean register clock arrival I, midway between the early and
-late edge (175.9 ps at SS and 97.1 ps at FF in run 44), and the wire of each
+late edge (182.3 ps at SS and 99.9 ps at FF in run 61), and the wire of each
 port's net inside the shard. ``scripts/shard_budget_views.py`` then moves
 every pin arc of the real view, so that at a clock edge of zero slew it
 reads:
@@ -820,7 +941,7 @@ corners. The exception is not proved formally. It rests on the assertion
 every cycle of every functional run and ``test_mode`` low while ``rst_n`` is
 high. Flat timing is told which shard ports the top takes out this way in
 each mode, and fails when such a port keeps a path, or when another port has
-none and is not held constant. In flat timing of run 44 these are 96 checks
+none and is not held constant. In flat timing of run 61 these are 96 checks
 at the links of the eight shards in functional mode. In the flow the links
 keep their hold check, so that the flow repairs it, and their setup is
 bounded by the shift period, since the budget views put their two ends more
@@ -845,7 +966,7 @@ flat reports the worst link wire is W = 35.0 ps (``scan_out[1]`` to
 ``scan_in[2]`` of shard 1), so both ends get (10,000 - 35 + 35.0 + 75) / 2,
 rounded up to 5,040 ps, in shift mode. In functional mode the links have no
 path at the top and keep the 580 ps that they were judged by. In flat timing
-of run 44 the links keep at least 4,660.1 ps of setup at SS beyond the pins
+of run 61 the links keep at least 4,838.1 ps of setup at SS beyond the pins
 in shift mode, and 40.5 ps of hold at FF.
 
 Throughput
@@ -921,8 +1042,9 @@ Power and IR drop
 Macro power is taken as 2.5 mW per 256x64, 1.6 per 256x34, 1.5 per 256x32 and
 0.6 per 64x21, 18.5 mW a shard, on top of what the SRAMs' Liberty views give.
 The sign-off power check, on the workload's activity at the typical corner,
-gives 48.9 mW a shard at 24 tracker entries (run 45), 44.1 mW of it in the
-macros, and 394.8 mW for the block (run 46).
+gives 48.9 mW a shard at 24 tracker entries (run 62), 44.1 mW of it in the
+macros, and 394.5 mW for the block (run 63), against 48.9 mW and 394.8 mW
+on release 2.2 (runs 45 and 46).
 
 The static drop budget is 3% per rail, split as 1% in the shard and 2% at the
 top, since the two levels' drops add. The shard is fed at the points where
@@ -933,14 +1055,16 @@ reads the drops as a share of the typical corner's 0.7 V:
 =====  =======  =======  ===================================================
 level  VDD      VSS      where
 =====  =======  =======  ===================================================
-shard  0.37%    0.47%    at the coarse- and fine-head macros (run 45)
-top    1.59%    1.59%    over shard 2 (VDD) and shard 5 (VSS), with each shard's
-                         48.9 mW (run 46)
+shard  0.37%    0.47%    at the coarse- and fine-head macros (run 62)
+top    1.91%    1.59%    at a buffer of the clock trunk on the spine (VDD)
+                         and over shard 5 (VSS), with each shard's 48.9 mW
+                         (run 63)
 =====  =======  =======  ===================================================
 
-Counted against the 0.63 V of the SS corner, the top's drop is 1.8% on
-each rail, within its 2% share, and the two levels together drop 2.2% on
-VDD and 2.3% on VSS.
+Release 2.2 had the same shard figures (run 45) and 1.59% at the top on
+both rails (run 46). Counted against the 0.63 V of the SS corner, the top's
+drop is 2.1% on VDD, above its 2% share, and 1.8% on VSS. The two levels
+together drop 2.5% on VDD and 2.3% on VSS, within the 3% of each rail.
 Records ``r07_shard_eight_entries.rst`` and ``r08_top_grid.rst`` give the
 grid changes that these figures took.
 
@@ -960,6 +1084,30 @@ other, ring by ring in rings 2 um wide (``SCAN_BAND``), and a 2-opt pass then
 removes the links that cross. The floorplan and scan check holds the first
 and last flop of every chain within 20 um of their pins.
 
+Release 2.2 stitched the chains in stripes across the shard, so that chain
+0 started 156.5 um from ``scan_in[0]`` (review row S2). The stitch logs each
+chain's ends and the length of its links (``FLW-0918``), and run 61 gives:
+
+=====  ======  ==================================  ==================================
+chain  flops   first flop from ``scan_in``, 2.2 /  last flop from ``scan_out``, 2.2 /
+               2.3 (um)                            2.3 (um)
+=====  ======  ==================================  ==================================
+0      774     156.5 / 6.8                         142.6 / 9.7
+1      774     130.9 / 6.9                         95.5 / 12.1
+2      774     88.4 / 7.4                          55.2 / 13.9
+3      775     21.1 / 8.7                          20.2 / 15.6
+=====  ======  ==================================  ==================================
+
+The links between flops come to 4,577 um over the four chains (994, 1,088,
+1,237 and 1,258 um), against 18,067 um in release 2.2. In sign-off the
+shard's worst functional setup at SS was ``scan_in[0]`` into chain 0's first
+flop at +12.7 ps in release 2.2 (run 45). In run 62 that path keeps
++30.2 ps, with the boundary model's 15 ps added to its 875 ps budget
+(section `Boundary model`_), and runs through three hold buffers and the
+port buffer to the flop's SI pin. The shard's worst functional setup is now
+the node loop at +23.3 ps. In shift mode ``scan_in[0]`` is still the
+shard's worst setup path at SS, with +4,144.2 ps.
+
 Functional mode times the path from ``scan_in[0]`` into its first flop even
 though ``scan_en`` is held at 0. The kit's Liberty view of SDFHx1 gives SI one
 setup and one hold check with no ``when`` condition, beside those that apply
@@ -978,16 +1126,17 @@ top chain 9           the top's ``tb_clk`` flops (the Gray counter   5
                       and its run bit)
 ====================  =============================================  ==================
 
-Our scan shift simulation of run 44 traced every chain of both levels pin
-to pin in the final netlists and shifted a pattern through each, with the
-lengths above. Shard chain 3 inverts the pattern and chains 0 to 2 pass it
-unchanged, so each top chain through a shard inverts once, and
-top chains 8 and 9 invert as well. The 14 reset and timebase synchronizer
-flops of the top are the only flops off the chains. ``scan_en`` gets a
-buffer tree of its own. With ``test_mode`` and ``scan_en`` high the macros
-are held idle, so that chain contents make no access. A chain never ends on
-a synchronizer stage. A load of the longest chain takes 3,097 shift cycles,
-30.97 us at 100 MHz.
+Our scan shift simulation of run 44 traced every chain of both levels pin to
+pin in the final netlists and shifted a pattern through each, with the lengths
+above. It has not yet been run on the reordered chains of run 61, and ``make
+signoff`` runs it on the release's netlists. Shard chain 3 inverts the pattern
+and chains 0 to 2 pass it unchanged, so each top chain through a shard inverts
+once, and top chains 8 and 9 invert as well. The 14 reset and timebase
+synchronizer flops of the top are the only flops off the chains. ``scan_en``
+gets a buffer tree of its own. With ``test_mode`` and ``scan_en`` high the
+macros are held idle, so that chain contents make no access. A chain never
+ends on a synchronizer stage. A load of the longest chain takes 3,097 shift
+cycles, 30.97 us at 100 MHz.
 
 Verification
 ------------
