@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. Rows R1 to
 R11 come from the review of the plan, rows C1 to C4 from the review of the
-revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, rows T2, B1 and F2 from the review of release 1.0, rows S1, K1, K2, O1 and B3 from the review of release 1.1 and of the change that followed it, and rows B4 and H1 from the review of release 2.0, and rows P1 and E1 from the review of release 2.1. Each fix
+revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, rows T2, B1 and F2 from the review of release 1.0, rows S1, K1, K2, O1 and B3 from the review of release 1.1 and of the change that followed it, rows B4 and H1 from the review of release 2.0, rows P1 and E1 from the review of release 2.1, and rows C5 and S2 from the review of release 2.2. Each fix
 is part of ``plan.rst`` and ``interface.rst``.
 
 The last column names what covers each row today. Bench runs are those of
@@ -410,3 +410,51 @@ that holds them. A cover that does not exist yet says so.
      - ``corner_slack`` lines ``5_2_route_before_repair`` and
        ``5_2_route_after_repair`` in each level's route log, quoted in
        record ``r24_recovery_2_2.rst``
+   * - C5
+     - In release 2.2 the shard alone met hold at ``exp_data[27]`` and
+       setup at ``scan_in[0]`` (+12.7 ps), yet flat timing read both 0.3 ps
+       inside their budgets in shard 3, and the shard's output hold up to
+       12.5 ps lower than the shard alone, so ``make signoff`` ended failed
+       although every flat path met. The sign-off modes take one mean clock
+       arrival for the early and the late clock, so neither the spread of
+       the eight instances nor the derate on the top's part of the clock
+       reached the shard alone, and the boundary's drivers and loads
+       differed as well. 406 of 936 port bits read more than 1 ps worse in
+       flat timing than alone.
+     - serious
+     - The port table splits each port's slack alone and in flat timing
+       into its parts, and the shard's constraints add the measured parts
+       as a second delay on every output and scan input, beside the port's
+       budget and against the same reference register, with the top's own
+       loads on the outputs once the tree stands, never below 4 fF (plan,
+       section Boundary model). No budget, margin or derate is relaxed, and
+       the timing views come out the same with the model and without it.
+       Run 61's port table still finds 12 of 936 bits more than 1 ps worse
+       in flat timing, all at SS and by at most 6.4 ps. Against the sign-off's own
+       output slacks, which its timer reads against the reference register
+       otherwise than the router's, the shard alone stays up to 8.0 ps (FF
+       hold) and 23.7 ps (SS) kinder than flat timing. That gap is open.
+     - ``make port-gap``, the port table on each layout
+       (``runs/port_gap_2_2`` for release 2.2 and ``runs/port_gap_2_3`` for
+       run 61, with the sign-off's own output slacks of run 62), which still
+       fails, and flat timing's split in ``make signoff``, met in both modes
+       at both corners in run 61
+   * - S2
+     - The shard's worst setup path at SS was ``scan_in[0]`` into the scan
+       input of chain 0's first flop, 154 um from the pin with a hold buffer
+       on it. Its margin fell from +23.0 ps (release 2.1) to +12.7 ps
+       against the release's +15 ps, and three trials of repair settings
+       moved neither the flop nor the wire.
+     - serious for margin
+     - Each chain starts at the flop nearest its ``scan_in`` pin and ends at
+       the flop nearest its ``scan_out`` pin, balanced at 774, 774, 774 and
+       775 flops (plan, section Scan, which also says why functional mode
+       times that path with ``scan_en`` held at 0). No exception is added.
+       In run 61 the chain ends lie 6.8 to 15.6 um from their pins, and
+       ``scan_in[0]`` keeps +30.2 ps at SS in the shard's sign-off (run 62)
+       with the boundary model's 15 ps on its budget.
+     - the floorplan check's chain-end target (``scripts/check_floorplan.py``,
+       20 um), which fails on release 2.2's placement; the shard's sign-off
+       slack in both modes (worst functional setup +23.3 ps at SS, on the
+       node loop, in run 62); the scan shift check, not yet run on run 61's
+       chains
