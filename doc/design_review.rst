@@ -456,5 +456,5 @@ that holds them. A cover that does not exist yet says so.
      - the floorplan check's chain-end target (``scripts/check_floorplan.py``,
        20 um), which fails on release 2.2's placement; the shard's sign-off
        slack in both modes (worst functional setup +23.3 ps at SS, on the
-       node loop, in run 62); the scan shift check, not yet run on run 61's
-       chains
+       node loop, in run 62); the scan shift check, which shifts a pattern
+       through each of run 61's four reordered chains

@@ -96,21 +96,19 @@ the pin. The minimum outside delay is 0 on every port.
 
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
 port                           dir  outside,     inside      latency at SS   latency at FF   setup at   hold at
-                                    func /       from the    (ps)            (ps, run 44)    SS (ps)    FF (ps)
+                                    func /       from the    (ps)            (ps)            SS (ps)    FF (ps)
                                     shift (ps)   pin (ps)
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
-``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         133.1 to 135.3  71.6 to 75.9    +84.4      +9.6
-``cmd_ready``                  out  720 / 5,000  356         133.4           71.6 to 75.9    +88.0      +110.1
-``del_valid``, ``del_data``    out  500 / 5,000  576         282.6 to 283.3  195.2 to 198.3  +93.8      +223.8
-``del_ready``                  in   500 / 5,000  576         283.3           195.2 to 198.3  +109.2     +12.9
+``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         133.1 to 135.3  70.8 to 74.5    +84.4      +9.6
+``cmd_ready``                  out  720 / 5,000  356         133.4           70.8 to 74.5    +88.0      +110.1
+``del_valid``, ``del_data``    out  500 / 5,000  576         282.6 to 283.3  185.2 to 185.9  +93.8      +223.8
+``del_ready``                  in   500 / 5,000  576         283.3           185.2 to 185.9  +109.2     +12.9
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
 
 The latency is the late arrival of the rising edge at each port's register,
 counted from the ``clk`` pin. At SS it is that of the top's pin order, which
-is written from the routed top of run 61. The FF column is still that of
-release 2.2, from our own clock check of run 44, by register group (``cmd_*``
-and ``del_*``), because our clock checks have not been run on the layouts
-of run 61. For comparison, flat timing of run 61 puts the mean arrival over
+is written from the routed top of run 61, and at FF that of our own clock
+check of run 61, by register group (``cmd_*`` and ``del_*``). For comparison, flat timing of run 61 puts the mean arrival over
 the top's 2,863 registers 369.8 ps after the pin at SS and 227.3 ps at FF,
 each register taken midway between its early and late edge.
 
@@ -171,23 +169,22 @@ registers of ``tick``, ``req_valid`` and ``exp_credit`` have their worst
 setup path from the shard's reset register, so the sign-off lists no setup
 path from these three pins. Their setup figures (in parentheses) are those
 of the port table of run 61, which times the shard alone in the router's
-timer. The FF latency is still that of release 2.2, from our own clock
-check of run 44 by register group (``req_*``, ``exp_*``), since that check
-has not been run on run 61.
+timer. The FF latency is that of our own clock check of run 61, by
+register group (``req_*``, ``exp_*``).
 
 =================  ===  =================  ==============  ==============  ==============  =========  =========
 shard port         dir  func, max / min    shift, max /    latency at SS   latency at FF   setup at   hold at
-                        (ps)               min (ps)        (ps)            (ps, run 44)    SS (ps)    FF (ps)
+                        (ps)               min (ps)        (ps)            (ps)            SS (ps)    FF (ps)
 =================  ===  =================  ==============  ==============  ==============  =========  =========
-``rst_n``          in   295 / 0            as func         211.6           108.8           +603.9     +18.9
-``tick``           in   270 / 0            as func         211.8           111.5           (+644.5)   +10.6
-``req_valid``      in   245 / -5           as func         205.0           108.6 to 111.6  (+663.2)   +10.2
-``req_data``       in   275 / -5           as func         204.9 to 206.8  108.6 to 111.6  +607.6     +8.3
-``exp_credit``     in   245 / -5           as func         208.4           108.5 to 115.3  (+637.0)   +23.1
-``req_credit``     out  865 / 0            as func         206.2           108.6 to 111.6  +40.6      +30.6
-``exp_valid``      out  520 / -5           as func         218.3           108.5 to 115.3  +349.1     +29.2
-``exp_data``       out  645 / -60          as func         206.9 to 213.2  108.5 to 115.3  +66.1      +23.3
-``init_done``      out  765 / -15          as func         206.7           110.0           +76.9      +48.8
+``rst_n``          in   295 / 0            as func         211.6           115.8           +603.9     +18.9
+``tick``           in   270 / 0            as func         211.8           116.0           (+644.5)   +10.6
+``req_valid``      in   245 / -5           as func         205.0           112.5 to 114.2  (+663.2)   +10.2
+``req_data``       in   275 / -5           as func         204.9 to 206.8  112.5 to 114.2  +607.6     +8.3
+``exp_credit``     in   245 / -5           as func         208.4           109.4 to 120.2  (+637.0)   +23.1
+``req_credit``     out  865 / 0            as func         206.2           112.5 to 114.2  +40.6      +30.6
+``exp_valid``      out  520 / -5           as func         218.3           109.4 to 120.2  +349.1     +29.2
+``exp_data``       out  645 / -60          as func         206.9 to 213.2  109.4 to 120.2  +66.1      +23.3
+``init_done``      out  765 / -15          as func         206.7           114.2           +76.9      +48.8
 ``scan_in[0]``     in   875 / 0            5,650 / 0       207.9                           +30.2      +9.8
 ``scan_in[3:1]``   in   580 / 0            5,040 / 0       206.4 to 207.7                  +315.3     +10.3
 ``scan_out[2:0]``  out  580 / 0            5,040 / 0       206.2 to 206.4                  +313.5     +37.3
@@ -263,9 +260,9 @@ Since release 2.3 each shard chain starts at the flop nearest its
 61 the first flops lie 6.8 to 8.7 um from their pins and the last flops 9.7
 to 15.6 um, and the chain lengths are unchanged (Haar-TWE plan, section
 Scan). Our scan shift check traced every chain pin to pin in the final
-netlists of run 44 and shifted a pattern through each one, with the lengths
-and inversions above. It has not yet been run on the reordered chains of
-run 61, and ``make signoff`` runs it on the release's netlists.
+netlists of run 61 and shifted a pattern through each one, with the lengths
+and inversions above (shard chains 774, 774, 774 and 775 flops, chain 3
+inverted; top chains 3,097 eight times, 2,851 and 5).
 
 Power
 -----
@@ -337,8 +334,8 @@ The mean columns are flat timing's ``flat latency`` lines of run 61, the
 mean over the shard's 3,107 registers and macros, each taken midway between
 its early and late edge. Within every shard these spread over about 30 ps at
 SS (258.9 to 288.9 ps in shard 0) and 14 ps at FF (145.7 to 159.5 ps). At
-FF our own clock check last put the eight ``clk`` pins between 51.5 and
-256.3 ps, on the layouts of run 44.
+FF our own clock check of run 61 puts the eight ``clk`` pins between 50.3
+and 251.9 ps.
 
 Timing models
 -------------

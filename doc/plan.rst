@@ -20,10 +20,9 @@ commit. Figures marked (estimate) rest on the kit's typical-only SRAM views,
 a wire-delay figure or a planned clock tree. Both levels are routed. Layout
 figures are those of the layouts of release 2.3: both levels laid out in
 run 61, the shard signed off in run 62 and the top in run 63. Flat timing
-and the port table were run on the layouts of run 61. Our clock and scan
-shift checks have not been run on these layouts, so the figures that they
-give are still those of release 2.2 (run 44), and the floorplan sections
-keep release 2.2's layout figures, each with its run. Where a section keeps
+and the port table were run on the layouts of run 61, and so were our clock
+and scan shift checks. The floorplan sections keep release 2.2's layout
+figures, each with its run. Where a section keeps
 a figure of an earlier layout for comparison, it says so.
 
 Data flow
@@ -530,20 +529,20 @@ grows a small tree:
 The macros inside each shard are clocked from the shard's register tree, not
 from a separate macro tree. Each macro has a buffer of its own beside its
 clock pin, fed from the nearest leaf of that tree, so its clock arrives with
-the engine's registers. Our own clock checks have not been run on the
-layouts of run 61. On release 2.2's layouts (run 44) they gave the late
-arrival of the rising edge, counted from each level's ``clk`` pin:
+the engine's registers. Our own clock checks on the layouts of run 61
+give the late arrival of the rising edge, counted from each level's ``clk``
+pin:
 
 ================================  ==========================  ==========================
 sinks                             SS (ps)                     FF (ps)
 ================================  ==========================  ==========================
-command port registers (131)      132.4 to 135.2              71.6 to 75.9
-delete port registers (50)        297.4 to 300.2              195.2 to 198.3
-all top registers (2,870)         62.3 to 566.8, mean 412.6   33.4 to 362.2, mean 254.9
-shard clock pins (8)              79.2 to 373.3               51.5 to 256.3
-registers inside a shard (3,097)  shard pin + 195.3 to        shard pin + 105.0 to
-                                  213.3, mean 203.5           117.9, mean 110.9
-macros inside a shard (10)        shard pin + 211.6 to 231.5  shard pin + 115.1 to 123.9
+command port registers (131)      132.7 to 135.3              70.8 to 74.5
+delete port registers (50)        282.6 to 283.3              185.2 to 185.9
+all top registers (2,870)         56.7 to 571.2, mean 397.9   30.1 to 359.5, mean 243.7
+shard clock pins (8)              78.1 to 368.7               50.3 to 251.9
+registers inside a shard (3,097)  shard pin + 204.9 to        shard pin + 108.1 to
+                                  220.8, mean 211.5           121.0, mean 114.4
+macros inside a shard (10)        shard pin + 221.6 to 237.1  shard pin + 115.1 to 122.4
 ================================  ==========================  ==========================
 
 The shard rows come from the check of the shard alone, which drives its
