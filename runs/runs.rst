@@ -93,6 +93,10 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 61   haar_twe   04f2d88       routed      +21.8     0         +4.3       n/a       n/a    136,100     r25_boundary_2_3.rst
 62   twe_shard  04f2d88       routed      +23.3     0         +8.2       n/a       0      15,566      r25_boundary_2_3.rst
 63   haar_twe   04f2d88       routed      +22.0     0         +2.2       n/a       0      136,100     r25_boundary_2_3.rst
+64   twe_shard  4304d29       routed      +23.3     0         +8.2       n/a       0      15,566      r25_boundary_2_3.rst
+64   haar_twe   4304d29       routed      +22.0     0         +2.2       n/a       0      136,100     r25_boundary_2_3.rst
+65   twe_shard  4304d29       routed      +23.3     0         +8.2       n/a       0      15,566      r25_boundary_2_3.rst
+65   haar_twe   4304d29       routed      +22.0     0         +2.2       n/a       0      136,100     r25_boundary_2_3.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 Runs 32 to 48 belong to release 2.2 (record ``r24_recovery_2_2.rst``).
