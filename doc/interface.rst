@@ -265,10 +265,19 @@ ticks. Lost ticks only delay expiry, and so do a popper backlog and a low
 ``del_ready``.
 
 A command is admitted in its shard at most 256 ``clk`` cycles after it was
-accepted. With ``del_ready`` held high and no commands waiting, a shard whose
-due slot holds ``k`` flows has sent their records within ``40 + 6k`` cycles of
-the tick that made them due, and a cascade of ``m`` flows ahead of that drain
-adds up to ``6m`` cycles.
+accepted, however long ``del_ready`` stays low. The one exception is an insert
+of a handle whose deleted flow still waits for its record (see `Expiry
+credits`_). That insert waits in its shard's command register until every
+deleted flow of the shard has sent its record, and the commands behind it, in
+its shard and in the ingress, wait with it. A lookup pipeline that inserts a
+handle again only after the delete port has transferred the handle's delete
+record never meets this case.
+
+With ``del_ready`` held high and no commands waiting, a shard whose due slot
+holds ``k`` flows has sent their records within ``40 + 6k`` cycles of the tick
+that made them due, and a cascade of ``m`` flows ahead of that drain adds up
+to ``6m`` cycles. Deleted flows still waiting for their records go first and
+add up to 6 cycles each.
 
 Throughput and commit
 ---------------------
@@ -318,6 +327,8 @@ insert against the pop of its flow        either one record (reason 0, old recor
 insert after a pop or delete of its flow  the earlier record carries the old bucket record, because
                                           the pop or delete owns the handle until it has read it
                                           (C2)
+insert after a delete that found no       the insert waits until the shard's deleted flows have
+credit                                    sent their records, then meets a free handle
 operations on neighbours in one list      order free, each flow ends on its own list
 two commands joining one list             order free, both flows end on that list
 command against the cascade of its flow   order free, the flow gets the command's deadline
@@ -330,8 +341,9 @@ command against a tick                    a tick in the admission cycle counts a
 For a command on a flow that is due or nearly due, the testbench must accept
 either outcome when the command is accepted later than 256 cycles before the
 due tick reaches the shards, and until the flow's record has been transferred.
-A command accepted earlier always wins. A command accepted after the record
-has been transferred meets a free handle.
+A command accepted earlier always wins, unless it waited behind an insert of a
+handle whose deleted flow waits for its record (see `Expiry window`_). A
+command accepted after the record has been transferred meets a free handle.
 
 Record order
 ~~~~~~~~~~~~
@@ -423,9 +435,20 @@ Expiry credits
 ~~~~~~~~~~~~~~
 
 Each shard holds a counter set to 4 in reset, the depth of its record buffer
-in the merge. A pop or a delete is admitted only when it can reserve a
-credit, and sending the record takes it. Each ``exp_credit`` pulse, given when
-the merge forwards an entry from that buffer, returns one.
+in the merge. Sending a record takes a credit, and each ``exp_credit`` pulse,
+given when the merge forwards an entry from that buffer, returns one. A pop
+is admitted only when it can reserve a credit.
+
+A delete never waits for a credit. When one is free in its admission cycle,
+the delete reserves it, frees the flow and sends the record, or gives the
+credit back if the handle is free. When none is free, the delete moves a live
+flow to the head of the draining fine slot ``T[7:0]`` and marks it deleted.
+Its record then leaves as a pop, with reason 1 and the stored record, once a
+credit has returned. From that admission on the handle counts as free for a
+refresh or a delete, which are dropped. An insert of it waits (see `Where
+requests meet`_). Because the popper advances ``T`` only when slot ``T`` is
+empty, a deleted flow's record leaves ahead of every flow due at a later
+tick.
 
 ``exp_data`` changes only at an edge that raises or keeps ``exp_valid`` high,
 so it holds the last record while ``exp_valid`` is low. The one exception is
