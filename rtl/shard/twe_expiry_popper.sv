@@ -1,7 +1,8 @@
 // Expiry popper: asks the link pipe for the wheel's own operations and sends the expiry records.
 // It pops the head of the draining fine slot, advances the wheel time when that slot is empty and a tick
 // is pending, and moves the coarse slot of a new epoch into the fine slots, one flow an operation.
-// Every pop and delete holds an expiry credit from its admission, so a record can always be sent.
+// Every pop, and every delete that finds a credit free, holds one from its admission, so a record can
+// always be sent.
 module twe_expiry_popper
   import twe_pkg::*;
   import twe_shard_pkg::*;

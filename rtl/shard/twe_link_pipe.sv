@@ -4,6 +4,8 @@
 // as the banks allow), and then writes every changed word into the tracker and, where the bank is free,
 // straight into the node store (write stage). The next operation may read X early, but it enters the neighbour stage only after
 // the write cycle of the one ahead, so its neighbour reads always see the words written before it.
+// A delete that finds no expiry credit parks its flow on the draining fine slot instead of waiting, and
+// the popper sends the record later.
 module twe_link_pipe
   import twe_pkg::*;
   import twe_shard_pkg::*;
@@ -21,11 +23,13 @@ module twe_link_pipe
   output logic                              command_take,
   input  logic                              command_lone,
   output logic                              command_done,
+  output logic                              command_waits,
 
   // Wheel
   input  logic [13:0]                       wheel_time,
   input  logic [8:0]                        offset,
   input  logic                              cascade_active,
+  input  link_t                             drain_head,
   output logic                              advance,
 
   // Head reads and writes
@@ -115,6 +119,10 @@ module twe_link_pipe
   input  logic [3:0][63:0]                  node_rdata
 );
 
+  function automatic logic parked(input node_t word);
+    return word.live & (word.level == LEVEL_FINE) & (word.residual != word.slot);
+  endfunction
+
   // Command register
 
   logic                 command_held;
@@ -124,18 +132,31 @@ module twe_link_pipe
   logic [33:0]          held_record;
   logic                 held_lone;
   logic                 held_drop;
+  logic                 held_conflict;
+  logic                 check_insert;
+  logic                 read_check;
+  logic                 read_go;
+  logic                 read_cancel;
+  logic                 parked_any;
 
+  // While parked flows may exist, an insert keeps the command register until its read stage has seen
+  // X's word. An insert that finds X parked is cancelled there and waits for the draining slot to empty,
+  // since its bucket write would overwrite the record that the parked flow has yet to send.
+  assign check_insert = parked_any & (held_op == REQ_INSERT);
   assign command_take = command_valid & ~command_held;
   assign held_drop = command_held & (held_op == 2'd3);
-  assign command_done = admit_command | held_drop;
+  assign command_done = (admit_command & ~check_insert) | (read_go & read_check) | held_drop;
+  assign command_waits = held_conflict;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_held <= 1'b0;
       held_lone <= 1'b0;
+      held_conflict <= 1'b0;
     end else begin
-      command_held <= (command_held & ~admit_command & ~held_drop) | command_take;
+      command_held <= (command_held & ~command_done) | command_take;
       held_lone <= command_take & command_lone;
+      held_conflict <= (held_conflict & ~command_done) | read_cancel;
     end
   end
 
@@ -148,8 +169,7 @@ module twe_link_pipe
     end
   end
 
-  assign command_request = command_held & ~held_drop & ~init_active
-                         & ((held_op != REQ_DELETE) | credit_available);
+  assign command_request = command_held & ~held_drop & ~init_active & ~(held_conflict & parked_any);
   assign command_node = held_node;
 
   // Placement of the deadline T + p + t, with the offset T[7:0] + p kept by the wheel
@@ -195,7 +215,6 @@ module twe_link_pipe
   node_t                        read_word;
   logic                         read_watch;
   logic                         read_try;
-  logic                         read_go;
   logic                         read_have;
   logic                         x_arriving;
   logic                         x_request;
@@ -224,7 +243,7 @@ module twe_link_pipe
       read_watch <= 1'b0;
       x_arriving <= 1'b0;
     end else begin
-      read_valid <= (read_valid & ~read_go) | admit;
+      read_valid <= (read_valid & ~read_go & ~read_cancel) | admit;
       if (!read_valid) begin
         read_watch <= watch_start;
       end
@@ -253,13 +272,22 @@ module twe_link_pipe
         case (held_op)
           REQ_INSERT: read_op <= OP_INSERT;
           REQ_REFRESH: read_op <= OP_REFRESH;
-          default: read_op <= OP_DELETE;
+          default: read_op <= credit_available ? OP_DELETE : OP_PARK;
         endcase
         read_node <= held_node;
       end
-      read_level <= place_level;
-      read_slot <= place_slot;
-      read_residual <= place_residual;
+      read_check <= check_insert & ~chosen_popper;
+      // A parked flow sits on the draining slot with a residual unlike its slot, which no live flow of a
+      // fine slot has, so the mark costs no bit of the node word.
+      if (held_op == REQ_DELETE) begin
+        read_level <= LEVEL_FINE;
+        read_slot <= wheel_time[7:0];
+        read_residual <= ~wheel_time[7:0];
+      end else begin
+        read_level <= place_level;
+        read_slot <= place_slot;
+        read_residual <= place_residual;
+      end
       read_record <= held_record;
       read_hit <= admit_hit & ~written;
       read_have <= |admit_hit;
@@ -280,7 +308,9 @@ module twe_link_pipe
   assign lookup_hold = read_hit;
   assign x_current = x_arriving ? node_t'(node_rdata[read_node[1:0]][NODE_BITS-1:0]) : read_word;
   assign read_try = read_valid & ~(back_valid & ~back_write);
-  assign read_go = read_try & (read_have | x_arriving | x_grant | (read_op == OP_ADVANCE));
+  assign read_cancel = read_valid & read_check & read_have & parked(read_word);
+  assign read_go = read_try & ~(read_check & ~read_have) & ~read_cancel
+                 & (read_have | x_arriving | x_grant | (read_op == OP_ADVANCE));
 
   // Head reads: the new list of a command, the two heads an advance loads, the cascade target
   logic read_is_link;
@@ -295,7 +325,7 @@ module twe_link_pipe
 
   // Admission side effects
   assign advance = admit_popper & (admit_popper_kind == POPPER_ADVANCE);
-  assign admit_delete = admit_command & (held_op == REQ_DELETE);
+  assign admit_delete = admit_command & (held_op == REQ_DELETE) & credit_available;
 
   // Neighbour and write stages
 
@@ -319,6 +349,7 @@ module twe_link_pipe
   logic                         held_same;
   logic                         held_free;
   logic                         held_live;
+  logic                         held_parked;
   logic                         held_old_level;
   logic [7:0]                   held_old_slot;
   head_target_t                 held_unlink_target;
@@ -375,7 +406,9 @@ module twe_link_pipe
   assign x_use = back_first ? x_now : back_x_word;
 
   always_comb begin
-    if (back_op == OP_CASCADE || back_op == OP_ADVANCE) begin
+    if (back_op == OP_PARK) begin
+      head_now = drain_head;
+    end else if (back_op == OP_CASCADE || back_op == OP_ADVANCE) begin
       head_now = fine_read_head;
     end else if (back_level == LEVEL_COARSE) begin
       head_now = coarse_read_head;
@@ -384,8 +417,11 @@ module twe_link_pipe
     end
   end
 
-  // What the operation does, decided from X's word
+  // What the operation does, decided from X's word. A parked flow counts as free for commands.
+  logic x_alive;
+
   always_comb begin
+    x_alive = x_use.live & ~parked(x_use);
     same_list = (x_use.level == back_level) & (x_use.slot == back_slot);
     unlink_now = 1'b0;
     relink_now = 1'b0;
@@ -393,18 +429,18 @@ module twe_link_pipe
     free_now = 1'b0;
     case (back_op)
       OP_INSERT: begin
-        same_now = x_use.live & same_list;
-        unlink_now = x_use.live & ~same_list;
+        same_now = x_alive & same_list;
+        unlink_now = x_alive & ~same_list;
         relink_now = ~same_now;
       end
-      OP_REFRESH: begin
-        same_now = x_use.live & same_list;
-        unlink_now = x_use.live & ~same_list;
-        relink_now = x_use.live & ~same_list;
+      OP_REFRESH, OP_PARK: begin
+        same_now = x_alive & same_list;
+        unlink_now = x_alive & ~same_list;
+        relink_now = x_alive & ~same_list;
       end
       OP_DELETE: begin
-        unlink_now = x_use.live;
-        free_now = x_use.live;
+        unlink_now = x_alive;
+        free_now = x_alive;
       end
       OP_POP: begin
         unlink_now = 1'b1;
@@ -426,7 +462,7 @@ module twe_link_pipe
     end else begin
       unlink_target_now = HEAD_MACRO;
     end
-    if (back_op == OP_CASCADE && x_use.residual == wheel_time[7:0]) begin
+    if (back_op == OP_PARK || (back_op == OP_CASCADE && x_use.residual == wheel_time[7:0])) begin
       relink_target_now = HEAD_DRAIN;
     end else begin
       relink_target_now = HEAD_MACRO;
@@ -559,6 +595,7 @@ module twe_link_pipe
       held_same <= same_now;
       held_free <= free_now;
       held_live <= x_now.live;
+      held_parked <= parked(x_now);
       held_old_level <= x_now.level;
       held_old_slot <= x_now.slot;
       held_unlink_target <= unlink_target_now;
@@ -753,10 +790,24 @@ module twe_link_pipe
   assign advance_coarse_head = back_coarse_head;
 
   // Expiry records and the credit of a delete that found no flow
-  assign emit = writing & (((back_op == OP_DELETE) & held_live) | (back_op == OP_POP));
-  assign emit_reason = back_op == OP_DELETE;
+  assign emit = writing & (((back_op == OP_DELETE) & held_live & ~held_parked) | (back_op == OP_POP));
+  assign emit_reason = (back_op == OP_DELETE) | held_parked;
   assign emit_node = back_x;
-  assign release_credit = writing & (back_op == OP_DELETE) & ~held_live;
+  assign release_credit = writing & (back_op == OP_DELETE) & ~(held_live & ~held_parked);
+
+  // Parked flows live only on the draining slot, and T advances only once that slot is empty, so an
+  // empty slot means that none is left.
+  logic park_write;
+
+  assign park_write = writing & (back_op == OP_PARK) & held_live & ~held_parked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked_any <= 1'b0;
+    end else begin
+      parked_any <= park_write | (parked_any & drain_head.valid);
+    end
+  end
 
   // Admission gate
 
@@ -873,6 +924,21 @@ module twe_link_pipe
       if (writing && (back_op == OP_POP || back_op == OP_CASCADE)) begin
         assert (held_live && !held_prev.valid)
           else $error("list: popped node %0d is not a live head", back_x);
+      end
+
+      // Parking: only inserts checked against it meet a parked X, and only the draining slot holds one
+      if (learn_links && back_op == OP_INSERT) begin
+        assert (!parked(x_now))
+          else $error("park: insert of %0d reached a parked flow", back_x);
+      end
+      if (write_x && x_new.live && x_new.level == LEVEL_FINE) begin
+        assert ((x_new.residual != x_new.slot) == (back_op == OP_PARK))
+          else $error("park: node %0d written with a residual that %s its fine slot", back_x,
+                      (back_op == OP_PARK) ? "equals" : "differs from");
+      end
+      if (write_x && back_op == OP_PARK) begin
+        assert (x_new.slot == wheel_time[7:0] && x_new.level == LEVEL_FINE)
+          else $error("park: node %0d parked outside the draining slot", back_x);
       end
 
       // No list cycle is created

@@ -99,6 +99,7 @@ module twe_shard
   logic [3:0] queue_count;
   logic       command_lone;
   logic       command_done;
+  logic       command_waits;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -284,9 +285,11 @@ module twe_shard
     .command_take          (command_take),
     .command_lone          (command_lone),
     .command_done          (command_done),
+    .command_waits         (command_waits),
     .wheel_time            (wheel_time),
     .offset                (offset),
     .cascade_active        (cascade_active),
+    .drain_head            (drain_head),
     .advance               (advance),
     .fine_read             (fine_read),
     .fine_read_slot        (fine_read_slot),
@@ -509,26 +512,38 @@ module twe_shard
     end
   end
 
-  // Admission within 254 cycles of the input register, that is 256 of acceptance at the block input
+  // Admission within 254 cycles of the input register, that is 256 of acceptance at the block input.
+  // An insert that waits for a parked flow of its own handle is exempt, with every command that was in
+  // the shard while it waited.
   logic [15:0] check_cycle;
   logic [15:0] arrival [16];
   logic [3:0]  arrival_in;
   logic [3:0]  arrival_out;
+  logic [3:0]  exempt;
+  logic [3:0]  outstanding;
+
+  assign outstanding = arrival_in - arrival_out + {3'd0, req_valid_in} - {3'd0, command_done};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       check_cycle <= '0;
       arrival_in <= '0;
       arrival_out <= '0;
+      exempt <= '0;
     end else begin
       check_cycle <= check_cycle + 16'd1;
       if (req_valid_in) begin
         arrival[arrival_in] <= check_cycle;
         arrival_in <= arrival_in + 4'd1;
       end
+      if (command_waits) begin
+        exempt <= outstanding;
+      end else if (command_done && exempt != '0) begin
+        exempt <= exempt - 4'd1;
+      end
       if (command_done) begin
         arrival_out <= arrival_out + 4'd1;
-        assert (!reset_seen || check_cycle - arrival[arrival_out] <= 16'd254)
+        assert (!reset_seen || exempt != '0 || check_cycle - arrival[arrival_out] <= 16'd254)
           else $error("command admitted %0d cycles after the shard input register", check_cycle - arrival[arrival_out]);
       end
     end

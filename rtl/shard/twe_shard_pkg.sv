@@ -30,7 +30,8 @@ package twe_shard_pkg;
     OP_DELETE  = 3'd2,
     OP_POP     = 3'd3,
     OP_CASCADE = 3'd4,
-    OP_ADVANCE = 3'd5
+    OP_ADVANCE = 3'd5,
+    OP_PARK    = 3'd6
   } op_t;
 
   // Where a head word lives: the fine or coarse macro (through its write buffer), or a head register
