@@ -1035,6 +1035,47 @@ last one to cycle 12, so a write of four words to one bank sends X to the
 bank ahead of that read (section `Tracker`_). An assertion in
 ``twe_link_pipe`` checks the bound on every bench run.
 
+Deletes without a credit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A delete must send a record, and while ``del_ready`` is low the merge holds
+at most six records of a shard (four in its buffer and two in the output
+stage). A delete that waited for a credit would hold the command register,
+the queue behind it and, once the shard's request credits were gone, the
+ingress head for every shard, so a refresh accepted in time could lose to
+its flow's pop. A delete therefore never waits. One that finds a credit free
+in its admission cycle takes it, frees the flow and sends its record as
+before. One that finds none parks the flow instead, as a refresh whose new
+list is the draining fine slot ``T[7:0]``: the flow is linked at the head of
+that slot, whose head lives in a register, and its residual is written as
+the complement of the slot. Every other live flow of a fine slot has its
+residual equal to its slot, so the mark costs no bit of the node word and
+no width in the tracker. The popper pops a parked flow like any flow of
+slot ``T``, with a credit, and sends reason 1 for it. ``T`` advances only
+when slot ``T`` is empty, so a parked flow never moves again. A refresh or
+a delete that meets a parked flow finds a free handle and is dropped.
+
+An insert must not meet a parked flow, because its bucket write in the read
+stage would overwrite the record that the parked flow has yet to send. A
+flag is set when a flow is parked and cleared once the draining slot is
+empty. While it is set, an insert keeps the command register until its read
+stage holds X's word in a register, one cycle later than otherwise, and an
+insert that finds X parked is cancelled there and waits in the command
+register until the draining slot is empty. This is the exception that the
+interface states to the admission bound. While no flow is parked, nothing of
+the shard's timing changes. Holding the records of waiting deletes in the
+shard instead would cost 45 bits for each of them, and the lookup pipeline
+may send any number of deletes while ``del_ready`` is low.
+
+For example, with ``del_ready`` low and shard 2's six records in the merge,
+a delete of flow 17 parks it on slot ``T``, a refresh of flow 40 behind it is
+admitted as it would be with credits to spare, and when ``del_ready`` rises
+the popper sends flow 17's record with reason 1 before any flow of a later
+tick.
+The shard's admission assertion checks the bound on every run, and skips
+the commands that were in the shard while an insert waited for a parked
+flow.
+
 Power and IR drop
 -----------------
 
