@@ -25,7 +25,12 @@ both        100 MHz     scan shift (``scan_en`` and ``test_mode`` high)
 ==========  ==========  ===============================================
 
 ``tb_clk`` is asynchronous to ``clk``. The only crossing is the timebase
-counter (see `Timebase and ticks`_).
+counter (see `Timebase and ticks`_). A step is counted only when two
+consecutive ``clk`` samples agree on it. Steps are therefore all counted
+while every ``tb_clk`` cycle lasts more than two ``clk`` cycles plus the
+spread of the counter bits' delays into the synchronizer, which the
+constraints bound to 1 ns. At 900 MHz that is 3.2 ns, against the rated
+6.4 ns (5.76 ``clk`` cycles). A shorter cycle loses steps.
 
 Top-level ports
 ---------------
@@ -61,11 +66,13 @@ Command port
 ------------
 
 A command is transferred at a rising edge of ``clk`` where ``cmd_valid`` and
-``cmd_ready`` are both 1. ``cmd_ready`` does not depend on ``cmd_valid`` or
-``cmd_data`` in the same cycle, and it may fall without a transfer (when the
-ingress buffer waits for a shard credit). The block places no rule on
-``cmd_valid`` and reads ``cmd_data`` only at a transfer. Commands take effect
-in the order in which they are accepted.
+``cmd_ready`` are both 1, into the ingress buffer. The buffer holds two
+commands in order. Its head leaves at the next edge, except a flow command
+whose shard has no request credit, which waits for one. ``cmd_ready`` does
+not depend on ``cmd_valid`` or ``cmd_data`` in the same cycle, and it may
+fall without a transfer (when the head waits for a credit). The block places
+no rule on ``cmd_valid`` and reads ``cmd_data`` only at a transfer. Commands
+take effect in the order in which they are accepted.
 
 =======  =======  ==========================================================
 field    bits     use
@@ -76,13 +83,14 @@ timeout  [47:34]  idle timeout in ticks, 1 to 16,383 (0 is taken as 1)
 record   [33:0]   bucket index [33:16] and key signature [15:0], insert only
 =======  =======  ==========================================================
 
-Opcodes 0, 5, 6 and 7 are accepted and dropped. A refresh ignores the record
-field, and a delete ignores the timeout and record fields.
+Opcodes 0, 5, 6 and 7 are accepted and dropped at the ingress, and they need
+no shard credit. A refresh ignores the record field, and a delete ignores the
+timeout and record fields.
 
 A configure command carries the register number in ``cmd_data[52:48]`` and the
 value in ``cmd_data[31:0]``. It is executed at the ingress, so it needs no shard
-credit. Unused bits of the value and other register numbers are ignored. There
-is no read path.
+credit. The other bits of the command, unused bits of the value and other
+register numbers are ignored. There is no read path.
 
 ===  =============  ====  =======  =============================================================
 reg  name           bits  reset    effect
@@ -282,13 +290,19 @@ add up to 6 cycles each.
 Throughput and commit
 ---------------------
 
-============  ================================================
+============  ===================================================================
 path          rate
-============  ================================================
+============  ===================================================================
 command port  one command per cycle with hashed handles
-one shard     one command per four cycles alongside expiry
+one shard     one command per four cycles alongside expiry, with 8, 12, 16 or 24
+              tracker entries
 delete port   one record per cycle while ``del_ready`` is high
-============  ================================================
+============  ===================================================================
+
+The shard's rate is set by admission and hardly moves with the tracker size.
+At each of those sizes a shard kept 0.32 commands a cycle, and at least 0.26
+with every request on nodes of one bank (Haar-TWE plan, section Size). Other
+sizes have not been measured.
 
 A refresh accepted at cycle 0 that finds nothing waiting in its shard (the
 command queue and link pipe empty, and no node word waiting to be written)
@@ -465,9 +479,11 @@ credits at the same offsets from some cycle send the same expiry records at
 the same offsets, to the cycle. After a core reset every shard is in the same
 state, and shards that have received only ticks since then stay so. While
 only one shard sends records, the merge passes them to the delete port at a
-fixed latency, so two such shards given the same commands and the same
-``del_ready`` pattern show the same records at the same cycle offsets on the
-delete port.
+fixed latency. A record that ``exp_valid`` offers at the shard's pins from
+one edge is offered on the delete port from the third edge after it, unless
+a record ahead of it still waits for ``del_ready``. So two such shards given
+the same commands and the same ``del_ready`` pattern show the same records
+at the same cycle offsets on the delete port.
 
 We rely on this to check timing that no bound captures. A pop that its
 returning credit releases while a command is still in the link pipe, for
@@ -543,6 +559,11 @@ the run bit high. Any other change is taken as the new reference without
 counting, so a timebase reset cannot fake a step, not even one from the last
 Gray code to zero. After a core reset the first confirmed sample is taken as
 the reference.
+
+``tb_clk`` may stop at either level and start again at any time, and it may
+stay idle from power-up. No step is counted while it stands still, counting
+goes on with its first step after the restart, and both ports keep working
+throughout.
 
 Confirmed steps are counted toward the next tick, and every (divider + 1)
 steps one ``tick`` pulse goes to all eight shards. The pulse reaches the shards
