@@ -238,7 +238,9 @@ Scan and test
 In functional mode ``scan_en`` and ``test_mode`` must be 0. In scan shift
 both are 1 and both clocks run at 100 MHz. With ``scan_en`` and ``test_mode``
 high the SRAM macros are held idle. ``scan_en`` drives flops and clock gates
-on both clocks and is timed against each.
+on both clocks. The constraints give it one input delay, against ``clk``, and
+in scan shift that delay also times the ``tb_clk`` flops, since both clocks
+then run at the same 100 MHz period.
 
 =====  ==============================================  ==========  ======  ============
 chain  contents                                        clock       flops   pattern out

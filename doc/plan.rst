@@ -1166,16 +1166,15 @@ top chain 9           the top's ``tb_clk`` flops (the Gray counter   5
                       and its run bit)
 ====================  =============================================  ==================
 
-Our scan shift simulation of run 44 traced every chain of both levels pin to
-pin in the final netlists and shifted a pattern through each, with the lengths
-above. It has not yet been run on the reordered chains of run 61, and ``make
-signoff`` runs it on the release's netlists. Shard chain 3 inverts the pattern
-and chains 0 to 2 pass it unchanged, so each top chain through a shard inverts
-once, and top chains 8 and 9 invert as well. The 14 reset and timebase
-synchronizer flops of the top are the only flops off the chains. ``scan_en``
-gets a buffer tree of its own. With ``test_mode`` and ``scan_en`` high the
-macros are held idle, so that chain contents make no access. A chain never
-ends on a synchronizer stage. A load of the longest chain takes 3,097 shift
+Our scan shift simulation traced every chain of both levels pin to pin in the
+final netlists of run 61 and shifted a pattern through each, with the lengths
+above, and ``make signoff`` runs it on the release's netlists. Shard chain 3
+inverts the pattern and chains 0 to 2 pass it unchanged, so each top chain
+through a shard inverts once, and top chains 8 and 9 invert as well. The 14
+reset and timebase synchronizer flops of the top are the only flops off the
+chains. ``scan_en`` gets a buffer tree of its own. With ``test_mode`` and
+``scan_en`` high the macros are held idle, so that chain contents make no
+access. A chain never ends on a synchronizer stage. A load of the longest chain takes 3,097 shift
 cycles, 30.97 us at 100 MHz.
 
 Verification
