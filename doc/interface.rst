@@ -275,17 +275,17 @@ ticks. Lost ticks only delay expiry, and so do a popper backlog and a low
 A command is admitted in its shard at most 256 ``clk`` cycles after it was
 accepted, however long ``del_ready`` stays low. The one exception is an insert
 of a handle whose deleted flow still waits for its record (see `Expiry
-credits`_). That insert waits in its shard's command register until every
-deleted flow of the shard has sent its record, and the commands behind it, in
-its shard and in the ingress, wait with it. A lookup pipeline that inserts a
+credits`_). That insert waits in its shard's command register until that
+record has been sent, and the commands behind it, in its shard and in the
+ingress, wait with it. A lookup pipeline that inserts a
 handle again only after the delete port has transferred the handle's delete
 record never meets this case.
 
 With ``del_ready`` held high and no commands waiting, a shard whose due slot
 holds ``k`` flows has sent their records within ``40 + 6k`` cycles of the tick
 that made them due, and a cascade of ``m`` flows ahead of that drain adds up
-to ``6m`` cycles. Deleted flows still waiting for their records go first and
-add up to 6 cycles each.
+to ``6m`` cycles. Deleted flows still waiting for their records on the
+draining slot add up to 6 cycles each.
 
 Throughput and commit
 ---------------------
@@ -341,8 +341,8 @@ insert against the pop of its flow        either one record (reason 0, old recor
 insert after a pop or delete of its flow  the earlier record carries the old bucket record, because
                                           the pop or delete owns the handle until it has read it
                                           (C2)
-insert after a delete that found no       the insert waits until the shard's deleted flows have
-credit                                    sent their records, then meets a free handle
+insert after a delete that found no       the insert waits until the deleted flow's record has been
+credit                                    sent, then meets a free handle
 operations on neighbours in one list      order free, each flow ends on its own list
 two commands joining one list             order free, both flows end on that list
 command against the cascade of its flow   order free, the flow gets the command's deadline
@@ -364,7 +364,10 @@ Record order
 
 Records of one shard leave in the order in which the shard produced them. The
 popper drains slot ``T`` before it advances, so one shard's timeout records
-come in order of deadline, and the order within one deadline is free. The
+come in order of deadline, and the order within one deadline is free. A
+delete that finds no credit produces its record only when the popper pops its
+flow, so delete records of one shard may leave in another order than their
+deletes were accepted. The
 order between shards is free. The merge is round-robin, so while ``del_ready``
 is high, at most nine records leave ahead of a record that has reached the
 head of its shard's buffer (one from each other shard and the two in the
@@ -456,7 +459,8 @@ is admitted only when it can reserve a credit.
 A delete never waits for a credit. When one is free in its admission cycle,
 the delete reserves it, frees the flow and sends the record, or gives the
 credit back if the handle is free. When none is free, the delete moves a live
-flow to the head of the draining fine slot ``T[7:0]`` and marks it deleted.
+flow to the draining fine slot ``T[7:0]``, at its head unless the flow is
+already due there, and marks it deleted.
 Its record then leaves as a pop, with reason 1 and the stored record, once a
 credit has returned. From that admission on the handle counts as free for a
 refresh or a delete, which are dropped. An insert of it waits (see `Where

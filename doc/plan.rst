@@ -1047,10 +1047,12 @@ its flow's pop. A delete therefore never waits. One that finds a credit free
 in its admission cycle takes it, frees the flow and sends its record as
 before. One that finds none parks the flow instead, as a refresh whose new
 list is the draining fine slot ``T[7:0]``: the flow is linked at the head of
-that slot, whose head lives in a register, and its residual is written as
-the complement of the slot. Every other live flow of a fine slot has its
-residual equal to its slot, so the mark costs no bit of the node word and
-no width in the tracker. The popper pops a parked flow like any flow of
+that slot, whose head lives in a register, or keeps its place if it is
+already due there. Its word is written as not live, with the residual the
+complement of the slot. Every other node of a fine slot, live or free, has
+its residual equal to its slot, so the mark costs no bit of the node word
+and no width in the tracker, and every decision that commands take from the
+live bit stays as it was. The popper pops a parked flow like any flow of
 slot ``T``, with a credit, and sends reason 1 for it. ``T`` advances only
 when slot ``T`` is empty, so a parked flow never moves again. A refresh or
 a delete that meets a parked flow finds a free handle and is dropped.
@@ -1059,11 +1061,12 @@ An insert must not meet a parked flow, because its bucket write in the read
 stage would overwrite the record that the parked flow has yet to send. A
 flag is set when a flow is parked and cleared once the draining slot is
 empty. While it is set, an insert keeps the command register until its read
-stage holds X's word in a register, one cycle later than otherwise, and an
-insert that finds X parked is cancelled there and waits in the command
-register until the draining slot is empty. This is the exception that the
-interface states to the admission bound. While no flow is parked, nothing of
-the shard's timing changes. Holding the records of waiting deletes in the
+stage has X's word, from the tracker or the cycle after its bank read, and
+an insert that finds X parked is cancelled there and waits in the command
+register until the popper has sent X's record. This is the exception that
+the interface states to the admission bound. The check costs an insert up to
+two cycles while the flag is set, and while no flow is parked nothing of the
+shard's timing changes. Holding the records of waiting deletes in the
 shard instead would cost 45 bits for each of them, and the lookup pipeline
 may send any number of deletes while ``del_ready`` is low.
 
@@ -1345,10 +1348,13 @@ exactly four free entries whose word cannot go to its bank and takes entry
 
 Assertions in the RTL check the commit bound on every run, that no request
 reaches a full queue, that no record is sent without a credit, that a command
-is admitted within 256 cycles of acceptance, that an operation owns each
-tracker entry that it writes, that no list links a node to itself, that no
-flow is placed in the draining fine slot or the coarse slot under cascade,
-that no node bank has two accesses in a cycle, and that both ports are closed
+is admitted within 256 cycles of acceptance (apart from the commands held by
+an insert of a parked handle), that an operation owns each tracker entry
+that it writes, that no list links a node to itself, that no command places
+a flow in the draining fine slot or the coarse slot under cascade except a
+parking delete, that only a parking delete writes the parked mark and only
+in the draining slot, that no insert reaches a parked flow, that no node
+bank has two accesses in a cycle, and that both ports are closed
 while the distributed reset is asserted. Sign-off also runs mutants of both
 levels against the bench.
 

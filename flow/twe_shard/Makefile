@@ -12,6 +12,9 @@ SDC_SOURCES := constraints/corner_reference.tcl constraints/twe_shard_ports.sdc 
   constraints/twe_shard_boundary.tcl
 FLOW_CONFIG := flow/twe_shard/config.mk
 FLOORPLAN_SIZE := flow/twe_shard/floorplan.py
+# The outline is held at the one derived at the RTL freeze of release 2.0, which the specification's
+# die-area limit fixes and the top's floorplan is built around.
+FLOORPLAN_ARGS := --core 177.552 81.270
 MACROS := fakeram_256x64 fakeram7_256x34 fakeram7_256x32 fakeram7_64x21
 
 # Packages first, then every other shard and common module

@@ -119,8 +119,11 @@ module twe_link_pipe
   input  logic [3:0][63:0]                  node_rdata
 );
 
+  // A parked flow is linked on the draining slot but not live, and its residual is the complement of
+  // its slot. Every other node of a fine slot, live or free, has its residual equal to its slot, so the
+  // mark costs no bit of the node word and no decision of the write path changes.
   function automatic logic parked(input node_t word);
-    return word.live & (word.level == LEVEL_FINE) & (word.residual != word.slot);
+    return ~word.live & (word.level == LEVEL_FINE) & (word.residual != word.slot);
   endfunction
 
   // Command register
@@ -138,10 +141,11 @@ module twe_link_pipe
   logic                 read_go;
   logic                 read_cancel;
   logic                 parked_any;
+  logic                 conflict_end;
 
   // While parked flows may exist, an insert keeps the command register until its read stage has seen
-  // X's word. An insert that finds X parked is cancelled there and waits for the draining slot to empty,
-  // since its bucket write would overwrite the record that the parked flow has yet to send.
+  // X's word. An insert that finds X parked is cancelled there and waits until the popper has sent X's
+  // record, since its bucket write would overwrite it.
   assign check_insert = parked_any & (held_op == REQ_INSERT);
   assign command_take = command_valid & ~command_held;
   assign held_drop = command_held & (held_op == 2'd3);
@@ -156,7 +160,7 @@ module twe_link_pipe
     end else begin
       command_held <= (command_held & ~command_done) | command_take;
       held_lone <= command_take & command_lone;
-      held_conflict <= (held_conflict & ~command_done) | read_cancel;
+      held_conflict <= (held_conflict & ~conflict_end) | read_cancel;
     end
   end
 
@@ -169,7 +173,7 @@ module twe_link_pipe
     end
   end
 
-  assign command_request = command_held & ~held_drop & ~init_active & ~(held_conflict & parked_any);
+  assign command_request = command_held & ~held_drop & ~init_active & ~held_conflict;
   assign command_node = held_node;
 
   // Placement of the deadline T + p + t, with the offset T[7:0] + p kept by the wheel
@@ -277,8 +281,6 @@ module twe_link_pipe
         read_node <= held_node;
       end
       read_check <= check_insert & ~chosen_popper;
-      // A parked flow sits on the draining slot with a residual unlike its slot, which no live flow of a
-      // fine slot has, so the mark costs no bit of the node word.
       if (held_op == REQ_DELETE) begin
         read_level <= LEVEL_FINE;
         read_slot <= wheel_time[7:0];
@@ -308,14 +310,14 @@ module twe_link_pipe
   assign lookup_hold = read_hit;
   assign x_current = x_arriving ? node_t'(node_rdata[read_node[1:0]][NODE_BITS-1:0]) : read_word;
   assign read_try = read_valid & ~(back_valid & ~back_write);
-  assign read_cancel = read_valid & read_check & read_have & parked(read_word);
-  assign read_go = read_try & ~(read_check & ~read_have) & ~read_cancel
-                 & (read_have | x_arriving | x_grant | (read_op == OP_ADVANCE));
+  assign read_cancel = read_valid & read_check & (read_have | x_arriving) & parked(x_current);
+  assign read_go = read_try & ~read_cancel
+                 & (read_have | x_arriving | ((x_grant | (read_op == OP_ADVANCE)) & ~read_check));
 
   // Head reads: the new list of a command, the two heads an advance loads, the cascade target
   logic read_is_link;
 
-  assign read_is_link = (read_op == OP_INSERT) | (read_op == OP_REFRESH);
+  assign read_is_link = (read_op == OP_INSERT) | (read_op == OP_REFRESH) | (read_op == OP_PARK);
 
   // Bucket records
   assign record_access = read_go & ((read_op == OP_INSERT) | (read_op == OP_DELETE) | (read_op == OP_POP));
@@ -406,9 +408,7 @@ module twe_link_pipe
   assign x_use = back_first ? x_now : back_x_word;
 
   always_comb begin
-    if (back_op == OP_PARK) begin
-      head_now = drain_head;
-    end else if (back_op == OP_CASCADE || back_op == OP_ADVANCE) begin
+    if (back_op == OP_CASCADE || back_op == OP_ADVANCE) begin
       head_now = fine_read_head;
     end else if (back_level == LEVEL_COARSE) begin
       head_now = coarse_read_head;
@@ -417,11 +417,8 @@ module twe_link_pipe
     end
   end
 
-  // What the operation does, decided from X's word. A parked flow counts as free for commands.
-  logic x_alive;
-
+  // What the operation does, decided from X's word
   always_comb begin
-    x_alive = x_use.live & ~parked(x_use);
     same_list = (x_use.level == back_level) & (x_use.slot == back_slot);
     unlink_now = 1'b0;
     relink_now = 1'b0;
@@ -429,18 +426,18 @@ module twe_link_pipe
     free_now = 1'b0;
     case (back_op)
       OP_INSERT: begin
-        same_now = x_alive & same_list;
-        unlink_now = x_alive & ~same_list;
+        same_now = x_use.live & same_list;
+        unlink_now = x_use.live & ~same_list;
         relink_now = ~same_now;
       end
       OP_REFRESH, OP_PARK: begin
-        same_now = x_alive & same_list;
-        unlink_now = x_alive & ~same_list;
-        relink_now = x_alive & ~same_list;
+        same_now = x_use.live & same_list;
+        unlink_now = x_use.live & ~same_list;
+        relink_now = x_use.live & ~same_list;
       end
       OP_DELETE: begin
-        unlink_now = x_alive;
-        free_now = x_alive;
+        unlink_now = x_use.live;
+        free_now = x_use.live;
       end
       OP_POP: begin
         unlink_now = 1'b1;
@@ -701,17 +698,18 @@ module twe_link_pipe
   always_comb begin
     x_new = back_x_word;
     if (held_relink) begin
-      x_new.live = 1'b1;
+      x_new.live = back_op != OP_PARK;
       x_new.residual = back_residual;
       x_new.slot = back_slot;
       x_new.level = back_level;
       x_new.prev = NIL;
       x_new.next = held_head;
     end else if (held_same) begin
-      x_new.live = 1'b1;
+      x_new.live = back_op != OP_PARK;
       x_new.residual = back_residual;
     end else if (held_free) begin
       x_new.live = 1'b0;
+      x_new.residual = back_x_word.slot;
     end
     prev_new = prev_word;
     prev_new.next = held_next;
@@ -790,16 +788,17 @@ module twe_link_pipe
   assign advance_coarse_head = back_coarse_head;
 
   // Expiry records and the credit of a delete that found no flow
-  assign emit = writing & (((back_op == OP_DELETE) & held_live & ~held_parked) | (back_op == OP_POP));
+  assign emit = writing & (((back_op == OP_DELETE) & held_live) | (back_op == OP_POP));
   assign emit_reason = (back_op == OP_DELETE) | held_parked;
   assign emit_node = back_x;
-  assign release_credit = writing & (back_op == OP_DELETE) & ~(held_live & ~held_parked);
+  assign release_credit = writing & (back_op == OP_DELETE) & ~held_live;
 
   // Parked flows live only on the draining slot, and T advances only once that slot is empty, so an
   // empty slot means that none is left.
   logic park_write;
 
-  assign park_write = writing & (back_op == OP_PARK) & held_live & ~held_parked;
+  assign park_write = writing & (back_op == OP_PARK) & held_live;
+  assign conflict_end = writing & (back_op == OP_POP) & held_parked & (back_x == held_node);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -921,9 +920,13 @@ module twe_link_pipe
         assert (!head_word.prev.valid)
           else $error("list: head %0d has a prev", held_head.index);
       end
-      if (writing && (back_op == OP_POP || back_op == OP_CASCADE)) begin
+      if (writing && back_op == OP_POP) begin
+        assert ((held_live || held_parked) && !held_prev.valid)
+          else $error("list: popped node %0d is not a live or parked head", back_x);
+      end
+      if (writing && back_op == OP_CASCADE) begin
         assert (held_live && !held_prev.valid)
-          else $error("list: popped node %0d is not a live head", back_x);
+          else $error("list: moved node %0d is not a live head", back_x);
       end
 
       // Parking: only inserts checked against it meet a parked X, and only the draining slot holds one
@@ -931,7 +934,7 @@ module twe_link_pipe
         assert (!parked(x_now))
           else $error("park: insert of %0d reached a parked flow", back_x);
       end
-      if (write_x && x_new.live && x_new.level == LEVEL_FINE) begin
+      if (write_x && x_new.level == LEVEL_FINE) begin
         assert ((x_new.residual != x_new.slot) == (back_op == OP_PARK))
           else $error("park: node %0d written with a residual that %s its fine slot", back_x,
                       (back_op == OP_PARK) ? "equals" : "differs from");
@@ -968,7 +971,7 @@ module twe_link_pipe
       end
 
       // Commands never reach a head register at the read stage
-      if (read_go && read_is_link) begin
+      if (read_go && read_is_link && read_op != OP_PARK) begin
         assert (!(read_level == LEVEL_FINE && read_slot == wheel_time[7:0]))
           else $error("placement in the draining fine slot");
         assert (!(read_level == LEVEL_COARSE && cascade_active && read_slot[5:0] == wheel_time[13:8]))

@@ -182,9 +182,18 @@ module twe_wheel_heads
         fine_forward_value = fine_put_value[w];
       end
     end
+    // A parked delete reads the draining slot's head while the operation ahead may still write it
     if (fine_redirect) begin
       fine_forward = 1'b1;
       fine_forward_value = drain_head;
+      for (int w = 0; w < 2; w++) begin
+        if (head_write[w] && head_write_target[w] == HEAD_DRAIN) begin
+          fine_forward_value = head_write_value[w];
+        end
+      end
+      if (advance_load) begin
+        fine_forward_value = advance_fine_head;
+      end
     end
   end
 
