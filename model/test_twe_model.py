@@ -376,3 +376,222 @@ def test_merge_is_round_robin():
     shards = [m.twe_hash(m.split_delete_word(word)[1]) >> 10 for word in block.take_records()]
     assert len(shards) == 24
     assert all(len(set(shards[start:start + 8])) == 8 for start in range(0, 24, 8))
+
+
+# Deletes without an expiry credit
+
+def spent_shard(flows, due_now=m.EXP_CREDITS):
+    """Shard at T = 0x11 whose credits went to flows due at the last tick."""
+    shard = m.Shard()
+    advance_to(shard, 0x10)
+    for number in range(due_now):
+        shard.request(m.REQ_INSERT, 100 + number, 1, 0x100 + number)
+        shard.settle()
+    for index, timeout in flows.items():
+        shard.request(m.REQ_INSERT, index, timeout, 0x1000 + index)
+        shard.settle()
+    shard.tick()
+    shard.settle()
+    assert shard.wheel_time == 0x11 and shard.credits == 0
+    shard.sent = []
+    return shard
+
+
+def admit_waiting(shard):
+    """Admit what the queue can without a credit or a tick, as the admission bound does."""
+    while shard.admit_command():
+        pass
+
+
+def records(shard):
+    sent, shard.sent = shard.sent, []
+    return [(pop.reason, pop.index, pop.record) for pop in sent]
+
+
+def test_delete_without_credit_parks_the_flow():
+    shard = spent_shard({7: 50, 8: 50, 9: 50})
+    shard.request(m.REQ_DELETE, 8)
+    admit_waiting(shard)
+    assert not shard.queue and shard.sent == []
+    assert shard.nodes[8].deleted and shard.heads[(m.FINE, 0x11)] == 8
+    shard.check_lists()
+
+    shard.tick()
+    shard.tick()
+    shard.return_credit()
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, 8, 0x1008)]
+    assert shard.wheel_time == 0x13 and not shard.nodes[8].live
+    shard.check_lists()
+
+
+def test_parking_on_the_draining_slot_rewrites_only_the_word():
+    shard = spent_shard({}, due_now=m.EXP_CREDITS + 2)
+    head = shard.heads[(m.FINE, 0x11)]
+    second = shard.nodes[head].next
+    shard.request(m.REQ_DELETE, second)
+    admit_waiting(shard)
+    assert shard.heads[(m.FINE, 0x11)] == head and shard.nodes[head].next == second
+    assert shard.nodes[second].deleted and not shard.nodes[head].deleted
+    shard.check_lists()
+
+    shard.return_credit()
+    shard.return_credit()
+    shard.settle()
+    assert [(reason, index) for reason, index, _ in records(shard)] == [
+        (m.REASON_TIMEOUT, head), (m.REASON_DELETE, second)]
+
+
+def test_refresh_and_delete_of_a_parked_handle_are_dropped():
+    shard = spent_shard({7: 50})
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_REFRESH, 7, 100)
+    shard.request(m.REQ_DELETE, 7)
+    admit_waiting(shard)
+    assert not shard.queue and shard.sent == [] and shard.parked == 1
+
+    # With a credit free, a second delete gives it back and the pop takes it.
+    shard.return_credit()
+    shard.request(m.REQ_DELETE, 7)
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, 7, 0x1007)]
+    assert shard.credits == 0
+    shard.credits += 1
+    assert run_ticks(shard, 200) == []
+
+
+def test_insert_of_a_parked_handle_waits_for_every_parked_record():
+    shard = spent_shard({7: 50, 8: 50, 9: 50})
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_DELETE, 8)
+    shard.request(m.REQ_INSERT, 7, 20, 0x777)
+    shard.request(m.REQ_REFRESH, 9, 100)
+    admit_waiting(shard)
+    assert [entry[:2] for entry in shard.queue] == [(m.REQ_INSERT, 7), (m.REQ_REFRESH, 9)]
+
+    # Flow 8 was parked last, so it is at the head and leaves first.
+    shard.return_credit()
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, 8, 0x1008)]
+    assert len(shard.queue) == 2
+
+    shard.return_credit()
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, 7, 0x1007)]
+    assert not shard.queue
+    assert shard.nodes[7].live and not shard.nodes[7].deleted
+    shard.check_lists()
+
+    shard.credits += 2
+    start = shard.ticks_received
+    pops = run_ticks(shard, 100)
+    assert [(pop.reason, pop.index, pop.record, pop.tick - start) for pop in pops] == [
+        (m.REASON_TIMEOUT, 7, 0x777, 20), (m.REASON_TIMEOUT, 9, 0x1009, 100)]
+
+
+def test_other_inserts_pass_parked_flows():
+    shard = spent_shard({7: 50, 9: 50})
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_INSERT, 20, 5, 0x2020)
+    shard.request(m.REQ_INSERT, 9, 5, 0x9999)
+    admit_waiting(shard)
+    assert not shard.queue and shard.parked == 1
+    assert shard.nodes[9].record == 0x9999
+    shard.check_lists()
+
+
+def test_parking_during_a_cascade():
+    shard = m.Shard()
+    advance_to(shard, 0xFE)
+    for number in range(m.EXP_CREDITS):
+        shard.request(m.REQ_INSERT, 100 + number, 1, number)
+    for index, timeout in ((1, 0x12), (2, 0x12), (3, 0x41)):
+        shard.request(m.REQ_INSERT, index, timeout, index)
+    shard.settle()
+    shard.tick()
+    shard.settle()
+    assert shard.wheel_time == 0xFF and shard.credits == 0
+    shard.sent = []
+
+    shard.tick()
+    assert shard.popper_step() and shard.cascading
+    assert shard.popper_step() and shard.cascading
+    shard.request(m.REQ_DELETE, 1)
+    admit_waiting(shard)
+    assert shard.nodes[1].deleted and shard.heads[(m.FINE, 0)] == 1
+    shard.check_lists()
+
+    shard.settle()
+    assert not shard.cascading and shard.sent == []
+    shard.return_credit()
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, 1, 1)]
+    shard.credits += 1
+    start = shard.ticks_received
+    pops = run_ticks(shard, 0x40)
+    assert [(pop.index, pop.tick - start) for pop in pops] == [(2, 0x10), (3, 0x3F)]
+
+
+def test_refresh_behind_deletes_without_credit_beats_the_pop():
+    """The refresh is admitted before the tick, so the pop that the tick makes due never takes it."""
+    shard = spent_shard({7: 50, 8: 50, 30: 2})
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_DELETE, 8)
+    shard.request(m.REQ_REFRESH, 30, 40)
+    admit_waiting(shard)
+    refreshed_at = shard.ticks_received
+
+    # The returning credits reach the popper first.
+    shard.tick()
+    for _ in range(m.EXP_CREDITS):
+        shard.return_credit()
+    while shard.popper_step():
+        pass
+    shard.settle()
+    assert sorted(records(shard)) == [(m.REASON_DELETE, 7, 0x1007), (m.REASON_DELETE, 8, 0x1008)]
+
+    pops = run_ticks(shard, 60)
+    assert [(pop.reason, pop.index, pop.tick - refreshed_at) for pop in pops] == [
+        (m.REASON_TIMEOUT, 30, 40)]
+
+
+def test_sixteen_deletes_without_credit_do_not_stop_the_commands_behind():
+    block = m.Block()
+    shard = block.shards[3]
+    local = [h for h in range(8192) if m.twe_hash(h) >> 10 == 3]
+    other = [h for h in range(8192) if m.twe_hash(h) >> 10 == 5]
+    due, deleted, refreshed = local[:6], local[6:22], local[22]
+    for handle in due:
+        block.accept(m.command_word(m.CMD_INSERT, handle, 1, handle))
+    for handle in deleted + [refreshed]:
+        block.accept(m.command_word(m.CMD_INSERT, handle, 1000, 0x10000 + handle))
+    block.accept(m.command_word(m.CMD_INSERT, other[0], 1000, 0x20000))
+    block.settle()
+
+    # Four records in the shard's merge buffer and two in the output buffer.
+    block.del_ready = False
+    block.tick()
+    block.settle()
+    assert shard.credits == 0
+
+    for handle in deleted:
+        block.accept(m.command_word(m.CMD_DELETE, handle))
+    block.accept(m.command_word(m.CMD_REFRESH, refreshed, 5))
+    block.accept(m.command_word(m.CMD_DELETE, other[0]))
+    block.accept(m.command_word(m.CMD_INSERT, other[1], 5, 0x20001))
+    block.settle()
+    assert not shard.queue and shard.parked == 16
+    assert block.take_records() == []
+
+    block.del_ready = True
+    block.settle()
+    words = [m.split_delete_word(word) for word in block.take_records()]
+    assert sorted(words) == sorted(
+        [(0, handle, handle) for handle in due]
+        + [(1, handle, 0x10000 + handle) for handle in deleted]
+        + [(1, other[0], 0x20000)])
+    for _ in range(5):
+        block.tick()
+    block.settle()
+    assert sorted(m.split_delete_word(word) for word in block.take_records()) == sorted([
+        (0, refreshed, 0x10000 + refreshed), (0, other[1], 0x20001)])

@@ -123,6 +123,7 @@ class Node:
     slot: int = 0
     residual: int = 0
     record: int = 0
+    deleted: bool = False
 
 
 @dataclass
@@ -154,6 +155,8 @@ class Shard:
         self.ticks_received = 0
         self.ticks_lost = 0
         self.admitted_at = {}
+        self.parked = 0
+        self.insert_waits = False
 
     # ticks
 
@@ -183,12 +186,12 @@ class Shard:
             writes.append((('node', word.next), replace(lists_read[word.next], prev=word.prev)))
         return writes
 
-    def _move(self, index, word, target, record=None):
+    def _move(self, index, word, target, record=None, deleted=False):
         level, slot, residual = target
         new_list = (level, slot)
         old_list = (word.level, word.slot)
         if word.live and old_list == new_list and self.same_list_rule:
-            fields = {'residual': residual}
+            fields = {'residual': residual, 'deleted': deleted}
             if record is not None:
                 fields['record'] = record
             self._write([(('node', index), replace(word, **fields))])
@@ -199,12 +202,15 @@ class Shard:
         if head is not NIL:
             writes.append((('node', head), replace(reads[head], prev=index)))
         moved = replace(word, live=True, next=head, prev=NIL, level=level, slot=slot,
-                        residual=residual, record=word.record if record is None else record)
+                        residual=residual, record=word.record if record is None else record,
+                        deleted=deleted)
         writes.append((('node', index), moved))
         writes.append((('head', new_list), index))
         self._write(writes)
 
     def _free(self, index, word):
+        if word.deleted:
+            self.parked -= 1
         reads = {n: self.nodes[n] for n in (word.prev, word.next) if n is not NIL}
         writes = self._unlink_writes(index, word, reads)
         writes.append((('node', index), Node(record=word.record)))
@@ -222,25 +228,40 @@ class Shard:
         self.queue.append((op, index, max(timeout, 1), record))
 
     def admit_command(self):
-        """Admit the oldest queued command; False if none or it waits for a credit."""
+        """Admit the oldest queued command; False if none or it is an insert that waits."""
         if not self.queue:
             return False
         op, index, timeout, record = self.queue[0]
         word = self.nodes[index]
-        if op == REQ_DELETE and word.live and self.credits == 0:
+
+        # An insert that meets a deleted flow waits until every deleted flow
+        # of the shard has sent its record, so that it finds a free handle.
+        if op == REQ_INSERT and word.deleted:
+            self.insert_waits = True
+        if self.insert_waits and self.parked:
             return False
+        self.insert_waits = False
         self.queue.popleft()
+
+        live = word.live and not word.deleted
         if op in (REQ_INSERT, REQ_REFRESH):
-            if op == REQ_REFRESH and not word.live:
+            if op == REQ_REFRESH and not live:
                 return True
             spot = self.placement(self.wheel_time, self.pending, timeout, self.cascading)
             self.admitted_at[index] = (self.ticks_received, spot)
             self._move(index, word, (spot.level, spot.slot, spot.residual),
                        record if op == REQ_INSERT else None)
-        elif op == REQ_DELETE and word.live:
+        elif op == REQ_DELETE and live and self.credits:
             self._emit(REASON_DELETE, index, word.record)
             self._free(index, word)
+        elif op == REQ_DELETE and live:
+            self._park(index, word)
         return True
+
+    def _park(self, index, word):
+        """A delete without a credit: the flow goes to the head of slot T, marked deleted."""
+        self.parked += 1
+        self._move(index, word, (FINE, self.wheel_time & 0xFF, 0), deleted=True)
 
     # popper
 
@@ -262,7 +283,7 @@ class Shard:
             if self.credits == 0:
                 return False
             word = self.nodes[index]
-            self._emit(REASON_TIMEOUT, index, word.record)
+            self._emit(REASON_DELETE if word.deleted else REASON_TIMEOUT, index, word.record)
             self._free(index, word)
             return True
         if self.pending == 0:
@@ -301,6 +322,12 @@ class Shard:
                 assert steps <= NODES, f'loop on list {(level, slot)}'
         live = {i for i, word in enumerate(self.nodes) if word.live}
         assert live == seen, f'live nodes off every list: {sorted(live - seen)[:8]}'
+        deleted = [i for i in live if self.nodes[i].deleted]
+        assert len(deleted) == self.parked, 'parked count differs from the marked flows'
+        for index in deleted:
+            word = self.nodes[index]
+            assert (word.level, word.slot) == (FINE, self.wheel_time & 0xFF), \
+                f'deleted flow {index} off the draining slot'
 
 
 # Block
