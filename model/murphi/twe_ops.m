@@ -18,8 +18,11 @@ type
   owner_t : 0..OPS;
   count_t : 0..OPS;
   credit_t : 0..CREDITS;
+  parked_t : 0..NODES;
 
-  kind_t : enum { INSERT, REFRESH, DELETE, POP, CASCADE };
+  -- PARK is a delete admitted without a credit. It moves the flow to the
+  -- head of slot T, marked deleted, and the pop of slot T sends its record.
+  kind_t : enum { INSERT, REFRESH, DELETE, PARK, POP, CASCADE };
   stage_t : enum { ACQUIRE, WRITE, BUCKET };
   phase_t : enum { DRAIN, CASCADING };
   wait_t : enum { READY, WAITS_OLDER, WAITS_YOUNGER };
@@ -36,6 +39,7 @@ type
     prev : link_t;
     list : list_t;
     residual : fine_t;
+    deleted : boolean;
   end;
 
   -- One admitted operation. Its index in op[] is its age, 0 the oldest.
@@ -53,6 +57,8 @@ type
     relink : boolean;
     same_list : boolean;
     credit : boolean;
+    deleted : boolean;
+    reason_ref : boolean;
     write_x : boolean;
     write_prev : boolean;
     write_next : boolean;
@@ -70,6 +76,7 @@ type
     full : boolean;
     kind : kind_t;
     empty : boolean;
+    advance : boolean;
   end;
 
 const
@@ -101,6 +108,12 @@ var
   credits : credit_t;
   sink : credit_t;
 
+  -- deleted flows whose records are still to be sent, and an insert that
+  -- waits for them in the command register
+  parked : parked_t;
+  waiting : boolean;
+  waiting_x : node_t;
+
   -- reference lists in admission order
   ref_word : array [node_t] of word_t;
   ref_head : array [list_t] of link_t;
@@ -125,6 +138,14 @@ procedure free_word(var w : word_t);
 begin
   undefine w;
   w.live := false;
+end;
+
+function marked_word(w : word_t) : boolean;
+begin
+  if w.live then
+    return w.deleted;
+  end;
+  return false;
 end;
 
 -- Helpers
@@ -243,6 +264,7 @@ begin
   ref_word[x].next := h;
   set_nil(ref_word[x].prev);
   ref_word[x].list := l;
+  ref_word[x].deleted := false;
   if l = COARSE then
     ref_word[x].residual := r;
   else
@@ -365,6 +387,17 @@ begin
   end;
   sink := sink + 1;
   op[o].credit := false;
+
+  -- A pop gives reason 1 for a flow marked deleted. Fault 7 gives reason 0.
+  if op[o].kind = POP then
+    if (op[o].deleted & FAULT != 7) != op[o].reason_ref then
+      error "expiry record sent with the wrong reason";
+    end;
+    if op[o].deleted then
+      cover "pop sends the record of a deleted flow" true;
+      parked := parked - 1;
+    end;
+  end;
 end;
 
 procedure after_write(o : op_t);
@@ -385,10 +418,12 @@ end;
 -- the admission cycle from the wheel time of that cycle, so it is never the
 -- fine slot being drained, nor the coarse slot while it is being cascaded.
 
-procedure admit_command(k : kind_t; x : node_t; l : list_t; r : fine_t);
+procedure admit_command(asked : kind_t; x : node_t; l : list_t; r : fine_t);
 var o : op_t;
     w : word_t;
+    k : kind_t;
 begin
+  k := asked;
   o := active;
   active := active + 1;
   undefine op[o];
@@ -399,24 +434,38 @@ begin
     op[o].residual := r;
   end;
   op[o].credit := false;
+
+  -- A delete reserves a credit if one is free and parks its flow otherwise.
+  -- Fault 4 takes no credit and never parks.
   if k = DELETE & FAULT != 4 then
-    credits := credits - 1;
-    op[o].credit := true;
+    if credits > 0 then
+      credits := credits - 1;
+      op[o].credit := true;
+    else
+      k := PARK;
+      op[o].kind := PARK;
+      op[o].new_list := wheel_time;
+    end;
   end;
   node_owner[x] := o;
 
-  -- reference copy
+  -- reference copy, in which a flow marked deleted counts as free
   if k = INSERT then
-    if ref_word[x].live then
-      ref_move(x, l, r);
-    else
+    if !ref_word[x].live then
       ref_push(x, l, r);
+    elsif !ref_word[x].deleted then
+      ref_move(x, l, r);
     end;
-  elsif k = REFRESH & ref_word[x].live then
-    ref_move(x, l, r);
-  elsif k = DELETE & ref_word[x].live then
-    ref_unlink(x);
-    free_word(ref_word[x]);
+  elsif ref_word[x].live & !marked_word(ref_word[x]) then
+    if k = REFRESH then
+      ref_move(x, l, r);
+    elsif k = DELETE then
+      ref_unlink(x);
+      free_word(ref_word[x]);
+    elsif k = PARK then
+      ref_move(x, wheel_time, 0);
+      ref_word[x].deleted := true;
+    end;
   end;
 
   -- X is owned from here on, and read
@@ -427,8 +476,11 @@ begin
   op[o].relink := false;
   op[o].same_list := false;
   op[o].stage := ACQUIRE;
-  if !w.live & k != INSERT then
-    -- a refresh or delete of a free handle is dropped
+  if (!w.live | (marked_word(w) & !(FAULT = 8 & k = REFRESH))) & k != INSERT then
+    -- A refresh or delete of a free handle is dropped, and so is one of a
+    -- handle whose flow is marked deleted. Fault 8 takes that flow as live
+    -- for a refresh.
+    cover "refresh or delete of a deleted flow dropped" w.live;
     node_owner[x] := NONE;
     if op[o].credit then
       credits := credits + 1;
@@ -437,7 +489,7 @@ begin
     finish(o);
   elsif !w.live then
     op[o].relink := true;
-  elsif k != DELETE & w.list = l & FAULT != 1 then
+  elsif k != DELETE & w.list = op[o].new_list & FAULT != 1 then
     op[o].same_list := true;
     op[o].stage := WRITE;
   else
@@ -447,11 +499,21 @@ begin
     op[o].unlink := true;
     op[o].relink := k != DELETE;
   end;
+  if k = PARK & w.live & !marked_word(w) then
+    parked := parked + 1;
+    cover "delete parks a flow on the slot it is on" op[o].same_list;
+  end;
 end;
 
+-- The commands behind an insert that waits in the command register wait with it.
 function may_admit(x : node_t) : boolean;
 begin
-  return active < OPS & (FAULT = 5 | !acquiring()) & node_owner[x] = NONE;
+  return active < OPS & (FAULT = 5 | !acquiring()) & node_owner[x] = NONE & !waiting;
+end;
+
+function marked(x : node_t) : boolean;
+begin
+  return marked_word(word[x]);
 end;
 
 function target_ok(l : list_t; r : fine_t) : boolean;
@@ -463,11 +525,38 @@ begin
   end;
 end;
 
+-- An insert reads X's word at admission. If the flow is marked deleted, the
+-- insert is not admitted and waits until every deleted flow of the shard has
+-- sent its record. Fault 6 admits it and takes the flow as live.
 ruleset x : node_t; l : list_t; r : fine_t do
   rule "admit insert"
-    may_admit(x) & target_ok(l, r)
+    may_admit(x) & target_ok(l, r) & (!marked(x) | FAULT = 6)
   ==>
   begin
+    admit_command(INSERT, x, l, r);
+  end;
+end;
+
+ruleset x : node_t do
+  rule "insert meets a deleted flow"
+    may_admit(x) & marked(x) & FAULT != 6
+  ==>
+  begin
+    waiting := true;
+    waiting_x := x;
+  end;
+end;
+
+ruleset l : list_t; r : fine_t do
+  rule "admit waiting insert"
+    waiting & parked = 0 & active < OPS & !acquiring()
+    & node_owner[waiting_x] = NONE & target_ok(l, r)
+  ==>
+  var x : node_t;
+  begin
+    x := waiting_x;
+    waiting := false;
+    undefine waiting_x;
     admit_command(INSERT, x, l, r);
   end;
 end;
@@ -483,7 +572,7 @@ end;
 
 ruleset x : node_t do
   rule "admit delete"
-    may_admit(x) & (credits > 0 | FAULT = 4)
+    may_admit(x)
   ==>
   begin
     admit_command(DELETE, x, 0, 0);
@@ -493,9 +582,9 @@ end;
 -- Popper
 --
 -- The popper keeps one request outstanding and sends the next one when the
--- reply comes. A tick is not a state of its own. The popper learns whether
--- one is pending when an empty pop returns, which is the only moment it
--- matters.
+-- reply comes, which is in the step that admits its pop or cascade move. A
+-- tick is not a state of its own. A void pop is admitted with or without one
+-- pending, which is the only moment it matters.
 
 procedure send_request();
 begin
@@ -543,111 +632,141 @@ begin
   pop_reply.full := false;
   credits := CREDITS;
   sink := 0;
+  parked := 0;
+  waiting := false;
+  undefine waiting_x;
   send_request();
 end;
 
-ruleset tick : boolean do
-  rule "popper reply"
-    pop_reply.full & (tick -> (pop_reply.empty & phase = DRAIN))
-  ==>
-  begin
-    if !popper_wait then
-      error "pop reply without a request";
-    end;
-    if (pop_reply.kind = CASCADE) != (phase = CASCADING) then
-      error "pop reply for the wrong phase";
-    end;
-    if pop_reply.empty & phase = CASCADING then
-      phase := DRAIN;
-    elsif pop_reply.empty & tick then
-      if head[wheel_time].some | ref_head[wheel_time].some then
-        error "wheel time advanced past a slot that is not empty";
-      end;
-      wheel_time := (wheel_time + 1) % FINE_SLOTS;
-      if wheel_time = 0 then
-        phase := CASCADING;
-      end;
-    end;
-    undefine pop_reply;
-    pop_reply.full := false;
-    send_request();
+procedure advance_wheel();
+begin
+  if head[wheel_time].some | ref_head[wheel_time].some then
+    error "wheel time advanced past a slot that is not empty";
   end;
+  wheel_time := (wheel_time + 1) % FINE_SLOTS;
+  if wheel_time = 0 then
+    phase := CASCADING;
+  end;
+end;
+
+procedure take_reply();
+begin
+  if !popper_wait then
+    error "pop reply without a request";
+  end;
+  if pop_reply.kind = CASCADE & phase != CASCADING then
+    error "pop reply for the wrong phase";
+  end;
+  if pop_reply.empty & pop_reply.kind = CASCADE then
+    phase := DRAIN;
+  elsif pop_reply.advance then
+    advance_wheel();
+  end;
+  undefine pop_reply;
+  pop_reply.full := false;
+  send_request();
+end;
+
+rule "popper reply"
+  pop_reply.full
+==>
+begin
+  take_reply();
 end;
 
 -- Admission of a pop or cascade move, against the head entry of its slot
 
-rule "admit pop"
-  pop_request.full & active < OPS
-  & (FAULT = 5 | !acquiring())
-  & (pop_request.kind = CASCADE | credits > 0 | FAULT = 4)
-  & ((pop_request.kind = POP & head_owner[wheel_time] = NONE)
-     | (pop_request.kind = CASCADE & head_owner[COARSE] = NONE))
-==>
-var o : op_t;
-    slot : list_t;
-    x : link_t;
-    want : link_t;
-begin
-  if pop_request.kind = POP then
-    slot := wheel_time;
-  else
-    slot := COARSE;
-  end;
-  o := active;
-  active := active + 1;
-  undefine op[o];
-  op[o].kind := pop_request.kind;
-  op[o].old_list := slot;
-  set_nil(op[o].p);
-  op[o].credit := false;
-  if pop_request.kind = POP & FAULT != 4 then
-    credits := credits - 1;
-    op[o].credit := true;
-  end;
-  head_owner[slot] := o;
-
-  -- reference copy
-  want := ref_head[slot];
-  if want.some then
+-- A void pop with a tick pending advances T in its own admission step, so a
+-- delete admitted after it parks on the new slot T. Fault 9 takes the reply,
+-- and advances T, in a later step.
+ruleset tick : boolean do
+  rule "admit pop"
+    pop_request.full & active < OPS
+    & (tick -> (pop_request.kind = POP & !head[wheel_time].some))
+    & (FAULT = 5 | !acquiring())
+    & (pop_request.kind = CASCADE | credits > 0 | FAULT = 4)
+    & ((pop_request.kind = POP & head_owner[wheel_time] = NONE)
+       | (pop_request.kind = CASCADE & head_owner[COARSE] = NONE))
+  ==>
+  var o : op_t;
+      slot : list_t;
+      x : link_t;
+      want : link_t;
+  begin
     if pop_request.kind = POP then
-      ref_unlink(want.id);
-      free_word(ref_word[want.id]);
+      slot := wheel_time;
     else
-      ref_unlink(want.id);
-      ref_push(want.id, ref_word[want.id].residual, 0);
+      slot := COARSE;
     end;
-  end;
-
-  -- the head entry is owned from here on, and read
-  if FAULT = 2 then
-    x := pop_request.x;
-  else
-    x := head[slot];
-  end;
-  if x != want then
-    error "pop or cascade move took a node other than the head of its slot at admission";
-  end;
-  pop_reply.full := true;
-  pop_reply.kind := pop_request.kind;
-  pop_reply.empty := !x.some;
-  undefine pop_request;
-  pop_request.full := false;
-
-  clear_writes(o);
-  if !x.some then
-    head_owner[slot] := NONE;
-    if op[o].credit then
-      credits := credits + 1;
+    o := active;
+    active := active + 1;
+    undefine op[o];
+    op[o].kind := pop_request.kind;
+    op[o].old_list := slot;
+    set_nil(op[o].p);
+    op[o].credit := false;
+    if pop_request.kind = POP & FAULT != 4 then
+      credits := credits - 1;
+      op[o].credit := true;
     end;
-    finish(o);
-  else
-    op[o].x := x.id;
-    op[o].unlink := true;
-    op[o].relink := op[o].kind = CASCADE;
-    op[o].same_list := false;
-    op[o].write_x := true;
-    op[o].write_prev := true;
-    op[o].stage := ACQUIRE;
+    head_owner[slot] := o;
+
+    -- reference copy
+    want := ref_head[slot];
+    op[o].reason_ref := false;
+    if want.some then
+      if pop_request.kind = POP then
+        op[o].reason_ref := ref_word[want.id].deleted;
+        ref_unlink(want.id);
+        free_word(ref_word[want.id]);
+      else
+        ref_unlink(want.id);
+        ref_push(want.id, ref_word[want.id].residual, 0);
+      end;
+    end;
+
+    -- the head entry is owned from here on, and read
+    if FAULT = 2 then
+      x := pop_request.x;
+    else
+      x := head[slot];
+    end;
+    if x != want then
+      error "pop or cascade move took a node other than the head of its slot at admission";
+    end;
+    pop_reply.full := true;
+    pop_reply.kind := pop_request.kind;
+    pop_reply.empty := !x.some;
+    pop_reply.advance := false;
+    if tick & !x.some then
+      if FAULT = 9 then
+        pop_reply.advance := true;
+      else
+        advance_wheel();
+      end;
+    end;
+    undefine pop_request;
+    pop_request.full := false;
+    if FAULT != 9 then
+      take_reply();
+    end;
+
+    clear_writes(o);
+    if !x.some then
+      head_owner[slot] := NONE;
+      if op[o].credit then
+        credits := credits + 1;
+      end;
+      finish(o);
+    else
+      op[o].x := x.id;
+      op[o].unlink := true;
+      op[o].relink := op[o].kind = CASCADE;
+      op[o].same_list := false;
+      op[o].write_x := true;
+      op[o].write_prev := true;
+      op[o].stage := ACQUIRE;
+    end;
   end;
 end;
 
@@ -672,6 +791,7 @@ ruleset o : op_t do
         error "head of a slot is not a live first node of that slot";
       end;
       op[o].n := w.next;
+      op[o].deleted := w.deleted;
       if op[o].kind = CASCADE then
         op[o].new_list := w.residual;
       end;
@@ -740,11 +860,22 @@ ruleset o : op_t do
           undefine word[x].residual;
         end;
       end;
+      word[x].deleted := op[o].kind = PARK;
+
+      -- A flow marked deleted keeps its place on slot T and its record until
+      -- the pop has sent that record.
       if op[o].kind = INSERT then
         if record_wanted(o, x) then
           error "bucket record replaced before an earlier pop or delete read it";
         end;
+        if marked_word(ref_word[x]) then
+          error "bucket record replaced before a deleted flow sent it";
+        end;
         stored[x] := true;
+      elsif op[o].kind = REFRESH then
+        if marked_word(ref_word[x]) then
+          error "deleted flow moved before it sent its record";
+        end;
       end;
       release_node(o, x);
     end;
@@ -926,6 +1057,37 @@ end;
 invariant "lists intact when idle"
   active = 0 -> lists_intact();
 
+-- Deleted flows: where they wait, and the count that an insert waits on
+invariant "deleted flows wait on slot T"
+  forall n : node_t do
+    marked_word(ref_word[n]) -> ref_word[n].list = wheel_time
+  end;
+
+function deleted_records() : parked_t;
+var count : parked_t;
+begin
+  count := 0;
+  for n : node_t do
+    if marked_word(ref_word[n]) then
+      count := count + 1;
+    end;
+  end;
+  for o : op_t do
+    if o < active then
+      if op[o].kind = POP & op[o].reason_ref & (op[o].write_x | op[o].stage = BUCKET) then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+invariant "parked count equals the deleted flows"
+  parked = deleted_records();
+
+liveness "a waiting insert is admitted"
+  !waiting;
+
 -- Collisions that the run must reach
 cover "command waits for an older operation"
   exists o : op_t do
@@ -950,3 +1112,10 @@ cover "pop and refresh in flight together"
       o < active & q < active & op[o].kind = REFRESH & op[q].kind = POP
     end
   end;
+
+cover "insert waits for deleted flows"
+  waiting;
+
+cover "pop waits for a delete that parks on slot T"
+  pop_request.full & pop_request.kind = POP
+  & exists o : op_t do o < active & op[o].kind = PARK & head_owner[wheel_time] = o end;
