@@ -31,6 +31,7 @@ type
   port_t : 0..WRITE_PORTS-1;
   count_t : 0..ENTRIES;
   credit_t : 0..CREDITS;
+  parked_t : 0..NODES;
   age_t : 0..OP_BOUND;
   lone_t : 0..LONE_BOUND;
 
@@ -38,7 +39,9 @@ type
   -- always miss, so it loads the tracker and the banks and nothing else. They
   -- share the modelled nodes' bank, or are spread over banks 1 to 3 so that
   -- its neighbours are read in one cycle.
-  kind_t : enum { INSERT, REFRESH, DELETE, POP, OTHER };
+  -- PARK is a delete admitted without a credit, a relink onto slot T with
+  -- the deleted mark.
+  kind_t : enum { INSERT, REFRESH, DELETE, PARK, POP, OTHER };
 
   -- How a neighbour in the back stage gets its word
   --   HIT   from its tracker entry, no bank cycle
@@ -60,6 +63,7 @@ type
     next : link_t;
     prev : link_t;
     list : list_t;
+    deleted : boolean;
   end;
 
   -- age ranks the dirty words, 0 the oldest
@@ -81,6 +85,7 @@ type
     x : node_t;
     list : list_t;
     credit : boolean;
+    reason_ref : boolean;
     watch : boolean;
     x_hit : hit_t;
     x_have : boolean;
@@ -129,6 +134,12 @@ var
   queue_spread : boolean;
   queue_x : node_t;
 
+  -- an insert that found its flow marked deleted, back in the command
+  -- register until no deleted flow waits for its record
+  held_valid : boolean;
+  held_x : node_t;
+  parked : parked_t;
+
   wheel_time : list_t;
 
   -- expiry credits and the merge buffer
@@ -153,6 +164,7 @@ var
   bank_dirty : array [bank_t] of boolean;
   retiring : array [bank_t] of hit_t;
   candidate : candidate_t;
+  candidate_held : boolean;
   candidate_hit : hit_t;
   incoming : stage_t;
   enable : array [port_t] of boolean;
@@ -190,6 +202,14 @@ procedure free_word(var w : word_t);
 begin
   undefine w;
   w.live := false;
+end;
+
+function marked_word(w : word_t) : boolean;
+begin
+  if w.live then
+    return w.deleted;
+  end;
+  return false;
 end;
 
 procedure clear_entry(var t : entry_t);
@@ -296,13 +316,15 @@ begin
     | (bk.relink & points_to(bk.h, n));
 end;
 
--- Whether the back stage will write the head register of list l
+-- Whether the back stage will write the head register of list l. Fault 9
+-- leaves out a delete that parks its flow on slot T.
 function back_writes_head(l : list_t) : boolean;
 begin
   if !real_op(bk) then
     return false;
   end;
-  return (bk.unlink & !bk.p.some & bk.old_list = l) | (bk.relink & bk.list = l);
+  return (bk.unlink & !bk.p.some & bk.old_list = l)
+    | (bk.relink & bk.list = l & !(FAULT = 9 & bk.kind = PARK));
 end;
 
 -- Reference lists
@@ -331,6 +353,7 @@ begin
   ref_word[x].next := h;
   ref_word[x].prev := nil_link();
   ref_word[x].list := l;
+  ref_word[x].deleted := false;
   if h.some then
     ref_word[h.id].prev := link_to(x);
   end;
@@ -472,15 +495,29 @@ begin
     if !w.live | w.prev.some | w.list != bk.old_list then
       error "head of slot T is not a live first node of that slot";
     end;
+    if w.deleted != bk.reason_ref then
+      error "expiry record sent with the wrong reason";
+    end;
+    if w.deleted then
+      cover "pop sends the record of a deleted flow" true;
+      parked := parked - 1;
+    end;
     bk.unlink := true;
     bk.free := true;
     bk.n := w.next;
-  elsif !w.live & bk.kind != INSERT then
-    -- a refresh or delete of a free handle is dropped
+  elsif (!w.live | marked_word(w)) & bk.kind != INSERT then
+    -- A refresh or delete of a free handle is dropped, and so is one of a
+    -- flow marked deleted.
+    cover "refresh or delete of a deleted flow dropped" w.live;
     if bk.credit then
       bk.credit := false;
       credits := credits + 1;
     end;
+  elsif marked_word(w) then
+    -- The insert writes nothing and waits in the command register.
+    cover "insert goes back to wait for deleted flows" true;
+    held_valid := true;
+    held_x := x;
   elsif !w.live then
     bk.relink := true;
   elsif bk.kind != DELETE & w.list = bk.list & FAULT != 1 then
@@ -493,6 +530,10 @@ begin
     bk.n := w.next;
     bk.free := bk.kind = DELETE;
     bk.relink := bk.kind != DELETE;
+  end;
+  if bk.kind = PARK & (bk.relink | bk.same) then
+    parked := parked + 1;
+    cover "delete parks a flow on the slot it is on" bk.same;
   end;
   if bk.relink | bk.same then
     bk.x_word := w;
@@ -507,12 +548,12 @@ begin
   end;
 
   -- bucket record: an insert writes it, a pop or delete of a live flow reads it
-  if bk.kind = INSERT then
+  if bk.kind = INSERT & !marked_word(w) then
     if !w.live & stored[x] then
       error "bucket record replaced before an earlier pop or delete read it";
     end;
     stored[x] := true;
-  elsif (bk.kind = POP | bk.kind = DELETE) & w.live then
+  elsif (bk.kind = POP | bk.kind = DELETE) & w.live & (bk.kind = POP | !w.deleted) then
     if !stored[x] then
       error "expiry record read before the record of an earlier insert was written";
     end;
@@ -679,8 +720,10 @@ begin
       port_word[0].next := bk.h;
       port_word[0].prev := nil_link();
       port_word[0].list := bk.list;
+      port_word[0].deleted := bk.kind = PARK;
     else
       port_word[0] := bk.x_word;
+      port_word[0].deleted := bk.kind = PARK;
     end;
   end;
   if bk.unlink & bk.p.some then
@@ -878,11 +921,18 @@ procedure choose_candidate(command_first : boolean);
 var command_ok : boolean;
     pop_ok : boolean;
 begin
-  command_ok := queue_valid & (queue_kind != DELETE | credits > 0);
+  candidate_held := held_valid;
+  if held_valid then
+    command_ok := parked = 0;
+  else
+    command_ok := queue_valid;
+  end;
   pop_ok := credits > 0;
   if command_ok & (command_first | !pop_ok) then
     candidate := COMMAND;
-    if queue_kind != OTHER then
+    if held_valid then
+      candidate_hit := lookup(held_x);
+    elsif queue_kind != OTHER then
       candidate_hit := lookup(queue_x);
     end;
   elsif pop_ok then
@@ -930,6 +980,7 @@ end;
 
 procedure admission(tick : boolean; open : boolean; idle : boolean);
 var x : node_t;
+    k : kind_t;
     l : list_t;
     blocked : boolean;
     pop_head : link_t;
@@ -938,7 +989,13 @@ begin
     return;
   end;
 
-  if candidate = COMMAND & queue_kind = OTHER then
+  -- An insert that went back to the command register in this cycle holds
+  -- the command chosen behind it.
+  if candidate = COMMAND & held_valid & !candidate_held then
+    return;
+  end;
+
+  if candidate = COMMAND & !held_valid & queue_kind = OTHER then
     incoming.valid := true;
     incoming.kind := OTHER;
     incoming.spread := queue_spread;
@@ -955,7 +1012,13 @@ begin
   if candidate = COMMAND then
     -- X against every node the back stage owns, learned in this cycle included.
     -- Fault 4 compares X only with the nodes known before this cycle.
-    x := queue_x;
+    if held_valid then
+      x := held_x;
+      k := INSERT;
+    else
+      x := queue_x;
+      k := queue_kind;
+    end;
     blocked := back_owns(x, FAULT = 4);
     if real_op(rd) then
       blocked := blocked | rd.x = x;
@@ -963,24 +1026,48 @@ begin
     if blocked then
       return;
     end;
-    l := (wheel_time + 1) % FINE_SLOTS;
-    admit(queue_kind, x, l, idle);
 
-    -- reference copy
-    if queue_kind = INSERT | (queue_kind = REFRESH & ref_word[x].live) then
+    -- A delete without a credit parks its flow on slot T.
+    l := (wheel_time + 1) % FINE_SLOTS;
+    if k = DELETE & credits = 0 then
+      k := PARK;
+      l := wheel_time;
+    end;
+    admit(k, x, l, idle);
+    incoming.reason_ref := false;
+
+    -- reference copy, in which a flow marked deleted counts as free
+    if k = INSERT then
       if !ref_word[x].live then
         ref_push(x, l);
-      elsif ref_word[x].list != l then
+      elsif !ref_word[x].deleted & ref_word[x].list != l then
         ref_unlink(x);
         ref_push(x, l);
       end;
-    elsif queue_kind = DELETE & ref_word[x].live then
-      ref_unlink(x);
-      free_word(ref_word[x]);
+    elsif ref_word[x].live & !marked_word(ref_word[x]) then
+      incoming.reason_ref := k = PARK;
+      if k = REFRESH & ref_word[x].list != l then
+        ref_unlink(x);
+        ref_push(x, l);
+      elsif k = DELETE then
+        ref_unlink(x);
+        free_word(ref_word[x]);
+      elsif k = PARK then
+        if ref_word[x].list != l then
+          ref_unlink(x);
+          ref_push(x, l);
+        end;
+        ref_word[x].deleted := true;
+      end;
     end;
-    queue_valid := false;
-    undefine queue_kind;
-    undefine queue_x;
+    if held_valid then
+      held_valid := false;
+      undefine held_x;
+    else
+      queue_valid := false;
+      undefine queue_kind;
+      undefine queue_x;
+    end;
     return;
   end;
 
@@ -1006,6 +1093,7 @@ begin
     return;
   end;
   admit(POP, pop_head.id, wheel_time, idle);
+  incoming.reason_ref := ref_word[pop_head.id].deleted;
   ref_unlink(pop_head.id);
   free_word(ref_word[pop_head.id]);
 end;
@@ -1188,6 +1276,7 @@ begin
   undefine bank_dirty;
   undefine retiring;
   undefine candidate;
+  undefine candidate_held;
   undefine candidate_hit;
   undefine incoming;
   undefine enable;
@@ -1232,6 +1321,9 @@ begin
   undefine queue_kind;
   undefine queue_spread;
   undefine queue_x;
+  held_valid := false;
+  undefine held_x;
+  parked := 0;
   wheel_time := 0;
   credits := CREDITS;
   sink := 0;
@@ -1244,6 +1336,7 @@ begin
   undefine bank_dirty;
   undefine retiring;
   undefine candidate;
+  undefine candidate_held;
   undefine candidate_hit;
   undefine incoming;
   undefine enable;
@@ -1386,3 +1479,43 @@ invariant "no write is lost when the tracker is clean"
 
 cover "two operations in flight"
   rd.valid & bk.valid;
+
+-- Deleted flows
+invariant "deleted flows wait on slot T"
+  forall n : node_t do
+    marked_word(ref_word[n]) -> ref_word[n].list = wheel_time
+  end;
+
+-- An operation that has not learned X yet: a pop of a deleted flow still
+-- counts, and a delete that parks does not count yet.
+function unlearned(s : stage_t; k : kind_t) : parked_t;
+begin
+  if s.kind = k & s.reason_ref then
+    return 1;
+  end;
+  return 0;
+end;
+
+function deleted_records() : parked_t;
+var count : parked_t;
+begin
+  count := 0;
+  for n : node_t do
+    if marked_word(ref_word[n]) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+invariant "parked count equals the deleted flows"
+  parked + (rd.valid ? unlearned(rd, PARK) : 0)
+    + ((bk.valid & bk.first) ? unlearned(bk, PARK) : 0)
+  = deleted_records() + (rd.valid ? unlearned(rd, POP) : 0)
+    + ((bk.valid & bk.first) ? unlearned(bk, POP) : 0);
+
+liveness "a held insert is admitted"
+  !held_valid;
+
+cover "pop waits for a delete that parks on slot T"
+  bk.valid & bk.kind = PARK & !bk.first & bk.relink & !rd.valid & credits > 0;
