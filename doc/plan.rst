@@ -1189,7 +1189,16 @@ every operation from one snapshot of the words that it reads, as the link
 pipeline does. Its tests (``model/test_twe_model.py``, run with pytest) check
 the hash against the package by simulation, the placement examples of the
 interface, every wheel position and backlog, and the review cases R1, R2, R6,
-C1 and C2, each also against the faulty rule it replaced.
+C1 and C2, each also against the faulty rule it replaced. Eight tests cover
+the delete that finds no expiry credit: the flow parked at the head of slot
+T (or left in place when already there), a refresh and a delete of it
+dropped, an insert of it waiting for every parked flow while other inserts
+pass, parking during a cascade, a refresh behind such deletes that wins
+against its flow's pop when the returning credits reach the popper first,
+and sixteen such deletes that leave the commands behind them free. All
+eight fail on the previous model, in which such a delete waited for a
+credit. There the refresh loses to the pop, and the sixteen deletes stall
+the shard's queue.
 
 The top-level testbench (``tb/``) is written from the specification by
 another engineer than the RTL's author. It is self-checking against the rules
@@ -1365,21 +1374,27 @@ pipeline cycle by cycle with its banks, the tracker, forwarding and the bucket
 store. Each has seeded faults that ``make model-faults`` must see caught.
 
 ``twe_ops.m`` runs three nodes, two fine slots and one coarse slot with two
-operations in flight and two expiry credits, about 10 million states in
-under two minutes. ``twe_pipe.m`` follows the cache rules of section
-`Tracker`_: two modelled nodes on fine slots T and T + 1, four node banks,
-five tracker entries with rotation, held entries and the room rule, and the
-rest of the shard's traffic as refreshes whose four words miss, either all
-in bank 0 (which exercises the one-bank priority) or spread over banks 1 to
-3. It reaches 3.9 million states in about 90 s, and every cover is reached,
+operations in flight and two expiry credits, 8.5 million states in about
+85 s. Both credits can be taken by pops or deletes, so a later delete parks
+its flow, and a refresh, a delete and an insert of that node then meet it.
+``twe_pipe.m`` follows the cache rules of section `Tracker`_: two modelled
+nodes on fine slots T and T + 1, four node banks, five tracker entries with
+rotation, held entries and the room rule, one expiry credit, and the rest
+of the shard's traffic as refreshes whose four words miss, either all in
+bank 0 (which exercises the one-bank priority) or spread over banks 1 to 3.
+It reaches 5.4 million states in about 130 s, and every cover is reached,
 among them a skipped neighbour read, a wrap of the pointer, an entry skipped
-because a lookup holds it and the room rule holding a write. Neither model
-found a fault at these sizes, and each of the thirteen seeded faults stops
-its model with its own error. The lone one-bank refresh with a follower
-makes its last write exactly at the bound, and fails it without the
-priority. Five entries is the least at which the room rule can pass a write
-with a held entry; three modelled nodes with the other traffic passed 15
-million states in 400 s and were cut. The models leave out cascade moves in
+because a lookup holds it, the room rule holding a write, a delete parking
+its flow, an insert sent back to the command register and a pop waiting for
+a parking delete. Both models also prove that an insert waiting for parked
+flows is always admitted later. The first run of the operation model with
+the parking delete showed that T must advance in the cycle of the void pop
+(second rule below), and the pipeline model found no further fault. Each of
+the eighteen seeded faults stops its model with its own error. The lone
+one-bank refresh with a follower makes its last write exactly at the bound,
+and fails it without the priority. Five entries is the least at which the
+room rule can pass a write with a held entry; three modelled nodes with the
+other traffic passed 15 million states in 400 s and were cut. The models leave out cascade moves in
 the pipeline, the fine-head macro's port, record values, queue depth and the
 two-in-three arbitration, and the pipeline model never holds four dirty
 words in one bank, so the wrap with older words above younger ones comes
@@ -1391,10 +1406,22 @@ The RTL has not been compared with them rule by rule:
 * The deadline is computed in the admission cycle, so a command never
   targets the draining fine slot or the coarse slot under cascade.
 * The same-list rule also holds for an insert on a live handle.
-* A delete reserves its expiry credit before it knows whether the handle is
-  live, and gives it back if the handle is free.
+* A delete reserves an expiry credit if one is free in its admission cycle,
+  before it knows whether the handle is live, and gives it back if the
+  handle is free or its flow is marked deleted. With none free it is a
+  relink onto slot T of that cycle that writes the deleted mark, and it owns
+  the head of slot T like any relink, so the pop of slot T waits for it.
 * A pop that finds slot T empty is void and gives its credit back. T advances
-  only on such a pop with a tick pending, and a cascade ends on a void move.
+  only on such a pop with a tick pending, in the cycle the pop is admitted,
+  so a delete admitted after it parks on the new slot T. A cascade ends on a
+  void move.
+* A refresh or delete of a flow marked deleted writes nothing and reads no
+  bucket record. A pop of a marked flow sends reason 1.
+* An insert learns of the mark only when it reads X, after admission. It
+  then releases X unwritten and waits in the command register, with no
+  command admitted behind it, while the shard's count of parked flows is
+  above zero. The count rises when a parking delete finds X live and
+  unmarked, and falls when the pop of a marked flow reads its record.
 * A pop waits while an older operation still owns the head node, and then
   reports that operation's record.
 * An insert holds X until its bucket record is written. A pop or delete holds
