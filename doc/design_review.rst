@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, clock and power plans, and the design's own hazards. Rows R1 to
 R11 come from the review of the plan, rows C1 to C4 from the review of the
-revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, rows T2, B1 and F2 from the review of release 1.0, rows S1, K1, K2, O1 and B3 from the review of release 1.1 and of the change that followed it, rows B4 and H1 from the review of release 2.0, rows P1 and E1 from the review of release 2.1, and rows C5 and S2 from the review of release 2.2. Each fix
+revised specification, row T1 from the mutant runs on the RTL, rows L1 and F1 from the review of the routed levels, rows T2, B1 and F2 from the review of release 1.0, rows S1, K1, K2, O1 and B3 from the review of release 1.1 and of the change that followed it, rows B4 and H1 from the review of release 2.0, rows P1 and E1 from the review of release 2.1, rows C5 and S2 from the review of release 2.2, and rows D1 to D6 from a defect found in release 2.3 and the review of its mend. Each fix
 is part of ``plan.rst`` and ``interface.rst``.
 
 The last column names what covers each row today. Bench runs are those of
@@ -458,3 +458,82 @@ that holds them. A cover that does not exist yet says so.
        slack in both modes (worst functional setup +23.3 ps at SS, on the
        node loop, in run 62); the scan shift check, which shifts a pattern
        through each of run 61's four reordered chains
+   * - D1
+     - With ``del_ready`` low and a shard's six records in the merge, a
+       delete of a live flow waited in the command register for an expiry
+       credit. The commands behind it waited too, in the shard and, once
+       its request credits were gone, in the ingress for every shard. A
+       refresh of flow X accepted some 1,000 cycles before X's due tick,
+       behind two such deletes in X's shard or sixteen in another shard,
+       lost to the pop of X once ``del_ready`` rose, and the admission
+       assertion saw waits of over 1,400 cycles.
+     - serious
+     - A delete never waits. Without a credit it parks its flow on the
+       draining fine slot, marked deleted in its word, and the popper sends
+       the record with reason 1 (plan, section Deletes without a credit).
+       The admission bound and the race rule then hold however long
+       ``del_ready`` stays low, with the one exception of D2.
+     - ``credits`` run of both benches (both cases of the defect, which
+       fail on the RTL before the mend), admission assertion in
+       ``twe_shard``, model tests of the parking delete, ``twe_ops.m`` and
+       ``twe_pipe.m`` with the parking delete
+   * - D2
+     - An insert of a handle whose flow is parked must not write its bucket
+       record before the parked flow's record has left. In the first mend it
+       waited until the draining slot was empty. With 100 due flows on that
+       slot and credits returning, a refresh behind the insert was admitted
+       378 cycles after it was sent, although the parked record had left
+       first.
+     - serious
+     - The insert's wait ends when the pop of its own flow writes. The
+       commands behind it still wait with it while ``del_ready`` keeps that
+       record in the shard, which the interface states as the one exception
+       to the admission bound and the race rule. It needs a lookup pipeline
+       that inserts a handle again before the delete port has transferred
+       the handle's delete record.
+     - ``credits`` run of both benches (exception section), model test
+       ``test_insert_of_a_parked_handle_goes_on_once_its_own_record_has_left``,
+       ``twe_ops.m``; the exception itself stays open (README, Status)
+   * - D3
+     - While a parked flow may exist, every insert kept the command register
+       until its read stage held X's word in a register: twelve inserts of
+       new handles came one per 5.9 cycles against one per 2.
+     - serious for the shard's rate
+     - An insert is checked on the word arriving from its bank, as the read
+       stage may go with it anyway, so the check costs it up to two cycles
+       while the flag is set, and nothing while no flow is parked. The flag
+       clears once the draining slot is empty.
+     - workload, shard and bank runs of both benches (no flow parked, rates
+       unchanged); the rate of inserts with a flow parked is not measured by
+       a run
+   * - D4
+     - A flow already due on the draining slot is marked in place, and a
+       cascade into slot 0 links its flows ahead of parked ones, so a parked
+       flow's record does not always leave first, as the first wording said.
+     - minor
+     - The interface and the plan say where a parked flow sits, and count
+       parked flows among the flows ahead of a later slot (up to 6 cycles
+       each).
+     - model test ``test_parking_during_a_cascade``; the bench's expiry
+       window checks
+   * - D5
+     - Three deletes that find no credit leave their records last one first,
+       and a delete that finds a credit overtakes older parked ones, where
+       delete records used to follow acceptance order.
+     - minor
+     - The interface's section Record order says that delete records of one
+       shard may leave in another order than their deletes were accepted.
+     - the benches' record checks, which take the records of one shard in
+       any order; no run checks the order of one handle's records beyond
+       the expected outcome of each command
+   * - D6
+     - The reference model and the Murphi models still made a delete wait
+       for a credit, and commands never linked at the draining slot's head,
+       so the new races were never model-checked.
+     - serious
+     - Both models and the reference model have the parking delete, the
+       mark, the pop's reason and the insert's wait. Writing the operation
+       model showed that ``T`` must advance in the void pop's own admission
+       step, as the RTL's advance does at admission.
+     - ``make model`` (8.5 and 5.4 million states), ``make model-faults``
+       (18 seeded faults), ``make model-test``

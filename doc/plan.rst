@@ -1189,14 +1189,15 @@ every operation from one snapshot of the words that it reads, as the link
 pipeline does. Its tests (``model/test_twe_model.py``, run with pytest) check
 the hash against the package by simulation, the placement examples of the
 interface, every wheel position and backlog, and the review cases R1, R2, R6,
-C1 and C2, each also against the faulty rule it replaced. Eight tests cover
+C1 and C2, each also against the faulty rule it replaced. Nine tests cover
 the delete that finds no expiry credit: the flow parked at the head of slot
 T (or left in place when already there), a refresh and a delete of it
-dropped, an insert of it waiting for every parked flow while other inserts
-pass, parking during a cascade, a refresh behind such deletes that wins
-against its flow's pop when the returning credits reach the popper first,
-and sixteen such deletes that leave the commands behind them free. All
-eight fail on the previous model, in which such a delete waited for a
+dropped, an insert of it waiting for its own flow's record (and going on
+once that record has left while another flow stays parked) while other
+inserts pass, parking during a cascade, a refresh behind such deletes that
+wins against its flow's pop when the returning credits reach the popper
+first, and sixteen such deletes that leave the commands behind them free.
+All nine fail on the previous model, in which such a delete waited for a
 credit. There the refresh loses to the pop, and the sixteen deletes stall
 the shard's queue.
 

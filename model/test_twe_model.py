@@ -460,7 +460,7 @@ def test_refresh_and_delete_of_a_parked_handle_are_dropped():
     assert run_ticks(shard, 200) == []
 
 
-def test_insert_of_a_parked_handle_waits_for_every_parked_record():
+def test_insert_of_a_parked_handle_waits_for_its_record():
     shard = spent_shard({7: 50, 8: 50, 9: 50})
     shard.request(m.REQ_DELETE, 7)
     shard.request(m.REQ_DELETE, 8)
@@ -487,6 +487,25 @@ def test_insert_of_a_parked_handle_waits_for_every_parked_record():
     pops = run_ticks(shard, 100)
     assert [(pop.reason, pop.index, pop.record, pop.tick - start) for pop in pops] == [
         (m.REASON_TIMEOUT, 7, 0x777, 20), (m.REASON_TIMEOUT, 9, 0x1009, 100)]
+
+
+def test_insert_of_a_parked_handle_goes_on_once_its_own_record_has_left():
+    shard = spent_shard({7: 50, 8: 50, 9: 50})
+    shard.request(m.REQ_DELETE, 8)
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_INSERT, 7, 20, 0x777)
+    shard.request(m.REQ_REFRESH, 9, 100)
+    admit_waiting(shard)
+    assert [entry[:2] for entry in shard.queue] == [(m.REQ_INSERT, 7), (m.REQ_REFRESH, 9)]
+
+    # Flow 7 was parked last and leaves first, while flow 8 stays parked.
+    shard.return_credit()
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, 7, 0x1007)]
+    assert not shard.queue and shard.parked == 1
+    assert shard.nodes[7].live and not shard.nodes[7].deleted
+    assert shard.nodes[8].deleted
+    shard.check_lists()
 
 
 def test_other_inserts_pass_parked_flows():

@@ -156,7 +156,6 @@ class Shard:
         self.ticks_lost = 0
         self.admitted_at = {}
         self.parked = 0
-        self.insert_waits = False
 
     # ticks
 
@@ -234,13 +233,10 @@ class Shard:
         op, index, timeout, record = self.queue[0]
         word = self.nodes[index]
 
-        # An insert that meets a deleted flow waits until every deleted flow
-        # of the shard has sent its record, so that it finds a free handle.
+        # An insert that meets a deleted flow waits until that flow has sent
+        # its record, so that it finds a free handle.
         if op == REQ_INSERT and word.deleted:
-            self.insert_waits = True
-        if self.insert_waits and self.parked:
             return False
-        self.insert_waits = False
         self.queue.popleft()
 
         live = word.live and not word.deleted

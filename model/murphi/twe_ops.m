@@ -109,7 +109,7 @@ var
   sink : credit_t;
 
   -- deleted flows whose records are still to be sent, and an insert that
-  -- waits for them in the command register
+  -- waits in the command register for the record of its own flow
   parked : parked_t;
   waiting : boolean;
   waiting_x : node_t;
@@ -526,8 +526,8 @@ begin
 end;
 
 -- An insert reads X's word at admission. If the flow is marked deleted, the
--- insert is not admitted and waits until every deleted flow of the shard has
--- sent its record. Fault 6 admits it and takes the flow as live.
+-- insert is not admitted and waits until the popper has sent that flow's
+-- record. Fault 6 admits it and takes the flow as live.
 ruleset x : node_t; l : list_t; r : fine_t do
   rule "admit insert"
     may_admit(x) & target_ok(l, r) & (!marked(x) | FAULT = 6)
@@ -549,7 +549,7 @@ end;
 
 ruleset l : list_t; r : fine_t do
   rule "admit waiting insert"
-    waiting & parked = 0 & active < OPS & !acquiring()
+    waiting & !marked(waiting_x) & active < OPS & !acquiring()
     & node_owner[waiting_x] = NONE & target_ok(l, r)
   ==>
   var x : node_t;

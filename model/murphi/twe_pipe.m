@@ -135,7 +135,7 @@ var
   queue_x : node_t;
 
   -- an insert that found its flow marked deleted, back in the command
-  -- register until no deleted flow waits for its record
+  -- register until that flow's record has been sent
   held_valid : boolean;
   held_x : node_t;
   parked : parked_t;
@@ -923,7 +923,7 @@ var command_ok : boolean;
 begin
   candidate_held := held_valid;
   if held_valid then
-    command_ok := parked = 0;
+    command_ok := !marked_word(ref_word[held_x]);
   else
     command_ok := queue_valid;
   end;
