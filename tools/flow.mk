@@ -149,11 +149,12 @@ ORFS_SETTINGS = FLOW_HOME=$(FLOW_HOME) \
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
 
 # Repairs (tools/README.rst, section Repairs): estimates from the extraction rules at every stage,
-# hold repaired only where it misses its margin, setup at global routing only on failing paths,
-# and hold repaired once more on the routed wires
+# hold repaired only where it misses its margin, setup after the clock tree and at global routing
+# only on failing paths, and hold repaired once more on the routed wires
 REPAIR_SETTINGS = LAYER_PARASITICS_FILE=$(ROOT)/tools/estimate_rules.tcl \
   POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/routed_repair.tcl \
-  HOLD_REPAIR_ARGS=-hold_missed_only GRT_SETUP_ARGS=-few_cells
+  HOLD_REPAIR_ARGS=-hold_missed_only GRT_SETUP_ARGS=-few_cells \
+  CTS_REPAIR_ARGS="-hold_missed_only -few_cells"
 
 # Every layout stage also reads the constraints, the platform, the flow
 # config and the floorplan size, which an unchanged database of the stage
