@@ -121,13 +121,14 @@ if {[info exists ::macro_clock_pins]} {
   global_connect
 }
 
-# Port budgets and repair, hold only at the ends that miss HOLD_SLACK_MARGIN
+# Port budgets and repair: setup on failing paths alone, hold only at the ends that miss
+# HOLD_SLACK_MARGIN
 set ::clock_tree_built 1
 source $::env(SDC_PATH)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing_helper {*}$::env(CTS_REPAIR_ARGS)
 
 detailed_placement
 check_placement -verbose

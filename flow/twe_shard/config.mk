@@ -74,7 +74,8 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export MACRO_CLOCK_BUFFER = BUFx6f_ASAP7_75t_R
 # Hold is repaired after the tree only at the ends that miss, to 6 ps after
 # global routing, and then on the routed wires as sign-off extracts them, to
-# 8 ps, with setup there to 16 ps. The margin after global routing was 12 ps
+# 8 ps, with setup there to 20 ps. Power recovery takes paths down to that
+# margin, and routing the changed nets again then cost up to 4 ps. The margin after global routing was 12 ps
 # while the shard alone read its outputs' hold up to 22 ps kinder than flat
 # timing; the boundary clock model now carries that, and 12 ps left
 # scan_in[0] 15 ps above its hold margin at the cost of setup.
@@ -87,7 +88,7 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/post_global_route.tcl
 export GRT_HOLD_MARGIN = 6
 export GRT_RECOVER_PERCENT = 100
 export GRT_RECOVER_MARGIN = 10
-export ROUTED_SETUP_MARGIN = 16
+export ROUTED_SETUP_MARGIN = 20
 # Power recovery on the routed wires, down to that margin, takes back the SLVT
 # cells that the boundary model's tighter ports leave after global routing
 export ROUTED_RECOVER_PERCENT = 100
