@@ -159,8 +159,10 @@ that holds them. A cover that does not exist yet says so.
        write the new bucket record before the earlier operation has read the
        old one, so its delete record carries the new bucket.
      - serious
-     - A pop or a delete is admitted only with an expiry credit reserved,
-       and owns the handle until its bucket record has been read. The
+     - A pop, and a delete that frees its flow at once, is admitted only
+       with an expiry credit reserved, and owns the handle until its bucket
+       record has been read. A delete that finds no credit parks its flow,
+       and an insert of a parked handle waits for its record (row D2). The
        pipeline model includes the bucket store.
      - hazards run (insert right after a delete and at a pop), model test
        ``test_c2_*``, Murphi operation model with its seeded fault 3, Murphi

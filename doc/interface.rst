@@ -176,7 +176,9 @@ delete   free    dropped, no record
 =======  ======  ===============================================================
 
 A live flow whose deadline comes due is popped and freed, and gives a record
-with reason 0 and its stored record.
+with reason 0 and its stored record. A deleted flow is free from its delete's
+admission, and its record may leave later when no expiry credit is free (see
+`Expiry credits`_).
 
 Wheel and deadlines
 -------------------
@@ -210,8 +212,8 @@ order:
 3. When that slot is empty and ``p > 0``, it sets ``T = T + 1`` and
    ``p = p - 1``. If the new ``T[7:0]`` is 0, cascading starts.
 
-A pop or a delete needs an expiry credit (see `Shard ports`_), so the popper
-stops while the merge is full, and ticks then pile up in ``p``. Advancing ``T``
+A pop needs an expiry credit (see `Shard ports`_), so the popper stops while
+the merge is full, and ticks then pile up in ``p``. Advancing ``T``
 leaves ``T + p`` unchanged.
 
 Deadline placement
