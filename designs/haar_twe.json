@@ -69,7 +69,8 @@
       "+test=config",
       "+test=bank",
       "+test=tracker",
-      "+test=twins"
+      "+test=twins",
+      "+test=credits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1251,6 +1251,13 @@ twins                                                   each shard in turn runs 
                                                         openings, a refresh at every offset from a
                                                         returning credit), and its records must match
                                                         shard 0's to the cycle
+credits                                                 with ``del_ready`` low, deletes of live flows in a
+                                                        shard with no expiry credit left, then a refresh
+                                                        of a flow due over 1,000 cycles later, in the same
+                                                        shard and in another, which must win against the
+                                                        pop and keep its deadline of 3,000 ticks, and an
+                                                        insert of a deleted handle that waits for the
+                                                        deleted flow's record
 turn                                                    a full turn of the coarse wheel, long timeouts
                                                         expire on time
 ============  ========================================  =================================================

@@ -235,11 +235,12 @@ module haar_twe_tb;
   int     marker_handle = -1;
   longint marker_cycle = -1;
 
-  // While no delete can be waiting for an expiry credit, every command is
-  // admitted within ADMISSION_CYCLES of its acceptance. The command at the
-  // head of the ingress was accepted before cmd_ready fell and leaves for
-  // its shard before it is admitted, so cmd_ready is never low for longer.
-  bit     no_delete_waiting = 1'b0;
+  // While no insert waits for the record of a deleted flow, every command
+  // is admitted within ADMISSION_CYCLES of its acceptance, however long
+  // del_ready stays low. The command at the head of the ingress was accepted
+  // before cmd_ready fell and leaves for its shard before it is admitted, so
+  // cmd_ready is never low for longer.
+  bit     admission_bound = 1'b0;
   longint cmd_low_run = 0;
   longint worst_cmd_low = 0;
 
@@ -253,6 +254,31 @@ module haar_twe_tb;
   // Records held on the port
   bit          held_valid = 1'b0;
   logic [47:0] held_data = '0;
+
+  // Handles that a run follows: their accepted commands and their records
+  typedef struct {
+    logic [12:0] handle;
+    bit          is_record;
+    logic [2:0]  op;
+    bit          reason;
+    logic [33:0] record;
+    stamp_t      stamp;
+  } follow_t;
+
+  bit      followed[HANDLES];
+  follow_t follow_log[$];
+
+  function automatic void note_follow(input logic [12:0] handle, input bit is_record, input logic [2:0] op,
+                                      input bit reason, input logic [33:0] record, input stamp_t stamp);
+    follow_t entry;
+    entry.handle = handle;
+    entry.is_record = is_record;
+    entry.op = op;
+    entry.reason = reason;
+    entry.record = record;
+    entry.stamp = stamp;
+    follow_log.push_back(entry);
+  endfunction
 
   function automatic command_t make_command(input logic [2:0] op, input logic [12:0] handle,
                                             input int timeout, input logic [33:0] record);
@@ -429,6 +455,7 @@ module haar_twe_tb;
       records++;
       if (!reason) shard_pops[shard_of(handle)]++;
       if (int'(handle) == marker_handle) marker_cycle = cycle;
+      if (followed[handle]) note_follow(handle, 1'b1, 3'd0, reason, record, now_stamp());
       if (twin_capture) twin_seen.push_back({32'(cycle - twin_start), reason, 3'(shard_of(handle)), 10'(local_index(handle))});
       if (freeze_active && frozen[handle] && !reason)
         report_error($sformatf("handle %h timed out while ticks were stopped", handle));
@@ -444,10 +471,10 @@ module haar_twe_tb;
     // Commands
     if (!ports_closed && rst_n && ready_seen !== 1'b1) begin
       cmd_low_run++;
-      if (no_delete_waiting) begin
+      if (admission_bound) begin
         if (cmd_low_run > worst_cmd_low) worst_cmd_low = cmd_low_run;
         if (cmd_low_run == longint'(ADMISSION_CYCLES) + 1)
-          report_error($sformatf("cmd_ready low for more than %0d cycles with no delete waiting", ADMISSION_CYCLES));
+          report_error($sformatf("cmd_ready low for more than %0d cycles with no insert waiting for a deleted flow", ADMISSION_CYCLES));
       end
     end else begin
       cmd_low_run = 0;
@@ -460,6 +487,7 @@ module haar_twe_tb;
       if (!tb_rst_n) tb_reset_accepts++;
       stamp = now_stamp();
       if (current.op == OP_INSERT || current.op == OP_REFRESH || current.op == OP_DELETE) begin
+        if (followed[current.handle]) note_follow(current.handle, 1'b0, current.op, 1'b0, current.record, stamp);
         problem = model.command(current, stamp, ticks_ahead());
         if (problem != "") report_error(problem);
       end else if (current.op == OP_CONFIG) begin
@@ -1576,7 +1604,7 @@ module haar_twe_tb;
     timeout_min = 100;
     timeout_max = 600;
     traffic_percent = 50;
-    no_delete_waiting = 1'b1;
+    admission_bound = 1'b1;
     wait_cycles(1500);
 
     no_deletes = 1'b1;
@@ -1606,7 +1634,7 @@ module haar_twe_tb;
       send(make_command(OP_INSERT, handle, random.range(MAX_TIMEOUT - 16, MAX_TIMEOUT), random_record()));
     end
     wait_cycles(600);
-    no_delete_waiting = 1'b0;
+    admission_bound = 1'b0;
     $display("NOTE del_ready released after %0d ticks, cmd_ready low for at most %0d cycles at a time",
              int'(cycle_ticks(3000)), worst_cmd_low);
 
@@ -2062,7 +2090,7 @@ module haar_twe_tb;
     start_up(3);
     configure(REG_ENABLE, 0);
     wait_cycles(64);
-    no_delete_waiting = 1'b1;
+    admission_bound = 1'b1;
 
     // One due slot per shard, spacing ticks apart, inserted while the ticks stand
     for (int shard = 0; shard < SHARDS; shard++) begin
@@ -2126,7 +2154,7 @@ module haar_twe_tb;
     end
     traffic_percent = 0;
     drain("shard windows");
-    no_delete_waiting = 1'b0;
+    admission_bound = 1'b0;
   endtask
 
   // A command on the head of the fine slot that a cascade move joins, in the
@@ -2160,7 +2188,7 @@ module haar_twe_tb;
     // The reset divider gives no tick for a millisecond, so T and p are 0 while the flows go in
     start_up(DIVIDER_AT_RESET);
     ready_mode = 0;
-    no_delete_waiting = 1'b1;
+    admission_bound = 1'b1;
     for (int shard = 0; shard < SHARDS; shard++) begin
       int boundary;
       boundary = 256 * (shard + 1);
@@ -2242,7 +2270,7 @@ module haar_twe_tb;
       foreach (heads[shard][i]) send(make_command(OP_DELETE, heads[shard][i], 0, '0));
     end
     flush();
-    no_delete_waiting = 1'b0;
+    admission_bound = 1'b0;
     timeout_max = CASCADE_SLOT;
     drain("cascade races");
   endtask
@@ -2408,6 +2436,289 @@ module haar_twe_tb;
     drain("config");
   endtask
 
+  // Deletes that find no expiry credit. Register 0 at 9 gives a tick every
+  // 10 timebase steps, about 58 cycles. While del_ready is low, six records
+  // of one shard fill the merge's two output entries and that shard's four
+  // buffer entries, so the shard has no credit left.
+  localparam int CREDIT_DIVIDER = 9;
+  localparam int CREDIT_RECORDS = 6;
+  localparam int CREDIT_SHORT = 20;
+  localparam int CREDIT_REFRESH = 3000;
+  localparam int CREDIT_LONG = 5000;
+  localparam int CREDIT_INSERT = 30;
+  localparam int CREDIT_HOLD = 300;
+  localparam int CREDIT_WAIT = 600;
+
+  // A refreshed flow's record may come after its deadline by the ticks of
+  // the admission window and of the pop, which at one tick per timebase step
+  // stay well below this
+  localparam int CREDIT_LATE_TICKS = 32;
+
+  // The general lower tick bound pauses after every long stall, which leaves
+  // it far too low for a late check across this run. No tick is lost here,
+  // since the backlog stays under 30 ticks and neither the timebase reset nor
+  // the expiry enable is touched, so the ticks that reached the shards fall
+  // short of the upper bound only by the divider's phase (five ticks) and by
+  // the steps counted at the new rate while a divider change settles (three).
+  function automatic longint credit_ticks_least(input stamp_t from, input stamp_t to);
+    return ticks_at_most(from, to) - 8 - 2 * longint'(to.slack - from.slack);
+  endfunction
+
+  follow_t     follow_found[$];
+  logic [12:0] race_flow[$];
+  logic [33:0] race_record[$];
+  stamp_t      race_refresh[$];
+  string       race_name[$];
+
+  function automatic int follow_records(input logic [12:0] handle);
+    follow_found.delete();
+    foreach (follow_log[i]) begin
+      if (follow_log[i].is_record && follow_log[i].handle == handle) follow_found.push_back(follow_log[i]);
+    end
+    return follow_found.size();
+  endfunction
+
+  // The last acceptance of a command with this opcode on the handle
+  function automatic stamp_t follow_accepted(input logic [12:0] handle, input logic [2:0] op);
+    stamp_t stamp;
+    stamp = now_stamp();
+    stamp.cycle = -1;
+    foreach (follow_log[i]) begin
+      if (!follow_log[i].is_record && follow_log[i].handle == handle && follow_log[i].op == op)
+        stamp = follow_log[i].stamp;
+    end
+    return stamp;
+  endfunction
+
+  function automatic logic [12:0] follow_handle(input int shard);
+    logic [12:0] handle;
+    handle = free_handle_in(shard, -1);
+    reserved[handle] = 1'b1;
+    followed[handle] = 1'b1;
+    return handle;
+  endfunction
+
+  // Every deleted flow gives exactly one record, with reason 1 and the
+  // record that its insert stored
+  task automatic check_deleted(input string name, input logic [12:0] flows[$], input logic [33:0] records[$],
+                               output int right);
+    right = 0;
+    foreach (flows[i]) begin
+      void'(follow_records(flows[i]));
+      if (follow_found.size() != 1)
+        report_error($sformatf("%s: deleted flow %h gave %0d records, not one", name, flows[i], follow_found.size()));
+      else if (follow_found[0].reason != 1'b1 || follow_found[0].record != records[i])
+        report_error($sformatf("%s: deleted flow %h gave reason %0d record %h, not reason 1 record %h",
+                               name, flows[i], follow_found[0].reason, follow_found[0].record, records[i]));
+      else
+        right++;
+    end
+  endtask
+
+  // A refresh against the pop of its flow X, with deletes of live flows ahead
+  // of it. While del_ready is low, CREDIT_RECORDS deletes in delete_shard use
+  // up its credits, and more deletes follow that find none. Counting from the
+  // acceptance of X's insert (timeout 20), del_ready falls at cycle 20, the
+  // deletes come one a cycle from cycle 21, and the refresh (timeout 3,000)
+  // right after them, over 1,000 cycles before X's due tick. del_ready rises
+  // CREDIT_HOLD cycles after that tick. The refresh must win.
+  task automatic credit_race(input string name, input int x_shard, input int delete_shard, input int more);
+    logic [12:0] flows[$];
+    logic [33:0] records[$];
+    logic [12:0] x;
+    logic [33:0] record_a;
+    longint base;
+    longint release_at;
+    stamp_t inserted;
+    stamp_t refreshed;
+    int deletes;
+    int right;
+
+    deletes = CREDIT_RECORDS + more;
+    repeat (deletes) begin
+      logic [33:0] record;
+      record = random_record();
+      flows.push_back(follow_handle(delete_shard));
+      records.push_back(record);
+      send(make_command(OP_INSERT, flows[$], CREDIT_LONG, record));
+    end
+    x = follow_handle(x_shard);
+    record_a = random_record();
+    flush();
+    wait_cycles(64);
+
+    // A command scheduled at cycle c is accepted at c + 1, so cycle k of the
+    // section is base + k
+    base = cycle + 8;
+    schedule_command(base - 1, make_command(OP_INSERT, x, CREDIT_SHORT, record_a));
+    foreach (flows[i]) schedule_command(base + 20 + longint'(i), make_command(OP_DELETE, flows[i], 0, '0));
+    schedule_command(base + 20 + longint'(deletes), make_command(OP_REFRESH, x, CREDIT_REFRESH, '0));
+    while (cycle < base + 18) @(posedge clk);
+    ready_mode = 2;
+    inserted = follow_accepted(x, OP_INSERT);
+    if (inserted.cycle < 0) give_up($sformatf("%s: the insert of X was not accepted by cycle 18", name));
+
+    // X's due tick reaches the shards within 21 ticks and 16 cycles of its insert
+    release_at = inserted.cycle + longint'($ceil(real'(CREDIT_SHORT + 1) * cycles_per_tick_now())) + 16 + CREDIT_HOLD;
+    while (cycle < release_at) @(posedge clk);
+    ready_mode = 0;
+    flush();
+    refreshed = follow_accepted(x, OP_REFRESH);
+    if (ticks_at_most(inserted, refreshed) + ticks_ahead() >= longint'(CREDIT_SHORT))
+      report_error($sformatf("%s: the refresh of X was accepted at cycle %0d, too late to be sure to win",
+                             name, refreshed.cycle - inserted.cycle));
+    wait_cycles(ADMISSION_CYCLES + RECORD_CYCLES);
+
+    check_deleted(name, flows, records, right);
+    if (follow_records(x) != 0)
+      report_error($sformatf("%s: X (%h) gave a record with reason %0d record %h at cycle %0d, although its refresh was accepted at cycle %0d",
+                             name, x, follow_found[0].reason, follow_found[0].record,
+                             follow_found[0].stamp.cycle - inserted.cycle, refreshed.cycle - inserted.cycle));
+    race_flow.push_back(x);
+    race_record.push_back(record_a);
+    race_refresh.push_back(refreshed);
+    race_name.push_back(name);
+    $display("NOTE %s: %0d deletes in shard %0d, X in shard %0d refreshed at cycle %0d, del_ready high again at cycle %0d, %0d of %0d delete records right, %0d records of X",
+             name, deletes, delete_shard, x_shard, refreshed.cycle - inserted.cycle, release_at - inserted.cycle,
+             right, deletes, follow_records(x));
+  endtask
+
+  // An insert of a handle Z whose deleted flow still waits for its record.
+  // The insert waits in its shard until that record has left, and so does
+  // the insert of a fresh handle W behind it, so both deadlines count from
+  // after del_ready rises. A second delete and a refresh of Z come between
+  // the delete and the insert and must be dropped, the refresh last, so that
+  // a refresh that revived the flow would leave no delete record. del_ready
+  // stays low for CREDIT_WAIT cycles after the insert, past the admission
+  // bound, which does not hold for this insert.
+  task automatic credit_insert(input string name, input int shard);
+    logic [12:0] flows[$];
+    logic [33:0] records[$];
+    logic [12:0] z;
+    logic [12:0] w;
+    logic [33:0] record_old;
+    logic [33:0] record_new;
+    logic [33:0] record_w;
+    stamp_t inserted;
+    stamp_t released;
+    longint limit;
+    int right;
+
+    repeat (CREDIT_RECORDS) begin
+      logic [33:0] record;
+      record = random_record();
+      flows.push_back(follow_handle(shard));
+      records.push_back(record);
+      send(make_command(OP_INSERT, flows[$], CREDIT_LONG, record));
+    end
+    z = follow_handle(shard);
+    w = follow_handle(shard);
+    record_old = random_record();
+    record_new = random_record();
+    record_w = random_record();
+    send(make_command(OP_INSERT, z, CREDIT_LONG, record_old));
+    flush();
+    wait_cycles(64);
+
+    // The shard's credits are gone before Z's delete arrives
+    ready_mode = 2;
+    wait_cycles(4);
+    foreach (flows[i]) send(make_command(OP_DELETE, flows[i], 0, '0));
+    flush();
+    wait_cycles(64);
+    send(make_command(OP_DELETE, z, 0, '0));
+    send(make_command(OP_DELETE, z, 0, '0));
+    send(make_command(OP_REFRESH, z, CREDIT_INSERT, '0));
+    send(make_command(OP_INSERT, z, CREDIT_INSERT, record_new));
+    send(make_command(OP_INSERT, w, CREDIT_INSERT, record_w));
+    flush();
+    inserted = follow_accepted(z, OP_INSERT);
+    while (cycle < inserted.cycle + longint'(CREDIT_WAIT)) @(posedge clk);
+    ready_mode = 0;
+    released = now_stamp();
+
+    limit = released.cycle + longint'(ADMISSION_CYCLES + RECORD_CYCLES)
+          + longint'($ceil(real'(CREDIT_INSERT + 3) * cycles_per_tick_now()));
+    while (cycle <= limit && (follow_records(z) < 2 || follow_records(w) < 1)) @(posedge clk);
+    wait_cycles(64);
+
+    check_deleted(name, flows, records, right);
+    void'(follow_records(z));
+    if (follow_found.size() != 2) begin
+      report_error($sformatf("%s: Z (%h) gave %0d records by cycle %0d after del_ready rose, not two",
+                             name, z, follow_found.size(), limit - released.cycle));
+    end else begin
+      if (follow_found[0].reason != 1'b1 || follow_found[0].record != record_old)
+        report_error($sformatf("%s: Z's first record is reason %0d record %h, not reason 1 and the old record %h",
+                               name, follow_found[0].reason, follow_found[0].record, record_old));
+      if (follow_found[1].reason != 1'b0 || follow_found[1].record != record_new)
+        report_error($sformatf("%s: Z's second record is reason %0d record %h, not reason 0 and the new record %h",
+                               name, follow_found[1].reason, follow_found[1].record, record_new));
+      else if (ticks_at_most(released, follow_found[1].stamp) < longint'(CREDIT_INSERT))
+        report_error($sformatf("%s: Z expired at most %0d ticks after del_ready rose, before its insert could count %0d",
+                               name, ticks_at_most(released, follow_found[1].stamp), CREDIT_INSERT));
+    end
+    void'(follow_records(w));
+    if (follow_found.size() != 1 || follow_found[0].reason != 1'b0 || follow_found[0].record != record_w)
+      report_error($sformatf("%s: W (%h), inserted behind Z, gave %0d records by cycle %0d after del_ready rose, not one timeout with record %h",
+                             name, w, follow_found.size(), limit - released.cycle, record_w));
+    else if (ticks_at_most(released, follow_found[0].stamp) < longint'(CREDIT_INSERT))
+      report_error($sformatf("%s: W expired at most %0d ticks after del_ready rose, although it waited behind Z's insert",
+                             name, ticks_at_most(released, follow_found[0].stamp)));
+    $display("NOTE %s: shard %0d, del_ready low from the last delete to %0d cycles after Z's insert, %0d of %0d delete records right, Z gave %0d records and W %0d",
+             name, shard, CREDIT_WAIT, right, CREDIT_RECORDS, follow_records(z), follow_records(w));
+  endtask
+
+  // The refreshed flows keep the refresh's deadline. Register 0 goes to 0,
+  // a tick every timebase step, so that 3,000 ticks pass within the run.
+  task automatic credit_deadlines();
+    longint limit;
+    configure(REG_DIVIDER, 0);
+    limit = cycle + longint'($ceil(real'(CREDIT_REFRESH + CREDIT_LATE_TICKS) * cycles_per_tick_now()))
+          + longint'(ADMISSION_CYCLES + RECORD_CYCLES);
+    foreach (race_flow[i]) begin
+      while (cycle <= limit && follow_records(race_flow[i]) == 0) @(posedge clk);
+    end
+    wait_cycles(64);
+    foreach (race_flow[i]) begin
+      string name;
+      name = {race_name[i], ", deadline"};
+      void'(follow_records(race_flow[i]));
+      if (follow_found.size() != 1) begin
+        report_error($sformatf("%s: X (%h) gave %0d records, not one", name, race_flow[i], follow_found.size()));
+      end else if (follow_found[0].reason != 1'b0 || follow_found[0].record != race_record[i]) begin
+        report_error($sformatf("%s: X gave reason %0d record %h, not reason 0 record %h",
+                               name, follow_found[0].reason, follow_found[0].record, race_record[i]));
+      end else begin
+        if (ticks_at_most(race_refresh[i], follow_found[0].stamp) < longint'(CREDIT_REFRESH))
+          report_error($sformatf("%s: X expired at most %0d ticks after its refresh, before its timeout of %0d",
+                                 name, ticks_at_most(race_refresh[i], follow_found[0].stamp), CREDIT_REFRESH));
+        if (credit_ticks_least(race_refresh[i], follow_found[0].stamp) > longint'(CREDIT_REFRESH + CREDIT_LATE_TICKS))
+          report_error($sformatf("%s: X expired at least %0d ticks after its refresh, late for its timeout of %0d",
+                                 name, credit_ticks_least(race_refresh[i], follow_found[0].stamp), CREDIT_REFRESH));
+        $display("NOTE %s: X expired %0d to %0d ticks after its refresh", name,
+                 credit_ticks_least(race_refresh[i], follow_found[0].stamp), ticks_at_most(race_refresh[i], follow_found[0].stamp));
+      end
+    end
+  endtask
+
+  task automatic run_credits();
+    int own;
+    int delete_shard;
+    watchdog_cycles = 60000;
+    start_up(CREDIT_DIVIDER);
+    ready_mode = 0;
+    admission_bound = 1'b1;
+    own = random.below(SHARDS);
+    credit_race("own shard", own, own, 2);
+    delete_shard = random.below(SHARDS);
+    credit_race("other shard", (delete_shard + 1 + random.below(SHARDS - 1)) % SHARDS, delete_shard, 10);
+    admission_bound = 1'b0;
+    credit_insert("insert after delete", random.below(SHARDS));
+    credit_deadlines();
+    drain("credits");
+  endtask
+
   // Tracker figures: the most entries valid, dirty and in use at once, and
   // the highest entry index written, in the busiest shard
   task automatic report_occupancy();
@@ -2465,6 +2776,7 @@ module haar_twe_tb;
     random = new(longint'(seed) * 7919 + longint'(test_name.len()));
     foreach (reserved[h]) reserved[h] = 1'b0;
     foreach (frozen[h]) frozen[h] = 1'b0;
+    foreach (followed[h]) followed[h] = 1'b0;
     model.admission_cycles = ADMISSION_CYCLES;
     model.record_cycles = RECORD_CYCLES;
     model.late_base = LATE_BASE;
@@ -2486,6 +2798,7 @@ module haar_twe_tb;
       "tracker":      run_tracker();
       "commit":       run_commit();
       "twins":        run_twins();
+      "credits":      run_credits();
       default:        give_up($sformatf("unknown run %s", test_name));
     endcase
 

@@ -13,7 +13,7 @@ period=${PERIOD_NS:-1.111}
 seed=${SEED:-1}
 # commit repeats the tracker run's commit pairs alone, and turn waits a full coarse-wheel turn (16,700
 # ticks), too long for the sign-off set
-runs=${*:-"workload shard burst backpressure resets hazards wheel config bank tracker twins commit turn"}
+runs=${*:-"workload shard burst backpressure resets hazards wheel config bank tracker twins credits commit turn"}
 mkdir -p "$out"
 
 # Kit cells in the RTL get a functional model at run time, as sign-off supplies its own
