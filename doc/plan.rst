@@ -1291,8 +1291,13 @@ reads all hit clean copies, reaching 24 entries in use and 22 dirty, wraps
 the rotation in eight rounds with dirty words at entries 22 and 23 older
 than later words of their bank, pops while the tracker is full, and plays
 the ``commit`` sequence in every bank with the follower one or three cycles
-behind. ``tb/faults_shard.sh`` plants thirteen faults in copies of the RTL,
-one for each pin check and one for each tracker rule, and each is caught.
+behind. Its ``credits`` run plays the top's run at the pins with
+``exp_credit`` withheld, and sixteen deletes that fill the command register
+and the queue stand in for the other shard. The sign-off command takes
+twelve runs at most, so ``backpressure`` plays ``credits`` again after a
+core reset, and sign-off judges it there. ``tb/faults_shard.sh`` plants
+thirteen faults in copies of the RTL, one for each pin check and one for
+each tracker rule, and each is caught.
 
 The tracker leaves the cycle of much of the shard's work free, within two
 rules that the shard keeps at its pins (Haar-TWE interface, section Tracker

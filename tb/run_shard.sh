@@ -1,7 +1,7 @@
 #!/bin/sh
 # Build the shard's own testbench in Verilator as sign-off does, run every run and print its verdict
-#   tb/run_shard.sh [RUN ...]     default: the sign-off runs; commit (part of occupancy) runs alone
-#                                 only when named
+#   tb/run_shard.sh [RUN ...]     default: the sign-off runs and credits, which sign-off sees as part of
+#                                 backpressure; commit (part of occupancy) runs alone only when named
 # PERIOD_NS and SEED may be set, BUILD names the build folder, RTL a copy of rtl/ to build from,
 # WATCH=0 leaves the tracker watch out (for an older tracker) and VERILATOR_FLAGS adds options
 set -u
@@ -12,7 +12,7 @@ rtl=${RTL:-rtl}
 out=$build/verilator
 period=${PERIOD_NS:-1.111}
 seed=${SEED:-1}
-runs=${*:-"workload shard burst backpressure resets hazards wheel config bank tracker twins occupancy"}
+runs=${*:-"workload shard burst backpressure resets hazards wheel config bank tracker twins occupancy credits"}
 mkdir -p "$out"
 
 # Kit cells in the RTL get a functional model at run time, as sign-off supplies its own

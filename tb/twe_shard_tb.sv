@@ -272,6 +272,47 @@ module twe_shard_tb;
   longint      episode_start = 0;
   logic [46:0] episode_trace[$];
 
+  // Indices that a run follows: their requests with the ticks that can
+  // still come before admission, and their records with the ticks that the
+  // shard can have counted
+  typedef struct {
+    logic [9:0]  index;
+    bit          is_record;
+    logic [1:0]  op;
+    bit          reason;
+    logic [33:0] record;
+    stamp_t      stamp;
+    longint      ahead;
+    longint      counted;
+  } follow_t;
+
+  bit      followed[NODES];
+  follow_t follow_log[$];
+
+  function automatic void note_follow(input logic [9:0] index, input bit is_record, input logic [1:0] op,
+                                      input bit reason, input logic [33:0] record, input stamp_t stamp,
+                                      input longint ticks);
+    follow_t entry;
+    entry.index = index;
+    entry.is_record = is_record;
+    entry.op = op;
+    entry.reason = reason;
+    entry.record = record;
+    entry.stamp = stamp;
+    entry.ahead = is_record ? 0 : ticks;
+    entry.counted = is_record ? ticks : 0;
+    follow_log.push_back(entry);
+  endfunction
+
+  // With credit_bound set, every request's credit comes within
+  // ADMISSION_CYCLES + CREDIT_EDGES of the edge that sampled the request
+  // ahead of it, since that one leaves the command register within the
+  // admission bound and the queue head then follows. credit_ahead is the
+  // sampling edge of the request whose credit came last.
+  bit     credit_bound = 1'b0;
+  longint credit_ahead = -1000;
+  longint credit_late = -1;
+
   function automatic request_t make_request(input logic [1:0] op, input int index, input int timeout,
                                             input logic [33:0] record);
     request_t request;
@@ -325,6 +366,7 @@ module twe_shard_tb;
     directed_open = current_directed ? 1 : 0;
     front_idle = 1'b1;
     last_credit = -1000;
+    credit_ahead = -1000;
   endfunction
 
   // Monitor and driver. Outputs are read before inputs are driven, since a
@@ -411,8 +453,20 @@ module twe_shard_tb;
                                  cycle, earliest, first.sampled));
         if (first.known_free) exact_credits++;
         last_credit = cycle;
+        credit_ahead = first.sampled;
         if (request_credits >= QUEUE_DEPTH) report_error("req_credit returns more credits than were sent");
         else request_credits++;
+      end
+    end
+    if (credit_bound && shard_open && rst_n && in_flight.size() > 0 && in_flight[0].sampled != credit_late) begin
+      longint latest;
+      latest = in_flight[0].sampled;
+      if (credit_ahead + longint'(ADMISSION_CYCLES) > latest) latest = credit_ahead + longint'(ADMISSION_CYCLES);
+      latest = latest + longint'(CREDIT_EDGES);
+      if (cycle > latest) begin
+        report_error($sformatf("no req_credit by cycle %0d for the request sampled at %0d, so the request sampled at %0d was not admitted in time",
+                               cycle, in_flight[0].sampled, credit_ahead));
+        credit_late = in_flight[0].sampled;
       end
     end
 
@@ -431,6 +485,7 @@ module twe_shard_tb;
       if (!reason) pops++;
       else deletes_seen++;
       if (index == marker_index) marker_cycle = cycle;
+      if (followed[index]) note_follow(index[9:0], 1'b1, 2'd0, reason, record, now_stamp(), ticks_before[(cycle + 3) % 4]);
       problem = model.deliver(reason, index[9:0], record, now_stamp(), ticks_before[(cycle + 3) % 4]);
       if (problem != "") report_error(problem);
       if (burst_measure) begin
@@ -507,6 +562,9 @@ module twe_shard_tb;
       last_sent = cycle;
       last_sent_op = current.op;
       stamp = now_stamp();
+      if (followed[current.index] && current.op != REQ_DROP)
+        note_follow(current.index, 1'b0, current.op, 1'b0, current.record, stamp,
+                    planned_ticks(cycle + 1, cycle + longint'(ADMISSION_CYCLES)));
       problem = model.request(current, stamp, planned_ticks(cycle + 1, cycle + longint'(ADMISSION_CYCLES)));
       if (problem != "") report_error(problem);
       current_valid = 1'b0;
@@ -938,6 +996,11 @@ module twe_shard_tb;
     foreach (long_flows[i]) send(make_request(REQ_DELETE, long_flows[i], 1, '0));
     release_all();
     drain("backpressure");
+
+    // The sign-off set has no room for a thirteenth run, so the credits run
+    // follows here after a core reset
+    start_up(0, 0);
+    credit_sections();
   endtask
 
   // Resets in mid-traffic, of several lengths, at every offset from a
@@ -1305,6 +1368,275 @@ module twe_shard_tb;
     release_all();
     timeout_max = 600;
     drain("wheel");
+  endtask
+
+  // Deletes that find no expiry credit, with the merge holding every record.
+  // Ticks come every 57 or 58 cycles, as at the top with register 0 at 9.
+  localparam int CREDIT_GAP = 58;
+  localparam int CREDIT_SHORT = 20;
+  localparam int CREDIT_REFRESH = 3000;
+  localparam int CREDIT_LONG = 5000;
+  localparam int CREDIT_INSERT = 30;
+  localparam int CREDIT_HOLD = 300;
+  localparam int CREDIT_WAIT = 600;
+
+  // A refreshed flow's record may come after its deadline by the ticks of
+  // the admission window and of the pop, which at a tick every five or six
+  // cycles stay well below this
+  localparam int CREDIT_LATE_TICKS = 32;
+
+  follow_t     follow_found[$];
+  int          race_flow[$];
+  logic [33:0] race_record[$];
+  follow_t     race_refresh[$];
+  string       race_name[$];
+
+  function automatic int follow_records(input int index);
+    follow_found.delete();
+    foreach (follow_log[i]) begin
+      if (follow_log[i].is_record && follow_log[i].index == index[9:0]) follow_found.push_back(follow_log[i]);
+    end
+    return follow_found.size();
+  endfunction
+
+  // The last request with this op on the index, sent at stamp.cycle
+  function automatic follow_t follow_sent(input int index, input logic [1:0] op);
+    follow_t found;
+    found.stamp.cycle = -1;
+    foreach (follow_log[i]) begin
+      if (!follow_log[i].is_record && follow_log[i].index == index[9:0] && follow_log[i].op == op)
+        found = follow_log[i];
+    end
+    return found;
+  endfunction
+
+  function automatic int follow_index();
+    int index;
+    index = take_index(-1);
+    followed[index] = 1'b1;
+    return index;
+  endfunction
+
+  // Every deleted flow gives exactly one record, with reason 1 and the
+  // record that its insert stored
+  function automatic int check_deleted(input string name, input int flows[$], input logic [33:0] records[$]);
+    int right;
+    right = 0;
+    foreach (flows[i]) begin
+      void'(follow_records(flows[i]));
+      if (follow_found.size() != 1)
+        report_error($sformatf("%s: deleted flow %0d gave %0d records, not one", name, flows[i], follow_found.size()));
+      else if (follow_found[0].reason != 1'b1 || follow_found[0].record != records[i])
+        report_error($sformatf("%s: deleted flow %0d gave reason %0d record %h, not reason 1 record %h",
+                               name, flows[i], follow_found[0].reason, follow_found[0].record, records[i]));
+      else
+        right++;
+    end
+    return right;
+  endfunction
+
+  // A refresh against the pop of its flow X, with deletes of live flows ahead
+  // of it. While the merge holds, EXP_CREDITS deletes use up the credits, and
+  // more deletes follow that find none. Counting from the request of X's
+  // insert (timeout 20), exp_credit stops at cycle 20, the deletes come one a
+  // cycle from cycle 21, and the refresh (timeout 3,000) right after them,
+  // over 1,000 cycles before X's due tick. The merge holds until CREDIT_HOLD
+  // cycles after that tick. The refresh must win.
+  task automatic credit_race(input string name, input int more);
+    int flows[$];
+    logic [33:0] records[$];
+    int x;
+    logic [33:0] record_a;
+    longint base;
+    follow_t inserted;
+    follow_t refreshed;
+    longint released;
+    int deletes;
+    int right;
+
+    deletes = EXP_CREDITS + more;
+    repeat (deletes) begin
+      logic [33:0] record;
+      record = random_record();
+      flows.push_back(follow_index());
+      records.push_back(record);
+      send(make_request(REQ_INSERT, flows[$], CREDIT_LONG, record));
+    end
+    x = follow_index();
+    record_a = random_record();
+    settle();
+
+    base = cycle + 8;
+    schedule_request(base, make_request(REQ_INSERT, x, CREDIT_SHORT, record_a));
+    foreach (flows[i]) schedule_request(base + 21 + longint'(i), make_request(REQ_DELETE, flows[i], 1, '0));
+    schedule_request(base + 21 + longint'(deletes), make_request(REQ_REFRESH, x, CREDIT_REFRESH, '0));
+    while (cycle < base + 20) @(posedge clk);
+    merge_mode = 2;
+    inserted = follow_sent(x, REQ_INSERT);
+    if (inserted.stamp.cycle < 0) give_up($sformatf("%s: the insert of X was not sent by cycle 20", name));
+
+    // The 21st tick after the insert's request is X's due tick or later
+    while (ticks_sent - inserted.stamp.ticks < longint'(CREDIT_SHORT + 1)) @(posedge clk);
+    wait_cycles(CREDIT_HOLD);
+    merge_mode = 0;
+    released = cycle;
+    flush();
+    refreshed = follow_sent(x, REQ_REFRESH);
+    if (refreshed.stamp.ticks - inserted.stamp.ticks + refreshed.ahead >= longint'(CREDIT_SHORT))
+      report_error($sformatf("%s: the refresh of X reached the pins at cycle %0d, too late to be sure to win",
+                             name, refreshed.stamp.cycle - base));
+    wait_cycles(ADMISSION_CYCLES + RECORD_CYCLES);
+
+    right = check_deleted(name, flows, records);
+    if (follow_records(x) != 0)
+      report_error($sformatf("%s: X (%0d) gave a record with reason %0d record %h at cycle %0d, although its refresh reached the pins at cycle %0d",
+                             name, x, follow_found[0].reason, follow_found[0].record,
+                             follow_found[0].stamp.cycle - base, refreshed.stamp.cycle - base));
+    race_flow.push_back(x);
+    race_record.push_back(record_a);
+    race_refresh.push_back(refreshed);
+    race_name.push_back(name);
+    $display("NOTE %s: %0d deletes, X refreshed at cycle %0d, exp_credit again from cycle %0d, %0d of %0d delete records right, %0d records of X",
+             name, deletes, refreshed.stamp.cycle - base, released - base, right, deletes, follow_records(x));
+  endtask
+
+  // An insert of an index Z whose deleted flow still waits for its record.
+  // The insert waits in the command register until that record has left,
+  // and so does the insert of a fresh index W behind it, so both deadlines
+  // count from ticks after that record. A second delete and a refresh of Z
+  // come between the delete and the insert and must be dropped, the refresh
+  // last, so that a refresh that revived the flow would leave no delete
+  // record. The merge holds for CREDIT_WAIT cycles after the insert, past
+  // the admission bound, which does not hold for this insert.
+  task automatic credit_insert(input string name);
+    int flows[$];
+    logic [33:0] records[$];
+    int z;
+    int w;
+    logic [33:0] record_old;
+    logic [33:0] record_new;
+    logic [33:0] record_w;
+    follow_t inserted;
+    follow_t parked;
+    longint released;
+    longint limit;
+    int right;
+
+    repeat (EXP_CREDITS) begin
+      logic [33:0] record;
+      record = random_record();
+      flows.push_back(follow_index());
+      records.push_back(record);
+      send(make_request(REQ_INSERT, flows[$], CREDIT_LONG, record));
+    end
+    z = follow_index();
+    w = follow_index();
+    record_old = random_record();
+    record_new = random_record();
+    record_w = random_record();
+    send(make_request(REQ_INSERT, z, CREDIT_LONG, record_old));
+    settle();
+
+    // The credits are gone before Z's delete arrives
+    merge_mode = 2;
+    wait_cycles(4);
+    foreach (flows[i]) send(make_request(REQ_DELETE, flows[i], 1, '0));
+    flush();
+    wait_cycles(64);
+    send(make_request(REQ_DELETE, z, 1, '0));
+    send(make_request(REQ_DELETE, z, 1, '0));
+    send(make_request(REQ_REFRESH, z, CREDIT_INSERT, '0));
+    send(make_request(REQ_INSERT, z, CREDIT_INSERT, record_new));
+    send(make_request(REQ_INSERT, w, CREDIT_INSERT, record_w));
+    flush();
+    inserted = follow_sent(z, REQ_INSERT);
+    while (cycle < inserted.stamp.cycle + longint'(CREDIT_WAIT)) @(posedge clk);
+    merge_mode = 0;
+    released = cycle;
+
+    limit = released + longint'(ADMISSION_CYCLES + RECORD_CYCLES) + longint'((CREDIT_INSERT + 2) * CREDIT_GAP);
+    while (cycle <= limit && (follow_records(z) < 2 || follow_records(w) < 1)) @(posedge clk);
+    wait_cycles(64);
+
+    right = check_deleted(name, flows, records);
+    void'(follow_records(z));
+    parked = follow_found[0];
+    if (follow_found.size() != 2) begin
+      report_error($sformatf("%s: Z (%0d) gave %0d records by cycle %0d after the merge was released, not two",
+                             name, z, follow_found.size(), limit - released));
+    end else begin
+      if (follow_found[0].reason != 1'b1 || follow_found[0].record != record_old)
+        report_error($sformatf("%s: Z's first record is reason %0d record %h, not reason 1 and the old record %h",
+                               name, follow_found[0].reason, follow_found[0].record, record_old));
+      if (follow_found[1].reason != 1'b0 || follow_found[1].record != record_new)
+        report_error($sformatf("%s: Z's second record is reason %0d record %h, not reason 0 and the new record %h",
+                               name, follow_found[1].reason, follow_found[1].record, record_new));
+      else if (follow_found[1].counted - parked.counted < longint'(CREDIT_INSERT))
+        report_error($sformatf("%s: Z expired %0d ticks after its deleted flow's record, before its insert could count %0d",
+                               name, follow_found[1].counted - parked.counted, CREDIT_INSERT));
+    end
+    void'(follow_records(w));
+    if (follow_found.size() != 1 || follow_found[0].reason != 1'b0 || follow_found[0].record != record_w)
+      report_error($sformatf("%s: W (%0d), sent behind Z's insert, gave %0d records by cycle %0d after the merge was released, not one timeout with record %h",
+                             name, w, follow_found.size(), limit - released, record_w));
+    else if (follow_found[0].counted - parked.counted < longint'(CREDIT_INSERT))
+      report_error($sformatf("%s: W expired %0d ticks after Z's deleted flow's record, although it waited behind Z's insert",
+                             name, follow_found[0].counted - parked.counted));
+    $display("NOTE %s: merge held from the deletes to %0d cycles after Z's insert, %0d of %0d delete records right, Z gave %0d records and W %0d",
+             name, CREDIT_WAIT, right, EXP_CREDITS, follow_records(z), follow_records(w));
+  endtask
+
+  // The refreshed flows keep the refresh's deadline: the ticks speed up to
+  // one every five or six cycles so that 3,000 pass within the run
+  task automatic credit_deadlines();
+    longint limit;
+    set_ticks(5, 6);
+    limit = cycle + longint'((CREDIT_REFRESH + CREDIT_LATE_TICKS) * 6) + longint'(ADMISSION_CYCLES + RECORD_CYCLES);
+    foreach (race_flow[i]) begin
+      while (cycle <= limit && follow_records(race_flow[i]) == 0) @(posedge clk);
+    end
+    wait_cycles(64);
+    foreach (race_flow[i]) begin
+      string name;
+      longint counted;
+      name = {race_name[i], ", deadline"};
+      void'(follow_records(race_flow[i]));
+      if (follow_found.size() != 1) begin
+        report_error($sformatf("%s: X (%0d) gave %0d records, not one", name, race_flow[i], follow_found.size()));
+      end else if (follow_found[0].reason != 1'b0 || follow_found[0].record != race_record[i]) begin
+        report_error($sformatf("%s: X gave reason %0d record %h, not reason 0 record %h",
+                               name, follow_found[0].reason, follow_found[0].record, race_record[i]));
+      end else begin
+        counted = follow_found[0].counted - race_refresh[i].stamp.ticks;
+        if (counted < longint'(CREDIT_REFRESH))
+          report_error($sformatf("%s: X expired %0d ticks after its refresh, before its timeout of %0d",
+                                 name, counted, CREDIT_REFRESH));
+        if (follow_found[0].stamp.ticks - race_refresh[i].stamp.ticks
+            > longint'(CREDIT_REFRESH + CREDIT_LATE_TICKS) + race_refresh[i].ahead)
+          report_error($sformatf("%s: X expired %0d ticks after its refresh, late for its timeout of %0d",
+                                 name, follow_found[0].stamp.ticks - race_refresh[i].stamp.ticks, CREDIT_REFRESH));
+        $display("NOTE %s: X expired %0d ticks after its refresh", name, counted);
+      end
+    end
+  endtask
+
+  task automatic credit_sections();
+    watchdog_cycles = cycle + 60000;
+    merge_mode = 0;
+    merge_latency_max = 2;
+    set_ticks(CREDIT_GAP - 1, CREDIT_GAP);
+    credit_bound = 1'b1;
+    credit_race("own shard", 2);
+    credit_race("full queue", 16);
+    credit_bound = 1'b0;
+    credit_insert("insert after delete");
+    credit_deadlines();
+    drain("credits");
+  endtask
+
+  task automatic run_credits();
+    start_up(0, 0);
+    credit_sections();
   endtask
 
   // Tick patterns and reset timing: back-to-back ticks, ticks in the
@@ -2495,6 +2827,7 @@ module twe_shard_tb;
     void'($value$plusargs("stress=%d", stress_rounds));
     random = new(longint'(seed) * 7919 + longint'(test_name.len()));
     foreach (reserved[node]) reserved[node] = 1'b0;
+    foreach (followed[node]) followed[node] = 1'b0;
     foreach (tick_plan[i]) tick_plan[i] = 1'b0;
     foreach (tick_window[i]) tick_window[i] = 1'b0;
     foreach (low_history[i]) low_history[i] = 1'b0;
@@ -2523,6 +2856,7 @@ module twe_shard_tb;
       "twins":        run_twins();
       "occupancy":    run_occupancy();
       "commit":       run_commit();
+      "credits":      run_credits();
       default:        give_up($sformatf("unknown run %s", test_name));
     endcase
 
