@@ -1296,8 +1296,12 @@ behind. Its ``credits`` run plays the top's run at the pins with
 and the queue stand in for the other shard. The sign-off command takes
 twelve runs at most, so ``backpressure`` plays ``credits`` again after a
 core reset, and sign-off judges it there. ``tb/faults_shard.sh`` plants
-thirteen faults in copies of the RTL, one for each pin check and one for
-each tracker rule, and each is caught.
+seventeen faults in copies of the RTL, one for each pin check, one for each
+tracker rule and four in the deletes that find no credit (a delete that
+waits for one, a parked record with reason 0, a refresh that revives a
+parked flow, an insert that does not wait for it), and each is caught.
+``tb/faults.sh`` plants the first and last of these four in the top as well,
+where ``credits`` catches them.
 
 The tracker leaves the cycle of much of the shard's work free, within two
 rules that the shard keeps at its pins (Haar-TWE interface, section Tracker

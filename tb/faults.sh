@@ -16,7 +16,9 @@ wrap_age@rtl/shard/twe_hazard_tracker.sv@older\[i\]\[j\] = ~older_below\[j\]\[i\
 shard_entries@rtl/top/haar_twe.sv@  twe_shard u_shard_5 (@  twe_shard #(.TRACKER_ENTRIES(20)) u_shard_5 (@tracker
 prev_hit_taken@rtl/shard/twe_hazard_tracker.sv@taken = taken | write_hit\[w\];@taken = taken | ({ENTRIES{w != 1}} \& write_hit[w]);@tracker
 fourth_candidate@rtl/shard/twe_hazard_tracker.sv@usable\[k\] = (|candidate\[k\]) & ~(|(candidate\[k\] & taken));@usable[k] = (|candidate[k]) \& ~(|(candidate[k] \& taken)) \& (k != 3);@tracker
-head_capture@rtl/shard/twe_link_pipe.sv@end else if (arrive_head) begin@end else if (1'"'"'b1) begin@tracker'
+head_capture@rtl/shard/twe_link_pipe.sv@end else if (arrive_head) begin@end else if (1'"'"'b1) begin@tracker
+delete_waits@rtl/shard/twe_link_pipe.sv@& ~init_active & ~held_conflict;@\& ~init_active \& ~held_conflict \& ((held_op != REQ_DELETE) | credit_available);@credits
+insert_overtakes@rtl/shard/twe_link_pipe.sv@assign check_insert = parked_any & (held_op == REQ_INSERT);@assign check_insert = 1'"'"'b0;@credits'
 
 failed=0
 echo "$faults" | while IFS='@' read -r name file text replacement run; do
