@@ -83,7 +83,10 @@ export CTS_HOLD_MARGIN = 0
 export HOLD_SLACK_MARGIN = 0
 
 # Global route, then repair of our own (post_global_route.tcl). Hold waits for the routed wires,
-# which are extracted as sign-off extracts them, and is repaired there to 4 ps, setup to 16 ps.
+# which are extracted as sign-off extracts them, and is repaired there to 6 ps, setup to 16 ps.
+# The repair reads the shards by their budget views, which leave out the derate of the top's
+# clock at the shard pins: flat timing's split read a shard's scan_out link 4.6 ps below the
+# repair's 4 ps in run 71.
 # On the router's own extraction, sign-off read the paths from the early port taps to the late
 # taps, with 150 to 225 ps of skew on purpose, up to 26 ps lower at FF.
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -99,7 +102,7 @@ export ROUTED_RECOVER_PERCENT = 100
 # read setup up to 5 ps either side of the flow's final report in runs 55 and 57.
 export ROUTED_VT_SWAP = _ASAP7_75t_SL _ASAP7_75t_L
 export ROUTED_VT_SWAP_MARGIN = 22
-export ROUTED_HOLD_MARGIN = 4
+export ROUTED_HOLD_MARGIN = 6
 
 # Filler cells close every row, keep-outs included
 export PRE_FILLCELL_TCL = $(TOP_FLOW)/fill_keepouts.tcl
