@@ -97,6 +97,18 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 64   haar_twe   4304d29       routed      +22.0     0         +2.2       n/a       0      136,100     r25_boundary_2_3.rst
 65   twe_shard  4304d29       routed      +23.3     0         +8.2       n/a       0      15,566      r25_boundary_2_3.rst
 65   haar_twe   4304d29       routed      +22.0     0         +2.2       n/a       0      136,100     r25_boundary_2_3.rst
+66   twe_shard  f4ab573       routed      +9.8      0         +7.9       n/a       n/a    15,566      r26_parking_2_4.rst
+66   haar_twe   f4ab573       routed      +21.0     0         +3.8       n/a       n/a    136,100     r26_parking_2_4.rst
+67   twe_shard  f4ab573       routed      +18.1     0         +6.8       n/a       0      15,566      r26_parking_2_4.rst
+68   haar_twe   f4ab573       routed      +22.1     0         +3.9       n/a       0      136,100     r26_parking_2_4.rst
+69   twe_shard  818c048 [5]   routed      +13.9     0         +6.9       n/a       n/a    15,566      r26_parking_2_4.rst
+70   twe_shard  818c048 [5]   routed      +23.3     0         +7.3       n/a       n/a    15,566      r26_parking_2_4.rst
+71   twe_shard  ed541c5       routed      +5.5      0         +8.1       n/a       n/a    15,566      r26_parking_2_4.rst
+71   haar_twe   ed541c5       routed      +20.7     0         +3.7       n/a       n/a    136,100     r26_parking_2_4.rst
+72   twe_shard  ed541c5       routed      +23.3     0         +7.3       n/a       0      15,566      r26_parking_2_4.rst
+73   haar_twe   ed541c5       routed      +20.8     0         +3.8       n/a       0      136,100     r26_parking_2_4.rst
+74   haar_twe   e796d35       routed      +20.0     0         +5.7       n/a       n/a    136,100     r26_parking_2_4.rst
+75   twe_shard  e796d35       routed      +23.3     0         +7.3       n/a       0      15,566      r26_parking_2_4.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 Runs 32 to 48 belong to release 2.2 (record ``r24_recovery_2_2.rst``).
@@ -139,6 +151,16 @@ clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the
 .. [3] Run 18 is the shard's sign-off on run 17's layout with the bench of
    2fbc6a4; the layout was not rebuilt, since no flow input changed.
 
+.. [5] Runs 69 and 70 were built from the working tree of 818c048 in build
+   folders of their own: run 69 with the repair after the clock tree on
+   failing paths alone, run 70 also with setup repaired to 20 ps on the
+   routed wires, as ed541c5 then committed. Their figures are the shard's
+   sign-off slack. Runs 66, 71 and 74 give the flow's final report (setup at
+   SS in the router's timer, which reads the shard's ``req_credit`` output
+   otherwise than sign-off, hold the worst of SS and FF); runs 67, 68, 72,
+   73 and 75 are the sign-off runs of those layouts (record
+   ``r26_parking_2_4.rst``).
+
 .. [4] Runs 49 to 54, 57 and 60 were built from working trees on the commit
    named, each with the change that the next commits made; record
    ``r25_boundary_2_3.rst`` gives each change. Runs 49 to 55, 57, 59, 60 and
@@ -166,3 +188,10 @@ only), and the new outlines are held by die-area goals in
 ``signoff/twe_shard.toml`` (15,566.5 um2) and ``signoff/haar_twe.toml``
 (136,100.0 um2). A later RTL change needs a reason from a report, a review
 or a failing test.
+
+Release 2.4 lifted the freeze for the defect of design review row D1: a
+delete that finds no expiry credit parks its flow on the draining slot
+instead of waiting (commits 6d2a4d2 and f4ab573, after the review rows D2 to
+D6). The RTL of release 2.4 is frozen at f4ab573, and the outlines stay
+those of release 2.0, which the shard's size script now takes as its
+arguments.
