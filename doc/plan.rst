@@ -18,12 +18,12 @@ interface.
 Figures that a run has measured name the run (``runs/runs.rst``) or the
 commit. Figures marked (estimate) rest on the kit's typical-only SRAM views,
 a wire-delay figure or a planned clock tree. Both levels are routed. Layout
-figures are those of the layouts of release 2.3: both levels laid out in
-run 61, the shard signed off in run 62 and the top in run 63. Flat timing
-and the port table were run on the layouts of run 61, and so were our clock
-and scan shift checks. The floorplan sections keep release 2.2's layout
-figures, each with its run. Where a section keeps
-a figure of an earlier layout for comparison, it says so.
+figures are those of the layouts of release 2.4: the shard laid out in run
+71 and signed off in run 75, the top laid out in run 74 and signed off in
+run 76. Flat timing and our clock and scan shift checks were run on these
+layouts. The port table was not run on them, and figures of it are marked
+as release 2.3's. The floorplan sections keep the figures of earlier
+layouts where they were measured, each with its run.
 
 Data flow
 ---------
@@ -137,26 +137,26 @@ The requirements expect fewer than 12 entries to drop a shard to one command
 per six cycles, and this design does not show that: at 8 entries the
 one-bank run still keeps 0.26 commands a cycle.
 
-At 24 entries the shard's cells split as follows (first synthesis of this
-release, ``build/flow_shard/synth/cell_counts.txt``):
+At 24 entries the shard's cells split as follows (synthesis of the RTL
+freeze of release 2.4, ``build/flow_shard/synth/cell_counts.txt``):
 
 ====================================================  ======
 part                                                  cells
 ====================================================  ======
-``u_tracker``                                         6,267
-``u_node_store`` (read capture registers, wrapper)    2,818
-``u_link_pipe``                                       2,237
-``u_wheel_heads``                                     1,212
-``u_cmd_queue``                                       608
-``u_popper``                                          294
-other memory wrappers                                 113
-shard level (port registers, initialization, other)   6,228
-total                                                 19,777
+``u_tracker``                                         6,387
+``u_node_store`` (read capture registers, wrapper)    2,784
+``u_link_pipe``                                       2,150
+``u_wheel_heads``                                     1,215
+``u_cmd_queue``                                       606
+``u_popper``                                          292
+other memory wrappers                                 116
+shard level (port registers, initialization, other)   6,171
+total                                                 19,721
 ====================================================  ======
 
 The shard level holds its port registers, the initialization counter and the
 logic that synthesis kept under no unit name, which here includes much of
-the tracker's word select. The shard has 3,097 flops, in four chains.
+the tracker's word select. The shard has 3,101 flops, in four chains.
 
 The top's own logic is about 6,150 cells in its syntheses, 2,870 of them
 registers, so the planned 13,000 is corrected to that figure. A synthesis of
@@ -168,54 +168,58 @@ sit behind an 8:1 select. Nothing was added to reach a size.
 
 The layout flow adds buffers for hold, slew and setup. The fakeram inputs
 have 50 ps of hold at every corner, which the register that drives them
-does not meet alone at FF, so the flow repairs hold at both corners. Since
-release 2.2 it does so only at the ends that miss: after the tree at 0 ps,
-and after global routing at 6 ps in the shard (12 ps before release 2.3,
-when the shard's constraints took on the boundary model of section
-`Boundary model`_) and 0 ps at the top. Setup
-is repaired after global routing only on failing paths, with power
-recovered where more than 10 ps is left, every stage estimates wires with
-the extraction rules, and the shard's repairs use LVT and RVT cells only.
-After routing the flow extracts the routed wires as sign-off does and
-repairs on those parasitics, setup to 16 ps at both levels and hold to
-8 ps in the shard and 4 ps at the top, and its final report reads the same
-parasitics. Since release 2.3 that repair sets aside the cells that every
-other stage sets aside (``DONT_USE_CELLS``), which the routing stage does
-not. It first swaps each SLVT cell for its LVT twin wherever every pin of
-the cell keeps 22 ps of setup, with the footprint and the wires unchanged,
-then repairs setup, recovers power down to its 16 ps setup margin and
-repairs hold, in one round. Power recovery alone sizes cells down and
-leaves the SLVT cells of synthesis on paths with slack to spare. The 22 ps
-leave room for the up to 5 ps by which sign-off read setup either side of
-the flow's final report in the trials of release 2.3.
+does not meet alone at FF, so the flow repairs hold at both corners, and
+only at the ends that miss: after the tree at 0 ps, and after global
+routing at 6 ps in the shard and 0 ps at the top. Setup is repaired after
+the tree and after global routing only on failing paths, so that one path
+that the router's timer reads short does not resize the whole design. Power
+is recovered after global routing where more than 10 ps is left, every
+stage estimates wires with the extraction rules, and the shard's repairs
+use LVT and RVT cells only. After routing the flow extracts the routed wires
+as sign-off does and repairs on those parasitics, setup to 20 ps in the
+shard and 16 ps at the top and hold to 8 ps in the shard and 6 ps at the
+top, and its final report reads the same parasitics. The shard's 20 ps
+keep the power recovery there from taking paths down to a margin that
+routing the changed nets again can eat (up to 4 ps in run 69). The top's
+6 ps cover the derate of the top's clock at the shard pins, which the
+repair does not see, since it reads the shards by their budget views. That
+repair sets aside the cells that every other stage sets aside
+(``DONT_USE_CELLS``), which the routing stage does not. It first swaps each
+SLVT cell for its LVT twin wherever every pin of the cell keeps 22 ps of
+setup, with the footprint and the wires unchanged, then repairs setup,
+recovers power down to its setup margin and repairs hold, in one round.
+Power recovery alone sizes cells down and leaves the SLVT cells of
+synthesis on paths with slack to spare. The 22 ps leave room for the up to
+5 ps by which sign-off read setup either side of the flow's final report in
+the trials of release 2.3.
 
-Placed, the shard has 22,995 cells and the top's own logic 9,691 (taps,
-filler and decap cells left out, run 61), so the block comes to
-8 x 22,995 + 9,691 = 193,651 placed cells, against the requirements'
-headline of about 190,000. Release 2.2 had 23,005 and 9,874, 193,914 in
-all, and release 2.1 23,570 and 16,078, 204,638 in all.
+Placed, the shard has 22,726 cells (run 71) and the top's own logic 10,094
+(run 74), taps, filler and decap cells left out, so the block comes to
+8 x 22,726 + 10,094 = 191,902 placed cells, against the requirements'
+headline of about 190,000.
 
 ==================================  ======  ======
-cells placed in run 61              shard   top
+cells placed                        shard   top
+                                    (71)    (74)
 ==================================  ======  ======
-logic of synthesis                  19,650  6,099
-setup rebuffers                     2,522   1,464
-hold buffers                        273     1,116
-clock buffers                       255     323
-slew buffers                        95      503
-input and output buffers            114     130
-remapped logic and length repair    86      56
-all                                 22,995  9,691
+logic of synthesis                  19,471  6,119
+setup rebuffers                     2,148   1,595
+hold buffers                        278     1,441
+clock buffers                       329     354
+slew buffers                        95      423
+input and output buffers            122     129
+remapped logic and length repair    283     33
+all                                 22,726  10,094
 ==================================  ======  ======
 
-The buffer triage tables (``make buffer-triage``) count 3,480 cells that the
-flow added to the shard (286.9 um²) and 3,592 at the top (344.0 um²) on
-these layouts, against 4,217 and 3,792 in release 2.2
-(``runs/buffer_triage_2_2``). Hold buffers stay near release 2.2's counts
-(273 and 1,116 against 260 and 1,243), and the shard's remapped logic falls
-from 1,139 cells to 86. The shard's synthesis gives 19,777 cells, as at the
-RTL freeze, so its outline and the top's are those of section `Shard
-floorplan`_ (181.872 x 85.590 um and 743.472 x 183.060 um).
+The rows count the final DEFs' instances by the names that the flow's steps
+give them, as the buffer triage tables do. The shard's synthesis gives
+19,721 cells (2,852.8 um²) and the top's 6,130, and the outlines stay those
+of section `Shard floorplan`_ (181.872 x 85.590 um and 743.472 x 183.060
+um). The buffer triage tables (``make buffer-triage``), which give the area
+and power of each kind, were not run on these layouts. The top's table at
+hand is of run 71, whose routed hold repair stopped at 4 ps (1,388 hold
+buffers against 1,441), and the shard's is of run 66.
 
 Tracker
 ~~~~~~~
@@ -325,6 +329,12 @@ The core takes the planned 175:80 shape, never narrower than the macro row
 margin of 2.16 um on each side gives a die of 181.872 x 85.590 um. Release
 1.1's 8-entry shard was 176.796 x 71.550 um.
 
+The die-area limit holds the shard at this outline, so the size script takes
+the core as its arguments. The netlist of release 2.4 would derive a core
+0.54 um wider and 0.27 um taller. On the held core its cells (3,084.5 um² as
+scan twins) and the macros start at 54.1% utilization, and placed they come
+to 55.8% (run 71).
+
 Macro row
 ~~~~~~~~~
 
@@ -366,9 +376,10 @@ repair, on the output ``exp_data[39]``. The clock tree and routing stages
 close hold, and the routed shard meets setup by +12.7 ps and hold by
 +6.9 ps in sign-off (run 45). Its worst setup path is then the chain end
 ``scan_in[0]`` into the shift input of its first flop. With the chains
-ordered from their pins (section `Scan`_), the routed shard of release 2.3
-meets setup by +23.3 ps and hold by +8.2 ps (run 62), and its worst setup
-path is the node loop.
+ordered from their pins (section `Scan`_), the routed shard of release 2.4
+meets setup by +23.3 ps and hold by +7.3 ps (run 75), and its worst setup
+paths run from the read data of the fine-head macro and of a node bank
+into a node bank's address.
 
 Pins
 ~~~~
@@ -489,7 +500,7 @@ Top signals use M2 to M7, with M7 the only layer over the shards. The power
 mesh is M9 straps at a 5.4 um pitch for each supply, with M8 straps at the
 same pitch over the shards, which reach the shards' M6 strap pins through M7
 straps every 2.7 um. The shards draw 48.9 mW each in the sign-off power
-check (run 62, TT), almost all of the block's power, so these layers stand
+check (run 75, TT), almost all of the block's power, so these layers stand
 at the densest pitch that the spacing of wide straps allows (M7 is at its
 widest width, 0.544 um). One pair of M8 straps along the spine joins the
 M5 straps of the spine's rows to the mesh, and only one, because their vias
@@ -521,44 +532,44 @@ grows a small tree:
   channel, next to their pins,
 * the registers that drive a shard column, delayed until they see the edge
   when the shard's own registers do: the shard's pin latency plus its
-  insertion delay, read from the shard's timing view (198.4 to 205.0 ps at
-  SS in the clock tree stage of run 61),
+  insertion delay, read from the shard's timing view (199.5 to 206.9 ps at
+  SS in the clock tree stage of run 74),
 * every other register by unit, at the node nearest the unit, shifted by a
   measured amount to balance its worst paths (``flow/haar_twe/post_cts.tcl``).
 
 The macros inside each shard are clocked from the shard's register tree, not
 from a separate macro tree. Each macro has a buffer of its own beside its
 clock pin, fed from the nearest leaf of that tree, so its clock arrives with
-the engine's registers. Our own clock checks on the layouts of run 61
-give the late arrival of the rising edge, counted from each level's ``clk``
-pin:
+the engine's registers. Our own clock checks on the layouts of runs 71 and
+74 give the late arrival of the rising edge, counted from each level's
+``clk`` pin:
 
 ================================  ==========================  ==========================
 sinks                             SS (ps)                     FF (ps)
 ================================  ==========================  ==========================
-command port registers (131)      132.7 to 135.3              70.8 to 74.5
-delete port registers (50)        282.6 to 283.3              185.2 to 185.9
-all top registers (2,870)         56.7 to 571.2, mean 397.9   30.1 to 359.5, mean 243.7
-shard clock pins (8)              78.1 to 368.7               50.3 to 251.9
-registers inside a shard (3,097)  shard pin + 204.9 to        shard pin + 108.1 to
-                                  220.8, mean 211.5           121.0, mean 114.4
-macros inside a shard (10)        shard pin + 221.6 to 237.1  shard pin + 115.1 to 122.4
+command port registers (131)      133.3 to 135.3              71.8 to 75.2
+delete port registers (50)        283.7 to 284.5              185.3 to 186.3
+all top registers (2,870)         57.0 to 574.3, mean 411.3   30.3 to 364.2, mean 252.6
+shard clock pins (8)              77.3 to 372.7               49.9 to 255.7
+registers inside a shard (3,101)  shard pin + 204.3 to        shard pin + 107.8 to
+                                  221.8, mean 211.4           125.2, mean 116.2
+macros inside a shard (10)        shard pin + 223.3 to 236.7  shard pin + 118.6 to 136.7
 ================================  ==========================  ==========================
 
 The shard rows come from the check of the shard alone, which drives its
 ``clk`` pin through the BUFx4 that the shard's constraints name. In the top
 the shard pins take their edge from the top's own tree instead.
 
-On the layouts of run 61 the top's pin order puts the late edge at the shard
-clock pins 78.1 ps after the block's ``clk`` pin in shards 0 and 4 and
-368.7 ps in shards 3 and 7 at SS. Flat timing of run 61, which takes each
+On the layouts of run 74 the top's pin order puts the late edge at the shard
+clock pins 77.3 ps after the block's ``clk`` pin in shards 0 and 4 and
+372.7 ps in shards 3 and 7 at SS. Flat timing of run 74, which takes each
 register's arrival midway between its early and late edge, puts the mean
-over a shard's registers and macros 265.1 ps after the block's ``clk`` pin
-in shards 0 and 4 and 532.0 ps in shards 3 and 7 at SS, and 151.6 and
-338.2 ps at FF, with a spread of about 30 ps at SS and 14 ps at FF inside
-every shard. The shard's own sign-off (run 62) puts its mean arrival, from
-which its port budgets count, 194.6 ps after its ``clk`` pin at SS and
-105.7 ps at FF. The top's part of the path to each shard pin is derated in
+over a shard's registers and macros 266.6 ps after the block's ``clk`` pin
+in shards 0 and 4 and 538.0 ps in shards 3 and 7 at SS, and 153.7 and
+344.2 ps at FF, with a spread of about 32 ps at SS and 28 ps at FF inside
+every shard. The shard's own sign-off (run 75) puts its mean arrival, from
+which its port budgets count, 194.4 ps after its ``clk`` pin at SS and
+107.2 ps at FF. The top's part of the path to each shard pin is derated in
 the chip as it is in flat timing, which the shard alone does not see, so
 the shard's constraints carry it as a second delay on the outputs and scan
 inputs (section `Boundary model`_).
@@ -589,25 +600,25 @@ latency they take from each output's budget stays small.
 
 ===========================================  ======================  =====================  ====================
 port path                                    budget from the pin     latency at the         routed slack at SS
-                                             (ps)                    registers (SS, ps)     (run 63, ps)
+                                             (ps)                    registers (SS, ps)     (run 76, ps)
 ===========================================  ======================  =====================  ====================
-``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  133.1 to 135.3         +84.4
-``cmd_ready`` register to pin                356                     133.4                  +88.0
-``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  282.6 to 283.3         +93.8
-``del_ready`` to the skid enable             576                     283.3                  +109.2
+``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  133.3 to 135.3         +98.7
+``cmd_ready`` register to pin                356                     135.3                  +71.2
+``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  283.7 to 284.5         +98.8
+``del_ready`` to the skid enable             576                     284.0                  +105.8
 ===========================================  ======================  =====================  ====================
 
 The latencies are those of the top's pin order, written from the routed top
-of run 61. The slacks are the worst over each port's bits in functional
-mode, from the sign-off slack check of run 63 (Haar-TWE integration notes,
+of run 74. The slacks are the worst over each port's bits in functional
+mode, from the sign-off slack check of run 76 (Haar-TWE integration notes,
 section Port budgets and clock latency).
 
 In shift mode the same ports get 5,000 ps outside, and they count from the
 ``clk`` pin there as well, since one clock tree serves both modes (review
 row L1). Counted from the mean register arrival instead, ``cmd_ready``'s
 output hold in shift mode had no room. Hold does not depend on the period,
-so that hold has +216.0 ps at SS and +110.1 ps at FF in both modes in run
-63's sign-off slack check, and nothing about it is open.
+so that hold has +228.9 ps at SS and +118.0 ps at FF in both modes in run
+76's sign-off slack check, and nothing about it is open.
 
 =============================================================  =====================================  ===================  =================
 internal path                                                  arrival (estimate, ps)                 required (ps)        placed slack
@@ -628,12 +639,14 @@ The node loop is the shard's critical path: 218 ps of macro read (240 ps with
 the 10% derate of a typical-only view), the four-way bank select, the
 forwarding mux, the field update, and the route back to the macro inputs with
 their 50 ps setup. That is why the node banks and the head macros sit side by
-side under the engine. On the routed shard of run 61 the loop keeps
-+23.3 ps at SS in run 62's sign-off slack check, from the read data of bank
-3 to the address of bank 1, and it is the shard's worst setup path. A
-coarse head read into the address of bank 1 keeps +30.4 ps (estimates,
+side under the engine. On the routed shard of run 71 the loop keeps
++23.3 ps at SS in run 75's sign-off slack check, from the read data of bank
+3 to the address of bank 0, and a fine head read into the address of bank 2
+keeps the same +23.3 ps as the shard's worst setup path (estimates,
 typical-only macro views, Haar-TWE node-store banking, section Read
-timing). On release 2.2's shard (run 45) the loop kept +44.6 ps.
+timing). The slack check lists only the worst path into each end, so a
+coarse head read into a bank address was not measured on release 2.4's
+shard.
 
 Every shard port is registered inside the shard, and the top registers its end
 of every shard port next to the shard. Hold is 8 ps of uncertainty, with 5%
@@ -687,8 +700,8 @@ very different wires. It then adds a margin:
   shares fell by more than the margin (``scan_out[3]`` by 65.8 ps,
   ``exp_valid`` by 49.7 ps, ``init_done`` by 39.3 ps), and the top's side
   of every port still keeps its hold budget. The least hold margin beyond a
-  shard pin is 4.3 ps in run 44 (``tick`` of shard 3 at FF) and 12.7 ps in
-  run 61 (``req_data[57]`` of shard 3 at FF).
+  shard pin is 4.3 ps in run 44 (``tick`` of shard 3 at FF) and 8.7 ps in
+  run 74 (``scan_out[3]`` of shard 5 at FF).
 
 The rounding makes every budget at least the measured share plus its margin.
 A setup budget is also never set below the one that the flat sessions used,
@@ -712,10 +725,11 @@ The committed budgets were written once (``make shard-budgets``, commit
 10278f0) from flat timing of the first routed pair at 24 entries, run 21,
 whose shard and top had been laid out on the budgets of release 1.1. Run 22
 laid out the shard on them and the top on the budget views taken from them,
-run 44 did the same for release 2.2 and run 61 for release 2.3, and the
-sign-off command and flat timing judge the layouts of release 2.3 against
-them. They are the design's inputs. In ps from the shard's mean clock
-arrival (outputs name the required time before the end of the cycle):
+run 44 did the same for release 2.2, run 61 for release 2.3 and runs 71 and
+74 for release 2.4, and the sign-off command and flat timing judge the
+layouts of release 2.4 against them. They are the design's inputs. In ps
+from the shard's mean clock arrival (outputs name the required time before
+the end of the cycle):
 
 =================  =========  ===========  ===========  ==========  ===========  ===========
 port               direction  top's share  top's share  functional  shift        minimum,
@@ -766,17 +780,17 @@ hold inside its -60 ps budget at FF in both modes (review row C5). On those
 reports the budget script wrote nothing, since the setup budget of
 ``scan_in[0]`` would have left the shard less than nothing inside. Release
 2.3 keeps the budgets and holds the shard's own sign-off to the chip
-instead (section `Boundary model`_). Flat timing of run 61 meets every path
-(setup +14.3 ps at SS, hold +4.3 ps at FF) and its split in both modes at
-both corners. In functional mode the smallest margins are 76.5 ps of setup
-beyond a shard pin and 26.6 ps inside one at SS, and 12.7 ps of hold beyond
-a pin and 12.8 ps inside one at FF (Haar-TWE integration notes, section
+instead (section `Boundary model`_). Flat timing of run 74 meets every path
+(setup +13.5 ps at SS, hold +5.7 ps at FF) and its split in both modes at
+both corners. In functional mode the smallest margins are 77.7 ps of setup
+beyond a shard pin and 24.9 ps inside one at SS, and 8.7 ps of hold beyond
+a pin and 8.9 ps inside one at FF (Haar-TWE integration notes, section
 Flat timing). A budget written again after every top run would only creep,
 so ``make shard-budgets`` is run only to move a budget on purpose. ``make
 shard-budgets-check`` compares the committed files with those written from
 the reports at hand. It did not pass on release 2.2's reports, no result of
-it on run 61's reports is recorded, and it is not part of ``make
-signoff``.
+it on the reports of release 2.3 or 2.4 is recorded, and it is not part of
+``make signoff``.
 
 Closing the split took five attempts on the 8-entry layouts, kept here for
 comparison because they are the reason for the budget views and the link
@@ -802,7 +816,7 @@ not the timing. At 24 entries the first routed pair (run 21) already met
 its split on release 1.1's budgets, and so do the layouts of release 2.0
 (runs 22 and 23) on the budgets written from it. The final layouts of
 release 2.2 (run 44) missed it inside shard 3 by 0.3 ps, and those of
-release 2.3 (run 61) meet it, as given above.
+release 2.3 (run 61) and release 2.4 (run 74) meet it, as given above.
 
 Boundary model
 ^^^^^^^^^^^^^^
@@ -854,21 +868,23 @@ leaves the model out where ``SDC_FOR_VIEWS`` is set, as in the session of
 the budget views, since the top's flow times the top's part of each port
 path itself. The timing models of the hand-off
 views read neither port delays nor loads and come out the same either way.
-With the model in place the shard's hold margin after global routing fell
-from 12 to 6 ps (section `Size`_).
+With the model in place the shard's hold margin after global routing is
+6 ps (section `Size`_), where it had to be 12 ps without the model.
 
 The committed values were written from the port table of run 57, a trial
 of release 2.3: 15 ps of setup at SS and 16 ps at FF on the outputs, with
 27 and 23 ps of hold, and 15 ps of setup on the scan inputs at both
-corners, with 4 and 0 ps of hold. On run 61's port table 12 of 936 port
-bits still read more than 1 ps worse in flat timing than alone, all at SS
-and by at most 6.4 ps (``init_done`` hold), so ``make port-gap`` still
-fails. The port table times the shard alone in the router's timer, which
-reads an output against the reference register otherwise than the
-sign-off's timer does. Against the sign-off's own output slacks the shard
-alone is still up to 8.0 ps (FF hold) and 23.7 ps (SS) kinder than flat
-timing, and that gap stays open. The values, the gaps and their causes are
-given in the Haar-TWE integration notes, section Shard timing model.
+corners, with 4 and 0 ps of hold. The port table was not run on release
+2.4's layouts, so what gap remains there is not measured. On release 2.3's
+port table (run 61) 12 of 936 port bits still read more than 1 ps worse in
+flat timing than alone, all at SS and by at most 6.4 ps (``init_done``
+hold), and ``make port-gap`` failed. The port table times the shard alone
+in the router's timer, which reads an output against the reference
+register otherwise than the sign-off's timer does. Against the sign-off's
+own output slacks of release 2.3 the shard alone was up to 8.0 ps (FF hold)
+and 23.7 ps (SS) kinder than flat timing, and that gap stays open. The
+values, the gaps and their causes are given in the Haar-TWE integration
+notes, section Shard timing model.
 
 Budget views for the top's flow
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -878,7 +894,7 @@ the shard's budgets, while sign-off and flat timing keep the real views. For
 each corner a short session times the routed shard as its real views were
 written, without the clock driver of the shard's own constraints, and
 measures its mean register clock arrival I, midway between the early and
-late edge (182.3 ps at SS and 99.9 ps at FF in run 61), and the wire of each
+late edge (184.8 ps at SS and 102.5 ps at FF in run 74), and the wire of each
 port's net inside the shard. ``scripts/shard_budget_views.py`` then moves
 every pin arc of the real view, so that at a clock edge of zero slew it
 reads:
@@ -940,7 +956,7 @@ corners. The exception is not proved formally. It rests on the assertion
 every cycle of every functional run and ``test_mode`` low while ``rst_n`` is
 high. Flat timing is told which shard ports the top takes out this way in
 each mode, and fails when such a port keeps a path, or when another port has
-none and is not held constant. In flat timing of run 61 these are 96 checks
+none and is not held constant. In flat timing of run 74 these are 96 checks
 at the links of the eight shards in functional mode. In the flow the links
 keep their hold check, so that the flow repairs it, and their setup is
 bounded by the shift period, since the budget views put their two ends more
@@ -965,8 +981,8 @@ flat reports the worst link wire is W = 35.0 ps (``scan_out[1]`` to
 ``scan_in[2]`` of shard 1), so both ends get (10,000 - 35 + 35.0 + 75) / 2,
 rounded up to 5,040 ps, in shift mode. In functional mode the links have no
 path at the top and keep the 580 ps that they were judged by. In flat timing
-of run 61 the links keep at least 4,838.1 ps of setup at SS beyond the pins
-in shift mode, and 40.5 ps of hold at FF.
+of run 74 the links keep at least 4,806.0 ps of setup at SS beyond the pins
+in shift mode, and 29.6 ps of hold at FF.
 
 Throughput
 ----------
@@ -1085,9 +1101,8 @@ Power and IR drop
 Macro power is taken as 2.5 mW per 256x64, 1.6 per 256x34, 1.5 per 256x32 and
 0.6 per 64x21, 18.5 mW a shard, on top of what the SRAMs' Liberty views give.
 The sign-off power check, on the workload's activity at the typical corner,
-gives 48.9 mW a shard at 24 tracker entries (run 62), 44.1 mW of it in the
-macros, and 394.5 mW for the block (run 63), against 48.9 mW and 394.8 mW
-on release 2.2 (runs 45 and 46).
+gives 48.9 mW a shard at 24 tracker entries (run 75), 44.1 mW of it in the
+macros, and 395.1 mW for the block (run 76).
 
 The static drop budget is 3% per rail, split as 1% in the shard and 2% at the
 top, since the two levels' drops add. The shard is fed at the points where
@@ -1098,18 +1113,16 @@ reads the drops as a share of the typical corner's 0.7 V:
 =====  =======  =======  ===================================================
 level  VDD      VSS      where
 =====  =======  =======  ===================================================
-shard  0.37%    0.47%    at the coarse- and fine-head macros (run 62)
-top    1.91%    1.59%    at a buffer of the clock trunk on the spine (VDD)
-                         and over shard 5 (VSS), with each shard's 48.9 mW
-                         (run 63)
+shard  0.37%    0.47%    at the coarse- and fine-head macros (run 75)
+top    1.59%    1.59%    over shard 2 (VDD) and shard 5 (VSS), with each
+                         shard's 48.9 mW (run 76)
 =====  =======  =======  ===================================================
 
-Release 2.2 had the same shard figures (run 45) and 1.59% at the top on
-both rails (run 46). Counted against the 0.63 V of the SS corner, the top's
-drop is 2.1% on VDD, above its 2% share, and 1.8% on VSS. The two levels
-together drop 2.5% on VDD and 2.3% on VSS, within the 3% of each rail.
-Records ``r07_shard_eight_entries.rst`` and ``r08_top_grid.rst`` give the
-grid changes that these figures took.
+Counted against the 0.63 V of the SS corner, the top drops 1.8% on each
+rail, within its 2% share. The two levels together drop 2.2% on VDD and
+2.3% on VSS, within the 3% of each rail. Records
+``r07_shard_eight_entries.rst`` and ``r08_top_grid.rst`` give the grid
+changes that these figures took.
 
 Scan
 ----
@@ -1129,27 +1142,28 @@ and last flop of every chain within 20 um of their pins.
 
 Release 2.2 stitched the chains in stripes across the shard, so that chain
 0 started 156.5 um from ``scan_in[0]`` (review row S2). The stitch logs each
-chain's ends and the length of its links (``FLW-0918``), and run 61 gives:
+chain's ends and the length of its links (``FLW-0918``), and run 71 gives:
 
 =====  ======  ==================================  ==================================
 chain  flops   first flop from ``scan_in``, 2.2 /  last flop from ``scan_out``, 2.2 /
-               2.3 (um)                            2.3 (um)
+               2.4 (um)                            2.4 (um)
 =====  ======  ==================================  ==================================
-0      774     156.5 / 6.8                         142.6 / 9.7
-1      774     130.9 / 6.9                         95.5 / 12.1
-2      774     88.4 / 7.4                          55.2 / 13.9
-3      775     21.1 / 8.7                          20.2 / 15.6
+0      775     156.5 / 6.8                         142.6 / 8.7
+1      775     130.9 / 7.4                         95.5 / 9.2
+2      775     88.4 / 7.1                          55.2 / 9.6
+3      776     21.1 / 7.3                          20.2 / 10.7
 =====  ======  ==================================  ==================================
 
-The links between flops come to 4,577 um over the four chains (994, 1,088,
-1,237 and 1,258 um), against 18,067 um in release 2.2. In sign-off the
+The links between flops come to 4,467 um over the four chains (974, 1,092,
+1,237 and 1,164 um), against 18,067 um in release 2.2. In sign-off the
 shard's worst functional setup at SS was ``scan_in[0]`` into chain 0's first
-flop at +12.7 ps in release 2.2 (run 45). In run 62 that path keeps
-+30.2 ps, with the boundary model's 15 ps added to its 875 ps budget
-(section `Boundary model`_), and runs through three hold buffers and the
-port buffer to the flop's SI pin. The shard's worst functional setup is now
-the node loop at +23.3 ps. In shift mode ``scan_in[0]`` is still the
-shard's worst setup path at SS, with +4,144.2 ps.
+flop at +12.7 ps in release 2.2 (run 45). In run 75 that path keeps
++32.9 ps, with the boundary model's 15 ps added to its 875 ps budget
+(section `Boundary model`_), and runs through the port buffer and two hold
+buffers to the flop's SI pin. The shard's worst functional setup is +23.3 ps,
+into a node bank's address (section `Timing budgets`_). In shift mode
+``scan_in[0]`` is still the shard's worst setup path at SS, with
++4,146.9 ps.
 
 Functional mode times the path from ``scan_in[0]`` into its first flop even
 though ``scan_en`` is held at 0. The kit's Liberty view of SDFHx1 gives SI one
@@ -1162,23 +1176,24 @@ setup path. We add no exception for it.
 ====================  =============================================  ==================
 chain                 contents                                       flops
 ====================  =============================================  ==================
-shard chains 0 to 3   a quarter of the shard's 3,097 flops each      774, 774, 774, 775
-top chain k (0 to 7)  shard k's four chains in series                3,097
+shard chains 0 to 3   a quarter of the shard's 3,101 flops each      775, 775, 775, 776
+top chain k (0 to 7)  shard k's four chains in series                3,101
 top chain 8           the top's ``clk`` flops                        2,851
 top chain 9           the top's ``tb_clk`` flops (the Gray counter   5
                       and its run bit)
 ====================  =============================================  ==================
 
 Our scan shift simulation traced every chain of both levels pin to pin in the
-final netlists of run 61 and shifted a pattern through each, with the lengths
-above, and ``make signoff`` runs it on the release's netlists. Shard chain 3
-inverts the pattern and chains 0 to 2 pass it unchanged, so each top chain
-through a shard inverts once, and top chains 8 and 9 invert as well. The 14
-reset and timebase synchronizer flops of the top are the only flops off the
-chains. ``scan_en`` gets a buffer tree of its own. With ``test_mode`` and
-``scan_en`` high the macros are held idle, so that chain contents make no
-access. A chain never ends on a synchronizer stage. A load of the longest chain takes 3,097 shift
-cycles, 30.97 us at 100 MHz.
+final netlists of runs 71 and 74 and shifted a pattern through each, with
+the lengths above, and ``make signoff`` runs it on the release's netlists.
+Shard chains 0 to 2 invert the pattern and chain 3 passes it unchanged, so
+each top chain through a shard inverts three times and comes out inverted,
+and top chains 8 and 9 invert as well. The 14 reset and timebase
+synchronizer flops of the top are the only flops off the chains. ``scan_en``
+gets a buffer tree of its own. With ``test_mode`` and ``scan_en`` high the
+macros are held idle, so that chain contents make no access. A chain never
+ends on a synchronizer stage. A load of the longest chain takes 3,101 shift
+cycles, 31.01 us at 100 MHz.
 
 Verification
 ------------
