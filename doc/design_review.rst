@@ -431,14 +431,17 @@ that holds them. A cover that does not exist yet says so.
        loads on the outputs once the tree stands, never below 4 fF (plan,
        section Boundary model). No budget, margin or derate is relaxed, and
        the timing views come out the same with the model and without it.
-       Run 61's port table still finds 12 of 936 bits more than 1 ps worse
-       in flat timing, all at SS and by at most 6.4 ps. Against the sign-off's own
-       output slacks, which its timer reads against the reference register
-       otherwise than the router's, the shard alone stays up to 8.0 ps (FF
-       hold) and 23.7 ps (SS) kinder than flat timing. That gap is open.
+       Run 61's port table found 12 of 936 bits more than 1 ps worse in
+       flat timing, all at SS and by at most 6.4 ps. The model was measured
+       on release 2.3's layouts, and on release 2.4's (run 74) the table
+       finds 153, all at SS and up to 20.5 ps, so it needs writing again.
+       Against the sign-off's own output slacks, which its timer reads
+       against the reference register otherwise than the router's, the
+       shard alone stays up to 7.8 ps (FF hold) and 23.5 ps (SS) kinder
+       than flat timing. That gap is open.
      - ``make port-gap``, the port table on each layout
-       (``runs/port_gap_2_2`` for release 2.2 and ``runs/port_gap_2_3`` for
-       run 61, with the sign-off's own output slacks of run 62), which still
+       (``runs/port_gap_2_2`` for release 2.2, ``runs/port_gap_2_3`` for
+       run 61 and ``runs/port_gap_2_4`` for run 74, with the sign-off's own output slacks of run 62), which still
        fails, and flat timing's split in ``make signoff``, met in both modes
        at both corners in run 61
    * - S2

@@ -170,9 +170,9 @@ each the worst path that starts or ends at a bit of the port, and they
 include the model's second delay on the outputs and scan inputs. The
 registers of ``tick`` and ``req_valid`` have their worst setup path at SS
 from the shard's reset register, so the sign-off lists no setup path at SS
-from these two pins. The port table, which would time them alone, was not
-run on release 2.4's layouts, so their setup at SS was not measured. At FF
-they keep +723.7 and +745.8 ps. The FF latency is that of our own clock
+from these two pins. The port table of run 74 (``runs/port_gap_2_4``),
+which times them alone, gives them over 640 ps of setup at SS. At FF they
+keep +723.7 and +745.8 ps. The FF latency is that of our own clock
 check of run 71, by register group (``req_*``, ``exp_*``).
 
 =================  ===  =================  ==============  ==============  ==============  =========  =========
@@ -448,13 +448,15 @@ They were not measured again on release 2.4's top.
 
 With the model in place flat timing of run 74 meets its split in every
 mode and corner (section `Flat timing`_). The port table (``make
-port-gap``), which sets each port bit of the shard alone against the worst
-of its eight instances in flat timing, was not run on release 2.4's
-layouts, so the gap that remains between the two is not measured there. On
-release 2.3's layouts (run 61, ``runs/port_gap_2_3``) it found 12 of 936
-port bits more than 1 ps worse inside the shard in flat timing than alone,
-six bits in both modes, all at SS and by at most 6.4 ps (``init_done`` hold
-in shard 7).
+port-gap``) sets each port bit of the shard alone against the worst of its
+eight instances in flat timing. On release 2.4's layouts (run 74,
+``runs/port_gap_2_4``) it finds 153 of 936 port bits more than 1 ps worse
+inside the shard in flat timing than alone, all at SS: ``exp_data`` by up
+to 20.5 ps (hold) and 17.5 ps (setup) in shard 7, most of it the common path
+credit that the shard alone takes against the reference register (32.7 ps),
+and ``scan_out`` by up to 11.9 ps. The model's values were measured on a
+trial of release 2.3 and have not been written again from these layouts
+(``make port-gap-model``).
 
 The port table times the shard alone in the router's timer, which counts
 an output's setup from the reference register's early arrival and its hold
@@ -462,12 +464,10 @@ from the late one, and credits the clock path that the output's register
 shares with the reference. The sign-off's timer counts an output's setup
 from the reference's late arrival and its hold from the early one, with no
 credit. ``make port-gap`` therefore also sets each output's own sign-off
-slack against flat timing. On release 2.3's layouts the shard alone read
-kinder than flat timing against those slacks on 346 of 404 output bits, by
-up to 8.0 ps at FF hold and 23.7 ps at SS, and a model taken against them
-would have added about 40 ps of setup at SS and 34 ps of hold at FF to the
-outputs, instead of 15 and 23 ps. The model keeps the router's reading, and
-this gap stays open.
+slack against flat timing. On release 2.4's layouts the shard alone reads
+kinder than flat timing against those slacks on 374 of 404 output bits, by
+up to 7.8 ps at FF hold and 23.5 ps at SS. The model keeps the router's
+reading, and this gap stays open.
 
 Flat timing
 -----------

@@ -20,9 +20,8 @@ commit. Figures marked (estimate) rest on the kit's typical-only SRAM views,
 a wire-delay figure or a planned clock tree. Both levels are routed. Layout
 figures are those of the layouts of release 2.4: the shard laid out in run
 71 and signed off in run 75, the top laid out in run 74 and signed off in
-run 76. Flat timing and our clock and scan shift checks were run on these
-layouts. The port table was not run on them, and figures of it are marked
-as release 2.3's. The floorplan sections keep the figures of earlier
+run 76. Flat timing, the port table and our clock and scan shift checks
+were run on these layouts. The floorplan sections keep the figures of earlier
 layouts where they were measured, each with its run.
 
 Data flow
@@ -874,15 +873,15 @@ With the model in place the shard's hold margin after global routing is
 The committed values were written from the port table of run 57, a trial
 of release 2.3: 15 ps of setup at SS and 16 ps at FF on the outputs, with
 27 and 23 ps of hold, and 15 ps of setup on the scan inputs at both
-corners, with 4 and 0 ps of hold. The port table was not run on release
-2.4's layouts, so what gap remains there is not measured. On release 2.3's
-port table (run 61) 12 of 936 port bits still read more than 1 ps worse in
-flat timing than alone, all at SS and by at most 6.4 ps (``init_done``
-hold), and ``make port-gap`` failed. The port table times the shard alone
-in the router's timer, which reads an output against the reference
-register otherwise than the sign-off's timer does. Against the sign-off's
-own output slacks of release 2.3 the shard alone was up to 8.0 ps (FF hold)
-and 23.7 ps (SS) kinder than flat timing, and that gap stays open. The
+corners, with 4 and 0 ps of hold. On release 2.4's layouts the port table
+(run 74) finds 153 of 936 port bits more than 1 ps worse in flat timing
+than alone, all at SS and up to 20.5 ps (``exp_data`` hold in shard 7), so
+``make port-gap`` fails; the values have not been written again from these
+layouts. The port table times the shard alone in the router's timer, which
+reads an output against the reference register otherwise than the
+sign-off's timer does. Against the sign-off's own output slacks the shard
+alone is up to 7.8 ps (FF hold) and 23.5 ps (SS) kinder than flat timing,
+and that gap stays open. The
 values, the gaps and their causes are given in the Haar-TWE integration
 notes, section Shard timing model.
 
