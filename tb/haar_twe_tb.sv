@@ -2702,10 +2702,256 @@ module haar_twe_tb;
     end
   endtask
 
+  // Parking in every shard at once. Per shard, three flows with timeouts 8
+  // apart expire first, so that at least one of them is freed from a fine
+  // slot with bit 4 set. With del_ready low, deletes then use up the
+  // credits and park flow P. Behind that, the three handles are inserted
+  // again, a fresh handle is inserted, deleted and refreshed back to back,
+  // and refreshes of it follow. None of these waits for a parked flow, so
+  // cmd_ready must stay within the admission bound. An insert of P comes
+  // last in each shard and must wait for P's record.
+  localparam int PARK_FILLERS = CREDIT_RECORDS;
+  localparam int PARK_EXPIRED = 3;
+  localparam int PARK_SOON = 8;
+  localparam int PARK_REFRESHES = 8;
+
+  task automatic credit_every_shard();
+    logic [12:0] filler[SHARDS][PARK_FILLERS];
+    logic [33:0] filler_record[SHARDS][PARK_FILLERS];
+    logic [12:0] expired[SHARDS][PARK_EXPIRED];
+    logic [33:0] expired_old[SHARDS][PARK_EXPIRED];
+    logic [33:0] expired_new[SHARDS][PARK_EXPIRED];
+    logic [12:0] parked[SHARDS];
+    logic [33:0] parked_old[SHARDS];
+    logic [33:0] parked_new[SHARDS];
+    logic [12:0] fresh[SHARDS];
+    logic [33:0] fresh_record[SHARDS];
+    stamp_t      released;
+    longint      limit;
+    bit          waiting;
+    int          right;
+    int          settled;
+
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int k = 0; k < PARK_EXPIRED; k++) begin
+        expired[s][k] = follow_handle(s);
+        expired_old[s][k] = random_record();
+        expired_new[s][k] = random_record();
+      end
+      for (int k = 0; k < PARK_FILLERS; k++) begin
+        filler[s][k] = follow_handle(s);
+        filler_record[s][k] = random_record();
+      end
+      parked[s] = follow_handle(s);
+      parked_old[s] = random_record();
+      parked_new[s] = random_record();
+      fresh[s] = follow_handle(s);
+      fresh_record[s] = random_record();
+    end
+
+    // Short flows expire, the others stay
+    configure(REG_DIVIDER, 0);
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int k = 0; k < PARK_EXPIRED; k++)
+        send(make_command(OP_INSERT, expired[s][k], 1 + 8 * k, expired_old[s][k]));
+    end
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int k = 0; k < PARK_FILLERS; k++)
+        send(make_command(OP_INSERT, filler[s][k], CREDIT_LONG, filler_record[s][k]));
+      send(make_command(OP_INSERT, parked[s], CREDIT_LONG, parked_old[s]));
+    end
+    flush();
+    limit = cycle + longint'(ADMISSION_CYCLES + RECORD_CYCLES)
+          + longint'($ceil(real'(8 * PARK_EXPIRED + CREDIT_LATE_TICKS) * cycles_per_tick_now()));
+    waiting = 1'b1;
+    while (waiting && cycle <= limit) begin
+      @(posedge clk);
+      waiting = 1'b0;
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int k = 0; k < PARK_EXPIRED; k++) begin
+          if (follow_records(expired[s][k]) == 0) waiting = 1'b1;
+        end
+      end
+    end
+    configure(REG_DIVIDER, CREDIT_DIVIDER);
+
+    // Credits used up, then P parked
+    ready_mode = 2;
+    wait_cycles(4);
+    for (int k = 0; k < PARK_FILLERS; k++) begin
+      for (int s = 0; s < SHARDS; s++) send(make_command(OP_DELETE, filler[s][k], 0, '0));
+    end
+    flush();
+    wait_cycles(64);
+    for (int s = 0; s < SHARDS; s++) send(make_command(OP_DELETE, parked[s], 0, '0));
+    flush();
+    wait_cycles(32);
+
+    // Commands that must not wait while P is parked
+    admission_bound = 1'b1;
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int k = 0; k < PARK_EXPIRED; k++)
+        send(make_command(OP_INSERT, expired[s][k], PARK_SOON, expired_new[s][k]));
+    end
+    for (int s = 0; s < SHARDS; s++) begin
+      send(make_command(OP_INSERT, fresh[s], PARK_SOON, fresh_record[s]));
+      send(make_command(OP_DELETE, fresh[s], 0, '0));
+      send(make_command(OP_REFRESH, fresh[s], PARK_SOON, '0));
+    end
+    for (int k = 0; k < PARK_REFRESHES; k++) begin
+      for (int s = 0; s < SHARDS; s++) send(make_command(OP_REFRESH, fresh[s], PARK_SOON, '0));
+    end
+    flush();
+    wait_cycles(ADMISSION_CYCLES + 64);
+    admission_bound = 1'b0;
+
+    // P's own insert waits for P's record
+    for (int s = 0; s < SHARDS; s++) send(make_command(OP_INSERT, parked[s], PARK_SOON, parked_new[s]));
+    flush();
+    wait_cycles(CREDIT_WAIT);
+    ready_mode = 0;
+    released = now_stamp();
+
+    limit = released.cycle + longint'(ADMISSION_CYCLES + RECORD_CYCLES)
+          + longint'($ceil(real'(PARK_SOON + CREDIT_LATE_TICKS) * cycles_per_tick_now()));
+    waiting = 1'b1;
+    while (waiting && cycle <= limit) begin
+      @(posedge clk);
+      waiting = 1'b0;
+      for (int s = 0; s < SHARDS; s++) begin
+        if (follow_records(parked[s]) < 2 || follow_records(fresh[s]) < 1) waiting = 1'b1;
+        for (int k = 0; k < PARK_EXPIRED; k++) begin
+          if (follow_records(expired[s][k]) < 2) waiting = 1'b1;
+        end
+      end
+    end
+    wait_cycles(64);
+
+    // Outcomes in acceptance order
+    settled = 0;
+    for (int s = 0; s < SHARDS; s++) begin
+      string name;
+      logic [12:0] flows[$];
+      logic [33:0] records[$];
+      bit good;
+      name = $sformatf("parking in shard %0d", s);
+      good = 1'b1;
+      for (int k = 0; k < PARK_FILLERS; k++) begin
+        flows.push_back(filler[s][k]);
+        records.push_back(filler_record[s][k]);
+      end
+      check_deleted(name, flows, records, right);
+      if (right != PARK_FILLERS) good = 1'b0;
+
+      void'(follow_records(parked[s]));
+      if (follow_found.size() != 2) begin
+        report_error($sformatf("%s: P (%h) gave %0d records, not two", name, parked[s], follow_found.size()));
+        good = 1'b0;
+      end else begin
+        if (follow_found[0].reason != 1'b1 || follow_found[0].record != parked_old[s]) begin
+          report_error($sformatf("%s: P's first record is reason %0d record %h, not reason 1 and the old record %h",
+                                 name, follow_found[0].reason, follow_found[0].record, parked_old[s]));
+          good = 1'b0;
+        end
+        if (follow_found[1].reason != 1'b0 || follow_found[1].record != parked_new[s]) begin
+          report_error($sformatf("%s: P's second record is reason %0d record %h, not reason 0 and the new record %h",
+                                 name, follow_found[1].reason, follow_found[1].record, parked_new[s]));
+          good = 1'b0;
+        end else if (ticks_at_most(released, follow_found[1].stamp) < longint'(PARK_SOON)) begin
+          report_error($sformatf("%s: P expired at most %0d ticks after del_ready rose, so its insert did not wait for P's record",
+                                 name, ticks_at_most(released, follow_found[1].stamp)));
+          good = 1'b0;
+        end
+      end
+
+      for (int k = 0; k < PARK_EXPIRED; k++) begin
+        void'(follow_records(expired[s][k]));
+        if (follow_found.size() != 2 || follow_found[0].reason != 1'b0 || follow_found[0].record != expired_old[s][k]
+            || follow_found[1].reason != 1'b0 || follow_found[1].record != expired_new[s][k]) begin
+          report_error($sformatf("%s: flow %h, inserted again while P was parked, gave %0d records, not its old record %h and then its new record %h, both timeouts",
+                                 name, expired[s][k], follow_found.size(), expired_old[s][k], expired_new[s][k]));
+          good = 1'b0;
+        end
+      end
+
+      void'(follow_records(fresh[s]));
+      if (follow_found.size() != 1 || follow_found[0].reason != 1'b1 || follow_found[0].record != fresh_record[s]) begin
+        report_error($sformatf("%s: fresh flow %h, inserted, deleted and refreshed while P was parked, gave %0d records, not one delete record %h",
+                               name, fresh[s], follow_found.size(), fresh_record[s]));
+        good = 1'b0;
+      end
+      if (good) settled++;
+    end
+    $display("NOTE parking in every shard: %0d of %0d shards right, cmd_ready low for at most %0d cycles while P was parked",
+             settled, SHARDS, worst_cmd_low);
+  endtask
+
+  // The same parking episode in each shard in turn, after a core reset and
+  // with the ticks stopped, must give the same records at the same offsets
+  // as in shard 0. Six deletes use the shard's credits and three more park
+  // their flows. An insert of the first parked flow, with a delete right
+  // behind it, waits while the other two are popped, and its delete record
+  // shows when it was admitted.
+  localparam int PARK_TWIN_FLOWS = 9;
+  localparam int PARK_TWIN_RELEASE = 200;
+  localparam int PARK_TWIN_END = 300;
+
+  task automatic credit_twins();
+    int          index[PARK_TWIN_FLOWS] = '{5, 78, 131, 200, 262, 343, 417, 514, 627};
+    logic [45:0] reference[$];
+
+    core_reset(0, CREDIT_DIVIDER);
+    configure(REG_ENABLE, 0);
+    wait_cycles(64);
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      logic [12:0] handle[PARK_TWIN_FLOWS];
+      foreach (handle[i]) handle[i] = handle_at(shard, index[i]);
+
+      twin_start = cycle + 20;
+      foreach (twin_ready[i]) twin_ready[i] = (i < 40 || i >= PARK_TWIN_RELEASE);
+      foreach (handle[i])
+        schedule_command(twin_start + longint'(i), make_command(OP_INSERT, handle[i], 100, random_record()));
+      for (int i = 0; i < CREDIT_RECORDS; i++)
+        schedule_command(twin_start + 60 + longint'(i), make_command(OP_DELETE, handle[i], 0, '0));
+      for (int i = CREDIT_RECORDS; i < PARK_TWIN_FLOWS; i++)
+        schedule_command(twin_start + 100 + longint'(i), make_command(OP_DELETE, handle[i], 0, '0));
+      schedule_command(twin_start + 120, make_command(OP_INSERT, handle[CREDIT_RECORDS], 100, random_record()));
+      schedule_command(twin_start + 121, make_command(OP_DELETE, handle[CREDIT_RECORDS], 0, '0));
+      twin_seen.delete();
+      while (cycle < twin_start) @(posedge clk);
+      twin_capture = 1'b1;
+      ready_mode = 3;
+      while (cycle < twin_start + longint'(PARK_TWIN_END)) @(posedge clk);
+      ready_mode = 0;
+      twin_capture = 1'b0;
+      flush();
+      wait_cycles(32);
+
+      if (twin_seen.size() != PARK_TWIN_FLOWS + 1)
+        report_error($sformatf("parking twins: shard %0d sent %0d records, not %0d", shard, twin_seen.size(), PARK_TWIN_FLOWS + 1));
+      if (shard == 0) begin
+        reference = twin_seen;
+      end else begin
+        int count;
+        count = (twin_seen.size() < reference.size()) ? twin_seen.size() : reference.size();
+        for (int i = 0; i < count; i++) begin
+          if ({twin_seen[i][45:13], twin_seen[i][9:0]} != {reference[i][45:13], reference[i][9:0]}) begin
+            report_error($sformatf("parking twins: record %0d of shard %0d is reason %0d index %0d at cycle %0d, shard 0 sent reason %0d index %0d at cycle %0d",
+                                   i, shard, twin_seen[i][13], twin_seen[i][9:0], twin_seen[i][45:14],
+                                   reference[i][13], reference[i][9:0], reference[i][45:14]));
+            break;
+          end
+        end
+      end
+      $display("NOTE parking twins: shard %0d sent %0d records, the last at cycle %0d of its episode", shard,
+               twin_seen.size(), (twin_seen.size() > 0) ? int'(twin_seen[$][45:14]) : -1);
+    end
+  endtask
+
   task automatic run_credits();
     int own;
     int delete_shard;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     start_up(CREDIT_DIVIDER);
     ready_mode = 0;
     admission_bound = 1'b1;
@@ -2716,7 +2962,10 @@ module haar_twe_tb;
     admission_bound = 1'b0;
     credit_insert("insert after delete", random.below(SHARDS));
     credit_deadlines();
+    credit_every_shard();
     drain("credits");
+    credit_twins();
+    drain("parking twins");
   endtask
 
   // Tracker figures: the most entries valid, dirty and in use at once, and
