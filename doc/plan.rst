@@ -1269,9 +1269,13 @@ credits                                                 with ``del_ready`` low, 
                                                         shard with no expiry credit left, then a refresh
                                                         of a flow due over 1,000 cycles later, in the same
                                                         shard and in another, which must win against the
-                                                        pop and keep its deadline of 3,000 ticks, and an
+                                                        pop and keep its deadline of 3,000 ticks, an
                                                         insert of a deleted handle that waits for the
-                                                        deleted flow's record
+                                                        deleted flow's record, then a flow parked in
+                                                        every shard with inserts, deletes and refreshes
+                                                        behind it, and one parking episode played in
+                                                        each shard after a core reset, whose records
+                                                        must match shard 0's to the cycle
 turn                                                    a full turn of the coarse wheel, long timeouts
                                                         expire on time
 ============  ========================================  =================================================
