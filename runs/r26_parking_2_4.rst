@@ -93,6 +93,28 @@ which leave out the derate of the top's clock at the shard pins, and held
 that link at its 4 ps. Hold on the top's routed wires is now repaired to
 6 ps.
 
+Mutants and the release
+-----------------------
+
+The mutant draw follows the RTL's text, so the changed link pipe drew new
+mutants. In the top's sign-off of run 76 five of them survived in the
+parking logic, each drawn in one shard instance that the ``credits`` run did
+not reach (93, 96, 100, 108 and 109 in control logic, and 22, a bit of the
+residual written when a flow is freed). The run now parks a flow in every
+shard with commands behind it and plays one parking episode in each shard
+after a core reset, whose records must match shard 0's to the cycle. Each of
+the six fails it when planted by hand in its shard, and the top's mutant
+check on f585dd8 leaves survivor 11 alone (29 of 30, control 20 of 20). The
+top's twelve sign-off runs take about 40 s together.
+
+``make signoff`` on a clean checkout of f585dd8 (run 77) rebuilt the final
+DEFs of runs 71 and 74 (shard ``dfb9f906...``, top ``243b3c6b...``) in 39.5
+minutes and exited 0: documents-check, both levels at SIGNOFF PASS (29 and
+30 checks, records compared), every own check, and flat timing with its
+split. ``signoff run --release`` in that checkout (run 78)
+gave SIGNOFF PASS at both levels: the shard with 29 checks in 9 minutes, the
+top with 30 in 30 minutes.
+
 Not checked
 -----------
 

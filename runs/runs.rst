@@ -110,6 +110,10 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 74   haar_twe   e796d35       routed      +20.0     0         +5.7       n/a       n/a    136,100     r26_parking_2_4.rst
 75   twe_shard  e796d35       routed      +23.3     0         +7.3       n/a       0      15,566      r26_parking_2_4.rst
 76   haar_twe   e796d35       routed      +20.1     0         +5.7       n/a       0      136,100     r26_parking_2_4.rst
+77   twe_shard  f585dd8       routed      +23.3     0         +7.3       n/a       0      15,566      r26_parking_2_4.rst
+77   haar_twe   f585dd8       routed      +20.1     0         +5.7       n/a       0      136,100     r26_parking_2_4.rst
+78   twe_shard  f585dd8       routed      +23.3     0         +7.3       n/a       0      15,566      r26_parking_2_4.rst
+78   haar_twe   f585dd8       routed      +20.1     0         +5.7       n/a       0      136,100     r26_parking_2_4.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
 
 Runs 32 to 48 belong to release 2.2 (record ``r24_recovery_2_2.rst``).
@@ -159,7 +163,9 @@ clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the
    sign-off slack. Runs 66, 71 and 74 give the flow's final report (setup at
    SS in the router's timer, which reads the shard's ``req_credit`` output
    otherwise than sign-off, hold the worst of SS and FF); runs 67, 68, 72,
-   73, 75 and 76 are the sign-off runs of those layouts (record
+   73, 75 and 76 are the sign-off runs of those layouts; run 77 is ``make
+   signoff`` on a clean checkout of f585dd8, which rebuilt runs 71 and 74's
+   DEFs, and run 78 the release runs in that checkout (record
    ``r26_parking_2_4.rst``).
 
 .. [4] Runs 49 to 54, 57 and 60 were built from working trees on the commit
