@@ -67,12 +67,16 @@ Command port
 
 A command is transferred at a rising edge of ``clk`` where ``cmd_valid`` and
 ``cmd_ready`` are both 1, into the ingress buffer. The buffer holds two
-commands in order. Its head leaves at the next edge, except a flow command
-whose shard has no request credit, which waits for one. ``cmd_ready`` does
-not depend on ``cmd_valid`` or ``cmd_data`` in the same cycle, and it may
-fall without a transfer (when the head waits for a credit). The block places
-no rule on ``cmd_valid`` and reads ``cmd_data`` only at a transfer. Commands
-take effect in the order in which they are accepted.
+commands. Its head leaves at the next edge, except a flow command whose
+shard has no request credit, which waits for one. While the head waits, the
+second command leaves ahead of it when it is a flow command for another shard
+that has a credit. ``cmd_ready`` does not depend on ``cmd_valid`` or
+``cmd_data`` in the same cycle, and it may fall without a transfer (when the
+head waits for a credit). The block places no rule on ``cmd_valid`` and reads
+``cmd_data`` only at a transfer. Commands on one handle, and the commands of
+one shard, take effect in the order in which they are accepted, and a
+configure command takes effect only after every command accepted before it
+has left the buffer.
 
 =======  =======  ==========================================================
 field    bits     use
@@ -178,7 +182,10 @@ delete   free    dropped, no record
 A live flow whose deadline comes due is popped and freed, and gives a record
 with reason 0 and its stored record. A deleted flow is free from its delete's
 admission, and its record may leave later when no expiry credit is free (see
-`Expiry credits`_).
+`Expiry credits`_). An insert of a handle whose deleted flow still waits for
+its record makes the handle live at its admission, with the insert's record
+and deadline, and the flow joins its list when that record leaves (see
+`Waiting inserts`_).
 
 Wheel and deadlines
 -------------------
@@ -210,7 +217,8 @@ order:
    slot given by its residual. Cascading ends when that coarse slot is empty.
 2. Otherwise it pops every flow of fine slot ``T[7:0]``.
 3. When that slot is empty and ``p > 0``, it sets ``T = T + 1`` and
-   ``p = p - 1``. If the new ``T[7:0]`` is 0, cascading starts.
+   ``p = p - 1``. If the new ``T[7:0]`` is 0, cascading starts. It does not
+   advance while commands are held in the shard (see `Waiting inserts`_).
 
 A pop needs an expiry credit (see `Shard ports`_), so the popper stops while
 the merge is full, and ticks then pile up in ``p``. Advancing ``T``
@@ -275,13 +283,11 @@ ticks. Lost ticks only delay expiry, and so do a popper backlog and a low
 ``del_ready``.
 
 A command is admitted in its shard at most 256 ``clk`` cycles after it was
-accepted, however long ``del_ready`` stays low. The one exception is an insert
-of a handle whose deleted flow still waits for its record (see `Expiry
-credits`_). That insert waits in its shard's command register until that
-record has been sent, and the commands behind it, in its shard and in the
-ingress, wait with it. A lookup pipeline that inserts a
-handle again only after the delete port has transferred the handle's delete
-record never meets this case.
+accepted, however long ``del_ready`` stays low, or, when its shard held
+commands after its acceptance (see `Waiting inserts`_), at most 256 cycles
+after the last cycle of that hold. The popper does not advance ``T`` while
+its shard holds commands, so a held command is never overtaken by the pop of
+a flow due at a later tick.
 
 With ``del_ready`` held high and no commands waiting, a shard whose due slot
 holds ``k`` flows has sent their records within ``40 + 6k`` cycles of the tick
@@ -343,8 +349,9 @@ insert against the pop of its flow        either one record (reason 0, old recor
 insert after a pop or delete of its flow  the earlier record carries the old bucket record, because
                                           the pop or delete owns the handle until it has read it
                                           (C2)
-insert after a delete that found no       the insert waits until the deleted flow's record has been
-credit                                    sent, then meets a free handle
+insert after a delete that found no       the handle is live from the insert's admission, with the
+credit                                    new record and deadline; the deleted flow's record (reason
+                                          1, old record) leaves first (see `Waiting inserts`_)
 operations on neighbours in one list      order free, each flow ends on its own list
 two commands joining one list             order free, both flows end on that list
 command against the cascade of its flow   order free, the flow gets the command's deadline
@@ -357,9 +364,9 @@ command against a tick                    a tick in the admission cycle counts a
 For a command on a flow that is due or nearly due, the testbench must accept
 either outcome when the command is accepted later than 256 cycles before the
 due tick reaches the shards, and until the flow's record has been transferred.
-A command accepted earlier always wins, unless it waited behind an insert of a
-handle whose deleted flow waits for its record (see `Expiry window`_). A
-command accepted after the record has been transferred meets a free handle.
+A command accepted earlier always wins, however long ``del_ready`` stays low,
+also when its shard held it (see `Waiting inserts`_). A command accepted after
+the record has been transferred meets a free handle.
 
 Record order
 ~~~~~~~~~~~~
@@ -374,6 +381,44 @@ order between shards is free. The merge is round-robin, so while ``del_ready``
 is high, at most nine records leave ahead of a record that has reached the
 head of its shard's buffer (one from each other shard and the two in the
 output buffer).
+
+Waiting inserts
+~~~~~~~~~~~~~~~
+
+An insert of a handle whose deleted flow still waits on the draining slot for
+its record is admitted like any command. Its shard keeps it in one of three
+waiting-insert entries: the handle, the record, and the placement of the
+deadline computed in the insert's admission cycle. The pop of the deleted flow
+sends the old record with reason 1 and links the flow, live, at the entry's
+deadline with the entry's record, and the entry is freed. ``T`` does not
+advance while the deleted flow is on the draining slot, so the placement made
+at admission still holds when the flow is linked.
+
+While an insert waits for its handle:
+
+* a refresh of the handle replaces the entry's deadline in its admission cycle;
+* an insert of the handle replaces the entry's record and deadline in its
+  admission cycle, and gives no record;
+* a delete of the handle is held in the shard's command register until the
+  pop of the deleted flow has been admitted, and then meets the live flow;
+* while two inserts wait, an insert of another handle is held in the command
+  register until fewer than two wait. The third entry takes the insert that
+  may be admitted in the cycle in which the one ahead of it finds its handle
+  deleted.
+
+A command held in the register holds the commands behind it in its shard,
+and the commands for that shard in the ingress. The shard's popper pops the
+draining slot but does not advance ``T`` while a command is held, nor after
+that until eleven commands have left the command register or the queue and
+the register are empty. Eleven is the most commands of one shard that can be
+accepted and not yet admitted: one in the command register, eight holding
+request credits and two in the ingress buffer. Commands for other shards pass
+held ones at the ingress (see `Command port`_). So no flow due at a later
+tick is popped ahead of a held command. The flows of the draining slot were
+due before the delete that parked the waited-for flow was admitted, and every
+held command was accepted after that delete, so none of them was accepted 256
+cycles before its flow's due tick. A hold lasts as long as ``del_ready`` keeps
+the deleted flow's record in the shard.
 
 Shard ports
 -----------
@@ -465,8 +510,8 @@ flow to the draining fine slot ``T[7:0]``, at its head unless the flow is
 already due there, and marks it deleted.
 Its record then leaves as a pop, with reason 1 and the stored record, once a
 credit has returned. From that admission on the handle counts as free for a
-refresh or a delete, which are dropped. An insert of it waits (see `Where
-requests meet`_). Because the popper advances ``T`` only when slot ``T`` is
+refresh or a delete, which are dropped. An insert of it is admitted and waits
+in the shard for that record (see `Waiting inserts`_). Because the popper advances ``T`` only when slot ``T`` is
 empty, a deleted flow's record leaves ahead of every flow due at a later
 tick.
 
