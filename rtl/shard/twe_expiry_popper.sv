@@ -17,6 +17,7 @@ module twe_expiry_popper
   input  link_t                drain_head,
   input  link_t                cascade_head,
   input  logic                 advance_in_flight,
+  input  logic                 advance_hold,
 
   // Requests to the tracker
   output popper_kind_t         request,
@@ -66,7 +67,7 @@ module twe_expiry_popper
           request = POPPER_POP;
           request_node = drain_head;
         end
-      end else if (pending != 8'd0) begin
+      end else if (pending != 8'd0 && !advance_hold) begin
         request = POPPER_ADVANCE;
       end
     end

@@ -5,7 +5,8 @@
 // straight into the node store (write stage). The next operation may read X early, but it enters the neighbour stage only after
 // the write cycle of the one ahead, so its neighbour reads always see the words written before it.
 // A delete that finds no expiry credit parks its flow on the draining fine slot instead of waiting, and
-// the popper sends the record later.
+// the popper sends the record later. An insert that finds its flow parked waits in an entry of its own,
+// and the pop of the parked flow sends the old record and links the flow with the insert's deadline.
 module twe_link_pipe
   import twe_pkg::*;
   import twe_shard_pkg::*;
@@ -29,8 +30,8 @@ module twe_link_pipe
   input  logic [13:0]                       wheel_time,
   input  logic [8:0]                        offset,
   input  logic                              cascade_active,
-  input  link_t                             drain_head,
   output logic                              advance,
+  output logic                              advance_hold,
 
   // Head reads and writes
   output logic                              fine_read,
@@ -135,32 +136,19 @@ module twe_link_pipe
   logic [33:0]          held_record;
   logic                 held_lone;
   logic                 held_drop;
-  logic                 held_conflict;
-  logic                 check_insert;
-  logic                 read_check;
   logic                 read_go;
-  logic                 read_cancel;
-  logic                 parked_any;
-  logic                 conflict_end;
 
-  // While parked flows may exist, an insert keeps the command register until its read stage has seen
-  // X's word. An insert that finds X parked is cancelled there and waits until the popper has sent X's
-  // record, since its bucket write would overwrite it.
-  assign check_insert = parked_any & (held_op == REQ_INSERT);
   assign command_take = command_valid & ~command_held;
   assign held_drop = command_held & (held_op == 2'd3);
-  assign command_done = (admit_command & ~check_insert) | (read_go & read_check) | held_drop;
-  assign command_waits = held_conflict;
+  assign command_done = admit_command | held_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_held <= 1'b0;
       held_lone <= 1'b0;
-      held_conflict <= 1'b0;
     end else begin
       command_held <= (command_held & ~command_done) | command_take;
       held_lone <= command_take & command_lone;
-      held_conflict <= (held_conflict & ~conflict_end) | read_cancel;
     end
   end
 
@@ -173,8 +161,64 @@ module twe_link_pipe
     end
   end
 
-  assign command_request = command_held & ~held_drop & ~init_active & ~held_conflict;
+  // Waiting inserts
+  // An insert whose X is parked takes an entry, since its record must not overwrite the parked flow's
+  // record before the pop has read it. Refreshes and inserts of that handle update the entry at their
+  // admission, and a delete of it waits in the register for the pop. Three entries, because an insert
+  // admitted while the one ahead is taking an entry still sees two free.
+  localparam int WAITING = 3;
+
+  logic [WAITING-1:0]        wait_valid;
+  logic [WAITING-1:0][9:0]   wait_node;
+  logic [WAITING-1:0]        wait_level;
+  logic [WAITING-1:0][7:0]   wait_slot;
+  logic [WAITING-1:0][7:0]   wait_residual;
+  logic [WAITING-1:0][33:0]  wait_record;
+  logic [WAITING-1:0]        command_match;
+  logic [WAITING-1:0]        pop_match;
+  logic [WAITING-1:0]        wait_take;
+  logic                      two_waiting;
+  logic                      command_blocked;
+  logic                      absorb;
+  logic                      absorbed;
+  logic                      pop_completes;
+
+  always_comb begin
+    for (int k = 0; k < WAITING; k++) begin
+      command_match[k] = wait_valid[k] & (wait_node[k] == held_node);
+      pop_match[k] = wait_valid[k] & (wait_node[k] == popper_node.index);
+    end
+  end
+
+  assign two_waiting = (wait_valid[0] & wait_valid[1]) | (wait_valid[0] & wait_valid[2])
+                     | (wait_valid[1] & wait_valid[2]);
+  assign command_blocked = ((held_op == REQ_DELETE) & (|command_match))
+                         | ((held_op == REQ_INSERT) & ~(|command_match) & two_waiting);
+  assign absorb = (|command_match) & ((held_op == REQ_INSERT) | (held_op == REQ_REFRESH));
+  assign absorbed = admit_command & absorb;
+  assign pop_completes = popper_request == POPPER_POP & (|pop_match);
+
+  assign command_request = command_held & ~held_drop & ~init_active & ~command_blocked;
+  assign command_waits = command_held & ~held_drop & ~init_active & command_blocked;
   assign command_node = held_node;
+
+  // The wheel holds its advance while a command waits, and until the commands accepted before the wait
+  // ended have left the register: at most one there, eight on request credits and two in the ingress.
+  logic [3:0] hold_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+    end else if (command_waits) begin
+      hold_count <= 4'd11;
+    end else if (!command_held && !command_valid) begin
+      hold_count <= '0;
+    end else if (command_done && hold_count != '0) begin
+      hold_count <= hold_count - 4'd1;
+    end
+  end
+
+  assign advance_hold = command_waits | (hold_count != '0);
 
   // Placement of the deadline T + p + t, with the offset T[7:0] + p kept by the wheel
   logic [13:0] timeout;
@@ -215,6 +259,7 @@ module twe_link_pipe
   logic [7:0]                   read_slot;
   logic [7:0]                   read_residual;
   logic [33:0]                  read_record;
+  logic                         read_reinsert;
   logic [TRACKER_ENTRIES-1:0]   read_hit;
   node_t                        read_word;
   logic                         read_watch;
@@ -239,7 +284,7 @@ module twe_link_pipe
   // A refresh that arrived with the queue empty and finds the pipe empty is watched for the commit bound
   logic watch_start;
 
-  assign watch_start = admit_command & held_lone & ~back_valid & tracker_clean & (held_op == REQ_REFRESH);
+  assign watch_start = admit_command & ~absorb & held_lone & ~back_valid & tracker_clean & (held_op == REQ_REFRESH);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,7 +292,7 @@ module twe_link_pipe
       read_watch <= 1'b0;
       x_arriving <= 1'b0;
     end else begin
-      read_valid <= (read_valid & ~read_go & ~read_cancel) | admit;
+      read_valid <= (read_valid & ~read_go) | (admit & ~absorbed);
       if (!read_valid) begin
         read_watch <= watch_start;
       end
@@ -272,6 +317,7 @@ module twe_link_pipe
           default: read_op <= OP_ADVANCE;
         endcase
         read_node <= popper_node.index;
+        read_reinsert <= pop_completes;
       end else begin
         case (held_op)
           REQ_INSERT: read_op <= OP_INSERT;
@@ -279,18 +325,32 @@ module twe_link_pipe
           default: read_op <= credit_available ? OP_DELETE : OP_PARK;
         endcase
         read_node <= held_node;
+        read_reinsert <= 1'b0;
       end
-      read_check <= check_insert & ~chosen_popper;
-      if (held_op == REQ_DELETE) begin
+      if (chosen_popper) begin
+        read_level <= LEVEL_FINE;
+        read_slot <= wheel_time[7:0];
+        read_residual <= wheel_time[7:0];
+        read_record <= held_record;
+        for (int k = 0; k < WAITING; k++) begin
+          if (pop_match[k]) begin
+            read_level <= wait_level[k];
+            read_slot <= wait_slot[k];
+            read_residual <= wait_residual[k];
+            read_record <= wait_record[k];
+          end
+        end
+      end else if (held_op == REQ_DELETE) begin
         read_level <= LEVEL_FINE;
         read_slot <= wheel_time[7:0];
         read_residual <= ~wheel_time[7:0];
+        read_record <= held_record;
       end else begin
         read_level <= place_level;
         read_slot <= place_slot;
         read_residual <= place_residual;
+        read_record <= held_record;
       end
-      read_record <= held_record;
       read_hit <= admit_hit & ~written;
       read_have <= |admit_hit;
       read_word <= admit_word;
@@ -310,20 +370,24 @@ module twe_link_pipe
   assign lookup_hold = read_hit;
   assign x_current = x_arriving ? node_t'(node_rdata[read_node[1:0]][NODE_BITS-1:0]) : read_word;
   assign read_try = read_valid & ~(back_valid & ~back_write);
-  assign read_cancel = read_valid & read_check & (read_have | x_arriving) & parked(x_current);
-  assign read_go = read_try & ~read_cancel
-                 & (read_have | x_arriving | ((x_grant | (read_op == OP_ADVANCE)) & ~read_check));
+  assign read_go = read_try & (read_have | x_arriving | x_grant | (read_op == OP_ADVANCE));
 
   // Head reads: the new list of a command, the two heads an advance loads, the cascade target
   logic read_is_link;
 
-  assign read_is_link = (read_op == OP_INSERT) | (read_op == OP_REFRESH) | (read_op == OP_PARK);
+  assign read_is_link = (read_op == OP_INSERT) | (read_op == OP_REFRESH) | (read_op == OP_PARK)
+                      | ((read_op == OP_POP) & read_reinsert);
 
   // Bucket records
-  assign record_access = read_go & ((read_op == OP_INSERT) | (read_op == OP_DELETE) | (read_op == OP_POP));
-  assign record_write = read_op == OP_INSERT;
-  assign record_node = read_node;
-  assign record_data = read_record;
+  // Deletes and pops read in the read stage. An insert writes in its first neighbour cycle, once X's
+  // word shows whether X is parked, and a pop that completes a waiting insert writes the insert's record
+  // there after its own read. The read stage never goes in a first neighbour cycle, so the two never meet.
+  logic bucket_write;
+
+  assign record_access = (read_go & ((read_op == OP_DELETE) | (read_op == OP_POP))) | bucket_write;
+  assign record_write = bucket_write;
+  assign record_node = bucket_write ? back_x : read_node;
+  assign record_data = back_record;
 
   // Admission side effects
   assign advance = admit_popper & (admit_popper_kind == POPPER_ADVANCE);
@@ -341,6 +405,8 @@ module twe_link_pipe
   node_t                        back_x_word;
   logic                         back_watch;
   logic                         back_wrap;
+  logic                         back_reinsert;
+  logic [33:0]                  back_record;
   link_t                        back_coarse_head;
 
   link_t                        held_prev;
@@ -428,7 +494,7 @@ module twe_link_pipe
       OP_INSERT: begin
         same_now = x_use.live & same_list;
         unlink_now = x_use.live & ~same_list;
-        relink_now = ~same_now;
+        relink_now = ~same_now & ~parked(x_use);
       end
       OP_REFRESH, OP_PARK: begin
         same_now = x_use.live & same_list;
@@ -441,7 +507,8 @@ module twe_link_pipe
       end
       OP_POP: begin
         unlink_now = 1'b1;
-        free_now = 1'b1;
+        relink_now = back_reinsert;
+        free_now = ~back_reinsert;
       end
       OP_CASCADE: begin
         unlink_now = 1'b1;
@@ -582,6 +649,8 @@ module twe_link_pipe
       back_x_tracked <= read_have | x_arriving;
       back_x_tracker <= x_current;
       back_wrap <= wheel_time[7:0] == 8'd0;
+      back_reinsert <= read_reinsert & (read_op == OP_POP);
+      back_record <= read_record;
     end
     if (learn_links) begin
       back_x_word <= x_now;
@@ -793,18 +862,53 @@ module twe_link_pipe
   assign emit_node = back_x;
   assign release_credit = writing & (back_op == OP_DELETE) & ~held_live;
 
-  // Parked flows live only on the draining slot, and T advances only once that slot is empty, so an
-  // empty slot means that none is left.
-  logic park_write;
+  // Entries: taken by an insert that finds X parked, updated by the commands of their handle, freed by
+  // the admission of the pop that completes them
+  logic wait_start;
 
-  assign park_write = writing & (back_op == OP_PARK) & held_live;
-  assign conflict_end = writing & (back_op == OP_POP) & held_parked & (back_x == held_node);
+  assign bucket_write = learn_links & (((back_op == OP_INSERT) & ~parked(x_now)) | ((back_op == OP_POP) & back_reinsert));
+  assign wait_start = learn_links & (back_op == OP_INSERT) & parked(x_now);
+
+  always_comb begin
+    wait_take = '0;
+    for (int k = WAITING - 1; k >= 0; k--) begin
+      if (!wait_valid[k]) begin
+        wait_take = '0;
+        wait_take[k] = wait_start;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      parked_any <= 1'b0;
+      wait_valid <= '0;
     end else begin
-      parked_any <= park_write | (parked_any & drain_head.valid);
+      for (int k = 0; k < WAITING; k++) begin
+        if (wait_take[k]) begin
+          wait_valid[k] <= 1'b1;
+        end else if (admit_popper && pop_completes && pop_match[k]) begin
+          wait_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < WAITING; k++) begin
+      if (wait_take[k]) begin
+        wait_node[k] <= back_x;
+        wait_level[k] <= back_level;
+        wait_slot[k] <= back_slot;
+        wait_residual[k] <= back_residual;
+        wait_record[k] <= back_record;
+      end else if (absorbed && command_match[k]) begin
+        wait_level[k] <= place_level;
+        wait_slot[k] <= place_slot;
+        wait_residual[k] <= place_residual;
+        if (held_op == REQ_INSERT) begin
+          wait_record[k] <= held_record;
+        end
+      end
     end
   end
 
@@ -929,10 +1033,27 @@ module twe_link_pipe
           else $error("list: moved node %0d is not a live head", back_x);
       end
 
-      // Parking: only inserts checked against it meet a parked X, and only the draining slot holds one
-      if (learn_links && back_op == OP_INSERT) begin
-        assert (!parked(x_now))
-          else $error("park: insert of %0d reached a parked flow", back_x);
+      // Waiting inserts: an insert that finds X parked has an entry free, one entry a handle, and only a
+      // parked flow completes an entry
+      if (wait_start) begin
+        assert (wait_valid != '1)
+          else $error("wait: insert of %0d found its flow parked with no entry free", back_x);
+        for (int k = 0; k < WAITING; k++) begin
+          assert (!(wait_valid[k] && wait_node[k] == back_x))
+            else $error("wait: second entry for %0d", back_x);
+        end
+      end
+      if (learn_links && back_op == OP_POP && back_reinsert) begin
+        assert (parked(x_now))
+          else $error("wait: pop of %0d completes an insert but the flow is not parked", back_x);
+      end
+      if (record_access && read_go && bucket_write) begin
+        assert (1'b0)
+          else $error("bucket: read and write in one cycle");
+      end
+      if (admit_command && absorb) begin
+        assert (!(admit_popper && pop_completes))
+          else $error("wait: entry updated and completed in one cycle");
       end
       if (write_x && x_new.level == LEVEL_FINE) begin
         assert ((x_new.residual != x_new.slot) == (back_op == OP_PARK))

@@ -100,6 +100,7 @@ module twe_shard
   logic       command_lone;
   logic       command_done;
   logic       command_waits;
+  logic       advance_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -289,8 +290,8 @@ module twe_shard
     .wheel_time            (wheel_time),
     .offset                (offset),
     .cascade_active        (cascade_active),
-    .drain_head            (drain_head),
     .advance               (advance),
+    .advance_hold          (advance_hold),
     .fine_read             (fine_read),
     .fine_read_slot        (fine_read_slot),
     .fine_read_bypass      (fine_read_bypass),
@@ -427,6 +428,7 @@ module twe_shard
     .drain_head        (drain_head),
     .cascade_head      (cascade_head),
     .advance_in_flight (advance_in_flight),
+    .advance_hold      (advance_hold),
     .request           (popper_request),
     .request_node      (popper_node),
     .cascade_finish    (cascade_finish),
@@ -512,24 +514,23 @@ module twe_shard
     end
   end
 
-  // Admission within 254 cycles of the input register, that is 256 of acceptance at the block input.
-  // An insert that waits for a parked flow of its own handle is exempt, with every command that was in
-  // the shard while it waited.
+  // Admission within 254 cycles of the input register, that is 256 of acceptance at the block input, or
+  // of the last cycle in which a command waited in the register after this one arrived
   logic [15:0] check_cycle;
   logic [15:0] arrival [16];
   logic [3:0]  arrival_in;
   logic [3:0]  arrival_out;
-  logic [3:0]  exempt;
-  logic [3:0]  outstanding;
+  logic [15:0] wait_age;
+  logic [15:0] admit_age;
 
-  assign outstanding = arrival_in - arrival_out + {3'd0, req_valid_in} - {3'd0, command_done};
+  assign admit_age = (check_cycle - arrival[arrival_out] > wait_age) ? wait_age : check_cycle - arrival[arrival_out];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       check_cycle <= '0;
       arrival_in <= '0;
       arrival_out <= '0;
-      exempt <= '0;
+      wait_age <= '1;
     end else begin
       check_cycle <= check_cycle + 16'd1;
       if (req_valid_in) begin
@@ -537,14 +538,14 @@ module twe_shard
         arrival_in <= arrival_in + 4'd1;
       end
       if (command_waits) begin
-        exempt <= outstanding;
-      end else if (command_done && exempt != '0) begin
-        exempt <= exempt - 4'd1;
+        wait_age <= '0;
+      end else if (wait_age != '1) begin
+        wait_age <= wait_age + 16'd1;
       end
       if (command_done) begin
         arrival_out <= arrival_out + 4'd1;
-        assert (!reset_seen || exempt != '0 || check_cycle - arrival[arrival_out] <= 16'd254)
-          else $error("command admitted %0d cycles after the shard input register", check_cycle - arrival[arrival_out]);
+        assert (!reset_seen || admit_age <= 16'd254)
+          else $error("command admitted %0d cycles after the shard input register or the last wait", admit_age);
       end
     end
   end

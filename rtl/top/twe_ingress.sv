@@ -1,7 +1,8 @@
 // Command ingress at the west edge. A two-entry skid buffer captures the command word straight from
 // the port, and its head is decoded, hashed and sent to the dispatch register of its shard when that
-// shard's queue has a credit. A head whose shard has no credit waits, and the commands behind it wait
-// too. Configuration commands go to the configuration registers, and other opcodes are dropped.
+// shard's queue has a credit. While a head waits for a credit, a flow command in the skid entry for a
+// shard that has one goes ahead of it, so one shard's wait never holds another shard's command.
+// Configuration commands go to the configuration registers, and other opcodes are dropped.
 module twe_ingress
   import twe_pkg::*;
 (
@@ -26,6 +27,7 @@ module twe_ingress
   logic [63:0] skid_data;
   logic        head_free;
   logic        drain;
+  logic        skid_pass;
   logic        skid_valid_next;
 
   // Checks start once the reset has acted
@@ -45,7 +47,7 @@ module twe_ingress
   // registered select.
   assign accept = cmd_valid & cmd_ready;
   assign head_free = ~head_valid | drain;
-  assign skid_valid_next = ~head_free & (skid_valid | accept);
+  assign skid_valid_next = ~head_free & ((skid_valid & ~skid_pass) | accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -70,29 +72,42 @@ module twe_ingress
     end
   end
 
-  // Decode and hash
+  // Decode and hash of both entries
+  function automatic logic flow_command(input logic [63:0] data);
+    return (data[63:61] == CMD_INSERT) | (data[63:61] == CMD_REFRESH) | (data[63:61] == CMD_DELETE);
+  endfunction
+
+  function automatic logic [REQ_BITS-1:0] request(input logic [63:0] data);
+    logic [HANDLE_BITS-1:0]  hashed;
+    logic [TIMEOUT_BITS-1:0] timeout;
+    logic [1:0]              op;
+    hashed = twe_hash(data[60:48]);
+    timeout = (data[47:34] == '0) ? TIMEOUT_BITS'(1) : data[47:34];
+    case (data[63:61])
+      CMD_REFRESH: op = REQ_REFRESH;
+      CMD_DELETE:  op = REQ_DELETE;
+      default:     op = REQ_INSERT;
+    endcase
+    return {op, hashed[INDEX_BITS-1:0], timeout, data[RECORD_BITS-1:0]};
+  endfunction
+
   logic [2:0]              opcode;
   logic                    shard_command;
+  logic                    skid_command;
   logic [HANDLE_BITS-1:0]  hashed;
+  logic [HANDLE_BITS-1:0]  skid_hashed;
   logic [SHARD_BITS-1:0]   target;
-  logic [TIMEOUT_BITS-1:0] timeout;
-  logic [1:0]              request_op;
+  logic [SHARD_BITS-1:0]   skid_target;
 
   assign opcode = head_data[63:61];
-  assign shard_command = (opcode == CMD_INSERT) | (opcode == CMD_REFRESH) | (opcode == CMD_DELETE);
+  assign shard_command = flow_command(head_data);
+  assign skid_command = flow_command(skid_data);
   assign hashed = twe_hash(head_data[60:48]);
+  assign skid_hashed = twe_hash(skid_data[60:48]);
   assign target = hashed[HANDLE_BITS-1:INDEX_BITS];
-  assign timeout = (head_data[47:34] == '0) ? TIMEOUT_BITS'(1) : head_data[47:34];
+  assign skid_target = skid_hashed[HANDLE_BITS-1:INDEX_BITS];
 
-  always_comb begin
-    case (opcode)
-      CMD_REFRESH: request_op = REQ_REFRESH;
-      CMD_DELETE:  request_op = REQ_DELETE;
-      default:     request_op = REQ_INSERT;
-    endcase
-  end
-
-  assign issue_data = {request_op, hashed[INDEX_BITS-1:0], timeout, head_data[RECORD_BITS-1:0]};
+  assign issue_data = skid_pass ? request(skid_data) : request(head_data);
 
   // Credits and issue
   logic [3:0]        credits [SHARDS];
@@ -104,7 +119,8 @@ module twe_ingress
     logic [3:0] credits_next;
 
     assign selected[k] = target == SHARD_BITS'(k);
-    assign issue_valid[k] = head_valid & shard_command & selected[k] & has_credit[k];
+    assign issue_valid[k] = (head_valid & shard_command & selected[k] & has_credit[k])
+                          | (skid_pass & (skid_target == SHARD_BITS'(k)));
 
     always_comb begin
       credits_next = credits[k];
@@ -138,8 +154,11 @@ module twe_ingress
       reset_seen |-> credits[k] <= 4'(QUEUE_DEPTH));
   end
 
-  // A head for a shard without credit stalls the buffer, and the other opcodes leave at once.
+  // A head for a shard without credit stays, and the other opcodes leave at once. The skid entry passes
+  // it only for a shard with a credit, which is never the head's, so each shard still sees its commands
+  // in acceptance order.
   assign drain = head_valid & (~shard_command | (|(selected & has_credit)));
+  assign skid_pass = skid_valid & head_valid & ~drain & skid_command & has_credit[skid_target];
 
   // Configuration
   assign config_write = head_valid & (opcode == CMD_CONFIG);
@@ -155,5 +174,8 @@ module twe_ingress
 
   a_one_issue: assert property (@(posedge clk) disable iff (!rst_n)
     reset_seen |-> $onehot0(issue_valid));
+
+  a_pass_other_shard: assert property (@(posedge clk) disable iff (!rst_n)
+    reset_seen && skid_pass |-> shard_command && skid_target != target);
 
 endmodule
