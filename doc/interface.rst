@@ -302,15 +302,21 @@ Throughput and commit
 path          rate
 ============  ===================================================================
 command port  one command per cycle with hashed handles
-one shard     one command per four cycles alongside expiry, with 8, 12, 16 or 24
-              tracker entries
+one shard     one command per four cycles alongside expiry with 24 tracker
+              entries (the delivered size), also with every request on nodes of
+              one bank at the fastest tick; with 8 entries, one command per six
+              cycles
 delete port   one record per cycle while ``del_ready`` is high
 ============  ===================================================================
 
-The shard's rate is set by admission and hardly moves with the tracker size.
-At each of those sizes a shard kept 0.32 commands a cycle, and at least 0.26
-with every request on nodes of one bank (Haar-TWE plan, section Size). Other
-sizes have not been measured.
+The shard's rate is set by admission, and with every request in one bank by
+that bank's one access a cycle. At 24 entries the shard bench keeps 0.312
+commands a cycle in its workload run and 0.275 in its bank run, where every
+request goes to nodes of one bank and a tick comes every 5 to 7 cycles.
+With 8 entries the same bank run keeps 0.271, but the rate then depends on
+the mix of commands and timeouts, so only one command per six cycles is
+stated for it. No rate is stated for other sizes, since they have not been
+measured this way.
 
 A refresh accepted at cycle 0 that finds nothing waiting in its shard (the
 command queue and link pipe empty, and no node word waiting to be written)

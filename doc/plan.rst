@@ -132,9 +132,13 @@ reach the worst case derived below at 24 entries. So ``TRACKER_ENTRIES`` is
 since the shard's rate is set by admission (one operation every two cycles,
 two slots in three for commands), and the one-bank rate by the bank's one
 access a cycle. More entries raise the share of reads that skip their bank.
-The requirements expect fewer than 12 entries to drop a shard to one command
-per six cycles, and this design does not show that: at 8 entries the
-one-bank run still keeps 0.26 commands a cycle.
+The requirements let a shard with fewer than 12 entries drop to one command
+per six cycles. At 8 entries these one-bank runs still keep 0.26 commands a
+cycle, but they measure one mix, and with fewer entries the rate depends more
+on the mix of commands and timeouts. So the interface states one command per
+four cycles for 24 entries and only one per six for 8, and no rate for the
+sizes between, which have not been measured with every request in one bank at
+the fastest tick.
 
 At 24 entries the shard's cells split as follows (synthesis of the RTL
 freeze of release 2.4, ``build/flow_shard/synth/cell_counts.txt``):
