@@ -476,8 +476,8 @@ that holds them. A cover that does not exist yet says so.
      - A delete never waits. Without a credit it parks its flow on the
        draining fine slot, marked deleted in its word, and the popper sends
        the record with reason 1 (plan, section Deletes without a credit).
-       The admission bound and the race rule then hold however long
-       ``del_ready`` stays low, with the one exception of D2.
+       The race rule then holds however long ``del_ready`` stays low, and
+       so does the admission bound, counted from the end of any wait of D2.
      - ``credits`` run of both benches (both cases of the defect, which
        fail on the RTL before the mend), admission assertion in
        ``twe_shard``, model tests of the parking delete, ``twe_ops.m`` and
@@ -485,32 +485,34 @@ that holds them. A cover that does not exist yet says so.
    * - D2
      - An insert of a handle whose flow is parked must not write its bucket
        record before the parked flow's record has left. In the first mend it
-       waited until the draining slot was empty. With 100 due flows on that
-       slot and credits returning, a refresh behind the insert was admitted
-       378 cycles after it was sent, although the parked record had left
-       first.
+       waited until the draining slot was empty. In the second it waited in
+       the command register until the pop of its own flow, and the commands
+       behind it waited with it, in its shard and in the ingress, so a
+       refresh accepted over 500 cycles before its flow's due tick still
+       lost to the pop in either shard while ``del_ready`` stayed low.
      - serious
-     - The insert's wait ends when the pop of its own flow writes. The
-       commands behind it still wait with it while ``del_ready`` keeps that
-       record in the shard, which the interface states as the one exception
-       to the admission bound and the race rule. It needs a lookup pipeline
-       that inserts a handle again before the delete port has transferred
-       the handle's delete record.
-     - ``credits`` run of both benches (exception section), model test
-       ``test_insert_of_a_parked_handle_goes_on_once_its_own_record_has_left``,
-       ``twe_ops.m``; the exception itself stays open (README, Status)
+     - The insert is admitted and takes a waiting-insert entry, and the pop
+       of the parked flow sends the old record and links the flow with the
+       insert's record and deadline. Refreshes and inserts of the handle
+       update the entry. A delete of it, or an insert while two entries are
+       taken, waits in the register, and then the popper holds the wheel's
+       advance and the ingress lets other shards' commands pass, so the
+       race rule holds for every command (plan, section Deletes without a
+       credit).
+     - ``credits`` run of both benches, admission assertion in
+       ``twe_shard``, model tests, ``twe_ops.m``
    * - D3
      - While a parked flow may exist, every insert kept the command register
-       until its read stage held X's word in a register: twelve inserts of
-       new handles came one per 5.9 cycles against one per 2.
+       until its read stage held X's word: twelve inserts of new handles came
+       one per 5.9 cycles against one per 2, and with that check on the
+       word from the bank a shard kept 0.20 commands a cycle while a large
+       due slot drained behind a parked flow.
      - serious for the shard's rate
-     - An insert is checked on the word arriving from its bank, as the read
-       stage may go with it anyway, so the check costs it up to two cycles
-       while the flag is set, and nothing while no flow is parked. The flag
-       clears once the draining slot is empty.
-     - workload, shard and bank runs of both benches (no flow parked, rates
-       unchanged); the rate of inserts with a flow parked is not measured by
-       a run
+     - No insert waits for its word. It writes its record once the word is
+       known, in its first neighbour cycle, so parked flows no longer touch
+       the rate.
+     - ``credits`` run of both benches (rate while a flow is parked);
+       workload, shard and bank runs of both benches
    * - D4
      - A flow already due on the draining slot is marked in place, and a
        cascade into slot 0 links its flows ahead of parked ones, so a parked

@@ -1076,27 +1076,55 @@ slot ``T``, with a credit, and sends reason 1 for it. ``T`` advances only
 when slot ``T`` is empty, so a parked flow never moves again. A refresh or
 a delete that meets a parked flow finds a free handle and is dropped.
 
-An insert must not meet a parked flow, because its bucket write in the read
-stage would overwrite the record that the parked flow has yet to send. A
-flag is set when a flow is parked and cleared once the draining slot is
-empty. While it is set, an insert keeps the command register until its read
-stage has X's word, from the tracker or the cycle after its bank read, and
-an insert that finds X parked is cancelled there and waits in the command
-register until the popper has sent X's record. This is the exception that
-the interface states to the admission bound. The check costs an insert up to
-two cycles while the flag is set, and while no flow is parked nothing of the
-shard's timing changes. Holding the records of waiting deletes in the
-shard instead would cost 45 bits for each of them, and the lookup pipeline
-may send any number of deletes while ``del_ready`` is low.
+An insert of a parked handle must not write its record before the pop has
+read the old one, and the flow cannot join its new list while it still waits
+on the draining slot. So an insert writes its bucket record in its first
+neighbour cycle, once X's word is known, rather than in the read stage, and
+only when X is not parked. The read stage never goes in a first neighbour
+cycle, so the write never meets a delete's or pop's read. An insert that
+finds X parked writes nothing and takes one of three waiting-insert entries
+(node, record, and the level, slot and residual that its admission placed it
+at, 62 flops each). When the popper admits the pop of X, the entry is freed
+and the pop carries it. The pop reads the old record in its read stage as
+every pop does, writes the entry's record in its first neighbour cycle, and
+then, like a cascade move, unlinks X from the draining slot and links it live
+at the head of the entry's list, sending the old record with reason 1. ``T``
+stands while X is parked, so the placement made at the insert's admission is
+still right.
+
+Commands of a waiting handle are settled at admission. A refresh or an
+insert of it only rewrites the entry and does not enter the pipe, so it costs
+no node access. A delete of it, which would need a second record stored,
+waits in the command register until the pop of X has been admitted. An
+insert of another handle waits there too while two entries are taken: the
+third entry is for an insert admitted in the cycle in which the one ahead
+finds its X parked, before that entry shows as taken. Eight such entries per
+shard would not remove the wait, since the lookup pipeline can reinsert and
+delete any number of handles while ``del_ready`` is low, and 1,024 records
+per shard would double the bucket store.
+
+A command that waits in the register holds the queue behind it and, once
+the shard's request credits are gone, the shard's commands in the ingress.
+Two rules keep the race rule for all of them. The popper does not advance
+``T`` while a command waits, nor after that until eleven commands have left
+the register or the queue and register are empty (one in the register, eight
+on request credits and two in the ingress buffer). The flows of the draining
+slot came due before the delete that parked X was admitted, and every waiting
+command was accepted after that delete, so none of the draining slot's pops
+can beat one of them by the rule. And the ingress lets a flow command for
+another shard with a credit pass a head that waits, so a wait in one shard
+never holds another shard's commands.
 
 For example, with ``del_ready`` low and shard 2's six records in the merge,
-a delete of flow 17 parks it on slot ``T``, a refresh of flow 40 behind it is
-admitted as it would be with credits to spare, and when ``del_ready`` rises
-the popper sends flow 17's record with reason 1 before any flow of a later
-tick.
-The shard's admission assertion checks the bound on every run, and skips
-the commands that were in the shard while an insert waited for a parked
-flow.
+a delete of flow 17 parks it on slot ``T``. An insert of flow 17 with a new
+record takes an entry, and a refresh of flow 40 behind it is admitted at
+once. When ``del_ready`` rises, the pop of flow 17 sends the old record with
+reason 1 and links flow 17 with the new record and the deadline that its
+insert was given.
+
+The shard's admission assertion checks on every run that a command is
+admitted within 254 cycles of reaching the shard's input register, or of the
+last cycle in which a command waited in the register after it arrived.
 
 Power and IR drop
 -----------------
