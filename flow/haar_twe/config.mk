@@ -102,7 +102,10 @@ export ROUTED_RECOVER_PERCENT = 100
 # read setup up to 5 ps either side of the flow's final report in runs 55 and 57.
 export ROUTED_VT_SWAP = _ASAP7_75t_SL _ASAP7_75t_L
 export ROUTED_VT_SWAP_MARGIN = 22
-export ROUTED_HOLD_MARGIN = 6
+# Hold is repaired to 10 ps on the routed wires. Sign-off times scan_in[8] into chain 8's first flop
+# from the reference register's early clock with no common path credit, and read it 7.8 ps below
+# the router's timer with 6 ps.
+export ROUTED_HOLD_MARGIN = 10
 
 # Filler cells close every row, keep-outs included
 export PRE_FILLCELL_TCL = $(TOP_FLOW)/fill_keepouts.tcl
