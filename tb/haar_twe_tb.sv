@@ -126,6 +126,11 @@ module haar_twe_tb;
   int     divider_set = DIVIDER_AT_RESET;
   bit     enable_set = 1'b1;
   longint settle_cycle = -1;
+
+  // A configure command that waits in the ingress behind a held command takes
+  // effect only once it leaves, so a run that sends one sets the cycle by
+  // which that has surely happened.
+  longint config_settle_at = 0;
   int     tb_low_edges = 0;
   int     tb_high_edges = 0;
   bit     lower_counting = 1'b0;
@@ -211,8 +216,9 @@ module haar_twe_tb;
   bit  no_deletes = 1'b0;
 
   // del_ready: 0 always high, 1 mostly high with short low pulses, 2 held low,
-  // 3 from the twin pattern
+  // 3 from the twin pattern, 4 high for ready_pulse cycles and then low
   int  ready_mode = 0;
+  int  ready_pulse = 0;
   int  ready_low_left = 0;
   int  ready_low_run = 0;
 
@@ -235,7 +241,7 @@ module haar_twe_tb;
   int     marker_handle = -1;
   longint marker_cycle = -1;
 
-  // While no insert waits for the record of a deleted flow, every command
+  // While no shard holds a command in its command register, every command
   // is admitted within ADMISSION_CYCLES of its acceptance, however long
   // del_ready stays low. The command at the head of the ingress was accepted
   // before cmd_ready fell and leaves for its shard before it is admitted, so
@@ -352,6 +358,7 @@ module haar_twe_tb;
       slack++;
       settle_cycle = cycle + 16;
     end
+    if (config_settle_at > settle_cycle) settle_cycle = config_settle_at;
   endfunction
 
   function automatic void reset_config();
@@ -474,7 +481,7 @@ module haar_twe_tb;
       if (admission_bound) begin
         if (cmd_low_run > worst_cmd_low) worst_cmd_low = cmd_low_run;
         if (cmd_low_run == longint'(ADMISSION_CYCLES) + 1)
-          report_error($sformatf("cmd_ready low for more than %0d cycles with no insert waiting for a deleted flow", ADMISSION_CYCLES));
+          report_error($sformatf("cmd_ready low for more than %0d cycles with no command held in a shard", ADMISSION_CYCLES));
       end
     end else begin
       cmd_low_run = 0;
@@ -534,6 +541,9 @@ module haar_twe_tb;
     end else if (ready_mode == 3) begin
       del_ready <= (cycle - twin_start >= 0 && cycle - twin_start < longint'(TWIN_WINDOW))
                  ? twin_ready[cycle - twin_start] : 1'b1;
+    end else if (ready_mode == 4) begin
+      del_ready <= ready_pulse > 0;
+      if (ready_pulse > 0) ready_pulse--;
     end else if (ready_low_left > 0) begin
       ready_low_left--;
       del_ready <= 1'b0;
@@ -2583,14 +2593,41 @@ module haar_twe_tb;
              right, deletes, follow_records(x));
   endtask
 
+  // A flow inserted or refreshed with timeout t is admitted within
+  // ADMISSION_CYCLES of its acceptance and is due at the t-th tick after
+  // that, which reaches the shards at most TICK_DELAY cycles after its
+  // timebase step. Its record then leaves within allowance cycles of that
+  // tick, or of the rise of del_ready if that comes later.
+  localparam int TICK_DELAY = 16;
+  localparam int DUE_RECORD_CYCLES = 64;
+
+  function automatic longint due_by(input stamp_t accepted, input int timeout);
+    return accepted.cycle + longint'(ADMISSION_CYCLES + TICK_DELAY)
+         + longint'($ceil(real'(timeout + 1) * cycles_per_tick_now()));
+  endfunction
+
+  task automatic check_due(input string name, input string what, input stamp_t accepted, input int timeout,
+                           input stamp_t seen, input longint released, input int allowance);
+    longint latest;
+    latest = due_by(accepted, timeout);
+    if (released > latest) latest = released;
+    latest += longint'(allowance);
+    if (seen.cycle > latest)
+      report_error($sformatf("%s: %s expired %0d cycles after its acceptance, later than %0d, so its deadline did not count from its admission",
+                             name, what, seen.cycle - accepted.cycle, latest - accepted.cycle));
+    else
+      $display("NOTE %s: %s expired %0d cycles after its acceptance, at most %0d allowed",
+               name, what, seen.cycle - accepted.cycle, latest - accepted.cycle);
+  endtask
+
   // An insert of a handle Z whose deleted flow still waits for its record.
-  // The insert waits in its shard until that record has left, and so does
-  // the insert of a fresh handle W behind it, so both deadlines count from
-  // after del_ready rises. A second delete and a refresh of Z come between
-  // the delete and the insert and must be dropped, the refresh last, so that
-  // a refresh that revived the flow would leave no delete record. del_ready
-  // stays low for CREDIT_WAIT cycles after the insert, past the admission
-  // bound, which does not hold for this insert.
+  // The insert is admitted at once and waits in its shard for that record,
+  // and the insert of a fresh handle W behind it does not wait, so both
+  // deadlines count from their admission. A second delete and a refresh of
+  // Z come between the delete and the insert and must be dropped, the
+  // refresh last, so that a refresh that revived the flow would leave no
+  // delete record. del_ready stays low for CREDIT_WAIT cycles after the
+  // insert, past the admission bound.
   task automatic credit_insert(input string name, input int shard);
     logic [12:0] flows[$];
     logic [33:0] records[$];
@@ -2654,19 +2691,567 @@ module haar_twe_tb;
       if (follow_found[1].reason != 1'b0 || follow_found[1].record != record_new)
         report_error($sformatf("%s: Z's second record is reason %0d record %h, not reason 0 and the new record %h",
                                name, follow_found[1].reason, follow_found[1].record, record_new));
-      else if (ticks_at_most(released, follow_found[1].stamp) < longint'(CREDIT_INSERT))
-        report_error($sformatf("%s: Z expired at most %0d ticks after del_ready rose, before its insert could count %0d",
-                               name, ticks_at_most(released, follow_found[1].stamp), CREDIT_INSERT));
+      else
+        check_due(name, "Z", inserted, CREDIT_INSERT, follow_found[1].stamp, released.cycle, DUE_RECORD_CYCLES);
     end
     void'(follow_records(w));
     if (follow_found.size() != 1 || follow_found[0].reason != 1'b0 || follow_found[0].record != record_w)
       report_error($sformatf("%s: W (%h), inserted behind Z, gave %0d records by cycle %0d after del_ready rose, not one timeout with record %h",
                              name, w, follow_found.size(), limit - released.cycle, record_w));
-    else if (ticks_at_most(released, follow_found[0].stamp) < longint'(CREDIT_INSERT))
-      report_error($sformatf("%s: W expired at most %0d ticks after del_ready rose, although it waited behind Z's insert",
-                             name, ticks_at_most(released, follow_found[0].stamp)));
+    else
+      check_due(name, "W, inserted behind Z,", follow_accepted(w, OP_INSERT), CREDIT_INSERT, follow_found[0].stamp,
+                released.cycle, DUE_RECORD_CYCLES);
     $display("NOTE %s: shard %0d, del_ready low from the last delete to %0d cycles after Z's insert, %0d of %0d delete records right, Z gave %0d records and W %0d",
              name, shard, CREDIT_WAIT, right, CREDIT_RECORDS, follow_records(z), follow_records(w));
+  endtask
+
+  // Parking in shard A: fillers whose deletes use up its credits, inserted
+  // with a long timeout
+  task automatic park_fillers(input int shard, ref logic [12:0] flows[$], ref logic [33:0] records[$]);
+    repeat (CREDIT_RECORDS) begin
+      flows.push_back(follow_handle(shard));
+      records.push_back(random_record());
+      send(make_command(OP_INSERT, flows[$], CREDIT_LONG, records[$]));
+    end
+  endtask
+
+  task automatic insert_long(input int shard, input int count, ref logic [12:0] flows[$], ref logic [33:0] records[$]);
+    repeat (count) begin
+      flows.push_back(follow_handle(shard));
+      records.push_back(random_record());
+      send(make_command(OP_INSERT, flows[$], CREDIT_LONG, records[$]));
+    end
+  endtask
+
+  task automatic note_race(input string name, input logic [12:0] flow, input logic [33:0] record, input stamp_t refreshed);
+    race_flow.push_back(flow);
+    race_record.push_back(record);
+    race_refresh.push_back(refreshed);
+    race_name.push_back(name);
+  endtask
+
+  // The records of a followed flow, in order, as reason and record pairs
+  task automatic check_records(input string name, input string what, input logic [12:0] flow,
+                               input bit reasons[$], input logic [33:0] records[$]);
+    void'(follow_records(flow));
+    if (follow_found.size() != reasons.size()) begin
+      report_error($sformatf("%s: %s (%h) gave %0d records, not %0d", name, what, flow, follow_found.size(), reasons.size()));
+      return;
+    end
+    foreach (reasons[i]) begin
+      if (follow_found[i].reason != reasons[i] || follow_found[i].record != records[i])
+        report_error($sformatf("%s: record %0d of %s is reason %0d record %h, not reason %0d record %h",
+                               name, i, what, follow_found[i].reason, follow_found[i].record, reasons[i], records[i]));
+    end
+  endtask
+
+  // Flows inserted with a long timeout are deleted, so that each gives one
+  // record with the bucket record it holds
+  task automatic delete_all(input logic [12:0] flows[$]);
+    foreach (flows[i]) send(make_command(OP_DELETE, flows[i], 0, '0));
+    flush();
+    wait_cycles(ADMISSION_CYCLES + 64);
+  endtask
+
+  // Refreshes behind a reinsert of a parked handle, in its own shard A.
+  // Register 0 at 99 gives a tick about every 576 cycles. A marker flow with
+  // timeout 1 shows when a tick has reached the shards, and Y, inserted right
+  // after with timeout 1, is due at the next tick. With del_ready low from
+  // cycle 5, deletes of F1 to F6 use up A's credits, the delete of D parks it
+  // and D is inserted again at cycle 13. Refreshes of B1 to B7 and then of Y
+  // (timeout 3,000) follow, some 500 cycles before Y's due tick, and
+  // del_ready rises CREDIT_HOLD cycles after that tick. The refresh must win,
+  // and D must come back live with its new record.
+  localparam int REINSERT_DIVIDER = 99;
+  localparam int REINSERT_BEHIND = 7;
+
+  // The marker's slot holds one flow, so its record leaves the shard within
+  // 46 cycles of the tick and reaches the port three edges later
+  localparam int MARKER_CYCLES = 49;
+
+  task automatic reinsert_own_shard(input int shard);
+    string       name;
+    logic [12:0] fillers[$];
+    logic [33:0] records[$];
+    logic [12:0] behind[$];
+    logic [33:0] behind_records[$];
+    logic [12:0] d;
+    logic [12:0] y;
+    logic [12:0] marker;
+    logic [33:0] d_old;
+    logic [33:0] d_new;
+    logic [33:0] record_y;
+    longint      base;
+    longint      spacing;
+    longint      due_first;
+    longint      release_at;
+    stamp_t      sent;
+    stamp_t      refreshed;
+    int          right;
+
+    name = "reinsert, own shard";
+    configure(REG_DIVIDER, REINSERT_DIVIDER);
+    spacing = longint'($floor(cycles_per_tick_now()));
+    park_fillers(shard, fillers, records);
+    insert_long(shard, REINSERT_BEHIND, behind, behind_records);
+    d = follow_handle(shard);
+    d_old = random_record();
+    d_new = random_record();
+    send(make_command(OP_INSERT, d, CREDIT_LONG, d_old));
+    y = follow_handle(shard);
+    record_y = random_record();
+    marker = follow_handle(shard);
+    flush();
+    wait_cycles(64);
+
+    // Cycle 0 comes right after the marker's record
+    marker_handle = int'(marker);
+    marker_cycle = -1;
+    send(make_command(OP_INSERT, marker, 1, random_record()));
+    flush();
+    sent = now_stamp();
+    while (marker_cycle < 0) begin
+      @(posedge clk);
+      if (cycle - sent.cycle > 3 * spacing) give_up($sformatf("%s: no record of the marker", name));
+    end
+    marker_handle = -1;
+    base = cycle + 2;
+    schedule_command(base - 1, make_command(OP_INSERT, y, 1, record_y));
+    foreach (fillers[i]) schedule_command(base + 5 + longint'(i), make_command(OP_DELETE, fillers[i], 0, '0));
+    schedule_command(base + 11, make_command(OP_DELETE, d, 0, '0));
+    schedule_command(base + 12, make_command(OP_INSERT, d, CREDIT_LONG, d_new));
+    foreach (behind[i]) schedule_command(base + 13 + longint'(i), make_command(OP_REFRESH, behind[i], CREDIT_LONG, '0));
+    schedule_command(base + 20, make_command(OP_REFRESH, y, CREDIT_REFRESH, '0));
+    while (cycle < base + 4) @(posedge clk);
+    ready_mode = 2;
+
+    // The marker's tick reached the shards within MARKER_CYCLES before its
+    // record, and the next one comes a tick's steps later
+    due_first = marker_cycle - longint'(MARKER_CYCLES) + spacing - longint'(TICK_DELAY);
+    release_at = marker_cycle + spacing + longint'(TICK_DELAY + CREDIT_HOLD);
+    while (cycle < release_at) @(posedge clk);
+    ready_mode = 0;
+    flush();
+    refreshed = follow_accepted(y, OP_REFRESH);
+    if (refreshed.cycle + longint'(ADMISSION_CYCLES) >= due_first)
+      report_error($sformatf("%s: the refresh of Y was accepted at cycle %0d, too late to be sure to win against a due tick from cycle %0d",
+                             name, refreshed.cycle - base, due_first - base));
+    wait_cycles(ADMISSION_CYCLES + RECORD_CYCLES);
+
+    check_deleted(name, fillers, records, right);
+    if (follow_records(y) != 0)
+      report_error($sformatf("%s: Y (%h) gave a record with reason %0d record %h at cycle %0d, although its refresh was accepted at cycle %0d",
+                             name, y, follow_found[0].reason, follow_found[0].record,
+                             follow_found[0].stamp.cycle - base, refreshed.cycle - base));
+    note_race(name, y, record_y, refreshed);
+
+    // D and B1 to B7 hold the records of their last inserts
+    behind.push_back(d);
+    behind_records.push_back(d_new);
+    delete_all(behind);
+    check_records(name, "D", d, '{1'b1, 1'b1}, '{d_old, d_new});
+    void'(behind.pop_back());
+    void'(behind_records.pop_back());
+    check_deleted({name, ", behind"}, behind, behind_records, right);
+    $display("NOTE %s: shard %0d, Y refreshed at cycle %0d, due tick from cycle %0d, del_ready high again at cycle %0d, %0d records of Y",
+             name, shard, refreshed.cycle - base, due_first - base, release_at - base, follow_records(y));
+    configure(REG_DIVIDER, CREDIT_DIVIDER);
+  endtask
+
+  // The same through the ingress, for a flow X of another shard S. With
+  // del_ready low, deletes of F1 to F6 use up A's credits, D is parked and
+  // inserted again, and refreshes of B1 to B9 fill A's queue and then the
+  // ingress head. The refresh of X (timeout 3,000) comes behind them, over
+  // 1,000 cycles before X's due tick, and must win. With held_delete, a
+  // delete of D follows its insert and is held in A's command register until
+  // D's pop, so that B9 waits at the ingress head and the refresh of X must
+  // pass it. A write of expiry enable 0 then comes second in the ingress
+  // and must wait behind B9, so that the ticks go on until the hold ends and
+  // Q (shard S, timeout 10) falls due meanwhile.
+  localparam int REINSERT_QUEUE = 9;
+  localparam int QUIET_TIMEOUT = 10;
+
+  task automatic reinsert_other_shard(input string name, input int shard, input int x_shard, input bit held_delete);
+    logic [12:0] fillers[$];
+    logic [33:0] records[$];
+    logic [12:0] behind[$];
+    logic [33:0] behind_records[$];
+    logic [12:0] d;
+    logic [12:0] x;
+    logic [12:0] q;
+    logic [33:0] d_old;
+    logic [33:0] d_new;
+    logic [33:0] record_x;
+    logic [33:0] record_q;
+    longint      base;
+    longint      at;
+    longint      release_at;
+    stamp_t      inserted;
+    stamp_t      refreshed;
+    int          right;
+    int          quiet_records;
+
+    park_fillers(shard, fillers, records);
+    insert_long(shard, REINSERT_QUEUE, behind, behind_records);
+    d = follow_handle(shard);
+    d_old = random_record();
+    d_new = random_record();
+    send(make_command(OP_INSERT, d, CREDIT_LONG, d_old));
+    x = follow_handle(x_shard);
+    q = follow_handle(x_shard);
+    record_x = random_record();
+    record_q = random_record();
+    flush();
+    wait_cycles(64);
+
+    base = cycle + 8;
+    schedule_command(base - 1, make_command(OP_INSERT, x, CREDIT_SHORT, record_x));
+    if (held_delete) schedule_command(base, make_command(OP_INSERT, q, QUIET_TIMEOUT, record_q));
+    at = base + 20;
+    foreach (fillers[i]) begin
+      schedule_command(at, make_command(OP_DELETE, fillers[i], 0, '0));
+      at++;
+    end
+    schedule_command(at, make_command(OP_DELETE, d, 0, '0));
+    at++;
+    schedule_command(at, make_command(OP_INSERT, d, CREDIT_LONG, d_new));
+    at++;
+    if (held_delete) begin
+      schedule_command(at, make_command(OP_DELETE, d, 0, '0));
+      at++;
+    end
+    foreach (behind[i]) begin
+      schedule_command(at, make_command(OP_REFRESH, behind[i], CREDIT_LONG, '0));
+      at++;
+    end
+    schedule_command(at, make_command(OP_REFRESH, x, CREDIT_REFRESH, '0));
+    at++;
+    if (held_delete) begin
+      schedule_command(at, make_config(REG_ENABLE, 0));
+      at++;
+    end
+    while (cycle < base + 18) @(posedge clk);
+    ready_mode = 2;
+    inserted = follow_accepted(x, OP_INSERT);
+    if (inserted.cycle < 0) give_up($sformatf("%s: the insert of X was not accepted by cycle 18", name));
+    release_at = inserted.cycle + longint'($ceil(real'(CREDIT_SHORT + 1) * cycles_per_tick_now())) + 16 + CREDIT_HOLD;
+
+    // The held configure takes effect within the admission bound of the
+    // hold's end, once D's pop has a credit
+    if (held_delete) config_settle_at = release_at + 2 * longint'(ADMISSION_CYCLES);
+    while (cycle < release_at) @(posedge clk);
+    ready_mode = 0;
+    flush();
+    config_settle_at = 0;
+    refreshed = follow_accepted(x, OP_REFRESH);
+    if (ticks_at_most(inserted, refreshed) + ticks_ahead() >= longint'(CREDIT_SHORT))
+      report_error($sformatf("%s: the refresh of X was accepted at cycle %0d, too late to be sure to win",
+                             name, refreshed.cycle - inserted.cycle));
+    wait_cycles(ADMISSION_CYCLES + RECORD_CYCLES);
+
+    check_deleted(name, fillers, records, right);
+    if (follow_records(x) != 0)
+      report_error($sformatf("%s: X (%h) gave a record with reason %0d record %h at cycle %0d, although its refresh was accepted at cycle %0d",
+                             name, x, follow_found[0].reason, follow_found[0].record,
+                             follow_found[0].stamp.cycle - inserted.cycle, refreshed.cycle - inserted.cycle));
+    note_race(name, x, record_x, refreshed);
+
+    // With the configure held, Q fell due while the ticks still ran
+    quiet_records = 0;
+    if (held_delete) begin
+      quiet_records = follow_records(q);
+      check_records(name, "Q, due while the write of expiry enable 0 waited behind B9", q, '{1'b0}, '{record_q});
+      while (cycle < settle_cycle) @(posedge clk);
+      configure(REG_ENABLE, 1);
+      check_records(name, "D, deleted while its insert waited", d, '{1'b1, 1'b1}, '{d_old, d_new});
+    end else begin
+      behind.push_back(d);
+      behind_records.push_back(d_new);
+    end
+    delete_all(behind);
+    if (!held_delete) begin
+      check_records(name, "D", d, '{1'b1, 1'b1}, '{d_old, d_new});
+      void'(behind.pop_back());
+      void'(behind_records.pop_back());
+    end
+    check_deleted({name, ", behind"}, behind, behind_records, right);
+    $display("NOTE %s: D in shard %0d, X in shard %0d refreshed at cycle %0d, del_ready high again at cycle %0d, %0d records of X, %0d of Q",
+             name, shard, x_shard, refreshed.cycle - inserted.cycle, release_at - inserted.cycle, follow_records(x), quiet_records);
+  endtask
+
+  // Three parked flows Z1 to Z3, inserted again. Z1 and Z2 wait, and the
+  // insert of Z3 is held in A's command register, with refreshes of B1 to B8
+  // and then of R (timeout 3,000) behind it, over 1,000 cycles before R's
+  // due tick. R's refresh must win, however long the hold lasts.
+  localparam int THIRD_BEHIND = 8;
+
+  task automatic third_insert(input string name, input int shard);
+    logic [12:0] fillers[$];
+    logic [33:0] records[$];
+    logic [12:0] behind[$];
+    logic [33:0] behind_records[$];
+    logic [12:0] parked[$];
+    logic [33:0] parked_old[$];
+    logic [33:0] parked_new[$];
+    logic [12:0] r;
+    logic [33:0] record_r;
+    longint      base;
+    longint      at;
+    longint      release_at;
+    stamp_t      inserted;
+    stamp_t      refreshed;
+    int          right;
+
+    park_fillers(shard, fillers, records);
+    insert_long(shard, 3, parked, parked_old);
+    insert_long(shard, THIRD_BEHIND, behind, behind_records);
+    foreach (parked[i]) parked_new.push_back(random_record());
+    r = follow_handle(shard);
+    record_r = random_record();
+    flush();
+    wait_cycles(64);
+
+    base = cycle + 8;
+    schedule_command(base - 1, make_command(OP_INSERT, r, CREDIT_SHORT, record_r));
+    at = base + 20;
+    foreach (fillers[i]) begin
+      schedule_command(at, make_command(OP_DELETE, fillers[i], 0, '0));
+      at++;
+    end
+    foreach (parked[i]) begin
+      schedule_command(at, make_command(OP_DELETE, parked[i], 0, '0));
+      at++;
+    end
+    foreach (parked[i]) begin
+      schedule_command(at, make_command(OP_INSERT, parked[i], CREDIT_LONG, parked_new[i]));
+      at++;
+    end
+    foreach (behind[i]) begin
+      schedule_command(at, make_command(OP_REFRESH, behind[i], CREDIT_LONG, '0));
+      at++;
+    end
+    schedule_command(at, make_command(OP_REFRESH, r, CREDIT_REFRESH, '0));
+    at++;
+    while (cycle < base + 18) @(posedge clk);
+    ready_mode = 2;
+    inserted = follow_accepted(r, OP_INSERT);
+    if (inserted.cycle < 0) give_up($sformatf("%s: the insert of R was not accepted by cycle 18", name));
+    release_at = inserted.cycle + longint'($ceil(real'(CREDIT_SHORT + 1) * cycles_per_tick_now())) + 16 + CREDIT_HOLD;
+    while (cycle < release_at) @(posedge clk);
+    ready_mode = 0;
+    flush();
+    refreshed = follow_accepted(r, OP_REFRESH);
+    if (ticks_at_most(inserted, refreshed) + ticks_ahead() >= longint'(CREDIT_SHORT))
+      report_error($sformatf("%s: the refresh of R was accepted at cycle %0d, too late to be sure to win",
+                             name, refreshed.cycle - inserted.cycle));
+    wait_cycles(ADMISSION_CYCLES + RECORD_CYCLES);
+
+    check_deleted(name, fillers, records, right);
+    if (follow_records(r) != 0)
+      report_error($sformatf("%s: R (%h) gave a record with reason %0d record %h at cycle %0d, although its refresh was accepted at cycle %0d",
+                             name, r, follow_found[0].reason, follow_found[0].record,
+                             follow_found[0].stamp.cycle - inserted.cycle, refreshed.cycle - inserted.cycle));
+    note_race(name, r, record_r, refreshed);
+    delete_all(parked);
+    foreach (parked[i])
+      check_records(name, $sformatf("Z%0d", i + 1), parked[i], '{1'b1, 1'b1}, '{parked_old[i], parked_new[i]});
+    delete_all(behind);
+    check_deleted({name, ", behind"}, behind, behind_records, right);
+    $display("NOTE %s: shard %0d, R refreshed at cycle %0d, del_ready high again at cycle %0d, %0d records of R",
+             name, shard, refreshed.cycle - inserted.cycle, release_at - inserted.cycle, follow_records(r));
+  endtask
+
+  // A refresh and an insert of a waiting handle. Z1 is inserted again with
+  // timeout WAIT_LONG and then refreshed with WAIT_SHORT, so it must expire
+  // by the refresh's deadline. Z2 is inserted again with WAIT_SHORT and then
+  // with WAIT_LONG and a new record, which gives no record and must keep Z2
+  // until the second insert's deadline. Each gives one delete record with its
+  // old record first.
+  localparam int WAIT_SHORT = 12;
+  localparam int WAIT_LONG = 200;
+
+  task automatic waiting_updates(input string name, input int shard);
+    logic [12:0] fillers[$];
+    logic [33:0] records[$];
+    logic [12:0] z[$];
+    logic [33:0] z_old[$];
+    logic [33:0] z1_new;
+    logic [33:0] z2_first;
+    logic [33:0] z2_new;
+    stamp_t      released;
+    stamp_t      refreshed;
+    longint      limit;
+    int          right;
+
+    park_fillers(shard, fillers, records);
+    insert_long(shard, 2, z, z_old);
+    z1_new = random_record();
+    z2_first = random_record();
+    z2_new = random_record();
+    flush();
+    wait_cycles(64);
+
+    ready_mode = 2;
+    wait_cycles(4);
+    foreach (fillers[i]) send(make_command(OP_DELETE, fillers[i], 0, '0));
+    flush();
+    wait_cycles(64);
+    send(make_command(OP_DELETE, z[0], 0, '0));
+    send(make_command(OP_DELETE, z[1], 0, '0));
+    send(make_command(OP_INSERT, z[0], WAIT_LONG, z1_new));
+    send(make_command(OP_REFRESH, z[0], WAIT_SHORT, '0));
+    send(make_command(OP_INSERT, z[1], WAIT_SHORT, z2_first));
+    send(make_command(OP_INSERT, z[1], WAIT_LONG, z2_new));
+    flush();
+    wait_cycles(CREDIT_WAIT);
+    ready_mode = 0;
+    released = now_stamp();
+
+    refreshed = follow_accepted(z[0], OP_REFRESH);
+    limit = due_by(refreshed, WAIT_SHORT) + DUE_RECORD_CYCLES + 64;
+    while (cycle <= limit && follow_records(z[0]) < 2) @(posedge clk);
+    wait_cycles(64);
+    check_deleted(name, fillers, records, right);
+    check_records(name, "Z1, refreshed while its insert waited", z[0], '{1'b1, 1'b0}, '{z_old[0], z1_new});
+    if (follow_records(z[0]) == 2)
+      check_due(name, "Z1, refreshed while its insert waited,", refreshed, WAIT_SHORT, follow_found[1].stamp,
+                released.cycle, DUE_RECORD_CYCLES);
+    check_records(name, "Z2, inserted twice while it waited", z[1], '{1'b1}, '{z_old[1]});
+    delete_all('{z[1]});
+    check_records(name, "Z2, inserted twice while it waited", z[1], '{1'b1, 1'b1}, '{z_old[1], z2_new});
+    $display("NOTE %s: shard %0d, Z1 gave %0d records and Z2 %0d", name, shard, follow_records(z[0]), follow_records(z[1]));
+  endtask
+
+  // Deletes of waiting handles. Z1 and Z2 are parked, Z2 at the head of the
+  // draining slot, and both are inserted again. A delete of Z2 is held until
+  // Z2's pop, and del_ready then gives one transfer, so one credit returns:
+  // the pop sends Z2's old record, and the delete finds no credit and parks
+  // Z2 again with its new record. An insert of Z2 behind it must wait again
+  // and count its deadline (WAIT_SHORT) from its own admission. A delete of
+  // Z1 last is held until del_ready rises and Z1's pop, and then deletes the
+  // live flow with its new record.
+  task automatic waiting_delete(input string name, input int shard);
+    logic [12:0] fillers[$];
+    logic [33:0] records[$];
+    logic [12:0] z[$];
+    logic [33:0] z_old[$];
+    logic [33:0] z_new[$];
+    logic [33:0] z2_last;
+    stamp_t      released;
+    stamp_t      inserted;
+    longint      limit;
+    int          right;
+
+    park_fillers(shard, fillers, records);
+    insert_long(shard, 2, z, z_old);
+    z_new.push_back(random_record());
+    z_new.push_back(random_record());
+    z2_last = random_record();
+    flush();
+    wait_cycles(64);
+
+    ready_mode = 2;
+    wait_cycles(4);
+    foreach (fillers[i]) send(make_command(OP_DELETE, fillers[i], 0, '0));
+    flush();
+    wait_cycles(64);
+    send(make_command(OP_DELETE, z[0], 0, '0));
+    send(make_command(OP_DELETE, z[1], 0, '0));
+    send(make_command(OP_INSERT, z[0], CREDIT_LONG, z_new[0]));
+    send(make_command(OP_INSERT, z[1], CREDIT_LONG, z_new[1]));
+    send(make_command(OP_DELETE, z[1], 0, '0));
+    send(make_command(OP_INSERT, z[1], WAIT_SHORT, z2_last));
+    send(make_command(OP_DELETE, z[0], 0, '0));
+    flush();
+    wait_cycles(64);
+    ready_pulse = 1;
+    ready_mode = 4;
+    wait_cycles(CREDIT_WAIT);
+    ready_mode = 0;
+    released = now_stamp();
+
+    inserted = follow_accepted(z[1], OP_INSERT);
+    limit = due_by(inserted, WAIT_SHORT);
+    if (released.cycle > limit) limit = released.cycle;
+    limit += longint'(DUE_RECORD_CYCLES + 64);
+    while (cycle <= limit && (follow_records(z[1]) < 3 || follow_records(z[0]) < 2)) @(posedge clk);
+    wait_cycles(64);
+    check_deleted(name, fillers, records, right);
+    check_records(name, "Z1, deleted while its insert waited", z[0], '{1'b1, 1'b1}, '{z_old[0], z_new[0]});
+    check_records(name, "Z2, deleted with no credit after its pop, then inserted again", z[1],
+                  '{1'b1, 1'b1, 1'b0}, '{z_old[1], z_new[1], z2_last});
+    if (follow_records(z[1]) == 3)
+      check_due(name, "Z2, inserted again after its delete parked it again,", inserted, WAIT_SHORT,
+                follow_found[2].stamp, released.cycle, DUE_RECORD_CYCLES);
+    $display("NOTE %s: shard %0d, Z1 gave %0d records and Z2 %0d", name, shard, follow_records(z[0]), follow_records(z[1]));
+  endtask
+
+  // Inserts to one shard while a deleted flow waits on the draining slot.
+  // Register 0 at 3 gives a tick about every 23 cycles. With expiry off, 300
+  // flows of shard S (timeout 3) and D are inserted, so they fall due
+  // together three ticks after expiry is on again. From the first of their
+  // records, del_ready is low for 60 cycles, so that the pops fill the merge
+  // and use up S's credits, and D is deleted. del_ready stays low 10 more
+  // cycles, so that the delete finds no credit and parks D. Then 200 inserts
+  // of new handles of S are offered in every cycle, and from the 20th to the
+  // 200th acceptance they must come at one in four cycles.
+  localparam int RATE_DIVIDER = 3;
+  localparam int RATE_DUE = 300;
+  localparam int RATE_INSERTS = 200;
+  localparam int RATE_SKIP = 20;
+
+  task automatic parked_rate(input int shard);
+    logic [12:0] due[$];
+    logic [12:0] d;
+    longint      records_start;
+    longint      accepted_start;
+    longint      first;
+    real         rate;
+
+    configure(REG_DIVIDER, RATE_DIVIDER);
+    configure(REG_ENABLE, 0);
+    repeat (RATE_DUE) begin
+      due.push_back(free_handle_in(shard, -1));
+      reserved[due[$]] = 1'b1;
+      send(make_command(OP_INSERT, due[$], 3, random_record()));
+    end
+    d = follow_handle(shard);
+    send(make_command(OP_INSERT, d, CREDIT_LONG, random_record()));
+    flush();
+    wait_cycles(64);
+    records_start = records;
+    configure(REG_ENABLE, 1);
+    while (records == records_start) begin
+      @(posedge clk);
+      if (cycle > watchdog_cycles - 1000) give_up("parked rate: the due flows never expired");
+    end
+
+    ready_mode = 2;
+    wait_cycles(60);
+    send(make_command(OP_DELETE, d, 0, '0));
+    flush();
+    wait_cycles(10);
+    ready_mode = 0;
+
+    accepted_start = accepted;
+    repeat (RATE_INSERTS) begin
+      logic [12:0] handle;
+      handle = free_handle_in(shard, -1);
+      reserved[handle] = 1'b1;
+      send(make_command(OP_INSERT, handle, random.range(40, 60), random_record()));
+    end
+    while (accepted - accepted_start <= longint'(RATE_SKIP)) @(posedge clk);
+    first = cycle;
+    while (accepted - accepted_start < longint'(RATE_INSERTS)) @(posedge clk);
+    rate = real'(RATE_INSERTS - 1 - RATE_SKIP) / real'(cycle - first);
+    $display("NOTE parked rate: shard %0d, %0.4f commands per cycle from acceptance %0d to %0d, %0d records by then",
+             shard, rate, RATE_SKIP, RATE_INSERTS - 1, records - records_start);
+    $display("FIGURE parked_commands_per_cycle %0.4f", rate);
+    if (rate < SHARD_RATE_MIN)
+      report_error($sformatf("parked rate: %0.4f commands per cycle to one shard while D waited on the draining slot, below one per four", rate));
+    drain("parked rate");
+    foreach (due[i]) reserved[due[i]] = 1'b0;
+    configure(REG_DIVIDER, CREDIT_DIVIDER);
   endtask
 
   // The refreshed flows keep the refresh's deadline. Register 0 goes to 0,
@@ -2709,11 +3294,17 @@ module haar_twe_tb;
   // again, a fresh handle is inserted, deleted and refreshed back to back,
   // and refreshes of it follow. None of these waits for a parked flow, so
   // cmd_ready must stay within the admission bound. An insert of P comes
-  // last in each shard and must wait for P's record.
+  // last in each shard. P is live from that insert's admission, and its
+  // deadline counts from there.
   localparam int PARK_FILLERS = CREDIT_RECORDS;
   localparam int PARK_EXPIRED = 3;
   localparam int PARK_SOON = 8;
   localparam int PARK_REFRESHES = 8;
+
+  // Once del_ready rises, the merge passes the fifty or so records of the
+  // eight shards one a cycle, and each shard pops its parked flow, catches up
+  // its pending ticks and pops its few due flows, well within this
+  localparam int PARK_RECORD_CYCLES = 128;
 
   task automatic credit_every_shard();
     logic [12:0] filler[SHARDS][PARK_FILLERS];
@@ -2805,7 +3396,7 @@ module haar_twe_tb;
     wait_cycles(ADMISSION_CYCLES + 64);
     admission_bound = 1'b0;
 
-    // P's own insert waits for P's record
+    // P's own insert, admitted while P's record waits
     for (int s = 0; s < SHARDS; s++) send(make_command(OP_INSERT, parked[s], PARK_SOON, parked_new[s]));
     flush();
     wait_cycles(CREDIT_WAIT);
@@ -2857,10 +3448,12 @@ module haar_twe_tb;
           report_error($sformatf("%s: P's second record is reason %0d record %h, not reason 0 and the new record %h",
                                  name, follow_found[1].reason, follow_found[1].record, parked_new[s]));
           good = 1'b0;
-        end else if (ticks_at_most(released, follow_found[1].stamp) < longint'(PARK_SOON)) begin
-          report_error($sformatf("%s: P expired at most %0d ticks after del_ready rose, so its insert did not wait for P's record",
-                                 name, ticks_at_most(released, follow_found[1].stamp)));
-          good = 1'b0;
+        end else begin
+          int errors_seen;
+          errors_seen = errors;
+          check_due(name, "P", follow_accepted(parked[s], OP_INSERT), PARK_SOON, follow_found[1].stamp,
+                    released.cycle, PARK_RECORD_CYCLES);
+          if (errors != errors_seen) good = 1'b0;
         end
       end
 
@@ -2951,7 +3544,7 @@ module haar_twe_tb;
   task automatic run_credits();
     int own;
     int delete_shard;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 160000;
     start_up(CREDIT_DIVIDER);
     ready_mode = 0;
     admission_bound = 1'b1;
@@ -2959,11 +3552,22 @@ module haar_twe_tb;
     credit_race("own shard", own, own, 2);
     delete_shard = random.below(SHARDS);
     credit_race("other shard", (delete_shard + 1 + random.below(SHARDS - 1)) % SHARDS, delete_shard, 10);
-    admission_bound = 1'b0;
+    reinsert_own_shard(random.below(SHARDS));
+    delete_shard = random.below(SHARDS);
+    reinsert_other_shard("reinsert, other shard", delete_shard, (delete_shard + 1 + random.below(SHARDS - 1)) % SHARDS, 1'b0);
     credit_insert("insert after delete", random.below(SHARDS));
+    waiting_updates("refresh and insert while waiting", random.below(SHARDS));
+
+    // Held commands: cmd_ready may stay low while a hold lasts
+    admission_bound = 1'b0;
+    delete_shard = random.below(SHARDS);
+    reinsert_other_shard("held delete, other shard", delete_shard, (delete_shard + 1 + random.below(SHARDS - 1)) % SHARDS, 1'b1);
+    third_insert("third reinsert", random.below(SHARDS));
+    waiting_delete("delete while waiting", random.below(SHARDS));
     credit_deadlines();
     credit_every_shard();
     drain("credits");
+    parked_rate(random.below(SHARDS));
     credit_twins();
     drain("parking twins");
   endtask
