@@ -238,8 +238,10 @@ module twe_shard_tb;
   // Merge model: a four-entry record buffer that forwards its entries and
   // returns one expiry credit for each. Modes: 0 forwards every entry two
   // cycles after it arrives, 1 adds random delays as the other shards would,
-  // 2 holds every entry, 3 follows the twin pattern.
+  // 2 holds every entry, 3 follows the twin pattern, 4 forwards merge_pulse
+  // entries and then holds.
   int     merge_mode = 0;
+  int     merge_pulse = 0;
   int     merge_chance = 100;
   int     merge_latency_max = 2;
   longint merge_ready[$];
@@ -433,7 +435,7 @@ module twe_shard_tb;
       report_error($sformatf("exp_data changed from %h to %h with exp_valid low", last_data, data_seen));
     last_data = data_seen;
 
-    if (merge_mode != 2 && !(merge_mode == 3 && !twin_open_now())) ready_cycles = ready_cycles + 1;
+    if (!merge_holds()) ready_cycles = ready_cycles + 1;
 
     // Request credits
     if (shard_open && rst_n && credit_seen === 1'b1) begin
@@ -509,13 +511,13 @@ module twe_shard_tb;
     // after the merge was held or while ticks come faster than one in three
     // cycles
     extend_plan();
-    if (merge_mode == 2 || (merge_mode == 3 && !twin_open_now())) hold_run++;
+    if (merge_holds()) hold_run++;
     else begin
       if (hold_run > 64) recovery_until = cycle + longint'(LATE_BASE + LATE_PER_FLOW * NODES);
       hold_run = 0;
     end
     if (recent_ticks > 85) recovery_until = cycle + longint'(LATE_BASE + LATE_PER_FLOW * NODES);
-    lower_counting = (merge_mode != 2) && (cycle >= recovery_until);
+    lower_counting = (merge_mode != 2) && (merge_mode != 4) && (cycle >= recovery_until);
     recent_ticks -= int'(tick_window[cycle % 256]);
     tick_window[cycle % 256] = 1'b0;
     if (tick_plan[cycle % PLAN_SIZE] && cycle <= plan_horizon) begin
@@ -583,10 +585,11 @@ module twe_shard_tb;
     end
 
     // Expiry credits from the merge model
-    if (merge_mode == 2 || (merge_mode == 3 && !twin_open_now())) last_hold = cycle;
+    if (merge_holds()) last_hold = cycle;
     if (merge_mode == 1 && stall_left == 0 && random.below(64) == 0) stall_left = random.range(1, 12);
     if (rst_n && merge_ready.size() > 0 && merge_ready[0] <= cycle && merge_allows()) begin
       void'(merge_ready.pop_front());
+      if (merge_mode == 4) merge_pulse--;
       shard_credits++;
       exp_credit <= 1'b1;
     end else begin
@@ -607,8 +610,13 @@ module twe_shard_tb;
       0: return 1'b1;
       1: return stall_left == 0 && random.below(100) < merge_chance;
       2: return 1'b0;
+      4: return merge_pulse > 0;
       default: return twin_open_now();
     endcase
+  endfunction
+
+  function automatic bit merge_holds();
+    return (merge_mode == 2) || (merge_mode == 4) || (merge_mode == 3 && !twin_open_now());
   endfunction
 
   // Helpers for the runs
@@ -1500,14 +1508,33 @@ module twe_shard_tb;
              name, deletes, refreshed.stamp.cycle - base, released - base, right, deletes, follow_records(x));
   endtask
 
+  // A flow sent with timeout t is due at the t-th tick after its admission,
+  // and at most ahead ticks reach the shard before that admission. Its
+  // record leaves within 40 + 6k cycles of the due tick, which with the few
+  // flows of these slots comes before the next tick, or right after the
+  // merge opens if that is later.
+  function automatic void check_due(input string name, input string what, input follow_t sent, input int timeout,
+                                    input follow_t seen, input longint released_ticks);
+    longint latest;
+    latest = sent.stamp.ticks + longint'(timeout) + sent.ahead;
+    if (released_ticks > latest) latest = released_ticks;
+    latest++;
+    if (seen.stamp.ticks > latest)
+      report_error($sformatf("%s: %s expired %0d ticks after its request, later than %0d, so its deadline did not count from its admission",
+                             name, what, seen.stamp.ticks - sent.stamp.ticks, latest - sent.stamp.ticks));
+    else
+      $display("NOTE %s: %s expired %0d ticks after its request, at most %0d allowed",
+               name, what, seen.stamp.ticks - sent.stamp.ticks, latest - sent.stamp.ticks);
+  endfunction
+
   // An insert of an index Z whose deleted flow still waits for its record.
-  // The insert waits in the command register until that record has left,
-  // and so does the insert of a fresh index W behind it, so both deadlines
-  // count from ticks after that record. A second delete and a refresh of Z
+  // The insert is admitted at once and waits in the shard for that record,
+  // and the insert of a fresh index W behind it does not wait, so both
+  // deadlines count from their admission. A second delete and a refresh of Z
   // come between the delete and the insert and must be dropped, the refresh
   // last, so that a refresh that revived the flow would leave no delete
   // record. The merge holds for CREDIT_WAIT cycles after the insert, past
-  // the admission bound, which does not hold for this insert.
+  // the admission bound.
   task automatic credit_insert(input string name);
     int flows[$];
     logic [33:0] records[$];
@@ -1517,8 +1544,8 @@ module twe_shard_tb;
     logic [33:0] record_new;
     logic [33:0] record_w;
     follow_t inserted;
-    follow_t parked;
     longint released;
+    longint released_ticks;
     longint limit;
     int right;
 
@@ -1553,6 +1580,7 @@ module twe_shard_tb;
     while (cycle < inserted.stamp.cycle + longint'(CREDIT_WAIT)) @(posedge clk);
     merge_mode = 0;
     released = cycle;
+    released_ticks = ticks_sent;
 
     limit = released + longint'(ADMISSION_CYCLES + RECORD_CYCLES) + longint'((CREDIT_INSERT + 2) * CREDIT_GAP);
     while (cycle <= limit && (follow_records(z) < 2 || follow_records(w) < 1)) @(posedge clk);
@@ -1560,7 +1588,6 @@ module twe_shard_tb;
 
     right = check_deleted(name, flows, records);
     void'(follow_records(z));
-    parked = follow_found[0];
     if (follow_found.size() != 2) begin
       report_error($sformatf("%s: Z (%0d) gave %0d records by cycle %0d after the merge was released, not two",
                              name, z, follow_found.size(), limit - released));
@@ -1571,19 +1598,389 @@ module twe_shard_tb;
       if (follow_found[1].reason != 1'b0 || follow_found[1].record != record_new)
         report_error($sformatf("%s: Z's second record is reason %0d record %h, not reason 0 and the new record %h",
                                name, follow_found[1].reason, follow_found[1].record, record_new));
-      else if (follow_found[1].counted - parked.counted < longint'(CREDIT_INSERT))
-        report_error($sformatf("%s: Z expired %0d ticks after its deleted flow's record, before its insert could count %0d",
-                               name, follow_found[1].counted - parked.counted, CREDIT_INSERT));
+      else
+        check_due(name, "Z", inserted, CREDIT_INSERT, follow_found[1], released_ticks);
     end
     void'(follow_records(w));
     if (follow_found.size() != 1 || follow_found[0].reason != 1'b0 || follow_found[0].record != record_w)
       report_error($sformatf("%s: W (%0d), sent behind Z's insert, gave %0d records by cycle %0d after the merge was released, not one timeout with record %h",
                              name, w, follow_found.size(), limit - released, record_w));
-    else if (follow_found[0].counted - parked.counted < longint'(CREDIT_INSERT))
-      report_error($sformatf("%s: W expired %0d ticks after Z's deleted flow's record, although it waited behind Z's insert",
-                             name, follow_found[0].counted - parked.counted));
+    else
+      check_due(name, "W, sent behind Z's insert,", follow_sent(w, REQ_INSERT), CREDIT_INSERT, follow_found[0], released_ticks);
     $display("NOTE %s: merge held from the deletes to %0d cycles after Z's insert, %0d of %0d delete records right, Z gave %0d records and W %0d",
              name, CREDIT_WAIT, right, EXP_CREDITS, follow_records(z), follow_records(w));
+  endtask
+
+  // Fillers whose deletes use up the expiry credits, and other flows with a
+  // long timeout
+  task automatic insert_long(input int count, ref int flows[$], ref logic [33:0] records[$]);
+    repeat (count) begin
+      flows.push_back(follow_index());
+      records.push_back(random_record());
+      send(make_request(REQ_INSERT, flows[$], CREDIT_LONG, records[$]));
+    end
+  endtask
+
+  task automatic note_race(input string name, input int flow, input logic [33:0] record, input follow_t refreshed);
+    race_flow.push_back(flow);
+    race_record.push_back(record);
+    race_refresh.push_back(refreshed);
+    race_name.push_back(name);
+  endtask
+
+  // The records of a followed index, in order, as reason and record pairs
+  function automatic void check_records(input string name, input string what, input int flow,
+                                        input bit reasons[$], input logic [33:0] records[$]);
+    void'(follow_records(flow));
+    if (follow_found.size() != reasons.size()) begin
+      report_error($sformatf("%s: %s (%0d) gave %0d records, not %0d", name, what, flow, follow_found.size(), reasons.size()));
+      return;
+    end
+    foreach (reasons[i]) begin
+      if (follow_found[i].reason != reasons[i] || follow_found[i].record != records[i])
+        report_error($sformatf("%s: record %0d of %s is reason %0d record %h, not reason %0d record %h",
+                               name, i, what, follow_found[i].reason, follow_found[i].record, reasons[i], records[i]));
+    end
+  endfunction
+
+  task automatic delete_all(input int flows[$]);
+    foreach (flows[i]) send(make_request(REQ_DELETE, flows[i], 1, '0));
+    flush();
+    wait_cycles(ADMISSION_CYCLES + 64);
+  endtask
+
+  // A refresh behind a reinsert of a parked index. A tick reaches the shard
+  // two cycles before Y's insert (timeout 1), and Y's due tick comes 576
+  // cycles after it, as with register 0 at 99. With the merge held from
+  // cycle 5, deletes of F1 to F4 use up the credits, the delete of D parks
+  // it and D is inserted again at cycle 11. Refreshes of B1 to B7 and then
+  // of Y (timeout 3,000) follow, and the merge opens CREDIT_HOLD cycles
+  // after Y's due tick. The refresh must win, and D must come back live
+  // with its new record.
+  localparam int REINSERT_SPACING = 576;
+  localparam int REINSERT_BEHIND = 7;
+
+  task automatic reinsert_own(input string name);
+    int          fillers[$];
+    logic [33:0] records[$];
+    int          behind[$];
+    logic [33:0] behind_records[$];
+    int          d;
+    int          y;
+    logic [33:0] d_old;
+    logic [33:0] d_new;
+    logic [33:0] record_y;
+    longint      base;
+    longint      due_tick;
+    follow_t     inserted;
+    follow_t     refreshed;
+    int          right;
+
+    insert_long(EXP_CREDITS, fillers, records);
+    insert_long(REINSERT_BEHIND, behind, behind_records);
+    d = follow_index();
+    d_old = random_record();
+    d_new = random_record();
+    send(make_request(REQ_INSERT, d, CREDIT_LONG, d_old));
+    y = follow_index();
+    record_y = random_record();
+    settle();
+
+    stop_ticks();
+    base = plan_horizon + 12;
+    plan_tick(base - 2);
+    due_tick = base - 2 + longint'(REINSERT_SPACING);
+    plan_tick(due_tick);
+    schedule_request(base, make_request(REQ_INSERT, y, 1, record_y));
+    foreach (fillers[i]) schedule_request(base + 6 + longint'(i), make_request(REQ_DELETE, fillers[i], 1, '0));
+    schedule_request(base + 10, make_request(REQ_DELETE, d, 1, '0));
+    schedule_request(base + 11, make_request(REQ_INSERT, d, CREDIT_LONG, d_new));
+    foreach (behind[i]) schedule_request(base + 12 + longint'(i), make_request(REQ_REFRESH, behind[i], CREDIT_LONG, '0));
+    schedule_request(base + 19, make_request(REQ_REFRESH, y, CREDIT_REFRESH, '0));
+    while (cycle < base + 5) @(posedge clk);
+    merge_mode = 2;
+    while (cycle < due_tick + longint'(CREDIT_HOLD)) @(posedge clk);
+    merge_mode = 0;
+    set_ticks(CREDIT_GAP - 1, CREDIT_GAP);
+    flush();
+    inserted = follow_sent(y, REQ_INSERT);
+    refreshed = follow_sent(y, REQ_REFRESH);
+    if (refreshed.stamp.ticks - inserted.stamp.ticks + refreshed.ahead >= 1)
+      report_error($sformatf("%s: the refresh of Y reached the pins at cycle %0d, too late to be sure to win",
+                             name, refreshed.stamp.cycle - base));
+    wait_cycles(ADMISSION_CYCLES + RECORD_CYCLES);
+
+    right = check_deleted(name, fillers, records);
+    if (follow_records(y) != 0)
+      report_error($sformatf("%s: Y (%0d) gave a record with reason %0d record %h at cycle %0d, although its refresh reached the pins at cycle %0d",
+                             name, y, follow_found[0].reason, follow_found[0].record,
+                             follow_found[0].stamp.cycle - base, refreshed.stamp.cycle - base));
+    note_race(name, y, record_y, refreshed);
+
+    // D and B1 to B7 hold the records of their last inserts
+    behind.push_back(d);
+    behind_records.push_back(d_new);
+    delete_all(behind);
+    check_records(name, "D", d, '{1'b1, 1'b1}, '{d_old, d_new});
+    void'(behind.pop_back());
+    void'(behind_records.pop_back());
+    right += check_deleted({name, ", behind"}, behind, behind_records);
+    $display("NOTE %s: Y refreshed at cycle %0d, due tick at cycle %0d, exp_credit again from cycle %0d, %0d records of Y",
+             name, refreshed.stamp.cycle - base, due_tick - base, due_tick + CREDIT_HOLD - base, follow_records(y));
+  endtask
+
+  // Three parked flows Z1 to Z3, inserted again. Z1 and Z2 wait, and the
+  // insert of Z3 is held in the command register, with refreshes of B1 to B7
+  // and then of R (timeout 3,000) behind it, over 1,000 cycles before R's
+  // due tick. R's refresh must win, however long the hold lasts.
+  localparam int THIRD_BEHIND = 7;
+
+  task automatic third_insert(input string name);
+    int          fillers[$];
+    logic [33:0] records[$];
+    int          behind[$];
+    logic [33:0] behind_records[$];
+    int          parked[$];
+    logic [33:0] parked_old[$];
+    logic [33:0] parked_new[$];
+    int          r;
+    logic [33:0] record_r;
+    longint      base;
+    longint      at;
+    follow_t     inserted;
+    follow_t     refreshed;
+    int          right;
+
+    insert_long(EXP_CREDITS, fillers, records);
+    insert_long(3, parked, parked_old);
+    insert_long(THIRD_BEHIND, behind, behind_records);
+    foreach (parked[i]) parked_new.push_back(random_record());
+    r = follow_index();
+    record_r = random_record();
+    settle();
+
+    base = cycle + 8;
+    schedule_request(base, make_request(REQ_INSERT, r, CREDIT_SHORT, record_r));
+    at = base + 21;
+    foreach (fillers[i]) schedule_request(at + longint'(i), make_request(REQ_DELETE, fillers[i], 1, '0));
+    at += longint'(fillers.size());
+    foreach (parked[i]) schedule_request(at + longint'(i), make_request(REQ_DELETE, parked[i], 1, '0));
+    at += longint'(parked.size());
+    foreach (parked[i]) schedule_request(at + longint'(i), make_request(REQ_INSERT, parked[i], CREDIT_LONG, parked_new[i]));
+    at += longint'(parked.size());
+    foreach (behind[i]) schedule_request(at + longint'(i), make_request(REQ_REFRESH, behind[i], CREDIT_LONG, '0));
+    at += longint'(behind.size());
+    schedule_request(at, make_request(REQ_REFRESH, r, CREDIT_REFRESH, '0));
+    while (cycle < base + 20) @(posedge clk);
+    merge_mode = 2;
+    inserted = follow_sent(r, REQ_INSERT);
+    if (inserted.stamp.cycle < 0) give_up($sformatf("%s: the insert of R was not sent by cycle 20", name));
+    while (ticks_sent - inserted.stamp.ticks < longint'(CREDIT_SHORT + 1)) @(posedge clk);
+    wait_cycles(CREDIT_HOLD);
+    merge_mode = 0;
+    flush();
+    refreshed = follow_sent(r, REQ_REFRESH);
+    if (refreshed.stamp.ticks - inserted.stamp.ticks + refreshed.ahead >= longint'(CREDIT_SHORT))
+      report_error($sformatf("%s: the refresh of R reached the pins at cycle %0d, too late to be sure to win",
+                             name, refreshed.stamp.cycle - base));
+    wait_cycles(ADMISSION_CYCLES + RECORD_CYCLES);
+
+    right = check_deleted(name, fillers, records);
+    if (follow_records(r) != 0)
+      report_error($sformatf("%s: R (%0d) gave a record with reason %0d record %h at cycle %0d, although its refresh reached the pins at cycle %0d",
+                             name, r, follow_found[0].reason, follow_found[0].record,
+                             follow_found[0].stamp.cycle - base, refreshed.stamp.cycle - base));
+    note_race(name, r, record_r, refreshed);
+    delete_all(parked);
+    foreach (parked[i])
+      check_records(name, $sformatf("Z%0d", i + 1), parked[i], '{1'b1, 1'b1}, '{parked_old[i], parked_new[i]});
+    delete_all(behind);
+    right += check_deleted({name, ", behind"}, behind, behind_records);
+    $display("NOTE %s: R refreshed at cycle %0d, %0d records of R", name, refreshed.stamp.cycle - base, follow_records(r));
+  endtask
+
+  // A refresh and an insert of a waiting index. Z1 is inserted again with
+  // timeout WAIT_LONG and then refreshed with WAIT_SHORT, so it must expire
+  // by the refresh's deadline. Z2 is inserted again with WAIT_SHORT and then
+  // with WAIT_LONG and a new record, which gives no record and must keep Z2
+  // until the second insert's deadline. Each gives one delete record with
+  // its old record first.
+  localparam int WAIT_SHORT = 12;
+  localparam int WAIT_LONG = 200;
+
+  task automatic waiting_updates(input string name);
+    int          fillers[$];
+    logic [33:0] records[$];
+    int          z[$];
+    logic [33:0] z_old[$];
+    logic [33:0] z1_new;
+    logic [33:0] z2_first;
+    logic [33:0] z2_new;
+    longint      released_ticks;
+    follow_t     refreshed;
+    longint      limit;
+    int          right;
+
+    insert_long(EXP_CREDITS, fillers, records);
+    insert_long(2, z, z_old);
+    z1_new = random_record();
+    z2_first = random_record();
+    z2_new = random_record();
+    settle();
+
+    merge_mode = 2;
+    wait_cycles(4);
+    foreach (fillers[i]) send(make_request(REQ_DELETE, fillers[i], 1, '0));
+    flush();
+    wait_cycles(64);
+    send(make_request(REQ_DELETE, z[0], 1, '0));
+    send(make_request(REQ_DELETE, z[1], 1, '0));
+    send(make_request(REQ_INSERT, z[0], WAIT_LONG, z1_new));
+    send(make_request(REQ_REFRESH, z[0], WAIT_SHORT, '0));
+    send(make_request(REQ_INSERT, z[1], WAIT_SHORT, z2_first));
+    send(make_request(REQ_INSERT, z[1], WAIT_LONG, z2_new));
+    flush();
+    wait_cycles(CREDIT_WAIT);
+    merge_mode = 0;
+    released_ticks = ticks_sent;
+
+    refreshed = follow_sent(z[0], REQ_REFRESH);
+    limit = cycle + longint'(ADMISSION_CYCLES + RECORD_CYCLES + (WAIT_SHORT + 2) * CREDIT_GAP);
+    while (cycle <= limit && follow_records(z[0]) < 2) @(posedge clk);
+    wait_cycles(64);
+    right = check_deleted(name, fillers, records);
+    check_records(name, "Z1, refreshed while its insert waited", z[0], '{1'b1, 1'b0}, '{z_old[0], z1_new});
+    if (follow_records(z[0]) == 2)
+      check_due(name, "Z1, refreshed while its insert waited,", refreshed, WAIT_SHORT, follow_found[1], released_ticks);
+    check_records(name, "Z2, inserted twice while it waited", z[1], '{1'b1}, '{z_old[1]});
+    delete_all('{z[1]});
+    check_records(name, "Z2, inserted twice while it waited", z[1], '{1'b1, 1'b1}, '{z_old[1], z2_new});
+    $display("NOTE %s: Z1 gave %0d records and Z2 %0d", name, follow_records(z[0]), follow_records(z[1]));
+  endtask
+
+  // Deletes of waiting indices. Z1 and Z2 are parked, Z2 at the head of the
+  // draining slot, and both are inserted again. A delete of Z2 is held until
+  // Z2's pop, and the merge then returns one credit: the pop sends Z2's old
+  // record, and the delete finds no credit and parks Z2 again with its new
+  // record. An insert of Z2 behind it must wait again and count its deadline
+  // (WAIT_SHORT) from its own admission. A delete of Z1 last is held until
+  // the merge opens and Z1's pop, and then deletes the live flow with its new
+  // record.
+  task automatic waiting_delete(input string name);
+    int          fillers[$];
+    logic [33:0] records[$];
+    int          z[$];
+    logic [33:0] z_old[$];
+    logic [33:0] z_new[$];
+    logic [33:0] z2_last;
+    longint      released_ticks;
+    follow_t     inserted;
+    longint      limit;
+    int          right;
+
+    insert_long(EXP_CREDITS, fillers, records);
+    insert_long(2, z, z_old);
+    z_new.push_back(random_record());
+    z_new.push_back(random_record());
+    z2_last = random_record();
+    settle();
+
+    merge_mode = 2;
+    wait_cycles(4);
+    foreach (fillers[i]) send(make_request(REQ_DELETE, fillers[i], 1, '0));
+    flush();
+    wait_cycles(64);
+    send(make_request(REQ_DELETE, z[0], 1, '0));
+    send(make_request(REQ_DELETE, z[1], 1, '0));
+    send(make_request(REQ_INSERT, z[0], CREDIT_LONG, z_new[0]));
+    send(make_request(REQ_INSERT, z[1], CREDIT_LONG, z_new[1]));
+    send(make_request(REQ_DELETE, z[1], 1, '0));
+    send(make_request(REQ_INSERT, z[1], WAIT_SHORT, z2_last));
+    send(make_request(REQ_DELETE, z[0], 1, '0));
+    flush();
+    wait_cycles(64);
+    merge_pulse = 1;
+    merge_mode = 4;
+    wait_cycles(CREDIT_WAIT);
+    merge_mode = 0;
+    released_ticks = ticks_sent;
+
+    inserted = follow_sent(z[1], REQ_INSERT);
+    limit = cycle + longint'(ADMISSION_CYCLES + RECORD_CYCLES + (WAIT_SHORT + 2) * CREDIT_GAP);
+    while (cycle <= limit && (follow_records(z[1]) < 3 || follow_records(z[0]) < 2)) @(posedge clk);
+    wait_cycles(64);
+    right = check_deleted(name, fillers, records);
+    check_records(name, "Z1, deleted while its insert waited", z[0], '{1'b1, 1'b1}, '{z_old[0], z_new[0]});
+    check_records(name, "Z2, deleted with no credit after its pop, then inserted again", z[1],
+                  '{1'b1, 1'b1, 1'b0}, '{z_old[1], z_new[1], z2_last});
+    if (follow_records(z[1]) == 3)
+      check_due(name, "Z2, inserted again after its delete parked it again,", inserted, WAIT_SHORT, follow_found[2],
+                released_ticks);
+    $display("NOTE %s: Z1 gave %0d records and Z2 %0d", name, follow_records(z[0]), follow_records(z[1]));
+  endtask
+
+  // Requests while a deleted flow waits on the draining slot. Ticks come
+  // every 22 to 24 cycles, as at the top with register 0 at 3. With the
+  // ticks stopped, 300 flows (timeout 3) and D go in, so they fall due
+  // together three ticks after the ticks resume. From the first of their
+  // records the merge holds for 60 cycles, so that the pops use up the
+  // credits, and D is deleted. With parked set, the merge holds 10 more
+  // cycles, so that the delete finds no credit and parks D. Then 200 inserts
+  // of free indices are offered in every cycle, and from the 20th to the
+  // 200th sent they must reach the pins at one in four cycles.
+  localparam int RATE_GAP = 23;
+  localparam int RATE_DUE = 300;
+  localparam int RATE_INSERTS = 200;
+  localparam int RATE_SKIP = 20;
+
+  task automatic parked_rate(input bit parked);
+    int          due[$];
+    int          fresh[$];
+    int          d;
+    longint      records_start;
+    longint      sent_start;
+    longint      first;
+    real         rate;
+    string       label;
+
+    label = parked ? "parked" : "deleted with a credit";
+    stop_ticks();
+    repeat (RATE_DUE) begin
+      due.push_back(take_index(-1));
+      send(make_request(REQ_INSERT, due[$], 3, random_record()));
+    end
+    d = follow_index();
+    send(make_request(REQ_INSERT, d, CREDIT_LONG, random_record()));
+    settle();
+    records_start = records;
+    set_ticks(RATE_GAP - 1, RATE_GAP + 1);
+    while (records == records_start) @(posedge clk);
+
+    if (parked) merge_mode = 2;
+    wait_cycles(60);
+    send(make_request(REQ_DELETE, d, 1, '0));
+    flush();
+    wait_cycles(10);
+    merge_mode = 0;
+
+    sent_start = sent_count;
+    repeat (RATE_INSERTS) begin
+      fresh.push_back(take_index(-1));
+      send(make_request(REQ_INSERT, fresh[$], random.range(40, 60), random_record()));
+    end
+    while (sent_count - sent_start <= longint'(RATE_SKIP)) @(posedge clk);
+    first = cycle;
+    while (sent_count - sent_start < longint'(RATE_INSERTS)) @(posedge clk);
+    rate = real'(RATE_INSERTS - 1 - RATE_SKIP) / real'(cycle - first);
+    $display("NOTE rate with D %s: %0.4f requests per cycle from request %0d to %0d, %0d records by then",
+             label, rate, RATE_SKIP, RATE_INSERTS - 1, records - records_start);
+    if (parked) $display("FIGURE parked_commands_per_cycle %0.4f", rate);
+    if (rate < SHARD_RATE_MIN)
+      report_error($sformatf("rate with D %s: %0.4f requests per cycle alongside expiry, below one per four", label, rate));
+    drain({"rate with D ", label});
+    foreach (due[i]) reserved[due[i]] = 1'b0;
+    foreach (fresh[i]) reserved[fresh[i]] = 1'b0;
+    set_ticks(CREDIT_GAP - 1, CREDIT_GAP);
   endtask
 
   // The refreshed flows keep the refresh's deadline: the ticks speed up to
@@ -1621,17 +2018,25 @@ module twe_shard_tb;
   endtask
 
   task automatic credit_sections();
-    watchdog_cycles = cycle + 60000;
+    watchdog_cycles = cycle + 120000;
     merge_mode = 0;
     merge_latency_max = 2;
     set_ticks(CREDIT_GAP - 1, CREDIT_GAP);
     credit_bound = 1'b1;
     credit_race("own shard", 2);
     credit_race("full queue", 16);
-    credit_bound = 1'b0;
+    reinsert_own("reinsert");
     credit_insert("insert after delete");
+    waiting_updates("refresh and insert while waiting");
+
+    // Held requests: credits may wait while a hold lasts
+    credit_bound = 1'b0;
+    third_insert("third reinsert");
+    waiting_delete("delete while waiting");
     credit_deadlines();
     drain("credits");
+    parked_rate(1'b1);
+    parked_rate(1'b0);
   endtask
 
   task automatic run_credits();
