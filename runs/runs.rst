@@ -202,3 +202,10 @@ instead of waiting (commits 6d2a4d2 and f4ab573, after the review rows D2 to
 D6). The RTL of release 2.4 is frozen at f4ab573, and the outlines stay
 those of release 2.0, which the shard's size script now takes as its
 arguments.
+
+Release 2.5 lifted the freeze for design review rows D2 and D3: an insert
+that finds its flow parked takes a waiting-insert entry instead of holding
+the command register, the popper holds the wheel's advance while a command
+waits, and the ingress lets another shard's command pass a head that waits
+(commit 42beabe). The RTL of release 2.5 is frozen at 42beabe, on the same
+outlines.
