@@ -164,9 +164,10 @@ module twe_link_pipe
   // Waiting inserts
   // An insert whose X is parked takes an entry, since its record must not overwrite the parked flow's
   // record before the pop has read it. Refreshes and inserts of that handle update the entry at their
-  // admission, and a delete of it waits in the register for the pop. Three entries, because an insert
-  // admitted while the one ahead is taking an entry still sees two free.
-  localparam int WAITING = 3;
+  // admission, and a delete of it waits in the register for the pop. While both entries are taken, an
+  // insert of another handle waits in the register. While one is taken, an insert is not admitted in
+  // the cycle in which the insert ahead learns its X, so that it never finds both taken.
+  localparam int WAITING = 2;
 
   logic [WAITING-1:0]        wait_valid;
   logic [WAITING-1:0][9:0]   wait_node;
@@ -177,28 +178,44 @@ module twe_link_pipe
   logic [WAITING-1:0]        command_match;
   logic [WAITING-1:0]        pop_match;
   logic [WAITING-1:0]        wait_take;
-  logic                      two_waiting;
+  logic                      insert_settling;
   logic                      command_blocked;
   logic                      absorb;
   logic                      absorbed;
   logic                      pop_completes;
 
+  // The register's match against the entries is kept in flops, since the request feeds the admission
+  // loop. It is written from the entries' and the register's next contents.
+  logic [WAITING-1:0] wait_valid_next;
+  logic [9:0]         held_node_next;
+
   always_comb begin
+    held_node_next = command_take ? command_data[57:48] : held_node;
     for (int k = 0; k < WAITING; k++) begin
-      command_match[k] = wait_valid[k] & (wait_node[k] == held_node);
       pop_match[k] = wait_valid[k] & (wait_node[k] == popper_node.index);
+      wait_valid_next[k] = wait_take[k] | (wait_valid[k] & ~(admit_popper & pop_completes & pop_match[k]));
     end
   end
 
-  assign two_waiting = (wait_valid[0] & wait_valid[1]) | (wait_valid[0] & wait_valid[2])
-                     | (wait_valid[1] & wait_valid[2]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_match <= '0;
+    end else begin
+      for (int k = 0; k < WAITING; k++) begin
+        command_match[k] <= wait_valid_next[k] & ((wait_take[k] ? back_x : wait_node[k]) == held_node_next);
+      end
+    end
+  end
+
   assign command_blocked = ((held_op == REQ_DELETE) & (|command_match))
-                         | ((held_op == REQ_INSERT) & ~(|command_match) & two_waiting);
+                         | ((held_op == REQ_INSERT) & ~(|command_match) & (&wait_valid));
+  assign insert_settling = (|wait_valid) & back_valid & back_first & (back_op == OP_INSERT);
   assign absorb = (|command_match) & ((held_op == REQ_INSERT) | (held_op == REQ_REFRESH));
   assign absorbed = admit_command & absorb;
   assign pop_completes = popper_request == POPPER_POP & (|pop_match);
 
-  assign command_request = command_held & ~held_drop & ~init_active & ~command_blocked;
+  assign command_request = command_held & ~held_drop & ~init_active & ~command_blocked
+                         & ~((held_op == REQ_INSERT) & insert_settling);
   assign command_waits = command_held & ~held_drop & ~init_active & command_blocked;
   assign command_node = held_node;
 
@@ -381,13 +398,14 @@ module twe_link_pipe
   // Bucket records
   // Deletes and pops read in the read stage. An insert writes in its first neighbour cycle, once X's
   // word shows whether X is parked, and a pop that completes a waiting insert writes the insert's record
-  // there after its own read. The read stage never goes in a first neighbour cycle, so the two never meet.
+  // there after its own read. The read stage never goes in a first neighbour cycle, so the two never meet,
+  // and it takes the next operation's record only at the end of that cycle.
   logic bucket_write;
 
   assign record_access = (read_go & ((read_op == OP_DELETE) | (read_op == OP_POP))) | bucket_write;
   assign record_write = bucket_write;
   assign record_node = bucket_write ? back_x : read_node;
-  assign record_data = back_record;
+  assign record_data = read_record;
 
   // Admission side effects
   assign advance = admit_popper & (admit_popper_kind == POPPER_ADVANCE);
@@ -406,7 +424,6 @@ module twe_link_pipe
   logic                         back_watch;
   logic                         back_wrap;
   logic                         back_reinsert;
-  logic [33:0]                  back_record;
   link_t                        back_coarse_head;
 
   link_t                        held_prev;
@@ -650,7 +667,6 @@ module twe_link_pipe
       back_x_tracker <= x_current;
       back_wrap <= wheel_time[7:0] == 8'd0;
       back_reinsert <= read_reinsert & (read_op == OP_POP);
-      back_record <= read_record;
     end
     if (learn_links) begin
       back_x_word <= x_now;
@@ -900,7 +916,7 @@ module twe_link_pipe
         wait_level[k] <= back_level;
         wait_slot[k] <= back_slot;
         wait_residual[k] <= back_residual;
-        wait_record[k] <= back_record;
+        wait_record[k] <= read_record;
       end else if (absorbed && command_match[k]) begin
         wait_level[k] <= place_level;
         wait_slot[k] <= place_slot;
@@ -1035,6 +1051,10 @@ module twe_link_pipe
 
       // Waiting inserts: an insert that finds X parked has an entry free, one entry a handle, and only a
       // parked flow completes an entry
+      for (int k = 0; k < WAITING; k++) begin
+        assert (command_match[k] == (wait_valid[k] && wait_node[k] == held_node))
+          else $error("wait: kept match of entry %0d differs from the entry", k);
+      end
       if (wait_start) begin
         assert (wait_valid != '1)
           else $error("wait: insert of %0d found its flow parked with no entry free", back_x);
