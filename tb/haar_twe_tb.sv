@@ -2769,6 +2769,24 @@ module haar_twe_tb;
   // 46 cycles of the tick and reaches the port three edges later
   localparam int MARKER_CYCLES = 49;
 
+  // A marker flow with timeout 1 in the given shard, whose record comes
+  // right after a tick has reached the shards
+  task automatic tick_marker(input string name, input int shard);
+    logic [12:0] marker;
+    stamp_t      sent;
+    marker = follow_handle(shard);
+    marker_handle = int'(marker);
+    marker_cycle = -1;
+    send(make_command(OP_INSERT, marker, 1, random_record()));
+    flush();
+    sent = now_stamp();
+    while (marker_cycle < 0) begin
+      @(posedge clk);
+      if (cycle - sent.cycle > longint'(3.0 * cycles_per_tick_now())) give_up($sformatf("%s: no record of the marker", name));
+    end
+    marker_handle = -1;
+  endtask
+
   task automatic reinsert_own_shard(input int shard);
     string       name;
     logic [12:0] fillers[$];
@@ -2777,7 +2795,6 @@ module haar_twe_tb;
     logic [33:0] behind_records[$];
     logic [12:0] d;
     logic [12:0] y;
-    logic [12:0] marker;
     logic [33:0] d_old;
     logic [33:0] d_new;
     logic [33:0] record_y;
@@ -2785,7 +2802,6 @@ module haar_twe_tb;
     longint      spacing;
     longint      due_first;
     longint      release_at;
-    stamp_t      sent;
     stamp_t      refreshed;
     int          right;
 
@@ -2800,21 +2816,11 @@ module haar_twe_tb;
     send(make_command(OP_INSERT, d, CREDIT_LONG, d_old));
     y = follow_handle(shard);
     record_y = random_record();
-    marker = follow_handle(shard);
     flush();
     wait_cycles(64);
 
     // Cycle 0 comes right after the marker's record
-    marker_handle = int'(marker);
-    marker_cycle = -1;
-    send(make_command(OP_INSERT, marker, 1, random_record()));
-    flush();
-    sent = now_stamp();
-    while (marker_cycle < 0) begin
-      @(posedge clk);
-      if (cycle - sent.cycle > 3 * spacing) give_up($sformatf("%s: no record of the marker", name));
-    end
-    marker_handle = -1;
+    tick_marker(name, shard);
     base = cycle + 2;
     schedule_command(base - 1, make_command(OP_INSERT, y, 1, record_y));
     foreach (fillers[i]) schedule_command(base + 5 + longint'(i), make_command(OP_DELETE, fillers[i], 0, '0));
@@ -2980,9 +2986,18 @@ module haar_twe_tb;
   endtask
 
   // Three parked flows Z1 to Z3, inserted again. Z1 and Z2 wait, and the
-  // insert of Z3 is held in A's command register, with refreshes of B1 to B8
-  // and then of R (timeout 3,000) behind it, over 1,000 cycles before R's
-  // due tick. R's refresh must win, however long the hold lasts.
+  // later insert of Z3 is held in A's command register, with refreshes of
+  // B1 to B8 and then of R (timeout 3,000) behind it. As for Y above, R is
+  // inserted with timeout 1 right after a tick at register 0 = 99, so that R
+  // is due at the next tick, one step past the parked flows' slot, and its
+  // refresh comes some 500 cycles before that. Once del_ready rises and the
+  // hold ends, the wheel must not advance to R's slot before R's refresh,
+  // the tenth of A's commands from there, is admitted. Z3's insert comes
+  // once both entries are surely taken, since an insert admitted while the
+  // one ahead is still taking its entry takes the third entry instead of
+  // waiting. The deletes ahead of it take about four cycles each at
+  // admission.
+  localparam int THIRD_GAP = 48;
   localparam int THIRD_BEHIND = 8;
 
   task automatic third_insert(input string name, input int shard);
@@ -2997,11 +3012,14 @@ module haar_twe_tb;
     logic [33:0] record_r;
     longint      base;
     longint      at;
+    longint      spacing;
+    longint      due_first;
     longint      release_at;
-    stamp_t      inserted;
     stamp_t      refreshed;
     int          right;
 
+    configure(REG_DIVIDER, REINSERT_DIVIDER);
+    spacing = longint'($floor(cycles_per_tick_now()));
     park_fillers(shard, fillers, records);
     insert_long(shard, 3, parked, parked_old);
     insert_long(shard, THIRD_BEHIND, behind, behind_records);
@@ -3011,54 +3029,47 @@ module haar_twe_tb;
     flush();
     wait_cycles(64);
 
-    base = cycle + 8;
-    schedule_command(base - 1, make_command(OP_INSERT, r, CREDIT_SHORT, record_r));
-    at = base + 20;
-    foreach (fillers[i]) begin
-      schedule_command(at, make_command(OP_DELETE, fillers[i], 0, '0));
-      at++;
-    end
-    foreach (parked[i]) begin
-      schedule_command(at, make_command(OP_DELETE, parked[i], 0, '0));
-      at++;
-    end
-    foreach (parked[i]) begin
-      schedule_command(at, make_command(OP_INSERT, parked[i], CREDIT_LONG, parked_new[i]));
-      at++;
-    end
-    foreach (behind[i]) begin
-      schedule_command(at, make_command(OP_REFRESH, behind[i], CREDIT_LONG, '0));
-      at++;
-    end
+    tick_marker(name, shard);
+    base = cycle + 2;
+    schedule_command(base - 1, make_command(OP_INSERT, r, 1, record_r));
+    at = base + 5;
+    foreach (fillers[i]) schedule_command(at + longint'(i), make_command(OP_DELETE, fillers[i], 0, '0));
+    at += longint'(fillers.size());
+    foreach (parked[i]) schedule_command(at + longint'(i), make_command(OP_DELETE, parked[i], 0, '0));
+    at += longint'(parked.size());
+    foreach (parked[i]) schedule_command(at + longint'(i) + ((i == 2) ? longint'(THIRD_GAP) : 0), make_command(OP_INSERT, parked[i], CREDIT_LONG, parked_new[i]));
+    at += longint'(parked.size() + THIRD_GAP);
+    foreach (behind[i]) schedule_command(at + longint'(i), make_command(OP_REFRESH, behind[i], CREDIT_LONG, '0));
+    at += longint'(behind.size());
     schedule_command(at, make_command(OP_REFRESH, r, CREDIT_REFRESH, '0));
-    at++;
-    while (cycle < base + 18) @(posedge clk);
+    while (cycle < base + 4) @(posedge clk);
     ready_mode = 2;
-    inserted = follow_accepted(r, OP_INSERT);
-    if (inserted.cycle < 0) give_up($sformatf("%s: the insert of R was not accepted by cycle 18", name));
-    release_at = inserted.cycle + longint'($ceil(real'(CREDIT_SHORT + 1) * cycles_per_tick_now())) + 16 + CREDIT_HOLD;
+
+    due_first = marker_cycle - longint'(MARKER_CYCLES) + spacing - longint'(TICK_DELAY);
+    release_at = marker_cycle + spacing + longint'(TICK_DELAY + CREDIT_HOLD);
     while (cycle < release_at) @(posedge clk);
     ready_mode = 0;
     flush();
     refreshed = follow_accepted(r, OP_REFRESH);
-    if (ticks_at_most(inserted, refreshed) + ticks_ahead() >= longint'(CREDIT_SHORT))
-      report_error($sformatf("%s: the refresh of R was accepted at cycle %0d, too late to be sure to win",
-                             name, refreshed.cycle - inserted.cycle));
+    if (refreshed.cycle + longint'(ADMISSION_CYCLES) >= due_first)
+      report_error($sformatf("%s: the refresh of R was accepted at cycle %0d, too late to be sure to win against a due tick from cycle %0d",
+                             name, refreshed.cycle - base, due_first - base));
     wait_cycles(ADMISSION_CYCLES + RECORD_CYCLES);
 
     check_deleted(name, fillers, records, right);
     if (follow_records(r) != 0)
       report_error($sformatf("%s: R (%h) gave a record with reason %0d record %h at cycle %0d, although its refresh was accepted at cycle %0d",
                              name, r, follow_found[0].reason, follow_found[0].record,
-                             follow_found[0].stamp.cycle - inserted.cycle, refreshed.cycle - inserted.cycle));
+                             follow_found[0].stamp.cycle - base, refreshed.cycle - base));
     note_race(name, r, record_r, refreshed);
     delete_all(parked);
     foreach (parked[i])
       check_records(name, $sformatf("Z%0d", i + 1), parked[i], '{1'b1, 1'b1}, '{parked_old[i], parked_new[i]});
     delete_all(behind);
     check_deleted({name, ", behind"}, behind, behind_records, right);
-    $display("NOTE %s: shard %0d, R refreshed at cycle %0d, del_ready high again at cycle %0d, %0d records of R",
-             name, shard, refreshed.cycle - inserted.cycle, release_at - inserted.cycle, follow_records(r));
+    $display("NOTE %s: shard %0d, R refreshed at cycle %0d, due tick from cycle %0d, del_ready high again at cycle %0d, %0d records of R",
+             name, shard, refreshed.cycle - base, due_first - base, release_at - base, follow_records(r));
+    configure(REG_DIVIDER, CREDIT_DIVIDER);
   endtask
 
   // A refresh and an insert of a waiting handle. Z1 is inserted again with
