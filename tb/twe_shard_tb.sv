@@ -1730,9 +1730,16 @@ module twe_shard_tb;
   endtask
 
   // Three parked flows Z1 to Z3, inserted again. Z1 and Z2 wait, and the
-  // insert of Z3 is held in the command register, with refreshes of B1 to B7
-  // and then of R (timeout 3,000) behind it, over 1,000 cycles before R's
-  // due tick. R's refresh must win, however long the hold lasts.
+  // later insert of Z3 is held in the command register, with refreshes of
+  // B1 to B7 and then of R (timeout 3,000) behind it. As for Y above, R is
+  // inserted with timeout 1 two cycles after a tick and is due at the next
+  // one, one step past the parked flows' slot. Once the merge opens and the
+  // hold ends, the wheel must not advance to R's slot before R's refresh,
+  // the ninth request from there, is admitted. Z3's insert comes once both
+  // entries are surely taken, since an insert admitted while the one ahead
+  // is still taking its entry takes the third entry instead of waiting. The
+  // deletes ahead of it take about four cycles each at admission.
+  localparam int THIRD_GAP = 48;
   localparam int THIRD_BEHIND = 7;
 
   task automatic third_insert(input string name);
@@ -1747,6 +1754,7 @@ module twe_shard_tb;
     logic [33:0] record_r;
     longint      base;
     longint      at;
+    longint      due_tick;
     follow_t     inserted;
     follow_t     refreshed;
     int          right;
@@ -1759,28 +1767,31 @@ module twe_shard_tb;
     record_r = random_record();
     settle();
 
-    base = cycle + 8;
-    schedule_request(base, make_request(REQ_INSERT, r, CREDIT_SHORT, record_r));
-    at = base + 21;
+    stop_ticks();
+    base = plan_horizon + 12;
+    plan_tick(base - 2);
+    due_tick = base - 2 + longint'(REINSERT_SPACING);
+    plan_tick(due_tick);
+    schedule_request(base, make_request(REQ_INSERT, r, 1, record_r));
+    at = base + 6;
     foreach (fillers[i]) schedule_request(at + longint'(i), make_request(REQ_DELETE, fillers[i], 1, '0));
     at += longint'(fillers.size());
     foreach (parked[i]) schedule_request(at + longint'(i), make_request(REQ_DELETE, parked[i], 1, '0));
     at += longint'(parked.size());
-    foreach (parked[i]) schedule_request(at + longint'(i), make_request(REQ_INSERT, parked[i], CREDIT_LONG, parked_new[i]));
-    at += longint'(parked.size());
+    foreach (parked[i]) schedule_request(at + longint'(i) + ((i == 2) ? longint'(THIRD_GAP) : 0), make_request(REQ_INSERT, parked[i], CREDIT_LONG, parked_new[i]));
+    at += longint'(parked.size() + THIRD_GAP);
     foreach (behind[i]) schedule_request(at + longint'(i), make_request(REQ_REFRESH, behind[i], CREDIT_LONG, '0));
     at += longint'(behind.size());
     schedule_request(at, make_request(REQ_REFRESH, r, CREDIT_REFRESH, '0));
-    while (cycle < base + 20) @(posedge clk);
+    while (cycle < base + 5) @(posedge clk);
     merge_mode = 2;
-    inserted = follow_sent(r, REQ_INSERT);
-    if (inserted.stamp.cycle < 0) give_up($sformatf("%s: the insert of R was not sent by cycle 20", name));
-    while (ticks_sent - inserted.stamp.ticks < longint'(CREDIT_SHORT + 1)) @(posedge clk);
-    wait_cycles(CREDIT_HOLD);
+    while (cycle < due_tick + longint'(CREDIT_HOLD)) @(posedge clk);
     merge_mode = 0;
+    set_ticks(CREDIT_GAP - 1, CREDIT_GAP);
     flush();
+    inserted = follow_sent(r, REQ_INSERT);
     refreshed = follow_sent(r, REQ_REFRESH);
-    if (refreshed.stamp.ticks - inserted.stamp.ticks + refreshed.ahead >= longint'(CREDIT_SHORT))
+    if (refreshed.stamp.ticks - inserted.stamp.ticks + refreshed.ahead >= 1)
       report_error($sformatf("%s: the refresh of R reached the pins at cycle %0d, too late to be sure to win",
                              name, refreshed.stamp.cycle - base));
     wait_cycles(ADMISSION_CYCLES + RECORD_CYCLES);
@@ -1796,7 +1807,8 @@ module twe_shard_tb;
       check_records(name, $sformatf("Z%0d", i + 1), parked[i], '{1'b1, 1'b1}, '{parked_old[i], parked_new[i]});
     delete_all(behind);
     right += check_deleted({name, ", behind"}, behind, behind_records);
-    $display("NOTE %s: R refreshed at cycle %0d, %0d records of R", name, refreshed.stamp.cycle - base, follow_records(r));
+    $display("NOTE %s: R refreshed at cycle %0d, due tick at cycle %0d, %0d records of R", name,
+             refreshed.stamp.cycle - base, due_tick - base, follow_records(r));
   endtask
 
   // A refresh and an insert of a waiting index. Z1 is inserted again with
