@@ -1297,15 +1297,23 @@ twins                                                   each shard in turn runs 
                                                         openings, a refresh at every offset from a
                                                         returning credit), and its records must match
                                                         shard 0's to the cycle
-credits                                                 with ``del_ready`` low, deletes of live flows in a
+credits       ``FIGURE parked_commands_per_cycle``      with ``del_ready`` low, deletes of live flows in a
                                                         shard with no expiry credit left, then a refresh
                                                         of a flow due over 1,000 cycles later, in the same
                                                         shard and in another, which must win against the
-                                                        pop and keep its deadline of 3,000 ticks, an
-                                                        insert of a deleted handle that waits for the
-                                                        deleted flow's record, then a flow parked in
-                                                        every shard with inserts, deletes and refreshes
-                                                        behind it, and one parking episode played in
+                                                        pop and keep its deadline of 3,000 ticks, also
+                                                        behind a reinsert of a parked flow (in its own
+                                                        shard, through the ingress, behind a delete of the
+                                                        waiting handle that the ingress must let the
+                                                        refresh pass, and behind a third reinsert held in
+                                                        the command register), reinserts of parked
+                                                        handles that are live with their new deadline from
+                                                        admission, refreshes, inserts and deletes of such
+                                                        handles while they wait, a flow parked in every
+                                                        shard with inserts, deletes and refreshes behind
+                                                        it, 200 inserts to one shard at one per four
+                                                        cycles while a parked flow waits on a draining
+                                                        slot of 300, and one parking episode played in
                                                         each shard after a core reset, whose records
                                                         must match shard 0's to the cycle
 turn                                                    a full turn of the coarse wheel, long timeouts
@@ -1342,16 +1350,24 @@ the rotation in eight rounds with dirty words at entries 22 and 23 older
 than later words of their bank, pops while the tracker is full, and plays
 the ``commit`` sequence in every bank with the follower one or three cycles
 behind. Its ``credits`` run plays the top's run at the pins with
-``exp_credit`` withheld, and sixteen deletes that fill the command register
-and the queue stand in for the other shard. The sign-off command takes
-twelve runs at most, so ``backpressure`` plays ``credits`` again after a
-core reset, and sign-off judges it there. ``tb/faults_shard.sh`` plants
-seventeen faults in copies of the RTL, one for each pin check, one for each
-tracker rule and four in the deletes that find no credit (a delete that
-waits for one, a parked record with reason 0, a refresh that revives a
-parked flow, an insert that does not wait for it), and each is caught.
-``tb/faults.sh`` plants the first and last of these four in the top as well,
-where ``credits`` catches them.
+``exp_credit`` withheld and the ticks driven directly, and sixteen deletes
+that fill the command register and the queue stand in for the other shard.
+The sections that need the ingress are played only at the top. It also
+measures ``parked_commands_per_cycle`` with the parking delete and again
+with a delete that finds a credit, and both must reach one per four cycles.
+The sign-off command takes twelve runs at most, so ``backpressure`` plays
+``credits`` again after a core reset, and sign-off judges it there.
+``tb/faults_shard.sh`` plants 21 faults in copies of the RTL, one for each
+pin check, one for each tracker rule and eight in the deletes that find no
+credit and the inserts that wait for them (a delete that waits for a
+credit, a parked record with reason 0, a refresh that revives a parked
+flow, an insert that overwrites a parked flow's record, a reason 0 record
+from the pop that links a waiting insert, a refresh of a waiting handle
+that is lost, a delete of a waiting handle that is not held, and a wheel
+that advances while a command waits), and each is caught. ``tb/faults.sh``
+plants all of these eight but the second, third and seventh in the top as
+well, with two in the ingress (no command passes a waiting head, and a
+configure command passes it), and ``credits`` catches each.
 
 The tracker leaves the cycle of much of the shard's work free, within two
 rules that the shard keeps at its pins (Haar-TWE interface, section Tracker
