@@ -392,7 +392,7 @@ Waiting inserts
 ~~~~~~~~~~~~~~~
 
 An insert of a handle whose deleted flow still waits on the draining slot for
-its record is admitted like any command. Its shard keeps it in one of three
+its record is admitted like any command. Its shard keeps it in one of two
 waiting-insert entries: the handle, the record, and the placement of the
 deadline computed in the insert's admission cycle. The pop of the deleted flow
 sends the old record with reason 1 and links the flow, live, at the entry's
@@ -408,9 +408,9 @@ While an insert waits for its handle:
 * a delete of the handle is held in the shard's command register until the
   pop of the deleted flow has been admitted, and then meets the live flow;
 * while two inserts wait, an insert of another handle is held in the command
-  register until fewer than two wait. The third entry takes the insert that
-  may be admitted in the cycle in which the one ahead of it finds its handle
-  deleted.
+  register until fewer than two wait. While one waits, an insert is not
+  admitted in the cycle in which the insert ahead of it learns whether its
+  flow is deleted, so that no insert finds both entries taken.
 
 A command held in the register holds the commands behind it in its shard,
 and the commands for that shard in the ingress. The shard's popper pops the

@@ -1082,9 +1082,9 @@ on the draining slot. So an insert writes its bucket record in its first
 neighbour cycle, once X's word is known, rather than in the read stage, and
 only when X is not parked. The read stage never goes in a first neighbour
 cycle, so the write never meets a delete's or pop's read. An insert that
-finds X parked writes nothing and takes one of three waiting-insert entries
+finds X parked writes nothing and takes one of two waiting-insert entries
 (node, record, and the level, slot and residual that its admission placed it
-at, 62 flops each). When the popper admits the pop of X, the entry is freed
+at, 62 flops each, and a flop of the held command's match). When the popper admits the pop of X, the entry is freed
 and the pop carries it. The pop reads the old record in its read stage as
 every pop does, writes the entry's record in its first neighbour cycle, and
 then, like a cascade move, unlinks X from the draining slot and links it live
@@ -1096,12 +1096,19 @@ Commands of a waiting handle are settled at admission. A refresh or an
 insert of it only rewrites the entry and does not enter the pipe, so it costs
 no node access. A delete of it, which would need a second record stored,
 waits in the command register until the pop of X has been admitted. An
-insert of another handle waits there too while two entries are taken: the
-third entry is for an insert admitted in the cycle in which the one ahead
-finds its X parked, before that entry shows as taken. Eight such entries per
-shard would not remove the wait, since the lookup pipeline can reinsert and
-delete any number of handles while ``del_ready`` is low, and 1,024 records
-per shard would double the bucket store.
+insert of another handle waits there too while both entries are taken. An
+insert admitted in the cycle in which the one ahead learns that its X is
+parked would not yet see that entry taken, so while one entry is taken no
+insert is admitted in an insert's first neighbour cycle. That costs one
+cycle only while an insert waits. The shard's match against the entries is
+kept in flops, written from the entries' and the register's next contents,
+because a compare of the held node on the request would lengthen the
+admission loop. A first version with three entries and that compare took
+the shard's start utilization to 55.4%, above the floorplan's 53 to 55%, and
+this one starts at 54.9%. More entries would not
+remove the wait either, since the lookup pipeline can reinsert and delete any
+number of handles while ``del_ready`` is low, and 1,024 records per shard
+would double the bucket store.
 
 A command that waits in the register holds the queue behind it and, once
 the shard's request credits are gone, the shard's commands in the ingress.
