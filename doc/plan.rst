@@ -18,11 +18,11 @@ interface.
 Figures that a run has measured name the run (``runs/runs.rst``) or the
 commit. Figures marked (estimate) rest on the kit's typical-only SRAM views,
 a wire-delay figure or a planned clock tree. Both levels are routed. Layout
-figures are those of the layouts of release 2.4: the shard laid out in run
-71 and signed off in run 75, the top laid out in run 74 and signed off in
-run 76. Flat timing, the port table and our clock and scan shift checks
-were run on these layouts. The floorplan sections keep the figures of earlier
-layouts where they were measured, each with its run.
+figures are those of the layouts of release 2.5: the shard laid out in run
+79 and run through sign-off in run 82, the top laid out in run 81 and run
+through sign-off in run 83. Flat timing and our clock and scan shift checks were run on these
+layouts, and the port table was not. The floorplan sections keep the
+figures of earlier layouts where they were measured, each with its run.
 
 Data flow
 ---------
@@ -141,33 +141,33 @@ sizes between, which have not been measured with every request in one bank at
 the fastest tick.
 
 At 24 entries the shard's cells split as follows (synthesis of the RTL
-freeze of release 2.4, ``build/flow_shard/synth/cell_counts.txt``):
+freeze of release 2.5, ``build/flow_shard/synth/cell_counts.txt``):
 
 ====================================================  ======
 part                                                  cells
 ====================================================  ======
-``u_tracker``                                         6,387
-``u_node_store`` (read capture registers, wrapper)    2,784
-``u_link_pipe``                                       2,150
-``u_wheel_heads``                                     1,215
+``u_tracker``                                         6,199
+``u_node_store`` (read capture registers, wrapper)    3,153
+``u_link_pipe``                                       3,096
+``u_wheel_heads``                                     1,318
 ``u_cmd_queue``                                       606
 ``u_popper``                                          292
-other memory wrappers                                 116
-shard level (port registers, initialization, other)   6,171
-total                                                 19,721
+other memory wrappers                                 147
+shard level (port registers, initialization, other)   6,473
+total                                                 21,284
 ====================================================  ======
 
 The shard level holds its port registers, the initialization counter and the
 logic that synthesis kept under no unit name, which here includes much of
-the tracker's word select. The shard has 3,101 flops, in four chains.
+the tracker's word select. The shard has 3,324 flops, in four chains.
 
-The top's own logic is about 6,150 cells in its syntheses, 2,870 of them
-registers, so the planned 13,000 is corrected to that figure. A synthesis of
-an earlier version with the unit boundaries kept (6,506 cells in all) splits
-it as about 3,576 cells in the delete merge, 1,797 in dispatch, 688 in the
-ingress, 227 in the tick generator, 92 in configuration and 80 in reset
-control. The merge is large because its 32 record buffer entries of 48 bits
-sit behind an 8:1 select. Nothing was added to reach a size.
+The top's own logic is 6,236 cells in the synthesis of release 2.5, 2,870
+of them registers, so the planned 13,000 is corrected to about 6,200. The
+synthesis splits it as 3,491 cells in the delete merge, 1,024 in dispatch,
+526 in the ingress, 253 in the tick generator, 59 in configuration, 54 in
+reset control and 829 at the top level. The merge is large because its 32
+record buffer entries of 48 bits sit behind an 8:1 select. Nothing was
+added to reach a size.
 
 The layout flow adds buffers for hold, slew and setup. The fakeram inputs
 have 50 ps of hold at every corner, which the register that drives them
@@ -180,12 +180,17 @@ is recovered after global routing where more than 10 ps is left, every
 stage estimates wires with the extraction rules, and the shard's repairs
 use LVT and RVT cells only. After routing the flow extracts the routed wires
 as sign-off does and repairs on those parasitics, setup to 20 ps in the
-shard and 16 ps at the top and hold to 8 ps in the shard and 6 ps at the
+shard and 16 ps at the top and hold to 8 ps in the shard and 10 ps at the
 top, and its final report reads the same parasitics. The shard's 20 ps
 keep the power recovery there from taking paths down to a margin that
 routing the changed nets again can eat (up to 4 ps in run 69). The top's
-6 ps cover the derate of the top's clock at the shard pins, which the
-repair does not see, since it reads the shards by their budget views. That
+10 ps cover two things that its repair does not see. It reads the shards
+by their budget views, which leave out the derate of the top's clock at the
+shard pins. And sign-off counts the top's ``scan_in[8]`` into the first
+flop of chain 8 from the reference register's early edge with no common
+path credit, which reads that path 7.8 ps below the router's timer.
+Repaired to 6 ps, it missed by 1.8 ps at FF in sign-off (run 80). With
+10 ps it keeps +5.4 ps (run 83), at the cost of 192 more hold buffers. That
 repair sets aside the cells that every other stage sets aside
 (``DONT_USE_CELLS``), which the routing stage does not. It first swaps each
 SLVT cell for its LVT twin wherever every pin of the cell keeps 22 ps of
@@ -196,33 +201,32 @@ synthesis on paths with slack to spare. The 22 ps leave room for the up to
 5 ps by which sign-off read setup either side of the flow's final report in
 the trials of release 2.3.
 
-Placed, the shard has 22,726 cells (run 71) and the top's own logic 10,094
-(run 74), taps, filler and decap cells left out, so the block comes to
-8 x 22,726 + 10,094 = 191,902 placed cells, against the requirements'
-headline of about 190,000.
+Placed, the shard has 25,031 cells (run 79) and the top's own logic 10,317
+(run 81), taps, filler and decap cells left out, so the block comes to
+8 x 25,031 + 10,317 = 210,565 placed cells, about 11% above the
+requirements' headline of about 190,000.
 
 ==================================  ======  ======
 cells placed                        shard   top
-                                    (71)    (74)
+                                    (79)    (81)
 ==================================  ======  ======
-logic of synthesis                  19,471  6,119
-setup rebuffers                     2,148   1,595
-hold buffers                        278     1,441
-clock buffers                       329     354
-slew buffers                        95      423
-input and output buffers            122     129
-remapped logic and length repair    283     33
-all                                 22,726  10,094
+logic of synthesis                  21,250  6,212
+setup rebuffers                     3,027   1,829
+hold buffers                        272     1,568
+clock buffers                       257     328
+slew buffers                        103     209
+input and output buffers            122     130
+remapped logic and length repair    0       41
+all                                 25,031  10,317
 ==================================  ======  ======
 
 The rows count the final DEFs' instances by the names that the flow's steps
 give them, as the buffer triage tables do. The shard's synthesis gives
-19,721 cells (2,852.8 um²) and the top's 6,130, and the outlines stay those
+21,284 cells (3,018.0 um²) and the top's 6,236, and the outlines stay those
 of section `Shard floorplan`_ (181.872 x 85.590 um and 743.472 x 183.060
 um). The buffer triage tables (``make buffer-triage``), which give the area
-and power of each kind, were not run on these layouts. The top's table at
-hand is of run 71, whose routed hold repair stopped at 4 ps (1,388 hold
-buffers against 1,441), and the shard's is of run 66.
+and power of each kind, were not run on release 2.5's layouts, so the area
+and power of each kind of added cell were not measured there.
 
 Tracker
 ~~~~~~~
@@ -333,10 +337,12 @@ margin of 2.16 um on each side gives a die of 181.872 x 85.590 um. Release
 1.1's 8-entry shard was 176.796 x 71.550 um.
 
 The die-area limit holds the shard at this outline, so the size script takes
-the core as its arguments. The netlist of release 2.4 would derive a core
-0.54 um wider and 0.27 um taller. On the held core its cells (3,084.5 um² as
-scan twins) and the macros start at 54.1% utilization, and placed they come
-to 55.8% (run 71).
+the core as its arguments. The netlist of release 2.5 would derive a core
+of 179.874 x 82.350 um, 2.32 um wider and 1.08 um taller. On the held core
+its cells (3,260.3 um² as scan twins) and the macros start at 55.3%
+utilization, above the 54% of the requirements, and placed they come to
+57.5% (run 79). Our utilization check counts the taps as well and reads
+55.4% at the start, so it fails its band of 53 to 55% on this layout.
 
 Macro row
 ~~~~~~~~~
@@ -379,10 +385,11 @@ repair, on the output ``exp_data[39]``. The clock tree and routing stages
 close hold, and the routed shard meets setup by +12.7 ps and hold by
 +6.9 ps in sign-off (run 45). Its worst setup path is then the chain end
 ``scan_in[0]`` into the shift input of its first flop. With the chains
-ordered from their pins (section `Scan`_), the routed shard of release 2.4
-meets setup by +23.3 ps and hold by +7.3 ps (run 75), and its worst setup
-paths run from the read data of the fine-head macro and of a node bank
-into a node bank's address.
+ordered from their pins (section `Scan`_), the routed shard of release 2.5
+meets setup by +7.5 ps and hold by +7.6 ps (run 82). Its worst setup path
+runs from the read data of the coarse-head macro into the address of node
+bank 1, and the link pipe's held node into the tracker's candidate index
+follows at +7.7 ps.
 
 Pins
 ~~~~
@@ -464,11 +471,12 @@ each. Each dispatch register loads it through a clock gate only when its own
 valid is set. A separate word for each shard would need about 430 tracks at
 the west end of the spine, nearly all of the 432 that it has.
 
-The routed top (run 44) leaves 16 gcell edges one track over the adjusted
-capacity after global route, and the detailed router ends with no
-violation. The VSS wires outside the die that an earlier trial route
-reported (GRT-0041) came from the middle channels' first and last rows,
-which the tap script now drops (record ``r06_top_route.rst``).
+The routed top of run 81 leaves 67 gcell edges over the adjusted capacity
+after global route, by 69 tracks in all and none beyond its free tracks, and
+the detailed router ends with no violation. The VSS wires outside the die
+that an earlier trial route reported (GRT-0041) came from the middle
+channels' first and last rows, which the tap script now drops (record
+``r06_top_route.rst``).
 
 Channels
 ~~~~~~~~
@@ -502,8 +510,8 @@ total  142
 Top signals use M2 to M7, with M7 the only layer over the shards. The power
 mesh is M9 straps at a 5.4 um pitch for each supply, with M8 straps at the
 same pitch over the shards, which reach the shards' M6 strap pins through M7
-straps every 2.7 um. The shards draw 48.9 mW each in the sign-off power
-check (run 75, TT), almost all of the block's power, so these layers stand
+straps every 2.7 um. The shards draw 49.6 mW each in the sign-off power
+check (run 82, TT), almost all of the block's power, so these layers stand
 at the densest pitch that the spacing of wide straps allows (M7 is at its
 widest width, 0.544 um). One pair of M8 straps along the spine joins the
 M5 straps of the spine's rows to the mesh, and only one, because their vias
@@ -535,44 +543,44 @@ grows a small tree:
   channel, next to their pins,
 * the registers that drive a shard column, delayed until they see the edge
   when the shard's own registers do: the shard's pin latency plus its
-  insertion delay, read from the shard's timing view (199.5 to 206.9 ps at
-  SS in the clock tree stage of run 74),
+  insertion delay, read from the shard's timing view (194.1 to 201.7 ps at
+  SS in the clock tree stage of run 81),
 * every other register by unit, at the node nearest the unit, shifted by a
   measured amount to balance its worst paths (``flow/haar_twe/post_cts.tcl``).
 
 The macros inside each shard are clocked from the shard's register tree, not
 from a separate macro tree. Each macro has a buffer of its own beside its
 clock pin, fed from the nearest leaf of that tree, so its clock arrives with
-the engine's registers. Our own clock checks on the layouts of runs 71 and
-74 give the late arrival of the rising edge, counted from each level's
+the engine's registers. Our own clock checks on the layouts of runs 79 and
+81 give the late arrival of the rising edge, counted from each level's
 ``clk`` pin:
 
 ================================  ==========================  ==========================
 sinks                             SS (ps)                     FF (ps)
 ================================  ==========================  ==========================
-command port registers (131)      133.3 to 135.3              71.8 to 75.2
-delete port registers (50)        283.7 to 284.5              185.3 to 186.3
-all top registers (2,870)         57.0 to 574.3, mean 411.3   30.3 to 364.2, mean 252.6
-shard clock pins (8)              77.3 to 372.7               49.9 to 255.7
-registers inside a shard (3,101)  shard pin + 204.3 to        shard pin + 107.8 to
-                                  221.8, mean 211.4           125.2, mean 116.2
-macros inside a shard (10)        shard pin + 223.3 to 236.7  shard pin + 118.6 to 136.7
+command port registers (131)      134.3 to 136.5              72.8 to 76.3
+delete port registers (50)        292.8 to 295.6              190.7 to 193.8
+all top registers (2,870)         55.0 to 573.0, mean 408.7   29.3 to 362.3, mean 251.1
+shard clock pins (8)              77.8 to 371.9               50.0 to 254.9
+registers inside a shard (3,324)  shard pin + 196.6 to        shard pin + 103.8 to
+                                  218.0, mean 204.5           121.7, mean 114.3
+macros inside a shard (10)        shard pin + 213.2 to 232.7  shard pin + 117.9 to 127.0
 ================================  ==========================  ==========================
 
 The shard rows come from the check of the shard alone, which drives its
 ``clk`` pin through the BUFx4 that the shard's constraints name. In the top
 the shard pins take their edge from the top's own tree instead.
 
-On the layouts of run 74 the top's pin order puts the late edge at the shard
-clock pins 77.3 ps after the block's ``clk`` pin in shards 0 and 4 and
-372.7 ps in shards 3 and 7 at SS. Flat timing of run 74, which takes each
+On the layouts of run 81 the top's pin order puts the late edge at the shard
+clock pins 77.8 ps after the block's ``clk`` pin in shards 0 and 4 and
+371.9 ps in shards 3 and 7 at SS. Flat timing of run 81, which takes each
 register's arrival midway between its early and late edge, puts the mean
-over a shard's registers and macros 266.6 ps after the block's ``clk`` pin
-in shards 0 and 4 and 538.0 ps in shards 3 and 7 at SS, and 153.7 and
-344.2 ps at FF, with a spread of about 32 ps at SS and 28 ps at FF inside
-every shard. The shard's own sign-off (run 75) puts its mean arrival, from
-which its port budgets count, 194.4 ps after its ``clk`` pin at SS and
-107.2 ps at FF. The top's part of the path to each shard pin is derated in
+over a shard's registers and macros 259.8 ps after the block's ``clk`` pin
+in shards 0 and 4 and 529.8 ps in shards 3 and 7 at SS, and 151.6 and
+341.4 ps at FF, with a spread of about 34 ps at SS and 22 ps at FF inside
+every shard. The shard's own sign-off (run 82) puts its mean arrival, from
+which its port budgets count, 187.5 ps after its ``clk`` pin at SS and
+105.3 ps at FF. The top's part of the path to each shard pin is derated in
 the chip as it is in flat timing, which the shard alone does not see, so
 the shard's constraints carry it as a second delay on the outputs and scan
 inputs (section `Boundary model`_).
@@ -603,25 +611,27 @@ latency they take from each output's budget stays small.
 
 ===========================================  ======================  =====================  ====================
 port path                                    budget from the pin     latency at the         routed slack at SS
-                                             (ps)                    registers (SS, ps)     (run 76, ps)
+                                             (ps)                    registers (SS, ps)     (run 83, ps)
 ===========================================  ======================  =====================  ====================
-``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  133.3 to 135.3         +98.7
-``cmd_ready`` register to pin                356                     135.3                  +71.2
-``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  283.7 to 284.5         +98.8
-``del_ready`` to the skid enable             576                     284.0                  +105.8
+``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  134.3 to 136.5         +66.4
+``cmd_ready`` register to pin                356                     135.5                  +45.6
+``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  292.8 to 295.6         +83.4
+``del_ready`` to the skid enable             576                     295.1                  +6.6
 ===========================================  ======================  =====================  ====================
 
 The latencies are those of the top's pin order, written from the routed top
-of run 74. The slacks are the worst over each port's bits in functional
-mode, from the sign-off slack check of run 76 (Haar-TWE integration notes,
-section Port budgets and clock latency).
+of run 81. The slacks are the worst over each port's bits in functional
+mode, from the sign-off slack check of run 83 (Haar-TWE integration notes,
+section Port budgets and clock latency). ``del_ready`` keeps least, since
+the hold repair puts twelve buffers in its path: its register takes the edge
+295 ps after the pin, and its minimum outside delay is 0.
 
 In shift mode the same ports get 5,000 ps outside, and they count from the
 ``clk`` pin there as well, since one clock tree serves both modes (review
 row L1). Counted from the mean register arrival instead, ``cmd_ready``'s
 output hold in shift mode had no room. Hold does not depend on the period,
-so that hold has +228.9 ps at SS and +118.0 ps at FF in both modes in run
-76's sign-off slack check, and nothing about it is open.
+so that hold has +248.6 ps at SS and +126.5 ps at FF in both modes in run
+83's sign-off slack check, and nothing about it is open.
 
 =============================================================  =====================================  ===================  =================
 internal path                                                  arrival (estimate, ps)                 required (ps)        placed slack
@@ -642,14 +652,14 @@ The node loop is the shard's critical path: 218 ps of macro read (240 ps with
 the 10% derate of a typical-only view), the four-way bank select, the
 forwarding mux, the field update, and the route back to the macro inputs with
 their 50 ps setup. That is why the node banks and the head macros sit side by
-side under the engine. On the routed shard of run 71 the loop keeps
-+23.3 ps at SS in run 75's sign-off slack check, from the read data of bank
-3 to the address of bank 0, and a fine head read into the address of bank 2
-keeps the same +23.3 ps as the shard's worst setup path (estimates,
-typical-only macro views, Haar-TWE node-store banking, section Read
-timing). The slack check lists only the worst path into each end, so a
-coarse head read into a bank address was not measured on release 2.4's
-shard.
+side under the engine. On the routed shard of run 79 a coarse head read
+into the address of bank 1 keeps +7.5 ps at SS in run 82's sign-off slack
+check, the shard's worst setup path, and the loop from the read data of
+bank 1 to the address of bank 3 keeps +22.6 ps (estimates, typical-only
+macro views, Haar-TWE node-store banking, section Read timing). The slack
+check lists only the worst path into each end, so the loop into the ends
+where a coarse head read is worse, and a fine head read into a bank
+address, were not measured on release 2.5's shard.
 
 Every shard port is registered inside the shard, and the top registers its end
 of every shard port next to the shard. Hold is 8 ps of uncertainty, with 5%
@@ -703,8 +713,8 @@ very different wires. It then adds a margin:
   shares fell by more than the margin (``scan_out[3]`` by 65.8 ps,
   ``exp_valid`` by 49.7 ps, ``init_done`` by 39.3 ps), and the top's side
   of every port still keeps its hold budget. The least hold margin beyond a
-  shard pin is 4.3 ps in run 44 (``tick`` of shard 3 at FF) and 8.7 ps in
-  run 74 (``scan_out[3]`` of shard 5 at FF).
+  shard pin is 4.3 ps in run 44 (``tick`` of shard 3 at FF) and 11.6 ps in
+  run 81 (``req_data[59]`` of shard 3 at FF).
 
 The rounding makes every budget at least the measured share plus its margin.
 A setup budget is also never set below the one that the flat sessions used,
@@ -728,9 +738,10 @@ The committed budgets were written once (``make shard-budgets``, commit
 10278f0) from flat timing of the first routed pair at 24 entries, run 21,
 whose shard and top had been laid out on the budgets of release 1.1. Run 22
 laid out the shard on them and the top on the budget views taken from them,
-run 44 did the same for release 2.2, run 61 for release 2.3 and runs 71 and
-74 for release 2.4, and the sign-off command and flat timing judge the
-layouts of release 2.4 against them. They are the design's inputs. In ps
+run 44 did the same for release 2.2, run 61 for release 2.3, runs 71 and
+74 for release 2.4 and runs 79 and 81 for release 2.5, and the sign-off
+command and flat timing judge the layouts of release 2.5 against them. They
+are the design's inputs. In ps
 from the shard's mean clock arrival (outputs name the required time before
 the end of the cycle):
 
@@ -783,16 +794,16 @@ hold inside its -60 ps budget at FF in both modes (review row C5). On those
 reports the budget script wrote nothing, since the setup budget of
 ``scan_in[0]`` would have left the shard less than nothing inside. Release
 2.3 keeps the budgets and holds the shard's own sign-off to the chip
-instead (section `Boundary model`_). Flat timing of run 74 meets every path
-(setup +13.5 ps at SS, hold +5.7 ps at FF) and its split in both modes at
-both corners. In functional mode the smallest margins are 77.7 ps of setup
-beyond a shard pin and 24.9 ps inside one at SS, and 8.7 ps of hold beyond
-a pin and 8.9 ps inside one at FF (Haar-TWE integration notes, section
+instead (section `Boundary model`_). Flat timing of run 81 meets every path
+(setup +2.9 ps at SS, hold +8.0 ps at FF) and its split in both modes at
+both corners. In functional mode the smallest margins are 68.1 ps of setup
+beyond a shard pin and 25.4 ps inside one at SS, and 11.6 ps of hold beyond
+a pin and 14.7 ps inside one at FF (Haar-TWE integration notes, section
 Flat timing). A budget written again after every top run would only creep,
 so ``make shard-budgets`` is run only to move a budget on purpose. ``make
 shard-budgets-check`` compares the committed files with those written from
 the reports at hand. It did not pass on release 2.2's reports, no result of
-it on the reports of release 2.3 or 2.4 is recorded, and it is not part of
+it on the reports of releases 2.3 to 2.5 is recorded, and it is not part of
 ``make signoff``.
 
 Closing the split took five attempts on the 8-entry layouts, kept here for
@@ -819,7 +830,7 @@ not the timing. At 24 entries the first routed pair (run 21) already met
 its split on release 1.1's budgets, and so do the layouts of release 2.0
 (runs 22 and 23) on the budgets written from it. The final layouts of
 release 2.2 (run 44) missed it inside shard 3 by 0.3 ps, and those of
-release 2.3 (run 61) and release 2.4 (run 74) meet it, as given above.
+releases 2.3 to 2.5 (runs 61, 74 and 81) meet it, as given above.
 
 Boundary model
 ^^^^^^^^^^^^^^
@@ -877,17 +888,17 @@ With the model in place the shard's hold margin after global routing is
 The committed values were written from the port table of run 57, a trial
 of release 2.3: 15 ps of setup at SS and 16 ps at FF on the outputs, with
 27 and 23 ps of hold, and 15 ps of setup on the scan inputs at both
-corners, with 4 and 0 ps of hold. On release 2.4's layouts the port table
-(run 74) finds 153 of 936 port bits more than 1 ps worse in flat timing
-than alone, all at SS and up to 20.5 ps (``exp_data`` hold in shard 7), so
-``make port-gap`` fails; the values have not been written again from these
-layouts. The port table times the shard alone in the router's timer, which
-reads an output against the reference register otherwise than the
-sign-off's timer does. Against the sign-off's own output slacks the shard
-alone is up to 7.8 ps (FF hold) and 23.5 ps (SS) kinder than flat timing,
-and that gap stays open. The
-values, the gaps and their causes are given in the Haar-TWE integration
-notes, section Shard timing model.
+corners, with 4 and 0 ps of hold. The port table was not run on release
+2.5's layouts. On release 2.4's layouts (run 74) it found 153 of 936 port
+bits more than 1 ps worse in flat timing than alone, all at SS and up to
+20.5 ps (``exp_data`` hold in shard 7), so ``make port-gap`` failed there,
+and the values have not been written again since. The port table times the
+shard alone in the router's timer, which reads an output against the
+reference register otherwise than the sign-off's timer does. Against the
+sign-off's own output slacks the shard alone was up to 7.8 ps (FF hold) and
+23.5 ps (SS) kinder than flat timing on release 2.4's layouts, and that gap
+stays open. The values, the gaps and their causes are given in the Haar-TWE
+integration notes, section Shard timing model.
 
 Budget views for the top's flow
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -897,10 +908,10 @@ the shard's budgets, while sign-off and flat timing keep the real views. For
 each corner a short session times the routed shard as its real views were
 written, without the clock driver of the shard's own constraints, and
 measures its mean register clock arrival I, midway between the early and
-late edge (184.8 ps at SS and 102.5 ps at FF in run 74), and the wire of each
-port's net inside the shard. ``scripts/shard_budget_views.py`` then moves
-every pin arc of the real view, so that at a clock edge of zero slew it
-reads:
+late edge (177.7 ps at SS and 100.5 ps at FF on the shard of run 79), and
+the wire of each port's net inside the shard.
+``scripts/shard_budget_views.py`` then moves every pin arc of the real view,
+so that at a clock edge of zero slew it reads:
 
 ==================  ====================================
 arc                 value at the shard's clk pin (ps)
@@ -959,7 +970,7 @@ corners. The exception is not proved formally. It rests on the assertion
 every cycle of every functional run and ``test_mode`` low while ``rst_n`` is
 high. Flat timing is told which shard ports the top takes out this way in
 each mode, and fails when such a port keeps a path, or when another port has
-none and is not held constant. In flat timing of run 74 these are 96 checks
+none and is not held constant. In flat timing of run 81 these are 96 checks
 at the links of the eight shards in functional mode. In the flow the links
 keep their hold check, so that the flow repairs it, and their setup is
 bounded by the shift period, since the budget views put their two ends more
@@ -984,8 +995,8 @@ flat reports the worst link wire is W = 35.0 ps (``scan_out[1]`` to
 ``scan_in[2]`` of shard 1), so both ends get (10,000 - 35 + 35.0 + 75) / 2,
 rounded up to 5,040 ps, in shift mode. In functional mode the links have no
 path at the top and keep the 580 ps that they were judged by. In flat timing
-of run 74 the links keep at least 4,806.0 ps of setup at SS beyond the pins
-in shift mode, and 29.6 ps of hold at FF.
+of run 81 the links keep at least 4,842.0 ps of setup at SS and 45.0 ps of
+hold at FF beyond the pins in shift mode.
 
 Throughput
 ----------
@@ -1180,28 +1191,28 @@ and last flop of every chain within 20 um of their pins.
 
 Release 2.2 stitched the chains in stripes across the shard, so that chain
 0 started 156.5 um from ``scan_in[0]`` (review row S2). The stitch logs each
-chain's ends and the length of its links (``FLW-0918``), and run 71 gives:
+chain's ends and the length of its links (``FLW-0918``), and run 79 gives:
 
 =====  ======  ==================================  ==================================
 chain  flops   first flop from ``scan_in``, 2.2 /  last flop from ``scan_out``, 2.2 /
-               2.4 (um)                            2.4 (um)
+               2.5 (um)                            2.5 (um)
 =====  ======  ==================================  ==================================
-0      775     156.5 / 6.8                         142.6 / 8.7
-1      775     130.9 / 7.4                         95.5 / 9.2
-2      775     88.4 / 7.1                          55.2 / 9.6
-3      776     21.1 / 7.3                          20.2 / 10.7
+0      831     156.5 / 6.4                         142.6 / 6.8
+1      831     130.9 / 6.8                         95.5 / 7.2
+2      831     88.4 / 7.0                          55.2 / 7.6
+3      831     21.1 / 7.0                          20.2 / 8.7
 =====  ======  ==================================  ==================================
 
-The links between flops come to 4,467 um over the four chains (974, 1,092,
-1,237 and 1,164 um), against 18,067 um in release 2.2. In sign-off the
-shard's worst functional setup at SS was ``scan_in[0]`` into chain 0's first
-flop at +12.7 ps in release 2.2 (run 45). In run 75 that path keeps
-+32.9 ps, with the boundary model's 15 ps added to its 875 ps budget
-(section `Boundary model`_), and runs through the port buffer and two hold
-buffers to the flop's SI pin. The shard's worst functional setup is +23.3 ps,
-into a node bank's address (section `Timing budgets`_). In shift mode
-``scan_in[0]`` is still the shard's worst setup path at SS, with
-+4,146.9 ps.
+The links between flops come to 4,837 um over the four chains (1,029,
+1,249, 1,284 and 1,275 um), against 18,067 um in release 2.2. In sign-off
+the shard's worst functional setup at SS was ``scan_in[0]`` into chain 0's
+first flop at +12.7 ps in release 2.2 (run 45). In run 82 that path keeps
++20.0 ps, with the boundary model's 15 ps added to its 875 ps budget
+(section `Boundary model`_), and runs through the port buffer and three
+hold buffers to the flop's SI pin. The shard's worst functional setup is
++7.5 ps, from a coarse head read into a node bank's address (section
+`Timing budgets`_). In shift mode ``scan_in[0]`` is still the shard's worst
+setup path at SS, with +4,134.0 ps.
 
 Functional mode times the path from ``scan_in[0]`` into its first flop even
 though ``scan_en`` is held at 0. The kit's Liberty view of SDFHx1 gives SI one
@@ -1214,24 +1225,24 @@ setup path. We add no exception for it.
 ====================  =============================================  ==================
 chain                 contents                                       flops
 ====================  =============================================  ==================
-shard chains 0 to 3   a quarter of the shard's 3,101 flops each      775, 775, 775, 776
-top chain k (0 to 7)  shard k's four chains in series                3,101
+shard chains 0 to 3   a quarter of the shard's 3,324 flops each      831 each
+top chain k (0 to 7)  shard k's four chains in series                3,324
 top chain 8           the top's ``clk`` flops                        2,851
 top chain 9           the top's ``tb_clk`` flops (the Gray counter   5
                       and its run bit)
 ====================  =============================================  ==================
 
 Our scan shift simulation traced every chain of both levels pin to pin in the
-final netlists of runs 71 and 74 and shifted a pattern through each, with
+final netlists of runs 79 and 81 and shifted a pattern through each, with
 the lengths above, and ``make signoff`` runs it on the release's netlists.
-Shard chains 0 to 2 invert the pattern and chain 3 passes it unchanged, so
-each top chain through a shard inverts three times and comes out inverted,
-and top chains 8 and 9 invert as well. The 14 reset and timebase
+All four shard chains invert the pattern, so each top chain through a shard
+inverts four times and a pattern comes out as it went in, while top chains
+8 and 9 invert it. The 14 reset and timebase
 synchronizer flops of the top are the only flops off the chains. ``scan_en``
 gets a buffer tree of its own. With ``test_mode`` and ``scan_en`` high the
 macros are held idle, so that chain contents make no access. A chain never
-ends on a synchronizer stage. A load of the longest chain takes 3,101 shift
-cycles, 31.01 us at 100 MHz.
+ends on a synchronizer stage. A load of the longest chain takes 3,324 shift
+cycles, 33.24 us at 100 MHz.
 
 Verification
 ------------
