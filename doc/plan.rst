@@ -18,11 +18,14 @@ interface.
 Figures that a run has measured name the run (``runs/runs.rst``) or the
 commit. Figures marked (estimate) rest on the kit's typical-only SRAM views,
 a wire-delay figure or a planned clock tree. Both levels are routed. Layout
-figures are those of the layouts of release 2.5: the shard laid out in run
-79 and run through sign-off in run 82, the top laid out in run 81 and run
-through sign-off in run 83. Flat timing and our clock and scan shift checks were run on these
-layouts, and the port table was not. The floorplan sections keep the
-figures of earlier layouts where they were measured, each with its run.
+figures are those of the layouts of release 2.5, made from the RTL at
+42beabe: the shard laid out in run 79 and run through sign-off in run 82,
+and the top laid out in run 81. The top's slacks and power come from the
+sign-off command's slack and power checks on a trial layout whose DEF is
+identical to run 81's, and neither level is signed off. Flat timing and our
+clock and scan shift checks were run on these layouts, and the port table
+was not. The floorplan sections keep the figures of earlier layouts where
+they were measured, each with its run.
 
 Data flow
 ---------
@@ -140,8 +143,8 @@ four cycles for 24 entries and only one per six for 8, and no rate for the
 sizes between, which have not been measured with every request in one bank at
 the fastest tick.
 
-At 24 entries the shard's cells split as follows (synthesis of the RTL
-freeze of release 2.5, ``build/flow_shard/synth/cell_counts.txt``):
+At 24 entries the shard's cells split as follows (synthesis of the RTL at
+42beabe, as ``build/flow_shard/synth/cell_counts.txt`` counts it):
 
 ====================================================  ======
 part                                                  cells
@@ -190,7 +193,7 @@ shard pins. And sign-off counts the top's ``scan_in[8]`` into the first
 flop of chain 8 from the reference register's early edge with no common
 path credit, which reads that path 7.8 ps below the router's timer.
 Repaired to 6 ps, it missed by 1.8 ps at FF in sign-off (run 80). With
-10 ps it keeps +5.4 ps (run 83), at the cost of 192 more hold buffers. That
+10 ps it keeps +5.4 ps (run 81), at the cost of 192 more hold buffers. That
 repair sets aside the cells that every other stage sets aside
 (``DONT_USE_CELLS``), which the routing stage does not. It first swaps each
 SLVT cell for its LVT twin wherever every pin of the cell keeps 22 ps of
@@ -611,7 +614,7 @@ latency they take from each output's budget stays small.
 
 ===========================================  ======================  =====================  ====================
 port path                                    budget from the pin     latency at the         routed slack at SS
-                                             (ps)                    registers (SS, ps)     (run 83, ps)
+                                             (ps)                    registers (SS, ps)     (run 81, ps)
 ===========================================  ======================  =====================  ====================
 ``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  134.3 to 136.5         +66.4
 ``cmd_ready`` register to pin                356                     135.5                  +45.6
@@ -621,17 +624,18 @@ port path                                    budget from the pin     latency at 
 
 The latencies are those of the top's pin order, written from the routed top
 of run 81. The slacks are the worst over each port's bits in functional
-mode, from the sign-off slack check of run 83 (Haar-TWE integration notes,
-section Port budgets and clock latency). ``del_ready`` keeps least, since
-the hold repair puts twelve buffers in its path: its register takes the edge
-295 ps after the pin, and its minimum outside delay is 0.
+mode, from the sign-off command's slack check on the layout of run 81
+(Haar-TWE integration notes, section Port budgets and clock latency).
+``del_ready`` keeps least, because its register takes the edge 295 ps after
+the pin with a minimum outside delay of 0, so the hold repair puts twelve
+buffers in its path.
 
 In shift mode the same ports get 5,000 ps outside, and they count from the
 ``clk`` pin there as well, since one clock tree serves both modes (review
 row L1). Counted from the mean register arrival instead, ``cmd_ready``'s
 output hold in shift mode had no room. Hold does not depend on the period,
-so that hold has +248.6 ps at SS and +126.5 ps at FF in both modes in run
-83's sign-off slack check, and nothing about it is open.
+so that hold has +248.6 ps at SS and +126.5 ps at FF in both modes in the
+sign-off slack check of run 81's layout, and nothing about it is open.
 
 =============================================================  =====================================  ===================  =================
 internal path                                                  arrival (estimate, ps)                 required (ps)        placed slack
@@ -1150,8 +1154,10 @@ Power and IR drop
 Macro power is taken as 2.5 mW per 256x64, 1.6 per 256x34, 1.5 per 256x32 and
 0.6 per 64x21, 18.5 mW a shard, on top of what the SRAMs' Liberty views give.
 The sign-off power check, on the workload's activity at the typical corner,
-gives 48.9 mW a shard at 24 tracker entries (run 75), 44.1 mW of it in the
-macros, and 395.1 mW for the block (run 76).
+gives 49.6 mW a shard at 24 tracker entries (run 82), 44.1 mW of it in the
+macros, and 3.7 mW for the top's own logic on the layout of run 81. The
+block's power with its shards was not measured on release 2.5's layouts.
+Eight shards and the top's own logic add up to about 400 mW.
 
 The static drop budget is 3% per rail, split as 1% in the shard and 2% at the
 top, since the two levels' drops add. The shard is fed at the points where
@@ -1162,16 +1168,19 @@ reads the drops as a share of the typical corner's 0.7 V:
 =====  =======  =======  ===================================================
 level  VDD      VSS      where
 =====  =======  =======  ===================================================
-shard  0.37%    0.47%    at the coarse- and fine-head macros (run 75)
+shard  0.37%    0.47%    at the coarse- and fine-head macros (run 82)
 top    1.59%    1.59%    over shard 2 (VDD) and shard 5 (VSS), with each
-                         shard's 48.9 mW (run 76)
+                         shard's 48.9 mW, release 2.4 (run 76)
 =====  =======  =======  ===================================================
 
-Counted against the 0.63 V of the SS corner, the top drops 1.8% on each
-rail, within its 2% share. The two levels together drop 2.2% on VDD and
-2.3% on VSS, within the 3% of each rail. Records
-``r07_shard_eight_entries.rst`` and ``r08_top_grid.rst`` give the grid
-changes that these figures took.
+The top's drop was not measured on release 2.5's layouts, so the top's row
+is that of release 2.4, whose shards drew 1.3% less power. Counted against
+the 0.63 V of the SS corner, the shard drops 0.41% on VDD and 0.53% on VSS,
+and release 2.4's top dropped 1.8% on each rail, within its 2% share. The
+two levels together dropped 2.2% on VDD and 2.3% on VSS in release 2.4,
+within the 3% of each rail, and the sum has not been checked on release
+2.5's layouts. Records ``r07_shard_eight_entries.rst`` and
+``r08_top_grid.rst`` give the grid changes that these figures took.
 
 Scan
 ----
