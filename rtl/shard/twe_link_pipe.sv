@@ -161,6 +161,11 @@ module twe_link_pipe
     end
   end
 
+  // Back of the pipe, as the entries and the bucket port see it
+  logic                      back_first;
+  op_t                       back_op;
+  logic [9:0]                back_x;
+
   // Waiting inserts
   // An insert whose X is parked takes an entry, since its record must not overwrite the parked flow's
   // record before the pop has read it. Refreshes and inserts of that handle update the entry at their
@@ -291,10 +296,8 @@ module twe_link_pipe
 
   // Back of the pipe: the neighbour and write stages
   logic                         back_write;
-  logic                         back_first;
   logic                         back_head_cycle;
   logic                         back_learned;
-  op_t                          back_op;
 
   assign admit = admit_command | admit_popper;
 
@@ -413,7 +416,6 @@ module twe_link_pipe
 
   // Neighbour and write stages
 
-  logic [9:0]                   back_x;
   logic                         back_level;
   logic [7:0]                   back_slot;
   logic [7:0]                   back_residual;
