@@ -112,6 +112,13 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 76   haar_twe   e796d35       routed      +20.1     0         +5.7       n/a       0      136,100     r26_parking_2_4.rst
 77   twe_shard  f585dd8       routed      +23.3     0         +7.3       n/a       0      15,566      r26_parking_2_4.rst
 77   haar_twe   f585dd8       routed      +20.1     0         +5.7       n/a       0      136,100     r26_parking_2_4.rst
+79   twe_shard  42beabe [6]_  routed      +7.5      0         +7.6       n/a       n/a    15,566      r27_waiting_inserts_2_5.rst
+80   haar_twe   5123b30       routed      +7.2      0         -1.8       n/a       n/a    136,100     r27_waiting_inserts_2_5.rst
+81   haar_twe   445b663       routed      +6.6      0         +5.4       n/a       n/a    136,100     r27_waiting_inserts_2_5.rst
+82   twe_shard  42beabe       routed      +7.5      0         +7.6       n/a       0      15,566      r27_waiting_inserts_2_5.rst
+83   twe_shard  b0b6af7       routed      +20.2     0         +7.8       n/a       n/a    15,566      r27_waiting_inserts_2_5.rst
+84   haar_twe   b0b6af7       routed      +1.5      0         +6.1       n/a       n/a    136,100     r27_waiting_inserts_2_5.rst
+85   twe_shard  1df8f81       routed      +20.2     0         +7.8       n/a       0      15,566      r27_waiting_inserts_2_5.rst
 78   twe_shard  f585dd8       routed      +23.3     0         +7.3       n/a       0      15,566      r26_parking_2_4.rst
 78   haar_twe   f585dd8       routed      +20.1     0         +5.7       n/a       0      136,100     r26_parking_2_4.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
@@ -167,6 +174,11 @@ clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the
    signoff`` on a clean checkout of f585dd8, which rebuilt runs 71 and 74's
    DEFs, and run 78 the release runs in that checkout (record
    ``r26_parking_2_4.rst``).
+
+.. [6] Runs 79 to 81, 83 and 84 give the sign-off command's slack check on
+   each layout (hold the worst of the corners run); runs 82 and 85 are the
+   shard's sign-off of runs 79 and 83, and run 86 the top's of run 84
+   (record ``r27_waiting_inserts_2_5.rst``).
 
 .. [4] Runs 49 to 54, 57 and 60 were built from working trees on the commit
    named, each with the change that the next commits made; record

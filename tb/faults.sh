@@ -18,7 +18,7 @@ shard_entries@rtl/top/haar_twe.sv@  twe_shard u_shard_5 (@  twe_shard #(.TRACKER
 prev_hit_taken@rtl/shard/twe_hazard_tracker.sv@taken = taken | write_hit[w];@taken = taken | ({ENTRIES{w != 1}} & write_hit[w]);@tracker
 fourth_candidate@rtl/shard/twe_hazard_tracker.sv@usable[k] = (|candidate[k]) & ~(|(candidate[k] & taken));@usable[k] = (|candidate[k]) & ~(|(candidate[k] & taken)) & (k != 3);@tracker
 head_capture@rtl/shard/twe_link_pipe.sv@end else if (arrive_head) begin@end else if (1'"'"'b1) begin@tracker
-delete_waits@rtl/shard/twe_link_pipe.sv@& ~init_active & ~command_blocked;@& ~init_active & ~command_blocked & ((held_op != REQ_DELETE) | credit_available);@credits
+delete_waits@rtl/shard/twe_link_pipe.sv@& ~((held_op == REQ_INSERT) & insert_settling);@& ~((held_op == REQ_INSERT) & insert_settling) & ((held_op != REQ_DELETE) | credit_available);@credits
 insert_overtakes@rtl/shard/twe_link_pipe.sv@(((back_op == OP_INSERT) & ~parked(x_now))@(((back_op == OP_INSERT))@credits
 reinsert_reason@rtl/shard/twe_link_pipe.sv@assign emit_reason = (back_op == OP_DELETE) | held_parked;@assign emit_reason = (back_op == OP_DELETE) | (held_parked & ~back_reinsert);@credits
 refresh_lost@rtl/shard/twe_link_pipe.sv@end else if (absorbed && command_match[k]) begin@end else if (absorbed && command_match[k] && (held_op == REQ_INSERT)) begin@credits

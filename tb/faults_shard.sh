@@ -23,7 +23,7 @@ pending_reset@rtl/shard/twe_wheel_heads.sv@      pending <= '"'"'0;\n      offse
 admission_late@rtl/shard/twe_link_pipe.sv@(~back_valid | back_write | back_learned | learn_head)@(~back_valid | back_write)@workload
 entry_five@rtl/shard/twe_link_pipe.sv@read_have <= |admit_hit;@read_have <= (|admit_hit) & ~(admit_hit[5] & tracker_clean);@twins
 hit_waits@rtl/shard/twe_link_pipe.sv@& ~(need_head & ~grant_head)@& ~(need_head & ~grant_head) & ~(learn_head & (|head_hit) & retire_valid[bank_head])@twins
-delete_waits@rtl/shard/twe_link_pipe.sv@& ~init_active & ~command_blocked;@& ~init_active & ~command_blocked & ((held_op != REQ_DELETE) | credit_available);@credits
+delete_waits@rtl/shard/twe_link_pipe.sv@& ~((held_op == REQ_INSERT) & insert_settling);@& ~((held_op == REQ_INSERT) & insert_settling) & ((held_op != REQ_DELETE) | credit_available);@credits
 park_reason@rtl/shard/twe_link_pipe.sv@assign emit_reason = (back_op == OP_DELETE) | held_parked;@assign emit_reason = back_op == OP_DELETE;@credits
 refresh_revives@rtl/shard/twe_link_pipe.sv@      OP_REFRESH, OP_PARK: begin\n@      OP_REFRESH: begin\n        same_now = (x_use.live | parked(x_use)) & same_list;\n        unlink_now = (x_use.live | parked(x_use)) & ~same_list;\n        relink_now = (x_use.live | parked(x_use)) & ~same_list;\n      end\n      OP_PARK: begin\n@credits
 insert_overtakes@rtl/shard/twe_link_pipe.sv@(((back_op == OP_INSERT) & ~parked(x_now))@(((back_op == OP_INSERT))@credits
