@@ -119,6 +119,7 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 83   twe_shard  b0b6af7       routed      +20.2     0         +7.8       n/a       n/a    15,566      r27_waiting_inserts_2_5.rst
 84   haar_twe   b0b6af7       routed      +1.5      0         +6.1       n/a       n/a    136,100     r27_waiting_inserts_2_5.rst
 85   twe_shard  1df8f81       routed      +20.2     0         +7.8       n/a       0      15,566      r27_waiting_inserts_2_5.rst
+86   twe_shard  3376e56       routed      +20.2     0         +7.8       n/a       0      15,566      r27_waiting_inserts_2_5.rst
 78   twe_shard  f585dd8       routed      +23.3     0         +7.3       n/a       0      15,566      r26_parking_2_4.rst
 78   haar_twe   f585dd8       routed      +20.1     0         +5.7       n/a       0      136,100     r26_parking_2_4.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
@@ -176,8 +177,9 @@ clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the
    ``r26_parking_2_4.rst``).
 
 .. [6] Runs 79 to 81, 83 and 84 give the sign-off command's slack check on
-   each layout (hold the worst of the corners run); runs 82 and 85 are the
-   shard's sign-off of runs 79 and 83, and run 86 the top's of run 84
+   each layout (hold the worst of the corners run); runs 82, 85 and 86 are
+   the shard's sign-off of runs 79 and 83 (85 before the RTL's last text
+   change), and run 87 the top's of run 84
    (record ``r27_waiting_inserts_2_5.rst``).
 
 .. [4] Runs 49 to 54, 57 and 60 were built from working trees on the commit
@@ -219,5 +221,7 @@ Release 2.5 lifted the freeze for design review rows D2 and D3: an insert
 that finds its flow parked takes a waiting-insert entry instead of holding
 the command register, the popper holds the wheel's advance while a command
 waits, and the ingress lets another shard's command pass a head that waits
-(commit 42beabe). The RTL of release 2.5 is frozen at 42beabe, on the same
-outlines.
+(commits 42beabe and 03c596b, which cut the entries to two and kept the
+shard's start utilization within its band). The RTL of release 2.5 is frozen
+at 0ff5b37, whose last change only moves three declarations and leaves the
+netlist of 03c596b, on the same outlines.
