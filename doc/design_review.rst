@@ -494,7 +494,7 @@ that holds them. A cover that does not exist yet says so.
      - The insert is admitted and takes a waiting-insert entry, and the pop
        of the parked flow sends the old record and links the flow with the
        insert's record and deadline. Refreshes and inserts of the handle
-       update the entry. A delete of it, or an insert while two entries are
+       update the entry. A delete of it, or an insert while both entries are
        taken, waits in the register, and then the popper holds the wheel's
        advance and the ingress lets other shards' commands pass, so the
        race rule holds for every command (plan, section Deletes without a
