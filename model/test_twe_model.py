@@ -460,26 +460,30 @@ def test_refresh_and_delete_of_a_parked_handle_are_dropped():
     assert run_ticks(shard, 200) == []
 
 
-def test_insert_of_a_parked_handle_waits_for_its_record():
+def test_insert_of_a_parked_handle_takes_a_waiting_entry():
     shard = spent_shard({7: 50, 8: 50, 9: 50})
     shard.request(m.REQ_DELETE, 7)
     shard.request(m.REQ_DELETE, 8)
     shard.request(m.REQ_INSERT, 7, 20, 0x777)
     shard.request(m.REQ_REFRESH, 9, 100)
     admit_waiting(shard)
-    assert [entry[:2] for entry in shard.queue] == [(m.REQ_INSERT, 7), (m.REQ_REFRESH, 9)]
+    assert not shard.queue and list(shard.waiting) == [7]
+    assert shard.nodes[7].deleted and shard.nodes[7].record == 0x1007
+    shard.check_lists()
 
     # Flow 8 was parked last, so it is at the head and leaves first.
     shard.return_credit()
     shard.settle()
     assert records(shard) == [(m.REASON_DELETE, 8, 0x1008)]
-    assert len(shard.queue) == 2
+    assert list(shard.waiting) == [7]
 
+    # The pop of flow 7 sends its old record and links it with the insert's.
     shard.return_credit()
     shard.settle()
     assert records(shard) == [(m.REASON_DELETE, 7, 0x1007)]
-    assert not shard.queue
+    assert not shard.waiting
     assert shard.nodes[7].live and not shard.nodes[7].deleted
+    assert shard.nodes[7].record == 0x777
     shard.check_lists()
 
     shard.credits += 2
@@ -489,22 +493,22 @@ def test_insert_of_a_parked_handle_waits_for_its_record():
         (m.REASON_TIMEOUT, 7, 0x777, 20), (m.REASON_TIMEOUT, 9, 0x1009, 100)]
 
 
-def test_insert_of_a_parked_handle_goes_on_once_its_own_record_has_left():
+def test_waiting_insert_ends_with_its_own_flow_pop():
     shard = spent_shard({7: 50, 8: 50, 9: 50})
     shard.request(m.REQ_DELETE, 8)
     shard.request(m.REQ_DELETE, 7)
     shard.request(m.REQ_INSERT, 7, 20, 0x777)
     shard.request(m.REQ_REFRESH, 9, 100)
     admit_waiting(shard)
-    assert [entry[:2] for entry in shard.queue] == [(m.REQ_INSERT, 7), (m.REQ_REFRESH, 9)]
+    assert not shard.queue and list(shard.waiting) == [7]
 
     # Flow 7 was parked last and leaves first, while flow 8 stays parked.
     shard.return_credit()
     shard.settle()
     assert records(shard) == [(m.REASON_DELETE, 7, 0x1007)]
-    assert not shard.queue and shard.parked == 1
+    assert not shard.waiting and shard.parked == 1
     assert shard.nodes[7].live and not shard.nodes[7].deleted
-    assert shard.nodes[8].deleted
+    assert shard.nodes[7].record == 0x777 and shard.nodes[8].deleted
     shard.check_lists()
 
 
@@ -614,3 +618,305 @@ def test_sixteen_deletes_without_credit_do_not_stop_the_commands_behind():
     block.settle()
     assert sorted(m.split_delete_word(word) for word in block.take_records()) == sorted([
         (0, refreshed, 0x10000 + refreshed), (0, other[1], 0x20001)])
+
+
+# Waiting inserts
+
+def test_refresh_of_a_waiting_insert_replaces_its_deadline():
+    shard = spent_shard({7: 50})
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_INSERT, 7, 20, 0x777)
+    admit_waiting(shard)
+    assert not shard.queue
+
+    # T stays while flow 7 is parked, and the refresh counts the pending tick.
+    shard.tick()
+    shard.settle()
+    shard.request(m.REQ_REFRESH, 7, 100)
+    admit_waiting(shard)
+    refreshed_at = shard.ticks_received
+    assert shard.wheel_time == 0x11 and shard.pending == 1
+    assert shard.waiting[7] == (m.place(0x11, 1, 100, False), 0x777)
+    assert shard.sent == []
+
+    shard.return_credit()
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, 7, 0x1007)]
+    shard.credits += 1
+    pops = run_ticks(shard, 120)
+    assert [(pop.reason, pop.index, pop.record, pop.tick - refreshed_at) for pop in pops] == [
+        (m.REASON_TIMEOUT, 7, 0x777, 100)]
+
+
+def test_insert_of_a_waiting_handle_replaces_record_and_deadline():
+    shard = spent_shard({7: 50})
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_INSERT, 7, 20, 0x777)
+    shard.request(m.REQ_INSERT, 7, 30, 0x888)
+    admit_waiting(shard)
+    assert not shard.queue and shard.sent == []
+    assert list(shard.waiting) == [7]
+    start = shard.ticks_received
+
+    shard.return_credit()
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, 7, 0x1007)]
+    shard.credits += 1
+    pops = run_ticks(shard, 40)
+    assert [(pop.reason, pop.index, pop.record, pop.tick - start) for pop in pops] == [
+        (m.REASON_TIMEOUT, 7, 0x888, 30)]
+
+
+def test_delete_of_a_waiting_handle_is_held_and_meets_the_live_flow():
+    """Flow 9 comes due at the next tick; a refresh of it waits behind the held delete
+    and still wins, since the popper does not advance while the delete is held."""
+    shard = spent_shard({7: 50, 9: 2})
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_INSERT, 7, 20, 0x777)
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_REFRESH, 9, 40)
+    admit_waiting(shard)
+    assert [entry[:2] for entry in shard.queue] == [(m.REQ_DELETE, 7), (m.REQ_REFRESH, 9)]
+
+    # The returning credits reach the popper first.
+    shard.tick()
+    shard.return_credit()
+    shard.return_credit()
+    while shard.popper_step():
+        pass
+    assert records(shard) == [(m.REASON_DELETE, 7, 0x1007)]
+    assert shard.wheel_time == 0x11 and shard.pending == 1
+
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, 7, 0x777)]
+    assert shard.wheel_time == 0x12 and not shard.nodes[7].live
+    shard.check_lists()
+    shard.credits += 2
+    assert [(pop.index, pop.record) for pop in run_ticks(shard, 45)] == [(9, 0x1009)]
+
+
+def test_insert_of_another_handle_is_held_while_two_wait():
+    shard = spent_shard({5: 50, 6: 50, 7: 50, 9: 2})
+    shard.request(m.REQ_DELETE, 5)
+    shard.request(m.REQ_DELETE, 6)
+    shard.request(m.REQ_INSERT, 5, 20, 0x555)
+    shard.request(m.REQ_INSERT, 6, 20, 0x666)
+    shard.request(m.REQ_INSERT, 7, 20, 0x777)
+    shard.request(m.REQ_REFRESH, 9, 40)
+    admit_waiting(shard)
+    assert [entry[:2] for entry in shard.queue] == [(m.REQ_INSERT, 7), (m.REQ_REFRESH, 9)]
+    assert list(shard.waiting) == [5, 6]
+
+    shard.tick()
+    shard.return_credit()
+    while shard.popper_step():
+        pass
+    assert records(shard) == [(m.REASON_DELETE, 6, 0x1006)]
+    assert list(shard.waiting) == [5]
+
+    shard.settle()
+    assert not shard.queue and shard.nodes[7].record == 0x777
+    shard.return_credit()
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, 5, 0x1005)]
+    assert shard.wheel_time == 0x12 and not shard.waiting
+    shard.check_lists()
+    shard.credits += 2
+    assert sorted(pop.index for pop in run_ticks(shard, 45)) == [5, 6, 7, 9]
+
+
+def test_popper_waits_eleven_commands_after_a_hold():
+    shard = spent_shard({7: 50, 9: 50})
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_INSERT, 7, 20, 0x777)
+    admit_waiting(shard)
+    shard.request(m.REQ_DELETE, 7)
+    for _ in range(m.QUEUE_DEPTH):
+        shard.request(m.REQ_REFRESH, 9, 100)
+    assert not shard.admit_command()
+    shard.tick()
+    shard.credits = m.EXP_CREDITS
+
+    # The pop ends the hold, and the slot is then empty with a tick pending.
+    assert shard.popper_step() and not shard.waiting
+    admitted = 0
+    while admitted < m.HOLD_TAIL:
+        assert not shard.popper_step(), f'advanced after {admitted} commands'
+        assert shard.admit_command()
+        shard.request(m.REQ_REFRESH, 9, 100)
+        admitted += 1
+    assert shard.popper_step() and shard.wheel_time == 0x12
+
+
+def test_popper_advances_once_the_queue_is_empty_after_a_hold():
+    shard = spent_shard({7: 50})
+    shard.request(m.REQ_DELETE, 7)
+    shard.request(m.REQ_INSERT, 7, 20, 0x777)
+    shard.request(m.REQ_DELETE, 7)
+    admit_waiting(shard)
+    shard.tick()
+    shard.credits = m.EXP_CREDITS
+    assert shard.popper_step()
+    assert not shard.popper_step()
+    assert shard.admit_command() and not shard.queue
+    assert shard.popper_step() and shard.wheel_time == 0x12
+
+
+def test_refresh_behind_a_reinsert_wins_in_the_shard():
+    """A refresh behind a reinsert of a parked handle keeps its flow, here with four
+    deletes to spend the credits and the returning credits reaching the popper
+    ahead of the commands. Release 2.4 popped the flow."""
+    shard = m.Shard()
+    advance_to(shard, 0x40)
+    deleted, refreshed, parked, flow = range(10, 14), range(20, 25), 30, 40
+    for index in list(deleted) + list(refreshed) + [parked]:
+        shard.request(m.REQ_INSERT, index, 5000, 0x1000 + index)
+        shard.settle()
+    shard.request(m.REQ_INSERT, flow, 1, 0x1000 + flow)
+    shard.settle()
+
+    for index in deleted:
+        shard.request(m.REQ_DELETE, index)
+    admit_waiting(shard)
+    assert shard.credits == 0
+    shard.request(m.REQ_DELETE, parked)
+    shard.request(m.REQ_INSERT, parked, 5000, 0x2000)
+    for index in refreshed:
+        shard.request(m.REQ_REFRESH, index, 5000)
+    shard.request(m.REQ_REFRESH, flow, 3000)
+    admit_waiting(shard)
+    refreshed_at = shard.wheel_time + shard.pending
+
+    shard.tick()
+    shard.credits = m.EXP_CREDITS
+    shard.sent = []
+    while shard.popper_step():
+        pass
+    shard.settle()
+    assert records(shard) == [(m.REASON_DELETE, parked, 0x1000 + parked)]
+    assert shard.nodes[flow].live and shard.nodes[parked].record == 0x2000
+    assert shard.admitted_at[flow][1].deadline == refreshed_at + 3000
+    shard.check_lists()
+
+
+def handles_of(shard):
+    return [h for h in range(8192) if m.twe_hash(h) >> 10 == shard]
+
+
+def records_by_handle(block):
+    return [m.split_delete_word(word) for word in block.take_records()]
+
+
+def test_refresh_behind_a_reinsert_wins_in_the_block():
+    """The same at the block's ports, all flows in one shard, a tick every 100 steps."""
+    block = m.Block()
+    block.accept(m.config_word(0, 99))
+    handles = handles_of(2)
+    deleted, refreshed, parked, flow = handles[:6], handles[6:13], handles[13], handles[14]
+    for handle in deleted + refreshed + [parked]:
+        block.accept(m.command_word(m.CMD_INSERT, handle, 5000, handle))
+    block.settle()
+    block.timebase_step(100)
+    block.settle()
+
+    block.accept(m.command_word(m.CMD_INSERT, flow, 1, flow))
+    block.del_ready = False
+    for handle in deleted:
+        block.accept(m.command_word(m.CMD_DELETE, handle))
+    block.settle()
+    block.accept(m.command_word(m.CMD_DELETE, parked))
+    block.accept(m.command_word(m.CMD_INSERT, parked, 5000, 0x20000))
+    for handle in refreshed:
+        block.accept(m.command_word(m.CMD_REFRESH, handle, 5000))
+    block.accept(m.command_word(m.CMD_REFRESH, flow, 3000))
+    block.settle()
+    assert block.shards[2].parked == 1
+
+    # The flow's due tick, then del_ready high again.
+    block.timebase_step(100)
+    block.settle()
+    block.del_ready = True
+    block.settle()
+    assert sorted(records_by_handle(block)) == sorted(
+        [(1, handle, handle) for handle in deleted] + [(1, parked, parked)])
+
+    block.accept(m.command_word(m.CMD_DELETE, parked))
+    block.accept(m.command_word(m.CMD_DELETE, flow))
+    block.settle()
+    assert records_by_handle(block) == [(1, parked, 0x20000), (1, flow, flow)]
+
+
+def test_refresh_behind_a_reinsert_wins_in_another_shard():
+    """The refreshed flow is in another shard and reaches the ingress behind nine
+    refreshes of the parking shard, a tick every 10 steps."""
+    block = m.Block()
+    block.accept(m.config_word(0, 9))
+    handles, other = handles_of(2), handles_of(6)
+    deleted, refreshed, parked, flow = handles[:6], handles[6:15], handles[15], other[0]
+    for handle in deleted + refreshed + [parked]:
+        block.accept(m.command_word(m.CMD_INSERT, handle, 5000, handle))
+    block.accept(m.command_word(m.CMD_INSERT, flow, 20, flow))
+    block.settle()
+
+    block.del_ready = False
+    for handle in deleted:
+        block.accept(m.command_word(m.CMD_DELETE, handle))
+    block.settle()
+    block.accept(m.command_word(m.CMD_DELETE, parked))
+    block.accept(m.command_word(m.CMD_INSERT, parked, 5000, 0x20000))
+    for handle in refreshed:
+        block.accept(m.command_word(m.CMD_REFRESH, handle, 5000))
+    block.accept(m.command_word(m.CMD_REFRESH, flow, 3000))
+    block.settle()
+    assert block.shards[2].parked == 1
+    for _ in range(25):
+        block.timebase_step(10)
+        block.settle()
+    block.del_ready = True
+    block.settle()
+    assert sorted(records_by_handle(block)) == sorted(
+        [(1, handle, handle) for handle in deleted] + [(1, parked, parked)])
+    assert block.shards[6].nodes[m.twe_hash(flow) & 0x3FF].live
+
+
+def test_ingress_passes_a_head_whose_shard_holds_a_command():
+    block = m.Block()
+    handles, other = handles_of(2), handles_of(6)
+    deleted, refreshed, parked, flow = handles[:6], handles[6:16], handles[16], other[0]
+    for handle in deleted + refreshed + [parked]:
+        block.accept(m.command_word(m.CMD_INSERT, handle, 5000, handle))
+    block.accept(m.command_word(m.CMD_INSERT, flow, 2, flow))
+    block.settle()
+
+    # The second delete of the parked handle is held, and eight refreshes fill
+    # the queue behind it.
+    block.del_ready = False
+    for handle in deleted:
+        block.accept(m.command_word(m.CMD_DELETE, handle))
+    block.settle()
+    block.accept(m.command_word(m.CMD_DELETE, parked))
+    block.accept(m.command_word(m.CMD_INSERT, parked, 5000, 0x20000))
+    block.accept(m.command_word(m.CMD_DELETE, parked))
+    for handle in refreshed[:9]:
+        block.accept(m.command_word(m.CMD_REFRESH, handle, 5000))
+    block.settle()
+    shard = block.shards[2]
+    assert shard.held() and len(block.ingress) == 1
+
+    block.accept(m.command_word(m.CMD_REFRESH, flow, 3000))
+    block.accept(m.config_word(1, 0))
+    block.settle()
+    assert len(block.ingress) == 2 and block.enable == 1
+    with pytest.raises(RuntimeError):
+        block.accept(m.command_word(m.CMD_REFRESH, refreshed[9], 5000))
+
+    for _ in range(5):
+        block.tick()
+        block.settle()
+    assert block.take_records() == []
+    block.del_ready = True
+    block.settle()
+    assert sorted(records_by_handle(block)) == sorted(
+        [(1, handle, handle) for handle in deleted] + [(1, parked, parked), (1, parked, 0x20000)])
+    assert not block.ingress and block.enable == 0
+    assert block.shards[6].nodes[m.twe_hash(flow) & 0x3FF].live

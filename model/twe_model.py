@@ -20,6 +20,9 @@ PENDING_MAX = 255
 TIMEOUT_MAX = 16383
 QUEUE_DEPTH = 8
 EXP_CREDITS = 4
+WAITING_ENTRIES = 2
+HOLD_TAIL = 11
+INGRESS_DEPTH = 2
 OUTPUT_BUFFER = 2
 DIVIDER_RESET = 156249
 
@@ -156,6 +159,8 @@ class Shard:
         self.ticks_lost = 0
         self.admitted_at = {}
         self.parked = 0
+        self.waiting = {}
+        self.hold_tail = 0
 
     # ticks
 
@@ -222,22 +227,52 @@ class Shard:
     # commands
 
     def request(self, op, index, timeout=1, record=0):
-        if len(self.queue) >= QUEUE_DEPTH:
+        if not self.has_room():
             raise OverflowError('request without a credit')
         self.queue.append((op, index, max(timeout, 1), record))
 
-    def admit_command(self):
-        """Admit the oldest queued command; False if none or it is an insert that waits."""
+    def has_room(self):
+        """The queue's eight entries and the command register."""
+        return len(self.queue) < QUEUE_DEPTH + 1
+
+    def held(self):
+        """Whether the command at the head is held in the command register."""
         if not self.queue:
             return False
-        op, index, timeout, record = self.queue[0]
+        op, index = self.queue[0][:2]
+        if op == REQ_DELETE:
+            return index in self.waiting
+        if op == REQ_INSERT:
+            return index not in self.waiting and len(self.waiting) >= WAITING_ENTRIES
+        return False
+
+    def holding(self):
+        """Whether the popper may not advance T."""
+        return self.held() or self.hold_tail > 0
+
+    def admit_command(self):
+        """Admit the oldest queued command; False if none or it is held."""
+        if not self.queue:
+            return False
+        # After a hold, T stays until eleven commands have left the register
+        # (every command of the shard accepted during the hold) or none is left.
+        if self.held():
+            self.hold_tail = HOLD_TAIL
+            return False
+        op, index, timeout, record = self.queue.popleft()
+        if self.hold_tail:
+            self.hold_tail -= 1
+        if not self.queue:
+            self.hold_tail = 0
         word = self.nodes[index]
 
-        # An insert that meets a deleted flow waits until that flow has sent
-        # its record, so that it finds a free handle.
-        if op == REQ_INSERT and word.deleted:
-            return False
-        self.queue.popleft()
+        # Waiting insert: a refresh or insert of its handle updates the entry
+        if index in self.waiting and op in (REQ_INSERT, REQ_REFRESH):
+            spot = self.placement(self.wheel_time, self.pending, timeout, self.cascading)
+            kept = self.waiting[index][1]
+            self.waiting[index] = (spot, record if op == REQ_INSERT else kept)
+            self.admitted_at[index] = (self.ticks_received, spot)
+            return True
 
         live = word.live and not word.deleted
         if op in (REQ_INSERT, REQ_REFRESH):
@@ -245,6 +280,11 @@ class Shard:
                 return True
             spot = self.placement(self.wheel_time, self.pending, timeout, self.cascading)
             self.admitted_at[index] = (self.ticks_received, spot)
+            if op == REQ_INSERT and word.deleted:
+                if len(self.waiting) >= WAITING_ENTRIES:
+                    raise OverflowError('no free waiting-insert entry')
+                self.waiting[index] = (spot, record)
+                return True
             self._move(index, word, (spot.level, spot.slot, spot.residual),
                        record if op == REQ_INSERT else None)
         elif op == REQ_DELETE and live and self.credits:
@@ -279,16 +319,26 @@ class Shard:
             if self.credits == 0:
                 return False
             word = self.nodes[index]
+            if word.deleted and index in self.waiting:
+                self._complete(index, word)
+                return True
             self._emit(REASON_DELETE if word.deleted else REASON_TIMEOUT, index, word.record)
             self._free(index, word)
             return True
-        if self.pending == 0:
+        if self.pending == 0 or self.holding():
             return False
         self.wheel_time = (self.wheel_time + 1) % WHEEL
         self.pending -= 1
         if self.wheel_time & 0xFF == 0:
             self.cascading = self.heads[(COARSE, self.wheel_time >> 8)] is not NIL
         return True
+
+    def _complete(self, index, word):
+        """Pop of a parked flow with a waiting insert: old record out, flow linked live."""
+        spot, record = self.waiting.pop(index)
+        self._emit(REASON_DELETE, index, word.record)
+        self.parked -= 1
+        self._move(index, word, (spot.level, spot.slot, spot.residual), record)
 
     def settle(self, limit=1_000_000):
         """Admit every queued command, then run the popper until it stops."""
@@ -324,6 +374,8 @@ class Shard:
             word = self.nodes[index]
             assert (word.level, word.slot) == (FINE, self.wheel_time & 0xFF), \
                 f'deleted flow {index} off the draining slot'
+        assert set(self.waiting) <= set(deleted), 'waiting insert of a flow not parked'
+        assert len(self.waiting) <= WAITING_ENTRIES
 
 
 # Block
@@ -346,12 +398,27 @@ class Block:
         self.records = []
         self.pointer = 0
         self.del_ready = True
+        self.ingress = deque()
 
     def accept(self, word):
+        """Take a command at the port; the port stays closed while the ingress is full."""
+        if len(self.ingress) >= INGRESS_DEPTH:
+            self.settle()
+            if len(self.ingress) >= INGRESS_DEPTH:
+                raise RuntimeError('command port stays closed')
         opcode = (word >> 61) & 7
-        handle = (word >> 48) & HANDLE_MASK
-        timeout = max((word >> 34) & TIMEOUT_MAX, 1)
-        record = word & ((1 << 34) - 1)
+        if opcode in (CMD_INSERT, CMD_REFRESH, CMD_DELETE, CMD_CONFIG):
+            self.ingress.append(word)
+        self._dispatch()
+
+    def _target(self, word):
+        """Shard of a flow command, None for a configure command."""
+        if (word >> 61) & 7 == CMD_CONFIG:
+            return None
+        return twe_hash((word >> 48) & HANDLE_MASK) >> 10
+
+    def _send(self, word):
+        opcode = (word >> 61) & 7
         if opcode == CMD_CONFIG:
             register = (word >> 48) & 0x1F
             if register == 0:
@@ -360,18 +427,35 @@ class Block:
             elif register == 1:
                 self.enable = word & 1
             return
-        if opcode not in (CMD_INSERT, CMD_REFRESH, CMD_DELETE):
-            return
-        hashed = twe_hash(handle)
+        hashed = twe_hash((word >> 48) & HANDLE_MASK)
+        timeout = max((word >> 34) & TIMEOUT_MAX, 1)
         op = {CMD_INSERT: REQ_INSERT, CMD_REFRESH: REQ_REFRESH, CMD_DELETE: REQ_DELETE}[opcode]
-        shard = self.shards[hashed >> 10]
-        # The ingress holds a command while its shard has no credit.
-        while len(shard.queue) >= QUEUE_DEPTH:
-            if not shard.admit_command():
-                self.settle()
-                if len(shard.queue) >= QUEUE_DEPTH:
-                    raise RuntimeError('shard queue stays full')
-        shard.request(op, hashed & 0x3FF, timeout, record)
+        self.shards[hashed >> 10].request(op, hashed & 0x3FF, timeout, word & ((1 << 34) - 1))
+
+    def _ready(self, word):
+        target = self._target(word)
+        return target is None or self.shards[target].has_room()
+
+    def _dispatch(self):
+        """Ingress: the head leaves with a credit, and a second command for another
+        shard with a credit passes a head that waits."""
+        moved = False
+        while self.ingress:
+            head = self.ingress[0]
+            if self._ready(head):
+                self._send(self.ingress.popleft())
+                moved = True
+                continue
+            if len(self.ingress) > 1:
+                second = self.ingress[1]
+                target = self._target(second)
+                if target is not None and target != self._target(head) and self._ready(second):
+                    del self.ingress[1]
+                    self._send(second)
+                    moved = True
+                    continue
+            return moved
+        return moved
 
     def timebase_step(self, count=1):
         for _ in range(count):
@@ -412,10 +496,13 @@ class Block:
             moved = True
 
     def settle(self, limit=100_000):
+        # One shard action at a time, so that credits come back between them
         for _ in range(limit):
+            moved = self._dispatch()
             for shard in self.shards:
-                shard.settle()
-            if not self._merge():
+                moved = shard.admit_command() or shard.popper_step() or moved
+                moved = self._merge() or moved
+            if not moved:
                 return
         raise RuntimeError('block did not settle')
 
