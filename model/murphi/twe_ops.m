@@ -7,6 +7,9 @@ const
   OPS : 2;
   CREDITS : 2;
 
+  -- Waiting-insert entries
+  WAITING : 2;
+
   -- Seeded protocol fault, 0 for the design (see README.rst)
   FAULT : 0;
 
@@ -18,7 +21,7 @@ type
   owner_t : 0..OPS;
   count_t : 0..OPS;
   credit_t : 0..CREDITS;
-  parked_t : 0..NODES;
+  entries_t : 0..NODES;
 
   -- PARK is a delete admitted without a credit. It moves the flow to the
   -- head of slot T, marked deleted, and the pop of slot T sends its record.
@@ -42,6 +45,17 @@ type
     deleted : boolean;
   end;
 
+  -- An insert that found its flow parked: the placement of its admission
+  -- and its record. Records are one bit. An insert that takes or updates an
+  -- entry gives the complement of the record it replaces, so that a record
+  -- carried from the wrong insert shows. Other stored records are false.
+  entry_t : record
+    valid : boolean;
+    list : list_t;
+    residual : fine_t;
+    data : boolean;
+  end;
+
   -- One admitted operation. Its index in op[] is its age, 0 the oldest.
   op_rec : record
     kind : kind_t;
@@ -59,6 +73,10 @@ type
     credit : boolean;
     deleted : boolean;
     reason_ref : boolean;
+    wait : boolean;
+    complete : boolean;
+    data : boolean;
+    data_ref : boolean;
     write_x : boolean;
     write_prev : boolean;
     write_next : boolean;
@@ -88,6 +106,8 @@ var
   word : array [node_t] of word_t;
   head : array [list_t] of link_t;
   stored : array [node_t] of boolean;
+  stored_record : array [node_t] of boolean;
+  entry : array [node_t] of entry_t;
 
   -- tracker entry owners
   node_owner : array [node_t] of owner_t;
@@ -108,15 +128,11 @@ var
   credits : credit_t;
   sink : credit_t;
 
-  -- deleted flows whose records are still to be sent, and an insert that
-  -- waits in the command register for the record of its own flow
-  parked : parked_t;
-  waiting : boolean;
-  waiting_x : node_t;
-
-  -- reference lists in admission order
+  -- reference lists, records and entries in admission order
   ref_word : array [node_t] of word_t;
   ref_head : array [list_t] of link_t;
+  ref_record : array [node_t] of boolean;
+  ref_entry : array [node_t] of entry_t;
 
 -- Links
 
@@ -146,6 +162,24 @@ begin
     return w.deleted;
   end;
   return false;
+end;
+
+procedure clear_entry(var t : entry_t);
+begin
+  undefine t;
+  t.valid := false;
+end;
+
+function entries_valid() : entries_t;
+var count : entries_t;
+begin
+  count := 0;
+  for n : node_t do
+    if entry[n].valid then
+      count := count + 1;
+    end;
+  end;
+  return count;
 end;
 
 -- Helpers
@@ -211,8 +245,12 @@ begin
       return result;
     end;
     result := wait_link(word[x].next, o, result);
-    if op[o].kind = CASCADE then
-      l := word[x].residual;
+    if op[o].kind = CASCADE | op[o].complete then
+      if op[o].kind = CASCADE then
+        l := word[x].residual;
+      else
+        l := op[o].new_list;
+      end;
       result := wait_on(head_owner[l], o, result);
       if head_owner[l] = NONE then
         result := wait_link(head[l], o, result);
@@ -377,11 +415,22 @@ end;
 
 -- Bucket read and expiry record, on the reserved credit
 procedure read_record(o : op_t; x : node_t);
+var sent : boolean;
 begin
   if !stored[x] | record_due(o, x) then
     error "expiry record read before the record of an earlier insert was written";
   end;
+
+  -- Fault 10 sends the waiting insert's record instead of the stored one.
+  sent := stored_record[x];
+  if FAULT = 10 & op[o].complete then
+    sent := op[o].data;
+  end;
+  if sent != op[o].data_ref then
+    error "expiry record carries the wrong record";
+  end;
   stored[x] := false;
+  undefine stored_record[x];
   if sink = CREDITS then
     error "expiry record sent without a credit";
   end;
@@ -393,10 +442,7 @@ begin
     if (op[o].deleted & FAULT != 7) != op[o].reason_ref then
       error "expiry record sent with the wrong reason";
     end;
-    if op[o].deleted then
-      cover "pop sends the record of a deleted flow" true;
-      parked := parked - 1;
-    end;
+    cover "pop sends the record of a deleted flow" op[o].deleted;
   end;
 end;
 
@@ -423,6 +469,12 @@ var o : op_t;
     w : word_t;
     k : kind_t;
 begin
+  if ref_entry[x].valid then
+    if asked = DELETE then
+      error "delete admitted while an insert of its handle waits";
+    end;
+    error "command of a waiting handle entered the pipe";
+  end;
   k := asked;
   o := active;
   active := active + 1;
@@ -434,6 +486,8 @@ begin
     op[o].residual := r;
   end;
   op[o].credit := false;
+  op[o].wait := false;
+  op[o].complete := false;
 
   -- A delete reserves a credit if one is free and parks its flow otherwise.
   -- Fault 4 takes no credit and never parks.
@@ -449,19 +503,36 @@ begin
   end;
   node_owner[x] := o;
 
-  -- reference copy, in which a flow marked deleted counts as free
+  -- reference copy, in which a flow marked deleted counts as free and an
+  -- insert of it waits in an entry
   if k = INSERT then
     if !ref_word[x].live then
       ref_push(x, l, r);
+      ref_record[x] := false;
     elsif !ref_word[x].deleted then
       ref_move(x, l, r);
+      ref_record[x] := false;
+    else
+      ref_entry[x].valid := true;
+      ref_entry[x].list := l;
+      if l = COARSE then
+        ref_entry[x].residual := r;
+      end;
+      ref_entry[x].data := !ref_record[x];
+    end;
+    if ref_entry[x].valid then
+      op[o].data := ref_entry[x].data;
+    else
+      op[o].data := ref_record[x];
     end;
   elsif ref_word[x].live & !marked_word(ref_word[x]) then
     if k = REFRESH then
       ref_move(x, l, r);
     elsif k = DELETE then
+      op[o].data_ref := ref_record[x];
       ref_unlink(x);
       free_word(ref_word[x]);
+      undefine ref_record[x];
     elsif k = PARK then
       ref_move(x, wheel_time, 0);
       ref_word[x].deleted := true;
@@ -487,6 +558,11 @@ begin
     end;
     clear_writes(o);
     finish(o);
+  elsif k = INSERT & marked_word(w) & FAULT != 6 then
+    -- It writes nothing but the entry, which it takes while it still owns X.
+    -- Fault 6 takes the flow as live and writes its record.
+    op[o].wait := true;
+    op[o].stage := WRITE;
   elsif !w.live then
     op[o].relink := true;
   elsif k != DELETE & w.list = op[o].new_list & FAULT != 1 then
@@ -500,20 +576,42 @@ begin
     op[o].relink := k != DELETE;
   end;
   if k = PARK & w.live & !marked_word(w) then
-    parked := parked + 1;
     cover "delete parks a flow on the slot it is on" op[o].same_list;
   end;
 end;
 
--- The commands behind an insert that waits in the command register wait with it.
-function may_admit(x : node_t) : boolean;
+-- A refresh or insert of a handle with a waiting insert updates the entry in
+-- its admission step and does not enter the pipe. Fault 12 leaves the record
+-- of the entry as it was.
+procedure update_entry(k : kind_t; x : node_t; l : list_t; r : fine_t);
 begin
-  return active < OPS & (FAULT = 5 | !acquiring()) & node_owner[x] = NONE & !waiting;
+  if !ref_entry[x].valid then
+    error "entry updated for a handle with no waiting insert";
+  end;
+  ref_entry[x].list := l;
+  entry[x].list := l;
+  undefine ref_entry[x].residual;
+  undefine entry[x].residual;
+  if l = COARSE then
+    ref_entry[x].residual := r;
+    entry[x].residual := r;
+  end;
+  if k = INSERT then
+    ref_entry[x].data := !ref_entry[x].data;
+    if FAULT != 12 then
+      entry[x].data := !entry[x].data;
+    end;
+  end;
+  cover "refresh updates a waiting insert" k = REFRESH;
+  cover "insert updates a waiting insert" k = INSERT;
 end;
 
-function marked(x : node_t) : boolean;
+-- The command queue is not modelled, so a held command does not hold the
+-- commands behind it here. Nothing but commands waits for a command, so this
+-- only adds orders.
+function may_admit(x : node_t) : boolean;
 begin
-  return marked_word(word[x]);
+  return active < OPS & (FAULT = 5 | !acquiring()) & node_owner[x] = NONE;
 end;
 
 function target_ok(l : list_t; r : fine_t) : boolean;
@@ -525,54 +623,76 @@ begin
   end;
 end;
 
--- An insert reads X's word at admission. If the flow is marked deleted, the
--- insert is not admitted and waits until the popper has sent that flow's
--- record. Fault 6 admits it and takes the flow as live.
+-- Whether an insert has read its parked flow and not yet taken its entry
+function insert_settling() : boolean;
+begin
+  for o : op_t do
+    if o < active then
+      if op[o].wait then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- A delete of a handle with a waiting insert waits in the command register
+-- for the pop of its flow, and so does an insert of another handle while
+-- both entries are taken. While one is taken, an insert also waits for the
+-- insert ahead to take its entry. Fault 13 lets the delete through, and
+-- fault 14 the insert behind one that takes an entry.
+function blocked(k : kind_t; x : node_t) : boolean;
+begin
+  if k = DELETE then
+    return entry[x].valid & FAULT != 13;
+  end;
+  if k = INSERT then
+    if entries_valid() = 1 & insert_settling() & FAULT != 14 then
+      return true;
+    end;
+    return !entry[x].valid & entries_valid() >= WAITING;
+  end;
+  return false;
+end;
+
+procedure insert_or_update(x : node_t; l : list_t; r : fine_t);
+begin
+  if entry[x].valid then
+    update_entry(INSERT, x, l, r);
+  else
+    admit_command(INSERT, x, l, r);
+  end;
+end;
+
+-- A waiting insert is placed on the fine slot after T only, which keeps the
+-- state count within the budget. Its pop is a pop like the others wherever
+-- the flow goes, and a coarse placement changes only the list it joins.
 ruleset x : node_t; l : list_t; r : fine_t do
   rule "admit insert"
-    may_admit(x) & target_ok(l, r) & (!marked(x) | FAULT = 6)
+    may_admit(x) & target_ok(l, r) & !blocked(INSERT, x)
+    & ((entry[x].valid | marked_word(word[x])) -> l != COARSE)
   ==>
   begin
-    admit_command(INSERT, x, l, r);
-  end;
-end;
-
-ruleset x : node_t do
-  rule "insert meets a deleted flow"
-    may_admit(x) & marked(x) & FAULT != 6
-  ==>
-  begin
-    waiting := true;
-    waiting_x := x;
-  end;
-end;
-
-ruleset l : list_t; r : fine_t do
-  rule "admit waiting insert"
-    waiting & !marked(waiting_x) & active < OPS & !acquiring()
-    & node_owner[waiting_x] = NONE & target_ok(l, r)
-  ==>
-  var x : node_t;
-  begin
-    x := waiting_x;
-    waiting := false;
-    undefine waiting_x;
-    admit_command(INSERT, x, l, r);
+    insert_or_update(x, l, r);
   end;
 end;
 
 ruleset x : node_t; l : list_t; r : fine_t do
   rule "admit refresh"
-    may_admit(x) & target_ok(l, r)
+    may_admit(x) & target_ok(l, r) & (entry[x].valid -> l != COARSE)
   ==>
   begin
-    admit_command(REFRESH, x, l, r);
+    if entry[x].valid then
+      update_entry(REFRESH, x, l, r);
+    else
+      admit_command(REFRESH, x, l, r);
+    end;
   end;
 end;
 
 ruleset x : node_t do
   rule "admit delete"
-    may_admit(x)
+    may_admit(x) & !blocked(DELETE, x)
   ==>
   begin
     admit_command(DELETE, x, 0, 0);
@@ -614,6 +734,10 @@ begin
     free_word(word[n]);
     free_word(ref_word[n]);
     stored[n] := false;
+    undefine stored_record[n];
+    undefine ref_record[n];
+    clear_entry(entry[n]);
+    clear_entry(ref_entry[n]);
     node_owner[n] := NONE;
   end;
   for l : list_t do
@@ -632,9 +756,6 @@ begin
   pop_reply.full := false;
   credits := CREDITS;
   sink := 0;
-  parked := 0;
-  waiting := false;
-  undefine waiting_x;
   send_request();
 end;
 
@@ -679,13 +800,29 @@ end;
 -- A void pop with a tick pending advances T in its own admission step, so a
 -- delete admitted after it parks on the new slot T. Fault 9 takes the reply,
 -- and advances T, in a later step.
+
+-- A pop knows its node from the head register of slot T and is compared with
+-- the nodes that older operations own, so it owns X from its admission and
+-- sees a waiting insert's entry only once the insert has taken it. Fault 15
+-- admits the pop against the head entry alone and takes X when it acquires,
+-- as the model did before waiting inserts.
+function pop_head_free() : boolean;
+var h : link_t;
+begin
+  h := head[wheel_time];
+  if h.some then
+    return node_owner[h.id] = NONE | FAULT = 15;
+  end;
+  return true;
+end;
+
 ruleset tick : boolean do
   rule "admit pop"
     pop_request.full & active < OPS
     & (tick -> (pop_request.kind = POP & !head[wheel_time].some))
     & (FAULT = 5 | !acquiring())
     & (pop_request.kind = CASCADE | credits > 0 | FAULT = 4)
-    & ((pop_request.kind = POP & head_owner[wheel_time] = NONE)
+    & ((pop_request.kind = POP & head_owner[wheel_time] = NONE & pop_head_free())
        | (pop_request.kind = CASCADE & head_owner[COARSE] = NONE))
   ==>
   var o : op_t;
@@ -705,20 +842,35 @@ ruleset tick : boolean do
     op[o].old_list := slot;
     set_nil(op[o].p);
     op[o].credit := false;
+    op[o].wait := false;
+    op[o].complete := false;
     if pop_request.kind = POP & FAULT != 4 then
       credits := credits - 1;
       op[o].credit := true;
     end;
     head_owner[slot] := o;
 
-    -- reference copy
+    -- reference copy: the pop of a parked flow with a waiting insert sends the
+    -- old record and links the flow with the entry's placement and record
     want := ref_head[slot];
     op[o].reason_ref := false;
     if want.some then
       if pop_request.kind = POP then
         op[o].reason_ref := ref_word[want.id].deleted;
+        op[o].data_ref := ref_record[want.id];
         ref_unlink(want.id);
-        free_word(ref_word[want.id]);
+        if ref_entry[want.id].valid then
+          if ref_entry[want.id].list = COARSE then
+            ref_push(want.id, COARSE, ref_entry[want.id].residual);
+          else
+            ref_push(want.id, ref_entry[want.id].list, 0);
+          end;
+          ref_record[want.id] := ref_entry[want.id].data;
+          clear_entry(ref_entry[want.id]);
+        else
+          free_word(ref_word[want.id]);
+          undefine ref_record[want.id];
+        end;
       else
         ref_unlink(want.id);
         ref_push(want.id, ref_word[want.id].residual, 0);
@@ -766,6 +918,27 @@ ruleset tick : boolean do
       op[o].write_x := true;
       op[o].write_prev := true;
       op[o].stage := ACQUIRE;
+      if op[o].kind = POP & FAULT != 15 then
+        node_owner[x.id] := o;
+      end;
+      if op[o].kind = POP then
+
+        -- The pop takes the waiting insert's entry, which is freed here.
+        if entry[x.id].valid then
+          op[o].complete := true;
+          op[o].relink := true;
+          op[o].new_list := entry[x.id].list;
+          if entry[x.id].list = COARSE then
+            op[o].residual := entry[x.id].residual;
+          end;
+          op[o].data := entry[x.id].data;
+          clear_entry(entry[x.id]);
+          cover "pop completes a waiting insert" true;
+        end;
+        if op[o].complete != (ref_word[x.id].live & !ref_word[x.id].deleted) then
+          error "pop and the admission-order copy disagree on a waiting insert";
+        end;
+      end;
     end;
   end;
 end;
@@ -794,6 +967,9 @@ ruleset o : op_t do
       op[o].deleted := w.deleted;
       if op[o].kind = CASCADE then
         op[o].new_list := w.residual;
+      end;
+      if op[o].complete & !w.deleted then
+        error "pop completes a waiting insert but its flow is not parked";
       end;
     elsif op[o].unlink then
       if op[o].p.some then
@@ -830,7 +1006,55 @@ ruleset o : op_t do
   begin
     x := op[o].x;
     op[o].write_x := false;
-    if op[o].kind = DELETE | op[o].kind = POP then
+    if op[o].wait then
+      -- The entry becomes valid in the step that releases X, so no command
+      -- of the handle finds neither.
+      if entry[x].valid then
+        error "second waiting-insert entry for a handle";
+      end;
+      if entries_valid() = WAITING then
+        error "insert found its flow parked with no entry free";
+      end;
+      cover "both waiting-insert entries taken" entries_valid() = 1;
+      entry[x].valid := true;
+      entry[x].list := op[o].new_list;
+      undefine entry[x].residual;
+      if op[o].new_list = COARSE then
+        entry[x].residual := op[o].residual;
+      end;
+      entry[x].data := op[o].data;
+      release_node(o, x);
+    elsif op[o].complete then
+      -- old record out with reason 1, then the flow linked live with the
+      -- entry's record. Fault 11 leaves the old record in the bucket store.
+      read_record(o, x);
+      stored[x] := true;
+      if FAULT = 11 then
+        stored_record[x] := op[o].data_ref;
+      else
+        stored_record[x] := op[o].data;
+      end;
+
+      -- X is owned, so the copy has no younger change of the record. Both
+      -- go back to false once compared, which keeps the state count down.
+      if stored_record[x] != ref_record[x] then
+        error "bucket record differs from the admission-order copy";
+      end;
+      stored_record[x] := false;
+      ref_record[x] := false;
+      word[x].live := true;
+      word[x].next := op[o].h;
+      set_nil(word[x].prev);
+      word[x].list := op[o].new_list;
+      if op[o].new_list = COARSE then
+        word[x].residual := op[o].residual;
+      else
+        undefine word[x].residual;
+      end;
+      word[x].deleted := false;
+      cover "pop links its flow at the head of a list" op[o].h.some;
+      release_node(o, x);
+    elsif op[o].kind = DELETE | op[o].kind = POP then
       if node_owner[x] != o then
         error "write to a node entry that the operation does not own";
       end;
@@ -872,6 +1096,7 @@ ruleset o : op_t do
           error "bucket record replaced before a deleted flow sent it";
         end;
         stored[x] := true;
+        stored_record[x] := op[o].data;
       elsif op[o].kind = REFRESH then
         if marked_word(ref_word[x]) then
           error "deleted flow moved before it sent its record";
@@ -1057,36 +1282,29 @@ end;
 invariant "lists intact when idle"
   active = 0 -> lists_intact();
 
--- Deleted flows: where they wait, and the count that an insert waits on
+-- Deleted flows wait on slot T
 invariant "deleted flows wait on slot T"
   forall n : node_t do
     marked_word(ref_word[n]) -> ref_word[n].list = wheel_time
   end;
 
-function deleted_records() : parked_t;
-var count : parked_t;
-begin
-  count := 0;
-  for n : node_t do
-    if marked_word(ref_word[n]) then
-      count := count + 1;
-    end;
-  end;
-  for o : op_t do
-    if o < active then
-      if op[o].kind = POP & op[o].reason_ref & (op[o].write_x | op[o].stage = BUCKET) then
-        count := count + 1;
-      end;
-    end;
-  end;
-  return count;
-end;
+-- Records and waiting inserts
+invariant "waiting entries equal the admission-order copy when idle"
+  active = 0 -> forall n : node_t do entry[n] = ref_entry[n] end;
 
-invariant "parked count equals the deleted flows"
-  parked = deleted_records();
+invariant "a waiting insert's flow is parked on slot T"
+  forall n : node_t do
+    ref_entry[n].valid -> marked_word(ref_word[n])
+  end;
 
-liveness "a waiting insert is admitted"
-  !waiting;
+-- A command is held only while an entry is valid, so T cannot advance then.
+invariant "a waiting insert keeps its flow on slot T"
+  forall n : node_t do
+    entry[n].valid -> (head[wheel_time].some | ref_head[wheel_time].some)
+  end;
+
+liveness "a waiting insert is linked"
+  forall n : node_t do !entry[n].valid end;
 
 -- Collisions that the run must reach
 cover "command waits for an older operation"
@@ -1095,10 +1313,14 @@ cover "command waits for an older operation"
     & acquire_wait(o) = WAITS_OLDER
   end;
 
-cover "pop waits for a command that owns the head node"
+cover "pop waits at admission for a command that owns the head node"
+  pop_request.full & pop_request.kind = POP & head[wheel_time].some
+  & (exists o : op_t do o < active & node_owner[head[wheel_time].id] = o end);
+
+cover "pop that completes a waiting insert waits for an older operation"
   exists o : op_t do
-    o < active & op[o].stage = ACQUIRE & op[o].kind = POP
-    & node_owner[op[o].x] != NONE & node_owner[op[o].x] != o
+    o < active & op[o].stage = ACQUIRE & op[o].kind = POP & op[o].complete
+    & acquire_wait(o) = WAITS_OLDER
   end;
 
 cover "cascade move waits for an older operation"
@@ -1113,8 +1335,18 @@ cover "pop and refresh in flight together"
     end
   end;
 
-cover "insert waits for deleted flows"
-  waiting;
+cover "insert takes a waiting-insert entry"
+  exists o : op_t do o < active & op[o].wait end;
+
+cover "a delete of a handle with a waiting insert is held"
+  exists n : node_t do entry[n].valid & node_owner[n] = NONE end;
+
+cover "an insert of another handle is held while two wait"
+  exists n : node_t do !entry[n].valid & node_owner[n] = NONE & entries_valid() >= 2 end;
+
+cover "an insert waits for the insert ahead to take its entry"
+  entries_valid() = 1 & insert_settling()
+  & exists n : node_t do !entry[n].valid & node_owner[n] = NONE end;
 
 cover "pop waits for a delete that parks on slot T"
   pop_request.full & pop_request.kind = POP

@@ -31,7 +31,6 @@ type
   port_t : 0..WRITE_PORTS-1;
   count_t : 0..ENTRIES;
   credit_t : 0..CREDITS;
-  parked_t : 0..NODES;
   age_t : 0..OP_BOUND;
   lone_t : 0..LONE_BOUND;
 
@@ -86,6 +85,7 @@ type
     list : list_t;
     credit : boolean;
     reason_ref : boolean;
+    complete : boolean;
     watch : boolean;
     x_hit : hit_t;
     x_have : boolean;
@@ -134,11 +134,8 @@ var
   queue_spread : boolean;
   queue_x : node_t;
 
-  -- an insert that found its flow marked deleted, back in the command
-  -- register until that flow's record has been sent
-  held_valid : boolean;
-  held_x : node_t;
-  parked : parked_t;
+  -- waiting-insert entries, each placed on the slot after T as every command is
+  waiting : array [node_t] of boolean;
 
   wheel_time : list_t;
 
@@ -153,9 +150,10 @@ var
   lone_valid : boolean;
   lone_age : lone_t;
 
-  -- reference lists in admission order
+  -- reference lists and entries in admission order
   ref_word : array [node_t] of word_t;
   ref_head : array [list_t] of link_t;
+  ref_waiting : array [node_t] of boolean;
 
   -- Values that live only within one cycle, undefined between cycles
   was_dirty : array [index_t] of boolean;
@@ -164,8 +162,9 @@ var
   bank_dirty : array [bank_t] of boolean;
   retiring : array [bank_t] of hit_t;
   candidate : candidate_t;
-  candidate_held : boolean;
   candidate_hit : hit_t;
+  wait_start : boolean;
+  wait_node : node_t;
   incoming : stage_t;
   enable : array [port_t] of boolean;
   port_holds : array [port_t] of holds_t;
@@ -498,13 +497,22 @@ begin
     if w.deleted != bk.reason_ref then
       error "expiry record sent with the wrong reason";
     end;
-    if w.deleted then
-      cover "pop sends the record of a deleted flow" true;
-      parked := parked - 1;
-    end;
+    cover "pop sends the record of a deleted flow" w.deleted;
     bk.unlink := true;
-    bk.free := true;
     bk.n := w.next;
+
+    -- A pop that completes a waiting insert links its flow, live, on the slot
+    -- after T. Fault 12 frees the flow instead.
+    if bk.complete & FAULT != 12 then
+      if !w.deleted then
+        error "pop completes a waiting insert but its flow is not parked";
+      end;
+      bk.relink := true;
+      bk.list := (bk.old_list + 1) % FINE_SLOTS;
+      cover "pop links its flow at the head of a list" head[bk.list].some;
+    else
+      bk.free := true;
+    end;
   elsif (!w.live | marked_word(w)) & bk.kind != INSERT then
     -- A refresh or delete of a free handle is dropped, and so is one of a
     -- flow marked deleted.
@@ -513,11 +521,12 @@ begin
       bk.credit := false;
       credits := credits + 1;
     end;
-  elsif marked_word(w) then
-    -- The insert writes nothing and waits in the command register.
-    cover "insert goes back to wait for deleted flows" true;
-    held_valid := true;
-    held_x := x;
+  elsif marked_word(w) & FAULT != 10 then
+    -- The insert writes nothing and takes an entry, valid from the next
+    -- cycle. Fault 10 takes the flow as live.
+    cover "insert takes a waiting-insert entry" true;
+    wait_start := true;
+    wait_node := x;
   elsif !w.live then
     bk.relink := true;
   elsif bk.kind != DELETE & w.list = bk.list & FAULT != 1 then
@@ -532,7 +541,6 @@ begin
     bk.relink := bk.kind != DELETE;
   end;
   if bk.kind = PARK & (bk.relink | bk.same) then
-    parked := parked + 1;
     cover "delete parks a flow on the slot it is on" bk.same;
   end;
   if bk.relink | bk.same then
@@ -547,8 +555,13 @@ begin
     bk.h := head[bk.list];
   end;
 
-  -- bucket record: an insert writes it, a pop or delete of a live flow reads it
-  if bk.kind = INSERT & !marked_word(w) then
+  -- bucket record: an insert writes it unless its flow is parked, a pop or
+  -- delete of a live flow reads it, and a pop that completes a waiting
+  -- insert reads the old one and writes the insert's
+  if bk.kind = INSERT & !wait_start then
+    if marked_word(w) then
+      error "bucket record replaced before a deleted flow sent it";
+    end;
     if !w.live & stored[x] then
       error "bucket record replaced before an earlier pop or delete read it";
     end;
@@ -557,7 +570,7 @@ begin
     if !stored[x] then
       error "expiry record read before the record of an earlier insert was written";
     end;
-    stored[x] := false;
+    stored[x] := bk.relink;
   end;
 
   claim(bk.p, nil_link(), nil_link());
@@ -917,22 +930,40 @@ end;
 
 -- Cycle step 6: admission, against the back stage as it stands in this cycle
 
+-- A delete of a handle with a waiting insert is held in the command
+-- register until the pop of its flow. Fault 11 lets it through.
+function command_blocked() : boolean;
+begin
+  if queue_valid then
+    if queue_kind = DELETE then
+      return waiting[queue_x] & FAULT != 11;
+    end;
+  end;
+  return false;
+end;
+
+-- While an entry is taken, no insert is admitted in the first neighbour
+-- cycle of an insert, which may take the other entry at its end.
+function insert_settling() : boolean;
+begin
+  if queue_valid & bk.valid then
+    if queue_kind = INSERT & bk.first & bk.kind = INSERT then
+      return exists n : node_t do waiting[n] end;
+    end;
+  end;
+  return false;
+end;
+
 procedure choose_candidate(command_first : boolean);
 var command_ok : boolean;
     pop_ok : boolean;
 begin
-  candidate_held := held_valid;
-  if held_valid then
-    command_ok := !marked_word(ref_word[held_x]);
-  else
-    command_ok := queue_valid;
-  end;
+  command_ok := queue_valid & !command_blocked() & !insert_settling();
+  cover "an insert waits for the insert ahead to learn its flow" insert_settling();
   pop_ok := credits > 0;
   if command_ok & (command_first | !pop_ok) then
     candidate := COMMAND;
-    if held_valid then
-      candidate_hit := lookup(held_x);
-    elsif queue_kind != OTHER then
+    if queue_kind != OTHER then
       candidate_hit := lookup(queue_x);
     end;
   elsif pop_ok then
@@ -968,6 +999,7 @@ begin
     error "node entry given to a second owner";
   end;
   incoming.credit := kind = POP | kind = DELETE;
+  incoming.complete := false;
   if incoming.credit then
     credits := credits - 1;
   end;
@@ -989,13 +1021,7 @@ begin
     return;
   end;
 
-  -- An insert that went back to the command register in this cycle holds
-  -- the command chosen behind it.
-  if candidate = COMMAND & held_valid & !candidate_held then
-    return;
-  end;
-
-  if candidate = COMMAND & !held_valid & queue_kind = OTHER then
+  if candidate = COMMAND & queue_kind = OTHER then
     incoming.valid := true;
     incoming.kind := OTHER;
     incoming.spread := queue_spread;
@@ -1012,19 +1038,35 @@ begin
   if candidate = COMMAND then
     -- X against every node the back stage owns, learned in this cycle included.
     -- Fault 4 compares X only with the nodes known before this cycle.
-    if held_valid then
-      x := held_x;
-      k := INSERT;
-    else
-      x := queue_x;
-      k := queue_kind;
-    end;
+    x := queue_x;
+    k := queue_kind;
     blocked := back_owns(x, FAULT = 4);
     if real_op(rd) then
       blocked := blocked | rd.x = x;
     end;
     if blocked then
       return;
+    end;
+
+    -- A refresh or insert of a handle with a waiting insert updates the entry
+    -- and does not enter the pipe. Every command goes to the slot after T, so
+    -- the entry keeps only its place.
+    if waiting[x] & k != DELETE then
+      if !ref_waiting[x] then
+        error "entry updated for a handle with no waiting insert";
+      end;
+      cover "refresh updates a waiting insert" k = REFRESH;
+      cover "insert updates a waiting insert" k = INSERT;
+      queue_valid := false;
+      undefine queue_kind;
+      undefine queue_x;
+      return;
+    end;
+    if ref_waiting[x] then
+      if k = DELETE then
+        error "delete admitted while an insert of its handle waits";
+      end;
+      error "command of a waiting handle entered the pipe";
     end;
 
     -- A delete without a credit parks its flow on slot T.
@@ -1036,11 +1078,14 @@ begin
     admit(k, x, l, idle);
     incoming.reason_ref := false;
 
-    -- reference copy, in which a flow marked deleted counts as free
+    -- reference copy, in which a flow marked deleted counts as free and an
+    -- insert of it waits in an entry
     if k = INSERT then
       if !ref_word[x].live then
         ref_push(x, l);
-      elsif !ref_word[x].deleted & ref_word[x].list != l then
+      elsif ref_word[x].deleted then
+        ref_waiting[x] := true;
+      elsif ref_word[x].list != l then
         ref_unlink(x);
         ref_push(x, l);
       end;
@@ -1060,14 +1105,9 @@ begin
         ref_word[x].deleted := true;
       end;
     end;
-    if held_valid then
-      held_valid := false;
-      undefine held_x;
-    else
-      queue_valid := false;
-      undefine queue_kind;
-      undefine queue_x;
-    end;
+    queue_valid := false;
+    undefine queue_kind;
+    undefine queue_x;
     return;
   end;
 
@@ -1086,16 +1126,31 @@ begin
     error "pop took a node other than the head of slot T at its admission";
   end;
   if !pop_head.some then
-    -- empty slot: the pop is void, and T advances if a tick is pending
-    if tick then
+    -- empty slot: the pop is void, and T advances if a tick is pending and
+    -- no command is held
+    if tick & !command_blocked() then
       wheel_time := (wheel_time + 1) % FINE_SLOTS;
     end;
     return;
   end;
-  admit(POP, pop_head.id, wheel_time, idle);
-  incoming.reason_ref := ref_word[pop_head.id].deleted;
-  ref_unlink(pop_head.id);
-  free_word(ref_word[pop_head.id]);
+  x := pop_head.id;
+  admit(POP, x, wheel_time, idle);
+  incoming.reason_ref := ref_word[x].deleted;
+
+  -- The pop of a flow with a waiting insert takes the entry, freed here.
+  incoming.complete := waiting[x];
+  waiting[x] := false;
+  if incoming.complete != ref_waiting[x] then
+    error "pop and the admission-order copy disagree on a waiting insert";
+  end;
+  cover "pop completes a waiting insert" incoming.complete;
+  ref_unlink(x);
+  if ref_waiting[x] then
+    ref_waiting[x] := false;
+    ref_push(x, (wheel_time + 1) % FINE_SLOTS);
+  else
+    free_word(ref_word[x]);
+  end;
 end;
 
 -- One clock cycle
@@ -1132,6 +1187,7 @@ begin
   end;
   candidate := NOBODY;
   candidate_hit := NO_HIT;
+  wait_start := false;
   choose_candidate(command_first);
 
   -- Retirement wins its bank. Fault 3 lets reads go first.
@@ -1211,6 +1267,15 @@ begin
   open := !rd_start | (FAULT = 5 & read_go & candidate = COMMAND);
   admission(tick, open, idle);
 
+  -- The entry an insert takes in its first neighbour cycle is valid from
+  -- the next cycle, so admission in this cycle still sees it missing.
+  if wait_start then
+    if waiting[wait_node] then
+      error "second waiting-insert entry for a handle";
+    end;
+    waiting[wait_node] := true;
+  end;
+
   -- stage registers
   if read_go then
     bk := rd;
@@ -1276,8 +1341,9 @@ begin
   undefine bank_dirty;
   undefine retiring;
   undefine candidate;
-  undefine candidate_held;
   undefine candidate_hit;
+  undefine wait_start;
+  undefine wait_node;
   undefine incoming;
   undefine enable;
   undefine port_holds;
@@ -1321,9 +1387,10 @@ begin
   undefine queue_kind;
   undefine queue_spread;
   undefine queue_x;
-  held_valid := false;
-  undefine held_x;
-  parked := 0;
+  for n : node_t do
+    waiting[n] := false;
+    ref_waiting[n] := false;
+  end;
   wheel_time := 0;
   credits := CREDITS;
   sink := 0;
@@ -1336,8 +1403,9 @@ begin
   undefine bank_dirty;
   undefine retiring;
   undefine candidate;
-  undefine candidate_held;
   undefine candidate_hit;
+  undefine wait_start;
+  undefine wait_node;
   undefine incoming;
   undefine enable;
   undefine port_holds;
@@ -1486,36 +1554,19 @@ invariant "deleted flows wait on slot T"
     marked_word(ref_word[n]) -> ref_word[n].list = wheel_time
   end;
 
--- An operation that has not learned X yet: a pop of a deleted flow still
--- counts, and a delete that parks does not count yet.
-function unlearned(s : stage_t; k : kind_t) : parked_t;
-begin
-  if s.kind = k & s.reason_ref then
-    return 1;
+invariant "waiting entries equal the admission-order copy when idle"
+  (!rd.valid & !bk.valid) -> forall n : node_t do waiting[n] = ref_waiting[n] end;
+
+invariant "a waiting insert's flow is parked on slot T"
+  forall n : node_t do
+    ref_waiting[n] -> marked_word(ref_word[n])
   end;
-  return 0;
-end;
 
-function deleted_records() : parked_t;
-var count : parked_t;
-begin
-  count := 0;
-  for n : node_t do
-    if marked_word(ref_word[n]) then
-      count := count + 1;
-    end;
-  end;
-  return count;
-end;
+liveness "a waiting insert is linked"
+  forall n : node_t do !waiting[n] end;
 
-invariant "parked count equals the deleted flows"
-  parked + (rd.valid ? unlearned(rd, PARK) : 0)
-    + ((bk.valid & bk.first) ? unlearned(bk, PARK) : 0)
-  = deleted_records() + (rd.valid ? unlearned(rd, POP) : 0)
-    + ((bk.valid & bk.first) ? unlearned(bk, POP) : 0);
-
-liveness "a held insert is admitted"
-  !held_valid;
+cover "a delete of a handle with a waiting insert is held"
+  command_blocked();
 
 cover "pop waits for a delete that parks on slot T"
   bk.valid & bk.kind = PARK & !bk.first & bk.relink & !rd.valid & credits > 0;
