@@ -1265,14 +1265,29 @@ interface, every wheel position and backlog, and the review cases R1, R2, R6,
 C1 and C2, each also against the faulty rule it replaced. Nine tests cover
 the delete that finds no expiry credit: the flow parked at the head of slot
 T (or left in place when already there), a refresh and a delete of it
-dropped, an insert of it waiting for its own flow's record (and going on
-once that record has left while another flow stays parked) while other
-inserts pass, parking during a cascade, a refresh behind such deletes that
-wins against its flow's pop when the returning credits reach the popper
-first, and sixteen such deletes that leave the commands behind them free.
-All nine fail on the previous model, in which such a delete waited for a
+dropped, an insert of it taking a waiting-insert entry (and the pop of its
+own flow linking it while another flow stays parked) while other inserts
+pass, parking during a cascade, a refresh behind such deletes that wins
+against its flow's pop when the returning credits reach the popper first,
+and sixteen such deletes that leave the commands behind them free. All nine
+fail on the model before release 2.4, in which such a delete waited for a
 credit. There the refresh loses to the pop, and the sixteen deletes stall
 the shard's queue.
+
+The model follows the interface's section Waiting inserts. Its shard holds
+nine requests (the queue's eight and the command register), and its block
+has the two-entry ingress in which a command for another shard passes a head
+that waits for a credit. Ten tests cover the waiting inserts: a refresh and
+an insert that update an entry, a delete held until the pop and then meeting
+the live flow, an insert of another handle held while two wait, the
+popper's hold and its eleven commands, the ingress pass, and a refresh
+accepted behind a reinsert of a parked handle, which keeps its flow against
+the flow's later pop in its own shard (at the shard and at the block's
+ports, a tick every 100 steps) and in another shard (a tick every 10
+steps). These ten and the two rewritten tests of release 2.4's insert fail
+on release 2.4's model, where the insert and the commands behind it waited
+in the queue: the refreshed flow is popped with reason 0, and at the block's
+ports the model stops with a full queue.
 
 The top-level testbench (``tb/``) is written from the specification by
 another engineer than the RTL's author. It is self-checking against the rules
@@ -1484,31 +1499,51 @@ pipeline cycle by cycle with its banks, the tracker, forwarding and the bucket
 store. Each has seeded faults that ``make model-faults`` must see caught.
 
 ``twe_ops.m`` runs three nodes, two fine slots and one coarse slot with two
-operations in flight and two expiry credits, 8.5 million states in about
-85 s. Both credits can be taken by pops or deletes, so a later delete parks
-its flow, and a refresh, a delete and an insert of that node then meet it.
-``twe_pipe.m`` follows the cache rules of section `Tracker`_: two modelled
-nodes on fine slots T and T + 1, four node banks, five tracker entries with
-rotation, held entries and the room rule, one expiry credit, and the rest
-of the shard's traffic as refreshes whose four words miss, either all in
-bank 0 (which exercises the one-bank priority) or spread over banks 1 to 3.
-It reaches 5.4 million states in about 130 s, and every cover is reached,
-among them a skipped neighbour read, a wrap of the pointer, an entry skipped
-because a lookup holds it, the room rule holding a write, a delete parking
-its flow, an insert sent back to the command register and a pop waiting for
-a parking delete. Both models also prove that an insert waiting for parked
-flows is always admitted later. The first run of the operation model with
-the parking delete showed that T must advance in the cycle of the void pop
-(second rule below), and the pipeline model found no further fault. Each of
-the eighteen seeded faults stops its model with its own error. The lone
+operations in flight and two expiry credits, 14.0 million states in about
+210 s. Both credits can be taken by pops or deletes, so a later delete
+parks its flow, and a refresh, a delete and an insert of that node then meet
+it. An insert of a parked flow takes a waiting-insert entry, refreshes and
+inserts of the handle update the entry, a delete of it and an insert of
+another handle while two wait are held, and the pop of the parked flow sends
+the old record and links the flow on the entry's list, whose head may be
+another modelled flow. Records are one bit, enough to tell the old record
+from the new one. With three nodes all three can be parked and reinserted,
+which is the least at which an insert could find both entries taken. ``twe_pipe.m`` follows the
+cache rules of section `Tracker`_: two modelled nodes on fine slots T and
+T + 1, four node banks, five tracker entries with rotation, held entries and
+the room rule, one expiry credit, and the rest of the shard's traffic as
+refreshes whose four words miss, either all in bank 0 (which exercises the
+one-bank priority) or spread over banks 1 to 3. It takes the insert's entry
+in the insert's first neighbour cycle, the update of an entry at admission,
+the held delete and the pop that relinks its flow onto slot T + 1 cycle by
+cycle, and reaches 6.4 million states in about 180 s. Every cover of
+both models is reached, among them a skipped neighbour read, a wrap of the
+pointer, an entry skipped because a lookup holds it, the room rule holding a
+write, a delete parking its flow, both waiting-insert entries taken, an
+insert waiting for the one ahead to take its entry, a refresh and an insert
+updating an entry, a held delete, and a pop that links its flow at the head
+of a list or waits for an older operation. Both models
+prove that every waiting insert is linked later. The first run of the
+operation model with the parking delete showed that T must advance in the
+cycle of the void pop (a rule below). With waiting inserts neither model
+found a fault in the design, both for the RTL's first version with three
+entries and for the present one with two entries and a one-cycle wait of an
+insert behind an insert that learns its flow. The first run stopped on a check of ours that
+was too strict, since a held delete is released at the pop's admission,
+when slot T may already be empty, and only the hold after it keeps T. Each of the
+twenty-seven seeded faults stops its model with its own error. The lone
 one-bank refresh with a follower makes its last write exactly at the bound,
 and fails it without the priority. Five entries is the least at which the
 room rule can pass a write with a held entry; three modelled nodes with the
-other traffic passed 15 million states in 400 s and were cut. The models leave out cascade moves in
-the pipeline, the fine-head macro's port, record values, queue depth and the
-two-in-three arbitration, and the pipeline model never holds four dirty
-words in one bank, so the wrap with older words above younger ones comes
-from the shard bench's directed run (``model/murphi/README.rst``).
+other traffic passed 15 million states in 400 s and were cut. The models
+leave out cascade moves in the pipeline, the fine-head macro's port, record
+values in the pipeline, the queue, the command register and the ingress,
+and so the popper's hold for eleven commands after a hold, which the
+reference model's tests cover, a waiting insert placed anywhere but the
+fine slot after T, and the two-in-three arbitration. The pipeline model never
+holds four dirty words in one bank, so the wrap with older words above
+younger ones comes from the shard bench's directed run, and with two nodes
+an insert never finds both entries taken there (``model/murphi/README.rst``).
 
 Writing the models forced these rules, which are part of the specification.
 The RTL has not been compared with them rule by rule:
@@ -1528,12 +1563,20 @@ The RTL has not been compared with them rule by rule:
 * A refresh or delete of a flow marked deleted writes nothing and reads no
   bucket record. A pop of a marked flow sends reason 1.
 * An insert learns of the mark only when it reads X, after admission. It
-  then releases X unwritten and waits in the command register, with no
-  command admitted behind it, while the shard's count of parked flows is
-  above zero. The count rises when a parking delete finds X live and
-  unmarked, and falls when the pop of a marked flow reads its record.
-* A pop waits while an older operation still owns the head node, and then
-  reports that operation's record.
+  then writes neither X nor its bucket record and takes a waiting-insert
+  entry with the placement of its admission, valid before it releases X, so
+  every later command of the handle finds the entry or the insert's X.
+* A refresh or insert of a handle with a valid entry updates it in its
+  admission cycle. Without the one-cycle wait of an insert behind an insert
+  that learns its flow while one entry is taken, a third parked flow's
+  insert finds both entries taken. The pop of a flow with a valid entry frees the entry at
+  its admission, sends the old record with reason 1, writes the entry's
+  record after reading the old one and links the flow on the entry's list.
+* While a command is held, a parked flow is on slot T, so T could not
+  advance anyway. The hold that matters is the one after the release, until
+  the commands accepted before it have been admitted.
+* A pop is admitted only once no older operation owns its head node, and
+  owns that node from its admission, which is where it sees the entry.
 * An insert holds X until its bucket record is written. A pop or delete holds
   X until its record is read, and reads it only once X is known live.
 * Each entry is released in the cycle its word is written, and the writes of
