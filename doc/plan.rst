@@ -1482,12 +1482,14 @@ exactly four free entries whose word cannot go to its bank and takes entry
 
 Assertions in the RTL check the commit bound on every run, that no request
 reaches a full queue, that no record is sent without a credit, that a command
-is admitted within 256 cycles of acceptance (apart from the commands held by
-an insert of a parked handle), that an operation owns each tracker entry
-that it writes, that no list links a node to itself, that no command places
-a flow in the draining fine slot or the coarse slot under cascade except a
-parking delete, that only a parking delete writes the parked mark and only
-in the draining slot, that no insert reaches a parked flow, that no node
+is admitted within 256 cycles of acceptance or of the end of a wait in its
+shard's command register, that an operation owns each tracker entry that it
+writes, that no list links a node to itself, that no command places a flow in
+the draining fine slot or the coarse slot under cascade except a parking
+delete, that only a parking delete writes the parked mark and only in the
+draining slot, that an insert that finds its flow parked has a waiting-insert
+entry free and that only a parked flow's pop completes one, that the kept
+match equals the entries, that no node
 bank has two accesses in a cycle, and that both ports are closed
 while the distributed reset is asserted. Sign-off also runs mutants of both
 levels against the bench.
