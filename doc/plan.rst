@@ -1480,6 +1480,28 @@ the fine macro there writes one head. Survivor 22 needs a pointer above
 exactly four free entries whose word cannot go to its bank and takes entry
 22 at pointer 23.
 
+Release 2.5's shard leaves survivors 22, 23, 94, 103 and 104, none of which
+a check drawn from the interface can catch. Mutant 22 changes the free count
+before place 47 (entry 23 below the pointer), which is taken only with the
+pointer above 23, a value it never has. Mutant 23 changes only the fourth
+entry of the fine-head write buffer, which is never taken: the room rule
+allows two words there, and a cascade move writes one head. Mutant 103 keeps
+the coarse-head macro enabled in every cycle; its extra writes come during
+initialization and write zeros that initialization writes anyway, and a
+coarse head is taken only in the cycle after a read that enables the macro.
+Mutant 104 makes entry 4 count as the older one when it becomes dirty in the
+same write as entry 3, so those two words of one bank retire highest entry
+first. That reaches the pins only through the room rule, and only from
+rotation starts at which waiting words also lie on both sides of entry 0,
+where the interface promises no equal pins (section Tracker at the pins).
+Mutant 94 makes deletes, plain pops and cascade moves read a head in the read
+stage as relinking operations do. Nothing uses those heads, and the reads
+only take the head macros' port from the write buffers' retirement, which can
+delay a later write by a cycle (the ``hazards`` run takes 34,216 cycles with
+it instead of 34,204 and passes). No rule of the interface fixes that cycle.
+Each was planted by hand in a copy of the RTL and run through the shard
+bench without assertions.
+
 Assertions in the RTL check the commit bound on every run, that no request
 reaches a full queue, that no record is sent without a credit, that a command
 is admitted within 256 cycles of acceptance or of the end of a wait in its
