@@ -9,33 +9,27 @@ chip needs at the block's boundary. The behaviour behind every port is
 specified in the Haar-TWE interface, and every pin's edge, layer, position,
 budget and clock latency is listed in the generated pin orders (``haar_twe``
 pin order and ``twe_shard`` pin order). Both levels are routed and streamed
-to GDS, and neither is signed off. The shard's sign-off (run 82) passes 27
-checks and fails two that judge the project's records rather than the
-layout: the bench check, because the list of open items still named the
-shard bench although none of its tests fails, and the record check, because
-the recorded sign-off figures were those of release 2.4. The top has had
-only the slack and power checks of the sign-off command, run on a trial
-layout whose DEF is identical to that of run 81.
+to GDS, and both are signed off: the shard's sign-off (run 86) and the
+top's (run 87) give SIGNOFF PASS with 28 and 29 checks.
 
 Everything here comes from the layouts of release 2.5 unless a section
-says otherwise. The shard was laid out in run 79 (flow at commit 42beabe)
-and run through sign-off in run 82, and the top was laid out in run 81
-(commit 445b663) on that shard. The top's slacks and power come from the
-partial sign-off of its identical trial layout. Flat timing and our own
-clock and scan checks were run on these layouts. Runs are numbered as in
-the table of runs.
+says otherwise. The shard was laid out in run 83 and signed off in run 86,
+and the top was laid out in run 84 on that shard and signed off in run 87,
+both with the flow at commit b0b6af7. Flat timing and our own clock and
+scan checks were run on these layouts. Runs are numbered as in the table of
+runs.
 
-The shard's netlist is that of the RTL freeze of release 2.5 (42beabe),
-21,284 cells. The shard's link pipe has changed since (commit 03c596b, two
-waiting-insert entries), and that RTL is not laid out here. The outlines
-(the shard 181.872 x 85.590 um) are held at those of release 2.0, which the
-shard's size script takes as its arguments, and the pin rules, the power
-grids and the clock trunk are unchanged from release 2.3. The shard's
-constraints carry a model of the chip at the shard's boundary, a second
-delay on each output and scan input beside the port's budget and the top's
-own loads on the outputs (section `Shard timing model`_). The buffers at the
-shard's ports are placed on their pins, and each scan chain starts and ends
-at the flops nearest its pins.
+The shard's netlist has 20,761 cells. It was synthesized from the RTL at
+03c596b, and the shard's sign-off proves it equal to the RTL freeze of
+release 2.5 (0ff5b37), which only reorders declarations in the link pipe.
+The outlines (the shard 181.872 x 85.590 um) are held at those of release
+2.0, which the shard's size script takes as its arguments, and the pin
+rules, the power grids and the clock trunk are unchanged from release 2.3.
+The shard's constraints carry a model of the chip at the shard's boundary, a
+second delay on each output and scan input beside the port's budget and the
+top's own loads on the outputs (section `Shard timing model`_). The buffers
+at the shard's ports are placed on their pins, and each scan chain starts
+and ends at the flops nearest its pins.
 
 Ports
 -----
@@ -104,37 +98,37 @@ port                           dir  outside,     inside      latency at SS   lat
                                     func /       from the    (ps)            (ps)            SS (ps)    FF (ps)
                                     shift (ps)   pin (ps)
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
-``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         134.3 to 136.5  72.8 to 76.3    +66.4      +12.5
-``cmd_ready``                  out  720 / 5,000  356         135.5           72.8 to 76.3    +45.6      +126.5
-``del_valid``, ``del_data``    out  500 / 5,000  576         292.8 to 295.6  190.7 to 193.8  +83.4      +230.7
-``del_ready``                  in   500 / 5,000  576         295.1           190.7 to 193.8  +6.6       +21.0
+``cmd_valid``, ``cmd_data``    in   720 / 5,000  356         133.1 to 137.6  71.5 to 77.8    +106.4     +10.7
+``cmd_ready``                  out  720 / 5,000  356         136.2           71.5 to 77.8    +69.5      +119.4
+``del_valid``, ``del_data``    out  500 / 5,000  576         302.1 to 304.5  196.9 to 199.6  +76.2      +235.5
+``del_ready``                  in   500 / 5,000  576         303.6           196.9 to 199.6  +1.5       +22.8
 =============================  ===  ===========  ==========  ==============  ==============  =========  =========
 
 The latency is the late arrival of the rising edge at each port's register,
 counted from the ``clk`` pin. At SS it is that of the top's pin order, which
-is written from the routed top of run 81, and at FF that of our own clock
-check of run 81, by register group (``cmd_*`` and ``del_*``). For
-comparison, flat timing of run 81 puts the mean arrival over the top's 2,863
-registers 380.2 ps after the pin at SS and 234.4 ps at FF, each register
-taken midway between its early and late edge.
+is written from the routed top of run 84, and at FF that of our own clock
+check of run 84, by register group (``cmd_*`` and ``del_*``). For
+comparison, flat timing of runs 83 and 84 puts the mean arrival over the
+top's 2,863 registers 394.5 ps after the pin at SS and 242.0 ps at FF, each
+register taken midway between its early and late edge.
 
 The slacks are those of functional mode, each the worst over the port's
-bits. They come from the sign-off command's slack check on the top's trial
-layout with the DEF of run 81. The check lists the worst path into every
+bits. They come from the slack check of the top's sign-off (run 87), which
+lists the worst path into every
 register and out of every output. For an output that is the port's own
 path, and for an input it is the port's path wherever the input starts its
 register's worst path.
 
-``del_ready`` has the least setup of the top's own paths. Its register
-takes the edge 295 ps after the pin and the minimum outside delay is 0, so
-the hold repair puts twelve buffers (about 480 ps at SS) between the pin
-and the skid register, and the path keeps only +6.6 ps of its 576 ps inside.
-The chip has no room to spare beyond the 500 ps on this input.
+``del_ready`` has the least setup of the block. Its register takes the
+edge 304 ps after the pin and the minimum outside delay is 0, so the hold
+repair puts twelve buffers (about 470 ps at SS) between the pin and the skid
+register, and the path keeps only +1.5 ps of its 576 ps inside. The chip
+has no room to spare beyond the 500 ps on this input.
 
-In scan shift these ports keep at least 4,395.6 ps of setup at SS
+In scan shift these ports keep at least 4,390.5 ps of setup at SS
 (``del_ready``), and their hold is the same as in functional mode. Because
 both modes count from the pin (review row L1), ``cmd_ready``'s output hold
-in shift mode has +248.6 ps at SS and +126.5 ps at FF.
+in shift mode has +230.6 ps at SS and +119.4 ps at FF.
 
 The scan ports and both resets count from the mean clock arrival at the
 registers, through a reference register, as the pin order states. In
@@ -147,18 +141,18 @@ setup at SS in each mode and hold at FF.
 port               clock   func, max /     shift, max /  latency at SS   setup at SS, func /  hold at
                            min (ps)        min (ps)      (ps)            shift (ps)           FF (ps)
 =================  ======  ==============  ============  ==============  ===================  =========
-``scan_in[8:0]``   clk     in 222.2 / 0    in 5,000 / 0  77.8 to 411.0   +302.7 / +4,413.9    +5.4
-``scan_out[8:0]``  clk     out 222.2 / 0   out 5,000 /   77.8 to 413.8   +232.3 / +4,343.5    +90.8
+``scan_in[8:0]``   clk     in 222.2 / 0    in 5,000 / 0  79.2 to 443.5   +277.8 / +4,389.0    +6.1
+``scan_out[8:0]``  clk     out 222.2 / 0   out 5,000 /   79.2 to 443.8   +204.2 / +4,315.4    +92.9
                                            0
-``scan_in[9]``     tb_clk  in 1,280 / 0    in 5,000 / 0  55.6            +4,978.0 / +4,858.0  +16.8
-``scan_out[9]``    tb_clk  out 1,280 / 0   out 5,000 /   55.3            +4,903.5 / +4,783.6  +66.9
+``scan_in[9]``     tb_clk  in 1,280 / 0    in 5,000 / 0  57.1            +4,987.2 / +4,867.2  +14.4
+``scan_out[9]``    tb_clk  out 1,280 / 0   out 5,000 /   57.2            +4,906.5 / +4,786.5  +67.1
                                            0
-``rst_n``          clk     in 0 / 0        in 5,000 / 0  256.3           +28.0 / +4,161.3     +49.2,
+``rst_n``          clk     in 0 / 0        in 5,000 / 0  265.1           +21.1 / +4,140.0     +48.7,
                                                                                               shift
-``tb_rst_n``       tb_clk  in 0 / 0        in 5,000 / 0  55.2            +353.6 / +4,680.3    +12.9,
+``tb_rst_n``       tb_clk  in 0 / 0        in 5,000 / 0  56.7            +358.9 / +4,661.2    +11.5,
                                                                                               shift
-``scan_en``        clk     held at 0       in 5,000 / 0  none            shift only,          +9.7,
-                                                                         +3,559.1             shift
+``scan_en``        clk     held at 0       in 5,000 / 0  none            shift only,          +9.0,
+                                                                         +3,536.9             shift
 ``test_mode``      clk     held at 0       held at 1     none
 =================  ======  ==============  ============  ==============  ===================  =========
 
@@ -166,61 +160,65 @@ The latency given for ``scan_in[k]`` and ``scan_out[k]`` (k from 0 to 7)
 is that of shard k's ``clk`` pin, since the chain ends lie inside the
 shards. Our clock checks give no FF latency for these ports. The least
 hold among them is that of ``scan_in[8]`` into the first flop of chain 8
-(+5.4 ps at FF, in both modes), which is also the top's worst hold path.
-Its register takes the edge 411 ps after the pin, and the sign-off counts
+(+6.1 ps at FF, in both modes), which is also the top's worst hold path.
+Its register takes the edge 444 ps after the pin, and the sign-off counts
 the port from the reference register's early edge without the common path
 credit that the router's timer gives, which is why the top's hold is
 repaired to 10 ps (Haar-TWE plan, section Size). Inside the block the worst
-hold path keeps +10.0 ps at FF, a scan link between two record buffer
+hold path keeps +9.5 ps at FF, a scan link between two record buffer
 entries of the delete merge.
 
 Inside each shard every port is registered. The shard's budgets count from
 the mean clock arrival at its registers, which the shard's sign-off (run
-82) puts 187.5 ps after the shard's ``clk`` pin at SS and 105.3 ps at FF.
+86) puts 195.8 ps after the shard's ``clk`` pin at SS and 107.0 ps at FF.
 They are set port by port from the top's measured share (Haar-TWE plan,
 section Shard port budgets), and the shard's sign-off adds a model of the
 chip at the ports (section `Shard timing model`_). The budgets come from
 ``make shard-budgets`` and the late arrival at SS from the shard's pin
-order, written from run 79's routed shard. The pin order itself lists each
+order, written from run 83's routed shard. The pin order itself lists each
 delay with the model's second delay added (``req_credit`` out 880 / -23).
-The slacks are those of the shard's sign-off (run 82) in functional mode,
+The slacks are those of the shard's sign-off (run 86) in functional mode,
 each the worst path that starts or ends at a bit of the port, and they
 include the model's second delay on the outputs and scan inputs. The FF
-latency is that of our own clock check of run 79, by register group
-(``req_*``, ``exp_*``).
+latency is that of our own clock check of run 83, by register group
+(``req_*``, ``exp_*``). The slack check lists only the worst path into each
+register, and the worst setup path into the register of ``exp_credit``
+starts at the shard's reset register (+630.3 ps), so the check gives no
+setup for the port itself.
 
 =================  ===  =================  ==============  ==============  ==============  =========  =========
 shard port         dir  func, max / min    shift, max /    latency at SS   latency at FF   setup at   hold at
                         (ps)               min (ps)        (ps)            (ps)            SS (ps)    FF (ps)
 =================  ===  =================  ==============  ==============  ==============  =========  =========
-``rst_n``          in   295 / 0            as func         199.3           115.3           +615.9     +12.1
-``tick``           in   270 / 0            as func         199.3           115.3           +635.6     +12.3
-``req_valid``      in   245 / -5           as func         201.2           110.0 to 117.0  +655.2     +9.8
-``req_data``       in   275 / -5           as func         197.9 to 201.1  110.0 to 117.0  +613.3     +7.6
-``exp_credit``     in   245 / -5           as func         199.4           110.7 to 121.4  +649.2     +17.7
-``req_credit``     out  865 / 0            as func         199.5           110.0 to 117.0  +31.1      +29.7
-``exp_valid``      out  520 / -5           as func         214.6           110.7 to 121.4  +369.2     +26.1
-``exp_data``       out  645 / -60          as func         200.1 to 215.8  110.7 to 121.4  +75.4      +25.1
-``init_done``      out  765 / -15          as func         199.6           111.2           +58.3      +44.7
-``scan_in[0]``     in   875 / 0            5,650 / 0       201.4                           +20.0      +13.0
-``scan_in[3:1]``   in   580 / 0            5,040 / 0       200.8 to 201.5                  +314.3     +13.2
-``scan_out[2:0]``  out  580 / 0            5,040 / 0       201.3                           +347.8     +30.8
-``scan_out[3]``    out  840 / -5           5,620 / -5      201.8                           +73.2      +27.8
+``rst_n``          in   295 / 0            as func         206.2           114.9           +602.4     +17.6
+``tick``           in   270 / 0            as func         205.5           113.8           +635.5     +14.5
+``req_valid``      in   245 / -5           as func         206.0           109.2 to 114.7  +656.4     +10.7
+``req_data``       in   275 / -5           as func         204.2 to 208.4  109.2 to 114.7  +607.5     +9.6
+``exp_credit``     in   245 / -5           as func         207.1           110.7 to 127.1  none       +11.9
+``req_credit``     out  865 / 0            as func         207.8           109.2 to 114.7  +53.6      +24.6
+``exp_valid``      out  520 / -5           as func         225.5           110.7 to 127.1  +358.7     +28.7
+``exp_data``       out  645 / -60          as func         209.7 to 221.1  110.7 to 127.1  +63.1      +23.1
+``init_done``      out  765 / -15          as func         211.4           122.5           +121.1     +23.4
+``scan_in[0]``     in   875 / 0            5,650 / 0       212.0                           +21.1      +9.9
+``scan_in[3:1]``   in   580 / 0            5,040 / 0       211.0 to 212.1                  +314.5     +9.9
+``scan_out[2:0]``  out  580 / 0            5,040 / 0       211.0 to 211.1                  +292.1     +40.8
+``scan_out[3]``    out  840 / -5           5,620 / -5      211.0                           +56.4      +33.6
 ``scan_en``        in   held at 0          held at 1
 ``test_mode``      in   held at 0          held at 1
 =================  ===  =================  ==============  ==============  ==============  =========  =========
 
-Outputs name the required time before the end of the cycle. In run 82 the
-shard's worst setup at SS is +7.5 ps in functional mode, from the read
-data of the coarse-head macro to the address of node bank 1. The link
-pipe's held node into the tracker's candidate index follows at +7.7 ps.
-Its worst hold at FF is +7.6 ps, at ``req_data[25]``. In scan shift its
-worst setup at SS is +4,134.0 ps, at ``scan_in[0]``. The chain end
-``scan_in[0]`` keeps +20.0 ps of functional setup at SS with the model's
-15 ps on its 875 ps budget. Its path runs through the port buffer and three
-hold buffers to the first flop's scan input, and at FF it is the shard's
-worst setup path (+106.6 ps). Our clock checks give no FF latency for the
-shard's scan ports.
+Outputs name the required time before the end of the cycle. In run 86 the
+shard's worst setup at SS is +20.2 ps in functional mode, from the wheel
+heads' ``pending`` flag to the tracker's candidate index. The chain end
+``scan_in[0]`` follows at +21.1 ps with the model's 15 ps on its 875 ps
+budget, and the read data of the coarse-head macro into the address of
+node bank 0 at +22.9 ps. The shard's worst hold at FF is +7.8 ps, a scan
+link between two tracker entries, and at a port it is +9.6 ps
+(``req_data[42]``). In scan shift its worst setup at SS is +4,135.1 ps, at
+``scan_in[0]``. That path runs through the port buffer and three hold
+buffers to the first flop's scan input, and at FF it is the shard's worst
+setup path (+108.4 ps). Our clock checks give no FF latency for the shard's
+scan ports.
 
 The top clocks the registers that drive a shard column at that shard's
 ``clk`` pin plus the shard's insertion delay, read from the shard's timing
@@ -247,9 +245,12 @@ reset           minimum low          effect
 the release, once all eight shards have initialized (Haar-TWE interface,
 section Port closing and initialization). A record that was offered and not
 taken when the reset came is abandoned. Our four-state reset check of the
-RTL at 42beabe finds every port known from the third edge and the
-shard outputs from the seventh. With ``test_mode`` high the reset synchronizers are
-bypassed, so both resets act directly.
+RTL at 03c596b finds every port known from the third edge and the shard
+outputs from the seventh. That run gives no verdict, because the simulator's
+warnings about the link pipe's order of declarations follow the verdict
+line, and the check has not been run on the frozen RTL (0ff5b37), which puts
+those declarations in order. With ``test_mode`` high the reset synchronizers
+are bypassed, so both resets act directly.
 
 Scan and test
 -------------
@@ -264,26 +265,26 @@ then run at the same 100 MHz period.
 =====  ==============================================  ==========  ======  ============
 chain  contents                                        clock       flops   pattern out
 =====  ==============================================  ==========  ======  ============
-0-7    chain k runs through shard k's four chains      ``clk``     3,324   as shifted
-       (831 flops each)                                                    in
+0-7    chain k runs through shard k's four chains      ``clk``     3,230   as shifted
+       (807, 808, 807 and 808 flops)                                       in
 8      the top's ``clk`` flops                         ``clk``     2,851   inverted
 9      the top's ``tb_clk`` flops                      ``tb_clk``  5       inverted
 =====  ==============================================  ==========  ======  ============
 
 ``scan_in[k]`` enters and ``scan_out[k]`` leaves chain k. Inside a shard,
-all four chains invert the pattern, so each top chain through a shard
-inverts four times and a pattern comes out as it was shifted in. Every flop
-of the block is on a chain except the reset and timebase synchronizers (14
-flops in the top). A load of the longest chain takes 3,324 shift cycles,
-33.24 us at 100 MHz.
+chains 0 and 2 invert the pattern and chains 1 and 3 pass it unchanged, so
+each top chain through a shard inverts twice and a pattern comes out as it
+was shifted in. Every flop of the block is on a chain except the reset and
+timebase synchronizers (14 flops in the top). A load of the longest chain
+takes 3,230 shift cycles, 32.30 us at 100 MHz.
 
 Each shard chain starts at the flop nearest its ``scan_in`` pin and ends at
-the flop nearest its ``scan_out`` pin. In run 79 the first flops lie 6.4 to
-7.0 um from their pins and the last flops 6.8 to 8.7 um (Haar-TWE plan,
+the flop nearest its ``scan_out`` pin. In run 83 the first flops lie 7.8 to
+8.7 um from their pins and the last flops 8.7 to 16.2 um (Haar-TWE plan,
 section Scan). Our scan shift check traced every chain pin to pin in the
-final netlists of runs 79 and 81 and shifted a pattern through each one,
-with the lengths and inversions above (shard chains of 831 flops, all four
-inverted; top chains 3,324 eight times, 2,851 and 5).
+final netlists of runs 83 and 84 and shifted a pattern through each one,
+with the lengths and inversions above (top chains of 3,230 flops eight
+times, 2,851 and 5).
 
 Power
 -----
@@ -299,34 +300,33 @@ the top, since the drops of the two levels add.
 level  supply pins                          fed from                                static drop (run)
 =====  ===================================  ======================================  =====================================
 shard  15 M6 straps of VDD and 15 of VSS,   the top's M7 straps, every 2.7 um for   0.37% (2.6 mV) on VDD and 0.47%
-       0.288 um wide at a 5.4 um pitch      each supply, 990 points a supply        (3.3 mV) on VSS (run 82)
+       0.288 um wide at a 5.4 um pitch      each supply, 990 points a supply        (3.3 mV) on VSS (run 86)
        for each supply, across the core
-top    137 M9 straps of VDD and 138 of      the parent's bumps: 16 um pads 43.2 um  not measured on release 2.5's
-       VSS, 1.6 um wide at a 5.4 um pitch   apart for each supply in four rows, 68  layouts (1.59% on each rail in
-       for each supply, across the die      of VDD and 64 of VSS                    release 2.4, run 76)
+top    137 M9 straps of VDD and 138 of      the parent's bumps: 16 um pads 43.2 um  1.68% (11.7 mV) on VDD and 1.61%
+       VSS, 1.6 um wide at a 5.4 um pitch   apart for each supply in four rows, 68  (11.2 mV) on VSS (run 87)
+       for each supply, across the die      of VDD and 64 of VSS
 =====  ===================================  ======================================  =====================================
 
 The shard's drops come from the sign-off command's static drop check (run
-82) on the routed shard of run 79, fed at the 990 points a supply where the
+86) on the routed shard of run 83, fed at the 990 points a supply where the
 top's M7 straps land on its M6 pins. Its worst points lie at the
-coarse-head macro (VDD) and the fine-head macro (VSS). The top's drop check,
-which carries every shard's power, was not run on release 2.5's layouts. In
-release 2.4 its worst points lay over shard 2 (VDD) and shard 5 (VSS).
+coarse-head macro (VDD) and the fine-head macro (VSS). The top's drop check
+(run 87) is fed at the bumps and carries each shard as 49.3 mW at its
+instance. Its worst points lie in the spine at the clock trunk between
+shards 2 and 6 (VDD) and over shard 5 (VSS).
 
-The power check gives 49.6 mW a shard on its own workload run (run 82),
-44.1 mW of it in the macros, at TT. The top's partial sign-off gives 3.7 mW
-for the top's own logic and nothing for the shards, so the block's power
-was not measured on release 2.5's layouts. Eight shards and the top's own
-logic add up to about 400 mW. The macro power is the specification's
-estimate (2.5 mW a 256x64, 1.6 a 256x34, 1.5 a 256x32, 0.6 a 64x21), so
-power and the drops are estimates.
+The power check gives 49.3 mW a shard on its own workload run (run 86),
+44.1 mW of it in the macros, at TT. The top's sign-off (run 87) gives
+398.3 mW for the block on the top's workload run, 3.8 mW of it in the top's
+own logic, with each shard counted at the 49.3 mW of its own run. The
+macro power is the specification's estimate (2.5 mW a 256x64, 1.6 a
+256x34, 1.5 a 256x32, 0.6 a 64x21), so power and the drops are estimates.
 
 The percentages are the check's own, taken of the typical corner's 0.7 V,
-and the shard passes its 1% share there. Against the 0.63 V of the SS
-corner the shard drops 0.41% on VDD and 0.53% on VSS. Whether the two
-levels together stay within the 3% of each rail has not been checked on
-release 2.5's layouts. In release 2.4 they came to 2.2% on VDD and 2.3% on
-VSS of 0.63 V.
+and each level passes its share there. Against the 0.63 V of the SS corner
+the shard drops 0.41% on VDD and 0.53% on VSS and the top 1.9% and 1.8%,
+within its 2% share. The two levels together drop 2.3% on each rail, within
+the 3% budget.
 
 Shards in the top
 -----------------
@@ -342,26 +342,26 @@ shard's west side.
 instance     row    x (um)     y (um)  orientation  ``clk`` pin at  shard registers   shard registers
                                                     SS (ps)         at SS, mean (ps)  at FF, mean (ps)
 ===========  =====  =========  ======  ===========  ==============  ================  ================
-u_shard_0    north  0          97.470  FS           77.8            259.8             151.6
-u_shard_1    north  184.032    97.470  FS           175.4           353.2             216.6
-u_shard_2    north  377.568    97.470  FS           287.5           456.9             289.1
-u_shard_3    north  561.600    97.470  FS           371.9           529.8             341.4
-u_shard_4    south  0          0       N            77.8            259.8             151.6
-u_shard_5    south  184.032    0       N            174.3           351.9             215.2
-u_shard_6    south  377.568    0       N            287.3           456.8             288.9
-u_shard_7    south  561.600    0       N            371.9           529.8             341.4
+u_shard_0    north  0          97.470  FS           79.2            267.8             153.9
+u_shard_1    north  184.032    97.470  FS           179.0           363.9             219.6
+u_shard_2    north  377.568    97.470  FS           293.3           469.0             293.0
+u_shard_3    north  561.600    97.470  FS           379.3           543.1             345.7
+u_shard_4    south  0          0       N            79.2            267.8             153.9
+u_shard_5    south  184.032    0       N            177.7           362.3             218.1
+u_shard_6    south  377.568    0       N            293.7           469.5             293.4
+u_shard_7    south  561.600    0       N            379.3           543.1             345.7
 ===========  =====  =========  ======  ===========  ==============  ================  ================
 
-The positions are the placement origins in the routed top of run 81 (DEF
+The positions are the placement origins in the routed top of run 84 (DEF
 ``FIXED``), and each shard is 181.872 x 85.590 um. The clock columns count
 from the block's ``clk`` pin on the routed top. The ``clk`` pin column is
-the late arrival of the rising edge, from the top's pin order of run 81.
-The mean columns are flat timing's ``flat latency`` lines of run 81, the
-mean over the shard's 3,334 registers and macros, each taken midway between
-its early and late edge. Within every shard these spread over about 34 ps at
-SS (252.6 to 286.8 ps in shard 0) and 22 ps at FF (142.2 to 163.7 ps). At
-FF our own clock check of run 81 puts the eight ``clk`` pins between 50.0
-and 254.9 ps.
+the late arrival of the rising edge, from the top's pin order of run 84.
+The mean columns are flat timing's ``flat latency`` lines of runs 83 and
+84, the mean over the shard's 3,240 registers and macros, each taken midway
+between its early and late edge. Within every shard these spread over about
+40 ps at SS (258.5 to 298.4 ps in shard 0) and 24 ps at FF (143.1 to
+167.3 ps). At FF our own clock check of run 84 puts the eight ``clk`` pins
+between 51.1 and 258.6 ps.
 
 Timing models
 -------------
@@ -382,7 +382,7 @@ which lie between the block's own registers.
 The top's flow reads the shard through budget views written from the
 shard's port budgets (Haar-TWE plan, section Budget views for the top's
 flow). The top's sign-off reads the shard's real timing models, those that
-the views of run 79 hold, and the chip can read the top's model
+the views of run 83 hold, and the chip can read the top's model
 the same way. For flat timing, read each level's netlist and SPEF, the
 shard's with ``read_spef -path u_shard_k``. Every path that runs through an
 SRAM rests on the kit's typical-only view with a 10% derate, so it is an
@@ -462,17 +462,15 @@ output             top's load, most /       least                    set, max / 
 The loads are those of the port table of run 57, like the delays above.
 They were not measured on the tops of releases 2.4 and 2.5.
 
-With the model in place flat timing of run 81 meets its split in every
-mode and corner (section `Flat timing`_). The port table (``make
+With the model in place flat timing of runs 83 and 84 meets its split in
+every mode and corner (section `Flat timing`_). The port table (``make
 port-gap``) sets each port bit of the shard alone against the worst of its
-eight instances in flat timing. It was not run on release 2.5's layouts. On
-release 2.4's layouts (run 74, ``runs/port_gap_2_4``) it found 153 of 936
-port bits more than 1 ps worse inside the shard in flat timing than alone,
-all at SS: ``exp_data`` by up to 20.5 ps (hold) and 17.5 ps (setup) in
-shard 7, most of it the common path credit that the shard alone takes
-against the reference register (32.7 ps), and ``scan_out`` by up to
-11.9 ps. The model's values were measured on a trial of release 2.3 and
-have not been written again since (``make port-gap-model``).
+eight instances in flat timing. On the layouts of runs 83 and 84
+(``runs/port_gap_2_5``) it finds 106 of 936 port bits more than 1 ps worse
+inside the shard in flat timing than alone, all at SS: ``exp_data`` by up to
+14.8 ps (hold) in shard 7 and ``scan_out`` by up to 7.9 ps in shift mode.
+The model's values were measured on a trial of release 2.3 and have not been
+written again (``make port-gap-model``).
 
 The port table times the shard alone in the router's timer, which counts
 an output's setup from the reference register's early arrival and its hold
@@ -480,49 +478,49 @@ from the late one, and credits the clock path that the output's register
 shares with the reference. The sign-off's timer counts an output's setup
 from the reference's late arrival and its hold from the early one, with no
 credit. ``make port-gap`` therefore also sets each output's own sign-off
-slack against flat timing. On release 2.4's layouts the shard alone read
-kinder than flat timing against those slacks on 374 of 404 output bits, by
-up to 7.8 ps at FF hold and 23.5 ps at SS. This comparison was not made on
-release 2.5's layouts. The model keeps the router's reading, and this gap
-stays open.
+slack against flat timing. On the layouts of runs 83 and 84 the shard
+alone reads kinder than flat timing against those slacks on 328 of 404
+output bits, by up to 9.7 ps at FF hold and 26.8 ps at SS (``exp_data``
+hold in both). The model keeps the router's reading, and this gap stays
+open.
 
 Flat timing
 -----------
 
-Our flat timing of run 81 reads both levels' routed netlists and SPEF with
-the top's clock tree propagated into every shard, and splits every path
-through a shard pin at the pin. Against the shard's budgets it reports the
-margin beyond the pin (the top's side) and inside it (the shard's side).
-Every flat path meets, and so does the split, in both modes at both
-corners, so every shard port keeps its budget on both sides.
+Our flat timing of runs 83 and 84 reads both levels' routed netlists and
+SPEF with the top's clock tree propagated into every shard, and splits every
+path through a shard pin at the pin. Against the shard's budgets it reports
+the margin beyond the pin (the top's side) and inside it (the shard's side).
+Every flat path meets, and so does the split, in both modes at both corners,
+so every shard port keeps its budget on both sides.
 
 =====  ============  ===========  ============================  ============================
 mode   setup at SS   hold at FF   setup margins at SS, beyond   hold margins at FF, beyond
        (ps)          (ps)         / inside a shard pin (ps)     / inside a shard pin (ps)
 =====  ============  ===========  ============================  ============================
-func   +2.9          +8.0         68.1 / 25.4                   11.6 / 14.7
-shift  +804.8        +8.0         68.1 / 2,053.3                11.6 / 14.7
+func   +1.3          +7.8         89.8 / 25.9                   6.8 / 12.7
+shift  +817.7        +7.8         89.8 / 2,043.4                6.8 / 12.7
 =====  ============  ===========  ============================  ============================
 
-Hold at SS (+8.7 ps) and setup at FF (+199.6 ps in functional mode) also
+Hold at SS (+24.0 ps) and setup at FF (+199.7 ps in functional mode) also
 meet. The margins are the least over all paths through the shard pins. For
-setup at SS they are 68.1 ps beyond the pin on paths from the top into a
-shard (``req_valid`` of shard 6) and 150.1 ps on paths out of a shard
-(``init_done`` of shard 7), and inside the shard 25.9 ps on the way in
-(``scan_in[0]`` of shard 3) and 25.4 ps on the way out (``req_credit`` of
-shard 3). For hold at FF they are 11.6 ps beyond the pin on the way in
-(``req_data[59]`` of shard 3) and 20.8 ps on the way out (``scan_out[3]``
-of shard 0), and inside the shard 14.7 ps (``scan_in[0]`` of shard 3) and
-17.7 ps (``exp_data[32]`` of shard 7).
+setup at SS they are 89.8 ps beyond the pin on paths from the top into a
+shard (``req_valid`` of shard 7) and 147.8 ps on paths out of a shard
+(``scan_out[3]`` of shard 3), and inside the shard 25.9 ps on the way in
+(``scan_in[0]`` of shard 7) and 35.0 ps on the way out (``req_credit`` of
+shard 3). For hold at FF they are 6.8 ps beyond the pin on the way in
+(``req_data[33]`` of shard 3) and 17.9 ps on the way out (``init_done`` of
+shard 0), and inside the shard 12.7 ps (``scan_in[0]`` of shard 7) and
+15.1 ps (``exp_data[24]`` of shard 7).
 
-The worst flat paths lie inside the shards. In every shard a path from the
-link pipe's held node to the tracker's candidate index keeps +2.9 ps of
-setup at SS, where the shard's own sign-off reads the same endpoint at
-+7.7 ps, and a scan link between two tracker registers keeps +8.0 ps of
-hold at FF. The top's least setup at SS is that of ``rst_n`` into the first
-stage of its synchronizer (+8.6 ps), which is bounded by a maximum delay
-rather than the cycle. In functional mode the 96 chain-link checks of the
-eight shards are taken out by their false path.
+The worst flat setup path is the top's ``del_ready`` into the delete
+merge's skid register, +1.3 ps at SS, where the top's sign-off reads
++1.5 ps. In every shard the path from the wheel heads' ``pending`` flag to
+the tracker's candidate index keeps +19.6 or +19.7 ps of setup at SS, where
+the shard's own sign-off reads +20.2 ps, and a scan link between two
+tracker entries keeps +7.8 ps of hold at FF, the worst flat hold path. In
+functional mode the 96 chain-link checks of the eight shards are taken out
+by their false path.
 
 Hand-off views
 --------------
@@ -555,15 +553,13 @@ file                                 contents
 ===================================  ===========================================================
 
 The views of these layouts are those written from the routed databases of
-run 79 (the shard) and run 81 (the top). The shard's manifest names commit
-5123b30, which changes only documents after 42beabe, and the top's names
-445b663. The final DEFs have the digests ``f42e13ed`` for the shard and
-``a9762b76`` for the top, the same as the DEFs of the views. The shard's
-sign-off (run 82) reads the same DEF, and the top's partial sign-off reads
-a trial DEF with the same digest and the shard's timing views and GDS of
-run 79. The
-kit has no layout for the SRAM macros, so they are empty cells in both GDS
-files.
+run 83 (the shard) and run 84 (the top). The shard's manifest names commit
+b0b6af7, and the top's names 1df8f81, which changes only the list of open
+items after b0b6af7. The final DEFs have the digests ``52e79d39`` for the
+shard and ``d0f62d1a`` for the top, the same as the DEFs of the views. The
+sign-offs of runs 86 and 87 read these DEFs, the top's with the shard's
+timing views and GDS of run 83. The kit has no layout for the SRAM macros,
+so they are empty cells in both GDS files.
 
 Node store
 ----------
