@@ -19,13 +19,11 @@ Figures that a run has measured name the run (``runs/runs.rst``) or the
 commit. Figures marked (estimate) rest on the kit's typical-only SRAM views,
 a wire-delay figure or a planned clock tree. Both levels are routed. Layout
 figures are those of the layouts of release 2.5, made from the RTL at
-42beabe: the shard laid out in run 79 and run through sign-off in run 82,
-and the top laid out in run 81. The top's slacks and power come from the
-sign-off command's slack and power checks on a trial layout whose DEF is
-identical to run 81's, and neither level is signed off. Flat timing and our
-clock and scan shift checks were run on these layouts, and the port table
-was not. The floorplan sections keep the figures of earlier layouts where
-they were measured, each with its run.
+03c596b with the flow at b0b6af7: the shard laid out in run 83 and signed
+off in run 86, and the top laid out in run 84 and signed off in run 87.
+Flat timing, the port table and our clock and scan shift checks were run
+on these layouts. The floorplan sections keep the figures of earlier
+layouts where they were measured, each with its run.
 
 Data flow
 ---------
@@ -144,31 +142,31 @@ sizes between, which have not been measured with every request in one bank at
 the fastest tick.
 
 At 24 entries the shard's cells split as follows (synthesis of the RTL at
-42beabe, as ``build/flow_shard/synth/cell_counts.txt`` counts it):
+03c596b, as ``build/flow_shard/synth/cell_counts.txt`` counts it):
 
 ====================================================  ======
 part                                                  cells
 ====================================================  ======
-``u_tracker``                                         6,199
-``u_node_store`` (read capture registers, wrapper)    3,153
-``u_link_pipe``                                       3,096
-``u_wheel_heads``                                     1,318
-``u_cmd_queue``                                       606
-``u_popper``                                          292
-other memory wrappers                                 147
-shard level (port registers, initialization, other)   6,473
-total                                                 21,284
+``u_tracker``                                         6,237
+``u_node_store`` (read capture registers, wrapper)    3,088
+``u_link_pipe``                                       2,852
+``u_wheel_heads``                                     1,223
+``u_cmd_queue``                                       621
+``u_popper``                                          290
+other memory wrappers                                 133
+shard level (port registers, initialization, other)   6,317
+total                                                 20,761
 ====================================================  ======
 
 The shard level holds its port registers, the initialization counter and the
 logic that synthesis kept under no unit name, which here includes much of
-the tracker's word select. The shard has 3,324 flops, in four chains.
+the tracker's word select. The shard has 3,230 flops, in four chains.
 
-The top's own logic is 6,236 cells in the synthesis of release 2.5, 2,870
+The top's own logic is 6,222 cells in the synthesis of release 2.5, 2,870
 of them registers, so the planned 13,000 is corrected to about 6,200. The
-synthesis splits it as 3,491 cells in the delete merge, 1,024 in dispatch,
-526 in the ingress, 253 in the tick generator, 59 in configuration, 54 in
-reset control and 829 at the top level. The merge is large because its 32
+synthesis splits it as 3,473 cells in the delete merge, 1,023 in dispatch,
+527 in the ingress, 252 in the tick generator, 59 in configuration, 55 in
+reset control and 833 at the top level. The merge is large because its 32
 record buffer entries of 48 bits sit behind an 8:1 select. Nothing was
 added to reach a size.
 
@@ -191,9 +189,9 @@ routing the changed nets again can eat (up to 4 ps in run 69). The top's
 by their budget views, which leave out the derate of the top's clock at the
 shard pins. And sign-off counts the top's ``scan_in[8]`` into the first
 flop of chain 8 from the reference register's early edge with no common
-path credit, which reads that path 7.8 ps below the router's timer.
-Repaired to 6 ps, it missed by 1.8 ps at FF in sign-off (run 80). With
-10 ps it keeps +5.4 ps (run 81), at the cost of 192 more hold buffers. That
+path credit, so sign-off reads that path lower than the router's timer
+does (record ``r27_waiting_inserts_2_5.rst``). With 10 ps it keeps +6.1 ps
+at FF in sign-off (run 87). That
 repair sets aside the cells that every other stage sets aside
 (``DONT_USE_CELLS``), which the routing stage does not. It first swaps each
 SLVT cell for its LVT twin wherever every pin of the cell keeps 22 ps of
@@ -204,28 +202,28 @@ synthesis on paths with slack to spare. The 22 ps leave room for the up to
 5 ps by which sign-off read setup either side of the flow's final report in
 the trials of release 2.3.
 
-Placed, the shard has 25,031 cells (run 79) and the top's own logic 10,317
-(run 81), taps, filler and decap cells left out, so the block comes to
-8 x 25,031 + 10,317 = 210,565 placed cells, about 11% above the
+Placed, the shard has 24,328 cells (run 83) and the top's own logic 10,594
+(run 84), taps, filler and decap cells left out, so the block comes to
+8 x 24,328 + 10,594 = 205,218 placed cells, about 8% above the
 requirements' headline of about 190,000.
 
 ==================================  ======  ======
 cells placed                        shard   top
-                                    (79)    (81)
+                                    (83)    (84)
 ==================================  ======  ======
-logic of synthesis                  21,250  6,212
-setup rebuffers                     3,027   1,829
-hold buffers                        272     1,568
-clock buffers                       257     328
-slew buffers                        103     209
-input and output buffers            122     130
-remapped logic and length repair    0       41
-all                                 25,031  10,317
+logic of synthesis                  20,731  6,158
+setup rebuffers                     2,872   1,865
+hold buffers                        249     1,726
+clock buffers                       248     377
+slew buffers                        106     233
+input and output buffers            122     129
+remapped logic and length repair    0       106
+all                                 24,328  10,594
 ==================================  ======  ======
 
 The rows count the final DEFs' instances by the names that the flow's steps
 give them, as the buffer triage tables do. The shard's synthesis gives
-21,284 cells (3,018.0 um²) and the top's 6,236, and the outlines stay those
+20,761 cells (2,955.5 um²) and the top's 6,222, and the outlines stay those
 of section `Shard floorplan`_ (181.872 x 85.590 um and 743.472 x 183.060
 um). The buffer triage tables (``make buffer-triage``), which give the area
 and power of each kind, were not run on release 2.5's layouts, so the area
@@ -341,11 +339,11 @@ margin of 2.16 um on each side gives a die of 181.872 x 85.590 um. Release
 
 The die-area limit holds the shard at this outline, so the size script takes
 the core as its arguments. The netlist of release 2.5 would derive a core
-of 179.874 x 82.350 um, 2.32 um wider and 1.08 um taller. On the held core
-its cells (3,260.3 um² as scan twins) and the macros start at 55.3%
-utilization, above the 54% of the requirements, and placed they come to
-57.5% (run 79). Our utilization check counts the taps as well and reads
-55.4% at the start, so it fails its band of 53 to 55% on this layout.
+of 179.064 x 82.080 um, 1.51 um wider and 0.81 um taller. On the held core
+its cells (3,190.9 um² as scan twins) and the macros start at 54.8%
+utilization, a little above the 54% of the requirements, and placed they
+come to 56.8% with the taps (run 83). Our utilization check counts the taps
+at the start as well and reads 54.9%, within its band of 53 to 55%.
 
 Macro row
 ~~~~~~~~~
@@ -389,10 +387,9 @@ close hold, and the routed shard meets setup by +12.7 ps and hold by
 +6.9 ps in sign-off (run 45). Its worst setup path is then the chain end
 ``scan_in[0]`` into the shift input of its first flop. With the chains
 ordered from their pins (section `Scan`_), the routed shard of release 2.5
-meets setup by +7.5 ps and hold by +7.6 ps (run 82). Its worst setup path
-runs from the read data of the coarse-head macro into the address of node
-bank 1, and the link pipe's held node into the tracker's candidate index
-follows at +7.7 ps.
+meets setup by +20.2 ps and hold by +7.8 ps (run 86). Its worst setup path
+runs from the wheel heads' ``pending`` flag into the tracker's candidate
+index, and the chain end ``scan_in[0]`` follows at +21.1 ps.
 
 Pins
 ~~~~
@@ -474,8 +471,8 @@ each. Each dispatch register loads it through a clock gate only when its own
 valid is set. A separate word for each shard would need about 430 tracks at
 the west end of the spine, nearly all of the 432 that it has.
 
-The routed top of run 81 leaves 67 gcell edges over the adjusted capacity
-after global route, by 69 tracks in all and none beyond its free tracks, and
+The routed top of run 84 leaves 55 gcell edges over the adjusted capacity
+after global route, by 61 tracks in all and none beyond its free tracks, and
 the detailed router ends with no violation. The VSS wires outside the die
 that an earlier trial route reported (GRT-0041) came from the middle
 channels' first and last rows, which the tap script now drops (record
@@ -513,8 +510,8 @@ total  142
 Top signals use M2 to M7, with M7 the only layer over the shards. The power
 mesh is M9 straps at a 5.4 um pitch for each supply, with M8 straps at the
 same pitch over the shards, which reach the shards' M6 strap pins through M7
-straps every 2.7 um. The shards draw 49.6 mW each in the sign-off power
-check (run 82, TT), almost all of the block's power, so these layers stand
+straps every 2.7 um. The shards draw 49.3 mW each in the sign-off power
+check (run 86, TT), almost all of the block's power, so these layers stand
 at the densest pitch that the spacing of wide straps allows (M7 is at its
 widest width, 0.544 um). One pair of M8 straps along the spine joins the
 M5 straps of the spine's rows to the mesh, and only one, because their vias
@@ -546,47 +543,47 @@ grows a small tree:
   channel, next to their pins,
 * the registers that drive a shard column, delayed until they see the edge
   when the shard's own registers do: the shard's pin latency plus its
-  insertion delay, read from the shard's timing view (194.1 to 201.7 ps at
-  SS in the clock tree stage of run 81),
+  insertion delay, read from the shard's timing view (200.4 to 208.4 ps at
+  SS in the clock tree stage of run 84),
 * every other register by unit, at the node nearest the unit, shifted by a
   measured amount to balance its worst paths (``flow/haar_twe/post_cts.tcl``).
 
 The macros inside each shard are clocked from the shard's register tree, not
 from a separate macro tree. Each macro has a buffer of its own beside its
 clock pin, fed from the nearest leaf of that tree, so its clock arrives with
-the engine's registers. Our own clock checks on the layouts of runs 79 and
-81 give the late arrival of the rising edge, counted from each level's
+the engine's registers. Our own clock checks on the layouts of runs 83 and
+84 give the late arrival of the rising edge, counted from each level's
 ``clk`` pin:
 
 ================================  ==========================  ==========================
 sinks                             SS (ps)                     FF (ps)
 ================================  ==========================  ==========================
-command port registers (131)      134.3 to 136.5              72.8 to 76.3
-delete port registers (50)        292.8 to 295.6              190.7 to 193.8
-all top registers (2,870)         55.0 to 573.0, mean 408.7   29.3 to 362.3, mean 251.1
-shard clock pins (8)              77.8 to 371.9               50.0 to 254.9
-registers inside a shard (3,324)  shard pin + 196.6 to        shard pin + 103.8 to
-                                  218.0, mean 204.5           121.7, mean 114.3
-macros inside a shard (10)        shard pin + 213.2 to 232.7  shard pin + 117.9 to 127.0
+command port registers (131)      133.1 to 137.6              71.5 to 77.8
+delete port registers (50)        302.1 to 304.5              196.9 to 199.6
+all top registers (2,870)         56.7 to 583.4, mean 423.8   30.0 to 369.0, mean 259.2
+shard clock pins (8)              79.2 to 379.3               51.1 to 258.6
+registers inside a shard (3,230)  shard pin + 203.3 to        shard pin + 104.3 to
+                                  228.9, mean 213.2           127.8, mean 116.0
+macros inside a shard (10)        shard pin + 221.7 to 244.5  shard pin + 116.9 to 129.6
 ================================  ==========================  ==========================
 
 The shard rows come from the check of the shard alone, which drives its
 ``clk`` pin through the BUFx4 that the shard's constraints name. In the top
 the shard pins take their edge from the top's own tree instead.
 
-On the layouts of run 81 the top's pin order puts the late edge at the shard
-clock pins 77.8 ps after the block's ``clk`` pin in shards 0 and 4 and
-371.9 ps in shards 3 and 7 at SS. Flat timing of run 81, which takes each
+On the layouts of run 84 the top's pin order puts the late edge at the shard
+clock pins 79.2 ps after the block's ``clk`` pin in shards 0 and 4 and 379.3
+ps in shards 3 and 7 at SS. Flat timing of runs 83 and 84, which takes each
 register's arrival midway between its early and late edge, puts the mean
-over a shard's registers and macros 259.8 ps after the block's ``clk`` pin
-in shards 0 and 4 and 529.8 ps in shards 3 and 7 at SS, and 151.6 and
-341.4 ps at FF, with a spread of about 34 ps at SS and 22 ps at FF inside
-every shard. The shard's own sign-off (run 82) puts its mean arrival, from
-which its port budgets count, 187.5 ps after its ``clk`` pin at SS and
-105.3 ps at FF. The top's part of the path to each shard pin is derated in
-the chip as it is in flat timing, which the shard alone does not see, so
-the shard's constraints carry it as a second delay on the outputs and scan
-inputs (section `Boundary model`_).
+over a shard's registers and macros 267.8 ps after the block's ``clk`` pin
+in shards 0 and 4 and 543.1 ps in shards 3 and 7 at SS, and 153.9 and 345.7
+ps at FF, with a spread of about 40 ps at SS and 24 ps at FF inside every
+shard. The shard's own sign-off (run 86) puts its mean arrival, from which
+its port budgets count, 195.8 ps after its ``clk`` pin at SS and 107.0 ps at
+FF. The top's part of the path to each shard pin is derated in the chip as
+it is in flat timing, which the shard alone does not see, so the shard's
+constraints carry it as a second delay on the outputs and scan inputs
+(section `Boundary model`_).
 
 The command and delete port registers are listed as clocked apart from the
 mean in the top's sign-off configuration, with the reason.
@@ -614,28 +611,27 @@ latency they take from each output's budget stays small.
 
 ===========================================  ======================  =====================  ====================
 port path                                    budget from the pin     latency at the         routed slack at SS
-                                             (ps)                    registers (SS, ps)     (run 81, ps)
+                                             (ps)                    registers (SS, ps)     (run 87, ps)
 ===========================================  ======================  =====================  ====================
-``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  134.3 to 136.5         +66.4
-``cmd_ready`` register to pin                356                     135.5                  +45.6
-``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  292.8 to 295.6         +83.4
-``del_ready`` to the skid enable             576                     295.1                  +6.6
+``cmd_valid``, ``cmd_data`` to capture       1,111 - 720 - 35 = 356  133.1 to 137.6         +106.4
+``cmd_ready`` register to pin                356                     136.2                  +69.5
+``del_valid``, ``del_data`` register to pin  1,111 - 500 - 35 = 576  302.1 to 304.5         +76.2
+``del_ready`` to the skid enable             576                     303.6                  +1.5
 ===========================================  ======================  =====================  ====================
 
 The latencies are those of the top's pin order, written from the routed top
-of run 81. The slacks are the worst over each port's bits in functional
-mode, from the sign-off command's slack check on the layout of run 81
-(Haar-TWE integration notes, section Port budgets and clock latency).
-``del_ready`` keeps least, because its register takes the edge 295 ps after
-the pin with a minimum outside delay of 0, so the hold repair puts twelve
-buffers in its path.
+of run 84. The slacks are the worst over each port's bits in functional
+mode, from the top's sign-off (run 87, Haar-TWE integration notes, section
+Port budgets and clock latency). ``del_ready`` keeps least, because its
+register takes the edge 304 ps after the pin with a minimum outside delay
+of 0, so the hold repair puts twelve buffers in its path.
 
 In shift mode the same ports get 5,000 ps outside, and they count from the
 ``clk`` pin there as well, since one clock tree serves both modes (review
 row L1). Counted from the mean register arrival instead, ``cmd_ready``'s
 output hold in shift mode had no room. Hold does not depend on the period,
-so that hold has +248.6 ps at SS and +126.5 ps at FF in both modes in the
-sign-off slack check of run 81's layout, and nothing about it is open.
+so that hold has +230.6 ps at SS and +119.4 ps at FF in both modes in the
+top's sign-off (run 87), and nothing about it is open.
 
 =============================================================  =====================================  ===================  =================
 internal path                                                  arrival (estimate, ps)                 required (ps)        placed slack
@@ -656,14 +652,15 @@ The node loop is the shard's critical path: 218 ps of macro read (240 ps with
 the 10% derate of a typical-only view), the four-way bank select, the
 forwarding mux, the field update, and the route back to the macro inputs with
 their 50 ps setup. That is why the node banks and the head macros sit side by
-side under the engine. On the routed shard of run 79 a coarse head read
-into the address of bank 1 keeps +7.5 ps at SS in run 82's sign-off slack
-check, the shard's worst setup path, and the loop from the read data of
-bank 1 to the address of bank 3 keeps +22.6 ps (estimates, typical-only
-macro views, Haar-TWE node-store banking, section Read timing). The slack
-check lists only the worst path into each end, so the loop into the ends
-where a coarse head read is worse, and a fine head read into a bank
-address, were not measured on release 2.5's shard.
+side under the engine. On the routed shard of run 83 the loop from the
+read data of bank 3 to the address of bank 1 keeps +28.3 ps at SS in run
+86's sign-off, and a coarse head read into the address of bank 0 keeps
++22.9 ps (estimates, typical-only macro views, Haar-TWE node-store banking,
+section Read timing). The shard's worst setup path (+20.2 ps) runs between
+registers, from the wheel heads' ``pending`` flag to the tracker's
+candidate index. The slack check lists only the worst path into each end,
+so the loop into the ends where a coarse head read is worse, and a fine
+head read into a bank address, were not measured on release 2.5's shard.
 
 Every shard port is registered inside the shard, and the top registers its end
 of every shard port next to the shard. Hold is 8 ps of uncertainty, with 5%
@@ -717,8 +714,8 @@ very different wires. It then adds a margin:
   shares fell by more than the margin (``scan_out[3]`` by 65.8 ps,
   ``exp_valid`` by 49.7 ps, ``init_done`` by 39.3 ps), and the top's side
   of every port still keeps its hold budget. The least hold margin beyond a
-  shard pin is 4.3 ps in run 44 (``tick`` of shard 3 at FF) and 11.6 ps in
-  run 81 (``req_data[59]`` of shard 3 at FF).
+  shard pin is 4.3 ps in run 44 (``tick`` of shard 3 at FF) and 6.8 ps in
+  run 84 (``req_data[33]`` of shard 3 at FF).
 
 The rounding makes every budget at least the measured share plus its margin.
 A setup budget is also never set below the one that the flat sessions used,
@@ -743,7 +740,7 @@ The committed budgets were written once (``make shard-budgets``, commit
 whose shard and top had been laid out on the budgets of release 1.1. Run 22
 laid out the shard on them and the top on the budget views taken from them,
 run 44 did the same for release 2.2, run 61 for release 2.3, runs 71 and
-74 for release 2.4 and runs 79 and 81 for release 2.5, and the sign-off
+74 for release 2.4 and runs 83 and 84 for release 2.5, and the sign-off
 command and flat timing judge the layouts of release 2.5 against them. They
 are the design's inputs. In ps
 from the shard's mean clock arrival (outputs name the required time before
@@ -797,14 +794,14 @@ budget at SS in functional mode in shard 3, and ``exp_data[27]`` -0.3 ps of
 hold inside its -60 ps budget at FF in both modes (review row C5). On those
 reports the budget script wrote nothing, since the setup budget of
 ``scan_in[0]`` would have left the shard less than nothing inside. Release
-2.3 keeps the budgets and holds the shard's own sign-off to the chip
-instead (section `Boundary model`_). Flat timing of run 81 meets every path
-(setup +2.9 ps at SS, hold +8.0 ps at FF) and its split in both modes at
-both corners. In functional mode the smallest margins are 68.1 ps of setup
-beyond a shard pin and 25.4 ps inside one at SS, and 11.6 ps of hold beyond
-a pin and 14.7 ps inside one at FF (Haar-TWE integration notes, section
-Flat timing). A budget written again after every top run would only creep,
-so ``make shard-budgets`` is run only to move a budget on purpose. ``make
+2.3 keeps the budgets and holds the shard's own sign-off to the chip instead
+(section `Boundary model`_). Flat timing of runs 83 and 84 meets every path
+(setup +1.3 ps at SS, hold +7.8 ps at FF) and its split in both modes at
+both corners. In functional mode the smallest margins are 89.8 ps of setup
+beyond a shard pin and 25.9 ps inside one at SS, and 6.8 ps of hold beyond a
+pin and 12.7 ps inside one at FF (Haar-TWE integration notes, section Flat
+timing). A budget written again after every top run would only creep, so
+``make shard-budgets`` is run only to move a budget on purpose. ``make
 shard-budgets-check`` compares the committed files with those written from
 the reports at hand. It did not pass on release 2.2's reports, no result of
 it on the reports of releases 2.3 to 2.5 is recorded, and it is not part of
@@ -834,7 +831,7 @@ not the timing. At 24 entries the first routed pair (run 21) already met
 its split on release 1.1's budgets, and so do the layouts of release 2.0
 (runs 22 and 23) on the budgets written from it. The final layouts of
 release 2.2 (run 44) missed it inside shard 3 by 0.3 ps, and those of
-releases 2.3 to 2.5 (runs 61, 74 and 81) meet it, as given above.
+releases 2.3 to 2.5 (runs 61, 74 and 84) meet it, as given above.
 
 Boundary model
 ^^^^^^^^^^^^^^
@@ -892,15 +889,14 @@ With the model in place the shard's hold margin after global routing is
 The committed values were written from the port table of run 57, a trial
 of release 2.3: 15 ps of setup at SS and 16 ps at FF on the outputs, with
 27 and 23 ps of hold, and 15 ps of setup on the scan inputs at both
-corners, with 4 and 0 ps of hold. The port table was not run on release
-2.5's layouts. On release 2.4's layouts (run 74) it found 153 of 936 port
-bits more than 1 ps worse in flat timing than alone, all at SS and up to
-20.5 ps (``exp_data`` hold in shard 7), so ``make port-gap`` failed there,
-and the values have not been written again since. The port table times the
-shard alone in the router's timer, which reads an output against the
-reference register otherwise than the sign-off's timer does. Against the
-sign-off's own output slacks the shard alone was up to 7.8 ps (FF hold) and
-23.5 ps (SS) kinder than flat timing on release 2.4's layouts, and that gap
+corners, with 4 and 0 ps of hold. On release 2.5's layouts (runs 83 and
+84) the port table finds 106 of 936 port bits more than 1 ps worse in flat
+timing than alone, all at SS and up to 14.8 ps (``exp_data`` hold in shard
+7), so ``make port-gap`` fails, and the values have not been written again.
+The port table times the shard alone in the router's timer, which reads an
+output against the reference register otherwise than the sign-off's timer
+does. Against the sign-off's own output slacks the shard alone is up to
+9.7 ps (FF hold) and 26.8 ps (SS) kinder than flat timing, and that gap
 stays open. The values, the gaps and their causes are given in the Haar-TWE
 integration notes, section Shard timing model.
 
@@ -912,7 +908,7 @@ the shard's budgets, while sign-off and flat timing keep the real views. For
 each corner a short session times the routed shard as its real views were
 written, without the clock driver of the shard's own constraints, and
 measures its mean register clock arrival I, midway between the early and
-late edge (177.7 ps at SS and 100.5 ps at FF on the shard of run 79), and
+late edge (183.4 ps at SS and 101.2 ps at FF on the shard of run 83), and
 the wire of each port's net inside the shard.
 ``scripts/shard_budget_views.py`` then moves every pin arc of the real view,
 so that at a clock edge of zero slew it reads:
@@ -974,9 +970,9 @@ corners. The exception is not proved formally. It rests on the assertion
 every cycle of every functional run and ``test_mode`` low while ``rst_n`` is
 high. Flat timing is told which shard ports the top takes out this way in
 each mode, and fails when such a port keeps a path, or when another port has
-none and is not held constant. In flat timing of run 81 these are 96 checks
-at the links of the eight shards in functional mode. In the flow the links
-keep their hold check, so that the flow repairs it, and their setup is
+none and is not held constant. In flat timing of runs 83 and 84 these are 96
+checks at the links of the eight shards in functional mode. In the flow the
+links keep their hold check, so that the flow repairs it, and their setup is
 bounded by the shift period, since the budget views put their two ends more
 than a functional cycle apart.
 
@@ -999,8 +995,8 @@ flat reports the worst link wire is W = 35.0 ps (``scan_out[1]`` to
 ``scan_in[2]`` of shard 1), so both ends get (10,000 - 35 + 35.0 + 75) / 2,
 rounded up to 5,040 ps, in shift mode. In functional mode the links have no
 path at the top and keep the 580 ps that they were judged by. In flat timing
-of run 81 the links keep at least 4,842.0 ps of setup at SS and 45.0 ps of
-hold at FF beyond the pins in shift mode.
+of runs 83 and 84 the links keep at least 4,784.4 ps of setup at SS and
+56.0 ps of hold at FF beyond the pins in shift mode.
 
 Throughput
 ----------
@@ -1200,28 +1196,28 @@ and last flop of every chain within 20 um of their pins.
 
 Release 2.2 stitched the chains in stripes across the shard, so that chain
 0 started 156.5 um from ``scan_in[0]`` (review row S2). The stitch logs each
-chain's ends and the length of its links (``FLW-0918``), and run 79 gives:
+chain's ends and the length of its links (``FLW-0918``), and run 83 gives:
 
 =====  ======  ==================================  ==================================
 chain  flops   first flop from ``scan_in``, 2.2 /  last flop from ``scan_out``, 2.2 /
                2.5 (um)                            2.5 (um)
 =====  ======  ==================================  ==================================
-0      831     156.5 / 6.4                         142.6 / 6.8
-1      831     130.9 / 6.8                         95.5 / 7.2
-2      831     88.4 / 7.0                          55.2 / 7.6
-3      831     21.1 / 7.0                          20.2 / 8.7
+0      807     156.5 / 7.8                         142.6 / 8.7
+1      808     130.9 / 8.1                         95.5 / 11.8
+2      807     88.4 / 8.7                          55.2 / 14.5
+3      808     21.1 / 8.7                          20.2 / 16.2
 =====  ======  ==================================  ==================================
 
-The links between flops come to 4,837 um over the four chains (1,029,
-1,249, 1,284 and 1,275 um), against 18,067 um in release 2.2. In sign-off
+The links between flops come to 4,688 um over the four chains (1,007,
+1,166, 1,276 and 1,239 um), against 18,067 um in release 2.2. In sign-off
 the shard's worst functional setup at SS was ``scan_in[0]`` into chain 0's
-first flop at +12.7 ps in release 2.2 (run 45). In run 82 that path keeps
-+20.0 ps, with the boundary model's 15 ps added to its 875 ps budget
+first flop at +12.7 ps in release 2.2 (run 45). In run 86 that path keeps
++21.1 ps, with the boundary model's 15 ps added to its 875 ps budget
 (section `Boundary model`_), and runs through the port buffer and three
 hold buffers to the flop's SI pin. The shard's worst functional setup is
-+7.5 ps, from a coarse head read into a node bank's address (section
-`Timing budgets`_). In shift mode ``scan_in[0]`` is still the shard's worst
-setup path at SS, with +4,134.0 ps.
++20.2 ps, from the wheel heads into the tracker (section `Timing
+budgets`_). In shift mode ``scan_in[0]`` is still the shard's worst setup
+path at SS, with +4,135.1 ps.
 
 Functional mode times the path from ``scan_in[0]`` into its first flop even
 though ``scan_en`` is held at 0. The kit's Liberty view of SDFHx1 gives SI one
@@ -1234,24 +1230,25 @@ setup path. We add no exception for it.
 ====================  =============================================  ==================
 chain                 contents                                       flops
 ====================  =============================================  ==================
-shard chains 0 to 3   a quarter of the shard's 3,324 flops each      831 each
-top chain k (0 to 7)  shard k's four chains in series                3,324
+shard chains 0 to 3   a quarter of the shard's 3,230 flops each      807, 808, 807,
+                                                                     808
+top chain k (0 to 7)  shard k's four chains in series                3,230
 top chain 8           the top's ``clk`` flops                        2,851
 top chain 9           the top's ``tb_clk`` flops (the Gray counter   5
                       and its run bit)
 ====================  =============================================  ==================
 
 Our scan shift simulation traced every chain of both levels pin to pin in the
-final netlists of runs 79 and 81 and shifted a pattern through each, with
+final netlists of runs 83 and 84 and shifted a pattern through each, with
 the lengths above, and ``make signoff`` runs it on the release's netlists.
-All four shard chains invert the pattern, so each top chain through a shard
-inverts four times and a pattern comes out as it went in, while top chains
-8 and 9 invert it. The 14 reset and timebase
+Shard chains 0 and 2 invert the pattern and chains 1 and 3 pass it
+unchanged, so each top chain through a shard inverts twice and a pattern
+comes out as it went in, while top chains 8 and 9 invert it. The 14 reset and timebase
 synchronizer flops of the top are the only flops off the chains. ``scan_en``
 gets a buffer tree of its own. With ``test_mode`` and ``scan_en`` high the
 macros are held idle, so that chain contents make no access. A chain never
-ends on a synchronizer stage. A load of the longest chain takes 3,324 shift
-cycles, 33.24 us at 100 MHz.
+ends on a synchronizer stage. A load of the longest chain takes 3,230 shift
+cycles, 32.30 us at 100 MHz.
 
 Verification
 ------------
