@@ -1150,10 +1150,9 @@ Power and IR drop
 Macro power is taken as 2.5 mW per 256x64, 1.6 per 256x34, 1.5 per 256x32 and
 0.6 per 64x21, 18.5 mW a shard, on top of what the SRAMs' Liberty views give.
 The sign-off power check, on the workload's activity at the typical corner,
-gives 49.6 mW a shard at 24 tracker entries (run 82), 44.1 mW of it in the
-macros, and 3.7 mW for the top's own logic on the layout of run 81. The
-block's power with its shards was not measured on release 2.5's layouts.
-Eight shards and the top's own logic add up to about 400 mW.
+gives 49.3 mW a shard at 24 tracker entries (run 86), 44.1 mW of it in the
+macros, and 398.3 mW for the block (run 87), in which each shard counts
+with the 49.3 mW of its own run and the top's own logic draws 3.8 mW.
 
 The static drop budget is 3% per rail, split as 1% in the shard and 2% at the
 top, since the two levels' drops add. The shard is fed at the points where
@@ -1164,18 +1163,15 @@ reads the drops as a share of the typical corner's 0.7 V:
 =====  =======  =======  ===================================================
 level  VDD      VSS      where
 =====  =======  =======  ===================================================
-shard  0.37%    0.47%    at the coarse- and fine-head macros (run 82)
-top    1.59%    1.59%    over shard 2 (VDD) and shard 5 (VSS), with each
-                         shard's 48.9 mW, release 2.4 (run 76)
+shard  0.37%    0.47%    at the coarse- and fine-head macros (run 86)
+top    1.68%    1.61%    in the spine between shards 2 and 6 (VDD) and over
+                         shard 5 (VSS), with each shard's 49.3 mW (run 87)
 =====  =======  =======  ===================================================
 
-The top's drop was not measured on release 2.5's layouts, so the top's row
-is that of release 2.4, whose shards drew 1.3% less power. Counted against
-the 0.63 V of the SS corner, the shard drops 0.41% on VDD and 0.53% on VSS,
-and release 2.4's top dropped 1.8% on each rail, within its 2% share. The
-two levels together dropped 2.2% on VDD and 2.3% on VSS in release 2.4,
-within the 3% of each rail, and the sum has not been checked on release
-2.5's layouts. Records ``r07_shard_eight_entries.rst`` and
+Counted against the 0.63 V of the SS corner, the shard drops 0.41% on VDD
+and 0.53% on VSS, and the top 1.9% on VDD and 1.8% on VSS, within its 2%
+share. The two levels together drop 2.3% on each rail, within the 3%
+budget. Records ``r07_shard_eight_entries.rst`` and
 ``r08_top_grid.rst`` give the grid changes that these figures took.
 
 Scan
