@@ -245,11 +245,8 @@ reset           minimum low          effect
 the release, once all eight shards have initialized (Haar-TWE interface,
 section Port closing and initialization). A record that was offered and not
 taken when the reset came is abandoned. Our four-state reset check of the
-RTL at 03c596b finds every port known from the third edge and the shard
-outputs from the seventh. That run gives no verdict, because the simulator's
-warnings about the link pipe's order of declarations follow the verdict
-line, and the check has not been run on the frozen RTL (0ff5b37), which puts
-those declarations in order. With ``test_mode`` high the reset synchronizers
+frozen RTL (0ff5b37) finds every port known from the third edge and the
+shard outputs from the seventh. With ``test_mode`` high the reset synchronizers
 are bypassed, so both resets act directly.
 
 Scan and test

@@ -2,22 +2,23 @@ name,figure,value
 haar_twe,bench_commands_per_cycle,1
 haar_twe,bench_deletes_per_cycle,1
 haar_twe,bench_one_bank_commands_per_cycle,0.272
+haar_twe,bench_parked_commands_per_cycle,0.3303
 haar_twe,bench_shard_commands_per_cycle,0.321
 haar_twe,bench_window_end_ns,8705.3
 haar_twe,bench_window_start_ns,2033.3
-haar_twe,cell_area_um2,1739.82
+haar_twe,cell_area_um2,1780.68
 haar_twe,core_area_um2,135699
 haar_twe,die_area_um2,136100
 haar_twe,excepted_endpoints,52
 haar_twe,exceptions,8
-haar_twe,hold_slack_ns,0.005654
+haar_twe,hold_slack_ns,0.006116
 haar_twe,max_delays_ns,1.5
 haar_twe,period_ns,1.111
-haar_twe,power_mw,395.068
-haar_twe,setup_slack_ns,0.020122
-haar_twe,synth_cells,6130
+haar_twe,power_mw,398.261
+haar_twe,setup_slack_ns,0.001465
+haar_twe,synth_cells,6222
 haar_twe,timed_endpoints,15614
-haar_twe,wire_length_um,190662
+haar_twe,wire_length_um,202244
 twe_shard,bench_cycles,15653
 twe_shard,bench_one_bank_commands_per_cycle,0.275
 twe_shard,bench_parked_commands_per_cycle,0.3225
