@@ -120,6 +120,7 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 84   haar_twe   b0b6af7       routed      +1.5      0         +6.1       n/a       n/a    136,100     r27_waiting_inserts_2_5.rst
 85   twe_shard  1df8f81       routed      +20.2     0         +7.8       n/a       0      15,566      r27_waiting_inserts_2_5.rst
 86   twe_shard  3376e56       routed      +20.2     0         +7.8       n/a       0      15,566      r27_waiting_inserts_2_5.rst
+87   haar_twe   3376e56       routed      +1.5      0         +6.1       n/a       0      136,100     r27_waiting_inserts_2_5.rst
 78   twe_shard  f585dd8       routed      +23.3     0         +7.3       n/a       0      15,566      r26_parking_2_4.rst
 78   haar_twe   f585dd8       routed      +20.1     0         +5.7       n/a       0      136,100     r26_parking_2_4.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
