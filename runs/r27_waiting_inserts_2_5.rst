@@ -105,9 +105,26 @@ Sign-off
 --------
 
 The shard's sign-off of run 79 (run 82) passed 27 checks and failed only on
-the bench's pending row and the record. That of run 83 (run 85) gives
-SIGNOFF PASS with 28 checks. Its mutants leave 28 of 30 (survivors 22 and
-23) and 17 of 20 in control logic (94, 103 and 104).
+the bench's pending row and the record. That of run 83 gives SIGNOFF PASS
+with 28 checks, before (run 85) and after (run 86) the RTL's last change,
+which moves three declarations that the simulator warned of and keeps the
+netlist. Its mutants leave 28 of 30 (survivors 22 and 23) and 17 of 20 in
+control logic (94, 103 and 104), none of which a check drawn from the
+interface can catch (plan, section Verification). The top's sign-off of run
+84 (run 87) gives SIGNOFF PASS with 29 checks, its mutants 29 of 30
+(survivor 11) and 20 of 20.
+
+``make signoff`` on a clean checkout of c9d4a56 (run 88) rebuilt the final
+DEFs of runs 83 and 84 (shard ``52e79d39...``, top ``d0f62d1a...``) in 39.5
+minutes and exited 0: documents-check, both levels at SIGNOFF PASS (29 and
+30 checks, records compared), every own check, and flat timing with its
+split. RELEASE_SENTENCE ``.ci/run`` on a clean clone of c9d4a56 with an
+empty HOME passed in 10 minutes.
+
+The port table of runs 83 and 84 (``runs/port_gap_2_5``) finds 106 of 936
+port bits more than 1 ps worse in flat timing than alone, against 153 on
+release 2.4's layouts, so the boundary model, measured on release 2.3, still
+fails ``make port-gap``.
 
 Not checked
 -----------

@@ -121,6 +121,8 @@ id   level      commit        stage       WNS (ps)  TNS (ps)  hold (ps)  overflo
 85   twe_shard  1df8f81       routed      +20.2     0         +7.8       n/a       0      15,566      r27_waiting_inserts_2_5.rst
 86   twe_shard  3376e56       routed      +20.2     0         +7.8       n/a       0      15,566      r27_waiting_inserts_2_5.rst
 87   haar_twe   3376e56       routed      +1.5      0         +6.1       n/a       0      136,100     r27_waiting_inserts_2_5.rst
+88   twe_shard  c9d4a56       routed      +20.2     0         +7.8       n/a       0      15,566      r27_waiting_inserts_2_5.rst
+88   haar_twe   c9d4a56       routed      +1.5      0         +6.1       n/a       0      136,100     r27_waiting_inserts_2_5.rst
 78   twe_shard  f585dd8       routed      +23.3     0         +7.3       n/a       0      15,566      r26_parking_2_4.rst
 78   haar_twe   f585dd8       routed      +20.1     0         +5.7       n/a       0      136,100     r26_parking_2_4.rst
 ===  =========  ============  ==========  ========  ========  =========  ========  =====  ==========  ===========================
@@ -180,8 +182,10 @@ clean checkout, which rebuilt run 15's layouts with the same DEFs. Run 10 is the
 .. [6] Runs 79 to 81, 83 and 84 give the sign-off command's slack check on
    each layout (hold the worst of the corners run); runs 82, 85 and 86 are
    the shard's sign-off of runs 79 and 83 (85 before the RTL's last text
-   change), and run 87 the top's of run 84
-   (record ``r27_waiting_inserts_2_5.rst``).
+   change), and run 87 the top's of run 84; run 88 is ``make signoff`` on a
+   clean checkout of c9d4a56, which rebuilt runs 83 and 84's DEFs, and run
+   89 the release runs in that checkout (record
+   ``r27_waiting_inserts_2_5.rst``).
 
 .. [4] Runs 49 to 54, 57 and 60 were built from working trees on the commit
    named, each with the change that the next commits made; record
