@@ -118,7 +118,7 @@ interface can catch (plan, section Verification). The top's sign-off of run
 DEFs of runs 83 and 84 (shard ``52e79d39...``, top ``d0f62d1a...``) in 39.5
 minutes and exited 0: documents-check, both levels at SIGNOFF PASS (29 and
 30 checks, records compared), every own check, and flat timing with its
-split. RELEASE_SENTENCE ``.ci/run`` on a clean clone of c9d4a56 with an
+split. ``signoff run --release`` in that checkout (run 89) gave SIGNOFF PASS at both levels: the shard with 29 checks in 9 minutes, the top with 30 in 26 minutes. ``.ci/run`` on a clean clone of c9d4a56 with an
 empty HOME passed in 10 minutes.
 
 The port table of runs 83 and 84 (``runs/port_gap_2_5``) finds 106 of 936
